@@ -1,0 +1,201 @@
+Data formats
+============
+
+The Tcl layer and the engine meet only through the files below. Every file
+is plain text, one record a line, with fields separated by spaces. A line
+that starts with ``#`` is a comment. The first line names the format and its
+version, and a reader refuses a file whose first line or version it does not
+know, a record it does not know, or a record with the wrong number of fields.
+
+Units are fixed for every kit. Times are in ps, capacitances in fF, areas in
+um2 and coordinates in database units (DBU), whose size the design part
+gives. A value with no limit, or a slack with no constrained path, is written
+``inf``.
+
+Names are the flat names of the database. An instance name may contain
+``/``, a pin of a cell never does, so an instance pin is written ``INST/PIN``
+and split at the last ``/``. A top-level port is written ``/PORT``.
+
+Export folder
+-------------
+
+``eco_export DIR`` writes ``DIR/design.txt``, and ``eco_export_timing DIR
+-mode M -corner C`` writes ``DIR/timing/M.C.txt``. The engine reads the folder
+and nothing else, apart from the Liberty and SPEF files that the timing files
+name.
+
+Design part
+~~~~~~~~~~~
+
+``design.txt`` starts with ``eco-design 1``. Its records:
+
+============================================  ===========================================================
+Record                                        Meaning
+============================================  ===========================================================
+``design NAME``                               Top block name.
+``digest HEX``                                SHA-256 of the canonical netlist and placement (below).
+``dbu N``                                     DBU per um.
+``die X0 Y0 X1 Y1``                           Die box.
+``core X0 Y0 X1 Y1``                          Core box.
+``start_area A``                              Standard-cell area of the start database, um2.
+``spent_area A``                              Standard-cell area added by earlier rounds, um2.
+``round N``                                   Round that this export starts (1 for the start).
+``set KEY VALUE...``                          Kit setting or limit (table below).
+``master NAME CLASS W H``                     Every master of the database's libraries; W, H in DBU.
+                                              CLASS is ``core``, ``tap``, ``filler``, ``decap``,
+                                              ``tie``, ``block`` or ``other``.
+``row NAME SITE X Y ORIENT COUNT STEP``       A placement row: origin, site count and site step (DBU).
+``site NAME W H``                             A site of the rows, DBU.
+``inst NAME MASTER X Y ORIENT STATUS FLAGS``  Every instance. STATUS is ``placed``, ``fixed``,
+                                              ``firm`` or ``locked``. FLAGS is ``-`` or a
+                                              comma list of ``dont_touch``, ``physical``.
+``port NAME DIR NET``                         A top-level port (``input``, ``output``, ``inout``).
+``net NAME KIND FLAGS``                       Every net. KIND is ``signal``, ``clock``, ``power``
+                                              or ``ground``. FLAGS is ``-`` or a comma list of
+                                              ``dont_touch``, ``macro_pin``, ``marked``.
+``conn NET INST/PIN``                         A connection of an instance pin or port to a net.
+``blockage X0 Y0 X1 Y1 KIND``                 A region closed to new cells: KIND ``hard``,
+                                              ``soft``, ``halo`` (around a macro) or
+                                              ``keepout`` (pin access of a macro).
+``layer NAME INDEX DIR PITCH``                A routing layer, DIR ``h`` or ``v``, pitch in DBU.
+``gcell_x X0 X1 ... XN``                      Global-routing grid lines in x, DBU.
+``gcell_y Y0 Y1 ... YN``                      Global-routing grid lines in y, DBU.
+``gcell LAYER IX IY CAPACITY USAGE``          Tracks of one layer in one grid cell: how many the
+                                              cell offers and how many routed wires take.
+``end``                                       Last line; a file without it is incomplete.
+============================================  ===========================================================
+
+A net is ``clock`` when it belongs to a clock network, traced from each clock
+source port through buffers, inverters, clock gates and the clock mux to the
+clock pins of registers and macros. ``dont_touch`` is set on every clock net,
+every net with a pin on a macro (``macro_pin``), the supply nets and every net
+or cell marked dont_touch in the database (``marked``). An instance is
+``dont_touch`` when it is marked in the database or has a pin on a
+dont_touch net. ``physical`` marks tap, filler, decap and tie cells and
+anything else with no signal pin.
+
+The digest is taken over this text, built from the database with fillers and
+decaps left out: one line ``NAME MASTER X Y ORIENT`` for each instance in
+sorted order, then one line ``NET: PIN PIN ...`` for each net in sorted order
+with its pins sorted. Export and apply compute it with the same procedure.
+
+Settings (``set`` records) come from the kit settings and the block
+configuration:
+
+=====================  ===================================================  ===========================
+Key                    Value                                                ASAP7 default
+=====================  ===================================================  ===========================
+``buffers``            buffer masters the engine may add                    BUFx2 to BUFx12f, each Vt
+``delay_cells``        delay masters, densest first                         HB4xp67 to HB1xp67, each Vt
+``inverters``          inverter masters                                     INVx1 to INVx13
+``vt``                 ``NAME PATTERN`` pairs, slowest Vt first              R, L, SL by name suffix
+``dont_use``           patterns of masters the engine never places
+``margin_setup``       setup margin, ps                                     5
+``margin_hold``        hold margin, ps                                      5
+``margin_slew``        slew margin, share of the limit                      0.05
+``margin_cap``         capacitance margin, share of the limit               0.05
+``reach_rows``         reach of a new or grown cell, in row heights          10
+``region_rows``        least side of a region, in row heights               50
+``region_share``       share of a region's free area that edits may use     0.5
+``region_util``        utilization that no region may pass                  0.85
+``area_allowance``     share of the start's cell area that edits may add    0.03
+``area_reserve``       share held back in round 1                           0.005
+``max_moves``          neighbours that one edit may move                    4
+``min_gain``           least improvement that an edit must bring, ps        0.5
+``noise_setup``        setup reroute noise measured in the last round, ps   0
+``noise_hold``         hold reroute noise measured in the last round, ps    0
+``wire_res``           resistance of a new wire, ohm/um                     from the platform's RC
+``wire_cap``           capacitance of a new wire, fF/um                     from the platform's RC
+=====================  ===================================================  ===========================
+
+Timing part
+~~~~~~~~~~~
+
+One file for each scenario (one mode at one corner), written by its own
+OpenROAD session with that corner's Liberty and SPEF and that mode's SDC,
+clocks propagated. It starts with ``eco-timing 1``. Its records:
+
+=======================================  =====================================================
+Record                                   Meaning
+=======================================  =====================================================
+``design NAME``, ``digest HEX``          As in the design part; the engine refuses a mismatch.
+``mode M``, ``corner C``                 The scenario.
+``role R``                               ``slow`` or ``fast`` (``typical`` is not exported).
+``liberty PATH``                         Each Liberty file loaded, in load order.
+``spef PATH``                            The parasitics read for this corner.
+``clock NAME PERIOD``                    Each clock of the mode, ps.
+``pin P SR SF HR HF AR AF SLR SLF``      Every pin of a signal net: setup slack rise and fall,
+                                         hold slack rise and fall, late arrival rise and fall,
+                                         slew rise and fall (late).
+``limit P MAXSLEW CAP MAXCAP FO MAXFO``  Every pin with a limit: the slew limit that applies, the
+                                         load on a driver pin and its limit, fanout and its
+                                         limit (``inf`` where none applies).
+``endpoint P KIND``                      A timing endpoint: KIND is ``setup``, ``hold`` or
+                                         ``both``. Its ``pin`` slacks are the endpoint's.
+``end``                                  Last line.
+=======================================  =====================================================
+
+Slacks are OpenSTA's own per-pin figures (the worst path through the pin, or
+the endpoint's own at an endpoint), which already carry exceptions, case
+analysis, multicycle paths and clock latency. The engine never reads an SDC.
+
+Change list
+-----------
+
+The engine writes one list for a round. It starts with a header:
+
+.. code-block:: text
+
+   eco-changes 1
+   design tile_top
+   digest 9c4e...e1
+   round 2
+
+The digest is the design part's: the list applies only to the netlist and
+placement it was made against. Each edit is one or more lines that start
+with its number (``e1``, ``e2``, ...). Locations are a cell's origin in DBU.
+
+=========================================================  ==========================================================
+Line                                                       Edit
+=========================================================  ==========================================================
+``eN size INST MASTER``                                    New master of the same class (size, Vt or both).
+``eN move INST X Y ORIENT``                                A neighbour moved for edit N; listed before its edit.
+``eN buffer NEW MASTER X Y ORIENT NET NEWNET LOAD...``     New buffer: input on NET, output on the new net NEWNET,
+                                                           which takes the listed loads from NET.
+``eN delay NEW MASTER X Y ORIENT NET NEWNET LOAD...``      A delay cell, written as a buffer.
+``eN swap_pins INST PIN PIN``                              Exchange of the nets on two symmetric inputs.
+``end COUNT``                                              Last line: the number of edits.
+=========================================================  ==========================================================
+
+New instances are named ``eco_r<round>_<n>`` and new nets
+``eco_r<round>_<n>_net``, so the same export gives the same list.
+
+Report
+------
+
+The engine's report of what it leaves starts with ``eco-report 1`` and the
+design and round. Each violation left after the pass is one line:
+
+.. code-block:: text
+
+   left KIND SCENARIO OBJECT VALUE LIMIT REASON
+
+KIND is ``slew``, ``cap``, ``fanout``, ``hold`` or ``setup``; SCENARIO is
+``MODE.CORNER``; OBJECT is the pin; VALUE is the slack, slew, load or fanout
+and LIMIT its limit. The reasons are those of the acceptance and room rules
+(doc/engine.rst). The engine's own prediction for each endpoint that an edit
+touched follows as ``predict SCENARIO PIN KIND SLACK`` (KIND ``setup`` or
+``hold``), and the round record compares it with the next extraction. The
+report ends with ``summary`` lines (counts, WNS and TNS per scenario, area
+spent) and ``end``.
+
+Round record
+------------
+
+Every round writes ``round.txt`` beside its database. It starts with
+``eco-round 1`` and gives the input database and its digest, the change
+list, the nets destroyed and routed again after a DRT-1231 stop
+(``drt1231 NET...``), the time of each step (``step NAME SECONDS``),
+predicted and measured slack for each touched endpoint and scenario
+(``slack SCENARIO PIN PREDICTED MEASURED``), edit counts by kind and area
+by region. A replay reads the change list and the ``drt1231`` lines.

@@ -1,0 +1,54 @@
+#!/bin/bash
+# Runs the stock flow for one block stage by stage in RUN_DIR, resuming from what
+# an earlier run left there when the content of every input is the same.
+# usage: scripts/flow.sh RUN_DIR CONFIG_MK CORES [MAKE_VAR=VALUE ...]
+set -euo pipefail
+
+if [ $# -lt 3 ]; then
+    echo "usage: $0 RUN_DIR CONFIG_MK CORES [VAR=VALUE ...]" >&2
+    exit 2
+fi
+run=$1
+config=$(realpath "$2")
+cores=$3
+shift 3
+: "${FLOW_HOME:?FLOW_HOME is not set}"
+
+mkdir -p "$run"
+run=$(realpath "$run")
+
+# content key: the settings as make resolves them for this run, and every file they name
+names=$(sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' "$config" | sort -u)
+settings=$(cd /tmp && make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" "$@" \
+    $(for name in $names; do echo "print-$name"; done))
+key=$(
+    {
+        echo "$settings"
+        for file in $(echo "$settings" | grep -oE '/[^ ]+\.(sv|v|sdc|tcl)' | sort -u); do
+            echo "$file"
+            sha256sum < "$file"
+        done
+        printf '%s\n' "$@"
+        openroad -version 2>/dev/null | head -1
+        yosys -V
+    } | sha256sum | cut -d' ' -f1
+)
+
+if [ -f "$run/inputs.key" ] && [ "$(cat "$run/inputs.key")" = "$key" ]; then
+    # a new checkout is newer than every result, so make the results young again in their own order
+    find "$run" -path "$run/inputs.key" -prune -o -type f -printf '%T@ %p\n' | sort -n | cut -d' ' -f2- |
+        while read -r file; do touch "$file"; done
+    echo "flow: resuming in $run"
+else
+    rm -rf "$run/results" "$run/logs" "$run/reports" "$run/objects"
+    echo "$key" > "$run/inputs.key"
+    echo "flow: fresh run in $run"
+fi
+
+for stage in synth floorplan place cts route finish; do
+    start=$(date +%s)
+    make -C "$run" -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" WORK_HOME="$run" \
+        FLOW_VARIANT=base NUM_CORES="$cores" "$@" "$stage"
+    echo "$stage $(( $(date +%s) - start ))" >> "$run/stage_seconds.txt"
+done
+echo "flow: done in $run"

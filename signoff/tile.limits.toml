@@ -1,0 +1,23 @@
+kind = "block"
+kit = "asap7"
+cells = 45000
+
+[timing]
+max_delay_ns = 0.8
+
+[[timing.clock]]
+name = "cclk"
+period_ns = 0.8
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.clock]]
+name = "bclk"
+period_ns = 1.2
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
