@@ -1,6 +1,5 @@
 kind = "block"
 kit = "asap7"
-cells = 45000
 
 [timing]
 max_delay_ns = 0.8

@@ -1,5 +1,6 @@
 include = "signoff/tile.limits.toml"
 design = "tests/cases/tile/design.json"
+cells = 45000
 
 [vars]
 run = "build/tile/full"

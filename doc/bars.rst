@@ -1,0 +1,137 @@
+Bars
+====
+
+A run is judged on the kept round's database after sign-off has extracted
+it afresh, by tools that share no code with the engine. ``signoff run
+CONFIG --only CHECKS`` runs the sign-off checks named below. The project
+script ``scripts/scenario_report.sh`` reads sign-off's parasitics into a
+fresh OpenSTA session for each mode and corner of the block configuration
+and writes setup WNS and TNS, hold WNS and TNS and the counts of setup,
+hold, max slew, max capacitance and max fanout violations, one line for each
+scenario. It is the only source of per-scenario TNS, which sign-off does not
+give. Each bar applies in every mode.
+
+Start and baseline
+------------------
+
+The start is the routed database that the stock flow gives with its own
+repair steps on, at the recorded period, with its sources, settings and
+database frozen. Its figures are recorded before the tool is run on it, by
+the same checks and script as the result.
+
+The baseline is the start taken through the same apply, reroute and
+extraction with an empty change list (``eco_run -baseline``, run beside
+round 1). The router moves unedited nets, so the baseline shows what the
+reroute alone does. Setup TNS, WNS and area are compared with the start.
+The other violation counts are compared with the baseline.
+
+The bars
+--------
+
+===========================================  ==========  ======================================================
+Bar                                          Against     Measured by
+===========================================  ==========  ======================================================
+Max slew and max capacitance violations are  none        The ``electrical`` check, and the slew and capacitance
+zero, apart from listed cases, at every                  counts of the scenario report.
+corner.
+Hold violations are zero, apart from listed  none        Hold WNS and count in the scenario report, and the
+cases, at every corner.                                  hold items of the ``slack`` check.
+Setup TNS at the slow corner is at most      start       Setup TNS and WNS at the slow corner in the scenario
+half of the start's, and WNS there is no                 report.
+worse.
+Standard-cell area is at most 3% above the   start       The ``cell_area_um2`` figure of the ``placement``
+start's.                                                 check.
+Other violation counts are no worse.         baseline    The other counts of the scenario report (setup at the
+                                                         fast corner, fanout), the recovery, removal and
+                                                         pulse-width items of the ``slack`` check, and the
+                                                         ``router_violations`` figure.
+Placement is legal.                          none        The ``placement`` check.
+No new DRC or routing violation.             baseline    The ``routing`` check (the router's rules run afresh,
+                                                         opens and shorts).
+Logic is equal to the synthesized netlist.   none        The ``equiv`` check, and the ``frozen`` check set to
+                                                         keep logic, ports and the clock tree of the start,
+                                                         which allows only sizes, buffers and swaps of like
+                                                         pins.
+The decision pass (export and engine,        none        The step times in each round record on the full tile,
+without the reroute) takes under 15 minutes              for each round and for the final decision pass.
+on the tile.
+===========================================  ==========  ======================================================
+
+The ``electrical`` and ``slack`` checks belong to the ``timing`` group,
+which also holds the ``sdc`` check (the 5% derates, early and late) and the
+``corners`` check (a slow corner with maximum RC and a fast one with minimum
+RC). So ``--only timing,placement,routing,equiv,frozen`` covers all bars but
+TNS and the decision time.
+
+A listed case is a violation left in the final report with one of the
+reasons ``no_site``, ``no_tracks``, ``area_budget``, ``dont_touch``,
+``macro_limited``, ``setup_guard`` or ``best_size``. A violation left as
+``fixable`` is not a listed case, and its bar is missed.
+
+The ``slack`` check fails while any setup endpoint stays negative, which
+the setup bar allows, so the setup bar is read from the scenario report.
+The setup endpoints left negative, and the listed cases, stand in
+sign-off's pending list with their reasons.
+
+Hold area on the tile
+---------------------
+
+The low-speed mode puts the core on the bus clock through the clock mux,
+so the crossings from bus to core become synchronous paths. The core's
+branch of the clock passes the mux and the larger core tree, so it reaches
+the core registers later than the bus branch reaches the FIFO storage, and
+the bus-to-core endpoints miss hold at the fast corner by about that skew.
+They are the core-side request register (49 bits) and the first stages of
+the pointer synchronizers, about 56 endpoints. The budget below is sized
+for 64. The miss is taken as 150 ps, the figure of the design review (R9),
+until the start database gives the measured one.
+
+The delays are the kit's Liberty tables for the RVT cells, the slowest Vt
+at the fast corner, read at an input slew of 20 ps and a load of 1.44 fF
+(one HB4xp67 input and a short wire). The fast-corner figures are from
+``asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz`` and the slow-corner figures
+from ``asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz``, both from the
+``cell_rise`` and ``cell_fall`` tables (template ``delay_template_7x7_x1``,
+index_1 = 20, index_2 = 1.44). Hold gains the smaller of the rise and fall
+delay, less the 5% early derate. Setup pays the larger, plus the 5% late
+derate.
+
+==============  ==========  ===========  ============  ============  ==========
+Cell (RVT)      Area, um2   FF rise/     Hold gain,    Hold per      SS late
+                            fall, ps     ps            area, ps/um2  cost, ps
+==============  ==========  ===========  ============  ============  ==========
+BUFx2           0.0729      17.1 / 18.2  16.3          223           34.6
+HB1xp67         0.05832     20.4 / 21.2  19.4          332           41.8
+HB2xp67         0.0729      28.4 / 30.9  27.0          371           64.4
+HB3xp67         0.08748     36.5 / 41.0  34.6          396           89.7
+HB4xp67         0.10206     45.1 / 52.3  42.8          420           117.2
+==============  ==========  ===========  ============  ============  ==========
+
+Each endpoint needs 150 + 5 = 155 ps with the ASAP7 hold margin. Four
+HB4xp67 give 4 x 42.8 = 171 ps in 4 x 0.10206 = 0.408 um2, so the bank of 64
+needs 64 x 0.408 = 26.1 um2. BUFx2 alone would need ten cells an endpoint
+(0.729 um2), 46.7 um2 for the bank, and more cells than one chain may hold.
+
+The tile has about 5,000 um2 of standard cells, so the allowance is
+0.03 x 5,000 = 150 um2, of which round 1 may spend 150 - 0.005 x 5,000 =
+125 um2. The bank takes 21% of that, and leaves 99 um2 in round 1 and 25 um2
+more from round 2 for setup and electrical edits. The smallest region is
+50 rows of 0.27 um, 13.5 um a side, or 182 um2 of sites. At 65% utilization
+its budget is min(0.5 x 35%, 85% - 65%) x 182 = 31.9 um2, so the whole bank
+fits in the budget of one region, and the reach window of an endpoint
+touches up to four.
+
+Area is not the limit for this bank. Setup room in the main mode is. There
+the same pins lie on the bus-to-core crossing, which the tile's constraints
+bound at 500 ps without clock latency. The chain of four cells with the
+least setup cost that gives 155 ps is three HB4xp67 and one HB2xp67, which
+costs 3 x 117.2 + 64.4 = 416 ps at the slow corner. It fits only where the
+path's own slow-corner delay (clock to output, read mux, wire and the register's
+setup time) is under 500 - 5 - 416 = 79 ps. The clock-to-output of an RVT
+DFFHQNx1 alone is 82 ps there (``cell_rise`` of
+``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` at 20 ps and 1.44 fF), so a miss
+of 150 ps cannot be cleared on these pins within the crossing bound, and
+such endpoints are left with ``setup_guard``. The skew of the full tile and
+the slow-corner delay of these paths must be read from the start database
+before the tool is tuned. Each ps of setup room that such a path leaves
+buys between 0.37 ps (HB4xp67) and 0.47 ps (BUFx2) of hold.

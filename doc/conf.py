@@ -1,0 +1,3 @@
+project = "Post-route timing ECO tool"
+master_doc = "index"
+exclude_patterns = ["_build"]

@@ -1,0 +1,265 @@
+Engine
+======
+
+The engine reads one export folder and decides the edits of a round over
+all scenarios together. It runs no full timing analysis. It starts from
+OpenSTA's per-pin slacks in the timing files and applies to them the change
+that its own delay model predicts for each edit. Slacks therefore keep the
+exceptions, case analysis, multicycle paths and clock latency that OpenSTA
+gave them, and the engine never reads an SDC. Edits are judged one at a
+time against the timing left by the edits before them, in all scenarios,
+and are placed through the room rules below before they are written.
+
+Data model
+----------
+
+===================  ===========================================================
+Part                 Contents
+===================  ===========================================================
+Library              Liberty cells of each corner, plain or gzip: pins and
+                     their direction, capacitance, max_transition,
+                     max_capacitance and function, timing arcs with NLDM delay
+                     and transition tables, ff and latch groups, and area.
+                     Units are converted to ps and fF.
+Classes              Cells with the same input and output pin names and the
+                     same output functions. For registers and latches the key
+                     also holds the whole sequential group (clocked_on,
+                     next_state, clear, preset, enable, data_in,
+                     clear_preset_var) and the timing types of the clock
+                     arcs, so a rising-edge and a falling-edge flop, or a
+                     high and a low latch, are in separate classes.
+Vt groups            Taken from the ``vt`` setting's name patterns, slowest
+                     first. A class member of the same footprint (master
+                     width and height) in another Vt group is a Vt swap. The
+                     other members are sizes.
+Symmetric inputs     Two inputs of a cell whose exchange leaves the truth
+                     table of each output unchanged.
+Netlist              Instances, pins, nets and ports of the design part, with
+                     their flags. Tap, filler, decap and tie cells are marked
+                     physical.
+Parasitics           For each corner, from SPEF: the total wire capacitance of
+                     each net, with coupling capacitance counted to ground,
+                     and the Elmore delay of the RC tree from the driver to
+                     each sink. A net with no ``*D_NET`` gets a lumped
+                     estimate from its pin positions and the ``wire_res`` and
+                     ``wire_cap`` settings.
+Scenarios            For each mode and corner: setup and hold slack, late
+                     arrival and slew (rise and fall) at each pin of a
+                     signal net, the limits that apply, the endpoints, the
+                     clock periods and the corner's role.
+Site map             Rows and sites of the core. A site is taken by a placed
+                     cell, or blocked by a macro, its halo, a hard placement
+                     blockage or a pin-access keep-out. Fillers and decaps
+                     count as free.
+Routing map          For each global-routing cell and layer, the track
+                     capacity and the tracks that routed wires use.
+Regions              Square regions of side max(core's shorter side / 8,
+                     ``region_rows`` row heights), the last row and column of
+                     regions taking the remainder. Each has a budget of added
+                     cell area (below).
+Dont-touch           Clock nets (traced from each clock source port through
+                     buffers, inverters, clock gates and the clock mux to the
+                     clock pins of registers and macros), nets on a macro
+                     pin, supply nets, and cells and nets marked dont_touch
+                     in the database. A cell with a pin on a dont-touch net
+                     is dont-touch as well.
+===================  ===========================================================
+
+Timing
+------
+
+Cell delays and output slews come from the NLDM tables by bilinear lookup,
+with the index order of each table's template and a load of the pin
+capacitances plus the net's wire capacitance. Wire delay is the Elmore delay
+to the sink.
+
+For an edit, the engine computes in each scenario the change of late and
+early delay at the output of each stage that the edit touches: the cell
+itself, its driver (whose load changes), moved cells and new cells. The
+change is the model's delay after the edit less its delay before, so only
+the predicted difference reaches the exported slacks, not the model's
+absolute error. The change is carried through combinational arcs and stops
+at register and macro pins:
+
+* A later late arrival (d > 0) at pin p sets the setup slack of each pin q
+  in the fan-out and fan-in cones of p to min(S(q), S(p) - d). The fan-in
+  cone is included because the worst path through a pin upstream may run
+  through p.
+* An earlier late arrival (d < 0) at p raises the setup slack by -d only on
+  the pins whose setup slack is within 0.5 ps of S(p), because only their
+  worst path is known to run through p. Other pins keep their slack.
+* Early arrivals act on hold slack with the opposite sign. More early delay
+  at p raises the hold slack of the pins whose hold slack is within 0.5 ps of
+  that of p, and lowers none. Less early delay lowers hold slack through both
+  cones as above.
+
+Gains are credited narrowly and losses widely, so the prediction errs on
+the safe side. The slacks are updated after each accepted edit, before the
+next edit is judged, so two edits cannot spend the same slack. Edits whose
+cones and driver nets do not overlap can be evaluated side by side
+(``-threads``) and committed together. The predicted slack of each touched
+endpoint is written to the report (``predict`` lines), and the round record
+sets it beside the measured slack after the reroute.
+
+Selection
+---------
+
+A pass works on these violations, in any scenario:
+
+==============  ==============================================================
+Kind            Selected when
+==============  ==============================================================
+Slew            The pin's slew exceeds its limit less ``margin_slew`` of it.
+Capacitance     The driver's load exceeds its limit less ``margin_cap`` of it.
+Fanout          The driver's fanout exceeds its limit.
+Hold            The endpoint's hold slack is below ``margin_hold``, at slow
+                and fast corners alike.
+Setup           The endpoint's setup slack is negative at the slow corner of
+                any mode.
+==============  ==============================================================
+
+Hold is selected at the slow corners too because sign-off judges hold at
+all corners, and a pin close to its limit is selected because the reroute
+moves slews, loads and slacks by the noise that the margins stand for.
+
+Acceptance
+----------
+
+An edit is accepted only if it meets these rules in every scenario (all
+modes, at slow and fast corners):
+
+1. No pin gets a new or worse slew, capacitance or fanout violation. The
+   limits of new or changed nets are shrunk by ``margin_slew`` and
+   ``margin_cap`` for this test.
+2. Each endpoint's new setup and hold slack is at least the smaller of its
+   slack just before this edit and the margin.
+3. The worst setup endpoint and the worst hold endpoint of each mode get no
+   worse than they were just before this edit.
+4. The edit improves what it was chosen for by more than ``min_gain``.
+
+Rule 2 compares with the slack just before the edit, not at the start of
+the round, so a later pass cannot undo a fix that an earlier edit of the
+same round made. A slack below the margin cannot get worse, and one above
+the margin cannot fall below it. This is what keeps a hold fix at the fast corner
+from eating setup at the slow one, a setup fix from making hold misses in
+the other mode, and the last electrical pass from undoing either.
+
+The setup and hold margins are absolute and set per kit (``margin_setup``
+and ``margin_hold``, 5 ps on ASAP7 and 20 ps on IHP SG13G2). When the
+export carries ``noise_setup`` or ``noise_hold``, the margin is raised to
+that measured reroute noise. A fix aims at the margin, not at zero.
+
+Passes
+------
+
+The passes run in this order, and each takes the worst violation first.
+
+1. Electrical. Max capacitance, max slew and fanout. The driver is upsized
+   within its class. Where that does not help, the sinks are split and a new
+   buffer, placed near the centroid of the far group, drives that group.
+2. Setup. Endpoints with negative slack at the slow corner of any mode. The
+   worst path is walked back from the endpoint by the per-pin setup slacks,
+   taking at each stage the input pin with the worst slack. On each stage the
+   engine tries, cheapest first, a pin swap onto a faster symmetric input, a
+   faster Vt of the same footprint, an upsize, a downsize of an off-path load
+   on the stage's output net, and a shield buffer that takes the non-critical
+   sinks off the net. This is the greedy resizing, buffering and pin
+   permutation of "Layout-driven Logic Optimization", Sections 4.3.1, 4.3.2
+   and 4.3.5. The pass stops when no edit helps, or when the TNS of each slow
+   scenario is at most half of its value at the start of the round with the
+   setup margin to spare.
+3. Hold. Endpoints below the hold margin in any scenario. The hold path is
+   walked back by the per-pin hold slacks, and the delay goes at the pin
+   where all scenarios have setup room for it, that is where S_setup(p)
+   less the added late delay is at least ``margin_setup`` at slow and fast
+   corners alike. Delay cells of the ``delay_cells`` setting are tried first,
+   densest first, then buffers, in chains of up to four cells. The new cell
+   drives only the failing sinks. Where the sink's net is dont-touch (a macro
+   input), the delay goes one stage upstream. Where no pin has room, a slower
+   Vt or a smaller size on the hold path is tried.
+4. Electrical again, on the new cells and their nets.
+
+Area
+----
+
+The area allowance is counted against the start database, across all rounds:
+
+   allowance = ``area_allowance`` x ``start_area`` - ``spent_area``
+
+In round 1, ``area_reserve`` x ``start_area`` is held back from it. From
+round 2 on, nothing is held back.
+
+Before the setup pass the engine estimates the area that hold needs, as the
+sum over the selected hold endpoints of the delay needed divided by the
+delay per area of the densest delay cell. That area is reserved in each
+region and for the block, so setup and electrical edits cannot spend it.
+
+Room for an edit
+----------------
+
+A new cell goes on the nearest free legal sites to its ideal point (the
+centroid of its loads for a buffer, the pin for a delay cell). The search
+runs outward row by row up to ``reach_rows`` row heights above and below and
+the same distance to each side. The nearest site is taken by Manhattan
+distance, ties going to the lower y and then the lower x. A legal place is
+whole contiguous free sites in one row, on the site grid, inside the core
+and the row, and clear of macros, halos, hard blockages and pin-access
+keep-outs. The cell's orientation follows the row.
+
+The region at that place must have budget left and the block allowance must
+cover the cell's area, or the next site is tried. A region's budget is
+``region_share`` of its free area at the start, capped so that its
+utilization does not pass ``region_util``.
+
+A grown cell takes free sites to its right, its left or both. Otherwise up
+to ``max_moves`` neighbours in its row (four by default) are shifted by at
+most the growth. Only a movable cell may be shifted: one that is not
+dont-touch, has no pin on a dont-touch net, is not fixed and is not a macro,
+tap or tie cell. A cell with a pin on a dont-touch net is never moved or
+resized. The one exception is a register, which may take a Vt swap of the
+same footprint whose clock pin capacitance is within 1% of the old one,
+since that leaves the clock net and its wires as they are.
+
+The new wires of an edit are checked on an L-shaped route between
+consecutive points (driver, new cell, sinks). Each global-routing cell on
+the horizontal leg needs a spare track (capacity less usage at least one) on
+some horizontal layer at or above the lowest signal layer, and likewise for
+the vertical leg. Each net of a new, grown or moved cell is checked this
+way, joins the reroute set and belongs to the edit's timing window. An
+accepted edit takes its sites, area and tracks from the maps before the
+next edit is judged.
+
+Reasons for what is left
+------------------------
+
+Each violation that the engine leaves is written to the report (``left``
+lines, Data formats, section Report) with one of these reasons:
+
+=================  =============================================================
+Reason             Meaning
+=================  =============================================================
+``no_site``        No legal site within reach.
+``no_tracks``      No spare track on the route of a new or moved net.
+``area_budget``    Sites were free, but the region's budget or the block's
+                   allowance was spent.
+``dont_touch``     The only cells or nets that could change, or the only
+                   neighbours in the way, are dont-touch.
+``macro_limited``  The path starts or ends at a macro pin and every cell on
+                   it is already at its best.
+``setup_guard``    Every hold fix found would break setup in some scenario,
+                   or the reverse.
+``best_size``      Driver and buffering are at their limits and the
+                   violation stays.
+``fixable``        An edit exists but was not applied, because of
+                   ``-decide_only`` or because the pass ended.
+``tns_met``        A setup endpoint left negative after the TNS target of
+                   its slow scenario was met with margin.
+=================  =============================================================
+
+Input checks
+------------
+
+The engine refuses its input, with exit status 2 and no output file, for a
+record it does not know, a record with the wrong number of fields, a timing
+file whose digest differs from the design part's, a missing Liberty file,
+corner or cell, and any missing file.

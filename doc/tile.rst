@@ -1,0 +1,300 @@
+Compute tile
+============
+
+The compute tile is a multiply-accumulate array fed from weight and
+activation SRAMs. A bus port on the bus clock writes the SRAMs, starts passes
+and reads results. The core runs on its own clock and is joined to the bus
+port by two asynchronous FIFOs. In a pass every activation bank is multiplied
+with every weight lane, word by word, into one accumulator per bank and lane
+pair. The top module is ``tile_top`` and the RTL is in ``tests/cases/tile/rtl``.
+
+Parameters
+----------
+
+========== ======= ====================================================
+Parameter  Default Meaning
+========== ======= ====================================================
+LANES      8       Weight SRAMs, one per output lane (1 to 16)
+ACT_BANKS  4       Activation SRAMs (1 to 16)
+TAPS       4       int8 multipliers per dot unit (1, 2 or 4)
+ACC_W      24      Accumulator width in bits (at most 32)
+REQ_DEPTH  8       Request FIFO depth (power of two, at least 2)
+RSP_DEPTH  4       Response FIFO depth (power of two, at least 2)
+========== ======= ====================================================
+
+The tile holds LANES + ACT_BANKS SRAMs and LANES x ACT_BANKS dot units. A
+32-bit SRAM word holds four int8 values, and a dot unit takes it in 4/TAPS
+beats. The full tile has 12 SRAMs and 32 dot units. The reduced
+configuration used in CI sets LANES and ACT_BANKS to 1 and TAPS to 1 or 2.
+
+Units
+-----
+
+=================== ========== ===================================================
+Unit                Clock      Contents
+=================== ========== ===================================================
+Clock mux                      ``tile_clkmux``, selects the core clock
+Reset synchronizers own clock  ``tile_reset_sync``, two flops each
+Request FIFO        bclk, core ``tile_async_fifo``, 49-bit entries
+Response FIFO       core, bclk ``tile_async_fifo``, 32-bit entries
+Command decoder     core       Takes requests in order and issues SRAM accesses
+Pass sequencer      core       Steps through the words and beats of a pass
+SRAMs               core       ``fakeram7_256x32``, 256 words of 32 bits each
+Dot units           core       TAPS multipliers, an adder tree, an accumulator
+=================== ========== ===================================================
+
+Instance names after flattening include ``clock_mux``,
+``core.weight_ram[l].sram``, ``core.act_ram[a].sram``, ``request_fifo``,
+``response_fifo``, ``bus_link_reset``, ``core_reset`` and ``core_link_reset``.
+
+Clocks and modes
+----------------
+
+======== =================================================================
+Clock    Use
+======== =================================================================
+cclk     Core clock in the functional mode
+bclk     Bus port, write side of the request FIFO, read side of the
+         response FIFO
+core_clk Output of the clock mux (``lowspeed ? bclk : cclk``), clocks the
+         core and the core side of both FIFOs
+======== =================================================================
+
+In the functional mode (``lowspeed`` low) the core runs on cclk, which is
+normally faster than bclk, and the two clocks are asynchronous. In the
+low-speed mode (``lowspeed`` high) the core runs on bclk through the mux. The
+FIFO crossings then become synchronous paths with setup and hold checks. The
+49 bits of the request FIFO output register (``request_fifo.read_data``) are
+fed from bclk storage flops through the read mux, so they are the bus-to-core
+endpoints that limit hold in this mode. The mux is written as a plain
+assignment and is mapped to a cell by synthesis.
+
+``lowspeed`` is static. It may change only while both resets are asserted.
+
+Ports
+-----
+
+============= === ===== ====== ==========================================
+Port          Dir Width Domain Meaning
+============= === ===== ====== ==========================================
+cclk          in  1            Core clock
+bclk          in  1            Bus clock
+crst_n        in  1     async  Core reset, active low
+brst_n        in  1     async  Bus reset, active low
+lowspeed      in  1     static 1 puts the core on bclk
+bus_req_valid in  1     bclk   Request valid
+bus_req_ready out 1     bclk   Request accepted when valid and ready
+bus_req_write in  1     bclk   1 write, 0 read
+bus_req_addr  in  16    bclk   Word address
+bus_req_wdata in  32    bclk   Write data
+bus_rsp_valid out 1     bclk   Read data valid
+bus_rsp_ready in  1     bclk   Read data taken
+bus_rsp_data  out 32    bclk   Read data
+============= === ===== ====== ==========================================
+
+Bus transfers
+-------------
+
+A request is accepted on a rising edge of bclk where ``bus_req_valid`` and
+``bus_req_ready`` are both high. ``bus_req_ready`` is low while the request
+FIFO is full. A write gets no response. Every read gets exactly one response,
+and responses come back in request order. A response is held on
+``bus_rsp_data`` with ``bus_rsp_valid`` high until a rising edge of bclk where
+``bus_rsp_ready`` is high. ``bus_rsp_valid`` and ``bus_rsp_data`` come
+straight from registers.
+
+Requests are carried out in order. A write followed by a read of the same
+address returns the written value.
+
+Address map
+-----------
+
+Addresses are word addresses.
+
+=============== ================== ====== =====================================
+Address         Target             Access Fields
+=============== ================== ====== =====================================
+0x0000..0x0FFF  Weight SRAM        R/W    addr[11:8] lane, addr[7:0] word
+0x1000..0x1FFF  Activation SRAM    R/W    addr[11:8] bank, addr[7:0] word
+0x2000          Control and status R/W    See below
+0x3000 + n      Accumulator        R      n = a x LANES + l
+=============== ================== ====== =====================================
+
+A lane at or above LANES, a bank at or above ACT_BANKS, an accumulator index
+at or above LANES x ACT_BANKS and every other address are out of range. Reads
+of them return 0 and writes to them are dropped, as are writes to the
+accumulators. Accumulator reads return the value sign-extended to 32 bits.
+
+Control and status
+------------------
+
+===== ====== ========== =====================================================
+Bits  Access Name       Meaning
+===== ====== ========== =====================================================
+31    W      clear      The pass starts its accumulators from 0
+7:0   W      last       Number of words in the pass, minus one
+0     R      busy       A pass is running or its pipeline is not yet empty
+===== ====== ========== =====================================================
+
+A write to 0x2000 starts a pass over words 0 to ``last``. While the tile is
+busy the command decoder stalls every request except a status read, which is
+answered. A status read still waits for room in the response FIFO, so busy
+is sampled when the decoder takes the read. A request that follows a start
+therefore sees the results of the whole pass.
+
+Pass
+----
+
+For every word i from 0 to ``last`` and every bank a and lane l,
+
+.. math::
+
+   acc_{a,l} \leftarrow acc_{a,l} + \sum_{k=0}^{3}
+   \mathrm{int8}(act_a[i]_k) \cdot \mathrm{int8}(w_l[i]_k)
+
+where byte k of a word is bits 8k+7 to 8k. Products and sums are signed, and
+the accumulator wraps at ACC_W bits. With clear set the first word adds to 0
+instead of the old value.
+
+All SRAMs are read at the same address in every beat of a pass. Beat b uses
+bytes TAPS x b to TAPS x b + TAPS - 1. The pipeline has five stages:
+
+===== ===================================================================
+Cycle Step
+===== ===================================================================
+0     The sequencer loads the SRAM address and chip enables
+1     The SRAMs are clocked
+2     SRAM read data is registered (``ram_word``)
+3     Beat bytes are selected and the products registered (``product``)
+4     Products are summed in a balanced tree and accumulated (``acc``)
+===== ===================================================================
+
+A pass keeps the tile busy for (last + 1) x 4 / TAPS cycles of the sequencer
+and 4 more cycles while the pipeline empties.
+
+Bus reads of SRAMs use the same SRAM port and ``ram_word`` registers. A read
+taken by the decoder in cycle t is written into the response FIFO at the end
+of cycle t + 3. Reads of accumulators, status and out-of-range addresses go
+through the same three stages so that responses stay in order. The decoder
+issues a read only while the response FIFO, counted from its synchronized
+read pointer, has room for it and for every read already in the three
+stages.
+
+Clock domain crossings
+----------------------
+
+======== ========== ===== ===== ============== =========================
+FIFO     Direction  Width Depth Storage clock  Output register
+======== ========== ===== ===== ============== =========================
+Request  bclk->core 49    8     bclk           ``request_fifo.read_data``
+Response core->bclk 32    4     core_clk       ``response_fifo.read_data``
+======== ========== ===== ===== ============== =========================
+
+A request entry is ``{write, addr[15:0], wdata[31:0]}``. Both FIFOs have the
+same structure. The storage is a set of flops written in the write clock
+domain. Each side keeps a binary and a Gray pointer one bit wider than the
+address, and the Gray pointer of each side is passed to the other through two
+flops (``write_gray_meta``, ``write_gray_sync`` and ``read_gray_meta``,
+``read_gray_sync``). The read side takes a word only when the synchronized
+write pointer shows it was written, so every storage word is stable for at
+least two read clock edges before the read mux selects it into the output
+register. The write side is full when it is a whole FIFO depth ahead of the
+synchronized read pointer. Both flags are conservative, because the pointers
+they compare against are late.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a two-flop
+synchronizer in the clock that it resets.
+
+=================== ======== ====================== ==========================
+Synchronizer        Clock    Asserted by            Resets
+=================== ======== ====================== ==========================
+``core_reset``      core_clk crst_n                 Sequencer, SRAM enables,
+                                                    pass pipeline, clear flag
+``core_link_reset`` core_clk crst_n or brst_n       Core side of both FIFOs,
+                                                    decoder read pipeline
+``bus_link_reset``  bclk     crst_n or brst_n       Bus side of both FIFOs
+=================== ======== ====================== ==========================
+
+Each side of the link is thus reset while either domain is in reset, and
+both FIFOs are flushed together.
+
+=================== =====================================================
+Reset alone         Effect
+=================== =====================================================
+crst_n              Aborts a pass, clears every accumulator, resets the
+                    control state and flushes both FIFOs. Pending read
+                    responses are dropped. SRAM contents are kept.
+brst_n              Flushes both FIFOs and drops responses in flight. A
+                    pass in progress in the core goes on to its end.
+=================== =====================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``bus_req_ready`` is low while either reset is asserted and until
+``bus_link_reset`` releases, and ``bus_rsp_valid`` is low over the same time.
+After both reset pins are high, a request held valid is accepted on the third
+rising edge of bclk.
+
+Requests still in the request FIFO when a reset asserts are dropped. Under a
+bus reset alone, every command that the core has already taken is carried
+out. A core reset can also drop the last SRAM write taken, because it clears
+the SRAM enables before that write's SRAM cycle.
+
+The accumulators have no reset. After crst_n the core holds the request FIFO
+not ready for one core cycle while it writes 0 into every accumulator.
+
+Control registers, FIFO pointers, synchronizers and valid bits have an
+asynchronous reset. Datapath registers have none: FIFO storage and output
+data, the SRAM address and write data, ``ram_word``, ``product``, ``acc`` and
+the data carried beside the pipeline valid bits.
+
+SRAM model
+----------
+
+The SRAM is the ASAP7 kit's ``fakeram7_256x32`` macro, a black box in
+synthesis. Simulation uses ``tests/cases/tile/model/fakeram7_256x32.sv``.
+On a rising clock edge with ``ce_in`` high, the model writes ``wd_in`` to
+``addr_in`` if ``we_in`` is high, and ``rd_out`` takes the old word at
+``addr_in``. With ``ce_in`` low, ``rd_out`` holds. The kit's own behavioural
+model is not used, because it ORs written data into the word and returns
+unknown data while ``ce_in`` is low.
+
+Testbench
+---------
+
+``tests/cases/tile/tb/tile_tb.sv`` (top ``tile_tb``) instantiates
+``tile_top`` with its defaults and checks every response against a reference
+model of the SRAMs, the accumulators and the read stream. The core clock
+period is ``+period_ns`` (default 0.7 ns) and the bclk period is 12/7 of it. A run
+is selected with ``+test=NAME``, ``+seed=N`` changes the random traffic and
+``+limit_ns`` sets the watchdog (default 400 us). The last line is
+``BENCH PASS``, or ``BENCH FAIL`` followed by an error.
+
+When a reset interrupts traffic, the model allows any prefix of the commands
+accepted since the last response. A word written in that window may hold any
+of its written values, and the testbench reads it back before relying on it.
+
+=================== ========================================================
+Run                 Traffic
+=================== ========================================================
+func                Random traffic in the functional mode, a full 256-word
+                    pass and accumulator wrap. Prints ``FIGURE cycles N``,
+                    the bus cycles of the random traffic phase.
+lowspeed            The same traffic in the low-speed mode
+bus_reset           Bus reset during a running pass, with a read held valid
+                    through the reset
+core_reset          Core reset during a running pass, with a read held
+                    valid through the reset
+bus_reset_traffic   Four bus resets in random traffic with response stalls
+core_reset_traffic  Four core resets in random traffic with response stalls
+lowspeed_resets     One bus and one core reset in traffic, low-speed mode
+backpressure        ``bus_rsp_ready`` low for stretches of up to 300 cycles
+stalls              Random gaps in requests and short response stalls
+=================== ========================================================
+
+In every run the testbench checks at each bclk edge that neither
+``bus_req_ready`` nor ``bus_rsp_valid`` is high while a reset pin is low, and
+that a request held valid through a reset is accepted by the third bclk edge
+after release.

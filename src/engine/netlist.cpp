@@ -1,0 +1,405 @@
+#include "netlist.h"
+
+#include <algorithm>
+
+#include "input.h"
+
+namespace eco {
+
+double Settings::number(const std::string& key, double fallback) const {
+  auto found = values_.find(key);
+  if (found == values_.end() || found->second.empty())
+    return fallback;
+  double value = 0;
+  if (!parseDouble(found->second[0], value))
+    return fallback;
+  return value;
+}
+
+std::vector<std::string> Settings::list(const std::string& key) const {
+  auto found = values_.find(key);
+  return found == values_.end() ? std::vector<std::string>() : found->second;
+}
+
+std::string Design::pinName(int pin) const {
+  const Pin& entry = pins[size_t(pin)];
+  if (entry.instance < 0)
+    return "/" + entry.name;
+  return instances[size_t(entry.instance)].name + "/" + entry.name;
+}
+
+int Design::findPin(std::string_view fullName) const {
+  auto found = pinIndex.find(std::string(fullName));
+  return found == pinIndex.end() ? -1 : found->second;
+}
+
+int Design::findInstance(const std::string& instance) const {
+  auto found = instanceIndex.find(instance);
+  return found == instanceIndex.end() ? -1 : found->second;
+}
+
+int Design::findNet(const std::string& net) const {
+  auto found = netIndex.find(net);
+  return found == netIndex.end() ? -1 : found->second;
+}
+
+int Design::addInstance(const std::string& instance, int master, long x, long y, const std::string& orient) {
+  Instance entry;
+  entry.name = instance;
+  entry.master = master;
+  entry.x = x;
+  entry.y = y;
+  entry.orient = orient;
+  entry.status = "placed";
+  instances.push_back(entry);
+  int index = int(instances.size()) - 1;
+  instanceIndex[instance] = index;
+  return index;
+}
+
+int Design::addNet(const std::string& net) {
+  Net entry;
+  entry.name = net;
+  nets.push_back(entry);
+  int index = int(nets.size()) - 1;
+  netIndex[net] = index;
+  return index;
+}
+
+int Design::addPin(int instance, const std::string& pin, int net) {
+  Pin entry;
+  entry.instance = instance;
+  entry.name = pin;
+  entry.net = net;
+  pins.push_back(entry);
+  int index = int(pins.size()) - 1;
+  if (instance >= 0)
+    instances[size_t(instance)].pins.push_back(index);
+  if (net >= 0)
+    nets[size_t(net)].pins.push_back(index);
+  pinIndex[pinName(index)] = index;
+  return index;
+}
+
+void Design::moveLoad(int pin, int net) {
+  int old = pins[size_t(pin)].net;
+  if (old >= 0) {
+    auto& list = nets[size_t(old)].pins;
+    list.erase(std::remove(list.begin(), list.end(), pin), list.end());
+  }
+  pins[size_t(pin)].net = net;
+  if (net >= 0)
+    nets[size_t(net)].pins.push_back(pin);
+}
+
+void Design::setDriver(int net) {
+  Net& entry = nets[size_t(net)];
+  entry.driver = -1;
+  for (int pin : entry.pins)
+    if (pins[size_t(pin)].drives) {
+      entry.driver = pin;
+      break;
+    }
+}
+
+void Design::pinPosition(int pin, long& x, long& y) const {
+  const Pin& entry = pins[size_t(pin)];
+  if (entry.instance >= 0) {
+    const Instance& instance = instances[size_t(entry.instance)];
+    const Master& master = masters[size_t(instance.master)];
+    x = instance.x + master.width / 2;
+    y = instance.y + master.height / 2;
+    return;
+  }
+  // ports have no location in the export, so take the core edge nearest the net's cells
+  long sumX = 0, sumY = 0, count = 0;
+  if (entry.net >= 0)
+    for (int other : nets[size_t(entry.net)].pins) {
+      const Pin& peer = pins[size_t(other)];
+      if (peer.instance < 0)
+        continue;
+      const Instance& instance = instances[size_t(peer.instance)];
+      sumX += instance.x;
+      sumY += instance.y;
+      ++count;
+    }
+  if (count == 0) {
+    x = (core.x0 + core.x1) / 2;
+    y = (core.y0 + core.y1) / 2;
+    return;
+  }
+  x = sumX / count;
+  y = sumY / count;
+  long toLeft = x - die.x0, toRight = die.x1 - x, toBottom = y - die.y0, toTop = die.y1 - y;
+  long nearest = std::min(std::min(toLeft, toRight), std::min(toBottom, toTop));
+  if (nearest == toLeft)
+    x = die.x0;
+  else if (nearest == toRight)
+    x = die.x1;
+  else if (nearest == toBottom)
+    y = die.y0;
+  else
+    y = die.y1;
+}
+
+namespace {
+
+Direction portDirection(std::string_view text) {
+  if (text == "input")
+    return Direction::input;
+  if (text == "output")
+    return Direction::output;
+  if (text == "inout")
+    return Direction::inout;
+  return Direction::unknown;
+}
+
+struct Pending {
+  long line;
+  std::string net;
+  std::string pin;
+};
+
+}
+
+Design readDesign(const std::string& path) {
+  RecordReader reader(path, readFile(path));
+  Design design;
+  design.path = path;
+
+  if (!reader.next())
+    throw InputError(path, 1, "empty file");
+  if (reader.field(0) != "eco-design")
+    reader.fail("not an eco-design file");
+  reader.expect(2);
+  if (reader.field(1) != "1")
+    reader.fail("unknown eco-design version " + std::string(reader.field(1)));
+
+  std::vector<Pending> connections;
+  std::vector<Pending> ports;
+  std::vector<std::string> portDirections;
+  bool ended = false;
+
+  while (reader.next()) {
+    if (ended)
+      reader.fail("record after 'end'");
+    std::string_view record = reader.field(0);
+    if (record == "design") {
+      reader.expect(2);
+      design.name = std::string(reader.field(1));
+    } else if (record == "digest") {
+      reader.expect(2);
+      design.digest = std::string(reader.field(1));
+    } else if (record == "dbu") {
+      reader.expect(2);
+      design.dbu = reader.integer(1);
+      if (design.dbu <= 0)
+        reader.fail("dbu must be positive");
+    } else if (record == "die" || record == "core") {
+      reader.expect(5);
+      Rect box{reader.integer(1), reader.integer(2), reader.integer(3), reader.integer(4)};
+      (record == "die" ? design.die : design.core) = box;
+    } else if (record == "start_area") {
+      reader.expect(2);
+      design.startArea = reader.number(1);
+    } else if (record == "spent_area") {
+      reader.expect(2);
+      design.spentArea = reader.number(1);
+    } else if (record == "round") {
+      reader.expect(2);
+      design.round = int(reader.integer(1));
+    } else if (record == "set") {
+      reader.expectAtLeast(2);
+      std::vector<std::string> values;
+      for (size_t i = 2; i < reader.size(); ++i)
+        values.emplace_back(reader.field(i));
+      design.settings.set(std::string(reader.field(1)), values);
+    } else if (record == "master") {
+      reader.expect(5);
+      Master master{std::string(reader.field(1)), std::string(reader.field(2)), reader.integer(3), reader.integer(4)};
+      static const char* kinds[] = {"core", "tap", "filler", "decap", "tie", "block", "other"};
+      if (std::none_of(std::begin(kinds), std::end(kinds), [&](const char* kind) { return master.kind == kind; }))
+        reader.fail("unknown master class '" + master.kind + "'");
+      if (design.masterIndex.count(master.name))
+        reader.fail("duplicate master " + master.name);
+      design.masterIndex[master.name] = int(design.masters.size());
+      design.masters.push_back(master);
+    } else if (record == "row") {
+      reader.expect(8);
+      SiteRow row;
+      row.name = std::string(reader.field(1));
+      row.site = std::string(reader.field(2));
+      row.x = reader.integer(3);
+      row.y = reader.integer(4);
+      row.orient = std::string(reader.field(5));
+      row.count = reader.integer(6);
+      row.step = reader.integer(7);
+      design.rows.push_back(row);
+    } else if (record == "site") {
+      reader.expect(4);
+      design.sites.push_back(Site{std::string(reader.field(1)), reader.integer(2), reader.integer(3)});
+    } else if (record == "inst") {
+      reader.expect(8);
+      std::string name(reader.field(1));
+      auto master = design.masterIndex.find(std::string(reader.field(2)));
+      if (master == design.masterIndex.end())
+        reader.fail("unknown master '" + std::string(reader.field(2)) + "'");
+      if (design.instanceIndex.count(name))
+        reader.fail("duplicate instance " + name);
+      int index = design.addInstance(name, master->second, reader.integer(3), reader.integer(4),
+                                     std::string(reader.field(5)));
+      Instance& instance = design.instances[size_t(index)];
+      instance.status = std::string(reader.field(6));
+      if (instance.status != "placed" && instance.status != "fixed" && instance.status != "firm" &&
+          instance.status != "locked")
+        reader.fail("unknown status '" + instance.status + "'");
+      instance.line = reader.line();
+      std::string_view flags = reader.field(7);
+      if (flags != "-") {
+        size_t start = 0;
+        while (start <= flags.size()) {
+          size_t comma = flags.find(',', start);
+          if (comma == std::string_view::npos)
+            comma = flags.size();
+          std::string_view flag = flags.substr(start, comma - start);
+          if (flag == "dont_touch")
+            instance.dontTouch = true;
+          else if (flag == "physical")
+            instance.physical = true;
+          else
+            reader.fail("unknown instance flag '" + std::string(flag) + "'");
+          start = comma + 1;
+        }
+      }
+    } else if (record == "port") {
+      reader.expect(4);
+      Direction direction = portDirection(reader.field(2));
+      if (direction == Direction::unknown)
+        reader.fail("unknown port direction '" + std::string(reader.field(2)) + "'");
+      ports.push_back(Pending{reader.line(), std::string(reader.field(3)), std::string(reader.field(1))});
+      portDirections.emplace_back(reader.field(2));
+    } else if (record == "net") {
+      reader.expect(4);
+      std::string name(reader.field(1));
+      if (design.netIndex.count(name))
+        reader.fail("duplicate net " + name);
+      int index = design.addNet(name);
+      Net& net = design.nets[size_t(index)];
+      std::string_view kind = reader.field(2);
+      if (kind == "signal")
+        net.kind = NetKind::signal;
+      else if (kind == "clock")
+        net.kind = NetKind::clock;
+      else if (kind == "power")
+        net.kind = NetKind::power;
+      else if (kind == "ground")
+        net.kind = NetKind::ground;
+      else
+        reader.fail("unknown net kind '" + std::string(kind) + "'");
+      std::string_view flags = reader.field(3);
+      if (flags != "-") {
+        size_t start = 0;
+        while (start <= flags.size()) {
+          size_t comma = flags.find(',', start);
+          if (comma == std::string_view::npos)
+            comma = flags.size();
+          std::string_view flag = flags.substr(start, comma - start);
+          if (flag == "dont_touch")
+            net.dontTouch = true;
+          else if (flag == "macro_pin")
+            net.macroPin = true;
+          else if (flag == "marked")
+            net.marked = true;
+          else
+            reader.fail("unknown net flag '" + std::string(flag) + "'");
+          start = comma + 1;
+        }
+      }
+    } else if (record == "conn") {
+      reader.expect(3);
+      connections.push_back(Pending{reader.line(), std::string(reader.field(1)), std::string(reader.field(2))});
+    } else if (record == "blockage") {
+      reader.expect(6);
+      Blockage blockage;
+      blockage.box = Rect{reader.integer(1), reader.integer(2), reader.integer(3), reader.integer(4)};
+      blockage.kind = std::string(reader.field(5));
+      if (blockage.kind != "hard" && blockage.kind != "soft" && blockage.kind != "halo" && blockage.kind != "keepout")
+        reader.fail("unknown blockage kind '" + blockage.kind + "'");
+      design.blockages.push_back(blockage);
+    } else if (record == "layer") {
+      reader.expect(5);
+      RouteLayer layer;
+      layer.name = std::string(reader.field(1));
+      layer.index = int(reader.integer(2));
+      if (reader.field(3) != "h" && reader.field(3) != "v")
+        reader.fail("layer direction must be h or v");
+      layer.horizontal = reader.field(3) == "h";
+      layer.pitch = reader.integer(4);
+      design.layers.push_back(layer);
+    } else if (record == "gcell_x" || record == "gcell_y") {
+      reader.expectAtLeast(2);
+      std::vector<long>& lines = record == "gcell_x" ? design.gcellX : design.gcellY;
+      lines.clear();
+      for (size_t i = 1; i < reader.size(); ++i)
+        lines.push_back(reader.integer(i));
+    } else if (record == "gcell") {
+      reader.expect(6);
+      int layer = -1;
+      for (size_t i = 0; i < design.layers.size(); ++i)
+        if (design.layers[i].name == reader.field(1))
+          layer = int(i);
+      if (layer < 0)
+        reader.fail("unknown layer '" + std::string(reader.field(1)) + "'");
+      Gcell gcell;
+      gcell.layer = layer;
+      gcell.ix = int(reader.integer(2));
+      gcell.iy = int(reader.integer(3));
+      gcell.capacity = int(reader.integer(4));
+      gcell.usage = int(reader.integer(5));
+      design.gcells.push_back(gcell);
+    } else if (record == "end") {
+      reader.expect(1);
+      ended = true;
+    } else {
+      reader.fail("unknown record '" + std::string(record) + "'");
+    }
+  }
+  if (!ended)
+    throw InputError(path, reader.line(), "file ends without 'end'");
+
+  for (size_t i = 0; i < ports.size(); ++i) {
+    int net = ports[i].net == "-" ? -1 : design.findNet(ports[i].net);
+    if (net < 0 && ports[i].net != "-")
+      throw InputError(path, ports[i].line, "unknown net '" + ports[i].net + "'");
+    int pin = design.addPin(-1, ports[i].pin, net);
+    Direction direction = portDirection(portDirections[i]);
+    design.pins[size_t(pin)].direction = direction;
+    design.pins[size_t(pin)].drives = direction == Direction::input || direction == Direction::inout;
+  }
+  for (auto& connection : connections) {
+    int net = design.findNet(connection.net);
+    if (net < 0)
+      throw InputError(path, connection.line, "unknown net '" + connection.net + "'");
+    size_t slash = connection.pin.rfind('/');
+    if (slash == std::string::npos || slash + 1 == connection.pin.size())
+      throw InputError(path, connection.line, "bad pin name '" + connection.pin + "'");
+    if (slash == 0) {
+      int pin = design.findPin(connection.pin);
+      if (pin < 0)
+        throw InputError(path, connection.line, "unknown port '" + connection.pin + "'");
+      if (design.pins[size_t(pin)].net != net)
+        throw InputError(path, connection.line, "port '" + connection.pin + "' is on another net");
+      continue;
+    }
+    std::string instanceName = connection.pin.substr(0, slash);
+    int instance = design.findInstance(instanceName);
+    if (instance < 0)
+      throw InputError(path, connection.line, "unknown instance '" + instanceName + "'");
+    if (design.pinIndex.count(connection.pin))
+      throw InputError(path, connection.line, "pin '" + connection.pin + "' is connected twice");
+    design.addPin(instance, connection.pin.substr(slash + 1), net);
+  }
+  return design;
+}
+
+}

@@ -1,0 +1,1907 @@
+#include "passes.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+
+#include "input.h"
+
+namespace eco {
+
+namespace {
+
+bool finiteValue(double value) { return value < 1e29 && value > -1e29; }
+
+// delay changes below this are left out of the slack update
+constexpr double tinyDelay = 0.05;
+
+std::string text(long value) { return std::to_string(value); }
+
+Slews operator+(Slews a, Slews b) { return Slews{a.rise + b.rise, a.fall + b.fall}; }
+Slews operator-(Slews a, Slews b) { return Slews{a.rise - b.rise, a.fall - b.fall}; }
+double worstOf(Slews slews) { return std::max(slews.rise, slews.fall); }
+
+std::string firstInput(const LibCell* cell) {
+  auto names = cell->inputNames();
+  return names.empty() ? std::string() : names[0];
+}
+
+std::string firstOutput(const LibCell* cell) {
+  auto names = cell->outputNames();
+  return names.empty() ? std::string() : names[0];
+}
+
+}
+
+Engine::Engine(Timer& timer, const CellLibrary& library, Room& room, EngineOptions options,
+               std::function<void(const std::string&)> log)
+    : timer_(timer), design_(timer.design()), library_(library), room_(room), options_(options), log_(std::move(log)) {
+  start_ = std::chrono::steady_clock::now();
+  const auto& scenarios = timer_.scenarios();
+  for (size_t s = 0; s < scenarios.size(); ++s) {
+    startTns_.push_back(tns(int(s)));
+    std::map<float, int> seen;
+    for (auto& limit : scenarios[s].limits)
+      if (limit.maxFanout < 1e29f)
+        ++seen[limit.maxFanout];
+    double common = 1e30;
+    int best = 0;
+    for (auto& entry : seen)
+      if (entry.second > best) {
+        best = entry.second;
+        common = entry.first;
+      }
+    defaultFanout_.push_back(common);
+  }
+}
+
+bool Engine::outOfTime() const {
+  double spent = std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count();
+  return spent > options_.timeBudget;
+}
+
+double Engine::tns(int scenario) const {
+  const Scenario& data = timer_.scenarios()[size_t(scenario)];
+  double total = 0;
+  for (int pin : data.endpoints)
+    if ((data.endpointKind[size_t(pin)] & setupEnd) && finiteValue(data.setup[size_t(pin)]) &&
+        data.setup[size_t(pin)] < 0)
+      total += data.setup[size_t(pin)];
+  return total;
+}
+
+double Engine::wns(int scenario, bool hold) const {
+  const Scenario& data = timer_.scenarios()[size_t(scenario)];
+  double worst = 1e30;
+  for (int pin : data.endpoints)
+    if (data.endpointKind[size_t(pin)] & (hold ? holdEnd : setupEnd))
+      worst = std::min<double>(worst, hold ? data.hold[size_t(pin)] : data.setup[size_t(pin)]);
+  return worst;
+}
+
+double Engine::slewLimit(int scenario, int pin) const {
+  const LimitData* limit = timer_.scenarios()[size_t(scenario)].limit(pin);
+  if (limit && limit->maxSlew < 1e29f)
+    return limit->maxSlew;
+  const LibPin* lib = timer_.libPin(scenario, pin);
+  if (lib && lib->maxTransition > 0)
+    return lib->maxTransition;
+  return 1e30;
+}
+
+double Engine::capLimit(int scenario, int pin, const LibCell* cell) const {
+  const LimitData* limit = timer_.scenarios()[size_t(scenario)].limit(pin);
+  const LibPin* current = timer_.libPin(scenario, pin);
+  double fromLibrary = current && current->maxCapacitance > 0 ? current->maxCapacitance : 1e30;
+  double exported = limit && limit->maxCap < 1e29f ? limit->maxCap : 1e30;
+  // an exported limit below the cell's own comes from the constraints and stays
+  double constraint = exported < fromLibrary - 1e-6 ? exported : 1e30;
+  double own = fromLibrary;
+  if (cell) {
+    const LibPin* next = cell->pin(design_.pins[size_t(pin)].name);
+    own = next && next->maxCapacitance > 0 ? next->maxCapacitance : 1e30;
+  }
+  return std::min(constraint, own);
+}
+
+double Engine::fanoutLimit(int scenario, int pin) const {
+  const LimitData* limit = timer_.scenarios()[size_t(scenario)].limit(pin);
+  if (limit && limit->maxFanout < 1e29f)
+    return limit->maxFanout;
+  return defaultFanout_[size_t(scenario)];
+}
+
+double Engine::shrink(char kind, double limit) const {
+  if (!finiteValue(limit))
+    return limit;
+  if (kind == 's')
+    return limit * (1 - timer_.margins().slew);
+  if (kind == 'c')
+    return limit * (1 - timer_.margins().cap);
+  return limit;
+}
+
+Slews Engine::slewsAt(int scenario, int pin) const { return timer_.inputSlews(scenario, pin); }
+
+double Engine::loadAt(int scenario, int pin) const {
+  const Scenario& data = timer_.scenarios()[size_t(scenario)];
+  if (size_t(pin) < data.load.size() && data.load[size_t(pin)] >= 0)
+    return data.load[size_t(pin)];
+  int net = design_.pins[size_t(pin)].net;
+  return net >= 0 ? timer_.netLoad(scenario, net) : 0;
+}
+
+int Engine::fanoutOf(int net) const {
+  const Net& entry = design_.nets[size_t(net)];
+  return int(entry.pins.size()) - (entry.driver >= 0 ? 1 : 0);
+}
+
+std::vector<int> Engine::sinksOf(int net) const {
+  std::vector<int> out;
+  for (int pin : design_.nets[size_t(net)].pins)
+    if (pin != design_.nets[size_t(net)].driver)
+      out.push_back(pin);
+  return out;
+}
+
+Point Engine::centre(int pin) const {
+  long x, y;
+  design_.pinPosition(pin, x, y);
+  return Point{x, y};
+}
+
+Engine::DriverChange Engine::driverChange(int scenario, int driver, double loadBefore, double loadAfter) const {
+  DriverChange out;
+  const Pin& pin = design_.pins[size_t(driver)];
+  if (pin.instance < 0) {
+    out.slewBefore = out.slewAfter = slewsAt(scenario, driver);
+    return out;
+  }
+  const LibCell* cell = timer_.cellOf(scenario, pin.instance);
+  auto stage = [&](int input, double load) {
+    std::string name = input >= 0 ? design_.pins[size_t(input)].name : std::string();
+    Slews slews = input >= 0 ? slewsAt(scenario, input) : timer_.defaultSlews(cell);
+    return timer_.stageAs(cell, name, pin.name, slews, load);
+  };
+  int lateInput = timer_.criticalInput(scenario, driver, true);
+  int earlyInput = timer_.criticalInput(scenario, driver, false);
+  StageResult lateBefore = stage(lateInput, loadBefore), lateAfter = stage(lateInput, loadAfter);
+  StageResult earlyBefore = lateBefore, earlyAfter = lateAfter;
+  if (earlyInput != lateInput) {
+    earlyBefore = stage(earlyInput, loadBefore);
+    earlyAfter = stage(earlyInput, loadAfter);
+  }
+  out.modeled = lateBefore.valid && lateAfter.valid;
+  if (!out.modeled) {
+    out.slewBefore = out.slewAfter = slewsAt(scenario, driver);
+    return out;
+  }
+  out.late = std::max(lateAfter.rise - lateBefore.rise, lateAfter.fall - lateBefore.fall);
+  out.early = std::min(earlyAfter.rise - earlyBefore.rise, earlyAfter.fall - earlyBefore.fall);
+  out.slewBefore = Slews{lateBefore.slewRise, lateBefore.slewFall};
+  out.slewAfter = Slews{lateAfter.slewRise, lateAfter.slewFall};
+  out.delayLate = lateAfter.late();
+  out.delayEarly = earlyAfter.early();
+  return out;
+}
+
+void Engine::loadChange(int scenario, int net, double capChange, int ownPin, Candidate& candidate,
+                        Slews& ownSlews) const {
+  const Net& entry = design_.nets[size_t(net)];
+  if (entry.kind != NetKind::signal)
+    return;
+  int driver = entry.driver;
+  DriverChange change;
+  if (driver >= 0 && design_.pins[size_t(driver)].instance >= 0) {
+    double before = timer_.netLoad(scenario, net);
+    change = driverChange(scenario, driver, before, before + capChange);
+  }
+  Slews shift = change.slewAfter - change.slewBefore;
+  bool slewMoves = std::fabs(shift.rise) > 1e-6 || std::fabs(shift.fall) > 1e-6;
+  auto& deltas = candidate.deltas[size_t(scenario)];
+  if (change.modeled)
+    deltas.push_back({driver, change.late, change.early});
+  for (int pin : entry.pins) {
+    if (pin == driver)
+      continue;
+    Slews before = slewsAt(scenario, pin), after = before + shift;
+    if (pin == ownPin) {
+      ownSlews = after;
+    } else if (slewMoves) {
+      auto effect = timer_.slewEffect(scenario, pin, before, after);
+      if (std::fabs(effect.first) > tinyDelay || std::fabs(effect.second) > tinyDelay)
+        deltas.push_back({pin, effect.first, effect.second});
+    }
+    if (slewMoves) {
+      candidate.slews[size_t(scenario)].push_back({pin, after});
+      double limit = slewLimit(scenario, pin);
+      candidate.electric.push_back({scenario, pin, 's', worstOf(before), limit, worstOf(after), limit, false});
+    }
+  }
+  if (driver >= 0 && std::fabs(capChange) > 1e-9) {
+    double cap = loadAt(scenario, driver);
+    double limit = capLimit(scenario, driver, nullptr);
+    candidate.electric.push_back({scenario, driver, 'c', cap, limit, cap + capChange, limit, false});
+    candidate.driverLoads[size_t(scenario)].push_back({driver, cap + capChange});
+  }
+}
+
+bool Engine::modelSize(Candidate& candidate) const {
+  const Instance& instance = design_.instances[size_t(candidate.instance)];
+  int count = int(timer_.scenarios().size());
+  for (int s = 0; s < count; ++s) {
+    const LibCell* oldCell = timer_.cellOf(s, candidate.instance);
+    const LibCell* newCell = timer_.masterCell(s, candidate.master->master);
+    if (!oldCell || !newCell)
+      return false;
+    std::map<int, Slews> own;
+    for (int pin : instance.pins) {
+      const Pin& entry = design_.pins[size_t(pin)];
+      const LibPin* lib = oldCell->pin(entry.name);
+      if (!lib || lib->direction != Direction::input)
+        continue;
+      Slews slews = slewsAt(s, pin);
+      double change = timer_.pinCapAs(newCell, entry.name) - lib->capacitance;
+      if (entry.net >= 0 && std::fabs(change) > 1e-9)
+        loadChange(s, entry.net, change, pin, candidate, slews);
+      own[pin] = slews;
+    }
+    for (int pin : instance.pins) {
+      const Pin& entry = design_.pins[size_t(pin)];
+      const LibPin* lib = oldCell->pin(entry.name);
+      if (!lib || (lib->direction != Direction::output && lib->direction != Direction::inout))
+        continue;
+      if (entry.net < 0 || design_.nets[size_t(entry.net)].kind != NetKind::signal)
+        continue;
+      double load = timer_.netLoad(s, entry.net);
+      auto stage = [&](const LibCell* cell, int input, bool after) {
+        std::string name = input >= 0 ? design_.pins[size_t(input)].name : std::string();
+        Slews slews = input < 0 ? timer_.defaultSlews(cell) : after && own.count(input) ? own[input] : slewsAt(s, input);
+        return timer_.stageAs(cell, name, entry.name, slews, load);
+      };
+      int lateInput = timer_.criticalInput(s, pin, true);
+      int earlyInput = timer_.criticalInput(s, pin, false);
+      StageResult lateBefore = stage(oldCell, lateInput, false), lateAfter = stage(newCell, lateInput, true);
+      if (!lateBefore.valid || !lateAfter.valid)
+        return false;
+      StageResult earlyBefore = lateBefore, earlyAfter = lateAfter;
+      if (earlyInput != lateInput) {
+        earlyBefore = stage(oldCell, earlyInput, false);
+        earlyAfter = stage(newCell, earlyInput, true);
+      }
+      double late = std::max(lateAfter.rise - lateBefore.rise, lateAfter.fall - lateBefore.fall);
+      double early = std::min(earlyAfter.rise - earlyBefore.rise, earlyAfter.fall - earlyBefore.fall);
+      Slews shift{lateAfter.slewRise - lateBefore.slewRise, lateAfter.slewFall - lateBefore.slewFall};
+      candidate.deltas[size_t(s)].push_back({pin, late, early});
+      for (int sink : design_.nets[size_t(entry.net)].pins) {
+        if (sink == pin)
+          continue;
+        Slews before = slewsAt(s, sink), after = before + shift;
+        auto effect = timer_.slewEffect(s, sink, before, after);
+        if (std::fabs(effect.first) > tinyDelay || std::fabs(effect.second) > tinyDelay)
+          candidate.deltas[size_t(s)].push_back({sink, effect.first, effect.second});
+        candidate.slews[size_t(s)].push_back({sink, after});
+        double limit = slewLimit(s, sink);
+        candidate.electric.push_back({s, sink, 's', worstOf(before), limit, worstOf(after), limit, false});
+      }
+      double cap = loadAt(s, pin);
+      candidate.electric.push_back({s, pin, 'c', cap, capLimit(s, pin, nullptr), cap, capLimit(s, pin, newCell), false});
+    }
+  }
+  return true;
+}
+
+bool Engine::modelSwap(Candidate& candidate) const {
+  int count = int(timer_.scenarios().size());
+  const Pin& first = design_.pins[size_t(candidate.pinA)];
+  const Pin& second = design_.pins[size_t(candidate.pinB)];
+  for (int s = 0; s < count; ++s) {
+    const LibCell* cell = timer_.cellOf(s, candidate.instance);
+    if (!cell)
+      return false;
+    const LibPin* libFirst = cell->pin(first.name);
+    const LibPin* libSecond = cell->pin(second.name);
+    if (!libFirst || !libSecond)
+      return false;
+    Slews slewFirst = slewsAt(s, candidate.pinA), slewSecond = slewsAt(s, candidate.pinB);
+    Slews ownFirst = slewFirst, ownSecond = slewSecond;
+    double change = libSecond->capacitance - libFirst->capacitance;
+    if (std::fabs(change) > 1e-9) {
+      loadChange(s, first.net, change, candidate.pinA, candidate, ownFirst);
+      loadChange(s, second.net, -change, candidate.pinB, candidate, ownSecond);
+    }
+    double firstLate = -1e30, firstEarly = 1e30, secondLate = -1e30, secondEarly = 1e30;
+    for (int out : timer_.forward(candidate.pinA)) {
+      const Pin& output = design_.pins[size_t(out)];
+      if (output.net < 0)
+        continue;
+      double load = timer_.netLoad(s, output.net);
+      StageResult firstOld = timer_.stageAs(cell, first.name, output.name, slewFirst, load);
+      StageResult firstNew = timer_.stageAs(cell, second.name, output.name, ownFirst, load);
+      StageResult secondOld = timer_.stageAs(cell, second.name, output.name, slewSecond, load);
+      StageResult secondNew = timer_.stageAs(cell, first.name, output.name, ownSecond, load);
+      if (!firstOld.valid || !firstNew.valid || !secondOld.valid || !secondNew.valid)
+        return false;
+      firstLate = std::max(firstLate, std::max(firstNew.rise - firstOld.rise, firstNew.fall - firstOld.fall));
+      firstEarly = std::min(firstEarly, std::min(firstNew.rise - firstOld.rise, firstNew.fall - firstOld.fall));
+      secondLate = std::max(secondLate, std::max(secondNew.rise - secondOld.rise, secondNew.fall - secondOld.fall));
+      secondEarly = std::min(secondEarly, std::min(secondNew.rise - secondOld.rise, secondNew.fall - secondOld.fall));
+    }
+    if (firstLate < -1e29)
+      return false;
+    candidate.deltas[size_t(s)].push_back({candidate.pinA, firstLate, firstEarly});
+    candidate.deltas[size_t(s)].push_back({candidate.pinB, secondLate, secondEarly});
+  }
+  return true;
+}
+
+Engine::ChainTiming Engine::chainTiming(int scenario, const Candidate& candidate) const {
+  ChainTiming timing;
+  const Net& net = design_.nets[size_t(candidate.net)];
+  int driver = net.driver;
+  std::set<int> moved(candidate.loads.begin(), candidate.loads.end());
+  std::vector<std::pair<long, long>> oldPoints, newPoints;
+  for (int pin : net.pins) {
+    Point at = centre(pin);
+    oldPoints.push_back({at.x, at.y});
+    if (!moved.count(pin))
+      newPoints.push_back({at.x, at.y});
+  }
+  size_t count = candidate.chain.size();
+  std::vector<Point> cells;
+  for (size_t i = 0; i < count; ++i)
+    cells.push_back(Point{candidate.places[i].x + candidate.chain[i]->width / 2,
+                          candidate.places[i].y + candidate.chain[i]->height / 2});
+  newPoints.push_back({cells[0].x, cells[0].y});
+
+  double oldEstimate = timer_.estimateCap(oldPoints), newEstimate = timer_.estimateCap(newPoints);
+  timing.wireBefore = timer_.wireCap(scenario, candidate.net);
+  timing.wireAfter = oldEstimate > 1e-9 && timing.wireBefore > 0 ? timing.wireBefore * newEstimate / oldEstimate
+                                                                  : newEstimate;
+  double movedCap = 0;
+  for (int pin : candidate.loads)
+    movedCap += timer_.pinCap(scenario, pin);
+
+  std::vector<const LibCell*> libs;
+  for (auto* cell : candidate.chain) {
+    const LibCell* lib = timer_.masterCell(scenario, cell->master);
+    if (!lib)
+      return timing;
+    libs.push_back(lib);
+  }
+  double firstCap = timer_.pinCapAs(libs[0], firstInput(libs[0]));
+  timing.loadBefore = timer_.netLoad(scenario, candidate.net);
+  timing.loadAfter = timing.loadBefore - movedCap + firstCap + (timing.wireAfter - timing.wireBefore);
+  if (driver >= 0)
+    timing.driver = driverChange(scenario, driver, timing.loadBefore, timing.loadAfter);
+
+  Point previous = driver >= 0 ? centre(driver) : cells[0];
+  Slews slew = timing.driver.slewAfter;
+  if (!timing.driver.modeled && driver >= 0)
+    slew = slewsAt(scenario, driver);
+  for (size_t i = 0; i < count; ++i) {
+    std::string input = firstInput(libs[i]), output = firstOutput(libs[i]);
+    double inputCap = timer_.pinCapAs(libs[i], input);
+    double wire = timer_.estimateDelay(previous.x, previous.y, cells[i].x, cells[i].y, inputCap);
+    timing.wireIn.push_back(wire);
+    Slews in{Timer::sinkSlew(slew.rise, wire), Timer::sinkSlew(slew.fall, wire)};
+    double load, newWire;
+    if (i + 1 < count) {
+      newWire = timer_.estimateCap({{cells[i].x, cells[i].y}, {cells[i + 1].x, cells[i + 1].y}});
+      load = timer_.pinCapAs(libs[i + 1], firstInput(libs[i + 1])) + newWire;
+    } else {
+      std::vector<std::pair<long, long>> points{{cells[i].x, cells[i].y}};
+      load = 0;
+      for (int pin : candidate.loads) {
+        Point at = centre(pin);
+        points.push_back({at.x, at.y});
+        load += timer_.pinCap(scenario, pin);
+      }
+      newWire = timer_.estimateCap(points);
+      load += newWire;
+    }
+    StageResult stage = timer_.stageAs(libs[i], input, output, in, load);
+    if (!stage.valid)
+      return timing;
+    timing.cellIn.push_back(in);
+    timing.cellOut.push_back(Slews{stage.slewRise, stage.slewFall});
+    timing.cellLate.push_back(stage.late());
+    timing.cellEarly.push_back(stage.early());
+    timing.cellLoad.push_back(load);
+    timing.newWire.push_back(newWire);
+    previous = cells[i];
+    slew = Slews{stage.slewRise, stage.slewFall};
+  }
+  for (int pin : candidate.loads) {
+    Point at = centre(pin);
+    timing.wireOut.push_back(timer_.estimateDelay(previous.x, previous.y, at.x, at.y, timer_.pinCap(scenario, pin)));
+  }
+  timing.ok = true;
+  return timing;
+}
+
+bool Engine::modelChain(Candidate& candidate) const {
+  int count = int(timer_.scenarios().size());
+  const Net& net = design_.nets[size_t(candidate.net)];
+  int driver = net.driver;
+  std::set<int> moved(candidate.loads.begin(), candidate.loads.end());
+  candidate.chainSlews.assign(size_t(count), {});
+  for (int s = 0; s < count; ++s) {
+    ChainTiming timing = chainTiming(s, candidate);
+    if (!timing.ok)
+      return false;
+    auto& deltas = candidate.deltas[size_t(s)];
+    double ratio = timing.wireBefore > 1e-9 ? timing.wireAfter / timing.wireBefore : 1;
+    Slews shift = timing.driver.slewAfter - timing.driver.slewBefore;
+    bool slewMoves = std::fabs(shift.rise) > 1e-6 || std::fabs(shift.fall) > 1e-6;
+
+    // sinks that stay, reached by the driver's change through its cone
+    if (timing.driver.modeled)
+      deltas.push_back({driver, timing.driver.late, timing.driver.early});
+    for (int pin : net.pins) {
+      if (pin == driver || moved.count(pin))
+        continue;
+      double wire = timer_.wireDelay(s, candidate.net, pin) * (ratio - 1);
+      Slews before = slewsAt(s, pin), after = before + shift;
+      auto effect = slewMoves ? timer_.slewEffect(s, pin, before, after) : std::pair<double, double>(0, 0);
+      if (std::fabs(wire + effect.first) > tinyDelay || std::fabs(wire + effect.second) > tinyDelay)
+        deltas.push_back({pin, wire + effect.first, wire + effect.second});
+      if (slewMoves) {
+        candidate.slews[size_t(s)].push_back({pin, after});
+        double limit = slewLimit(s, pin);
+        candidate.electric.push_back({s, pin, 's', worstOf(before), limit, worstOf(after), limit, false});
+      }
+    }
+    if (driver >= 0) {
+      double cap = loadAt(s, driver), limit = capLimit(s, driver, nullptr);
+      double after = cap + (timing.loadAfter - timing.loadBefore);
+      candidate.electric.push_back({s, driver, 'c', cap, limit, after, limit, false});
+      candidate.driverLoads[size_t(s)].push_back({driver, after});
+      double fanout = fanoutOf(candidate.net), fanoutCap = fanoutLimit(s, driver);
+      candidate.electric.push_back(
+          {s, driver, 'f', fanout, fanoutCap, fanout - double(candidate.loads.size()) + 1, fanoutCap, false});
+    }
+
+    // moved sinks
+    double chainLate = 0, chainEarly = 0;
+    for (size_t i = 0; i < candidate.chain.size(); ++i) {
+      chainLate += timing.wireIn[i] + timing.cellLate[i];
+      chainEarly += timing.wireIn[i] + timing.cellEarly[i];
+    }
+    for (size_t j = 0; j < candidate.loads.size(); ++j) {
+      int pin = candidate.loads[j];
+      double oldWire = timer_.wireDelay(s, candidate.net, pin);
+      double late = chainLate + timing.wireOut[j] - oldWire;
+      double early = chainEarly + timing.wireOut[j] - oldWire;
+      Slews before = slewsAt(s, pin);
+      Slews last = timing.cellOut.back();
+      Slews after{Timer::sinkSlew(last.rise, timing.wireOut[j]), Timer::sinkSlew(last.fall, timing.wireOut[j])};
+      auto effect = timer_.slewEffect(s, pin, before, after);
+      deltas.push_back({pin, late + effect.first, early + effect.second});
+      candidate.slews[size_t(s)].push_back({pin, after});
+      double limit = slewLimit(s, pin);
+      candidate.electric.push_back({s, pin, 's', worstOf(before), limit, worstOf(after), limit, false});
+    }
+
+    // the new cells themselves
+    for (size_t i = 0; i < candidate.chain.size(); ++i) {
+      const LibCell* lib = timer_.masterCell(s, candidate.chain[i]->master);
+      const LibPin* output = lib->pin(firstOutput(lib));
+      double capCap = output && output->maxCapacitance > 0 ? output->maxCapacitance : 1e30;
+      candidate.electric.push_back({s, -1, 'c', 0, capCap, timing.cellLoad[i], capCap, true});
+      const LibPin* input = lib->pin(firstInput(lib));
+      double slewCap = input && input->maxTransition > 0 ? input->maxTransition : 1e30;
+      candidate.electric.push_back({s, -1, 's', 0, slewCap, worstOf(timing.cellIn[i]), slewCap, true});
+      candidate.chainSlews[size_t(s)].push_back(timing.cellIn[i]);
+      candidate.chainSlews[size_t(s)].push_back(timing.cellOut[i]);
+    }
+    if (driver >= 0) {
+      double fanoutCap = fanoutLimit(s, driver);
+      candidate.electric.push_back({s, -1, 'f', 0, fanoutCap, double(candidate.loads.size()), fanoutCap, true});
+    }
+  }
+  return true;
+}
+
+bool Engine::model(Candidate& candidate) const {
+  size_t count = timer_.scenarios().size();
+  candidate.deltas.assign(count, {});
+  candidate.slews.assign(count, {});
+  candidate.driverLoads.assign(count, {});
+  candidate.electric.clear();
+  bool ok = false;
+  switch (candidate.kind) {
+  case EditKind::size:
+    ok = modelSize(candidate);
+    break;
+  case EditKind::swap:
+    ok = modelSwap(candidate);
+    break;
+  case EditKind::buffer:
+  case EditKind::delay:
+    ok = modelChain(candidate);
+    break;
+  }
+  if (!ok)
+    return false;
+  const Margins& margins = timer_.margins();
+  for (auto& list : candidate.deltas) {
+    for (auto& delta : list) {
+      delta.late *= margins.derateLate;
+      delta.early *= margins.derateEarly;
+      if (std::fabs(delta.late) <= tinyDelay)
+        delta.late = 0;
+      if (std::fabs(delta.early) <= tinyDelay)
+        delta.early = 0;
+    }
+    list.erase(std::remove_if(list.begin(), list.end(),
+                              [](const Delta& delta) { return delta.late == 0 && delta.early == 0; }),
+               list.end());
+  }
+  return true;
+}
+
+std::string Engine::electricCheck(const Candidate& candidate) const {
+  for (const Electric& entry : candidate.electric) {
+    if (!finiteValue(entry.limitAfter))
+      continue;
+    double limitAfter = shrink(entry.kind, entry.limitAfter);
+    if (entry.after <= limitAfter + 1e-6)
+      continue;
+    std::string kind = entry.kind == 's' ? "slew" : entry.kind == 'c' ? "cap" : "fanout";
+    if (entry.fresh)
+      return kind;
+    double limitBefore = shrink(entry.kind, entry.limitBefore);
+    if (!finiteValue(limitBefore) || entry.before <= limitBefore + 1e-6)
+      return kind;
+    if (entry.after / limitAfter > entry.before / limitBefore + 1e-6)
+      return kind;
+  }
+  return "";
+}
+
+bool Engine::applyDeltas(const Candidate& candidate, std::vector<JournalEntry>& journal, bool trial) {
+  timer_.beginEdit();
+  for (size_t s = 0; s < candidate.deltas.size(); ++s)
+    for (auto& delta : candidate.deltas[s]) {
+      if (delta.late < 0)
+        timer_.lateChange(int(s), delta.pin, delta.late, journal, trial);
+      if (delta.early > 0)
+        timer_.earlyChange(int(s), delta.pin, delta.early, journal, trial);
+    }
+  for (size_t s = 0; s < candidate.deltas.size(); ++s)
+    for (auto& delta : candidate.deltas[s]) {
+      if (delta.late > 0 && !timer_.lateChange(int(s), delta.pin, delta.late, journal, trial))
+        return false;
+      if (delta.early < 0 && !timer_.earlyChange(int(s), delta.pin, delta.early, journal, trial))
+        return false;
+    }
+  return true;
+}
+
+bool Engine::evaluate(Candidate& candidate, const std::function<double()>& objective) {
+  ++counts_[pass_].attempted;
+  bool good = judge(candidate, objective);
+  if (!good)
+    ++counts_[pass_].refused[candidate.reason];
+  return good;
+}
+
+bool Engine::judge(Candidate& candidate, const std::function<double()>& objective) {
+  if (!model(candidate)) {
+    candidate.reason = "best_size";
+    return false;
+  }
+  std::string electric = electricCheck(candidate);
+  if (!electric.empty()) {
+    candidate.reason = "electric";
+    return false;
+  }
+  double before = 0, after = 0;
+  if (pass_ == "electrical") {
+    for (const Electric& entry : candidate.electric) {
+      double limitBefore = shrink(entry.kind, entry.limitBefore), limitAfter = shrink(entry.kind, entry.limitAfter);
+      if (!entry.fresh && finiteValue(limitBefore))
+        before += std::max(0.0, entry.before / limitBefore - 1);
+      if (finiteValue(limitAfter))
+        after += std::max(0.0, entry.after / limitAfter - 1);
+    }
+  }
+  std::vector<JournalEntry> journal;
+  if (pass_ != "electrical")
+    before = objective();
+  std::string slack;
+  if (!applyDeltas(candidate, journal, true))
+    slack = timer_.stoppedBy();
+  if (slack.empty())
+    slack = timer_.checkSlacks(journal);
+  if (pass_ != "electrical")
+    after = objective();
+  timer_.undo(journal);
+  if (!slack.empty()) {
+    candidate.reason = "slack_" + slack;
+    return false;
+  }
+  if (pass_ == "electrical") {
+    candidate.gain = before - after;
+    if (candidate.gain <= 1e-3) {
+      candidate.reason = "gain";
+      return false;
+    }
+    // remaining excess, kept to prefer edits that clear the net
+    candidate.reason = after <= 1e-9 ? "" : "partial";
+    return true;
+  }
+  candidate.gain = after - before;
+  if (candidate.gain <= timer_.margins().minGain) {
+    candidate.reason = "gain";
+    return false;
+  }
+  candidate.reason.clear();
+  return true;
+}
+
+std::string Engine::routeReason(const std::vector<Point>& points) const {
+  std::string reason;
+  if (points.size() < 2)
+    return "";
+  if (!room_.routeFits(points, reason))
+    return reason.empty() ? "no_tracks" : reason;
+  return "";
+}
+
+bool Engine::roomCheck(Candidate& candidate) {
+  if (candidate.kind == EditKind::size) {
+    Instance& instance = design_.instances[size_t(candidate.instance)];
+    const CellInfo* current = library_.forMaster(instance.master);
+    double areaChange = candidate.master->area - (current ? current->area : 0);
+    Point at{instance.x, instance.y};
+    if (areaChange > 0 && (room_.areaLeft() < areaChange || room_.regionAreaLeft(at) < areaChange)) {
+      candidate.reason = "area_budget";
+      return false;
+    }
+    candidate.moves.clear();
+    long width = design_.masters[size_t(instance.master)].width;
+    if (candidate.master->width > width) {
+      std::string reason;
+      if (!room_.findGrowth(instance.name, candidate.master->width, candidate.moves, reason)) {
+        candidate.reason = reason.empty() ? "no_site" : reason;
+        return false;
+      }
+      // every net of a moved cell must find tracks again
+      std::set<int> nets;
+      for (auto& move : candidate.moves) {
+        int moved = design_.findInstance(move.inst);
+        if (moved < 0)
+          continue;
+        for (int pin : design_.instances[size_t(moved)].pins) {
+          int net = design_.pins[size_t(pin)].net;
+          if (net >= 0 && design_.nets[size_t(net)].kind == NetKind::signal)
+            nets.insert(net);
+        }
+      }
+      for (int net : nets) {
+        std::vector<Point> points;
+        for (int pin : design_.nets[size_t(net)].pins) {
+          Point at = centre(pin);
+          int owner = design_.pins[size_t(pin)].instance;
+          if (owner >= 0)
+            for (auto& move : candidate.moves)
+              if (move.inst == design_.instances[size_t(owner)].name) {
+                const Master& master = design_.masters[size_t(design_.instances[size_t(owner)].master)];
+                at = Point{move.to.x + master.width / 2, move.to.y + master.height / 2};
+              }
+          points.push_back(at);
+        }
+        std::string reason = routeReason(points);
+        if (!reason.empty()) {
+          candidate.reason = reason;
+          return false;
+        }
+      }
+    }
+    return true;
+  }
+  if (candidate.kind == EditKind::swap)
+    return true;
+  std::vector<Point> points;
+  int driver = design_.nets[size_t(candidate.net)].driver;
+  if (driver >= 0)
+    points.push_back(centre(driver));
+  for (size_t i = 0; i < candidate.chain.size(); ++i)
+    points.push_back(Point{candidate.places[i].x + candidate.chain[i]->width / 2,
+                           candidate.places[i].y + candidate.chain[i]->height / 2});
+  for (int pin : candidate.loads)
+    points.push_back(centre(pin));
+  std::string reason = routeReason(points);
+  if (!reason.empty()) {
+    candidate.reason = reason;
+    return false;
+  }
+  return true;
+}
+
+bool Engine::commit(Candidate& candidate) {
+  if (!roomCheck(candidate)) {
+    ++counts_[pass_].refused[candidate.reason];
+    return false;
+  }
+  if (options_.decideOnly)
+    return true;
+  std::vector<JournalEntry> journal;
+  applyDeltas(candidate, journal, false);
+  for (const JournalEntry& entry : journal)
+    if (timer_.isEndpoint(entry.scenario, entry.pin, entry.hold))
+      (entry.hold ? touchedHold_ : touchedSetup_).insert({entry.scenario, entry.pin});
+  timer_.spendAllowance(journal);
+  timer_.refreshWorst(journal);
+  commitNetlist(candidate);
+  ++counts_[pass_].accepted;
+  return true;
+}
+
+void Engine::commitNetlist(Candidate& candidate) {
+  auto& scenarios = timer_.scenarios();
+  for (size_t s = 0; s < scenarios.size(); ++s) {
+    for (auto& entry : candidate.slews[s]) {
+      scenarios[s].slewRise[size_t(entry.first)] = float(entry.second.rise);
+      scenarios[s].slewFall[size_t(entry.first)] = float(entry.second.fall);
+    }
+    for (auto& entry : candidate.driverLoads[s])
+      scenarios[s].load[size_t(entry.first)] = float(entry.second);
+  }
+
+  EditRecord record;
+  if (candidate.kind == EditKind::size) {
+    Instance& instance = design_.instances[size_t(candidate.instance)];
+    const CellInfo* current = library_.forMaster(instance.master);
+    double areaChange = candidate.master->area - (current ? current->area : 0);
+    record.kind = "size";
+    for (auto& move : candidate.moves) {
+      record.lines.push_back("move " + move.inst + " " + text(move.to.x) + " " + text(move.to.y) + " " +
+                             move.to.orient);
+      int moved = design_.findInstance(move.inst);
+      if (moved >= 0) {
+        design_.instances[size_t(moved)].x = move.to.x;
+        design_.instances[size_t(moved)].y = move.to.y;
+        design_.instances[size_t(moved)].orient = move.to.orient;
+        for (int pin : design_.instances[size_t(moved)].pins)
+          if (design_.pins[size_t(pin)].net >= 0)
+            touchedNets_.insert(design_.pins[size_t(pin)].net);
+      }
+    }
+    record.lines.push_back("size " + instance.name + " " + candidate.master->name);
+    room_.resizeCell(instance.name, candidate.master->width, areaChange, candidate.moves);
+    instance.master = candidate.master->master;
+    for (int pin : instance.pins)
+      if (design_.pins[size_t(pin)].net >= 0)
+        touchedNets_.insert(design_.pins[size_t(pin)].net);
+    record.area = areaChange;
+    areaAdded_ += areaChange;
+    edits_.push_back(record);
+    return;
+  }
+
+  if (candidate.kind == EditKind::swap) {
+    Instance& instance = design_.instances[size_t(candidate.instance)];
+    int first = candidate.pinA, second = candidate.pinB;
+    int firstNet = design_.pins[size_t(first)].net, secondNet = design_.pins[size_t(second)].net;
+    record.kind = "swap_pins";
+    record.lines.push_back("swap_pins " + instance.name + " " + design_.pins[size_t(first)].name + " " +
+                           design_.pins[size_t(second)].name);
+    design_.moveLoad(first, secondNet);
+    design_.moveLoad(second, firstNet);
+    // timing records follow the signal, not the pin
+    for (auto& scenario : scenarios) {
+      std::swap(scenario.present[size_t(first)], scenario.present[size_t(second)]);
+      std::swap(scenario.exported[size_t(first)], scenario.exported[size_t(second)]);
+      std::swap(scenario.setup[size_t(first)], scenario.setup[size_t(second)]);
+      std::swap(scenario.hold[size_t(first)], scenario.hold[size_t(second)]);
+      std::swap(scenario.slewRise[size_t(first)], scenario.slewRise[size_t(second)]);
+      std::swap(scenario.slewFall[size_t(first)], scenario.slewFall[size_t(second)]);
+    }
+    for (int c = 0; c < timer_.cornerCount(); ++c) {
+      for (auto& sink : timer_.netParasitics(c, firstNet).sinks)
+        if (sink.first == first)
+          sink.first = second;
+      for (auto& sink : timer_.netParasitics(c, secondNet).sinks)
+        if (sink.first == second)
+          sink.first = first;
+    }
+    touchedNets_.insert(firstNet);
+    touchedNets_.insert(secondNet);
+    edits_.push_back(record);
+    return;
+  }
+
+  // buffers and delay chains: wires first, while the netlist is still the old one
+  std::vector<ChainTiming> perCorner(size_t(timer_.cornerCount()));
+  for (int c = 0; c < timer_.cornerCount(); ++c)
+    for (size_t s = 0; s < scenarios.size(); ++s)
+      if (scenarios[s].corner == c) {
+        perCorner[size_t(c)] = chainTiming(int(s), candidate);
+        break;
+      }
+
+  std::vector<Point> route;
+  int driver = design_.nets[size_t(candidate.net)].driver;
+  if (driver >= 0)
+    route.push_back(centre(driver));
+
+  record.kind = candidate.kind == EditKind::delay ? "delay" : "buffer";
+  int previousNet = candidate.net;
+  std::vector<int> inputs, outputs, nets;
+  std::string loadText;
+  for (int pin : candidate.loads)
+    loadText += " " + design_.pinName(pin);
+  for (size_t i = 0; i < candidate.chain.size(); ++i) {
+    const CellInfo* cell = candidate.chain[i];
+    const Placement& place = candidate.places[i];
+    std::string name = "eco_r" + std::to_string(design_.round) + "_" + std::to_string(++newCells_);
+    std::string netName = name + "_net";
+    const LibCell* lib = cell->cell;
+    int instance = design_.addInstance(name, cell->master, place.x, place.y, place.orient);
+    int net = design_.addNet(netName);
+    int input = design_.addPin(instance, firstInput(lib), previousNet);
+    design_.pins[size_t(input)].direction = Direction::input;
+    int output = design_.addPin(instance, firstOutput(lib), net);
+    design_.pins[size_t(output)].direction = Direction::output;
+    design_.pins[size_t(output)].drives = true;
+    design_.nets[size_t(net)].driver = output;
+    record.lines.push_back(record.kind + " " + name + " " + cell->name + " " + text(place.x) + " " + text(place.y) +
+                           " " + place.orient + " " + design_.nets[size_t(previousNet)].name + " " + netName +
+                           loadText);
+    for (int pin : candidate.loads)
+      design_.moveLoad(pin, net);
+    room_.addCell(name, cell->width, cell->height, place, cell->area);
+    route.push_back(Point{place.x + cell->width / 2, place.y + cell->height / 2});
+    inputs.push_back(input);
+    outputs.push_back(output);
+    nets.push_back(net);
+    touchedNets_.insert(net);
+    previousNet = net;
+  }
+  touchedNets_.insert(candidate.net);
+  for (int pin : candidate.loads)
+    route.push_back(centre(pin));
+  room_.useRoute(route);
+
+  timer_.growPins();
+  for (int input : inputs)
+    timer_.addCellArcs(design_.pins[size_t(input)].instance);
+
+  for (size_t s = 0; s < scenarios.size(); ++s) {
+    Scenario& scenario = scenarios[s];
+    float setup = 1e30f, hold = 1e30f;
+    for (int pin : candidate.loads) {
+      setup = std::min(setup, scenario.setup[size_t(pin)]);
+      hold = std::min(hold, scenario.hold[size_t(pin)]);
+    }
+    for (size_t i = 0; i < inputs.size(); ++i) {
+      for (int pin : {inputs[i], outputs[i]}) {
+        scenario.present[size_t(pin)] = 1;
+        scenario.setup[size_t(pin)] = setup;
+        scenario.hold[size_t(pin)] = hold;
+      }
+      const auto& slews = candidate.chainSlews[s];
+      if (2 * i + 1 < slews.size()) {
+        scenario.slewRise[size_t(inputs[i])] = float(slews[2 * i].rise);
+        scenario.slewFall[size_t(inputs[i])] = float(slews[2 * i].fall);
+        scenario.slewRise[size_t(outputs[i])] = float(slews[2 * i + 1].rise);
+        scenario.slewFall[size_t(outputs[i])] = float(slews[2 * i + 1].fall);
+      }
+    }
+  }
+
+  for (int c = 0; c < timer_.cornerCount(); ++c) {
+    const ChainTiming& timing = perCorner[size_t(c)];
+    if (!timing.ok)
+      continue;
+    NetParasitics& old = timer_.netParasitics(c, candidate.net);
+    double ratio = timing.wireBefore > 1e-9 ? timing.wireAfter / timing.wireBefore : 1;
+    old.wireCap = float(timing.wireAfter);
+    std::vector<std::pair<int, float>> kept;
+    for (auto& sink : old.sinks)
+      if (std::find(candidate.loads.begin(), candidate.loads.end(), sink.first) == candidate.loads.end())
+        kept.push_back({sink.first, float(sink.second * ratio)});
+    kept.push_back({inputs[0], float(timing.wireIn[0])});
+    old.sinks = kept;
+    for (size_t i = 0; i < nets.size(); ++i) {
+      NetParasitics& fresh = timer_.netParasitics(c, nets[i]);
+      fresh.extracted = false;
+      fresh.wireCap = float(timing.newWire[i]);
+      fresh.sinks.clear();
+      if (i + 1 < nets.size())
+        fresh.sinks.push_back({inputs[i + 1], float(timing.wireIn[i + 1])});
+      else
+        for (size_t j = 0; j < candidate.loads.size(); ++j)
+          fresh.sinks.push_back({candidate.loads[j], float(timing.wireOut[j])});
+    }
+  }
+  for (size_t s = 0; s < scenarios.size(); ++s) {
+    const ChainTiming& timing = perCorner[size_t(scenarios[s].corner)];
+    for (size_t i = 0; i < outputs.size() && i < timing.cellLoad.size(); ++i)
+      scenarios[s].load[size_t(outputs[i])] = float(timing.cellLoad[i]);
+  }
+
+  record.area = candidate.area;
+  areaAdded_ += candidate.area;
+  edits_.push_back(record);
+}
+
+int Engine::reasonRank(const std::string& reason) {
+  // The blocker of the preferred edit comes first, so a grown cell that
+  // would push a dont_touch neighbour is not reported as a missing site.
+  static const char* order[] = {"area_budget", "dont_touch", "no_site", "no_tracks", "setup_guard", "macro_limited",
+                                "best_size"};
+  for (int i = 0; i < 7; ++i)
+    if (reason == order[i])
+      return i;
+  return 8;
+}
+
+bool Engine::pickAndCommit(std::vector<Candidate>& candidates, const std::function<double()>& objective,
+                           std::string& reason) {
+  auto translate = [&](const std::string& why) -> std::string {
+    if (why == "slack_hold")
+      return pass_ == "hold" ? "best_size" : "setup_guard";
+    if (why == "slack_setup")
+      return pass_ == "setup" ? "best_size" : "setup_guard";
+    if (why == "electric" || why == "gain" || why.empty() || why == "partial")
+      return "best_size";
+    return why;
+  };
+  std::vector<size_t> good;
+  for (size_t i = 0; i < candidates.size(); ++i) {
+    if (outOfTime()) {
+      timeUp_ = true;
+      break;
+    }
+    if (evaluate(candidates[i], objective)) {
+      good.push_back(i);
+    } else {
+      std::string why = translate(candidates[i].reason);
+      if (reason.empty() || reasonRank(why) < reasonRank(reason))
+        reason = why;
+    }
+  }
+  std::stable_sort(good.begin(), good.end(), [&](size_t a, size_t b) {
+    bool fullA = candidates[a].reason.empty(), fullB = candidates[b].reason.empty();
+    if (fullA != fullB)
+      return fullA;
+    if (pass_ == "electrical" && fullA)
+      return candidates[a].area < candidates[b].area;
+    if (std::fabs(candidates[a].gain - candidates[b].gain) > 1e-6)
+      return candidates[a].gain > candidates[b].gain;
+    return candidates[a].area < candidates[b].area;
+  });
+  for (size_t index : good) {
+    Candidate& candidate = candidates[index];
+    if (!commit(candidate)) {
+      std::string why = translate(candidate.reason);
+      if (reason.empty() || reasonRank(why) < reasonRank(reason))
+        reason = why;
+      continue;
+    }
+    reason.clear();
+    return true;
+  }
+  return false;
+}
+
+bool Engine::resizable(int instance, const CellInfo* to) const {
+  const Instance& entry = design_.instances[size_t(instance)];
+  if (entry.physical || entry.status == "fixed" || entry.status == "locked")
+    return false;
+  if (design_.masters[size_t(entry.master)].kind != "core")
+    return false;
+  bool dontTouchNet = false;
+  for (int pin : entry.pins) {
+    int net = design_.pins[size_t(pin)].net;
+    if (net >= 0 && (design_.nets[size_t(net)].dontTouch || design_.nets[size_t(net)].kind != NetKind::signal))
+      dontTouchNet = true;
+  }
+  if (!entry.dontTouch && !dontTouchNet)
+    return true;
+  if (!dontTouchNet)
+    return false;
+  // a register keeps its clock pin load within 1% through a same-footprint Vt swap
+  const CellInfo* current = library_.forMaster(entry.master);
+  if (!current || !to || !timer_.isSequential(instance) || timer_.isMacro(instance) || !library_.vtSwap(*current, *to))
+    return false;
+  for (size_t s = 0; s < timer_.scenarios().size(); ++s) {
+    const LibCell* newCell = timer_.masterCell(int(s), to->master);
+    if (!newCell)
+      return false;
+    for (int pin : entry.pins) {
+      int net = design_.pins[size_t(pin)].net;
+      if (net < 0 || !(design_.nets[size_t(net)].dontTouch || design_.nets[size_t(net)].kind != NetKind::signal))
+        continue;
+      double before = timer_.pinCap(int(s), pin);
+      double after = timer_.pinCapAs(newCell, design_.pins[size_t(pin)].name);
+      if (std::fabs(after - before) > 0.01 * before + 1e-9)
+        return false;
+    }
+  }
+  return true;
+}
+
+void Engine::sizeCandidates(int instance, bool faster, bool vtOnly, bool slower, std::vector<Candidate>& out) const {
+  const CellInfo* current = library_.forMaster(design_.instances[size_t(instance)].master);
+  if (!current)
+    return;
+  // sizes keep the Vt; only the three nearest sizes each way are tried
+  std::vector<const CellInfo*> bigger, smaller, swaps;
+  for (const CellInfo* other : library_.alternatives(*current)) {
+    if (library_.vtSwap(*current, *other))
+      swaps.push_back(other);
+    else if (other->vt == current->vt && other->area > current->area)
+      bigger.push_back(other);
+    else if (other->vt == current->vt && other->area < current->area)
+      smaller.insert(smaller.begin(), other);
+  }
+  std::vector<const CellInfo*> chosen;
+  for (const CellInfo* other : swaps)
+    if ((faster && other->vt > current->vt) || (slower && other->vt < current->vt))
+      chosen.push_back(other);
+  if (!vtOnly) {
+    const auto& sizes = faster ? bigger : smaller;
+    for (size_t i = 0; i < sizes.size() && i < 3; ++i)
+      chosen.push_back(sizes[i]);
+  }
+  for (const CellInfo* other : chosen) {
+    if (!resizable(instance, other))
+      continue;
+    Candidate candidate;
+    candidate.kind = EditKind::size;
+    candidate.instance = instance;
+    candidate.master = other;
+    candidate.area = other->area - current->area;
+    out.push_back(candidate);
+  }
+}
+
+void Engine::swapCandidates(int instance, int inputPin, int scenario, std::vector<Candidate>& out) const {
+  const Instance& entry = design_.instances[size_t(instance)];
+  const CellInfo* info = library_.forMaster(entry.master);
+  if (!info || info->symmetric.empty() || !resizable(instance, nullptr))
+    return;
+  const std::string& name = design_.pins[size_t(inputPin)].name;
+  for (auto& pair : info->symmetric) {
+    std::string partner;
+    if (pair.first == name)
+      partner = pair.second;
+    else if (pair.second == name)
+      partner = pair.first;
+    else
+      continue;
+    int other = -1;
+    for (int pin : entry.pins)
+      if (design_.pins[size_t(pin)].name == partner)
+        other = pin;
+    if (other < 0 || design_.pins[size_t(other)].net < 0)
+      continue;
+    if (timer_.setupOf(scenario, other) <= timer_.setupOf(scenario, inputPin) + 0.5f)
+      continue;
+    Candidate candidate;
+    candidate.kind = EditKind::swap;
+    candidate.instance = instance;
+    candidate.pinA = inputPin;
+    candidate.pinB = other;
+    out.push_back(candidate);
+  }
+}
+
+bool Engine::placeChain(Candidate& candidate, long idealX, long idealY, std::string& reason) {
+  long total = 0;
+  double area = 0;
+  for (auto* cell : candidate.chain) {
+    total += cell->width;
+    area += cell->area;
+  }
+  candidate.area = area;
+  if (room_.areaLeft() < area) {
+    reason = "area_budget";
+    return false;
+  }
+  Placement at;
+  if (!room_.findSite(total, Point{idealX, idealY}, at, reason)) {
+    if (reason.empty())
+      reason = "no_site";
+    return false;
+  }
+  candidate.places.clear();
+  long x = at.x;
+  for (auto* cell : candidate.chain) {
+    candidate.places.push_back(Placement{x, at.y, at.orient});
+    x += cell->width;
+  }
+  return true;
+}
+
+void Engine::setReason(const std::string& kind, int pin, const std::string& reason) {
+  reasons_[{kind, pin}] = reason;
+}
+
+std::vector<std::pair<char, int>> Engine::netViolations(int net, bool shrunk) const {
+  std::vector<std::pair<char, int>> out;
+  const Net& entry = design_.nets[size_t(net)];
+  const auto& scenarios = timer_.scenarios();
+  for (size_t s = 0; s < scenarios.size(); ++s) {
+    for (int pin : entry.pins) {
+      if (!scenarios[s].present[size_t(pin)] && !scenarios[s].limit(pin))
+        continue;
+      double limit = slewLimit(int(s), pin);
+      if (shrunk)
+        limit = shrink('s', limit);
+      if (finiteValue(limit) && worstOf(slewsAt(int(s), pin)) > limit + 1e-6 && scenarios[s].present[size_t(pin)])
+        out.push_back({'s', pin});
+    }
+    if (entry.driver >= 0) {
+      double limit = capLimit(int(s), entry.driver, nullptr);
+      if (shrunk)
+        limit = shrink('c', limit);
+      if (finiteValue(limit) && loadAt(int(s), entry.driver) > limit + 1e-6)
+        out.push_back({'c', entry.driver});
+      double fanout = fanoutLimit(int(s), entry.driver);
+      if (finiteValue(fanout) && fanoutOf(net) > fanout + 1e-6)
+        out.push_back({'f', entry.driver});
+    }
+  }
+  std::sort(out.begin(), out.end());
+  out.erase(std::unique(out.begin(), out.end()), out.end());
+  return out;
+}
+
+bool Engine::fixElectricalNet(int net, std::string& reason) {
+  const Net& entry = design_.nets[size_t(net)];
+  if (entry.kind != NetKind::signal || entry.dontTouch) {
+    reason = "dont_touch";
+    return false;
+  }
+  int driver = entry.driver;
+  if (driver < 0) {
+    reason = "best_size";
+    return false;
+  }
+  auto objective = [] { return 0.0; };
+  bool fixedSome = false;
+
+  for (int attempt = 0; attempt < 3; ++attempt) {
+    if (netViolations(net, true).empty())
+      return true;
+    if (outOfTime()) {
+      timeUp_ = true;
+      reason = "fixable";
+      return fixedSome;
+    }
+    std::vector<Candidate> candidates;
+    int instance = design_.pins[size_t(driver)].instance;
+    if (instance >= 0 && !timer_.isMacro(instance))
+      sizeCandidates(instance, true, false, false, candidates);
+    std::sort(candidates.begin(), candidates.end(),
+              [](const Candidate& a, const Candidate& b) { return a.area < b.area; });
+
+    // buffer the far sinks
+    std::vector<int> sinks = sinksOf(net);
+    Point from = centre(driver);
+    std::stable_sort(sinks.begin(), sinks.end(), [&](int a, int b) {
+      Point pa = centre(a), pb = centre(b);
+      return std::labs(pa.x - from.x) + std::labs(pa.y - from.y) > std::labs(pb.x - from.x) + std::labs(pb.y - from.y);
+    });
+    size_t count = sinks.size();
+    double fanoutCap = 1e30;
+    for (size_t s = 0; s < timer_.scenarios().size(); ++s)
+      fanoutCap = std::min(fanoutCap, fanoutLimit(int(s), driver));
+    std::vector<size_t> splits;
+    for (size_t size : {count / 2, count / 3, (2 * count) / 3, count})
+      if (size >= 1 && std::find(splits.begin(), splits.end(), size) == splits.end())
+        splits.push_back(size);
+    if (finiteValue(fanoutCap) && double(count) > fanoutCap) {
+      size_t least = count + 1 - size_t(fanoutCap);
+      for (auto& size : splits)
+        size = std::max(size, least);
+      std::sort(splits.begin(), splits.end());
+      splits.erase(std::unique(splits.begin(), splits.end()), splits.end());
+    }
+    std::vector<Candidate> buffered;
+    std::string placeReason;
+    const auto& buffers = library_.buffers();
+    for (size_t size : splits) {
+      std::vector<int> group(sinks.begin(), sinks.begin() + long(size));
+      long sumX = 0, sumY = 0;
+      for (int pin : group) {
+        Point at = centre(pin);
+        sumX += at.x;
+        sumY += at.y;
+      }
+      long idealX = sumX / long(group.size()), idealY = sumY / long(group.size());
+      size_t tried = 0;
+      for (const CellInfo* buffer : buffers) {
+        if (tried++ >= 6)
+          break;
+        Candidate candidate;
+        candidate.kind = EditKind::buffer;
+        candidate.net = net;
+        candidate.loads = group;
+        candidate.chain = {buffer};
+        std::string why;
+        if (!placeChain(candidate, idealX, idealY, why)) {
+          if (placeReason.empty() || reasonRank(why) < reasonRank(placeReason))
+            placeReason = why;
+          continue;
+        }
+        buffered.push_back(candidate);
+      }
+    }
+
+    std::string why;
+    bool done = false;
+    if (!candidates.empty()) {
+      // an upsize that clears the net is taken before any buffer
+      std::vector<Candidate> full = candidates;
+      for (auto& candidate : full)
+        if (evaluate(candidate, objective) && candidate.reason.empty() && commit(candidate)) {
+          done = true;
+          break;
+        }
+    }
+    if (!done) {
+      std::vector<Candidate> all = buffered;
+      all.insert(all.end(), candidates.begin(), candidates.end());
+      done = pickAndCommit(all, objective, why);
+    }
+    if (!done) {
+      if (why.empty() || (!placeReason.empty() && reasonRank(placeReason) < reasonRank(why)))
+        why = placeReason.empty() ? "best_size" : placeReason;
+      reason = why;
+      return fixedSome;
+    }
+    fixedSome = true;
+    if (options_.decideOnly) {
+      reason = "fixable";
+      return true;
+    }
+    driver = design_.nets[size_t(net)].driver;
+  }
+  if (!netViolations(net, true).empty())
+    reason = "best_size";
+  return fixedSome;
+}
+
+void Engine::electricalPass(bool touchedOnly) {
+  pass_ = "electrical";
+  std::vector<int> nets;
+  if (touchedOnly) {
+    nets.assign(touchedNets_.begin(), touchedNets_.end());
+  } else {
+    std::set<int> seen;
+    const auto& scenarios = timer_.scenarios();
+    for (size_t s = 0; s < scenarios.size(); ++s)
+      for (size_t pin = 0; pin < design_.pins.size(); ++pin)
+        if (scenarios[s].limit(int(pin)) && design_.pins[pin].net >= 0)
+          seen.insert(design_.pins[pin].net);
+    nets.assign(seen.begin(), seen.end());
+  }
+  std::vector<std::pair<double, int>> order;
+  for (int net : nets) {
+    auto violations = netViolations(net, true);
+    if (violations.empty())
+      continue;
+    double worst = 0;
+    const auto& scenarios = timer_.scenarios();
+    for (size_t s = 0; s < scenarios.size(); ++s)
+      for (auto& violation : violations) {
+        int pin = violation.second;
+        double value = violation.first == 's' ? worstOf(slewsAt(int(s), pin))
+                       : violation.first == 'c' ? loadAt(int(s), pin)
+                                                : double(fanoutOf(net));
+        double limit = violation.first == 's' ? slewLimit(int(s), pin)
+                       : violation.first == 'c' ? capLimit(int(s), pin, nullptr)
+                                                : fanoutLimit(int(s), pin);
+        if (finiteValue(limit) && limit > 0)
+          worst = std::max(worst, value / limit);
+      }
+    order.push_back({-worst, net});
+  }
+  std::sort(order.begin(), order.end());
+  log_("electrical " + std::string(touchedOnly ? "again" : "first") + ": " + std::to_string(order.size()) +
+       " nets over the shrunk limits");
+  for (auto& item : order) {
+    int net = item.second;
+    auto violations = netViolations(net, true);
+    if (violations.empty())
+      continue;
+    std::string reason;
+    if (timeUp_ || outOfTime()) {
+      timeUp_ = true;
+      reason = "fixable";
+    } else {
+      fixElectricalNet(net, reason);
+    }
+    for (auto& violation : netViolations(net, false)) {
+      std::string kind = violation.first == 's' ? "slew" : violation.first == 'c' ? "cap" : "fanout";
+      setReason(kind, violation.second, reason.empty() ? "best_size" : reason);
+    }
+  }
+}
+
+double Engine::worstSlowSetup(int pin) const {
+  double worst = 1e30;
+  const auto& scenarios = timer_.scenarios();
+  for (size_t s = 0; s < scenarios.size(); ++s)
+    if (scenarios[s].slow && (scenarios[s].endpointKind[size_t(pin)] & setupEnd))
+      worst = std::min<double>(worst, scenarios[s].setup[size_t(pin)]);
+  return worst;
+}
+
+double Engine::worstHold(int pin) const {
+  double worst = 1e30;
+  const auto& scenarios = timer_.scenarios();
+  for (size_t s = 0; s < scenarios.size(); ++s)
+    if (scenarios[s].endpointKind[size_t(pin)] & holdEnd)
+      worst = std::min<double>(worst, scenarios[s].hold[size_t(pin)]);
+  return worst;
+}
+
+bool Engine::tnsTargetMet() const {
+  const auto& scenarios = timer_.scenarios();
+  double margin = timer_.margins().setup;
+  for (size_t s = 0; s < scenarios.size(); ++s) {
+    if (!scenarios[s].slow || startTns_[s] >= 0)
+      continue;
+    double total = 0;
+    int failing = 0;
+    for (int pin : scenarios[s].endpoints)
+      if ((scenarios[s].endpointKind[size_t(pin)] & setupEnd) && scenarios[s].setup[size_t(pin)] < 0) {
+        total += scenarios[s].setup[size_t(pin)];
+        ++failing;
+      }
+    // the margin is kept per failing endpoint, since each can move by the reroute noise
+    if (-total + margin * failing > 0.5 * -startTns_[s])
+      return false;
+  }
+  return true;
+}
+
+std::vector<int> Engine::setupPath(int scenario, int endpoint) const {
+  std::vector<int> drivers;
+  int sink = endpoint;
+  for (int depth = 0; depth < 80; ++depth) {
+    int net = design_.pins[size_t(sink)].net;
+    if (net < 0 || design_.nets[size_t(net)].kind != NetKind::signal)
+      break;
+    int driver = design_.nets[size_t(net)].driver;
+    if (driver < 0)
+      break;
+    drivers.push_back(driver);
+    drivers.push_back(sink);
+    int instance = design_.pins[size_t(driver)].instance;
+    if (instance < 0 || timer_.isSequential(instance))
+      break;
+    int input = timer_.criticalInput(scenario, driver, true);
+    if (input < 0)
+      break;
+    sink = input;
+  }
+  return drivers;
+}
+
+bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
+  double margin = timer_.margins().setup;
+  // every slow scenario counts, so a fix for one mode's path is not lost
+  // behind the other mode's worse slack
+  auto objective = [&] {
+    double total = 0;
+    const auto& scenarios = timer_.scenarios();
+    for (size_t s = 0; s < scenarios.size(); ++s)
+      if (scenarios[s].slow && (scenarios[s].endpointKind[size_t(endpoint)] & setupEnd))
+        total += std::min<double>(scenarios[s].setup[size_t(endpoint)], margin);
+    return total;
+  };
+  std::set<int> exhausted;
+  bool changed = false;
+  bool macroPath = false, allDontTouch = true;
+  std::string why;
+
+  for (int walk = 0; walk < 16; ++walk) {
+    if (worstSlowSetup(endpoint) >= margin)
+      return true;
+    if (outOfTime()) {
+      timeUp_ = true;
+      reason = "fixable";
+      return changed;
+    }
+    int scenario = -1;
+    double worst = 1e30;
+    const auto& scenarios = timer_.scenarios();
+    for (size_t s = 0; s < scenarios.size(); ++s)
+      if (scenarios[s].slow && scenarios[s].setup[size_t(endpoint)] < worst) {
+        worst = scenarios[s].setup[size_t(endpoint)];
+        scenario = int(s);
+      }
+    if (scenario < 0)
+      return false;
+    std::vector<int> path = setupPath(scenario, endpoint);
+    bool improved = false;
+    for (size_t step = 0; step + 1 < path.size() && !improved; step += 2) {
+      int driver = path[step], onPath = path[step + 1];
+      int instance = design_.pins[size_t(driver)].instance;
+      if (instance < 0)
+        continue;
+      if (timer_.isMacro(instance)) {
+        macroPath = true;
+        continue;
+      }
+      // a stage that gave nothing for three endpoints is not tried again
+      if (exhausted.count(instance) || failedStages_[instance] >= 3)
+        continue;
+      std::vector<std::vector<Candidate>> groups(5);
+      if (timer_.isSequential(instance)) {
+        sizeCandidates(instance, true, true, false, groups[1]);
+      } else {
+        int input = timer_.criticalInput(scenario, driver, true);
+        if (input >= 0)
+          swapCandidates(instance, input, scenario, groups[0]);
+        sizeCandidates(instance, true, true, false, groups[1]);
+        sizeCandidates(instance, true, false, false, groups[2]);
+        groups[2].erase(std::remove_if(groups[2].begin(), groups[2].end(),
+                                       [&](const Candidate& c) {
+                                         const CellInfo* from = library_.forMaster(design_.instances[size_t(instance)].master);
+                                         return from && library_.vtSwap(*from, *c.master);
+                                       }),
+                        groups[2].end());
+
+        // off-path loads
+        int net = design_.pins[size_t(driver)].net;
+        std::vector<std::pair<double, int>> loads;
+        for (int sink : sinksOf(net))
+          if (sink != onPath && design_.pins[size_t(sink)].instance >= 0 &&
+              !timer_.isSequential(design_.pins[size_t(sink)].instance))
+            loads.push_back({-timer_.pinCap(scenario, sink), sink});
+        std::sort(loads.begin(), loads.end());
+        for (size_t i = 0; i < loads.size() && i < 3; ++i) {
+          int sink = loads[i].second;
+          int owner = design_.pins[size_t(sink)].instance;
+          std::vector<Candidate> smaller;
+          sizeCandidates(owner, false, false, true, smaller);
+          double cap = timer_.pinCap(scenario, sink);
+          for (auto& candidate : smaller) {
+            const LibCell* lib = timer_.masterCell(scenario, candidate.master->master);
+            if (lib && timer_.pinCapAs(lib, design_.pins[size_t(sink)].name) < cap - 1e-6)
+              groups[3].push_back(candidate);
+          }
+        }
+
+        // shield the non-critical sinks
+        std::vector<int> shielded;
+        double critical = worstSlowSetup(onPath);
+        if (!finiteValue(critical))
+          critical = timer_.setupOf(scenario, onPath);
+        for (int sink : sinksOf(net)) {
+          if (sink == onPath)
+            continue;
+          double slack = timer_.setupOf(scenario, sink);
+          if (slack > critical + 2 * margin)
+            shielded.push_back(sink);
+        }
+        if (!shielded.empty() && design_.nets[size_t(net)].kind == NetKind::signal && !design_.nets[size_t(net)].dontTouch) {
+          long sumX = 0, sumY = 0;
+          for (int pin : shielded) {
+            Point at = centre(pin);
+            sumX += at.x;
+            sumY += at.y;
+          }
+          size_t tried = 0;
+          for (const CellInfo* buffer : library_.buffers()) {
+            if (tried++ >= 3)
+              break;
+            Candidate candidate;
+            candidate.kind = EditKind::buffer;
+            candidate.net = net;
+            candidate.loads = shielded;
+            candidate.chain = {buffer};
+            std::string place;
+            if (placeChain(candidate, sumX / long(shielded.size()), sumY / long(shielded.size()), place))
+              groups[4].push_back(candidate);
+            else if (why.empty() || reasonRank(place) < reasonRank(why))
+              why = place;
+          }
+        }
+      }
+      bool any = false;
+      for (auto& group : groups) {
+        if (group.empty())
+          continue;
+        any = true;
+        std::string groupReason;
+        if (pickAndCommit(group, objective, groupReason)) {
+          improved = true;
+          changed = true;
+          break;
+        }
+        if (!groupReason.empty() && (why.empty() || reasonRank(groupReason) < reasonRank(why)))
+          why = groupReason;
+      }
+      if (any)
+        allDontTouch = false;
+      if (!improved) {
+        exhausted.insert(instance);
+        ++failedStages_[instance];
+      }
+      if (improved && options_.decideOnly) {
+        reason = "fixable";
+        return true;
+      }
+    }
+    if (!improved)
+      break;
+  }
+  if (worstSlowSetup(endpoint) >= 0)
+    return true;
+  if (why.empty())
+    why = allDontTouch ? (macroPath ? "macro_limited" : "dont_touch") : "best_size";
+  if (why == "best_size" && macroPath)
+    why = "macro_limited";
+  reason = why;
+  return changed;
+}
+
+void Engine::setupPass() {
+  pass_ = "setup";
+  std::vector<std::pair<double, int>> order;
+  std::set<int> seen;
+  const auto& scenarios = timer_.scenarios();
+  for (size_t s = 0; s < scenarios.size(); ++s) {
+    if (!scenarios[s].slow)
+      continue;
+    for (int pin : scenarios[s].endpoints)
+      if ((scenarios[s].endpointKind[size_t(pin)] & setupEnd) && scenarios[s].setup[size_t(pin)] < 0 &&
+          seen.insert(pin).second)
+        order.push_back({worstSlowSetup(pin), pin});
+  }
+  std::sort(order.begin(), order.end());
+  log_("setup: " + std::to_string(order.size()) + " endpoints with negative slack at a slow corner");
+  for (auto& item : order) {
+    int pin = item.second;
+    if (worstSlowSetup(pin) >= 0)
+      continue;
+    if (!options_.decideOnly && tnsTargetMet()) {
+      setReason("setup", pin, "tns_met");
+      continue;
+    }
+    if (timeUp_ || outOfTime()) {
+      timeUp_ = true;
+      setReason("setup", pin, "fixable");
+      continue;
+    }
+    std::string reason;
+    bool changed = fixSetupEndpoint(pin, reason);
+    if (options_.decideOnly && changed)
+      reason = "fixable";
+    setReason("setup", pin, reason.empty() ? "best_size" : reason);
+  }
+}
+
+bool Engine::fixHoldEndpoint(int endpoint, std::string& reason) {
+  const Margins& margins = timer_.margins();
+  auto objective = [&] { return std::min(worstHold(endpoint), margins.hold); };
+  const auto& scenarios = timer_.scenarios();
+  std::string why;
+  bool changed = false, sawDontTouch = false, sawGuard = false, macroStart = false;
+
+  for (int attempt = 0; attempt < 4; ++attempt) {
+    if (worstHold(endpoint) >= margins.hold)
+      return true;
+    if (outOfTime()) {
+      timeUp_ = true;
+      reason = "fixable";
+      return changed;
+    }
+    int scenario = -1;
+    double worst = 1e30;
+    for (size_t s = 0; s < scenarios.size(); ++s)
+      if ((scenarios[s].endpointKind[size_t(endpoint)] & holdEnd) && scenarios[s].hold[size_t(endpoint)] < worst) {
+        worst = scenarios[s].hold[size_t(endpoint)];
+        scenario = int(s);
+      }
+    if (scenario < 0)
+      return false;
+
+    // candidate pins along the hold path
+    std::vector<int> pins, drivers;
+    int pin = endpoint;
+    for (int depth = 0; depth < 8; ++depth) {
+      pins.push_back(pin);
+      int net = design_.pins[size_t(pin)].net;
+      if (net < 0 || design_.nets[size_t(net)].kind != NetKind::signal)
+        break;
+      int driver = design_.nets[size_t(net)].driver;
+      if (driver < 0)
+        break;
+      int instance = design_.pins[size_t(driver)].instance;
+      if (instance < 0)
+        break;
+      if (timer_.isSequential(instance)) {
+        if (timer_.isMacro(instance))
+          macroStart = true;
+        else
+          drivers.push_back(driver);
+        break;
+      }
+      drivers.push_back(driver);
+      int input = timer_.criticalInput(scenario, driver, false);
+      if (input < 0)
+        break;
+      pin = input;
+    }
+
+    bool done = false;
+    for (int at : pins) {
+      if (done || outOfTime())
+        break;
+      if (std::fabs(timer_.holdOf(scenario, at) - timer_.holdOf(scenario, endpoint)) > 0.6)
+        break;
+      int net = design_.pins[size_t(at)].net;
+      if (net < 0 || design_.nets[size_t(net)].kind != NetKind::signal || design_.nets[size_t(net)].driver < 0)
+        continue;
+      if (design_.nets[size_t(net)].dontTouch) {
+        sawDontTouch = true;
+        continue;
+      }
+      double room = 1e30;
+      for (size_t s = 0; s < scenarios.size(); ++s) {
+        float setup = scenarios[s].setup[size_t(at)];
+        if (finiteValue(setup))
+          room = std::min(room, setup - margins.setup);
+      }
+      if (room <= margins.minGain) {
+        sawGuard = true;
+        continue;
+      }
+
+      // Chains of up to four delay cells or buffers are tried by area, delay
+      // cells ahead of buffers of the same area, and the first that covers
+      // the miss is taken. Failing that, the one that gains most.
+      std::vector<std::pair<const CellInfo*, size_t>> chains;
+      std::vector<const CellInfo*> kinds = library_.delayCells();
+      size_t bufferCount = 0;
+      for (const CellInfo* buffer : library_.buffers())
+        if (bufferCount++ < 2)
+          kinds.push_back(buffer);
+      for (size_t length = 1; length <= 4; ++length)
+        for (const CellInfo* kind : kinds)
+          chains.push_back({kind, length});
+      std::stable_sort(chains.begin(), chains.end(), [](const auto& a, const auto& b) {
+        return a.first->area * double(a.second) < b.first->area * double(b.second) - 1e-9;
+      });
+      Point ideal = centre(at);
+      Candidate best;
+      bool haveBest = false;
+      for (auto& chain : chains) {
+        if (outOfTime())
+          break;
+        Candidate candidate;
+        candidate.kind = EditKind::delay;
+        candidate.net = net;
+        candidate.loads = {at};
+        candidate.chain.assign(chain.second, chain.first);
+        std::string place;
+        if (!placeChain(candidate, ideal.x, ideal.y, place)) {
+          if (why.empty() || reasonRank(place) < reasonRank(why))
+            why = place;
+          continue;
+        }
+        if (!evaluate(candidate, objective)) {
+          if (candidate.reason == "slack_setup")
+            sawGuard = true;
+          continue;
+        }
+        if (!haveBest || candidate.gain > best.gain + 1e-6) {
+          best = candidate;
+          haveBest = true;
+        }
+        if (worstHold(endpoint) + candidate.gain >= margins.hold - 1e-3) {
+          best = candidate;
+          break;
+        }
+      }
+      if (haveBest) {
+        if (commit(best)) {
+          done = true;
+          changed = true;
+        } else if (!best.reason.empty() && (why.empty() || reasonRank(best.reason) < reasonRank(why))) {
+          why = best.reason;
+        }
+      }
+    }
+
+    if (!done) {
+      // no branch has room for a delay cell, so slow the path down instead
+      for (int driver : drivers) {
+        int instance = design_.pins[size_t(driver)].instance;
+        std::vector<Candidate> slower;
+        sizeCandidates(instance, false, false, true, slower);
+        if (slower.empty())
+          continue;
+        std::string groupReason;
+        if (pickAndCommit(slower, objective, groupReason)) {
+          done = true;
+          changed = true;
+          break;
+        }
+        if (groupReason == "best_size" && sawGuard)
+          groupReason = "setup_guard";
+        if (!groupReason.empty() && (why.empty() || reasonRank(groupReason) < reasonRank(why)))
+          why = groupReason;
+      }
+    }
+    if (done && options_.decideOnly) {
+      reason = "fixable";
+      return true;
+    }
+    if (!done)
+      break;
+  }
+  if (worstHold(endpoint) >= 0)
+    return true;
+  if (sawGuard && (why.empty() || why == "best_size"))
+    why = "setup_guard";
+  if (why.empty())
+    why = sawDontTouch ? (macroStart ? "macro_limited" : "dont_touch") : "best_size";
+  reason = why;
+  return changed;
+}
+
+void Engine::holdPass() {
+  pass_ = "hold";
+  std::vector<std::pair<double, int>> order;
+  std::set<int> seen;
+  const auto& scenarios = timer_.scenarios();
+  double margin = timer_.margins().hold;
+  for (size_t s = 0; s < scenarios.size(); ++s)
+    for (int pin : scenarios[s].endpoints)
+      if ((scenarios[s].endpointKind[size_t(pin)] & holdEnd) && scenarios[s].hold[size_t(pin)] < margin &&
+          seen.insert(pin).second)
+        order.push_back({worstHold(pin), pin});
+  std::sort(order.begin(), order.end());
+  log_("hold: " + std::to_string(order.size()) + " endpoints below the hold margin");
+  for (auto& item : order) {
+    int pin = item.second;
+    if (worstHold(pin) >= margin)
+      continue;
+    std::string reason;
+    if (timeUp_ || outOfTime()) {
+      timeUp_ = true;
+      reason = "fixable";
+    } else {
+      bool changed = fixHoldEndpoint(pin, reason);
+      if (options_.decideOnly && changed)
+        reason = "fixable";
+    }
+    setReason("hold", pin, reason.empty() ? "best_size" : reason);
+  }
+}
+
+void Engine::reserveHoldArea() {
+  const auto& scenarios = timer_.scenarios();
+  std::vector<const CellInfo*> kinds = library_.delayCells();
+  for (const CellInfo* buffer : library_.buffers())
+    kinds.push_back(buffer);
+  double best = 0;
+  for (const CellInfo* kind : kinds) {
+    if (kind->area <= 0)
+      continue;
+    double delay = 1e30;
+    for (size_t s = 0; s < scenarios.size(); ++s) {
+      const LibCell* lib = timer_.masterCell(int(s), kind->master);
+      if (!lib)
+        continue;
+      std::string input = firstInput(lib), output = firstOutput(lib);
+      double load = 2 * timer_.pinCapAs(lib, input) + 0.5;
+      StageResult stage = timer_.stageAs(lib, input, output, timer_.defaultSlews(lib), load);
+      if (stage.valid)
+        delay = std::min(delay, stage.early());
+    }
+    if (delay < 1e29)
+      best = std::max(best, delay / kind->area);
+  }
+  if (best <= 0)
+    return;
+  double margin = timer_.margins().hold;
+  std::set<int> seen;
+  for (size_t s = 0; s < scenarios.size(); ++s)
+    for (int pin : scenarios[s].endpoints) {
+      if (!(scenarios[s].endpointKind[size_t(pin)] & holdEnd) || !seen.insert(pin).second)
+        continue;
+      double need = margin - worstHold(pin);
+      if (need <= 0 || !finiteValue(need))
+        continue;
+      double area = need / best;
+      Point at = centre(pin);
+      room_.reserveArea(at, area);
+      reservations_.push_back({at, area});
+      reservedTotal_ += area;
+    }
+  char line[128];
+  std::snprintf(line, sizeof line, "hold reserve: %.3f um2 for %zu endpoints (%.3f ps per um2)", reservedTotal_,
+                reservations_.size(), best);
+  log_(line);
+}
+
+void Engine::releaseHoldArea() {
+  for (auto& reservation : reservations_)
+    room_.releaseReserve(reservation.first, reservation.second);
+  reservations_.clear();
+  reservedTotal_ = 0;
+}
+
+void Engine::run() {
+  auto phase = [&](const std::string& name, const std::function<void()>& body) {
+    auto begin = std::chrono::steady_clock::now();
+    size_t before = edits_.size();
+    body();
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+    char line[160];
+    std::snprintf(line, sizeof line, "phase %s %.2f s, %zu edits", name.c_str(), seconds, edits_.size() - before);
+    log_(line);
+  };
+  phase("hold_reserve", [&] { reserveHoldArea(); });
+  phase("electrical", [&] { electricalPass(false); });
+  phase("setup", [&] { setupPass(); });
+  phase("hold_release", [&] { releaseHoldArea(); });
+  phase("hold", [&] { holdPass(); });
+  phase("electrical_again", [&] { electricalPass(true); });
+}
+
+std::vector<LeftViolation> Engine::leftViolations() const {
+  std::vector<LeftViolation> out;
+  const auto& scenarios = timer_.scenarios();
+  auto reasonOf = [&](const std::string& kind, int pin) {
+    auto found = reasons_.find({kind, pin});
+    if (found != reasons_.end())
+      return found->second;
+    return std::string(timeUp_ ? "fixable" : "best_size");
+  };
+  for (size_t s = 0; s < scenarios.size(); ++s) {
+    const Scenario& data = scenarios[s];
+    for (int pin : data.endpoints) {
+      if (data.slow && (data.endpointKind[size_t(pin)] & setupEnd) && data.setup[size_t(pin)] < 0)
+        out.push_back({"setup", int(s), pin, data.setup[size_t(pin)], 0, reasonOf("setup", pin)});
+      if ((data.endpointKind[size_t(pin)] & holdEnd) && data.hold[size_t(pin)] < 0)
+        out.push_back({"hold", int(s), pin, data.hold[size_t(pin)], 0, reasonOf("hold", pin)});
+    }
+    for (size_t pin = 0; pin < design_.pins.size(); ++pin) {
+      if (!data.present[pin] && !data.limit(int(pin)))
+        continue;
+      int net = design_.pins[pin].net;
+      if (net < 0)
+        continue;
+      double slew = worstOf(slewsAt(int(s), int(pin)));
+      double limit = slewLimit(int(s), int(pin));
+      if (data.present[pin] && finiteValue(limit) && slew > limit + 1e-6)
+        out.push_back({"slew", int(s), int(pin), slew, limit, reasonOf("slew", int(pin))});
+      if (design_.nets[size_t(net)].driver == int(pin)) {
+        double cap = loadAt(int(s), int(pin));
+        double capCap = capLimit(int(s), int(pin), nullptr);
+        if (data.limit(int(pin)) && finiteValue(capCap) && cap > capCap + 1e-6)
+          out.push_back({"cap", int(s), int(pin), cap, capCap, reasonOf("cap", int(pin))});
+        double fanout = fanoutOf(net), fanoutCap = fanoutLimit(int(s), int(pin));
+        if (data.limit(int(pin)) && finiteValue(fanoutCap) && fanout > fanoutCap + 1e-6)
+          out.push_back({"fanout", int(s), int(pin), fanout, fanoutCap, reasonOf("fanout", int(pin))});
+      }
+    }
+  }
+  return out;
+}
+
+std::vector<Prediction> Engine::predictions() const {
+  std::vector<Prediction> out;
+  for (auto& entry : touchedSetup_)
+    out.push_back({entry.first, entry.second, false, timer_.setupOf(entry.first, entry.second)});
+  for (auto& entry : touchedHold_)
+    out.push_back({entry.first, entry.second, true, timer_.holdOf(entry.first, entry.second)});
+  return out;
+}
+
+}

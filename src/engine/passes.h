@@ -1,0 +1,202 @@
+#pragma once
+
+#include <chrono>
+#include <functional>
+#include <map>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "library.h"
+#include "room.h"
+#include "timing.h"
+
+namespace eco {
+
+struct EngineOptions {
+  bool decideOnly = false;
+  double timeBudget = 300;   // seconds, then the rest is left as fixable
+};
+
+struct EditRecord {
+  std::string kind;
+  std::vector<std::string> lines;   // without the edit number
+  double area = 0;
+};
+
+struct LeftViolation {
+  std::string kind;
+  int scenario = 0;
+  int pin = -1;
+  double value = 0;
+  double limit = 0;
+  std::string reason;
+};
+
+struct Prediction {
+  int scenario = 0;
+  int pin = -1;
+  bool hold = false;
+  double slack = 0;
+};
+
+struct PassCounts {
+  int attempted = 0;
+  int accepted = 0;
+  std::map<std::string, int> refused;
+};
+
+class Engine {
+public:
+  Engine(Timer& timer, const CellLibrary& library, Room& room, EngineOptions options,
+         std::function<void(const std::string&)> log);
+
+  void run();
+  void electricalPass(bool touchedOnly);
+  void setupPass();
+  void holdPass();
+  void reserveHoldArea();
+  void releaseHoldArea();
+
+  const std::vector<EditRecord>& edits() const { return edits_; }
+  std::vector<LeftViolation> leftViolations() const;
+  std::vector<Prediction> predictions() const;
+  double areaAdded() const { return areaAdded_; }
+  double startTns(int scenario) const { return startTns_[size_t(scenario)]; }
+  double tns(int scenario) const;
+  double wns(int scenario, bool hold) const;
+  const std::map<std::string, PassCounts>& counts() const { return counts_; }
+
+private:
+  enum class EditKind { size, swap, buffer, delay };
+
+  struct Delta {
+    int pin;
+    double late;
+    double early;
+  };
+
+  struct Electric {
+    int scenario;
+    int pin;
+    char kind;            // s slew, c capacitance, f fanout
+    double before, limitBefore;
+    double after, limitAfter;
+    bool fresh;           // object made by the edit
+  };
+
+  struct Candidate {
+    EditKind kind = EditKind::size;
+    int instance = -1;
+    const CellInfo* master = nullptr;
+    std::vector<Move> moves;
+    int pinA = -1, pinB = -1;
+    int net = -1;
+    std::vector<int> loads;
+    std::vector<const CellInfo*> chain;
+    std::vector<Placement> places;
+    double area = 0;
+    std::vector<std::vector<Delta>> deltas;
+    std::vector<Electric> electric;
+    std::vector<std::vector<std::pair<int, Slews>>> slews;
+    std::vector<std::vector<std::pair<int, double>>> driverLoads;
+    std::vector<std::vector<Slews>> chainSlews;   // per scenario, input and output of each cell
+    double gain = 0;
+    std::string reason;
+  };
+
+  struct DriverChange {
+    double late = 0, early = 0;
+    Slews slewBefore, slewAfter;
+    double delayLate = 0, delayEarly = 0;
+    bool modeled = false;
+  };
+
+  struct ChainTiming {
+    bool ok = false;
+    double loadBefore = 0, loadAfter = 0;
+    double wireBefore = 0, wireAfter = 0;
+    DriverChange driver;
+    std::vector<double> wireIn;          // Elmore into each chain cell
+    std::vector<double> cellLoad, cellLate, cellEarly, newWire;
+    std::vector<Slews> cellIn, cellOut;
+    std::vector<double> wireOut;         // Elmore from the last cell to each load
+  };
+
+  // limits
+  double slewLimit(int scenario, int pin) const;
+  double capLimit(int scenario, int pin, const LibCell* cell) const;
+  double fanoutLimit(int scenario, int pin) const;
+  double shrink(char kind, double limit) const;
+  Slews slewsAt(int scenario, int pin) const;
+  double loadAt(int scenario, int pin) const;
+  int fanoutOf(int net) const;
+
+  // model
+  DriverChange driverChange(int scenario, int driver, double loadBefore, double loadAfter) const;
+  void loadChange(int scenario, int net, double capChange, int ownPin, Candidate& candidate, Slews& ownSlews) const;
+  bool modelSize(Candidate& candidate) const;
+  bool modelSwap(Candidate& candidate) const;
+  bool modelChain(Candidate& candidate) const;
+  ChainTiming chainTiming(int scenario, const Candidate& candidate) const;
+  bool model(Candidate& candidate) const;
+  std::string electricCheck(const Candidate& candidate) const;
+  bool applyDeltas(const Candidate& candidate, std::vector<JournalEntry>& journal, bool trial);
+
+  // judging and committing
+  bool evaluate(Candidate& candidate, const std::function<double()>& objective);
+  bool judge(Candidate& candidate, const std::function<double()>& objective);
+  bool roomCheck(Candidate& candidate);
+  bool commit(Candidate& candidate);
+  void commitNetlist(Candidate& candidate);
+  bool pickAndCommit(std::vector<Candidate>& candidates, const std::function<double()>& objective,
+                     std::string& reason);
+
+  // candidate makers
+  bool resizable(int instance, const CellInfo* to) const;
+  void sizeCandidates(int instance, bool faster, bool vtOnly, bool slower, std::vector<Candidate>& out) const;
+  void swapCandidates(int instance, int inputPin, int scenario, std::vector<Candidate>& out) const;
+  bool placeChain(Candidate& candidate, long idealX, long idealY, std::string& reason);
+  std::vector<int> sinksOf(int net) const;
+
+  // passes
+  std::vector<int> setupPath(int scenario, int endpoint) const;
+  double worstSlowSetup(int pin) const;
+  double worstHold(int pin) const;
+  bool tnsTargetMet() const;
+  bool fixSetupEndpoint(int endpoint, std::string& reason);
+  bool fixHoldEndpoint(int endpoint, std::string& reason);
+  bool fixElectricalNet(int net, std::string& reason);
+  std::vector<std::pair<char, int>> netViolations(int net, bool shrunk) const;
+
+  std::string routeReason(const std::vector<Point>& points) const;
+  Point centre(int pin) const;
+  bool outOfTime() const;
+  void setReason(const std::string& kind, int pin, const std::string& reason);
+  static int reasonRank(const std::string& reason);
+
+  Timer& timer_;
+  Design& design_;
+  const CellLibrary& library_;
+  Room& room_;
+  EngineOptions options_;
+  std::function<void(const std::string&)> log_;
+  std::chrono::steady_clock::time_point start_;
+
+  std::vector<EditRecord> edits_;
+  int newCells_ = 0;
+  double areaAdded_ = 0;
+  std::map<std::pair<std::string, int>, std::string> reasons_;
+  std::set<std::pair<int, int>> touchedSetup_, touchedHold_;
+  std::set<int> touchedNets_;
+  std::vector<double> startTns_;
+  std::vector<double> defaultFanout_;
+  std::vector<std::pair<Point, double>> reservations_;
+  double reservedTotal_ = 0;
+  std::map<std::string, PassCounts> counts_;
+  std::map<int, int> failedStages_;
+  std::string pass_;
+  bool timeUp_ = false;
+};
+
+}

@@ -1,0 +1,774 @@
+#include "timing.h"
+
+#include <algorithm>
+#include <cmath>
+
+#include "input.h"
+
+namespace eco {
+
+namespace {
+
+float toFloat(double value) {
+  if (value >= 1e29)
+    return 1e30f;
+  if (value <= -1e29)
+    return -1e30f;
+  return float(value);
+}
+
+bool finite(float value) { return value < 1e29f && value > -1e29f; }
+
+}
+
+Scenario readScenario(const std::string& path, const Design& design) {
+  RecordReader reader(path, readFile(path));
+  Scenario scenario;
+  scenario.path = path;
+  if (!reader.next())
+    throw InputError(path, 1, "empty file");
+  if (reader.field(0) != "eco-timing")
+    reader.fail("not an eco-timing file");
+  reader.expect(2);
+  if (reader.field(1) != "1")
+    reader.fail("unknown eco-timing version " + std::string(reader.field(1)));
+
+  size_t pinCount = design.pins.size();
+  scenario.present.assign(pinCount, 0);
+  scenario.exported.assign(pinCount, PinData());
+  scenario.limitOf.assign(pinCount, -1);
+  scenario.endpointKind.assign(pinCount, 0);
+
+  bool ended = false, haveMode = false, haveCorner = false, haveRole = false, haveDigest = false, haveDesign = false;
+  auto lookup = [&](size_t field) {
+    int pin = design.findPin(reader.field(field));
+    if (pin < 0)
+      reader.fail("unknown pin '" + std::string(reader.field(field)) + "'");
+    return pin;
+  };
+  auto resolve = [&](std::string_view named) {
+    std::string file(named);
+    if (!file.empty() && file[0] != '/' && !fileExists(file)) {
+      std::string beside = joinPath(directoryOf(path), file);
+      if (fileExists(beside))
+        return beside;
+    }
+    return file;
+  };
+
+  while (reader.next()) {
+    if (ended)
+      reader.fail("record after 'end'");
+    std::string_view record = reader.field(0);
+    if (record == "pin") {
+      reader.expect(10);
+      int pin = lookup(1);
+      PinData& data = scenario.exported[size_t(pin)];
+      data.setupRise = toFloat(reader.number(2));
+      data.setupFall = toFloat(reader.number(3));
+      data.holdRise = toFloat(reader.number(4));
+      data.holdFall = toFloat(reader.number(5));
+      data.arrivalRise = toFloat(reader.number(6));
+      data.arrivalFall = toFloat(reader.number(7));
+      data.slewRise = toFloat(reader.number(8));
+      data.slewFall = toFloat(reader.number(9));
+      scenario.present[size_t(pin)] = 1;
+    } else if (record == "limit") {
+      reader.expect(7);
+      int pin = lookup(1);
+      LimitData limit;
+      limit.maxSlew = toFloat(reader.number(2));
+      limit.cap = toFloat(reader.number(3));
+      limit.maxCap = toFloat(reader.number(4));
+      limit.fanout = toFloat(reader.number(5));
+      limit.maxFanout = toFloat(reader.number(6));
+      scenario.limitOf[size_t(pin)] = int(scenario.limits.size());
+      scenario.limits.push_back(limit);
+    } else if (record == "endpoint") {
+      reader.expect(3);
+      int pin = lookup(1);
+      std::string_view kind = reader.field(2);
+      unsigned char bits = kind == "setup" ? setupEnd : kind == "hold" ? holdEnd : kind == "both" ? setupEnd | holdEnd : 0;
+      if (!bits)
+        reader.fail("unknown endpoint kind '" + std::string(kind) + "'");
+      if (!scenario.endpointKind[size_t(pin)])
+        scenario.endpoints.push_back(pin);
+      scenario.endpointKind[size_t(pin)] |= bits;
+    } else if (record == "design") {
+      reader.expect(2);
+      if (reader.field(1) != design.name)
+        reader.fail("design '" + std::string(reader.field(1)) + "' does not match design part '" + design.name + "'");
+      haveDesign = true;
+    } else if (record == "digest") {
+      reader.expect(2);
+      if (reader.field(1) != design.digest)
+        reader.fail("digest does not match the design part");
+      haveDigest = true;
+    } else if (record == "mode") {
+      reader.expect(2);
+      scenario.mode = std::string(reader.field(1));
+      haveMode = true;
+    } else if (record == "corner") {
+      reader.expect(2);
+      scenario.cornerName = std::string(reader.field(1));
+      scenario.cornerLine = reader.line();
+      haveCorner = true;
+    } else if (record == "role") {
+      reader.expect(2);
+      if (reader.field(1) == "slow")
+        scenario.slow = true;
+      else if (reader.field(1) == "fast")
+        scenario.slow = false;
+      else
+        reader.fail("unknown role '" + std::string(reader.field(1)) + "'");
+      haveRole = true;
+    } else if (record == "liberty") {
+      reader.expect(2);
+      scenario.liberty.emplace_back(resolve(reader.field(1)), reader.line());
+    } else if (record == "spef") {
+      reader.expect(2);
+      scenario.spef = {resolve(reader.field(1)), reader.line()};
+    } else if (record == "clock") {
+      reader.expect(3);
+      scenario.clocks.emplace_back(std::string(reader.field(1)), reader.number(2));
+    } else if (record == "end") {
+      reader.expect(1);
+      ended = true;
+    } else {
+      reader.fail("unknown record '" + std::string(record) + "'");
+    }
+  }
+  long last = reader.line();
+  if (!ended)
+    throw InputError(path, last, "file ends without 'end'");
+  if (!haveDesign)
+    throw InputError(path, last, "no design record");
+  if (!haveDigest)
+    throw InputError(path, last, "no digest record");
+  if (!haveMode || !haveCorner || !haveRole)
+    throw InputError(path, last, "mode, corner and role records are required");
+  if (scenario.liberty.empty())
+    throw InputError(path, scenario.cornerLine, "corner " + scenario.cornerName + " names no Liberty file");
+  return scenario;
+}
+
+Timer::Timer(Design& design, const CellLibrary& library, std::vector<Scenario>& scenarios,
+             std::vector<Corner>& corners, Margins margins)
+    : design_(design), library_(library), scenarios_(scenarios), corners_(corners), margins_(margins) {
+  for (auto& scenario : scenarios_) {
+    auto found = std::find(modeNames_.begin(), modeNames_.end(), scenario.mode);
+    if (found == modeNames_.end()) {
+      modeNames_.push_back(scenario.mode);
+      scenario.modeIndex = int(modeNames_.size()) - 1;
+    } else {
+      scenario.modeIndex = int(found - modeNames_.begin());
+    }
+    size_t count = design_.pins.size();
+    scenario.setup.assign(count, 1e30f);
+    scenario.hold.assign(count, 1e30f);
+    scenario.slewRise.assign(count, 0);
+    scenario.slewFall.assign(count, 0);
+    scenario.load.assign(count, -1);
+    for (size_t pin = 0; pin < count; ++pin) {
+      if (scenario.present[pin]) {
+        const PinData& data = scenario.exported[pin];
+        scenario.setup[pin] = std::min(data.setupRise, data.setupFall);
+        scenario.hold[pin] = std::min(data.holdRise, data.holdFall);
+        scenario.slewRise[pin] = finite(data.slewRise) ? data.slewRise : 0;
+        scenario.slewFall[pin] = finite(data.slewFall) ? data.slewFall : 0;
+      }
+      if (const LimitData* limit = scenario.limit(int(pin)))
+        scenario.load[pin] = limit->cap;
+    }
+  }
+
+  forward_.assign(design_.pins.size(), {});
+  backward_.assign(design_.pins.size(), {});
+  stamp_.assign(design_.pins.size(), 0);
+  allowance_.assign(scenarios_.size() * 2, std::vector<float>(design_.pins.size(), float(margins_.minGain)));
+  edit_.resize(scenarios_.size() * 2);
+  for (auto& state : edit_) {
+    state.stamp.assign(design_.pins.size(), 0);
+    state.before.assign(design_.pins.size(), 0);
+    state.bound.assign(design_.pins.size(), 0);
+    state.gain.assign(design_.pins.size(), 0);
+  }
+  for (size_t instance = 0; instance < design_.instances.size(); ++instance)
+    addCellArcs(int(instance));
+
+  // wire estimates for nets without extraction
+  for (size_t c = 0; c < corners_.size(); ++c) {
+    auto& nets = corners_[c].parasitics.nets;
+    nets.resize(design_.nets.size());
+    for (size_t net = 0; net < design_.nets.size(); ++net) {
+      if (nets[net].extracted || design_.nets[net].kind != NetKind::signal)
+        continue;
+      const Net& entry = design_.nets[net];
+      if (entry.driver < 0 || entry.pins.size() < 2)
+        continue;
+      std::vector<std::pair<long, long>> points;
+      for (int pin : entry.pins) {
+        long x, y;
+        design_.pinPosition(pin, x, y);
+        points.push_back({x, y});
+      }
+      nets[net].wireCap = float(estimateCap(points));
+      long driverX, driverY;
+      design_.pinPosition(entry.driver, driverX, driverY);
+      int scenario = -1;
+      for (size_t s = 0; s < scenarios_.size(); ++s)
+        if (scenarios_[s].corner == int(c))
+          scenario = int(s);
+      for (int pin : entry.pins) {
+        if (pin == entry.driver)
+          continue;
+        long x, y;
+        design_.pinPosition(pin, x, y);
+        double sinkCap = scenario >= 0 ? pinCap(scenario, pin) : 0;
+        nets[net].sinks.push_back({pin, float(estimateDelay(driverX, driverY, x, y, sinkCap))});
+      }
+    }
+  }
+
+  worstSetup_.assign(modeNames_.size(), 1e30);
+  worstHold_.assign(modeNames_.size(), 1e30);
+  for (int mode = 0; mode < modeCount(); ++mode)
+    computeWorst(mode);
+}
+
+void Timer::addCellArcs(int instance) {
+  const Instance& entry = design_.instances[size_t(instance)];
+  if (isSequential(instance))
+    return;
+  const LibCell* cell = corners_.empty() ? nullptr : corners_[size_t(scenarios_[0].corner)].cell(entry.master);
+  if (!cell)
+    return;
+  for (int out : entry.pins) {
+    const LibPin* libOut = cell->pin(design_.pins[size_t(out)].name);
+    if (!libOut || (libOut->direction != Direction::output && libOut->direction != Direction::inout))
+      continue;
+    for (auto& arc : libOut->arcs) {
+      if (!arc.combinational())
+        continue;
+      for (int in : entry.pins) {
+        if (in == out || design_.pins[size_t(in)].name != arc.related)
+          continue;
+        auto& next = forward_[size_t(in)];
+        if (std::find(next.begin(), next.end(), out) == next.end()) {
+          next.push_back(out);
+          backward_[size_t(out)].push_back(in);
+        }
+      }
+    }
+  }
+}
+
+void Timer::growPins() {
+  size_t count = design_.pins.size();
+  forward_.resize(count);
+  backward_.resize(count);
+  stamp_.resize(count, 0);
+  for (auto& allowance : allowance_)
+    allowance.resize(count, float(margins_.minGain));
+  for (auto& state : edit_) {
+    state.stamp.resize(count, 0);
+    state.before.resize(count, 0);
+    state.bound.resize(count, 0);
+    state.gain.resize(count, 0);
+  }
+  for (auto& scenario : scenarios_) {
+    scenario.present.resize(count, 0);
+    scenario.exported.resize(count, PinData());
+    scenario.limitOf.resize(count, -1);
+    scenario.endpointKind.resize(count, 0);
+    scenario.setup.resize(count, 1e30f);
+    scenario.hold.resize(count, 1e30f);
+    scenario.slewRise.resize(count, 0);
+    scenario.slewFall.resize(count, 0);
+    scenario.load.resize(count, -1);
+  }
+}
+
+const LibCell* Timer::cellOf(int scenario, int instance) const {
+  return corner(scenario).cell(design_.instances[size_t(instance)].master);
+}
+
+const LibCell* Timer::masterCell(int scenario, int master) const { return corner(scenario).cell(master); }
+
+const LibPin* Timer::libPin(int scenario, int pin) const {
+  const Pin& entry = design_.pins[size_t(pin)];
+  if (entry.instance < 0)
+    return nullptr;
+  const LibCell* cell = cellOf(scenario, entry.instance);
+  return cell ? cell->pin(entry.name) : nullptr;
+}
+
+double Timer::pinCap(int scenario, int pin) const {
+  const LibPin* lib = libPin(scenario, pin);
+  return lib ? lib->capacitance : 0;
+}
+
+double Timer::pinCapAs(const LibCell* cell, const std::string& pin) const {
+  const LibPin* lib = cell ? cell->pin(pin) : nullptr;
+  return lib ? lib->capacitance : 0;
+}
+
+bool Timer::isSequential(int instance) const {
+  const Instance& entry = design_.instances[size_t(instance)];
+  if (design_.masters[size_t(entry.master)].kind == "block")
+    return true;
+  const LibCell* cell = corners_.empty() ? nullptr : corners_[size_t(scenarios_[0].corner)].cell(entry.master);
+  return !cell || cell->sequential();
+}
+
+bool Timer::isMacro(int instance) const {
+  const Instance& entry = design_.instances[size_t(instance)];
+  if (design_.masters[size_t(entry.master)].kind == "block")
+    return true;
+  const LibCell* cell = corners_.empty() ? nullptr : corners_[size_t(scenarios_[0].corner)].cell(entry.master);
+  return cell && cell->macro;
+}
+
+NetParasitics& Timer::netParasitics(int cornerIndex, int net) {
+  auto& nets = corners_[size_t(cornerIndex)].parasitics.nets;
+  if (size_t(net) >= nets.size())
+    nets.resize(size_t(net) + 1);
+  return nets[size_t(net)];
+}
+
+double Timer::wireCap(int scenario, int net) const {
+  const auto& nets = corner(scenario).parasitics.nets;
+  return size_t(net) < nets.size() ? nets[size_t(net)].wireCap : 0;
+}
+
+double Timer::wireDelay(int scenario, int net, int pin) const {
+  const auto& nets = corner(scenario).parasitics.nets;
+  return size_t(net) < nets.size() ? nets[size_t(net)].delayTo(pin) : 0;
+}
+
+double Timer::netLoad(int scenario, int net) const {
+  const Net& entry = design_.nets[size_t(net)];
+  double load = wireCap(scenario, net);
+  for (int pin : entry.pins)
+    if (pin != entry.driver)
+      load += pinCap(scenario, pin);
+  return load;
+}
+
+double Timer::estimateLength(const std::vector<std::pair<long, long>>& points) const {
+  if (points.size() < 2)
+    return 0;
+  long x0 = points[0].first, x1 = x0, y0 = points[0].second, y1 = y0;
+  for (auto& point : points) {
+    x0 = std::min(x0, point.first);
+    x1 = std::max(x1, point.first);
+    y0 = std::min(y0, point.second);
+    y1 = std::max(y1, point.second);
+  }
+  double hpwl = double((x1 - x0) + (y1 - y0)) / double(design_.dbu);
+  size_t n = points.size();
+  // steiner length over half perimeter grows slowly with the pin count
+  double factor = n <= 3 ? 1.0 : 1.0 + 0.12 * std::sqrt(double(n - 3));
+  return hpwl * factor;
+}
+
+double Timer::estimateCap(const std::vector<std::pair<long, long>>& points) const {
+  return estimateLength(points) * margins_.wireCap;
+}
+
+double Timer::estimateDelay(long fromX, long fromY, long toX, long toY, double sinkCap) const {
+  double length = double(std::labs(fromX - toX) + std::labs(fromY - toY)) / double(design_.dbu);
+  double resistance = margins_.wireRes * length;
+  double capacitance = margins_.wireCap * length;
+  return resistance * (capacitance / 2 + sinkCap) * 1e-3;
+}
+
+double Timer::sinkSlew(double driverSlew, double elmore) {
+  double wire = 2.2 * elmore;
+  return std::sqrt(driverSlew * driverSlew + wire * wire);
+}
+
+Slews Timer::defaultSlews(const LibCell* cell) const {
+  if (cell)
+    for (auto& pin : cell->pins)
+      for (auto& arc : pin.arcs)
+        if (!arc.cellRise.empty() && arc.cellRise.slewIndex.size() > 1)
+          return Slews{arc.cellRise.slewIndex[1], arc.cellRise.slewIndex[1]};
+  return Slews{20, 20};
+}
+
+Slews Timer::inputSlews(int scenario, int pin) const {
+  const Scenario& data = scenarios_[size_t(scenario)];
+  if (size_t(pin) < data.slewRise.size() && (data.slewRise[size_t(pin)] > 0 || data.slewFall[size_t(pin)] > 0))
+    return Slews{data.slewRise[size_t(pin)], data.slewFall[size_t(pin)]};
+  const Pin& entry = design_.pins[size_t(pin)];
+  return defaultSlews(entry.instance >= 0 ? cellOf(scenario, entry.instance) : nullptr);
+}
+
+StageResult Timer::arcStage(const Arc& arc, Slews in, double load) const {
+  StageResult out;
+  double worst = std::max(in.rise, in.fall);
+  double forRise = arc.sense == Sense::positive ? in.rise : arc.sense == Sense::negative ? in.fall : worst;
+  double forFall = arc.sense == Sense::positive ? in.fall : arc.sense == Sense::negative ? in.rise : worst;
+  bool rise = !arc.cellRise.empty(), fall = !arc.cellFall.empty();
+  if (rise)
+    out.rise = arc.cellRise.lookup(forRise, load);
+  if (fall)
+    out.fall = arc.cellFall.lookup(forFall, load);
+  if (!rise)
+    out.rise = out.fall;
+  if (!fall)
+    out.fall = out.rise;
+  if (!arc.riseTransition.empty())
+    out.slewRise = arc.riseTransition.lookup(forRise, load);
+  if (!arc.fallTransition.empty())
+    out.slewFall = arc.fallTransition.lookup(forFall, load);
+  if (arc.riseTransition.empty())
+    out.slewRise = out.slewFall;
+  if (arc.fallTransition.empty())
+    out.slewFall = out.slewRise;
+  out.valid = rise || fall;
+  return out;
+}
+
+const Arc* Timer::findArc(const LibCell* cell, const std::string& from, const std::string& to) const {
+  if (!cell)
+    return nullptr;
+  const LibPin* out = cell->pin(to);
+  if (!out)
+    return nullptr;
+  const Arc* found = nullptr;
+  for (auto& arc : out->arcs) {
+    if (!arc.delayArc())
+      continue;
+    if (from.empty()) {
+      if (arc.clockEdge())
+        return &arc;
+      continue;
+    }
+    if (arc.related != from)
+      continue;
+    if (arc.combinational())
+      return &arc;
+    if (!found)
+      found = &arc;
+  }
+  if (!found && !from.empty())
+    return findArc(cell, "", to);
+  return found;
+}
+
+int Timer::criticalInput(int scenario, int outputPin, bool late) const {
+  const auto& inputs = backward_[size_t(outputPin)];
+  const Scenario& data = scenarios_[size_t(scenario)];
+  int best = -1;
+  if (late) {
+    // the late path is the input whose arrival plus arc delay is largest
+    const Pin& output = design_.pins[size_t(outputPin)];
+    const LibCell* cell = output.instance >= 0 ? cellOf(scenario, output.instance) : nullptr;
+    double load = output.net >= 0 ? netLoad(scenario, output.net) : 0;
+    double latest = -1e30;
+    for (int in : inputs) {
+      if (!data.present[size_t(in)])
+        continue;
+      const PinData& pin = data.exported[size_t(in)];
+      double arrival = std::max(finite(pin.arrivalRise) ? pin.arrivalRise : -1e30f,
+                                finite(pin.arrivalFall) ? pin.arrivalFall : -1e30f);
+      if (arrival <= -1e29)
+        continue;
+      const Arc* arc = findArc(cell, design_.pins[size_t(in)].name, output.name);
+      if (arc)
+        arrival += arcStage(*arc, inputSlews(scenario, in), load).late();
+      if (arrival > latest) {
+        latest = arrival;
+        best = in;
+      }
+    }
+    if (best >= 0)
+      return best;
+  }
+  float bestSlack = 0;
+  for (int in : inputs) {
+    float slack = late ? data.setup[size_t(in)] : data.hold[size_t(in)];
+    if (best < 0 || slack < bestSlack) {
+      best = in;
+      bestSlack = slack;
+    }
+  }
+  return best;
+}
+
+StageResult Timer::stageAs(const LibCell* cell, const std::string& input, const std::string& output, Slews in,
+                           double load) const {
+  const Arc* arc = findArc(cell, input, output);
+  if (!arc)
+    return StageResult();
+  return arcStage(*arc, in, load);
+}
+
+std::pair<double, double> Timer::slewEffect(int scenario, int sinkPin, Slews before, Slews after) const {
+  const Pin& sink = design_.pins[size_t(sinkPin)];
+  if (sink.instance < 0 || isSequential(sink.instance))
+    return {0, 0};
+  const LibCell* cell = cellOf(scenario, sink.instance);
+  double late = 0, early = 0;
+  bool any = false;
+  for (int out : forward_[size_t(sinkPin)]) {
+    const Arc* arc = findArc(cell, sink.name, design_.pins[size_t(out)].name);
+    if (!arc || design_.pins[size_t(out)].net < 0)
+      continue;
+    double load = netLoad(scenario, design_.pins[size_t(out)].net);
+    StageResult old = arcStage(*arc, before, load);
+    StageResult now = arcStage(*arc, after, load);
+    double riseChange = now.rise - old.rise, fallChange = now.fall - old.fall;
+    double lateChange = std::max(riseChange, fallChange), earlyChange = std::min(riseChange, fallChange);
+    if (!any) {
+      late = lateChange;
+      early = earlyChange;
+      any = true;
+    } else {
+      late = std::max(late, lateChange);
+      early = std::min(early, earlyChange);
+    }
+  }
+  return {late, early};
+}
+
+bool Timer::traversable(int net) const { return net >= 0 && design_.nets[size_t(net)].kind == NetKind::signal; }
+
+bool Timer::isEndpoint(int scenario, int pin, bool hold) const {
+  const Scenario& data = scenarios_[size_t(scenario)];
+  if (size_t(pin) >= data.endpointKind.size())
+    return false;
+  return (data.endpointKind[size_t(pin)] & (hold ? holdEnd : setupEnd)) != 0;
+}
+
+void Timer::beginEdit() { ++editEpoch_; }
+
+float Timer::beforeEdit(int scenario, bool hold, int pin) const {
+  const EditState& state = edit_[size_t(scenario) * 2 + (hold ? 1 : 0)];
+  if (state.stamp[size_t(pin)] == editEpoch_)
+    return state.before[size_t(pin)];
+  const Scenario& data = scenarios_[size_t(scenario)];
+  return (hold ? data.hold : data.setup)[size_t(pin)];
+}
+
+bool Timer::traverse(int scenario, int start, bool hold, double reference, double delta, bool improve,
+                     std::vector<JournalEntry>& journal, bool trial) {
+  Scenario& data = scenarios_[size_t(scenario)];
+  std::vector<float>& values = hold ? data.hold : data.setup;
+  EditState& state = edit_[size_t(scenario) * 2 + (hold ? 1 : 0)];
+  bool violated = false;
+
+  auto touch = [&](int pin) {
+    if (state.stamp[size_t(pin)] == editEpoch_)
+      return;
+    state.stamp[size_t(pin)] = editEpoch_;
+    state.before[size_t(pin)] = values[size_t(pin)];
+    state.bound[size_t(pin)] = 1e30f;
+    state.gain[size_t(pin)] = 0;
+    journal.push_back({scenario, pin, hold, values[size_t(pin)]});
+  };
+  auto update = [&](int pin) -> bool {
+    float before = state.stamp[size_t(pin)] == editEpoch_ ? state.before[size_t(pin)] : values[size_t(pin)];
+    if (!finite(before))
+      return true;
+    if (improve) {
+      if (before > reference + 0.5)
+        return false;
+      if (before < reference - 0.5)
+        return !trial;
+      touch(pin);
+      state.gain[size_t(pin)] += float(delta);
+    } else {
+      // Paths through this pin and the start pin had at least the larger of
+      // their two slacks, so that, less the delay, bounds the new slack.
+      float bound = float(std::max<double>(reference, before) - delta);
+      if (bound >= before || (state.stamp[size_t(pin)] == editEpoch_ && bound >= state.bound[size_t(pin)]))
+        return true;
+      touch(pin);
+      state.bound[size_t(pin)] = bound;
+    }
+    float now = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
+    values[size_t(pin)] = now;
+    if (trial && !improve && isEndpoint(scenario, pin, hold) && breaks(scenario, pin, hold, before, now)) {
+      violated = true;
+      stoppedBy_ = hold ? "hold" : "setup";
+      return false;
+    }
+    return true;
+  };
+
+  // fan-out cone, the start pin included
+  ++epoch_;
+  queue_.clear();
+  queue_.push_back(start);
+  stamp_[size_t(start)] = epoch_;
+  for (size_t head = 0; head < queue_.size(); ++head) {
+    int pin = queue_[head];
+    if (!update(pin)) {
+      if (violated)
+        return false;
+      continue;
+    }
+    const Pin& entry = design_.pins[size_t(pin)];
+    auto visit = [&](int next) {
+      if (stamp_[size_t(next)] != epoch_) {
+        stamp_[size_t(next)] = epoch_;
+        queue_.push_back(next);
+      }
+    };
+    if (entry.drives) {
+      if (traversable(entry.net))
+        for (int next : design_.nets[size_t(entry.net)].pins)
+          if (next != pin)
+            visit(next);
+    } else {
+      for (int next : forward_[size_t(pin)])
+        visit(next);
+    }
+  }
+  if (trial)
+    return true;
+
+  // fan-in cone
+  ++epoch_;
+  queue_.clear();
+  stamp_[size_t(start)] = epoch_;
+  auto expandBack = [&](int pin) {
+    const Pin& entry = design_.pins[size_t(pin)];
+    auto visit = [&](int next) {
+      if (stamp_[size_t(next)] != epoch_) {
+        stamp_[size_t(next)] = epoch_;
+        queue_.push_back(next);
+      }
+    };
+    if (entry.drives) {
+      for (int next : backward_[size_t(pin)])
+        visit(next);
+    } else if (traversable(entry.net)) {
+      int driver = design_.nets[size_t(entry.net)].driver;
+      if (driver >= 0)
+        visit(driver);
+    }
+  };
+  expandBack(start);
+  for (size_t head = 0; head < queue_.size(); ++head) {
+    int pin = queue_[head];
+    if (!update(pin))
+      continue;
+    expandBack(pin);
+  }
+  return true;
+}
+
+bool Timer::lateChange(int scenario, int pin, double delta, std::vector<JournalEntry>& journal, bool trial) {
+  if (std::fabs(delta) < 1e-4)
+    return true;
+  float reference = beforeEdit(scenario, false, pin);
+  if (!finite(reference))
+    return true;
+  if (delta > 0) {
+    double bound = reference - delta;
+    if (trial && bound >= margins_.setup && bound >= worstSetup_[size_t(scenarios_[size_t(scenario)].modeIndex)])
+      return true;
+    return traverse(scenario, pin, false, reference, delta, false, journal, trial);
+  }
+  return traverse(scenario, pin, false, reference, -delta, true, journal, trial);
+}
+
+bool Timer::earlyChange(int scenario, int pin, double delta, std::vector<JournalEntry>& journal, bool trial) {
+  if (std::fabs(delta) < 1e-4)
+    return true;
+  float reference = beforeEdit(scenario, true, pin);
+  if (!finite(reference))
+    return true;
+  if (delta > 0)
+    return traverse(scenario, pin, true, reference, delta, true, journal, trial);
+  double bound = reference + delta;
+  if (trial && bound >= margins_.hold && bound >= worstHold_[size_t(scenarios_[size_t(scenario)].modeIndex)])
+    return true;
+  return traverse(scenario, pin, true, reference, -delta, false, journal, trial);
+}
+
+void Timer::undo(std::vector<JournalEntry>& journal) {
+  for (size_t i = journal.size(); i-- > 0;) {
+    const JournalEntry& entry = journal[i];
+    Scenario& data = scenarios_[size_t(entry.scenario)];
+    (entry.hold ? data.hold : data.setup)[size_t(entry.pin)] = entry.old;
+  }
+  journal.clear();
+}
+
+bool Timer::breaks(int scenario, int pin, bool hold, float before, float now) const {
+  if (now >= before - 1e-3f)
+    return false;
+  const Scenario& data = scenarios_[size_t(scenario)];
+  double margin = hold ? margins_.hold : margins_.setup;
+  double allowance = allowance_[size_t(scenario) * 2 + (hold ? 1 : 0)][size_t(pin)];
+  if (now < std::min<double>(before, margin) - allowance - 1e-3)
+    return true;
+  double worst = hold ? worstHold_[size_t(data.modeIndex)] : worstSetup_[size_t(data.modeIndex)];
+  return now < worst - 1e-3;
+}
+
+std::string Timer::checkSlacks(const std::vector<JournalEntry>& journal) const {
+  for (const JournalEntry& entry : journal) {
+    if (!isEndpoint(entry.scenario, entry.pin, entry.hold))
+      continue;
+    const Scenario& data = scenarios_[size_t(entry.scenario)];
+    float now = (entry.hold ? data.hold : data.setup)[size_t(entry.pin)];
+    if (breaks(entry.scenario, entry.pin, entry.hold, entry.old, now))
+      return entry.hold ? "hold" : "setup";
+  }
+  return "";
+}
+
+void Timer::spendAllowance(const std::vector<JournalEntry>& journal) {
+  for (const JournalEntry& entry : journal) {
+    if (!isEndpoint(entry.scenario, entry.pin, entry.hold))
+      continue;
+    const Scenario& data = scenarios_[size_t(entry.scenario)];
+    float now = (entry.hold ? data.hold : data.setup)[size_t(entry.pin)];
+    double margin = entry.hold ? margins_.hold : margins_.setup;
+    double loss = std::min<double>(entry.old, margin) - now;
+    float& allowance = allowance_[size_t(entry.scenario) * 2 + (entry.hold ? 1 : 0)][size_t(entry.pin)];
+    if (loss > 0)
+      allowance = float(std::max(0.0, allowance - loss));
+  }
+}
+
+void Timer::refreshWorst(const std::vector<JournalEntry>& journal) {
+  std::vector<char> dirty(modeNames_.size(), 0);
+  for (const JournalEntry& entry : journal) {
+    if (!isEndpoint(entry.scenario, entry.pin, entry.hold))
+      continue;
+    int mode = scenarios_[size_t(entry.scenario)].modeIndex;
+    double worst = entry.hold ? worstHold_[size_t(mode)] : worstSetup_[size_t(mode)];
+    const Scenario& data = scenarios_[size_t(entry.scenario)];
+    float now = (entry.hold ? data.hold : data.setup)[size_t(entry.pin)];
+    if (entry.old <= worst + 1e-3 || now < worst)
+      dirty[size_t(mode)] = 1;
+  }
+  for (size_t mode = 0; mode < dirty.size(); ++mode)
+    if (dirty[mode])
+      computeWorst(int(mode));
+}
+
+void Timer::computeWorst(int mode) {
+  double setup = 1e30, hold = 1e30;
+  for (auto& scenario : scenarios_) {
+    if (scenario.modeIndex != mode)
+      continue;
+    for (int pin : scenario.endpoints) {
+      if (scenario.endpointKind[size_t(pin)] & setupEnd)
+        setup = std::min<double>(setup, scenario.setup[size_t(pin)]);
+      if (scenario.endpointKind[size_t(pin)] & holdEnd)
+        hold = std::min<double>(hold, scenario.hold[size_t(pin)]);
+    }
+  }
+  worstSetup_[size_t(mode)] = setup;
+  worstHold_[size_t(mode)] = hold;
+}
+
+}

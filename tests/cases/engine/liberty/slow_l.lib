@@ -1,0 +1,455 @@
+library (spec_slow_l) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1nW";
+  capacitive_load_unit (1, ff);
+  nom_process : 1;
+  nom_voltage : 0.63;
+  nom_temperature : 100;
+  default_max_transition : 320;
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_fall : 90;
+  lu_table_template (delay_2x2) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("5, 500");
+    index_2 ("0, 100");
+  }
+  lu_table_template (constraint_2x2) {
+    variable_1 : constrained_pin_transition;
+    variable_2 : related_pin_transition;
+    index_1 ("5, 500");
+    index_2 ("5, 500");
+  }
+  cell (BUFx2_L) {
+    area : 0.0729;
+    pin (A) {
+      direction : input;
+      capacitance : 0.6;
+    }
+    pin (Y) {
+      direction : output;
+      function : "A";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("12, 162", \
+                  "12, 162");
+        }
+        rise_transition (delay_2x2) {
+          values ("8, 308", \
+                  "8, 308");
+        }
+        cell_fall (delay_2x2) {
+          values ("12, 162", \
+                  "12, 162");
+        }
+        fall_transition (delay_2x2) {
+          values ("8, 308", \
+                  "8, 308");
+        }
+      }
+    }
+  }
+  cell (BUFx4_L) {
+    area : 0.10206;
+    pin (A) {
+      direction : input;
+      capacitance : 1.2;
+    }
+    pin (Y) {
+      direction : output;
+      function : "A";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("12, 87", \
+                  "12, 87");
+        }
+        rise_transition (delay_2x2) {
+          values ("8, 158", \
+                  "8, 158");
+        }
+        cell_fall (delay_2x2) {
+          values ("12, 87", \
+                  "12, 87");
+        }
+        fall_transition (delay_2x2) {
+          values ("8, 158", \
+                  "8, 158");
+        }
+      }
+    }
+  }
+  cell (AND2x2_L) {
+    area : 0.08748;
+    pin (A) {
+      direction : input;
+      capacitance : 0.6;
+    }
+    pin (B) {
+      direction : input;
+      capacitance : 0.6;
+    }
+    pin (Y) {
+      direction : output;
+      function : "(A * B)";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("16, 166", \
+                  "16, 166");
+        }
+        rise_transition (delay_2x2) {
+          values ("10, 310", \
+                  "10, 310");
+        }
+        cell_fall (delay_2x2) {
+          values ("16, 166", \
+                  "16, 166");
+        }
+        fall_transition (delay_2x2) {
+          values ("10, 310", \
+                  "10, 310");
+        }
+      }
+      timing () {
+        related_pin : "B";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("16, 166", \
+                  "16, 166");
+        }
+        rise_transition (delay_2x2) {
+          values ("10, 310", \
+                  "10, 310");
+        }
+        cell_fall (delay_2x2) {
+          values ("16, 166", \
+                  "16, 166");
+        }
+        fall_transition (delay_2x2) {
+          values ("10, 310", \
+                  "10, 310");
+        }
+      }
+    }
+  }
+  cell (AND2x4_L) {
+    area : 0.11664;
+    pin (A) {
+      direction : input;
+      capacitance : 1.2;
+    }
+    pin (B) {
+      direction : input;
+      capacitance : 1.2;
+    }
+    pin (Y) {
+      direction : output;
+      function : "(A * B)";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("16, 91", \
+                  "16, 91");
+        }
+        rise_transition (delay_2x2) {
+          values ("10, 160", \
+                  "10, 160");
+        }
+        cell_fall (delay_2x2) {
+          values ("16, 91", \
+                  "16, 91");
+        }
+        fall_transition (delay_2x2) {
+          values ("10, 160", \
+                  "10, 160");
+        }
+      }
+      timing () {
+        related_pin : "B";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("16, 91", \
+                  "16, 91");
+        }
+        rise_transition (delay_2x2) {
+          values ("10, 160", \
+                  "10, 160");
+        }
+        cell_fall (delay_2x2) {
+          values ("16, 91", \
+                  "16, 91");
+        }
+        fall_transition (delay_2x2) {
+          values ("10, 160", \
+                  "10, 160");
+        }
+      }
+    }
+  }
+  cell (INVx1_L) {
+    area : 0.04374;
+    pin (A) {
+      direction : input;
+      capacitance : 0.5;
+    }
+    pin (Y) {
+      direction : output;
+      function : "!A";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "A";
+        timing_sense : negative_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("6, 306", \
+                  "6, 306");
+        }
+        rise_transition (delay_2x2) {
+          values ("6, 406", \
+                  "6, 406");
+        }
+        cell_fall (delay_2x2) {
+          values ("6, 306", \
+                  "6, 306");
+        }
+        fall_transition (delay_2x2) {
+          values ("6, 406", \
+                  "6, 406");
+        }
+      }
+    }
+  }
+  cell (INVx2_L) {
+    area : 0.05832;
+    pin (A) {
+      direction : input;
+      capacitance : 1;
+    }
+    pin (Y) {
+      direction : output;
+      function : "!A";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "A";
+        timing_sense : negative_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("6, 156", \
+                  "6, 156");
+        }
+        rise_transition (delay_2x2) {
+          values ("6, 206", \
+                  "6, 206");
+        }
+        cell_fall (delay_2x2) {
+          values ("6, 156", \
+                  "6, 156");
+        }
+        fall_transition (delay_2x2) {
+          values ("6, 206", \
+                  "6, 206");
+        }
+      }
+    }
+  }
+  cell (HB1x1_L) {
+    area : 0.0729;
+    pin (A) {
+      direction : input;
+      capacitance : 0.6;
+    }
+    pin (Y) {
+      direction : output;
+      function : "A";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("25, 25", \
+                  "25, 25");
+        }
+        rise_transition (delay_2x2) {
+          values ("20, 120", \
+                  "20, 120");
+        }
+        cell_fall (delay_2x2) {
+          values ("25, 25", \
+                  "25, 25");
+        }
+        fall_transition (delay_2x2) {
+          values ("20, 120", \
+                  "20, 120");
+        }
+      }
+    }
+  }
+  cell (DFFHQNx1_L) {
+    area : 0.2916;
+    ff (IQN, IQNN) {
+      clocked_on : "CLK";
+      next_state : "!D";
+    }
+    pin (D) {
+      direction : input;
+      capacitance : 0.6;
+      timing () {
+        related_pin : "CLK";
+        timing_type : setup_rising;
+        rise_constraint (constraint_2x2) {
+          values ("20, 20", \
+                  "20, 20");
+        }
+        fall_constraint (constraint_2x2) {
+          values ("20, 20", \
+                  "20, 20");
+        }
+      }
+      timing () {
+        related_pin : "CLK";
+        timing_type : hold_rising;
+        rise_constraint (constraint_2x2) {
+          values ("5, 5", \
+                  "5, 5");
+        }
+        fall_constraint (constraint_2x2) {
+          values ("5, 5", \
+                  "5, 5");
+        }
+      }
+    }
+    pin (CLK) {
+      direction : input;
+      capacitance : 0.8;
+      clock : true;
+    }
+    pin (QN) {
+      direction : output;
+      function : "IQN";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "CLK";
+        timing_sense : non_unate;
+        timing_type : rising_edge;
+        cell_rise (delay_2x2) {
+          values ("40, 190", \
+                  "40, 190");
+        }
+        rise_transition (delay_2x2) {
+          values ("10, 310", \
+                  "10, 310");
+        }
+        cell_fall (delay_2x2) {
+          values ("40, 190", \
+                  "40, 190");
+        }
+        fall_transition (delay_2x2) {
+          values ("10, 310", \
+                  "10, 310");
+        }
+      }
+    }
+  }
+  cell (DFFLQNx1_L) {
+    area : 0.2916;
+    ff (IQN, IQNN) {
+      clocked_on : "!CLK";
+      next_state : "!D";
+    }
+    pin (D) {
+      direction : input;
+      capacitance : 0.6;
+      timing () {
+        related_pin : "CLK";
+        timing_type : setup_falling;
+        rise_constraint (constraint_2x2) {
+          values ("20, 20", \
+                  "20, 20");
+        }
+        fall_constraint (constraint_2x2) {
+          values ("20, 20", \
+                  "20, 20");
+        }
+      }
+      timing () {
+        related_pin : "CLK";
+        timing_type : hold_falling;
+        rise_constraint (constraint_2x2) {
+          values ("5, 5", \
+                  "5, 5");
+        }
+        fall_constraint (constraint_2x2) {
+          values ("5, 5", \
+                  "5, 5");
+        }
+      }
+    }
+    pin (CLK) {
+      direction : input;
+      capacitance : 0.8;
+      clock : true;
+    }
+    pin (QN) {
+      direction : output;
+      function : "IQN";
+      max_capacitance : 46;
+      max_transition : 320;
+      timing () {
+        related_pin : "CLK";
+        timing_sense : non_unate;
+        timing_type : falling_edge;
+        cell_rise (delay_2x2) {
+          values ("40, 190", \
+                  "40, 190");
+        }
+        rise_transition (delay_2x2) {
+          values ("10, 310", \
+                  "10, 310");
+        }
+        cell_fall (delay_2x2) {
+          values ("40, 190", \
+                  "40, 190");
+        }
+        fall_transition (delay_2x2) {
+          values ("10, 310", \
+                  "10, 310");
+        }
+      }
+    }
+  }
+}

@@ -1,0 +1,212 @@
+Engine specification tests
+==========================
+
+Each case is a small export folder in ``tests/cases/engine/<case>`` whose
+right answer is known from the cell model below. It holds ``design.txt``,
+``timing/func.slow.txt``, ``timing/func.fast.txt``, ``parasitics.spef`` and an
+``expect`` file. A case with more than one export keeps each in a subfolder.
+The runner ``run_case.py`` copies the export into the build folder, makes its
+Liberty and SPEF paths absolute (they are written relative to the export
+folder), runs ``eco-engine DIR -out LIST -report REPORT`` and checks the exit
+status, the change list and the report against ``expect``. The engine is
+treated as a black box, and the formats are those of *Data formats*.
+
+Every case has one mode (``func``) at a slow and a fast corner, a clock
+``clk`` of 500 ps (``r2_false_path_hold`` adds ``bclk`` at 1000 ps) and 20 rows
+of 200 sites (54 x 270 DBU, 1000 DBU per um). The settings name the cells of
+the test library and otherwise keep the ASAP7 defaults. Cases that are not
+about area set ``area_allowance`` to 0.5, so that the allowance never decides
+their outcome, and ``start_area`` is the area of the instances. Where a case
+must have no room near its cells, it sets ``reach_rows`` to 4 and covers the
+empty sites 0 to 139 of every row with hard blockages, so the free room lies
+out of reach and still counts for the region's budget. ``r3_two_edits_one_path`` bars the
+buffers with ``dont_use`` and ``s4_hold_reserve`` keeps ``HB1x1_R`` as its only
+delay cell.
+
+Every case with good input also holds an anchor pair (``FFk1`` to ``FFk2``)
+with +6 ps of slow setup and +6 ps of fast hold. It stays the worst endpoint
+of the mode, so that an edit which leaves an endpoint above the margin never
+worsens the mode's worst endpoint.
+
+Test library
+------------
+
+``tests/cases/engine/liberty`` holds four Liberty files: ``slow_r``,
+``slow_l``, ``fast_r`` and ``fast_l``, in ps and fF. Every arc is linear in the
+output load C and independent of the input slew, so the tables interpolate
+exactly. Rise and fall are equal.
+
+==============  =====  ========  ========  ===========  ========  ============
+Cell            Sites  Input fF  Delay ps  Delay ps/fF  Slew ps   Slew ps/fF
+==============  =====  ========  ========  ===========  ========  ============
+BUFx2           5      0.6       12        1.5          8         3.0
+BUFx4           7      1.2       12        0.75         8         1.5
+AND2x2          6      0.6       16        1.5          10        3.0
+AND2x4          8      1.2       16        0.75         10        1.5
+INVx1           3      0.5       6         3.0          6         4.0
+INVx2           4      1.0       6         1.5          6         2.0
+DFFHQNx1        20     0.6 (D)   40        1.5          10        3.0
+DFFLQNx1        20     0.6 (D)   40        1.5          10        3.0
+==============  =====  ========  ========  ===========  ========  ============
+
+The figures are those of the L flavour at the slow corner. The R flavour
+scales the fixed delay and slew by 1.25 and the slopes by 1.2, and the fast
+corner scales everything by 0.7. The clock pin of both flops is 0.8 fF.
+``HB1x1`` (5 sites) is a delay cell with a flat delay of 29 ps (R) and 25 ps
+(L) at the slow corner and 21 ps and 18 ps at the fast corner.
+``DFFHQNx1`` captures on the rising edge and exists in both flavours.
+``DFFLQNx1`` captures on the falling edge and exists only as L, so a class
+key that ignores the clock edge would offer ``DFFHQNx1_R`` as its slower
+flavour. Setup is 20 ps (L) and 25 ps (R) and hold 5 and 6.25 ps at the
+slow corner.
+
+The per-pin figures of each timing file agree with this model and the Elmore
+delays of the SPEF: every slack is the worst path through its pin, and the
+endpoint required times are set to give the slacks that the case names. A
+slew that must exceed its limit at a sink is given by the degradation of a
+long wire, so that the driver pin stays below its limit.
+
+Cases
+-----
+
+=========================  ===================================================================================
+Case                       Aim
+=========================  ===================================================================================
+r1_hold_setup_upsize       The one upsize that helps a -20 ps setup endpoint takes its fast hold from +4 to
+                           -9.3 ps. No edit is made and the setup endpoint is left with ``setup_guard``.
+r1_final_electrical        The upsize that clears a slew violation takes a +6 ps hold endpoint to -4.2 ps. It
+                           is refused and the slew is left (``setup_guard`` or ``no_site``). A copy with
+                           +20 ps of hold must take the upsize.
+r1_wns_worse               An upsize lifts TNS from -70 to -61.8 ps but loads the driver of the -60 ps worst
+                           endpoint. It is refused. A copy where the gate has its own driver must take it.
+r2_false_path_hold         A register input with +35 ps of hold, fed by a false-path-for-hold bus path and a
+                           real path. No edit is made.
+r3_two_edits_one_path      Two hold endpoints 12 and 13 ps short, whose only fixes cost 25 to 29 ps of the
+                           +40 ps carry path. Exactly one fix is made and the other endpoint is left with
+                           ``setup_guard``.
+r4_edge_classes            A falling-edge flop whose only "slower" class member would be a rising-edge flop.
+                           It is never resized and its hold miss is left. A rising-edge copy of the pair,
+                           where the same swap is legal, must take it.
+r5_flop_neighbour          An upsize that fits only if a dont_touch flop moves. No flop moves, the gate keeps
+                           its size and the slew is left with ``dont_touch``. A copy with a plain buffer in
+                           place of the flop must move the buffer and upsize the gate.
+r10_area_rounds            Round 1 keeps 0.5% of the start area back (two of seven upsizes), round 2 with 2.9%
+                           spent adds nothing and leaves every slew with ``area_budget``.
+s1_current_slack           A setup fix takes an endpoint from -20 to +3 ps, after which every fix of its -1 ps
+                           hold would eat that gain. The setup fix is kept and the hold miss is left with
+                           ``setup_guard``.
+s2_slow_hold               A hold miss at the slow corner only is fixed or left with a reason.
+s3_near_margin             A +1 ps hold endpoint (5 ps margin) and a 99 ps slew (100 ps limit, 5% margin) are
+                           each fixed or left with a reason.
+s4_hold_reserve            Hold needs 0.1458 of the 0.15856 um2 that the round may add. Both hold fixes are
+                           made and all seven setup misses are left with ``area_budget``.
+bad_digest                 A timing file with a digest that differs from ``design.txt``.
+bad_master                 An instance of a master that no Liberty file has.
+bad_corner                 A timing file that names a missing Liberty file.
+bad_record                 An unknown record in ``design.txt``.
+decide_only                With ``-decide_only`` the list is empty, a fixable hold miss is left as ``fixable``
+                           and a slew behind dont_touch nets as ``dont_touch``.
+=========================  ===================================================================================
+
+The comment at the top of each ``expect`` file gives the arithmetic of its
+case. A copy in a second export is a control: it shows that the edit refused
+in the first one is made once the rule under test no longer forbids it.
+
+Expectations
+------------
+
+An ``expect`` file holds one check a line, and ``#`` starts a comment. A line
+that the runner does not know, or one with the wrong fields, fails the case.
+Alternatives are separated by ``|``.
+
+====================================  ==========================================================================
+Line                                  Check
+====================================  ==========================================================================
+``export DIR``                        The lines that follow apply to the export in ``DIR``. Without it the case
+                                      folder is the export.
+``status N``                          Exit status of the engine. Required once for every export.
+``args ARG...``                       Extra engine arguments, for example ``-decide_only``.
+``error [TEXT]``                      With status 2: stderr holds exactly one line ``eco-engine: error:
+                                      FILE:LINE: message``, which contains ``TEXT``, and neither output exists.
+``edits OP N``                        Number of edits in the list. ``OP`` is ``=``, ``<=`` or ``>=``.
+``area OP A``                         Cell area that the list adds, um2.
+``violations OP N``                   Number of ``left`` lines in the report.
+``has KIND OBJECT [MASTER]``          A line of ``KIND`` names ``OBJECT``: the instance of a ``size``, ``move``
+                                      or ``swap_pins`` line, or the net, new instance or a load of a ``buffer``
+                                      or ``delay`` line. ``*`` matches any object.
+``not KIND OBJECT [MASTER]``          No such line.
+``left KIND SCENARIO PIN REASON``     The report leaves this violation, with one of the reasons. ``any`` means
+                                      any reason except ``fixable``.
+``optional KIND SCENARIO PIN R``      The report may leave this violation, and then with one of the reasons.
+``handled KIND SCENARIO PIN E...``    The violation is left with a reason other than ``fixable``, or the list
+                                      holds one of the edits ``E`` (``KIND:OBJECT``).
+====================================  ==========================================================================
+
+Every ``left`` line of the report must match a ``left``, ``optional`` or
+``handled`` line of the expectation, so a violation that the case does not
+expect fails it.
+
+Apart from the expectation, every run with status 0 must give a change list
+and a report that parse completely. The list header must carry the design,
+digest and round of ``design.txt``, and edits are numbered from ``e1`` with
+moves ahead of their edit and ``end`` giving their count. The list is then
+replayed on the design, and it fails when:
+
+- a master is not a core master of the design, is ``dont_use``, or is not a
+  buffer (``buffer`` lines) or a delay cell or buffer (``delay`` lines) of the
+  settings
+- a new instance or net is not a fresh ``eco_r<round>_<n>`` or
+  ``eco_r<round>_<n>_net`` name, or a load is not on the net it is taken from
+- a new cell goes on a dont_touch net, a dont_touch, physical or non-placed
+  cell moves, or a dont_touch cell changes footprint
+- a new, moved or resized cell is off the sites of a row, has the wrong orient,
+  overlaps another cell or lies in a hard blockage
+
+Running
+-------
+
+The top-level ``CMakeLists.txt`` includes ``spec.cmake``, which registers every
+case as ``spec.<case>`` and the checker's own test as ``spec.checker``. The
+engine is ``ECO_ENGINE`` when it is set, else the ``eco-engine`` target:
+
+.. code-block:: sh
+
+   cmake -S . -B build/spec-dev
+   cmake --build build/spec-dev --target eco-engine -j 4
+   ctest --test-dir build/spec-dev -L spec -j 4
+
+One case can be run by hand:
+
+.. code-block:: sh
+
+   python3 tests/spec/run_case.py --engine build/spec-dev/eco-engine \
+       --case tests/cases/engine/r3_two_edits_one_path --work /tmp/r3
+
+The work folder keeps the copied export, ``changes.txt``, ``report.txt`` and
+the engine's stdout and stderr. The runner checks the ``digest`` of every
+``design.txt`` against its netlist and placement before it runs the engine.
+After a case is edited, ``run_case.py --digest FILE`` prints the digest to
+write into ``design.txt`` and the timing files. It is taken over one line
+``NAME MASTER X Y ORIENT`` for each instance that is not a filler or decap,
+then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
+ending in a newline.
+
+``spec.checker`` runs the runner on 27 canned engine outputs, among them a
+good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
+load on the wrong net, a dont_use master, a wrong reason, an unexpected
+violation, a crash, an output written on bad input and a broken expectation
+file. It fails unless each good output passes and each bad one fails for its
+own reason.
+
+Limits
+------
+
+An edit that makes a negative worst endpoint worse also takes that endpoint
+below its slack before the edit, so ``r1_wns_worse`` cannot tell the rule on
+the worst endpoint of a mode from the rule on every endpoint. Whether a
+positive worst endpoint is also held where it is goes untested, because the
+anchor pair keeps the worst endpoint of every mode away from the edits.
+
+The runner does not time the design. Hold and setup after an accepted edit
+are known only from the cases' own arithmetic, the reach of a new cell is not
+measured, and placement is checked for the cells that the list touches.

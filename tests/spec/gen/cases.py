@@ -1,0 +1,421 @@
+import sys, os, shutil
+from gen import *
+
+ROOT = sys.argv[1]   # tests/cases/engine
+LIB = 'liberty'
+
+
+def out(case, sub=None):
+    folder = os.path.join(ROOT, case.name, sub) if sub else os.path.join(ROOT, case.name)
+    depth = '../../' if sub else '../'
+    return folder, depth + LIB
+
+
+def emit(case, sub=None, corrupt=None):
+    folder, lib = out(case, sub)
+    case.write(folder, lib, corrupt)
+
+
+def heavy_slew_net(c, name, drv, sink, sink_slew, cw=20):
+    c.net(name, drv, [sink], cw=cw, rw=100)
+    c.slew_extra_for(name, sink_slew)
+
+
+def set_sink_slew(c, net, sink_slew):
+    """choose the wire's slew degradation so the slow-corner sink slew is exact"""
+    nd = c.nets[net]
+    inst = nd['driver'].split('/')[0]
+    drv = slew(c.insts[inst]['master'], 'slow', c.load(net))
+    nd['extra'] = sink_slew - drv
+
+
+# r1_hold_setup_upsize
+c = Case('r1_hold_setup_upsize')
+c.cell('FFa', 'DFFHQNx1_L', 2, 40)
+c.cell('U1', 'BUFx2_L', 2, 62)
+c.cell('FFz', 'DFFHQNx1_L', 2, 80)
+c.net('n1', 'FFa/QN', ['U1/A'])
+c.net('n2', 'U1/Y', ['FFz/D'], cw=26, rw=100)
+c.target('FFz/D', slow=(-20, 40), fast=(150, 4))
+c.anchor()
+print(c.name)
+c.report(label='base')
+c.report(c.resized('U1', 'BUFx4_L'), 'U1 x4_L')
+c.report(c.resized('U1', 'BUFx4_R'), 'U1 x4_R')
+c.report(c.inserted('d', 'HB1x1_L', 'n2', ['FFz/D']), 'HB@FFz/D')
+emit(c)
+
+# r1_final_electrical
+for sub, hold in (('tight', 6), ('loose', 20)):
+    c = Case('r1_final_electrical', slew_limit=100)
+    c.cell('FFa', 'DFFHQNx1_L', 5, 20)
+    c.cell('B1', 'BUFx2_L', 5, 50)
+    c.cell('FFh', 'DFFHQNx1_L', 9, 50)
+    c.net('n1', 'FFa/QN', ['B1/A'])
+    c.net('n2', 'B1/Y', ['FFh/D'], cw=20, rw=100)
+    set_sink_slew(c, 'n2', 102)
+    c.target('FFh/D', slow=(200, 30), fast=(300, hold))
+    c.anchor()
+    c.setting('reach_rows', '4')
+    c.block_left(139, [(5, 55, 56)])
+    print(c.name, sub)
+    c.report(label='base')
+    c.report(c.resized('B1', 'BUFx4_L'), 'B1 x4_L')
+    c.report(c.resized('B1', 'BUFx4_R'), 'B1 x4_R')
+    for m in ('BUFx4_L', 'BUFx4_R'):
+        print('  slew', m, '%.2f' % (slew(m, 'slow', c.load('n2')) + c.nets['n2']['extra']))
+    emit(c, sub)
+
+# r1_wns_worse
+for sub in ('shared', 'separate'):
+    c = Case('r1_wns_worse')
+    c.cell('FFw', 'DFFHQNx1_L', 3, 20)
+    c.cell('D1', 'INVx1_L', 3, 45)
+    c.cell('FFW', 'DFFHQNx1_L', 3, 60)
+    c.cell('G', 'BUFx2_L', 5, 50)
+    c.cell('FFE', 'DFFHQNx1_L', 5, 70)
+    c.net('nw', 'FFw/QN', ['D1/A'], marked=True)
+    if sub == 'shared':
+        c.net('n1', 'D1/Y', ['FFW/D', 'G/A'], cw=1.0, rw=30)
+    else:
+        c.cell('FFg', 'DFFHQNx1_L', 5, 20)
+        c.net('n1', 'D1/Y', ['FFW/D'], cw=1.0, rw=30)
+        c.net('ng', 'FFg/QN', ['G/A'], cw=1.0, rw=30)
+    c.net('nG', 'G/Y', ['FFE/D'], cw=20, rw=100)
+    c.target('FFW/D', slow=(-60, 30), fast=(100, 20))
+    c.target('FFE/D', slow=(-10, 40), fast=(150, 30))
+    c.anchor()
+    c.setting('reach_rows', '4')
+    c.block_left(139, [(5, 55, 56)])
+    print(c.name, sub)
+    c.report(label='base')
+    c.report(c.resized('G', 'BUFx4_L'), 'G x4_L')
+    c.report(c.resized('G', 'BUFx4_R'), 'G x4_R')
+    emit(c, sub)
+
+# r2_false_path_hold
+c = Case('r2_false_path_hold')
+c.clocks = {'clk': 500, 'bclk': 1000}
+c.cell('FFbus', 'DFFHQNx1_L', 2, 20, clock='bclk')
+c.cell('FFcore', 'DFFHQNx1_L', 4, 20, clock='clk')
+c.cell('G', 'AND2x2_L', 3, 50)
+c.cell('FFd', 'DFFHQNx1_L', 3, 70)
+c.net('nb', 'FFbus/QN', ['G/A'])
+c.net('nc', 'FFcore/QN', ['G/B'])
+c.net('nd', 'G/Y', ['FFd/D'])
+c.latency['FFcore'] = 100
+c.false_hold.add('FFbus')
+c.target('FFd/D', slow=(80, 60), fast=(200, 35))
+c.anchor()
+print(c.name)
+c.report(label='base')
+for corner in ('fast',):
+    res, req, eps = c.sta(corner)
+    c2 = copy.deepcopy(c)
+    c2.false_hold = set()
+    r2, _, _ = c2.sta(corner, required=req)
+    print('  naive hold at FFd/D (all startpoints): %.2f' % r2['FFd/D']['hold'])
+emit(c)
+
+# r3_two_edits_one_path
+c = Case('r3_two_edits_one_path')
+c.cell('FFc', 'DFFHQNx1_R', 4, 10)
+c.cell('B1', 'BUFx2_L', 4, 40)
+c.cell('FF3', 'DFFHQNx1_R', 2, 40)
+c.cell('FF5L', 'DFFHQNx1_R', 8, 10)
+c.cell('G2', 'AND2x2_L', 6, 80)
+c.cell('B3', 'BUFx2_L', 6, 110)
+c.cell('FF5', 'DFFHQNx1_R', 6, 140)
+c.net('n0', 'FFc/QN', ['B1/A'])
+c.net('n1', 'B1/Y', ['G2/A', 'FF3/D'], cw=1.0, rw=30, marked=True)
+c.net('n5', 'FF5L/QN', ['G2/B'], marked=True)
+c.net('n2', 'G2/Y', ['B3/A'])
+c.net('n3', 'B3/Y', ['FF5/D'], marked=True)
+c.target('FF5/D', slow=(40, 24), fast=(150, -13))
+c.target('FF3/D', slow=(150, 25), fast=(250, -12))
+c.setting('dont_use', 'BUF*')
+c.anchor()
+print(c.name)
+c.report(label='base')
+for m in ('HB1x1_L', 'HB1x1_R'):
+    one = c.inserted('d1', m, 'n0', ['B1/A'])
+    c.report(one, 'B1/A ' + m)
+    c.report(c.inserted('d2', m, 'n2', ['B3/A']), 'B3/A ' + m)
+    c.report(one.inserted('d2', m, 'n2', ['B3/A']), 'both ' + m)
+emit(c)
+
+# r4_edge_classes
+for sub, flop in (('falling', 'DFFLQNx1_L'), ('rising', 'DFFHQNx1_L')):
+    c = Case('r4_edge_classes')
+    c.cell('FFa', flop, 3, 20)
+    c.cell('FFb', flop, 3, 60)
+    c.net('n1', 'FFa/QN', ['FFb/D'], cw=0.5)
+    c.target('FFb/D', slow=(200, 20), fast=(300, -2))
+    c.anchor()
+    c.setting('reach_rows', '4')
+    c.block_left(139, [])
+    print(c.name, sub)
+    c.report(label='base')
+    c.report(c.resized('FFa', 'DFFHQNx1_R'), 'FFa rise R')
+    emit(c, sub)
+
+# r5_flop_neighbour
+for sub in ('flop', 'movable'):
+    c = Case('r5_flop_neighbour', slew_limit=100)
+    c.cell('FF1', 'DFFHQNx1_L', 5, 30)
+    c.cell('G', 'BUFx2_L', 5, 50)
+    c.cell('FFs', 'DFFHQNx1_L', 10, 50)
+    c.net('n1', 'FF1/QN', ['G/A'])
+    c.net('n2', 'G/Y', ['FFs/D'], cw=20, rw=100)
+    set_sink_slew(c, 'n2', 102)
+    c.target('FFs/D', slow=(200, 30), fast=(300, 40))
+    if sub == 'flop':
+        c.cell('FF2', 'DFFHQNx1_L', 5, 55)
+        c.net('nq', 'FF2/QN', ['FF2/D'], cw=0.5)
+        c.target('FF2/D', slow=(400, 40), fast=(450, 50))
+        windows = [(5, 28, 29), (5, 75, 76)]
+    else:
+        c.cell('N1', 'BUFx2_L', 5, 55)
+        c.cell('FFn', 'DFFHQNx1_L', 12, 20)
+        c.cell('FFm', 'DFFHQNx1_L', 12, 60)
+        c.net('nn', 'FFn/QN', ['N1/A'], cw=1.0, rw=30)
+        c.net('nm', 'N1/Y', ['FFm/D'], cw=1.0, rw=30)
+        c.target('FFm/D', slow=(400, 40), fast=(450, 50))
+        windows = [(5, 28, 29), (5, 60, 61)]
+    c.anchor()
+    c.setting('reach_rows', '4')
+    c.block_left(139, windows)
+    print(c.name, sub)
+    c.report(label='base')
+    c.report(c.resized('G', 'BUFx4_L'), 'G x4_L')
+    print('  slew x4_L %.2f' % (slew('BUFx4_L', 'slow', c.load('n2')) + c.nets['n2']['extra']))
+    emit(c, sub)
+
+# r10_area_rounds
+def r10(sub, rnd):
+    c = Case('r10_area_rounds', slew_limit=100, round_=rnd, area_case=True)
+    c.cell('FFa', 'DFFHQNx1_L', 1, 10)
+    for i in range(1, 8):
+        c.cell('D%d' % i, 'BUFx2_L', 3, 20 + 25 * (i - 1))
+        c.cell('S%d' % i, 'DFFHQNx1_L', 6, 10 + 27 * (i - 1))
+    c.net('n0', 'FFa/QN', ['D%d/A' % i for i in range(1, 8)], cw=2.0, rw=30)
+    for i in range(1, 8):
+        c.net('m%d' % i, 'D%d/Y' % i, ['S%d/D' % i], cw=20, rw=100)
+        set_sink_slew(c, 'm%d' % i, 116 - 2 * i)
+        c.target('S%d/D' % i, slow=(200, 30), fast=(300, 40))
+    c.anchor()
+    if rnd == 2:
+        c.spent_area = round(0.029 * c.cell_area(), 6)
+    return c
+
+
+for sub, rnd in (('round1', 1), ('round2', 2)):
+    c = r10(sub, rnd)
+    if rnd == 1:
+        print(c.name, 'start_area %.6f, 2.5%% %.6f, 3%% %.6f, upsize %.5f' % (c.cell_area(), 0.025 * c.cell_area(), 0.03 * c.cell_area(), area('BUFx4_L') - area('BUFx2_L')))
+        c.report(label='base')
+        c.report(c.resized('D1', 'BUFx4_L'), 'D1 x4_L')
+        print('  slew x4_L S1 %.2f' % (slew('BUFx4_L', 'slow', c.load('m1')) + c.nets['m1']['extra']))
+    else:
+        print('  round 2 spent %.6f, left %.6f' % (c.spent_area, 0.03 * c.cell_area() - c.spent_area))
+    emit(c, sub)
+
+# s1_current_slack
+c = Case('s1_current_slack')
+c.cell('FFa', 'DFFHQNx1_L', 2, 20)
+c.cell('U1', 'BUFx2_L', 2, 50)
+c.cell('FFh', 'DFFHQNx1_R', 4, 20)
+c.cell('U2', 'AND2x2_L', 3, 60)
+c.cell('FFe', 'DFFHQNx1_L', 3, 80)
+c.net('n0', 'FFa/QN', ['U1/A'])
+c.net('n1', 'U1/Y', ['U2/A'], cw=32, rw=100)
+c.net('n3', 'FFh/QN', ['U2/B'])
+c.net('n2', 'U2/Y', ['FFe/D'])
+c.latency['FFh'] = 0.0
+c.target('FFe/D', slow=(-20, 60), fast=(150, -1))
+c.anchor()
+# tune FFh launch so that the pin slack at U2/B is +3 at the slow corner
+res, req, eps = c.sta('slow')
+c.latency['FFh'] = {'slow': round(res['U2/B']['setup'] - 3, 2), 'fast': 0.0}
+print(c.name, 'FFh latency', c.latency['FFh'])
+res, req, eps = c.sta('slow')
+print('  U2/B setup %.2f  U2/A setup %.2f' % (res['U2/B']['setup'], res['U2/A']['setup']))
+c.report(label='base')
+up = c.resized('U1', 'BUFx4_L')
+c.report(up, 'U1 x4_L')
+c.report(c.resized('U1', 'BUFx4_R'), 'U1 x4_R')
+for m in ('HB1x1_L', 'BUFx2_L', 'BUFx2_R'):
+    c.report(up.inserted('d', m, 'n2', ['FFe/D']), '+' + m + '@D')
+    c.report(up.inserted('d', m, 'n3', ['U2/B']), '+' + m + '@U2B')
+c.report(up.resized('U2', 'AND2x2_R'), 'U2 R')
+for corner in ('slow', 'fast'):
+    r, _, _ = up.sta(corner, required=c.sta(corner)[1])
+    print('  after upsize %s: U2/B setup %.2f hold %.2f, U2/A hold %.2f' % (corner, r['U2/B']['setup'], r['U2/B']['hold'], r['U2/A']['hold']))
+emit(c)
+
+# s2_slow_hold
+c = Case('s2_slow_hold')
+c.cell('FFa', 'DFFHQNx1_L', 3, 20)
+c.cell('FFb', 'DFFHQNx1_L', 3, 60)
+c.net('n1', 'FFa/QN', ['FFb/D'], cw=0.5)
+c.target('FFb/D', slow=(300, -6), fast=(400, 20))
+c.anchor()
+print(c.name)
+c.report(label='base')
+c.report(c.inserted('d', 'HB1x1_R', 'n1', ['FFb/D']), 'HB@FFb/D')
+emit(c)
+
+# s3_near_margin
+c = Case('s3_near_margin', slew_limit=100)
+c.cell('FFa', 'DFFHQNx1_L', 3, 20)
+c.cell('FFb', 'DFFHQNx1_L', 3, 60)
+c.cell('FFc', 'DFFHQNx1_L', 8, 20)
+c.cell('U1', 'BUFx2_L', 8, 50)
+c.cell('FFd', 'DFFHQNx1_L', 8, 80)
+c.net('n1', 'FFa/QN', ['FFb/D'], cw=0.5)
+c.net('n2', 'FFc/QN', ['U1/A'])
+c.net('n3', 'U1/Y', ['FFd/D'], cw=20, rw=100)
+set_sink_slew(c, 'n3', 99)
+c.target('FFb/D', slow=(300, 30), fast=(400, 1))
+c.target('FFd/D', slow=(250, 60), fast=(350, 40))
+c.anchor()
+print(c.name)
+c.report(label='base')
+c.report(c.resized('U1', 'BUFx4_L'), 'U1 x4_L')
+print('  slew x4_L %.2f' % (slew('BUFx4_L', 'slow', c.load('n3')) + c.nets['n3']['extra']))
+emit(c)
+
+# s4_hold_reserve
+c = Case('s4_hold_reserve', area_case=True)
+c.setting('delay_cells', 'HB1x1_R')
+for i in range(1, 8):
+    c.cell('FFs%d' % i, 'DFFHQNx1_L', 2 * i - 1, 10)
+    c.cell('U%d' % i, 'BUFx2_L', 2 * i - 1, 40)
+    c.cell('FFz%d' % i, 'DFFHQNx1_L', 2 * i - 1, 60)
+    c.net('a%d' % i, 'FFs%d/QN' % i, ['U%d/A' % i])
+    c.net('m%d' % i, 'U%d/Y' % i, ['FFz%d/D' % i], cw=20, rw=100)
+    c.target('FFz%d/D' % i, slow=(-9 - i, 40), fast=(150, 30))
+for j in range(1, 3):
+    c.cell('FFh%d' % j, 'DFFHQNx1_L', 13 + 2 * j, 10)
+    c.cell('FFq%d' % j, 'DFFHQNx1_L', 13 + 2 * j, 60)
+    c.net('k%d' % j, 'FFh%d/QN' % j, ['FFq%d/D' % j], cw=0.5)
+    c.target('FFq%d/D' % j, slow=(300, 20), fast=(400, -14))
+c.anchor()
+allowance = 0.025 * c.cell_area()
+hold = 2 * area('HB1x1_R')
+estimate = 2 * 19.0 / 21.0 * area('HB1x1_R')
+print(c.name, 'start_area %.6f allowance %.5f hold %.5f (estimate %.5f) left for setup %.5f (%.5f)' % (
+    c.cell_area(), allowance, hold, estimate, allowance - hold, allowance - estimate))
+c.report(label='base')
+c.report(c.resized('U1', 'BUFx4_L'), 'U1 x4_L')
+c.report(c.inserted('d', 'HB1x1_R', 'k1', ['FFq1/D']), 'HB@FFq1/D')
+emit(c)
+
+# decide_only
+c = Case('decide_only', slew_limit=100)
+c.cell('FFa', 'DFFHQNx1_L', 3, 20)
+c.cell('FFb', 'DFFHQNx1_L', 3, 60)
+c.cell('FFc', 'DFFHQNx1_L', 8, 20)
+c.cell('D1', 'BUFx2_L', 8, 50)
+c.cell('FFd', 'DFFHQNx1_L', 8, 80)
+c.net('n1', 'FFa/QN', ['FFb/D'], cw=0.5)
+c.net('nc', 'FFc/QN', ['D1/A'], marked=True)
+c.net('nd', 'D1/Y', ['FFd/D'], cw=20, rw=100, marked=True)
+set_sink_slew(c, 'nd', 105)
+c.target('FFb/D', slow=(300, 30), fast=(400, -6))
+c.target('FFd/D', slow=(250, 60), fast=(350, 40))
+c.anchor()
+print(c.name)
+c.report(label='base')
+emit(c)
+
+
+# bad inputs: a two-flop export with one defect each
+def small(name):
+    c = Case(name)
+    c.cell('FFa', 'DFFHQNx1_L', 3, 20)
+    c.cell('U1', 'BUFx2_L', 3, 50)
+    c.cell('FFb', 'DFFHQNx1_L', 3, 60)
+    c.net('n1', 'FFa/QN', ['U1/A'])
+    c.net('n2', 'U1/Y', ['FFb/D'])
+    c.target('FFb/D', slow=(100, 30), fast=(200, 20))
+    return c
+
+
+def flip_digest(lines):
+    out = []
+    for l in lines:
+        if l.startswith('digest '):
+            h = l.split()[1]
+            l = 'digest ' + h[:-1] + ('0' if h[-1] != '0' else '1')
+        out.append(l)
+    return out
+
+
+emit(small('bad_digest'), corrupt={'fast': flip_digest})
+
+c = small('bad_master')
+emit(c)
+
+
+def bad_lib(lines):
+    return [l.replace('slow_l.lib', 'slow_x.lib') for l in lines]
+
+
+emit(small('bad_corner'), corrupt={'slow': bad_lib})
+
+
+def unknown_record(lines):
+    i = lines.index('layer M2 2 h 36')
+    return lines[:i] + ['track M2 0 36 300'] + lines[i:]
+
+
+emit(small('bad_record'), corrupt={'design': unknown_record})
+
+
+def design_digest(text):
+    classes, insts, nets = {}, [], {}
+    for line in text.splitlines():
+        f = line.split()
+        if not f:
+            continue
+        if f[0] == 'master':
+            classes[f[1]] = f[2]
+        elif f[0] == 'inst':
+            insts.append(f)
+        elif f[0] == 'conn':
+            nets.setdefault(f[1], []).append(f[2])
+    lines = []
+    for f in sorted(insts, key=lambda f: f[1]):
+        if classes.get(f[2]) in ('filler', 'decap'):
+            continue
+        lines.append(' '.join(f[1:6]))
+    for n in sorted(nets):
+        lines.append('%s: %s' % (n, ' '.join(sorted(nets[n]))))
+    return hashlib.sha256(''.join(l + '\n' for l in lines).encode()).hexdigest()
+
+
+folder = os.path.join(ROOT, 'bad_master')
+design = open(folder + '/design.txt').read()
+old = design_digest(design)
+design = design.replace('inst U1 BUFx2_L ', 'inst U1 BUFx3_L ')
+design = design.replace('master TAPCELLx1', 'master BUFx3_L core 324 270\nmaster TAPCELLx1')
+new = design_digest(design)
+design = design.replace(old, new)
+open(folder + '/design.txt', 'w').write(design)
+for corner in ('slow', 'fast'):
+    p = '%s/timing/func.%s.txt' % (folder, corner)
+    text = open(p).read().replace(old, new)
+    open(p, 'w').write(text)
+p = folder + '/parasitics.spef'
+text = open(p).read().replace('*D BUFx2_L', '*D BUFx3_L')
+open(p, 'w').write(text)
+print('bad_master digest', new)
+
+for name in os.listdir(ROOT):
+    for sub in ('', 'round1', 'round2'):
+        d = os.path.join(ROOT, name, sub, 'design.txt')
+        if os.path.exists(d):
+            text = open(d).read()
+            stated = [l.split()[1] for l in text.splitlines() if l.startswith('digest ')][0]
+            assert stated == design_digest(text), d

@@ -1,0 +1,596 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+REASONS = {'no_site', 'no_tracks', 'dont_touch', 'macro_limited', 'setup_guard',
+           'best_size', 'area_budget', 'fixable', 'tns_met'}
+VIOLATIONS = {'slew', 'cap', 'fanout', 'hold', 'setup'}
+EDITS = {'size', 'move', 'buffer', 'delay', 'swap_pins'}
+OPERATORS = {'=', '<=', '>='}
+ERROR_LINE = re.compile(r'^eco-engine: error: (\S+):(\d+): \S.*$')
+EPSILON = 1e-6
+
+
+class Failure(Exception):
+    pass
+
+
+def number(text):
+    if text == 'inf':
+        return float('inf')
+    if text == '-inf':
+        return float('-inf')
+    return float(text)
+
+
+def compare(value, operator, limit):
+    if operator == '=':
+        return abs(value - limit) <= EPSILON
+    if operator == '<=':
+        return value <= limit + EPSILON
+    return value >= limit - EPSILON
+
+
+def records(path):
+    for lineno, raw in enumerate(open(path, encoding='utf-8'), 1):
+        fields = raw.split()
+        if fields and not fields[0].startswith('#'):
+            yield lineno, fields
+
+
+# expectation file
+
+class Section:
+    def __init__(self, folder):
+        self.folder = folder
+        self.status = None
+        self.args = []
+        self.error = None
+        self.checks = []
+
+
+def alternatives(token):
+    return token.split('|')
+
+
+def parse_edit_spec(token, where):
+    kind, _, target = token.partition(':')
+    kinds = alternatives(kind)
+    if not target or not set(kinds) <= EDITS:
+        raise Failure('%s: bad edit %r (want KIND:OBJECT)' % (where, token))
+    return kinds, alternatives(target)
+
+
+def parse_expect(path):
+    sections = []
+    implicit = Section('.')
+    current = implicit
+    for lineno, fields in records(path):
+        where = '%s:%d' % (os.path.basename(os.path.dirname(path)) + '/expect', lineno)
+        key, rest = fields[0], fields[1:]
+        if key == 'export':
+            if len(rest) != 1:
+                raise Failure('%s: export takes one folder' % where)
+            if implicit.status is not None or implicit.args or implicit.checks or implicit.error is not None:
+                raise Failure('%s: lines before the first export' % where)
+            current = Section(rest[0])
+            sections.append(current)
+        elif key == 'status':
+            if len(rest) != 1 or not rest[0].isdigit() or current.status is not None:
+                raise Failure('%s: status takes one code, once per export' % where)
+            current.status = int(rest[0])
+        elif key == 'args':
+            if not rest:
+                raise Failure('%s: args needs at least one argument' % where)
+            current.args += rest
+        elif key == 'error':
+            if len(rest) > 1 or current.error is not None:
+                raise Failure('%s: error takes at most one TEXT|TEXT list, once per export' % where)
+            current.error = alternatives(rest[0]) if rest else []
+        elif key in ('edits', 'area', 'violations'):
+            if len(rest) != 2 or rest[0] not in OPERATORS:
+                raise Failure('%s: %s takes an operator (= <= >=) and a number' % (where, key))
+            try:
+                limit = float(rest[1])
+            except ValueError:
+                raise Failure('%s: %r is not a number' % (where, rest[1]))
+            current.checks.append((where, key, rest[0], limit))
+        elif key in ('has', 'not'):
+            if len(rest) not in (2, 3) or not set(alternatives(rest[0])) <= EDITS:
+                raise Failure('%s: %s takes KIND OBJECT [MASTER]' % (where, key))
+            kinds = alternatives(rest[0])
+            if len(rest) == 3 and ('move' in kinds or 'swap_pins' in kinds):
+                raise Failure('%s: move and swap_pins lines carry no master' % where)
+            master = alternatives(rest[2]) if len(rest) == 3 else None
+            current.checks.append((where, key, kinds, alternatives(rest[1]), master))
+        elif key in ('left', 'optional'):
+            if len(rest) != 4 or rest[0] not in VIOLATIONS:
+                raise Failure('%s: %s takes KIND SCENARIO PIN REASON' % (where, key))
+            reasons = set(alternatives(rest[3]))
+            if reasons == {'any'}:
+                reasons = REASONS - {'fixable'}
+            elif not reasons <= REASONS:
+                raise Failure('%s: unknown reason in %r' % (where, rest[3]))
+            current.checks.append((where, key, rest[0], rest[1], alternatives(rest[2]), reasons))
+        elif key == 'handled':
+            if len(rest) < 4 or rest[0] not in VIOLATIONS:
+                raise Failure('%s: handled takes KIND SCENARIO PIN EDIT...' % where)
+            specs = [parse_edit_spec(token, where) for token in rest[3:]]
+            current.checks.append((where, 'handled', rest[0], rest[1], alternatives(rest[2]), specs))
+        else:
+            raise Failure('%s: unknown expectation %r' % (where, key))
+    if not sections:
+        sections = [implicit]
+    for section in sections:
+        if section.status is None:
+            raise Failure('%s: export %s has no status line' % (path, section.folder))
+        if section.status == 0 and section.error is not None:
+            raise Failure('%s: error expected with status 0' % path)
+        if section.status != 0 and (section.error is None or section.checks):
+            raise Failure('%s: a failing run takes only status, args and error' % path)
+    return sections
+
+
+# export folder
+
+class Design:
+    pass
+
+
+def canonical_digest(path):
+    classes, insts, nets = {}, [], {}
+    for _, fields in records(path):
+        if fields[0] == 'master' and len(fields) > 2:
+            classes[fields[1]] = fields[2]
+        elif fields[0] == 'inst' and len(fields) > 5:
+            insts.append(fields)
+        elif fields[0] == 'conn' and len(fields) == 3:
+            nets.setdefault(fields[1], []).append(fields[2])
+    lines = []
+    for fields in sorted(insts, key=lambda f: f[1]):
+        if classes.get(fields[2]) not in ('filler', 'decap'):
+            lines.append(' '.join(fields[1:6]))
+    for net in sorted(nets):
+        lines.append('%s: %s' % (net, ' '.join(sorted(nets[net]))))
+    return hashlib.sha256(''.join(line + '\n' for line in lines).encode()).hexdigest()
+
+
+def read_design(folder):
+    design = Design()
+    design.masters, design.insts, design.nets, design.pins = {}, {}, {}, {}
+    design.rows, design.blockages, design.settings = [], [], {}
+    design.name = design.digest = None
+    design.round, design.dbu = 1, 1000
+    for _, fields in records(os.path.join(folder, 'design.txt')):
+        key = fields[0]
+        if key == 'design':
+            design.name = fields[1]
+        elif key == 'digest':
+            design.digest = fields[1]
+        elif key == 'dbu':
+            design.dbu = int(fields[1])
+        elif key == 'core':
+            design.core = tuple(int(v) for v in fields[1:5])
+        elif key == 'round':
+            design.round = int(fields[1])
+        elif key == 'set':
+            design.settings[fields[1]] = fields[2:]
+        elif key == 'master':
+            design.masters[fields[1]] = (fields[2], int(fields[3]), int(fields[4]))
+        elif key == 'row':
+            design.rows.append((int(fields[3]), int(fields[4]), fields[5], int(fields[6]), int(fields[7])))
+        elif key == 'inst':
+            design.insts[fields[1]] = dict(master=fields[2], x=int(fields[3]), y=int(fields[4]),
+                                           orient=fields[5], status=fields[6],
+                                           flags=set(fields[7].split(',')) - {'-'})
+        elif key == 'net':
+            design.nets[fields[1]] = set(fields[3].split(',')) - {'-'}
+        elif key == 'conn':
+            design.pins[fields[2]] = fields[1]
+        elif key == 'blockage' and fields[5] == 'hard':
+            design.blockages.append(tuple(int(v) for v in fields[1:5]))
+    return design
+
+
+def scenarios(folder):
+    names = set()
+    timing = os.path.join(folder, 'timing')
+    for entry in sorted(os.listdir(timing)):
+        mode = corner = None
+        for _, fields in records(os.path.join(timing, entry)):
+            if fields[0] == 'mode':
+                mode = fields[1]
+            elif fields[0] == 'corner':
+                corner = fields[1]
+        if mode is None or corner is None:
+            raise Failure('case input: %s names no mode or corner' % entry)
+        names.add('%s.%s' % (mode, corner))
+    return names
+
+
+def prepare(source, target):
+    """copy the export and make the liberty and spef paths absolute, relative to the source export"""
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    timing = os.path.join(target, 'timing')
+    for entry in os.listdir(timing):
+        path = os.path.join(timing, entry)
+        lines = []
+        for raw in open(path, encoding='utf-8'):
+            fields = raw.split()
+            if len(fields) == 2 and fields[0] in ('liberty', 'spef') and not os.path.isabs(fields[1]):
+                raw = '%s %s\n' % (fields[0], os.path.normpath(os.path.join(os.path.abspath(source), fields[1])))
+            lines.append(raw)
+        open(path, 'w', encoding='utf-8').write(''.join(lines))
+
+
+# change list
+
+def parse_changes(path, design):
+    lines = [(n, f) for n, f in records(path)]
+    first = open(path, encoding='utf-8').readline().split()
+    if first != ['eco-changes', '1']:
+        raise Failure('change list: first line is %r, not "eco-changes 1"' % ' '.join(first))
+    header = lines[1:4]
+    expected = [['design', design.name], ['digest', design.digest], ['round', str(design.round)]]
+    if [f for _, f in header] != expected:
+        raise Failure('change list: header %s, expected %s' % ([' '.join(f) for _, f in header],
+                                                               [' '.join(f) for f in expected]))
+    body = lines[4:]
+    if not body or body[-1][1][0] != 'end':
+        raise Failure('change list: last line is not "end COUNT"')
+    edits = []
+    for lineno, fields in body[:-1]:
+        where = 'change list line %d' % lineno
+        match = re.fullmatch(r'e(\d+)', fields[0])
+        if not match or len(fields) < 2 or fields[1] not in EDITS:
+            raise Failure('%s: not an edit line: %s' % (where, ' '.join(fields)))
+        number_ = int(match.group(1))
+        kind = fields[1]
+        sizes = {'size': 4, 'move': 6, 'swap_pins': 5}
+        if kind in sizes and len(fields) != sizes[kind]:
+            raise Failure('%s: %s takes %d fields' % (where, kind, sizes[kind]))
+        if kind in ('buffer', 'delay') and len(fields) < 10:
+            raise Failure('%s: %s needs NEW MASTER X Y ORIENT NET NEWNET LOAD...' % (where, kind))
+        if not edits or number_ != edits[-1]['number']:
+            if number_ != len(edits) + 1:
+                raise Failure('%s: edit e%d out of sequence' % (where, number_))
+            edits.append(dict(number=number_, lines=[]))
+        edit = edits[-1]
+        if kind == 'move' and any(line['kind'] != 'move' for line in edit['lines']):
+            raise Failure('%s: a move comes after its edit' % where)
+        edit['lines'].append(dict(kind=kind, fields=fields, where=where))
+    for edit in edits:
+        if all(line['kind'] == 'move' for line in edit['lines']):
+            raise Failure('change list: edit e%d holds only moves' % edit['number'])
+    end = body[-1][1]
+    if len(end) != 2 or not end[1].isdigit() or int(end[1]) != len(edits):
+        raise Failure('change list: "%s" but %d edits' % (' '.join(end), len(edits)))
+    return edits
+
+
+def master_area(design, master):
+    _, width, height = design.masters[master]
+    return width * height / float(design.dbu * design.dbu)
+
+
+def apply_changes(edits, design):
+    """replay the list on the design and return the area it adds; every illegal step fails"""
+    insts = {name: dict(data) for name, data in design.insts.items()}
+    pins = dict(design.pins)
+    nets = dict(design.nets)
+    dont_use = design.settings.get('dont_use', [])
+    buffers = set(design.settings.get('buffers', []))
+    delays = set(design.settings.get('delay_cells', [])) | buffers
+    new_name = re.compile(r'eco_r%d_\d+' % design.round)
+    touched, added = set(), 0.0
+
+    def usable(master, where):
+        if master not in design.masters or design.masters[master][0] != 'core':
+            raise Failure('%s: %s is not a core master of the design' % (where, master))
+        if any(fnmatch.fnmatchcase(master, pattern) for pattern in dont_use):
+            raise Failure('%s: %s is dont_use' % (where, master))
+
+    def inst(name, where):
+        if name not in insts:
+            raise Failure('%s: unknown instance %s' % (where, name))
+        return insts[name]
+
+    for edit in edits:
+        for line in edit['lines']:
+            fields, where, kind = line['fields'], line['where'], line['kind']
+            if kind == 'size':
+                cell = inst(fields[2], where)
+                usable(fields[3], where)
+                old = design.masters[cell['master']]
+                new = design.masters[fields[3]]
+                if 'physical' in cell['flags']:
+                    raise Failure('%s: %s is a physical cell' % (where, fields[2]))
+                if 'dont_touch' in cell['flags'] and old[1:] != new[1:]:
+                    raise Failure('%s: %s is dont_touch and %s changes its footprint' % (where, fields[2], fields[3]))
+                added += master_area(design, fields[3]) - master_area(design, cell['master'])
+                cell['master'] = fields[3]
+                touched.add(fields[2])
+            elif kind == 'move':
+                cell = inst(fields[2], where)
+                if cell['flags'] & {'dont_touch', 'physical'} or cell['status'] != 'placed':
+                    raise Failure('%s: %s may not move (%s, %s)' % (where, fields[2], cell['status'],
+                                                                    ','.join(sorted(cell['flags'])) or '-'))
+                cell['x'], cell['y'], cell['orient'] = int(fields[3]), int(fields[4]), fields[5]
+                touched.add(fields[2])
+            elif kind in ('buffer', 'delay'):
+                name, master, net, new_net, loads = fields[2], fields[3], fields[7], fields[8], fields[9:]
+                if not new_name.fullmatch(name) or name in insts:
+                    raise Failure('%s: new instance %s is not a fresh eco_r%d_<n> name' % (where, name, design.round))
+                if not re.fullmatch(new_name.pattern + '_net', new_net) or new_net in nets:
+                    raise Failure('%s: new net %s is not a fresh eco_r%d_<n>_net name' % (where, new_net, design.round))
+                usable(master, where)
+                if master not in (buffers if kind == 'buffer' else delays):
+                    raise Failure('%s: %s is not a %s master of the settings' % (where, master, kind))
+                if net not in nets:
+                    raise Failure('%s: unknown net %s' % (where, net))
+                if 'dont_touch' in nets[net]:
+                    raise Failure('%s: net %s is dont_touch' % (where, net))
+                for load in loads:
+                    if pins.get(load) != net:
+                        raise Failure('%s: load %s is not on %s' % (where, load, net))
+                    pins[load] = new_net
+                insts[name] = dict(master=master, x=int(fields[4]), y=int(fields[5]), orient=fields[6],
+                                   status='placed', flags=set())
+                nets[new_net] = set()
+                added += master_area(design, master)
+                touched.add(name)
+            else:
+                cell = inst(fields[2], where)
+                for pin in fields[3:5]:
+                    net = pins.get(fields[2] + '/' + pin)
+                    if net is None:
+                        raise Failure('%s: %s/%s is not connected' % (where, fields[2], pin))
+                    if 'dont_touch' in nets.get(net, set()):
+                        raise Failure('%s: %s/%s is on dont_touch net %s' % (where, fields[2], pin, net))
+                first, second = fields[2] + '/' + fields[3], fields[2] + '/' + fields[4]
+                pins[first], pins[second] = pins[second], pins[first]
+    check_placement(insts, touched, design)
+    return added
+
+
+def check_placement(insts, touched, design):
+    def box(name):
+        cell = insts[name]
+        _, width, height = design.masters[cell['master']]
+        return cell['x'], cell['y'], cell['x'] + width, cell['y'] + height
+
+    def overlap(a, b):
+        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+    solid = [name for name, cell in insts.items() if design.masters[cell['master']][0] not in ('filler',)]
+    for name in sorted(touched):
+        cell = insts[name]
+        area = box(name)
+        rows = [row for row in design.rows if row[1] == cell['y']]
+        if not rows:
+            raise Failure('placement: %s at y %d is on no row' % (name, cell['y']))
+        x0, _, orient, count, step = rows[0]
+        if (cell['x'] - x0) % step or cell['x'] < x0 or area[2] > x0 + count * step:
+            raise Failure('placement: %s at x %d is off the sites of its row' % (name, cell['x']))
+        if cell['orient'] != orient:
+            raise Failure('placement: %s has orient %s on a %s row' % (name, cell['orient'], orient))
+        for other in solid:
+            if other != name and overlap(area, box(other)):
+                raise Failure('placement: %s overlaps %s' % (name, other))
+        for blockage in design.blockages:
+            if overlap(area, blockage):
+                raise Failure('placement: %s lies in a hard blockage' % name)
+
+
+# report
+
+def parse_report(path, design, names):
+    first = open(path, encoding='utf-8').readline().split()
+    if first != ['eco-report', '1']:
+        raise Failure('report: first line is %r, not "eco-report 1"' % ' '.join(first))
+    left, seen, ended = [], set(), False
+    for lineno, fields in list(records(path))[1:]:
+        where = 'report line %d' % lineno
+        if ended:
+            raise Failure('%s: text after end' % where)
+        key = fields[0]
+        try:
+            if key == 'design' and len(fields) == 2:
+                if fields[1] != design.name:
+                    raise Failure('%s: design %s, expected %s' % (where, fields[1], design.name))
+            elif key == 'round' and len(fields) == 2:
+                if fields[1] != str(design.round):
+                    raise Failure('%s: round %s, expected %d' % (where, fields[1], design.round))
+            elif key == 'left' and len(fields) == 7:
+                kind, scenario, pin, value, limit, reason = fields[1:]
+                number(value), number(limit)
+                if kind not in VIOLATIONS or scenario not in names or reason not in REASONS:
+                    raise Failure('%s: bad left line: %s' % (where, ' '.join(fields)))
+                if pin not in design.pins and not pin.startswith('eco_r'):
+                    raise Failure('%s: unknown pin %s' % (where, pin))
+                left.append(dict(kind=kind, scenario=scenario, pin=pin, reason=reason, text=' '.join(fields)))
+            elif key == 'summary' and len(fields) >= 2:
+                pass
+            elif key == 'predict' and len(fields) == 5:
+                if fields[1] not in names:
+                    raise Failure('%s: unknown scenario %s' % (where, fields[1]))
+                number(fields[4])
+            elif key == 'end' and len(fields) == 1:
+                ended = True
+            else:
+                raise Failure('%s: unknown or malformed record: %s' % (where, ' '.join(fields)))
+        except ValueError:
+            raise Failure('%s: bad number in: %s' % (where, ' '.join(fields)))
+        seen.add(key)
+    for key in ('design', 'round', 'end'):
+        if key not in seen:
+            raise Failure('report: no %s line' % key)
+    return left
+
+
+# checks
+
+def edit_matches(line, kinds, objects, masters=None):
+    if line['kind'] not in kinds:
+        return False
+    fields = line['fields']
+    if line['kind'] in ('buffer', 'delay'):
+        names, master = [fields[2], fields[7]] + fields[9:], fields[3]
+    else:
+        names, master = [fields[2]], fields[3] if line['kind'] == 'size' else None
+    if '*' not in objects and not set(names) & set(objects):
+        return False
+    return masters is None or master in masters
+
+
+def evaluate(section, edits, area, left):
+    failures = []
+    lines = [line for edit in edits for line in edit['lines']]
+    covered = set()
+    for check in section.checks:
+        where, key = check[0], check[1]
+        if key == 'edits' and not compare(len(edits), check[2], check[3]):
+            failures.append('%s: %d edits, expected %s %g' % (where, len(edits), check[2], check[3]))
+        elif key == 'violations' and not compare(len(left), check[2], check[3]):
+            failures.append('%s: %d violations left, expected %s %g' % (where, len(left), check[2], check[3]))
+        elif key == 'area' and not compare(area, check[2], check[3]):
+            failures.append('%s: the list adds %.5f um2, expected %s %g' % (where, area, check[2], check[3]))
+        elif key in ('has', 'not'):
+            found = [line for line in lines if edit_matches(line, check[2], check[3], check[4])]
+            if key == 'has' and not found:
+                failures.append('%s: no %s line names %s' % (where, '|'.join(check[2]), '|'.join(check[3])))
+            if key == 'not' and found:
+                failures.append('%s: forbidden edit: %s' % (where, ' '.join(found[0]['fields'])))
+        elif key in ('left', 'optional', 'handled'):
+            kind, scenario, objects = check[2], check[3], check[4]
+            mine = [entry for entry in left
+                    if entry['kind'] == kind and entry['scenario'] == scenario and entry['pin'] in objects]
+            covered.update(id(entry) for entry in mine)
+            if key in ('left', 'optional'):
+                if key == 'left' and not mine:
+                    failures.append('%s: no left %s %s %s in the report' % (where, kind, scenario, '|'.join(objects)))
+                for entry in mine:
+                    if entry['reason'] not in check[5]:
+                        failures.append('%s: %s, reason not in %s' % (where, entry['text'], '|'.join(sorted(check[5]))))
+            else:
+                reasoned = [entry for entry in mine if entry['reason'] != 'fixable']
+                fixed = [line for line in lines for kinds, targets in check[5] if edit_matches(line, kinds, targets)]
+                if not reasoned and not fixed:
+                    failures.append('%s: %s %s %s is neither fixed nor left with a reason'
+                                    % (where, kind, scenario, '|'.join(objects)))
+    for entry in left:
+        if id(entry) not in covered:
+            failures.append('unexpected violation left: %s' % entry['text'])
+    return failures
+
+
+def run_section(engine, case, section, work, timeout):
+    source = os.path.normpath(os.path.join(case, section.folder))
+    name = os.path.basename(case) if section.folder == '.' else '%s/%s' % (os.path.basename(case), section.folder)
+    folder = work if section.folder == '.' else os.path.join(work, section.folder.replace('/', '_'))
+    os.makedirs(folder, exist_ok=True)
+    export = os.path.join(folder, 'export')
+    changes = os.path.join(folder, 'changes.txt')
+    report = os.path.join(folder, 'report.txt')
+    for path in (changes, report):
+        if os.path.exists(path):
+            os.remove(path)
+
+    stated = read_design(source).digest
+    if stated != canonical_digest(os.path.join(source, 'design.txt')):
+        raise Failure('case input: the digest in %s/design.txt is stale' % name)
+    prepare(source, export)
+
+    command = [engine, export, '-out', changes, '-report', report] + section.args
+    print('run: ' + ' '.join(command))
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, timeout=timeout)
+    except FileNotFoundError:
+        raise Failure('engine %s not found' % engine)
+    except PermissionError:
+        raise Failure('engine %s cannot be run' % engine)
+    except subprocess.TimeoutExpired:
+        raise Failure('engine ran past %d s' % timeout)
+    open(os.path.join(folder, 'stdout.txt'), 'wb').write(result.stdout)
+    open(os.path.join(folder, 'stderr.txt'), 'wb').write(result.stderr)
+    stderr = result.stderr.decode('utf-8', 'replace').splitlines()
+    errors = [line for line in stderr if line.startswith('eco-engine: error:')]
+
+    if result.returncode != section.status:
+        tail = '\n'.join('  ' + line for line in stderr[-5:])
+        raise Failure('exit status %d, expected %d\n%s' % (result.returncode, section.status, tail))
+
+    if section.status != 0:
+        failures = []
+        if len(errors) != 1 or not ERROR_LINE.match(errors[0]):
+            failures.append('expected exactly one "eco-engine: error: FILE:LINE: message" line, got %r' % errors)
+        elif section.error and not any(text in errors[0] for text in section.error):
+            failures.append('error line names none of %s: %s' % ('|'.join(section.error), errors[0]))
+        for path in (changes, report):
+            if os.path.exists(path):
+                failures.append('%s was written on bad input' % os.path.basename(path))
+        if errors:
+            print(errors[0])
+        return failures
+
+    if errors:
+        raise Failure('error line on a good run: %s' % errors[0])
+    for path in (changes, report):
+        if not os.path.exists(path):
+            raise Failure('%s was not written' % os.path.basename(path))
+    design = read_design(export)
+    edits = parse_changes(changes, design)
+    area = apply_changes(edits, design)
+    left = parse_report(report, design, scenarios(export))
+    print('%d edits, %.5f um2 added, %d violations left' % (len(edits), area, len(left)))
+    for edit in edits:
+        for line in edit['lines']:
+            print('  ' + ' '.join(line['fields']))
+    for entry in left:
+        print('  ' + entry['text'])
+    return evaluate(section, edits, area, left)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--engine')
+    parser.add_argument('--case')
+    parser.add_argument('--work')
+    parser.add_argument('--timeout', type=int, default=60)
+    parser.add_argument('--digest', help='print the canonical digest of a design.txt and stop')
+    options = parser.parse_args()
+    if options.digest:
+        print(canonical_digest(options.digest))
+        return 0
+    if not (options.engine and options.case and options.work):
+        parser.error('--engine, --case and --work are needed')
+
+    case = os.path.abspath(options.case)
+    failures = []
+    try:
+        sections = parse_expect(os.path.join(case, 'expect'))
+        for section in sections:
+            try:
+                failures += run_section(options.engine, case, section, os.path.abspath(options.work), options.timeout)
+            except (Failure, OSError) as error:
+                failures.append(str(error))
+            except (IndexError, KeyError, ValueError) as error:
+                failures.append('unreadable input or output in %s: %r' % (section.folder, error))
+    except (Failure, OSError) as error:
+        failures.append(str(error))
+    for failure in failures:
+        print('FAIL ' + failure)
+    print('%s %s' % ('FAIL' if failures else 'PASS', os.path.basename(case)))
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shutil
+import stat
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.normpath(os.path.join(HERE, '..', 'cases', 'engine'))
+RUNNER = os.path.join(HERE, 'run_case.py')
+
+FAKE = '''#!/bin/sh
+canned=%s
+while [ $# -gt 0 ]; do
+  case $1 in
+    -out) out=$2; shift ;;
+    -report) report=$2; shift ;;
+  esac
+  shift
+done
+if [ -f "$canned/changes.txt" ]; then cp "$canned/changes.txt" "$out"; fi
+if [ -f "$canned/report.txt" ]; then cp "$canned/report.txt" "$report"; fi
+if [ -f "$canned/stderr.txt" ]; then cat "$canned/stderr.txt" >&2; fi
+exit $(cat "$canned/status")
+'''
+
+
+def header(case):
+    fields = dict(line.split(None, 1) for line in open(os.path.join(case, 'design.txt')) if ' ' in line)
+    return ['eco-changes 1', 'design ' + fields['design'].strip(), 'digest ' + fields['digest'].strip(),
+            'round ' + fields['round'].strip()]
+
+
+def report(*left, round_=1):
+    return ['eco-report 1', 'design eco_spec', 'round %d' % round_] + list(left) + ['summary edits 0', 'end']
+
+
+R3 = os.path.join(CASES, 'r3_two_edits_one_path')
+R3_FIX = 'e1 delay eco_r1_1 HB1x1_L 2328 1680 R0 n0 eco_r1_1_net B1/A'
+R3_LEFT = 'left hold func.fast FF5/D -13 5 setup_guard'
+BAD = os.path.join(CASES, 'bad_record')
+BAD_ERROR = 'eco-engine: error: /tmp/export/design.txt:80: unknown record track'
+S2 = os.path.join(CASES, 's2_slow_hold')
+R2 = os.path.join(CASES, 'r2_false_path_hold')
+
+# name, case, change list, report, stderr, exit status, runner passes, text the runner must print
+RUNS = [
+    ('good_fix', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT), None, 0, True, 'PASS'),
+    ('both_fixes', R3, header(R3) + [R3_FIX, 'e2 delay eco_r1_2 HB1x1_L 6162 2220 R0 n2 eco_r1_2_net B3/A', 'end 2'],
+     report(), None, 0, False, '2 edits, expected = 1'),
+    ('no_end', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT)[:-1], None, 0, False, 'no end line'),
+    ('bad_kind', R3, header(R3) + ['e1 resize B1 BUFx4_L', 'end 1'], report(R3_LEFT), None, 0, False, 'not an edit line'),
+    ('bad_count', R3, header(R3) + [R3_FIX, 'end 2'], report(R3_LEFT), None, 0, False, '"end 2" but 1 edits'),
+    ('stale_digest', R3, header(R3)[:2] + ['digest 00', 'round 1', R3_FIX, 'end 1'], report(R3_LEFT), None, 0,
+     False, 'header'),
+    ('overlap', R3, header(R3) + [R3_FIX.replace('2328', '2166'), 'end 1'], report(R3_LEFT), None, 0, False,
+     'overlaps FFc'),
+    ('off_site', R3, header(R3) + [R3_FIX.replace('2328', '2330'), 'end 1'], report(R3_LEFT), None, 0, False,
+     'off the sites'),
+    ('wrong_load', R3, header(R3) + [R3_FIX.replace('B1/A', 'G2/B'), 'end 1'], report(R3_LEFT), None, 0, False,
+     'is not on n0'),
+    ('dont_touch_net', R3, header(R3) + ['e1 delay eco_r1_1 HB1x1_L 2328 1680 R0 n1 eco_r1_1_net FF3/D', 'end 1'],
+     report('left hold func.fast FF3/D -12 5 setup_guard'), None, 0, False, 'dont_touch'),
+    ('dont_use', R3, header(R3) + [R3_FIX.replace('HB1x1_L', 'BUFx2_L'), 'end 1'], report(R3_LEFT), None, 0,
+     False, 'dont_use'),
+    ('wrong_reason', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT.replace('setup_guard', 'fixable')), None, 0,
+     False, 'reason not in setup_guard'),
+    ('extra_left', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT, 'left hold func.fast FFk2/D 6 5 no_site'),
+     None, 0, False, 'unexpected violation left'),
+    ('unknown_record', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT, 'note all fine'), None, 0, False,
+     'unknown or malformed record'),
+    ('error_on_good', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT), BAD_ERROR, 0, False, 'error line on a good run'),
+    ('ignored', S2, header(S2) + ['end 0'], report(), None, 0, False, 'neither fixed nor left'),
+    ('handled', S2, header(S2) + ['e1 delay eco_r1_1 HB1x1_R 2760 1410 MX n1 eco_r1_1_net FFb/D', 'end 1'],
+     report(), None, 0, True, 'PASS'),
+    ('bad_accepted', BAD, header(BAD) + ['end 0'], report(), None, 0, False, 'exit status 0, expected 2'),
+    ('bad_writes', BAD, header(BAD) + ['end 0'], None, BAD_ERROR, 2, False, 'written on bad input'),
+    ('bad_unlocated', BAD, None, None, 'eco-engine: error: unknown record track', 2, False, 'FILE:LINE'),
+    ('bad_clean', BAD, None, None, BAD_ERROR, 2, True, 'PASS'),
+    ('crash', BAD, None, None, None, 139, False, 'exit status 139'),
+]
+
+
+def canned(folder, changes, report_, stderr, status):
+    os.makedirs(folder)
+    for name, lines in (('changes.txt', changes), ('report.txt', report_)):
+        if lines is not None:
+            open(os.path.join(folder, name), 'w').write('\n'.join(lines) + '\n')
+    if stderr is not None:
+        open(os.path.join(folder, 'stderr.txt'), 'w').write(stderr + '\n')
+    open(os.path.join(folder, 'status'), 'w').write('%d\n' % status)
+    engine = os.path.join(folder, 'engine.sh')
+    open(engine, 'w').write(FAKE % folder)
+    os.chmod(engine, os.stat(engine).st_mode | stat.S_IXUSR)
+    return engine
+
+
+def run(engine, case, work):
+    result = subprocess.run([sys.executable, RUNNER, '--engine', engine, '--case', case, '--work', work],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=60)
+    return result.returncode, result.stdout.decode('utf-8', 'replace')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--work', required=True)
+    work = os.path.abspath(parser.parse_args().work)
+    if os.path.exists(work):
+        shutil.rmtree(work)
+    os.makedirs(work)
+    failures = []
+
+    def judge(name, code, output, passes, text):
+        if (code == 0) != passes or text not in output:
+            failures.append(name)
+            print('%s: runner exit %d, expected %s with %r\n%s' % (name, code, 'pass' if passes else 'fail', text, output))
+        else:
+            print('%s: ok' % name)
+
+    for name, case, changes, report_, stderr, status, passes, text in RUNS:
+        engine = canned(os.path.join(work, name, 'canned'), changes, report_, stderr, status)
+        code, output = run(engine, case, os.path.join(work, name, 'run'))
+        judge(name, code, output, passes, text)
+
+    # a clean engine output on a case whose expectation or input is broken
+    good = canned(os.path.join(work, 'clean', 'canned'), header(R2) + ['end 0'], report(), None, 0)
+    for name, edit, text in (
+            ('unknown_expectation', lambda case: open(os.path.join(case, 'expect'), 'a').write('frobnicate 3\n'),
+             'unknown expectation'),
+            ('no_status', lambda case: open(os.path.join(case, 'expect'), 'w').write('edits = 0\n'), 'no status line'),
+            ('stale_case', lambda case: open(os.path.join(case, 'design.txt'), 'a').write('conn nd /extra\n'),
+             'is stale')):
+        case = os.path.join(work, name, 'r2_false_path_hold')
+        shutil.copytree(R2, case)
+        edit(case)
+        code, output = run(good, case, os.path.join(work, name, 'run'))
+        judge(name, code, output, False, text)
+    code, output = run(good, R2, os.path.join(work, 'clean', 'run'))
+    judge('clean', code, output, True, 'PASS')
+    code, output = run(os.path.join(work, 'no_such_engine'), R2, os.path.join(work, 'missing', 'run'))
+    judge('missing_engine', code, output, False, 'not found')
+
+    print('%d of %d checker runs as expected' % (len(RUNS) + 5 - len(failures), len(RUNS) + 5))
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
