@@ -82,9 +82,11 @@ absolute error. The change is carried through combinational arcs and stops
 at register and macro pins:
 
 * A later late arrival (d > 0) at pin p sets the setup slack of each pin q
-  in the fan-out and fan-in cones of p to min(S(q), S(p) - d). The fan-in
-  cone is included because the worst path through a pin upstream may run
-  through p.
+  in the fan-out and fan-in cones of p to min(S(q), max(S(p), S(q)) - d).
+  The fan-in cone is included because the worst path through a pin upstream
+  may run through p. A pin whose slack is better than that of p loses d
+  from its own slack, not from that of p, since a path through p with more
+  slack than S(q) cannot become the worst of q by less than d.
 * An earlier late arrival (d < 0) at p raises the setup slack by -d only on
   the pins whose setup slack is within 0.5 ps of S(p), because only their
   worst path is known to run through p. Other pins keep their slack.
@@ -94,10 +96,12 @@ at register and macro pins:
   cones as above.
 
 Gains are credited narrowly and losses widely, so the prediction errs on
-the safe side. The slacks are updated after each accepted edit, before the
-next edit is judged, so two edits cannot spend the same slack. Edits whose
-cones and driver nets do not overlap can be evaluated side by side
-(``-threads``) and committed together. The predicted slack of each touched
+the safe side. Delay changes under 0.05 ps are dropped. All changes of one
+edit start from the slacks before that edit: losses take the minimum and
+gains add. The slacks are updated after each accepted edit, before the next
+edit is judged, so two edits cannot spend the same slack. Edits are judged
+one at a time; ``-threads`` speeds up reading the Liberty, SPEF and timing
+files only. The predicted slack of each touched
 endpoint is written to the report (``predict`` lines), and the round record
 sets it beside the measured slack after the reroute.
 
@@ -132,7 +136,10 @@ modes, at slow and fast corners):
    limits of new or changed nets are shrunk by ``margin_slew`` and
    ``margin_cap`` for this test.
 2. Each endpoint's new setup and hold slack is at least the smaller of its
-   slack just before this edit and the margin.
+   slack just before this edit and the margin. An endpoint may lose at most
+   ``min_gain`` in total over a round to edits made for other violations,
+   so that the few tenths of a ps that a larger input pin adds to a shared
+   driver do not block every swap.
 3. The worst setup endpoint and the worst hold endpoint of each mode get no
    worse than they were just before this edit.
 4. The edit improves what it was chosen for by more than ``min_gain``.

@@ -193,9 +193,49 @@ Round record
 ------------
 
 Every round writes ``round.txt`` beside its database. It starts with
-``eco-round 1`` and gives the input database and its digest, the change
-list, the nets destroyed and routed again after a DRT-1231 stop
-(``drt1231 NET...``), the time of each step (``step NAME SECONDS``),
-predicted and measured slack for each touched endpoint and scenario
-(``slack SCENARIO PIN PREDICTED MEASURED``), edit counts by kind and area
-by region. A replay reads the change list and the ``drt1231`` lines.
+``eco-round 1`` and ends with ``end``:
+
+==========================================  =========================================================
+Record                                      Meaning
+==========================================  =========================================================
+``round N``                                 The round.
+``input PATH DIGEST``                       The database the round started from.
+``output PATH DIGEST``                      The database it wrote.
+``changes PATH``, ``report PATH``           The change list and the engine's report.
+``drt1231 NET...``                          Nets destroyed and routed again after a DRT-1231 stop.
+``step NAME SECONDS``                       Time of each step (export, engine, apply, route, extract).
+``edits KIND COUNT``                        Edits by kind.
+``area REGION UM2``                         Area added in one region (column and row of the grid).
+``area_total START ADDED``                  Start cell area and area added by the round.
+``drc COUNT``                               Router markers after the reroute.
+``noise KIND P95 COUNT``                    Reroute noise of the round (``setup`` or ``hold``): the
+                                            95th percentile of the absolute difference between
+                                            predicted and measured slack on endpoints that no edit
+                                            touched, and how many there were.
+``slack SCENARIO PIN KIND PRED MEAS``       Predicted and measured slack of a touched endpoint.
+``failed MESSAGE``                          The step that failed; the round's input is kept.
+==========================================  =========================================================
+
+A replay reads the change list and the ``drt1231`` lines. The digest also
+covers supply connections, which ``design.txt`` leaves out, so it is
+computed by the Tcl layer alone and copied by the engine.
+
+Run summary
+-----------
+
+``eco_run`` writes ``run.txt`` in the run folder. It starts with
+``eco-run 1`` and the design, then gives one ``layout N violations V
+setup_tns T setup_wns W area A`` line for the start (0) and each round,
+``scenario N MODE.CORNER slew S cap C hold H tns T wns W`` lines per
+scenario, the ``step``, ``edits`` and ``failed`` lines of each round
+prefixed by ``round N``, ``kept N`` with its ``reason``, the ``left``
+lines of the decision pass on the kept round, and ``end``. Hold counts
+cover every corner.
+
+Conventions
+-----------
+
+Orientations use the database's names (``R0``, ``MX``, ``MY``, ``R180``).
+``gcell_x`` and ``gcell_y`` end with the die edge. In a change list each
+edit ends with exactly one line that is not a ``move``, and edits are
+numbered from ``e1`` without gaps.

@@ -34,6 +34,11 @@ key=$(
     } | sha256sum | cut -d' ' -f1
 )
 
+if [ -n "${FLOW_KEY_ONLY:-}" ]; then
+    echo "$key"
+    exit 0
+fi
+
 if [ -f "$run/inputs.key" ] && [ "$(cat "$run/inputs.key")" = "$key" ]; then
     # a new checkout is newer than every result, so make the results young again in their own order
     find "$run" -path "$run/inputs.key" -prune -o -type f -printf '%T@ %p\n' | sort -n | cut -d' ' -f2- |

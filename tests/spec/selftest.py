@@ -40,7 +40,7 @@ R3 = os.path.join(CASES, 'r3_two_edits_one_path')
 R3_FIX = 'e1 delay eco_r1_1 HB1x1_L 2328 1680 R0 n0 eco_r1_1_net B1/A'
 R3_LEFT = 'left hold func.fast FF5/D -13 5 setup_guard'
 BAD = os.path.join(CASES, 'bad_record')
-BAD_ERROR = 'eco-engine: error: /tmp/export/design.txt:80: unknown record track'
+BAD_ERROR = 'eco-engine: error: /tmp/export/design.txt:81: unknown record track'
 S2 = os.path.join(CASES, 's2_slow_hold')
 R2 = os.path.join(CASES, 'r2_false_path_hold')
 

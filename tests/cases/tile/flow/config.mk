@@ -43,6 +43,9 @@ endif
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2
 export MACRO_PLACE_HALO = 4 4
+ifneq ($(TILE_VARIANT),reduced)
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macros.tcl
+endif
 export PLACE_DENSITY = 0.62
 
 # clock tree and repair

@@ -1,0 +1,719 @@
+namespace eval eco {
+  # working copy of netlist and site map for the check of a change list
+  variable box
+  variable bins
+  variable cell
+  variable conn
+  variable new_nets
+  variable fill_box
+  variable fill_bins
+  variable obstacles
+  variable rows
+  variable bin_width
+}
+
+proc eco::parse_changes {path command} {
+  set lines [eco::read_lines $path $command]
+  set header {}
+  set edits {}
+  set group 0
+  set group_done 1
+  set count ""
+  set number 0
+  set first 1
+  foreach line $lines {
+    incr number
+    set where "$path:$number"
+    set fields [eco::fields $line]
+    if {$first} {
+      if {$fields ne {eco-changes 1}} {
+        eco::fail $command "$where: first line must be 'eco-changes 1'"
+      }
+      set first 0
+      continue
+    }
+    if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
+    }
+    if {$count ne ""} {
+      eco::fail $command "$where: line after 'end'"
+    }
+    set key [lindex $fields 0]
+    switch -regexp -- $key {
+      {^(design|digest|round)$} {
+        if {[llength $fields] != 2} {
+          eco::fail $command "$where: $key takes one field"
+        }
+        if {[llength $edits]} {
+          eco::fail $command "$where: $key after the first edit"
+        }
+        dict set header $key [lindex $fields 1]
+      }
+      {^end$} {
+        if {[llength $fields] != 2 || ![string is integer -strict [lindex $fields 1]]} {
+          eco::fail $command "$where: end takes the edit count"
+        }
+        set count [lindex $fields 1]
+        if {$count != $group} {
+          eco::fail $command "$where: end gives $count edits, the list has $group"
+        }
+        if {!$group_done} {
+          eco::fail $command "$where: edit e$group has moves but no edit line"
+        }
+      }
+      {^e[0-9]+$} {
+        foreach required {design digest round} {
+          if {![dict exists $header $required]} {
+            eco::fail $command "$where: header has no $required line"
+          }
+        }
+        set id [string range $key 1 end]
+        set kind [lindex $fields 1]
+        set expected_id [expr {$group_done ? $group + 1 : $group}]
+        if {$id != $expected_id} {
+          eco::fail $command "$where: edit $key out of order (expected e$expected_id)"
+        }
+        if {$group_done} {
+          set group $id
+          set group_done 0
+        }
+        set expected [dict create size 4 move 6 swap_pins 5 buffer 10 delay 10]
+        if {![dict exists $expected $kind]} {
+          eco::fail $command "$where: unknown edit '$kind'"
+        }
+        set size [dict get $expected $kind]
+        if {($kind in {buffer delay} && [llength $fields] < $size) ||
+            ($kind ni {buffer delay} && [llength $fields] != $size)} {
+          eco::fail $command "$where: $kind has [llength $fields] fields"
+        }
+        if {$kind ne "move"} {
+          set group_done 1
+        }
+        lappend edits [list $number $id $kind [lrange $fields 2 end]]
+      }
+      default {
+        eco::fail $command "$where: unknown record '$key'"
+      }
+    }
+  }
+  if {$first} {
+    eco::fail $command "$path is empty"
+  }
+  if {$count eq ""} {
+    eco::fail $command "$path: no 'end' line; the list is incomplete"
+  }
+  if {![string is integer -strict [dict get $header round]] || [dict get $header round] < 1} {
+    eco::fail $command "$path: round must be a positive integer"
+  }
+  return [dict create path $path header $header edits $edits count $count]
+}
+
+proc eco::bin_keys {x0 y0 x1} {
+  variable bin_width
+  set keys {}
+  for {set bin [expr {$x0 / $bin_width}]} {$bin <= ($x1 - 1) / $bin_width} {incr bin} {
+    lappend keys "$y0 $bin"
+  }
+  return $keys
+}
+
+proc eco::site_map {block} {
+  variable box
+  variable bins
+  variable cell
+  variable conn
+  variable new_nets
+  variable fill_box
+  variable fill_bins
+  variable obstacles
+  variable rows
+  variable bin_width
+  array unset box
+  array unset bins
+  array unset cell
+  array unset conn
+  array unset fill_box
+  array unset fill_bins
+  set new_nets {}
+  set obstacles {}
+  set rows {}
+
+  set row_height 0
+  set site_width 1
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set step [$row getSpacing]
+    set end [expr {$x + $step * [$row getSiteCount]}]
+    dict lappend rows $y [list $x $end $step [$row getOrient] [$site getHeight]]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
+  }
+  set bin_width [expr {max(1, 40 * $site_width)}]
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set bbox [$inst getBBox]
+    set coords [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    lassign $coords x0 y0 x1 y1
+    if {[eco::is_fill $inst]} {
+      set fill_box($name) $coords
+      foreach key [eco::bin_keys $x0 $y0 $x1] {
+        lappend fill_bins($key) $name
+      }
+      continue
+    }
+    set box($name) $coords
+    if {$y1 - $y0 == $row_height && [eco::master_class [$inst getMaster]] ne "block"} {
+      foreach key [eco::bin_keys $x0 $y0 $x1] {
+        lappend bins($key) $name
+      }
+    } else {
+      lappend obstacles $name
+    }
+  }
+}
+
+proc eco::place_box {name coords} {
+  variable box
+  variable bins
+  if {[info exists box($name)]} {
+    lassign $box($name) x0 y0 x1
+    foreach key [eco::bin_keys $x0 $y0 $x1] {
+      if {[info exists bins($key)]} {
+        set bins($key) [lsearch -all -inline -exact -not $bins($key) $name]
+      }
+    }
+  }
+  set box($name) $coords
+  lassign $coords x0 y0 x1
+  foreach key [eco::bin_keys $x0 $y0 $x1] {
+    lappend bins($key) $name
+  }
+}
+
+proc eco::overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc eco::overlapping_cell {name} {
+  variable box
+  variable bins
+  variable obstacles
+  set coords $box($name)
+  lassign $coords x0 y0 x1
+  foreach key [eco::bin_keys $x0 $y0 $x1] {
+    if {![info exists bins($key)]} {
+      continue
+    }
+    foreach other $bins($key) {
+      if {$other ne $name && [eco::overlaps $coords $box($other)]} {
+        return $other
+      }
+    }
+  }
+  foreach other $obstacles {
+    if {$other ne $name && [eco::overlaps $coords $box($other)]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc eco::fills_under {coords} {
+  variable fill_box
+  variable fill_bins
+  lassign $coords x0 y0 x1
+  set found {}
+  foreach key [eco::bin_keys $x0 $y0 $x1] {
+    if {![info exists fill_bins($key)]} {
+      continue
+    }
+    foreach name $fill_bins($key) {
+      if {$name ni $found && [eco::overlaps $coords $fill_box($name)]} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
+proc eco::signal_terms {master} {
+  set inputs {}
+  set outputs {}
+  set others {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch -- [$mterm getIoType] {
+      INPUT { lappend inputs [$mterm getName] }
+      OUTPUT { lappend outputs [$mterm getName] }
+      default { lappend others [$mterm getName] }
+    }
+  }
+  return [list [lsort $inputs] [lsort $outputs] [lsort $others]]
+}
+
+# net of a pin in the working copy
+proc eco::pin_net {block pin} {
+  variable conn
+  variable cell
+  if {[info exists conn($pin)]} {
+    return $conn($pin)
+  }
+  if {[string index $pin 0] eq "/"} {
+    set bterm [$block findBTerm [string range $pin 1 end]]
+    if {$bterm eq "NULL"} {
+      return -code error "no port [string range $pin 1 end]"
+    }
+    set net [$bterm getNet]
+  } else {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set term [string range $pin [expr {$slash + 1}] end]
+    if {$slash < 1 || ![info exists cell($name)] && [$block findInst $name] eq "NULL"} {
+      return -code error "no instance for pin $pin"
+    }
+    if {[info exists cell($name)] && [dict get $cell($name) new]} {
+      return -code error "no connection for pin $pin"
+    }
+    set inst [$block findInst $name]
+    set master [eco::cell_master $block $name]
+    if {[$master findMTerm $term] eq "NULL"} {
+      return -code error "[$master getName] has no pin $term"
+    }
+    set iterm [$inst findITerm $term]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc eco::cell_master {block name} {
+  variable cell
+  if {[info exists cell($name)]} {
+    return [dict get $cell($name) master]
+  }
+  return [[$block findInst $name] getMaster]
+}
+
+proc eco::load_cell {block name} {
+  variable cell
+  if {[info exists cell($name)]} {
+    return 1
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  set cell($name) [dict create master [$inst getMaster] x $x y $y orient [$inst getOrient] \
+    status [$inst getPlacementStatus] marked [$inst isDoNotTouch] new 0 line 0 touched 0]
+  return 1
+}
+
+proc eco::net_exists {block name} {
+  variable new_nets
+  return [expr {[dict exists $new_nets $name] || [$block findNet $name] ne "NULL"}]
+}
+
+proc eco::cell_box {name} {
+  variable cell
+  set entry $cell($name)
+  set master [dict get $entry master]
+  set x [dict get $entry x]
+  set y [dict get $entry y]
+  if {[dict get $entry orient] in {R90 R270 MXR90 MYR90}} {
+    return [list $x $y [expr {$x + [$master getHeight]}] [expr {$y + [$master getWidth]}]]
+  }
+  return [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+}
+
+proc eco::check_location {fields where command} {
+  lassign $fields x y orient
+  if {![eco::is_integer $x] || ![eco::is_integer $y]} {
+    eco::fail $command "$where: location $x $y is not in integer DBU"
+  }
+  if {$orient ni $::eco::orients} {
+    eco::fail $command "$where: unknown orientation $orient"
+  }
+}
+
+proc eco::find_master {name where command} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    eco::fail $command "$where: unknown master $name"
+  }
+  return $master
+}
+
+proc eco::check_unmarked {name where command} {
+  variable cell
+  if {[dict get $cell($name) marked]} {
+    eco::fail $command "$where: instance $name is marked dont_touch"
+  }
+}
+
+proc eco::check_changes {plan command} {
+  variable cell
+  variable conn
+  variable new_nets
+  set block [eco::block $command]
+  set path [dict get $plan path]
+  set header [dict get $plan header]
+
+  if {[dict get $header design] ne [$block getName]} {
+    eco::fail $command "$path: list is for design [dict get $header design], the database holds [$block getName]"
+  }
+  set digest [eco::design_digest $block]
+  if {[dict get $header digest] ne $digest} {
+    eco::fail $command "$path: digest [dict get $header digest] does not match the database ($digest); the list was made for another netlist or placement"
+  }
+
+  eco::site_map $block
+  set touched {}
+  set touched_nets {}
+  foreach edit [dict get $plan edits] {
+    lassign $edit line id kind fields
+    set where "$path:$line"
+    switch -- $kind {
+      size {
+        lassign $fields name master_name
+        if {![eco::load_cell $block $name]} {
+          eco::fail $command "$where: unknown instance $name"
+        }
+        eco::check_unmarked $name $where $command
+        set master [eco::find_master $master_name $where $command]
+        set old [dict get $cell($name) master]
+        if {[eco::master_class $old] in {block filler decap} || [eco::master_class $master] ne [eco::master_class $old]} {
+          eco::fail $command "$where: $master_name is not of the class of [$old getName]"
+        }
+        if {[eco::signal_terms $master] ne [eco::signal_terms $old]} {
+          eco::fail $command "$where: $master_name does not have the pins of [$old getName]"
+        }
+        if {[$master getHeight] != [$old getHeight]} {
+          eco::fail $command "$where: $master_name is not as tall as [$old getName]"
+        }
+        dict set cell($name) master $master
+        dict set cell($name) line $line
+        dict set cell($name) touched 1
+        eco::place_box $name [eco::cell_box $name]
+        lappend touched $name
+      }
+      move {
+        lassign $fields name x y orient
+        if {![eco::load_cell $block $name]} {
+          eco::fail $command "$where: unknown instance $name"
+        }
+        eco::check_unmarked $name $where $command
+        eco::check_location [list $x $y $orient] $where $command
+        if {[dict get $cell($name) status] in {FIXED LOCKED COVER}} {
+          eco::fail $command "$where: instance $name is fixed"
+        }
+        if {[eco::master_class [dict get $cell($name) master]] in {block filler decap}} {
+          eco::fail $command "$where: $name cannot be moved"
+        }
+        dict set cell($name) x $x
+        dict set cell($name) y $y
+        dict set cell($name) orient $orient
+        dict set cell($name) line $line
+        dict set cell($name) touched 1
+        eco::place_box $name [eco::cell_box $name]
+        lappend touched $name
+      }
+      buffer - delay {
+        lassign $fields name master_name x y orient net new_net
+        set loads [lrange $fields 7 end]
+        if {[eco::load_cell $block $name]} {
+          eco::fail $command "$where: instance $name already exists"
+        }
+        set master [eco::find_master $master_name $where $command]
+        if {[eco::master_class $master] ne "core"} {
+          eco::fail $command "$where: $master_name is not a core cell"
+        }
+        lassign [eco::signal_terms $master] inputs outputs others
+        if {[llength $inputs] != 1 || [llength $outputs] != 1 || [llength $others]} {
+          eco::fail $command "$where: $master_name is not a buffer (one input, one output)"
+        }
+        eco::check_buffer_function $master $where $command
+        eco::check_location [list $x $y $orient] $where $command
+        if {![eco::net_exists $block $net]} {
+          eco::fail $command "$where: unknown net $net"
+        }
+        set db_net [$block findNet $net]
+        if {$db_net ne "NULL" && ([eco::is_supply $db_net] || [$db_net isDoNotTouch])} {
+          eco::fail $command "$where: net $net is a supply or dont_touch net"
+        }
+        if {[eco::net_exists $block $new_net]} {
+          eco::fail $command "$where: net $new_net already exists"
+        }
+        if {[llength [lsort -unique $loads]] != [llength $loads]} {
+          eco::fail $command "$where: a load is listed twice"
+        }
+        foreach load $loads {
+          if {[catch {eco::pin_net $block $load} on]} {
+            eco::fail $command "$where: load $load: $on"
+          }
+          if {$on ne $net} {
+            eco::fail $command "$where: load $load is not on net $net"
+          }
+          if {[eco::is_driver $block $load]} {
+            eco::fail $command "$where: $load drives net $net and cannot be a load"
+          }
+        }
+        set cell($name) [dict create master $master x $x y $y orient $orient status PLACED \
+          marked 0 new 1 line $line touched 1]
+        set conn($name/[lindex $inputs 0]) $net
+        set conn($name/[lindex $outputs 0]) $new_net
+        foreach load $loads {
+          set conn($load) $new_net
+        }
+        dict set new_nets $new_net 1
+        eco::place_box $name [eco::cell_box $name]
+        lappend touched $name
+        lappend touched_nets $net $new_net
+      }
+      swap_pins {
+        lassign $fields name first second
+        if {![eco::load_cell $block $name]} {
+          eco::fail $command "$where: unknown instance $name"
+        }
+        eco::check_unmarked $name $where $command
+        set master [dict get $cell($name) master]
+        lassign [eco::signal_terms $master] inputs
+        foreach pin [list $first $second] {
+          if {$pin ni $inputs} {
+            eco::fail $command "$where: $pin is not an input of [$master getName]"
+          }
+        }
+        if {$first eq $second} {
+          eco::fail $command "$where: swap_pins names $first twice"
+        }
+        eco::check_symmetric $master $first $second $where $command
+        set first_net [eco::pin_net $block $name/$first]
+        set second_net [eco::pin_net $block $name/$second]
+        set conn($name/$first) $second_net
+        set conn($name/$second) $first_net
+        lappend touched_nets $first_net $second_net
+      }
+    }
+  }
+
+  # legality of every moved, resized or new cell in the end state
+  set blocked [eco::blocked_boxes $block]
+  set core [$block getCoreArea]
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  # Later lines are checked first, so an overlap names the line that
+  # landed on sites already taken.
+  set landing {}
+  set order [lmap name [lsort -unique $touched] {list [dict get $cell($name) line] $name}]
+  foreach entry [lsort -integer -decreasing -index 0 $order] {
+    set name [lindex $entry 1]
+    set where "$path:[lindex $entry 0]"
+    set coords [eco::cell_box $name]
+    lappend landing $coords
+    eco::check_site $name $coords $core_box $where $command
+    set other [eco::overlapping_cell $name]
+    if {$other ne ""} {
+      eco::fail $command "$where: $name at [lrange $coords 0 1] overlaps $other"
+    }
+    foreach blockage $blocked {
+      if {[lindex $blockage 4] ne "soft" && [eco::overlaps $coords [lrange $blockage 0 3]]} {
+        eco::fail $command "$where: $name at [lrange $coords 0 1] lies on a [lindex $blockage 4] blockage"
+      }
+    }
+  }
+
+  # nets to reroute: every signal net of a moved or resized cell as well
+  foreach name [lsort -unique $touched] {
+    if {[dict get $cell($name) new]} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![eco::is_supply $net]} {
+        lappend touched_nets [$net getName]
+      }
+    }
+  }
+  set touched_nets [lsort -unique [lsearch -all -inline -not -exact $touched_nets ""]]
+  dict set plan landing $landing
+  dict set plan touched_nets $touched_nets
+  dict set plan digest $digest
+  return $plan
+}
+
+proc eco::is_driver {block pin} {
+  if {[string index $pin 0] eq "/"} {
+    set bterm [$block findBTerm [string range $pin 1 end]]
+    return [expr {[$bterm getIoType] eq "INPUT"}]
+  }
+  set slash [string last / $pin]
+  set master [eco::cell_master $block [string range $pin 0 [expr {$slash - 1}]]]
+  set mterm [$master findMTerm [string range $pin [expr {$slash + 1}] end]]
+  return [expr {[$mterm getIoType] ne "INPUT"}]
+}
+
+proc eco::check_site {name coords core where command} {
+  variable rows
+  variable cell
+  lassign $coords x0 y0 x1 y1
+  lassign $core cx0 cy0 cx1 cy1
+  if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} {
+    eco::fail $command "$where: $name at $x0 $y0 is outside the core"
+  }
+  if {![dict exists $rows $y0]} {
+    eco::fail $command "$where: $name at $x0 $y0 is not on a row"
+  }
+  set orient [dict get $cell($name) orient]
+  foreach row [dict get $rows $y0] {
+    lassign $row rx0 rx1 step row_orient height
+    if {$x0 < $rx0 || $x1 > $rx1} {
+      continue
+    }
+    if {($x0 - $rx0) % $step} {
+      eco::fail $command "$where: $name at $x0 $y0 is off the site grid"
+    }
+    if {$y1 - $y0 != $height} {
+      eco::fail $command "$where: $name is not one row tall"
+    }
+    set allowed [expr {$row_orient eq "R0" ? {R0 MY} : $row_orient eq "MX" ? {MX R180} : [list $row_orient]}]
+    if {$orient ni $allowed} {
+      eco::fail $command "$where: $name has orientation $orient on a $row_orient row"
+    }
+    return
+  }
+  eco::fail $command "$where: $name at $x0 $y0 does not fit in a row"
+}
+
+# output functions as Tcl expressions over v(PIN)
+proc eco::lib_cell {master} {
+  return [lindex [get_lib_cells -quiet "*/[$master getName]"] 0]
+}
+
+proc eco::output_functions {master where command} {
+  set cell [eco::lib_cell $master]
+  if {$cell eq ""} {
+    eco::fail $command "$where: no Liberty cell for [$master getName]; load the Liberty files first"
+  }
+  set functions {}
+  foreach port [get_lib_pins -of_objects $cell] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    set function [sta::LibertyPort_function $port]
+    if {$function eq ""} {
+      eco::fail $command "$where: output [get_name $port] of [$master getName] has no function"
+    }
+    dict set functions [get_name $port] [eco::function_expr $function]
+  }
+  return $functions
+}
+
+proc eco::function_expr {text} {
+  set tokens [regexp -all -inline {[A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'*&|+^()]} $text]
+  set position 0
+  set result [eco::parse_or $tokens position]
+  if {$position != [llength $tokens]} {
+    return -code error "cannot parse function '$text'"
+  }
+  return $result
+}
+
+proc eco::parse_or {tokens position_var} {
+  upvar 1 $position_var position
+  set left [eco::parse_xor $tokens position]
+  while {[lindex $tokens $position] in {+ |}} {
+    incr position
+    set left "($left || [eco::parse_xor $tokens position])"
+  }
+  return $left
+}
+
+proc eco::parse_xor {tokens position_var} {
+  upvar 1 $position_var position
+  set left [eco::parse_and $tokens position]
+  while {[lindex $tokens $position] eq "^"} {
+    incr position
+    set left "($left ^ [eco::parse_and $tokens position])"
+  }
+  return $left
+}
+
+proc eco::parse_and {tokens position_var} {
+  upvar 1 $position_var position
+  set left [eco::parse_unary $tokens position]
+  while {1} {
+    set token [lindex $tokens $position]
+    if {$token in {* &}} {
+      incr position
+    } elseif {$token eq "" || $token in {+ | ^ )}} {
+      break
+    }
+    set left "($left && [eco::parse_unary $tokens position])"
+  }
+  return $left
+}
+
+proc eco::parse_unary {tokens position_var} {
+  upvar 1 $position_var position
+  set token [lindex $tokens $position]
+  if {$token eq "!"} {
+    incr position
+    return "(!([eco::parse_unary $tokens position]))"
+  }
+  incr position
+  if {$token eq "("} {
+    set inner [eco::parse_or $tokens position]
+    if {[lindex $tokens $position] ne ")"} {
+      return -code error "unbalanced parenthesis"
+    }
+    incr position
+  } elseif {$token in {0 1}} {
+    set inner $token
+  } elseif {[regexp {^[A-Za-z_]} $token]} {
+    set inner "\$v($token)"
+  } else {
+    return -code error "unexpected '$token'"
+  }
+  while {[lindex $tokens $position] eq "'"} {
+    incr position
+    set inner "(!($inner))"
+  }
+  return $inner
+}
+
+proc eco::truth_table {expression inputs} {
+  set table {}
+  set count [llength $inputs]
+  for {set word 0} {$word < (1 << $count)} {incr word} {
+    array unset v
+    for {set bit 0} {$bit < $count} {incr bit} {
+      set v([lindex $inputs $bit]) [expr {($word >> $bit) & 1}]
+    }
+    lappend table [expr $expression]
+  }
+  return $table
+}
+
+proc eco::check_symmetric {master first second where command} {
+  lassign [eco::signal_terms $master] inputs
+  set functions [eco::output_functions $master $where $command]
+  set swapped [lmap pin $inputs {expr {$pin eq $first ? $second : $pin eq $second ? $first : $pin}}]
+  dict for {output expression} $functions {
+    if {[eco::truth_table $expression $inputs] ne [eco::truth_table $expression $swapped]} {
+      eco::fail $command "$where: $first and $second of [$master getName] are not symmetric"
+    }
+  }
+}
+
+proc eco::check_buffer_function {master where command} {
+  lassign [eco::signal_terms $master] inputs
+  set functions [eco::output_functions $master $where $command]
+  set expression [lindex [dict values $functions] 0]
+  if {[eco::truth_table $expression $inputs] ne {0 1}} {
+    eco::fail $command "$where: [$master getName] is not a buffer"
+  }
+}

@@ -1,0 +1,985 @@
+namespace eval eco {
+  variable step_times {}
+}
+
+proc eco::timed {name body} {
+  variable step_times
+  set start [eco::now]
+  set code [catch {uplevel 1 $body} result options]
+  dict set step_times $name [format %.1f [expr {[eco::now] - $start}]]
+  return -options $options $result
+}
+
+proc eco::openroad_command {} {
+  if {[info exists ::env(ECO_OPENROAD)]} {
+    return $::env(ECO_OPENROAD)
+  }
+  return openroad
+}
+
+# child sessions side by side, jobs of {name script log}
+proc eco::run_children {jobs {timeout ""}} {
+  eco::start_children $jobs
+  return [eco::wait_children $timeout]
+}
+
+proc eco::start_children {jobs} {
+  variable children
+  set children {}
+  foreach job $jobs {
+    lassign $job name script log
+    # The session writes its log itself, so a busy parent never stalls it
+    # on a full pipe.
+    set ::env(ECO_CHILD_LOG) $log
+    set channel [open "|[list sh -c {exec "$@" > "$ECO_CHILD_LOG" 2>&1} sh \
+      [eco::openroad_command] -no_init -exit $script]" r]
+    fconfigure $channel -blocking 0
+    dict set children $name [dict create channel $channel start [eco::now] done 0 code 0 message ""]
+    fileevent $channel readable [list eco::child_event $name]
+  }
+  unset ::env(ECO_CHILD_LOG)
+}
+
+proc eco::wait_children {{timeout ""}} {
+  variable children
+  if {$timeout eq ""} {
+    set timeout [eco::setting child_timeout]
+  }
+  set timeout [expr {int($timeout * 1000)}]
+  set timer [after $timeout {set ::eco::children_timeout 1}]
+  set ::eco::children_timeout 0
+  while {1} {
+    set running 0
+    dict for {name child} $children {
+      if {![dict get $child done]} {
+        incr running
+      }
+    }
+    if {$running == 0 || $::eco::children_timeout} {
+      break
+    }
+    vwait ::eco::children
+  }
+  after cancel $timer
+
+  set results {}
+  dict for {name child} $children {
+    if {![dict get $child done]} {
+      set channel [dict get $child channel]
+      foreach process [pid $channel] {
+        catch {exec kill $process}
+      }
+      catch {close $channel}
+      dict set child code 1
+      dict set child message "timed out after [expr {$timeout / 1000}] s"
+    }
+    dict set results $name [list [dict get $child code] [dict get $child message] \
+      [format %.1f [expr {[eco::dict_value $child finish [eco::now]] - [dict get $child start]}]]]
+  }
+  return $results
+}
+
+proc eco::child_event {name} {
+  variable children
+  set channel [dict get $children $name channel]
+  read $channel
+  if {![eof $channel]} {
+    return
+  }
+  fconfigure $channel -blocking 1
+  set code [catch {close $channel} message]
+  set child [dict get $children $name]
+  dict set child done 1
+  dict set child code $code
+  dict set child message $message
+  dict set child finish [eco::now]
+  dict set children $name $child
+}
+
+proc eco::dict_value {dictionary key default} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return $default
+}
+
+proc eco::child_script {path db body} {
+  set config [dict get $::eco::config file]
+  set lines [list \
+    "source [list [file join $::eco::package_dir eco.tcl]]" \
+    "eco_config [list $config]"]
+  if {$db ne ""} {
+    lappend lines "read_db [list $db]"
+    foreach lef [eco::config_get lef] {
+      lappend lines "read_lef -library [list $lef]"
+    }
+  }
+  lappend lines {*}$body
+  eco::write_text $path "[join $lines "\n"]\n"
+  return $path
+}
+
+proc eco::scenarios {} {
+  set scenarios {}
+  dict for {mode entry} [eco::config_get modes] {
+    dict for {corner corner_entry} [eco::config_get corners] {
+      if {[dict get $corner_entry role] ne "typical"} {
+        lappend scenarios [list $mode $corner]
+      }
+    }
+  }
+  return $scenarios
+}
+
+# one timing session per scenario
+proc eco::start_timing {db spef_dir dir} {
+  set logs [file join $dir logs]
+  file mkdir $logs
+  set jobs {}
+  foreach scenario [eco::scenarios] {
+    lassign $scenario mode corner
+    set rc [eco::config_get corners]
+    set rc [dict get $rc $corner rc]
+    set spef [file join $spef_dir $rc.spef]
+    set script [eco::child_script [file join $logs timing.$mode.$corner.tcl] $db [list \
+      "eco_export_timing [list $dir] -mode [list $mode] -corner [list $corner] -spef [list $spef]"]]
+    lappend jobs [list $mode.$corner $script [file join $logs timing.$mode.$corner.log]]
+  }
+  eco::start_children $jobs
+}
+
+proc eco::finish_timing {dir} {
+  set logs [file join $dir logs]
+  set failed {}
+  dict for {name result} [eco::wait_children] {
+    lassign $result code message seconds
+    if {$code} {
+      lappend failed "$name ([string trim $message]; see [file join $logs timing.$name.log])"
+    }
+  }
+  if {[llength $failed]} {
+    eco::fail eco_run "timing export failed for [join $failed {, }]"
+  }
+}
+
+# Extraction runs in a session of its own because the router cannot read
+# wires back after extract_parasitics has reordered them in memory.
+proc eco::extract_in_child {db dir} {
+  file mkdir $dir
+  set log [file join $dir extract.log]
+  set script [eco::child_script [file join $dir extract.tcl] $db [list \
+    "eco_extract [list $dir]"]]
+  lassign [dict get [eco::run_children [list [list extract $script $log]]] extract] code message
+  if {$code} {
+    eco::fail eco_run "extraction of $db failed: [string trim $message] (log $log)"
+  }
+}
+
+proc eco::read_report {path command} {
+  set lines [eco::read_lines $path $command]
+  if {[lindex [eco::fields [lindex $lines 0]] 0] ne "eco-report" || [lindex [eco::fields [lindex $lines 0]] 1] ne "1"} {
+    eco::fail $command "$path: first line must be 'eco-report 1'"
+  }
+  set report [dict create left {} predict {} summary {} complete 0]
+  set number 0
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [eco::fields $line]
+    if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
+    }
+    switch -- [lindex $fields 0] {
+      design - round { }
+      left {
+        if {[llength $fields] != 7} {
+          eco::fail $command "$path:[expr {$number + 1}]: left takes 6 fields"
+        }
+        dict lappend report left [lrange $fields 1 end]
+      }
+      predict {
+        if {[llength $fields] != 5} {
+          eco::fail $command "$path:[expr {$number + 1}]: predict takes 4 fields"
+        }
+        dict lappend report predict [lrange $fields 1 end]
+      }
+      summary {
+        dict lappend report summary [lrange $fields 1 end]
+      }
+      end {
+        dict set report complete 1
+      }
+      default {
+        eco::fail $command "$path:[expr {$number + 1}]: unknown record [lindex $fields 0]"
+      }
+    }
+  }
+  if {![dict get $report complete]} {
+    eco::fail $command "$path has no 'end' line; the report is incomplete"
+  }
+  return $report
+}
+
+proc eco::run_engine {dir list report log decide_only} {
+  set engine [eco::config_get engine]
+  if {$engine eq "" || ![file executable $engine]} {
+    eco::fail eco_run "engine '$engine' is not an executable; set engine in the block configuration or ECO_ENGINE"
+  }
+  set arguments [list $dir -out $list -report $report -threads [eco::setting threads]]
+  if {$decide_only} {
+    lappend arguments -decide_only
+  }
+  if {[catch {exec $engine {*}$arguments >& $log} message]} {
+    set tail [lrange [eco::read_lines $log eco_run] end-3 end]
+    eco::fail eco_run "engine failed: [string trim [join $tail { }]] (log $log)"
+  }
+  return [eco::read_report $report eco_run]
+}
+
+proc eco::count_edits {path} {
+  set plan [eco::parse_changes $path eco_run]
+  return [dict get $plan count]
+}
+
+# endpoint slacks and violation totals of an export
+proc eco::read_timing {dir} {
+  set result {}
+  set files [lsort [glob -nocomplain -directory [file join $dir timing] *.txt]]
+  if {[llength $files] == 0} {
+    eco::fail eco_run "no timing files in $dir/timing"
+  }
+  foreach path $files {
+    set scenario [file rootname [file tail $path]]
+    set role ""
+    set pins {}
+    set slew 0
+    set cap 0
+    set endpoints {}
+    set lines [eco::read_lines $path eco_run]
+    if {[lindex $lines 0] ne "eco-timing 1"} {
+      eco::fail eco_run "$path: first line must be 'eco-timing 1'"
+    }
+    set complete 0
+    foreach line $lines {
+      set fields [eco::fields $line]
+      switch -- [lindex $fields 0] {
+        role { set role [lindex $fields 1] }
+        pin {
+          dict set pins [lindex $fields 1] [lrange $fields 2 end]
+        }
+        limit {
+          lassign $fields - pin max_slew load max_cap
+          if {$max_slew ne "inf" && [dict exists $pins $pin]} {
+            lassign [dict get $pins $pin] - - - - - - rise fall
+            if {$rise ne "inf" && max($rise, $fall) > $max_slew} {
+              incr slew
+            }
+          }
+          if {$max_cap ne "inf" && $load ne "inf" && $load > $max_cap} {
+            incr cap
+          }
+        }
+        endpoint {
+          dict set endpoints [lindex $fields 1] [lindex $fields 2]
+        }
+        end { set complete 1 }
+      }
+    }
+    if {!$complete} {
+      eco::fail eco_run "$path has no 'end' line"
+    }
+    set setup {}
+    set hold {}
+    set hold_count 0
+    set tns 0.0
+    set wns inf
+    dict for {pin kind} $endpoints {
+      lassign [dict get $pins $pin] setup_rise setup_fall hold_rise hold_fall
+      if {$kind in {setup both}} {
+        set value [eco::min_slack $setup_rise $setup_fall]
+        if {$value ne "inf"} {
+          dict set setup $pin $value
+          if {$value < 0} {
+            set tns [expr {$tns + $value}]
+          }
+          if {$wns eq "inf" || $value < $wns} {
+            set wns $value
+          }
+        }
+      }
+      if {$kind in {hold both}} {
+        set value [eco::min_slack $hold_rise $hold_fall]
+        if {$value ne "inf"} {
+          dict set hold $pin $value
+          if {$value < 0} {
+            incr hold_count
+          }
+        }
+      }
+    }
+    dict set result $scenario [dict create role $role setup $setup hold $hold \
+      slew $slew cap $cap hold_violations $hold_count tns $tns wns $wns]
+  }
+  return $result
+}
+
+proc eco::min_slack {rise fall} {
+  if {$rise eq "inf"} {
+    return $fall
+  }
+  if {$fall eq "inf"} {
+    return $rise
+  }
+  return [expr {min($rise, $fall)}]
+}
+
+proc eco::bars {timing area} {
+  set violations 0
+  set tns 0.0
+  set wns inf
+  dict for {scenario figures} $timing {
+    incr violations [expr {[dict get $figures slew] + [dict get $figures cap] + [dict get $figures hold_violations]}]
+    if {[dict get $figures role] eq "slow"} {
+      set tns [expr {$tns + [dict get $figures tns]}]
+      set value [dict get $figures wns]
+      if {$value ne "inf" && ($wns eq "inf" || $value < $wns)} {
+        set wns $value
+      }
+    }
+  }
+  return [dict create violations $violations tns $tns wns $wns area $area]
+}
+
+proc eco::percentile95 {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  set sorted [lsort -real $values]
+  set index [expr {int(ceil(0.95 * [llength $sorted])) - 1}]
+  return [lindex $sorted [expr {max(0, $index)}]]
+}
+
+# predicted against measured slack, and reroute noise
+proc eco::compare_rounds {before after report} {
+  set touched {}
+  set lines {}
+  foreach prediction [dict get $report predict] {
+    lassign $prediction scenario pin kind predicted
+    dict set touched $pin 1
+    set measured inf
+    if {[dict exists $after $scenario $kind $pin]} {
+      set measured [dict get $after $scenario $kind $pin]
+    }
+    lappend lines "slack $scenario $pin $kind $predicted $measured"
+  }
+  foreach kind {setup hold} {
+    set differences {}
+    dict for {scenario figures} $after {
+      if {![dict exists $before $scenario]} {
+        continue
+      }
+      dict for {pin value} [dict get $figures $kind] {
+        if {[dict exists $touched $pin] || ![dict exists $before $scenario $kind $pin]} {
+          continue
+        }
+        lappend differences [expr {abs($value - [dict get $before $scenario $kind $pin])}]
+      }
+    }
+    dict set noise $kind [format %.3f [eco::percentile95 $differences]]
+    dict set noise ${kind}_count [llength $differences]
+  }
+  return [list $lines $noise]
+}
+
+# Added cell area per region, with the engine's regions: squares of side
+# max(core's shorter side / 8, region_rows rows), the last row and column
+# taking the remainder.
+proc eco::region_areas {block plan} {
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set side [expr {max(min([$core dx], [$core dy]) / 8, [eco::setting region_rows] * $row_height)}]
+  set columns [expr {max(1, [$core dx] / $side)}]
+  set region_rows [expr {max(1, [$core dy] / $side)}]
+  set dbu [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
+  set areas {}
+  set masters {}
+  set places {}
+  foreach edit [dict get $plan edits] {
+    lassign $edit line id kind fields
+    set name [lindex $fields 0]
+    set master [$db findMaster [lindex $fields 1]]
+    switch -- $kind {
+      size {
+        if {![dict exists $masters $name]} {
+          set inst [$block findInst $name]
+          dict set masters $name [$inst getMaster]
+          dict set places $name [$inst getLocation]
+        }
+        set old [dict get $masters $name]
+        set added [expr {(double([$master getWidth]) - [$old getWidth]) * [$master getHeight]}]
+      }
+      buffer - delay {
+        dict set places $name [lrange $fields 2 3]
+        set added [expr {double([$master getWidth]) * [$master getHeight]}]
+      }
+      default {
+        continue
+      }
+    }
+    dict set masters $name $master
+    lassign [dict get $places $name] x y
+    set column [expr {min($columns - 1, ($x - [$core xMin]) / $side)}]
+    set region_row [expr {min($region_rows - 1, ($y - [$core yMin]) / $side)}]
+    set key "$column $region_row"
+    dict set areas $key [expr {[eco::dict_value $areas $key 0.0] + $added / $dbu / $dbu}]
+  }
+  return $areas
+}
+
+proc eco::write_round_record {dir record} {
+  set lines [list "eco-round 1" "round [dict get $record round]"]
+  lappend lines "input [dict get $record input] [dict get $record input_digest]"
+  if {[dict exists $record output]} {
+    lappend lines "output [dict get $record output] [dict get $record output_digest]"
+  }
+  lappend lines "changes [dict get $record changes]"
+  if {[dict exists $record report]} {
+    lappend lines "report [dict get $record report]"
+  }
+  if {[llength [eco::dict_value $record drt1231 {}]]} {
+    lappend lines "drt1231 [join [dict get $record drt1231]]"
+  }
+  dict for {name seconds} [eco::dict_value $record steps {}] {
+    lappend lines "step $name $seconds"
+  }
+  dict for {kind count} [eco::dict_value $record edits {}] {
+    lappend lines "edits $kind $count"
+  }
+  dict for {region area} [eco::dict_value $record regions {}] {
+    lappend lines [format "area %s %.4f" $region $area]
+  }
+  if {[dict exists $record area]} {
+    lappend lines [format "area_total %.4f %.4f" [dict get $record start_area] [dict get $record area]]
+  }
+  if {[dict exists $record drc]} {
+    lappend lines "drc [dict get $record drc]"
+  }
+  if {[dict exists $record failed]} {
+    lappend lines "failed [dict get $record failed]"
+  }
+  lappend lines end
+  eco::write_text [file join $dir round.txt] "[join $lines "\n"]\n"
+}
+
+proc eco::read_round_record {dir command} {
+  set path [file join $dir round.txt]
+  set lines [eco::read_lines $path $command]
+  if {[lindex $lines 0] ne "eco-round 1"} {
+    eco::fail $command "$path: first line must be 'eco-round 1'"
+  }
+  set record [dict create drt1231 {} changes "" complete 0]
+  foreach line [lrange $lines 1 end] {
+    set fields [eco::fields $line]
+    switch -- [lindex $fields 0] {
+      changes { dict set record changes [file join $dir [lindex $fields 1]] }
+      drt1231 { dict set record drt1231 [lrange $fields 1 end] }
+      output { dict set record output [lindex $fields 1] }
+      end { dict set record complete 1 }
+    }
+  }
+  if {![dict get $record complete]} {
+    eco::fail $command "$path is incomplete"
+  }
+  return $record
+}
+
+proc eco::empty_changes {path block round} {
+  set text "eco-changes 1\ndesign [$block getName]\ndigest [eco::design_digest $block]\nround $round\nend 0\n"
+  eco::write_text $path $text
+}
+
+proc eco::write_database {path} {
+  set temp "$path.tmp[pid]"
+  write_db $temp
+  file rename -force $temp $path
+}
+
+proc eco::load_design {db} {
+  read_db $db
+  foreach lef [eco::config_get lef] {
+    read_lef -library $lef
+  }
+  eco::read_corner_liberty [eco::first_corner] eco_run
+}
+
+proc eco::first_corner {} {
+  dict for {corner entry} [eco::config_get corners] {
+    if {[dict get $entry role] eq "slow"} {
+      return $corner
+    }
+  }
+  return [lindex [dict keys [eco::config_get corners]] 0]
+}
+
+# apply, route, write and extract
+proc eco::layout_round {dir plan record} {
+  set block [ord::get_db_block]
+  eco::timed apply {
+    eco::apply_plan $block $plan eco_run
+  }
+  set routed [eco::timed route {
+    eco_route -dir [file join $dir route]
+  }]
+  dict set record drt1231 [dict get $routed drt1231]
+  dict set record drc [dict get $routed violations]
+  set output [file join $dir eco.odb]
+  eco::timed write_db {
+    eco::write_database $output
+  }
+  eco::timed extract {
+    eco::extract_in_child $output $dir
+  }
+  dict set record output $output
+  dict set record output_digest [eco::design_digest $block]
+  return $record
+}
+
+proc eco_run {args} {
+  set command eco_run
+  eco::require_config $command
+  set mode rounds
+  set from ""
+  set first_round 1
+  while {[llength $args]} {
+    set args [lassign $args key]
+    switch -- $key {
+      -baseline { set mode baseline }
+      -resume { set mode resume }
+      -from { set args [lassign $args from first_round] }
+      default { eco::fail $command "unknown option $key (-baseline, -resume)" }
+    }
+  }
+  set run_dir [eco::config_get run_dir]
+  if {$run_dir eq ""} {
+    eco::fail $command "the block configuration names no run_dir"
+  }
+  file mkdir $run_dir
+  if {[ord::get_db_block] ne "NULL"} {
+    eco::fail $command "a design is already loaded; eco_run reads the database itself"
+  }
+  switch -- $mode {
+    baseline {
+      return [eco::run_baseline $run_dir]
+    }
+    resume {
+      lassign [eco::last_layout $run_dir] from first_round
+    }
+  }
+  return [eco::run_rounds $run_dir $from $first_round]
+}
+
+# The last round that wrote its database. A run stopped later goes on from
+# there; without one it starts afresh.
+proc eco::last_layout {run_dir} {
+  set last 0
+  foreach dir [glob -nocomplain -directory $run_dir round-*] {
+    set round [string range [file tail $dir] 6 end]
+    if {[string is integer -strict $round] && $round > $last
+        && [file exists [file join $dir eco.odb]] && [file exists [file join $dir round.txt]]} {
+      set last $round
+    }
+  }
+  if {$last == 0 || ![file exists [file join $run_dir round-0 start.txt]]} {
+    return {"" 1}
+  }
+  return [list $last [expr {$last + 1}]]
+}
+
+proc eco::run_baseline {run_dir} {
+  variable step_times
+  set step_times {}
+  set start [eco::config_get database]
+  set dir [file join $run_dir baseline]
+  file mkdir $dir
+  eco::load_design $start
+  set block [ord::get_db_block]
+  set changes [file join $dir changes.txt]
+  eco::empty_changes $changes $block 1
+  set plan [eco::check_changes [eco::parse_changes $changes eco_run] eco_run]
+  set record [dict create round 0 input $start input_digest [dict get $plan digest] changes changes.txt]
+  set record [eco::layout_round $dir $plan $record]
+  dict set record steps $step_times
+  eco::write_round_record $dir $record
+  return [dict get $record output]
+}
+
+# Export of the layout in memory. Its timing measures the round that made
+# it, and the noise of the last measured round goes into the settings.
+proc eco::export_layout {run_dir layout input export round start_area area} {
+  eco::start_timing $input [file join $run_dir round-$layout] $export
+  set code [catch {
+    eco_export $export -round $round -start_area $start_area \
+      -spent_area [format %.4f [expr {$area - $start_area}]]
+  } message options]
+  eco::finish_timing $export
+  if {$code} {
+    return -options $options $message
+  }
+  if {$layout > 0} {
+    eco::complete_round $run_dir $layout [eco::read_timing $export]
+  }
+  set noise [eco::latest_noise $run_dir]
+  if {[dict size $noise]} {
+    eco::add_settings [file join $export design.txt] \
+      [list noise_setup [dict get $noise setup] noise_hold [dict get $noise hold]]
+  }
+}
+
+proc eco::add_settings {path settings} {
+  set lines [eco::read_lines $path eco_run]
+  set last [lindex [lsearch -all -regexp $lines {^set }] end]
+  set added [lmap {key value} $settings {string cat "set " $key " " $value}]
+  set lines [linsert $lines [expr {$last + 1}] {*}$added]
+  eco::write_text $path [join $lines "\n"]
+}
+
+proc eco::layout_path {run_dir layout} {
+  if {$layout == 0} {
+    return [eco::config_get database]
+  }
+  return [file join $run_dir round-$layout eco.odb]
+}
+
+proc eco::run_rounds {run_dir from first_round} {
+  variable step_times
+  set limit [eco::config_get rounds]
+
+  # start layout and its extraction
+  if {$from eq ""} {
+    foreach old [glob -nocomplain -directory $run_dir round-* decide-* continue-* run.txt final.odb] {
+      file delete -force $old
+    }
+    set layout 0
+    eco::load_design [eco::config_get database]
+    set block [ord::get_db_block]
+    set start_area [eco::cell_area $block]
+    set dir [file join $run_dir round-0]
+    eco::extract_in_child [eco::config_get database] $dir
+    eco::write_text [file join $dir start.txt] "start_area $start_area\ndigest [eco::design_digest $block]\n"
+  } else {
+    set layout $from
+    eco::load_design [eco::layout_path $run_dir $layout]
+    set block [ord::get_db_block]
+    set start_area [lindex [eco::fields [lindex [eco::read_lines [file join $run_dir round-0 start.txt] eco_run] 0]] 1]
+  }
+
+  set round [expr {$first_round - 1}]
+  set exports [eco::known_exports $run_dir]
+  set next $first_round
+  while {$round < $limit} {
+    incr round
+    set next [expr {$round + 1}]
+    set step_times {}
+    set dir [file join $run_dir round-$round]
+    file delete -force $dir
+    file mkdir $dir
+    set input [eco::layout_path $run_dir $layout]
+    set export [file join $dir export]
+
+    # export: the design part is written while the timing sessions run
+    set area [eco::cell_area $block]
+    eco::timed export {
+      eco::export_layout $run_dir $layout $input $export $round $start_area $area
+    }
+    dict set exports $layout $export
+
+    set changes [file join $dir changes.txt]
+    set report_path [file join $dir report.txt]
+    set report [eco::timed engine {
+      eco::run_engine $export $changes $report_path [file join $dir engine.log] 0
+    }]
+    set record [dict create round $round input $input input_digest [eco::design_digest $block] \
+      changes changes.txt report report.txt start_area $start_area area $area]
+
+    set plan [eco::parse_changes $changes eco_run]
+    if {[dict get $plan count] == 0} {
+      dict set record steps $step_times
+      eco::write_round_record $dir $record
+      break
+    }
+    dict set record edits [eco::edit_counts $plan]
+    set code [catch {
+      set plan [eco::check_changes $plan eco_run]
+      dict set record regions [eco::region_areas $block $plan]
+      eco::layout_round $dir $plan $record
+    } result]
+    if {$code} {
+      dict set record failed [string map {"\n" " "} $result]
+      dict set record steps $step_times
+      eco::write_round_record $dir $record
+      eco::keep_layout $run_dir $layout
+      eco::write_summary $run_dir $layout "round $round failed: $result"
+      eco::fail eco_run "round $round failed and layout $layout is kept: $result"
+    }
+    set record $result
+    dict set record area [eco::cell_area $block]
+    dict set record steps $step_times
+    eco::write_round_record $dir $record
+    set layout $round
+
+    set met 1
+    foreach left [dict get $report left] {
+      if {[lindex $left end] eq "fixable"} {
+        set met 0
+      }
+    }
+    if {$met} {
+      break
+    }
+  }
+
+  # judge the last layout, keep the best and give reasons
+  if {![dict exists $exports $layout]} {
+    set export [file join $run_dir decide-$layout export]
+    eco::export_layout $run_dir $layout [eco::layout_path $run_dir $layout] $export $next \
+      $start_area [eco::cell_area $block]
+    dict set exports $layout $export
+  }
+  set best [eco::best_layout $run_dir $exports]
+  set decide_dir [file join $run_dir decide-$best]
+  file mkdir $decide_dir
+  set decision [eco::run_engine [dict get $exports $best] [file join $decide_dir changes.txt] \
+    [file join $decide_dir report.txt] [file join $decide_dir engine.log] 1]
+  set fixable 0
+  foreach left [dict get $decision left] {
+    if {[lindex $left end] eq "fixable"} {
+      incr fixable
+    }
+  }
+  if {$fixable && $next <= $limit} {
+    return [eco::continue_in_child $run_dir $best $next]
+  }
+  eco::keep_layout $run_dir $best
+  eco::write_summary $run_dir $best [expr {$fixable ? "round limit reached with $fixable fixable violations" : "decision pass found no edit"}]
+  return [file join $run_dir final.odb]
+}
+
+proc eco::keep_layout {run_dir layout} {
+  set temp [file join $run_dir final.odb.tmp[pid]]
+  file copy -force [eco::layout_path $run_dir $layout] $temp
+  file rename -force $temp [file join $run_dir final.odb]
+}
+
+proc eco::edit_counts {plan} {
+  set counts {}
+  foreach edit [dict get $plan edits] {
+    set kind [lindex $edit 2]
+    dict incr counts $kind
+  }
+  return $counts
+}
+
+proc eco::known_exports {run_dir} {
+  set exports {}
+  foreach dir [glob -nocomplain -directory $run_dir round-*] {
+    set round [string range [file tail $dir] 6 end]
+    if {![string is integer -strict $round] || $round == 0} {
+      continue
+    }
+    if {![file exists [file join $dir export design.txt]] || ![file exists [file join $dir round.txt]]} {
+      continue
+    }
+    set record [eco::read_round_record $dir eco_run]
+    set input [lindex [eco::fields [lsearch -inline [eco::read_lines [file join $dir round.txt] eco_run] "input *"]] 1]
+    set layout [expr {$input eq [eco::config_get database] ? 0 : [string range [file tail [file dirname $input]] 6 end]}]
+    if {![dict exists $exports $layout]} {
+      dict set exports $layout [file join $dir export]
+    }
+  }
+  foreach dir [glob -nocomplain -directory $run_dir decide-*] {
+    set layout [string range [file tail $dir] 7 end]
+    if {[file exists [file join $dir export design.txt]] && ![dict exists $exports $layout]} {
+      dict set exports $layout [file join $dir export]
+    }
+  }
+  return $exports
+}
+
+# measured slacks into the record of the round that made the layout
+proc eco::complete_round {run_dir layout timing} {
+  if {$layout == 0} {
+    return
+  }
+  set dir [file join $run_dir round-$layout]
+  set path [file join $dir round.txt]
+  set lines [eco::read_lines $path eco_run]
+  set lines [lsearch -all -inline -not -regexp $lines {^(slack|noise|end)( |$)}]
+  set lines [lsearch -all -inline -not -exact $lines ""]
+  set report [eco::read_report [file join $dir report.txt] eco_run]
+  set before [eco::slack_table [eco::read_timing [file join $dir export]]]
+  set after [eco::slack_table $timing]
+  lassign [eco::compare_rounds $before $after $report] slack noise
+  lappend lines {*}$slack
+  lappend lines "noise setup [dict get $noise setup] [dict get $noise setup_count]"
+  lappend lines "noise hold [dict get $noise hold] [dict get $noise hold_count]"
+  lappend lines end
+  eco::write_text $path "[join $lines "\n"]\n"
+}
+
+proc eco::slack_table {timing} {
+  set table {}
+  dict for {scenario figures} $timing {
+    dict set table $scenario [dict create setup [dict get $figures setup] hold [dict get $figures hold]]
+  }
+  return $table
+}
+
+# Noise of the last measured round, which may have been undone when the
+# run went on from an earlier layout.
+proc eco::latest_noise {run_dir} {
+  set noise {}
+  set latest 0
+  foreach dir [glob -nocomplain -directory $run_dir round-*] {
+    set round [string range [file tail $dir] 6 end]
+    if {![string is integer -strict $round] || $round <= $latest || ![file exists [file join $dir round.txt]]} {
+      continue
+    }
+    set found {}
+    foreach line [eco::read_lines [file join $dir round.txt] eco_run] {
+      set fields [eco::fields $line]
+      if {[lindex $fields 0] eq "noise"} {
+        dict set found [lindex $fields 1] [lindex $fields 2]
+      }
+    }
+    if {[dict size $found]} {
+      set noise $found
+      set latest $round
+    }
+  }
+  return $noise
+}
+
+proc eco::layout_area {export} {
+  set start 0
+  set spent 0
+  foreach line [eco::read_lines [file join $export design.txt] eco_run] {
+    set fields [eco::fields $line]
+    switch -- [lindex $fields 0] {
+      start_area { set start [lindex $fields 1] }
+      spent_area { set spent [lindex $fields 1] }
+      master { break }
+    }
+  }
+  return [expr {$start + $spent}]
+}
+
+proc eco::best_layout {run_dir exports} {
+  set best ""
+  set best_key {}
+  foreach layout [lsort -integer [dict keys $exports]] {
+    set export [dict get $exports $layout]
+    set bars [eco::bars [eco::read_timing $export] [eco::layout_area $export]]
+    set key [list [dict get $bars violations] [expr {-[dict get $bars tns]}] [dict get $bars area]]
+    if {$best eq "" || [eco::key_less $key $best_key]} {
+      set best $layout
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+proc eco::key_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return 1
+    }
+    if {$x > $y} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc eco::continue_in_child {run_dir layout round} {
+  set log [file join $run_dir continue-$round.log]
+  set script [eco::child_script [file join $run_dir continue-$round.tcl] "" [list \
+    "eco_run -from $layout $round"]]
+  set result [eco::run_children [list [list continue $script $log]] [expr {24 * 3600}]]
+  lassign [dict get $result continue] code message
+  if {$code} {
+    eco::fail eco_run "run from layout $layout, round $round failed: [string trim $message] (log $log)"
+  }
+  return [file join $run_dir final.odb]
+}
+
+proc eco::write_summary {run_dir kept reason} {
+  set exports [eco::known_exports $run_dir]
+  set lines [list "eco-run 1" "design [[ord::get_db_block] getName]"]
+  foreach layout [lsort -integer [dict keys $exports]] {
+    set export [dict get $exports $layout]
+    set timing [eco::read_timing $export]
+    set bars [eco::bars $timing [eco::layout_area $export]]
+    lappend lines [format "layout %d violations %d setup_tns %.3f setup_wns %s area %.4f" \
+      $layout [dict get $bars violations] [dict get $bars tns] [dict get $bars wns] [dict get $bars area]]
+    dict for {scenario figures} $timing {
+      lappend lines [format "scenario %d %s slew %d cap %d hold %d tns %.3f wns %s" $layout $scenario \
+        [dict get $figures slew] [dict get $figures cap] [dict get $figures hold_violations] \
+        [dict get $figures tns] [dict get $figures wns]]
+    }
+  }
+  foreach dir [lsort -dictionary [glob -nocomplain -directory $run_dir round-*]] {
+    if {![file exists [file join $dir round.txt]]} {
+      continue
+    }
+    foreach line [eco::read_lines [file join $dir round.txt] eco_run] {
+      set fields [eco::fields $line]
+      if {[lindex $fields 0] in {step edits failed}} {
+        lappend lines "round [string range [file tail $dir] 6 end] $line"
+      }
+    }
+  }
+  lappend lines "kept $kept"
+  lappend lines "reason $reason"
+  set decision [file join $run_dir decide-$kept report.txt]
+  if {[file exists $decision]} {
+    foreach left [dict get [eco::read_report $decision eco_run] left] {
+      lappend lines "left [join $left]"
+    }
+  }
+  lappend lines end
+  eco::write_text [file join $run_dir run.txt] "[join $lines "\n"]\n"
+}
+
+proc eco_replay {args} {
+  set command eco_replay
+  eco::require_config $command
+  if {[llength $args] < 4 || [lindex $args end-1] ne "-out"} {
+    eco::fail $command "usage: eco_replay START ROUNDDIR... -out FILE"
+  }
+  set start [lindex $args 0]
+  set rounds [lrange $args 1 end-2]
+  set output [lindex $args end]
+  if {![file readable $start]} {
+    eco::fail $command "cannot read start database $start"
+  }
+  set records {}
+  foreach dir $rounds {
+    lappend records $dir [eco::read_round_record $dir $command]
+  }
+  if {[ord::get_db_block] ne "NULL"} {
+    eco::fail $command "a design is already loaded; eco_replay reads the start itself"
+  }
+  eco::load_design $start
+  set block [ord::get_db_block]
+  foreach {dir record} $records {
+    set changes [dict get $record changes]
+    if {[eco::count_edits $changes] == 0} {
+      continue
+    }
+    set plan [eco::check_changes [eco::parse_changes $changes $command] $command]
+    eco::apply_plan $block $plan $command
+    eco_route -dir [file join [file dirname $output] replay-[file tail $dir]] -drt1231 [dict get $record drt1231]
+  }
+  eco::write_database $output
+  return [eco::design_digest $block]
+}

@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+repo=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
+dir=${ECO_GCD_DIR:-$repo/build/tcl-dev/gcd}
+[ -n "${FLOW_HOME:-}" ] || { echo "gcd_db: FLOW_HOME is not set" >&2; exit 1; }
+mkdir -p "$dir"
+
+# one build at a time when tests run side by side
+exec 9> "$dir/.lock"
+flock 9
+if [ -f "$dir/results/asap7/gcd/base/6_final.odb" ]; then
+  exit 0
+fi
+cd "$dir"
+make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$FLOW_HOME/designs/asap7/gcd/config.mk" NUM_CORES=4 > flow.log 2>&1 \
+  || { tail -20 flow.log >&2; exit 1; }
