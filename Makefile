@@ -2,11 +2,13 @@
 CORES ?= $(shell nproc)
 BUILD := build
 ENGINE_BUILD := $(BUILD)/engine
-TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt 2>/dev/null)
-TILE_PERIODS ?= 650 700 750
+TILE_PERIOD ?= $(shell sed -n "s/^set core_period \([0-9]*\)$$/\1/p" tests/cases/tile/sdc/tile.sdc)
+TILE_PERIODS ?= 716 752 790 830
+REDUCED := $(BUILD)/tile/reduced
+FULL := $(BUILD)/tile/full
 
-.PHONY: all engine test test-unit test-tcl tile-reduced tile-reduced-eco tile-periods tile-full \
-        tile-baseline tile-eco tile-judge results clean
+.PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge \
+        tile-periods tile-full tile-baseline tile-eco tile-judge results clean
 
 all: engine
 
@@ -19,36 +21,44 @@ test-unit: engine
 	ctest --test-dir $(ENGINE_BUILD) --output-on-failure -j 4
 
 test-tcl: engine
-	tests/tcl/run_all.sh $(ENGINE_BUILD)/eco-engine
+	ECO_ENGINE=$(abspath $(ENGINE_BUILD)/eco-engine) tests/tcl/all.sh
 
 test: test-unit test-tcl
 
 # reduced tile, as in CI
 tile-reduced:
-	scripts/flow.sh $(BUILD)/tile/reduced tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=reduced TILE_CORE_PERIOD=$(TILE_PERIOD)
+	scripts/flow.sh $(REDUCED) tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=reduced TILE_CORE_PERIOD=$(TILE_PERIOD)
 
 tile-reduced-eco: engine tile-reduced
-	scripts/eco_tile.sh reduced $(BUILD)/tile/reduced $(BUILD)/eco/reduced 1
+	scripts/eco_tile.sh $(REDUCED) $(BUILD)/eco/reduced 1
+
+tile-reduced-judge: tile-reduced-eco
+	scripts/judge.sh signoff/tile-reduced-eco.toml $(BUILD)/eco/reduced $(CORES)
+
+faults: engine tile-reduced-eco
+	scripts/faults.py run --export $(BUILD)/eco/reduced/round-1/export --tile-run $(REDUCED) --cores $(CORES)
+
+ci: test-unit tile-reduced-judge faults
 
 # full-size tile: candidate periods side by side, then the frozen start
 tile-periods:
 	scripts/period_search.sh $(BUILD)/tile/periods "$(TILE_PERIODS)" $(CORES)
 
 tile-full:
-	scripts/flow.sh $(BUILD)/tile/full tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
-	scripts/freeze_check.sh tests/cases/tile/manifest.txt $(BUILD)/tile/full
+	scripts/flow.sh $(FULL) tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
+	scripts/manifest.sh check tests/cases/tile/manifest.txt $(FULL)
 
 tile-baseline: engine tile-full
-	scripts/eco_tile.sh full $(BUILD)/tile/full $(BUILD)/eco/baseline 0
+	scripts/eco_tile.sh $(FULL) $(BUILD)/eco/baseline 0
 
 tile-eco: engine tile-full
-	scripts/eco_tile.sh full $(BUILD)/tile/full $(BUILD)/eco/full 4
+	scripts/eco_tile.sh $(FULL) $(BUILD)/eco/full 4
 
-tile-judge:
-	scripts/judge.sh $(BUILD)/eco/full
+tile-judge: tile-eco tile-baseline
+	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/full $(CORES)
 
 # every result from committed files
-results: tile-reduced-eco tile-periods tile-full tile-baseline tile-eco tile-judge
+results: tile-reduced-judge tile-periods tile-judge
 
 clean:
 	rm -rf $(BUILD)/*

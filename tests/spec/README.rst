@@ -198,6 +198,39 @@ violation, a crash, an output written on bad input and a broken expectation
 file. It fails unless each good output passes and each bad one fails for its
 own reason.
 
+Regenerating the inputs
+-----------------------
+
+Every file in ``tests/cases/engine`` except the ``expect`` files is written by
+the generator in ``tests/spec/gen``. ``mklib.py`` writes the test library from
+the cell model in ``lib.py``, and ``cases.py`` writes the export of every case
+with the timing of ``gen.py``. Each generated file names its script in a
+comment after the format line (inside the library group of a Liberty file,
+after the header of a SPEF file). A case is changed in the generator and the
+inputs are then written again, from the repository root:
+
+.. code-block:: sh
+
+   python3 tests/spec/gen/mklib.py tests/cases/engine/liberty
+   python3 tests/spec/gen/cases.py tests/cases/engine
+
+``cases.py`` prints the slacks of each case before and after the edits that
+the case is about, and the arithmetic in the ``expect`` comments is taken from
+them. The output does not change from run to run, so the committed inputs
+must match a fresh regeneration:
+
+.. code-block:: sh
+
+   mkdir -p /tmp/cases/liberty
+   python3 tests/spec/gen/mklib.py /tmp/cases/liberty
+   python3 tests/spec/gen/cases.py /tmp/cases
+   diff -r -x expect tests/cases/engine /tmp/cases
+
+The error of ``bad_record`` is expected at a line number of its
+``design.txt``. A line added to the head of ``design.txt`` moves it, and the
+new number must be carried into ``bad_record/expect`` and into the canned
+error of ``selftest.py``.
+
 Limits
 ------
 

@@ -1,0 +1,32 @@
+#!/bin/bash
+# Runs the ECO tool on a routed tile: ROUNDS 0 is the baseline (an empty change
+# list through the same apply, reroute and extraction).
+# usage: scripts/eco_tile.sh FLOW_RUN_DIR OUT_DIR ROUNDS
+set -euo pipefail
+if [ $# -ne 3 ]; then
+    echo "usage: $0 FLOW_RUN_DIR OUT_DIR ROUNDS" >&2
+    exit 2
+fi
+repo=$(cd "$(dirname "$0")/.." && pwd)
+database=$(realpath "$1")/results/asap7/tile/base/6_final.odb
+[ -f "$database" ] || { echo "eco_tile: no routed database $database" >&2; exit 1; }
+mkdir -p "$2"
+out=$(realpath "$2")
+
+export ECO_TILE_DB=$database
+export ECO_TILE_RUN=$out
+export ECO_TILE_ROUNDS=$(( $3 > 0 ? $3 : 1 ))
+export ECO_ENGINE=${ECO_ENGINE:-$repo/build/engine/eco-engine}
+[ -x "$ECO_ENGINE" ] || { echo "eco_tile: no engine at $ECO_ENGINE" >&2; exit 1; }
+option=""
+[ "$3" -eq 0 ] && option=-baseline
+
+cat > "$out/eco_run.tcl" <<TCL
+source $repo/tcl/eco/eco.tcl
+eco_config $repo/tests/cases/tile/eco/tile.tcl
+eco_run $option
+TCL
+cd "$out"
+openroad -no_init -exit "$out/eco_run.tcl" > "$out/eco_run.log" 2>&1 ||
+    { tail -20 "$out/eco_run.log"; echo "eco_tile: the run failed, see $out/eco_run.log" >&2; exit 1; }
+grep -q "^kept " "$out/run.txt" || { echo "eco_tile: the run wrote no summary" >&2; exit 1; }

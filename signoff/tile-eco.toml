@@ -1,0 +1,30 @@
+include = "signoff/tile.limits.toml"
+design = "tests/cases/tile/design.json"
+cells = 45000
+
+[vars]
+flow = "build/tile/full"
+eco = "build/eco/full"
+period = "700"
+
+[files]
+synth = "$flow/results/asap7/tile/base/1_2_yosys.v"
+odb = "$eco/final.odb"
+
+[frozen]
+start = "$flow/results/asap7/tile/base/6_final.odb"
+keep = ["logic", "ports", "pins", "outline", "clock_tree"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/cases/tile/model/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/tile/sdc/tile.sdc"]
+vars = { TILE_MODE = "func", TILE_CORE_PERIOD = "$period" }
+
+[[mode]]
+name = "lowspeed"
+sdc = ["tests/cases/tile/sdc/tile.sdc"]
+vars = { TILE_MODE = "lowspeed", TILE_CORE_PERIOD = "$period" }

@@ -1,0 +1,28 @@
+# the tile's block configuration; ECO_TILE_DB, ECO_TILE_RUN and ECO_TILE_ROUNDS come from scripts/eco_tile.sh
+set lib $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tile [file normalize [file join [file dirname [info script]] ..]]
+
+database $env(ECO_TILE_DB)
+kit asap7
+clock_ports {cclk bclk}
+
+proc tile_liberty {lib corner} {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO_VT_C_nldm_211120.lib.gz INVBUF_VT_C_nldm_220122.lib.gz OA_VT_C_nldm_211120.lib.gz
+                       SIMPLE_VT_C_nldm_211120.lib.gz SEQ_VT_C_nldm_220123.lib} {
+            lappend files $lib/asap7sc7p5t_[string map [list VT $vt C $corner] $group]
+        }
+    }
+    lappend files $lib/fakeram7_256x32.lib
+    return $files
+}
+
+corner slow -role slow -rc typ -liberty [tile_liberty $lib SS]
+corner fast -role fast -rc typ -liberty [tile_liberty $lib FF]
+
+mode func -sdc $tile/sdc/tile.sdc -env {TILE_MODE func}
+mode lowspeed -sdc $tile/sdc/tile.sdc -env {TILE_MODE lowspeed}
+
+run_dir $env(ECO_TILE_RUN)
+rounds $env(ECO_TILE_ROUNDS)
