@@ -21,8 +21,9 @@ proc tile_liberty {lib corner} {
 corner slow -role slow -rc typ -liberty [tile_liberty $lib SS]
 corner fast -role fast -rc typ -liberty [tile_liberty $lib FF]
 
-mode func -sdc $tile/sdc/tile.sdc -env {TILE_MODE func}
-mode lowspeed -sdc $tile/sdc/tile.sdc -env {TILE_MODE lowspeed}
+# the constraints count port budgets from the built tree
+mode func -sdc $tile/sdc/tile.sdc -env {TILE_MODE func} -vars {clock_tree_built 1}
+mode lowspeed -sdc $tile/sdc/tile.sdc -env {TILE_MODE lowspeed} -vars {clock_tree_built 1}
 
 run_dir $env(ECO_TILE_RUN)
 rounds $env(ECO_TILE_ROUNDS)

@@ -1,0 +1,37 @@
+#!/bin/bash
+# Writes or checks the frozen start of a block: content digests of its RTL,
+# constraints and flow settings, and of the routed start database.
+# usage: scripts/manifest.sh write|check MANIFEST FLOW_RUN_DIR
+set -euo pipefail
+if [ $# -ne 3 ] || [[ "$1" != write && "$1" != check ]]; then
+    echo "usage: $0 write|check MANIFEST FLOW_RUN_DIR" >&2
+    exit 2
+fi
+action=$1
+manifest=$2
+run=$3
+database=$run/results/asap7/tile/base/6_final.odb
+[ -f "$database" ] || { echo "manifest: no start database $database" >&2; exit 1; }
+
+current=$(
+    for file in tests/cases/tile/rtl/*.sv tests/cases/tile/sdc/tile.sdc tests/cases/tile/flow/*; do
+        printf '%s  %s\n' "$(sha256sum < "$file" | cut -d' ' -f1)" "$file"
+    done
+    printf '%s  %s\n' "$(cat "$run/inputs.key")" "flow settings as resolved (scripts/flow.sh)"
+    printf '%s  %s\n' "$(sha256sum < "$database" | cut -d' ' -f1)" "start database 6_final.odb"
+)
+
+if [ "$action" = write ]; then
+    {
+        echo "# frozen start of the compute tile, written by scripts/manifest.sh"
+        echo "$current"
+    } > "$manifest"
+    echo "manifest: written $manifest"
+else
+    [ -f "$manifest" ] || { echo "manifest: no manifest $manifest" >&2; exit 1; }
+    if ! diff <(grep -v '^#' "$manifest") <(echo "$current"); then
+        echo "manifest: the start differs from $manifest" >&2
+        exit 1
+    fi
+    echo "manifest: the start matches $manifest"
+fi
