@@ -21,13 +21,15 @@ foreach iterm [$mux_net getITerms] {
 }
 
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# the cells stand a few microns apart, so that each link is a routed wire
 lassign [$driver getLocation] x y
+set step [expr {3 * [$block getDbUnitsPerMicron]}]
 set net $mux_net
 for {set index 0} {$index < $::env(TILE_CORE_CLOCK_DELAY_CELLS)} {incr index} {
     set cell [odb::dbInst_create $block $master core_clock_delay_$index]
-    $cell setLocation $x $y
+    $cell setLocation [expr {$x + ($index + 1) * $step}] $y
     $cell setPlacementStatus PLACED
-    set out [odb::dbNet_create $block core_clock_delay_$index]
+    set out [odb::dbNet_create $block core_clock_delay_net_$index]
     $out setSigType CLOCK
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $out

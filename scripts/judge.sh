@@ -1,0 +1,50 @@
+#!/bin/bash
+# Judges the kept layout of an ECO run in fresh processes: sign-off's checks that
+# bear on an ECO, then the per-scenario report on sign-off's own extraction.
+# usage: scripts/judge.sh SIGNOFF_CONFIG ECO_RUN_DIR CORES
+set -euo pipefail
+if [ $# -ne 3 ]; then
+    echo "usage: $0 SIGNOFF_CONFIG ECO_RUN_DIR CORES" >&2
+    exit 2
+fi
+config=$1
+run=$2
+cores=$3
+[ -f "$run/final.odb" ] || { echo "judge: no kept layout $run/final.odb" >&2; exit 1; }
+out=$run/signoff
+
+# checks that must pass on an ECO result; timing and electrical are read as figures
+required="placement routing equiv frozen"
+signoff run "$config" --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
+[ -f "$out/report.json" ] || { tail -5 "$run/signoff.log"; echo "judge: sign-off wrote no report" >&2; exit 1; }
+
+status=0
+python3 - "$out/report.json" "$required" > "$run/judge.txt" <<'PY' || status=1
+import json, sys
+report = json.load(open(sys.argv[1]))
+checks = report["checks"]
+failed = []
+for name, check in sorted(checks.items()):
+    print(f"check {name} {check['status']}")
+    for item in check.get("items", []):
+        if item["status"] != "pass":
+            print(f"  item {name}/{item['name']} {item['status']}: {item.get('text', '')[:200]}")
+for name in sys.argv[2].split():
+    if name not in checks:
+        failed.append(f"{name} did not run")
+    elif checks[name]["status"] != "pass":
+        failed.append(f"{name} {checks[name]['status']}")
+for key in sorted(report["figures"]):
+    if key.startswith(("setup_slack_", "hold_slack_", "cell_area", "placed_cells", "utilisation", "cells_")):
+        print(f"figure {key} {report['figures'][key]}")
+for line in failed:
+    print(f"judge: {line}")
+sys.exit(1 if failed else 0)
+PY
+cat "$run/judge.txt"
+
+ECO_TILE_DB="$(realpath "$run")/final.odb" ECO_TILE_RUN="$(realpath "$run")" ECO_TILE_ROUNDS=1 \
+    scripts/scenario_report.sh -config tests/cases/tile/eco/tile.tcl -verilog "$out/layout/final.v" -top tile_top \
+    -spef "typ=$out/parasitics/SS.spef" -out "$run/scenarios.tsv"
+cat "$run/scenarios.tsv"
+exit $status
