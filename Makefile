@@ -38,7 +38,10 @@ tile-reduced-judge: tile-reduced-eco
 faults: engine tile-reduced-eco
 	scripts/faults.py run --export $(BUILD)/eco/reduced/round-1/export --tile-run $(REDUCED) --cores $(CORES)
 
-ci: test-unit tile-reduced-judge faults
+# the Tcl tests run beside the reduced tile's flow
+ci: test-unit
+	$(MAKE) -j 2 test-tcl tile-reduced CORES=$(CORES)
+	$(MAKE) tile-reduced-judge faults CORES=$(CORES)
 
 # full-size tile: candidate periods side by side, then the frozen start
 tile-periods:

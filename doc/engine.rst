@@ -70,33 +70,66 @@ Timing
 
 Cell delays and output slews come from the NLDM tables by bilinear lookup,
 with the index order of each table's template and a load of the pin
-capacitances plus the net's wire capacitance. Wire delay is the Elmore delay
-to the sink.
+capacitances plus the net's wire capacitance. As in OpenSTA, early delays
+take the low end of each pin's ``rise_capacitance_range`` and
+``fall_capacitance_range``, and late delays the pin capacitance. Where a
+cell has several arcs between one pair of pins (one for each state of the
+other inputs, as in a full adder), late delays take the worst of them and
+early delays the best. The export carries late slews only, so the early
+delay of a new cell is taken at 0.8 of its input slew, which errs on the
+safe side for a hold fix. An output port loads its net with what the
+driver's exported load leaves after the wire and the cell pins (the
+constraints' ``set_load``). The export gives no port location, so for late
+delay a new wire to a port is taken as at least the wire that reached the
+port before. Wire delay is the Elmore delay to the sink.
 
 For an edit, the engine computes in each scenario the change of late and
 early delay at the output of each stage that the edit touches: the cell
 itself, its driver (whose load changes), moved cells and new cells. The
 change is the model's delay after the edit less its delay before, so only
 the predicted difference reaches the exported slacks, not the model's
-absolute error. The change is carried through combinational arcs and stops
-at register and macro pins:
+absolute error. The late change at a cell output is the change of its
+latest arrival, each input taken with its exported late arrival, so a load
+change counts through every input and not only the critical one. The
+early change is the least change over the inputs. The change is carried
+through combinational arcs and stops at register and macro pins:
 
 * A later late arrival (d > 0) at pin p sets the setup slack of each pin q
-  in the fan-out and fan-in cones of p to min(S(q), max(S(p), S(q)) - d).
+  in the fan-out and fan-in cones of p to min(S(q), max(S(p), S(q)) - d').
   The fan-in cone is included because the worst path through a pin upstream
-  may run through p. A pin whose slack is better than that of p loses d
-  from its own slack, not from that of p, since a path through p with more
-  slack than S(q) cannot become the worst of q by less than d.
-* An earlier late arrival (d < 0) at p raises the setup slack by -d only on
-  the pins whose setup slack is within 0.5 ps of S(p), because only their
-  worst path is known to run through p. Other pins keep their slack.
+  may run through p, and there d' is d. A pin whose slack is better than
+  that of p loses d' from its own slack, not from that of p, since a path
+  through p with more slack than S(q) cannot become the worst of q by less.
+  In the fan-out cone each cell between p and q passes on only the part of
+  the delay that makes the path from p later than the cell's latest input,
+  and d' is what is left at q. The arrivals are the exported ones, with the
+  later arrivals that the round's edits gave the path and the earlier ones
+  that they gave the cell's output taken in, so a stale arrival can only
+  make d' larger.
+* An earlier late arrival (d < 0) at p raises the setup slack of a pin q in
+  the fan-out cone only where the latest arrival at each cell between p and
+  q comes through the path from p. At each such cell the gain is limited to
+  the gap between that arrival and the next latest input, from the exported
+  arrivals, less what earlier edits of the round took from the same gap.
+  In the fan-in cone only the pins whose setup slack is within 0.5 ps of
+  S(p) gain.
 * Early arrivals act on hold slack with the opposite sign. More early delay
-  at p raises the hold slack of the pins whose hold slack is within 0.5 ps of
-  that of p, and lowers none. Less early delay lowers hold slack through both
-  cones as above.
+  g at p raises the hold slack H(q) of a pin q in the fan-out cone to
+  min(H(q) + g, max(H(q), F)), where F is the least hold slack of the side
+  inputs of the cells between p and q. Every path to q that does not run
+  through p joins at one of those inputs, so it has at least F. The same
+  holds in the fan-in cone, where the side pins are the other sinks of each
+  net. Less early delay lowers hold slack through both cones as above.
+
+The side inputs matter because a delay on one branch of the logic before a
+register soon lifts that branch's paths past those of the other branches,
+which then set the register's hold slack.
 
 Gains are credited narrowly and losses widely, so the prediction errs on
-the safe side. Delay changes under 0.05 ps are dropped. All changes of one
+the safe side. While an edit is judged, only the gains that its pass is
+judged by are carried, which are the setup gains at the slow corners in the
+setup pass and the hold gains in the hold pass. The accepted edit carries
+all of them. Delay changes under 0.05 ps are dropped. All changes of one
 edit start from the slacks before that edit: losses take the minimum and
 gains add. The slacks are updated after each accepted edit, before the next
 edit is judged, so two edits cannot spend the same slack. Edits are judged
@@ -125,6 +158,13 @@ Setup           The endpoint's setup slack is negative at the slow corner of
 Hold is selected at the slow corners too because sign-off judges hold at
 all corners, and a pin close to its limit is selected because the reroute
 moves slews, loads and slacks by the noise that the margins stand for.
+
+The limits are those of the pin's ``limit`` record. An ``inf`` there is a
+check that OpenSTA does not make, for example on a net held constant by case
+analysis, so it is no violation and no edit is made for it. The engine's own
+Liberty limits serve only pins that the export gives no record for, such as
+those of new cells, and a cell that is resized takes the new cell's Liberty
+limit unless the exported one is tighter than the old cell's.
 
 Acceptance
 ----------
@@ -165,25 +205,39 @@ The passes run in this order, and each takes the worst violation first.
    within its class. Where that does not help, the sinks are split and a new
    buffer, placed near the centroid of the far group, drives that group.
 2. Setup. Endpoints with negative slack at the slow corner of any mode. The
-   worst path is walked back from the endpoint by the per-pin setup slacks,
-   taking at each stage the input pin with the worst slack. On each stage the
-   engine tries, cheapest first, a pin swap onto a faster symmetric input, a
-   faster Vt of the same footprint, an upsize, a downsize of an off-path load
-   on the stage's output net, and a shield buffer that takes the non-critical
-   sinks off the net. This is the greedy resizing, buffering and pin
+   worst path is walked back from the endpoint, taking at each stage the
+   input whose late arrival plus arc delay is latest. The whole path is then
+   offered in three tiers, cheapest first: pin swaps onto a faster symmetric
+   input and faster Vt swaps of the same footprint, then upsizes, then
+   downsizes of off-path loads on a stage's output net and shield buffers
+   that take the non-critical sinks off it. An edit is judged by the setup
+   it recovers over every endpoint at the slow corners, each counted up to
+   ``margin_setup``, and within a tier the edit that recovers most per um2
+   is taken (an edit that adds no area counts as 0.02 um2), so the weakest
+   stage goes first wherever it sits on the path. The path is walked again
+   after each edit. This is the greedy resizing, buffering and pin
    permutation of "Layout-driven Logic Optimization", Sections 4.3.1, 4.3.2
-   and 4.3.5. The pass stops when no edit helps, or when the TNS of each slow
-   scenario is at most half of its value at the start of the round with the
-   setup margin to spare.
+   and 4.3.5. An edit refused on slack or gain is not judged again until 16
+   more edits have been made. The pass stops when no edit helps, or when the
+   TNS of each slow scenario is at most half of its value at the start of
+   the round with the setup margin to spare.
 3. Hold. Endpoints below the hold margin in any scenario. The hold path is
-   walked back by the per-pin hold slacks, and the delay goes at the pin
+   walked back by the per-pin hold slacks, and delay may go at any pin of it
    where all scenarios have setup room for it, that is where S_setup(p)
    less the added late delay is at least ``margin_setup`` at slow and fast
-   corners alike. Delay cells of the ``delay_cells`` setting are tried first,
-   densest first, then buffers, in chains of up to four cells. The new cell
-   drives only the failing sinks. Where the sink's net is dont-touch (a macro
-   input), the delay goes one stage upstream. Where no pin has room, a slower
-   Vt or a smaller size on the hold path is tried.
+   corners alike. Delay cells of the ``delay_cells`` setting and buffers are
+   tried in chains of up to four cells, smallest area first, and at each pin
+   the first chain that covers the miss is that pin's offer. A pin upstream
+   may serve several failing endpoints at once (the two words of a FIFO
+   behind one input, for example), so the offers are compared by the hold
+   they recover over all endpoints per um2. When no chain covers the miss,
+   the one that recovers most per um2 is taken and the endpoint is tried
+   again. The new cell drives only the failing sink. Where the sink's net is
+   dont-touch (a macro input), the delay goes one stage upstream. Where no
+   pin has room, a slower Vt or a smaller size on the hold path is tried.
+   When the area that the misses need, at the delay per area of the densest
+   delay cell, exceeds the area left, the smallest misses go first, so that
+   the allowance clears as many endpoints as it can.
 4. Electrical again, on the new cells and their nets.
 
 Area

@@ -16,7 +16,7 @@ Parameter  Default Meaning
 ========== ======= ====================================================
 LANES      8       Weight SRAMs, one per output lane (1 to 16)
 ACT_BANKS  4       Activation SRAMs (1 to 16)
-TAPS       4       int8 multipliers per dot unit (1, 2 or 4)
+TAPS       1       int8 multipliers per dot unit (1, 2 or 4)
 ACC_W      24      Accumulator width in bits (at most 32)
 REQ_DEPTH  8       Request FIFO depth (power of two, at least 2)
 RSP_DEPTH  4       Response FIFO depth (power of two, at least 2)
@@ -24,8 +24,9 @@ RSP_DEPTH  4       Response FIFO depth (power of two, at least 2)
 
 The tile holds LANES + ACT_BANKS SRAMs and LANES x ACT_BANKS dot units. A
 32-bit SRAM word holds four int8 values, and a dot unit takes it in 4/TAPS
-beats. The full tile has 12 SRAMs and 32 dot units. The reduced
-configuration used in CI sets LANES and ACT_BANKS to 1 and TAPS to 1 or 2.
+beats. The full tile has 12 SRAMs and 32 dot units of one multiplier each.
+The reduced configuration used in CI sets LANES and ACT_BANKS to 1 and both
+FIFO depths to 2.
 
 Units
 -----

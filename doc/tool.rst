@@ -123,7 +123,8 @@ Option             Meaning
                    reported with the reason ``fixable``.
 ``-threads N``     Threads for evaluating edits whose cones and driver nets
                    do not overlap.
-``-log FILE``      Time of each phase and the counts of each pass.
+``-log FILE``      Time of each phase, and for each pass and kind of edit the
+                   candidates judged, accepted and refused, by reason.
 =================  ===========================================================
 
 It exits with 0 on success. On bad input it exits with 2, prints one line

@@ -50,10 +50,16 @@ bool writeChanges(const std::string& path, const Design& design, const std::vect
   content += "design " + design.name + "\n";
   content += "digest " + design.digest + "\n";
   content += "round " + std::to_string(design.round) + "\n";
-  for (size_t i = 0; i < edits.size(); ++i)
-    for (auto& line : edits[i].lines)
-      content += "e" + std::to_string(i + 1) + " " + line + "\n";
-  content += "end " + std::to_string(edits.size()) + "\n";
+  // each cell of a delay chain is an edit of its own, so a number closes
+  // with the first line that is not a move
+  int number = 1;
+  for (auto& edit : edits)
+    for (auto& line : edit.lines) {
+      content += "e" + std::to_string(number) + " " + line + "\n";
+      if (line.compare(0, 5, "move ") != 0)
+        ++number;
+    }
+  content += "end " + std::to_string(number - 1) + "\n";
   return writeWhole(path, content);
 }
 

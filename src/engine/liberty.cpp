@@ -476,8 +476,17 @@ struct Converter {
     double rise = number(group, "rise_capacitance", -1);
     double fall = number(group, "fall_capacitance", -1);
     double best = std::max(capacitance, std::max(rise, fall));
-    if (best >= 0)
+    if (best >= 0) {
       pin.capacitance = best * cap;
+      pin.minCapacitance = pin.capacitance;
+    }
+    // OpenSTA takes the low end of the ranges for early paths
+    for (const char* name : {"rise_capacitance_range", "fall_capacitance_range"})
+      if (auto range = group.complexAttribute(name)) {
+        std::vector<double> bounds = numbers(*range);
+        if (bounds.size() == 2 && bounds[0] >= 0)
+          pin.minCapacitance = std::min(pin.minCapacitance, bounds[0] * cap);
+      }
     double maxTransition = number(group, "max_transition", -1);
     if (maxTransition >= 0)
       pin.maxTransition = maxTransition * time;
@@ -504,6 +513,7 @@ struct Converter {
       std::string_view type = child.attribute("timing_type");
       if (!type.empty())
         arc.type = std::string(type);
+      arc.classify();
       for (auto& tableGroup : child.groups) {
         if (tableGroup.type == "cell_rise")
           arc.cellRise = table(tableGroup);
@@ -601,11 +611,16 @@ struct Converter {
 
 }
 
-bool Arc::combinational() const {
-  return type == "combinational" || type == "combinational_rise" || type == "combinational_fall";
+void Arc::classify() {
+  if (type == "combinational" || type == "combinational_rise" || type == "combinational_fall")
+    kind = Kind::combinational;
+  else if (type == "rising_edge" || type == "falling_edge")
+    kind = Kind::clockEdge;
+  else if (type.rfind("three_state", 0) == 0)
+    kind = Kind::threeState;
+  else
+    kind = Kind::other;
 }
-
-bool Arc::clockEdge() const { return type == "rising_edge" || type == "falling_edge"; }
 
 double Table::lookup(double slew, double load) const {
   if (values.empty())

@@ -28,15 +28,22 @@ struct Arc {
   Sense sense = Sense::non;
   std::string type = "combinational";
   Table cellRise, cellFall, riseTransition, fallTransition;
-  bool combinational() const;
-  bool clockEdge() const;
-  bool delayArc() const { return combinational() || clockEdge() || type.rfind("three_state", 0) == 0; }
+  bool combinational() const { return kind == Kind::combinational; }
+  bool clockEdge() const { return kind == Kind::clockEdge; }
+  bool delayArc() const { return kind != Kind::other; }
+  // sets kind from type, which the timer reads far too often to compare strings
+  void classify();
+
+private:
+  enum class Kind : unsigned char { combinational, clockEdge, threeState, other };
+  Kind kind = Kind::combinational;
 };
 
 struct LibPin {
   std::string name;
   Direction direction = Direction::unknown;
   double capacitance = 0;
+  double minCapacitance = 0;     // low end of the capacitance ranges
   double maxTransition = -1;
   double maxCapacitance = -1;
   std::string function;

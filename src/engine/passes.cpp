@@ -79,10 +79,13 @@ double Engine::wns(int scenario, bool hold) const {
   return worst;
 }
 
+// A pin with a limit record takes its limits from the export alone. An inf
+// there is a check that OpenSTA does not make (a constant net under case
+// analysis, for example), so it is no violation. The Liberty limits serve
+// only pins that the export does not know, such as those of new cells.
 double Engine::slewLimit(int scenario, int pin) const {
-  const LimitData* limit = timer_.scenarios()[size_t(scenario)].limit(pin);
-  if (limit && limit->maxSlew < 1e29f)
-    return limit->maxSlew;
+  if (const LimitData* limit = timer_.scenarios()[size_t(scenario)].limit(pin))
+    return limit->maxSlew < 1e29f ? limit->maxSlew : 1e30;
   const LibPin* lib = timer_.libPin(scenario, pin);
   if (lib && lib->maxTransition > 0)
     return lib->maxTransition;
@@ -93,21 +96,26 @@ double Engine::capLimit(int scenario, int pin, const LibCell* cell) const {
   const LimitData* limit = timer_.scenarios()[size_t(scenario)].limit(pin);
   const LibPin* current = timer_.libPin(scenario, pin);
   double fromLibrary = current && current->maxCapacitance > 0 ? current->maxCapacitance : 1e30;
-  double exported = limit && limit->maxCap < 1e29f ? limit->maxCap : 1e30;
-  // an exported limit below the cell's own comes from the constraints and stays
-  double constraint = exported < fromLibrary - 1e-6 ? exported : 1e30;
+  if (limit && (limit->maxCap >= 1e29f || limit->cap >= 1e29f))
+    return 1e30;
+  if (limit && !cell)
+    return limit->maxCap;
   double own = fromLibrary;
   if (cell) {
     const LibPin* next = cell->pin(design_.pins[size_t(pin)].name);
     own = next && next->maxCapacitance > 0 ? next->maxCapacitance : 1e30;
   }
+  if (!limit)
+    return own;
+  // an exported limit below the cell's own comes from the constraints and stays
+  double constraint = limit->maxCap < fromLibrary - 1e-6 ? limit->maxCap : 1e30;
   return std::min(constraint, own);
 }
 
 double Engine::fanoutLimit(int scenario, int pin) const {
-  const LimitData* limit = timer_.scenarios()[size_t(scenario)].limit(pin);
-  if (limit && limit->maxFanout < 1e29f)
-    return limit->maxFanout;
+  if (pin >= 0)
+    if (const LimitData* limit = timer_.scenarios()[size_t(scenario)].limit(pin))
+      return limit->maxFanout < 1e29f ? limit->maxFanout : 1e30;
   return defaultFanout_[size_t(scenario)];
 }
 
@@ -150,42 +158,28 @@ Point Engine::centre(int pin) const {
   return Point{x, y};
 }
 
-Engine::DriverChange Engine::driverChange(int scenario, int driver, double loadBefore, double loadAfter) const {
+Engine::DriverChange Engine::driverChange(int scenario, int driver, Loads before, Loads after) const {
   DriverChange out;
   const Pin& pin = design_.pins[size_t(driver)];
-  if (pin.instance < 0) {
-    out.slewBefore = out.slewAfter = slewsAt(scenario, driver);
+  out.slewBefore = out.slewAfter = slewsAt(scenario, driver);
+  if (pin.instance < 0)
     return out;
-  }
   const LibCell* cell = timer_.cellOf(scenario, pin.instance);
-  auto stage = [&](int input, double load) {
-    std::string name = input >= 0 ? design_.pins[size_t(input)].name : std::string();
-    Slews slews = input >= 0 ? slewsAt(scenario, input) : timer_.defaultSlews(cell);
-    return timer_.stageAs(cell, name, pin.name, slews, load);
-  };
-  int lateInput = timer_.criticalInput(scenario, driver, true);
-  int earlyInput = timer_.criticalInput(scenario, driver, false);
-  StageResult lateBefore = stage(lateInput, loadBefore), lateAfter = stage(lateInput, loadAfter);
-  StageResult earlyBefore = lateBefore, earlyAfter = lateAfter;
-  if (earlyInput != lateInput) {
-    earlyBefore = stage(earlyInput, loadBefore);
-    earlyAfter = stage(earlyInput, loadAfter);
-  }
-  out.modeled = lateBefore.valid && lateAfter.valid;
-  if (!out.modeled) {
-    out.slewBefore = out.slewAfter = slewsAt(scenario, driver);
+  OutputChange change =
+      timer_.outputChange(scenario, driver, cell, cell, before.late, after.late, before.early, after.early, nullptr);
+  if (!change.valid)
     return out;
-  }
-  out.late = std::max(lateAfter.rise - lateBefore.rise, lateAfter.fall - lateBefore.fall);
-  out.early = std::min(earlyAfter.rise - earlyBefore.rise, earlyAfter.fall - earlyBefore.fall);
-  out.slewBefore = Slews{lateBefore.slewRise, lateBefore.slewFall};
-  out.slewAfter = Slews{lateAfter.slewRise, lateAfter.slewFall};
-  out.delayLate = lateAfter.late();
-  out.delayEarly = earlyAfter.early();
+  out.modeled = true;
+  out.late = change.late;
+  out.early = change.early;
+  out.slewBefore = change.slewBefore;
+  out.slewAfter = change.slewAfter;
+  out.delayLate = change.delayLate;
+  out.delayEarly = change.delayEarly;
   return out;
 }
 
-void Engine::loadChange(int scenario, int net, double capChange, int ownPin, Candidate& candidate,
+void Engine::loadChange(int scenario, int net, Loads capChange, int ownPin, Candidate& candidate,
                         Slews& ownSlews) const {
   const Net& entry = design_.nets[size_t(net)];
   if (entry.kind != NetKind::signal)
@@ -193,8 +187,8 @@ void Engine::loadChange(int scenario, int net, double capChange, int ownPin, Can
   int driver = entry.driver;
   DriverChange change;
   if (driver >= 0 && design_.pins[size_t(driver)].instance >= 0) {
-    double before = timer_.netLoad(scenario, net);
-    change = driverChange(scenario, driver, before, before + capChange);
+    Loads before{timer_.netLoad(scenario, net), timer_.netLoad(scenario, net, true)};
+    change = driverChange(scenario, driver, before, Loads{before.late + capChange.late, before.early + capChange.early});
   }
   Slews shift = change.slewAfter - change.slewBefore;
   bool slewMoves = std::fabs(shift.rise) > 1e-6 || std::fabs(shift.fall) > 1e-6;
@@ -218,11 +212,11 @@ void Engine::loadChange(int scenario, int net, double capChange, int ownPin, Can
       candidate.electric.push_back({scenario, pin, 's', worstOf(before), limit, worstOf(after), limit, false});
     }
   }
-  if (driver >= 0 && std::fabs(capChange) > 1e-9) {
+  if (driver >= 0 && std::fabs(capChange.late) > 1e-9) {
     double cap = loadAt(scenario, driver);
     double limit = capLimit(scenario, driver, nullptr);
-    candidate.electric.push_back({scenario, driver, 'c', cap, limit, cap + capChange, limit, false});
-    candidate.driverLoads[size_t(scenario)].push_back({driver, cap + capChange});
+    candidate.electric.push_back({scenario, driver, 'c', cap, limit, cap + capChange.late, limit, false});
+    candidate.driverLoads[size_t(scenario)].push_back({driver, cap + capChange.late});
   }
 }
 
@@ -241,8 +235,9 @@ bool Engine::modelSize(Candidate& candidate) const {
       if (!lib || lib->direction != Direction::input)
         continue;
       Slews slews = slewsAt(s, pin);
-      double change = timer_.pinCapAs(newCell, entry.name) - lib->capacitance;
-      if (entry.net >= 0 && std::fabs(change) > 1e-9)
+      Loads change{timer_.pinCapAs(newCell, entry.name) - lib->capacitance,
+                   timer_.pinCapAs(newCell, entry.name, true) - lib->minCapacitance};
+      if (entry.net >= 0 && (std::fabs(change.late) > 1e-9 || std::fabs(change.early) > 1e-9))
         loadChange(s, entry.net, change, pin, candidate, slews);
       own[pin] = slews;
     }
@@ -253,25 +248,13 @@ bool Engine::modelSize(Candidate& candidate) const {
         continue;
       if (entry.net < 0 || design_.nets[size_t(entry.net)].kind != NetKind::signal)
         continue;
-      double load = timer_.netLoad(s, entry.net);
-      auto stage = [&](const LibCell* cell, int input, bool after) {
-        std::string name = input >= 0 ? design_.pins[size_t(input)].name : std::string();
-        Slews slews = input < 0 ? timer_.defaultSlews(cell) : after && own.count(input) ? own[input] : slewsAt(s, input);
-        return timer_.stageAs(cell, name, entry.name, slews, load);
-      };
-      int lateInput = timer_.criticalInput(s, pin, true);
-      int earlyInput = timer_.criticalInput(s, pin, false);
-      StageResult lateBefore = stage(oldCell, lateInput, false), lateAfter = stage(newCell, lateInput, true);
-      if (!lateBefore.valid || !lateAfter.valid)
+      double lateLoad = timer_.netLoad(s, entry.net), earlyLoad = timer_.netLoad(s, entry.net, true);
+      OutputChange change = timer_.outputChange(s, pin, oldCell, newCell, lateLoad, lateLoad, earlyLoad, earlyLoad,
+                                                [&](int input) { return own.count(input) ? own[input] : slewsAt(s, input); });
+      if (!change.valid)
         return false;
-      StageResult earlyBefore = lateBefore, earlyAfter = lateAfter;
-      if (earlyInput != lateInput) {
-        earlyBefore = stage(oldCell, earlyInput, false);
-        earlyAfter = stage(newCell, earlyInput, true);
-      }
-      double late = std::max(lateAfter.rise - lateBefore.rise, lateAfter.fall - lateBefore.fall);
-      double early = std::min(earlyAfter.rise - earlyBefore.rise, earlyAfter.fall - earlyBefore.fall);
-      Slews shift{lateAfter.slewRise - lateBefore.slewRise, lateAfter.slewFall - lateBefore.slewFall};
+      double late = change.late, early = change.early;
+      Slews shift = change.slewAfter - change.slewBefore;
       candidate.deltas[size_t(s)].push_back({pin, late, early});
       for (int sink : design_.nets[size_t(entry.net)].pins) {
         if (sink == pin)
@@ -305,10 +288,10 @@ bool Engine::modelSwap(Candidate& candidate) const {
       return false;
     Slews slewFirst = slewsAt(s, candidate.pinA), slewSecond = slewsAt(s, candidate.pinB);
     Slews ownFirst = slewFirst, ownSecond = slewSecond;
-    double change = libSecond->capacitance - libFirst->capacitance;
-    if (std::fabs(change) > 1e-9) {
+    Loads change{libSecond->capacitance - libFirst->capacitance, libSecond->minCapacitance - libFirst->minCapacitance};
+    if (std::fabs(change.late) > 1e-9 || std::fabs(change.early) > 1e-9) {
       loadChange(s, first.net, change, candidate.pinA, candidate, ownFirst);
-      loadChange(s, second.net, -change, candidate.pinB, candidate, ownSecond);
+      loadChange(s, second.net, Loads{-change.late, -change.early}, candidate.pinB, candidate, ownSecond);
     }
     double firstLate = -1e30, firstEarly = 1e30, secondLate = -1e30, secondEarly = 1e30;
     for (int out : timer_.forward(candidate.pinA)) {
@@ -358,9 +341,11 @@ Engine::ChainTiming Engine::chainTiming(int scenario, const Candidate& candidate
   timing.wireBefore = timer_.wireCap(scenario, candidate.net);
   timing.wireAfter = oldEstimate > 1e-9 && timing.wireBefore > 0 ? timing.wireBefore * newEstimate / oldEstimate
                                                                   : newEstimate;
-  double movedCap = 0;
-  for (int pin : candidate.loads)
-    movedCap += timer_.pinCap(scenario, pin);
+  Loads movedCap;
+  for (int pin : candidate.loads) {
+    movedCap.late += timer_.pinCap(scenario, pin);
+    movedCap.early += timer_.pinCap(scenario, pin, true);
+  }
 
   std::vector<const LibCell*> libs;
   for (auto* cell : candidate.chain) {
@@ -369,9 +354,11 @@ Engine::ChainTiming Engine::chainTiming(int scenario, const Candidate& candidate
       return timing;
     libs.push_back(lib);
   }
-  double firstCap = timer_.pinCapAs(libs[0], firstInput(libs[0]));
-  timing.loadBefore = timer_.netLoad(scenario, candidate.net);
-  timing.loadAfter = timing.loadBefore - movedCap + firstCap + (timing.wireAfter - timing.wireBefore);
+  double wireChange = timing.wireAfter - timing.wireBefore;
+  timing.loadBefore = Loads{timer_.netLoad(scenario, candidate.net), timer_.netLoad(scenario, candidate.net, true)};
+  timing.loadAfter = Loads{timing.loadBefore.late - movedCap.late + timer_.pinCapAs(libs[0], firstInput(libs[0])) + wireChange,
+                           timing.loadBefore.early - movedCap.early +
+                               timer_.pinCapAs(libs[0], firstInput(libs[0]), true) + wireChange};
   if (driver >= 0)
     timing.driver = driverChange(scenario, driver, timing.loadBefore, timing.loadAfter);
 
@@ -385,29 +372,40 @@ Engine::ChainTiming Engine::chainTiming(int scenario, const Candidate& candidate
     double wire = timer_.estimateDelay(previous.x, previous.y, cells[i].x, cells[i].y, inputCap);
     timing.wireIn.push_back(wire);
     Slews in{Timer::sinkSlew(slew.rise, wire), Timer::sinkSlew(slew.fall, wire)};
-    double load, newWire;
+    double newWire;
+    Loads load;
     if (i + 1 < count) {
       newWire = timer_.estimateCap({{cells[i].x, cells[i].y}, {cells[i + 1].x, cells[i + 1].y}});
-      load = timer_.pinCapAs(libs[i + 1], firstInput(libs[i + 1])) + newWire;
+      load = Loads{timer_.pinCapAs(libs[i + 1], firstInput(libs[i + 1])) + newWire,
+                   timer_.pinCapAs(libs[i + 1], firstInput(libs[i + 1]), true) + newWire};
     } else {
       std::vector<std::pair<long, long>> points{{cells[i].x, cells[i].y}};
-      load = 0;
       for (int pin : candidate.loads) {
         Point at = centre(pin);
         points.push_back({at.x, at.y});
-        load += timer_.pinCap(scenario, pin);
       }
       newWire = timer_.estimateCap(points);
-      load += newWire;
+      load = Loads{movedCap.late + newWire, movedCap.early + newWire};
+      // The export gives no port location, so a wire to a port is taken
+      // for late delay as at least the wire that reached it before.
+      bool port = false;
+      for (int pin : candidate.loads)
+        port = port || design_.pins[size_t(pin)].instance < 0;
+      if (port)
+        load.late = movedCap.late + std::max(newWire, timing.wireBefore);
     }
-    StageResult stage = timer_.stageAs(libs[i], input, output, in, load);
-    if (!stage.valid)
+    // The export carries late slews only, and an early path sees a faster
+    // edge, so the early delay of a new cell is taken at a fifth less slew.
+    StageResult stage = timer_.stageAs(libs[i], input, output, in, load.late);
+    StageResult early = timer_.stageAs(libs[i], input, output, Slews{0.8 * in.rise, 0.8 * in.fall}, load.early, true);
+    if (!stage.valid || !early.valid)
       return timing;
     timing.cellIn.push_back(in);
     timing.cellOut.push_back(Slews{stage.slewRise, stage.slewFall});
     timing.cellLate.push_back(stage.late());
-    timing.cellEarly.push_back(stage.early());
-    timing.cellLoad.push_back(load);
+    timing.cellEarly.push_back(early.early());
+    timing.cellLoad.push_back(load.late);
+    timing.cellEarlyLoad.push_back(load.early);
     timing.newWire.push_back(newWire);
     previous = cells[i];
     slew = Slews{stage.slewRise, stage.slewFall};
@@ -454,7 +452,7 @@ bool Engine::modelChain(Candidate& candidate) const {
     }
     if (driver >= 0) {
       double cap = loadAt(s, driver), limit = capLimit(s, driver, nullptr);
-      double after = cap + (timing.loadAfter - timing.loadBefore);
+      double after = cap + (timing.loadAfter.late - timing.loadBefore.late);
       candidate.electric.push_back({s, driver, 'c', cap, limit, after, limit, false});
       candidate.driverLoads[size_t(s)].push_back({driver, after});
       double fanout = fanoutOf(candidate.net), fanoutCap = fanoutLimit(s, driver);
@@ -495,10 +493,8 @@ bool Engine::modelChain(Candidate& candidate) const {
       candidate.chainSlews[size_t(s)].push_back(timing.cellIn[i]);
       candidate.chainSlews[size_t(s)].push_back(timing.cellOut[i]);
     }
-    if (driver >= 0) {
-      double fanoutCap = fanoutLimit(s, driver);
-      candidate.electric.push_back({s, -1, 'f', 0, fanoutCap, double(candidate.loads.size()), fanoutCap, true});
-    }
+    double fanoutCap = fanoutLimit(s, -1);
+    candidate.electric.push_back({s, -1, 'f', 0, fanoutCap, double(candidate.loads.size()), fanoutCap, true});
   }
   return true;
 }
@@ -562,11 +558,15 @@ std::string Engine::electricCheck(const Candidate& candidate) const {
 
 bool Engine::applyDeltas(const Candidate& candidate, std::vector<JournalEntry>& journal, bool trial) {
   timer_.beginEdit();
+  // A trial carries only the gains that its pass is judged by. The others
+  // can only raise slacks, so leaving them out errs on the safe side.
+  const auto& scenarios = timer_.scenarios();
+  bool lateGains = !trial || (pass_ == "setup"), earlyGains = !trial || (pass_ == "hold");
   for (size_t s = 0; s < candidate.deltas.size(); ++s)
     for (auto& delta : candidate.deltas[s]) {
-      if (delta.late < 0)
+      if (delta.late < 0 && lateGains && (!trial || scenarios[s].slow))
         timer_.lateChange(int(s), delta.pin, delta.late, journal, trial);
-      if (delta.early > 0)
+      if (delta.early > 0 && earlyGains)
         timer_.earlyChange(int(s), delta.pin, delta.early, journal, trial);
     }
   for (size_t s = 0; s < candidate.deltas.size(); ++s)
@@ -579,11 +579,81 @@ bool Engine::applyDeltas(const Candidate& candidate, std::vector<JournalEntry>& 
   return true;
 }
 
+double Engine::recoveredHold(const std::vector<JournalEntry>& journal) const {
+  const auto& scenarios = timer_.scenarios();
+  double margin = timer_.margins().hold;
+  std::map<std::pair<int, int>, float> old;
+  std::set<int> pins;
+  for (const JournalEntry& entry : journal)
+    if (entry.hold && timer_.isEndpoint(entry.scenario, entry.pin, true)) {
+      old.emplace(std::make_pair(entry.pin, entry.scenario), entry.old);
+      pins.insert(entry.pin);
+    }
+  double total = 0;
+  for (int pin : pins) {
+    double before = 1e30;
+    for (size_t s = 0; s < scenarios.size(); ++s) {
+      if (!(scenarios[s].endpointKind[size_t(pin)] & holdEnd))
+        continue;
+      auto found = old.find({pin, int(s)});
+      before = std::min<double>(before, found != old.end() ? found->second : scenarios[s].hold[size_t(pin)]);
+    }
+    total += std::min(worstHold(pin), margin) - std::min(before, margin);
+  }
+  return total;
+}
+
+double Engine::recoveredSetup(const std::vector<JournalEntry>& journal) const {
+  const auto& scenarios = timer_.scenarios();
+  double margin = timer_.margins().setup, total = 0;
+  for (const JournalEntry& entry : journal)
+    if (!entry.hold && scenarios[size_t(entry.scenario)].slow && timer_.isEndpoint(entry.scenario, entry.pin, false))
+      total += std::min<double>(timer_.setupOf(entry.scenario, entry.pin), margin) - std::min<double>(entry.old, margin);
+  return total;
+}
+
+std::string Engine::kindName(const Candidate& candidate) const {
+  switch (candidate.kind) {
+  case EditKind::swap:
+    return "swap_pins";
+  case EditKind::buffer:
+    return "buffer";
+  case EditKind::delay:
+    return "delay";
+  case EditKind::size:
+    break;
+  }
+  const CellInfo* from = library_.forMaster(design_.instances[size_t(candidate.instance)].master);
+  if (from && library_.vtSwap(*from, *candidate.master))
+    return "vt";
+  return candidate.area > 0 ? "upsize" : "downsize";
+}
+
 bool Engine::evaluate(Candidate& candidate, const std::function<double()>& objective) {
-  ++counts_[pass_].attempted;
+  // A setup edit refused on slack or gain is not judged again until a few
+  // edits have changed the timing, because the walks of one endpoint and of
+  // its neighbours offer it over and over.
+  std::string key;
+  if (pass_ == "setup") {
+    key = std::to_string(int(candidate.kind)) + " " + std::to_string(candidate.instance) + " " +
+          (candidate.master ? candidate.master->name : std::string()) + " " + std::to_string(candidate.pinA) + " " +
+          std::to_string(candidate.pinB) + " " + std::to_string(candidate.net) + " " +
+          std::to_string(candidate.loads.size()) + " " +
+          (candidate.chain.empty() ? std::string() : candidate.chain[0]->name);
+    auto found = refusals_.find(key);
+    if (found != refusals_.end() && commits_ - found->second.first < 16) {
+      candidate.reason = found->second.second;
+      return false;
+    }
+  }
+  PassCounts& counts = counts_[pass_ + " " + kindName(candidate)];
+  ++counts.attempted;
   bool good = judge(candidate, objective);
-  if (!good)
-    ++counts_[pass_].refused[candidate.reason];
+  if (!good) {
+    ++counts.refused[candidate.reason];
+    if (!key.empty() && (candidate.reason == "gain" || candidate.reason.rfind("slack_", 0) == 0))
+      refusals_[key] = {commits_, candidate.reason};
+  }
   return good;
 }
 
@@ -617,6 +687,10 @@ bool Engine::judge(Candidate& candidate, const std::function<double()>& objectiv
     slack = timer_.checkSlacks(journal);
   if (pass_ != "electrical")
     after = objective();
+  if (pass_ == "hold" && slack.empty())
+    candidate.recovered = recoveredHold(journal);
+  if (pass_ == "setup" && slack.empty())
+    candidate.recovered = recoveredSetup(journal);
   timer_.undo(journal);
   if (!slack.empty()) {
     candidate.reason = "slack_" + slack;
@@ -632,7 +706,7 @@ bool Engine::judge(Candidate& candidate, const std::function<double()>& objectiv
     candidate.reason = after <= 1e-9 ? "" : "partial";
     return true;
   }
-  candidate.gain = after - before;
+  candidate.gain = pass_ == "setup" ? candidate.recovered : after - before;
   if (candidate.gain <= timer_.margins().minGain) {
     candidate.reason = "gain";
     return false;
@@ -723,11 +797,12 @@ bool Engine::roomCheck(Candidate& candidate) {
 
 bool Engine::commit(Candidate& candidate) {
   if (!roomCheck(candidate)) {
-    ++counts_[pass_].refused[candidate.reason];
+    ++counts_[pass_ + " " + kindName(candidate)].refused[candidate.reason];
     return false;
   }
   if (options_.decideOnly)
     return true;
+  std::string kind = kindName(candidate);
   std::vector<JournalEntry> journal;
   applyDeltas(candidate, journal, false);
   for (const JournalEntry& entry : journal)
@@ -736,7 +811,9 @@ bool Engine::commit(Candidate& candidate) {
   timer_.spendAllowance(journal);
   timer_.refreshWorst(journal);
   commitNetlist(candidate);
-  ++counts_[pass_].accepted;
+  timer_.netlistChanged();
+  ++commits_;
+  ++counts_[pass_ + " " + kind].accepted;
   return true;
 }
 
@@ -837,8 +914,12 @@ void Engine::commitNetlist(Candidate& candidate) {
   for (size_t i = 0; i < candidate.chain.size(); ++i) {
     const CellInfo* cell = candidate.chain[i];
     const Placement& place = candidate.places[i];
-    std::string name = "eco_r" + std::to_string(design_.round) + "_" + std::to_string(++newCells_);
-    std::string netName = name + "_net";
+    // a name already in the database (a start that carries earlier edits) is skipped
+    std::string name, netName;
+    do {
+      name = "eco_r" + std::to_string(design_.round) + "_" + std::to_string(++newCells_);
+      netName = name + "_net";
+    } while (design_.findInstance(name) >= 0 || design_.findNet(netName) >= 0);
     const LibCell* lib = cell->cell;
     int instance = design_.addInstance(name, cell->master, place.x, place.y, place.orient);
     int net = design_.addNet(netName);
@@ -971,6 +1052,13 @@ bool Engine::pickAndCommit(std::vector<Candidate>& candidates, const std::functi
       return fullA;
     if (pass_ == "electrical" && fullA)
       return candidates[a].area < candidates[b].area;
+    // setup weighs the gain against the area it costs
+    if (pass_ == "setup") {
+      double scoreA = candidates[a].gain / std::max(candidates[a].area, 0.02);
+      double scoreB = candidates[b].gain / std::max(candidates[b].area, 0.02);
+      if (std::fabs(scoreA - scoreB) > 1e-6)
+        return scoreA > scoreB;
+    }
     if (std::fabs(candidates[a].gain - candidates[b].gain) > 1e-6)
       return candidates[a].gain > candidates[b].gain;
     return candidates[a].area < candidates[b].area;
@@ -1389,22 +1477,13 @@ std::vector<int> Engine::setupPath(int scenario, int endpoint) const {
 
 bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
   double margin = timer_.margins().setup;
-  // every slow scenario counts, so a fix for one mode's path is not lost
-  // behind the other mode's worse slack
-  auto objective = [&] {
-    double total = 0;
-    const auto& scenarios = timer_.scenarios();
-    for (size_t s = 0; s < scenarios.size(); ++s)
-      if (scenarios[s].slow && (scenarios[s].endpointKind[size_t(endpoint)] & setupEnd))
-        total += std::min<double>(scenarios[s].setup[size_t(endpoint)], margin);
-    return total;
-  };
-  std::set<int> exhausted;
+  // candidates are judged by the setup they recover over all endpoints (see judge)
+  auto objective = [] { return 0.0; };
   bool changed = false;
   bool macroPath = false, allDontTouch = true;
   std::string why;
 
-  for (int walk = 0; walk < 16; ++walk) {
+  for (int walk = 0; walk < 24; ++walk) {
     if (worstSlowSetup(endpoint) >= margin)
       return true;
     if (outOfTime()) {
@@ -1422,9 +1501,14 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
       }
     if (scenario < 0)
       return false;
+
+    // The whole path is offered in tiers, cheapest first: pin swaps and Vt
+    // swaps, then upsizes, then downsized off-path loads and shield buffers.
+    // Within a tier the edit that recovers most setup is taken, so the
+    // weakest stage goes first wherever it sits on the path.
     std::vector<int> path = setupPath(scenario, endpoint);
-    bool improved = false;
-    for (size_t step = 0; step + 1 < path.size() && !improved; step += 2) {
+    std::vector<std::vector<Candidate>> tiers(3);
+    for (size_t step = 0; step + 1 < path.size(); step += 2) {
       int driver = path[step], onPath = path[step + 1];
       int instance = design_.pins[size_t(driver)].instance;
       if (instance < 0)
@@ -1434,23 +1518,22 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
         continue;
       }
       // a stage that gave nothing for three endpoints is not tried again
-      if (exhausted.count(instance) || failedStages_[instance] >= 3)
+      if (failedStages_[instance] >= 3)
         continue;
-      std::vector<std::vector<Candidate>> groups(5);
+      size_t before = tiers[0].size() + tiers[1].size() + tiers[2].size();
       if (timer_.isSequential(instance)) {
-        sizeCandidates(instance, true, true, false, groups[1]);
+        sizeCandidates(instance, true, true, false, tiers[0]);
       } else {
         int input = timer_.criticalInput(scenario, driver, true);
         if (input >= 0)
-          swapCandidates(instance, input, scenario, groups[0]);
-        sizeCandidates(instance, true, true, false, groups[1]);
-        sizeCandidates(instance, true, false, false, groups[2]);
-        groups[2].erase(std::remove_if(groups[2].begin(), groups[2].end(),
-                                       [&](const Candidate& c) {
-                                         const CellInfo* from = library_.forMaster(design_.instances[size_t(instance)].master);
-                                         return from && library_.vtSwap(*from, *c.master);
-                                       }),
-                        groups[2].end());
+          swapCandidates(instance, input, scenario, tiers[0]);
+        sizeCandidates(instance, true, true, false, tiers[0]);
+        std::vector<Candidate> sizes;
+        sizeCandidates(instance, true, false, false, sizes);
+        const CellInfo* from = library_.forMaster(design_.instances[size_t(instance)].master);
+        for (auto& candidate : sizes)
+          if (!from || !library_.vtSwap(*from, *candidate.master))
+            tiers[1].push_back(candidate);
 
         // off-path loads
         int net = design_.pins[size_t(driver)].net;
@@ -1469,7 +1552,7 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
           for (auto& candidate : smaller) {
             const LibCell* lib = timer_.masterCell(scenario, candidate.master->master);
             if (lib && timer_.pinCapAs(lib, design_.pins[size_t(sink)].name) < cap - 1e-6)
-              groups[3].push_back(candidate);
+              tiers[2].push_back(candidate);
           }
         }
 
@@ -1485,7 +1568,8 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
           if (slack > critical + 2 * margin)
             shielded.push_back(sink);
         }
-        if (!shielded.empty() && design_.nets[size_t(net)].kind == NetKind::signal && !design_.nets[size_t(net)].dontTouch) {
+        if (!shielded.empty() && design_.nets[size_t(net)].kind == NetKind::signal &&
+            !design_.nets[size_t(net)].dontTouch) {
           long sumX = 0, sumY = 0;
           for (int pin : shielded) {
             Point at = centre(pin);
@@ -1503,39 +1587,42 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
             candidate.chain = {buffer};
             std::string place;
             if (placeChain(candidate, sumX / long(shielded.size()), sumY / long(shielded.size()), place))
-              groups[4].push_back(candidate);
+              tiers[2].push_back(candidate);
             else if (why.empty() || reasonRank(place) < reasonRank(why))
               why = place;
           }
         }
       }
-      bool any = false;
-      for (auto& group : groups) {
-        if (group.empty())
-          continue;
-        any = true;
-        std::string groupReason;
-        if (pickAndCommit(group, objective, groupReason)) {
-          improved = true;
-          changed = true;
-          break;
-        }
-        if (!groupReason.empty() && (why.empty() || reasonRank(groupReason) < reasonRank(why)))
-          why = groupReason;
-      }
-      if (any)
+      if (tiers[0].size() + tiers[1].size() + tiers[2].size() > before)
         allDontTouch = false;
-      if (!improved) {
-        exhausted.insert(instance);
-        ++failedStages_[instance];
-      }
-      if (improved && options_.decideOnly) {
-        reason = "fixable";
-        return true;
-      }
     }
-    if (!improved)
+
+    bool improved = false;
+    std::set<int> tried;
+    for (auto& tier : tiers) {
+      if (tier.empty())
+        continue;
+      for (auto& candidate : tier)
+        tried.insert(candidate.instance);
+      std::string tierReason;
+      if (pickAndCommit(tier, objective, tierReason)) {
+        improved = true;
+        changed = true;
+        break;
+      }
+      if (!tierReason.empty() && (why.empty() || reasonRank(tierReason) < reasonRank(why)))
+        why = tierReason;
+    }
+    if (!improved) {
+      for (int instance : tried)
+        if (instance >= 0)
+          ++failedStages_[instance];
       break;
+    }
+    if (options_.decideOnly) {
+      reason = "fixable";
+      return true;
+    }
   }
   if (worstSlowSetup(endpoint) >= 0)
     return true;
@@ -1636,11 +1723,31 @@ bool Engine::fixHoldEndpoint(int endpoint, std::string& reason) {
       pin = input;
     }
 
-    bool done = false;
+    // Each pin of the path is tried with the chains in order of area, and
+    // the first chain that covers the miss there is that pin's offer. A pin
+    // upstream may serve several failing endpoints at once, so the offers
+    // are compared by the hold they recover over all endpoints per um2.
+    // Failing any offer, the chain that gains most is taken.
+    std::vector<std::pair<const CellInfo*, size_t>> chains;
+    std::vector<const CellInfo*> kinds = library_.delayCells();
+    size_t bufferCount = 0;
+    for (const CellInfo* buffer : library_.buffers())
+      if (bufferCount++ < 2)
+        kinds.push_back(buffer);
+    for (size_t length = 1; length <= 4; ++length)
+      for (const CellInfo* kind : kinds)
+        chains.push_back({kind, length});
+    std::stable_sort(chains.begin(), chains.end(), [](const auto& a, const auto& b) {
+      return a.first->area * double(a.second) < b.first->area * double(b.second) - 1e-9;
+    });
+    std::vector<Candidate> offers;
+    Candidate best;
+    bool haveBest = false;
+    double need = margins.hold - worstHold(endpoint);
     for (int at : pins) {
-      if (done || outOfTime())
+      if (outOfTime())
         break;
-      if (std::fabs(timer_.holdOf(scenario, at) - timer_.holdOf(scenario, endpoint)) > 0.6)
+      if (timer_.holdOf(scenario, at) > timer_.holdOf(scenario, endpoint) + 0.6f)
         break;
       int net = design_.pins[size_t(at)].net;
       if (net < 0 || design_.nets[size_t(net)].kind != NetKind::signal || design_.nets[size_t(net)].driver < 0)
@@ -1659,25 +1766,7 @@ bool Engine::fixHoldEndpoint(int endpoint, std::string& reason) {
         sawGuard = true;
         continue;
       }
-
-      // Chains of up to four delay cells or buffers are tried by area, delay
-      // cells ahead of buffers of the same area, and the first that covers
-      // the miss is taken. Failing that, the one that gains most.
-      std::vector<std::pair<const CellInfo*, size_t>> chains;
-      std::vector<const CellInfo*> kinds = library_.delayCells();
-      size_t bufferCount = 0;
-      for (const CellInfo* buffer : library_.buffers())
-        if (bufferCount++ < 2)
-          kinds.push_back(buffer);
-      for (size_t length = 1; length <= 4; ++length)
-        for (const CellInfo* kind : kinds)
-          chains.push_back({kind, length});
-      std::stable_sort(chains.begin(), chains.end(), [](const auto& a, const auto& b) {
-        return a.first->area * double(a.second) < b.first->area * double(b.second) - 1e-9;
-      });
       Point ideal = centre(at);
-      Candidate best;
-      bool haveBest = false;
       for (auto& chain : chains) {
         if (outOfTime())
           break;
@@ -1697,23 +1786,31 @@ bool Engine::fixHoldEndpoint(int endpoint, std::string& reason) {
             sawGuard = true;
           continue;
         }
-        if (!haveBest || candidate.gain > best.gain + 1e-6) {
+        if (candidate.recovered > margins.minGain &&
+            (!haveBest || candidate.recovered / candidate.area > best.recovered / best.area + 1e-6)) {
           best = candidate;
           haveBest = true;
         }
-        if (worstHold(endpoint) + candidate.gain >= margins.hold - 1e-3) {
-          best = candidate;
+        if (candidate.gain >= need - 1e-3) {
+          offers.push_back(candidate);
           break;
         }
       }
-      if (haveBest) {
-        if (commit(best)) {
-          done = true;
-          changed = true;
-        } else if (!best.reason.empty() && (why.empty() || reasonRank(best.reason) < reasonRank(why))) {
-          why = best.reason;
-        }
+    }
+    bool done = false;
+    std::stable_sort(offers.begin(), offers.end(), [](const Candidate& a, const Candidate& b) {
+      return a.recovered / std::max(a.area, 1e-6) > b.recovered / std::max(b.area, 1e-6) + 1e-9;
+    });
+    if (offers.empty() && haveBest)
+      offers.push_back(best);
+    for (auto& offer : offers) {
+      if (commit(offer)) {
+        done = true;
+        changed = true;
+        break;
       }
+      if (!offer.reason.empty() && (why.empty() || reasonRank(offer.reason) < reasonRank(why)))
+        why = offer.reason;
     }
 
     if (!done) {
@@ -1765,7 +1862,18 @@ void Engine::holdPass() {
           seen.insert(pin).second)
         order.push_back({worstHold(pin), pin});
   std::sort(order.begin(), order.end());
-  log_("hold: " + std::to_string(order.size()) + " endpoints below the hold margin");
+  // When the allowance cannot cover every miss, the smallest misses go first
+  // so that it clears as many endpoints as it can.
+  double need = 0;
+  for (auto& item : order)
+    need += holdRate_ > 0 ? (margin - item.first) / holdRate_ : 0;
+  bool shortOfArea = need > room_.areaLeft();
+  if (shortOfArea)
+    std::reverse(order.begin(), order.end());
+  char line[160];
+  std::snprintf(line, sizeof line, "hold: %zu endpoints below the hold margin, about %.3f um2 needed, %.3f um2 left%s",
+                order.size(), need, room_.areaLeft(), shortOfArea ? ", smallest misses first" : "");
+  log_(line);
   for (auto& item : order) {
     int pin = item.second;
     if (worstHold(pin) >= margin)
@@ -1806,6 +1914,7 @@ void Engine::reserveHoldArea() {
     if (delay < 1e29)
       best = std::max(best, delay / kind->area);
   }
+  holdRate_ = best;
   if (best <= 0)
     return;
   double margin = timer_.margins().hold;

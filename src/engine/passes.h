@@ -5,6 +5,7 @@
 #include <map>
 #include <set>
 #include <string>
+#include <unordered_map>
 #include <vector>
 
 #include "library.h"
@@ -102,7 +103,12 @@ private:
     std::vector<std::vector<std::pair<int, double>>> driverLoads;
     std::vector<std::vector<Slews>> chainSlews;   // per scenario, input and output of each cell
     double gain = 0;
+    double recovered = 0;   // hold regained below the margin, over all endpoints
     std::string reason;
+  };
+
+  struct Loads {
+    double late = 0, early = 0;
   };
 
   struct DriverChange {
@@ -114,11 +120,11 @@ private:
 
   struct ChainTiming {
     bool ok = false;
-    double loadBefore = 0, loadAfter = 0;
+    Loads loadBefore, loadAfter;
     double wireBefore = 0, wireAfter = 0;
     DriverChange driver;
     std::vector<double> wireIn;          // Elmore into each chain cell
-    std::vector<double> cellLoad, cellLate, cellEarly, newWire;
+    std::vector<double> cellLoad, cellEarlyLoad, cellLate, cellEarly, newWire;
     std::vector<Slews> cellIn, cellOut;
     std::vector<double> wireOut;         // Elmore from the last cell to each load
   };
@@ -133,8 +139,8 @@ private:
   int fanoutOf(int net) const;
 
   // model
-  DriverChange driverChange(int scenario, int driver, double loadBefore, double loadAfter) const;
-  void loadChange(int scenario, int net, double capChange, int ownPin, Candidate& candidate, Slews& ownSlews) const;
+  DriverChange driverChange(int scenario, int driver, Loads before, Loads after) const;
+  void loadChange(int scenario, int net, Loads capChange, int ownPin, Candidate& candidate, Slews& ownSlews) const;
   bool modelSize(Candidate& candidate) const;
   bool modelSwap(Candidate& candidate) const;
   bool modelChain(Candidate& candidate) const;
@@ -142,8 +148,11 @@ private:
   bool model(Candidate& candidate) const;
   std::string electricCheck(const Candidate& candidate) const;
   bool applyDeltas(const Candidate& candidate, std::vector<JournalEntry>& journal, bool trial);
+  double recoveredHold(const std::vector<JournalEntry>& journal) const;
+  double recoveredSetup(const std::vector<JournalEntry>& journal) const;
 
   // judging and committing
+  std::string kindName(const Candidate& candidate) const;
   bool evaluate(Candidate& candidate, const std::function<double()>& objective);
   bool judge(Candidate& candidate, const std::function<double()>& objective);
   bool roomCheck(Candidate& candidate);
@@ -193,8 +202,11 @@ private:
   std::vector<double> defaultFanout_;
   std::vector<std::pair<Point, double>> reservations_;
   double reservedTotal_ = 0;
+  double holdRate_ = 0;      // ps of hold delay per um2 of the densest delay cell
   std::map<std::string, PassCounts> counts_;
   std::map<int, int> failedStages_;
+  std::unordered_map<std::string, std::pair<long, std::string>> refusals_;
+  long commits_ = 0;
   std::string pass_;
   bool timeUp_ = false;
 };

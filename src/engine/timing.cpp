@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <functional>
 
 #include "input.h"
 
@@ -178,13 +179,18 @@ Timer::Timer(Design& design, const CellLibrary& library, std::vector<Scenario>& 
         scenario.slewFall[pin] = finite(data.slewFall) ? data.slewFall : 0;
       }
       if (const LimitData* limit = scenario.limit(int(pin)))
-        scenario.load[pin] = limit->cap;
+        scenario.load[pin] = finite(limit->cap) ? limit->cap : -1;
     }
   }
 
   forward_.assign(design_.pins.size(), {});
   backward_.assign(design_.pins.size(), {});
   stamp_.assign(design_.pins.size(), 0);
+  floor_.assign(design_.pins.size(), 1e30f);
+  room_.assign(design_.pins.size(), 1e30f);
+  arrivalLoss_.assign(scenarios_.size(), std::vector<float>(design_.pins.size(), 0));
+  gapSpent_.assign(scenarios_.size(), std::vector<float>(design_.pins.size(), 0));
+  gapCache_.assign(scenarios_.size(), std::vector<GapEntry>(design_.pins.size()));
   allowance_.assign(scenarios_.size() * 2, std::vector<float>(design_.pins.size(), float(margins_.minGain)));
   edit_.resize(scenarios_.size() * 2);
   for (auto& state : edit_) {
@@ -230,6 +236,31 @@ Timer::Timer(Design& design, const CellLibrary& library, std::vector<Scenario>& 
     }
   }
 
+  // The load outside an output port (set_load) is what the driver's
+  // exported load leaves over after the wire and the cell pins.
+  portCap_.assign(scenarios_.size(), std::vector<float>(design_.pins.size(), 0));
+  for (size_t s = 0; s < scenarios_.size(); ++s)
+    for (size_t net = 0; net < design_.nets.size(); ++net) {
+      const Net& entry = design_.nets[net];
+      if (entry.kind != NetKind::signal || entry.driver < 0)
+        continue;
+      float load = scenarios_[s].load[size_t(entry.driver)];
+      if (load < 0)
+        continue;
+      std::vector<int> ports;
+      double known = wireCap(int(s), int(net));
+      for (int pin : entry.pins) {
+        if (pin == entry.driver)
+          continue;
+        if (design_.pins[size_t(pin)].instance < 0)
+          ports.push_back(pin);
+        else
+          known += pinCap(int(s), pin);
+      }
+      for (int pin : ports)
+        portCap_[s][size_t(pin)] = float(std::max(0.0, (load - known) / double(ports.size())));
+    }
+
   worstSetup_.assign(modeNames_.size(), 1e30);
   worstHold_.assign(modeNames_.size(), 1e30);
   for (int mode = 0; mode < modeCount(); ++mode)
@@ -268,6 +299,17 @@ void Timer::growPins() {
   forward_.resize(count);
   backward_.resize(count);
   stamp_.resize(count, 0);
+  floor_.resize(count, 1e30f);
+  room_.resize(count, 1e30f);
+  for (auto& spent : gapSpent_)
+    spent.resize(count, 0);
+  for (auto& ports : portCap_)
+    ports.resize(count, 0);
+  for (auto& loss : arrivalLoss_)
+    loss.resize(count, 0);
+  for (auto& cache : gapCache_)
+    cache.resize(count);
+  ++gapEpoch_;
   for (auto& allowance : allowance_)
     allowance.resize(count, float(margins_.minGain));
   for (auto& state : edit_) {
@@ -303,14 +345,20 @@ const LibPin* Timer::libPin(int scenario, int pin) const {
   return cell ? cell->pin(entry.name) : nullptr;
 }
 
-double Timer::pinCap(int scenario, int pin) const {
+double Timer::pinCap(int scenario, int pin, bool early) const {
+  if (design_.pins[size_t(pin)].instance < 0) {
+    const auto& ports = portCap_;
+    return size_t(scenario) < ports.size() && size_t(pin) < ports[size_t(scenario)].size()
+               ? ports[size_t(scenario)][size_t(pin)]
+               : 0;
+  }
   const LibPin* lib = libPin(scenario, pin);
-  return lib ? lib->capacitance : 0;
+  return lib ? (early ? lib->minCapacitance : lib->capacitance) : 0;
 }
 
-double Timer::pinCapAs(const LibCell* cell, const std::string& pin) const {
+double Timer::pinCapAs(const LibCell* cell, const std::string& pin, bool early) const {
   const LibPin* lib = cell ? cell->pin(pin) : nullptr;
-  return lib ? lib->capacitance : 0;
+  return lib ? (early ? lib->minCapacitance : lib->capacitance) : 0;
 }
 
 bool Timer::isSequential(int instance) const {
@@ -346,12 +394,12 @@ double Timer::wireDelay(int scenario, int net, int pin) const {
   return size_t(net) < nets.size() ? nets[size_t(net)].delayTo(pin) : 0;
 }
 
-double Timer::netLoad(int scenario, int net) const {
+double Timer::netLoad(int scenario, int net, bool early) const {
   const Net& entry = design_.nets[size_t(net)];
   double load = wireCap(scenario, net);
   for (int pin : entry.pins)
     if (pin != entry.driver)
-      load += pinCap(scenario, pin);
+      load += pinCap(scenario, pin, early);
   return load;
 }
 
@@ -428,6 +476,7 @@ StageResult Timer::arcStage(const Arc& arc, Slews in, double load) const {
   if (arc.fallTransition.empty())
     out.slewFall = out.slewRise;
   out.valid = rise || fall;
+  out.sense = arc.sense;
   return out;
 }
 
@@ -476,9 +525,9 @@ int Timer::criticalInput(int scenario, int outputPin, bool late) const {
                                 finite(pin.arrivalFall) ? pin.arrivalFall : -1e30f);
       if (arrival <= -1e29)
         continue;
-      const Arc* arc = findArc(cell, design_.pins[size_t(in)].name, output.name);
-      if (arc)
-        arrival += arcStage(*arc, inputSlews(scenario, in), load).late();
+      StageResult stage = stageAs(cell, design_.pins[size_t(in)].name, output.name, inputSlews(scenario, in), load);
+      if (stage.valid)
+        arrival += stage.late();
       if (arrival > latest) {
         latest = arrival;
         best = in;
@@ -498,12 +547,108 @@ int Timer::criticalInput(int scenario, int outputPin, bool late) const {
   return best;
 }
 
+// Cells such as full adders have several arcs between one pair of pins, one
+// for each state of the other inputs, and OpenSTA times the worst of them.
 StageResult Timer::stageAs(const LibCell* cell, const std::string& input, const std::string& output, Slews in,
-                           double load) const {
-  const Arc* arc = findArc(cell, input, output);
-  if (!arc)
-    return StageResult();
-  return arcStage(*arc, in, load);
+                           double load, bool early) const {
+  StageResult out;
+  const LibPin* pin = cell ? cell->pin(output) : nullptr;
+  if (!pin)
+    return out;
+  bool combinational = false, related = false;
+  for (auto& arc : pin->arcs)
+    if (arc.delayArc() && !input.empty() && arc.related == input) {
+      related = true;
+      combinational = combinational || arc.combinational();
+    }
+  auto pick = [&](double a, double b) { return early ? std::min(a, b) : std::max(a, b); };
+  for (auto& arc : pin->arcs) {
+    if (!arc.delayArc())
+      continue;
+    if (related ? arc.related != input || (combinational && !arc.combinational()) : !arc.clockEdge())
+      continue;
+    StageResult one = arcStage(arc, in, load);
+    if (!one.valid)
+      continue;
+    if (!out.valid) {
+      out = one;
+      continue;
+    }
+    out.rise = pick(out.rise, one.rise);
+    out.fall = pick(out.fall, one.fall);
+    out.slewRise = std::max(out.slewRise, one.slewRise);
+    out.slewFall = std::max(out.slewFall, one.slewFall);
+    if (out.sense != one.sense)
+      out.sense = Sense::non;
+  }
+  return out;
+}
+
+Slews Timer::clockSlews(int scenario, int instance) const {
+  const LibCell* cell = cellOf(scenario, instance);
+  for (int pin : design_.instances[size_t(instance)].pins) {
+    const LibPin* lib = cell ? cell->pin(design_.pins[size_t(pin)].name) : nullptr;
+    if (lib && lib->clock)
+      return inputSlews(scenario, pin);
+  }
+  return defaultSlews(cell);
+}
+
+OutputChange Timer::outputChange(int scenario, int output, const LibCell* before, const LibCell* after, double lateBefore,
+                                 double lateAfter, double earlyBefore, double earlyAfter,
+                                 const std::function<Slews(int)>& slewsAfter) const {
+  OutputChange change;
+  const Pin& out = design_.pins[size_t(output)];
+  if (out.instance < 0 || !before || !after)
+    return change;
+  const Scenario& data = scenarios_[size_t(scenario)];
+  std::vector<int> inputs = backward_[size_t(output)];
+  if (inputs.empty())
+    inputs.push_back(-1);
+  double arrivalBefore = -1e30, arrivalAfter = -1e30, fallback = -1e30, early = 1e30;
+  auto via = [](double rise, double fall, const StageResult& stage) {
+    if (stage.sense == Sense::positive)
+      return std::max(rise + stage.rise, fall + stage.fall);
+    if (stage.sense == Sense::negative)
+      return std::max(fall + stage.rise, rise + stage.fall);
+    return std::max(rise, fall) + stage.late();
+  };
+  for (int input : inputs) {
+    std::string name = input >= 0 ? design_.pins[size_t(input)].name : std::string();
+    Slews in = input >= 0 ? inputSlews(scenario, input) : clockSlews(scenario, out.instance);
+    Slews moved = slewsAfter && input >= 0 ? slewsAfter(input) : in;
+    StageResult lateOld = stageAs(before, name, out.name, in, lateBefore);
+    StageResult lateNew = stageAs(after, name, out.name, moved, lateAfter);
+    StageResult earlyOld = stageAs(before, name, out.name, in, earlyBefore, true);
+    StageResult earlyNew = stageAs(after, name, out.name, moved, earlyAfter, true);
+    if (!lateOld.valid || !lateNew.valid || !earlyOld.valid || !earlyNew.valid)
+      continue;
+    change.valid = true;
+    fallback = std::max(fallback, std::max(lateNew.rise - lateOld.rise, lateNew.fall - lateOld.fall));
+    early = std::min(early, std::min(earlyNew.rise - earlyOld.rise, earlyNew.fall - earlyOld.fall));
+    change.slewBefore.rise = std::max(change.slewBefore.rise, lateOld.slewRise);
+    change.slewBefore.fall = std::max(change.slewBefore.fall, lateOld.slewFall);
+    change.slewAfter.rise = std::max(change.slewAfter.rise, lateNew.slewRise);
+    change.slewAfter.fall = std::max(change.slewAfter.fall, lateNew.slewFall);
+    change.delayLate = std::max(change.delayLate, lateNew.late());
+    change.delayEarly = change.delayEarly > 0 ? std::min(change.delayEarly, earlyNew.early()) : earlyNew.early();
+    if (input >= 0 && data.present[size_t(input)]) {
+      const PinData& pin = data.exported[size_t(input)];
+      double rise = finite(pin.arrivalRise) ? pin.arrivalRise : -1e30;
+      double fall = finite(pin.arrivalFall) ? pin.arrivalFall : -1e30;
+      if (rise > -1e29 || fall > -1e29) {
+        arrivalBefore = std::max(arrivalBefore, via(rise, fall, lateOld));
+        arrivalAfter = std::max(arrivalAfter, via(rise, fall, lateNew));
+      }
+    }
+  }
+  if (!change.valid)
+    return change;
+  // the output arrives with the latest input, so a load change counts with
+  // the inputs' own arrivals, not only through the critical one
+  change.late = arrivalBefore > -1e29 ? arrivalAfter - arrivalBefore : fallback;
+  change.early = early;
+  return change;
 }
 
 std::pair<double, double> Timer::slewEffect(int scenario, int sinkPin, Slews before, Slews after) const {
@@ -514,14 +659,18 @@ std::pair<double, double> Timer::slewEffect(int scenario, int sinkPin, Slews bef
   double late = 0, early = 0;
   bool any = false;
   for (int out : forward_[size_t(sinkPin)]) {
-    const Arc* arc = findArc(cell, sink.name, design_.pins[size_t(out)].name);
-    if (!arc || design_.pins[size_t(out)].net < 0)
+    const Pin& output = design_.pins[size_t(out)];
+    if (output.net < 0)
       continue;
-    double load = netLoad(scenario, design_.pins[size_t(out)].net);
-    StageResult old = arcStage(*arc, before, load);
-    StageResult now = arcStage(*arc, after, load);
-    double riseChange = now.rise - old.rise, fallChange = now.fall - old.fall;
-    double lateChange = std::max(riseChange, fallChange), earlyChange = std::min(riseChange, fallChange);
+    double load = netLoad(scenario, output.net), earlyLoad = netLoad(scenario, output.net, true);
+    StageResult old = stageAs(cell, sink.name, output.name, before, load);
+    StageResult now = stageAs(cell, sink.name, output.name, after, load);
+    StageResult oldEarly = stageAs(cell, sink.name, output.name, before, earlyLoad, true);
+    StageResult nowEarly = stageAs(cell, sink.name, output.name, after, earlyLoad, true);
+    if (!old.valid || !now.valid || !oldEarly.valid || !nowEarly.valid)
+      continue;
+    double lateChange = std::max(now.rise - old.rise, now.fall - old.fall);
+    double earlyChange = std::min(nowEarly.rise - oldEarly.rise, nowEarly.fall - oldEarly.fall);
     if (!any) {
       late = lateChange;
       early = earlyChange;
@@ -553,13 +702,90 @@ float Timer::beforeEdit(int scenario, bool hold, int pin) const {
   return (hold ? data.hold : data.setup)[size_t(pin)];
 }
 
+double Timer::arrivalVia(int scenario, int input, int output) const {
+  const Scenario& data = scenarios_[size_t(scenario)];
+  if (!data.present[size_t(input)])
+    return -1e30;
+  const PinData& pin = data.exported[size_t(input)];
+  double rise = finite(pin.arrivalRise) ? pin.arrivalRise : -1e30;
+  double fall = finite(pin.arrivalFall) ? pin.arrivalFall : -1e30;
+  if (rise <= -1e29 && fall <= -1e29)
+    return -1e30;
+  const Pin& out = design_.pins[size_t(output)];
+  const LibCell* cell = out.instance >= 0 ? cellOf(scenario, out.instance) : nullptr;
+  if (out.net < 0)
+    return -1e30;
+  StageResult stage = stageAs(cell, design_.pins[size_t(input)].name, out.name, inputSlews(scenario, input),
+                              netLoad(scenario, out.net));
+  if (!stage.valid)
+    return -1e30;
+  double delayRise = stage.rise * margins_.derateLate, delayFall = stage.fall * margins_.derateLate;
+  if (stage.sense == Sense::positive)
+    return std::max(rise + delayRise, fall + delayFall);
+  if (stage.sense == Sense::negative)
+    return std::max(fall + delayRise, rise + delayFall);
+  return std::max(rise, fall) + std::max(delayRise, delayFall);
+}
+
+const Timer::GapEntry& Timer::gapEntry(int scenario, int output) const {
+  // the two latest inputs of each output, kept until the next committed edit
+  GapEntry& entry = gapCache_[size_t(scenario)][size_t(output)];
+  if (entry.stamp != gapEpoch_) {
+    entry = GapEntry();
+    entry.stamp = gapEpoch_;
+    for (int other : backward_[size_t(output)]) {
+      double arrival = arrivalVia(scenario, other, output);
+      if (arrival > entry.first) {
+        entry.second = entry.first;
+        entry.first = arrival;
+        entry.latest = other;
+      } else if (arrival > entry.second) {
+        entry.second = arrival;
+      }
+    }
+  }
+  return entry;
+}
+
+double Timer::arrivalGap(int scenario, int input, int output) const {
+  const GapEntry& entry = gapEntry(scenario, output);
+  if (entry.latest != input || entry.first <= -1e29)
+    return 0;
+  if (entry.second <= -1e29)
+    return 1e30;
+  float spent = gapSpent_[size_t(scenario)][size_t(output)];
+  return std::max(0.0, entry.first - entry.second - spent);
+}
+
+double Timer::arrivalDeficit(int scenario, int input, int output) const {
+  const GapEntry& entry = gapEntry(scenario, output);
+  if (entry.latest == input || entry.first <= -1e29)
+    return 0;
+  double via = arrivalVia(scenario, input, output);
+  if (via <= -1e29)
+    return 0;
+  // Later arrivals on this input and earlier ones at the output, from the
+  // edits of the round, both narrow the deficit.
+  via += arrivalLoss_[size_t(scenario)][size_t(input)];
+  double latest = entry.first - gapSpent_[size_t(scenario)][size_t(output)];
+  return std::max(0.0, latest - via);
+}
+
 bool Timer::traverse(int scenario, int start, bool hold, double reference, double delta, bool improve,
                      std::vector<JournalEntry>& journal, bool trial) {
   Scenario& data = scenarios_[size_t(scenario)];
   std::vector<float>& values = hold ? data.hold : data.setup;
   EditState& state = edit_[size_t(scenario) * 2 + (hold ? 1 : 0)];
   bool violated = false;
+  bool backward = false;
+  // later arrivals of this change, booked once the cone is done so that
+  // they narrow the deficits of later edits only
+  std::vector<std::pair<int, float>> later;
 
+  // A gain reaches a pin only as far as its other paths allow. floor_ bounds
+  // the slack of the paths that join the cone through side pins, and room_
+  // is how much earlier the late arrival can get before a side input takes
+  // over (setup, forward cone only).
   auto touch = [&](int pin) {
     if (state.stamp[size_t(pin)] == editEpoch_)
       return;
@@ -573,17 +799,39 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
     float before = state.stamp[size_t(pin)] == editEpoch_ ? state.before[size_t(pin)] : values[size_t(pin)];
     if (!finite(before))
       return true;
-    if (improve) {
-      if (before > reference + 0.5)
-        return false;
-      if (before < reference - 0.5)
-        return !trial;
+    if (improve && hold) {
+      // No path that joins below a side pin can gain, so once the floor is
+      // under the pin's own slack nothing further down gains either.
+      double credit = std::min<double>(delta, std::max(0.0, double(floor_[size_t(pin)]) - before));
+      if (credit <= 0)
+        return floor_[size_t(pin)] > before;
       touch(pin);
-      state.gain[size_t(pin)] += float(delta);
+      state.gain[size_t(pin)] += float(credit);
+    } else if (improve) {
+      // in the fan-in cone only the pins on the same worst path gain
+      if (backward && (before > reference + 0.5 || before < reference - 0.5))
+        return !trial && before < reference - 0.5;
+      double credit = std::min<double>(delta, std::min(room_[size_t(pin)], floor_[size_t(pin)] - before));
+      if (credit <= 0)
+        return false;
+      touch(pin);
+      state.gain[size_t(pin)] += float(credit);
+      if (!trial && design_.pins[size_t(pin)].drives && room_[size_t(pin)] < 1e29f)
+        gapSpent_[size_t(scenario)][size_t(pin)] += float(credit);
     } else {
+      // A later arrival reaches the fan-out cone only as far as it stays the
+      // latest at each cell (setup, see arrivalDeficit).
+      double loss = delta;
+      if (!hold && !backward) {
+        loss = std::min<double>(delta, room_[size_t(pin)]);
+        if (loss <= 0)
+          return false;
+        if (!trial)
+          later.push_back({pin, float(loss)});
+      }
       // Paths through this pin and the start pin had at least the larger of
       // their two slacks, so that, less the delay, bounds the new slack.
-      float bound = float(std::max<double>(reference, before) - delta);
+      float bound = float(std::max<double>(reference, before) - loss);
       if (bound >= before || (state.stamp[size_t(pin)] == editEpoch_ && bound >= state.bound[size_t(pin)]))
         return true;
       touch(pin);
@@ -598,12 +846,21 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
     }
     return true;
   };
+  auto sideFloor = [&](int pin, const std::vector<int>& side, int skip, int driver) {
+    float floor = floor_[size_t(pin)];
+    for (int other : side)
+      if (other != skip && other != driver)
+        floor = std::min(floor, values[size_t(other)]);
+    return floor;
+  };
 
   // fan-out cone, the start pin included
   ++epoch_;
   queue_.clear();
   queue_.push_back(start);
   stamp_[size_t(start)] = epoch_;
+  floor_[size_t(start)] = 1e30f;
+  room_[size_t(start)] = improve ? 1e30f : float(delta);
   for (size_t head = 0; head < queue_.size(); ++head) {
     int pin = queue_[head];
     if (!update(pin)) {
@@ -612,9 +869,11 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
       continue;
     }
     const Pin& entry = design_.pins[size_t(pin)];
-    auto visit = [&](int next) {
+    auto visit = [&](int next, float floor, float room) {
       if (stamp_[size_t(next)] != epoch_) {
         stamp_[size_t(next)] = epoch_;
+        floor_[size_t(next)] = floor;
+        room_[size_t(next)] = room;
         queue_.push_back(next);
       }
     };
@@ -622,34 +881,51 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
       if (traversable(entry.net))
         for (int next : design_.nets[size_t(entry.net)].pins)
           if (next != pin)
-            visit(next);
+            visit(next, floor_[size_t(pin)], room_[size_t(pin)]);
     } else {
-      for (int next : forward_[size_t(pin)])
-        visit(next);
+      for (int next : forward_[size_t(pin)]) {
+        if (!improve && hold) {
+          visit(next, 1e30f, 1e30f);
+        } else if (!improve) {
+          double left = stamp_[size_t(next)] == epoch_ ? 0 : room_[size_t(pin)] - arrivalDeficit(scenario, pin, next);
+          visit(next, 1e30f, float(std::max(0.0, left)));
+        } else if (hold) {
+          visit(next, sideFloor(pin, backward_[size_t(next)], pin, -1), 1e30f);
+        } else {
+          double gap = stamp_[size_t(next)] == epoch_ ? 0 : arrivalGap(scenario, pin, next);
+          visit(next, floor_[size_t(pin)], float(std::min<double>(room_[size_t(pin)], gap)));
+        }
+      }
     }
   }
   if (trial)
     return true;
+  for (auto& item : later)
+    arrivalLoss_[size_t(scenario)][size_t(item.first)] += item.second;
 
   // fan-in cone
+  backward = true;
   ++epoch_;
   queue_.clear();
   stamp_[size_t(start)] = epoch_;
+  floor_[size_t(start)] = 1e30f;
   auto expandBack = [&](int pin) {
     const Pin& entry = design_.pins[size_t(pin)];
-    auto visit = [&](int next) {
+    auto visit = [&](int next, const std::vector<int>& side, int driver) {
       if (stamp_[size_t(next)] != epoch_) {
         stamp_[size_t(next)] = epoch_;
+        floor_[size_t(next)] = improve ? sideFloor(pin, side, pin, driver) : 1e30f;
+        room_[size_t(next)] = 1e30f;
         queue_.push_back(next);
       }
     };
     if (entry.drives) {
       for (int next : backward_[size_t(pin)])
-        visit(next);
+        visit(next, forward_[size_t(next)], -1);
     } else if (traversable(entry.net)) {
       int driver = design_.nets[size_t(entry.net)].driver;
       if (driver >= 0)
-        visit(driver);
+        visit(driver, design_.nets[size_t(entry.net)].pins, driver);
     }
   };
   expandBack(start);

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <functional>
 #include <memory>
 #include <string>
 #include <utility>
@@ -77,8 +78,17 @@ struct StageResult {
   double rise = 0, fall = 0;
   double slewRise = 0, slewFall = 0;
   bool valid = false;
+  Sense sense = Sense::non;
   double late() const { return std::max(rise, fall); }
   double early() const { return std::min(rise, fall); }
+};
+
+// delay change at a cell output when its cell, input slews or load change
+struct OutputChange {
+  double late = 0, early = 0;
+  Slews slewBefore, slewAfter;
+  double delayLate = 0, delayEarly = 0;
+  bool valid = false;
 };
 
 struct Margins {
@@ -115,15 +125,16 @@ public:
   const LibCell* cellOf(int scenario, int instance) const;
   const LibCell* masterCell(int scenario, int master) const;
   const LibPin* libPin(int scenario, int pin) const;
-  double pinCap(int scenario, int pin) const;
-  double pinCapAs(const LibCell* cell, const std::string& pin) const;
+  // early loads take the low end of the Liberty capacitance ranges, as OpenSTA does
+  double pinCap(int scenario, int pin, bool early = false) const;
+  double pinCapAs(const LibCell* cell, const std::string& pin, bool early = false) const;
   bool isSequential(int instance) const;
   bool isMacro(int instance) const;
 
   // wires
   double wireCap(int scenario, int net) const;
   double wireDelay(int scenario, int net, int pin) const;
-  double netLoad(int scenario, int net) const;
+  double netLoad(int scenario, int net, bool early = false) const;
   double estimateLength(const std::vector<std::pair<long, long>>& points) const;
   double estimateCap(const std::vector<std::pair<long, long>>& points) const;
   double estimateDelay(long fromX, long fromY, long toX, long toY, double sinkCap) const;
@@ -137,14 +148,27 @@ public:
   // the input that the late (or early) path takes into an output pin
   int criticalInput(int scenario, int outputPin, bool late) const;
   StageResult stageAs(const LibCell* cell, const std::string& input, const std::string& output, Slews in,
-                      double load) const;
+                      double load, bool early = false) const;
+  Slews clockSlews(int scenario, int instance) const;
+  OutputChange outputChange(int scenario, int output, const LibCell* before, const LibCell* after, double lateBefore,
+                            double lateAfter, double earlyBefore, double earlyAfter,
+                            const std::function<Slews(int)>& slewsAfter) const;
   // late and early delay change at the outputs of a sink's cell for a change of slew at the sink
   std::pair<double, double> slewEffect(int scenario, int sinkPin, Slews before, Slews after) const;
+
+  // late arrival at output through input, from the exported arrivals, and how
+  // much earlier it can get before another input sets the output's arrival
+  double arrivalVia(int scenario, int input, int output) const;
+  double arrivalGap(int scenario, int input, int output) const;
+  // how much later the arrival through input must get before it sets the output's
+  double arrivalDeficit(int scenario, int input, int output) const;
 
   // timing graph
   const std::vector<int>& forward(int pin) const { return forward_[size_t(pin)]; }
   const std::vector<int>& backward(int pin) const { return backward_[size_t(pin)]; }
   void addCellArcs(int instance);
+  // cells, loads or slews changed, so cached arrival gaps are stale
+  void netlistChanged() { ++gapEpoch_; }
   void growPins();
 
   // Every change of one edit works from the slacks before the edit, so a
@@ -185,6 +209,7 @@ private:
   float beforeEdit(int scenario, bool hold, int pin) const;
   bool traverse(int scenario, int start, bool hold, double reference, double delta, bool improve,
                 std::vector<JournalEntry>& journal, bool trial);
+
   void computeWorst(int mode);
   bool traversable(int net) const;
 
@@ -197,6 +222,18 @@ private:
   std::vector<std::vector<int>> forward_, backward_;
   std::vector<double> worstSetup_, worstHold_;
   mutable std::vector<unsigned> stamp_;
+  std::vector<float> floor_, room_;
+  std::vector<std::vector<float>> gapSpent_;
+  std::vector<std::vector<float>> portCap_;   // per scenario, the load outside each output port
+  struct GapEntry {
+    unsigned stamp = 0;
+    int latest = -1;
+    double first = -1e30, second = -1e30;
+  };
+  mutable std::vector<std::vector<GapEntry>> gapCache_;
+  std::vector<std::vector<float>> arrivalLoss_;   // per scenario, late arrival added by the round's edits
+  const GapEntry& gapEntry(int scenario, int output) const;
+  unsigned gapEpoch_ = 1;
   std::vector<EditState> edit_;    // per scenario, setup then hold
   std::vector<std::vector<float>> allowance_;
   bool breaks(int scenario, int pin, bool hold, float before, float now) const;

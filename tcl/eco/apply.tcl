@@ -131,11 +131,20 @@ proc eco::apply_edit {block db kind fields} {
       if {$new_net eq "NULL"} {
         error "cannot create net $new_name"
       }
-      foreach load [lrange $fields 7 end] {
-        eco::move_load $block $load $new_net
+      set loads [lrange $fields 7 end]
+      if {[lsearch -glob $loads /*] < 0} {
+        foreach load $loads {
+          eco::move_load $block $load $new_net
+        }
+        [$inst findITerm [lindex $inputs 0]] connect $net
+        [$inst findITerm [lindex $outputs 0]] connect $new_net
+      } else {
+        # A port keeps its net, whose name the netlist writer gives the port, so
+        # the driver and the other loads move to the new net instead.
+        eco::move_others $block $net $new_net $loads
+        [$inst findITerm [lindex $inputs 0]] connect $new_net
+        [$inst findITerm [lindex $outputs 0]] connect $net
       }
-      [$inst findITerm [lindex $inputs 0]] connect $net
-      [$inst findITerm [lindex $outputs 0]] connect $new_net
     }
     swap_pins {
       lassign $fields name first second
@@ -152,6 +161,22 @@ proc eco::apply_edit {block db kind fields} {
       if {$first_net ne "NULL"} {
         $second_term connect $first_net
       }
+    }
+  }
+}
+
+proc eco::move_others {block net new_net loads} {
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$name ni $loads} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {"/[$bterm getName]" ni $loads} {
+      $bterm disconnect
+      $bterm connect $new_net
     }
   }
 }

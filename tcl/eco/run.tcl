@@ -224,12 +224,13 @@ proc eco::run_engine {dir list report log decide_only} {
   if {$engine eq "" || ![file executable $engine]} {
     eco::fail eco_run "engine '$engine' is not an executable; set engine in the block configuration or ECO_ENGINE"
   }
-  set arguments [list $dir -out $list -report $report -threads [eco::setting threads]]
+  set arguments [list $dir -out $list -report $report -threads [eco::setting threads] -log $log]
   if {$decide_only} {
     lappend arguments -decide_only
   }
-  if {[catch {exec $engine {*}$arguments >& $log} message]} {
-    set tail [lrange [eco::read_lines $log eco_run] end-3 end]
+  set output [file rootname $log].out
+  if {[catch {exec $engine {*}$arguments >& $output} message]} {
+    set tail [lrange [eco::read_lines $output eco_run] end-3 end]
     eco::fail eco_run "engine failed: [string trim [join $tail { }]] (log $log)"
   }
   return [eco::read_report $report eco_run]

@@ -227,7 +227,7 @@ int main() {
     check(fixture.timer->setupOf(0, fixture.pin("u1/Y")) == 30.0f, "fan-in pin keeps its worse own slack");
   }
 
-  // a gain reaches only the pins whose slack is within 0.5 ps of the start pin
+  // a gain reaches every pin whose latest arrival comes through the start pin
   {
     Fixture fixture;
     defaults(fixture);
@@ -237,7 +237,7 @@ int main() {
     fixture.timer->beginEdit();
     fixture.timer->lateChange(0, fixture.pin("u1/Y"), -5, journal);
     check(fixture.timer->setupOf(0, fixture.pin("/out1")) == -15.0f, "critical endpoint gains");
-    check(fixture.timer->setupOf(0, fixture.pin("/out2")) == 60.0f, "endpoint with other slack does not");
+    check(fixture.timer->setupOf(0, fixture.pin("/out2")) == 65.0f, "branch endpoint has no other path and gains");
     check(fixture.timer->setupOf(0, fixture.pin("u1/A")) == -15.0f, "fan-in pin on the path gains");
     check(fixture.timer->checkSlacks(journal).empty(), "gains are always accepted");
     check(fixture.timer->worstSetup(0) == -20.0, "worst before refresh");

@@ -329,6 +329,57 @@ int main() {
             lineWith(decide.report, "left hold func.fast r4/D").find(" fixable") != std::string::npos,
         "decide_only gives fixable where an edit exists");
 
+  // An 80 ps miss needs a chain of delay cells, and every cell of it is an
+  // edit of its own: each number closes with exactly one line that is not a move.
+  {
+    Export chain;
+    chain.dir = base + "/chain";
+    chain.extra = {"pin r3/QN 200 201 -80 -79 100 100 20 20", "pin r4/D 200 201 -80 -79 100 100 20 20"};
+    chain.write();
+    Run result = run(chain.dir);
+    auto edits = lines(result.changes);
+    int cells = 0, expected = 1;
+    bool open = false, ordered = edits.size() > 5;
+    for (size_t i = 4; i + 1 < edits.size(); ++i) {
+      std::string number = edits[i].substr(0, edits[i].find(' '));
+      bool move = edits[i].find(" move ") != std::string::npos;
+      if (edits[i].find(" delay ") != std::string::npos && edits[i].size() >= 4 &&
+          edits[i].compare(edits[i].size() - 4, 4, "r4/D") == 0)
+        ++cells;
+      if (number != "e" + std::to_string(expected))
+        ordered = false;
+      open = move;
+      if (!move)
+        ++expected;
+    }
+    check(result.status == 0 && cells >= 2, "an 80 ps hold miss takes a chain of delay cells");
+    check(ordered && !open && !edits.empty() && edits.back() == "end " + std::to_string(expected - 1),
+          "each cell of a chain is an edit of its own");
+  }
+
+  // A limit record gives the limits that apply. An inf there is a check that
+  // OpenSTA does not make, so the Liberty limits must not stand in for it.
+  {
+    Export limits;
+    limits.dir = base + "/limits";
+    limits.extra = {"limit g1/Y 300 inf inf inf inf", "limit s1/A inf inf inf inf inf", "limit s2/A inf inf inf inf inf",
+                    "limit s3/A inf inf inf inf inf", "limit s4/A inf inf inf inf inf", "limit r3/QN 300 2.5 1.5 inf inf"};
+    limits.write();
+    Run result = run(limits.dir);
+    check(result.status == 0, "engine runs with unchecked limits (" + result.stderrText + ")");
+    check(!hasLine(result.report, "left cap func.slow g1/Y") && !hasLine(result.report, "left cap func.fast g1/Y"),
+          "an inf load is no capacitance violation");
+    check(!hasLine(result.report, "left slew"), "an inf slew limit is no slew violation");
+    bool touched = false;
+    for (auto& line : lines(result.changes))
+      if (line.find(" ns ") != std::string::npos || line.find(" b1 ") != std::string::npos ||
+          line.find(" g1 ") != std::string::npos)
+        touched = true;
+    check(!touched, "no edit for a limit that is not checked");
+    std::string kept = lineWith(result.report, "left cap func.slow r3/QN");
+    check(kept.find(" 1.500 ") != std::string::npos, "the export's own limit stands: " + kept);
+  }
+
   refused(base, "digest", [](Export& bad) {
     bad.write();
     std::string timing = bad.timing("fast");

@@ -1,0 +1,57 @@
+# Compute tile: core period search
+
+The core period is settled once, by taking the full tile through the stock flow
+at several candidate periods side by side (`make tile-periods`,
+`scripts/period_search.sh`) and reading the main mode's slow-corner WNS from
+sign-off's own extraction. The pick is the candidate whose WNS is 5 to 10% of
+its period. Each candidate ran with 3 cores.
+
+## Attempt 1: 650, 682, 716 and 752 ps
+
+All four stopped in macro placement with `[ERROR MPL-0040] Annealing engine
+failed to find a valid solution`: twelve 8.36 x 42 um SRAMs with a 4 um halo
+did not fit the placer's clusters in a 122 um core. Fix: the SRAMs are placed
+by `tests/cases/tile/flow/macros.tcl` in two rows of six on the bottom and top
+edges of the core (`place_macro`, which keeps mirrored pins on track), and the
+macro placer then finds no unfixed macro.
+
+## Attempt 2: 650, 682, 716 and 752 ps
+
+Stopped after 15 minutes: the tile's RTL was edited while synthesis ran, so the
+start would not have matched the committed sources. Restarted on the edited
+RTL. The RTL was later edited once more (the default of TAPS became the full
+tile's 1, which the flow already passed), and ORFS took 716 and 752 through
+synthesis again on their own.
+
+Worst setup slack after the floorplan step's repair (ideal clocks, no wires,
+`2_1_floorplan.log`):
+
+| Period (ps) | WNS (ps) | WNS / period |
+|---|---|---|
+| 650 | -169 | 26% |
+| 682 | -137 | 20% |
+| 716 | -102 | 14% |
+| 752 | -67 | 9% |
+
+After placement and the clock tree, the repair after CTS read -170 ps at 790
+and -128 ps at 830 ps (`4_1_cts.log`), about 150 ps worse than the floorplan
+estimate: the SRAM word registers each fan out to four or eight multipliers
+across the core. Candidates 650, 682, 716, 752 and 790 were stopped as too
+tight to reach a 10% WNS, and 810, 870 and 910 ps were started beside 830.
+
+## Attempt 3: 810, 830, 870 and 910 ps
+
+Worst setup slack during the repair after the clock tree (`4_1_cts.log`, 85
+minutes into the step, still repairing all violating endpoints):
+
+| Period (ps) | WNS (ps) | WNS / period |
+|---|---|---|
+| 810 | -208 | 26% |
+| 830 | -130 | 16% |
+| 870 | -138 | 16% |
+| 910 | -51 | 6% |
+
+810 ps was stopped as out of reach. The stock repair after the tree works
+through every violating endpoint (590 at 830 ps), at about three seconds an
+iteration on 3 cores, so this step alone takes well over an hour at the full
+tile's size.
