@@ -15,7 +15,7 @@ out=$run/signoff
 
 # checks that must pass on an ECO result; timing and electrical are read as figures
 required="placement routing equiv frozen"
-signoff run "$config" --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
+signoff run "$config" -D eco="$run" --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
 [ -f "$out/report.json" ] || { tail -5 "$run/signoff.log"; echo "judge: sign-off wrote no report" >&2; exit 1; }
 
 status=0

@@ -56,5 +56,5 @@ export SETUP_SLACK_MARGIN = 0
 ifeq ($(TILE_VARIANT),reduced)
 # stands in for the full tile's deeper core tree in the low-speed mode
 export PRE_CTS_TCL = $(TILE_FLOW)/core_clock_delay.tcl
-export TILE_CORE_CLOCK_DELAY_CELLS = 6
+export TILE_CORE_CLOCK_DELAY_CELLS = 4
 endif
