@@ -1,0 +1,82 @@
+# Reduced tile: start and one round of the tool
+
+The reduced tile (LANES 1, ACT_BANKS 1, TAPS 1, FIFO depths 2, two SRAMs)
+went through the stock flow at 700 ps (`make tile-reduced`, 3 cores, beside
+the full-size candidates), then one round of the tool
+(`scripts/eco_tile.sh build/tile/reduced build/eco/reduced-3 1`) and the judge
+(`scripts/judge.sh signoff/tile-reduced-eco.toml build/eco/reduced-3 3`).
+Engine and Tcl layer as of commit 933e114.
+
+Four BUFx2 cells between the clock mux and the core's tree stand in for the
+deeper tree of the full tile, so that the low-speed mode has its bank of
+bus-to-core hold misses (design-review R9).
+
+## Flow
+
+| Stage | Seconds |
+|---|---|
+| synth | 54 |
+| floorplan | 117 |
+| place | 180 |
+| cts | 50 |
+| route | 954 |
+| finish | 99 |
+
+## Figures
+
+Sign-off's extraction; WNS, TNS and counts from `scripts/scenario_report.sh`
+on sign-off's SPEF, slacks in ps.
+
+| Scenario | Start hold WNS | Start hold TNS | Start hold misses | After hold WNS | After hold TNS | After hold misses |
+|---|---|---|---|---|---|---|
+| func, slow | 0 | 0 | 0 | 0 | 0 | 0 |
+| func, fast | 0 | 0 | 0 | 0 | 0 | 0 |
+| lowspeed, slow | -191.8 | -9135.6 | 87 | -191.1 | -5189.9 | 53 |
+| lowspeed, fast | -111.0 | -5559.6 | 87 | -110.5 | -3490.9 | 70 |
+
+| Figure | Start | After |
+|---|---|---|
+| func setup WNS at SS (ps) | 17.5 | 16.1 |
+| slew, capacitance, fanout violations | 0 | 0 |
+| standard-cell area (um2) | 407.09 | 417.25 (+2.50%) |
+| placed cells | 2873 | 3001 |
+| edits | | 128 delay cells, 14 resized |
+| cells moved | | 0 |
+
+Sign-off (`build/eco/reduced-3/signoff`): placement, routing, equiv, frozen
+(logic, ports, pins, outline, clock tree kept), parasitics, electrical,
+corners, sdc, constrained and exceptions pass. `slack` fails on the
+low-speed hold bank, as at the start, and `clocks` fails on the low-speed port
+skew, as at the start (see Known issues in README.md).
+
+```
+check equiv pass
+check frozen pass
+item slack/hold/lowspeed/FF fail: -0.11051 ns (at least 0), request_fifo.write_gray[0]$_DFFE_PN0P_/QN to request_fifo.write_gray_meta[0]$_DFF_PN0_/D; 53 of 556 endpoints miss
+```
+
+Round record: export 18.3 s, engine 3.4 s, apply 0.9 s, route 435 s, extract
+2.0 s; reroute noise (95th percentile on untouched endpoints) 0.65 ps setup
+and 0.15 ps hold.
+
+![reduced tile after one round, new cells in green](pictures/tile-reduced-eco.png)
+
+## What limits it
+
+The bank needs about 22 um2 of delay cells, against the 3% allowance of 12.2
+um2 (10.2 um2 in round 1, with 0.5% held back). The engine fixes the smallest
+misses first: the 34 bus outputs cleared, and the 49 FIFO output registers and
+4 synchronizer inputs (short by 65 to 111 ps at the fast corner) were left as
+fixable or setup_guard. The full tile's allowance is about 15 times larger
+for a bank of the same kind.
+
+An earlier round (`build/eco/reduced-2`) had made loops in the written netlist,
+which the equivalence check refused: a delay cell in front of an output port
+had moved the port to the new net, while the netlist writer names a port's net
+after the port. The apply step now keeps the port on its net and moves the
+driver instead; `build/eco/reduced-3` passes equiv and frozen.
+
+Output-port hold was predicted 26 ps too well at the fast corner of the main
+mode (109 predicted, 83 measured): the export gives no port locations, so the
+new wire to the port is estimated. No violation came of it there, but 5 to 18
+low-speed output ports are left 5 to 16 ps short at sign-off.
