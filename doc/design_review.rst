@@ -30,7 +30,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        scenarios, and each mode's worst endpoint gets no worse. Margins are
        absolute, set per kit and raised to the measured reroute noise.
      - r1_hold_setup_upsize, r1_final_electrical, r1_wns_worse
-     - test not yet run
+     - passes (ctest spec.r1_*)
    * - R2
      - A register input fed by a FIFO word that is a false path for hold
        (arrival 130 ps) and by a real path (hold required 225 ps). Worst
@@ -41,7 +41,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - OpenSTA's own per-pin setup and hold slacks are exported for each
        scenario, and the engine applies only its predicted change to them.
      - r2_false_path_hold
-     - test not yet run
+     - passes (ctest spec.r2_false_path_hold)
    * - R3
      - Two hold endpoints 12 ps short, each fixed by a buffer on one carry
        path with +40 ps of setup slack that costs 25 to 30 ps at the slow
@@ -52,7 +52,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        judged. Only edits with disjoint cones and driver nets are committed
        together.
      - r3_two_edits_one_path
-     - test not yet run
+     - passes (ctest spec.r3_two_edits_one_path)
    * - R4
      - DFFHQNx1_ASAP7_75t_R and DFFLQNx1_ASAP7_75t_L have the same pins,
        function and footprint in different Vt libraries, so the falling-edge
@@ -62,7 +62,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - The class key holds the whole sequential group and the timing types
        of the clock arcs.
      - r4_edge_classes
-     - test not yet run
+     - passes (ctest spec.r4_edge_classes, unit.engine.classes)
    * - R5
      - Growing AND2x2 to AND2x4 in a full row shifted four neighbours, one
        of them a flop whose dont-touch clock leaf then had to be rerouted.
@@ -75,7 +75,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        capacitance within 1%. Each net of a moved or grown cell joins the
        track check, the reroute and the timing window.
      - r5_flop_neighbour
-     - test not yet run
+     - passes (ctest spec.r5_flop_neighbour)
    * - R6
      - Round 4 fixed 120 low-speed hold misses to +1 to +5 ps. Its reroute
        moved them by up to 7 ps, some ended at -2 ps, and the loop stopped
@@ -86,7 +86,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        keeps the best round, and "rerouted" is no reason.
      - Full-size run record in runs/ (predicted against measured slack per
        round, final reasons)
-     - test not yet run
+     - open: no full-size run yet; the reduced tile's round record (runs/tile-reduced.md) has predicted against measured slack and the decision pass on the kept round
    * - R7
      - Locations were checked against the unchanged database, so a buffer on
        sites freed by a listed move was refused and two new cells on the
@@ -99,7 +99,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        writes a new database, DRT-1231 nets are destroyed, routed once more
        and recorded for replay, and a failure keeps the round's input.
      - tests/tcl apply tests of bad lists, and the replay test
-     - test not yet run
+     - passes (tests/tcl apply_bad.sh, replay.sh)
    * - R8
      - The 5 to 10% WNS window is about 37 ps wide at 750 ps, while routing
        moved setup by 20 to 45 ps and legalization by up to 130 ps, so two or
@@ -111,7 +111,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        across sessions, the baseline runs beside round 1, and each RC corner
        is extracted once.
      - Recorded period run in runs/, and a release run
-     - test not yet run
+     - open: the period is not settled yet (runs/tile-period-search.md)
    * - R9
      - A 64-bit bus-to-core register misses hold by about 150 ps at the fast
        corner in the low-speed mode. Nine BUFx2 an endpoint make 42 um2,
@@ -122,7 +122,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        may go at any pin of the hold path, the HB delay cells are allowed,
        and the hold area is derived in Bars, section Hold area on the tile.
      - The reduced tile's low-speed hold bank in CI
-     - test not yet run
+     - the reduced tile's bank misses by 111 ps at the fast corner, against 136 ps on the full tile after its tree (runs/tile-reduced.md); one round clears it only in part within 3%
    * - R10
      - Each round allowed 3% against its own export, so four rounds could
        add 12.6%. If round 1 spent it all, later rounds had nothing for the
@@ -131,7 +131,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - Exports carry the start area and the area spent. A round may spend
        3% of the start less what was spent, with 0.5% held back in round 1.
      - r10_area_rounds
-     - test not yet run
+     - passes (ctest spec.r10_area_rounds)
    * - R11
      - The reduced block through the flow (8 to 10 minutes), four rounds (12
        to 16), the baseline, the judging and three planted faults that each
@@ -142,7 +142,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        constraint or flow fault is caught by sign-off's constraint checks
        without a new flow run.
      - CI's recorded run time
-     - test not yet run
+     - CI's time is printed by .ci/run; measured in runs/ci-time.md
    * - S1
      - The acceptance rule compared with the slack at the start of the
        round, so a later pass of the same round could undo an earlier fix.
@@ -152,7 +152,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - high
      - New slack is compared with the slack just before each edit.
      - s1_current_slack
-     - test not yet run
+     - passes (ctest spec.s1_current_slack)
    * - S2
      - Hold was selected and judged at the fast corner only, so a hold miss
        at the slow corner was neither repaired nor kept from getting worse,
@@ -161,7 +161,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - Hold is selected below the margin in all scenarios, slow corners
        included, and acceptance judges it there too.
      - s2_slow_hold
-     - test not yet run
+     - passes (ctest spec.s2_slow_hold)
    * - S3
      - Pins just inside a limit had no margin. Hold endpoints at +1 ps and a
        slew at 99% of its limit were left alone, and the last reroute pushed
@@ -171,7 +171,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        are shrunk by margins sized to the reroute noise, in selection and in
        acceptance.
      - s3_near_margin
-     - test not yet run
+     - passes (ctest spec.s3_near_margin)
    * - S4
      - The setup pass runs before the hold pass and could spend the area
        that hold needed. The 0.5% kept back for later rounds was kept back
@@ -180,7 +180,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - The area hold needs is estimated and reserved, per region and for the
        block, before the setup pass. The 0.5% is held back in round 1 only.
      - s4_hold_reserve
-     - test not yet run
+     - passes (ctest spec.s4_hold_reserve)
    * - S5
      - The final reason pass ran on the last round's extraction, which may
        not be the round the run keeps, so the reasons could describe a
@@ -190,4 +190,4 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        extraction. If it finds an edit and rounds are left, the loop
        continues from that layout. Otherwise the missed bar is reported.
      - The eco_run loop test
-     - test not yet run
+     - passes (tests/tcl eco_run.sh, with a stand-in engine)

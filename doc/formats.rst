@@ -54,9 +54,10 @@ Record                                        Meaning
                                               or ``ground``. FLAGS is ``-`` or a comma list of
                                               ``dont_touch``, ``macro_pin``, ``marked``.
 ``conn NET INST/PIN``                         A connection of an instance pin or port to a net.
-``blockage X0 Y0 X1 Y1 KIND``                 A region closed to new cells: KIND ``hard``,
-                                              ``soft``, ``halo`` (around a macro) or
-                                              ``keepout`` (pin access of a macro).
+``blockage X0 Y0 X1 Y1 KIND``                 A placement blockage: KIND ``hard``, ``halo``
+                                              (around a macro) and ``keepout`` (pin access
+                                              of a macro) are closed to new cells, ``soft``
+                                              is open to them.
 ``layer NAME INDEX DIR PITCH``                A routing layer, DIR ``h`` or ``v``, pitch in DBU.
 ``gcell_x X0 X1 ... XN``                      Global-routing grid lines in x, DBU.
 ``gcell_y Y0 Y1 ... YN``                      Global-routing grid lines in y, DBU.
@@ -161,11 +162,18 @@ Line                                                       Edit
 ``eN size INST MASTER``                                    New master of the same class (size, Vt or both).
 ``eN move INST X Y ORIENT``                                A neighbour moved for edit N; listed before its edit.
 ``eN buffer NEW MASTER X Y ORIENT NET NEWNET LOAD...``     New buffer: input on NET, output on the new net NEWNET,
-                                                           which takes the listed loads from NET.
+                                                           which takes the listed loads from NET (but see below
+                                                           for a port among the loads).
 ``eN delay NEW MASTER X Y ORIENT NET NEWNET LOAD...``      A delay cell, written as a buffer.
 ``eN swap_pins INST PIN PIN``                              Exchange of the nets on two symmetric inputs.
 ``end COUNT``                                              Last line: the number of edits.
 =========================================================  ==========================================================
+
+Where the loads of a buffer or delay cell include a top-level port, the
+port keeps its net, because the netlist writer names a port's net after the
+port: the driver and the loads that are not listed move to NEWNET, the new
+cell's input goes on NEWNET and its output on NET. The connections are the
+same as in the ordinary case, with the two net names exchanged.
 
 New instances are named ``eco_r<round>_<n>`` and new nets
 ``eco_r<round>_<n>_net``, so the same export gives the same list.

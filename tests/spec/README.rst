@@ -106,6 +106,11 @@ bad_corner                 A timing file that names a missing Liberty file.
 bad_record                 An unknown record in ``design.txt``.
 decide_only                With ``-decide_only`` the list is empty, a fixable hold miss is left as ``fixable``
                            and a slew behind dont_touch nets as ``dont_touch``.
+blockage_kinds             A -2 ps hold miss that only a new cell can fix, with the free sites beside it under
+                           a hard blockage, a halo or a keep-out (one export each) and more free sites three
+                           rows away. The delay cell goes to the far sites. In a fourth export a soft blockage
+                           covers the near sites, nothing else is free within reach, and the cell goes on the
+                           soft sites.
 =========================  ===================================================================================
 
 The comment at the top of each ``expect`` file gives the arithmetic of its
@@ -160,7 +165,7 @@ replayed on the design, and it fails when:
 - a new cell goes on a dont_touch net, a dont_touch, physical or non-placed
   cell moves, or a dont_touch cell changes footprint
 - a new, moved or resized cell is off the sites of a row, has the wrong orient,
-  overlaps another cell or lies in a hard blockage
+  overlaps another cell or lies in a hard blockage, a halo or a keep-out
 
 Running
 -------
@@ -191,12 +196,13 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 27 canned engine outputs, among them a
+``spec.checker`` runs the runner on 30 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
-load on the wrong net, a dont_use master, a wrong reason, an unexpected
-violation, a crash, an output written on bad input and a broken expectation
-file. It fails unless each good output passes and each bad one fails for its
-own reason.
+delay cell on a hard blockage, on a halo and on a keep-out, a load on the
+wrong net, a dont_use master, a wrong reason, an unexpected violation, a
+crash, an output written on bad input and a broken expectation file. It
+fails unless each good output passes and each bad one fails for its own
+reason.
 
 Regenerating the inputs
 -----------------------

@@ -193,8 +193,8 @@ def read_design(folder):
             design.nets[fields[1]] = set(fields[3].split(',')) - {'-'}
         elif key == 'conn':
             design.pins[fields[2]] = fields[1]
-        elif key == 'blockage' and fields[5] == 'hard':
-            design.blockages.append(tuple(int(v) for v in fields[1:5]))
+        elif key == 'blockage' and fields[5] != 'soft':
+            design.blockages.append((tuple(int(v) for v in fields[1:5]), fields[5]))
     return design
 
 
@@ -385,9 +385,9 @@ def check_placement(insts, touched, design):
         for other in solid:
             if other != name and overlap(area, box(other)):
                 raise Failure('placement: %s overlaps %s' % (name, other))
-        for blockage in design.blockages:
+        for blockage, kind in design.blockages:
             if overlap(area, blockage):
-                raise Failure('placement: %s lies in a hard blockage' % name)
+                raise Failure('placement: %s lies in a %s blockage' % (name, kind))
 
 
 # report

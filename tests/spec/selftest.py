@@ -43,6 +43,8 @@ BAD = os.path.join(CASES, 'bad_record')
 BAD_ERROR = 'eco-engine: error: /tmp/export/design.txt:81: unknown record track'
 S2 = os.path.join(CASES, 's2_slow_hold')
 R2 = os.path.join(CASES, 'r2_false_path_hold')
+BLOCKAGES = os.path.join(CASES, 'blockage_kinds')
+NEAR = 'e1 delay eco_r1_1 HB1x1_R 5298 3030 MX n1 eco_r1_1_net FFb/D'
 
 # name, case, change list, report, stderr, exit status, runner passes, text the runner must print
 RUNS = [
@@ -79,6 +81,12 @@ RUNS = [
     ('bad_unlocated', BAD, None, None, 'eco-engine: error: unknown record track', 2, False, 'FILE:LINE'),
     ('bad_clean', BAD, None, None, BAD_ERROR, 2, True, 'PASS'),
     ('crash', BAD, None, None, None, 139, False, 'exit status 139'),
+    ('on_hard', BLOCKAGES, header(os.path.join(BLOCKAGES, 'hard')) + [NEAR, 'end 1'], report(), None, 0, False,
+     'lies in a hard blockage'),
+    ('on_halo', BLOCKAGES, header(os.path.join(BLOCKAGES, 'halo')) + [NEAR, 'end 1'], report(), None, 0, False,
+     'lies in a halo blockage'),
+    ('on_keepout', BLOCKAGES, header(os.path.join(BLOCKAGES, 'keepout')) + [NEAR, 'end 1'], report(), None, 0, False,
+     'lies in a keepout blockage'),
 ]
 
 

@@ -26,7 +26,8 @@ set(spec_cases
   bad_master
   bad_corner
   bad_record
-  decide_only)
+  decide_only
+  blockage_kinds)
 
 # without python nothing can be checked, so every case is registered to fail
 foreach(case ${spec_cases} checker)

@@ -330,6 +330,26 @@ c.report(label='base')
 emit(c)
 
 
+# blockage_kinds
+for sub in ('hard', 'halo', 'keepout', 'soft'):
+    c = Case('blockage_kinds')
+    c.cell('FFa', 'DFFHQNx1_R', 10, 40)
+    c.cell('FFb', 'DFFHQNx1_R', 10, 80)
+    c.net('n1', 'FFa/QN', ['FFb/D'], cw=0.5)
+    c.target('FFb/D', slow=(300, 30), fast=(400, -2))
+    c.anchor()
+    c.setting('reach_rows', '4')
+    near = [(9, 60, 119), (10, 60, 79), (10, 100, 119), (11, 60, 119)]
+    far = [] if sub == 'soft' else [(13, 70, 89)]
+    c.block_left(139, near + far)
+    for row, first, last in near:
+        c.block(row, first, last, sub)
+    print(c.name, sub)
+    c.report(label='base')
+    c.report(c.inserted('d', 'HB1x1_R', 'n1', ['FFb/D']), 'HB_R@FFb/D')
+    emit(c, sub)
+
+
 # bad inputs: a two-flop export with one defect each
 def small(name):
     c = Case(name)

@@ -97,7 +97,7 @@ class Case:
                 band = row if band is None else band
                 continue
             if band is not None:
-                self.blockages.append((x0, y0 + band * ROW_H, x0 + (last_site + 1) * SITE_W, y0 + row * ROW_H))
+                self.blockages.append((x0, y0 + band * ROW_H, x0 + (last_site + 1) * SITE_W, y0 + row * ROW_H, 'hard'))
                 band = None
             if row == NROWS:
                 break
@@ -109,7 +109,13 @@ class Case:
                 first = site
                 while site <= last_site and site not in taken[row]:
                     site += 1
-                self.blockages.append((x0 + first * SITE_W, y0 + row * ROW_H, x0 + site * SITE_W, y0 + (row + 1) * ROW_H))
+                self.blockages.append((x0 + first * SITE_W, y0 + row * ROW_H, x0 + site * SITE_W, y0 + (row + 1) * ROW_H, 'hard'))
+
+    def block(self, row, first_site, last_site, kind):
+        """one blockage of the given kind over sites first_site..last_site of a row"""
+        x0, y0, _, _ = CORE
+        self.blockages.append((x0 + first_site * SITE_W, y0 + row * ROW_H, x0 + (last_site + 1) * SITE_W,
+                               y0 + (row + 1) * ROW_H, kind))
 
     def block_all_but(self, windows):
         """hard blockages over the core except the given (row, site0, site1) windows"""
@@ -122,16 +128,16 @@ class Case:
         for row in range(NROWS + 1):
             if row == NROWS or row in rows:
                 if row > band_start:
-                    self.blockages.append((x0, y0 + band_start * ROW_H, x1, y0 + row * ROW_H))
+                    self.blockages.append((x0, y0 + band_start * ROW_H, x1, y0 + row * ROW_H, 'hard'))
                 if row == NROWS:
                     break
                 cursor = 0
                 for s0, s1 in sorted(rows[row]):
                     if s0 > cursor:
-                        self.blockages.append((x0 + cursor * SITE_W, y0 + row * ROW_H, x0 + s0 * SITE_W, y0 + (row + 1) * ROW_H))
+                        self.blockages.append((x0 + cursor * SITE_W, y0 + row * ROW_H, x0 + s0 * SITE_W, y0 + (row + 1) * ROW_H, 'hard'))
                     cursor = s1 + 1
                 if cursor < NSITES:
-                    self.blockages.append((x0 + cursor * SITE_W, y0 + row * ROW_H, x1, y0 + (row + 1) * ROW_H))
+                    self.blockages.append((x0 + cursor * SITE_W, y0 + row * ROW_H, x1, y0 + (row + 1) * ROW_H, 'hard'))
                 band_start = row + 1
 
     # connectivity
@@ -363,7 +369,7 @@ class Case:
         for n, p in self.conns():
             d.append('conn %s %s' % (n, p))
         for b in self.blockages:
-            d.append('blockage %d %d %d %d hard' % b)
+            d.append('blockage %d %d %d %d %s' % b)
         d.append('layer M2 2 h 36')
         d.append('layer M3 3 v 36')
         gx = [0, 3000, 6000, 9000, 12000]

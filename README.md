@@ -45,6 +45,65 @@ the content of the files they name change (`scripts/flow.sh`).
 
 ## Status
 
-Work in progress; see Known issues.
+What is met, with the run and commit each figure comes from:
+
+| Item | State | Figure | Run, commit |
+|---|---|---|---|
+| Specification and review table | written | `doc/`, review rows R1 to R11 and S1 to S5 | 7840c46 and later |
+| Engine unit and specification tests | pass | 30 of 30 ctest tests | `make test-unit`, 933e114 |
+| Tcl layer tests (apply, bad lists, replay, loop) | pass | all scripts of `tests/tcl` | `make test-tcl`, 8fa344d |
+| Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
+| Reduced tile through the stock flow and one round | runs | low-speed hold misses 87 to 53 (slow) and 70 (fast), area +2.50%, equiv and frozen pass | `runs/tile-reduced.md`, 933e114 |
+| Engine prediction against measurement | within the margin | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile | `runs/engine-accuracy.md` |
+| Full-size tile period | open | candidates at 830, 870 and 910 ps still in the stock flow | `runs/tile-period-search.md` |
+| Full-size start, baseline and ECO run | open | none yet | |
+
+The bars of the requirements (slew, capacitance and hold cleared in every
+mode and corner, setup TNS halved with WNS no worse, area at most +3%, other
+counts no worse than the baseline, decision pass under 15 minutes) are not yet
+measured on the full-size tile.
 
 ## Known issues
+
+1. The full-size tile's core period is not settled. The stock repair after
+   the clock tree works through every violating endpoint at about three
+   seconds an iteration, so that step took 65 minutes at 910 ps and over two
+   hours at 830 and 870 ps. No start database is frozen, and no full-size
+   figure exists (`runs/tile-period-search.md`).
+2. The full-size baseline and ECO run have not been made, so every bar of the
+   requirements is unmeasured on the tile, the decision pass time included
+   (15 to 30 s on synthetic exports of 45,000 cells, `runs/engine-accuracy.md`).
+3. In the low-speed mode bclk reaches the core registers through the clock
+   mux, so bclk's mean arrival, from which the port budgets count, includes
+   the core's late tree. Sign-off then fails the port skew of the bus
+   registers and shows output hold misses at the bus outputs, at the start as
+   after the tool. The fix, a generated clock on the mux output in the
+   low-speed mode, was tried on the reduced tile (`clocks` then passes and the
+   output hold misses go), but is not in `tile.sdc` yet, because the SDC is an
+   input of the full-size flow runs in progress.
+4. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
+   against its 12.2 um2 allowance, so one round in CI leaves 53 endpoints at
+   the slow corner (`runs/tile-reduced.md`).
+5. Output ports carry no location in the export, so the wire to a delay cell
+   placed before an output port is estimated; hold there was predicted 26 ps
+   too well in one case, and 5 to 18 low-speed output ports were left 5 to 16
+   ps short.
+6. Setup repair was measured only on gcd and on a reduced tile with its clock
+   tightened to 630 ps (TNS -1548 to -540 ps, WNS -52.8 to -51.6 ps); the
+   reduced tile at its own period has no setup miss.
+7. An endpoint may lose up to `min_gain` (0.5 ps) in a round to edits made for
+   other violations; without it the few tenths of a ps that a larger input pin
+   adds to a shared driver blocked almost every swap.
+8. `detailed_route` has no incremental mode here, so every round reroutes
+   the whole block: 435 s on the reduced tile.
+9. The DRT-1231 recovery (destroying the named nets and routing again) is
+   tested only as a replay step; the stop itself was never provoked.
+10. The full tile synthesises to 31,400 cells at TAPS 1 against the planned
+    45,000 (52,100 at TAPS 2); the placed count is not known yet.
+11. CI runs for longer than its 20-minute aim, mostly in detailed routing
+    (`runs/ci-time.md`).
+12. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
+    `kits/ihp-sg13g2.tcl` has been checked against the platform's LEF files
+    only.
+13. Sign-off's bench runs the tile's default (full) configuration only; the
+    reduced configuration was simulated from edited copies of the bench.
