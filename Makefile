@@ -40,7 +40,10 @@ faults: engine tile-reduced-eco
 
 # the Tcl tests run beside the reduced tile's flow
 ci: test-unit
-	$(MAKE) -j 2 test-tcl tile-reduced CORES=$(CORES)
+	{ $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
+	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
+	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL)|passed, .* failed"; \
+	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ]
 	$(MAKE) tile-reduced-judge faults CORES=$(CORES)
 
 # full-size tile: candidate periods side by side, then the frozen start

@@ -13,6 +13,8 @@ config=$(realpath "$2")
 cores=$3
 shift 3
 : "${FLOW_HOME:?FLOW_HOME is not set}"
+# the stock flow is not safe under a parent make's job server
+unset MAKEFLAGS MFLAGS MAKELEVEL
 
 mkdir -p "$run"
 run=$(realpath "$run")

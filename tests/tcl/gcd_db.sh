@@ -13,5 +13,7 @@ if [ -f "$dir/results/asap7/gcd/base/6_final.odb" ]; then
   exit 0
 fi
 cd "$dir"
+# the stock flow is not safe under a parent make's job server
+unset MAKEFLAGS MFLAGS MAKELEVEL
 make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$FLOW_HOME/designs/asap7/gcd/config.mk" NUM_CORES=4 > flow.log 2>&1 \
   || { tail -20 flow.log >&2; exit 1; }
