@@ -2,7 +2,7 @@
 CORES ?= $(shell nproc)
 BUILD := build
 ENGINE_BUILD := $(BUILD)/engine
-TILE_PERIOD ?= $(shell sed -n "s/^set core_period \([0-9]*\)$$/\1/p" tests/cases/tile/sdc/tile.sdc)
+TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt)
 TILE_PERIODS ?= 716 752 790 830
 REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full

@@ -72,6 +72,12 @@ assignment and is mapped to a cell by synthesis.
 
 ``lowspeed`` is static. It may change only while both resets are asserted.
 
+In the low-speed mode the constraints name the mux output's branch of bclk
+as a clock of its own, ``core_bclk``, generated from bclk without division.
+The paths between bclk and ``core_bclk`` are timed as synchronous paths,
+with the latency of both trees, and the bus port budgets count from the mean
+arrival of bclk at the bus registers alone.
+
 Ports
 -----
 

@@ -16,6 +16,7 @@ out=$(realpath "$2")
 export ECO_TILE_DB=$database
 export ECO_TILE_RUN=$out
 export ECO_TILE_ROUNDS=$(( $3 > 0 ? $3 : 1 ))
+export ECO_TILE_PERIOD=$(cat "$repo/tests/cases/tile/period.txt")
 export ECO_ENGINE=${ECO_ENGINE:-$repo/build/engine/eco-engine}
 [ -x "$ECO_ENGINE" ] || { echo "eco_tile: no engine at $ECO_ENGINE" >&2; exit 1; }
 option=""

@@ -12,10 +12,11 @@ run=$2
 cores=$3
 [ -f "$run/final.odb" ] || { echo "judge: no kept layout $run/final.odb" >&2; exit 1; }
 out=$run/signoff
+period=$(cat tests/cases/tile/period.txt)
 
 # checks that must pass on an ECO result; timing and electrical are read as figures
 required="placement routing equiv frozen"
-signoff run "$config" -D eco="$run" --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
+signoff run "$config" -D eco="$run" -D period="$period" --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
 [ -f "$out/report.json" ] || { tail -5 "$run/signoff.log"; echo "judge: sign-off wrote no report" >&2; exit 1; }
 
 status=0
@@ -43,7 +44,7 @@ sys.exit(1 if failed else 0)
 PY
 cat "$run/judge.txt"
 
-ECO_TILE_DB="$(realpath "$run")/final.odb" ECO_TILE_RUN="$(realpath "$run")" ECO_TILE_ROUNDS=1 \
+ECO_TILE_DB="$(realpath "$run")/final.odb" ECO_TILE_RUN="$(realpath "$run")" ECO_TILE_ROUNDS=1 ECO_TILE_PERIOD="$period" \
     scripts/scenario_report.sh -config tests/cases/tile/eco/tile.tcl -verilog "$out/layout/final.v" -top tile_top \
     -spef "typ=$out/parasitics/SS.spef" -out "$run/scenarios.tsv"
 cat "$run/scenarios.tsv"

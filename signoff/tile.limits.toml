@@ -14,6 +14,12 @@ name = "bclk"
 period_ns = 1.2
 uncertainty_ns = [0.01, 0.02]
 
+[[timing.clock]]
+name = "core_bclk"
+modes = ["lowspeed"]
+period_ns = 1.2
+uncertainty_ns = [0.01, 0.02]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.02, 0.3]

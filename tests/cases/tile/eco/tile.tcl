@@ -1,4 +1,4 @@
-# the tile's block configuration; ECO_TILE_DB, ECO_TILE_RUN and ECO_TILE_ROUNDS come from scripts/eco_tile.sh
+# the tile's block configuration; ECO_TILE_DB, ECO_TILE_RUN, ECO_TILE_ROUNDS and ECO_TILE_PERIOD come from scripts/eco_tile.sh
 set lib $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tile [file normalize [file join [file dirname [info script]] ..]]
 
@@ -22,8 +22,8 @@ corner slow -role slow -rc typ -liberty [tile_liberty $lib SS]
 corner fast -role fast -rc typ -liberty [tile_liberty $lib FF]
 
 # the constraints count port budgets from the built tree
-mode func -sdc $tile/sdc/tile.sdc -env {TILE_MODE func} -vars {clock_tree_built 1}
-mode lowspeed -sdc $tile/sdc/tile.sdc -env {TILE_MODE lowspeed} -vars {clock_tree_built 1}
+mode func -sdc $tile/sdc/tile.sdc -env [list TILE_MODE func TILE_CORE_PERIOD $env(ECO_TILE_PERIOD)] -vars {clock_tree_built 1}
+mode lowspeed -sdc $tile/sdc/tile.sdc -env [list TILE_MODE lowspeed TILE_CORE_PERIOD $env(ECO_TILE_PERIOD)] -vars {clock_tree_built 1}
 
 run_dir $env(ECO_TILE_RUN)
 rounds $env(ECO_TILE_ROUNDS)

@@ -9,14 +9,20 @@ set bus_period 1200
 # a crossing settles within one core period, the faster of the two clocks
 set crossing_bound $core_period
 
+# mode select: the low-speed input is static in each mode and puts the core on bclk
+set_case_analysis [expr {$mode eq "lowspeed"}] [get_ports lowspeed]
+
 # clocks
 create_clock -name cclk -period $core_period [get_ports cclk]
 create_clock -name bclk -period $bus_period [get_ports bclk]
+if {$mode eq "lowspeed"} {
+    # the core's branch of bclk behind the clock mux, named apart so that the bus
+    # port budgets count from the bus registers alone
+    set mux_output [get_pins -of_objects [get_nets clock_mux.core_clk] -filter "direction == output"]
+    create_generated_clock -name core_bclk -combinational -source [get_ports bclk] $mux_output
+}
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
-
-# mode select: the low-speed input is static in each mode and puts the core on bclk
-set_case_analysis [expr {$mode eq "lowspeed"}] [get_ports lowspeed]
 
 # derates
 set_timing_derate -early 0.95

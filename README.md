@@ -107,3 +107,9 @@ measured on the full-size tile.
     only.
 13. Sign-off's bench runs the tile's default (full) configuration only; the
     reduced configuration was simulated from edited copies of the bench.
+14. The slew and capacitance margins are a fixed 5% of the limit; unlike the
+    setup and hold margins they are not yet raised to a measured reroute
+    noise, since the round record measures slack noise only.
+15. Candidate periods were run with 3 cores each beside other work, so the
+    stage times in `runs/tile-period-search.md` are not those of a free
+    machine.

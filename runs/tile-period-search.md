@@ -55,3 +55,23 @@ minutes into the step, still repairing all violating endpoints):
 through every violating endpoint (590 at 830 ps), at about three seconds an
 iteration on 3 cores, so this step alone takes well over an hour at the full
 tile's size.
+
+At 910 ps the repair after the tree ended at -4 ps (65 minutes), and the
+repair at global route read -24 ps with 286 endpoints left; at 830 ps it
+read -141 ps with 639. The step times so far, in seconds:
+
+| Period (ps) | synth | floorplan | place | cts |
+|---|---|---|---|---|
+| 830 | 245 | 388 | 381 | 6743 |
+| 870 | 227 | 121 | 458 | over 7000, still running |
+| 910 | 231 | 127 | 491 | 3919 |
+
+## The full tile's low-speed skew
+
+For the reduced tile's stand-in delay (design-review R9), the 910 ps
+candidate's clock-tree database (`4_cts.odb`, placement parasitics, fast
+corner, the low-speed constraints) was timed in OpenSTA: bclk reaches the bus
+registers at 132 to 137 ps and the core registers, through the clock mux, at
+up to 319 to 337 ps. The worst bus-to-core hold slack is -136 ps
+(`response_fifo.read_gray_meta[0]`), and hold TNS is -5293 ps. The reduced
+tile's bank, with four delay cells, misses by up to 111 ps at the fast corner.
