@@ -1,0 +1,33 @@
+# CI run time
+
+`.ci/run` ran on a clean clone of commit 7fa1506 (`git clone`, fresh
+`build/`, an empty HOME, `CI=true`, the machine's environment), while three
+full-size flow candidates used 9 of the 15 cores. It passed in 1520 s
+(25 minutes), against an aim of about 20 minutes (design-review R11).
+
+| Part | Seconds |
+|---|---|
+| engine build and 31 unit and specification tests | about 60 |
+| reduced tile, stock flow (the Tcl tests ran beside it) | 788 (synth 53, floorplan 104, place 179, cts 38, route 339, finish 75) |
+| one round of the tool | about 460 (export 19, engine 3.4, route about 430) |
+| sign-off checks and the per-scenario report | about 150 |
+| planted faults F002, F007, F008 and F009, each caught | about 100 |
+
+```
+100% tests passed, 0 tests failed out of 31
+10 passed, 0 failed
+check equiv pass
+check frozen pass
+fault F002 caught by engine
+fault F007 caught by sdc
+fault F008 caught by engine
+fault F009 caught by engine
+4 passed, 0 failed
+ci: 1520 s
+```
+
+The round's figures equal those of `runs/tile-reduced.md` to the last digit,
+so a round is repeatable from the same start. Most of the time goes to
+detailed routing, once in the flow and once in the round, because
+`detailed_route` reroutes the whole block. The constraints changed after this
+run (the low-speed mode's core clock); CI after that change has not been timed.
