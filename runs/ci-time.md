@@ -5,13 +5,13 @@
 full-size flow candidates used 9 of the 15 cores. It passed in 1520 s
 (25 minutes), against an aim of about 20 minutes (design-review R11).
 
-| Part | Seconds |
+| Part | Seconds (from the files' times and the logs) |
 |---|---|
-| engine build and 31 unit and specification tests | about 60 |
+| apt, engine build and 31 unit and specification tests | 50 |
 | reduced tile, stock flow (the Tcl tests ran beside it) | 788 (synth 53, floorplan 104, place 179, cts 38, route 339, finish 75) |
-| one round of the tool | about 460 (export 19, engine 3.4, route about 430) |
-| sign-off checks and the per-scenario report | about 150 |
-| planted faults F002, F007, F008 and F009, each caught | about 100 |
+| one round of the tool, with the start's extraction and the decision pass | 475 (export 19.3, engine 3.4, apply 1.2, route 410, extract 1.3) |
+| sign-off checks (90) and the per-scenario report (16) | 106 |
+| planted faults F002, F007, F008 and F009, each caught | 110 |
 
 ```
 100% tests passed, 0 tests failed out of 31
