@@ -33,7 +33,7 @@ tile-reduced-eco: engine tile-reduced
 	scripts/eco_tile.sh $(REDUCED) $(BUILD)/eco/reduced 1
 
 tile-reduced-judge: tile-reduced-eco
-	scripts/judge.sh signoff/tile-reduced-eco.toml $(BUILD)/eco/reduced $(CORES)
+	scripts/judge.sh signoff/tile-reduced-eco.toml $(BUILD)/eco/reduced $(CORES) round-1/eco.odb
 
 faults: engine tile-reduced-eco
 	scripts/faults.py run --export $(BUILD)/eco/reduced/round-1/export --tile-run $(REDUCED) --cores $(CORES)

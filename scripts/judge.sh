@@ -1,22 +1,25 @@
 #!/bin/bash
 # Judges the kept layout of an ECO run in fresh processes: sign-off's checks that
 # bear on an ECO, then the per-scenario report on sign-off's own extraction.
-# usage: scripts/judge.sh SIGNOFF_CONFIG ECO_RUN_DIR CORES
+# LAYOUT, relative to the run folder, is the kept layout unless named: CI judges
+# its round's own edits, which the run need not keep.
+# usage: scripts/judge.sh SIGNOFF_CONFIG ECO_RUN_DIR CORES [LAYOUT]
 set -euo pipefail
-if [ $# -ne 3 ]; then
-    echo "usage: $0 SIGNOFF_CONFIG ECO_RUN_DIR CORES" >&2
+if [ $# -lt 3 ] || [ $# -gt 4 ]; then
+    echo "usage: $0 SIGNOFF_CONFIG ECO_RUN_DIR CORES [LAYOUT]" >&2
     exit 2
 fi
 config=$1
 run=$2
 cores=$3
-[ -f "$run/final.odb" ] || { echo "judge: no kept layout $run/final.odb" >&2; exit 1; }
+layout=$run/${4:-final.odb}
+[ -f "$layout" ] || { echo "judge: no layout $layout" >&2; exit 1; }
 out=$run/signoff
 period=$(cat tests/cases/tile/period.txt)
 
 # checks that must pass on an ECO result; timing and electrical are read as figures
 required="placement routing equiv frozen"
-signoff run "$config" -D eco="$run" -D period="$period" --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
+signoff run "$config" -D eco="$run" -D layout="$layout" -D period="$period" --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
 [ -f "$out/report.json" ] || { tail -5 "$run/signoff.log"; echo "judge: sign-off wrote no report" >&2; exit 1; }
 
 status=0
@@ -44,7 +47,7 @@ sys.exit(1 if failed else 0)
 PY
 cat "$run/judge.txt"
 
-ECO_TILE_DB="$(realpath "$run")/final.odb" ECO_TILE_RUN="$(realpath "$run")" ECO_TILE_ROUNDS=1 ECO_TILE_PERIOD="$period" \
+ECO_TILE_DB="$(realpath "$layout")" ECO_TILE_RUN="$(realpath "$run")" ECO_TILE_ROUNDS=1 ECO_TILE_PERIOD="$period" \
     scripts/scenario_report.sh -config tests/cases/tile/eco/tile.tcl -verilog "$out/layout/final.v" -top tile_top \
     -spef "typ=$out/parasitics/SS.spef" -out "$run/scenarios.tsv"
 cat "$run/scenarios.tsv"

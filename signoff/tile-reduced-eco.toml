@@ -6,10 +6,11 @@ cells = 3000
 flow = "build/tile/reduced"
 eco = "build/eco/reduced"
 period = "700"
+layout = "build/eco/reduced/final.odb"
 
 [files]
 synth = "$flow/results/asap7/tile/base/1_2_yosys.v"
-odb = "$eco/final.odb"
+odb = "$layout"
 
 [frozen]
 start = "$flow/results/asap7/tile/base/6_final.odb"

@@ -75,17 +75,20 @@ measured on the full-size tile.
 2. The full-size baseline and ECO run have not been made, so every bar of the
    requirements is unmeasured on the tile, the decision pass time included
    (15 to 30 s on synthetic exports of 45,000 cells, `runs/engine-accuracy.md`).
-3. In the low-speed mode bclk reaches the core registers through the clock
-   mux, so bclk's mean arrival, from which the port budgets count, includes
-   the core's late tree. Sign-off then fails the port skew of the bus
-   registers and shows output hold misses at the bus outputs, at the start as
-   after the tool. The fix, a generated clock on the mux output in the
-   low-speed mode, was tried on the reduced tile (`clocks` then passes and the
-   output hold misses go), but is not in `tile.sdc` yet, because the SDC is an
-   input of the full-size flow runs in progress.
+3. In the low-speed mode the constraints now name the core's branch of bclk
+   (`core_bclk`), and sign-off's `clocks` check passes on the reduced tile;
+   before that, bclk's mean arrival took in the core's late tree, and the
+   bus registers failed their port skew. The full-size candidates ran their
+   flow under the earlier constraints, whose main mode is the same
+   (`runs/tile-period-search.md`).
 4. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
-   against its 12.2 um2 allowance, so one round in CI leaves 53 endpoints at
-   the slow corner (`runs/tile-reduced.md`).
+   against its 12.2 um2 allowance. Under the present constraints its 53
+   register endpoints are the whole bank, and one round spent the allowance
+   on partial fixes of all of them: hold TNS went from -6278 to -3652 ps at
+   the slow corner, but no endpoint cleared, so the loop kept the start
+   (`runs/tile-reduced.md`). When the allowance cannot cover a miss, the hold
+   pass should leave that endpoint alone rather than commit delay that does
+   not clear it.
 5. Output ports carry no location in the export, so the wire to a delay cell
    placed before an output port is estimated; hold there was predicted 26 ps
    too well in one case, and 5 to 18 low-speed output ports were left 5 to 16

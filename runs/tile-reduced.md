@@ -80,3 +80,22 @@ Output-port hold was predicted 26 ps too well at the fast corner of the main
 mode (109 predicted, 83 measured): the export gives no port locations, so the
 new wire to the port is estimated. No violation came of it there, but 5 to 18
 low-speed output ports are left 5 to 16 ps short at sign-off.
+
+## Under the low-speed mode's own core clock
+
+With `core_bclk` in the constraints (the reduced tile taken through the flow
+again, `build/eco/reduced`, then `scripts/judge.sh ... round-1/eco.odb`),
+the bus outputs no longer miss hold and sign-off's `clocks` check passes. The
+bank is the 53 register endpoints alone. One round placed 156 delay cells and
+resized 4 (10.2 um2): every check but `slack` passes on the round's layout,
+hold TNS went from -6278 to -3652 ps at the slow corner and from -3852 to
+-2559 ps at the fast one, and the worst endpoint stayed at -191 ps (slow) and
+-111 ps (fast). No endpoint cleared, because the hold pass spread the area
+over partial fixes, so the loop kept the start (`kept 0`).
+
+```
+check clocks pass
+check equiv pass
+check frozen pass
+item slack/hold/lowspeed/SS fail: -0.19127 ns (at least 0), ...; 53 of 556 endpoints miss, by 3.652 ns in all
+```
