@@ -236,8 +236,11 @@ The passes run in this order, and each takes the worst violation first.
    dont-touch (a macro input), the delay goes one stage upstream. Where no
    pin has room, a slower Vt or a smaller size on the hold path is tried.
    When the area that the misses need, at the delay per area of the densest
-   delay cell, exceeds the area left, the smallest misses go first, so that
-   the allowance clears as many endpoints as it can.
+   delay cell, exceeds the area left, the smallest misses go first and only
+   a chain that clears its miss is taken, so that the allowance clears as
+   many endpoints as it can and no area goes on a fix that leaves the
+   endpoint failing. An endpoint that no single chain clears is then left
+   with ``area_budget``.
 4. Electrical again, on the new cells and their nets.
 
 Area

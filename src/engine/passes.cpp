@@ -1670,7 +1670,7 @@ void Engine::setupPass() {
   }
 }
 
-bool Engine::fixHoldEndpoint(int endpoint, std::string& reason) {
+bool Engine::fixHoldEndpoint(int endpoint, bool wholeOnly, std::string& reason) {
   const Margins& margins = timer_.margins();
   auto objective = [&] { return std::min(worstHold(endpoint), margins.hold); };
   const auto& scenarios = timer_.scenarios();
@@ -1801,8 +1801,12 @@ bool Engine::fixHoldEndpoint(int endpoint, std::string& reason) {
     std::stable_sort(offers.begin(), offers.end(), [](const Candidate& a, const Candidate& b) {
       return a.recovered / std::max(a.area, 1e-6) > b.recovered / std::max(b.area, 1e-6) + 1e-9;
     });
-    if (offers.empty() && haveBest)
+    // Short of area, a chain that does not clear the miss spends what
+    // another endpoint could have cleared with, so only whole fixes go in.
+    if (offers.empty() && haveBest && !wholeOnly)
       offers.push_back(best);
+    if (offers.empty() && haveBest && wholeOnly && (why.empty() || reasonRank("area_budget") < reasonRank(why)))
+      why = "area_budget";
     for (auto& offer : offers) {
       if (commit(offer)) {
         done = true;
@@ -1883,7 +1887,7 @@ void Engine::holdPass() {
       timeUp_ = true;
       reason = "fixable";
     } else {
-      bool changed = fixHoldEndpoint(pin, reason);
+      bool changed = fixHoldEndpoint(pin, shortOfArea, reason);
       if (options_.decideOnly && changed)
         reason = "fixable";
     }

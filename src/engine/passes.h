@@ -174,7 +174,7 @@ private:
   double worstHold(int pin) const;
   bool tnsTargetMet() const;
   bool fixSetupEndpoint(int endpoint, std::string& reason);
-  bool fixHoldEndpoint(int endpoint, std::string& reason);
+  bool fixHoldEndpoint(int endpoint, bool wholeOnly, std::string& reason);
   bool fixElectricalNet(int net, std::string& reason);
   std::vector<std::pair<char, int>> netViolations(int net, bool shrunk) const;
 

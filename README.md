@@ -82,13 +82,12 @@ measured on the full-size tile.
    flow under the earlier constraints, whose main mode is the same
    (`runs/tile-period-search.md`).
 4. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
-   against its 12.2 um2 allowance. Under the present constraints its 53
-   register endpoints are the whole bank, and one round spent the allowance
-   on partial fixes of all of them: hold TNS went from -6278 to -3652 ps at
-   the slow corner, but no endpoint cleared, so the loop kept the start
-   (`runs/tile-reduced.md`). When the allowance cannot cover a miss, the hold
-   pass should leave that endpoint alone rather than commit delay that does
-   not clear it.
+   against its 12.2 um2 allowance. With partial fixes allowed, one round
+   spread the allowance over all 53 endpoints and cleared none (hold TNS
+   -6278 to -3652 ps at the slow corner, start kept); with only whole fixes
+   taken when area is short, it cleared 4 and left 8.7 um2 unspent, because
+   the other 49 need delay at more than one pin of their path, which the
+   hold pass does not offer as one fix (`runs/tile-reduced.md`).
 5. Output ports carry no location in the export, so the wire to a delay cell
    placed before an output port is estimated; hold there was predicted 26 ps
    too well in one case, and 5 to 18 low-speed output ports were left 5 to 16

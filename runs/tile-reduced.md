@@ -99,3 +99,10 @@ check equiv pass
 check frozen pass
 item slack/hold/lowspeed/SS fail: -0.19127 ns (at least 0), ...; 53 of 556 endpoints miss, by 3.652 ns in all
 ```
+
+With the hold pass taking only chains that clear their miss when the
+allowance is short (`build/eco/reduced-wh`), the same start gave 14 delay
+cells and 14 resized cells (+1.43 um2, +0.35%), 4 endpoints cleared (53 to
+49 per low-speed scenario) and the round was kept. The other 49 need delay at
+more than one pin of their path, which the pass does not offer as one fix, so
+8.7 um2 of the allowance stayed unspent.
