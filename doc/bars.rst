@@ -112,7 +112,10 @@ HB4xp67 give 4 x 42.8 = 171 ps in 4 x 0.10206 = 0.408 um2, so the bank of 64
 needs 64 x 0.408 = 26.1 um2. BUFx2 alone would need ten cells an endpoint
 (0.729 um2), 46.7 um2 for the bank, and more cells than one chain may hold.
 
-The tile has about 5,000 um2 of standard cells, so the allowance is
+The plan put the tile at about 5,000 um2 of standard cells; the 910 ps
+candidate had 4,095 um2 after its clock tree (8,223 um2 with the twelve
+SRAMs), which gives an allowance of 123 um2. At the planned size the
+allowance is
 0.03 x 5,000 = 150 um2, of which round 1 may spend 150 - 0.005 x 5,000 =
 125 um2. The bank takes 21% of that, and leaves 99 um2 in round 1 and 25 um2
 more from round 2 for setup and electrical edits. The smallest region is
@@ -121,17 +124,21 @@ its budget is min(0.5 x 35%, 85% - 65%) x 182 = 31.9 um2, so the whole bank
 fits in the budget of one region, and the reach window of an endpoint
 touches up to four.
 
-Area is not the limit for this bank. Setup room in the main mode is. There
-the same pins lie on the bus-to-core crossing, which the tile's constraints
-bound at 500 ps without clock latency. The chain of four cells with the
+Setup room in the main mode bounds where the delay may go. There the same
+pins lie on the bus-to-core crossing, which the tile's constraints bound by
+one core period without clock latency. The chain of four cells with the
 least setup cost that gives 155 ps is three HB4xp67 and one HB2xp67, which
-costs 3 x 117.2 + 64.4 = 416 ps at the slow corner. It fits only where the
-path's own slow-corner delay (clock to output, read mux, wire and the register's
-setup time) is under 500 - 5 - 416 = 79 ps. The clock-to-output of an RVT
-DFFHQNx1 alone is 82 ps there (``cell_rise`` of
-``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` at 20 ps and 1.44 fF), so a miss
-of 150 ps cannot be cleared on these pins within the crossing bound, and
-such endpoints are left with ``setup_guard``. The skew of the full tile and
-the slow-corner delay of these paths must be read from the start database
-before the tool is tuned. Each ps of setup room that such a path leaves
-buys between 0.37 ps (HB4xp67) and 0.47 ps (BUFx2) of hold.
+costs 3 x 117.2 + 64.4 = 416 ps at the slow corner. It fits where the path's
+own slow-corner delay (clock to output, read mux, wire and the register's
+setup time) is under the period less 5 + 416 ps, which at the 830 to 910 ps
+of the candidate periods leaves 409 to 489 ps. Each ps of setup room that
+such a path leaves buys between 0.37 ps (HB4xp67) and 0.47 ps (BUFx2) of
+hold.
+
+Measured figures replace the estimate as they come. On the full tile's
+clock-tree database at 910 ps (placement parasitics, fast corner) the
+worst bus-to-core hold slack is -136 ps and the hold TNS -5293 ps
+(``runs/tile-period-search.md``). On the reduced tile the slow corner misses
+by more than the fast one (-192 against -111 ps), and its 53 endpoints need
+about 22 um2, or 0.41 um2 each, which puts the full tile's bank at about
+23 um2, within the estimate above.
