@@ -50,12 +50,12 @@ What is met, with the run and commit each figure comes from:
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11 and S1 to S5 | 7840c46 and later |
-| Engine unit and specification tests | pass | 31 of 31 ctest tests | CI on a clean clone, 7fa1506 |
-| Tcl layer tests (apply, bad lists, port loads, replay, loop, scenario report) | pass | 10 of 10 scripts of `tests/tcl` | CI on a clean clone, 7fa1506 |
-| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, 7fa1506 |
-| CI run time | over the aim | 1520 s against about 20 minutes | `runs/ci-time.md`, 7fa1506 |
+| Engine unit and specification tests | pass | 31 of 31 ctest tests | CI on a clean clone, 38a7f2b |
+| Tcl layer tests (apply, bad lists, port loads, replay, loop, scenario report) | pass | 10 of 10 scripts of `tests/tcl` | CI on a clean clone, 38a7f2b |
+| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, 38a7f2b |
+| CI run time | over the aim | 1683 s against about 20 minutes | `runs/ci-time.md`, 38a7f2b |
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
-| Reduced tile through the stock flow and one round | runs | low-speed hold misses 87 to 53 (slow) and 70 (fast), area +2.50%, equiv and frozen pass | `runs/tile-reduced.md`, 933e114; the same in CI at 7fa1506 |
+| Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 49 per scenario, worst -191.8 to -130.8 ps (slow), area +0.35%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md`, CI at 38a7f2b |
 | Engine prediction against measurement | within the margin | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile | `runs/engine-accuracy.md` |
 | Full-size tile period | open | candidates at 830, 870, 890 and 910 ps in the stock flow | `runs/tile-period-search.md` |
 | Full-size start, baseline and ECO run | open | none yet | |

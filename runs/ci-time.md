@@ -31,3 +31,23 @@ so a round is repeatable from the same start. Most of the time goes to
 detailed routing, once in the flow and once in the round, because
 `detailed_route` reroutes the whole block. The constraints changed after this
 run (the low-speed mode's core clock); CI after that change has not been timed.
+
+## Second run, after the low-speed core clock and the hold pass change
+
+A clean clone of commit 38a7f2b passed `.ci/run` in 1683 s (28 minutes),
+again beside three or four full-size candidates: flow 868 s (synth 52,
+floorplan 117, place 189, cts 46, route 436, finish 78), round route 404 s.
+The round cleared 4 of the 53 low-speed hold misses and was kept; sign-off's
+checks on its layout all pass but `slack`, and the four planted faults were
+caught.
+
+```
+100% tests passed, 0 tests failed out of 31
+10 passed, 0 failed
+check clocks pass
+check equiv pass
+check frozen pass
+check slack fail
+4 passed, 0 failed
+ci: 1683 s
+```

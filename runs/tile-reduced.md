@@ -105,4 +105,7 @@ allowance is short (`build/eco/reduced-wh`), the same start gave 14 delay
 cells and 14 resized cells (+1.43 um2, +0.35%), 4 endpoints cleared (53 to
 49 per low-speed scenario) and the round was kept. The other 49 need delay at
 more than one pin of their path, which the pass does not offer as one fix, so
-8.7 um2 of the allowance stayed unspent.
+8.7 um2 of the allowance stayed unspent. On sign-off's extraction of that
+round's layout (CI at 38a7f2b) the worst low-speed hold slack went from -191.8
+to -130.8 ps at the slow corner and from -111.0 to -78.5 ps at the fast one,
+with 49 misses in each.
