@@ -69,8 +69,8 @@ measured on the full-size tile.
 
 1. The full-size tile's core period is not settled. The stock repair after
    the clock tree works through every violating endpoint at about three
-   seconds an iteration, so that step took 65 minutes at 910 ps and over two
-   hours at 830 and 870 ps. No start database is frozen, and no full-size
+   seconds an iteration, so that step took 65, 99 and 112 minutes at 910,
+   870 and 830 ps. No start database is frozen, and no full-size
    figure exists (`runs/tile-period-search.md`).
 2. The full-size baseline and ECO run have not been made, so every bar of the
    requirements is unmeasured on the tile, the decision pass time included
@@ -90,8 +90,8 @@ measured on the full-size tile.
    hold pass does not offer as one fix (`runs/tile-reduced.md`).
 5. Output ports carry no location in the export, so the wire to a delay cell
    placed before an output port is estimated; hold there was predicted 26 ps
-   too well in one case, and 5 to 18 low-speed output ports were left 5 to 16
-   ps short.
+   too well (109 against 83 ps), and under the earlier low-speed constraints
+   5 to 18 output ports were left 5 to 16 ps short.
 6. Setup repair was measured only on gcd and on a reduced tile with its clock
    tightened to 630 ps (TNS -1548 to -540 ps, WNS -52.8 to -51.6 ps); the
    reduced tile at its own period has no setup miss.
