@@ -86,3 +86,20 @@ files of each candidate folder were touched in their own order after the edit,
 so that ORFS saw them as newer than the SDC, and their `inputs.key` was written
 again for the edited sources (`FLOW_KEY_ONLY=1 scripts/flow.sh ...`). 890 ps
 started after the edit.
+
+## State at the end of this sitting
+
+Worst setup slack at the end of the repair at global route (`5_1_grt.log`,
+global-route parasitics):
+
+| Period (ps) | WNS (ps) | WNS / period | Endpoints left | Repair time (s) |
+|---|---|---|---|---|
+| 870 | -97.0 | 11.1% | 344 | 2729 |
+| 910 | -12.3 | 1.4% | 9 | 5144 |
+
+830 ps was still in that repair at -119 ps, and 890 ps in the repair after
+the tree. 870 and 910 ps had started detailed routing. The window is read on
+sign-off's extraction of the routed block, which the closing notes put 20 to
+45 ps better than global route on ASAP7, so 870 ps is the likely pick and
+910 ps is likely too easy; neither is decided until `make tile-periods` has
+timed the routed blocks. Each folder resumes from its last finished stage.
