@@ -3,7 +3,7 @@ CORES ?= $(shell nproc)
 BUILD := build
 ENGINE_BUILD := $(BUILD)/engine
 TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt)
-TILE_PERIODS ?= 716 752 790 830
+TILE_PERIODS ?= 830 870 890 910
 REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
 
