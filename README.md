@@ -71,7 +71,9 @@ measured on the full-size tile.
    the clock tree works through every violating endpoint at about three
    seconds an iteration, so that step took 65, 99 and 112 minutes at 910,
    870 and 830 ps. No start database is frozen, and no full-size
-   figure exists (`runs/tile-period-search.md`).
+   figure exists (`runs/tile-period-search.md`). Until it is settled,
+   `tests/cases/tile/period.txt`, the sign-off limits (0.8 ns) and
+   `design.json` (0.7 ns) carry the reduced tile's 700 ps.
 2. The full-size baseline and ECO run have not been made, so every bar of the
    requirements is unmeasured on the tile, the decision pass time included
    (15 to 30 s on synthetic exports of 45,000 cells, `runs/engine-accuracy.md`).
