@@ -4,6 +4,7 @@ BUILD := build
 ENGINE_BUILD := $(BUILD)/engine
 TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt)
 TILE_PERIODS ?= 830 870 890 910
+TILE_ECO_ROUNDS ?= 4
 REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
 
@@ -30,7 +31,7 @@ tile-reduced:
 	scripts/flow.sh $(REDUCED) tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=reduced TILE_CORE_PERIOD=$(TILE_PERIOD)
 
 tile-reduced-eco: engine tile-reduced
-	scripts/eco_tile.sh $(REDUCED) $(BUILD)/eco/reduced 1
+	scripts/eco_tile.sh $(REDUCED) $(BUILD)/eco/reduced 1 $(CORES)
 
 tile-reduced-judge: tile-reduced-eco
 	scripts/judge.sh signoff/tile-reduced-eco.toml $(BUILD)/eco/reduced $(CORES) round-1/eco.odb
@@ -55,10 +56,10 @@ tile-full:
 	scripts/manifest.sh check tests/cases/tile/manifest.txt $(FULL)
 
 tile-baseline: engine tile-full
-	scripts/eco_tile.sh $(FULL) $(BUILD)/eco/baseline 0
+	scripts/eco_tile.sh $(FULL) $(BUILD)/eco/baseline 0 $(CORES)
 
 tile-eco: engine tile-full
-	scripts/eco_tile.sh $(FULL) $(BUILD)/eco/full 4
+	scripts/eco_tile.sh $(FULL) $(BUILD)/eco/full $(TILE_ECO_ROUNDS) $(CORES)
 
 tile-judge: tile-eco tile-baseline
 	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/full $(CORES)

@@ -1,10 +1,10 @@
 #!/bin/bash
 # Runs the ECO tool on a routed tile: ROUNDS 0 is the baseline (an empty change
 # list through the same apply, reroute and extraction).
-# usage: scripts/eco_tile.sh FLOW_RUN_DIR OUT_DIR ROUNDS
+# usage: scripts/eco_tile.sh FLOW_RUN_DIR OUT_DIR ROUNDS [THREADS]
 set -euo pipefail
-if [ $# -ne 3 ]; then
-    echo "usage: $0 FLOW_RUN_DIR OUT_DIR ROUNDS" >&2
+if [ $# -lt 3 ] || [ $# -gt 4 ]; then
+    echo "usage: $0 FLOW_RUN_DIR OUT_DIR ROUNDS [THREADS]" >&2
     exit 2
 fi
 repo=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,6 +16,7 @@ out=$(realpath "$2")
 export ECO_TILE_DB=$database
 export ECO_TILE_RUN=$out
 export ECO_TILE_ROUNDS=$(( $3 > 0 ? $3 : 1 ))
+export ECO_TILE_THREADS=${4:-4}
 export ECO_TILE_PERIOD=$(cat "$repo/tests/cases/tile/period.txt")
 export ECO_ENGINE=${ECO_ENGINE:-$repo/build/engine/eco-engine}
 [ -x "$ECO_ENGINE" ] || { echo "eco_tile: no engine at $ECO_ENGINE" >&2; exit 1; }

@@ -1,4 +1,4 @@
-# the tile's block configuration; ECO_TILE_DB, ECO_TILE_RUN, ECO_TILE_ROUNDS and ECO_TILE_PERIOD come from scripts/eco_tile.sh
+# the tile's block configuration; ECO_TILE_DB, ECO_TILE_RUN, ECO_TILE_ROUNDS, ECO_TILE_PERIOD and ECO_TILE_THREADS come from scripts/eco_tile.sh
 set lib $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tile [file normalize [file join [file dirname [info script]] ..]]
 
@@ -27,3 +27,6 @@ mode lowspeed -sdc $tile/sdc/tile.sdc -env [list TILE_MODE lowspeed TILE_CORE_PE
 
 run_dir $env(ECO_TILE_RUN)
 rounds $env(ECO_TILE_ROUNDS)
+if {[info exists env(ECO_TILE_THREADS)]} {
+    setting threads $env(ECO_TILE_THREADS)
+}
