@@ -233,14 +233,30 @@ The passes run in this order, and each takes the worst violation first.
    they recover over all endpoints per um2. When no chain covers the miss,
    the one that recovers most per um2 is taken and the endpoint is tried
    again. The new cell drives only the failing sink. Where the sink's net is
-   dont-touch (a macro input), the delay goes one stage upstream. Where no
-   pin has room, a slower Vt or a smaller size on the hold path is tried.
+   dont-touch (a macro input), the delay goes one stage upstream.
+
+   Where a setup-critical path joins the hold path (the read pointer at a
+   FIFO's output mux, for example), no pin from the join to the endpoint has
+   setup room. The miss is then fixed below the join: from the endpoint, the
+   search goes back through every cell input whose hold slack is below the
+   margin until it reaches a pin where one chain lifts that pin's own hold
+   slack to the margin. Such a pin takes a chain and is not searched further.
+   The fix is taken only when every branch ends in such a pin, within 48
+   pins and 16 chains, and the chains' area is within the area left in the
+   block and the region. A branch that reaches a register, a port or a
+   dont-touch net ends the search with no edit. The chains are then placed
+   and judged one at a time, each on the timing the ones before it left.
+   Should one of them fail, those already placed stay, since each passed
+   the acceptance rule on its own.
+
+   Where no pin has room, a slower Vt or a smaller size on the hold path is
+   tried.
    When the area that the misses need, at the delay per area of the densest
    delay cell, exceeds the area left, the smallest misses go first and only
    a chain that clears its miss is taken, so that the allowance clears as
    many endpoints as it can and no area goes on a fix that leaves the
-   endpoint failing. An endpoint that no single chain clears is then left
-   with ``area_budget``.
+   endpoint failing. An endpoint that neither a single chain nor a fix
+   below the join clears is then left with ``area_budget``.
 4. Electrical again, on the new cells and their nets.
 
 Area

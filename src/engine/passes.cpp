@@ -1670,6 +1670,151 @@ void Engine::setupPass() {
   }
 }
 
+std::vector<std::pair<const CellInfo*, size_t>> Engine::holdChains() const {
+  std::vector<std::pair<const CellInfo*, size_t>> chains;
+  std::vector<const CellInfo*> kinds = library_.delayCells();
+  size_t bufferCount = 0;
+  for (const CellInfo* buffer : library_.buffers())
+    if (bufferCount++ < 2)
+      kinds.push_back(buffer);
+  for (size_t length = 1; length <= 4; ++length)
+    for (const CellInfo* kind : kinds)
+      chains.push_back({kind, length});
+  std::stable_sort(chains.begin(), chains.end(), [](const auto& a, const auto& b) {
+    return a.first->area * double(a.second) < b.first->area * double(b.second) - 1e-9;
+  });
+  return chains;
+}
+
+// the least hold slack of a pin over every scenario
+double Engine::pinHold(int pin) const {
+  double worst = 1e30;
+  for (const Scenario& data : timer_.scenarios()) {
+    float value = data.hold[size_t(pin)];
+    if (finiteValue(value))
+      worst = std::min<double>(worst, value);
+  }
+  return worst;
+}
+
+// the smallest chain at a pin that lifts the pin's own hold slack to the margin
+bool Engine::coverHoldAt(int pin, Candidate& cover, std::string& why, bool& sawGuard) {
+  const Margins& margins = timer_.margins();
+  int net = design_.pins[size_t(pin)].net;
+  double need = margins.hold - pinHold(pin);
+  auto objective = [&] { return std::min(pinHold(pin), margins.hold); };
+  Point ideal = centre(pin);
+  for (auto& chain : holdChains()) {
+    if (outOfTime())
+      return false;
+    Candidate candidate;
+    candidate.kind = EditKind::delay;
+    candidate.net = net;
+    candidate.loads = {pin};
+    candidate.chain.assign(chain.second, chain.first);
+    std::string place;
+    if (!placeChain(candidate, ideal.x, ideal.y, place)) {
+      if (why.empty() || reasonRank(place) < reasonRank(why))
+        why = place;
+      continue;
+    }
+    if (!evaluate(candidate, objective)) {
+      if (candidate.reason == "slack_setup")
+        sawGuard = true;
+      continue;
+    }
+    if (candidate.gain >= need - 1e-3) {
+      cover = candidate;
+      return true;
+    }
+  }
+  return false;
+}
+
+// A chain at the endpoint, or anywhere above the point where a setup-critical
+// path joins the hold path (the read pointer at a FIFO's output mux), would
+// break setup, so the miss is fixed below the join instead: a chain at every
+// input that carries it, down to the pins with setup room. All chains are
+// found before any goes in, since one alone recovers nothing at the endpoint.
+bool Engine::fixHoldBelow(int endpoint, std::string& why, bool& sawGuard, bool& sawDontTouch) {
+  const Margins& margins = timer_.margins();
+  const size_t maxPins = 48, maxChains = 16;
+  auto carries = [&](int pin) {
+    int net = design_.pins[size_t(pin)].net;
+    return net >= 0 && design_.nets[size_t(net)].kind == NetKind::signal && design_.nets[size_t(net)].driver >= 0;
+  };
+  auto setupRoom = [&](int pin) {
+    double room = 1e30;
+    for (const Scenario& data : timer_.scenarios()) {
+      float setup = data.setup[size_t(pin)];
+      if (finiteValue(setup))
+        room = std::min<double>(room, setup - margins.setup);
+    }
+    return room;
+  };
+
+  // the pins that take a chain, found breadth first from the endpoint
+  std::vector<int> leaves, queue{endpoint};
+  std::set<int> seen{endpoint};
+  double area = 0;
+  for (size_t head = 0; head < queue.size(); ++head) {
+    if (queue.size() > maxPins || leaves.size() > maxChains || outOfTime())
+      return false;
+    int pin = queue[head];
+    if (margins.hold - pinHold(pin) <= 0)
+      continue;
+    if (!carries(pin))
+      return false;
+    int net = design_.pins[size_t(pin)].net;
+    if (design_.nets[size_t(net)].dontTouch) {
+      sawDontTouch = true;
+      return false;
+    }
+    Candidate cover;
+    if (pin != endpoint && setupRoom(pin) > margins.minGain && coverHoldAt(pin, cover, why, sawGuard)) {
+      leaves.push_back(pin);
+      area += cover.area;
+      continue;
+    }
+    int driver = design_.nets[size_t(net)].driver;
+    int instance = design_.pins[size_t(driver)].instance;
+    if (instance < 0 || timer_.isSequential(instance))
+      return false;
+    bool below = false;
+    for (int input : timer_.backward(driver))
+      if (pinHold(input) < margins.hold && seen.insert(input).second) {
+        queue.push_back(input);
+        below = true;
+      }
+    if (!below)
+      return false;
+  }
+  if (leaves.empty())
+    return false;
+  if (area > room_.areaLeft() || area > room_.regionAreaLeft(centre(endpoint))) {
+    if (why.empty() || reasonRank("area_budget") < reasonRank(why))
+      why = "area_budget";
+    return false;
+  }
+
+  // Each chain is placed and judged again on the timing that the chains
+  // before it left. Should one fail, those already in stay: each was judged
+  // by the acceptance rule on its own.
+  int placed = 0;
+  for (int pin : leaves) {
+    Candidate cover;
+    if (margins.hold - pinHold(pin) <= 0)
+      continue;
+    if (!coverHoldAt(pin, cover, why, sawGuard) || !commit(cover))
+      break;
+    ++placed;
+  }
+  char figures[96];
+  std::snprintf(figures, sizeof figures, " with %d of %zu chains, %.3f um2", placed, leaves.size(), area);
+  log_("hold: " + design_.pinName(endpoint) + " fixed below the join" + figures);
+  return placed > 0;
+}
+
 bool Engine::fixHoldEndpoint(int endpoint, bool wholeOnly, std::string& reason) {
   const Margins& margins = timer_.margins();
   auto objective = [&] { return std::min(worstHold(endpoint), margins.hold); };
@@ -1728,18 +1873,7 @@ bool Engine::fixHoldEndpoint(int endpoint, bool wholeOnly, std::string& reason) 
     // upstream may serve several failing endpoints at once, so the offers
     // are compared by the hold they recover over all endpoints per um2.
     // Failing any offer, the chain that gains most is taken.
-    std::vector<std::pair<const CellInfo*, size_t>> chains;
-    std::vector<const CellInfo*> kinds = library_.delayCells();
-    size_t bufferCount = 0;
-    for (const CellInfo* buffer : library_.buffers())
-      if (bufferCount++ < 2)
-        kinds.push_back(buffer);
-    for (size_t length = 1; length <= 4; ++length)
-      for (const CellInfo* kind : kinds)
-        chains.push_back({kind, length});
-    std::stable_sort(chains.begin(), chains.end(), [](const auto& a, const auto& b) {
-      return a.first->area * double(a.second) < b.first->area * double(b.second) - 1e-9;
-    });
+    std::vector<std::pair<const CellInfo*, size_t>> chains = holdChains();
     std::vector<Candidate> offers;
     Candidate best;
     bool haveBest = false;
@@ -1801,6 +1935,14 @@ bool Engine::fixHoldEndpoint(int endpoint, bool wholeOnly, std::string& reason) 
     std::stable_sort(offers.begin(), offers.end(), [](const Candidate& a, const Candidate& b) {
       return a.recovered / std::max(a.area, 1e-6) > b.recovered / std::max(b.area, 1e-6) + 1e-9;
     });
+    if (offers.empty() && fixHoldBelow(endpoint, why, sawGuard, sawDontTouch)) {
+      changed = true;
+      if (options_.decideOnly) {
+        reason = "fixable";
+        return true;
+      }
+      continue;
+    }
     // Short of area, a chain that does not clear the miss spends what
     // another endpoint could have cleared with, so only whole fixes go in.
     if (offers.empty() && haveBest && !wholeOnly)

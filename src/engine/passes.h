@@ -175,6 +175,10 @@ private:
   bool tnsTargetMet() const;
   bool fixSetupEndpoint(int endpoint, std::string& reason);
   bool fixHoldEndpoint(int endpoint, bool wholeOnly, std::string& reason);
+  std::vector<std::pair<const CellInfo*, size_t>> holdChains() const;
+  double pinHold(int pin) const;
+  bool coverHoldAt(int pin, Candidate& cover, std::string& why, bool& sawGuard);
+  bool fixHoldBelow(int endpoint, std::string& why, bool& sawGuard, bool& sawDontTouch);
   bool fixElectricalNet(int net, std::string& reason);
   std::vector<std::pair<char, int>> netViolations(int net, bool shrunk) const;
 
