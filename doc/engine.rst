@@ -239,12 +239,15 @@ The passes run in this order, and each takes the worst violation first.
    FIFO's output mux, for example), no pin from the join to the endpoint has
    setup room. The miss is then fixed below the join: from the endpoint, the
    search goes back through every cell input whose hold slack is below the
-   margin until it reaches a pin where one chain lifts that pin's own hold
-   slack to the margin. Such a pin takes a chain and is not searched further.
+   margin until it reaches a pin with setup room where one chain lifts that
+   pin's own hold slack to the margin. Such a pin takes a chain and is not
+   searched further.
    The fix is taken only when every branch ends in such a pin, within 48
    pins and 16 chains, and the chains' area is within the area left in the
    block and the region. A branch that reaches a register, a port or a
-   dont-touch net ends the search with no edit. The chains are then placed
+   dont-touch net ends the search with no edit, and the miss keeps the
+   reason of the search along the path (``setup_guard`` where setup barred
+   every chain). The chains are then placed
    and judged one at a time, each on the timing the ones before it left.
    Should one of them fail, those already placed stay, since each passed
    the acceptance rule on its own.

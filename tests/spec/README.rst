@@ -100,6 +100,11 @@ s3_near_margin             A +1 ps hold endpoint (5 ps margin) and a 99 ps slew 
                            each fixed or left with a reason.
 s4_hold_reserve            Hold needs 0.1458 of the 0.15856 um2 that the round may add. Both hold fixes are
                            made and all seven setup misses are left with ``area_budget``.
+s6_hold_below_join         A -14 ps hold miss through two branches that a setup-critical flop joins at G1 and
+                           G2, so only G1/A and G2/A have setup room. Each takes its own chain and nothing is
+                           placed from the joins to the register. In a copy where A2 launches late at the slow
+                           corner, the branch through G2/A reaches A2 with no room. No edit is made and the
+                           miss is left with ``setup_guard``.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.

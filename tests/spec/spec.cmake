@@ -22,6 +22,7 @@ set(spec_cases
   s2_slow_hold
   s3_near_margin
   s4_hold_reserve
+  s6_hold_below_join
   bad_digest
   bad_master
   bad_corner

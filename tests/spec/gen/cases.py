@@ -29,6 +29,13 @@ def set_sink_slew(c, net, sink_slew):
     nd['extra'] = sink_slew - drv
 
 
+def pin_slacks(c, label, pins):
+    for corner in ('slow', 'fast'):
+        base = c.sta(corner)[0]
+        print('  %-10s %-6s %s' % (label, corner, '  '.join(
+            '%s S%+.2f H%+.2f' % (p, base[p]['setup'], base[p]['hold']) for p in pins)))
+
+
 # r1_hold_setup_upsize
 c = Case('r1_hold_setup_upsize')
 c.cell('FFa', 'DFFHQNx1_L', 2, 40)
@@ -310,6 +317,50 @@ c.report(label='base')
 c.report(c.resized('U1', 'BUFx4_L'), 'U1 x4_L')
 c.report(c.inserted('d', 'HB1x1_R', 'k1', ['FFq1/D']), 'HB@FFq1/D')
 emit(c)
+
+# s6_hold_below_join
+for sub in ('room', 'register'):
+    c = Case('s6_hold_below_join')
+    c.cell('A1', 'DFFHQNx1_L', 4, 20)
+    c.cell('S', 'DFFHQNx1_L', 6, 20)
+    c.cell('A2', 'DFFHQNx1_L', 8, 20)
+    c.cell('G1', 'AND2x2_L', 4, 60)
+    c.cell('G2', 'AND2x2_L', 8, 60)
+    c.cell('M', 'AND2x2_L', 6, 80)
+    c.cell('C', 'DFFHQNx1_L', 6, 100)
+    c.net('na1', 'A1/QN', ['G1/A'])
+    c.net('na2', 'A2/QN', ['G2/A'])
+    c.net('ns', 'S/QN', ['G1/B', 'G2/B'])
+    c.net('ng1', 'G1/Y', ['M/A'])
+    c.net('ng2', 'G2/Y', ['M/B'])
+    c.net('nm', 'M/Y', ['C/D'])
+    c.latency['S'] = 60
+    if sub == 'register':
+        # A2 launches with S at the slow corner and with A1 at the fast one
+        c.latency['A2'] = {'slow': 60, 'fast': 0.0}
+    c.target('C/D', slow=(8, 40), fast=(150, -14))
+    c.anchor()
+    print(c.name, sub)
+    c.report(label='base')
+    pin_slacks(c, 'pins', ['G1/A', 'G1/B', 'G2/A', 'G2/B', 'M/A', 'M/B', 'C/D'])
+    one = c.inserted('d1', 'HB1x1_R', 'na1', ['G1/A'])
+    both = one.inserted('d2', 'HB1x1_R', 'na2', ['G2/A'])
+    c.report(one, 'HB@G1/A')
+    c.report(both, 'HB@G1A+G2A')
+    for corner in ('slow', 'fast'):
+        req = c.sta(corner)[1]
+        for label, other in (('HB@G1/A', one), ('both', both)):
+            r, _, _ = other.sta(corner, required=req)
+            print('  %-10s %-6s G1/A S%+.2f H%+.2f  G2/A S%+.2f H%+.2f' % (
+                label, corner, r['G1/A']['setup'], r['G1/A']['hold'], r['G2/A']['setup'], r['G2/A']['hold']))
+    for m in ('BUFx2_L', 'HB1x1_R'):
+        c.report(c.inserted('d', m, 'nm', ['C/D']), m + '@C/D')
+        c.report(c.inserted('d', m, 'ng1', ['M/A']), m + '@M/A')
+        c.report(c.inserted('d', m, 'na2', ['G2/A']), m + '@G2/A')
+    c.report(c.resized('A2', 'DFFHQNx1_R'), 'A2 R')
+    c.report(c.resized('G1', 'AND2x2_R'), 'G1 R')
+    emit(c, sub)
+
 
 # decide_only
 c = Case('decide_only', slew_limit=100)
