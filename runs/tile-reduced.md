@@ -109,3 +109,53 @@ more than one pin of their path, which the pass does not offer as one fix, so
 round's layout (CI at 38a7f2b) the worst low-speed hold slack went from -191.8
 to -130.8 ps at the slow corner and from -111.0 to -78.5 ps at the fast one,
 with 49 misses in each.
+
+## Hold fixed below the join
+
+The 49 FIFO read-data misses of the earlier rounds were left as
+`setup_guard`: delay at `read_data/D`, or anywhere on the output mux after
+the read pointer joins it, breaks the main mode's setup through the pointer,
+while a chain at one word's mux input recovers nothing at the endpoint until
+the other word's input has one too. The hold pass now searches below the
+join and takes one chain at every input that carries the miss (doc/engine.rst,
+Hold; specification case `s6_hold_below_join`).
+
+Engine of commit 9ec31a1, same start (`build/tile/reduced`, 700 ps), one
+round (`scripts/eco_tile.sh build/tile/reduced build/eco/reduced-below 1 3`),
+judged by `scripts/judge.sh signoff/tile-reduced-eco.toml
+build/eco/reduced-below 3`, beside three full-size flows.
+
+| Figure | Start | After one round |
+|---|---|---|
+| low-speed hold misses, slow / fast | 53 / 53 | 30 / 30 |
+| low-speed hold TNS, slow / fast (ps) | -6278 / -3852 | -3690.4 / -2264.5 |
+| low-speed hold WNS, slow / fast (ps) | -191.8 / -111.0 | -191.1 / -110.5 |
+| func setup WNS at SS (ps) | 17.53 | 17.50 |
+| slew, capacitance, fanout violations | 0 | 0 |
+| standard-cell area (um2) | 407.09 | 417.24 (+2.49%) |
+| edits | | 105 delay cells, 13 resized, none moved |
+
+23 read-data endpoints were cleared, each with one chain on each of its
+two word inputs (0.41 to 0.53 um2 an endpoint). The allowance then ran out:
+the 30 left, the four synchronizer inputs with the largest misses among
+them, carry `area_budget`. Across the 214 predicted slacks of the round
+record, the worst optimistic error was 1.4 ps for setup and 5.1 ps for hold
+(lowspeed, slow corner, `read_data[29]`, 45.4 predicted, 40.3 measured). The
+least measured hold slack of a cleared endpoint is +2.7 ps, so the 5 ps hold
+margin was all but used up there.
+
+```
+check equiv pass
+check frozen pass
+check placement pass
+check routing pass
+check slack fail
+lowspeed	slow	0.000	0.000	-191.099	-3690.353	0	30	0	0	0
+lowspeed	fast	0.000	0.000	-110.520	-2264.520	0	30	0	0	0
+```
+
+Every other check of the judge passes (clocks, constrained, corners,
+electrical, exceptions, parasitics, sdc). The round's reroute took 586 s on
+3 threads.
+
+![reduced tile after one round, new cells in green](pictures/tile-reduced-eco.png)
