@@ -122,7 +122,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        may go at any pin of the hold path, the HB delay cells are allowed,
        and the hold area is derived in Bars, section Hold area on the tile.
      - The reduced tile's low-speed hold bank in CI
-     - the reduced tile's bank misses by 111 ps at the fast corner, against 136 ps on the full tile after its tree (runs/tile-reduced.md); one round clears it only in part within 3%
+     - the reduced tile's bank misses by 111 ps at the fast corner, against 136 ps on the full tile after its tree; with fixes below the join, one round clears 23 of its 53 endpoints before the 3% allowance runs out (runs/tile-reduced.md, Hold fixed below the join); specification case s6_hold_below_join
    * - R10
      - Each round allowed 3% against its own export, so four rounds could
        add 12.6%. If round 1 spent it all, later rounds had nothing for the

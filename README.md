@@ -55,7 +55,7 @@ What is met, with the run and commit each figure comes from:
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, 38a7f2b |
 | CI run time | over the aim | 1683 s against about 20 minutes | `runs/ci-time.md`, 38a7f2b |
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
-| Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 49 per scenario, worst -191.8 to -130.8 ps (slow), area +0.35%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md`, CI at 38a7f2b |
+| Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1 |
 | Engine prediction against measurement | within the margin | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile | `runs/engine-accuracy.md` |
 | Full-size tile period | open | candidates at 830, 870, 890 and 910 ps in the stock flow | `runs/tile-period-search.md` |
 | Full-size start, baseline and ECO run | open | none yet | |
@@ -84,12 +84,13 @@ measured on the full-size tile.
    flow under the earlier constraints, whose main mode is the same
    (`runs/tile-period-search.md`).
 4. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
-   against its 12.2 um2 allowance. With partial fixes allowed, one round
-   spread the allowance over all 53 endpoints and cleared none (hold TNS
-   -6278 to -3652 ps at the slow corner, start kept); with only whole fixes
-   taken when area is short, it cleared 4 and left 8.7 um2 unspent, because
-   the other 49 need delay at more than one pin of their path, which the
-   hold pass does not offer as one fix (`runs/tile-reduced.md`).
+   against its 12.2 um2 allowance (10.2 um2 in round 1). Its FIFO read-data
+   misses can only be fixed below the join of the read pointer, one chain
+   on each word input; one round clears 23 of the 53 endpoints that way and
+   leaves 30 with `area_budget`, the four synchronizer inputs (-191 ps at the
+   slow corner) among them (`runs/tile-reduced.md`, engine at 9ec31a1). The
+   worst optimistic hold prediction of that round, 5.1 ps, used up the 5 ps
+   hold margin at one endpoint, which still measured +2.7 ps.
 5. Output ports carry no location in the export, so the wire to a delay cell
    placed before an output port is estimated; hold there was predicted 26 ps
    too well (109 against 83 ps), and under the earlier low-speed constraints
@@ -100,8 +101,14 @@ measured on the full-size tile.
 7. An endpoint may lose up to `min_gain` (0.5 ps) in a round to edits made for
    other violations; without it the few tenths of a ps that a larger input pin
    adds to a shared driver blocked almost every swap.
-8. `detailed_route` has no incremental mode here, so every round reroutes
-   the whole block: 435 s on the reduced tile.
+8. Every round's `detailed_route` costs about as much as the flow's own.
+   Its first three passes route only the nets without wires when the block
+   is routed, but they still visit every tile of the die, and pin access and
+   track assignment run on the whole block; the later repair passes may
+   rip up untouched nets, clock nets included (seen on gcd). Marking the
+   untouched wires FIXED kept them byte for byte but saved no time, and
+   running the passes one at a time saved about a fifth on gcd, so neither
+   was adopted. A round's reroute took 435 to 586 s on the reduced tile.
 9. The DRT-1231 recovery (destroying the named nets and routing again) is
    tested only as a replay step; the stop itself was never provoked.
 10. The full tile synthesises to 31,400 cells at TAPS 1 against the planned
