@@ -3,6 +3,8 @@ CORES ?= $(shell nproc)
 BUILD := build
 ENGINE_BUILD := $(BUILD)/engine
 TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt)
+# the reduced tile keeps the period that its records were made at
+REDUCED_PERIOD := 700
 TILE_PERIODS ?= 830 870 890 910
 TILE_ECO_ROUNDS ?= 4
 REDUCED := $(BUILD)/tile/reduced
@@ -28,13 +30,13 @@ test: test-unit test-tcl
 
 # reduced tile, as in CI
 tile-reduced:
-	scripts/flow.sh $(REDUCED) tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=reduced TILE_CORE_PERIOD=$(TILE_PERIOD)
+	scripts/flow.sh $(REDUCED) tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=reduced TILE_CORE_PERIOD=$(REDUCED_PERIOD)
 
 tile-reduced-eco: engine tile-reduced
-	scripts/eco_tile.sh $(REDUCED) $(BUILD)/eco/reduced 1 $(CORES)
+	TILE_PERIOD=$(REDUCED_PERIOD) scripts/eco_tile.sh $(REDUCED) $(BUILD)/eco/reduced 1 $(CORES)
 
 tile-reduced-judge: tile-reduced-eco
-	scripts/judge.sh signoff/tile-reduced-eco.toml $(BUILD)/eco/reduced $(CORES) round-1/eco.odb
+	TILE_PERIOD=$(REDUCED_PERIOD) scripts/judge.sh signoff/tile-reduced-eco.toml $(BUILD)/eco/reduced $(CORES) round-1/eco.odb
 
 faults: engine tile-reduced-eco
 	scripts/faults.py run --export $(BUILD)/eco/reduced/round-1/export --tile-run $(REDUCED) --cores $(CORES)

@@ -17,7 +17,8 @@ export ECO_TILE_DB=$database
 export ECO_TILE_RUN=$out
 export ECO_TILE_ROUNDS=$(( $3 > 0 ? $3 : 1 ))
 export ECO_TILE_THREADS=${4:-4}
-export ECO_TILE_PERIOD=$(cat "$repo/tests/cases/tile/period.txt")
+# the full tile's period unless the caller names another (the reduced tile's)
+export ECO_TILE_PERIOD=${TILE_PERIOD:-$(cat "$repo/tests/cases/tile/period.txt")}
 export ECO_ENGINE=${ECO_ENGINE:-$repo/build/engine/eco-engine}
 [ -x "$ECO_ENGINE" ] || { echo "eco_tile: no engine at $ECO_ENGINE" >&2; exit 1; }
 option=""

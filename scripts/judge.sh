@@ -15,7 +15,7 @@ cores=$3
 layout=$run/${4:-final.odb}
 [ -f "$layout" ] || { echo "judge: no layout $layout" >&2; exit 1; }
 out=$run/signoff
-period=$(cat tests/cases/tile/period.txt)
+period=${TILE_PERIOD:-$(cat tests/cases/tile/period.txt)}
 
 # checks that must pass on an ECO result; timing and electrical are read as figures
 required="placement routing equiv frozen"
