@@ -3,6 +3,7 @@
 # bear on an ECO, then the per-scenario report on sign-off's own extraction.
 # LAYOUT, relative to the run folder, is the kept layout unless named: CI judges
 # its round's own edits, which the run need not keep.
+# TILE_FLOW names a start other than the configuration's.
 # usage: scripts/judge.sh SIGNOFF_CONFIG ECO_RUN_DIR CORES [LAYOUT]
 set -euo pipefail
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
@@ -19,7 +20,7 @@ period=${TILE_PERIOD:-$(cat tests/cases/tile/period.txt)}
 
 # checks that must pass on an ECO result; timing and electrical are read as figures
 required="placement routing equiv frozen"
-signoff run "$config" -D eco="$run" -D layout="$layout" -D period="$period" --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
+signoff run "$config" -D eco="$run" -D layout="$layout" -D period="$period" ${TILE_FLOW:+-D flow="$TILE_FLOW"} --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
 [ -f "$out/report.json" ] || { tail -5 "$run/signoff.log"; echo "judge: sign-off wrote no report" >&2; exit 1; }
 
 status=0
