@@ -103,3 +103,29 @@ sign-off's extraction of the routed block, which the closing notes put 20 to
 45 ps better than global route on ASAP7, so 870 ps is the likely pick and
 910 ps is likely too easy; neither is decided until `make tile-periods` has
 timed the routed blocks. Each folder resumes from its last finished stage.
+
+## Routed and timed by sign-off
+
+The candidate folders resumed from their last finished stage in a later
+sitting (`scripts/flow.sh`, 7 cores for 870 ps, 5 for 890 ps, 3 for 910 ps).
+870 ps finished detailed routing with no DRC violation (8,563 after the first
+pass, 0 at the end, 2,549 s for the route stage) and was timed by sign-off
+(`signoff run signoff/tile.toml --only slack -D run=build/tile/periods/p870
+-D period=870`):
+
+| Period (ps) | Setup WNS func, SS (ps) | WNS / period | Setup TNS func, SS (ps) | Endpoints |
+|---|---|---|---|---|
+| 870 | -91.4 | 10.5% | -8608.4 | 254 of 2,940 |
+
+```
+fail setup/func/SS: -0.09139 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[1][47]$_DFF_P_/D; 254 of 2940 endpoints miss, by 8.608 ns in all
+fail hold/lowspeed/FF: -0.13598 ns (at least 0), request_fifo.write_gray[0]$_DFFE_PN0P_/QN to request_fifo.write_gray_meta[0]$_DFF_PN0_/D; 56 of 2940 endpoints miss, by 4.344 ns in all
+```
+
+Sign-off's extraction read only 5.6 ps better than global route (-97.0 ps),
+not the 20 to 45 ps of the closing notes, so 870 ps lies 4 ps outside the
+window. 910 ps was stopped in its detailed route: at -12.3 ps after the
+repair at global route it cannot come near the 5% (45 ps) that the window
+needs. 890 ps, between the two, is the candidate left in the window; it was
+still in the repair after the tree (-49 ps at iteration 1,700) when 870 ps
+was timed.
