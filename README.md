@@ -50,10 +50,10 @@ What is met, with the run and commit each figure comes from:
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11 and S1 to S5 | 7840c46 and later |
-| Engine unit and specification tests | pass | 31 of 31 ctest tests | CI on a clean clone, 38a7f2b |
-| Tcl layer tests (apply, bad lists, port loads, replay, loop, scenario report) | pass | 10 of 10 scripts of `tests/tcl` | CI on a clean clone, 38a7f2b |
-| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, 38a7f2b |
-| CI run time | over the aim | 1683 s against about 20 minutes | `runs/ci-time.md`, 38a7f2b |
+| Engine unit and specification tests | pass | 32 of 32 ctest tests | CI on a clean clone, 440c08a |
+| Tcl layer tests (apply, bad lists, port loads, replay, loop, scenario report) | pass | 10 of 10 scripts of `tests/tcl` | CI on a clean clone, 440c08a |
+| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, 440c08a |
+| CI run time | over the aim | 1501 s against about 20 minutes, on a loaded machine | `runs/ci-time.md`, 440c08a |
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1 |
 | Engine prediction against measurement | within the margin | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile | `runs/engine-accuracy.md` |

@@ -51,3 +51,28 @@ check slack fail
 4 passed, 0 failed
 ci: 1683 s
 ```
+
+## Third run, with routing threads from the job's core count
+
+A clean clone of commit 440c08a passed `.ci/run` in 1501 s (25 minutes),
+beside the full tile's first ECO round (7 threads), its baseline (3 threads)
+and the 890 ps candidate's flow. The round's reroute now takes the job's core
+count (15) instead of the kit's 4 threads: 235 s, against 404 s at 38a7f2b.
+The flow took 965 s (synth 46, floorplan 109, place 192, cts 45, route 493,
+finish 79), its detailed route alone 357 s. With the hold pass fixing below
+the join, the round cleared 23 of the 53 low-speed misses, as in
+`runs/tile-reduced.md`.
+
+```
+100% tests passed, 0 tests failed out of 32
+10 passed, 0 failed
+check equiv pass
+check frozen pass
+check slack fail
+fault F002 caught by engine
+fault F007 caught by sdc
+fault F008 caught by engine
+fault F009 caught by engine
+4 passed, 0 failed
+ci: 1501 s
+```
