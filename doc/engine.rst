@@ -95,17 +95,14 @@ early change is the least change over the inputs. The change is carried
 through combinational arcs and stops at register and macro pins:
 
 * A later late arrival (d > 0) at pin p sets the setup slack of each pin q
-  in the fan-out and fan-in cones of p to min(S(q), max(S(p), S(q)) - d').
+  in the fan-out and fan-in cones of p to min(S(q), max(S(p), S(q)) - d).
   The fan-in cone is included because the worst path through a pin upstream
-  may run through p, and there d' is d. A pin whose slack is better than
-  that of p loses d' from its own slack, not from that of p, since a path
-  through p with more slack than S(q) cannot become the worst of q by less.
-  In the fan-out cone each cell between p and q passes on only the part of
-  the delay that makes the path from p later than the cell's latest input,
-  and d' is what is left at q. The arrivals are the exported ones, with the
-  later arrivals that the round's edits gave the path and the earlier ones
-  that they gave the cell's output taken in, so a stale arrival can only
-  make d' larger.
+  may run through p. A path through both p and q had at least the larger
+  of their two slacks, and it loses all of d. The delay is not reduced by
+  how much earlier the path from p arrives at the cells on the way than
+  their latest inputs, since S(p) already counts that, and arrivals
+  launched by different clocks do not compare (a FIFO's write-side data
+  against its read pointer).
 * An earlier late arrival (d < 0) at p raises the setup slack of a pin q in
   the fan-out cone only where the latest arrival at each cell between p and
   q comes through the path from p. At each such cell the gain is limited to

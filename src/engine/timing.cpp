@@ -188,7 +188,6 @@ Timer::Timer(Design& design, const CellLibrary& library, std::vector<Scenario>& 
   stamp_.assign(design_.pins.size(), 0);
   floor_.assign(design_.pins.size(), 1e30f);
   room_.assign(design_.pins.size(), 1e30f);
-  arrivalLoss_.assign(scenarios_.size(), std::vector<float>(design_.pins.size(), 0));
   gapSpent_.assign(scenarios_.size(), std::vector<float>(design_.pins.size(), 0));
   gapCache_.assign(scenarios_.size(), std::vector<GapEntry>(design_.pins.size()));
   allowance_.assign(scenarios_.size() * 2, std::vector<float>(design_.pins.size(), float(margins_.minGain)));
@@ -305,8 +304,6 @@ void Timer::growPins() {
     spent.resize(count, 0);
   for (auto& ports : portCap_)
     ports.resize(count, 0);
-  for (auto& loss : arrivalLoss_)
-    loss.resize(count, 0);
   for (auto& cache : gapCache_)
     cache.resize(count);
   ++gapEpoch_;
@@ -757,20 +754,6 @@ double Timer::arrivalGap(int scenario, int input, int output) const {
   return std::max(0.0, entry.first - entry.second - spent);
 }
 
-double Timer::arrivalDeficit(int scenario, int input, int output) const {
-  const GapEntry& entry = gapEntry(scenario, output);
-  if (entry.latest == input || entry.first <= -1e29)
-    return 0;
-  double via = arrivalVia(scenario, input, output);
-  if (via <= -1e29)
-    return 0;
-  // Later arrivals on this input and earlier ones at the output, from the
-  // edits of the round, both narrow the deficit.
-  via += arrivalLoss_[size_t(scenario)][size_t(input)];
-  double latest = entry.first - gapSpent_[size_t(scenario)][size_t(output)];
-  return std::max(0.0, latest - via);
-}
-
 bool Timer::traverse(int scenario, int start, bool hold, double reference, double delta, bool improve,
                      std::vector<JournalEntry>& journal, bool trial) {
   Scenario& data = scenarios_[size_t(scenario)];
@@ -778,9 +761,6 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
   EditState& state = edit_[size_t(scenario) * 2 + (hold ? 1 : 0)];
   bool violated = false;
   bool backward = false;
-  // later arrivals of this change, booked once the cone is done so that
-  // they narrow the deficits of later edits only
-  std::vector<std::pair<int, float>> later;
 
   // A gain reaches a pin only as far as its other paths allow. floor_ bounds
   // the slack of the paths that join the cone through side pins, and room_
@@ -819,19 +799,13 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
       if (!trial && design_.pins[size_t(pin)].drives && room_[size_t(pin)] < 1e29f)
         gapSpent_[size_t(scenario)][size_t(pin)] += float(credit);
     } else {
-      // A later arrival reaches the fan-out cone only as far as it stays the
-      // latest at each cell (setup, see arrivalDeficit).
-      double loss = delta;
-      if (!hold && !backward) {
-        loss = std::min<double>(delta, room_[size_t(pin)]);
-        if (loss <= 0)
-          return false;
-        if (!trial)
-          later.push_back({pin, float(loss)});
-      }
       // Paths through this pin and the start pin had at least the larger of
-      // their two slacks, so that, less the delay, bounds the new slack.
-      float bound = float(std::max<double>(reference, before) - loss);
+      // their two slacks, so that, less the whole delay, bounds the new
+      // slack. The delay is not cut by the arrival deficits of the cells on
+      // the way: the start pin's slack already counts them, and arrivals
+      // launched by different clocks do not compare (a FIFO's write-side
+      // data against its read pointer).
+      float bound = float(std::max<double>(reference, before) - delta);
       if (bound >= before || (state.stamp[size_t(pin)] == editEpoch_ && bound >= state.bound[size_t(pin)]))
         return true;
       touch(pin);
@@ -860,7 +834,7 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
   queue_.push_back(start);
   stamp_[size_t(start)] = epoch_;
   floor_[size_t(start)] = 1e30f;
-  room_[size_t(start)] = improve ? 1e30f : float(delta);
+  room_[size_t(start)] = 1e30f;
   for (size_t head = 0; head < queue_.size(); ++head) {
     int pin = queue_[head];
     if (!update(pin)) {
@@ -884,11 +858,8 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
             visit(next, floor_[size_t(pin)], room_[size_t(pin)]);
     } else {
       for (int next : forward_[size_t(pin)]) {
-        if (!improve && hold) {
+        if (!improve) {
           visit(next, 1e30f, 1e30f);
-        } else if (!improve) {
-          double left = stamp_[size_t(next)] == epoch_ ? 0 : room_[size_t(pin)] - arrivalDeficit(scenario, pin, next);
-          visit(next, 1e30f, float(std::max(0.0, left)));
         } else if (hold) {
           visit(next, sideFloor(pin, backward_[size_t(next)], pin, -1), 1e30f);
         } else {
@@ -900,8 +871,6 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
   }
   if (trial)
     return true;
-  for (auto& item : later)
-    arrivalLoss_[size_t(scenario)][size_t(item.first)] += item.second;
 
   // fan-in cone
   backward = true;

@@ -160,8 +160,6 @@ public:
   // much earlier it can get before another input sets the output's arrival
   double arrivalVia(int scenario, int input, int output) const;
   double arrivalGap(int scenario, int input, int output) const;
-  // how much later the arrival through input must get before it sets the output's
-  double arrivalDeficit(int scenario, int input, int output) const;
 
   // timing graph
   const std::vector<int>& forward(int pin) const { return forward_[size_t(pin)]; }
@@ -231,7 +229,6 @@ private:
     double first = -1e30, second = -1e30;
   };
   mutable std::vector<std::vector<GapEntry>> gapCache_;
-  std::vector<std::vector<float>> arrivalLoss_;   // per scenario, late arrival added by the round's edits
   const GapEntry& gapEntry(int scenario, int output) const;
   unsigned gapEpoch_ = 1;
   std::vector<EditState> edit_;    // per scenario, setup then hold

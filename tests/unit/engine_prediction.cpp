@@ -202,27 +202,57 @@ int main() {
     check(near(fixture.timer->setupOf(0, fixture.pin("/out1")), -20), "a spent gap gives nothing the second time");
   }
 
-  // a later arrival on the early side input reaches the output only past the 10 ps deficit
+  // a later arrival on the early side input is not cut by its 10 ps lead
   {
     Fixture fixture;
     for (int s = 0; s < 2; ++s) {
       fixture.set(s, {"/in1", "u1/A"}, 20, 0, 80);
       fixture.set(s, {"u1/Y", "g/A"}, 20, 0, 90);
-      fixture.set(s, {"/in2", "u2/A"}, 20, 10, 70);
-      fixture.set(s, {"u2/Y", "g/B"}, 20, 10, 80);
+      fixture.set(s, {"/in2", "u2/A"}, 30, 10, 70);
+      fixture.set(s, {"u2/Y", "g/B"}, 30, 10, 80);
       fixture.set(s, {"g/Y", "/out1"}, 20, 0, 100);
     }
     fixture.timer = std::make_unique<Timer>(fixture.design, fixture.cells, fixture.scenarios, fixture.corners, Margins());
-    check(near(fixture.timer->arrivalDeficit(0, fixture.pin("g/B"), fixture.pin("g/Y")), 10), "deficit of the early input");
     std::vector<JournalEntry> journal;
     fixture.timer->beginEdit();
     fixture.timer->lateChange(0, fixture.pin("u2/Y"), 15, journal);
-    check(near(fixture.timer->setupOf(0, fixture.pin("u2/Y")), 5), "the edited pin loses all of it");
-    check(near(fixture.timer->setupOf(0, fixture.pin("/out1")), 15), "the endpoint loses what passes the deficit");
+    check(near(fixture.timer->setupOf(0, fixture.pin("u2/Y")), 15), "the edited pin loses all of it");
+    check(near(fixture.timer->setupOf(0, fixture.pin("u2/A")), 15), "the fan-in cone loses all of it");
+    check(near(fixture.timer->setupOf(0, fixture.pin("/out1")), 15), "the endpoint drops to the edited path's 30 less 15");
+    check(near(fixture.timer->setupOf(0, fixture.pin("u1/Y")), 20), "the other input is untouched");
     fixture.timer->undo(journal);
     fixture.timer->beginEdit();
     fixture.timer->lateChange(0, fixture.pin("u1/Y"), 15, journal);
     check(near(fixture.timer->setupOf(0, fixture.pin("/out1")), 5), "a loss on the latest input passes in full");
+  }
+
+  // a large delay on a path with far more slack than the endpoint
+  // The second pointer arrival stands for a read pointer launched by another
+  // clock than the write data, so the two arrivals do not compare.
+  for (float pointer : {190.0f, 890.0f}) {
+    Fixture fixture;
+    for (int s = 0; s < 2; ++s) {
+      fixture.set(s, {"/in1", "u1/A"}, 105, 0, pointer - 10);
+      fixture.set(s, {"u1/Y", "g/A"}, 105, 0, pointer);
+      fixture.set(s, {"/in2", "u2/A"}, 269, 10, 16);
+      fixture.set(s, {"u2/Y", "g/B"}, 269, 10, 26);
+      fixture.set(s, {"g/Y", "/out1"}, 105, 0, pointer + 10);
+    }
+    fixture.timer = std::make_unique<Timer>(fixture.design, fixture.cells, fixture.scenarios, fixture.corners, Margins());
+    bool otherClock = pointer > 500;
+    std::vector<JournalEntry> journal;
+    fixture.timer->beginEdit();
+    fixture.timer->lateChange(0, fixture.pin("u2/Y"), 332, journal);
+    check(near(fixture.timer->setupOf(0, fixture.pin("/out1")), -63),
+          otherClock ? "other clock: endpoint goes to 269 less 332" : "endpoint goes to 269 less 332");
+    check(fixture.timer->checkSlacks(journal) == "setup",
+          otherClock ? "other clock: the loss is refused" : "the loss is refused");
+    fixture.timer->undo(journal);
+    fixture.timer->beginEdit();
+    check(!fixture.timer->lateChange(0, fixture.pin("u2/Y"), 332, journal, true),
+          otherClock ? "other clock: trial reports the refusal" : "trial reports the refusal");
+    fixture.timer->undo(journal);
+    check(near(fixture.timer->setupOf(0, fixture.pin("/out1")), 105), otherClock ? "other clock: trial undone" : "trial undone");
   }
 
   // conditional arcs: late takes the worst arc, early the best
