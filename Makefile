@@ -64,6 +64,7 @@ tile-eco: engine tile-full
 	scripts/eco_tile.sh $(FULL) $(BUILD)/eco/full $(TILE_ECO_ROUNDS) $(CORES)
 
 tile-judge: tile-eco tile-baseline
+	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/baseline $(CORES) baseline/eco.odb
 	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/full $(CORES)
 
 # every result from committed files

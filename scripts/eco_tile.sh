@@ -32,4 +32,8 @@ TCL
 cd "$out"
 openroad -no_init -exit "$out/eco_run.tcl" > "$out/eco_run.log" 2>&1 ||
     { tail -20 "$out/eco_run.log"; echo "eco_tile: the run failed, see $out/eco_run.log" >&2; exit 1; }
-grep -q "^kept " "$out/run.txt" || { echo "eco_tile: the run wrote no summary" >&2; exit 1; }
+if [ "$3" -eq 0 ]; then
+    grep -q "^end$" "$out/baseline/round.txt" || { echo "eco_tile: the baseline wrote no round record" >&2; exit 1; }
+else
+    grep -q "^kept " "$out/run.txt" || { echo "eco_tile: the run wrote no summary" >&2; exit 1; }
+fi
