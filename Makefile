@@ -11,7 +11,7 @@ REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
 
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge \
-        tile-periods tile-full tile-baseline tile-eco tile-judge results clean
+        tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results clean
 
 all: engine
 
@@ -57,6 +57,8 @@ tile-full:
 	scripts/flow.sh $(FULL) tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
 	scripts/manifest.sh check tests/cases/tile/manifest.txt $(FULL)
 
+tile-start: tile-full
+	scripts/start_figures.sh $(FULL) $(TILE_PERIOD) $(BUILD)/tile/start $(CORES)
 tile-baseline: engine tile-full
 	scripts/eco_tile.sh $(FULL) $(BUILD)/eco/baseline 0 $(CORES)
 
@@ -68,7 +70,7 @@ tile-judge: tile-eco tile-baseline
 	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/full $(CORES)
 
 # every result from committed files
-results: tile-reduced-judge tile-periods tile-judge
+results: tile-reduced-judge tile-periods tile-start tile-judge
 
 clean:
 	rm -rf $(BUILD)/*

@@ -38,8 +38,9 @@ the content of the files they name change (`scripts/flow.sh`).
 
     make tile-periods    # candidate core periods side by side, timed by sign-off
     make tile-full       # the frozen start at the recorded period
+    make tile-start      # its figures: sign-off timing and placement, per-scenario report, area, Vt mix
     make tile-baseline   # the start through apply, reroute and extraction with no edit
-    make tile-eco        # the full loop
+    make tile-eco        # the full loop (TILE_ECO_ROUNDS, default 4)
     make tile-judge      # sign-off's checks and the per-scenario report
     make results         # all of the above from committed files
 
