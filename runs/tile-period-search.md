@@ -126,6 +126,24 @@ Sign-off's extraction read only 5.6 ps better than global route (-97.0 ps),
 not the 20 to 45 ps of the closing notes, so 870 ps lies 4 ps outside the
 window. 910 ps was stopped in its detailed route: at -12.3 ps after the
 repair at global route it cannot come near the 5% (45 ps) that the window
-needs. 890 ps, between the two, is the candidate left in the window; it was
-still in the repair after the tree (-49 ps at iteration 1,700) when 870 ps
-was timed.
+needs.
+
+890 ps then finished (repair after the tree 3,714 s, route stage 5,825 s,
+detailed route clean) and was timed the same way:
+
+| Period (ps) | WNS at global route (ps) | Setup WNS func, SS (ps) | WNS / period | Setup TNS func, SS (ps) | Endpoints |
+|---|---|---|---|---|---|
+| 870 | -97.0 | -91.4 | 10.5% | -8608.4 | 254 of 2,940 |
+| 890 | -54.1 | -40.4 | 4.5% | -1795 | 116 of 2,940 |
+
+```
+fail setup/func/SS: -0.040447 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[0][79]$_DFF_P_/D; 116 of 2940 endpoints miss, by 1.795 ns in all
+```
+
+Here sign-off read 13.7 ps better than global route, so the two routed
+candidates straddle the window, 4 ps outside it on either side. Neither is
+frozen. 880 ps, half way between, was started from synthesis
+(`build/tile/periods/p880`, 6 cores); from the two neighbours its WNS should
+come out near 7% of the period, and its folder resumes from its last
+finished stage. The tool was run end to end on both routed candidates in the
+meantime (`runs/tile-full-870.md`, `runs/tile-full-890.md`).
