@@ -145,12 +145,20 @@ foreach {check delay} {setup max hold min} {
       bad_line report_checks $line
     }
     if {$slack < 0} {
-      dict set endpoints $name 1
+      dict set endpoints $name [expr {$slack * $scale}]
     }
   }
   set figure(${check}_count) [dict size $endpoints]
+  # OpenSTA's own count treats a slack within its float tolerance of zero as
+  # met, so endpoints a thousandth of a ps short may be missing from it only
+  set near 0
+  dict for {name slack} $endpoints {
+    if {$slack > -0.001} {
+      incr near
+    }
+  }
   set expected [sta::endpoint_violation_count $delay]
-  if {$figure(${check}_count) != $expected} {
+  if {$expected > $figure(${check}_count) || $expected < $figure(${check}_count) - $near} {
     scenario_fail "report_checks lists $figure(${check}_count) $check violations, OpenSTA counts $expected"
   }
 }
