@@ -57,27 +57,36 @@ What is met, with the run and commit each figure comes from:
 | CI run time | over the aim | 1501 s against about 20 minutes, on a loaded machine | `runs/ci-time.md`, 440c08a |
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1 |
-| Engine prediction against measurement | within the margin | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile | `runs/engine-accuracy.md` |
-| Full-size tile period | open | candidates at 830, 870, 890 and 910 ps in the stock flow | `runs/tile-period-search.md` |
-| Full-size start, baseline and ECO run | open | none yet | |
+| Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; 12.4 ps setup, 10.3 ps hold on the full tile at 870 ps | `runs/engine-accuracy.md`; `runs/tile-full-870.md`, a81b31e |
+| Full-size tile period | open | routed candidates straddle the 5 to 10% window: 870 ps at 10.5%, 890 ps at 4.5%; 880 ps in the flow | `runs/tile-period-search.md`, 450e4c8 |
+| Full-size start | not frozen | start figures of the 870 ps candidate: setup WNS -91.4 ps, TNS -8608 ps; 56 low-speed hold misses (-253.8 ps slow, -136.0 ps fast); 36,528 cells, 4,424.7 um2 | `runs/tile-full-870.md` |
+| Full-size ECO run, 870 ps candidate | runs end to end, one bar missed | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -91.4 to -90.0 ps, area +1.25%, decision pass 3 min 43 s, equiv, frozen, placement and routing pass; setup TNS -8608 to -5798 ps (-32.7%, half not reached) | `runs/tile-full-870.md`, engine a81b31e |
 
 The bars of the requirements (slew, capacitance and hold cleared in every
 mode and corner, setup TNS halved with WNS no worse, area at most +3%, other
-counts no worse than the baseline, decision pass under 15 minutes) are not yet
-measured on the full-size tile.
+counts no worse than the baseline, decision pass under 15 minutes) were
+measured on the 870 ps candidate, which is not the frozen start; all but the
+setup TNS bar were met there.
 
 ## Known issues
 
-1. The full-size tile's core period is not settled. The stock repair after
-   the clock tree works through every violating endpoint at about three
-   seconds an iteration, so that step took 65, 99 and 112 minutes at 910,
-   870 and 830 ps. No start database is frozen, and no full-size
-   figure exists (`runs/tile-period-search.md`). Until it is settled,
-   `tests/cases/tile/period.txt`, the sign-off limits (0.8 ns) and
-   `design.json` (0.7 ns) carry the reduced tile's 700 ps.
-2. The full-size baseline and ECO run have not been made, so every bar of the
-   requirements is unmeasured on the tile, the decision pass time included
-   (15 to 30 s on synthetic exports of 45,000 cells, `runs/engine-accuracy.md`).
+1. The full-size tile's core period is not settled. Sign-off read the
+   routed 870 ps candidate at -91.4 ps (10.5%) and the 890 ps candidate at
+   -40.4 ps (4.5%), 4 ps outside the 5 to 10% window on either side, because
+   sign-off's extraction came out 5.6 and 13.7 ps better than global route.
+   880 ps is in the stock flow and resumes from its last finished stage
+   (`runs/tile-period-search.md`). No start database is frozen, so there is
+   no manifest, and `tests/cases/tile/period.txt`, the sign-off limits
+   (0.8 ns, which fails sign-off's `sdc` check at the candidates) and
+   `design.json` (0.7 ns) still carry the reduced tile's values.
+2. The full-size baseline and ECO runs were made on the 870 and 890 ps
+   candidates, not on a frozen start. At 870 ps every bar was met but setup
+   TNS, which fell by 32.7% against the half asked for
+   (`runs/tile-full-870.md`): the misses are multiplier products behind SRAM
+   word registers that fan out across the core, and an edit that helps one
+   failing bit and slows a stage that another failing bit shares is refused
+   by the acceptance rule. Register duplication or logic restructuring, which
+   the tool does not make, would be needed.
 3. In the low-speed mode the constraints now name the core's branch of bclk
    (`core_bclk`), and sign-off's `clocks` check passes on the reduced tile;
    before that, bclk's mean arrival took in the core's late tree, and the
@@ -96,9 +105,12 @@ measured on the full-size tile.
    placed before an output port is estimated; hold there was predicted 26 ps
    too well (109 against 83 ps), and under the earlier low-speed constraints
    5 to 18 output ports were left 5 to 16 ps short.
-6. Setup repair was measured only on gcd and on a reduced tile with its clock
-   tightened to 630 ps (TNS -1548 to -540 ps, WNS -52.8 to -51.6 ps); the
-   reduced tile at its own period has no setup miss.
+6. The engine's predictions on the full tile erred by up to 12.4 ps
+   (setup) and 10.3 ps (hold) on the optimistic side, against margins of
+   5 ps, and 17 of the 558 setup endpoints touched in the first round at
+   870 ps measured below the smaller of their start slack and zero, by at
+   most 6 ps (`runs/tile-full-870.md`). No hold miss and no WNS loss came of
+   it there.
 7. An endpoint may lose up to `min_gain` (0.5 ps) in a round to edits made for
    other violations; without it the few tenths of a ps that a larger input pin
    adds to a shared driver blocked almost every swap.
@@ -112,8 +124,12 @@ measured on the full-size tile.
    was adopted. A round's reroute took 435 to 586 s on the reduced tile.
 9. The DRT-1231 recovery (destroying the named nets and routing again) is
    tested only as a replay step; the stop itself was never provoked.
-10. The full tile synthesises to 31,400 cells at TAPS 1 against the planned
-    45,000 (52,100 at TAPS 2); the placed count is not known yet.
+10. The full tile has 36,528 placed cells as sign-off counts them (31,400
+    after synthesis at TAPS 1, 12 SRAMs) against the planned 45,000, and
+    sign-off reads its utilization as 59.8% against the planned 65%. Both
+    follow from the floorplan that every candidate shares
+    (CORE_UTILIZATION 55, TAPS 1), so changing them means taking every
+    candidate through the flow again.
 11. CI runs for longer than its 20-minute aim, mostly in detailed routing
     (`runs/ci-time.md`).
 12. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
@@ -127,3 +143,10 @@ measured on the full-size tile.
 15. Candidate periods were run with 3 cores each beside other work, so the
     stage times in `runs/tile-period-search.md` are not those of a free
     machine.
+16. The stock clock tree leaves one FIFO storage clock pin at 127 ps of slew
+    at the typical corner at every full-size candidate, against sign-off's
+    60 ps for ASAP7, so sign-off's `clocks` check fails at the start and
+    after the ECO alike. The tree is dont-touch for the tool.
+17. The per-scenario report accepts OpenSTA's own violation count being
+    lower than the listed endpoints only by endpoints within 0.001 ps of
+    zero, which OpenSTA treats as met and sign-off counts.
