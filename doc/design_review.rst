@@ -86,7 +86,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        keeps the best round, and "rerouted" is no reason.
      - Full-size run record in runs/ (predicted against measured slack per
        round, final reasons)
-     - open: no full-size run yet; the reduced tile's round record (runs/tile-reduced.md) has predicted against measured slack and the decision pass on the kept round
+     - two rounds on the 870 ps candidate (runs/tile-full-870.md): predicted against measured slack per round, reroute noise 1.96 and 2.44 ps setup, reasons from the decision pass on the kept round; open: no run on a frozen start yet
    * - R7
      - Locations were checked against the unchanged database, so a buffer on
        sites freed by a listed move was refused and two new cells on the
@@ -111,7 +111,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        across sessions, the baseline runs beside round 1, and each RC corner
        is extracted once.
      - Recorded period run in runs/, and a release run
-     - open: the period is not settled yet (runs/tile-period-search.md)
+     - open: the routed 870 and 890 ps candidates straddle the window (10.5% and 4.5%, sign-off read 5.6 and 13.7 ps better than global route); 880 ps is in the flow (runs/tile-period-search.md)
    * - R9
      - A 64-bit bus-to-core register misses hold by about 150 ps at the fast
        corner in the low-speed mode. Nine BUFx2 an endpoint make 42 um2,
