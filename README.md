@@ -143,10 +143,11 @@ setup TNS bar were met there.
 15. Candidate periods were run with 3 cores each beside other work, so the
     stage times in `runs/tile-period-search.md` are not those of a free
     machine.
-16. The stock clock tree leaves one FIFO storage clock pin at 127 ps of slew
-    at the typical corner at every full-size candidate, against sign-off's
-    60 ps for ASAP7, so sign-off's `clocks` check fails at the start and
-    after the ECO alike. The tree is dont-touch for the tool.
+16. At the 870 ps candidate the stock clock tree leaves one FIFO storage
+    clock pin at 127 ps of slew at the typical corner, against sign-off's
+    60 ps for ASAP7, so sign-off's `clocks` check fails there at the start
+    and after the ECO alike; the tree is dont-touch for the tool. The 890 ps
+    candidate passes `clocks`.
 17. The per-scenario report accepts OpenSTA's own violation count being
     lower than the listed endpoints only by endpoints within 0.001 ps of
     zero, which OpenSTA treats as met and sign-off counts.
