@@ -76,3 +76,23 @@ fault F009 caught by engine
 4 passed, 0 failed
 ci: 1501 s
 ```
+
+## Fourth run, after the setup prediction fix
+
+A clean clone of commit 6b0a025 passed `.ci/run` in 1519 s, beside the
+890 ps candidate's ECO run (6 threads) and baseline (2 threads), the 880 ps
+candidate's flow (6 cores) and a sign-off run, with a load average of 16 on
+15 cores. Flow 881 s (synth 45, floorplan 115, place 179, cts 38, route
+422, finish 82), round route 281 s. The round's figures equal those of the
+third run (30 low-speed misses left of 53, +2.49% area), so the corrected
+setup bound changed no edit on the reduced tile.
+
+```
+100% tests passed, 0 tests failed out of 32
+10 passed, 0 failed
+check equiv pass
+check frozen pass
+check slack fail
+4 passed, 0 failed
+ci: 1519 s
+```
