@@ -61,12 +61,14 @@ What is met, with the run and commit each figure comes from:
 | Full-size tile period | open | routed candidates straddle the 5 to 10% window: 870 ps at 10.5%, 890 ps at 4.5%; 880 ps in the flow | `runs/tile-period-search.md`, 450e4c8 |
 | Full-size start | not frozen | start figures of the 870 ps candidate: setup WNS -91.4 ps, TNS -8608 ps; 56 low-speed hold misses (-253.8 ps slow, -136.0 ps fast); 36,528 cells, 4,424.7 um2 | `runs/tile-full-870.md` |
 | Full-size ECO run, 870 ps candidate | runs end to end, one bar missed | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -91.4 to -90.0 ps, area +1.25%, decision pass 3 min 43 s, equiv, frozen, placement and routing pass; setup TNS -8608 to -5798 ps (-32.7%, half not reached) | `runs/tile-full-870.md`, engine a81b31e |
+| Full-size ECO run, 890 ps candidate | runs end to end, one bar missed | setup TNS -1795 to -569 ps (-68.3%), WNS -40.4 to -35.8 ps, slew misses 42 to 0, area +1.63%, decision pass 3 min 45 s, equiv, frozen, placement, routing, electrical and clocks pass; low-speed hold misses 56 to 7 (-117.7 ps slow, -68.3 ps fast), left for want of room at the request FIFO | `runs/tile-full-890.md`, engine a81b31e |
 
 The bars of the requirements (slew, capacitance and hold cleared in every
 mode and corner, setup TNS halved with WNS no worse, area at most +3%, other
 counts no worse than the baseline, decision pass under 15 minutes) were
-measured on the 870 ps candidate, which is not the frozen start; all but the
-setup TNS bar were met there.
+measured on the 870 and 890 ps candidates, neither of which is the frozen
+start. At 870 ps all bars were met but setup TNS (-32.7%); at 890 ps all but
+hold (7 of 56 low-speed misses left).
 
 ## Known issues
 
@@ -80,13 +82,17 @@ setup TNS bar were met there.
    (0.8 ns, which fails sign-off's `sdc` check at the candidates) and
    `design.json` (0.7 ns) still carry the reduced tile's values.
 2. The full-size baseline and ECO runs were made on the 870 and 890 ps
-   candidates, not on a frozen start. At 870 ps every bar was met but setup
-   TNS, which fell by 32.7% against the half asked for
+   candidates, not on a frozen start, and each misses one bar. At 870 ps
+   setup TNS fell by 32.7% against the half asked for
    (`runs/tile-full-870.md`): the misses are multiplier products behind SRAM
    word registers that fan out across the core, and an edit that helps one
    failing bit and slows a stage that another failing bit shares is refused
-   by the acceptance rule. Register duplication or logic restructuring, which
-   the tool does not make, would be needed.
+   by the acceptance rule; register duplication or logic restructuring,
+   which the tool does not make, would be needed. At 890 ps 7 of the 56
+   low-speed hold misses were left (`runs/tile-full-890.md`): each FIFO
+   read-data bit needs a chain on all eight word inputs below the read
+   pointer's join, and the region around the request FIFO ran out of sites
+   and area budget (`no_site`, `area_budget`).
 3. In the low-speed mode the constraints now name the core's branch of bclk
    (`core_bclk`), and sign-off's `clocks` check passes on the reduced tile;
    before that, bclk's mean arrival took in the core's late tree, and the
