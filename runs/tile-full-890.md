@@ -71,6 +71,21 @@ misses instead of 16: 2 still `no_site`, 8 then `area_budget`, because the
 region around the FIFO had spent its budget. The chains that a deep FIFO
 needs below its join fill the region around it.
 
+## Baseline
+
+The start through apply, reroute and extraction with an empty change list
+(`scripts/eco_tile.sh build/tile/periods/p890 build/eco/p890-baseline 0 2`):
+detailed route 4,728 s on 2 threads, no DRC violation. On sign-off's
+extraction the reroute alone took setup TNS from -1794.7 to -1197.1 ps (100
+misses) and WNS from -40.4 to -37.8 ps; the 56 low-speed hold misses and the
+42 to 44 slew misses are as at the start. Sign-off's equiv, frozen,
+placement, routing and clocks checks pass on it.
+
+```
+func	slow	-37.769	-1197.056	0.000	0.000	100	0	42	0	0
+lowspeed	fast	0.000	0.000	-152.410	-5201.118	0	56	44	0	0
+```
+
 ## Round 2 and the result
 
 | Step | Round 1 | Round 2 |
@@ -88,17 +103,17 @@ engine), and the loop kept round 2. Judged by sign-off
 TILE_FLOW and TILE_PERIOD set to the candidate) and the per-scenario report
 on sign-off's extraction:
 
-| Bar | Start | After | Met |
-|---|---|---|---|
-| slew violations (every scenario) | 42 to 44 | 0 | yes |
-| capacitance, fanout violations | 0 | 0 | yes |
-| hold misses, fast corner (func, lowspeed) | 0, 56 (-152.3 ps) | 0, 7 (-68.3 ps) | no |
-| hold misses, slow corner (func, lowspeed) | 0, 56 (-277.4 ps) | 0, 7 (-117.7 ps) | no |
-| setup TNS, slow corner, func | -1794.7 ps | -569.4 ps (-68.3%) | yes |
-| setup WNS, slow corner, func | -40.4 ps | -35.8 ps | yes |
-| standard-cell area | 4,377.76 um2 | 4,449.16 um2 (+1.63%) | yes |
-| DRC after routing, sign-off `clocks` | 0, pass | 0, pass | yes |
-| decision pass | | 3 min 45 s | yes |
+| Bar | Start | Baseline | After | Met |
+|---|---|---|---|---|
+| slew violations (every scenario) | 42 to 44 | 42 to 44 | 0 | yes |
+| capacitance, fanout violations | 0 | 0 | 0 | yes |
+| hold misses, fast corner (func, lowspeed) | 0, 56 (-152.3 ps) | 0, 56 (-152.4 ps) | 0, 7 (-68.3 ps) | no |
+| hold misses, slow corner (func, lowspeed) | 0, 56 (-277.4 ps) | 0, 56 (-277.6 ps) | 0, 7 (-117.7 ps) | no |
+| setup TNS, slow corner, func | -1794.7 ps | -1197.1 ps | -569.4 ps (-68.3% of the start, -52.4% of the baseline) | yes |
+| setup WNS, slow corner, func | -40.4 ps | -37.8 ps | -35.8 ps | yes |
+| standard-cell area | 4,377.76 um2 | 4,377.76 um2 | 4,449.16 um2 (+1.63%) | yes |
+| DRC after routing, sign-off `clocks` | 0, pass | 0, pass | 0, pass | yes |
+| decision pass | | | 3 min 45 s | yes |
 
 ```
 check equiv pass
@@ -121,10 +136,10 @@ the round limit was reached). Of the setup misses, 41 carry `best_size`,
 ## Compared with 870 ps
 
 At 890 ps the setup misses were fewer and shallower, and the tool halved
-TNS with room to spare, while the same engine cut TNS by only a third at
-870 ps. Hold went the other way: at 870 ps every low-speed miss was cleared,
+TNS, against the start and against the baseline alike, while the same engine
+cut TNS by only a third at 870 ps. A third of the gain at 890 ps came from
+rerouting alone, as the baseline shows. Hold went the other way: at 870 ps every low-speed miss was cleared,
 at 890 ps the request FIFO's read-data bits ran out of room, because the
 hold fixes below the read pointer's join need a chain on each of the eight
 word inputs of every bit, and the placement at 890 ps left less free space
-around the FIFO. A fix that needs fewer cells, such as delay at the pointer
-with the setup paths through it retimed, is not among the tool's edits.
+around the FIFO.
