@@ -61,7 +61,7 @@ What is met, with the run and commit each figure comes from:
 | Full-size tile period | open | routed candidates straddle the 5 to 10% window: 870 ps at 10.5%, 890 ps at 4.5%; 880 ps in the flow | `runs/tile-period-search.md`, 450e4c8 |
 | Full-size start | not frozen | start figures of the 870 ps candidate: setup WNS -91.4 ps, TNS -8608 ps; 56 low-speed hold misses (-253.8 ps slow, -136.0 ps fast); 36,528 cells, 4,424.7 um2 | `runs/tile-full-870.md` |
 | Full-size ECO run, 870 ps candidate | runs end to end, one bar missed | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -91.4 to -90.0 ps, area +1.25%, decision pass 3 min 43 s, equiv, frozen, placement and routing pass; setup TNS -8608 to -5798 ps (-32.7%, half not reached) | `runs/tile-full-870.md`, engine a81b31e |
-| Full-size ECO run, 890 ps candidate | runs end to end, one bar missed | setup TNS -1795 to -569 ps (-68.3%), WNS -40.4 to -35.8 ps, slew misses 42 to 0, area +1.63%, decision pass 3 min 45 s, equiv, frozen, placement, routing, electrical and clocks pass; low-speed hold misses 56 to 7 (-117.7 ps slow, -68.3 ps fast), left for want of room at the request FIFO | `runs/tile-full-890.md`, engine a81b31e |
+| Full-size ECO run, 890 ps candidate | runs end to end, one bar missed | setup TNS -1795 to -569 ps (-68.3%; -52.4% of the baseline's -1197 ps), WNS -40.4 to -35.8 ps, slew misses 42 to 0, area +1.63%, decision pass 3 min 45 s, equiv, frozen, placement, routing, electrical and clocks pass; low-speed hold misses 56 to 7 (-117.7 ps slow, -68.3 ps fast), left for want of room at the request FIFO | `runs/tile-full-890.md`, engine a81b31e |
 
 The bars of the requirements (slew, capacitance and hold cleared in every
 mode and corner, setup TNS halved with WNS no worse, area at most +3%, other
