@@ -57,7 +57,7 @@ What is met, with the run and commit each figure comes from:
 | CI run time | over the aim | 1519 s against about 20 minutes, on a loaded machine | `runs/ci-time.md`, 6b0a025 |
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1; same in CI at 6b0a025 |
-| Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; 12.4 ps setup, 10.3 ps hold on the full tile at 870 ps | `runs/engine-accuracy.md`; `runs/tile-full-870.md`, a81b31e |
+| Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; 12.4 ps setup, 10.3 ps hold on the full tile at 870 ps; 33.8 ps setup, 15.6 ps hold at 890 ps | `runs/engine-accuracy.md`; `runs/tile-full-870.md`, `runs/tile-full-890.md`, a81b31e |
 | Full-size tile period | open | routed candidates straddle the 5 to 10% window: 870 ps at 10.5%, 890 ps at 4.5%; 880 ps in the flow | `runs/tile-period-search.md`, 450e4c8 |
 | Full-size start | not frozen | start figures of the 870 ps candidate: setup WNS -91.4 ps, TNS -8608 ps; 56 low-speed hold misses (-253.8 ps slow, -136.0 ps fast); 36,528 cells, 4,424.7 um2 | `runs/tile-full-870.md` |
 | Full-size ECO run, 870 ps candidate | runs end to end, one bar missed | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -91.4 to -90.0 ps, area +1.25%, decision pass 3 min 43 s, equiv, frozen, placement and routing pass; setup TNS -8608 to -5798 ps (-32.7%, half not reached) | `runs/tile-full-870.md`, engine a81b31e |
@@ -112,11 +112,14 @@ hold (7 of 56 low-speed misses left).
    too well (109 against 83 ps), and under the earlier low-speed constraints
    5 to 18 output ports were left 5 to 16 ps short.
 6. The engine's predictions on the full tile erred by up to 12.4 ps
-   (setup) and 10.3 ps (hold) on the optimistic side, against margins of
-   5 ps, and 17 of the 558 setup endpoints touched in the first round at
-   870 ps measured below the smaller of their start slack and zero, by at
-   most 6 ps (`runs/tile-full-870.md`). No hold miss and no WNS loss came of
-   it there.
+   (setup) and 10.3 ps (hold) on the optimistic side at 870 ps, and by up to
+   33.8 ps (setup) at 890 ps, on a FIFO read-data endpoint whose read-pointer
+   path picked up a new buffer on a 54-sink net and two delay cells from
+   other endpoints' hold fixes, against margins of 5 ps. 17 of 558 (870 ps)
+   and 5 of 338 (890 ps) touched setup endpoints measured below the smaller
+   of their start slack and zero, by at most 6 and 8.5 ps; the kept layouts
+   still have a better WNS than the start (`runs/tile-full-870.md`,
+   `runs/tile-full-890.md`).
 7. An endpoint may lose up to `min_gain` (0.5 ps) in a round to edits made for
    other violations; without it the few tenths of a ps that a larger input pin
    adds to a shared driver blocked almost every swap.
