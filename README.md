@@ -160,3 +160,13 @@ hold (7 of 56 low-speed misses left).
 17. The per-scenario report accepts OpenSTA's own violation count being
     lower than the listed endpoints only by endpoints within 0.001 ps of
     zero, which OpenSTA treats as met and sign-off counts.
+18. The fix below a join is tested by `s6_hold_below_join` for two branches
+    and for a branch that ends at a register; its limits (48 pins, 16
+    chains), its area check and a fix whose later chains fail after the
+    first went in are not tested.
+19. Setup gains are still limited by the gap between a cell's two latest
+    exported arrivals, which compares arrivals launched by different clocks
+    where a cell joins them, as the losses did before commit a81b31e. A gain
+    there can be credited beyond what the other clock's path allows; no case
+    of it has been seen or tested.
+
