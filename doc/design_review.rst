@@ -108,7 +108,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - high
      - The period is settled once as a recorded step with candidates run
        side by side. The release runs once at that period, its stages resume
-       across sessions, the baseline runs beside round 1, and each RC corner
+       after a stop, the baseline runs beside round 1, and each RC corner
        is extracted once.
      - Recorded period run in runs/, and a release run
      - open: the routed 870 and 890 ps candidates straddle the window (10.5% and 4.5%, sign-off read 5.6 and 13.7 ps better than global route); 880 ps is in the flow (runs/tile-period-search.md)

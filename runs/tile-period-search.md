@@ -87,7 +87,7 @@ so that ORFS saw them as newer than the SDC, and their `inputs.key` was written
 again for the edited sources (`FLOW_KEY_ONLY=1 scripts/flow.sh ...`). 890 ps
 started after the edit.
 
-## State at the end of this sitting
+## State when the flows were stopped
 
 Worst setup slack at the end of the repair at global route (`5_1_grt.log`,
 global-route parasitics):
@@ -106,8 +106,8 @@ timed the routed blocks. Each folder resumes from its last finished stage.
 
 ## Routed and timed by sign-off
 
-The candidate folders resumed from their last finished stage in a later
-sitting (`scripts/flow.sh`, 7 cores for 870 ps, 5 for 890 ps, 3 for 910 ps).
+After the stop the candidate folders resumed from their last finished stage
+(`scripts/flow.sh`, 7 cores for 870 ps, 5 for 890 ps, 3 for 910 ps).
 870 ps finished detailed routing with no DRC violation (8,563 after the first
 pass, 0 at the end, 2,549 s for the route stage) and was timed by sign-off
 (`signoff run signoff/tile.toml --only slack -D run=build/tile/periods/p870
