@@ -142,3 +142,12 @@ worst bus-to-core hold slack is -136 ps and the hold TNS -5293 ps
 by more than the fast one (-192 against -111 ps), and its 53 endpoints need
 about 22 um2, or 0.41 um2 each, which puts the full tile's bank at about
 23 um2, within the estimate above.
+
+The estimate holds where one chain at the register serves an endpoint. The
+FIFO read-data registers take their hold fix below the read pointer's join,
+one chain on each word input, so a bit of the eight-word request FIFO costs
+up to eight chains. On the 870 ps candidate the whole bank of 56 endpoints
+cleared with 533 delay cells, in a round that added 54.3 um2 with its setup
+edits; on the 890 ps candidate 679 delay cells left 8 of them, for want of
+sites and region budget around the request FIFO (``runs/tile-full-870.md``,
+``runs/tile-full-890.md``).
