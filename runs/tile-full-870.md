@@ -38,7 +38,8 @@ item clocks/slew/func/TT fail: 127.32 ps (at most 60), request_fifo.storage[6][3
 The stock tree leaves one FIFO storage clock pin at 127 ps of slew at the
 typical corner, against sign-off's 60 ps for ASAP7. The tree is dont-touch
 for the tool, so this stays. The `sdc` items that fail at this start compare
-the 870 ps with the limits file, which then still carried 0.8 ns.
+the 870 ps with the limits file, which carries 0.8 ns until the period is
+settled.
 
 ## Baseline
 
