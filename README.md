@@ -51,12 +51,12 @@ What is met, with the run and commit each figure comes from:
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11 and S1 to S5 | 7840c46 and later |
-| Engine unit and specification tests | pass | 32 of 32 ctest tests | CI on a clean clone, 6b0a025 |
-| Tcl layer tests (apply, bad lists, port loads, replay, loop, scenario report) | pass | 10 of 10 scripts of `tests/tcl` | CI on a clean clone, 6b0a025 |
-| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, 6b0a025 |
-| CI run time | over the aim | 1519 s against about 20 minutes, on a loaded machine | `runs/ci-time.md`, 6b0a025 |
+| Engine unit and specification tests | pass | 32 of 32 ctest tests | CI on a clean clone, 9d946b9 |
+| Tcl layer tests (apply, bad lists, port loads, replay, loop, scenario report) | pass | 10 of 10 scripts of `tests/tcl` | CI on a clean clone, 9d946b9 |
+| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, 9d946b9 |
+| CI run time | over the aim | 1215 s against about 20 minutes (1501 to 1519 s on a loaded machine) | `runs/ci-time.md`, 9d946b9 |
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
-| Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1; same in CI at 6b0a025 |
+| Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1; same in CI at 9d946b9 |
 | Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; 12.4 ps setup, 10.3 ps hold on the full tile at 870 ps; 33.8 ps setup, 15.6 ps hold at 890 ps | `runs/engine-accuracy.md`; `runs/tile-full-870.md`, `runs/tile-full-890.md`, a81b31e |
 | Full-size tile period | open | routed candidates straddle the 5 to 10% window: 870 ps at 10.5%, 890 ps at 4.5%; 880 ps in the flow | `runs/tile-period-search.md`, 450e4c8 |
 | Full-size start | not frozen | start figures of the 870 ps candidate: setup WNS -91.4 ps, TNS -8608 ps; 56 low-speed hold misses (-253.8 ps slow, -136.0 ps fast); 36,528 cells, 4,424.7 um2 | `runs/tile-full-870.md` |
@@ -139,7 +139,8 @@ hold (7 of 56 low-speed misses left).
     follow from the floorplan that every candidate shares
     (CORE_UTILIZATION 55, TAPS 1), so changing them means taking every
     candidate through the flow again.
-11. CI runs for longer than its 20-minute aim, mostly in detailed routing
+11. CI runs for longer than its 20-minute aim: 1215 s on a quiet machine,
+    about 1500 s beside full-size runs, mostly in detailed routing
     (`runs/ci-time.md`).
 12. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
     `kits/ihp-sg13g2.tcl` has been checked against the platform's LEF files

@@ -96,3 +96,20 @@ check slack fail
 4 passed, 0 failed
 ci: 1519 s
 ```
+
+## Fifth run, on a quieter machine
+
+A clean clone of commit 9d946b9 (documents and run records changed since
+6b0a025) passed `.ci/run` in 1215 s, beside one full-size flow in its
+single-threaded repair steps. Flow 751 s (synth 43, floorplan 94, place 162,
+cts 36, route 356, finish 60), round route 187 s, the same round figures
+(30 of 53 low-speed misses left). This is 15 s over the 20-minute aim.
+
+```
+100% tests passed, 0 tests failed out of 32
+10 passed, 0 failed
+check equiv pass
+check frozen pass
+4 passed, 0 failed
+ci: 1215 s
+```
