@@ -147,3 +147,10 @@ frozen. 880 ps, half way between, was started from synthesis
 come out near 7% of the period, and its folder resumes from its last
 finished stage. The tool was run end to end on both routed candidates in the
 meantime (`runs/tile-full-870.md`, `runs/tile-full-890.md`).
+
+At this stop 880 ps had finished the repair after the tree (2,994 s on 6
+cores) and was in the repair at global route, at -50.4 ps on global-route
+parasitics after 2,620 iterations. 890 ps had read -54.1 ps at the same
+point and 870 ps -97.0 ps, so the stock repair does not follow the period
+closely, and 880 ps may also come out short of 5%. Its folder resumes from
+the global-route stage.
