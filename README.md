@@ -96,8 +96,9 @@ hold (7 of 56 low-speed misses left).
 3. In the low-speed mode the constraints now name the core's branch of bclk
    (`core_bclk`), and sign-off's `clocks` check passes on the reduced tile;
    before that, bclk's mean arrival took in the core's late tree, and the
-   bus registers failed their port skew. The full-size candidates ran their
-   flow under the earlier constraints, whose main mode is the same
+   bus registers failed their port skew. The 830, 870 and 910 ps candidates
+   ran their flow under the earlier constraints, whose main mode is the
+   same; 880 and 890 ps run under the current ones
    (`runs/tile-period-search.md`).
 4. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
    against its 12.2 um2 allowance (10.2 um2 in round 1). Its FIFO read-data
