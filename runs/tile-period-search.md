@@ -149,8 +149,15 @@ finished stage. The tool was run end to end on both routed candidates in the
 meantime (`runs/tile-full-870.md`, `runs/tile-full-890.md`).
 
 At this stop 880 ps had finished the repair after the tree (2,994 s on 6
-cores) and was in the repair at global route, at -50.4 ps on global-route
-parasitics after 2,620 iterations. 890 ps had read -54.1 ps at the same
-point and 870 ps -97.0 ps, so the stock repair does not follow the period
-closely, and 880 ps may also come out short of 5%. Its folder resumes from
-the global-route stage.
+cores) and the repair at global route, and was in detailed routing:
+
+| Period (ps) | WNS at global route (ps) | TNS at global route (ps) | Endpoints |
+|---|---|---|---|
+| 870 | -97.0 | | 344 |
+| 880 | -50.5 | -1348.8 | 99 |
+| 890 | -54.1 | -3066.8 | 186 |
+
+The stock repair does not follow the period closely: 880 ps came out of
+global route close to 890 ps. With sign-off reading 5.6 to 13.7 ps better
+than global route, 880 ps would land at 4.2 to 5.1%, so it may also fall
+short of the window. Its folder resumes from detailed routing.
