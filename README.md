@@ -58,7 +58,7 @@ What is met, with the run and commit each figure comes from:
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1; same in CI at 9d946b9 |
 | Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; 12.4 ps setup, 10.3 ps hold on the full tile at 870 ps; 33.8 ps setup, 15.6 ps hold at 890 ps | `runs/engine-accuracy.md`; `runs/tile-full-870.md`, `runs/tile-full-890.md`, a81b31e |
-| Full-size tile period | open | routed candidates straddle the 5 to 10% window: 870 ps at 10.5%, 890 ps at 4.5%; 880 ps in the flow | `runs/tile-period-search.md`, 450e4c8 |
+| Full-size tile period | open | routed candidates straddle the 5 to 10% window: 870 ps at 10.5%, 890 ps at 4.5%; 880 ps at -50.5 ps after global route, in detailed routing | `runs/tile-period-search.md`, 3bef091 |
 | Full-size start | not frozen | start figures of the 870 ps candidate: setup WNS -91.4 ps, TNS -8608 ps; 56 low-speed hold misses (-253.8 ps slow, -136.0 ps fast); 36,528 cells, 4,424.7 um2 | `runs/tile-full-870.md` |
 | Full-size ECO run, 870 ps candidate | runs end to end, one bar missed | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -91.4 to -90.0 ps, area +1.25%, decision pass 3 min 43 s, equiv, frozen, placement and routing pass; setup TNS -8608 to -5798 ps (-32.7%, half not reached) | `runs/tile-full-870.md`, engine a81b31e |
 | Full-size ECO run, 890 ps candidate | runs end to end, one bar missed | setup TNS -1795 to -569 ps (-68.3%; -52.4% of the baseline's -1197 ps), WNS -40.4 to -35.8 ps, slew misses 42 to 0, area +1.63%, decision pass 3 min 45 s, equiv, frozen, placement, routing, electrical and clocks pass; low-speed hold misses 56 to 7 (-117.7 ps slow, -68.3 ps fast), left for want of room at the request FIFO | `runs/tile-full-890.md`, engine a81b31e |
@@ -76,7 +76,8 @@ hold (7 of 56 low-speed misses left).
    routed 870 ps candidate at -91.4 ps (10.5%) and the 890 ps candidate at
    -40.4 ps (4.5%), 4 ps outside the 5 to 10% window on either side, because
    sign-off's extraction came out 5.6 and 13.7 ps better than global route.
-   880 ps is in the stock flow and resumes from its last finished stage
+   880 ps came out of global route at -50.5 ps, near 890 ps, and may also
+   fall short of 5%; it resumes from detailed routing
    (`runs/tile-period-search.md`). No start database is frozen, so there is
    no manifest, and `tests/cases/tile/period.txt`, the sign-off limits
    (0.8 ns, which fails sign-off's `sdc` check at the candidates) and
