@@ -181,6 +181,17 @@ modes, at slow and fast corners):
    worse than they were just before this edit.
 4. The edit improves what it was chosen for by more than ``min_gain``.
 
+In the setup pass, rule 2 does not hold for an endpoint whose setup slack
+at a slow corner is already negative just before the edit. Such an endpoint
+may lose slack there, because the edit is judged by the setup it recovers
+over every endpoint, losses included, so a trade counts only when the slow
+scenario's TNS gains more than ``min_gain``. Rule 3 still keeps the worst
+endpoint of each mode, and the fast corners, the hold slacks and every
+endpoint at or above zero keep rule 2. Without the trade, an upsize that
+helps one product bit of a multiplier and loads a stage that other failing
+bits share is refused however much it gains. It is turned off with
+``setup_trade 0``.
+
 Rule 2 compares with the slack just before the edit, not at the start of
 the round, so a later pass cannot undo a fix that an earlier edit of the
 same round made. A slack below the margin cannot get worse, and one above

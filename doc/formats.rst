@@ -103,6 +103,7 @@ Key                    Value                                                ASAP
 ``area_reserve``       share held back in round 1                           0.005
 ``max_moves``          neighbours that one edit may move                    4
 ``min_gain``           least improvement that an edit must bring, ps        0.5
+``setup_trade``        1 lets the setup pass trade failing setup slacks     1
 ``noise_setup``        setup reroute noise measured in the last round, ps   0
 ``noise_hold``         hold reroute noise measured in the last round, ps    0
 ``wire_res``           resistance of a new wire, ohm/um                     from the platform's RC

@@ -228,6 +228,7 @@ Margins marginsFrom(const Settings& settings) {
   margins.slew = settings.number("margin_slew", 0.05);
   margins.cap = settings.number("margin_cap", 0.05);
   margins.minGain = settings.number("min_gain", 0.5);
+  margins.setupTrade = settings.number("setup_trade", 1) != 0;
   margins.wireRes = settings.number("wire_res", 32.3151);
   margins.wireCap = settings.number("wire_cap", 0.173323);
   double derate = settings.number("derate", 0.05);

@@ -1636,6 +1636,7 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
 
 void Engine::setupPass() {
   pass_ = "setup";
+  timer_.tradeSetup(true);
   std::vector<std::pair<double, int>> order;
   std::set<int> seen;
   const auto& scenarios = timer_.scenarios();
@@ -1668,6 +1669,7 @@ void Engine::setupPass() {
       reason = "fixable";
     setReason("setup", pin, reason.empty() ? "best_size" : reason);
   }
+  timer_.tradeSetup(false);
 }
 
 std::vector<std::pair<const CellInfo*, size_t>> Engine::holdChains() const {

@@ -949,11 +949,13 @@ bool Timer::breaks(int scenario, int pin, bool hold, float before, float now) co
   if (now >= before - 1e-3f)
     return false;
   const Scenario& data = scenarios_[size_t(scenario)];
+  double worst = hold ? worstHold_[size_t(data.modeIndex)] : worstSetup_[size_t(data.modeIndex)];
+  if (trade_ && !hold && data.slow && before < -1e-3f)
+    return now < worst - 1e-3;
   double margin = hold ? margins_.hold : margins_.setup;
   double allowance = allowance_[size_t(scenario) * 2 + (hold ? 1 : 0)][size_t(pin)];
   if (now < std::min<double>(before, margin) - allowance - 1e-3)
     return true;
-  double worst = hold ? worstHold_[size_t(data.modeIndex)] : worstSetup_[size_t(data.modeIndex)];
   return now < worst - 1e-3;
 }
 

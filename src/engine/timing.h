@@ -95,6 +95,7 @@ struct Margins {
   double setup = 5, hold = 5;
   double slew = 0.05, cap = 0.05;
   double minGain = 0.5;     // also each endpoint's allowance for losses
+  bool setupTrade = true;
   double wireRes = 32.3151;    // ohm per um
   double wireCap = 0.173323;   // fF per um
   double derateLate = 1.05, derateEarly = 0.95;
@@ -179,6 +180,8 @@ public:
   bool lateChange(int scenario, int pin, double delta, std::vector<JournalEntry>& journal, bool trial = false);
   bool earlyChange(int scenario, int pin, double delta, std::vector<JournalEntry>& journal, bool trial = false);
   const char* stoppedBy() const { return stoppedBy_; }
+  // failing setup endpoints at slow corners may lose slack while on
+  void tradeSetup(bool on) { trade_ = on && margins_.setupTrade; }
   void undo(std::vector<JournalEntry>& journal);
 
   // "setup" or "hold" when the journal breaks the acceptance rule
@@ -236,6 +239,7 @@ private:
   bool breaks(int scenario, int pin, bool hold, float before, float now) const;
   unsigned editEpoch_ = 1;
   const char* stoppedBy_ = "";
+  bool trade_ = false;
   mutable unsigned epoch_ = 0;
   std::vector<int> queue_;
 };
