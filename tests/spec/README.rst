@@ -21,7 +21,7 @@ must have no room near its cells, it sets ``reach_rows`` to 4 and covers the
 empty sites 0 to 139 of every row with hard blockages, so the free room lies
 out of reach and still counts for the region's budget. ``r3_two_edits_one_path`` bars the
 buffers with ``dont_use`` and ``s4_hold_reserve`` keeps ``HB1x1_R`` as its only
-delay cell.
+delay cell. The ``no_trade`` export of ``s7_setup_trade`` sets ``setup_trade`` to 0.
 
 Every case with good input also holds an anchor pair (``FFk1`` to ``FFk2``)
 with +6 ps of slow setup and +6 ps of fast hold. It stays the worst endpoint
@@ -105,6 +105,10 @@ s6_hold_below_join         A -14 ps hold miss through two branches that a setup-
                            placed from the joins to the register. In a copy where A2 launches late at the slow
                            corner, the branch through G2/A reaches A2 with no room. No edit is made and the
                            miss is left with ``setup_guard``.
+s7_setup_trade             Two failing paths share the dont_touch inverter D1. U1 to BUFx4_L lifts FFc/D from
+                           -30 to -16.4 ps and costs FFo/D 1.8 ps, so the slow TNS goes from -40 to -28.2 ps,
+                           and the setup pass must make that trade. It is refused with ``setup_trade 0``, with
+                           FFo/D at +2 ps, and where FFo/D is the worst endpoint of the mode.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -245,9 +249,15 @@ error of ``selftest.py``.
 Limits
 ------
 
-An edit that makes a negative worst endpoint worse also takes that endpoint
-below its slack before the edit, so ``r1_wns_worse`` cannot tell the rule on
-the worst endpoint of a mode from the rule on every endpoint. Whether a
+The figures in the comments of the cases are the model's delays without
+the 5% derate that the engine applies to every delay change (doc/engine.rst,
+Timing), so a predicted slack in the report can differ from them by up to
+5% of the change. No case's outcome depends on that difference.
+
+In the setup pass a failing endpoint may lose slack to a trade, so the edits
+of ``r1_wns_worse`` and of the ``worst`` export of ``s7_setup_trade`` are
+refused by the rule on the worst endpoint of the mode alone. No case shows that
+rule apart from the rule on every endpoint in the other passes. Whether a
 positive worst endpoint is also held where it is goes untested, because the
 anchor pair keeps the worst endpoint of every mode away from the edits.
 

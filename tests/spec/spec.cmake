@@ -23,6 +23,7 @@ set(spec_cases
   s3_near_margin
   s4_hold_reserve
   s6_hold_below_join
+  s7_setup_trade
   bad_digest
   bad_master
   bad_corner

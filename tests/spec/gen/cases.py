@@ -362,6 +362,44 @@ for sub in ('room', 'register'):
     emit(c, sub)
 
 
+# s7_setup_trade
+for sub, critical, other, trade in (('trade', -30, -10, None), ('no_trade', -30, -10, '0'),
+                                    ('passing', -30, 2, None), ('worst', -10, -30, None)):
+    c = Case('s7_setup_trade')
+    c.cell('FFs', 'DFFHQNx1_L', 6, 10)
+    c.cell('D1', 'INVx1_L', 6, 40)
+    c.cell('U1', 'BUFx2_L', 5, 60)
+    c.cell('FFc', 'DFFHQNx1_L', 5, 90)
+    c.cell('U2', 'BUFx2_L', 7, 60)
+    c.cell('FFo', 'DFFHQNx1_L', 7, 90)
+
+    # nw keeps D1 dont_touch, so the shared stage can be neither sized nor swapped
+    c.net('nw', 'FFs/QN', ['D1/A'], marked=True)
+    c.net('ns', 'D1/Y', ['U1/A', 'U2/A'])
+    c.net('nc', 'U1/Y', ['FFc/D'], cw=20, rw=100)
+    c.net('no', 'U2/Y', ['FFo/D'])
+    c.target('FFc/D', slow=(critical, 80), fast=(150, 80))
+    c.target('FFo/D', slow=(other, 80), fast=(150, 80))
+    if trade is not None:
+        c.setting('setup_trade', trade)
+    c.anchor()
+
+    print(c.name, sub)
+    c.report(label='base')
+    pin_slacks(c, 'pins', ['D1/Y', 'U1/A', 'U2/A', 'U1/Y', 'U2/Y'])
+    for m in ('BUFx4_L', 'BUFx4_R'):
+        c.report(c.resized('U1', m), 'U1 ' + m)
+        c.report(c.resized('U2', m), 'U2 ' + m)
+    c.report(c.inserted('b', 'BUFx2_L', 'ns', ['U2/A']), 'shield U2')
+    c.report(c.resized('U1', 'BUFx4_L').inserted('b', 'BUFx2_L', 'ns', ['U1/A']), 'x4+shield')
+    for corner in ('slow', 'fast'):
+        print('  %-6s D1 %.3f ps for 0.6 fF, U1 x2_L %.3f x4_L %.3f ps, nc slew %.2f' % (
+            corner, delay('INVx1_L', corner, c.load('ns') + 0.6) - delay('INVx1_L', corner, c.load('ns')),
+            delay('BUFx2_L', corner, c.load('nc')), delay('BUFx4_L', corner, c.load('nc')),
+            slew('BUFx2_L', corner, c.load('nc'))))
+    emit(c, sub)
+
+
 # decide_only
 c = Case('decide_only', slew_limit=100)
 c.cell('FFa', 'DFFHQNx1_L', 3, 20)
