@@ -86,7 +86,9 @@ port before. Wire delay is the Elmore delay to the sink.
 For an edit, the engine computes in each scenario the change of late and
 early delay at the output of each stage that the edit touches: the cell
 itself, its driver (whose load changes), moved cells and new cells. The
-change is the model's delay after the edit less its delay before, so only
+change is the model's delay after the edit less its delay before, scaled by
+the constraints' derates (1 + ``derate`` for late delay, 1 - ``derate`` for
+early delay, as sign-off applies them), so only
 the predicted difference reaches the exported slacks, not the model's
 absolute error. The late change at a cell output is the change of its
 latest arrival, each input taken with its exported late arrival, so a load
@@ -177,17 +179,20 @@ modes, at slow and fast corners):
    ``min_gain`` in total over a round to edits made for other violations,
    so that the few tenths of a ps that a larger input pin adds to a shared
    driver do not block every swap.
-3. The worst setup endpoint and the worst hold endpoint of each mode get no
-   worse than they were just before this edit.
+3. No endpoint's new setup or hold slack falls below the worst setup or
+   hold slack of its mode just before this edit, taken over every endpoint
+   of the mode at slow and fast corners alike.
 4. The edit improves what it was chosen for by more than ``min_gain``.
 
 In the setup pass, rule 2 does not hold for an endpoint whose setup slack
 at a slow corner is already negative just before the edit. Such an endpoint
 may lose slack there, because the edit is judged by the setup it recovers
-over every endpoint, losses included, so a trade counts only when the slow
-scenario's TNS gains more than ``min_gain``. Rule 3 still keeps the worst
-endpoint of each mode, and the fast corners, the hold slacks and every
-endpoint at or above zero keep rule 2. Without the trade, an upsize that
+over every endpoint at every slow corner, each counted up to
+``margin_setup`` and losses included, so a trade counts only when that sum
+gains more than ``min_gain``. Slack lost in a trade spends the endpoint's
+allowance of rule 2 as any other loss does. Rule 3 still holds, and the
+fast corners, the hold slacks and every endpoint at or above zero keep
+rule 2. Without the trade, an upsize that
 helps one product bit of a multiplier and loads a stage that other failing
 bits share is refused however much it gains. It is turned off with
 ``setup_trade 0``.
@@ -351,6 +356,7 @@ Input checks
 ------------
 
 The engine refuses its input, with exit status 2 and no output file, for a
-record it does not know, a record with the wrong number of fields, a timing
+record it does not know, a setting that the table of Data formats, section
+Design part, does not list, a record with the wrong number of fields, a timing
 file whose digest differs from the design part's, a missing Liberty file,
 corner or cell, and any missing file.

@@ -95,6 +95,7 @@ Key                    Value                                                ASAP
 ``margin_hold``        hold margin, ps                                      5
 ``margin_slew``        slew margin, share of the limit                      0.05
 ``margin_cap``         capacitance margin, share of the limit               0.05
+``derate``             early and late timing derate, share of the delay     0.05
 ``reach_rows``         reach of a new or grown cell, in row heights          10
 ``region_rows``        least side of a region, in row heights               50
 ``region_share``       share of a region's free area that edits may use     0.5

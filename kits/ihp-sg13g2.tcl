@@ -26,6 +26,7 @@ set area_allowance 0.03
 set area_reserve 0.005
 set max_moves 4
 set min_gain 0.5
+set setup_trade 1
 set macro_halo 0.0
 set macro_pin_keepout 2.0
 

@@ -1,6 +1,7 @@
 #include "netlist.h"
 
 #include <algorithm>
+#include <set>
 
 #include "input.h"
 
@@ -210,6 +211,13 @@ Design readDesign(const std::string& path) {
       design.round = int(reader.integer(1));
     } else if (record == "set") {
       reader.expectAtLeast(2);
+      static const std::set<std::string> known = {
+          "buffers", "delay_cells", "inverters", "vt", "dont_use", "margin_setup", "margin_hold",
+          "margin_slew", "margin_cap", "reach_rows", "region_rows", "region_share", "region_util",
+          "area_allowance", "area_reserve", "max_moves", "min_gain", "setup_trade", "derate",
+          "noise_setup", "noise_hold", "wire_res", "wire_cap"};
+      if (!known.count(std::string(reader.field(1))))
+        reader.fail("unknown setting '" + std::string(reader.field(1)) + "'");
       std::vector<std::string> values;
       for (size_t i = 2; i < reader.size(); ++i)
         values.emplace_back(reader.field(i));

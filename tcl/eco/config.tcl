@@ -7,15 +7,15 @@ namespace eval eco {
     buffers delay_cells inverters vt dont_use
     margin_setup margin_hold margin_slew margin_cap
     reach_rows region_rows region_share region_util
-    area_allowance area_reserve max_moves min_gain
-    wire_res wire_cap
+    area_allowance area_reserve max_moves min_gain setup_trade
+    derate wire_res wire_cap
   }
 
   # keys used by the Tcl layer alone
   variable layer_keys {
     filler_masters decap_masters tie_masters rc_corners
     signal_layers clock_layers layer_adjustment detailed_route_args
-    derate macro_halo macro_pin_keepout threads child_timeout
+    macro_halo macro_pin_keepout threads child_timeout
   }
 }
 
