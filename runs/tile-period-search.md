@@ -161,3 +161,28 @@ The stock repair does not follow the period closely: 880 ps came out of
 global route close to 890 ps. With sign-off reading 5.6 to 13.7 ps better
 than global route, 880 ps would land at 4.2 to 5.1%, so it may also fall
 short of the window. Its folder resumes from detailed routing.
+
+## 880 ps routed, and three more candidates
+
+880 ps resumed from detailed routing on 14 cores (1,642 s for the route
+stage, 8,632 violations after the first pass, none at the end) and was timed
+by sign-off (`signoff run signoff/tile.toml --only slack -D
+run=build/tile/periods/p880 -D period=880`):
+
+| Period (ps) | WNS at global route (ps) | Setup WNS func, SS (ps) | WNS / period | Setup TNS func, SS (ps) | Endpoints |
+|---|---|---|---|---|---|
+| 870 | -97.0 | -91.4 | 10.5% | -8608.4 | 254 of 2,940 |
+| 880 | -50.5 | -39.4 | 4.5% | -972.3 | 82 of 2,940 |
+| 890 | -54.1 | -40.4 | 4.5% | -1794.7 | 116 of 2,940 |
+
+```
+fail setup/func/SS: -0.039366 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[1][94]$_DFF_P_/D; 82 of 2940 endpoints miss, by 0.9723 ns in all
+```
+
+Sign-off read 11.1 ps better than global route, and 880 ps misses the
+window by 4.6 ps, on the same side as 890 ps. Between 870 and 880 ps the
+stock repair lands its worst path 52 ps apart, so the window is crossed
+somewhere in those 10 ps and the landing point is not predictable from the
+neighbours. 875 ps was started from synthesis at the same time as 880 ps
+resumed (4 cores), and 873 and 877 ps once 880 ps had been timed (4 cores
+each), so that one of the three is likely to land inside the window.
