@@ -5,7 +5,7 @@ ENGINE_BUILD := $(BUILD)/engine
 TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt)
 # the reduced tile keeps the period that its records were made at
 REDUCED_PERIOD := 700
-TILE_PERIODS ?= 830 870 880 890 910
+TILE_PERIODS ?= 830 870 873 875 877 880 890 910
 TILE_ECO_ROUNDS ?= 4
 REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
