@@ -113,6 +113,9 @@ bad_digest                 A timing file with a digest that differs from ``desig
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
 bad_record                 An unknown record in ``design.txt``.
+bad_setting                A ``set`` record whose key the settings table does not list, misspelled
+                           (``setup_trad``) in one export and a bare stem (``margin``) in another. A third
+                           export with ``setup_trade`` spelled out must be accepted.
 decide_only                With ``-decide_only`` the list is empty, a fixable hold miss is left as ``fixable``
                            and a slew behind dont_touch nets as ``dont_touch``.
 blockage_kinds             A -2 ps hold miss that only a new cell can fix, with the free sites beside it under
@@ -241,10 +244,10 @@ must match a fresh regeneration:
    python3 tests/spec/gen/cases.py /tmp/cases
    diff -r -x expect tests/cases/engine /tmp/cases
 
-The error of ``bad_record`` is expected at a line number of its
-``design.txt``. A line added to the head of ``design.txt`` moves it, and the
-new number must be carried into ``bad_record/expect`` and into the canned
-error of ``selftest.py``.
+The errors of ``bad_record`` and ``bad_setting`` are expected at a line
+number of their ``design.txt``. A line added to the head of ``design.txt``
+moves them. The new numbers must then be carried into both ``expect`` files,
+and that of ``bad_record`` also into the canned error of ``selftest.py``.
 
 Limits
 ------

@@ -28,6 +28,7 @@ set(spec_cases
   bad_master
   bad_corner
   bad_record
+  bad_setting
   decide_only
   blockage_kinds)
 

@@ -481,6 +481,15 @@ def unknown_record(lines):
 
 emit(small('bad_record'), corrupt={'design': unknown_record})
 
+# bad_setting
+for sub, key in (('misspelled', 'setup_trad'), ('unlisted', 'margin'), ('listed', 'setup_trade')):
+    c = small('bad_setting')
+    c.anchor()
+    c.setting(key, '5' if key == 'margin' else '0')
+    print(c.name, sub)
+    c.report(label='base')
+    emit(c, sub)
+
 
 def design_digest(text):
     classes, insts, nets = {}, [], {}
