@@ -110,6 +110,11 @@ through combinational arcs and stops at register and macro pins:
   q comes through the path from p. At each such cell the gain is limited to
   the gap between that arrival and the next latest input, from the exported
   arrivals, less what earlier edits of the round took from the same gap.
+  The slack of each such cell's output is also held at or below the least
+  setup slack of its other inputs, because every path through one of them
+  runs through the output too. That bound holds whatever clocks launch the
+  paths, where the gap between the arrivals of two clocks does not (a
+  FIFO's read-data mux, whose inputs come from bclk and cclk registers).
   In the fan-in cone only the pins whose setup slack is within 0.5 ps of
   S(p) gain.
 * Early arrivals act on hold slack with the opposite sign. More early delay

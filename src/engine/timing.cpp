@@ -863,8 +863,11 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
         } else if (hold) {
           visit(next, sideFloor(pin, backward_[size_t(next)], pin, -1), 1e30f);
         } else {
+          // every path through a side input also runs through the output, so
+          // its slack caps the output's whatever clock launched it
           double gap = stamp_[size_t(next)] == epoch_ ? 0 : arrivalGap(scenario, pin, next);
-          visit(next, floor_[size_t(pin)], float(std::min<double>(room_[size_t(pin)], gap)));
+          visit(next, sideFloor(pin, backward_[size_t(next)], pin, -1),
+                float(std::min<double>(room_[size_t(pin)], gap)));
         }
       }
     }
