@@ -12,7 +12,8 @@ status, the change list and the report against ``expect``. The engine is
 treated as a black box, and the formats are those of *Data formats*.
 
 Every case has one mode (``func``) at a slow and a fast corner, a clock
-``clk`` of 500 ps (``r2_false_path_hold`` adds ``bclk`` at 1000 ps) and 20 rows
+``clk`` of 500 ps (``r2_false_path_hold`` and ``s8_side_input_cap`` add
+``bclk`` at 1000 ps) and 20 rows
 of 200 sites (54 x 270 DBU, 1000 DBU per um). The settings name the cells of
 the test library and otherwise keep the ASAP7 defaults. Cases that are not
 about area set ``area_allowance`` to 0.5, so that the allowance never decides
@@ -64,7 +65,10 @@ The per-pin figures of each timing file agree with this model and the Elmore
 delays of the SPEF: every slack is the worst path through its pin, and the
 endpoint required times are set to give the slacks that the case names. A
 slew that must exceed its limit at a sink is given by the degradation of a
-long wire, so that the driver pin stays below its limit.
+long wire, so that the driver pin stays below its limit. In
+``s8_side_input_cap`` the bclk paths into ``FFd/D`` have less required time
+than the clk paths, and the setup slack of a pin is the least over the paths
+of both clocks through it, as OpenSTA gives it.
 
 Cases
 -----
@@ -109,6 +113,10 @@ s7_setup_trade             Two failing paths share the dont_touch inverter D1. U
                            -30 to -16.4 ps and costs FFo/D 1.8 ps, so the slow TNS goes from -40 to -28.2 ps,
                            and the setup pass must make that trade. It is refused with ``setup_trade 0``, with
                            FFo/D at +2 ps, and where FFo/D is the worst endpoint of the mode.
+s8_side_input_cap          U1 to BUFx4_L saves 20.95 ps on the path into G/A of the AND gate before FFd/D
+                           (-12 ps), whose G/B input from bclk arrives 154.56 ps earlier but has -11.80 ps
+                           of slack. The gain is held to 0.20 ps, below ``min_gain``, and no edit is made.
+                           With G/B at -8 ps the upsize is made and FFd/D is left failing.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -255,7 +263,8 @@ Limits
 The figures in the comments of the cases are the model's delays without
 the 5% derate that the engine applies to every delay change (doc/engine.rst,
 Timing), so a predicted slack in the report can differ from them by up to
-5% of the change. No case's outcome depends on that difference.
+5% of the change. No case's outcome depends on that difference. The
+comments of ``s8_side_input_cap`` carry the derate.
 
 In the setup pass a failing endpoint may lose slack to a trade, so the edits
 of ``r1_wns_worse`` and of the ``worst`` export of ``s7_setup_trade`` are
@@ -267,3 +276,6 @@ anchor pair keeps the worst endpoint of every mode away from the edits.
 The runner does not time the design. Hold and setup after an accepted edit
 are known only from the cases' own arithmetic, the reach of a new cell is not
 measured, and placement is checked for the cells that the list touches.
+An expectation cannot check a ``predict`` line, so the capped prediction of
+``s8_side_input_cap`` is checked only through the edits that it allows and the
+violation that it leaves.

@@ -24,6 +24,7 @@ set(spec_cases
   s4_hold_reserve
   s6_hold_below_join
   s7_setup_trade
+  s8_side_input_cap
   bad_digest
   bad_master
   bad_corner

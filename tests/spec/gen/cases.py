@@ -400,6 +400,46 @@ for sub, critical, other, trade in (('trade', -30, -10, None), ('no_trade', -30,
     emit(c, sub)
 
 
+# s8_side_input_cap
+for sub, side in (('gain', -11.8), ('cap', -8)):
+    c = Case('s8_side_input_cap')
+    c.clocks = {'clk': 500, 'bclk': 1000}
+    c.cell('FFa', 'DFFHQNx1_L', 4, 20)
+    c.cell('U1', 'BUFx2_L', 4, 50)
+    c.cell('FFx', 'DFFHQNx1_L', 6, 20, clock='bclk')
+    c.cell('G', 'AND2x2_L', 5, 80)
+    c.cell('FFd', 'DFFHQNx1_L', 5, 100)
+    c.net('n1', 'FFa/QN', ['U1/A'])
+    c.net('n2', 'U1/Y', ['G/A'], cw=26, rw=100)
+    c.net('nx', 'FFx/QN', ['G/B'])
+    c.net('nd', 'G/Y', ['FFd/D'])
+    c.latency['FFa'] = 100
+    c.target('FFd/D', slow=(-12, 40), fast=(150, 40))
+    c.anchor()
+
+    # the bclk paths into FFd/D get less required time than the clk paths, as
+    # under a bound on the crossing, which sets the slack of G/B however early
+    # FFx launches
+    c.setup_shift['bclk'] = 0.0
+    shift = round(c.sta('slow')[0]['G/B']['setup'] - side, 2)
+    c.setup_shift['bclk'] = shift
+
+    print(c.name, sub, 'bclk required time less %.2f ps' % shift)
+    c.report(label='base')
+    pin_slacks(c, 'pins', ['U1/Y', 'G/A', 'G/B', 'G/Y', 'FFd/D'])
+    for corner in ('slow', 'fast'):
+        res = c.sta(corner)[0]
+        print('  %-6s arrival G/A %.2f G/B %.2f, U1 x2_L %.3f x4_L %.3f x4_R %.3f, FFa %.3f ps for 0.6 fF' % (
+            corner, res['G/A']['arrival'], res['G/B']['arrival'],
+            delay('BUFx2_L', corner, c.load('n2')), delay('BUFx4_L', corner, c.load('n2')),
+            delay('BUFx4_R', corner, c.load('n2')),
+            delay('DFFHQNx1_L', corner, c.load('n1') + 0.6) - delay('DFFHQNx1_L', corner, c.load('n1'))))
+    for m in ('BUFx4_L', 'BUFx4_R'):
+        c.report(c.resized('U1', m), 'U1 ' + m)
+    c.report(c.resized('G', 'AND2x4_L'), 'G x4_L')
+    emit(c, sub)
+
+
 # decide_only
 c = Case('decide_only', slew_limit=100)
 c.cell('FFa', 'DFFHQNx1_L', 3, 20)

@@ -45,6 +45,7 @@ class Case:
         self.latency = {}
         self.clock_of = {}    # flop -> clock net
         self.clocks = {'clk': 500}
+        self.setup_shift = {}  # clock -> ps taken off the setup required time of the paths it launches
         self.false_hold = set()
         self.blockages = []
         self.settings = list(DEFAULT_SETTINGS)
@@ -255,12 +256,46 @@ class Case:
 
         for p in pn:
             back(p)
+        shifted = {}
+        for clock, shift in self.setup_shift.items():
+            shift = shift[corner] if isinstance(shift, dict) else shift
+            shifted[clock] = (shift, self.launched(corner, clock, pn))
         out = {}
         for p in pn:
             ss = sreq[p] - late[p]
+            for shift, arrival in shifted.values():
+                if arrival[p] is not None:
+                    ss = min(ss, sreq[p] - shift - arrival[p])
             hs = INF if (early[p] is None or hreq[p] is None) else early[p] - hreq[p]
             out[p] = dict(setup=ss, hold=hs, arrival=late[p], slew=sl[p])
         return out, required, endpoints
+
+    def launched(self, corner, clock, pn):
+        """late arrivals of the paths that one clock's registers launch, None where none of them reaches"""
+        late = {}
+
+        def arrive(pin):
+            if pin in late:
+                return late[pin]
+            inst = pin.split('/')[0]
+            master = self.insts[inst]['master']
+            nd = self.nets[pn[pin]]
+            if nd['driver'] != pin:
+                t = arrive(nd['driver'])
+                late[pin] = None if t is None else t + self.elmore(pn[pin], pin)
+            elif is_flop(master):
+                lat = self.latency.get(inst, 0.0)
+                lat = lat[corner] if isinstance(lat, dict) else lat
+                ld = self.load(pn[pin])
+                late[pin] = lat + delay(master, corner, ld) if self.clock_of[inst] == clock else None
+            else:
+                ins = [a for a in (arrive(inst + '/' + b) for b in BASE[split(master)[0]]['inputs']) if a is not None]
+                late[pin] = max(ins) + delay(master, corner, self.load(pn[pin])) if ins else None
+            return late[pin]
+
+        for p in pn:
+            arrive(p)
+        return late
 
     # what-if
     def resized(self, inst, master):
