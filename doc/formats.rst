@@ -193,9 +193,9 @@ design and round. Each violation left after the pass is one line:
 KIND is ``slew``, ``cap``, ``fanout``, ``hold`` or ``setup``; SCENARIO is
 ``MODE.CORNER``; OBJECT is the pin; VALUE is the slack, slew, load or fanout
 and LIMIT its limit. The reasons are those of the acceptance and room rules
-(doc/engine.rst). The engine's own prediction for each endpoint that an edit
-touched follows as ``predict SCENARIO PIN KIND SLACK`` (KIND ``setup`` or
-``hold``), and the round record compares it with the next extraction. The
+(doc/engine.rst). The engine's own prediction follows for each endpoint
+and scenario whose predicted slack an accepted edit changed, as ``predict
+SCENARIO PIN KIND SLACK`` (KIND ``setup`` or ``hold``), and the round record compares it with the next extraction. The
 report ends with ``summary`` lines (counts, WNS and TNS per scenario, area
 spent) and ``end``.
 

@@ -111,12 +111,14 @@ s6_hold_below_join         A -14 ps hold miss through two branches that a setup-
                            miss is left with ``setup_guard``.
 s7_setup_trade             Two failing paths share the dont_touch inverter D1. U1 to BUFx4_L lifts FFc/D from
                            -30 to -16.4 ps and costs FFo/D 1.8 ps, so the slow TNS goes from -40 to -28.2 ps,
-                           and the setup pass must make that trade. It is refused with ``setup_trade 0``, with
-                           FFo/D at +2 ps, and where FFo/D is the worst endpoint of the mode.
+                           and the setup pass must make that trade. With the derate the report predicts
+                           -15.67 ps at FFc/D and -11.89 ps at FFo/D. It is refused with ``setup_trade 0``,
+                           with FFo/D at +2 ps, and where FFo/D is the worst endpoint of the mode.
 s8_side_input_cap          U1 to BUFx4_L saves 20.95 ps on the path into G/A of the AND gate before FFd/D
                            (-12 ps), whose G/B input from bclk arrives 154.56 ps earlier but has -11.80 ps
                            of slack. The gain is held to 0.20 ps, below ``min_gain``, and no edit is made.
-                           With G/B at -8 ps the upsize is made and FFd/D is left failing.
+                           With G/B at -8 ps the upsize is made and FFd/D is left failing, predicted at
+                           -8.945 ps.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -165,11 +167,20 @@ Line                                  Check
 ``optional KIND SCENARIO PIN R``      The report may leave this violation, and then with one of the reasons.
 ``handled KIND SCENARIO PIN E...``    The violation is left with a reason other than ``fixable``, or the list
                                       holds one of the edits ``E`` (``KIND:OBJECT``).
+``predict SCENARIO PIN K VALUE TOL``  The report predicts the ``K`` slack (``setup`` or ``hold``) of ``PIN`` in
+                                      ``SCENARIO`` within ``TOL`` ps of ``VALUE``.
+``predict SCENARIO PIN K none``       The report has no such prediction.
 ====================================  ==========================================================================
 
 Every ``left`` line of the report must match a ``left``, ``optional`` or
 ``handled`` line of the expectation, so a violation that the case does not
 expect fails it.
+
+A ``predict`` line names one scenario, pin and kind, without alternatives,
+and the pin must be an endpoint of that kind in the scenario's timing file.
+A misspelled pin therefore fails the case instead of passing as ``none``. A
+line with a value fails when the report holds no prediction for the pin.
+Predictions that no ``predict`` line names are not compared.
 
 Apart from the expectation, every run with status 0 must give a change list
 and a report that parse completely. The list header must carry the design,
@@ -186,6 +197,9 @@ replayed on the design, and it fails when:
   cell moves, or a dont_touch cell changes footprint
 - a new, moved or resized cell is off the sites of a row, has the wrong orient,
   overlaps another cell or lies in a hard blockage, a halo or a keep-out
+
+A ``predict`` line of the report must name an endpoint of its kind in its
+scenario, and at most once.
 
 Running
 -------
@@ -216,13 +230,15 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 30 canned engine outputs, among them a
+``spec.checker`` runs the runner on 45 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
 delay cell on a hard blockage, on a halo and on a keep-out, a load on the
 wrong net, a dont_use master, a wrong reason, an unexpected violation, a
-crash, an output written on bad input and a broken expectation file. It
-fails unless each good output passes and each bad one fails for its own
-reason.
+crash, an output written on bad input and a broken expectation file. For
+``predict`` it has a predicted slack that is wrong, missing, not a number,
+unwanted, given twice or not at an endpoint, and malformed ``predict`` lines
+in the expectation. It fails unless each good output passes and each bad one
+fails for its own reason.
 
 Regenerating the inputs
 -----------------------
@@ -263,8 +279,12 @@ Limits
 The figures in the comments of the cases are the model's delays without
 the 5% derate that the engine applies to every delay change (doc/engine.rst,
 Timing), so a predicted slack in the report can differ from them by up to
-5% of the change. No case's outcome depends on that difference. The
-comments of ``s8_side_input_cap`` carry the derate.
+5% of the change. No edit or ``left`` line depends on that difference. The
+comments of ``s8_side_input_cap`` and of the ``trade`` export of
+``s7_setup_trade`` carry the derate, and only those exports check predicted
+slacks. Their tolerance of 0.01 ps covers the three decimals of the report
+and is below the derate's share of every slack they check, which is least at
+FFd/D (0.045 ps).
 
 In the setup pass a failing endpoint may lose slack to a trade, so the edits
 of ``r1_wns_worse`` and of the ``worst`` export of ``s7_setup_trade`` are
@@ -276,6 +296,7 @@ anchor pair keeps the worst endpoint of every mode away from the edits.
 The runner does not time the design. Hold and setup after an accepted edit
 are known only from the cases' own arithmetic, the reach of a new cell is not
 measured, and placement is checked for the cells that the list touches.
-An expectation cannot check a ``predict`` line, so the capped prediction of
-``s8_side_input_cap`` is checked only through the edits that it allows and the
-violation that it leaves.
+Only the slow-corner setup predictions of ``s7_setup_trade`` and
+``s8_side_input_cap`` are compared with a figure. The hold and fast-corner
+predictions of the ``trade`` export, and those of every other case that
+makes an edit, are parsed but not compared.

@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import hashlib
+import math
 import os
 import re
 import shutil
@@ -11,6 +12,7 @@ import sys
 REASONS = {'no_site', 'no_tracks', 'dont_touch', 'macro_limited', 'setup_guard',
            'best_size', 'area_budget', 'fixable', 'tns_met'}
 VIOLATIONS = {'slew', 'cap', 'fanout', 'hold', 'setup'}
+CHECKS = {'setup', 'hold'}
 EDITS = {'size', 'move', 'buffer', 'delay', 'swap_pins'}
 OPERATORS = {'=', '<=', '>='}
 ERROR_LINE = re.compile(r'^eco-engine: error: (\S+):(\d+): \S.*$')
@@ -123,6 +125,20 @@ def parse_expect(path):
                 raise Failure('%s: handled takes KIND SCENARIO PIN EDIT...' % where)
             specs = [parse_edit_spec(token, where) for token in rest[3:]]
             current.checks.append((where, 'handled', rest[0], rest[1], alternatives(rest[2]), specs))
+        elif key == 'predict':
+            if len(rest) not in (4, 5) or rest[2] not in CHECKS or (len(rest) == 4) != (rest[3] == 'none'):
+                raise Failure('%s: predict takes SCENARIO PIN setup|hold and VALUE TOLERANCE or none' % where)
+            if '|' in rest[0] + rest[1]:
+                raise Failure('%s: predict names one scenario and one pin' % where)
+            value = tolerance = None
+            if len(rest) == 5:
+                try:
+                    value, tolerance = float(rest[3]), float(rest[4])
+                except ValueError:
+                    raise Failure('%s: %r or %r is not a number' % (where, rest[3], rest[4]))
+                if not (math.isfinite(value) and math.isfinite(tolerance)) or tolerance < 0:
+                    raise Failure('%s: predict takes a finite VALUE and a TOLERANCE of at least 0' % where)
+            current.checks.append((where, 'predict', rest[0], rest[1], rest[2], value, tolerance))
         else:
             raise Failure('%s: unknown expectation %r' % (where, key))
     if not sections:
@@ -199,18 +215,23 @@ def read_design(folder):
 
 
 def scenarios(folder):
-    names = set()
+    """scenario name to its endpoint checks, as (pin, setup|hold) pairs"""
+    names = {}
     timing = os.path.join(folder, 'timing')
     for entry in sorted(os.listdir(timing)):
         mode = corner = None
+        checks = set()
         for _, fields in records(os.path.join(timing, entry)):
             if fields[0] == 'mode':
                 mode = fields[1]
             elif fields[0] == 'corner':
                 corner = fields[1]
+            elif fields[0] == 'endpoint' and len(fields) == 3:
+                kinds = CHECKS if fields[2] == 'both' else {fields[2]}
+                checks.update((fields[1], kind) for kind in kinds)
         if mode is None or corner is None:
             raise Failure('case input: %s names no mode or corner' % entry)
-        names.add('%s.%s' % (mode, corner))
+        names['%s.%s' % (mode, corner)] = checks
     return names
 
 
@@ -396,7 +417,7 @@ def parse_report(path, design, names):
     first = open(path, encoding='utf-8').readline().split()
     if first != ['eco-report', '1']:
         raise Failure('report: first line is %r, not "eco-report 1"' % ' '.join(first))
-    left, seen, ended = [], set(), False
+    left, predictions, seen, ended = [], {}, set(), False
     for lineno, fields in list(records(path))[1:]:
         where = 'report line %d' % lineno
         if ended:
@@ -420,9 +441,14 @@ def parse_report(path, design, names):
             elif key == 'summary' and len(fields) >= 2:
                 pass
             elif key == 'predict' and len(fields) == 5:
-                if fields[1] not in names:
-                    raise Failure('%s: unknown scenario %s' % (where, fields[1]))
-                number(fields[4])
+                scenario, pin, kind = fields[1:4]
+                if scenario not in names:
+                    raise Failure('%s: unknown scenario %s' % (where, scenario))
+                if (pin, kind) not in names[scenario]:
+                    raise Failure('%s: %s is no %s endpoint of %s' % (where, pin, kind, scenario))
+                if (scenario, pin, kind) in predictions:
+                    raise Failure('%s: second prediction of %s %s %s' % (where, scenario, pin, kind))
+                predictions[scenario, pin, kind] = number(fields[4])
             elif key == 'end' and len(fields) == 1:
                 ended = True
             else:
@@ -433,7 +459,7 @@ def parse_report(path, design, names):
     for key in ('design', 'round', 'end'):
         if key not in seen:
             raise Failure('report: no %s line' % key)
-    return left
+    return left, predictions
 
 
 # checks
@@ -451,7 +477,7 @@ def edit_matches(line, kinds, objects, masters=None):
     return masters is None or master in masters
 
 
-def evaluate(section, edits, area, left):
+def evaluate(section, edits, area, left, predictions, names):
     failures = []
     lines = [line for edit in edits for line in edit['lines']]
     covered = set()
@@ -486,6 +512,20 @@ def evaluate(section, edits, area, left):
                 if not reasoned and not fixed:
                     failures.append('%s: %s %s %s is neither fixed nor left with a reason'
                                     % (where, kind, scenario, '|'.join(objects)))
+        elif key == 'predict':
+            scenario, pin, kind, value, tolerance = check[2:]
+            predicted = predictions.get((scenario, pin, kind))
+            if scenario not in names:
+                failures.append('%s: unknown scenario %s' % (where, scenario))
+            elif (pin, kind) not in names[scenario]:
+                failures.append('%s: %s is no %s endpoint of %s' % (where, pin, kind, scenario))
+            elif value is None and predicted is not None:
+                failures.append('%s: unexpected prediction %s %s %s %g' % (where, scenario, pin, kind, predicted))
+            elif value is not None and predicted is None:
+                failures.append('%s: no predict %s %s %s in the report' % (where, scenario, pin, kind))
+            elif value is not None and not abs(predicted - value) <= tolerance + EPSILON:
+                failures.append('%s: predicted %s %s %s %g, expected %g within %g'
+                                % (where, scenario, pin, kind, predicted, value, tolerance))
     for entry in left:
         if id(entry) not in covered:
             failures.append('unexpected violation left: %s' % entry['text'])
@@ -549,14 +589,17 @@ def run_section(engine, case, section, work, timeout):
     design = read_design(export)
     edits = parse_changes(changes, design)
     area = apply_changes(edits, design)
-    left = parse_report(report, design, scenarios(export))
+    names = scenarios(export)
+    left, predictions = parse_report(report, design, names)
     print('%d edits, %.5f um2 added, %d violations left' % (len(edits), area, len(left)))
     for edit in edits:
         for line in edit['lines']:
             print('  ' + ' '.join(line['fields']))
     for entry in left:
         print('  ' + entry['text'])
-    return evaluate(section, edits, area, left)
+    for (scenario, pin, kind), slack in sorted(predictions.items()):
+        print('  predict %s %s %s %g' % (scenario, pin, kind, slack))
+    return evaluate(section, edits, area, left, predictions, names)
 
 
 def main():

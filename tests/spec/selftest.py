@@ -89,6 +89,35 @@ RUNS = [
      'lies in a keepout blockage'),
 ]
 
+PREDICT = ['predict func.fast FF3/D hold 7 0.05', 'predict func.slow FF3/D setup 9.5 0.05',
+           'predict func.fast FF5/D hold none']
+HOLD = 'predict func.fast FF3/D hold 7.032'
+SETUP = 'predict func.slow FF3/D setup 9.516'
+
+# name, lines added to the expectation of r3, predict lines of the report, runner passes, text the runner must print
+PREDICT_RUNS = [
+    ('predict_match', PREDICT, [HOLD, SETUP], True, 'PASS'),
+    ('predict_wrong', PREDICT, [HOLD.replace('7.032', '7.2'), SETUP], False,
+     'predicted func.fast FF3/D hold 7.2, expected 7 within 0.05'),
+    ('predict_missing', PREDICT, [SETUP], False, 'no predict func.fast FF3/D hold in the report'),
+    ('predict_silent', PREDICT, [], False, 'no predict func.slow FF3/D setup in the report'),
+    ('predict_unwanted', PREDICT, [HOLD, SETUP, 'predict func.fast FF5/D hold 2'], False,
+     'unexpected prediction func.fast FF5/D hold 2'),
+    ('predict_nan', PREDICT, [HOLD.replace('7.032', 'nan'), SETUP], False, 'predicted func.fast FF3/D hold nan'),
+    ('predict_twice', PREDICT, [HOLD, SETUP, HOLD], False, 'second prediction of func.fast FF3/D hold'),
+    ('predict_not_endpoint', PREDICT, [HOLD, SETUP, 'predict func.fast B1/A hold 3'], False,
+     'B1/A is no hold endpoint of func.fast'),
+    ('predict_short', ['predict func.fast FF3/D hold 7'], [HOLD], False, 'predict takes SCENARIO PIN'),
+    ('predict_bad_kind', ['predict func.fast FF3/D slew 7 0.05'], [HOLD], False, 'predict takes SCENARIO PIN'),
+    ('predict_bad_value', ['predict func.fast FF3/D hold seven 0.05'], [HOLD], False, 'is not a number'),
+    ('predict_bad_tolerance', ['predict func.fast FF3/D hold 7 -0.05'], [HOLD], False, 'TOLERANCE of at least 0'),
+    ('predict_alternatives', ['predict func.fast FF3/D|FF5/D hold none'], [HOLD], False,
+     'one scenario and one pin'),
+    ('predict_unknown_pin', ['predict func.fast FF33/D hold none'], [HOLD], False,
+     'FF33/D is no hold endpoint of func.fast'),
+    ('predict_unknown_scenario', ['predict func.typ FF3/D hold none'], [HOLD], False, 'unknown scenario func.typ'),
+]
+
 
 def canned(folder, changes, report_, stderr, status):
     os.makedirs(folder)
@@ -117,9 +146,10 @@ def main():
     if os.path.exists(work):
         shutil.rmtree(work)
     os.makedirs(work)
-    failures = []
+    failures, judged = [], []
 
     def judge(name, code, output, passes, text):
+        judged.append(name)
         if (code == 0) != passes or text not in output:
             failures.append(name)
             print('%s: runner exit %d, expected %s with %r\n%s' % (name, code, 'pass' if passes else 'fail', text, output))
@@ -144,12 +174,23 @@ def main():
         edit(case)
         code, output = run(good, case, os.path.join(work, name, 'run'))
         judge(name, code, output, False, text)
+
+    # predicted slacks against a copy of r3 with predict lines in its expectation
+    for name, expected, predicted, passes, text in PREDICT_RUNS:
+        case = os.path.join(work, name, 'r3_two_edits_one_path')
+        shutil.copytree(R3, case)
+        open(os.path.join(case, 'expect'), 'a').write(''.join(line + '\n' for line in expected))
+        engine = canned(os.path.join(work, name, 'canned'), header(R3) + [R3_FIX, 'end 1'],
+                        report(R3_LEFT, *predicted), None, 0)
+        code, output = run(engine, case, os.path.join(work, name, 'run'))
+        judge(name, code, output, passes, text)
+
     code, output = run(good, R2, os.path.join(work, 'clean', 'run'))
     judge('clean', code, output, True, 'PASS')
     code, output = run(os.path.join(work, 'no_such_engine'), R2, os.path.join(work, 'missing', 'run'))
     judge('missing_engine', code, output, False, 'not found')
 
-    print('%d of %d checker runs as expected' % (len(RUNS) + 5 - len(failures), len(RUNS) + 5))
+    print('%d of %d checker runs as expected' % (len(judged) - len(failures), len(judged)))
     return 1 if failures else 0
 
 
