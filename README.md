@@ -124,7 +124,14 @@ hold (7 of 56 low-speed misses left).
    `runs/tile-full-890.md`).
 7. An endpoint may lose up to `min_gain` (0.5 ps) in a round to edits made for
    other violations; without it the few tenths of a ps that a larger input pin
-   adds to a shared driver blocked almost every swap.
+   adds to a shared driver blocked almost every swap. In the setup pass an
+   endpoint that already fails setup may lose more, when the edit's net gain
+   in TNS is over `min_gain` (`setup_trade`, commit af7467f). Endpoints that
+   pass keep the rule. On the 880 ps candidate's second-round export, 2,919
+   of the 3,038 edits refused on setup slack (all passes) were refused for
+   an endpoint at the slow corner that passed and would have fallen below
+   the 5 ps margin, and 119 for the worst endpoint of the mode (counted with
+   a build of the engine that logs each refusal, not committed).
 8. Every round's `detailed_route` costs about as much as the flow's own.
    Its first three passes route only the nets without wires when the block
    is routed, but they still visit every tile of the die, and pin access and
