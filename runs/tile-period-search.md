@@ -186,3 +186,28 @@ somewhere in those 10 ps and the landing point is not predictable from the
 neighbours. 875 ps was started from synthesis at the same time as 880 ps
 resumed (4 cores), and 873 and 877 ps once 880 ps had been timed (4 cores
 each), so that one of the three is likely to land inside the window.
+
+## 875 ps lands inside the window
+
+875 ps ran its clock-tree step on 4 cores (4,367 s) and was then resumed on
+12 cores for routing (3,841 s for the route stage, 8,365 violations after
+the first detailed-route pass, none at the end). Its repair at global route
+ended at -90.6 ps, and sign-off read:
+
+| Period (ps) | WNS at global route (ps) | Setup WNS func, SS (ps) | WNS / period | Setup TNS func, SS (ps) | Endpoints |
+|---|---|---|---|---|---|
+| 870 | -97.0 | -91.4 | 10.5% | -8608.4 | 254 of 2,940 |
+| 875 | -90.6 | -74.9 | 8.6% | -5673 | 204 of 2,940 |
+| 880 | -50.5 | -39.4 | 4.5% | -972.3 | 82 of 2,940 |
+| 890 | -54.1 | -40.4 | 4.5% | -1794.7 | 116 of 2,940 |
+
+```
+fail setup/func/SS: -0.074903 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[0][190]$_DFF_P_/D; 204 of 2940 endpoints miss, by 5.673 ns in all
+```
+
+875 ps is the settled core period. Its folder was copied to
+`build/tile/full`, and `tests/cases/tile/manifest.txt` was written from it
+(commit cc9b8b4). 873 ps was stopped in the repair after the tree at
+-96.3 ps, once 880 ps had been timed, to give the others its cores, and
+877 ps in the same repair at -67.8 ps once 875 ps had been timed. Neither
+was routed.
