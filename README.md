@@ -58,10 +58,12 @@ What is met, with the run and commit each figure comes from:
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1; same in CI at 9d946b9 |
 | Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; 12.4 ps setup, 10.3 ps hold on the full tile at 870 ps; 33.8 ps setup, 15.6 ps hold at 890 ps | `runs/engine-accuracy.md`; `runs/tile-full-870.md`, `runs/tile-full-890.md`, a81b31e |
-| Full-size tile period | open | routed candidates straddle the 5 to 10% window: 870 ps at 10.5%, 890 ps at 4.5%; 880 ps at -50.5 ps after global route, in detailed routing | `runs/tile-period-search.md`, 3bef091 |
-| Full-size start | not frozen | start figures of the 870 ps candidate: setup WNS -91.4 ps, TNS -8608 ps; 56 low-speed hold misses (-253.8 ps slow, -136.0 ps fast); 36,528 cells, 4,424.7 um2 | `runs/tile-full-870.md` |
+| Full-size tile period | settled | 875 ps, routed slow-corner WNS -74.9 ps (8.6%) on sign-off's extraction; candidates 870 ps (10.5%), 880 ps (4.5%), 890 ps (4.5%) outside the window | `runs/tile-period-search.md`, cc9b8b4 |
+| Full-size start | frozen | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses (-248.8 ps slow, -133.5 ps fast); slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2, Vt mix 32.8/34.4/32.7% (L/R/SL area); `sdc`, `electrical`, `placement` pass, `clocks` fails on one FIFO clock pin (154 ps) | `runs/tile-full.md`, `tests/cases/tile/manifest.txt`, cc9b8b4 |
+| Full-size ECO run, frozen start | running | two rounds and the baseline in `build/eco/full` and `build/eco/baseline` | `runs/tile-full.md` |
 | Full-size ECO run, 870 ps candidate | runs end to end, one bar missed | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -91.4 to -90.0 ps, area +1.25%, decision pass 3 min 43 s, equiv, frozen, placement and routing pass; setup TNS -8608 to -5798 ps (-32.7%, half not reached) | `runs/tile-full-870.md`, engine a81b31e |
 | Full-size ECO run, 890 ps candidate | runs end to end, one bar missed | setup TNS -1795 to -569 ps (-68.3%; -52.4% of the baseline's -1197 ps), WNS -40.4 to -35.8 ps, slew misses 42 to 0, area +1.63%, decision pass 3 min 45 s, equiv, frozen, placement, routing, electrical and clocks pass; low-speed hold misses 56 to 7 (-117.7 ps slow, -68.3 ps fast), left for want of room at the request FIFO | `runs/tile-full-890.md`, engine a81b31e |
+| Full-size ECO run, 880 ps candidate | runs end to end, one bar missed by 8.6 ps | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -39.4 to -39.2 ps, area +1.01%, decision pass 3 min 52 s, equiv, frozen, placement, routing, electrical and clocks pass; setup TNS -972 to -495 ps (-49.1%, half is -486 ps) | `runs/tile-full-880.md`, engine cb49f3a |
 
 The bars of the requirements (slew, capacitance and hold cleared in every
 mode and corner, setup TNS halved with WNS no worse, area at most +3%, other
@@ -72,17 +74,7 @@ hold (7 of 56 low-speed misses left).
 
 ## Known issues
 
-1. The full-size tile's core period is not settled. Sign-off read the
-   routed 870 ps candidate at -91.4 ps (10.5%) and the 890 ps candidate at
-   -40.4 ps (4.5%), 4 ps outside the 5 to 10% window on either side, because
-   sign-off's extraction came out 5.6 and 13.7 ps better than global route.
-   880 ps came out of global route at -50.5 ps, near 890 ps, and may also
-   fall short of 5%; it resumes from detailed routing
-   (`runs/tile-period-search.md`). No start database is frozen, so there is
-   no manifest, and `tests/cases/tile/period.txt`, the sign-off limits
-   (0.8 ns, which fails sign-off's `sdc` check at the candidates) and
-   `design.json` (0.7 ns) still carry the reduced tile's values.
-2. The full-size baseline and ECO runs were made on the 870 and 890 ps
+1. The full-size baseline and ECO runs were made on the 870 and 890 ps
    candidates, not on a frozen start, and each misses one bar. At 870 ps
    setup TNS fell by 32.7% against the half asked for
    (`runs/tile-full-870.md`): the misses are multiplier products behind SRAM
@@ -94,14 +86,14 @@ hold (7 of 56 low-speed misses left).
    read-data bit needs a chain on all eight word inputs below the read
    pointer's join, and the region around the request FIFO ran out of sites
    and area budget (`no_site`, `area_budget`).
-3. In the low-speed mode the constraints now name the core's branch of bclk
+2. In the low-speed mode the constraints now name the core's branch of bclk
    (`core_bclk`), and sign-off's `clocks` check passes on the reduced tile;
    before that, bclk's mean arrival took in the core's late tree, and the
    bus registers failed their port skew. The 830, 870 and 910 ps candidates
    ran their flow under the earlier constraints, whose main mode is the
    same; 880 and 890 ps run under the current ones
    (`runs/tile-period-search.md`).
-4. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
+3. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
    against its 12.2 um2 allowance (10.2 um2 in round 1). Its FIFO read-data
    misses can only be fixed below the join of the read pointer, one chain
    on each word input; one round clears 23 of the 53 endpoints that way and
@@ -109,11 +101,11 @@ hold (7 of 56 low-speed misses left).
    slow corner) among them (`runs/tile-reduced.md`, engine at 9ec31a1). The
    worst optimistic hold prediction of that round, 5.1 ps, used up the 5 ps
    hold margin at one endpoint, which still measured +2.7 ps.
-5. Output ports carry no location in the export, so the wire to a delay cell
+4. Output ports carry no location in the export, so the wire to a delay cell
    placed before an output port is estimated; hold there was predicted 26 ps
    too well (109 against 83 ps), and under the earlier low-speed constraints
    5 to 18 output ports were left 5 to 16 ps short.
-6. The engine's predictions on the full tile erred by up to 12.4 ps
+5. The engine's predictions on the full tile erred by up to 12.4 ps
    (setup) and 10.3 ps (hold) on the optimistic side at 870 ps, and by up to
    33.8 ps (setup) at 890 ps, on a FIFO read-data endpoint whose read-pointer
    path picked up a new buffer on a 54-sink net and two delay cells from
@@ -122,7 +114,7 @@ hold (7 of 56 low-speed misses left).
    of their start slack and zero, by at most 6 and 8.5 ps; the kept layouts
    still have a better WNS than the start (`runs/tile-full-870.md`,
    `runs/tile-full-890.md`).
-7. An endpoint may lose up to `min_gain` (0.5 ps) in a round to edits made for
+6. An endpoint may lose up to `min_gain` (0.5 ps) in a round to edits made for
    other violations; without it the few tenths of a ps that a larger input pin
    adds to a shared driver blocked almost every swap. In the setup pass an
    endpoint that already fails setup may lose more, when the edit's net gain
@@ -132,7 +124,7 @@ hold (7 of 56 low-speed misses left).
    an endpoint at the slow corner that passed and would have fallen below
    the 5 ps margin, and 119 for the worst endpoint of the mode (counted with
    a build of the engine that logs each refusal, not committed).
-8. Every round's `detailed_route` costs about as much as the flow's own.
+7. Every round's `detailed_route` costs about as much as the flow's own.
    Its first three passes route only the nets without wires when the block
    is routed, but they still visit every tile of the die, and pin access and
    track assignment run on the whole block; the later repair passes may
@@ -140,43 +132,39 @@ hold (7 of 56 low-speed misses left).
    untouched wires FIXED kept them byte for byte but saved no time, and
    running the passes one at a time saved about a fifth on gcd, so neither
    was adopted. A round's reroute took 435 to 586 s on the reduced tile.
-9. The DRT-1231 recovery (destroying the named nets and routing again) is
+8. The DRT-1231 recovery (destroying the named nets and routing again) is
    tested only as a replay step; the stop itself was never provoked.
-10. The full tile has 36,528 placed cells as sign-off counts them (31,400
-    after synthesis at TAPS 1, 12 SRAMs) against the planned 45,000, and
-    sign-off reads its utilization as 59.8% against the planned 65%. Both
-    follow from the floorplan that every candidate shares
-    (CORE_UTILIZATION 55, TAPS 1), so changing them means taking every
-    candidate through the flow again.
-11. CI runs for longer than its 20-minute aim: 1215 s on a quiet machine,
+9. The frozen full tile has 36,628 placed cells as sign-off counts them
+    (31,400 after synthesis at TAPS 1, 12 SRAMs) against the planned
+    45,000, and sign-off reads its utilization as 59.8% against the planned
+    65%. Both follow from the floorplan that every candidate shares
+    (CORE_UTILIZATION 55, TAPS 1), so changing them means taking the tile
+    through the period search again.
+10. CI runs for longer than its 20-minute aim: 1215 s on a quiet machine,
     about 1500 s beside full-size runs, mostly in detailed routing
     (`runs/ci-time.md`).
-12. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
+11. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
     `kits/ihp-sg13g2.tcl` has been checked against the platform's LEF files
     only.
-13. Sign-off's bench runs the tile's default (full) configuration only; the
+12. Sign-off's bench runs the tile's default (full) configuration only; the
     reduced configuration was simulated from edited copies of the bench.
-14. The slew and capacitance margins are a fixed 5% of the limit; unlike the
+13. The slew and capacitance margins are a fixed 5% of the limit; unlike the
     setup and hold margins they are not yet raised to a measured reroute
     noise, since the round record measures slack noise only.
-15. Candidate periods were run with 3 cores each beside other work, so the
+14. Candidate periods were run with 3 cores each beside other work, so the
     stage times in `runs/tile-period-search.md` are not those of a free
     machine.
-16. At the 870 ps candidate the stock clock tree leaves one FIFO storage
-    clock pin at 127 ps of slew at the typical corner, against sign-off's
-    60 ps for ASAP7, so sign-off's `clocks` check fails there at the start
-    and after the ECO alike; the tree is dont-touch for the tool. The 890 ps
-    candidate passes `clocks`.
-17. The per-scenario report accepts OpenSTA's own violation count being
+15. At the frozen start the stock clock tree leaves one request-FIFO
+    storage clock pin at 154.4 ps of slew at the typical corner, against
+    sign-off's 60 ps for ASAP7, so sign-off's `clocks` check fails at the
+    start; the tree is dont-touch for the tool. The 870 ps candidate had
+    the same miss (127 ps), and the 880 and 890 ps candidates pass
+    `clocks`.
+16. The per-scenario report accepts OpenSTA's own violation count being
     lower than the listed endpoints only by endpoints within 0.001 ps of
     zero, which OpenSTA treats as met and sign-off counts.
-18. The fix below a join is tested by `s6_hold_below_join` for two branches
+17. The fix below a join is tested by `s6_hold_below_join` for two branches
     and for a branch that ends at a register; its limits (48 pins, 16
     chains), its area check and a fix whose later chains fail after the
     first went in are not tested.
-19. Setup gains are still limited by the gap between a cell's two latest
-    exported arrivals, which compares arrivals launched by different clocks
-    where a cell joins them, as the losses did before commit a81b31e. A gain
-    there can be credited beyond what the other clock's path allows; no case
-    of it has been seen or tested.
 
