@@ -111,7 +111,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        after a stop, the baseline runs beside round 1, and each RC corner
        is extracted once.
      - Recorded period run in runs/, and a release run
-     - open: the routed 870 and 890 ps candidates straddle the window (10.5% and 4.5%, sign-off read 5.6 and 13.7 ps better than global route); 880 ps is in the flow (runs/tile-period-search.md)
+     - settled at 875 ps (8.6%) after 870, 880 and 890 ps landed outside the window at 10.5%, 4.5% and 4.5%, so four candidates were routed; the release run from a clean checkout is open (runs/tile-period-search.md)
    * - R9
      - A 64-bit bus-to-core register misses hold by about 150 ps at the fast
        corner in the low-speed mode. Nine BUFx2 an endpoint make 42 um2,
