@@ -113,3 +113,23 @@ check frozen pass
 4 passed, 0 failed
 ci: 1215 s
 ```
+
+## Sixth run, pinned to four cores beside the full-size ECO run
+
+A clean clone of commit aac6549 (the setup trade, the side-input cap, the
+settings check and the frozen start at 875 ps) passed `.ci/run` in 2007 s,
+run under `taskset -c 0-3` (so `nproc` gave 4) beside the frozen tile's ECO
+run (8 threads) and baseline (4 threads), with a load average of 17 on 15
+cores. Flow 1230 s (synth 43, floorplan 119, place 203, cts 41, route 765,
+finish 59), round route 299 s. The round's figures equal those of the
+earlier runs (30 of 53 low-speed misses left per scenario), and the new
+limits file passes the reduced tile's `sdc` check.
+
+```
+100% tests passed, 0 tests failed out of 35
+check equiv pass
+check frozen pass
+check sdc pass
+4 passed, 0 failed
+ci: 2007 s
+```
