@@ -48,3 +48,98 @@ corner) and 220 ps (slow corner) after the bus registers (sign-off's mean
 clock arrivals of core_bclk and bclk).
 
 ![frozen start at 875 ps](pictures/tile-start-875.png)
+
+## Baseline
+
+The start through apply, reroute and extraction with an empty change list
+(`scripts/eco_tile.sh build/tile/full build/eco/baseline 0 4`, as
+`make tile-baseline` runs it): detailed route 2,190 s on 4 threads, no DRC
+violation. Judged by `scripts/judge.sh signoff/tile-eco.toml
+build/eco/baseline 4 baseline/eco.odb`:
+
+```
+func	slow	-75.602	-5698.481	0.000	0.000	205	0	0	0	0
+lowspeed	slow	0.000	0.000	-249.280	-7967.433	0	56	0	0	0
+lowspeed	fast	0.000	0.000	-133.856	-3940.349	0	56	0	0	0
+```
+
+equiv, frozen, placement, routing, electrical and sdc pass; `clocks` fails
+on the same clock pin as at the start.
+
+## ECO run
+
+Engine of commit c9ddfc0 (the setup trade and the side-input cap; the
+engine is the same at cc9b8b4), two rounds on 8 threads
+(`scripts/eco_tile.sh build/tile/full build/eco/full 2 8`, which
+`make tile-eco TILE_ECO_ROUNDS=2` runs), judged by `scripts/judge.sh
+signoff/tile-eco.toml build/eco/full 8` in fresh processes.
+
+| Step | Round 1 | Round 2 |
+|---|---|---|
+| export, engine, apply | 82.6, 12.9, 7.0 s | 95.0, 5.4, 5.7 s |
+| detailed route, DRC left | 1,423 s, 0 | 1,191 s, 0 |
+| extraction | 12.9 s | 13.3 s |
+| delay cells, resized, pin swaps, buffers, neighbours moved | 323, 245, 61, 4, 52 | 1, 37, 8, 3, 14 |
+| setup TNS, func slow, predicted and measured (tool's extraction) | -3754.7, -3964.9 ps | -3847.5, -3589.2 ps |
+| setup WNS, func slow, predicted and measured | -69.9, -81.5 ps | -79.5, -77.2 ps |
+| worst optimistic prediction, setup / hold | 14.0 / 10.4 ps | 3.0 / 2.7 ps |
+| reroute noise on untouched endpoints, setup / hold | 2.26 / 1.61 ps | 0.76 / 0.35 ps |
+
+The decision pass on the final extraction took 3 min 6 s (5.8 s in the
+engine), and the loop kept round 2.
+
+| Bar | Start | Baseline | After | Met |
+|---|---|---|---|---|
+| slew, capacitance, fanout violations | 0 | 0 | 0 | yes |
+| hold misses, fast corner (func, lowspeed) | 0, 56 (-133.5 ps) | 0, 56 (-133.9 ps) | 0, 0 | yes |
+| hold misses, slow corner (func, lowspeed) | 0, 56 (-248.8 ps) | 0, 56 (-249.3 ps) | 0, 0 | yes |
+| setup TNS, slow corner, func | -5672.8 ps | -5698.5 ps | -3589.2 ps (-36.7%) | no, half is -2836.4 ps |
+| setup WNS, slow corner, func | -74.9 ps | -75.6 ps | -77.2 ps | no, 2.3 ps worse |
+| setup at the slow corner, lowspeed | met | met | met | yes |
+| standard-cell area | 4,430.25 um2 | 4,430.25 um2 | 4,465.50 um2 (+0.80%) | yes |
+| DRC after routing | 0 | 0 | 0 | yes |
+| clock pins over the slew limit (sign-off `clocks`) | 1 (154.4 ps) | 1 (154.4 ps) | 1 (154.7 ps) | no worse in count |
+| decision pass | | | 3 min 6 s | yes |
+
+```
+check equiv pass
+check frozen pass
+check placement pass
+check routing pass
+check electrical pass
+check sdc pass
+item slack/setup/func/SS fail: -0.077159 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[0][190]$_DFF_P_/D; 121 of 2940 endpoints miss, by 3.589 ns in all
+func	slow	-77.159	-3589.219	0.000	0.000	121	0	0	0	0
+lowspeed	fast	0.000	0.000	0.000	0.000	0	0	0	0	0
+```
+
+Reasons left by the decision pass for the 121 setup misses: `best_size`
+92, `fixable` 20, `no_site` 7, `dont_touch` 1, `no_tracks` 1.
+
+![full tile at 875 ps after two rounds, new and resized cells in green](pictures/tile-full-eco.png)
+
+## Why WNS got worse
+
+Round 1's first edit resized the last stage of the worst path,
+`_44135_`, from XNOR2x2 to XNOR2x1 (`core.product[0][190]`). The engine
+predicted +7.4 ps at the endpoint, and the extraction measured -6.6 ps.
+The engine takes a cell's late delay as the worst of its arcs, rise and
+fall together. The XNOR2x2's worst arc was the B-rise to Y-fall arc
+(32 ps), which the XNOR2x1 cuts to about 10 ps, but at the register the
+rising D has 10.6 ps less required time than the falling D, and the rise
+was only 0.05 ps better than the fall before the edit. The rising output
+gained about 3 ps, and the XNOR2x1's larger inputs (1.54 against 0.93 fF)
+slowed the OR3x1 before it by 2.8 ps and its output slew from 13.9 to
+19.7 ps. Round 2 upsized that OR3x1 and won back 4.4 ps, which left WNS
+2.3 ps short of the start. Rise and fall must be carried apart through
+the cell whose delay changes, with the slack of each (the export already
+holds both), for the prediction to see this.
+
+## What limits setup TNS
+
+Setup TNS fell by 36.7%, as at 870 ps (32.7% before the trade) and short of
+the 49.1% at 880 ps, where the misses were fewer and shallower. The 121
+misses left are the multiplier products behind the SRAM word registers.
+On the 880 ps round-2 export most setup edits were refused because an
+endpoint that passed would have fallen below the 5 ps margin (README,
+known issues).
