@@ -125,12 +125,12 @@ Round 1's first edit resized the last stage of the worst path,
 predicted +7.4 ps at the endpoint, and the extraction measured -6.6 ps.
 The engine takes a cell's late delay as the worst of its arcs, rise and
 fall together. The XNOR2x2's worst arc was the B-rise to Y-fall arc
-(32 ps), which the XNOR2x1 cuts to about 10 ps, but at the register the
-rising D has 10.6 ps less required time than the falling D, and the rise
-was only 0.05 ps better than the fall before the edit. The rising output
-gained about 3 ps, and the XNOR2x1's larger inputs (1.54 against 0.93 fF)
-slowed the OR3x1 before it by 2.8 ps and its output slew from 13.9 to
-19.7 ps. Round 2 upsized that OR3x1 and won back 4.4 ps, which left WNS
+(32 ps), which the XNOR2x1 cut to 9 ps, but at the register the rising D
+has 10.6 ps less required time than the falling D, and the rise was only
+0.05 ps better than the fall before the edit. The rising output gained
+1.4 ps, the XNOR2x1's larger inputs (1.54 against 0.93 fF) slowed the
+OR3x1 before it by 2.8 ps and took its output slew from 13.9 to 19.7 ps,
+and the reroute moved the arrival upstream by 2.7 ps. Round 2 upsized that OR3x1 and won back 4.4 ps, which left WNS
 2.3 ps short of the start. Rise and fall must be carried apart through
 the cell whose delay changes, with the slack of each (the export already
 holds both), for the prediction to see this.
