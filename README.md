@@ -81,10 +81,10 @@ checkout has not been made.
    and WNS ended 2.3 ps worse than the start (`runs/tile-full.md`). The
    WNS loss comes from the prediction: the engine takes a cell's late delay
    as the worst arc over rise and fall together, so the downsize of the
-   worst path's last stage (XNOR2x2 to XNOR2x1) was credited with its fall
-   arc's 23 ps while the rising output, with 10.6 ps less required time at
-   the register, set the slack and gained 1.4 ps; it measured -6.6 ps where
-   +7.4 ps was predicted. Carrying rise and fall apart through the edited
+   worst path's last stage (XNOR2x2 to XNOR2x1) was credited with the
+   11 ps between the two cells' worst arcs, both falling, while the rising
+   output, with 10.6 ps less required time at the register, set the slack
+   and gained 1.4 ps; it measured -6.6 ps where +7.4 ps was predicted. Carrying rise and fall apart through the edited
    cell is not built. The loop keeps the layout with the fewest violations
    and then the best TNS, so a round that makes WNS worse is still kept.
    The TNS limit is the multiplier products behind the SRAM word registers,

@@ -124,7 +124,9 @@ Round 1's first edit resized the last stage of the worst path,
 `_44135_`, from XNOR2x2 to XNOR2x1 (`core.product[0][190]`). The engine
 predicted +7.4 ps at the endpoint, and the extraction measured -6.6 ps.
 The engine takes a cell's late delay as the worst of its arcs, rise and
-fall together. The XNOR2x2's worst arc was the B-rise to Y-fall arc
+fall together, so it credited the 11 ps between the two cells' worst arcs
+(32.6 and 21.4 ps at 20 ps of input slew and 1.2 fF, from the engine's own
+Liberty reader). The XNOR2x2's worst arc was the B-rise to Y-fall arc
 (32 ps), which the XNOR2x1 cut to 9 ps, but at the register the rising D
 has 10.6 ps less required time than the falling D, and the rise was only
 0.05 ps better than the fall before the edit. The rising output gained
