@@ -90,10 +90,18 @@ change is the model's delay after the edit less its delay before, scaled by
 the constraints' derates (1 + ``derate`` for late delay, 1 - ``derate`` for
 early delay, as sign-off applies them), so only
 the predicted difference reaches the exported slacks, not the model's
-absolute error. The late change at a cell output is the change of its
-latest arrival, each input taken with its exported late arrival, so a load
-change counts through every input and not only the critical one. The
-early change is the least change over the inputs. The change is carried
+absolute error. The late change at a cell output is found for its rising
+and its falling edge apart. Each arc from each input, with the input's
+exported late rise and fall arrivals, gives the output's latest rise and
+latest fall before and after the edit, so a load change counts through
+every input and not only the critical one, and a cell with both a positive
+and a negative arc from one input (an XNOR) maps each input edge through
+each arc. The change taken is that of the output pin's setup slack, the
+smaller of its exported rise and fall slacks each moved by its own
+change, because the two edges can meet different required times
+downstream (a register's setup time differs for a rising and a falling
+D). Without an exported slack for both edges, it is the change of the
+latest arrival. The early change is the least change over the inputs. The change is carried
 through combinational arcs and stops at register and macro pins:
 
 * A later late arrival (d > 0) at pin p sets the setup slack of each pin q

@@ -581,6 +581,30 @@ StageResult Timer::stageAs(const LibCell* cell, const std::string& input, const 
   return out;
 }
 
+// each late arc of an input on its own, since a cell such as an XNOR has a
+// positive and a negative arc and each maps the input's edges differently
+void Timer::arcArrivals(const LibCell* cell, const std::string& input, const std::string& output, Slews in,
+                        double load, const std::function<void(const StageResult&)>& visit) const {
+  const LibPin* pin = cell ? cell->pin(output) : nullptr;
+  if (!pin)
+    return;
+  bool combinational = false, related = false;
+  for (auto& arc : pin->arcs)
+    if (arc.delayArc() && !input.empty() && arc.related == input) {
+      related = true;
+      combinational = combinational || arc.combinational();
+    }
+  for (auto& arc : pin->arcs) {
+    if (!arc.delayArc())
+      continue;
+    if (related ? arc.related != input || (combinational && !arc.combinational()) : !arc.clockEdge())
+      continue;
+    StageResult one = arcStage(arc, in, load);
+    if (one.valid)
+      visit(one);
+  }
+}
+
 Slews Timer::clockSlews(int scenario, int instance) const {
   const LibCell* cell = cellOf(scenario, instance);
   for (int pin : design_.instances[size_t(instance)].pins) {
@@ -602,13 +626,21 @@ OutputChange Timer::outputChange(int scenario, int output, const LibCell* before
   std::vector<int> inputs = backward_[size_t(output)];
   if (inputs.empty())
     inputs.push_back(-1);
-  double arrivalBefore = -1e30, arrivalAfter = -1e30, fallback = -1e30, early = 1e30;
-  auto via = [](double rise, double fall, const StageResult& stage) {
-    if (stage.sense == Sense::positive)
-      return std::max(rise + stage.rise, fall + stage.fall);
-    if (stage.sense == Sense::negative)
-      return std::max(fall + stage.rise, rise + stage.fall);
-    return std::max(rise, fall) + stage.late();
+  double fallback = -1e30, early = 1e30;
+  struct Transitions {
+    double rise = -1e30, fall = -1e30;
+  } old, now;
+  auto via = [](double rise, double fall, const StageResult& stage, Transitions& out) {
+    if (stage.sense == Sense::positive) {
+      out.rise = std::max(out.rise, rise + stage.rise);
+      out.fall = std::max(out.fall, fall + stage.fall);
+    } else if (stage.sense == Sense::negative) {
+      out.rise = std::max(out.rise, fall + stage.rise);
+      out.fall = std::max(out.fall, rise + stage.fall);
+    } else {
+      out.rise = std::max(out.rise, std::max(rise, fall) + stage.rise);
+      out.fall = std::max(out.fall, std::max(rise, fall) + stage.fall);
+    }
   };
   for (int input : inputs) {
     std::string name = input >= 0 ? design_.pins[size_t(input)].name : std::string();
@@ -634,8 +666,8 @@ OutputChange Timer::outputChange(int scenario, int output, const LibCell* before
       double rise = finite(pin.arrivalRise) ? pin.arrivalRise : -1e30;
       double fall = finite(pin.arrivalFall) ? pin.arrivalFall : -1e30;
       if (rise > -1e29 || fall > -1e29) {
-        arrivalBefore = std::max(arrivalBefore, via(rise, fall, lateOld));
-        arrivalAfter = std::max(arrivalAfter, via(rise, fall, lateNew));
+        arcArrivals(before, name, out.name, in, lateBefore, [&](const StageResult& arc) { via(rise, fall, arc, old); });
+        arcArrivals(after, name, out.name, moved, lateAfter, [&](const StageResult& arc) { via(rise, fall, arc, now); });
       }
     }
   }
@@ -643,7 +675,20 @@ OutputChange Timer::outputChange(int scenario, int output, const LibCell* before
     return change;
   // the output arrives with the latest input, so a load change counts with
   // the inputs' own arrivals, not only through the critical one
+  double arrivalBefore = std::max(old.rise, old.fall), arrivalAfter = std::max(now.rise, now.fall);
   change.late = arrivalBefore > -1e29 ? arrivalAfter - arrivalBefore : fallback;
+
+  // Rise and fall can have different required times downstream (a register's
+  // setup time), so the change is taken on the slack of each transition.
+  if (arrivalBefore > -1e29 && data.present[size_t(output)]) {
+    const PinData& pin = data.exported[size_t(output)];
+    double rise = old.rise > -1e29 && now.rise > -1e29 ? now.rise - old.rise : change.late;
+    double fall = old.fall > -1e29 && now.fall > -1e29 ? now.fall - old.fall : change.late;
+    if (finite(pin.setupRise) && finite(pin.setupFall)) {
+      double worst = std::min<double>(pin.setupRise, pin.setupFall);
+      change.late = worst - std::min(pin.setupRise - rise, pin.setupFall - fall);
+    }
+  }
   change.early = early;
   return change;
 }

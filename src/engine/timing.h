@@ -150,6 +150,8 @@ public:
   int criticalInput(int scenario, int outputPin, bool late) const;
   StageResult stageAs(const LibCell* cell, const std::string& input, const std::string& output, Slews in,
                       double load, bool early = false) const;
+  void arcArrivals(const LibCell* cell, const std::string& input, const std::string& output, Slews in, double load,
+                   const std::function<void(const StageResult&)>& visit) const;
   Slews clockSlews(int scenario, int instance) const;
   OutputChange outputChange(int scenario, int output, const LibCell* before, const LibCell* after, double lateBefore,
                             double lateAfter, double earlyBefore, double earlyAfter,
