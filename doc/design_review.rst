@@ -86,7 +86,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        keeps the best round, and "rerouted" is no reason.
      - Full-size run record in runs/ (predicted against measured slack per
        round, final reasons)
-     - two rounds on the 870 ps candidate (runs/tile-full-870.md): predicted against measured slack per round, reroute noise 1.96 and 2.44 ps setup, reasons from the decision pass on the kept round; open: no run on a frozen start yet
+     - two rounds on the frozen tile (runs/tile-full.md): predicted against measured slack per round, reroute noise 2.26 and 0.76 ps setup, reasons from the decision pass on the kept round; the loop keeps a round whose WNS is worse than the start when it has fewer violations
    * - R7
      - Locations were checked against the unchanged database, so a buffer on
        sites freed by a listed move was refused and two new cells on the
