@@ -148,6 +148,8 @@ FIFO read-data registers take their hold fix below the read pointer's join,
 one chain on each word input, so a bit of the eight-word request FIFO costs
 up to eight chains. On the 870 ps candidate the whole bank of 56 endpoints
 cleared with 533 delay cells, in a round that added 54.3 um2 with its setup
-edits; on the 890 ps candidate 679 delay cells left 8 of them (7 after a second round), for want of
-sites and region budget around the request FIFO (``runs/tile-full-870.md``,
-``runs/tile-full-890.md``).
+edits; on the 890 ps candidate 679 delay cells left 8 of them (7 after a
+second round), for want of sites and region budget around the request FIFO
+(``runs/tile-full-870.md``, ``runs/tile-full-890.md``). On the frozen tile
+at 875 ps, 323 delay cells cleared all 56 in round 1, in a round that added
+34.6 um2 with its setup edits (``runs/tile-full.md``).
