@@ -133,3 +133,19 @@ check sdc pass
 4 passed, 0 failed
 ci: 2007 s
 ```
+
+## Seventh run, after the per-edge late change
+
+A clean clone of commit ccb2b40 (engine of 6065d6b) passed `.ci/run` in
+1942 s under `taskset -c 0-4`, beside a full-size ECO run on 12 threads.
+Flow 976 s (synth 52, floorplan 113, place 175, cts 44, route 582, finish
+64), round route 356 s. The reduced round's figures are those of the
+earlier runs (30 of 53 low-speed misses left per scenario, hold TNS
+-3690 ps slow, -2265 ps fast).
+
+```
+100% tests passed, 0 tests failed out of 35
+10 passed, 0 failed
+4 passed, 0 failed
+ci: 1942 s
+```
