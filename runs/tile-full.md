@@ -145,3 +145,58 @@ misses left are the multiplier products behind the SRAM word registers.
 On the 880 ps round-2 export most setup edits were refused because an
 endpoint that passed would have fallen below the 5 ps margin (README,
 known issues).
+
+## Second ECO run, with the late change taken per edge
+
+The engine of commit 6065d6b takes a cell's late change on the rise and
+fall slacks of its output apart (doc/engine.rst, Timing). On the frozen
+round-1 export it no longer makes the XNOR resize, and it predicts setup
+TNS at -3999 ps where the first run's engine predicted -3755 ps and then
+measured -3965 ps. The run was repeated from the same start
+(`scripts/eco_tile.sh build/tile/full build/eco/full-rf 2 12`, quiet
+machine apart from a CI run on five cores) and judged in the same way.
+
+| Step | Round 1 | Round 2 |
+|---|---|---|
+| export, engine, apply | 71.7, 12.4, 7.4 s | 146.8, 6.3, 8.0 s |
+| detailed route, DRC left | 1,127 s, 0 | 992 s, 0 |
+| delay cells, resized, pin swaps, buffers, neighbours moved | 323, 217, 61, 3, 45 | 0, 36, 8, 2, 15 |
+| setup TNS, func slow, predicted and measured (tool's extraction) | -3998.6, -3903.2 ps | -3773.3, -3500.3 ps |
+| setup WNS, func slow, predicted and measured | -74.9, -76.3 ps | -76.3, -74.2 ps |
+| worst optimistic prediction, setup / hold | 10.2 / 10.3 ps | 6.8 / 2.8 ps |
+| reroute noise on untouched endpoints, setup / hold | 2.30 / 1.57 ps | 1.56 / 0.54 ps |
+
+No edit touched the worst path in either round. Round 1's reroute moved its
+endpoint from -74.9 to -76.3 ps and round 2's back to -74.2 ps, within the
+measured noise. The decision pass took 3 min 20 s (4.6 s in the engine),
+and the loop kept round 2.
+
+| Bar | Start | Baseline | After | Met |
+|---|---|---|---|---|
+| slew, capacitance, fanout violations | 0 | 0 | 0 | yes |
+| hold misses, fast and slow corner, both modes | 56 low-speed | 56 low-speed | 0 | yes |
+| setup TNS, slow corner, func | -5672.8 ps | -5698.5 ps | -3500.3 ps (-38.3%) | no, half is -2836.4 ps |
+| setup WNS, slow corner, func | -74.9 ps | -75.6 ps | -74.2 ps | yes |
+| standard-cell area | 4,430.25 um2 | 4,430.25 um2 | 4,464.88 um2 (+0.78%) | yes |
+| DRC after routing | 0 | 0 | 0 | yes |
+| clock pins over the slew limit (sign-off `clocks`) | 1 (154.4 ps) | 1 (154.4 ps) | 1 (154.7 ps) | no worse in count |
+| decision pass | | | 3 min 20 s | yes |
+
+```
+check equiv pass
+check frozen pass
+check placement pass
+check routing pass
+check electrical pass
+check sdc pass
+item slack/setup/func/SS fail: -0.074218 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[0][190]$_DFF_P_/D; 122 of 2940 endpoints miss, by 3.5 ns in all
+func	slow	-74.218	-3500.258	0.000	0.000	122	0	0	0	0
+lowspeed	fast	0.000	0.000	0.000	0.000	0	0	0	0	0
+```
+
+Reasons left by the decision pass for the 122 setup misses: `best_size`
+103, `fixable` 12, `no_site` 6, `no_tracks` 1. Every bar but setup TNS is
+met on this run. The per-edge rule has no specification case, because the
+specification tests' library gives every cell equal rise and fall delays.
+
+![full tile at 875 ps after two rounds with the per-edge change, new and resized cells in green](pictures/tile-full-rf-eco.png)
