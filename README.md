@@ -57,10 +57,11 @@ What is met, with the run and commit each figure comes from:
 | CI run time | over the aim | 1215 s against about 20 minutes (9d946b9); 1501 to 1519 s on a loaded machine, 2007 s on four pinned cores beside the full-size runs (aac6549) | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1; same in CI at aac6549 |
-| Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; on the frozen tile 14.0 ps setup (the worst endpoint), 10.4 ps hold in round 1, 3.0 and 2.7 ps in round 2; 12.4 to 33.8 ps setup on the candidates | `runs/engine-accuracy.md`; `runs/tile-full.md`, c9ddfc0; `runs/tile-full-870.md`, `runs/tile-full-880.md`, `runs/tile-full-890.md` |
+| Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; on the frozen tile 10.2 ps setup, 10.3 ps hold in round 1 and 6.8 and 2.8 ps in round 2 (6065d6b), 14.0 ps setup on the worst endpoint with c9ddfc0; 12.4 to 33.8 ps setup on the candidates | `runs/engine-accuracy.md`; `runs/tile-full.md`, c9ddfc0; `runs/tile-full-870.md`, `runs/tile-full-880.md`, `runs/tile-full-890.md` |
 | Full-size tile period | settled | 875 ps, routed slow-corner WNS -74.9 ps (8.6%) on sign-off's extraction; candidates 870 ps (10.5%), 880 ps (4.5%), 890 ps (4.5%) outside the window | `runs/tile-period-search.md`, cc9b8b4 |
 | Full-size start | frozen | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses (-248.8 ps slow, -133.5 ps fast); slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2, Vt mix 32.8/34.4/32.7% (L/R/SL area); `sdc`, `electrical`, `placement` pass, `clocks` fails on one FIFO clock pin (154 ps) | `runs/tile-full.md`, `tests/cases/tile/manifest.txt`, cc9b8b4 |
-| Full-size ECO run, frozen start | runs end to end, two bars missed | hold cleared in both modes at every corner (56 low-speed misses to 0), slew, capacitance and fanout 0, area +0.80%, DRC 0, decision pass 3 min 6 s, equiv, frozen, placement, routing, electrical and sdc pass, `clocks` as at the start and baseline; setup TNS -5673 to -3589 ps (-36.7%, half not reached), WNS -74.9 to -77.2 ps (2.3 ps worse; baseline -75.6 ps) | `runs/tile-full.md`, engine c9ddfc0 |
+| Full-size ECO run, frozen start | runs end to end, one bar missed | every bar met but setup TNS: hold cleared in both modes at every corner (56 low-speed misses to 0), slew, capacitance and fanout 0, WNS -74.9 to -74.2 ps, area +0.78%, DRC 0, decision pass 3 min 20 s, equiv, frozen, placement, routing, electrical and sdc pass, `clocks` as at the start and baseline; setup TNS -5673 to -3500 ps (-38.3%, half not reached) | `runs/tile-full.md` (second run), engine 6065d6b |
+| Full-size ECO run, frozen start, earlier engine | two bars missed | as above with setup TNS -5673 to -3589 ps (-36.7%) and WNS -74.9 to -77.2 ps, from the rise and fall lumping that 6065d6b removed | `runs/tile-full.md` (first run), engine c9ddfc0 |
 | Full-size ECO run, 870 ps candidate | runs end to end, one bar missed | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -91.4 to -90.0 ps, area +1.25%, decision pass 3 min 43 s, equiv, frozen, placement and routing pass; setup TNS -8608 to -5798 ps (-32.7%, half not reached) | `runs/tile-full-870.md`, engine a81b31e |
 | Full-size ECO run, 890 ps candidate | runs end to end, one bar missed | setup TNS -1795 to -569 ps (-68.3%; -52.4% of the baseline's -1197 ps), WNS -40.4 to -35.8 ps, slew misses 42 to 0, area +1.63%, decision pass 3 min 45 s, equiv, frozen, placement, routing, electrical and clocks pass; low-speed hold misses 56 to 7 (-117.7 ps slow, -68.3 ps fast), left for want of room at the request FIFO | `runs/tile-full-890.md`, engine a81b31e |
 | Full-size ECO run, 880 ps candidate | runs end to end, one bar missed by 8.6 ps | hold cleared in every scenario, slew, capacitance and fanout 0, WNS -39.4 to -39.2 ps, area +1.01%, decision pass 3 min 52 s, equiv, frozen, placement, routing, electrical and clocks pass; setup TNS -972 to -495 ps (-49.1%, half is -486 ps) | `runs/tile-full-880.md`, engine cb49f3a |
@@ -68,34 +69,34 @@ What is met, with the run and commit each figure comes from:
 The bars of the requirements (slew, capacitance and hold cleared in every
 mode and corner, setup TNS halved with WNS no worse, area at most +3%, other
 counts no worse than the baseline, decision pass under 15 minutes) were
-measured on the frozen tile at 875 ps. Slew, capacitance, hold, area, the
-other counts and the decision pass are met; setup TNS (-36.7%) and WNS
-(2.3 ps worse) are not. On the candidates around it, 870 ps met all but
+measured on the frozen tile at 875 ps. With the engine of 6065d6b every
+bar is met but setup TNS, which fell by 38.3% against the half asked for. On the candidates around it, 870 ps met all but
 setup TNS (-32.7%), 880 ps all but setup TNS (-49.1%), and 890 ps all but
 hold (7 of 56 low-speed misses left). The release run from a clean
 checkout has not been made.
 
 ## Known issues
 
-1. On the frozen tile setup TNS fell by 36.7% against the half asked for,
-   and WNS ended 2.3 ps worse than the start (`runs/tile-full.md`). The
-   WNS loss comes from the prediction: the engine takes a cell's late delay
-   as the worst arc over rise and fall together, so the downsize of the
-   worst path's last stage (XNOR2x2 to XNOR2x1) was credited with the
-   11 ps between the two cells' worst arcs, both falling, while the rising
-   output, with 10.6 ps less required time at the register, set the slack
-   and gained 1.4 ps; it measured -6.6 ps where +7.4 ps was predicted. Carrying rise and fall apart through the edited
-   cell is not built. The loop keeps the layout with the fewest violations
-   and then the best TNS, so a round that makes WNS worse is still kept.
-   The TNS limit is the multiplier products behind the SRAM word registers,
-   which share their first stages: most setup edits left are refused
-   because an endpoint that passes would fall below the 5 ps margin (item
-   6). Register duplication or logic restructuring, which the tool does not
-   make, would reach further. Best figures: -36.7% on the frozen tile,
-   -49.1% at 880 ps, -32.7% at 870 ps before the setup trade. At 890 ps 7 of
-   the 56 low-speed hold misses were left (`runs/tile-full-890.md`), for
-   want of sites and area budget around the request FIFO; on the frozen
-   tile and at 870 and 880 ps every one was cleared.
+1. On the frozen tile setup TNS fell by 38.3% against the half asked for
+   (`runs/tile-full.md`, engine 6065d6b). The misses left are the
+   multiplier products behind the SRAM word registers, which share their
+   first stages, and most setup edits left are refused because an endpoint
+   that passes would fall below the 5 ps margin (item 6). Register
+   duplication or logic restructuring, which the tool does not make, would
+   reach further. Best figures: -38.3% on the frozen tile, -49.1% at 880 ps,
+   -32.7% at 870 ps before the setup trade. WNS ended 0.7 ps better than
+   the start, but no edit touched the worst path, so that is reroute noise
+   (round 1 had moved it 1.4 ps the other way). The first run on the frozen
+   tile, with the engine of c9ddfc0, ended with WNS 2.3 ps worse: the engine
+   took a cell's late delay as the worst arc over rise and fall together,
+   and credited an XNOR2x2 to XNOR2x1 downsize on the worst path with 11 ps
+   from its falling arc while the rising edge set the slack (+7.4 ps
+   predicted, -6.6 ps measured). 6065d6b takes the change per edge. The
+   loop keeps the layout with the fewest violations and then the best TNS,
+   so a round that makes WNS worse is still kept. At 890 ps 7 of the 56
+   low-speed hold misses were left (`runs/tile-full-890.md`), for want of
+   sites and area budget around the request FIFO; on the frozen tile and
+   at 870 and 880 ps every one was cleared.
 2. In the low-speed mode the constraints now name the core's branch of bclk
    (`core_bclk`), and sign-off's `clocks` check passes on the reduced tile;
    before that, bclk's mean arrival took in the core's late tree, and the
@@ -177,4 +178,7 @@ checkout has not been made.
     and for a branch that ends at a register; its limits (48 pins, 16
     chains), its area check and a fix whose later chains fail after the
     first went in are not tested.
-
+18. The per-edge late change (6065d6b) has no specification case: the
+    specification tests' Liberty gives every cell equal rise and fall
+    delays and has no XNOR, so no case could tell the rule from the earlier
+    one. It is covered only by the full-size run in `runs/tile-full.md`.
