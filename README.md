@@ -181,4 +181,5 @@ checkout has not been made.
 18. The per-edge late change (6065d6b) has no specification case: the
     specification tests' Liberty gives every cell equal rise and fall
     delays and has no XNOR, so no case could tell the rule from the earlier
-    one. It is covered only by the full-size run in `runs/tile-full.md`.
+    one. It was exercised only by the second full-size run in
+    `runs/tile-full.md`.
