@@ -51,12 +51,12 @@ What is met, with the run and commit each figure comes from:
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11 and S1 to S5 | 7840c46 and later |
-| Engine unit and specification tests | pass | 35 of 35 ctest tests | CI on a clean clone, aac6549 |
-| Tcl layer tests (apply, bad lists, port loads, replay, loop, scenario report) | pass | 10 of 10 scripts of `tests/tcl` | CI on a clean clone, aac6549 |
-| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, aac6549 |
-| CI run time | over the aim | 1215 s against about 20 minutes (9d946b9); 1501 to 1519 s on a loaded machine, 2007 s on four pinned cores beside the full-size runs (aac6549) | `runs/ci-time.md` |
+| Engine unit and specification tests | pass | 35 of 35 ctest tests | CI on a clean clone, ccb2b40 |
+| Tcl layer tests (apply, bad lists, port loads, replay, loop, scenario report) | pass | 10 of 10 scripts of `tests/tcl` | CI on a clean clone, ccb2b40 |
+| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, ccb2b40 |
+| CI run time | over the aim | 1215 s against about 20 minutes (9d946b9); 1501 to 1519 s on a loaded machine, 2007 s (aac6549) and 1942 s (ccb2b40) on four and five pinned cores beside the full-size runs | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs in Verilator, bclk 1.2 ns, cclk 0.75 ns | `tests/cases/tile/tb`, 8fa344d |
-| Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1; same in CI at aac6549 |
+| Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, hold TNS -6278 to -3690 ps (slow), area +2.49%; every sign-off check on the round's layout passes but slack | `runs/tile-reduced.md` (Hold fixed below the join), 9ec31a1; same in CI at ccb2b40 |
 | Engine prediction against measurement | over the margin on the full tile | worst optimistic error 2.2 ps setup, 3.8 ps hold on the reduced tile; on the frozen tile 10.2 ps setup, 10.3 ps hold in round 1 and 6.8 and 2.8 ps in round 2 (6065d6b), 14.0 ps setup on the worst endpoint with c9ddfc0; 12.4 to 33.8 ps setup on the candidates | `runs/engine-accuracy.md`; `runs/tile-full.md`, c9ddfc0; `runs/tile-full-870.md`, `runs/tile-full-880.md`, `runs/tile-full-890.md` |
 | Full-size tile period | settled | 875 ps, routed slow-corner WNS -74.9 ps (8.6%) on sign-off's extraction; candidates 870 ps (10.5%), 880 ps (4.5%), 890 ps (4.5%) outside the window | `runs/tile-period-search.md`, cc9b8b4 |
 | Full-size start | frozen | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses (-248.8 ps slow, -133.5 ps fast); slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2, Vt mix 32.8/34.4/32.7% (L/R/SL area); `sdc`, `electrical`, `placement` pass, `clocks` fails on one FIFO clock pin (154 ps) | `runs/tile-full.md`, `tests/cases/tile/manifest.txt`, cc9b8b4 |
