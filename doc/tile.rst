@@ -305,3 +305,26 @@ In every run the testbench checks at each bclk edge that neither
 ``bus_req_ready`` nor ``bus_rsp_valid`` is high while a reset pin is low, and
 that a request held valid through a reset is accepted by the third bclk edge
 after release.
+
+Full-size flow
+--------------
+
+The full tile is taken through the stock ASAP7 flow with its repair steps on,
+as set in ``tests/cases/tile/flow/config.mk``. The tile is synthesized at the
+slow corner with LVT, RVT and SLVT cells, the flow repairs at the slow and fast
+corners, and the twelve SRAMs are placed in two rows on the bottom and top
+edges of the core by ``macros.tcl``.
+
+The core is sized with ``CORE_UTILIZATION`` of 60. The cell area grows by
+about a twelfth from synthesis to the routed start, so sign-off reads close to
+65% there. A start outside 63 to 67% is not frozen.
+
+The core clock period is picked once, from candidates that differ only in
+``TILE_CORE_PERIOD``. Each candidate is routed side by side with the others
+(``make tile-periods``), and sign-off then times the routed block on its own
+extraction. The pick is the shortest candidate whose worst setup slack in the
+main mode at the slow corner is 5 to 10% of its period. If no candidate lands
+in that window, new candidates are placed between the two that bracket it,
+and the rule is applied again to all routed candidates. The pick is recorded
+in ``tests/cases/tile/period.txt``, and its routed database and settings are
+frozen by digest in ``tests/cases/tile/manifest.txt``.

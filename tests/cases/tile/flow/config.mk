@@ -35,10 +35,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan; the reduced tile's core must still take an SRAM upright
+# the full tile grows by about a twelfth from synthesis to the routed start,
+# so 60 here reads near 65% at sign-off
 ifeq ($(TILE_VARIANT),reduced)
 export CORE_UTILIZATION = 35
 else
-export CORE_UTILIZATION = 55
+TILE_UTILIZATION ?= 60
+export CORE_UTILIZATION = $(TILE_UTILIZATION)
 endif
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2
