@@ -79,9 +79,13 @@ early delays the best. The export carries late slews only, so the early
 delay of a new cell is taken at 0.8 of its input slew, which errs on the
 safe side for a hold fix. An output port loads its net with what the
 driver's exported load leaves after the wire and the cell pins (the
-constraints' ``set_load``). The export gives no port location, so for late
-delay a new wire to a port is taken as at least the wire that reached the
-port before. Wire delay is the Elmore delay to the sink.
+constraints' ``set_load``). A port whose pin is placed (``port_at``) is a
+sink point like a cell pin, so a new or changed wire to it is estimated
+from the distance with ``wire_res`` and ``wire_cap``, for early and late
+delay alike. A port without a placed pin is taken at the die edge nearest
+the cells of its net, and for late delay a new wire to it is taken as at
+least the wire that reached the port before. Wire delay is the Elmore delay
+to the sink.
 
 For an edit, the engine computes in each scenario the change of late and
 early delay at the output of each stage that the edit touches: the cell
@@ -104,27 +108,43 @@ D). Without an exported slack for both edges, it is the change of the
 latest arrival. The early change is the least change over the inputs. The change is carried
 through combinational arcs and stops at register and macro pins:
 
-* A later late arrival (d > 0) at pin p sets the setup slack of each pin q
-  in the fan-out and fan-in cones of p to min(S(q), max(S(p), S(q)) - d).
-  The fan-in cone is included because the worst path through a pin upstream
-  may run through p. A path through both p and q had at least the larger
-  of their two slacks, and it loses all of d. The delay is not reduced by
-  how much earlier the path from p arrives at the cells on the way than
-  their latest inputs, since S(p) already counts that, and arrivals
-  launched by different clocks do not compare (a FIFO's write-side data
-  against its read pointer).
-* An earlier late arrival (d < 0) at p raises the setup slack of a pin q in
-  the fan-out cone only where the latest arrival at each cell between p and
-  q comes through the path from p. At each such cell the gain is limited to
-  the gap between that arrival and the next latest input, from the exported
-  arrivals, less what earlier edits of the round took from the same gap.
-  The slack of each such cell's output is also held at or below the least
-  setup slack of its other inputs, because every path through one of them
-  runs through the output too. That bound holds whatever clocks launch the
-  paths, where the gap between the arrivals of two clocks does not (a
-  FIFO's read-data mux, whose inputs come from bclk and cclk registers).
-  In the fan-in cone only the pins whose setup slack is within 0.5 ps of
-  S(p) gain.
+* A later late arrival (d > 0) at pin p lowers the setup slack of each pin q
+  in the fan-out and fan-in cones of p, to no less than
+  max(S(p), S(q)) - d. A path through both p and q had at least the larger
+  of their two slacks, and it loses at most d. The fan-in cone is included
+  because the worst path through a pin upstream may run through p, and
+  there the bound is taken as the new slack.
+* An earlier late arrival (d < 0) at p raises the setup slack of the pins
+  in its fan-out cone.
+* In the fan-out cone, the change at each pin is found from the exported
+  arrivals, taken in their order so that every input of a cell is settled
+  before its output. A net's sinks take the change of its driver. A cell
+  output takes the change of its latest arrival, with each input's own
+  change applied to the arrival through that input (the arrival at the
+  input plus the arc's delay), so a gain on one input counts only as far
+  as the next input allows, and a loss on an input that had time to spare
+  costs only what it takes past the latest one. Two branches of one trunk
+  that meet again both carry the change, so a faster trunk is credited
+  where it meets itself further on. The arrivals carry the changes of the
+  round's edits already accepted. A pin's new slack is its slack less its
+  change, and for a loss never below the bound of the first item.
+* Arrivals at the inputs of a cell compare only when the same clocks launch
+  every path into them. The engine traces, for each pin, the clock source
+  ports whose registers launch its paths, with input ports and untraced
+  launches kept apart. Where the inputs of a cell differ (a FIFO's
+  read-data mux, whose inputs come from bclk and cclk registers), its
+  output takes the largest loss of its inputs, and the bound of the first
+  item stands.
+* The setup slack of a cell output is held at or below the least setup
+  slack of its inputs, because every path through an input runs through
+  the output too. That bound holds whatever clocks launch the paths. In
+  the fan-in cone only the pins whose setup slack is within 0.5 ps of S(p)
+  gain.
+* With ``reconverge 0`` the fan-out cone follows the earlier rule: a loss
+  takes every pin to the bound of the first item, and a gain reaches a pin
+  only through cells whose latest arrival comes from p, limited at each to
+  the gap to the next latest input less what earlier edits of the round
+  took from it.
 * Early arrivals act on hold slack with the opposite sign. More early delay
   g at p raises the hold slack H(q) of a pin q in the fan-out cone to
   min(H(q) + g, max(H(q), F)), where F is the least hold slack of the side
@@ -170,6 +190,9 @@ Setup           The endpoint's setup slack is negative at the slow corner of
 Hold is selected at the slow corners too because sign-off judges hold at
 all corners, and a pin close to its limit is selected because the reroute
 moves slews, loads and slacks by the noise that the margins stand for.
+When the export carries a larger ``noise_slew`` or ``noise_cap``, the
+measured share of the limit by which the last reroute moved slews or loads,
+``margin_slew`` or ``margin_cap`` is raised to it.
 
 The limits are those of the pin's ``limit`` record. An ``inf`` there is a
 check that OpenSTA does not make, for example on a net held constant by case
@@ -220,7 +243,8 @@ the other mode, and the last electrical pass from undoing either.
 The setup and hold margins are absolute and set per kit (``margin_setup``
 and ``margin_hold``, 5 ps on ASAP7 and 20 ps on IHP SG13G2). When the
 export carries ``noise_setup`` or ``noise_hold``, the margin is raised to
-that measured reroute noise. A fix aims at the margin, not at zero.
+that measured reroute noise. A fix aims at the margin, not at zero. The
+slew and capacitance margins of rule 1 are raised in the same way (Selection).
 
 Passes
 ------
@@ -235,8 +259,8 @@ The passes run in this order, and each takes the worst violation first.
    input whose late arrival plus arc delay is latest. The whole path is then
    offered in three tiers, cheapest first: pin swaps onto a faster symmetric
    input and faster Vt swaps of the same footprint, then upsizes, then
-   downsizes of off-path loads on a stage's output net and shield buffers
-   that take the non-critical sinks off it. An edit is judged by the setup
+   downsizes of off-path loads on a stage's output net and new buffers that
+   take a group of that net's sinks off it. An edit is judged by the setup
    it recovers over every endpoint at the slow corners, each counted up to
    ``margin_setup``, and within a tier the edit that recovers most per um2
    is taken (an edit that adds no area counts as 0.02 um2), so the weakest
@@ -247,6 +271,29 @@ The passes run in this order, and each takes the worst violation first.
    more edits have been made. The pass stops when no edit helps, or when the
    TNS of each slow scenario is at most half of its value at the start of
    the round with the setup margin to spare.
+
+   The new buffer is timing-driven rebuffering in the sense of Section
+   4.3.2: the critical sinks stay on the driver and a group of the others
+   goes behind a buffer at the group's centroid. The groups are the sinks
+   with 2, 1 and half a ``margin_setup`` more slack than the path's own
+   sink, and on a net of four sinks or more the farthest quarter, half and
+   three quarters of the sinks from the driver, so that a long net whose
+   sinks are all critical can still lose its far end. Each group is tried
+   with four buffers of the fastest Vt, spread from the smallest to the
+   largest. The output net of the launching register is offered like any
+   other stage's. ``setup_rebuffer 0`` keeps only the first group and the
+   first three buffers of the ``buffers`` setting.
+
+   Where no edit on the path meets the rules because a passing endpoint
+   would fall below the margin (rule 2) by no more than three setup
+   margins, the edit is judged together with a lift of that endpoint: a
+   pin swap, Vt swap or upsize on the endpoint's own worst path, away from
+   the cells on the nets of the refused edit, whose model the lift would
+   change. The lift is applied to the timing first and must meet the rules
+   on its own. The refused edit is then judged on the lifted timing. The
+   pair is taken only if both meet the rules and together recover more
+   than ``min_gain``. Up to six refused edits and 24 lifts each are tried
+   for one walk. ``setup_pairs 0`` turns this off.
 3. Hold. Endpoints below the hold margin in any scenario. The hold path is
    walked back by the per-pin hold slacks, and delay may go at any pin of it
    where all scenarios have setup room for it, that is where S_setup(p)
@@ -344,26 +391,44 @@ Reasons for what is left
 Each violation that the engine leaves is written to the report (``left``
 lines, Data formats, section Report) with one of these reasons:
 
-=================  =============================================================
-Reason             Meaning
-=================  =============================================================
-``no_site``        No legal site within reach.
-``no_tracks``      No spare track on the route of a new or moved net.
-``area_budget``    Sites were free, but the region's budget or the block's
-                   allowance was spent.
-``dont_touch``     The only cells or nets that could change, or the only
-                   neighbours in the way, are dont-touch.
-``macro_limited``  The path starts or ends at a macro pin and every cell on
-                   it is already at its best.
-``setup_guard``    Every hold fix found would break setup in some scenario,
-                   or the reverse.
-``best_size``      Driver and buffering are at their limits and the
-                   violation stays.
-``fixable``        An edit exists but was not applied, because of
-                   ``-decide_only`` or because the pass ended.
-``tns_met``        A setup endpoint left negative after the TNS target of
-                   its slow scenario was met with margin.
-=================  =============================================================
+====================  ==========================================================
+Reason                Meaning
+====================  ==========================================================
+``no_site``           No legal site within reach.
+``no_tracks``         No spare track on the route of a new or moved net.
+``area_budget``       Sites were free, but the region's budget or the block's
+                      allowance was spent.
+``dont_touch``        The only cells or nets that could change, or the only
+                      neighbours in the way, are dont-touch.
+``setup_guard``       Every hold fix found would break setup in some
+                      scenario, or the reverse.
+``other_endpoint``    Edits were found and refused on slack. The endpoint that
+                      refused most of them would have fallen below the
+                      smaller of its slack and the margin (Acceptance,
+                      rule 2).
+``wns_guard``         As ``other_endpoint``, but that endpoint would have
+                      fallen below the worst slack of its mode (rule 3). In
+                      a setup trade it can be the violation's own endpoint.
+``electrical_limit``  Every edit found would make a new or worse slew,
+                      capacitance or fanout violation (rule 1).
+``small_gain``        Every edit found improves the violation by ``min_gain``
+                      or less (rule 4).
+``macro_limited``     The path starts or ends at a macro pin and no edit was
+                      found on it.
+``best_size``         No edit was found. Driver and buffering are at their
+                      limits.
+``fixable``           An edit exists but was not applied, because of
+                      ``-decide_only`` or because the pass ended.
+``tns_met``           A setup endpoint left negative after the TNS target of
+                      its slow scenario was met with margin.
+====================  ==========================================================
+
+A room reason of an edit that met the acceptance rules comes before a
+refusal on the rules. Among refusals, slack comes before the electrical
+limits and those before a small gain. For ``other_endpoint`` and
+``wns_guard`` the report names the endpoint that refused, with its
+predicted slack and the least slack that the rule allowed it (``blocked``
+lines).
 
 Input checks
 ------------

@@ -27,6 +27,9 @@ set area_reserve 0.005
 set max_moves 4
 set min_gain 0.5
 set setup_trade 1
+set setup_rebuffer 1
+set setup_pairs 1
+set reconverge 1
 set macro_halo 0.0
 set macro_pin_keepout 2.0
 

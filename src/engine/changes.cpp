@@ -82,6 +82,12 @@ bool writeReport(const std::string& path, const Design& design, const Timer& tim
   for (auto& item : left) {
     content += "left " + item.kind + " " + scenarios[size_t(item.scenario)].name() + " " + design.pinName(item.pin) +
                " " + formatValue(item.value) + " " + formatValue(item.limit) + " " + item.reason + "\n";
+    const Refusal& by = item.blocker;
+    if ((item.reason == "other_endpoint" || item.reason == "wns_guard") && by.pin >= 0)
+      content += "blocked " + item.kind + " " + scenarios[size_t(item.scenario)].name() + " " +
+                 design.pinName(item.pin) + " " + scenarios[size_t(by.scenario)].name() + " " +
+                 design.pinName(by.pin) + " " + (by.hold ? "hold" : "setup") + " " + formatValue(by.now) + " " +
+                 formatValue(by.floor) + " " + (by.rule == 'm' ? "margin" : "worst") + "\n";
     ++counts[item.kind];
     ++reasons[item.reason];
   }

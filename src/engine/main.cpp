@@ -36,6 +36,8 @@ struct Options {
   bool decideOnly = false;
   int threads = 4;
   double budget = 300;
+  std::string explain;
+  int explainCount = 20;
 };
 
 class UsageError : public std::runtime_error {
@@ -70,6 +72,13 @@ Options parseArguments(int argc, char** argv) {
       if (!parseDouble(value(), seconds) || seconds <= 0)
         throw UsageError("-time_budget needs seconds");
       options.budget = seconds;
+    } else if (arg == "-explain") {
+      options.explain = value();
+    } else if (arg == "-explain_count") {
+      long count = 0;
+      if (!parseLong(value(), count) || count < 1)
+        throw UsageError("-explain_count needs a positive count");
+      options.explainCount = int(count);
     } else if (!arg.empty() && arg[0] == '-')
       throw UsageError("unknown option " + arg);
     else if (options.directory.empty())
@@ -78,7 +87,7 @@ Options parseArguments(int argc, char** argv) {
       throw UsageError("more than one export folder given");
   }
   if (options.directory.empty() || options.out.empty())
-    throw UsageError("usage: eco-engine DIR -out LIST [-report FILE] [-decide_only] [-threads N] [-log FILE]");
+    throw UsageError("usage: eco-engine DIR -out LIST [-report FILE] [-decide_only] [-threads N] [-log FILE] [-explain FILE [-explain_count N]]");
   if (options.report.empty())
     options.report = options.out + ".report";
   return options;
@@ -225,10 +234,13 @@ Margins marginsFrom(const Settings& settings) {
   Margins margins;
   margins.setup = std::max(settings.number("margin_setup", 5), settings.number("noise_setup", 0));
   margins.hold = std::max(settings.number("margin_hold", 5), settings.number("noise_hold", 0));
-  margins.slew = settings.number("margin_slew", 0.05);
-  margins.cap = settings.number("margin_cap", 0.05);
+  margins.slew = std::max(settings.number("margin_slew", 0.05), settings.number("noise_slew", 0));
+  margins.cap = std::max(settings.number("margin_cap", 0.05), settings.number("noise_cap", 0));
   margins.minGain = settings.number("min_gain", 0.5);
   margins.setupTrade = settings.number("setup_trade", 1) != 0;
+  margins.setupRebuffer = settings.number("setup_rebuffer", 1) != 0;
+  margins.setupPairs = settings.number("setup_pairs", 1) != 0;
+  margins.reconverge = settings.number("reconverge", 1) != 0;
   margins.wireRes = settings.number("wire_res", 32.3151);
   margins.wireCap = settings.number("wire_cap", 0.173323);
   double derate = settings.number("derate", 0.05);
@@ -425,13 +437,16 @@ int run(const Options& options) {
   std::unique_ptr<Room> room;
   log.phase("room", [&] { room = std::make_unique<Room>(roomDesign(design)); });
   char roomLine[160];
-  std::snprintf(roomLine, sizeof roomLine, "area allowance left %.3f um2, margins setup %.1f hold %.1f ps",
-                room->areaLeft(), margins.setup, margins.hold);
+  std::snprintf(roomLine, sizeof roomLine,
+                "area allowance left %.3f um2, margins setup %.1f hold %.1f ps, slew %.3f cap %.3f of the limit",
+                room->areaLeft(), margins.setup, margins.hold, margins.slew, margins.cap);
   log.line(roomLine);
 
   EngineOptions engineOptions;
   engineOptions.decideOnly = options.decideOnly;
   engineOptions.timeBudget = options.budget;
+  engineOptions.explainPath = options.explain;
+  engineOptions.explainCount = options.explainCount;
   Engine engine(*timer, library, *room, engineOptions, [&](const std::string& text) { log.line(text); });
   log.phase("decide", [&] { engine.run(); });
   for (auto& entry : engine.counts()) {
@@ -441,6 +456,8 @@ int run(const Options& options) {
     log.line("pass " + entry.first + ": " + std::to_string(entry.second.attempted) + " candidates judged, " +
              std::to_string(entry.second.accepted) + " accepted, refused:" + refused);
   }
+  for (auto& entry : engine.refusalTally())
+    log.line("refusals " + entry.first + " " + std::to_string(entry.second));
 
   bool written = true;
   log.phase("write", [&] {

@@ -112,7 +112,12 @@ void Design::pinPosition(int pin, long& x, long& y) const {
     y = instance.y + master.height / 2;
     return;
   }
-  // ports have no location in the export, so take the core edge nearest the net's cells
+  if (entry.located) {
+    x = entry.x;
+    y = entry.y;
+    return;
+  }
+  // a port with no placed pin is taken at the die edge nearest the net's cells
   long sumX = 0, sumY = 0, count = 0;
   if (entry.net >= 0)
     for (int other : nets[size_t(entry.net)].pins) {
@@ -143,6 +148,11 @@ void Design::pinPosition(int pin, long& x, long& y) const {
     y = die.y1;
 }
 
+bool Design::hasPosition(int pin) const {
+  const Pin& entry = pins[size_t(pin)];
+  return entry.instance >= 0 || entry.located;
+}
+
 namespace {
 
 Direction portDirection(std::string_view text) {
@@ -159,6 +169,11 @@ struct Pending {
   long line;
   std::string net;
   std::string pin;
+};
+
+struct PortPoint {
+  long x = 0, y = 0;
+  bool given = false;
 };
 
 }
@@ -179,6 +194,7 @@ Design readDesign(const std::string& path) {
   std::vector<Pending> connections;
   std::vector<Pending> ports;
   std::vector<std::string> portDirections;
+  std::unordered_map<std::string, PortPoint> portPoints;
   bool ended = false;
 
   while (reader.next()) {
@@ -214,8 +230,9 @@ Design readDesign(const std::string& path) {
       static const std::set<std::string> known = {
           "buffers", "delay_cells", "inverters", "vt", "dont_use", "margin_setup", "margin_hold",
           "margin_slew", "margin_cap", "reach_rows", "region_rows", "region_share", "region_util",
-          "area_allowance", "area_reserve", "max_moves", "min_gain", "setup_trade", "derate",
-          "noise_setup", "noise_hold", "wire_res", "wire_cap"};
+          "area_allowance", "area_reserve", "max_moves", "min_gain", "setup_trade", "setup_rebuffer",
+          "setup_pairs", "reconverge", "derate",
+          "noise_setup", "noise_hold", "noise_slew", "noise_cap", "wire_res", "wire_cap"};
       if (!known.count(std::string(reader.field(1))))
         reader.fail("unknown setting '" + std::string(reader.field(1)) + "'");
       std::vector<std::string> values;
@@ -286,6 +303,15 @@ Design readDesign(const std::string& path) {
         reader.fail("unknown port direction '" + std::string(reader.field(2)) + "'");
       ports.push_back(Pending{reader.line(), std::string(reader.field(3)), std::string(reader.field(1))});
       portDirections.emplace_back(reader.field(2));
+      portPoints.emplace(std::string(reader.field(1)), PortPoint());
+    } else if (record == "port_at") {
+      reader.expect(4);
+      auto found = portPoints.find(std::string(reader.field(1)));
+      if (found == portPoints.end())
+        reader.fail("port_at for port '" + std::string(reader.field(1)) + "', which no port record names");
+      if (found->second.given)
+        reader.fail("port '" + found->first + "' has a second port_at record");
+      found->second = PortPoint{reader.integer(2), reader.integer(3), true};
     } else if (record == "net") {
       reader.expect(4);
       std::string name(reader.field(1));
@@ -381,8 +407,13 @@ Design readDesign(const std::string& path) {
       throw InputError(path, ports[i].line, "unknown net '" + ports[i].net + "'");
     int pin = design.addPin(-1, ports[i].pin, net);
     Direction direction = portDirection(portDirections[i]);
-    design.pins[size_t(pin)].direction = direction;
-    design.pins[size_t(pin)].drives = direction == Direction::input || direction == Direction::inout;
+    Pin& entry = design.pins[size_t(pin)];
+    entry.direction = direction;
+    entry.drives = direction == Direction::input || direction == Direction::inout;
+    const PortPoint& point = portPoints[ports[i].pin];
+    entry.located = point.given;
+    entry.x = point.x;
+    entry.y = point.y;
   }
   for (auto& connection : connections) {
     int net = design.findNet(connection.net);

@@ -91,6 +91,8 @@ struct Pin {
   int net = -1;
   Direction direction = Direction::unknown;
   bool drives = false;          // output of a cell or input port
+  bool located = false;         // a port with a placed pin
+  long x = 0, y = 0;
 };
 
 class Design {
@@ -130,8 +132,9 @@ public:
   void moveLoad(int pin, int net);
   void setDriver(int net);
 
-  // cell centre, or the core edge nearest a port's cells
+  // cell centre, a port's pin, or the die edge nearest an unplaced port's cells
   void pinPosition(int pin, long& x, long& y) const;
+  bool hasPosition(int pin) const;
 };
 
 // throws InputError

@@ -53,6 +53,39 @@ Engine::Engine(Timer& timer, const CellLibrary& library, Room& room, EngineOptio
       }
     defaultFanout_.push_back(common);
   }
+  std::vector<const CellInfo*> fastest;
+  int fastestVt = -1;
+  for (const CellInfo* buffer : library_.buffers())
+    if (!buffer->dontUse)
+      fastestVt = std::max(fastestVt, buffer->vt);
+  for (const CellInfo* buffer : library_.buffers())
+    if (!buffer->dontUse && buffer->vt == fastestVt)
+      fastest.push_back(buffer);
+  std::stable_sort(fastest.begin(), fastest.end(),
+                   [](const CellInfo* a, const CellInfo* b) { return a->area < b->area - 1e-9; });
+  for (size_t pick = 0; pick < 4 && !fastest.empty(); ++pick) {
+    const CellInfo* buffer = fastest[pick * (fastest.size() - 1) / 3];
+    if (std::find(splitBuffers_.begin(), splitBuffers_.end(), buffer) == splitBuffers_.end())
+      splitBuffers_.push_back(buffer);
+  }
+  for (const CellInfo* buffer : library_.buffers())
+    if (shieldBuffers_.size() < 3)
+      shieldBuffers_.push_back(buffer);
+  if (!options_.explainPath.empty()) {
+    explain_ = std::fopen(options_.explainPath.c_str(), "w");
+    if (!explain_)
+      throw std::runtime_error("cannot write " + options_.explainPath);
+    std::fprintf(explain_, "eco-explain 1\n");
+  }
+}
+
+Engine::~Engine() {
+  if (!explain_)
+    return;
+  for (auto& entry : refusalTally_)
+    std::fprintf(explain_, "refusals %s %ld\n", entry.first.c_str(), entry.second);
+  std::fprintf(explain_, "end\n");
+  std::fclose(explain_);
 }
 
 bool Engine::outOfTime() const {
@@ -386,11 +419,11 @@ Engine::ChainTiming Engine::chainTiming(int scenario, const Candidate& candidate
       }
       newWire = timer_.estimateCap(points);
       load = Loads{movedCap.late + newWire, movedCap.early + newWire};
-      // The export gives no port location, so a wire to a port is taken
-      // for late delay as at least the wire that reached it before.
+      // A port with no placed pin has no location of its own, so a wire to
+      // it is taken for late delay as at least the wire that reached it before.
       bool port = false;
       for (int pin : candidate.loads)
-        port = port || design_.pins[size_t(pin)].instance < 0;
+        port = port || !design_.hasPosition(pin);
       if (port)
         load.late = movedCap.late + std::max(newWire, timing.wireBefore);
     }
@@ -641,8 +674,11 @@ bool Engine::evaluate(Candidate& candidate, const std::function<double()>& objec
           std::to_string(candidate.loads.size()) + " " +
           (candidate.chain.empty() ? std::string() : candidate.chain[0]->name);
     auto found = refusals_.find(key);
-    if (found != refusals_.end() && commits_ - found->second.first < 16) {
-      candidate.reason = found->second.second;
+    if (found != refusals_.end() && commits_ - found->second.commits < 16) {
+      candidate.reason = found->second.reason;
+      candidate.refusal = found->second.refusal;
+      candidate.broken = found->second.broken;
+      noteRefusal(candidate);
       return false;
     }
   }
@@ -652,12 +688,96 @@ bool Engine::evaluate(Candidate& candidate, const std::function<double()>& objec
   if (!good) {
     ++counts.refused[candidate.reason];
     if (!key.empty() && (candidate.reason == "gain" || candidate.reason.rfind("slack_", 0) == 0))
-      refusals_[key] = {commits_, candidate.reason};
+      refusals_[key] = {commits_, candidate.reason, candidate.refusal, candidate.broken};
+    noteRefusal(candidate);
+  } else if (explaining_) {
+    char line[96];
+    std::snprintf(line, sizeof line, " good gain %.3f area %.4f", candidate.gain, candidate.area);
+    explain("offer " + describe(candidate) + line);
   }
   return good;
 }
 
+void Engine::beginViolation() {
+  refusedNow_.clear();
+  blockersNow_.clear();
+}
+
+// Refusals are counted by pass and reason, and slack refusals also by the
+// rule, the state of the endpoint that refused and its corner's role.
+void Engine::noteRefusal(const Candidate& candidate) {
+  const std::string& why = candidate.reason;
+  std::string key = pass_ + " " + why;
+  std::string by;
+  if (why.rfind("slack_", 0) == 0 && candidate.refusal.pin >= 0) {
+    const Refusal& refusal = candidate.refusal;
+    const Scenario& data = timer_.scenarios()[size_t(refusal.scenario)];
+    key += refusal.rule == 'm' ? " margin" : " worst";
+    key += refusal.before >= 0 ? " passing" : " failing";
+    key += data.slow ? " slow" : " fast";
+    if (translate(why) == "other_endpoint") {
+      for (const Refusal& each : candidate.broken.empty() ? std::vector<Refusal>{refusal} : candidate.broken) {
+        auto& vote = blockersNow_[each.pin];
+        ++vote.first;
+        if (vote.first == 1 || each.rule == 'w')
+          vote.second = each;
+      }
+    }
+    char line[256];
+    std::snprintf(line, sizeof line, " by %s %s %s %.3f %.3f %.3f %s", data.name().c_str(),
+                  design_.pinName(refusal.pin).c_str(), refusal.hold ? "hold" : "setup", refusal.before, refusal.now,
+                  refusal.floor, refusal.rule == 'm' ? "margin" : "worst");
+    by = line;
+  }
+  ++refusedNow_[translate(why)];
+  ++refusalTally_[key];
+  if (!explaining_)
+    return;
+  // the late changes that the edit's model gave in the refusing scenario
+  std::string changes;
+  int scenario = candidate.refusal.pin >= 0 ? candidate.refusal.scenario : -1;
+  if (scenario >= 0 && size_t(scenario) < candidate.deltas.size())
+    for (const Delta& delta : candidate.deltas[size_t(scenario)]) {
+      if (std::fabs(delta.late) < 0.05)
+        continue;
+      char item[160];
+      std::snprintf(item, sizeof item, " %s %+.2f", design_.pinName(delta.pin).c_str(), delta.late);
+      changes += item;
+    }
+  if (!candidate.broken.empty())
+    by += " breaks " + std::to_string(candidate.broken.size());
+  explain("offer " + describe(candidate) + " refused " + why + by + (changes.empty() ? "" : " late" + changes));
+}
+
+std::string Engine::describe(const Candidate& candidate) const {
+  std::string text = kindName(candidate);
+  switch (candidate.kind) {
+  case EditKind::size: {
+    const Instance& instance = design_.instances[size_t(candidate.instance)];
+    text += " " + instance.name + " " + design_.masters[size_t(instance.master)].name + " " +
+            candidate.master->name;
+    break;
+  }
+  case EditKind::swap:
+    text += " " + design_.pinName(candidate.pinA) + " " + design_.pinName(candidate.pinB);
+    break;
+  case EditKind::buffer:
+  case EditKind::delay:
+    text += " " + design_.nets[size_t(candidate.net)].name + " " + std::to_string(candidate.chain.size()) + "x" +
+            (candidate.chain.empty() ? std::string("-") : candidate.chain[0]->name) + " loads " +
+            std::to_string(candidate.loads.size());
+    break;
+  }
+  return text;
+}
+
+void Engine::explain(const std::string& line) {
+  if (explain_)
+    std::fprintf(explain_, "%s\n", line.c_str());
+}
+
 bool Engine::judge(Candidate& candidate, const std::function<double()>& objective) {
+  candidate.refusal = Refusal{};
   if (!model(candidate)) {
     candidate.reason = "best_size";
     return false;
@@ -691,9 +811,20 @@ bool Engine::judge(Candidate& candidate, const std::function<double()>& objectiv
     candidate.recovered = recoveredHold(journal);
   if (pass_ == "setup" && slack.empty())
     candidate.recovered = recoveredSetup(journal);
+  if (!slack.empty())
+    candidate.refusal = timer_.refusal();
   timer_.undo(journal);
   if (!slack.empty()) {
     candidate.reason = "slack_" + slack;
+    // every endpoint that the edit breaks, for the reason of what is left
+    candidate.broken.clear();
+    if (translate(candidate.reason) == "other_endpoint") {
+      timer_.collect(true);
+      applyDeltas(candidate, journal, true);
+      timer_.collect(false);
+      candidate.broken = timer_.brokenIn(journal);
+      timer_.undo(journal);
+    }
     return false;
   }
   if (pass_ == "electrical") {
@@ -1013,25 +1144,32 @@ void Engine::commitNetlist(Candidate& candidate) {
 int Engine::reasonRank(const std::string& reason) {
   // The blocker of the preferred edit comes first, so a grown cell that
   // would push a dont_touch neighbour is not reported as a missing site.
-  static const char* order[] = {"area_budget", "dont_touch", "no_site", "no_tracks", "setup_guard", "macro_limited",
-                                "best_size"};
-  for (int i = 0; i < 7; ++i)
+  static const char* order[] = {"area_budget",    "dont_touch", "no_site",          "no_tracks",
+                                "setup_guard",    "other_endpoint", "wns_guard",    "electrical_limit",
+                                "small_gain",     "macro_limited", "best_size"};
+  for (int i = 0; i < 11; ++i)
     if (reason == order[i])
       return i;
-  return 8;
+  return 12;
+}
+
+// the reason a refused edit gives to the violation it was made for
+std::string Engine::translate(const std::string& why) const {
+  if (why == "slack_hold")
+    return pass_ == "hold" ? "other_endpoint" : "setup_guard";
+  if (why == "slack_setup")
+    return pass_ == "setup" ? "other_endpoint" : "setup_guard";
+  if (why == "electric")
+    return "electrical_limit";
+  if (why == "gain")
+    return "small_gain";
+  if (why.empty() || why == "partial")
+    return "best_size";
+  return why;
 }
 
 bool Engine::pickAndCommit(std::vector<Candidate>& candidates, const std::function<double()>& objective,
                            std::string& reason) {
-  auto translate = [&](const std::string& why) -> std::string {
-    if (why == "slack_hold")
-      return pass_ == "hold" ? "best_size" : "setup_guard";
-    if (why == "slack_setup")
-      return pass_ == "setup" ? "best_size" : "setup_guard";
-    if (why == "electric" || why == "gain" || why.empty() || why == "partial")
-      return "best_size";
-    return why;
-  };
   std::vector<size_t> good;
   for (size_t i = 0; i < candidates.size(); ++i) {
     if (outOfTime()) {
@@ -1207,8 +1345,36 @@ bool Engine::placeChain(Candidate& candidate, long idealX, long idealY, std::str
   return true;
 }
 
+// A search that ends with no edit reports best_size or macro_limited only
+// when no edit was found at all. Where edits were found and refused, the
+// refusal is the truer reason, and other_endpoint names the endpoint that
+// refused the most of them.
 void Engine::setReason(const std::string& kind, int pin, const std::string& reason) {
-  reasons_[{kind, pin}] = reason;
+  std::string why = reason;
+  if (why == "best_size" || why == "macro_limited") {
+    for (const char* refusal : {"other_endpoint", "electrical_limit", "small_gain"})
+      if (refusedNow_.count(refusal)) {
+        why = refusal;
+        break;
+      }
+  }
+  if (why == "other_endpoint") {
+    // ties go to an endpoint other than the violation's own
+    int votes = 0;
+    Refusal blocker;
+    for (auto& entry : blockersNow_) {
+      bool better = entry.second.first > votes ||
+                    (entry.second.first == votes && blocker.pin == pin && entry.first != pin);
+      if (better) {
+        votes = entry.second.first;
+        blocker = entry.second.second;
+      }
+    }
+    if (blocker.rule == 'w')
+      why = "wns_guard";
+    blocked_[{kind, pin}] = blocker;
+  }
+  reasons_[{kind, pin}] = why;
 }
 
 std::vector<std::pair<char, int>> Engine::netViolations(int net, bool shrunk) const {
@@ -1400,6 +1566,7 @@ void Engine::electricalPass(bool touchedOnly) {
     auto violations = netViolations(net, true);
     if (violations.empty())
       continue;
+    beginViolation();
     std::string reason;
     if (timeUp_ || outOfTime()) {
       timeUp_ = true;
@@ -1475,13 +1642,171 @@ std::vector<int> Engine::setupPath(int scenario, int endpoint) const {
   return drivers;
 }
 
+// The cells whose change would alter an edit's own model: the edited cell
+// and every cell on its nets, or for a buffer the cells on the split net.
+std::set<int> Engine::instancesNear(const Candidate& candidate) const {
+  std::set<int> nets, near;
+  if (candidate.kind == EditKind::size || candidate.kind == EditKind::swap) {
+    for (int pin : design_.instances[size_t(candidate.instance)].pins)
+      if (design_.pins[size_t(pin)].net >= 0)
+        nets.insert(design_.pins[size_t(pin)].net);
+  } else if (candidate.net >= 0) {
+    nets.insert(candidate.net);
+  }
+  for (int net : nets)
+    for (int pin : design_.nets[size_t(net)].pins)
+      if (design_.pins[size_t(pin)].instance >= 0)
+        near.insert(design_.pins[size_t(pin)].instance);
+  if (candidate.instance >= 0)
+    near.insert(candidate.instance);
+  return near;
+}
+
+// Vt swaps, pin swaps and upsizes on the worst path of a passing endpoint,
+// away from the cells that a blocked edit's model depends on, cheapest first.
+std::vector<Engine::Candidate> Engine::liftCandidates(int scenario, int endpoint, const Candidate& blocked) const {
+  std::set<int> near = instancesNear(blocked);
+  std::vector<Candidate> lifts;
+  std::vector<int> path = setupPath(scenario, endpoint);
+  for (size_t step = 0; step + 1 < path.size(); step += 2) {
+    int driver = path[step];
+    int instance = design_.pins[size_t(driver)].instance;
+    if (instance < 0 || timer_.isMacro(instance) || near.count(instance))
+      continue;
+    if (!timer_.isSequential(instance)) {
+      int input = timer_.criticalInput(scenario, driver, true);
+      if (input >= 0)
+        swapCandidates(instance, input, scenario, lifts);
+    }
+    sizeCandidates(instance, true, false, false, lifts);
+  }
+  std::stable_sort(lifts.begin(), lifts.end(),
+                   [](const Candidate& a, const Candidate& b) { return a.area < b.area - 1e-9; });
+  if (lifts.size() > 24)
+    lifts.resize(24);
+  return lifts;
+}
+
+// The near-margin wall. An edit refused because a passing endpoint would
+// fall below the margin is judged together with an edit on that endpoint's
+// own path that gives it slack. The lift goes in first, on the timing only,
+// and the refused edit is judged on top of it. The pair is taken only when
+// the lift meets the acceptance rules, the refused edit then meets them too,
+// and the setup that both recover together is over min_gain.
+bool Engine::pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers) {
+  const double reach = 3 * timer_.margins().setup;
+  std::vector<Candidate*> blocked;
+  for (auto& tier : tiers)
+    for (auto& candidate : tier) {
+      const Refusal& refusal = candidate.refusal;
+      if (candidate.reason == "slack_setup" && refusal.pin >= 0 && refusal.rule == 'm' && !refusal.hold &&
+          refusal.before >= 0 && refusal.floor - refusal.now <= reach)
+        blocked.push_back(&candidate);
+    }
+  auto objective = [] { return 0.0; };
+  size_t tried = 0;
+  for (Candidate* edit : blocked) {
+    if (tried++ >= 6 || outOfTime())
+      break;
+    int by = edit->refusal.pin, scenario = edit->refusal.scenario;
+    PassCounts& counts = counts_["setup pair"];
+    for (Candidate& lift : liftCandidates(scenario, by, *edit)) {
+      if (outOfTime())
+        break;
+      if (!model(lift) || !electricCheck(lift).empty())
+        continue;
+      ++counts.attempted;
+      float before = timer_.setupOf(scenario, by);
+      std::vector<JournalEntry> journal;
+      timer_.probe(true);
+      bool fits = applyDeltas(lift, journal, false) && timer_.checkSlacks(journal).empty();
+      timer_.probe(false);
+      double lifted = timer_.setupOf(scenario, by) - before;
+      double liftRecovered = fits ? recoveredSetup(journal) : 0;
+      Candidate trial = *edit;
+      bool good = fits && lifted > tinyDelay && judge(trial, objective);
+      timer_.undo(journal);
+      if (!good || trial.gain + liftRecovered <= timer_.margins().minGain) {
+        ++counts.refused[!fits ? "lift" : good ? "gain" : trial.reason];
+        continue;
+      }
+      if (explaining_) {
+        char line[96];
+        std::snprintf(line, sizeof line, " lift %.3f gain %.3f", lifted, trial.gain + liftRecovered);
+        explain("pair " + describe(lift) + " with " + describe(trial) + line);
+      }
+      if (!commit(lift)) {
+        ++counts.refused[lift.reason];
+        continue;
+      }
+      ++counts.accepted;
+      // The lift alone met every rule, so it stays even if the other edit
+      // now finds no room.
+      commit(trial);
+      return true;
+    }
+  }
+  return false;
+}
+
+// Sinks of a stage's output net that may go behind a new buffer: those with
+// 2, 1 or half a margin more slack than the on-path sink, and on nets of
+// four sinks or more the farthest quarter, half and three quarters.
+std::vector<std::vector<int>> Engine::splitGroups(int scenario, int net, int onPath, bool rebuffer) const {
+  double margin = timer_.margins().setup;
+  std::vector<int> sinks;
+  for (int sink : sinksOf(net))
+    if (sink != onPath && design_.pins[size_t(sink)].instance >= 0)
+      sinks.push_back(sink);
+  std::vector<std::vector<int>> groups;
+  auto add = [&](std::vector<int> group) {
+    if (group.empty())
+      return;
+    std::sort(group.begin(), group.end());
+    if (std::find(groups.begin(), groups.end(), group) == groups.end())
+      groups.push_back(group);
+  };
+
+  double critical = worstSlowSetup(onPath);
+  if (!finiteValue(critical))
+    critical = timer_.setupOf(scenario, onPath);
+  for (double above : {2.0, 1.0, 0.5}) {
+    std::vector<int> group;
+    for (int sink : sinks)
+      if (timer_.setupOf(scenario, sink) > critical + above * margin)
+        group.push_back(sink);
+    add(group);
+    if (!rebuffer)
+      return groups;
+  }
+
+  int driver = design_.nets[size_t(net)].driver;
+  if (driver < 0 || sinks.size() + 1 < 4)
+    return groups;
+  Point from = centre(driver);
+  std::vector<std::pair<long, int>> far;
+  for (int sink : sinks) {
+    Point at = centre(sink);
+    far.push_back({-(std::labs(at.x - from.x) + std::labs(at.y - from.y)), sink});
+  }
+  std::sort(far.begin(), far.end());
+  size_t total = sinks.size() + 1;
+  for (size_t share : {total / 4, total / 2, (3 * total) / 4}) {
+    std::vector<int> group;
+    for (size_t i = 0; i < share && i < far.size(); ++i)
+      group.push_back(far[i].second);
+    add(group);
+  }
+  return groups;
+}
+
 bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
   double margin = timer_.margins().setup;
   // candidates are judged by the setup they recover over all endpoints (see judge)
   auto objective = [] { return 0.0; };
   bool changed = false;
   bool macroPath = false, allDontTouch = true;
-  std::string why;
+  std::string why, unplaced;
 
   for (int walk = 0; walk < 24; ++walk) {
     if (worstSlowSetup(endpoint) >= margin)
@@ -1517,10 +1842,11 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
         macroPath = true;
         continue;
       }
+      if (!design_.instances[size_t(instance)].dontTouch)
+        allDontTouch = false;
       // a stage that gave nothing for three endpoints is not tried again
       if (failedStages_[instance] >= 3)
         continue;
-      size_t before = tiers[0].size() + tiers[1].size() + tiers[2].size();
       if (timer_.isSequential(instance)) {
         sizeCandidates(instance, true, true, false, tiers[0]);
       } else {
@@ -1534,8 +1860,10 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
         for (auto& candidate : sizes)
           if (!from || !library_.vtSwap(*from, *candidate.master))
             tiers[1].push_back(candidate);
-
-        // off-path loads
+      }
+      {
+        // off-path loads on the output net of every stage, the launching
+        // register's included
         int net = design_.pins[size_t(driver)].net;
         std::vector<std::pair<double, int>> loads;
         for (int sink : sinksOf(net))
@@ -1556,45 +1884,33 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
           }
         }
 
-        // shield the non-critical sinks
-        std::vector<int> shielded;
-        double critical = worstSlowSetup(onPath);
-        if (!finiteValue(critical))
-          critical = timer_.setupOf(scenario, onPath);
-        for (int sink : sinksOf(net)) {
-          if (sink == onPath)
-            continue;
-          double slack = timer_.setupOf(scenario, sink);
-          if (slack > critical + 2 * margin)
-            shielded.push_back(sink);
-        }
-        if (!shielded.empty() && design_.nets[size_t(net)].kind == NetKind::signal &&
-            !design_.nets[size_t(net)].dontTouch) {
-          long sumX = 0, sumY = 0;
-          for (int pin : shielded) {
-            Point at = centre(pin);
-            sumX += at.x;
-            sumY += at.y;
-          }
-          size_t tried = 0;
-          for (const CellInfo* buffer : library_.buffers()) {
-            if (tried++ >= 3)
-              break;
-            Candidate candidate;
-            candidate.kind = EditKind::buffer;
-            candidate.net = net;
-            candidate.loads = shielded;
-            candidate.chain = {buffer};
-            std::string place;
-            if (placeChain(candidate, sumX / long(shielded.size()), sumY / long(shielded.size()), place))
-              tiers[2].push_back(candidate);
-            else if (why.empty() || reasonRank(place) < reasonRank(why))
-              why = place;
-          }
-        }
+        // Timing-driven rebuffering ("Layout-driven Logic Optimization",
+        // section 4.3.2): the critical sinks stay on the driver and a group
+        // of the others goes behind a new buffer at its centroid. Groups are
+        // taken by slack above the on-path sink and, on nets of four sinks or
+        // more, by distance from the driver, so that a long net whose sinks
+        // are all critical can still lose its far end.
+        if (design_.nets[size_t(net)].kind == NetKind::signal && !design_.nets[size_t(net)].dontTouch)
+          for (auto& group : splitGroups(scenario, net, onPath, timer_.margins().setupRebuffer))
+            for (const CellInfo* buffer : timer_.margins().setupRebuffer ? splitBuffers_ : shieldBuffers_) {
+              long sumX = 0, sumY = 0;
+              for (int pin : group) {
+                Point at = centre(pin);
+                sumX += at.x;
+                sumY += at.y;
+              }
+              Candidate candidate;
+              candidate.kind = EditKind::buffer;
+              candidate.net = net;
+              candidate.loads = group;
+              candidate.chain = {buffer};
+              std::string place;
+              if (placeChain(candidate, sumX / long(group.size()), sumY / long(group.size()), place))
+                tiers[2].push_back(candidate);
+              else if (unplaced.empty() || reasonRank(place) < reasonRank(unplaced))
+                unplaced = place;
+            }
       }
-      if (tiers[0].size() + tiers[1].size() + tiers[2].size() > before)
-        allDontTouch = false;
     }
 
     bool improved = false;
@@ -1613,6 +1929,10 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
       if (!tierReason.empty() && (why.empty() || reasonRank(tierReason) < reasonRank(why)))
         why = tierReason;
     }
+    if (!improved && timer_.margins().setupPairs && pairAcrossMargin(tiers)) {
+      improved = true;
+      changed = true;
+    }
     if (!improved) {
       for (int instance : tried)
         if (instance >= 0)
@@ -1626,6 +1946,10 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
   }
   if (worstSlowSetup(endpoint) >= 0)
     return true;
+  // a buffer that found no site was never judged, so a refusal on the rules
+  // is the truer reason when there is one
+  if (why.empty() && !unplaced.empty() && refusedNow_.empty())
+    why = unplaced;
   if (why.empty())
     why = allDontTouch ? (macroPath ? "macro_limited" : "dont_touch") : "best_size";
   if (why == "best_size" && macroPath)
@@ -1650,10 +1974,17 @@ void Engine::setupPass() {
   }
   std::sort(order.begin(), order.end());
   log_("setup: " + std::to_string(order.size()) + " endpoints with negative slack at a slow corner");
+  int explained = 0;
   for (auto& item : order) {
     int pin = item.second;
+    beginViolation();
     if (worstSlowSetup(pin) >= 0)
       continue;
+    explaining_ = explain_ && explained < options_.explainCount;
+    if (explaining_) {
+      ++explained;
+      explainPath(pin);
+    }
     if (!options_.decideOnly && tnsTargetMet()) {
       setReason("setup", pin, "tns_met");
       continue;
@@ -1668,8 +1999,63 @@ void Engine::setupPass() {
     if (options_.decideOnly && changed)
       reason = "fixable";
     setReason("setup", pin, reason.empty() ? "best_size" : reason);
+    if (explaining_) {
+      char line[160];
+      std::snprintf(line, sizeof line, "result %s slack %.3f reason %s", design_.pinName(pin).c_str(),
+                    worstSlowSetup(pin), reasons_[{"setup", pin}].c_str());
+      explain(line);
+      explaining_ = false;
+    }
   }
   timer_.tradeSetup(false);
+}
+
+// The path as the exported arrivals give it, one line a stage: the cell,
+// its Vt group, the fanout of its output net, the arrival at its output,
+// the cell delay from the critical input and the wire delay to the next
+// stage, and the setup slack at the stage's output.
+void Engine::explainPath(int endpoint) {
+  const auto& scenarios = timer_.scenarios();
+  int scenario = -1;
+  for (size_t s = 0; s < scenarios.size(); ++s)
+    if (scenarios[s].slow && (scenario < 0 || scenarios[s].setup[size_t(endpoint)] < scenarios[size_t(scenario)].setup[size_t(endpoint)]))
+      scenario = int(s);
+  if (scenario < 0)
+    return;
+  const Scenario& data = scenarios[size_t(scenario)];
+  auto arrival = [&](int pin) {
+    const PinData& at = data.exported[size_t(pin)];
+    return double(std::max(at.arrivalRise, at.arrivalFall));
+  };
+  char line[320];
+  std::snprintf(line, sizeof line, "endpoint %s %s slack %.3f", design_.pinName(endpoint).c_str(), data.name().c_str(),
+                data.setup[size_t(endpoint)]);
+  explain(line);
+  std::vector<int> path = setupPath(scenario, endpoint);
+  for (size_t step = path.size(); step >= 2; step -= 2) {
+    int driver = path[step - 2], sink = path[step - 1];
+    int instance = design_.pins[size_t(driver)].instance;
+    int net = design_.pins[size_t(driver)].net;
+    std::string name = "-", master = "-", vt = "-", cell = "-";
+    if (instance >= 0) {
+      const Instance& entry = design_.instances[size_t(instance)];
+      name = entry.name;
+      master = design_.masters[size_t(entry.master)].name;
+      const CellInfo* info = library_.forMaster(entry.master);
+      if (info && info->vt >= 0)
+        vt = std::to_string(info->vt);
+      int input = timer_.isSequential(instance) ? -1 : timer_.criticalInput(scenario, driver, true);
+      if (input >= 0) {
+        char delay[32];
+        std::snprintf(delay, sizeof delay, "%.3f", arrival(driver) - arrival(input));
+        cell = delay;
+      }
+    }
+    std::snprintf(line, sizeof line, "stage %s %s vt %s fanout %zu arrival %.3f cell %s wire %.3f slack %.3f", name.c_str(),
+                  master.c_str(), vt.c_str(), sinksOf(net).size(), arrival(driver), cell.c_str(),
+                  arrival(sink) - arrival(driver), data.setup[size_t(driver)]);
+    explain(line);
+  }
 }
 
 std::vector<std::pair<const CellInfo*, size_t>> Engine::holdChains() const {
@@ -1791,7 +2177,7 @@ bool Engine::fixHoldBelow(int endpoint, std::string& why, bool& sawGuard, bool& 
     if (!below)
       return false;
   }
-  if (leaves.empty())
+  if (leaves.empty() || queue.size() > maxPins || leaves.size() > maxChains)
     return false;
   if (area > room_.areaLeft() || area > room_.regionAreaLeft(centre(endpoint))) {
     if (why.empty() || reasonRank("area_budget") < reasonRank(why))
@@ -2024,6 +2410,7 @@ void Engine::holdPass() {
   log_(line);
   for (auto& item : order) {
     int pin = item.second;
+    beginViolation();
     if (worstHold(pin) >= margin)
       continue;
     std::string reason;
@@ -2101,7 +2488,15 @@ void Engine::run() {
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
     char line[160];
     std::snprintf(line, sizeof line, "phase %s %.2f s, %zu edits", name.c_str(), seconds, edits_.size() - before);
-    log_(line);
+    std::string text = line;
+    const auto& scenarios = timer_.scenarios();
+    for (size_t s = 0; s < scenarios.size(); ++s)
+      if (scenarios[s].slow) {
+        std::snprintf(line, sizeof line, ", %s tns %.3f wns %.3f", scenarios[s].name().c_str(), tns(int(s)),
+                      wns(int(s), false));
+        text += line;
+      }
+    log_(text);
   };
   phase("hold_reserve", [&] { reserveHoldArea(); });
   phase("electrical", [&] { electricalPass(false); });
@@ -2120,13 +2515,18 @@ std::vector<LeftViolation> Engine::leftViolations() const {
       return found->second;
     return std::string(timeUp_ ? "fixable" : "best_size");
   };
+  auto blockerOf = [&](LeftViolation& left) {
+    auto found = blocked_.find({left.kind, left.pin});
+    if ((left.reason == "other_endpoint" || left.reason == "wns_guard") && found != blocked_.end())
+      left.blocker = found->second;
+  };
   for (size_t s = 0; s < scenarios.size(); ++s) {
     const Scenario& data = scenarios[s];
     for (int pin : data.endpoints) {
       if (data.slow && (data.endpointKind[size_t(pin)] & setupEnd) && data.setup[size_t(pin)] < 0)
-        out.push_back({"setup", int(s), pin, data.setup[size_t(pin)], 0, reasonOf("setup", pin)});
+        out.push_back({"setup", int(s), pin, data.setup[size_t(pin)], 0, reasonOf("setup", pin), {}});
       if ((data.endpointKind[size_t(pin)] & holdEnd) && data.hold[size_t(pin)] < 0)
-        out.push_back({"hold", int(s), pin, data.hold[size_t(pin)], 0, reasonOf("hold", pin)});
+        out.push_back({"hold", int(s), pin, data.hold[size_t(pin)], 0, reasonOf("hold", pin), {}});
     }
     for (size_t pin = 0; pin < design_.pins.size(); ++pin) {
       if (!data.present[pin] && !data.limit(int(pin)))
@@ -2137,18 +2537,20 @@ std::vector<LeftViolation> Engine::leftViolations() const {
       double slew = worstOf(slewsAt(int(s), int(pin)));
       double limit = slewLimit(int(s), int(pin));
       if (data.present[pin] && finiteValue(limit) && slew > limit + 1e-6)
-        out.push_back({"slew", int(s), int(pin), slew, limit, reasonOf("slew", int(pin))});
+        out.push_back({"slew", int(s), int(pin), slew, limit, reasonOf("slew", int(pin)), {}});
       if (design_.nets[size_t(net)].driver == int(pin)) {
         double cap = loadAt(int(s), int(pin));
         double capCap = capLimit(int(s), int(pin), nullptr);
         if (data.limit(int(pin)) && finiteValue(capCap) && cap > capCap + 1e-6)
-          out.push_back({"cap", int(s), int(pin), cap, capCap, reasonOf("cap", int(pin))});
+          out.push_back({"cap", int(s), int(pin), cap, capCap, reasonOf("cap", int(pin)), {}});
         double fanout = fanoutOf(net), fanoutCap = fanoutLimit(int(s), int(pin));
         if (data.limit(int(pin)) && finiteValue(fanoutCap) && fanout > fanoutCap + 1e-6)
-          out.push_back({"fanout", int(s), int(pin), fanout, fanoutCap, reasonOf("fanout", int(pin))});
+          out.push_back({"fanout", int(s), int(pin), fanout, fanoutCap, reasonOf("fanout", int(pin)), {}});
       }
     }
   }
+  for (auto& left : out)
+    blockerOf(left);
   return out;
 }
 

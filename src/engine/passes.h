@@ -1,6 +1,7 @@
 #pragma once
 
 #include <chrono>
+#include <cstdio>
 #include <functional>
 #include <map>
 #include <set>
@@ -17,6 +18,8 @@ namespace eco {
 struct EngineOptions {
   bool decideOnly = false;
   double timeBudget = 300;   // seconds, then the rest is left as fixable
+  std::string explainPath;   // setup pass log of the worst endpoints, empty for none
+  int explainCount = 20;
 };
 
 struct EditRecord {
@@ -32,6 +35,7 @@ struct LeftViolation {
   double value = 0;
   double limit = 0;
   std::string reason;
+  Refusal blocker;   // for other_endpoint, the endpoint that refused most edits
 };
 
 struct Prediction {
@@ -67,6 +71,9 @@ public:
   double tns(int scenario) const;
   double wns(int scenario, bool hold) const;
   const std::map<std::string, PassCounts>& counts() const { return counts_; }
+  // refused edits by pass, reason and, for slack, rule, endpoint state and corner role
+  const std::map<std::string, long>& refusalTally() const { return refusalTally_; }
+  ~Engine();
 
 private:
   enum class EditKind { size, swap, buffer, delay };
@@ -105,6 +112,8 @@ private:
     double gain = 0;
     double recovered = 0;   // hold regained below the margin, over all endpoints
     std::string reason;
+    Refusal refusal;
+    std::vector<Refusal> broken;   // every endpoint that refused it, for reasons
   };
 
   struct Loads {
@@ -170,10 +179,14 @@ private:
 
   // passes
   std::vector<int> setupPath(int scenario, int endpoint) const;
+  std::vector<std::vector<int>> splitGroups(int scenario, int net, int onPath, bool rebuffer) const;
   double worstSlowSetup(int pin) const;
   double worstHold(int pin) const;
   bool tnsTargetMet() const;
   bool fixSetupEndpoint(int endpoint, std::string& reason);
+  bool pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers);
+  std::vector<Candidate> liftCandidates(int scenario, int endpoint, const Candidate& blocked) const;
+  std::set<int> instancesNear(const Candidate& candidate) const;
   bool fixHoldEndpoint(int endpoint, bool wholeOnly, std::string& reason);
   std::vector<std::pair<const CellInfo*, size_t>> holdChains() const;
   double pinHold(int pin) const;
@@ -187,6 +200,12 @@ private:
   bool outOfTime() const;
   void setReason(const std::string& kind, int pin, const std::string& reason);
   static int reasonRank(const std::string& reason);
+  std::string translate(const std::string& why) const;
+  void beginViolation();
+  void noteRefusal(const Candidate& candidate);
+  std::string describe(const Candidate& candidate) const;
+  void explainPath(int endpoint);
+  void explain(const std::string& line);
 
   Timer& timer_;
   Design& design_;
@@ -209,7 +228,23 @@ private:
   double holdRate_ = 0;      // ps of hold delay per um2 of the densest delay cell
   std::map<std::string, PassCounts> counts_;
   std::map<int, int> failedStages_;
-  std::unordered_map<std::string, std::pair<long, std::string>> refusals_;
+  std::vector<const CellInfo*> splitBuffers_;   // fastest Vt, sizes spread from small to large
+  std::vector<const CellInfo*> shieldBuffers_;  // the first three of the buffers setting
+  struct CachedRefusal {
+    long commits;
+    std::string reason;
+    Refusal refusal;
+    std::vector<Refusal> broken;
+  };
+  std::unordered_map<std::string, CachedRefusal> refusals_;
+
+  // refusals met while the current violation is worked on
+  std::map<std::string, int> refusedNow_;
+  std::map<int, std::pair<int, Refusal>> blockersNow_;
+  std::map<std::pair<std::string, int>, Refusal> blocked_;
+  std::map<std::string, long> refusalTally_;
+  std::FILE* explain_ = nullptr;
+  bool explaining_ = false;
   long commits_ = 0;
   std::string pass_;
   bool timeUp_ = false;

@@ -1,6 +1,9 @@
 #include "timing.h"
 
 #include <algorithm>
+#include <map>
+#include <queue>
+#include <set>
 #include <cmath>
 #include <functional>
 
@@ -190,6 +193,8 @@ Timer::Timer(Design& design, const CellLibrary& library, std::vector<Scenario>& 
   room_.assign(design_.pins.size(), 1e30f);
   gapSpent_.assign(scenarios_.size(), std::vector<float>(design_.pins.size(), 0));
   gapCache_.assign(scenarios_.size(), std::vector<GapEntry>(design_.pins.size()));
+  viaCache_.assign(scenarios_.size(), std::vector<ViaEntry>(design_.pins.size()));
+  coneGain_.assign(design_.pins.size(), 0);
   allowance_.assign(scenarios_.size() * 2, std::vector<float>(design_.pins.size(), float(margins_.minGain)));
   edit_.resize(scenarios_.size() * 2);
   for (auto& state : edit_) {
@@ -264,6 +269,102 @@ Timer::Timer(Design& design, const CellLibrary& library, std::vector<Scenario>& 
   worstHold_.assign(modeNames_.size(), 1e30);
   for (int mode = 0; mode < modeCount(); ++mode)
     computeWorst(mode);
+  traceLaunches();
+}
+
+namespace {
+constexpr unsigned long long portLaunch = 1ull << 62, untraced = 1ull << 63;
+}
+
+void Timer::traceLaunches() {
+  launches_.assign(design_.pins.size(), 0);
+  std::map<int, unsigned long long> clockBits;
+  auto clockOf = [&](int net) {
+    // back through the clock network to its source ports
+    unsigned long long bits = 0;
+    std::vector<int> queue{net};
+    std::set<int> seen{net};
+    for (size_t head = 0; head < queue.size() && head < 4096; ++head) {
+      int driver = design_.nets[size_t(queue[head])].driver;
+      if (driver < 0)
+        continue;
+      int instance = design_.pins[size_t(driver)].instance;
+      if (instance < 0) {
+        auto found = clockBits.find(driver);
+        if (found == clockBits.end())
+          found = clockBits.emplace(driver, clockBits.size() < 62 ? 1ull << clockBits.size() : untraced).first;
+        bits |= found->second;
+        continue;
+      }
+      for (int pin : design_.instances[size_t(instance)].pins) {
+        int next = design_.pins[size_t(pin)].net;
+        if (pin != driver && next >= 0 && design_.nets[size_t(next)].kind == NetKind::clock && seen.insert(next).second)
+          queue.push_back(next);
+      }
+    }
+    return bits ? bits : untraced;
+  };
+
+  std::vector<int> queue;
+  for (size_t instance = 0; instance < design_.instances.size(); ++instance) {
+    if (!isSequential(int(instance)))
+      continue;
+    unsigned long long bits = 0;
+    for (int pin : design_.instances[instance].pins) {
+      int net = design_.pins[size_t(pin)].net;
+      if (net >= 0 && design_.nets[size_t(net)].kind == NetKind::clock)
+        bits |= clockOf(net);
+    }
+    if (!bits)
+      bits = untraced;
+    for (int pin : design_.instances[instance].pins)
+      if (design_.pins[size_t(pin)].drives) {
+        launches_[size_t(pin)] = bits;
+        queue.push_back(pin);
+      }
+  }
+  for (size_t pin = 0; pin < design_.pins.size(); ++pin)
+    if (design_.pins[pin].instance < 0 && design_.pins[pin].drives) {
+      launches_[pin] = portLaunch;
+      queue.push_back(int(pin));
+    }
+  for (size_t head = 0; head < queue.size(); ++head) {
+    int pin = queue[head];
+    const Pin& entry = design_.pins[size_t(pin)];
+    auto spread = [&](int next) {
+      if ((launches_[size_t(next)] | launches_[size_t(pin)]) != launches_[size_t(next)]) {
+        launches_[size_t(next)] |= launches_[size_t(pin)];
+        queue.push_back(next);
+      }
+    };
+    if (entry.drives) {
+      if (traversable(entry.net))
+        for (int next : design_.nets[size_t(entry.net)].pins)
+          if (next != pin)
+            spread(next);
+    } else {
+      for (int next : forward_[size_t(pin)])
+        spread(next);
+    }
+  }
+}
+
+// Arrivals at the inputs of a cell compare only when the same clocks launch
+// all of them, as in a multiplier fed from one clock domain. At a FIFO's read
+// mux, data launched by the write clock meets the read pointer, and the
+// required times of the two differ.
+bool Timer::comparable(int output) const {
+  unsigned long long first = 0;
+  for (int input : backward_[size_t(output)]) {
+    unsigned long long bits = size_t(input) < launches_.size() ? launches_[size_t(input)] : 0;
+    if (!bits || (bits & (portLaunch | untraced)))
+      return false;
+    if (!first)
+      first = bits;
+    else if (bits != first)
+      return false;
+  }
+  return first != 0;
 }
 
 void Timer::addCellArcs(int instance) {
@@ -306,6 +407,9 @@ void Timer::growPins() {
     ports.resize(count, 0);
   for (auto& cache : gapCache_)
     cache.resize(count);
+  for (auto& cache : viaCache_)
+    cache.resize(count);
+  coneGain_.resize(count, 0);
   ++gapEpoch_;
   for (auto& allowance : allowance_)
     allowance.resize(count, float(margins_.minGain));
@@ -684,9 +788,11 @@ OutputChange Timer::outputChange(int scenario, int output, const LibCell* before
     const PinData& pin = data.exported[size_t(output)];
     double rise = old.rise > -1e29 && now.rise > -1e29 ? now.rise - old.rise : change.late;
     double fall = old.fall > -1e29 && now.fall > -1e29 ? now.fall - old.fall : change.late;
+    // each edge moves by its derated change before the two are compared;
+    // the caller derates every change, so the result is given back without it
     if (finite(pin.setupRise) && finite(pin.setupFall)) {
-      double worst = std::min<double>(pin.setupRise, pin.setupFall);
-      change.late = worst - std::min(pin.setupRise - rise, pin.setupFall - fall);
+      double worst = std::min<double>(pin.setupRise, pin.setupFall), derate = margins_.derateLate;
+      change.late = (worst - std::min(pin.setupRise - derate * rise, pin.setupFall - derate * fall)) / derate;
     }
   }
   change.early = early;
@@ -799,6 +905,214 @@ double Timer::arrivalGap(int scenario, int input, int output) const {
   return std::max(0.0, entry.first - entry.second - spent);
 }
 
+double Timer::cachedVia(int scenario, int input, int output) const {
+  ViaEntry& entry = viaCache_[size_t(scenario)][size_t(input)];
+  if (entry.stamp != gapEpoch_ || entry.output != output) {
+    entry.stamp = gapEpoch_;
+    entry.output = output;
+    entry.arrival = float(arrivalVia(scenario, input, output));
+  }
+  return entry.arrival;
+}
+
+// A setup gain through the fan-out cone, taken in the order of the exported
+// arrivals so that every input of a cell is settled before its output. An
+// output gains what its latest arrival gains with every input's own gain
+// taken off, so two branches of one trunk that meet again both count, where
+// a gap to a side input alone would give the trunk nothing. Arrivals carry
+// the gains of the round's earlier edits. The slack of a pin also stays at
+// or below the least slack of its cell's inputs, since every path through
+// an input runs through the output, which holds whatever clocks launch them.
+void Timer::forwardGain(int scenario, int start, double delta, std::vector<JournalEntry>& journal, bool trial) {
+  Scenario& data = scenarios_[size_t(scenario)];
+  std::vector<float>& values = data.setup;
+  EditState& state = edit_[size_t(scenario) * 2];
+  std::vector<float>& committed = gapSpent_[size_t(scenario)];
+  auto arrival = [&](int pin) {
+    const PinData& at = data.exported[size_t(pin)];
+    return double(std::max(at.arrivalRise, at.arrivalFall));
+  };
+  using Item = std::pair<double, int>;
+  std::priority_queue<Item, std::vector<Item>, std::greater<Item>> queue;
+  ++epoch_;
+  stamp_[size_t(start)] = epoch_;
+  coneGain_[size_t(start)] = float(delta);
+  floor_[size_t(start)] = 1e30f;
+  queue.push({arrival(start), start});
+  auto reached = [&](int pin) { return stamp_[size_t(pin)] == epoch_; };
+  // arrivals move only once the whole cone is settled
+  std::vector<std::pair<int, float>> gained;
+
+  while (!queue.empty()) {
+    int pin = queue.top().second;
+    queue.pop();
+    const Pin& entry = design_.pins[size_t(pin)];
+    double gain = coneGain_[size_t(pin)];
+
+    // a cell output settles once all of its inputs have
+    if (pin != start && entry.drives) {
+      double latest = -1e30, shifted = -1e30;
+      float floor = 1e30f;
+      for (int input : backward_[size_t(pin)]) {
+        double via = cachedVia(scenario, input, pin);
+        if (via <= -1e29)
+          continue;
+        via -= committed[size_t(input)];
+        double own = reached(input) ? coneGain_[size_t(input)] : 0.0;
+        latest = std::max(latest, via);
+        shifted = std::max(shifted, via - own);
+        floor = std::min(floor, values[size_t(input)]);
+      }
+      gain = latest > -1e29 ? latest - shifted : 0.0;
+      floor_[size_t(pin)] = floor;
+    }
+    coneGain_[size_t(pin)] = float(gain);
+    if (gain <= 1e-4)
+      continue;
+
+    float before = state.stamp[size_t(pin)] == editEpoch_ ? state.before[size_t(pin)] : values[size_t(pin)];
+    if (!finite(before))
+      continue;
+    double credit = std::min<double>(gain, double(floor_[size_t(pin)]) - before);
+    if (credit <= 0) {
+      coneGain_[size_t(pin)] = 0;
+      continue;
+    }
+    if (state.stamp[size_t(pin)] != editEpoch_) {
+      state.stamp[size_t(pin)] = editEpoch_;
+      state.before[size_t(pin)] = values[size_t(pin)];
+      state.bound[size_t(pin)] = 1e30f;
+      state.gain[size_t(pin)] = 0;
+      journal.push_back({scenario, pin, false, values[size_t(pin)]});
+    }
+    state.gain[size_t(pin)] += float(credit);
+    if (!trial && !probe_)
+      gained.push_back({pin, float(gain)});
+    values[size_t(pin)] = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
+
+    auto push = [&](int next, double carried, float floor) {
+      if (reached(next) || !data.present[size_t(next)])
+        return;
+      stamp_[size_t(next)] = epoch_;
+      coneGain_[size_t(next)] = float(carried);
+      floor_[size_t(next)] = floor;
+      queue.push({arrival(next), next});
+    };
+    if (entry.drives) {
+      if (traversable(entry.net))
+        for (int next : design_.nets[size_t(entry.net)].pins)
+          if (next != pin)
+            push(next, gain, floor_[size_t(pin)]);
+    } else {
+      for (int next : forward_[size_t(pin)])
+        push(next, 0.0, 1e30f);
+    }
+  }
+  for (auto& entry : gained)
+    committed[size_t(entry.first)] += entry.second;
+}
+
+// A setup loss through the fan-out cone, in the order of the exported
+// arrivals. Where the inputs of a cell compare, its output is delayed by what
+// its latest arrival loses, so a later arrival on a branch that had time to
+// spare costs only what it eats past the next input. Elsewhere the output
+// takes the whole loss of its worst input. A pin's new slack is never below
+// the bound of the cone rule, the larger of its own and the start's slack
+// less the whole delay.
+bool Timer::forwardLoss(int scenario, int start, double reference, double delta, std::vector<JournalEntry>& journal,
+                        bool trial) {
+  Scenario& data = scenarios_[size_t(scenario)];
+  std::vector<float>& values = data.setup;
+  EditState& state = edit_[size_t(scenario) * 2];
+  std::vector<float>& shift = gapSpent_[size_t(scenario)];
+  auto arrival = [&](int pin) {
+    const PinData& at = data.exported[size_t(pin)];
+    return double(std::max(at.arrivalRise, at.arrivalFall));
+  };
+  using Item = std::pair<double, int>;
+  std::priority_queue<Item, std::vector<Item>, std::greater<Item>> queue;
+  ++epoch_;
+  stamp_[size_t(start)] = epoch_;
+  coneGain_[size_t(start)] = float(delta);
+  queue.push({arrival(start), start});
+  auto reached = [&](int pin) { return stamp_[size_t(pin)] == epoch_; };
+  std::vector<std::pair<int, float>> lost;
+
+  while (!queue.empty()) {
+    int pin = queue.top().second;
+    queue.pop();
+    const Pin& entry = design_.pins[size_t(pin)];
+    double loss = coneGain_[size_t(pin)];
+    if (pin != start && entry.drives) {
+      if (comparable(pin)) {
+        double latest = -1e30, shifted = -1e30;
+        for (int input : backward_[size_t(pin)]) {
+          double via = cachedVia(scenario, input, pin);
+          if (via <= -1e29)
+            continue;
+          via -= shift[size_t(input)];
+          double own = reached(input) ? coneGain_[size_t(input)] : 0.0;
+          latest = std::max(latest, via);
+          shifted = std::max(shifted, via + own);
+        }
+        loss = latest > -1e29 ? shifted - latest : delta;
+      } else {
+        loss = 0;
+        for (int input : backward_[size_t(pin)])
+          if (reached(input))
+            loss = std::max<double>(loss, coneGain_[size_t(input)]);
+      }
+    }
+    loss = std::min(loss, delta);
+    coneGain_[size_t(pin)] = float(loss);
+    if (loss <= 1e-4)
+      continue;
+
+    float before = state.stamp[size_t(pin)] == editEpoch_ ? state.before[size_t(pin)] : values[size_t(pin)];
+    if (finite(before)) {
+      float bound = float(std::max(std::max<double>(reference, before) - delta, double(before) - loss));
+      if (bound < before && !(state.stamp[size_t(pin)] == editEpoch_ && bound >= state.bound[size_t(pin)])) {
+        if (state.stamp[size_t(pin)] != editEpoch_) {
+          state.stamp[size_t(pin)] = editEpoch_;
+          state.before[size_t(pin)] = values[size_t(pin)];
+          state.bound[size_t(pin)] = 1e30f;
+          state.gain[size_t(pin)] = 0;
+          journal.push_back({scenario, pin, false, values[size_t(pin)]});
+        }
+        state.bound[size_t(pin)] = bound;
+        float now = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
+        values[size_t(pin)] = now;
+        if (trial && !collect_ && isEndpoint(scenario, pin, false) && breaks(scenario, pin, false, before, now)) {
+          stoppedBy_ = "setup";
+          return false;
+        }
+      }
+    }
+    if (!trial && !probe_)
+      lost.push_back({pin, float(loss)});
+
+    auto push = [&](int next, double carried) {
+      if (reached(next) || !data.present[size_t(next)])
+        return;
+      stamp_[size_t(next)] = epoch_;
+      coneGain_[size_t(next)] = float(carried);
+      queue.push({arrival(next), next});
+    };
+    if (entry.drives) {
+      if (traversable(entry.net))
+        for (int next : design_.nets[size_t(entry.net)].pins)
+          if (next != pin)
+            push(next, loss);
+    } else {
+      for (int next : forward_[size_t(pin)])
+        push(next, 0.0);
+    }
+  }
+  for (auto& entry : lost)
+    shift[size_t(entry.first)] -= entry.second;
+  return true;
+}
+
 bool Timer::traverse(int scenario, int start, bool hold, double reference, double delta, bool improve,
                      std::vector<JournalEntry>& journal, bool trial) {
   Scenario& data = scenarios_[size_t(scenario)];
@@ -841,7 +1155,7 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
         return false;
       touch(pin);
       state.gain[size_t(pin)] += float(credit);
-      if (!trial && design_.pins[size_t(pin)].drives && room_[size_t(pin)] < 1e29f)
+      if (!trial && !probe_ && design_.pins[size_t(pin)].drives && room_[size_t(pin)] < 1e29f)
         gapSpent_[size_t(scenario)][size_t(pin)] += float(credit);
     } else {
       // Paths through this pin and the start pin had at least the larger of
@@ -858,7 +1172,7 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
     }
     float now = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
     values[size_t(pin)] = now;
-    if (trial && !improve && isEndpoint(scenario, pin, hold) && breaks(scenario, pin, hold, before, now)) {
+    if (trial && !collect_ && !improve && isEndpoint(scenario, pin, hold) && breaks(scenario, pin, hold, before, now)) {
       violated = true;
       stoppedBy_ = hold ? "hold" : "setup";
       return false;
@@ -874,6 +1188,14 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
   };
 
   // fan-out cone, the start pin included
+  if (!hold && margins_.reconverge) {
+    if (improve)
+      forwardGain(scenario, start, delta, journal, trial);
+    else if (!forwardLoss(scenario, start, reference, delta, journal, trial))
+      return false;
+    if (trial)
+      return true;
+  } else {
   ++epoch_;
   queue_.clear();
   queue_.push_back(start);
@@ -919,6 +1241,7 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
   }
   if (trial)
     return true;
+  }
 
   // fan-in cone
   backward = true;
@@ -998,13 +1321,19 @@ bool Timer::breaks(int scenario, int pin, bool hold, float before, float now) co
     return false;
   const Scenario& data = scenarios_[size_t(scenario)];
   double worst = hold ? worstHold_[size_t(data.modeIndex)] : worstSetup_[size_t(data.modeIndex)];
+  auto refuse = [&](char rule, double floor) {
+    refusal_ = Refusal{scenario, pin, hold, rule, before, now, float(floor)};
+    return true;
+  };
+  // below the mode's worst is named first, as the more severe of the two
+  if (now < worst - 1e-3)
+    return refuse('w', worst);
   if (trade_ && !hold && data.slow && before < -1e-3f)
-    return now < worst - 1e-3;
+    return false;
   double margin = hold ? margins_.hold : margins_.setup;
   double allowance = allowance_[size_t(scenario) * 2 + (hold ? 1 : 0)][size_t(pin)];
-  if (now < std::min<double>(before, margin) - allowance - 1e-3)
-    return true;
-  return now < worst - 1e-3;
+  double floor = std::min<double>(before, margin) - allowance;
+  return now < floor - 1e-3 && refuse('m', floor);
 }
 
 std::string Timer::checkSlacks(const std::vector<JournalEntry>& journal) const {
@@ -1017,6 +1346,27 @@ std::string Timer::checkSlacks(const std::vector<JournalEntry>& journal) const {
       return entry.hold ? "hold" : "setup";
   }
   return "";
+}
+
+std::vector<Refusal> Timer::brokenIn(const std::vector<JournalEntry>& journal) const {
+  Refusal kept = refusal_;
+  std::map<int, Refusal> broken;
+  for (const JournalEntry& entry : journal) {
+    if (!isEndpoint(entry.scenario, entry.pin, entry.hold))
+      continue;
+    const Scenario& data = scenarios_[size_t(entry.scenario)];
+    float now = (entry.hold ? data.hold : data.setup)[size_t(entry.pin)];
+    if (breaks(entry.scenario, entry.pin, entry.hold, entry.old, now)) {
+      auto found = broken.find(entry.pin);
+      if (found == broken.end() || (refusal_.rule == 'w' && found->second.rule != 'w'))
+        broken[entry.pin] = refusal_;
+    }
+  }
+  refusal_ = kept;
+  std::vector<Refusal> out;
+  for (auto& entry : broken)
+    out.push_back(entry.second);
+  return out;
 }
 
 void Timer::spendAllowance(const std::vector<JournalEntry>& journal) {

@@ -96,9 +96,21 @@ struct Margins {
   double slew = 0.05, cap = 0.05;
   double minGain = 0.5;     // also each endpoint's allowance for losses
   bool setupTrade = true;
+  bool setupRebuffer = true;   // buffer groups of a stage's sinks by slack and by distance
+  bool setupPairs = true;      // judge a refused edit with a lift of the endpoint that refused it
   double wireRes = 32.3151;    // ohm per um
   double wireCap = 0.173323;   // fF per um
   double derateLate = 1.05, derateEarly = 0.95;
+  bool reconverge = true;
+};
+
+// the endpoint that broke the acceptance rule in the last refused check
+struct Refusal {
+  int scenario = -1;
+  int pin = -1;
+  bool hold = false;
+  char rule = 0;       // m: below the smaller of its slack and the margin, w: below the mode's worst
+  float before = 0, now = 0, floor = 0;
 };
 
 // one predicted slack change, kept so that a refused edit can be undone
@@ -182,12 +194,20 @@ public:
   bool lateChange(int scenario, int pin, double delta, std::vector<JournalEntry>& journal, bool trial = false);
   bool earlyChange(int scenario, int pin, double delta, std::vector<JournalEntry>& journal, bool trial = false);
   const char* stoppedBy() const { return stoppedBy_; }
+  const Refusal& refusal() const { return refusal_; }
   // failing setup endpoints at slow corners may lose slack while on
   void tradeSetup(bool on) { trade_ = on && margins_.setupTrade; }
+  // While on, a change that is not a trial is to be undone, so it spends no
+  // arrival gap.
+  void probe(bool on) { probe_ = on; }
   void undo(std::vector<JournalEntry>& journal);
 
   // "setup" or "hold" when the journal breaks the acceptance rule
   std::string checkSlacks(const std::vector<JournalEntry>& journal) const;
+  // every endpoint that the journal takes below the acceptance rule
+  std::vector<Refusal> brokenIn(const std::vector<JournalEntry>& journal) const;
+  // while on, a trial goes on past the first endpoint that breaks the rule
+  void collect(bool on) { collect_ = on; }
   // An endpoint may lose up to min_gain over the round to edits made for
   // other violations, which is below the model's resolution. An accepted
   // edit spends what it takes from that allowance.
@@ -212,6 +232,12 @@ private:
   float beforeEdit(int scenario, bool hold, int pin) const;
   bool traverse(int scenario, int start, bool hold, double reference, double delta, bool improve,
                 std::vector<JournalEntry>& journal, bool trial);
+  void forwardGain(int scenario, int start, double delta, std::vector<JournalEntry>& journal, bool trial);
+  bool forwardLoss(int scenario, int start, double reference, double delta, std::vector<JournalEntry>& journal,
+                   bool trial);
+  void traceLaunches();
+  bool comparable(int output) const;
+  double cachedVia(int scenario, int input, int output) const;
 
   void computeWorst(int mode);
   bool traversable(int net) const;
@@ -234,6 +260,16 @@ private:
     double first = -1e30, second = -1e30;
   };
   mutable std::vector<std::vector<GapEntry>> gapCache_;
+  struct ViaEntry {
+    unsigned stamp = 0;
+    int output = -1;
+    float arrival = 0;
+  };
+  mutable std::vector<std::vector<ViaEntry>> viaCache_;
+  std::vector<float> coneGain_;   // arrival gain of the edit being applied, per pin
+  // clocks that launch the paths through each pin, one bit per clock source
+  // port, with bits for input ports and for launches that could not be traced
+  std::vector<unsigned long long> launches_;
   const GapEntry& gapEntry(int scenario, int output) const;
   unsigned gapEpoch_ = 1;
   std::vector<EditState> edit_;    // per scenario, setup then hold
@@ -241,7 +277,10 @@ private:
   bool breaks(int scenario, int pin, bool hold, float before, float now) const;
   unsigned editEpoch_ = 1;
   const char* stoppedBy_ = "";
+  mutable Refusal refusal_;
   bool trade_ = false;
+  bool probe_ = false;
+  bool collect_ = false;
   mutable unsigned epoch_ = 0;
   std::vector<int> queue_;
 };

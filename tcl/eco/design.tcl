@@ -269,6 +269,16 @@ proc eco::blocked_boxes {block} {
   return $boxes
 }
 
+# centre of the first pin of a port, or nothing when that pin is not placed
+proc eco::port_point {bterm} {
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq "" || [$bpin getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER} || [llength [$bpin getBoxes]] == 0} {
+    return {}
+  }
+  set box [$bpin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc eco::routing_layers {} {
   set layers {}
   foreach layer [[ord::get_db_tech] getLayers] {
@@ -439,6 +449,10 @@ proc eco::write_design {out block round start_area spent_area extra} {
     set net [$bterm getNet]
     set direction [string tolower [$bterm getIoType]]
     puts $out "port [$bterm getName] $direction [expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    set at [eco::port_point $bterm]
+    if {[llength $at]} {
+      puts $out "port_at [$bterm getName] [join $at]"
+    }
   }
   puts $out [join $net_lines "\n"]
   if {[llength $conn_lines]} {

@@ -180,7 +180,7 @@ proc eco::read_report {path command} {
   if {[lindex [eco::fields [lindex $lines 0]] 0] ne "eco-report" || [lindex [eco::fields [lindex $lines 0]] 1] ne "1"} {
     eco::fail $command "$path: first line must be 'eco-report 1'"
   }
-  set report [dict create left {} predict {} summary {} complete 0]
+  set report [dict create left {} blocked {} predict {} summary {} complete 0]
   set number 0
   foreach line [lrange $lines 1 end] {
     incr number
@@ -195,6 +195,12 @@ proc eco::read_report {path command} {
           eco::fail $command "$path:[expr {$number + 1}]: left takes 6 fields"
         }
         dict lappend report left [lrange $fields 1 end]
+      }
+      blocked {
+        if {[llength $fields] != 10} {
+          eco::fail $command "$path:[expr {$number + 1}]: blocked takes 9 fields"
+        }
+        dict lappend report blocked [lrange $fields 1 end]
       }
       predict {
         if {[llength $fields] != 5} {
@@ -943,8 +949,12 @@ proc eco::write_summary {run_dir kept reason} {
   lappend lines "reason $reason"
   set decision [file join $run_dir decide-$kept report.txt]
   if {[file exists $decision]} {
-    foreach left [dict get [eco::read_report $decision eco_run] left] {
+    set decided [eco::read_report $decision eco_run]
+    foreach left [dict get $decided left] {
       lappend lines "left [join $left]"
+    }
+    foreach blocked [dict get $decided blocked] {
+      lappend lines "blocked [join $blocked]"
     }
   }
   lappend lines end

@@ -15,7 +15,10 @@ Every case has one mode (``func``) at a slow and a fast corner, a clock
 ``clk`` of 500 ps (``r2_false_path_hold`` and ``s8_side_input_cap`` add
 ``bclk`` at 1000 ps) and 20 rows
 of 200 sites (54 x 270 DBU, 1000 DBU per um). The settings name the cells of
-the test library and otherwise keep the ASAP7 defaults. Cases that are not
+the test library and otherwise keep the ASAP7 defaults. ``s9_rise_fall`` is
+built on the rise/fall library instead, which has none of the buffers, delay
+cells and inverters that the settings name, so the engine can only resize
+there. Cases that are not
 about area set ``area_allowance`` to 0.5, so that the allowance never decides
 their outcome, and ``start_area`` is the area of the instances. Where a case
 must have no room near its cells, it sets ``reach_rows`` to 4 and covers the
@@ -23,11 +26,19 @@ empty sites 0 to 139 of every row with hard blockages, so the free room lies
 out of reach and still counts for the region's budget. ``r3_two_edits_one_path`` bars the
 buffers with ``dont_use`` and ``s4_hold_reserve`` keeps ``HB1x1_R`` as its only
 delay cell. The ``no_trade`` export of ``s7_setup_trade`` sets ``setup_trade`` to 0.
+The ``electrical_limit`` export of ``s11_reasons`` sets ``margin_cap`` to 0,
+so that its driver's load lies below the limit itself and an added input pin
+crosses it.
+The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
+set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
+``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.
 
 Every case with good input also holds an anchor pair (``FFk1`` to ``FFk2``)
 with +6 ps of slow setup and +6 ps of fast hold. It stays the worst endpoint
 of the mode, so that an edit which leaves an endpoint above the margin never
-worsens the mode's worst endpoint.
+worsens the mode's worst endpoint. The ``later_chain`` export of
+``s10_below_join_limits`` has an endpoint at +3 ps of setup and moves the
+anchor's setup to +1 ps to keep it the worst.
 
 Test library
 ------------
@@ -61,6 +72,32 @@ key that ignores the clock edge would offer ``DFFHQNx1_R`` as its slower
 flavour. Setup is 20 ps (L) and 25 ps (R) and hold 5 and 6.25 ps at the
 slow corner.
 
+Rise/fall library
+~~~~~~~~~~~~~~~~~
+
+``tests/cases/engine/liberty_rf`` holds ``slow_l`` and ``fast_l`` for
+``s9_rise_fall``, with unequal rise and fall delays and an XNOR in two sizes.
+The arcs are linear in C as above, the transition is 10 + 3.0 C ps on both
+edges, and the fast corner scales everything by 0.7. Each XNOR input has a
+positive unate arc, taken when the other input is high, and a negative unate
+arc, taken when it is low.
+
+==============  =====  ========  ===========  ============  ============
+Cell            Sites  Input fF  Arc          Rise ps       Fall ps
+==============  =====  ========  ===========  ============  ============
+DFFHQNx1_L      20     0.6 (D)   CLK to QN    40 + 1.5 C    50 + 1.5 C
+XNOR2x1_L       8      0.6       positive     18 + 1.5 C    30 + 1.5 C
+\                                negative     20 + 1.5 C    30 + 1.5 C
+XNOR2x2_L       10     0.6       positive     12 + 1.5 C    19 + 1.5 C
+\                                negative     26.6 + 1.5 C  19 + 1.5 C
+==============  =====  ========  ===========  ============  ============
+
+The flop's setup is 20 ps and its hold 5 ps on both edges of D. The two XNOR
+sizes share their slopes and input capacitance, so a resize moves only the
+fixed delays and leaves the driver's load as it was. The XNOR2x2_L rises
+faster than the XNOR2x1_L through its positive arcs and slower through its
+negative ones, and falls faster through both.
+
 The per-pin figures of each timing file agree with this model and the Elmore
 delays of the SPEF: every slack is the worst path through its pin, and the
 endpoint required times are set to give the slacks that the case names. A
@@ -68,7 +105,13 @@ slew that must exceed its limit at a sink is given by the degradation of a
 long wire, so that the driver pin stays below its limit. In
 ``s8_side_input_cap`` the bclk paths into ``FFd/D`` have less required time
 than the clk paths, and the setup slack of a pin is the least over the paths
-of both clocks through it, as OpenSTA gives it.
+of both clocks through it, as OpenSTA gives it. The exports of
+``s9_rise_fall`` are timed on each edge apart: a positive arc carries an
+input edge to the same output edge and a negative arc to the other one, and
+the endpoint's required times are set for each edge. In
+``s10_below_join_limits`` the launching flops of the branches have clock
+latencies a whole number of gate delays apart, so that every branch reaches
+the endpoint at the same time at both corners.
 
 Cases
 -----
@@ -82,7 +125,9 @@ r1_final_electrical        The upsize that clears a slew violation takes a +6 ps
                            is refused and the slew is left (``setup_guard`` or ``no_site``). A copy with
                            +20 ps of hold must take the upsize.
 r1_wns_worse               An upsize lifts TNS from -70 to -61.8 ps but loads the driver of the -60 ps worst
-                           endpoint. It is refused. A copy where the gate has its own driver must take it.
+                           endpoint. It is refused and FFE/D is left with ``wns_guard``, naming the worst
+                           endpoint. A copy where the gate has its own driver must take it, and the worst
+                           endpoint, behind dont_touch cells, is left with ``dont_touch``.
 r2_false_path_hold         A register input with +35 ps of hold, fed by a false-path-for-hold bus path and a
                            real path. No edit is made.
 r3_two_edits_one_path      Two hold endpoints 12 and 13 ps short, whose only fixes cost 25 to 29 ps of the
@@ -113,12 +158,35 @@ s7_setup_trade             Two failing paths share the dont_touch inverter D1. U
                            -30 to -16.4 ps and costs FFo/D 1.8 ps, so the slow TNS goes from -40 to -28.2 ps,
                            and the setup pass must make that trade. With the derate the report predicts
                            -15.67 ps at FFc/D and -11.89 ps at FFo/D. It is refused with ``setup_trade 0``,
-                           with FFo/D at +2 ps, and where FFo/D is the worst endpoint of the mode.
+                           with FFo/D at +2 ps, and where FFo/D is the worst endpoint of the mode. Each
+                           failing endpoint left is named with ``other_endpoint`` or ``wns_guard`` and the
+                           endpoint that refused its edits.
 s8_side_input_cap          U1 to BUFx4_L saves 20.95 ps on the path into G/A of the AND gate before FFd/D
                            (-12 ps), whose G/B input from bclk arrives 154.56 ps earlier but has -11.80 ps
                            of slack. The gain is held to 0.20 ps, below ``min_gain``, and no edit is made.
                            With G/B at -8 ps the upsize is made and FFd/D is left failing, predicted at
-                           -8.945 ps.
+                           -8.945 ps. Every edit refused in either export takes FFd/D itself below the worst
+                           slack of the mode, so FFd/D is left with ``wns_guard`` and names itself.
+s9_rise_fall               An XNOR upsize on the rise/fall library makes X/Y rise 6.60 ps later, from the
+                           falling input through the negative arc, and fall 11.00 ps earlier. With the
+                           rising edge setting FFz/D (-10 ps rising, -2 ps falling) it is refused, where a
+                           change of the latest arrival credits it with 3.57 ps. With the falling edge
+                           setting the slack it is taken and predicted at +1.55 ps (+20 and -10 ps), and
+                           at -8.93 ps where the rising edge sets it after the upsize (-2 and -10 ps).
+s10_below_join_limits      A hold miss whose branches each need their own chain below the join. No edit is
+                           made when the search passes 48 pins (16 branches behind 18 buffers) or needs
+                           17 chains, and 16 chains are placed within 48 pins. With room for one chain but
+                           not two in the block allowance or the region's budget the miss is left with
+                           ``area_budget``. Where the second chain would take a +3 ps setup endpoint past
+                           its round's allowance, the first chain stays and the miss is left with
+                           ``setup_guard``.
+s11_reasons                One export for each reason of a setup miss whose edits were refused, and one
+                           where no edit exists. An upsize that takes a +2 ps endpoint below its margin
+                           (``other_endpoint``) or a -60 ps endpoint below the worst slack of the mode
+                           (``wns_guard``), each naming that endpoint, an upsize that takes its driver past
+                           the 46 fF capacitance limit (``electrical_limit``), a Vt swap whose gain a side
+                           input holds to 0.20 ps (``small_gain``), and a path at its largest sizes and
+                           fastest Vt (``best_size``).
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -170,6 +238,9 @@ Line                                  Check
 ``predict SCENARIO PIN K VALUE TOL``  The report predicts the ``K`` slack (``setup`` or ``hold``) of ``PIN`` in
                                       ``SCENARIO`` within ``TOL`` ps of ``VALUE``.
 ``predict SCENARIO PIN K none``       The report has no such prediction.
+``blocked KIND SCENARIO PIN S P K``   The report leaves this violation with a ``blocked`` line that names the
+                                      endpoint ``P`` of scenario ``S``, which refused by its ``K`` slack
+                                      (``setup`` or ``hold``).
 ====================================  ==========================================================================
 
 Every ``left`` line of the report must match a ``left``, ``optional`` or
@@ -181,6 +252,14 @@ and the pin must be an endpoint of that kind in the scenario's timing file.
 A misspelled pin therefore fails the case instead of passing as ``none``. A
 line with a value fails when the report holds no prediction for the pin.
 Predictions that no ``predict`` line names are not compared.
+
+A ``blocked`` line of the expectation takes alternatives in every field but
+KIND and SCENARIO. It fails when no ``left`` line of the report matches the
+violation, or when one that matches has no ``blocked`` line or names another
+endpoint. It does not replace the ``left`` line of the same violation, which
+must still be expected. The report's ``blocked`` lines that the expectation
+does not name are checked by the rules below, but their endpoint is not
+compared.
 
 Apart from the expectation, every run with status 0 must give a change list
 and a report that parse completely. The list header must carry the design,
@@ -200,6 +279,22 @@ replayed on the design, and it fails when:
 
 A ``predict`` line of the report must name an endpoint of its kind in its
 scenario, and at most once.
+
+A ``left`` line with ``other_endpoint`` or ``wns_guard`` must be followed at
+once by exactly one ``blocked`` line, and no other line may be. The
+``blocked`` line must repeat the kind, scenario and pin of its ``left`` line,
+name an endpoint of its kind in a known scenario, give finite numbers for
+SLACK and FLOOR, and give the rule ``margin`` with ``other_endpoint`` and
+``worst`` with ``wns_guard``. SLACK must not be above FLOOR, because the
+endpoint fell below what the rule allowed it. The report rounds to 0.001 ps,
+so a SLACK printed equal to its FLOOR passes. Rule 3 never lets the worst
+slack of a mode fall during a round, so the worst slack of that kind over
+the mode's scenarios in the timing files is a lower bound for the worst just
+before any edit. A ``worst`` FLOOR may not lie below it, and a ``margin``
+SLACK below it fails, because the endpoint then also fell below the worst
+slack of its mode and the reason is ``wns_guard``. A ``margin`` FLOOR may not
+lie above the kind's margin (``margin_setup`` or ``margin_hold``, raised to
+``noise_setup`` or ``noise_hold``).
 
 Running
 -------
@@ -230,30 +325,40 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 45 canned engine outputs, among them a
+``spec.checker`` runs the runner on 73 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
 delay cell on a hard blockage, on a halo and on a keep-out, a load on the
-wrong net, a dont_use master, a wrong reason, an unexpected violation, a
-crash, an output written on bad input and a broken expectation file. For
-``predict`` it has a predicted slack that is wrong, missing, not a number,
-unwanted, given twice or not at an endpoint, and malformed ``predict`` lines
-in the expectation. It fails unless each good output passes and each bad one
-fails for its own reason.
+wrong net, a dont_use master, a wrong or unknown reason, an unexpected
+violation, a crash, an output written on bad input and a broken expectation
+file. For ``predict`` it has a predicted slack that is wrong, missing, not a
+number, unwanted, given twice or not at an endpoint, and malformed
+``predict`` lines in the expectation. For ``blocked`` it has a line that is
+missing, given twice, after a ``left`` line of another reason or of another
+pin, on its own, short, with an unknown scenario, kind or endpoint, with a
+SLACK that is not a number, not finite or above its FLOOR, with an unknown
+rule or the rule of the other reason, with a ``margin`` SLACK below the
+worst slack of the mode, a ``worst`` FLOOR below it or a ``margin`` FLOOR
+above the margin, and against a design without ``margin_hold`` or a timing
+file without an endpoint's ``pin`` line. The expectation's ``blocked`` line
+is run against a wrong endpoint, a violation left with another reason or not
+left, and in two malformed forms. It fails unless each good output passes
+and each bad one fails for its own reason.
 
 Regenerating the inputs
 -----------------------
 
 Every file in ``tests/cases/engine`` except the ``expect`` files is written by
 the generator in ``tests/spec/gen``. ``mklib.py`` writes the test library from
-the cell model in ``lib.py``, and ``cases.py`` writes the export of every case
-with the timing of ``gen.py``. Each generated file names its script in a
-comment after the format line (inside the library group of a Liberty file,
-after the header of a SPEF file). A case is changed in the generator and the
-inputs are then written again, from the repository root:
+the cell model in ``lib.py`` and the rise/fall library from ``lib_rf.py``, and
+``cases.py`` writes the export of every case with the timing of ``gen.py``.
+Each generated file names its script in a comment after the format line
+(inside the library group of a Liberty file, after the header of a SPEF file).
+A case is changed in the generator and the inputs are then written again, from
+the repository root:
 
 .. code-block:: sh
 
-   python3 tests/spec/gen/mklib.py tests/cases/engine/liberty
+   python3 tests/spec/gen/mklib.py tests/cases/engine/liberty tests/cases/engine/liberty_rf
    python3 tests/spec/gen/cases.py tests/cases/engine
 
 ``cases.py`` prints the slacks of each case before and after the edits that
@@ -263,8 +368,8 @@ must match a fresh regeneration:
 
 .. code-block:: sh
 
-   mkdir -p /tmp/cases/liberty
-   python3 tests/spec/gen/mklib.py /tmp/cases/liberty
+   mkdir -p /tmp/cases/liberty /tmp/cases/liberty_rf
+   python3 tests/spec/gen/mklib.py /tmp/cases/liberty /tmp/cases/liberty_rf
    python3 tests/spec/gen/cases.py /tmp/cases
    diff -r -x expect tests/cases/engine /tmp/cases
 
@@ -280,11 +385,12 @@ The figures in the comments of the cases are the model's delays without
 the 5% derate that the engine applies to every delay change (doc/engine.rst,
 Timing), so a predicted slack in the report can differ from them by up to
 5% of the change. No edit or ``left`` line depends on that difference. The
-comments of ``s8_side_input_cap`` and of the ``trade`` export of
-``s7_setup_trade`` carry the derate, and only those exports check predicted
-slacks. Their tolerance of 0.01 ps covers the three decimals of the report
-and is below the derate's share of every slack they check, which is least at
-FFd/D (0.045 ps).
+comments of ``s8_side_input_cap``, of the ``trade`` export of
+``s7_setup_trade``, of ``s9_rise_fall`` and of the ``later_chain`` export of
+``s10_below_join_limits`` carry the derate, and only those exports check
+predicted slacks. Their tolerance of 0.01 ps covers the three decimals of the
+report and is below the derate's share of every slack they check, which is
+least at FFq/D of ``later_chain`` (0.0225 ps).
 
 In the setup pass a failing endpoint may lose slack to a trade, so the edits
 of ``r1_wns_worse`` and of the ``worst`` export of ``s7_setup_trade`` are
@@ -293,10 +399,33 @@ rule apart from the rule on every endpoint in the other passes. Whether a
 positive worst endpoint is also held where it is goes untested, because the
 anchor pair keeps the worst endpoint of every mode away from the edits.
 
+The reasons that the cases expect for what is left follow Engine, section
+Reasons for what is left, read three ways where the text leaves it open. An
+edit that takes several endpoints below their floors is refused by each of
+them, so all of them count towards the endpoint that refused most. An edit
+that breaks a rule on slack and rule 4 as well is a refusal on slack. The
+launching register is a stage of the path, so a shield buffer may take the
+other sinks off its output net. Where the reason of a violation that a case
+is not about still depends on which buffers a shield is tried with, or on
+whether an edit with no site is judged, the case lists each reason that the
+text allows (the worst endpoint of the ``shared`` export of
+``r1_wns_worse``).
+
 The runner does not time the design. Hold and setup after an accepted edit
 are known only from the cases' own arithmetic, the reach of a new cell is not
 measured, and placement is checked for the cells that the list touches.
-Only the slow-corner setup predictions of ``s7_setup_trade`` and
-``s8_side_input_cap`` are compared with a figure. The hold and fast-corner
-predictions of the ``trade`` export, and those of every other case that
-makes an edit, are parsed but not compared.
+Only the setup predictions of ``s7_setup_trade``, ``s8_side_input_cap``,
+``s9_rise_fall`` and ``s10_below_join_limits`` are compared with a figure,
+at the fast corner only in the ``fall`` export of ``s9_rise_fall``. The hold
+predictions, and those of every other case that makes an edit, are parsed
+but not compared.
+
+Each cell of a delay chain is an edit of its own in the change list, so the
+edit counts of ``s10_below_join_limits`` are cells, one HB1x1_R for each leaf
+and two BUFx4_R in ``later_chain``. Which chain of a fix below the join goes
+in first is not specified, so ``later_chain`` takes a chain on either leaf.
+Whether the search's 48 pins count the endpoint is not specified either, and
+the ``pins`` and ``pins_within`` exports lie beyond and within the limit
+either way. The text gives no reason for a miss left at the pin or chain
+limit or after a later chain fails, so those exports expect ``setup_guard``,
+the reason that the search along the path keeps.

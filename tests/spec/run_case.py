@@ -9,12 +9,15 @@ import shutil
 import subprocess
 import sys
 
-REASONS = {'no_site', 'no_tracks', 'dont_touch', 'macro_limited', 'setup_guard',
-           'best_size', 'area_budget', 'fixable', 'tns_met'}
+REASONS = {'no_site', 'no_tracks', 'dont_touch', 'macro_limited', 'setup_guard', 'other_endpoint',
+           'wns_guard', 'electrical_limit', 'small_gain', 'best_size', 'area_budget', 'fixable', 'tns_met'}
+# a refusal on slack names its endpoint, with the rule that refused it
+BLOCKED_RULES = {'other_endpoint': 'margin', 'wns_guard': 'worst'}
 VIOLATIONS = {'slew', 'cap', 'fanout', 'hold', 'setup'}
 CHECKS = {'setup', 'hold'}
 EDITS = {'size', 'move', 'buffer', 'delay', 'swap_pins'}
 OPERATORS = {'=', '<=', '>='}
+REPORT_STEP = 0.001
 ERROR_LINE = re.compile(r'^eco-engine: error: (\S+):(\d+): \S.*$')
 EPSILON = 1e-6
 
@@ -120,6 +123,11 @@ def parse_expect(path):
             elif not reasons <= REASONS:
                 raise Failure('%s: unknown reason in %r' % (where, rest[3]))
             current.checks.append((where, key, rest[0], rest[1], alternatives(rest[2]), reasons))
+        elif key == 'blocked':
+            if len(rest) != 6 or rest[0] not in VIOLATIONS or not set(alternatives(rest[5])) <= CHECKS:
+                raise Failure('%s: blocked takes KIND SCENARIO PIN BY_SCENARIO BY_PIN setup|hold' % where)
+            current.checks.append((where, 'blocked', rest[0], rest[1], alternatives(rest[2]),
+                                   alternatives(rest[3]), alternatives(rest[4]), alternatives(rest[5])))
         elif key == 'handled':
             if len(rest) < 4 or rest[0] not in VIOLATIONS:
                 raise Failure('%s: handled takes KIND SCENARIO PIN EDIT...' % where)
@@ -233,6 +241,32 @@ def scenarios(folder):
             raise Failure('case input: %s names no mode or corner' % entry)
         names['%s.%s' % (mode, corner)] = checks
     return names
+
+
+def start_worst(folder):
+    """scenario name to the worst exported endpoint slack of each kind over the scenarios of its mode"""
+    worst, modes = {}, {}
+    timing = os.path.join(folder, 'timing')
+    for entry in sorted(os.listdir(timing)):
+        mode = corner = None
+        slacks, kinds = {}, {}
+        for _, fields in records(os.path.join(timing, entry)):
+            if fields[0] == 'mode':
+                mode = fields[1]
+            elif fields[0] == 'corner':
+                corner = fields[1]
+            elif fields[0] == 'pin' and len(fields) == 10:
+                slacks[fields[1]] = {'setup': min(number(fields[2]), number(fields[3])),
+                                     'hold': min(number(fields[4]), number(fields[5]))}
+            elif fields[0] == 'endpoint' and len(fields) == 3:
+                kinds[fields[1]] = CHECKS if fields[2] == 'both' else {fields[2]}
+        modes['%s.%s' % (mode, corner)] = mode
+        for pin, checks in kinds.items():
+            if pin not in slacks:
+                raise Failure('case input: endpoint %s of %s has no pin line' % (pin, entry))
+            for kind in checks:
+                worst[mode, kind] = min(worst.get((mode, kind), float('inf')), slacks[pin][kind])
+    return {name: {kind: worst.get((mode, kind), float('inf')) for kind in CHECKS} for name, mode in modes.items()}
 
 
 def prepare(source, target):
@@ -413,11 +447,12 @@ def check_placement(insts, touched, design):
 
 # report
 
-def parse_report(path, design, names):
+def parse_report(path, design, names, worst):
     first = open(path, encoding='utf-8').readline().split()
     if first != ['eco-report', '1']:
         raise Failure('report: first line is %r, not "eco-report 1"' % ' '.join(first))
     left, predictions, seen, ended = [], {}, set(), False
+    previous = None
     for lineno, fields in list(records(path))[1:]:
         where = 'report line %d' % lineno
         if ended:
@@ -437,7 +472,14 @@ def parse_report(path, design, names):
                     raise Failure('%s: bad left line: %s' % (where, ' '.join(fields)))
                 if pin not in design.pins and not pin.startswith('eco_r'):
                     raise Failure('%s: unknown pin %s' % (where, pin))
-                left.append(dict(kind=kind, scenario=scenario, pin=pin, reason=reason, text=' '.join(fields)))
+                left.append(dict(kind=kind, scenario=scenario, pin=pin, reason=reason, blocked=None,
+                                 text=' '.join(fields)))
+            elif key == 'blocked' and len(fields) == 10:
+                if previous is not None and previous[0] == 'blocked':
+                    raise Failure('%s: second blocked line for %s' % (where, left[-1]['text']))
+                if previous is None or previous[0] != 'left':
+                    raise Failure('%s: blocked line does not follow a left line' % where)
+                blocked_line(where, fields, previous, left[-1], names, design, worst)
             elif key == 'summary' and len(fields) >= 2:
                 pass
             elif key == 'predict' and len(fields) == 5:
@@ -456,10 +498,58 @@ def parse_report(path, design, names):
         except ValueError:
             raise Failure('%s: bad number in: %s' % (where, ' '.join(fields)))
         seen.add(key)
+        previous = fields
     for key in ('design', 'round', 'end'):
         if key not in seen:
             raise Failure('report: no %s line' % key)
+    for entry in left:
+        if entry['reason'] in BLOCKED_RULES and entry['blocked'] is None:
+            raise Failure('report: %s has no blocked line' % entry['text'])
     return left, predictions
+
+
+def blocked_line(where, fields, previous, entry, names, design, worst):
+    """check one blocked line against the left line just before it and record it there"""
+    text = ' '.join(fields)
+    if fields[1:4] != previous[1:4]:
+        raise Failure('%s: %s does not repeat the left line before it' % (where, text))
+    if entry['reason'] not in BLOCKED_RULES:
+        raise Failure('%s: blocked line after a left line with reason %s' % (where, entry['reason']))
+    by_scenario, by_pin, by_kind, slack, floor, rule = fields[4:]
+    if by_scenario not in names:
+        raise Failure('%s: unknown scenario %s' % (where, by_scenario))
+    if by_kind not in CHECKS:
+        raise Failure('%s: %s is not setup or hold' % (where, by_kind))
+    if (by_pin, by_kind) not in names[by_scenario]:
+        raise Failure('%s: %s is no %s endpoint of %s' % (where, by_pin, by_kind, by_scenario))
+    slack, floor = number(slack), number(floor)
+    if not (math.isfinite(slack) and math.isfinite(floor)):
+        raise Failure('%s: slack and floor must be finite: %s' % (where, text))
+    if rule not in BLOCKED_RULES.values():
+        raise Failure('%s: rule %s is not margin or worst' % (where, rule))
+    if rule != BLOCKED_RULES[entry['reason']]:
+        raise Failure('%s: rule %s with reason %s' % (where, rule, entry['reason']))
+    # the report rounds to 0.001 ps, so a slack printed equal to its floor passes
+    if slack > floor:
+        raise Failure('%s: slack %g is above its floor %g' % (where, slack, floor))
+
+    # rule 3 never lets the worst slack of a mode drop during a round, so the
+    # worst at the start bounds the worst just before any edit
+    start = worst[by_scenario][by_kind]
+    if rule == 'worst' and floor < start - REPORT_STEP:
+        raise Failure('%s: floor %g is below the worst %s slack %g of the mode at the start'
+                      % (where, floor, by_kind, start))
+    if rule == 'margin' and slack < start - REPORT_STEP:
+        raise Failure('%s: slack %g is below the worst %s slack %g of the mode, so the rule is worst'
+                      % (where, slack, by_kind, start))
+    if rule == 'margin':
+        if 'margin_' + by_kind not in design.settings:
+            raise Failure('%s: the design sets no margin_%s' % (where, by_kind))
+        margin = max(number(design.settings['margin_' + by_kind][0]),
+                     number(design.settings.get('noise_' + by_kind, ['0'])[0]))
+        if floor > margin + REPORT_STEP:
+            raise Failure('%s: floor %g is above the %s margin %g' % (where, floor, by_kind, margin))
+    entry['blocked'] = dict(scenario=by_scenario, pin=by_pin, kind=by_kind, text=text)
 
 
 # checks
@@ -512,6 +602,19 @@ def evaluate(section, edits, area, left, predictions, names):
                 if not reasoned and not fixed:
                     failures.append('%s: %s %s %s is neither fixed nor left with a reason'
                                     % (where, kind, scenario, '|'.join(objects)))
+        elif key == 'blocked':
+            kind, scenario, objects, by_scenarios, by_pins, by_kinds = check[2:]
+            mine = [entry for entry in left
+                    if entry['kind'] == kind and entry['scenario'] == scenario and entry['pin'] in objects]
+            if not mine:
+                failures.append('%s: no left %s %s %s in the report' % (where, kind, scenario, '|'.join(objects)))
+            for entry in mine:
+                by = entry['blocked']
+                if by is None:
+                    failures.append('%s: %s has no blocked line' % (where, entry['text']))
+                elif by['scenario'] not in by_scenarios or by['pin'] not in by_pins or by['kind'] not in by_kinds:
+                    failures.append('%s: %s, expected %s %s %s' % (where, by['text'], '|'.join(by_scenarios),
+                                                                   '|'.join(by_pins), '|'.join(by_kinds)))
         elif key == 'predict':
             scenario, pin, kind, value, tolerance = check[2:]
             predicted = predictions.get((scenario, pin, kind))
@@ -590,13 +693,15 @@ def run_section(engine, case, section, work, timeout):
     edits = parse_changes(changes, design)
     area = apply_changes(edits, design)
     names = scenarios(export)
-    left, predictions = parse_report(report, design, names)
+    left, predictions = parse_report(report, design, names, start_worst(export))
     print('%d edits, %.5f um2 added, %d violations left' % (len(edits), area, len(left)))
     for edit in edits:
         for line in edit['lines']:
             print('  ' + ' '.join(line['fields']))
     for entry in left:
         print('  ' + entry['text'])
+        if entry['blocked']:
+            print('  ' + entry['blocked']['text'])
     for (scenario, pin, kind), slack in sorted(predictions.items()):
         print('  predict %s %s %s %g' % (scenario, pin, kind, slack))
     return evaluate(section, edits, area, left, predictions, names)

@@ -68,6 +68,8 @@ RUNS = [
      False, 'dont_use'),
     ('wrong_reason', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT.replace('setup_guard', 'fixable')), None, 0,
      False, 'reason not in setup_guard'),
+    ('unknown_reason', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT.replace('setup_guard', 'best_effort')),
+     None, 0, False, 'bad left line'),
     ('extra_left', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT, 'left hold func.fast FFk2/D 6 5 no_site'),
      None, 0, False, 'unexpected violation left'),
     ('unknown_record', R3, header(R3) + [R3_FIX, 'end 1'], report(R3_LEFT, 'note all fine'), None, 0, False,
@@ -116,6 +118,75 @@ PREDICT_RUNS = [
     ('predict_unknown_pin', ['predict func.fast FF33/D hold none'], [HOLD], False,
      'FF33/D is no hold endpoint of func.fast'),
     ('predict_unknown_scenario', ['predict func.typ FF3/D hold none'], [HOLD], False, 'unknown scenario func.typ'),
+]
+
+# in r3 the worst hold slack of the mode is -13 ps (FF5/D) and the hold margin 5 ps
+MARGIN_LEFT = R3_LEFT.replace('setup_guard', 'other_endpoint')
+MARGIN_BY = 'blocked hold func.fast FF5/D func.fast FF3/D hold -12.5 -12 margin'
+WORST_LEFT = R3_LEFT.replace('setup_guard', 'wns_guard')
+WORST_BY = 'blocked hold func.fast FF5/D func.fast FF5/D hold -13.5 -13 worst'
+REASONS = 'setup_guard|other_endpoint|wns_guard|small_gain'
+EXPECT_BY = 'blocked hold func.fast FF5/D func.fast FF3/D hold'
+
+
+def without_margin(case):
+    path = os.path.join(case, 'design.txt')
+    lines = open(path).readlines()
+    open(path, 'w').write(''.join(line for line in lines if not line.startswith('set margin_hold ')))
+
+
+def without_pin(case):
+    path = os.path.join(case, 'timing', 'func.fast.txt')
+    lines = open(path).readlines()
+    open(path, 'w').write(''.join(line for line in lines if not line.startswith('pin FF5/D ')))
+
+
+# name, reasons of the left line of r3, lines added to its expectation, report lines after round, edit of the
+# case copy, runner passes, text the runner must print
+BLOCKED_RUNS = [
+    ('blocked_margin', REASONS, [EXPECT_BY], [MARGIN_LEFT, MARGIN_BY], None, True, 'PASS'),
+    ('blocked_worst', REASONS, [EXPECT_BY.replace('FF3/D', 'FF5/D')], [WORST_LEFT, WORST_BY], None, True, 'PASS'),
+    ('new_reason', REASONS, [], [R3_LEFT.replace('setup_guard', 'small_gain')], None, True, 'PASS'),
+    ('blocked_missing', REASONS, [], [MARGIN_LEFT], None, False, 'other_endpoint has no blocked line'),
+    ('blocked_twice', REASONS, [], [MARGIN_LEFT, MARGIN_BY, MARGIN_BY], None, False, 'second blocked line'),
+    ('blocked_after_guard', REASONS, [], [R3_LEFT, MARGIN_BY], None, False,
+     'blocked line after a left line with reason setup_guard'),
+    ('blocked_alone', REASONS, [], [MARGIN_BY, MARGIN_LEFT], None, False, 'does not follow a left line'),
+    ('blocked_other_pin', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('FF5/D func.fast', 'FF3/D func.fast', 1)],
+     None, False, 'does not repeat the left line'),
+    ('blocked_short', REASONS, [], [MARGIN_LEFT, MARGIN_BY.rsplit(' ', 1)[0]], None, False,
+     'unknown or malformed record'),
+    ('blocked_unknown_scenario', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('func.fast FF3/D', 'func.typ FF3/D')],
+     None, False, 'unknown scenario func.typ'),
+    ('blocked_bad_kind', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('FF3/D hold', 'FF3/D slew')], None, False,
+     'slew is not setup or hold'),
+    ('blocked_not_endpoint', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('FF3/D', 'B1/A')], None, False,
+     'B1/A is no hold endpoint of func.fast'),
+    ('blocked_bad_number', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('-12.5', 'low')], None, False, 'bad number'),
+    ('blocked_nan', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('-12.5', 'nan')], None, False, 'must be finite'),
+    ('blocked_bad_rule', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('margin', 'floor')], None, False,
+     'rule floor is not margin or worst'),
+    ('blocked_rule_reason', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('margin', 'worst')], None, False,
+     'rule worst with reason other_endpoint'),
+    ('blocked_above_floor', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('-12.5', '-11.5')], None, False,
+     'is above its floor'),
+    ('blocked_margin_below_worst', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('-12.5', '-13.5')], None, False,
+     'so the rule is worst'),
+    ('blocked_worst_floor_low', REASONS, [], [WORST_LEFT, WORST_BY.replace('-13.5 -13', '-14.5 -14')], None, False,
+     'is below the worst hold slack -13'),
+    ('blocked_floor_above_margin', REASONS, [], [MARGIN_LEFT, MARGIN_BY.replace('-12.5 -12', '5.5 6')], None, False,
+     'is above the hold margin 5'),
+    ('blocked_no_margin', REASONS, [], [MARGIN_LEFT, MARGIN_BY], without_margin, False, 'sets no margin_hold'),
+    ('worst_no_pin', REASONS, [], [MARGIN_LEFT, MARGIN_BY], without_pin, False, 'FF5/D of func.fast.txt has no pin'),
+    ('blocked_expect_wrong_pin', REASONS, [EXPECT_BY], [WORST_LEFT, WORST_BY], None, False,
+     'expected func.fast FF3/D hold'),
+    ('blocked_expect_no_line', REASONS, [EXPECT_BY], [R3_LEFT], None, False, 'setup_guard has no blocked line'),
+    ('blocked_expect_no_left', REASONS, [EXPECT_BY.replace('FF5/D', 'FF3/D', 1)], [MARGIN_LEFT, MARGIN_BY], None,
+     False, 'no left hold func.fast FF3/D in the report'),
+    ('blocked_expect_short', REASONS, ['blocked hold func.fast FF5/D FF3/D'], [MARGIN_LEFT, MARGIN_BY], None, False,
+     'blocked takes KIND SCENARIO PIN'),
+    ('blocked_expect_bad_kind', REASONS, [EXPECT_BY.replace('FF3/D hold', 'FF3/D slew')], [MARGIN_LEFT, MARGIN_BY],
+     None, False, 'blocked takes KIND SCENARIO PIN'),
 ]
 
 
@@ -182,6 +253,19 @@ def main():
         open(os.path.join(case, 'expect'), 'a').write(''.join(line + '\n' for line in expected))
         engine = canned(os.path.join(work, name, 'canned'), header(R3) + [R3_FIX, 'end 1'],
                         report(R3_LEFT, *predicted), None, 0)
+        code, output = run(engine, case, os.path.join(work, name, 'run'))
+        judge(name, code, output, passes, text)
+
+    # blocked lines against a copy of r3 whose left line takes the reasons of a refusal
+    for name, reasons, expected, lines, edit, passes, text in BLOCKED_RUNS:
+        case = os.path.join(work, name, 'r3_two_edits_one_path')
+        shutil.copytree(R3, case)
+        path = os.path.join(case, 'expect')
+        expect = open(path).read().replace('FF5/D setup_guard', 'FF5/D ' + reasons)
+        open(path, 'w').write(expect + ''.join(line + '\n' for line in expected))
+        if edit:
+            edit(case)
+        engine = canned(os.path.join(work, name, 'canned'), header(R3) + [R3_FIX, 'end 1'], report(*lines), None, 0)
         code, output = run(engine, case, os.path.join(work, name, 'run'))
         judge(name, code, output, passes, text)
 

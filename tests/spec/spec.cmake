@@ -25,6 +25,9 @@ set(spec_cases
   s6_hold_below_join
   s7_setup_trade
   s8_side_input_cap
+  s9_rise_fall
+  s10_below_join_limits
+  s11_reasons
   bad_digest
   bad_master
   bad_corner

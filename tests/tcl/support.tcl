@@ -45,7 +45,7 @@ proc read_text {path} {
 # least count.
 set test_design_records {
   design 2 digest 2 dbu 2 die 5 core 5 start_area 2 spent_area 2 round 2
-  set -3 master 5 row 8 site 4 inst 8 port 4 net 4 conn 3 blockage 6
+  set -3 master 5 row 8 site 4 inst 8 port 4 port_at 4 net 4 conn 3 blockage 6
   layer 5 gcell_x -3 gcell_y -3 gcell 6 end 1
 }
 set test_timing_records {

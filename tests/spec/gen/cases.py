@@ -2,13 +2,12 @@ import sys, os, shutil
 from gen import *
 
 ROOT = sys.argv[1]   # tests/cases/engine
-LIB = 'liberty'
 
 
 def out(case, sub=None):
     folder = os.path.join(ROOT, case.name, sub) if sub else os.path.join(ROOT, case.name)
     depth = '../../' if sub else '../'
-    return folder, depth + LIB
+    return folder, depth + case.library
 
 
 def emit(case, sub=None, corrupt=None):
@@ -440,6 +439,153 @@ for sub, side in (('gain', -11.8), ('cap', -8)):
     emit(c, sub)
 
 
+# s9_rise_fall
+for sub, rise, fall in (('rise', -10, -2), ('fall', 20, -10), ('switch', -2, -10)):
+    c = EdgeCase('s9_rise_fall')
+    c.cell('FFa', 'DFFHQNx1_L', 4, 20)
+    c.cell('FFb', 'DFFHQNx1_L', 6, 20)
+    c.cell('X', 'XNOR2x1_L', 5, 60)
+    c.cell('FFz', 'DFFHQNx1_L', 5, 80)
+    c.net('na', 'FFa/QN', ['X/A'])
+    c.net('nb', 'FFb/QN', ['X/B'])
+    c.net('nx', 'X/Y', ['FFz/D'])
+    c.target('FFz/D', slow=((rise, fall), 40), fast=(150, 60))
+    c.anchor()
+
+    print(c.name, sub)
+    c.report(label='base')
+    up = c.resized('X', 'XNOR2x2_L')
+    c.report(up, 'X x2')
+    for corner in ('slow', 'fast'):
+        base, new = c.sta(corner)[0], up.sta(corner)[0]
+        print('  %-6s arrival r/f X/A %.2f/%.2f X/Y %.2f/%.2f > %.2f/%.2f, change %+.2f/%+.2f' % (
+            (corner,) + base['X/A']['arrival'] + base['X/Y']['arrival'] + new['X/Y']['arrival'] +
+            tuple(new['X/Y']['arrival'][i] - base['X/Y']['arrival'][i] for i in (0, 1))))
+        for master in ('XNOR2x1_L', 'XNOR2x2_L'):
+            print('  %-6s %s arcs from A at %.2f fF: %s' % (corner, master, c.load('nx'), ', '.join(
+                '%s r %.2f f %.2f' % (sense, dr, df) for pin, sense, dr, df in lib_rf.arcs(master, corner, c.load('nx'))
+                if pin == 'A')))
+    emit(c, sub)
+
+
+# s10_below_join_limits
+def join_spine(leaves, buffers, area_case=False):
+    """S joins the spine at G1/B. A1 enters at G1/A and Ak at Gk/B, buffers follow the last gate"""
+    c = Case('s10_below_join_limits', area_case=area_case)
+    c.cell('S', 'DFFHQNx1_L', 6, 10)
+    c.latency['S'] = 60
+
+    # the A flops sit above the gates so that a chain, placed below its gate, never shortens the
+    # wire from its flop. a shorter wire speeds the flop up, and C/D, the worst hold endpoint of
+    # the mode, would lose a few hundredths of a ps on a chain that gains it nothing on its own
+    for k in range(1, leaves + 1):
+        c.cell('A%d' % k, 'DFFHQNx1_L', 12 if k % 2 else 14, 4 + 11 * (k - 1))
+        c.cell('G%d' % k, 'AND2x2_L', 10, 4 + 11 * (k - 1))
+    for i in range(1, buffers + 1):
+        c.cell('U%d' % i, 'BUFx2_L', 3, 4 + 10 * (i - 1))
+    c.cell('C', 'DFFHQNx1_L', 5, 90)
+
+    c.net('ns', 'S/QN', ['G1/B'])
+    c.net('na1', 'A1/QN', ['G1/A'])
+    for k in range(2, leaves + 1):
+        c.net('na%d' % k, 'A%d/QN' % k, ['G%d/B' % k])
+    stages = ['G%d' % k for k in range(1, leaves + 1)] + ['U%d' % i for i in range(1, buffers + 1)]
+    for k, stage in enumerate(stages):
+        sink = stages[k + 1] + '/A' if k + 1 < len(stages) else 'C/D'
+        c.net('n' + stage.lower(), stage + '/Y', [sink])
+
+    # Ak launches one gate later than A(k-1), so every branch reaches C/D at once
+    step = {}
+    for corner in ('slow', 'fast'):
+        step[corner] = delay('AND2x2_L', corner, c.load('ng1')) + c.elmore('ng1', 'G2/A' if leaves > 1 else 'C/D')
+    for k in range(2, leaves + 1):
+        c.latency['A%d' % k] = {corner: (k - 1) * step[corner] for corner in step}
+    c.target('C/D', slow=(7, 40), fast=(150, -13))
+    c.anchor()
+    return c
+
+
+def join_pins(c):
+    """cell inputs below the hold margin, the endpoint among them"""
+    fast = c.sta('fast')[0]
+    return len([p for p in fast if not p.endswith(('/QN', '/Y')) and fast[p]['hold'] < 5])
+
+
+for sub, leaves, buffers in (('pins', 16, 18), ('pins_within', 16, 16), ('chains17', 17, 0), ('chains16', 16, 0)):
+    c = join_spine(leaves, buffers)
+    print(c.name, sub, '%d branches, %d buffers, %d pins below the hold margin with C/D' % (leaves, buffers, join_pins(c)))
+    c.report(label='base')
+    pin_slacks(c, 'pins', ['G1/A', 'G1/B'] + ['G%d/B' % k for k in (2, leaves)] + ['G%d/Y' % leaves])
+    chained = c.inserted('d1', 'HB1x1_R', 'na1', ['G1/A'])
+    for k in range(2, leaves + 1):
+        chained = chained.inserted('d%d' % k, 'HB1x1_R', 'na%d' % k, ['G%d/B' % k])
+    c.report(chained, 'HB@leaves')
+    c.report(c.resized('G1', 'AND2x2_R'), 'G1 R')
+    if buffers:
+        c.report(c.resized('U1', 'BUFx2_R'), 'U1 R')
+    emit(c, sub)
+
+for sub, setting, value in (('area_block', 'area_allowance', '0.062'), ('area_region', 'region_share', '0.002')):
+    c = join_spine(2, 0, area_case=True)
+    c.setting(setting, value)
+    start = c.cell_area()
+    free = NROWS * NSITES * SITE_W * ROW_H / DBU / DBU - start
+    if setting == 'area_allowance':
+        left = (float(value) - 0.005) * start
+    else:
+        c.setting('area_allowance', '0.5')
+        left = float(value) * free
+    print(c.name, sub, 'start_area %.5f, free %.5f, area left %.5f, one HB1x1_R %.5f, two %.5f' % (
+        start, free, left, area('HB1x1_R'), 2 * area('HB1x1_R')))
+    c.report(label='base')
+    one = c.inserted('d1', 'HB1x1_R', 'na1', ['G1/A'])
+    c.report(one, 'HB@G1/A')
+    c.report(one.inserted('d2', 'HB1x1_R', 'na2', ['G2/B']), 'HB@both')
+    emit(c, sub)
+
+# later_chain: the s6 block with both branches behind one buffer B, which also feeds FFq
+c = Case('s10_below_join_limits')
+c.cell('A', 'DFFHQNx1_L', 2, 10)
+c.cell('B', 'BUFx4_L', 2, 40)
+c.cell('FFq', 'DFFHQNx1_L', 2, 60)
+c.cell('S', 'DFFHQNx1_L', 6, 20)
+c.cell('G1', 'AND2x2_L', 4, 60)
+c.cell('G2', 'AND2x2_L', 8, 60)
+c.cell('M', 'AND2x2_L', 6, 80)
+c.cell('C', 'DFFHQNx1_L', 6, 100)
+c.net('nw', 'A/QN', ['B/A'])
+c.net('nb', 'B/Y', ['G1/A', 'G2/A', 'FFq/D'])
+c.net('ns', 'S/QN', ['G1/B', 'G2/B'])
+c.net('ng1', 'G1/Y', ['M/A'])
+c.net('ng2', 'G2/Y', ['M/B'])
+c.net('nm', 'M/Y', ['C/D'])
+c.latency['S'] = 60
+c.target('C/D', slow=(7, 40), fast=(150, -14))
+c.target('FFq/D', slow=(3, 40), fast=(150, 40))
+c.setting('dont_use', 'HB* BUFx2*')
+
+# FFq/D is below the anchor's usual +6 ps, so the anchor drops to +1 ps to stay the worst endpoint
+c.anchor()
+c.target('FFk2/D', slow=(1, 30), fast=(60, 6))
+print(c.name, 'later_chain')
+c.report(label='base')
+pin_slacks(c, 'pins', ['B/A', 'G1/A', 'G2/A', 'G1/Y', 'M/A'])
+# two BUFx4_R per branch, the smallest chain that covers 19 ps once HB and BUFx2 are barred
+one = c.inserted('d1', 'BUFx4_R', 'nb', ['G1/A']).inserted('d2', 'BUFx4_R', 'nb', ['d1/A'])
+two = one.inserted('d3', 'BUFx4_R', 'nb', ['G2/A']).inserted('d4', 'BUFx4_R', 'nb', ['d3/A'])
+c.report(one, '2xR@G1/A')
+c.report(two, '2xR@both')
+for corner in ('slow', 'fast'):
+    print('  %-6s B %.3f ps at %.2f fF, %.3f ps with 0.6 fF more, %.3f with 1.2' % (
+        corner, delay('BUFx4_L', corner, c.load('nb')), c.load('nb'), delay('BUFx4_L', corner, c.load('nb') + 0.6),
+        delay('BUFx4_L', corner, c.load('nb') + 1.2)))
+c.report(c.resized('B', 'BUFx4_R'), 'B R')
+c.report(c.resized('B', 'BUFx2_L'), 'B x2')
+c.report(c.resized('A', 'DFFHQNx1_R'), 'A R')
+c.report(c.resized('G2', 'AND2x2_R'), 'G2 R')
+emit(c, 'later_chain')
+
+
 # decide_only
 c = Case('decide_only', slew_limit=100)
 c.cell('FFa', 'DFFHQNx1_L', 3, 20)
@@ -457,6 +603,85 @@ c.anchor()
 print(c.name)
 c.report(label='base')
 emit(c)
+
+
+# s11_reasons
+# other_endpoint and wns_guard: FFs drives U1 and FFo/D, so U1's larger input slows FFo/D
+for sub, critical, other in (('other_endpoint', -30, 2), ('wns_guard', -55, -60)):
+    c = Case('s11_reasons')
+    c.cell('FFs', 'DFFHQNx1_L', 6, 10)
+    c.cell('U1', 'BUFx2_L', 5, 60)
+    c.cell('FFc', 'DFFHQNx1_L', 5, 90)
+    c.cell('FFo', 'DFFHQNx1_L', 7, 60)
+    c.net('ns', 'FFs/QN', ['U1/A', 'FFo/D'])
+    c.net('nc', 'U1/Y', ['FFc/D'], cw=20, rw=100)
+    c.target('FFc/D', slow=(critical, 80), fast=(150, 80))
+    c.target('FFo/D', slow=(other, 80), fast=(150, 80))
+    c.anchor()
+    print(c.name, sub)
+    c.report(label='base')
+    for m in ('BUFx4_L', 'BUFx4_R'):
+        c.report(c.resized('U1', m), 'U1 ' + m)
+    for m in ('BUFx2_L', 'BUFx4_L'):
+        c.report(c.inserted('b', m, 'ns', ['FFo/D']), m + '@FFo/D')
+        c.report(c.inserted('b', m, 'ns', ['U1/A']), m + '@U1/A')
+    emit(c, sub)
+
+# electrical_limit: U1's larger input takes the load of FFs past its 46 fF limit
+c = Case('s11_reasons')
+c.cell('FFs', 'DFFHQNx1_L', 6, 10)
+c.cell('U1', 'BUFx2_L', 5, 60)
+c.cell('FFc', 'DFFHQNx1_L', 5, 90)
+c.net('na', 'FFs/QN', ['U1/A'], cw=45)
+c.net('nc', 'U1/Y', ['FFc/D'], cw=10, rw=100)
+c.target('FFc/D', slow=(-20, 80), fast=(150, 80))
+c.setting('margin_cap', '0')
+c.anchor()
+print(c.name, 'electrical_limit')
+c.report(label='base')
+for m in ('BUFx4_L', 'BUFx4_R'):
+    c.report(c.resized('U1', m), 'U1 ' + m)
+    print('  load of na with U1 %s %.2f fF' % (m, c.resized('U1', m).load('na')))
+print('  load of na %.2f fF' % c.load('na'))
+emit(c, 'electrical_limit')
+
+# small_gain: G/B arrives 0.2 ps ahead of G/A, which caps the gain of a faster U1
+c = Case('s11_reasons')
+c.cell('FFa', 'DFFHQNx1_L', 4, 20)
+c.cell('U1', 'BUFx4_R', 4, 50)
+c.cell('FFx', 'DFFHQNx1_L', 6, 20)
+c.cell('G', 'AND2x4_L', 5, 80)
+c.cell('FFd', 'DFFHQNx1_L', 5, 100)
+c.net('n1', 'FFa/QN', ['U1/A'])
+c.net('n2', 'U1/Y', ['G/A'])
+c.net('nx', 'FFx/QN', ['G/B'])
+c.net('nd', 'G/Y', ['FFd/D'])
+c.target('FFd/D', slow=(-12, 80), fast=(150, 80))
+c.anchor()
+res = c.sta('slow')[0]
+c.latency['FFx'] = round(res['G/A']['arrival'] - res['G/B']['arrival'] - 0.2, 2)
+print(c.name, 'small_gain', 'FFx latency', c.latency['FFx'])
+c.report(label='base')
+pin_slacks(c, 'pins', ['G/A', 'G/B', 'FFd/D'])
+res = c.sta('slow')[0]
+print('  slow arrival G/A %.2f G/B %.2f, U1 R %.3f L %.3f ps' % (
+    res['G/A']['arrival'], res['G/B']['arrival'],
+    delay('BUFx4_R', 'slow', c.load('n2')), delay('BUFx4_L', 'slow', c.load('n2'))))
+c.report(c.resized('U1', 'BUFx4_L'), 'U1 x4_L')
+emit(c, 'small_gain')
+
+# best_size: every cell on the path is at its largest size and fastest Vt
+c = Case('s11_reasons')
+c.cell('FFa', 'DFFHQNx1_L', 4, 20)
+c.cell('U1', 'BUFx4_L', 4, 50)
+c.cell('FFz', 'DFFHQNx1_L', 4, 80)
+c.net('n1', 'FFa/QN', ['U1/A'])
+c.net('n2', 'U1/Y', ['FFz/D'], cw=5, rw=100)
+c.target('FFz/D', slow=(-10, 80), fast=(150, 80))
+c.anchor()
+print(c.name, 'best_size')
+c.report(label='base')
+emit(c, 'best_size')
 
 
 # blockage_kinds

@@ -1,4 +1,6 @@
 import hashlib, os, copy, math
+import lib
+import lib_rf
 from lib import *
 
 CORE = (600, 600, 11400, 6000)
@@ -36,6 +38,9 @@ def row_orient(row):
 
 
 class Case:
+    lib = lib
+    library = 'liberty'
+
     def __init__(self, name, slew_limit=320, start_area=None, spent_area=0.0, round_=1, area_case=False):
         self.name = name
         self.insts = {}       # name -> dict(master, row, site, status)
@@ -57,7 +62,7 @@ class Case:
 
     def cell(self, inst, master, row, site, status='placed', clock='clk'):
         self.insts[inst] = dict(master=master, row=row, site=site, status=status)
-        if is_flop(master):
+        if self.lib.is_flop(master):
             self.clock_of[inst] = clock
 
     def net(self, name, driver, sinks, cw=0.3, rw=20, marked=False, extra=0.0):
@@ -81,14 +86,14 @@ class Case:
         self.target('FFk2/D', slow=(6, 30), fast=(60, 6))
 
     def cell_area(self):
-        return sum(area(d['master']) for d in self.insts.values())
+        return sum(self.lib.area(d['master']) for d in self.insts.values())
 
     def block_left(self, last_site, windows):
         """hard blockages over the empty sites 0..last_site of every row, except the (row, site0, site1) windows"""
         x0, y0, _, _ = CORE
         taken = {}
         for d in self.insts.values():
-            for site in range(d['site'], d['site'] + width(d['master']) // SITE_W):
+            for site in range(d['site'], d['site'] + self.lib.width(d['master']) // SITE_W):
                 taken.setdefault(d['row'], set()).add(site)
         for row, s0, s1 in windows:
             taken.setdefault(row, set()).update(range(s0, s1 + 1))
@@ -152,12 +157,12 @@ class Case:
 
     def load(self, net):
         d = self.nets[net]
-        return d['cw'] + sum(cin(self.insts[p.split('/')[0]]['master'], p.split('/')[1]) for p in d['sinks'])
+        return d['cw'] + sum(self.lib.cin(self.insts[p.split('/')[0]]['master'], p.split('/')[1]) for p in d['sinks'])
 
     def elmore(self, net, sink):
         d = self.nets[net]
         inst, pin = sink.split('/')
-        return (d['rw'] * self.load(net) + 1.0 * cin(self.insts[inst]['master'], pin)) * 1e-3
+        return (d['rw'] * self.load(net) + 1.0 * self.lib.cin(self.insts[inst]['master'], pin)) * 1e-3
 
     def dont_touch_nets(self):
         out = {n for n, d in self.nets.items() if d['marked']}
@@ -333,7 +338,7 @@ class Case:
     def check_overlap(self):
         rows = {}
         for i, d in self.insts.items():
-            w = width(d['master']) // SITE_W
+            w = self.lib.width(d['master']) // SITE_W
             for s in range(d['site'], d['site'] + w):
                 key = (d['row'], s)
                 if key in rows:
@@ -385,8 +390,8 @@ class Case:
         d.append('round %d' % self.round)
         for k, v in self.settings:
             d.append('set %s %s' % (k, v))
-        for m in masters():
-            d.append('master %s core %d %d' % (m, width(m), ROW_H))
+        for m in self.lib.masters():
+            d.append('master %s core %d %d' % (m, self.lib.width(m), ROW_H))
         d.append('master TAPCELLx1 tap %d %d' % (2 * SITE_W, ROW_H))
         d.append('master FILLERx1 filler %d %d' % (SITE_W, ROW_H))
         for r in range(NROWS):
@@ -457,7 +462,7 @@ class Case:
         for corner in ('slow', 'fast'):
             res, req, eps = self.sta(corner)
             t = ['eco-timing 1', '# ' + GENERATED, 'design eco_spec', 'digest ' + dg, 'mode func', 'corner ' + corner, 'role ' + corner]
-            for vt in ('r', 'l'):
+            for vt in self.lib.VTS:
                 t.append('liberty %s/%s_%s.lib' % (libdir, corner, vt))
             t.append('spef parasitics.spef')
             for clk, period in self.clocks.items():
@@ -465,12 +470,14 @@ class Case:
 
             def f(x):
                 return 'inf' if x == INF else '%.2f' % x
+
+            def edges(x):
+                return '%s %s' % tuple(f(v) for v in (x if isinstance(x, tuple) else (x, x)))
             for n in self.order:
                 nd = self.nets[n]
                 for p in [nd['driver']] + nd['sinks']:
                     r = res[p]
-                    t.append('pin %s %s %s %s %s %s %s %s %s' % (p, f(r['setup']), f(r['setup']), f(r['hold']), f(r['hold']),
-                                                                  f(r['arrival']), f(r['arrival']), f(r['slew']), f(r['slew'])))
+                    t.append('pin %s %s %s %s %s' % (p, edges(r['setup']), edges(r['hold']), edges(r['arrival']), edges(r['slew'])))
             for n in self.order:
                 nd = self.nets[n]
                 t.append('limit %s %g %.2f 46 %d inf' % (nd['driver'], self.slew_limit, self.load(n), len(nd['sinks'])))
@@ -482,3 +489,119 @@ class Case:
             if corrupt and corner in corrupt:
                 t = corrupt[corner](t)
             open('%s/timing/func.%s.txt' % (folder, corner), 'w').write('\n'.join(t) + '\n')
+
+
+def both(value):
+    return value if isinstance(value, tuple) else (value, value)
+
+
+class EdgeCase(Case):
+    """a case on the rise/fall library, with every pin timed for each edge"""
+    lib = lib_rf
+    library = 'liberty_rf'
+
+    def sta(self, corner, required=None):
+        pn = self.pin_net()
+        late, early, sl = {}, {}, {}
+
+        def through(arc, rise, fall):
+            _, sense, dr, df = arc
+            return (rise + dr, fall + df) if sense == 'positive' else (fall + dr, rise + df)
+
+        def arrive(pin):
+            if pin in late:
+                return
+            inst = pin.split('/')[0]
+            master = self.insts[inst]['master']
+            nd = self.nets[pn[pin]]
+            if nd['driver'] == pin:
+                ld = self.load(pn[pin])
+                sl[pin] = both(self.lib.slew(master, corner, ld))
+                if self.lib.is_flop(master):
+                    lat = self.latency.get(inst, 0.0)
+                    lat = lat[corner] if isinstance(lat, dict) else lat
+                    rise, fall = self.lib.clock_to_out(master, corner, ld)
+                    late[pin] = early[pin] = (lat + rise, lat + fall)
+                    return
+                lates, earlies = [], []
+                for arc in self.lib.arcs(master, corner, ld):
+                    a = inst + '/' + arc[0]
+                    arrive(a)
+                    lates.append(through(arc, *late[a]))
+                    earlies.append(through(arc, *early[a]))
+                late[pin] = tuple(max(t[i] for t in lates) for i in (0, 1))
+                early[pin] = tuple(min(t[i] for t in earlies) for i in (0, 1))
+            else:
+                drv = nd['driver']
+                arrive(drv)
+                w = self.elmore(pn[pin], pin)
+                late[pin] = tuple(t + w for t in late[drv])
+                early[pin] = tuple(t + w for t in early[drv])
+                sl[pin] = tuple(t + nd['extra'] for t in sl[drv])
+
+        for p in pn:
+            arrive(p)
+
+        endpoints = [p for p in pn if self.lib.is_flop(self.insts[p.split('/')[0]]['master']) and p.endswith('/D')]
+        if required is None:
+            required = {}
+            for e in endpoints:
+                s, h = (both(v) for v in self.targets[e][corner])
+                required[e] = (tuple(late[e][i] + s[i] for i in (0, 1)), tuple(early[e][i] - h[i] for i in (0, 1)))
+
+        sreq, hreq = {}, {}
+
+        def back(pin):
+            if pin in sreq:
+                return
+            if pin in required:
+                sreq[pin], hreq[pin] = required[pin]
+                return
+            inst, name = pin.split('/')
+            master = self.insts[inst]['master']
+            nd = self.nets[pn[pin]]
+            if nd['driver'] == pin:
+                for s in nd['sinks']:
+                    back(s)
+                w = {s: self.elmore(pn[pin], s) for s in nd['sinks']}
+                sreq[pin] = tuple(min(sreq[s][i] - w[s] for s in nd['sinks']) for i in (0, 1))
+                hreq[pin] = tuple(max(hreq[s][i] - w[s] for s in nd['sinks']) for i in (0, 1))
+                return
+            if self.lib.is_flop(master):
+                raise Exception('unconstrained flop pin ' + pin)
+            y = inst + '/' + self.lib.out_pin(master)
+            back(y)
+            setup, hold = [[], []], [[], []]
+            for arc in self.lib.arcs(master, corner, self.load(pn[y])):
+                if arc[0] != name:
+                    continue
+                _, sense, dr, df = arc
+                # an output edge comes from the same input edge through a positive arc, the other through a negative one
+                for edge, d in ((0, dr), (1, df)):
+                    source = edge if sense == 'positive' else 1 - edge
+                    setup[source].append(sreq[y][edge] - d)
+                    hold[source].append(hreq[y][edge] - d)
+            sreq[pin] = (min(setup[0]), min(setup[1]))
+            hreq[pin] = (max(hold[0]), max(hold[1]))
+
+        for p in pn:
+            back(p)
+        out = {}
+        for p in pn:
+            out[p] = dict(setup=tuple(sreq[p][i] - late[p][i] for i in (0, 1)),
+                          hold=tuple(early[p][i] - hreq[p][i] for i in (0, 1)),
+                          arrival=late[p], slew=sl[p])
+        return out, required, endpoints
+
+    def report(self, other=None, label=''):
+        for corner in ('slow', 'fast'):
+            base, req, eps = self.sta(corner)
+            new = other.sta(corner, required=req)[0] if other is not None else base
+            line = []
+            for e in sorted(eps):
+                b, n = base[e], new[e]
+                text = 'S%+.2f/%+.2f H%+.2f/%+.2f' % (b['setup'] + b['hold'])
+                if other is not None:
+                    text += ' > S%+.2f/%+.2f H%+.2f/%+.2f' % (n['setup'] + n['hold'])
+                line.append('%s %s' % (e, text))
+            print('  %-10s %-6s %s' % (label, corner, '  '.join(line)))

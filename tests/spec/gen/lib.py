@@ -16,6 +16,8 @@ BASE = {
 # which vt flavours exist
 FLAVOURS = {name: ('R', 'L') for name in BASE}
 FLAVOURS['DFFLQNx1'] = ('L',)
+# liberty files of a corner, in load order
+VTS = ('r', 'l')
 
 HB = {('R', 'slow'): 29, ('L', 'slow'): 25, ('R', 'fast'): 21, ('L', 'fast'): 18}
 

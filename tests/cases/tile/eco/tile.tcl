@@ -30,3 +30,10 @@ rounds $env(ECO_TILE_ROUNDS)
 if {[info exists env(ECO_TILE_THREADS)]} {
     setting threads $env(ECO_TILE_THREADS)
 }
+
+# engine settings of a comparison run, as key and value pairs
+if {[info exists env(ECO_TILE_SETTINGS)]} {
+    foreach {key value} $env(ECO_TILE_SETTINGS) {
+        setting $key $value
+    }
+}
