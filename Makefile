@@ -5,13 +5,15 @@ ENGINE_BUILD := $(BUILD)/engine
 TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt)
 # the reduced tile keeps the period that its records were made at
 REDUCED_PERIOD := 700
-TILE_PERIODS ?= 830 870 873 875 877 880 890 910
+TILE_PERIODS ?= 870 875 880 885
 TILE_ECO_ROUNDS ?= 4
+# rounds of the release run, as the README's figures used
+RELEASE_ROUNDS ?= 2
 REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
 
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge \
-        tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results clean
+        tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release clean
 
 all: engine
 
@@ -41,13 +43,13 @@ tile-reduced-judge: tile-reduced-eco
 faults: engine tile-reduced-eco
 	scripts/faults.py run --export $(BUILD)/eco/reduced/round-1/export --tile-run $(REDUCED) --cores $(CORES)
 
-# the Tcl tests run beside the reduced tile's flow
+# the Tcl tests run beside the reduced tile's flow, and the judgement beside the planted faults
 ci: test-unit
 	{ $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
 	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL)|passed, .* failed"; \
 	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ]
-	$(MAKE) tile-reduced-judge faults CORES=$(CORES)
+	$(MAKE) -j 2 tile-reduced-judge faults CORES=$(CORES)
 
 # full-size tile: candidate periods side by side, then the frozen start
 tile-periods:
@@ -71,6 +73,10 @@ tile-judge: tile-eco tile-baseline
 
 # every result from committed files
 results: tile-reduced-judge tile-periods tile-start tile-judge
+
+# what a release needs, from committed files, resuming by stage
+release:
+	scripts/release.sh $(BUILD)/release $(RELEASE_ROUNDS) $(CORES)
 
 clean:
 	rm -rf $(BUILD)/*
