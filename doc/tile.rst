@@ -273,11 +273,17 @@ Testbench
 
 ``tests/cases/tile/tb/tile_tb.sv`` (top ``tile_tb``) instantiates
 ``tile_top`` with its defaults and checks every response against a reference
-model of the SRAMs, the accumulators and the read stream. The core clock
-period is ``+period_ns`` (default 0.7 ns) and the bclk period is 12/7 of it. A run
-is selected with ``+test=NAME``, ``+seed=N`` changes the random traffic and
-``+limit_ns`` sets the watchdog (default 400 us). The last line is
-``BENCH PASS``, or ``BENCH FAIL`` followed by an error.
+model of the SRAMs, the accumulators and the read stream. With the define
+``TILE_REDUCED`` the testbench instantiates ``tile_reduced`` instead, a
+wrapper in ``tests/cases/tile/reduced`` that sets the reduced configuration's
+parameters, and its model has one lane and one activation bank. The design
+description ``tests/cases/tile/design-reduced.json`` gives that define and a
+0.7 ns core clock, so sign-off runs the same nine runs on the reduced tile.
+The core clock period is ``+period_ns`` (default 0.7 ns) and the bclk period
+``+bus_period_ns`` (default 1.2 ns). A run is selected with ``+test=NAME``,
+``+seed=N`` changes the random traffic and ``+limit_ns`` sets the watchdog
+(default 400 us). The last line is ``BENCH PASS``, or ``BENCH FAIL`` followed
+by an error.
 
 When a reset interrupts traffic, the model allows any prefix of the commands
 accepted since the last response. A word written in that window may hold any

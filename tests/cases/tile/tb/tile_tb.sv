@@ -2,9 +2,14 @@
 
 module tile_tb;
 
-  // must match the defaults of tile_top
+  // must match the parameters of the design under test
+`ifdef TILE_REDUCED
+  localparam int LANES     = 1;
+  localparam int ACT_BANKS = 1;
+`else
   localparam int LANES     = 8;
   localparam int ACT_BANKS = 4;
+`endif
   localparam int ACC_W     = 24;
 
   localparam int RAMS  = LANES + ACT_BANKS;
@@ -80,7 +85,11 @@ module tile_tb;
   wire         bus_rsp_valid;
   wire  [31:0] bus_rsp_data;
 
+`ifdef TILE_REDUCED
+  tile_reduced dut (
+`else
   tile_top dut (
+`endif
     .cclk          (cclk),
     .bclk          (bclk),
     .crst_n        (crst_n),

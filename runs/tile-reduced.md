@@ -159,3 +159,60 @@ electrical, exceptions, parasitics, sdc). The round's reroute took 586 s on
 3 threads.
 
 ![reduced tile after one round, new cells in green](pictures/tile-reduced-eco.png)
+
+## Testbench on the reduced configuration
+
+Sign-off's bench check simulates the design description's top with its
+default parameters, so it ran the full tile alone, and the reduced tile was
+simulated from edited copies of the testbench. The reduced tile now has a
+design of its own for that check. `tile_reduced`
+(`tests/cases/tile/reduced/tile_reduced.sv`) has the ports of `tile_top` and
+passes it LANES 1, ACT_BANKS 1, TAPS 1, REQ_DEPTH 2 and RSP_DEPTH 2, the
+parameters of the reduced flow. `tests/cases/tile/design-reduced.json` names
+it, with cclk at 0.7 ns and bclk at 1.2 ns, and gives the bench the define
+`TILE_REDUCED`, under which `tile_tb` instantiates `tile_reduced` and sizes its
+model for one lane and one activation bank. `signoff/tile-reduced-bench.toml`
+includes the tile's limits file, which `signoff validate` accepts. Without the
+define the testbench preprocesses (`verilator -E -P`) to exactly the text it
+had at 709e8d7.
+
+Both runs were made on the tree of 709e8d7 with these files added, on 2 cores:
+
+```
+signoff run signoff/tile-reduced-bench.toml --only design,bench --out build/signoff-reduced-bench -j 2
+signoff run signoff/tile.toml --only design,bench --out build/signoff-full-bench -j 2
+```
+
+| Figure | Full (`tile.toml`) | Reduced (`tile-reduced-bench.toml`) |
+|---|---|---|
+| design items | 14 of 14 pass | 14 of 14 pass |
+| bench items (9 runs, dut, two clocks, reset) | 13 of 13 pass | 13 of 13 pass |
+| periods applied, cclk / bclk (ns) | 0.876 / 1.2 | 0.7 / 1.2 |
+| bench_cycles (func run) | 10734 | 11051 |
+| responses checked, all runs | 31077 | 10960 |
+| bench check time | 46 s | 24 s |
+
+```
+PASS  design       14 of 14 items passed, 1 s
+PASS  bench        13 of 13 items passed, 24 s
+figures: bench_cycles=11051
+SIGNOFF PARTIAL tile-reduced-bench (not signed off): 2 passed; not run: ...
+```
+
+The full bench's nine run logs match those of the testbench at 709e8d7 run the
+same way, apart from source line numbers and run times. Two bad inputs were
+tried and sign-off failed on each. With the define left out, the bench
+built the full `tile_top` and the `dut` item failed (`tile_reduced must stand
+once, as dut; found: none`). With the wrapper set to LANES 2, the func,
+lowspeed and bus_reset_traffic runs failed on a read that returned data
+where the model expected zero (`read 3376 returned 000004d4, expected
+00000000`).
+
+Not run: gatesim, coverage and mutants on the reduced design. The reduced
+flow still synthesizes `tile_top` with `VERILOG_TOP_PARAMS`, so the netlist
+checks of the reduced tile stay with `signoff/tile-reduced.toml`. The bench
+does not check the FIFO depths: with the wrapper set to the full depths
+(REQ_DEPTH 8, RSP_DEPTH 4) every run still passed, and only bench_cycles moved
+(11051 to 7844). The cclk period in the full runs is 0.876 ns, because the
+half period of 0.4375 ns is rounded to the testbench's 1 ps precision, which
+is within sign-off's 1% tolerance. Neither bench runs in CI.
