@@ -12,7 +12,7 @@ RELEASE_ROUNDS ?= 2
 REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
 
-.PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge \
+.PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge tile-reduced-bench \
         tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release clean
 
 all: engine
@@ -40,16 +40,21 @@ tile-reduced-eco: engine tile-reduced
 tile-reduced-judge: tile-reduced-eco
 	TILE_PERIOD=$(REDUCED_PERIOD) scripts/judge.sh signoff/tile-reduced-eco.toml $(BUILD)/eco/reduced $(CORES) round-1/eco.odb
 
+# sign-off's bench on the reduced configuration, a design of its own
+tile-reduced-bench:
+	signoff run signoff/tile-reduced-bench.toml --only design,bench -j 2 --out $(BUILD)/signoff-reduced-bench > $(BUILD)/signoff-reduced-bench.log 2>&1 || true
+	python3 -c "import json,sys; checks=json.load(open(sys.argv[1]))['checks']; bad=[n for n in ('design','bench') if checks.get(n,{}).get('status')!='pass']; print('reduced bench:', 'pass' if not bad else 'FAIL ' + ' '.join(bad)); sys.exit(1 if bad else 0)" $(BUILD)/signoff-reduced-bench/report.json
+
 faults: engine tile-reduced-eco
 	scripts/faults.py run --export $(BUILD)/eco/reduced/round-1/export --tile-run $(REDUCED) --cores $(CORES)
 
-# the Tcl tests run beside the reduced tile's flow, and the judgement beside the planted faults
+# the Tcl tests run beside the reduced tile's flow, and the judgement beside the planted faults and the bench
 ci: test-unit
 	{ $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
 	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL)|passed, .* failed"; \
 	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ]
-	$(MAKE) -j 2 tile-reduced-judge faults CORES=$(CORES)
+	$(MAKE) -j 3 tile-reduced-judge faults tile-reduced-bench CORES=$(CORES)
 
 # full-size tile: candidate periods side by side, then the frozen start
 tile-periods:
