@@ -50,6 +50,9 @@ Record                                        Meaning
                                               ``firm`` or ``locked``. FLAGS is ``-`` or a
                                               comma list of ``dont_touch``, ``physical``.
 ``port NAME DIR NET``                         A top-level port (``input``, ``output``, ``inout``).
+``port_at NAME X Y``                          Centre of the box of the port's first pin, DBU. It
+                                              follows the ``port`` record of each port whose pin
+                                              is placed, and is absent otherwise.
 ``net NAME KIND FLAGS``                       Every net. KIND is ``signal``, ``clock``, ``power``
                                               or ``ground``. FLAGS is ``-`` or a comma list of
                                               ``dont_touch``, ``macro_pin``, ``marked``.
@@ -65,6 +68,10 @@ Record                                        Meaning
                                               cell offers and how many routed wires take.
 ``end``                                       Last line; a file without it is incomplete.
 ============================================  ===========================================================
+
+A ``port_at`` record must come after the ``port`` record of its port, and a
+port has at most one. The engine takes a port without ``port_at`` as having
+no location (Engine, section Timing).
 
 A net is ``clock`` when it belongs to a clock network, traced from each clock
 source port through buffers, inverters, clock gates and the clock mux to the
@@ -105,8 +112,18 @@ Key                    Value                                                ASAP
 ``max_moves``          neighbours that one edit may move                    4
 ``min_gain``           least improvement that an edit must bring, ps        0.5
 ``setup_trade``        1 lets the setup pass trade failing setup slacks     1
+``setup_rebuffer``     1 offers sink groups by distance and sized buffers   1
+``setup_pairs``        1 judges a refused edit with a lift of the endpoint  0
+                       that refused it
+``setup_joint``        1 judges a refused upsize with a faster driver       0
+``reconverge``         1 takes setup changes through the fan-out cone by    1
+                       arrival order (Engine, section Timing)
 ``noise_setup``        setup reroute noise measured in the last round, ps   0
 ``noise_hold``         hold reroute noise measured in the last round, ps    0
+``noise_slew``         slew reroute noise measured in the last round,       0
+                       share of the limit
+``noise_cap``          capacitance reroute noise measured in the last       0
+                       round, share of the limit
 ``wire_res``           resistance of a new wire, ohm/um                     from the platform's RC
 ``wire_cap``           capacitance of a new wire, fF/um                     from the platform's RC
 =====================  ===================================================  ===========================
@@ -135,6 +152,9 @@ Record                                   Meaning
                                          limit (``inf`` where none applies).
 ``endpoint P KIND``                      A timing endpoint: KIND is ``setup``, ``hold`` or
                                          ``both``. Its ``pin`` slacks are the endpoint's.
+``launch P CLOCK...``                    The clocks of the mode that reach a register's clock
+                                         pin P, by name. A register without one launches
+                                         paths whose arrivals the engine does not compare.
 ``end``                                  Last line.
 =======================================  =====================================================
 
@@ -193,11 +213,56 @@ design and round. Each violation left after the pass is one line:
 KIND is ``slew``, ``cap``, ``fanout``, ``hold`` or ``setup``; SCENARIO is
 ``MODE.CORNER``; OBJECT is the pin; VALUE is the slack, slew, load or fanout
 and LIMIT its limit. The reasons are those of the acceptance and room rules
-(doc/engine.rst). The engine's own prediction follows for each endpoint
+(doc/engine.rst). A ``left`` line with the reason ``other_endpoint`` or
+``wns_guard`` is followed by the endpoint that refused the edits:
+
+.. code-block:: text
+
+   blocked KIND SCENARIO OBJECT BY_SCENARIO BY_PIN BY_KIND SLACK FLOOR RULE
+
+The first three fields repeat the ``left`` line. BY_KIND is ``setup`` or
+``hold``, SLACK is the refusing endpoint's predicted slack had the edit gone
+in, FLOOR is the least slack that the rule allowed it, and RULE is
+``margin`` (rule 2) or ``worst`` (rule 3).
+
+The engine's own prediction follows for each endpoint
 and scenario whose predicted slack an accepted edit changed, as ``predict
 SCENARIO PIN KIND SLACK`` (KIND ``setup`` or ``hold``), and the round record compares it with the next extraction. The
 report ends with ``summary`` lines (counts, WNS and TNS per scenario, area
 spent) and ``end``.
+
+Explain log
+-----------
+
+``eco-engine -explain FILE`` writes the setup pass's account of its first
+endpoints (``-explain_count``, default 20), worst first, as the pass meets
+them. It starts with ``eco-explain 1`` and ends with ``end``:
+
+===================================================  ======================================================
+Record                                               Meaning
+===================================================  ======================================================
+``endpoint PIN SCENARIO slack S``                    An endpoint, with its worst slow scenario and slack.
+``stage INST MASTER vt V fanout F arrival A``        One stage of its worst path, from the launch onward:
+``cell C wire W slack S``                            the Vt group (0 is the slowest), the sinks on the
+                                                     output net, the late arrival at the output, the
+                                                     cell delay from the critical input (``-`` at a
+                                                     register), the wire delay to the next stage and the
+                                                     output's setup slack, all from the exported timing.
+``offer EDIT good gain G area A``                    An edit offered on the path that met the rules.
+``offer EDIT refused REASON``                        An edit refused. For a refusal on slack, ``by``
+``[by SCENARIO PIN KIND BEFORE NOW FLOOR RULE]``     names the endpoint that refused, its slack before
+                                                     and after, the least slack the rule allowed and the
+                                                     rule.
+``result PIN slack S reason R``                      The endpoint's slack and reason after the pass.
+``refusals PASS REASON [RULE STATE ROLE] COUNT``     Refused edits over the whole run, by pass and
+                                                     reason, and for slack by rule (``margin``,
+                                                     ``worst``), state of the refusing endpoint
+                                                     (``passing``, ``failing``) and corner role.
+===================================================  ======================================================
+
+EDIT is the kind (``vt``, ``upsize``, ``downsize``, ``swap_pins``,
+``buffer``) followed by the instance and its old and new master, the two
+pins, or the net, cell count and cell, and the number of loads.
 
 Round record
 ------------
@@ -218,15 +283,31 @@ Record                                      Meaning
 ``area REGION UM2``                         Area added in one region (column and row of the grid).
 ``area_total START ADDED``                  Start cell area and area added by the round.
 ``drc COUNT``                               Router markers after the reroute.
-``noise KIND P95 COUNT``                    Reroute noise of the round (``setup`` or ``hold``): the
-                                            95th percentile of the absolute difference between
-                                            predicted and measured slack on endpoints that no edit
-                                            touched, and how many there were.
+``kept_wires COUNT``                        Nets whose wires the reroute kept FIXED (ECO tool,
+                                            section Kept wires).
+``noise KIND P95 COUNT``                    Reroute noise of the round and the number of pins it
+                                            was taken over (KIND ``setup``, ``hold``, ``slew`` or
+                                            ``cap``, below).
 ``slack SCENARIO PIN KIND PRED MEAS``       Predicted and measured slack of a touched endpoint.
 ``failed MESSAGE``                          The step that failed; the round's input is kept.
 ==========================================  =========================================================
 
-A replay reads the change list and the ``drt1231`` lines. The digest also
+The setup and hold noise is the 95th percentile of the absolute difference
+between predicted and measured slack, in ps, on the endpoints that no edit
+touched. The slew and capacitance noise is taken at the slow corners over
+the signal nets that no edit touched, which are those with no pin on a cell
+that the change list adds, resizes, moves or swaps pins on. For each pin of
+such a net with a finite slew limit, the slew (the larger of rise and fall)
+of the export that started the round is compared with that of the export of
+the round's extraction, and the absolute difference is divided by the slew
+limit of the first export. A pin counts once, with its largest share over
+the slow scenarios, and the slew noise is the 95th percentile of these
+shares. The capacitance noise is the same over the drivers of those nets,
+with the driver's load and its capacitance limit. Both are shares of the
+limit, not ps or fF.
+
+A replay reads the change list and the ``drt1231`` and ``kept_wires``
+lines. The digest also
 covers supply connections, which ``design.txt`` leaves out, so it is
 computed by the Tcl layer alone and copied by the engine.
 
@@ -236,11 +317,18 @@ Run summary
 ``eco_run`` writes ``run.txt`` in the run folder. It starts with
 ``eco-run 1`` and the design, then gives one ``layout N violations V
 setup_tns T setup_wns W area A`` line for the start (0) and each round,
-``scenario N MODE.CORNER slew S cap C hold H tns T wns W`` lines per
-scenario, the ``step``, ``edits`` and ``failed`` lines of each round
-prefixed by ``round N``, ``kept N`` with its ``reason``, the ``left``
+each followed by a ``bars N MET MISSED BROKEN`` line and by ``scenario N
+MODE.CORNER slew S cap C hold H tns T wns W`` lines per scenario, the ``step``, ``edits`` and ``failed`` lines of each round
+prefixed by ``round N``, ``kept N`` with its ``reason``, the ``left`` and ``blocked``
 lines of the decision pass on the kept round, and ``end``. Hold counts
 cover every corner.
+
+In a ``bars`` line, MET and MISSED are comma lists of the bars ``slew``,
+``cap``, ``hold``, ``tns``, ``wns`` and ``area`` that the layout meets and
+misses, in that order, or ``-`` when a list is empty. BROKEN is the number
+of bars that the start meets and the layout misses. The bars and the
+ranking that uses them are given in ECO tool, section Stop rule and the
+kept round.
 
 Conventions
 -----------

@@ -39,18 +39,24 @@ database and ends with a new one.
    fillers where cells land or move, apply the edits in list order, check the
    placement of the edited cells and restore the fillers.
 4. Route. ``eco_route`` destroys the wires of the touched nets, closes the
-   incremental global route and runs detailed route. If detailed route stops
-   with DRT-1231 on a pin without access, the wires of the nets it names are
-   destroyed as well and detailed route runs once more. Those nets are
-   written to the round record, so a replay repeats the step.
+   incremental global route, marks the wires to keep (section Kept wires)
+   and runs detailed route. If detailed route stops with DRT-1231 on a pin
+   without access, the wires of the nets it names are destroyed as well and
+   detailed route runs once more. Those nets are written to the round
+   record, so a replay repeats the step.
 5. Write and extract. The result is written as ``round-N/eco.odb`` and the
    parasitics of each RC corner are extracted into ``round-N/``.
 
 A round never overwrites its input. If a step fails, the round's input is
 kept as the result and the message names the failed step.
 
+Each round runs in an OpenROAD session of its own, started by the session
+of ``eco_run``, which reads the results from the round's files. The reason
+is given in section Kept wires.
+
 Each round is judged on its fresh extraction, not on the engine's
-prediction, because the router also moves nets that no edit touched. The
+prediction, because the reroute also changes the coupling of nets that no
+edit touched. The
 next export compares the engine's predicted slack with the measured one.
 On endpoints that no edit touched, the 95th percentile of the absolute
 difference is the round's reroute noise, and the next round's setup and
@@ -58,16 +64,82 @@ hold margins are raised to it (``noise_setup`` and ``noise_hold`` in the
 design part). The area allowance is counted against the start across all
 rounds, as given in Engine, section Area.
 
+Kept wires
+----------
+
+The repair passes of detailed route rip up and reroute nets near their
+markers, and these include nets that no edit touched, clock nets among them.
+To avoid this, the wires of nets outside the reroute set get the wire type
+FIXED before detailed route. The reroute set is the touched nets, and for
+the second attempt after a DRT-1231 stop also the nets it names. The kit
+setting ``reroute_keep`` says which nets are marked:
+
+==============  ===============================================================
+Value           Nets marked
+==============  ===============================================================
+``all``         Every net that has a wire and is not in the reroute set. This
+                is the default.
+``dont_touch``  The clock and dont-touch nets among them, which are the nets
+                that the design part flags ``clock`` or ``dont_touch``.
+``none``        None. This serves to measure the reroute with and without the
+                marking.
+==============  ===============================================================
+
+After detailed route, and also after a failed one, every marked net gets its
+previous wire type back, so the database written differs from an unmarked
+run only in the routing. ``eco_route`` returns the number of marked nets
+(key ``kept``), and the round record gives it as ``kept_wires``.
+
+The router takes the type of a wire from the wire's first path, not from the
+net, so each marked wire is encoded again with FIXED paths and is checked to
+be otherwise unchanged. The router also reads the wires once in an OpenROAD
+session and keeps its own copy, in which a net read as FIXED stays fixed.
+Wires can therefore be kept only in the first detailed route of a session.
+``eco_route`` refuses a later one unless ``reroute_keep`` is ``none``. For
+this reason each round of ``eco_run`` runs in a session of its own, and
+``eco_replay`` replays the rounds before the last in another session. Other
+commands that read the design into the router, such as ``check_drc``, count
+as well. ``eco_route`` cannot see them beforehand, but a kept wire that comes
+back from detailed route with paths other than FIXED was written anew by the
+router, and ``eco_route`` then fails.
+
+If detailed route fails or leaves unrouted nets while wires are kept, the
+round fails with a message that gives the number of kept nets. A DRT-1231
+stop that names a kept net fails the round too, because the router cannot
+route that net again in the session. There is no fallback to an unmarked
+route.
+
 Stop rule and the kept round
 ----------------------------
 
 The loop stops when the engine's report shows all bars met, when a round
 makes no edit, or after the round limit (``rounds``, default 4).
 
-The kept round is then chosen by the bars, as measured on each round's
-extraction. It is the round with the fewest slew, capacitance and hold
-violations over all scenarios, then the smallest setup TNS, then the least
-added area. A decision pass (``eco-engine
+The kept round is then chosen by the bars, measured on each layout's
+extraction with the figures that its export gives. Layout 0 is the start,
+and a slow scenario is one whose corner has the slow role.
+
+==========  ===================================================================
+Bar         Met when
+==========  ===================================================================
+``slew``    No scenario has a max slew violation.
+``cap``     No scenario has a max capacitance violation.
+``hold``    No scenario has a hold violation.
+``tns``     In each slow scenario, setup TNS is at most half the start's. A
+            scenario whose start TNS is 0 needs 0.
+``wns``     In each slow scenario, setup WNS (the worst negative slack, 0 where
+            every endpoint passes) is no worse than the start's.
+``area``    The area added since the start is at most ``area_allowance``
+            times the start's cell area.
+==========  ===================================================================
+
+A bar that the start meets and a layout misses is broken by that layout.
+Layouts are compared by the number of bars they break, then by the number
+of bars they miss, then by the slew, capacitance and hold violations over
+all scenarios, then by setup TNS over the slow scenarios and last by the
+added area. A full tie keeps the earlier layout. A round that makes WNS
+worse than the start's is therefore never kept over a layout that keeps it,
+whatever its violation counts. A decision pass (``eco-engine
 -decide_only``) runs on the kept round's extraction, and its report is the
 run's final list of reasons, so the reasons describe the layout that is
 handed back. If that pass reports a violation as ``fixable`` and the round
@@ -113,19 +185,26 @@ the list line, and the database in memory is left as it was.
 
 ``eco-engine`` takes these options:
 
-=================  ===========================================================
+================== ==========================================================
 Option             Meaning
-=================  ===========================================================
+================== ==========================================================
 ``DIR``            The export folder.
 ``-out LIST``      The change list to write.
 ``-report FILE``   The report of the violations left, with their reasons.
 ``-decide_only``   Write no edits. A violation for which an edit was found is
                    reported with the reason ``fixable``.
-``-threads N``     Threads for evaluating edits whose cones and driver nets
-                   do not overlap.
-``-log FILE``      Time of each phase, and for each pass and kind of edit the
-                   candidates judged, accepted and refused, by reason.
-=================  ===========================================================
+``-threads N``     Threads for reading the Liberty, SPEF and timing files.
+``-time_budget S`` Seconds of decisions, after which every violation not yet
+                   worked on is left as ``fixable`` (default 300).
+``-log FILE``      Time of each phase, for each pass and kind of edit the
+                   candidates judged, accepted and refused, by reason, and
+                   ``refusals`` lines that count the refused edits by pass,
+                   reason and, for a refusal on slack, the rule, whether the
+                   endpoint that refused passed or failed, and its corner.
+``-explain FILE``  The setup pass's account of its first endpoints, worst
+                   first (Data formats, section Explain log).
+``-explain_count`` How many endpoints ``-explain`` covers (default 20).
+================== ==========================================================
 
 It exits with 0 on success. On bad input it exits with 2, prints one line
 ``eco-engine: error: FILE:LINE: message`` and writes no output file. The
@@ -179,6 +258,10 @@ Key                   Value
 ``fillers``           Filler masters, restored after each apply.
 ``rcx``               Extraction rules for each RC corner of the kit (one set
                       on ASAP7, minimum and maximum on IHP SG13G2).
+``reroute_keep``      The wires that detailed route must keep, ``all``,
+                      ``dont_touch`` or ``none`` (section Kept wires). Both
+                      kits set ``all``. ``eco_config`` refuses any other
+                      value.
 ====================  ==========================================================
 
 On ASAP7 the HB delay cells are on the stock flow's dont-use list. The tool
@@ -197,22 +280,31 @@ File                       Contents
 ``round-N/round.txt``      The round record.
 ``final.odb``              The kept round's database.
 ``run.txt``                The run summary.
+``session-NAME.log``       The log of a round's own session (``round-N``) or
+                           of the export of the last layout (``decide-N``).
 =========================  =====================================================
 
 The round record, whose format is given in Data formats, section Round
 record, holds the input database and its digest, the change list, the nets
 routed again after a DRT-1231 stop, the time of each step, the predicted
 and measured slack of each touched endpoint in each scenario, edit counts by
-kind and area by region. The run summary gives each round's violation
-counts, setup WNS and TNS per scenario, area spent and reroute noise, the
-kept round, the counts of the final reasons and the bars missed.
+kind, area by region and the number of nets whose wires were kept. The run
+summary gives each round's violation counts, setup WNS and TNS per scenario,
+area spent and reroute noise, the bars that each layout meets, misses and
+breaks, the kept round and the counts of the final reasons.
 
 Replay
 ------
 
 ``eco_replay`` applies each round's change list to a clean copy of the
 start in round order and repeats that round's ``drt1231`` step, with the
-router settings of the run. The result must have the netlist and placement
+router settings of the run. It marks the kept wires through the same
+``eco_route`` code, so ``reroute_keep`` must be the run's. Where the round
+record has a ``kept_wires`` line, the replay stops with a message unless its
+own reroute kept as many nets. The rounds before the last are replayed in
+another session, which writes ``replay-ROUNDDIR.odb`` beside the output
+(ROUNDDIR being the last of them), so that each round's detailed route is
+the first of its session. The result must have the netlist and placement
 of the last round replayed, and so the same design digest, and the same
 routing. Each list carries the digest of the design it was made against, so
 a list given out of order or for another database is refused before

@@ -47,7 +47,8 @@ set max_moves 4
 set min_gain 0.5
 set setup_trade 1
 set setup_rebuffer 1
-set setup_pairs 1
+set setup_pairs 0
+set setup_joint 0
 set reconverge 1
 set macro_halo 2.0
 set macro_pin_keepout 0.5
@@ -73,6 +74,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set detailed_route_args {-verbose 1}
+set reroute_keep all
 set rc_corners [list typ $platform_dir/rcx_patterns.rules]
 
 # run

@@ -28,7 +28,8 @@ set max_moves 4
 set min_gain 0.5
 set setup_trade 1
 set setup_rebuffer 1
-set setup_pairs 1
+set setup_pairs 0
+set setup_joint 0
 set reconverge 1
 set macro_halo 0.0
 set macro_pin_keepout 2.0
@@ -47,6 +48,7 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustment 0.05
 set detailed_route_args {-verbose 1}
+set reroute_keep all
 
 # The platform ships one rule deck, so the minimum and maximum RC corners
 # are extracted with the same rules until sign-off supplies separate ones.

@@ -8,14 +8,14 @@ namespace eval eco {
     margin_setup margin_hold margin_slew margin_cap
     reach_rows region_rows region_share region_util
     area_allowance area_reserve max_moves min_gain setup_trade
-    setup_rebuffer setup_pairs reconverge derate wire_res wire_cap
+    setup_rebuffer setup_pairs setup_joint reconverge derate wire_res wire_cap
   }
 
   # keys used by the Tcl layer alone
   variable layer_keys {
     filler_masters decap_masters tie_masters rc_corners
     signal_layers clock_layers layer_adjustment detailed_route_args
-    macro_halo macro_pin_keepout threads child_timeout
+    reroute_keep macro_halo macro_pin_keepout threads child_timeout
   }
 }
 
@@ -221,6 +221,9 @@ proc eco_config {args} {
       set value [lindex $value 0]
     }
     dict set kit $key $value
+  }
+  if {[dict get $kit reroute_keep] ni {all dont_touch none}} {
+    eco::fail eco_config "$path: reroute_keep must be all, dont_touch or none, not '[dict get $kit reroute_keep]'"
   }
 
   # extraction rules per RC corner, from the kit unless the block names them

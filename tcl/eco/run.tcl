@@ -1,5 +1,6 @@
 namespace eval eco {
   variable step_times {}
+  variable bar_names {slew cap hold tns wns area}
 }
 
 proc eco::timed {name body} {
@@ -397,6 +398,130 @@ proc eco::compare_rounds {before after report} {
   return [list $lines $noise]
 }
 
+# Slew and driver load of every pin at the slow corners of an export, with
+# the limits, by scenario: pin -> {slew slew_limit load cap_limit}
+proc eco::read_electrical {dir} {
+  set result {}
+  set files [lsort [glob -nocomplain -directory [file join $dir timing] *.txt]]
+  if {[llength $files] == 0} {
+    eco::fail eco_run "no timing files in $dir/timing"
+  }
+  foreach path $files {
+    set pins {}
+    set role ""
+    set complete 0
+    foreach line [eco::read_lines $path eco_run] {
+      set fields [eco::fields $line]
+      switch -- [lindex $fields 0] {
+        role {
+          set role [lindex $fields 1]
+          if {$role ne "slow"} {
+            break
+          }
+        }
+        pin {
+          lassign $fields - pin - - - - - - rise fall
+          set slew inf
+          set values [lsearch -all -inline -not -exact [list $rise $fall] inf]
+          if {[llength $values]} {
+            set slew [tcl::mathfunc::max {*}$values]
+          }
+          dict set pins $pin [list $slew inf inf inf]
+        }
+        limit {
+          lassign $fields - pin max_slew load max_cap
+          if {[dict exists $pins $pin]} {
+            dict set pins $pin [lreplace [dict get $pins $pin] 1 3 $max_slew $load $max_cap]
+          }
+        }
+        end { set complete 1 }
+      }
+    }
+    if {$role eq ""} {
+      eco::fail eco_run "$path has no role line"
+    }
+    if {$role ne "slow"} {
+      continue
+    }
+    if {!$complete} {
+      eco::fail eco_run "$path has no 'end' line"
+    }
+    dict set result [file rootname [file tail $path]] $pins
+  }
+  return $result
+}
+
+# Reroute noise of slews and loads, as shares of the limit, on the signal
+# nets that no edit touched. A pin counts with its worst slow scenario.
+proc eco::electrical_noise {before_dir after_dir changes} {
+  set edited {}
+  set touched {}
+  foreach edit [dict get [eco::parse_changes $changes eco_run] edits] {
+    lassign $edit - - kind fields
+    dict set edited [lindex $fields 0] 1
+    if {$kind in {buffer delay}} {
+      dict set touched [lindex $fields 5] 1
+      dict set touched [lindex $fields 6] 1
+    }
+  }
+
+  # nets after the round, with those of every edited or moved cell
+  set kinds {}
+  set net_of {}
+  foreach line [eco::read_lines [file join $after_dir design.txt] eco_run] {
+    set fields [eco::fields $line]
+    switch -- [lindex $fields 0] {
+      net {
+        dict set kinds [lindex $fields 1] [lindex $fields 2]
+      }
+      conn {
+        lassign $fields - net pin
+        dict set net_of $pin $net
+        set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[dict exists $edited $instance]} {
+          dict set touched $net 1
+        }
+      }
+    }
+  }
+
+  set before [eco::read_electrical $before_dir]
+  set after [eco::read_electrical $after_dir]
+  set slews {}
+  set loads {}
+  dict for {pin net} $net_of {
+    if {![dict exists $kinds $net]} {
+      eco::fail eco_run "$after_dir/design.txt connects $pin to net $net, which it does not list"
+    }
+    if {[dict exists $touched $net] || [dict get $kinds $net] ne "signal"} {
+      continue
+    }
+    set slew -1
+    set load -1
+    dict for {scenario pins} $before {
+      if {![dict exists $pins $pin] || ![dict exists $after $scenario $pin]} {
+        continue
+      }
+      lassign [dict get $pins $pin] old_slew slew_limit old_load cap_limit
+      lassign [dict get $after $scenario $pin] new_slew - new_load
+      if {$old_slew ne "inf" && $new_slew ne "inf" && $slew_limit ne "inf" && $slew_limit > 0} {
+        set slew [expr {max($slew, abs(double($new_slew) - $old_slew) / $slew_limit)}]
+      }
+      if {$old_load ne "inf" && $new_load ne "inf" && $cap_limit ne "inf" && $cap_limit > 0} {
+        set load [expr {max($load, abs(double($new_load) - $old_load) / $cap_limit)}]
+      }
+    }
+    if {$slew >= 0} {
+      lappend slews $slew
+    }
+    if {$load >= 0} {
+      lappend loads $load
+    }
+  }
+  return [dict create slew [format %.4f [eco::percentile95 $slews]] slew_count [llength $slews] \
+    cap [format %.4f [eco::percentile95 $loads]] cap_count [llength $loads]]
+}
+
 # Added cell area per region, with the engine's regions: squares of side
 # max(core's shorter side / 8, region_rows rows), the last row and column
 # taking the remainder.
@@ -471,6 +596,9 @@ proc eco::write_round_record {dir record} {
   if {[dict exists $record drc]} {
     lappend lines "drc [dict get $record drc]"
   }
+  if {[dict exists $record kept_wires]} {
+    lappend lines "kept_wires [dict get $record kept_wires]"
+  }
   if {[dict exists $record failed]} {
     lappend lines "failed [dict get $record failed]"
   }
@@ -490,6 +618,7 @@ proc eco::read_round_record {dir command} {
     switch -- [lindex $fields 0] {
       changes { dict set record changes [file join $dir [lindex $fields 1]] }
       drt1231 { dict set record drt1231 [lrange $fields 1 end] }
+      kept_wires { dict set record kept_wires [lindex $fields 1] }
       output { dict set record output [lindex $fields 1] }
       end { dict set record complete 1 }
     }
@@ -539,6 +668,7 @@ proc eco::layout_round {dir plan record} {
   }]
   dict set record drt1231 [dict get $routed drt1231]
   dict set record drc [dict get $routed violations]
+  dict set record kept_wires [dict get $routed kept]
   set output [file join $dir eco.odb]
   eco::timed write_db {
     eco::write_database $output
@@ -633,12 +763,17 @@ proc eco::export_layout {run_dir layout input export round start_area area} {
     return -options $options $message
   }
   if {$layout > 0} {
-    eco::complete_round $run_dir $layout [eco::read_timing $export]
+    eco::complete_round $run_dir $layout [eco::read_timing $export] $export
   }
   set noise [eco::latest_noise $run_dir]
-  if {[dict size $noise]} {
-    eco::add_settings [file join $export design.txt] \
-      [list noise_setup [dict get $noise setup] noise_hold [dict get $noise hold]]
+  set settings {}
+  foreach kind {setup hold slew cap} {
+    if {[dict exists $noise $kind]} {
+      lappend settings noise_$kind [dict get $noise $kind]
+    }
+  }
+  if {[llength $settings]} {
+    eco::add_settings [file join $export design.txt] $settings
   }
 }
 
@@ -658,12 +793,11 @@ proc eco::layout_path {run_dir layout} {
 }
 
 proc eco::run_rounds {run_dir from first_round} {
-  variable step_times
   set limit [eco::config_get rounds]
 
   # start layout and its extraction
   if {$from eq ""} {
-    foreach old [glob -nocomplain -directory $run_dir round-* decide-* continue-* run.txt final.odb] {
+    foreach old [glob -nocomplain -directory $run_dir round-* decide-* continue-* session-* run.txt final.odb] {
       file delete -force $old
     }
     set layout 0
@@ -676,66 +810,39 @@ proc eco::run_rounds {run_dir from first_round} {
   } else {
     set layout $from
     eco::load_design [eco::layout_path $run_dir $layout]
-    set block [ord::get_db_block]
     set start_area [lindex [eco::fields [lindex [eco::read_lines [file join $run_dir round-0 start.txt] eco_run] 0]] 1]
   }
 
+  # Every round runs in a session of its own, so that its detailed route is
+  # the first of the session, as eco_route needs to keep wires.
   set round [expr {$first_round - 1}]
-  set exports [eco::known_exports $run_dir]
   set next $first_round
   while {$round < $limit} {
     incr round
     set next [expr {$round + 1}]
-    set step_times {}
     set dir [file join $run_dir round-$round]
     file delete -force $dir
-    file mkdir $dir
-    set input [eco::layout_path $run_dir $layout]
-    set export [file join $dir export]
-
-    # export: the design part is written while the timing sessions run
-    set area [eco::cell_area $block]
-    eco::timed export {
-      eco::export_layout $run_dir $layout $input $export $round $start_area $area
-    }
-    dict set exports $layout $export
-
-    set changes [file join $dir changes.txt]
-    set report_path [file join $dir report.txt]
-    set report [eco::timed engine {
-      eco::run_engine $export $changes $report_path [file join $dir engine.log] 0
-    }]
-    set record [dict create round $round input $input input_digest [eco::design_digest $block] \
-      changes changes.txt report report.txt start_area $start_area area $area]
-
-    set plan [eco::parse_changes $changes eco_run]
-    if {[dict get $plan count] == 0} {
-      dict set record steps $step_times
-      eco::write_round_record $dir $record
-      break
-    }
-    dict set record edits [eco::edit_counts $plan]
-    set code [catch {
-      set plan [eco::check_changes $plan eco_run]
-      dict set record regions [eco::region_areas $block $plan]
-      eco::layout_round $dir $plan $record
-    } result]
-    if {$code} {
-      dict set record failed [string map {"\n" " "} $result]
-      dict set record steps $step_times
-      eco::write_round_record $dir $record
+    lassign [eco::run_session $run_dir round-$round \
+      [list "eco::play_round [list $run_dir] $layout $round $start_area"]] code message
+    set record [file join $dir round.txt]
+    set lines [expr {[file exists $record] ? [eco::read_lines $record eco_run] : {}}]
+    set failed [lsearch -inline $lines "failed *"]
+    if {$failed ne ""} {
+      set result [string range $failed 7 end]
       eco::keep_layout $run_dir $layout
       eco::write_summary $run_dir $layout "round $round failed: $result"
       eco::fail eco_run "round $round failed and layout $layout is kept: $result"
     }
-    set record $result
-    dict set record area [eco::cell_area $block]
-    dict set record steps $step_times
-    eco::write_round_record $dir $record
+    if {$code} {
+      eco::fail eco_run "round $round failed: $message"
+    }
+    if {[lsearch $lines "output *"] < 0} {
+      break
+    }
     set layout $round
 
     set met 1
-    foreach left [dict get $report left] {
+    foreach left [dict get [eco::read_report [file join $dir report.txt] eco_run] left] {
       if {[lindex $left end] eq "fixable"} {
         set met 0
       }
@@ -746,10 +853,14 @@ proc eco::run_rounds {run_dir from first_round} {
   }
 
   # judge the last layout, keep the best and give reasons
+  set exports [eco::known_exports $run_dir]
   if {![dict exists $exports $layout]} {
     set export [file join $run_dir decide-$layout export]
-    eco::export_layout $run_dir $layout [eco::layout_path $run_dir $layout] $export $next \
-      $start_area [eco::cell_area $block]
+    lassign [eco::run_session $run_dir decide-$layout \
+      [list "eco::export_written [list $run_dir] $layout [list $export] $next $start_area"]] code message
+    if {$code} {
+      eco::fail eco_run "export of layout $layout failed: $message"
+    }
     dict set exports $layout $export
   }
   set best [eco::best_layout $run_dir $exports]
@@ -769,6 +880,77 @@ proc eco::run_rounds {run_dir from first_round} {
   eco::keep_layout $run_dir $best
   eco::write_summary $run_dir $best [expr {$fixable ? "round limit reached with $fixable fixable violations" : "decision pass found no edit"}]
   return [file join $run_dir final.odb]
+}
+
+# Tcl commands in a new session, waited for. The message is the session's
+# last error line.
+proc eco::run_session {run_dir name body} {
+  set log [file join $run_dir session-$name.log]
+  set script [eco::child_script [file join $run_dir session-$name.tcl] "" $body]
+  lassign [dict get [eco::run_children [list [list $name $script $log]] [expr {24 * 3600}]] $name] code message
+  if {$code && [file readable $log]} {
+    set errors [lsearch -all -inline [eco::read_lines $log eco_run] "Error*"]
+    if {[llength $errors]} {
+      set message [lindex $errors end]
+    }
+  }
+  return [list $code "[string trim $message] (log $log)"]
+}
+
+# One round on a written layout: export, decide, apply, route, write and
+# extract
+proc eco::play_round {run_dir layout round start_area} {
+  variable step_times
+  set step_times {}
+  set input [eco::layout_path $run_dir $layout]
+  eco::load_design $input
+  set block [ord::get_db_block]
+  set dir [file join $run_dir round-$round]
+  file delete -force $dir
+  file mkdir $dir
+  set export [file join $dir export]
+
+  # export: the design part is written while the timing sessions run
+  set area [eco::cell_area $block]
+  eco::timed export {
+    eco::export_layout $run_dir $layout $input $export $round $start_area $area
+  }
+
+  set changes [file join $dir changes.txt]
+  eco::timed engine {
+    eco::run_engine $export $changes [file join $dir report.txt] [file join $dir engine.log] 0
+  }
+  set record [dict create round $round input $input input_digest [eco::design_digest $block] \
+    changes changes.txt report report.txt start_area $start_area area $area]
+
+  set plan [eco::parse_changes $changes eco_run]
+  if {[dict get $plan count] == 0} {
+    dict set record steps $step_times
+    eco::write_round_record $dir $record
+    return
+  }
+  dict set record edits [eco::edit_counts $plan]
+  set code [catch {
+    set plan [eco::check_changes $plan eco_run]
+    dict set record regions [eco::region_areas $block $plan]
+    eco::layout_round $dir $plan $record
+  } result options]
+  if {$code} {
+    dict set record failed [string map {"\n" " "} $result]
+    dict set record steps $step_times
+    eco::write_round_record $dir $record
+    return -options $options $result
+  }
+  set record $result
+  dict set record area [eco::cell_area $block]
+  dict set record steps $step_times
+  eco::write_round_record $dir $record
+}
+
+proc eco::export_written {run_dir layout export round start_area} {
+  set path [eco::layout_path $run_dir $layout]
+  eco::load_design $path
+  eco::export_layout $run_dir $layout $path $export $round $start_area [eco::cell_area [ord::get_db_block]]
 }
 
 proc eco::keep_layout {run_dir layout} {
@@ -813,7 +995,7 @@ proc eco::known_exports {run_dir} {
 }
 
 # measured slacks into the record of the round that made the layout
-proc eco::complete_round {run_dir layout timing} {
+proc eco::complete_round {run_dir layout timing export} {
   if {$layout == 0} {
     return
   }
@@ -826,9 +1008,12 @@ proc eco::complete_round {run_dir layout timing} {
   set before [eco::slack_table [eco::read_timing [file join $dir export]]]
   set after [eco::slack_table $timing]
   lassign [eco::compare_rounds $before $after $report] slack noise
+  set changes [dict get [eco::read_round_record $dir eco_run] changes]
+  set noise [dict merge $noise [eco::electrical_noise [file join $dir export] $export $changes]]
   lappend lines {*}$slack
-  lappend lines "noise setup [dict get $noise setup] [dict get $noise setup_count]"
-  lappend lines "noise hold [dict get $noise hold] [dict get $noise hold_count]"
+  foreach kind {setup hold slew cap} {
+    lappend lines "noise $kind [dict get $noise $kind] [dict get $noise ${kind}_count]"
+  }
   lappend lines end
   eco::write_text $path "[join $lines "\n"]\n"
 }
@@ -866,27 +1051,108 @@ proc eco::latest_noise {run_dir} {
   return $noise
 }
 
-proc eco::layout_area {export} {
-  set start 0
-  set spent 0
+proc eco::export_areas {export} {
+  set areas {start 0 spent 0}
   foreach line [eco::read_lines [file join $export design.txt] eco_run] {
     set fields [eco::fields $line]
     switch -- [lindex $fields 0] {
-      start_area { set start [lindex $fields 1] }
-      spent_area { set spent [lindex $fields 1] }
+      start_area { dict set areas start [lindex $fields 1] }
+      spent_area { dict set areas spent [lindex $fields 1] }
       master { break }
     }
   }
-  return [expr {$start + $spent}]
+  return $areas
+}
+
+# Bars that a layout misses, judged on its extraction. TNS and WNS are
+# compared scenario by scenario with the start's.
+proc eco::missed_bars {figures start} {
+  variable bar_names
+  set missed {}
+  dict for {scenario values} [dict get $figures timing] {
+    foreach {bar key} {slew slew cap cap hold hold_violations} {
+      if {[dict get $values $key] > 0} {
+        dict set missed $bar 1
+      }
+    }
+    if {[dict get $values role] ne "slow"} {
+      continue
+    }
+    if {![dict exists $start timing $scenario]} {
+      eco::fail eco_run "the start's export has no timing of scenario $scenario"
+    }
+    set first [dict get $start timing $scenario]
+    if {[dict get $values tns] < 0.5 * [dict get $first tns]} {
+      dict set missed tns 1
+    }
+    if {[eco::slack_below [dict get $values wns] [dict get $first wns]]} {
+      dict set missed wns 1
+    }
+  }
+  set areas [dict get $figures areas]
+  if {[dict get $areas spent] > [eco::setting area_allowance] * [dict get $areas start]} {
+    dict set missed area 1
+  }
+  set result {}
+  foreach bar $bar_names {
+    if {[dict exists $missed $bar]} {
+      lappend result $bar
+    }
+  }
+  return $result
+}
+
+# Negative slack worse than a reference's. WNS is the worst negative
+# slack, so a positive slack that shrinks but stays positive is no worse;
+# inf is no constrained path.
+proc eco::slack_below {slack reference} {
+  if {$slack eq "inf"} {
+    return 0
+  }
+  if {$reference eq "inf"} {
+    set reference 0
+  }
+  return [expr {min($slack, 0) < min($reference, 0)}]
+}
+
+# Figures and bars of every layout. Layout 0 is the start, and a bar that
+# the start meets and a layout misses is broken by that layout.
+proc eco::judge_layouts {exports} {
+  if {![dict exists $exports 0]} {
+    eco::fail eco_run "no export of the start, so the layouts cannot be judged"
+  }
+  set judged {}
+  foreach layout [lsort -integer [dict keys $exports]] {
+    set export [dict get $exports $layout]
+    set timing [eco::read_timing $export]
+    set areas [eco::export_areas $export]
+    set total [expr {[dict get $areas start] + [dict get $areas spent]}]
+    dict set judged $layout [dict create timing $timing areas $areas bars [eco::bars $timing $total]]
+  }
+
+  set start [dict get $judged 0]
+  set start_missed [eco::missed_bars $start $start]
+  dict for {layout figures} $judged {
+    set missed [eco::missed_bars $figures $start]
+    set broken 0
+    foreach bar $missed {
+      if {$bar ni $start_missed} {
+        incr broken
+      }
+    }
+    dict set judged $layout missed $missed
+    dict set judged $layout broken $broken
+  }
+  return $judged
 }
 
 proc eco::best_layout {run_dir exports} {
   set best ""
   set best_key {}
-  foreach layout [lsort -integer [dict keys $exports]] {
-    set export [dict get $exports $layout]
-    set bars [eco::bars [eco::read_timing $export] [eco::layout_area $export]]
-    set key [list [dict get $bars violations] [expr {-[dict get $bars tns]}] [dict get $bars area]]
+  dict for {layout figures} [eco::judge_layouts $exports] {
+    set bars [dict get $figures bars]
+    set key [list [dict get $figures broken] [llength [dict get $figures missed]] \
+      [dict get $bars violations] [expr {-[dict get $bars tns]}] [dict get $bars area]]
     if {$best eq "" || [eco::key_less $key $best_key]} {
       set best $layout
       set best_key $key
@@ -920,15 +1186,22 @@ proc eco::continue_in_child {run_dir layout round} {
 }
 
 proc eco::write_summary {run_dir kept reason} {
-  set exports [eco::known_exports $run_dir]
+  variable bar_names
   set lines [list "eco-run 1" "design [[ord::get_db_block] getName]"]
-  foreach layout [lsort -integer [dict keys $exports]] {
-    set export [dict get $exports $layout]
-    set timing [eco::read_timing $export]
-    set bars [eco::bars $timing [eco::layout_area $export]]
+  dict for {layout judged} [eco::judge_layouts [eco::known_exports $run_dir]] {
+    set bars [dict get $judged bars]
     lappend lines [format "layout %d violations %d setup_tns %.3f setup_wns %s area %.4f" \
       $layout [dict get $bars violations] [dict get $bars tns] [dict get $bars wns] [dict get $bars area]]
-    dict for {scenario figures} $timing {
+    set missed [dict get $judged missed]
+    set met {}
+    foreach bar $bar_names {
+      if {$bar ni $missed} {
+        lappend met $bar
+      }
+    }
+    lappend lines [format "bars %d %s %s %d" $layout [expr {[llength $met] ? [join $met ,] : "-"}] \
+      [expr {[llength $missed] ? [join $missed ,] : "-"}] [dict get $judged broken]]
+    dict for {scenario figures} [dict get $judged timing] {
       lappend lines [format "scenario %d %s slew %d cap %d hold %d tns %.3f wns %s" $layout $scenario \
         [dict get $figures slew] [dict get $figures cap] [dict get $figures hold_violations] \
         [dict get $figures tns] [dict get $figures wns]]
@@ -980,16 +1253,30 @@ proc eco_replay {args} {
   if {[ord::get_db_block] ne "NULL"} {
     eco::fail $command "a design is already loaded; eco_replay reads the start itself"
   }
-  eco::load_design $start
-  set block [ord::get_db_block]
-  foreach {dir record} $records {
-    set changes [dict get $record changes]
-    if {[eco::count_edits $changes] == 0} {
-      continue
+
+  # The rounds before the last are replayed in a session of their own, so
+  # that the last round's detailed route is the first of this session.
+  set input $start
+  if {[llength $rounds] > 1} {
+    set input [file join [file dirname $output] replay-[file tail [lindex $rounds end-1]].odb]
+    lassign [eco::run_session [file dirname $output] replay-[file tail [lindex $rounds end-1]] \
+      [list "eco_replay [list $start] [join [lmap dir [lrange $rounds 0 end-1] {list $dir}]] -out [list $input]"]] \
+      code message
+    if {$code} {
+      eco::fail $command "replay of [join [lrange $rounds 0 end-1]] failed: $message"
     }
-    set plan [eco::check_changes [eco::parse_changes $changes $command] $command]
+  }
+  eco::load_design $input
+  set block [ord::get_db_block]
+  lassign [lrange $records end-1 end] dir record
+  if {[eco::count_edits [dict get $record changes]] > 0} {
+    set plan [eco::check_changes [eco::parse_changes [dict get $record changes] $command] $command]
     eco::apply_plan $block $plan $command
-    eco_route -dir [file join [file dirname $output] replay-[file tail $dir]] -drt1231 [dict get $record drt1231]
+    set routed [eco_route -dir [file join [file dirname $output] replay-[file tail $dir]] -drt1231 [dict get $record drt1231]]
+    if {[dict exists $record kept_wires] && [dict get $routed kept] != [dict get $record kept_wires]} {
+      eco::fail $command "$dir: the reroute kept the wires of [dict get $routed kept] nets where the run kept\
+        [dict get $record kept_wires]; reroute_keep must be as in the run"
+    }
   }
   eco::write_database $output
   return [eco::design_digest $block]

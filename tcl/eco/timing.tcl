@@ -240,6 +240,16 @@ proc eco::write_timing {out block mode corner role spef command dir} {
     }
   }
 
+  # the clocks that reach each register's clock pin in this mode, so the
+  # engine knows which arrivals compare
+  foreach pin [all_registers -clock_pins] {
+    set full [get_full_name $pin]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] && [dict exists $names $full]} {
+      puts $out "launch [dict get $names $full] [join [lsort [lmap clock $clocks {get_full_name $clock}]]]"
+    }
+  }
+
   foreach pin [sta::endpoints] {
     set full [get_full_name $pin]
     if {![dict exists $names $full] || ![dict exists $written [dict get $names $full]]} {
