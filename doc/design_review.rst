@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work. Each row
 below is a concrete case on which the plan gave a wrong or illegal result,
 with its severity, the fix made to the plan or the reason for none, and the
 test or run that shows it handled. Rows R1 to R11 come from the review of
-the plan, rows S1 to S5 from a second review of the revised plan. Names
+the plan, rows S1 to S5 from a second review of the revised plan, and rows
+T1 to T11 from a review of the setup pass's arrival-order propagation
+(``reconverge``), rebuffering (``setup_rebuffer``) and near-margin pairs
+(``setup_pairs``) with the reasons that go with them. Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
 
@@ -191,3 +194,191 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        continues from that layout. Otherwise the missed bar is reported.
      - The eco_run loop test
      - passes (tests/tcl eco_run.sh, with a stand-in engine)
+   * - T1
+     - An upsize of C on a -30 ps path speeds branch A into the join G and,
+       through its larger B input on the net of D1, delays branch B by
+       2.268 ps. G/A arrived 1 ps after G/B, so FFw/D falls from +5.2 to
+       +3.932 ps. The trial takes the gain and the loss each against the
+       arrivals before the edit, credits the join with a 1 ps gain and a
+       1.268 ps loss, judges FFw/D at +4.932 ps and accepts the upsize. The
+       commit, whose loss pass sees the gain already in the arrivals, then
+       predicts +3.932 ps, below the floor of 4.5 ps, and is not checked
+       again. With ``reconverge 0`` the upsize is refused.
+     - high
+     - None yet. A judgement should carry its own gains into the arrivals
+       before its losses go through the cone, in the trial as in the commit,
+       and the committed slacks should meet the rules before the edit is
+       written.
+     - t3_double_credit (export upsize)
+     - fails (ctest spec.t3_double_credit)
+   * - T2
+     - The same join with the upsize of U1 delaying branch B, refused alone,
+       and the lift L (BUFx2_R to BUFx2_L, 3.43 ps) on branch A above G. The
+       lift is applied to the slacks only, so the upsize is judged against
+       the arrivals before the lift. FFw/D is credited the 1 ps gap by the
+       lift and charged 1.268 ps by the upsize, judged at +4.932 ps, and the
+       pair is made. Branch B sets the join once the lift is in, so FFw/D
+       ends at +3.932 ps, which the commit itself predicts and which the
+       upsize alone gives. The lift's spend of the round allowance and the
+       worst slack of the mode are not refreshed before the upsize is judged
+       either.
+     - high
+     - None yet. The lift should enter the arrivals as a committed edit
+       does, and the pair should be judged as one edit. A lift that speeds
+       only the branch which the refused edit does not delay cannot help it,
+       so lifts should be sought on the endpoint's path below the join.
+     - t3_double_credit (export pair, with pair_below, a lift below the
+       join, as the control)
+     - fails (ctest spec.t3_double_credit); pair_below passes
+   * - T3
+     - The refused edit's room is checked only after the lift is committed.
+       With 0.04 um2 left in the round, the lift K to BUFx4_L (0.029 um2) goes
+       in, U1 to BUFx4_L then finds no area, and K stays alone. It recovers
+       no setup, against rule 4, FFc/D stays at -30 ps, and FFc/D is left
+       with other_endpoint naming FFw/D at +3.932 ps from a cached refusal,
+       while FFw/D is predicted at +12.6 ps and the area budget stops the
+       upsize.
+     - medium
+     - None yet. Both edits of a pair should be placed on a copy of the room
+       maps before either is committed, and a pair that does not fit should
+       leave the refused edit's room reason.
+     - t3_double_credit (export pair_room)
+     - fails (ctest spec.t3_double_credit)
+   * - T4
+     - An XNOR2x1 to XNOR2x2 upsize makes X/Y rise 6.60 ps later and fall
+       11.00 ps earlier. X/Y drives FFz/D, failing on its falling edge
+       (-10 ps), and FFw/D, +6 ps on its rising edge. The change of X/Y's
+       slack, from min(+6, -10) to min(-0.93, +1.55), is carried through the
+       fan-out cone as a 9.07 ps gain, so FFw/D is predicted at +15.07 ps and
+       the upsize is made, while FFw/D falls to -0.93 ps. With FFw/D at
+       +30 ps the prediction is +41.55 ps against +23.07 ps. A path through
+       p and q then loses more than d, the change of S(p), whenever it runs
+       on the edge that lost more.
+     - high
+     - None yet. Rise and fall changes should be carried apart through the
+       cone, or a pin should take the larger edge loss as its loss and the
+       smaller edge gain as its gain, so that an edge that loses is never
+       credited with the other edge's gain.
+     - t1_opposite_edges (export split, and room for the prediction)
+     - fails (ctest spec.t1_opposite_edges)
+   * - T5
+     - Arrivals at a join are compared when its inputs have the same set of
+       launching clocks, but the sets are unions and a pin's exported
+       arrival is the latest over all its clocks. G1 joins a bclk register
+       launched 200 ps late with a clk register, as a FIFO read mux does, and
+       G0 joins the branch of D1 with a bclk register, so both inputs of G2
+       are launched by clk and bclk. G2/A's arrival (258.74 ps) comes from
+       bclk paths with 300 ps more required time, and FFw/D's +6 ps is set by
+       the clk path through G2/B (71.52 ps). An upsize for FFc/D delays D1 by
+       2.268 ps, FFw/D falls to +3.73 ps, below its floor of 4.5 ps, and the
+       engine finds no loss at G2/Y and makes the upsize. On the tile in func
+       mode the read data of each FIFO passes mux stages that join word
+       paths from bclk with pointer and take paths from cclk, and every
+       input there is traced to both ports because the core registers are
+       clocked through the clock mux. Multicycle paths, delay bounds that
+       ignore clock latency, arcs that case analysis disables (T6) and a
+       divided clock traced back to its master's port break the comparison
+       alike.
+     - high
+     - None yet. A join should pass on an input's loss less the smaller of
+       the arrival gap and the slack gap S(input) - S(output), which holds
+       whatever clocks and exceptions set the required times, and compare
+       arrivals only where each input is launched by one clock.
+     - t2_clock_sets (export joined, with no_reconverge as the control)
+     - fails (ctest spec.t2_clock_sets); no_reconverge passes
+   * - T6
+     - A join compares the exported arrivals of its inputs, taken in their
+       order, and an input's arrival can exceed what it gives the output
+       where its arc to the output does not time (a mux input that case
+       analysis on the select disables, an arc under set_disable_timing).
+       That arrival then stands as the latest at the join and absorbs the
+       loss of the input that does pass, as the bclk arrival does in T5.
+       Where a cell delay is negative, the output is settled before the
+       input that sets it is reached, so that input's loss is dropped and
+       nothing of it reaches the fan-out, not even the bound of the first
+       item in Engine, section Timing. Reasoned from the code, not run.
+     - medium
+     - None yet. The cone should be taken in the topological order of the
+       timing graph, and an input whose arrival exceeds the output's less
+       its arc should stay out of the comparison.
+     - no test yet
+     - open
+   * - T7
+     - Arrivals carry the round's accepted changes only where a slack was
+       credited. A gain that the floor stops is not written to the arrivals
+       at that pin or beyond, though the arrival did move. On a full adder
+       the floor of CO is the least slack of its inputs, which the sum path
+       sets whenever it is the worse, so a gain through a carry chain is
+       neither credited nor written, and a later loss on a side input of the
+       next stage is compared with the stale, later carry and absorbed. A
+       loss predicted too small (T4, T5) leaves arrivals too early, so that a
+       later gain on a side input counts for more than it gives, and the
+       exported rise and fall slacks that the per-edge change reads are never
+       updated. Reasoned from the code, not run, because the test library has
+       no cell with two outputs.
+     - medium
+     - None yet. Every arrival change should be written whether or not its
+       slack was credited, with rise and fall kept apart.
+     - no test yet
+     - open
+   * - T8
+     - The losses of one edit take the least of their bounds, so two losses
+       on one path do not add. An AND2 upsize whose two inputs share a net
+       gives the driver two deltas of 2.268 ps for 0.6 fF each, and the
+       driver's cone is charged 2.268 ps instead of 4.536 ps. In a run of
+       such a block with ``reconverge 0`` a passing endpoint behind the
+       driver was predicted at +3.73 ps where the model gives +1.46 ps. A
+       delay chain whose input is larger than the sink it takes off is
+       charged alike, with the larger of the driver's and the chain's loss
+       and not their sum.
+     - low
+     - None yet. Deltas of one edit at one pin should be summed, and a loss
+       behind another loss of the same edit should add to it.
+     - no test yet
+     - open
+   * - T9
+     - The rebuffering groups take any sink of a stage's net, and neither the
+       engine nor the check of ``eco_apply`` refuses a load on a cell marked
+       dont_touch in the database, whose flag the export does not tell from
+       that of a register. OpenROAD refuses to reconnect such a pin
+       ("Attempt to connect iterm of dont_touch instance"), so the apply
+       stops part way, the round fails, and the next round offers the same
+       buffer. The split of the electrical pass has the same gap. Reasoned
+       from the code and the installed OpenROAD's messages, not run.
+     - medium
+     - None yet. The export should flag marked instances apart, their pins
+       should stay out of every group, and ``eco_apply`` should refuse such
+       a load in its check.
+     - no test yet
+     - open
+   * - T10
+     - With the driver in the middle of a long net, the farthest quarter
+       holds sinks at both ends. The buffer goes to their centroid, next to
+       the driver, and its net spans the whole width, so no far end is taken
+       off. The route check joins the loads in the order of their pin
+       numbers, so a group that alternates between the ends asks for a spare
+       track in every global-routing cell of the span once per crossing and,
+       when the edit is accepted, takes them all. Reasoned from the code, not
+       run.
+     - low
+     - None yet. Far sinks should be grouped by side of the driver, and the
+       route check should join them nearest first.
+     - no test yet
+     - open
+   * - T11
+     - Reasons that mislead. A stage that gave nothing for three endpoints is
+       no longer offered, so a later endpoint whose edits would all be
+       refused by a passing endpoint reads best_size. small_gain is given on
+       the total of a trade, so an edit that lifts the violation by 12 ps and
+       costs other failing endpoints 11.8 ps reads as one that improves it
+       by 0.2 ps or less. A candidate whose model fails counts as best_size.
+       These three are reasoned from the code, not run. A refusal cached for
+       16 commits keeps its blocked line after its endpoint has moved (T3).
+     - medium
+     - None yet. A skipped stage should keep the reason it gave before, a
+       refusal on the total of a trade should name the endpoints that paid
+       for it, and a cached refusal should be judged again before it gives a
+       reason.
+     - t3_double_credit (export pair_room) for the cached refusal; no test
+       yet for the others
+     - fails (ctest spec.t3_double_credit); others open

@@ -100,51 +100,56 @@ exported late rise and fall arrivals, gives the output's latest rise and
 latest fall before and after the edit, so a load change counts through
 every input and not only the critical one, and a cell with both a positive
 and a negative arc from one input (an XNOR) maps each input edge through
-each arc. The change taken is that of the output pin's setup slack, the
-smaller of its exported rise and fall slacks each moved by its own
-change, because the two edges can meet different required times
-downstream (a register's setup time differs for a rising and a falling
-D). Without an exported slack for both edges, it is the change of the
-latest arrival. The early change is the least change over the inputs. The change is carried
-through combinational arcs and stops at register and macro pins:
+each arc. The early change is the least change over the inputs. The late
+changes of one edit in one scenario are then carried together through
+combinational arcs, and stop at register and macro pins:
 
-* A later late arrival (d > 0) at pin p lowers the setup slack of each pin q
-  in the fan-out and fan-in cones of p, to no less than
-  max(S(p), S(q)) - d. A path through both p and q had at least the larger
-  of their two slacks, and it loses at most d. The fan-in cone is included
-  because the worst path through a pin upstream may run through p, and
-  there the bound is taken as the new slack.
-* An earlier late arrival (d < 0) at p raises the setup slack of the pins
-  in its fan-out cone.
-* In the fan-out cone, the change at each pin is found from the exported
-  arrivals, taken in their order so that every input of a cell is settled
-  before its output. A net's sinks take the change of its driver. A cell
-  output takes the change of its latest arrival, with each input's own
-  change applied to the arrival through that input (the arrival at the
-  input plus the arc's delay), so a gain on one input counts only as far
-  as the next input allows, and a loss on an input that had time to spare
-  costs only what it takes past the latest one. Two branches of one trunk
-  that meet again both carry the change, so a faster trunk is credited
-  where it meets itself further on. The arrivals carry the changes of the
-  round's edits already accepted. A pin's new slack is its slack less its
-  change, and for a loss never below the bound of the first item.
-* Arrivals at the inputs of a cell compare only when the same clocks launch
-  every path into them. The engine traces, for each pin, the clock source
-  ports whose registers launch its paths, with input ports and untraced
-  launches kept apart. Where the inputs of a cell differ (a FIFO's
-  read-data mux, whose inputs come from bclk and cclk registers), its
-  output takes the largest loss of its inputs, and the bound of the first
-  item stands.
-* The setup slack of a cell output is held at or below the least setup
-  slack of its inputs, because every path through an input runs through
-  the output too. That bound holds whatever clocks launch the paths. In
-  the fan-in cone only the pins whose setup slack is within 0.5 ps of S(p)
-  gain.
-* With ``reconverge 0`` the fan-out cone follows the earlier rule: a loss
-  takes every pin to the bound of the first item, and a gain reaches a pin
-  only through cells whose latest arrival comes from p, limited at each to
-  the gap to the next latest input less what earlier edits of the round
-  took from it.
+* The fan-out cone is taken in the order of the exported arrivals, so that
+  every input of a cell is settled before its output and a gain and a loss
+  of one edit that meet at a cell are weighed against each other. A net's
+  sinks take the change of its driver. A cell output takes the change of
+  its latest arrival, with each input's own change applied to the arrival
+  through that input (the arrival at the input plus the arc's delay). A
+  gain on one input so counts only as far as the next input allows, two
+  branches of one trunk that meet again both carry it, and a loss on an
+  input that had time to spare costs only what it takes past the latest
+  one. The arrivals carry the changes of the round's accepted edits. A
+  pin's new slack is its slack less its change.
+* A cell output whose edit changes its two edges apart passes on the later
+  of the two changes, since a pin further on may take either edge. At the
+  sinks of its own net, each edge of the sink's exported rise and fall
+  slacks moves by its own change, because the two edges can meet different
+  required times (a register's setup time differs for a rising and a
+  falling D).
+* Arrivals at the inputs of a cell compare only when one and the same clock
+  of the mode launches every path into them. The timing part names the
+  clocks at each register's clock pin (``launch`` records), and the engine
+  carries them forward. Where the inputs of a cell differ, or a path starts
+  at a port, a macro or a register with no ``launch`` record, a loss on any
+  input is passed on whole, since a later input may belong to a clock with
+  more required time (a FIFO's read-data mux, whose inputs come from bclk
+  and cclk registers).
+* A loss never takes a pin below a bound: a path through a changed pin p
+  and through q had at least the larger of their two slacks, and it loses
+  at most the losses on its way, so the new slack of q is at least
+  max(S(p), S(q)) less those losses. The fan-in cone of each changed pin
+  gets this bound as its new slack, because the worst path through a pin
+  upstream may run through p.
+* A gain leaves the setup slack of a cell output at or below the least
+  setup slack of its inputs, because every path through an input runs
+  through the output too. That bound holds whatever clocks launch the
+  paths. A cell whose own delay the edit changes is exempt, since its
+  inputs' required times move with it. In the fan-in cone only the pins
+  whose setup slack is within 0.5 ps of S(p) gain.
+* A trial leaves out a loss whose changed pin keeps the margin and the
+  mode's worst slack after it, since every path through it does too.
+* With ``reconverge 0`` the changes of an edit are carried one at a time
+  by the earlier rule: a loss takes every pin to the bound above, a gain
+  reaches a pin only through cells whose latest arrival comes from p,
+  limited at each to the gap to the next latest input less what earlier
+  edits of the round took from it, and the change at a cell output whose
+  edges move apart is that of its own setup slack, the smaller of its
+  rise and fall slacks each moved by its own change.
 * Early arrivals act on hold slack with the opposite sign. More early delay
   g at p raises the hold slack H(q) of a pin q in the fan-out cone to
   min(H(q) + g, max(H(q), F)), where F is the least hold slack of the side
@@ -289,11 +294,25 @@ The passes run in this order, and each takes the worst violation first.
    margins, the edit is judged together with a lift of that endpoint: a
    pin swap, Vt swap or upsize on the endpoint's own worst path, away from
    the cells on the nets of the refused edit, whose model the lift would
-   change. The lift is applied to the timing first and must meet the rules
-   on its own. The refused edit is then judged on the lifted timing. The
-   pair is taken only if both meet the rules and together recover more
-   than ``min_gain``. Up to six refused edits and 24 lifts each are tried
-   for one walk. ``setup_pairs 0`` turns this off.
+   change. The lift is applied to the timing and to the arrivals first and
+   must meet the rules on its own. The refused edit is then judged on the
+   lifted timing. The pair is taken only if both meet the rules, together
+   recover more than ``min_gain`` and both fit in the area left. Up to six
+   refused edits and 24 lifts each are tried for one walk. ``setup_pairs``
+   turns this on; on the 875 ps tile it recovered 11 ps of TNS together
+   with the joint edits below, for three times the decision time, so the
+   kits leave it off.
+
+   An upsize that pays only when the stage before it grows as well is
+   judged together with a faster Vt or one of the three next sizes of the
+   cell that drives its critical input. The upsize is modelled on the
+   netlist with that driver changed, and both are judged as one edit
+   against the timing before them. The pair is taken when the driver's
+   change alone meets the rules, the two together meet them and recover
+   more than ``min_gain``. The eight cheapest refused upsizes of a walk are
+   tried. Should the upsize find no room once its driver is in, the driver
+   stays alone, which the rules allow. ``setup_joint`` turns this on; the
+   kits leave it off, as ``setup_pairs``.
 3. Hold. Endpoints below the hold margin in any scenario. The hold path is
    walked back by the per-pin hold slacks, and delay may go at any pin of it
    where all scenarios have setup room for it, that is where S_setup(p)

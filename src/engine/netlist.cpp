@@ -231,7 +231,7 @@ Design readDesign(const std::string& path) {
           "buffers", "delay_cells", "inverters", "vt", "dont_use", "margin_setup", "margin_hold",
           "margin_slew", "margin_cap", "reach_rows", "region_rows", "region_share", "region_util",
           "area_allowance", "area_reserve", "max_moves", "min_gain", "setup_trade", "setup_rebuffer",
-          "setup_pairs", "reconverge", "derate",
+          "setup_pairs", "setup_joint", "reconverge", "derate",
           "noise_setup", "noise_hold", "noise_slew", "noise_cap", "wire_res", "wire_cap"};
       if (!known.count(std::string(reader.field(1))))
         reader.fail("unknown setting '" + std::string(reader.field(1)) + "'");

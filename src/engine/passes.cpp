@@ -1,6 +1,7 @@
 #include "passes.h"
 
 #include <algorithm>
+#include <tuple>
 #include <cmath>
 #include <cstdio>
 
@@ -205,6 +206,9 @@ Engine::DriverChange Engine::driverChange(int scenario, int driver, Loads before
   out.modeled = true;
   out.late = change.late;
   out.early = change.early;
+  out.rise = change.rise;
+  out.fall = change.fall;
+  out.edges = change.edges;
   out.slewBefore = change.slewBefore;
   out.slewAfter = change.slewAfter;
   out.delayLate = change.delayLate;
@@ -227,7 +231,7 @@ void Engine::loadChange(int scenario, int net, Loads capChange, int ownPin, Cand
   bool slewMoves = std::fabs(shift.rise) > 1e-6 || std::fabs(shift.fall) > 1e-6;
   auto& deltas = candidate.deltas[size_t(scenario)];
   if (change.modeled)
-    deltas.push_back({driver, change.late, change.early});
+    deltas.push_back({driver, change.late, change.early, change.rise, change.fall, change.edges});
   for (int pin : entry.pins) {
     if (pin == driver)
       continue;
@@ -288,7 +292,7 @@ bool Engine::modelSize(Candidate& candidate) const {
         return false;
       double late = change.late, early = change.early;
       Slews shift = change.slewAfter - change.slewBefore;
-      candidate.deltas[size_t(s)].push_back({pin, late, early});
+      candidate.deltas[size_t(s)].push_back({pin, late, early, change.rise, change.fall, change.edges});
       for (int sink : design_.nets[size_t(entry.net)].pins) {
         if (sink == pin)
           continue;
@@ -468,7 +472,8 @@ bool Engine::modelChain(Candidate& candidate) const {
 
     // sinks that stay, reached by the driver's change through its cone
     if (timing.driver.modeled)
-      deltas.push_back({driver, timing.driver.late, timing.driver.early});
+      deltas.push_back({driver, timing.driver.late, timing.driver.early, timing.driver.rise, timing.driver.fall,
+                        timing.driver.edges});
     for (int pin : net.pins) {
       if (pin == driver || moved.count(pin))
         continue;
@@ -557,6 +562,8 @@ bool Engine::model(Candidate& candidate) const {
   for (auto& list : candidate.deltas) {
     for (auto& delta : list) {
       delta.late *= margins.derateLate;
+      delta.rise *= margins.derateLate;
+      delta.fall *= margins.derateLate;
       delta.early *= margins.derateEarly;
       if (std::fabs(delta.late) <= tinyDelay)
         delta.late = 0;
@@ -564,7 +571,10 @@ bool Engine::model(Candidate& candidate) const {
         delta.early = 0;
     }
     list.erase(std::remove_if(list.begin(), list.end(),
-                              [](const Delta& delta) { return delta.late == 0 && delta.early == 0; }),
+                              [](const Delta& delta) {
+                                return delta.late == 0 && delta.early == 0 &&
+                                       (!delta.edges || std::max(std::fabs(delta.rise), std::fabs(delta.fall)) <= tinyDelay);
+                              }),
                list.end());
   }
   return true;
@@ -595,6 +605,34 @@ bool Engine::applyDeltas(const Candidate& candidate, std::vector<JournalEntry>& 
   // can only raise slacks, so leaving them out errs on the safe side.
   const auto& scenarios = timer_.scenarios();
   bool lateGains = !trial || (pass_ == "setup"), earlyGains = !trial || (pass_ == "hold");
+  if (timer_.margins().reconverge) {
+    for (size_t s = 0; s < candidate.deltas.size(); ++s) {
+      bool gains = lateGains && (!trial || scenarios[s].slow);
+      std::vector<LateStart> starts;
+      for (auto& delta : candidate.deltas[s]) {
+        LateStart start{delta.pin, delta.late, delta.rise, delta.fall, delta.edges};
+        if (!gains) {
+          // a start that gains on no edge is left out, one that also loses keeps its loss
+          start.late = std::max(0.0, start.late);
+          start.rise = std::max(0.0, start.rise);
+          start.fall = std::max(0.0, start.fall);
+        }
+        if (std::fabs(start.late) > 0 || (start.edges && (start.rise != 0 || start.fall != 0)))
+          starts.push_back(start);
+      }
+      if (!starts.empty() && !timer_.lateChanges(int(s), starts, journal, trial))
+        return false;
+    }
+    for (size_t s = 0; s < candidate.deltas.size(); ++s)
+      for (auto& delta : candidate.deltas[s])
+        if (delta.early > 0 && earlyGains)
+          timer_.earlyChange(int(s), delta.pin, delta.early, journal, trial);
+    for (size_t s = 0; s < candidate.deltas.size(); ++s)
+      for (auto& delta : candidate.deltas[s])
+        if (delta.early < 0 && !timer_.earlyChange(int(s), delta.pin, delta.early, journal, trial))
+          return false;
+    return true;
+  }
   for (size_t s = 0; s < candidate.deltas.size(); ++s)
     for (auto& delta : candidate.deltas[s]) {
       if (delta.late < 0 && lateGains && (!trial || scenarios[s].slow))
@@ -1693,7 +1731,7 @@ std::vector<Engine::Candidate> Engine::liftCandidates(int scenario, int endpoint
 // and the refused edit is judged on top of it. The pair is taken only when
 // the lift meets the acceptance rules, the refused edit then meets them too,
 // and the setup that both recover together is over min_gain.
-bool Engine::pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers) {
+bool Engine::pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers, std::string& why) {
   const double reach = 3 * timer_.margins().setup;
   std::vector<Candidate*> blocked;
   for (auto& tier : tiers)
@@ -1726,6 +1764,7 @@ bool Engine::pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers) {
       Candidate trial = *edit;
       bool good = fits && lifted > tinyDelay && judge(trial, objective);
       timer_.undo(journal);
+      timer_.undoArrivals();
       if (!good || trial.gain + liftRecovered <= timer_.margins().minGain) {
         ++counts.refused[!fits ? "lift" : good ? "gain" : trial.reason];
         continue;
@@ -1734,6 +1773,16 @@ bool Engine::pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers) {
         char line[96];
         std::snprintf(line, sizeof line, " lift %.3f gain %.3f", lifted, trial.gain + liftRecovered);
         explain("pair " + describe(lift) + " with " + describe(trial) + line);
+      }
+      // both must fit, since the lift alone would recover nothing
+      Candidate check = trial;
+      double both = std::max(0.0, lift.area) + std::max(0.0, trial.area);
+      if (both > room_.areaLeft() || !roomCheck(check)) {
+        std::string room = both > room_.areaLeft() ? "area_budget" : check.reason;
+        ++counts.refused[room];
+        if (why.empty() || reasonRank(room) < reasonRank(why))
+          why = room;
+        continue;
       }
       if (!commit(lift)) {
         ++counts.refused[lift.reason];
@@ -1749,15 +1798,111 @@ bool Engine::pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers) {
   return false;
 }
 
+// Two edits judged as one against the timing before both. The second is
+// modelled on the netlist that the first leaves, so an upsize sees the
+// stronger driver that the first gives it.
+bool Engine::judgeJoint(Candidate& first, Candidate& second, double& gain) {
+  gain = 0;
+  if (!model(first) || !electricCheck(first).empty())
+    return false;
+  std::vector<JournalEntry> one, two;
+  timer_.probe(true);
+  applyDeltas(first, one, false);
+  // the first must meet the rules alone, since it stays should the second
+  // find no room
+  bool alone = timer_.checkSlacks(one).empty();
+  Instance& resized = design_.instances[size_t(first.instance)];
+  int master = resized.master;
+  resized.master = first.master->master;
+  timer_.netlistChanged();
+  bool modeled = model(second) && electricCheck(second).empty();
+  if (modeled)
+    applyDeltas(second, two, false);
+  timer_.probe(false);
+
+  std::set<std::tuple<int, int, bool>> seen;
+  std::vector<JournalEntry> merged = one;
+  for (const JournalEntry& entry : one)
+    seen.insert({entry.scenario, entry.pin, entry.hold});
+  for (const JournalEntry& entry : two)
+    if (seen.insert({entry.scenario, entry.pin, entry.hold}).second)
+      merged.push_back(entry);
+  bool good = alone && modeled && timer_.checkSlacks(merged).empty();
+  if (good)
+    gain = recoveredSetup(merged);
+  timer_.undo(two);
+  timer_.undo(one);
+  timer_.undoArrivals();
+  resized.master = master;
+  timer_.netlistChanged();
+  return good && gain > timer_.margins().minGain;
+}
+
+// An upsize that pays only when the stage before it grows as well: the
+// refused upsizes of the path are judged together with a faster Vt or a
+// larger size of the cell that drives their critical input.
+bool Engine::jointWithDriver(std::vector<std::vector<Candidate>>& tiers, int scenario) {
+  PassCounts& counts = counts_["setup joint"];
+  size_t tried = 0;
+  for (auto& candidate : tiers[1]) {
+    if (candidate.kind != EditKind::size || candidate.area <= 0 || candidate.reason.empty())
+      continue;
+    if (tried++ >= 8 || outOfTime())
+      break;
+    int output = -1;
+    for (int pin : design_.instances[size_t(candidate.instance)].pins)
+      if (design_.pins[size_t(pin)].drives)
+        output = pin;
+    int input = output >= 0 ? timer_.criticalInput(scenario, output, true) : -1;
+    int net = input >= 0 ? design_.pins[size_t(input)].net : -1;
+    int driver = net >= 0 ? design_.nets[size_t(net)].driver : -1;
+    int owner = driver >= 0 ? design_.pins[size_t(driver)].instance : -1;
+    if (owner < 0 || timer_.isSequential(owner) || design_.nets[size_t(net)].dontTouch)
+      continue;
+    std::vector<Candidate> drivers;
+    sizeCandidates(owner, true, false, false, drivers);
+    for (auto& first : drivers) {
+      Candidate second = candidate;
+      double gain = 0;
+      ++counts.attempted;
+      if (!judgeJoint(first, second, gain)) {
+        ++counts.refused["joint"];
+        continue;
+      }
+      Candidate check = second;
+      if (!roomCheck(check) || !commit(first)) {
+        ++counts.refused["room"];
+        continue;
+      }
+      ++counts.accepted;
+      if (explaining_) {
+        char line[64];
+        std::snprintf(line, sizeof line, " gain %.3f", gain);
+        explain("joint " + describe(first) + " with " + describe(second) + line);
+      }
+      // the second is modelled again on the netlist the first left
+      if (model(second))
+        commit(second);
+      return true;
+    }
+  }
+  return false;
+}
+
 // Sinks of a stage's output net that may go behind a new buffer: those with
 // 2, 1 or half a margin more slack than the on-path sink, and on nets of
 // four sinks or more the farthest quarter, half and three quarters.
 std::vector<std::vector<int>> Engine::splitGroups(int scenario, int net, int onPath, bool rebuffer) const {
   double margin = timer_.margins().setup;
+  // a dont-touch cell keeps its pins where they are; a register is
+  // dont-touch for its clock pin alone, and its data pin may move
   std::vector<int> sinks;
-  for (int sink : sinksOf(net))
-    if (sink != onPath && design_.pins[size_t(sink)].instance >= 0)
+  for (int sink : sinksOf(net)) {
+    int owner = design_.pins[size_t(sink)].instance;
+    if (sink != onPath && owner >= 0 &&
+        (!design_.instances[size_t(owner)].dontTouch || timer_.isSequential(owner)))
       sinks.push_back(sink);
+  }
   std::vector<std::vector<int>> groups;
   auto add = [&](std::vector<int> group) {
     if (group.empty())
@@ -1929,10 +2074,17 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
       if (!tierReason.empty() && (why.empty() || reasonRank(tierReason) < reasonRank(why)))
         why = tierReason;
     }
-    if (!improved && timer_.margins().setupPairs && pairAcrossMargin(tiers)) {
+    std::string pairWhy;
+    if (!improved && timer_.margins().setupPairs && pairAcrossMargin(tiers, pairWhy)) {
       improved = true;
       changed = true;
     }
+    if (!improved && timer_.margins().setupJoint && jointWithDriver(tiers, scenario)) {
+      improved = true;
+      changed = true;
+    }
+    if (!improved && !pairWhy.empty() && (why.empty() || reasonRank(pairWhy) < reasonRank(why)))
+      why = pairWhy;
     if (!improved) {
       for (int instance : tried)
         if (instance >= 0)

@@ -82,6 +82,8 @@ private:
     int pin;
     double late;
     double early;
+    double rise = 0, fall = 0;   // late arrival change of each edge, when edges is set
+    bool edges = false;
   };
 
   struct Electric {
@@ -122,6 +124,8 @@ private:
 
   struct DriverChange {
     double late = 0, early = 0;
+    double rise = 0, fall = 0;
+    bool edges = false;
     Slews slewBefore, slewAfter;
     double delayLate = 0, delayEarly = 0;
     bool modeled = false;
@@ -184,7 +188,9 @@ private:
   double worstHold(int pin) const;
   bool tnsTargetMet() const;
   bool fixSetupEndpoint(int endpoint, std::string& reason);
-  bool pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers);
+  bool pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers, std::string& why);
+  bool judgeJoint(Candidate& first, Candidate& second, double& gain);
+  bool jointWithDriver(std::vector<std::vector<Candidate>>& tiers, int scenario);
   std::vector<Candidate> liftCandidates(int scenario, int endpoint, const Candidate& blocked) const;
   std::set<int> instancesNear(const Candidate& candidate) const;
   bool fixHoldEndpoint(int endpoint, bool wholeOnly, std::string& reason);

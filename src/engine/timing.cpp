@@ -135,6 +135,12 @@ Scenario readScenario(const std::string& path, const Design& design) {
     } else if (record == "clock") {
       reader.expect(3);
       scenario.clocks.emplace_back(std::string(reader.field(1)), reader.number(2));
+    } else if (record == "launch") {
+      reader.expectAtLeast(3);
+      std::vector<std::string> clocks;
+      for (size_t i = 2; i < reader.size(); ++i)
+        clocks.emplace_back(reader.field(i));
+      scenario.launchClocks.emplace_back(lookup(1), clocks);
     } else if (record == "end") {
       reader.expect(1);
       ended = true;
@@ -195,6 +201,7 @@ Timer::Timer(Design& design, const CellLibrary& library, std::vector<Scenario>& 
   gapCache_.assign(scenarios_.size(), std::vector<GapEntry>(design_.pins.size()));
   viaCache_.assign(scenarios_.size(), std::vector<ViaEntry>(design_.pins.size()));
   coneGain_.assign(design_.pins.size(), 0);
+  coneLoss_.assign(design_.pins.size(), 0);
   allowance_.assign(scenarios_.size() * 2, std::vector<float>(design_.pins.size(), float(margins_.minGain)));
   edit_.resize(scenarios_.size() * 2);
   for (auto& state : edit_) {
@@ -277,87 +284,80 @@ constexpr unsigned long long portLaunch = 1ull << 62, untraced = 1ull << 63;
 }
 
 void Timer::traceLaunches() {
-  launches_.assign(design_.pins.size(), 0);
-  std::map<int, unsigned long long> clockBits;
-  auto clockOf = [&](int net) {
-    // back through the clock network to its source ports
-    unsigned long long bits = 0;
-    std::vector<int> queue{net};
-    std::set<int> seen{net};
-    for (size_t head = 0; head < queue.size() && head < 4096; ++head) {
-      int driver = design_.nets[size_t(queue[head])].driver;
-      if (driver < 0)
-        continue;
-      int instance = design_.pins[size_t(driver)].instance;
-      if (instance < 0) {
-        auto found = clockBits.find(driver);
-        if (found == clockBits.end())
-          found = clockBits.emplace(driver, clockBits.size() < 62 ? 1ull << clockBits.size() : untraced).first;
-        bits |= found->second;
-        continue;
+  launches_.assign(scenarios_.size(), std::vector<unsigned long long>(design_.pins.size(), 0));
+  for (size_t s = 0; s < scenarios_.size(); ++s) {
+    const Scenario& data = scenarios_[s];
+    std::vector<unsigned long long>& launches = launches_[s];
+    std::map<std::string, unsigned long long> bits;
+    for (size_t i = 0; i < data.clocks.size() && i < 62; ++i)
+      bits[data.clocks[i].first] = 1ull << i;
+    std::map<int, unsigned long long> clockPins;
+    for (auto& entry : data.launchClocks) {
+      unsigned long long mask = 0;
+      for (auto& name : entry.second) {
+        auto found = bits.find(name);
+        mask |= found != bits.end() ? found->second : untraced;
       }
-      for (int pin : design_.instances[size_t(instance)].pins) {
-        int next = design_.pins[size_t(pin)].net;
-        if (pin != driver && next >= 0 && design_.nets[size_t(next)].kind == NetKind::clock && seen.insert(next).second)
-          queue.push_back(next);
-      }
+      clockPins[entry.first] |= mask;
     }
-    return bits ? bits : untraced;
-  };
 
-  std::vector<int> queue;
-  for (size_t instance = 0; instance < design_.instances.size(); ++instance) {
-    if (!isSequential(int(instance)))
-      continue;
-    unsigned long long bits = 0;
-    for (int pin : design_.instances[instance].pins) {
-      int net = design_.pins[size_t(pin)].net;
-      if (net >= 0 && design_.nets[size_t(net)].kind == NetKind::clock)
-        bits |= clockOf(net);
-    }
-    if (!bits)
-      bits = untraced;
-    for (int pin : design_.instances[instance].pins)
-      if (design_.pins[size_t(pin)].drives) {
-        launches_[size_t(pin)] = bits;
-        queue.push_back(pin);
+    // registers and macros launch with the clocks at their clock pins
+    std::vector<int> queue;
+    for (size_t instance = 0; instance < design_.instances.size(); ++instance) {
+      if (!isSequential(int(instance)))
+        continue;
+      unsigned long long mask = 0;
+      for (int pin : design_.instances[instance].pins) {
+        auto found = clockPins.find(pin);
+        if (found != clockPins.end())
+          mask |= found->second;
       }
-  }
-  for (size_t pin = 0; pin < design_.pins.size(); ++pin)
-    if (design_.pins[pin].instance < 0 && design_.pins[pin].drives) {
-      launches_[pin] = portLaunch;
-      queue.push_back(int(pin));
+      if (!mask)
+        mask = untraced;
+      for (int pin : design_.instances[instance].pins)
+        if (design_.pins[size_t(pin)].drives) {
+          launches[size_t(pin)] = mask;
+          queue.push_back(pin);
+        }
     }
-  for (size_t head = 0; head < queue.size(); ++head) {
-    int pin = queue[head];
-    const Pin& entry = design_.pins[size_t(pin)];
-    auto spread = [&](int next) {
-      if ((launches_[size_t(next)] | launches_[size_t(pin)]) != launches_[size_t(next)]) {
-        launches_[size_t(next)] |= launches_[size_t(pin)];
-        queue.push_back(next);
+    for (size_t pin = 0; pin < design_.pins.size(); ++pin)
+      if (design_.pins[pin].instance < 0 && design_.pins[pin].drives) {
+        launches[pin] = portLaunch;
+        queue.push_back(int(pin));
       }
-    };
-    if (entry.drives) {
-      if (traversable(entry.net))
-        for (int next : design_.nets[size_t(entry.net)].pins)
-          if (next != pin)
-            spread(next);
-    } else {
-      for (int next : forward_[size_t(pin)])
-        spread(next);
+    for (size_t head = 0; head < queue.size(); ++head) {
+      int pin = queue[head];
+      const Pin& entry = design_.pins[size_t(pin)];
+      auto spread = [&](int next) {
+        if ((launches[size_t(next)] | launches[size_t(pin)]) != launches[size_t(next)]) {
+          launches[size_t(next)] |= launches[size_t(pin)];
+          queue.push_back(next);
+        }
+      };
+      if (entry.drives) {
+        if (traversable(entry.net))
+          for (int next : design_.nets[size_t(entry.net)].pins)
+            if (next != pin)
+              spread(next);
+      } else {
+        for (int next : forward_[size_t(pin)])
+          spread(next);
+      }
     }
   }
 }
 
-// Arrivals at the inputs of a cell compare only when the same clocks launch
-// all of them, as in a multiplier fed from one clock domain. At a FIFO's read
-// mux, data launched by the write clock meets the read pointer, and the
-// required times of the two differ.
-bool Timer::comparable(int output) const {
+// Arrivals at the inputs of a cell compare only when one and the same clock
+// of the mode launches every path into them, as in a multiplier fed from
+// one clock domain. At a FIFO's read mux, data launched by the write clock
+// meets the read pointer, and the required times of the two differ; a pin
+// reached by two clocks carries only the later arrival of the two.
+bool Timer::comparable(int scenario, int output) const {
+  const std::vector<unsigned long long>& launches = launches_[size_t(scenario)];
   unsigned long long first = 0;
   for (int input : backward_[size_t(output)]) {
-    unsigned long long bits = size_t(input) < launches_.size() ? launches_[size_t(input)] : 0;
-    if (!bits || (bits & (portLaunch | untraced)))
+    unsigned long long bits = size_t(input) < launches.size() ? launches[size_t(input)] : 0;
+    if (!bits || (bits & (bits - 1)) || (bits & (portLaunch | untraced)))
       return false;
     if (!first)
       first = bits;
@@ -366,6 +366,7 @@ bool Timer::comparable(int output) const {
   }
   return first != 0;
 }
+
 
 void Timer::addCellArcs(int instance) {
   const Instance& entry = design_.instances[size_t(instance)];
@@ -409,7 +410,10 @@ void Timer::growPins() {
     cache.resize(count);
   for (auto& cache : viaCache_)
     cache.resize(count);
+  for (auto& launches : launches_)
+    launches.resize(count, 0);
   coneGain_.resize(count, 0);
+  coneLoss_.resize(count, 0);
   ++gapEpoch_;
   for (auto& allowance : allowance_)
     allowance.resize(count, float(margins_.minGain));
@@ -788,6 +792,9 @@ OutputChange Timer::outputChange(int scenario, int output, const LibCell* before
     const PinData& pin = data.exported[size_t(output)];
     double rise = old.rise > -1e29 && now.rise > -1e29 ? now.rise - old.rise : change.late;
     double fall = old.fall > -1e29 && now.fall > -1e29 ? now.fall - old.fall : change.late;
+    change.rise = rise;
+    change.fall = fall;
+    change.edges = true;
     // each edge moves by its derated change before the two are compared;
     // the caller derates every change, so the result is given back without it
     if (finite(pin.setupRise) && finite(pin.setupFall)) {
@@ -915,112 +922,19 @@ double Timer::cachedVia(int scenario, int input, int output) const {
   return entry.arrival;
 }
 
-// A setup gain through the fan-out cone, taken in the order of the exported
-// arrivals so that every input of a cell is settled before its output. An
-// output gains what its latest arrival gains with every input's own gain
-// taken off, so two branches of one trunk that meet again both count, where
-// a gap to a side input alone would give the trunk nothing. Arrivals carry
-// the gains of the round's earlier edits. The slack of a pin also stays at
-// or below the least slack of its cell's inputs, since every path through
-// an input runs through the output, which holds whatever clocks launch them.
-void Timer::forwardGain(int scenario, int start, double delta, std::vector<JournalEntry>& journal, bool trial) {
-  Scenario& data = scenarios_[size_t(scenario)];
-  std::vector<float>& values = data.setup;
-  EditState& state = edit_[size_t(scenario) * 2];
-  std::vector<float>& committed = gapSpent_[size_t(scenario)];
-  auto arrival = [&](int pin) {
-    const PinData& at = data.exported[size_t(pin)];
-    return double(std::max(at.arrivalRise, at.arrivalFall));
-  };
-  using Item = std::pair<double, int>;
-  std::priority_queue<Item, std::vector<Item>, std::greater<Item>> queue;
-  ++epoch_;
-  stamp_[size_t(start)] = epoch_;
-  coneGain_[size_t(start)] = float(delta);
-  floor_[size_t(start)] = 1e30f;
-  queue.push({arrival(start), start});
-  auto reached = [&](int pin) { return stamp_[size_t(pin)] == epoch_; };
-  // arrivals move only once the whole cone is settled
-  std::vector<std::pair<int, float>> gained;
-
-  while (!queue.empty()) {
-    int pin = queue.top().second;
-    queue.pop();
-    const Pin& entry = design_.pins[size_t(pin)];
-    double gain = coneGain_[size_t(pin)];
-
-    // a cell output settles once all of its inputs have
-    if (pin != start && entry.drives) {
-      double latest = -1e30, shifted = -1e30;
-      float floor = 1e30f;
-      for (int input : backward_[size_t(pin)]) {
-        double via = cachedVia(scenario, input, pin);
-        if (via <= -1e29)
-          continue;
-        via -= committed[size_t(input)];
-        double own = reached(input) ? coneGain_[size_t(input)] : 0.0;
-        latest = std::max(latest, via);
-        shifted = std::max(shifted, via - own);
-        floor = std::min(floor, values[size_t(input)]);
-      }
-      gain = latest > -1e29 ? latest - shifted : 0.0;
-      floor_[size_t(pin)] = floor;
-    }
-    coneGain_[size_t(pin)] = float(gain);
-    if (gain <= 1e-4)
-      continue;
-
-    float before = state.stamp[size_t(pin)] == editEpoch_ ? state.before[size_t(pin)] : values[size_t(pin)];
-    if (!finite(before))
-      continue;
-    double credit = std::min<double>(gain, double(floor_[size_t(pin)]) - before);
-    if (credit <= 0) {
-      coneGain_[size_t(pin)] = 0;
-      continue;
-    }
-    if (state.stamp[size_t(pin)] != editEpoch_) {
-      state.stamp[size_t(pin)] = editEpoch_;
-      state.before[size_t(pin)] = values[size_t(pin)];
-      state.bound[size_t(pin)] = 1e30f;
-      state.gain[size_t(pin)] = 0;
-      journal.push_back({scenario, pin, false, values[size_t(pin)]});
-    }
-    state.gain[size_t(pin)] += float(credit);
-    if (!trial && !probe_)
-      gained.push_back({pin, float(gain)});
-    values[size_t(pin)] = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
-
-    auto push = [&](int next, double carried, float floor) {
-      if (reached(next) || !data.present[size_t(next)])
-        return;
-      stamp_[size_t(next)] = epoch_;
-      coneGain_[size_t(next)] = float(carried);
-      floor_[size_t(next)] = floor;
-      queue.push({arrival(next), next});
-    };
-    if (entry.drives) {
-      if (traversable(entry.net))
-        for (int next : design_.nets[size_t(entry.net)].pins)
-          if (next != pin)
-            push(next, gain, floor_[size_t(pin)]);
-    } else {
-      for (int next : forward_[size_t(pin)])
-        push(next, 0.0, 1e30f);
-    }
-  }
-  for (auto& entry : gained)
-    committed[size_t(entry.first)] += entry.second;
-}
-
-// A setup loss through the fan-out cone, in the order of the exported
-// arrivals. Where the inputs of a cell compare, its output is delayed by what
-// its latest arrival loses, so a later arrival on a branch that had time to
-// spare costs only what it eats past the next input. Elsewhere the output
-// takes the whole loss of its worst input. A pin's new slack is never below
-// the bound of the cone rule, the larger of its own and the start's slack
-// less the whole delay.
-bool Timer::forwardLoss(int scenario, int start, double reference, double delta, std::vector<JournalEntry>& journal,
-                        bool trial) {
+// The late changes of one edit go through the fan-out cone together, in
+// the order of the exported arrivals, so that every input of a cell is
+// settled before its output and a gain and a loss of one edit that meet at
+// a cell are weighed against each other. A net's sinks take the change of
+// its driver. A cell output takes the change of its latest arrival, each
+// input's arrival moved by its own change, where one clock of the mode
+// launches every input; elsewhere a loss takes the largest loss of its
+// inputs. A gain leaves a pin's slack at or below the least slack of its
+// cell's inputs, since every path through an input runs through the
+// output, which holds whatever clocks launch them. Arrivals carry the
+// changes of the round's accepted edits.
+bool Timer::forwardChange(int scenario, const std::vector<LateStart>& starts, std::vector<JournalEntry>& journal,
+                          bool trial) {
   Scenario& data = scenarios_[size_t(scenario)];
   std::vector<float>& values = data.setup;
   EditState& state = edit_[size_t(scenario) * 2];
@@ -1032,84 +946,221 @@ bool Timer::forwardLoss(int scenario, int start, double reference, double delta,
   using Item = std::pair<double, int>;
   std::priority_queue<Item, std::vector<Item>, std::greater<Item>> queue;
   ++epoch_;
-  stamp_[size_t(start)] = epoch_;
-  coneGain_[size_t(start)] = float(delta);
-  queue.push({arrival(start), start});
   auto reached = [&](int pin) { return stamp_[size_t(pin)] == epoch_; };
-  std::vector<std::pair<int, float>> lost;
+  // For each pin, the least slack of the starts whose losses reach it and
+  // the sum of those losses: a path through a start and the pin had at least
+  // the larger of the two slacks and loses at most the sum, so that bounds
+  // the pin's new slack wherever the arrivals do not compare.
+  auto reach = [&](int pin) {
+    if (reached(pin))
+      return;
+    stamp_[size_t(pin)] = epoch_;
+    coneGain_[size_t(pin)] = 0;
+    floor_[size_t(pin)] = 1e30f;
+    room_[size_t(pin)] = 1e30f;
+    coneLoss_[size_t(pin)] = 0;
+    queue.push({arrival(pin), pin});
+  };
+
+  // own change of each start; per edge at the pins that have both edges
+  std::map<int, const LateStart*> own;
+  for (const LateStart& start : starts) {
+    if (!data.present[size_t(start.pin)])
+      continue;
+    own[start.pin] = &start;
+    reach(start.pin);
+  }
+  auto ownChange = [&](int pin) {
+    auto found = own.find(pin);
+    if (found == own.end())
+      return 0.0;
+    return found->second->edges ? std::max(found->second->rise, found->second->fall) : found->second->late;
+  };
+  std::vector<std::pair<int, float>> moved;
 
   while (!queue.empty()) {
     int pin = queue.top().second;
     queue.pop();
     const Pin& entry = design_.pins[size_t(pin)];
-    double loss = coneGain_[size_t(pin)];
-    if (pin != start && entry.drives) {
-      if (comparable(pin)) {
-        double latest = -1e30, shifted = -1e30;
-        for (int input : backward_[size_t(pin)]) {
-          double via = cachedVia(scenario, input, pin);
-          if (via <= -1e29)
-            continue;
-          via -= shift[size_t(input)];
-          double own = reached(input) ? coneGain_[size_t(input)] : 0.0;
-          latest = std::max(latest, via);
-          shifted = std::max(shifted, via + own);
+    double change = 0;
+    float floor = 1e30f, reference = 1e30f, total = 0;
+    bool every = true;   // every path into the pin runs through a start before it
+    if (entry.drives && entry.instance >= 0 && !backward_[size_t(pin)].empty()) {
+      // a cell output, from its inputs
+      double latest = -1e30, moved = -1e30, largest = 0;
+      bool any = false;
+      for (int input : backward_[size_t(pin)]) {
+        floor = std::min(floor, values[size_t(input)]);
+        if (reached(input)) {
+          reference = std::min(reference, room_[size_t(input)]);
+          total = std::max(total, coneLoss_[size_t(input)]);
+        } else {
+          every = false;
         }
-        loss = latest > -1e29 ? shifted - latest : delta;
-      } else {
-        loss = 0;
-        for (int input : backward_[size_t(pin)])
-          if (reached(input))
-            loss = std::max<double>(loss, coneGain_[size_t(input)]);
+        double own = reached(input) ? coneGain_[size_t(input)] : 0.0;
+        any = any || reached(input);
+        largest = std::max(largest, own);
+        double via = cachedVia(scenario, input, pin);
+        if (via <= -1e29)
+          continue;
+        via -= shift[size_t(input)];
+        latest = std::max(latest, via);
+        moved = std::max(moved, via + own);
       }
+      if (any && latest > -1e29)
+        change = moved - latest;
+      // where the inputs do not compare, a later input may hide a loss that
+      // sets the slack, so the largest loss of any input counts
+      if (largest > 0 && !comparable(scenario, pin))
+        change = largest;
+      // the edit changes this cell's own delay, so its inputs' required
+      // times move too and their slacks bound nothing
+      if (own.count(pin))
+        floor = 1e30f;
+    } else if (!entry.drives && entry.net >= 0) {
+      // a net's sink, from its driver
+      int driver = design_.nets[size_t(entry.net)].driver;
+      if (driver >= 0 && reached(driver)) {
+        change = coneGain_[size_t(driver)];
+        floor = floor_[size_t(driver)];
+        reference = room_[size_t(driver)];
+        total = coneLoss_[size_t(driver)];
+      } else {
+        every = false;
+      }
+    } else {
+      every = false;
     }
-    loss = std::min(loss, delta);
-    coneGain_[size_t(pin)] = float(loss);
-    if (loss <= 1e-4)
+    double itself = ownChange(pin);
+    change += itself;
+    if (itself > 0) {
+      // a path through this start had at least its slack, and the larger
+      // reference of the starts before it where every path passes one
+      float slack = beforeEdit(scenario, false, pin);
+      reference = every && reference < 1e29f ? std::max(reference, slack) : slack;
+      total += float(itself);
+    }
+    coneGain_[size_t(pin)] = float(change);
+    floor_[size_t(pin)] = floor;
+    room_[size_t(pin)] = reference;
+    coneLoss_[size_t(pin)] = total;
+    if (std::fabs(change) <= 1e-4)
       continue;
 
     float before = state.stamp[size_t(pin)] == editEpoch_ ? state.before[size_t(pin)] : values[size_t(pin)];
-    if (finite(before)) {
-      float bound = float(std::max(std::max<double>(reference, before) - delta, double(before) - loss));
-      if (bound < before && !(state.stamp[size_t(pin)] == editEpoch_ && bound >= state.bound[size_t(pin)])) {
-        if (state.stamp[size_t(pin)] != editEpoch_) {
-          state.stamp[size_t(pin)] = editEpoch_;
-          state.before[size_t(pin)] = values[size_t(pin)];
-          state.bound[size_t(pin)] = 1e30f;
-          state.gain[size_t(pin)] = 0;
-          journal.push_back({scenario, pin, false, values[size_t(pin)]});
-        }
-        state.bound[size_t(pin)] = bound;
-        float now = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
-        values[size_t(pin)] = now;
-        if (trial && !collect_ && isEndpoint(scenario, pin, false) && breaks(scenario, pin, false, before, now)) {
-          stoppedBy_ = "setup";
-          return false;
-        }
+    if (!finite(before))
+      continue;
+    double slackChange = -change;
+    // At a sink of a net whose driver the edit changes by edge, each edge of
+    // the sink's exported slacks moves by its own change. Further on the
+    // edges are not followed, and the later of the two counts.
+    int driver = !entry.drives && entry.net >= 0 ? design_.nets[size_t(entry.net)].driver : -1;
+    auto edged = driver >= 0 ? own.find(driver) : own.end();
+    if (edged != own.end() && edged->second->edges) {
+      const PinData& at = data.exported[size_t(pin)];
+      double rest = change - std::max(edged->second->rise, edged->second->fall);
+      if (finite(at.setupRise) && finite(at.setupFall)) {
+        double worst = std::min<double>(at.setupRise, at.setupFall);
+        slackChange = std::min(at.setupRise - edged->second->rise, at.setupFall - edged->second->fall) - worst - rest;
       }
     }
-    if (!trial && !probe_)
-      lost.push_back({pin, float(loss)});
+    if (slackChange > 0) {
+      double credit = std::min<double>(slackChange, double(floor) - before);
+      if (credit <= 0)
+        continue;
+      if (state.stamp[size_t(pin)] != editEpoch_) {
+        state.stamp[size_t(pin)] = editEpoch_;
+        state.before[size_t(pin)] = values[size_t(pin)];
+        state.bound[size_t(pin)] = 1e30f;
+        state.gain[size_t(pin)] = 0;
+        journal.push_back({scenario, pin, false, values[size_t(pin)]});
+      }
+      state.gain[size_t(pin)] += float(credit);
+    } else {
+      float bound = float(before + slackChange);
+      if (total > 0 && reference < 1e29f)
+        bound = std::max(bound, float(std::max(reference, before) - total));
+      if (bound >= before)
+        continue;
+      if (state.stamp[size_t(pin)] == editEpoch_ && bound >= state.bound[size_t(pin)])
+        bound = state.bound[size_t(pin)];
+      if (state.stamp[size_t(pin)] != editEpoch_) {
+        state.stamp[size_t(pin)] = editEpoch_;
+        state.before[size_t(pin)] = values[size_t(pin)];
+        state.bound[size_t(pin)] = 1e30f;
+        state.gain[size_t(pin)] = 0;
+        journal.push_back({scenario, pin, false, values[size_t(pin)]});
+      }
+      state.bound[size_t(pin)] = bound;
+    }
+    float now = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
+    values[size_t(pin)] = now;
+    if (trial && !collect_ && isEndpoint(scenario, pin, false) && breaks(scenario, pin, false, before, now)) {
+      stoppedBy_ = "setup";
+      return false;
+    }
+    if (!trial)
+      moved.push_back({pin, float(change)});
 
-    auto push = [&](int next, double carried) {
-      if (reached(next) || !data.present[size_t(next)])
-        return;
-      stamp_[size_t(next)] = epoch_;
-      coneGain_[size_t(next)] = float(carried);
-      queue.push({arrival(next), next});
-    };
     if (entry.drives) {
       if (traversable(entry.net))
         for (int next : design_.nets[size_t(entry.net)].pins)
-          if (next != pin)
-            push(next, loss);
+          if (next != pin && data.present[size_t(next)])
+            reach(next);
     } else {
       for (int next : forward_[size_t(pin)])
-        push(next, 0.0);
+        if (data.present[size_t(next)])
+          reach(next);
     }
   }
-  for (auto& entry : lost)
+  // arrivals move once the whole cone is settled; a probe's move is undone
+  for (auto& entry : moved) {
+    if (probe_)
+      arrivalJournal_.push_back({scenario, entry.first, shift[size_t(entry.first)]});
     shift[size_t(entry.first)] -= entry.second;
+  }
+  return true;
+}
+
+void Timer::undoArrivals() {
+  for (size_t i = arrivalJournal_.size(); i-- > 0;) {
+    const ArrivalEntry& entry = arrivalJournal_[i];
+    gapSpent_[size_t(entry.scenario)][size_t(entry.pin)] = entry.old;
+  }
+  arrivalJournal_.clear();
+}
+
+bool Timer::lateChanges(int scenario, const std::vector<LateStart>& starts, std::vector<JournalEntry>& journal,
+                        bool trial) {
+  // A trial leaves out a loss whose start keeps the margin and the mode's
+  // worst slack after it: every path through the start keeps them too, so
+  // no endpoint breaks a rule and no failing endpoint moves.
+  std::vector<LateStart> kept;
+  const std::vector<LateStart>* used = &starts;
+  if (trial) {
+    double worst = worstSetup_[size_t(scenarios_[size_t(scenario)].modeIndex)];
+    for (const LateStart& start : starts) {
+      double loss = start.edges ? std::max(start.rise, start.fall) : start.late;
+      double gain = start.edges ? std::min(start.rise, start.fall) : start.late;
+      float slack = beforeEdit(scenario, false, start.pin);
+      if (gain >= 0 && finite(slack) && slack - loss >= margins_.setup && slack - loss >= worst)
+        continue;
+      kept.push_back(start);
+    }
+    used = &kept;
+  }
+  if (!forwardChange(scenario, *used, journal, trial))
+    return false;
+  if (trial)
+    return true;
+  // the fan-in cone of each start, by the cone rules
+  forwardOnly_ = true;
+  for (const LateStart& start : starts) {
+    float reference = beforeEdit(scenario, false, start.pin);
+    if (finite(reference) && std::fabs(start.late) >= 1e-4)
+      traverse(scenario, start.pin, false, reference, std::fabs(start.late), start.late < 0, journal, false);
+  }
+  forwardOnly_ = false;
   return true;
 }
 
@@ -1188,11 +1239,7 @@ bool Timer::traverse(int scenario, int start, bool hold, double reference, doubl
   };
 
   // fan-out cone, the start pin included
-  if (!hold && margins_.reconverge) {
-    if (improve)
-      forwardGain(scenario, start, delta, journal, trial);
-    else if (!forwardLoss(scenario, start, reference, delta, journal, trial))
-      return false;
+  if (forwardOnly_) {
     if (trial)
       return true;
   } else {

@@ -40,6 +40,7 @@ struct Scenario {
   std::vector<std::pair<std::string, long>> liberty;
   std::pair<std::string, long> spef;
   std::vector<std::pair<std::string, double>> clocks;
+  std::vector<std::pair<int, std::vector<std::string>>> launchClocks;   // register clock pin and its clocks
 
   std::vector<char> present;
   std::vector<PinData> exported;
@@ -86,9 +87,19 @@ struct StageResult {
 // delay change at a cell output when its cell, input slews or load change
 struct OutputChange {
   double late = 0, early = 0;
+  double rise = 0, fall = 0;   // late arrival change of each edge, when edges is set
+  bool edges = false;
   Slews slewBefore, slewAfter;
   double delayLate = 0, delayEarly = 0;
   bool valid = false;
+};
+
+// one late change of an edit, already derated
+struct LateStart {
+  int pin = -1;
+  double late = 0;               // change of the pin's own setup slack, negated
+  double rise = 0, fall = 0;     // arrival change of each edge, when edges is set
+  bool edges = false;
 };
 
 struct Margins {
@@ -98,6 +109,7 @@ struct Margins {
   bool setupTrade = true;
   bool setupRebuffer = true;   // buffer groups of a stage's sinks by slack and by distance
   bool setupPairs = true;      // judge a refused edit with a lift of the endpoint that refused it
+  bool setupJoint = true;      // judge a refused upsize with an upsize of its driver
   double wireRes = 32.3151;    // ohm per um
   double wireCap = 0.173323;   // fF per um
   double derateLate = 1.05, derateEarly = 0.95;
@@ -193,6 +205,12 @@ public:
   void beginEdit();
   bool lateChange(int scenario, int pin, double delta, std::vector<JournalEntry>& journal, bool trial = false);
   bool earlyChange(int scenario, int pin, double delta, std::vector<JournalEntry>& journal, bool trial = false);
+  // every late change of one edit in one scenario through the fan-out cone at
+  // once, then the fan-in cone of each; with reconverge only
+  bool lateChanges(int scenario, const std::vector<LateStart>& starts, std::vector<JournalEntry>& journal,
+                   bool trial = false);
+  // arrivals moved by probes since the last call go back
+  void undoArrivals();
   const char* stoppedBy() const { return stoppedBy_; }
   const Refusal& refusal() const { return refusal_; }
   // failing setup endpoints at slow corners may lose slack while on
@@ -232,11 +250,10 @@ private:
   float beforeEdit(int scenario, bool hold, int pin) const;
   bool traverse(int scenario, int start, bool hold, double reference, double delta, bool improve,
                 std::vector<JournalEntry>& journal, bool trial);
-  void forwardGain(int scenario, int start, double delta, std::vector<JournalEntry>& journal, bool trial);
-  bool forwardLoss(int scenario, int start, double reference, double delta, std::vector<JournalEntry>& journal,
-                   bool trial);
+  bool forwardChange(int scenario, const std::vector<LateStart>& starts, std::vector<JournalEntry>& journal,
+                     bool trial);
   void traceLaunches();
-  bool comparable(int output) const;
+  bool comparable(int scenario, int output) const;
   double cachedVia(int scenario, int input, int output) const;
 
   void computeWorst(int mode);
@@ -266,10 +283,17 @@ private:
     float arrival = 0;
   };
   mutable std::vector<std::vector<ViaEntry>> viaCache_;
-  std::vector<float> coneGain_;   // arrival gain of the edit being applied, per pin
+  std::vector<float> coneGain_;   // late arrival change of the edit being applied, per pin
+  std::vector<float> coneLoss_;   // the losses of the edit's starts that reach a pin, summed
   // clocks that launch the paths through each pin, one bit per clock source
   // port, with bits for input ports and for launches that could not be traced
-  std::vector<unsigned long long> launches_;
+  std::vector<std::vector<unsigned long long>> launches_;   // per scenario
+  struct ArrivalEntry {
+    int scenario, pin;
+    float old;
+  };
+  std::vector<ArrivalEntry> arrivalJournal_;
+  bool forwardOnly_ = false;   // the fan-out cone is taken by lateChanges
   const GapEntry& gapEntry(int scenario, int output) const;
   unsigned gapEpoch_ = 1;
   std::vector<EditState> edit_;    // per scenario, setup then hold

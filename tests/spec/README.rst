@@ -12,13 +12,13 @@ status, the change list and the report against ``expect``. The engine is
 treated as a black box, and the formats are those of *Data formats*.
 
 Every case has one mode (``func``) at a slow and a fast corner, a clock
-``clk`` of 500 ps (``r2_false_path_hold`` and ``s8_side_input_cap`` add
-``bclk`` at 1000 ps) and 20 rows
+``clk`` of 500 ps (``r2_false_path_hold``, ``s8_side_input_cap`` and
+``t2_clock_sets`` add ``bclk`` at 1000 ps) and 20 rows
 of 200 sites (54 x 270 DBU, 1000 DBU per um). The settings name the cells of
-the test library and otherwise keep the ASAP7 defaults. ``s9_rise_fall`` is
-built on the rise/fall library instead, which has none of the buffers, delay
-cells and inverters that the settings name, so the engine can only resize
-there. Cases that are not
+the test library and otherwise keep the ASAP7 defaults. ``s9_rise_fall`` and
+``t1_opposite_edges`` are built on the rise/fall library instead, which has
+none of the buffers, delay cells and inverters that the settings name, so the
+engine can only resize there. Cases that are not
 about area set ``area_allowance`` to 0.5, so that the allowance never decides
 their outcome, and ``start_area`` is the area of the instances. Where a case
 must have no room near its cells, it sets ``reach_rows`` to 4 and covers the
@@ -29,6 +29,9 @@ delay cell. The ``no_trade`` export of ``s7_setup_trade`` sets ``setup_trade`` t
 The ``electrical_limit`` export of ``s11_reasons`` sets ``margin_cap`` to 0,
 so that its driver's load lies below the limit itself and an added input pin
 crosses it.
+The ``no_reconverge`` export of ``t2_clock_sets`` sets ``reconverge`` and
+``setup_pairs`` to 0, and the ``pair_room`` export of ``t3_double_credit``
+sets ``area_allowance`` so that the round may add 0.04 um2.
 The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
 set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 ``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.
@@ -111,7 +114,10 @@ input edge to the same output edge and a negative arc to the other one, and
 the endpoint's required times are set for each edge. In
 ``s10_below_join_limits`` the launching flops of the branches have clock
 latencies a whole number of gate delays apart, so that every branch reaches
-the endpoint at the same time at both corners.
+the endpoint at the same time at both corners. In ``t2_clock_sets`` the paths
+of each clock are timed apart, the bclk paths into ``FFw/D`` have 300 ps more
+required time than the clk paths, and a pin's arrival is the latest over both
+clocks and its setup slack the least, as OpenSTA gives them.
 
 Cases
 -----
@@ -187,6 +193,19 @@ s11_reasons                One export for each reason of a setup miss whose edit
                            the 46 fF capacitance limit (``electrical_limit``), a Vt swap whose gain a side
                            input holds to 0.20 ps (``small_gain``), and a path at its largest sizes and
                            fastest Vt (``best_size``).
+t1_opposite_edges          The XNOR upsize of ``s9_rise_fall`` with a second sink. It lifts FFz/D from -10 to
+                           +1.55 ps on the falling edge and takes FFw/D from +6 to -0.93 ps on the rising edge,
+                           so it is refused. With FFw/D at +30 ps it is taken, and FFw/D is predicted at
+                           +23.07 ps.
+t2_clock_sets              An upsize for FFc/D (-30 ps) loads D1, whose branch sets FFw/D (+6 ps) through a
+                           join whose other input carries a late bclk arrival, and both inputs of the join are
+                           launched by clk and bclk. FFw/D would fall to +3.73 ps, so the upsize is refused,
+                           also with ``reconverge 0``.
+t3_double_credit           One judgement that speeds one branch into a join and delays the other: an upsize,
+                           and a pair of a lift above the join with a refused upsize. FFw/D would fall from
+                           +5.2 to +3.932 ps, so neither is made. A lift below the join makes the pair good
+                           (+7.3655 ps), and where only one of the two fits in the area allowance nothing is
+                           made and FFc/D is left with ``area_budget``.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -350,7 +369,9 @@ Regenerating the inputs
 Every file in ``tests/cases/engine`` except the ``expect`` files is written by
 the generator in ``tests/spec/gen``. ``mklib.py`` writes the test library from
 the cell model in ``lib.py`` and the rise/fall library from ``lib_rf.py``, and
-``cases.py`` writes the export of every case with the timing of ``gen.py``.
+``cases.py`` writes the export of every case with the timing of ``gen.py``,
+taking ``t1_opposite_edges``, ``t2_clock_sets`` and ``t3_double_credit`` from
+``review.py``.
 Each generated file names its script in a comment after the format line
 (inside the library group of a Liberty file, after the header of a SPEF file).
 A case is changed in the generator and the inputs are then written again, from
@@ -386,9 +407,10 @@ the 5% derate that the engine applies to every delay change (doc/engine.rst,
 Timing), so a predicted slack in the report can differ from them by up to
 5% of the change. No edit or ``left`` line depends on that difference. The
 comments of ``s8_side_input_cap``, of the ``trade`` export of
-``s7_setup_trade``, of ``s9_rise_fall`` and of the ``later_chain`` export of
-``s10_below_join_limits`` carry the derate, and only those exports check
-predicted slacks. Their tolerance of 0.01 ps covers the three decimals of the
+``s7_setup_trade``, of ``s9_rise_fall``, of the ``later_chain`` export of
+``s10_below_join_limits`` and of ``t1_opposite_edges`` and
+``t3_double_credit`` carry the derate, and only those exports check predicted
+slacks. Their tolerance of 0.01 ps covers the three decimals of the
 report and is below the derate's share of every slack they check, which is
 least at FFq/D of ``later_chain`` (0.0225 ps).
 

@@ -28,6 +28,9 @@ set(spec_cases
   s9_rise_fall
   s10_below_join_limits
   s11_reasons
+  t1_opposite_edges
+  t2_clock_sets
+  t3_double_credit
   bad_digest
   bad_master
   bad_corner

@@ -704,6 +704,11 @@ for sub in ('hard', 'halo', 'keepout', 'soft'):
     emit(c, sub)
 
 
+# t1_opposite_edges, t2_clock_sets and t3_double_credit (review.py)
+import review
+review.write(emit)
+
+
 # bad inputs: a two-flop export with one defect each
 def small(name):
     c = Case(name)
