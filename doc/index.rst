@@ -12,6 +12,7 @@ The compute tile is the test block on ASAP7.
    :maxdepth: 2
 
    tool
+   guide
    engine
    formats
    bars
