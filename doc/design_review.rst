@@ -205,12 +205,12 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        predicts +3.932 ps, below the floor of 4.5 ps, and is not checked
        again. With ``reconverge 0`` the upsize is refused.
      - high
-     - None yet. A judgement should carry its own gains into the arrivals
-       before its losses go through the cone, in the trial as in the commit,
-       and the committed slacks should meet the rules before the edit is
-       written.
+     - Every late change of one edit in a scenario now goes through the
+       fan-out cone in one pass by arrival order, so the gain and the loss
+       meet at G and the later branch sets it, in the trial as in the
+       commit (Engine, section Timing).
      - t3_double_credit (export upsize)
-     - fails (ctest spec.t3_double_credit)
+     - passes (ctest spec.t3_double_credit, export upsize)
    * - T2
      - The same join with the upsize of U1 delaying branch B, refused alone,
        and the lift L (BUFx2_R to BUFx2_L, 3.43 ps) on branch A above G. The
@@ -223,13 +223,14 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        worst slack of the mode are not refreshed before the upsize is judged
        either.
      - high
-     - None yet. The lift should enter the arrivals as a committed edit
-       does, and the pair should be judged as one edit. A lift that speeds
-       only the branch which the refused edit does not delay cannot help it,
-       so lifts should be sought on the endpoint's path below the join.
+     - A lift now moves the arrivals as a committed edit does, and they are
+       put back after the judgement. The pair setting is off in the kits,
+       since on the full tile it recovered little for three times the
+       decision time.
      - t3_double_credit (export pair, with pair_below, a lift below the
        join, as the control)
-     - fails (ctest spec.t3_double_credit); pair_below passes
+     - pair passes; pair_below is being brought to the launch records
+       that the comparison of arrivals now needs
    * - T3
      - The refused edit's room is checked only after the lift is committed.
        With 0.04 um2 left in the round, the lift K to BUFx4_L (0.029 um2) goes
@@ -239,11 +240,11 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        while FFw/D is predicted at +12.6 ps and the area budget stops the
        upsize.
      - medium
-     - None yet. Both edits of a pair should be placed on a copy of the room
-       maps before either is committed, and a pair that does not fit should
-       leave the refused edit's room reason.
+     - A pair is taken only if the area of both fits in what is left and
+       the refused edit passes its room check before the lift goes in; a
+       pair that does not fit leaves the room reason.
      - t3_double_credit (export pair_room)
-     - fails (ctest spec.t3_double_credit)
+     - passes (ctest spec.t3_double_credit, export pair_room)
    * - T4
      - An XNOR2x1 to XNOR2x2 upsize makes X/Y rise 6.60 ps later and fall
        11.00 ps earlier. X/Y drives FFz/D, failing on its falling edge
@@ -255,12 +256,11 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        p and q then loses more than d, the change of S(p), whenever it runs
        on the edge that lost more.
      - high
-     - None yet. Rise and fall changes should be carried apart through the
-       cone, or a pin should take the larger edge loss as its loss and the
-       smaller edge gain as its gain, so that an edge that loses is never
-       credited with the other edge's gain.
+     - An output whose edges move apart now passes on the later of its two
+       changes, and only the sinks of its own net take each edge's change on
+       their own rise and fall slacks.
      - t1_opposite_edges (export split, and room for the prediction)
-     - fails (ctest spec.t1_opposite_edges)
+     - passes (ctest spec.t1_opposite_edges)
    * - T5
      - Arrivals at a join are compared when its inputs have the same set of
        launching clocks, but the sets are unions and a pin's exported
@@ -280,12 +280,13 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        divided clock traced back to its master's port break the comparison
        alike.
      - high
-     - None yet. A join should pass on an input's loss less the smaller of
-       the arrival gap and the slack gap S(input) - S(output), which holds
-       whatever clocks and exceptions set the required times, and compare
-       arrivals only where each input is launched by one clock.
+     - The timing part now names the clocks of the mode at each register's
+       clock pin (launch records), and arrivals are compared only where one
+       and the same clock launches every input of a cell. Elsewhere a loss
+       passes whole, bounded by the cone rule. Multicycle paths and delay
+       bounds within one clock are not told apart by this (T6 stays open).
      - t2_clock_sets (export joined, with no_reconverge as the control)
-     - fails (ctest spec.t2_clock_sets); no_reconverge passes
+     - passes (ctest spec.t2_clock_sets)
    * - T6
      - A join compares the exported arrivals of its inputs, taken in their
        order, and an input's arrival can exceed what it gives the output
@@ -346,11 +347,13 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        buffer. The split of the electrical pass has the same gap. Reasoned
        from the code and the installed OpenROAD's messages, not run.
      - medium
-     - None yet. The export should flag marked instances apart, their pins
-       should stay out of every group, and ``eco_apply`` should refuse such
-       a load in its check.
+     - The rebuffering groups now leave out the pins of every dont-touch
+       cell other than a register, whose flag may come from its clock pin
+       alone. A register marked dont_touch in the database is not told apart
+       by the export, and the electrical split and ``eco_apply`` are
+       unchanged.
      - no test yet
-     - open
+     - partly fixed, open
    * - T10
      - With the driver in the middle of a long net, the farthest quarter
        holds sinks at both ends. The buffer goes to their centroid, next to

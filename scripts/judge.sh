@@ -40,7 +40,8 @@ for name in sys.argv[2].split():
     elif checks[name]["status"] != "pass":
         failed.append(f"{name} {checks[name]['status']}")
 for key in sorted(report["figures"]):
-    if key.startswith(("setup_slack_", "hold_slack_", "cell_area", "placed_cells", "utilisation", "cells_")):
+    if key.startswith(("setup_slack_", "hold_slack_", "cell_area", "placed_cells", "utilisation", "cells_",
+                       "nets_rerouted", "router_violations")):
         print(f"figure {key} {report['figures'][key]}")
 for line in failed:
     print(f"judge: {line}")
