@@ -229,8 +229,8 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        decision time.
      - t3_double_credit (export pair, with pair_below, a lift below the
        join, as the control)
-     - pair passes; pair_below is being brought to the launch records
-       that the comparison of arrivals now needs
+     - passes (ctest spec.t3_double_credit; pair_below carries launch
+       records, which the comparison of arrivals now needs)
    * - T3
      - The refused edit's room is checked only after the lift is committed.
        With 0.04 um2 left in the round, the lift K to BUFx4_L (0.029 um2) goes
@@ -382,6 +382,8 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        refusal on the total of a trade should name the endpoints that paid
        for it, and a cached refusal should be judged again before it gives a
        reason.
-     - t3_double_credit (export pair_room) for the cached refusal; no test
-       yet for the others
-     - fails (ctest spec.t3_double_credit); others open
+     - t3_double_credit (export pair_room) shows the room reason now given;
+       no test yet for the others
+     - the room case passes; the skipped stage, the trade total and the
+       cached refusal (seen again in s8_side_input_cap, export cap) are
+       open

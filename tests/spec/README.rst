@@ -36,6 +36,16 @@ The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
 set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 ``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.
 
+The timing files name the clock at every register's clock pin (``launch``
+records), as the export writes them, so that the arrivals at a join of one
+clock compare (Engine, section Timing). The ``unlaunched`` export of
+``launch_records`` has no such records, and its ``one_record`` export has
+none for ``FFb``. In the cases with two clocks each register names its own
+clock. The joins of ``r2_false_path_hold`` and ``s8_side_input_cap`` take one
+input from each clock, so the records change no figure there. In
+``t2_clock_sets`` they are what the case tests: clk and bclk both launch each
+input of the join ``G2``, and its arrivals must not compare.
+
 Every case with good input also holds an anchor pair (``FFk1`` to ``FFk2``)
 with +6 ps of slow setup and +6 ps of fast hold. It stays the worst endpoint
 of the mode, so that an edit which leaves an endpoint above the margin never
@@ -171,8 +181,10 @@ s8_side_input_cap          U1 to BUFx4_L saves 20.95 ps on the path into G/A of 
                            (-12 ps), whose G/B input from bclk arrives 154.56 ps earlier but has -11.80 ps
                            of slack. The gain is held to 0.20 ps, below ``min_gain``, and no edit is made.
                            With G/B at -8 ps the upsize is made and FFd/D is left failing, predicted at
-                           -8.945 ps. Every edit refused in either export takes FFd/D itself below the worst
-                           slack of the mode, so FFd/D is left with ``wns_guard`` and names itself.
+                           -8.000 ps, since the 0.945 ps that the upsize costs FFa is weighed against its gain
+                           at U1/Y. The upsize of G takes FFd/D itself below the worst slack of the mode in
+                           both exports, and a refusal on slack comes before a small gain, so FFd/D is left
+                           with ``wns_guard`` and names itself.
 s9_rise_fall               An XNOR upsize on the rise/fall library makes X/Y rise 6.60 ps later, from the
                            falling input through the negative arc, and fall 11.00 ps earlier. With the
                            rising edge setting FFz/D (-10 ps rising, -2 ps falling) it is refused, where a
@@ -206,6 +218,12 @@ t3_double_credit           One judgement that speeds one branch into a join and 
                            +5.2 to +3.932 ps, so neither is made. A lift below the join makes the pair good
                            (+7.3655 ps), and where only one of the two fits in the area allowance nothing is
                            made and FFc/D is left with ``area_budget``.
+launch_records             An upsize for FFc/D (-30 ps) loads D1, whose branch enters the join G 1 ps before
+                           the other input. With a launch record naming clk at every register, FFw/D loses
+                           only the 1.268 ps by which that branch then passes the other and is predicted at
+                           +18.732 ps.
+                           With no launch records, or none at the register that launches the other input,
+                           the loss passes whole and FFw/D is predicted at +17.732 ps.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -371,7 +389,8 @@ the generator in ``tests/spec/gen``. ``mklib.py`` writes the test library from
 the cell model in ``lib.py`` and the rise/fall library from ``lib_rf.py``, and
 ``cases.py`` writes the export of every case with the timing of ``gen.py``,
 taking ``t1_opposite_edges``, ``t2_clock_sets`` and ``t3_double_credit`` from
-``review.py``.
+``review.py``. A case with more than one clock must set whether its registers
+carry ``launch`` records, or ``cases.py`` stops with an error.
 Each generated file names its script in a comment after the format line
 (inside the library group of a Liberty file, after the header of a SPEF file).
 A case is changed in the generator and the inputs are then written again, from
@@ -408,11 +427,13 @@ Timing), so a predicted slack in the report can differ from them by up to
 5% of the change. No edit or ``left`` line depends on that difference. The
 comments of ``s8_side_input_cap``, of the ``trade`` export of
 ``s7_setup_trade``, of ``s9_rise_fall``, of the ``later_chain`` export of
-``s10_below_join_limits`` and of ``t1_opposite_edges`` and
-``t3_double_credit`` carry the derate, and only those exports check predicted
-slacks. Their tolerance of 0.01 ps covers the three decimals of the
-report and is below the derate's share of every slack they check, which is
-least at FFq/D of ``later_chain`` (0.0225 ps).
+``s10_below_join_limits`` and of ``t1_opposite_edges``,
+``t3_double_credit`` and ``launch_records`` carry the derate, and only those
+exports check predicted slacks. Their tolerance of 0.01 ps covers the three
+decimals of the report and is below the derate's share of every slack they
+check, which is least at FFq/D of ``later_chain`` (0.0225 ps). The one
+exception is the -8.000 ps of the ``cap`` export of ``s8_side_input_cap``,
+which the slack of G/B sets and which carries no derate.
 
 In the setup pass a failing endpoint may lose slack to a trade, so the edits
 of ``r1_wns_worse`` and of the ``worst`` export of ``s7_setup_trade`` are
@@ -437,7 +458,8 @@ The runner does not time the design. Hold and setup after an accepted edit
 are known only from the cases' own arithmetic, the reach of a new cell is not
 measured, and placement is checked for the cells that the list touches.
 Only the setup predictions of ``s7_setup_trade``, ``s8_side_input_cap``,
-``s9_rise_fall`` and ``s10_below_join_limits`` are compared with a figure,
+``s9_rise_fall``, ``s10_below_join_limits``, ``t1_opposite_edges``,
+``t3_double_credit`` and ``launch_records`` are compared with a figure,
 at the fast corner only in the ``fall`` export of ``s9_rise_fall``. The hold
 predictions, and those of every other case that makes an edit, are parsed
 but not compared.

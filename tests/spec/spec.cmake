@@ -31,6 +31,7 @@ set(spec_cases
   t1_opposite_edges
   t2_clock_sets
   t3_double_credit
+  launch_records
   bad_digest
   bad_master
   bad_corner

@@ -102,6 +102,8 @@ for sub in ('shared', 'separate'):
 # r2_false_path_hold
 c = Case('r2_false_path_hold')
 c.clocks = {'clk': 500, 'bclk': 1000}
+# each register's launch record names its own clock, as the export writes it
+c.launch = True
 c.cell('FFbus', 'DFFHQNx1_L', 2, 20, clock='bclk')
 c.cell('FFcore', 'DFFHQNx1_L', 4, 20, clock='clk')
 c.cell('G', 'AND2x2_L', 3, 50)
@@ -403,6 +405,8 @@ for sub, critical, other, trade in (('trade', -30, -10, None), ('no_trade', -30,
 for sub, side in (('gain', -11.8), ('cap', -8)):
     c = Case('s8_side_input_cap')
     c.clocks = {'clk': 500, 'bclk': 1000}
+    # with launch records G/A (clk) and G/B (bclk) still do not compare
+    c.launch = True
     c.cell('FFa', 'DFFHQNx1_L', 4, 20)
     c.cell('U1', 'BUFx2_L', 4, 50)
     c.cell('FFx', 'DFFHQNx1_L', 6, 20, clock='bclk')
@@ -701,6 +705,46 @@ for sub in ('hard', 'halo', 'keepout', 'soft'):
     print(c.name, sub)
     c.report(label='base')
     c.report(c.inserted('d', 'HB1x1_R', 'n1', ['FFb/D']), 'HB_R@FFb/D')
+    emit(c, sub)
+
+
+# launch_records
+# FFa drives ns through D1, a dont_touch INVx1_R, and ns feeds U1 (to FFc/D over
+# a 10 fF wire) and G/B. G/A, from FFb, arrives 1 ps after G/B at the slow corner
+for sub, launch, unlaunched in (('launched', True, ()), ('unlaunched', False, ()), ('one_record', True, ('FFb',))):
+    c = Case('launch_records')
+    c.cell('FFa', 'DFFHQNx1_L', 4, 10)
+    c.cell('D1', 'INVx1_R', 4, 40)
+    c.cell('U1', 'BUFx2_L', 4, 60)
+    c.cell('FFc', 'DFFHQNx1_L', 4, 90)
+    c.cell('FFb', 'DFFHQNx1_L', 7, 10)
+    c.cell('G', 'AND2x2_L', 6, 60)
+    c.cell('FFw', 'DFFHQNx1_L', 6, 90)
+    c.inst_marked.add('D1')
+    c.net('n1', 'FFa/QN', ['D1/A'])
+    c.net('ns', 'D1/Y', ['U1/A', 'G/B'])
+    c.net('nc', 'U1/Y', ['FFc/D'], cw=10, rw=100)
+    c.net('nb', 'FFb/QN', ['G/A'])
+    c.net('nw', 'G/Y', ['FFw/D'])
+    c.target('FFc/D', slow=(-30, 80), fast=(150, 80))
+    c.target('FFw/D', slow=(20, 80), fast=(150, 80))
+    c.launch = launch
+    c.unlaunched = set(unlaunched)
+    c.anchor()
+
+    c.latency['FFb'] = {'slow': 0.0, 'fast': 0.0}
+    res = c.sta('slow')[0]
+    c.latency['FFb']['slow'] = round(res['G/B']['arrival'] + 1 - res['G/A']['arrival'], 2)
+
+    print(c.name, sub, 'FFb latency', c.latency['FFb'])
+    c.report(label='base')
+    pin_slacks(c, 'pins', ['G/A', 'G/B', 'FFw/D'])
+    res = c.sta('slow')[0]
+    print('  slow arrival G/A %.2f G/B %.2f' % (res['G/A']['arrival'], res['G/B']['arrival']))
+    print('  slow D1 %.3f ps for 0.6 fF, U1 x2_L %.3f x4_L %.3f ps' % (
+        delay('INVx1_R', 'slow', c.load('ns') + 0.6) - delay('INVx1_R', 'slow', c.load('ns')),
+        delay('BUFx2_L', 'slow', c.load('nc')), delay('BUFx4_L', 'slow', c.load('nc'))))
+    c.report(c.resized('U1', 'BUFx4_L'), 'U1 x4_L')
     emit(c, sub)
 
 

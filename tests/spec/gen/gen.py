@@ -51,6 +51,8 @@ class Case:
         self.clock_of = {}    # flop -> clock net
         self.clocks = {'clk': 500}
         self.setup_shift = {}  # clock -> ps taken off the setup required time of the paths it launches
+        self.launch = None     # a case of one clock takes launch records unless it sets False
+        self.unlaunched = set()
         self.false_hold = set()
         self.blockages = []
         self.settings = list(DEFAULT_SETTINGS)
@@ -84,6 +86,14 @@ class Case:
         self.cell('FFk2', 'DFFHQNx1_L', row, site)
         self.net('nk', 'FFk1/QN', ['FFk2/D'])
         self.target('FFk2/D', slow=(6, 30), fast=(60, 6))
+
+    def launches(self):
+        """the launch records of the timing part, one per register clock pin"""
+        if self.launch is None and len(self.clocks) > 1:
+            raise Exception('%s has several clocks and must say whether it has launch records' % self.name)
+        if self.launch is False:
+            return []
+        return ['launch %s/CLK %s' % (ff, self.clock_of[ff]) for ff in sorted(self.clock_of) if ff not in self.unlaunched]
 
     def cell_area(self):
         return sum(self.lib.area(d['master']) for d in self.insts.values())
@@ -483,6 +493,7 @@ class Case:
                 t.append('limit %s %g %.2f 46 %d inf' % (nd['driver'], self.slew_limit, self.load(n), len(nd['sinks'])))
                 for p in nd['sinks']:
                     t.append('limit %s %g inf inf inf inf' % (p, self.slew_limit))
+            t += self.launches()
             for e in sorted(eps):
                 t.append('endpoint %s both' % e)
             t.append('end')

@@ -80,6 +80,9 @@ def t2_clock_sets(emit):
     for sub, reconverge in (('joined', None), ('no_reconverge', '0')):
         c = ClockCase('t2_clock_sets')
         c.clocks = {'clk': 500, 'bclk': 1000}
+        # every register names its own clock, so the engine has to find that clk and bclk both
+        # launch each input of G2. without the records the loss would pass whole by default
+        c.launch = True
         c.cell('FFa', 'DFFHQNx1_L', 4, 10)
         c.cell('D1', 'INVx1_R', 4, 40)
         c.cell('U1', 'BUFx2_L', 4, 60)
