@@ -5,7 +5,8 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 passed=0
 failed=0
-for test in kits export_digest apply_bad apply_good apply_port replay eco_run eco_run_bad scenario_report_good scenario_report_bad; do
+for test in kits export_digest port_locations apply_bad apply_good kept_wires apply_port replay eco_run eco_run_bad \
+    noise_lines kept_round scenario_report_good scenario_report_bad; do
   if "$here/$test.sh"; then
     passed=$((passed + 1))
   else

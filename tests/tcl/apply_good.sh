@@ -2,13 +2,27 @@
 source "$(dirname "$0")/common.sh"
 require_gcd
 
+# The start is checked in a session of its own, because check_drc reads
+# the design into the router and eco_route keeps wires only when its route
+# is the first of the session.
+run_openroad start <<'TCL'
+eco_config [file join $test_cases gcd block.tcl]
+read_db [eco::config_get database]
+drt::check_drc -output_file drc_start.rpt -marker_name start
+check {[file exists drc_start.rpt]} "independent DRC check of the start writes its report"
+set channel [open start_markers.txt w]
+puts $channel [regexp -all -line {violation type} [read_text drc_start.rpt]]
+close $channel
+eco_test_finish
+TCL
+
 run_openroad <<'TCL'
 eco_config [file join $test_cases gcd block.tcl]
 read_db [eco::config_get database]
 set block [ord::get_db_block]
 set start [eco_digest]
-drt::check_drc -output_file drc_start.rpt -marker_name start
-set start_markers [regexp -all -line {violation type} [read_text drc_start.rpt]]
+set start_markers [string trim [read_text start_markers.txt]]
+check {[string is integer -strict $start_markers]} "marker count of the start read ($start_markers)"
 
 set count [eco_apply [file join $test_cases gcd good.changes]]
 check {$count == 3} "three edits applied"

@@ -2,7 +2,9 @@
 set -euo pipefail
 
 repo=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-build=$repo/build/tcl-dev
+# ECO_TEST_BUILD moves the work folders, so that two runs of the tests
+# side by side do not share them
+build=${ECO_TEST_BUILD:-$repo/build/tcl-dev}
 export ECO_GCD_DIR=${ECO_GCD_DIR:-$build/gcd}
 gcd_db=$ECO_GCD_DIR/results/asap7/gcd/base/6_final.odb
 test_name=$(basename "$0" .sh)
@@ -39,4 +41,5 @@ run_openroad() {
     fail "see $work/$name.log"
   fi
   grep -E "^(PASS|FAIL)|passed, .* failed" "$work/$name.log"
+  grep -Eq "^[1-9][0-9]* passed, 0 failed$" "$work/$name.log" || fail "$name did not finish its checks"
 }

@@ -50,7 +50,7 @@ set test_design_records {
 }
 set test_timing_records {
   design 2 digest 2 mode 2 corner 2 role 2 liberty 2 spef 2 clock 3
-  pin 10 limit 7 endpoint 3 end 1
+  pin 10 limit 7 endpoint 3 launch -3 end 1
 }
 
 # record errors of an export file

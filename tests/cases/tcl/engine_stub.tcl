@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
-# Stand-in for eco-engine. Round 1 gets the list in ECO_STUB_LIST with the
-# export's digest, every later round and decision pass gets no edit.
+# Stand-in for eco-engine. Round N gets the Nth list of ECO_STUB_LISTS, or
+# round 1 the list in ECO_STUB_LIST, with the export's digest. Other rounds
+# and every decision pass get no edit.
 
 set dir [lindex $argv 0]
 set decide_only 0
@@ -32,9 +33,17 @@ if {$design eq ""} {
   exit 2
 }
 
+set lists {}
+if {[info exists env(ECO_STUB_LISTS)]} {
+  set lists $env(ECO_STUB_LISTS)
+} elseif {[info exists env(ECO_STUB_LIST)]} {
+  set lists [list $env(ECO_STUB_LIST)]
+}
+set given [lindex $lists [expr {$round - 1}]]
+
 set edits "eco-changes 1\ndesign $design\ndigest $digest\nround $round\nend 0\n"
-if {!$decide_only && $round == 1 && [info exists env(ECO_STUB_LIST)]} {
-  set channel [open $env(ECO_STUB_LIST)]
+if {!$decide_only && $given ne ""} {
+  set channel [open $given]
   set edits [regsub -line {^digest .*$} [read $channel] "digest $digest"]
   close $channel
 }
@@ -68,6 +77,12 @@ set left ""
 if {$decide_only && [info exists env(ECO_STUB_FIXABLE)] && ![file exists $env(ECO_STUB_FIXABLE)]} {
   close [open $env(ECO_STUB_FIXABLE) w]
   set left "left hold $scenario $pin -1.000 0.000 fixable\n"
+}
+
+# A round followed by another list leaves a fixable miss, so the loop goes
+# on to that round.
+if {!$decide_only && $given ne "" && [lindex $lists $round] ne ""} {
+  set left "left setup $scenario $pin -1.000 0.000 fixable\n"
 }
 
 set channel [open $report w]
