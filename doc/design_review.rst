@@ -8,7 +8,8 @@ test or run that shows it handled. Rows R1 to R11 come from the review of
 the plan, rows S1 to S5 from a second review of the revised plan, and rows
 T1 to T11 from a review of the setup pass's arrival-order propagation
 (``reconverge``), rebuffering (``setup_rebuffer``) and near-margin pairs
-(``setup_pairs``) with the reasons that go with them. Names
+(``setup_pairs``) with the reasons that go with them, and rows U1 to U7
+from a review of the first full-size runs. Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
 
@@ -387,3 +388,84 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - the room case passes; the skipped stage, the trade total and the
        cached refusal (seen again in s8_side_input_cap, export cap) are
        open
+   * - U1
+     - The reasons were not true. An edit refused because another endpoint
+       would break, a gain under ``min_gain`` and an electrical refusal were
+       all reported as ``best_size``, which means that driver and buffering
+       are at their limits, so a block owner was told that nothing could be
+       done where an edit existed that broke another endpoint. On the frozen
+       tile's round-1 export 134 of the 139 setup misses read ``best_size``.
+     - medium
+     - New reasons ``other_endpoint`` and ``wns_guard`` with a ``blocked``
+       line that names the endpoint that refused most edits, its predicted
+       slack and the floor its rule allowed, ``electrical_limit`` and
+       ``small_gain``; ``best_size`` and ``macro_limited`` now mean that no
+       edit was found. The same export now reads 117 ``other_endpoint``, 10
+       ``wns_guard`` and one ``no_tracks``.
+     - s11_reasons, and the blocked-line rules of the spec checker
+       (selftest); r1_wns_worse, s7_setup_trade and s8_side_input_cap
+       updated
+     - passes (ctest spec.s11_reasons, spec.checker)
+   * - U2
+     - The loop kept a round with fewer violations even when its setup WNS
+       was worse than the start's, so a run could hand back a layout that
+       broke a bar the start met.
+     - medium
+     - Layouts are ranked by the bars the start met and they break, then by
+       the bars they miss, then by violations, TNS and area. WNS is the
+       worst negative slack, so a positive slack that shrinks is no worse.
+     - kept_round (a round with fewer violations and a worse WNS than the
+       start is not kept)
+     - passes (tests/tcl kept_round.sh)
+   * - U3
+     - The repair passes of ``detailed_route`` ripped up nets that no edit
+       touched, clock nets included: on gcd five untouched nets changed,
+       three of them clock nets, and sign-off counted 25 rerouted nets on
+       the frozen tile's baseline, which has no edit.
+     - high
+     - ``reroute_keep all`` marks every untouched wire FIXED path by path
+       and restores it after the route; each round routes in a session of
+       its own, since the router reads the wires once a session.
+     - kept_wires (clock wires byte for byte after a reroute; fails with the
+       marking removed)
+     - passes (tests/tcl kept_wires.sh); measured on the full tile in
+       ``runs/tile-full.md``
+   * - U4
+     - The per-edge late change of 6065d6b had no case, since the test
+       library gives rise and fall equal delays.
+     - low
+     - A Liberty with unequal rise and fall delays and an XNOR in two sizes
+       (``tests/cases/engine/liberty_rf``).
+     - s9_rise_fall (fails on c9ddfc0, passes after)
+     - passes (ctest spec.s9_rise_fall)
+   * - U5
+     - The slew and capacitance margins were a fixed 5% of the limit, while
+       setup and hold margins follow the measured reroute noise.
+     - low
+     - The round record measures slew and capacitance noise over untouched
+       nets, and the next round raises ``margin_slew`` and ``margin_cap`` to
+       it. On the full tile it was 0.0006 and 0.0002 of the limit, below
+       the 5%.
+     - noise_lines
+     - passes (tests/tcl noise_lines.sh)
+   * - U6
+     - Output ports had no location in the export, so a wire to a port was
+       estimated; a hold fix before an output port was predicted 26 ps too
+       well on the reduced tile.
+     - medium
+     - ``port_at`` records give each placed port's pin centre, and the
+       engine estimates wires to it. On the reduced tile the hold
+       prediction at those ports moved by about 2 ps only, so the error lies
+       in the delay chain's own delay into the port, which stays open.
+     - port_locations
+     - passes (tests/tcl port_locations.sh); the 26 ps error is open
+   * - U7
+     - The fix below a join was untested at its limits, in its area check and
+       for a fix whose later chains fail after the first went in. The 17th
+       chain of a 17-branch miss was placed, because the count was checked
+       before the last pin only.
+     - medium
+     - The pin and chain limits are checked after the search too.
+     - s10_below_join_limits (48 and 50 pins, 16 and 17 chains, block and
+       region area, a later chain refused)
+     - passes (ctest spec.s10_below_join_limits)

@@ -239,8 +239,8 @@ Margins marginsFrom(const Settings& settings) {
   margins.minGain = settings.number("min_gain", 0.5);
   margins.setupTrade = settings.number("setup_trade", 1) != 0;
   margins.setupRebuffer = settings.number("setup_rebuffer", 1) != 0;
-  margins.setupPairs = settings.number("setup_pairs", 1) != 0;
-  margins.setupJoint = settings.number("setup_joint", 1) != 0;
+  margins.setupPairs = settings.number("setup_pairs", 0) != 0;
+  margins.setupJoint = settings.number("setup_joint", 0) != 0;
   margins.reconverge = settings.number("reconverge", 1) != 0;
   margins.wireRes = settings.number("wire_res", 32.3151);
   margins.wireCap = settings.number("wire_cap", 0.173323);

@@ -108,8 +108,8 @@ struct Margins {
   double minGain = 0.5;     // also each endpoint's allowance for losses
   bool setupTrade = true;
   bool setupRebuffer = true;   // buffer groups of a stage's sinks by slack and by distance
-  bool setupPairs = true;      // judge a refused edit with a lift of the endpoint that refused it
-  bool setupJoint = true;      // judge a refused upsize with an upsize of its driver
+  bool setupPairs = false;     // judge a refused edit with a lift of the endpoint that refused it
+  bool setupJoint = false;     // judge a refused upsize with an upsize of its driver
   double wireRes = 32.3151;    // ohm per um
   double wireCap = 0.173323;   // fF per um
   double derateLate = 1.05, derateEarly = 0.95;

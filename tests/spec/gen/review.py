@@ -190,6 +190,9 @@ def t3_double_credit(emit):
             else:
                 high = middle
         c.latency[launch] = {'slow': round(high, 2), 'fast': 0.0}
+        if sub != 'upsize':
+            # the kits leave pairs off
+            c.setting('setup_pairs', '1')
         if sub == 'pair_room':
             # room for one upsize of two sites, over the 0.5% held back in round 1
             c.setting('area_allowance', '%.6f' % ((0.04 + 0.005 * c.cell_area()) / c.cell_area()))
