@@ -400,8 +400,9 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        line that names the endpoint that refused most edits, its predicted
        slack and the floor its rule allowed, ``electrical_limit`` and
        ``small_gain``; ``best_size`` and ``macro_limited`` now mean that no
-       edit was found. The same export now reads 117 ``other_endpoint``, 10
-       ``wns_guard`` and one ``no_tracks``.
+       edit was found. The first round of the frozen tile's run with the
+       engine of c2c0cff left 124 ``other_endpoint``, 7 ``wns_guard`` and one
+       ``no_tracks`` (``runs/tile-full.md``).
      - s11_reasons, and the blocked-line rules of the spec checker
        (selftest); r1_wns_worse, s7_setup_trade and s8_side_input_cap
        updated
