@@ -200,3 +200,60 @@ met on this run. The per-edge rule has no specification case, because the
 specification tests' library gives every cell equal rise and fall delays.
 
 ![full tile at 875 ps after two rounds with the per-edge change, new and resized cells in green](pictures/tile-full-rf-eco.png)
+
+## Third ECO run, with the first arrival-order propagation
+
+The engine of a0804fd added three setup changes for the causes that
+`runs/setup-cause.md` records: setup changes carried through the fan-out
+cone in arrival order (`reconverge`), rebuffering by slack and by distance
+(`setup_rebuffer`) and pairs with a lift of a refusing endpoint
+(`setup_pairs`), with the Tcl layer of that commit. It ran from the same
+start on three threads beside the period search and a CI run
+(`scripts/eco_tile.sh build/tile/full build/eco/full-a3 2 3`) and was
+judged in the same way.
+
+| Step | Round 1 | Round 2 |
+|---|---|---|
+| export, engine, apply | 87.0, 235.2, 7.2 s | 162.8, 181.0, 7.7 s |
+| detailed route, DRC left | 3,859 s, 0 | 3,710 s, 0 |
+| delay cells, resized, pin swaps, buffers, neighbours moved | 323, 213, 67, 12, 42 | 0, 55, 12, 8, 21 |
+| setup TNS, func slow, predicted and measured (tool's extraction) | -3816.7, -3449.3 ps | -3260.9, -3147.1 ps |
+| setup WNS, func slow, predicted and measured | -69.7, -64.7 ps | -64.7, -73.0 ps |
+| worst optimistic prediction, setup / hold | 12.2 / 12.6 ps | 16.8 / 4.2 ps |
+| reroute noise on untouched endpoints, setup / hold | 2.06 / 1.17 ps | 0.50 / 0.38 ps |
+
+Round 1 took the worst endpoint from -74.9 to -64.7 ps, the first edits on
+the worst path since the tile was frozen. Round 2 was predicted to keep it
+there and measured -73.0 ps: its worst optimistic prediction, 16.8 ps on
+`core.product[1][218]` (-9.9 predicted, -26.6 ps measured), is well over
+the 5 ps margin. A review of this engine then found that a gain and a loss
+of one edit meeting at a join were credited apart, that clock launch sets
+were unions, and that a per-edge change reached pins set by the other edge
+(doc/design_review.rst, rows T1 to T5). The loop, which then ranked
+layouts by violations and TNS, kept round 2.
+
+| Bar | Start | After | Met |
+|---|---|---|---|
+| slew, capacitance, fanout violations | 0 | 0 | yes |
+| hold misses, fast and slow corner, both modes | 56 low-speed | 0 | yes |
+| setup TNS, slow corner, func | -5672.8 ps | -3147.1 ps (-44.5%) | no, half is -2836.4 ps |
+| setup WNS, slow corner, func | -74.9 ps | -73.0 ps | yes |
+| standard-cell area | 4,430.25 um2 | 4,466.64 um2 (+0.82%) | yes |
+| DRC after routing, nets rerouted (sign-off) | 0 | 0, 1,308 | yes |
+| clock pins over the slew limit (sign-off `clocks`) | 1 (154.4 ps) | 1 (154.7 ps) | no worse in count |
+| decision pass (export and engine) | | about 3.5 min | yes |
+
+```
+check equiv pass
+check frozen pass
+check placement pass
+check routing pass
+check electrical pass
+check sdc pass
+item slack/setup/func/SS fail: -0.072987 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[1][223]$_DFF_P_/D; 122 of 2940 endpoints miss, by 3.147 ns in all
+```
+
+The decision pass on round 2 left the 122 misses as `fixable` 70,
+`other_endpoint` 46 and `wns_guard` 6, so more rounds had edits to offer.
+
+![full tile at 875 ps after two rounds of a0804fd, new and resized cells in green](pictures/tile-full-a3-eco.png)
