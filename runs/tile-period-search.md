@@ -211,3 +211,32 @@ fail setup/func/SS: -0.074903 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to
 -96.3 ps, once 880 ps had been timed, to give the others its cores, and
 877 ps in the same repair at -67.8 ps once 875 ps had been timed. Neither
 was routed.
+
+## At the specified utilization: 870 to 885 ps
+
+The tile was first frozen at CORE_UTILIZATION 55, which sign-off read as
+59.8%. With 60 (6aebd53) the floorplan gives a 13,442 um2 core around the
+same 8,090 um2 of instances (0.602), against 14,657 um2 before. The rule for
+the pick was written into `doc/tile.rst` (section Full-size flow) before the
+candidates started: the shortest candidate whose routed slow-corner WNS in
+the main mode is 5 to 10% of its period on sign-off's extraction.
+870, 875, 880 and 885 ps started side by side at 06:12 on 3 cores each
+(`scripts/period_search.sh build/tile/periods-u60 "870 875 880 885" 12`),
+beside the ECO runs on the 875 ps tile, a CI run and the Tcl tests.
+
+| Period (ps) | Tree step (s) | WNS after the tree's repair (ps) | WNS after the global-route repair (ps) | State |
+|---|---|---|---|---|
+| 870 | 4,935 | -63.9 | -69.8 (301 endpoints) | detailed routing |
+| 875 | 7,097 | -49.0 | -66.8 (259 endpoints) | stopped in detailed routing |
+| 880 | 6,395 | -65.0 | -68.6 while repairing | stopped in the global-route repair |
+| 885 | 4,789 | -88.7 | -103.1 while repairing | stopped in the global-route repair |
+
+The repair at global route took over an hour on every candidate. 885 ps,
+the longest period and the furthest from the window, was stopped at 09:03
+to give the others its cores. At 09:20 the free memory of the machine fell
+to 3 GB with two full-size ECO runs routing, so 880 ps was stopped, then
+875 ps (its global route finished, so it resumes at detailed routing) and,
+at 09:25, 870 ps in detailed routing; 870 ps was resumed from its global
+route on 5 cores at 09:28, once one ECO run had ended. On the earlier
+floorplan the routed WNS came out 5 to 16 ps better than the global-route
+repair's estimate, which puts 870 ps near 7 to 8% of its period.
