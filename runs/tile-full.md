@@ -257,3 +257,33 @@ The decision pass on round 2 left the 122 misses as `fixable` 70,
 `other_endpoint` 46 and `wns_guard` 6, so more rounds had edits to offer.
 
 ![full tile at 875 ps after two rounds of a0804fd, new and resized cells in green](pictures/tile-full-a3-eco.png)
+
+## Fourth ECO run, with the repaired engine and the untouched wires kept
+
+The engine of c2c0cff (one pass through the cone for all changes of an
+edit, arrivals compared within one launch clock, rebuffering on, pairs and
+joint edits off) and the Tcl layer of that commit, which keeps the wires of
+every untouched net FIXED (`reroute_keep all`), ran from the same start on
+three threads (`scripts/eco_tile.sh build/tile/full build/eco/full-a4 2 3`).
+Round 1's engine predicted func.slow TNS -3817.8 ps and WNS -71.0 ps, with
+323 delay cells, 211 resizes, 72 pin swaps, 7 buffers and 46 neighbours
+moved, and left the 132 misses as `other_endpoint` 124, `wns_guard` 7 and
+`no_tracks` 1.
+
+Its detailed route did not finish. With 36,928 nets kept FIXED, the router
+brought its violations from 1,043 to 36, 11, 4 and then 2 by the fifth
+iteration, and held two shorts on M2 and M3 through the fifteenth
+iteration, about 75 minutes in, with no progress:
+
+```
+[INFO DRT-0199]   Number of violations = 2.
+Viol/Layer          M2     M3
+Short                1      1
+```
+
+The run was stopped there. Keeping every untouched wire routes clean on
+gcd and on the reduced tile, but not on the full tile. The nets of the two
+shorts were not read; a short against a kept wire would stay, since the
+router does not rip a FIXED wire up. The run was
+repeated with `reroute_keep dont_touch`, which keeps the clock and other
+dont-touch nets only (fifth run, `build/eco/full-a4b`, one round).
