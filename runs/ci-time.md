@@ -149,3 +149,28 @@ earlier runs (30 of 53 low-speed misses left per scenario, hold TNS
 4 passed, 0 failed
 ci: 1942 s
 ```
+
+## Eighth run, after the kept wires, the bars ranking and the side-by-side end
+
+A clean clone of commit a3d903a passed `.ci/run` in 2206 s under
+`taskset -c 10-14` (five cores), beside the 870 ps candidate's detailed
+routing (five cores), a full-size ECO run (five threads) and its sign-off
+judgement, with a load average near 17 on 15 cores. Flow 1086 s (synth 54,
+floorplan 107, place 169, cts 41, route 624, finish 79), round route 337 s
+with the wires of 2,877 untouched nets kept and DRC 0. The engine's 42
+tests, the 14 Tcl test scripts, the reduced bench (pass), the judgement and
+the four planted faults all passed; the judgement and the faults ran side
+by side. The round kept layout 1 under the new ranking, with the same 30
+low-speed misses per scenario as before. The run was not timed on a quiet
+machine.
+
+```
+100% tests passed, 0 tests failed out of 42
+14 passed, 0 failed
+reduced bench: pass
+check equiv pass
+check frozen pass
+check sdc pass
+4 passed, 0 failed
+ci: 2206 s
+```
