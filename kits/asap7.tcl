@@ -74,7 +74,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set detailed_route_args {-verbose 1}
-set reroute_keep all
+# with every untouched wire kept, the full tile's reroute held two shorts
+set reroute_keep dont_touch
 set rc_corners [list typ $platform_dir/rcx_patterns.rules]
 
 # run

@@ -48,7 +48,8 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustment 0.05
 set detailed_route_args {-verbose 1}
-set reroute_keep all
+# with every untouched wire kept, the full tile's reroute held two shorts
+set reroute_keep dont_touch
 
 # The platform ships one rule deck, so the minimum and maximum RC corners
 # are extracted with the same rules until sign-off supplies separate ones.

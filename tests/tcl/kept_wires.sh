@@ -82,12 +82,12 @@ proc clock_names {block} {
 }
 TCL
 
-# With the default reroute_keep all, every untouched net keeps its wire byte
+# With reroute_keep all, every untouched net keeps its wire byte
 # for byte and its wire type, clock nets among them.
 run_openroad all <<'TCL'
 source wires.tcl
 eco_config block_all.tcl
-check {[eco::setting reroute_keep] eq "all"} "block configuration keeps the kit's reroute_keep all"
+check {[eco::setting reroute_keep] eq "all"} "block configuration sets reroute_keep all"
 read_db [eco::config_get database]
 set block [ord::get_db_block]
 set before [wire_state $block]
