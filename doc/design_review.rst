@@ -424,12 +424,15 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        three of them clock nets, and sign-off counted 25 rerouted nets on
        the frozen tile's baseline, which has no edit.
      - high
-     - ``reroute_keep all`` marks every untouched wire FIXED path by path
-       and restores it after the route; each round routes in a session of
-       its own, since the router reads the wires once a session.
+     - ``reroute_keep`` marks untouched wires FIXED path by path and
+       restores them after the route; each round routes in a session of its
+       own, since the router reads the wires once a session. With every
+       untouched wire kept the full tile's reroute held two shorts through
+       ten iterations, so the kits keep the clock and dont-touch wires only
+       (``dont_touch``), and untouched signal nets may still be rerouted.
      - kept_wires (clock wires byte for byte after a reroute; fails with the
        marking removed)
-     - passes (tests/tcl kept_wires.sh); measured on the full tile in
+     - passes (tests/tcl kept_wires.sh); the full-tile runs are in
        ``runs/tile-full.md``
    * - U4
      - The per-edge late change of 6065d6b had no case, since the test

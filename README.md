@@ -118,13 +118,17 @@ been judged on it.
    the margin, which is what refuses most setup edits on the tile.
 7. Every round's `detailed_route` costs about as much as the flow's own:
    it visits every tile and runs pin access on the whole block even with
-   the untouched wires kept. Keeping and releasing the wires of the full
-   tile's 36,928 nets takes 42 s and 52 s. Each round now runs in an
-   OpenROAD session of its own, because the router reads the wires once a
-   session. If the kept wires block a route, or DRT-1231 names a kept net,
-   the round fails with a message and is not retried with
-   `reroute_keep none`. A wire with data that the re-encoder does not know
-   (colours, for example) fails the round; IHP SG13G2 was not tried.
+   wires kept. With every untouched wire kept (`reroute_keep all`) the full
+   tile's reroute held two M2/M3 shorts through ten iterations and was
+   stopped (`runs/tile-full.md`, fourth run), so the kits keep only the
+   clock and dont-touch wires; untouched signal nets may then be rerouted.
+   Keeping and releasing all 36,928 wires of the full tile takes 42 s and
+   52 s. Each round runs in an OpenROAD session of its own, because the
+   router reads the wires once a session. If the kept wires block a route,
+   or DRT-1231 names a kept net, the round fails with a message and is not
+   retried with `reroute_keep none`. A wire with data that the re-encoder
+   does not know (colours, for example) fails the round; IHP SG13G2 was
+   not tried.
 8. The DRT-1231 recovery is tested only as a replay step; the stop itself
    was never provoked.
 9. CI ran 1211 s on a quiet machine at the last landing, over its aim of
