@@ -5,7 +5,7 @@ cells = 45000
 [vars]
 flow = "build/tile/full"
 eco = "build/eco/full"
-period = "875"
+period = "870"
 layout = "build/eco/full/final.odb"
 
 [files]

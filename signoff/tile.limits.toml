@@ -2,11 +2,11 @@ kind = "block"
 kit = "asap7"
 
 [timing]
-max_delay_ns = 0.875
+max_delay_ns = 0.87
 
 [[timing.clock]]
 name = "cclk"
-period_ns = 0.875
+period_ns = 0.87
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]

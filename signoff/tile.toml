@@ -4,7 +4,7 @@ cells = 45000
 
 [vars]
 run = "build/tile/full"
-period = "875"
+period = "870"
 
 [files]
 synth = "$run/results/asap7/tile/base/1_2_yosys.v"
