@@ -226,7 +226,7 @@ beside the ECO runs on the 875 ps tile, a CI run and the Tcl tests.
 
 | Period (ps) | Tree step (s) | WNS after the tree's repair (ps) | WNS after the global-route repair (ps) | State |
 |---|---|---|---|---|
-| 870 | 4,935 | -63.9 | -69.8 (301 endpoints) | detailed routing |
+| 870 | 4,935 | -63.9 | -69.8 (301 endpoints) | routed, DRC 0 |
 | 875 | 7,097 | -49.0 | -66.8 (259 endpoints) | stopped in detailed routing |
 | 880 | 6,395 | -65.0 | -68.6 while repairing | stopped in the global-route repair |
 | 885 | 4,789 | -88.7 | -103.1 while repairing | stopped in the global-route repair |
@@ -240,3 +240,21 @@ at 09:25, 870 ps in detailed routing; 870 ps was resumed from its global
 route on 5 cores at 09:28, once one ECO run had ended. On the earlier
 floorplan the routed WNS came out 5 to 16 ps better than the global-route
 repair's estimate, which puts 870 ps near 7 to 8% of its period.
+
+870 ps finished its detailed route (3,540 s on 5 cores after the resume,
+DRC 0) and the finish stage (194 s), and sign-off timed it on its own
+extraction:
+
+| Period (ps) | Setup WNS func, SS (ps) | WNS / period | Setup TNS func, SS (ps) | Endpoints | Hold WNS (ps) |
+|---|---|---|---|---|---|
+| 870 | -68.8 | 7.9% | -4503 | 200 of 2,940 | -244.1 |
+
+```
+fail setup/func/SS: -0.068794 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[0][31]$_DFF_P_/D; 200 of 2940 endpoints miss, by 4.503 ns in all
+```
+
+870 ps is the shortest candidate and lands inside the window, so it is the
+pick (89091da): `tests/cases/tile/period.txt`, the sign-off limits and
+configurations and `design.json` carry it, and
+`tests/cases/tile/manifest.txt` was written from its folder. The other
+candidates were not routed, and the pick does not depend on them.
