@@ -51,12 +51,11 @@ the content of the files they name change (`scripts/flow.sh`).
 
 ## Status
 
-What is met, with the run and commit each figure comes from. The ECO
-figures of the full tile all come from the tile frozen at 875 ps and a core
-utilization of 59.8%, on which the engine was developed. The tile at the
-specified utilization (CORE_UTILIZATION 60) is being taken through the
-period search again and is not frozen yet, so the release bars have not
-been judged on it.
+What is met, with the run and commit each figure comes from. The tile at
+the specified utilization is frozen at 870 ps (65.0%, 89091da), but no ECO
+run has been made on it yet, so the release bars are not judged. The ECO
+figures of the full tile all come from the tile frozen at 875 ps and 59.8%,
+on which the engine was developed.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
@@ -73,7 +72,8 @@ been judged on it.
 | Full-size ECO run, 875 ps, engine 6065d6b | one bar missed | every bar met but setup TNS: -5673 to -3500 ps (-38.3%), WNS -74.2 ps, hold cleared, area +0.78% | `runs/tile-full.md` (second run) |
 | Full-size ECO run, 875 ps, engine a0804fd | one bar missed | setup TNS -5673 to -3147 ps (-44.5%), WNS -73.0 ps (-64.7 ps after round 1), hold cleared, area +0.82%; worst optimistic setup prediction 16.8 ps in round 2, from the faults that the review found in this engine | `runs/tile-full.md` (third run) |
 | Full-size ECO run, 875 ps, engine c2c0cff, kept wires | running | | `build/eco/full-a4` |
-| Tile at CORE_UTILIZATION 60 | period search | 870 ps ended its global-route repair at -69.8 ps and is in detailed routing; 875 and 880 ps (-66.8 and -68.6 ps at global route) and 885 ps (-103.1 ps) were stopped | `runs/tile-period-search.md` |
+| Full-size tile period at CORE_UTILIZATION 60 | settled | 870 ps, routed slow-corner WNS -68.8 ps (7.9%) on sign-off's extraction, the shortest candidate in the window; 875, 880 and 885 ps were stopped unrouted | `runs/tile-period-search.md`, 89091da |
+| Full-size start at 870 ps | frozen | setup WNS -68.8 ps, TNS -4503 ps (200 endpoints); 56 low-speed hold misses (-244.1 ps slow, -130.9 ps fast); slew, capacitance and fanout 0; 36,476 cells, 4,402.88 um2, Vt area 33.2/35.4/31.4% (L/R/SL), utilization 65.0%; `clocks`, `electrical`, `placement` and `sdc` pass | `runs/tile-870.md`, `tests/cases/tile/manifest.txt`, f6eeba3 |
 | Release target | written, not run | `make release`; the release run from a clean checkout has not been made | 709e8d7 |
 
 ## Known issues
@@ -95,12 +95,11 @@ been judged on it.
    still better than the start. The run with the repaired engine is not
    finished. Register duplication or logic restructuring, which the tool
    does not make, would reach further.
-2. The tile at the specified utilization is not frozen: the candidates'
-   repair at global route took over an hour each on three cores, and the
-   period search was stopped in detailed routing (`runs/tile-period-search.md`).
-   The 875 ps tile's 36,628 placed cells against about 45,000 and 59.8%
-   against 65% therefore stand for every ECO figure above. The release
-   run from a clean checkout has not been made and v1.0 is not tagged.
+2. The tile at the specified utilization is frozen at 870 ps and 65.0%,
+   with 36,476 placed cells as the RTL gives them against the planned
+   45,000. No baseline or ECO run has been made on it, so every ECO figure
+   above comes from the 875 ps tile at 59.8%. The release run from a clean
+   checkout has not been made and v1.0 is not tagged.
 3. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
    against its 12.2 um2 allowance, so one round clears 23 of the 53
    endpoints below the join of the FIFO read pointer and leaves 30 with
