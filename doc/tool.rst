@@ -79,10 +79,8 @@ Value           Nets marked
 ==============  ===============================================================
 ``all``         Every net that has a wire and is not in the reroute set.
 ``dont_touch``  The clock and dont-touch nets among them, which are the nets
-                that the design part flags ``clock`` or ``dont_touch``. This
-                is the kits' setting.
-``none``        None. This serves to measure the reroute with and without the
-                marking.
+                that the design part flags ``clock`` or ``dont_touch``.
+``none``        None. This is the kits' setting.
 ==============  ===============================================================
 
 After detailed route, and also after a failed one, every marked net gets its
@@ -260,8 +258,8 @@ Key                   Value
                       on ASAP7, minimum and maximum on IHP SG13G2).
 ``reroute_keep``      The wires that detailed route must keep, ``all``,
                       ``dont_touch`` or ``none`` (section Kept wires). Both
-                      kits set ``dont_touch``: with ``all`` the full tile's
-                      reroute held two shorts it could not mend.
+                      kits set ``none``: on the full tile the router left
+                      shorts against kept wires with both other values.
                       ``eco_config`` refuses any other value.
 ====================  ==========================================================
 

@@ -74,8 +74,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set detailed_route_args {-verbose 1}
-# with every untouched wire kept, the full tile's reroute held two shorts
-set reroute_keep dont_touch
+# With kept wires the full tile's reroute left shorts against them: two
+# that the router held with every wire kept, and one against a kept clock
+# wire that the router did not count.
+set reroute_keep none
 set rc_corners [list typ $platform_dir/rcx_patterns.rules]
 
 # run

@@ -48,8 +48,10 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustment 0.05
 set detailed_route_args {-verbose 1}
-# with every untouched wire kept, the full tile's reroute held two shorts
-set reroute_keep dont_touch
+# With kept wires the full tile's reroute left shorts against them: two
+# that the router held with every wire kept, and one against a kept clock
+# wire that the router did not count.
+set reroute_keep none
 
 # The platform ships one rule deck, so the minimum and maximum RC corners
 # are extracted with the same rules until sign-off supplies separate ones.
