@@ -287,3 +287,55 @@ shorts were not read; a short against a kept wire would stay, since the
 router does not rip a FIXED wire up. The run was
 repeated with `reroute_keep dont_touch`, which keeps the clock and other
 dont-touch nets only (fifth run, `build/eco/full-a4b`, one round).
+
+## Fifth ECO run, with the repaired engine and the clock wires kept
+
+The fourth run was repeated with `reroute_keep dont_touch`, which keeps the
+wires of the clock and other dont-touch nets only (849 nets), for one round
+on five threads (`ECO_TILE_SETTINGS='reroute_keep dont_touch'
+scripts/eco_tile.sh build/tile/full build/eco/full-a4b 1 5`, engine and Tcl
+layer of c2c0cff), and judged in the same way.
+
+| Step | Round 1 |
+|---|---|
+| export, engine, apply | 89.1, 73.1, 8.0 s |
+| detailed route, violations counted by the router | 2,101 s, 0 |
+| delay cells, resized, pin swaps, buffers, neighbours moved | 323, 211, 72, 7, 46 |
+| setup TNS, func slow, predicted and measured (tool's extraction) | -3817.8, -3375.2 ps |
+| setup WNS, func slow, predicted and measured | -71.0, -63.8 ps |
+| worst optimistic prediction, setup / hold | 33.0 / 8.5 ps, both on endpoints with over 280 ps of slack |
+| reroute noise on untouched endpoints, setup / hold / slew / capacitance | 2.10 / 0.25 ps / 0.0006 / 0.0002 |
+
+| Bar | Start | After one round | Met |
+|---|---|---|---|
+| slew, capacitance, fanout violations | 0 | 0 | yes |
+| hold misses, fast and slow corner, both modes | 56 low-speed | 0 | yes |
+| setup TNS, slow corner, func | -5672.8 ps | -3375.2 ps (-40.5%) | no, half is -2836.4 ps |
+| setup WNS, slow corner, func | -74.9 ps | -63.8 ps | yes |
+| standard-cell area | 4,430.25 um2 | 4,464.95 um2 (+0.78%) | yes |
+| routing (sign-off) | 0 | 2 violations, 1,090 nets rerouted | no |
+| decision pass (export and engine) | | about 2 min | yes |
+
+```
+check equiv pass
+check frozen pass
+check placement pass
+check electrical pass
+check sdc pass
+item routing/rules/Short/M2 fail: 1 in .../signoff/routing/violations.txt: _07981_ and clknet_leaf_105_clock_mux.core_clk_regs at 88.317 36.099 um
+item routing/rules/Corner_Spacing/M2 fail: 1 in .../signoff/routing/violations.txt: _06777_ and net14135 at 49.563 84.339 um
+item slack/setup/func/SS fail: -0.063782 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[1][47]$_DFF_P_/D; 142 of 2940 endpoints miss, by 3.375 ns in all
+```
+
+One round of the repaired engine took setup TNS further than two rounds of
+6065d6b and WNS 11.1 ps better than the start, with every prediction on a
+failing endpoint within the margin. The router counted no violation, but
+sign-off found a short between the touched net `_07981_` and the kept
+clock net `clknet_leaf_105_clock_mux.core_clk_regs`, and one M2 corner
+spacing. So the kits went back to `reroute_keep none` (ee803c8), with which
+every earlier full-tile run passed sign-off's routing check; keeping the
+clock wires through the reroute is open. The decision pass left the 142
+misses as `fixable` 99, `other_endpoint` 29, `wns_guard` 13 and
+`no_tracks` 1, so further rounds had edits to make.
+
+![full tile at 875 ps after one round of c2c0cff, new and resized cells in green](pictures/tile-full-a4b-eco.png)
