@@ -286,8 +286,12 @@ The passes run in this order, and each takes the worst violation first.
    sinks are all critical can still lose its far end. Each group is tried
    with four buffers of the fastest Vt, spread from the smallest to the
    largest. The output net of the launching register is offered like any
-   other stage's. ``setup_rebuffer 0`` keeps only the first group and the
-   first three buffers of the ``buffers`` setting.
+   other stage's. With ``setup_rebuffer 0``, the kits' setting, only the
+   first group is offered, with the first three buffers of the ``buffers``
+   setting: on the full tile a BUFx8 for a far group of 11 sinks was
+   predicted to gain 17 ps at an accumulator input that then measured
+   14.7 ps worse, since the new wires are estimated from a straight line
+   and not from their route.
 
    Where no edit on the path meets the rules because a passing endpoint
    would fall below the margin (rule 2) by no more than three setup

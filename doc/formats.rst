@@ -112,7 +112,7 @@ Key                    Value                                                ASAP
 ``max_moves``          neighbours that one edit may move                    4
 ``min_gain``           least improvement that an edit must bring, ps        0.5
 ``setup_trade``        1 lets the setup pass trade failing setup slacks     1
-``setup_rebuffer``     1 offers sink groups by distance and sized buffers   1
+``setup_rebuffer``     1 offers sink groups by distance and sized buffers   0
 ``setup_pairs``        1 judges a refused edit with a lift of the endpoint  0
                        that refused it
 ``setup_joint``        1 judges a refused upsize with a faster driver       0

@@ -27,7 +27,9 @@ set area_reserve 0.005
 set max_moves 4
 set min_gain 0.5
 set setup_trade 1
-set setup_rebuffer 1
+# a far group's buffer was predicted 17 ps faster and measured 14.7 ps
+# slower on the full tile
+set setup_rebuffer 0
 set setup_pairs 0
 set setup_joint 0
 set reconverge 1

@@ -961,6 +961,15 @@ bool Timer::forwardChange(int scenario, const std::vector<LateStart>& starts, st
     coneLoss_[size_t(pin)] = 0;
     queue.push({arrival(pin), pin});
   };
+  auto touch = [&](int pin) {
+    if (state.stamp[size_t(pin)] == editEpoch_)
+      return;
+    state.stamp[size_t(pin)] = editEpoch_;
+    state.before[size_t(pin)] = values[size_t(pin)];
+    state.bound[size_t(pin)] = 1e30f;
+    state.gain[size_t(pin)] = 0;
+    journal.push_back({scenario, pin, false, values[size_t(pin)]});
+  };
 
   // own change of each start; per edge at the pins that have both edges
   std::map<int, const LateStart*> own;
@@ -1047,57 +1056,57 @@ bool Timer::forwardChange(int scenario, const std::vector<LateStart>& starts, st
     if (std::fabs(change) <= 1e-4)
       continue;
 
+    // A loss goes on through the cone even where this pin's slack keeps its
+    // bound, since a pin further on may have had more slack than this one.
+    // A gain goes on only as far as it is credited.
     float before = state.stamp[size_t(pin)] == editEpoch_ ? state.before[size_t(pin)] : values[size_t(pin)];
-    if (!finite(before))
+    bool goesOn = change > 0;
+    if (finite(before)) {
+      double slackChange = -change;
+      // At a sink of a net whose driver the edit changes by edge, each edge
+      // of the sink's exported slacks moves by its own change. Further on
+      // the edges are not followed, and the later of the two counts.
+      int driver = !entry.drives && entry.net >= 0 ? design_.nets[size_t(entry.net)].driver : -1;
+      auto edged = driver >= 0 ? own.find(driver) : own.end();
+      if (edged != own.end() && edged->second->edges) {
+        const PinData& at = data.exported[size_t(pin)];
+        double rest = change - std::max(edged->second->rise, edged->second->fall);
+        if (finite(at.setupRise) && finite(at.setupFall)) {
+          double worst = std::min<double>(at.setupRise, at.setupFall);
+          slackChange = std::min(at.setupRise - edged->second->rise, at.setupFall - edged->second->fall) - worst - rest;
+        }
+      }
+      bool touched = false;
+      if (slackChange > 0) {
+        double credit = std::min<double>(slackChange, double(floor) - before);
+        if (credit > 0) {
+          touch(pin);
+          state.gain[size_t(pin)] += float(credit);
+          touched = true;
+          goesOn = true;
+        }
+      } else {
+        float bound = float(before + slackChange);
+        if (total > 0 && reference < 1e29f)
+          bound = std::max(bound, float(std::max(reference, before) - total));
+        if (bound < before && !(state.stamp[size_t(pin)] == editEpoch_ && bound >= state.bound[size_t(pin)])) {
+          touch(pin);
+          state.bound[size_t(pin)] = bound;
+          touched = true;
+        }
+      }
+      if (touched) {
+        float now = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
+        values[size_t(pin)] = now;
+        if (trial && !collect_ && isEndpoint(scenario, pin, false) && breaks(scenario, pin, false, before, now)) {
+          stoppedBy_ = "setup";
+          return false;
+        }
+      }
+    }
+    if (!goesOn) {
+      coneGain_[size_t(pin)] = 0;
       continue;
-    double slackChange = -change;
-    // At a sink of a net whose driver the edit changes by edge, each edge of
-    // the sink's exported slacks moves by its own change. Further on the
-    // edges are not followed, and the later of the two counts.
-    int driver = !entry.drives && entry.net >= 0 ? design_.nets[size_t(entry.net)].driver : -1;
-    auto edged = driver >= 0 ? own.find(driver) : own.end();
-    if (edged != own.end() && edged->second->edges) {
-      const PinData& at = data.exported[size_t(pin)];
-      double rest = change - std::max(edged->second->rise, edged->second->fall);
-      if (finite(at.setupRise) && finite(at.setupFall)) {
-        double worst = std::min<double>(at.setupRise, at.setupFall);
-        slackChange = std::min(at.setupRise - edged->second->rise, at.setupFall - edged->second->fall) - worst - rest;
-      }
-    }
-    if (slackChange > 0) {
-      double credit = std::min<double>(slackChange, double(floor) - before);
-      if (credit <= 0)
-        continue;
-      if (state.stamp[size_t(pin)] != editEpoch_) {
-        state.stamp[size_t(pin)] = editEpoch_;
-        state.before[size_t(pin)] = values[size_t(pin)];
-        state.bound[size_t(pin)] = 1e30f;
-        state.gain[size_t(pin)] = 0;
-        journal.push_back({scenario, pin, false, values[size_t(pin)]});
-      }
-      state.gain[size_t(pin)] += float(credit);
-    } else {
-      float bound = float(before + slackChange);
-      if (total > 0 && reference < 1e29f)
-        bound = std::max(bound, float(std::max(reference, before) - total));
-      if (bound >= before)
-        continue;
-      if (state.stamp[size_t(pin)] == editEpoch_ && bound >= state.bound[size_t(pin)])
-        bound = state.bound[size_t(pin)];
-      if (state.stamp[size_t(pin)] != editEpoch_) {
-        state.stamp[size_t(pin)] = editEpoch_;
-        state.before[size_t(pin)] = values[size_t(pin)];
-        state.bound[size_t(pin)] = 1e30f;
-        state.gain[size_t(pin)] = 0;
-        journal.push_back({scenario, pin, false, values[size_t(pin)]});
-      }
-      state.bound[size_t(pin)] = bound;
-    }
-    float now = std::min(state.before[size_t(pin)], state.bound[size_t(pin)]) + state.gain[size_t(pin)];
-    values[size_t(pin)] = now;
-    if (trial && !collect_ && isEndpoint(scenario, pin, false) && breaks(scenario, pin, false, before, now)) {
-      stoppedBy_ = "setup";
-      return false;
     }
     if (!trial)
       moved.push_back({pin, float(change)});
