@@ -339,3 +339,18 @@ misses as `fixable` 99, `other_endpoint` 29, `wns_guard` 13 and
 `no_tracks` 1, so further rounds had edits to make.
 
 ![full tile at 875 ps after one round of c2c0cff, new and resized cells in green](pictures/tile-full-a4b-eco.png)
+
+The round's `slack` lines show why more than the router failed. 21 setup
+endpoints predicted to pass measured below zero, the worst
+`core.acc[22][20]` at -7.6 ps where +24.0 ps was predicted, and 381
+touched endpoints erred by more than the 5 ps margin. Replaying the
+engine's decision on the round's export and logging each accepted edit
+that changed that endpoint showed one: a BUFx8 taking 11 far sinks of net
+`_11916_`, credited with 17 ps at the accumulator input, while both of its
+edges measured 14.7 ps later. The new wires of a rebuffered group are
+estimated on a straight line from driver to buffer to sinks, which the
+routed tree did not follow. The kits now leave `setup_rebuffer` off
+(0ebee41). Reading the engine for the same fault also showed that the
+arrival-order pass stopped a loss at a pin whose cone bound kept its slack,
+so that pins further on with more slack were not charged; 0ebee41 carries a
+loss through the whole cone. Neither fix has been run on the full tile.
