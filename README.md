@@ -61,17 +61,18 @@ on which the engine was developed.
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11 and U1 to U7 | 7840c46 and later, ca2ac8a |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
-| Engine unit and specification tests | pass | 42 of 42 ctest tests, spec checker selftest 73 of 73 | working tree at ca2ac8a |
+| Engine unit and specification tests | pass | 42 of 42 ctest tests, spec checker selftest 73 of 73 | 0ebee41 |
 | Tcl layer tests | pass | 14 of 14 scripts of `tests/tcl`, kept round, kept wires, noise lines and port locations among them | 7bf6d50, run beside the full-size runs |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, ccb2b40 |
-| CI run time | over the aim | 1211 s on a quiet machine at the last landing (aim about 1200 s); since then the judgement, the planted faults and the reduced bench run side by side, and the Tcl tests grew from 10 to 14 scripts | `runs/ci-time.md` |
+| CI run time | over the aim | 1211 s on a quiet machine at the last landing (aim about 1200 s); clean clones of a3d903a and 5fbe009 passed in 2206 s and 2066 s on five pinned cores beside full-size runs, not timed on a quiet machine | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |
 | Why the setup pass stops | recorded | of 23,378 refused setup edits on the 875 ps start, 11,323 by a passing endpoint at the margin and 11,442 for a gain of 0.5 ps or less | `runs/setup-cause.md`, a0804fd |
 | Full-size ECO run, 875 ps, engine 6065d6b | one bar missed | every bar met but setup TNS: -5673 to -3500 ps (-38.3%), WNS -74.2 ps, hold cleared, area +0.78% | `runs/tile-full.md` (second run) |
 | Full-size ECO run, 875 ps, engine a0804fd | one bar missed | setup TNS -5673 to -3147 ps (-44.5%), WNS -73.0 ps (-64.7 ps after round 1), hold cleared, area +0.82%; worst optimistic setup prediction 16.8 ps in round 2, from the faults that the review found in this engine | `runs/tile-full.md` (third run) |
-| Full-size ECO run, 875 ps, engine c2c0cff, kept wires | running | | `build/eco/full-a4` |
+| Full-size ECO run, 875 ps, engine c2c0cff, every untouched wire kept | stopped | the reroute held two M2/M3 shorts through ten router iterations | `runs/tile-full.md` (fourth run) |
+| Full-size ECO run, 875 ps, engine c2c0cff, clock wires kept, one round | three bars missed | setup TNS -5673 to -3375 ps (-40.5%), WNS -63.8 ps, hold cleared, area +0.78%; sign-off's routing check fails on a short against a kept clock wire and one corner spacing; 21 passing endpoints measured below zero, from a rebuffered far group predicted 17 ps too well | `runs/tile-full.md` (fifth run) |
 | Full-size tile period at CORE_UTILIZATION 60 | settled | 870 ps, routed slow-corner WNS -68.8 ps (7.9%) on sign-off's extraction, the shortest candidate in the window; 875, 880 and 885 ps were stopped unrouted | `runs/tile-period-search.md`, 89091da |
 | Full-size start at 870 ps | frozen | setup WNS -68.8 ps, TNS -4503 ps (200 endpoints); 56 low-speed hold misses (-244.1 ps slow, -130.9 ps fast); slew, capacitance and fanout 0; 36,476 cells, 4,402.88 um2, Vt area 33.2/35.4/31.4% (L/R/SL), utilization 65.0%; `clocks`, `electrical`, `placement` and `sdc` pass | `runs/tile-870.md`, `tests/cases/tile/manifest.txt`, f6eeba3 |
 | Release target | written, not run | `make release`; the release run from a clean checkout has not been made | 709e8d7 |
@@ -79,8 +80,9 @@ on which the engine was developed.
 ## Known issues
 
 1. Setup TNS is not halved on the full tile. The best figure is -44.5% on
-   the 875 ps tile (engine a0804fd, `runs/tile-full.md`), -49.1% at 880 ps
-   (cb49f3a) and -38.3% with 6065d6b. The misses are product bits of the
+   the 875 ps tile after two rounds (engine a0804fd, `runs/tile-full.md`),
+   -40.5% after one round of c2c0cff, -49.1% at 880 ps (cb49f3a) and
+   -38.3% with 6065d6b. The misses are product bits of the
    dot units, 25 to 30 stages behind the pass-sequencer registers and
    nearly all SLVT already. Of the refused setup edits, half would take a
    passing product bit below the 5 ps margin and half recover 0.5 ps or
@@ -92,9 +94,12 @@ on which the engine was developed.
    -2836 ps. The first of these runs used an engine whose propagation the
    review then broke (rows T1 to T5), and its round 2 was predicted 16.8 ps
    too well on one endpoint and made WNS 8 ps worse than round 1, though
-   still better than the start. The run with the repaired engine is not
-   finished. Register duplication or logic restructuring, which the tool
-   does not make, would reach further.
+   still better than the start. One round of the repaired engine (c2c0cff)
+   reached -40.5% with WNS 11.1 ps better than the start, but 21 passing
+   endpoints fell below zero (item 5). The engine of 0ebee41, with that
+   fault's causes fixed, has not been run on the full tile. Register
+   duplication or logic restructuring, which the tool does not make, would
+   reach further.
 2. The tile at the specified utilization is frozen at 870 ps and 65.0%,
    with 36,476 placed cells as the RTL gives them against the planned
    45,000. No baseline or ECO run has been made on it, so every ECO figure
@@ -110,7 +115,12 @@ on which the engine was developed.
    the error lies in the delay chain's own delay into the port.
 5. On the full tile the engine's worst optimistic prediction was 10 to
    17 ps against a 5 ps margin in the runs recorded in `runs/tile-full.md`,
-   and 33.8 ps at 890 ps on a FIFO read-data endpoint.
+   and 33.8 ps at 890 ps on a FIFO read-data endpoint. In the fifth run a
+   BUFx8 for a far group of 11 sinks was credited 17 ps at an accumulator
+   input that measured 14.7 ps worse, since the new wires are estimated on
+   a straight line, and 21 endpoints that were to pass fell below zero; the
+   kits now leave `setup_rebuffer` off. The arrival-order pass also stopped
+   a loss at a pin whose bound kept its slack (fixed in 0ebee41).
 6. An endpoint may lose up to `min_gain` (0.5 ps) in a round to edits made
    for other violations, and a failing one more in a setup trade
    (`setup_trade`). A passing endpoint keeps the smaller of its slack and
@@ -119,8 +129,11 @@ on which the engine was developed.
    it visits every tile and runs pin access on the whole block even with
    wires kept. With every untouched wire kept (`reroute_keep all`) the full
    tile's reroute held two M2/M3 shorts through ten iterations and was
-   stopped (`runs/tile-full.md`, fourth run), so the kits keep only the
-   clock and dont-touch wires; untouched signal nets may then be rerouted.
+   stopped (`runs/tile-full.md`, fourth run). With the clock and dont-touch
+   wires kept (`dont_touch`) the router counted no violation, but sign-off
+   found a short against a kept clock wire (fifth run). The kits therefore
+   route with `reroute_keep none`, so clock and other untouched wires may
+   still be ripped up and rerouted; keeping them is open.
    Keeping and releasing all 36,928 wires of the full tile takes 42 s and
    52 s. Each round runs in an OpenROAD session of its own, because the
    router reads the wires once a session. If the kept wires block a route,
