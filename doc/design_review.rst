@@ -8,7 +8,7 @@ test or run that shows it handled. Rows R1 to R11 come from the review of
 the plan, rows S1 to S5 from a second review of the revised plan, and rows
 T1 to T11 from a review of the setup pass's arrival-order propagation
 (``reconverge``), rebuffering (``setup_rebuffer``) and near-margin pairs
-(``setup_pairs``) with the reasons that go with them, and rows U1 to U7
+(``setup_pairs``) with the reasons that go with them, and rows U1 to U9
 from a review of the first full-size runs. Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
@@ -473,3 +473,26 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - s10_below_join_limits (48 and 50 pins, 16 and 17 chains, block and
        region area, a later chain refused)
      - passes (ctest spec.s10_below_join_limits)
+   * - U8
+     - The arrival-order pass stopped a loss at a pin whose cone bound kept
+       its slack, and did not carry it on, so a pin further on that had more
+       slack than that one was never charged. Found by reading the engine
+       after the fifth full-tile run (``runs/tile-full.md``).
+     - high
+     - A loss now goes on through the whole fan-out cone, whether or not a
+       pin on the way lost slack; a gain goes on only as far as it is
+       credited (0ebee41).
+     - no test yet; ctest passes 42 of 42 with the change
+     - fixed, no case, not run on the full tile
+   * - U9
+     - A rebuffered far group: a BUFx8 taking 11 far sinks of one net was
+       credited with 17 ps at an accumulator input, which measured 14.7 ps
+       worse on both edges after the reroute, one of 21 passing endpoints
+       that fell below zero in that round. The new wires of the group are
+       estimated on a straight line from the driver to the buffer and on to
+       the sinks, and the routed tree did not follow it.
+     - high
+     - The kits leave ``setup_rebuffer`` off. The estimate of a split net's
+       wires should follow the global route before it is offered again.
+     - the fifth full-tile run (``runs/tile-full.md``)
+     - open; the setting is off
