@@ -59,11 +59,11 @@ on which the engine was developed.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11 and U1 to U7 | 7840c46 and later, ca2ac8a |
+| Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11 and U1 to U9 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
 | Engine unit and specification tests | pass | 42 of 42 ctest tests, spec checker selftest 73 of 73 | 0ebee41 |
-| Tcl layer tests | pass | 14 of 14 scripts of `tests/tcl`, kept round, kept wires, noise lines and port locations among them | 7bf6d50, run beside the full-size runs |
-| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone, ccb2b40 |
+| Tcl layer tests | pass | 14 of 14 scripts of `tests/tcl`, kept round, kept wires, noise lines and port locations among them | CI on clean clones of a3d903a and 5fbe009 |
+| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of a3d903a and 5fbe009 |
 | CI run time | over the aim | 1211 s on a quiet machine at the last landing (aim about 1200 s); clean clones of a3d903a and 5fbe009 passed in 2206 s and 2066 s on five pinned cores beside full-size runs, not timed on a quiet machine | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
@@ -72,7 +72,7 @@ on which the engine was developed.
 | Full-size ECO run, 875 ps, engine 6065d6b | one bar missed | every bar met but setup TNS: -5673 to -3500 ps (-38.3%), WNS -74.2 ps, hold cleared, area +0.78% | `runs/tile-full.md` (second run) |
 | Full-size ECO run, 875 ps, engine a0804fd | one bar missed | setup TNS -5673 to -3147 ps (-44.5%), WNS -73.0 ps (-64.7 ps after round 1), hold cleared, area +0.82%; worst optimistic setup prediction 16.8 ps in round 2, from the faults that the review found in this engine | `runs/tile-full.md` (third run) |
 | Full-size ECO run, 875 ps, engine c2c0cff, every untouched wire kept | stopped | the reroute held two M2/M3 shorts through ten router iterations | `runs/tile-full.md` (fourth run) |
-| Full-size ECO run, 875 ps, engine c2c0cff, clock wires kept, one round | three bars missed | setup TNS -5673 to -3375 ps (-40.5%), WNS -63.8 ps, hold cleared, area +0.78%; sign-off's routing check fails on a short against a kept clock wire and one corner spacing; 21 passing endpoints measured below zero, from a rebuffered far group predicted 17 ps too well | `runs/tile-full.md` (fifth run) |
+| Full-size ECO run, 875 ps, engine c2c0cff, clock wires kept, one round | two bars missed (setup TNS, routing) | setup TNS -5673 to -3375 ps (-40.5%), WNS -63.8 ps, hold cleared, area +0.78%; sign-off's routing check fails on a short against a kept clock wire and one corner spacing; 21 passing endpoints measured below zero, from a rebuffered far group predicted 17 ps too well | `runs/tile-full.md` (fifth run) |
 | Full-size tile period at CORE_UTILIZATION 60 | settled | 870 ps, routed slow-corner WNS -68.8 ps (7.9%) on sign-off's extraction, the shortest candidate in the window; 875, 880 and 885 ps were stopped unrouted | `runs/tile-period-search.md`, 89091da |
 | Full-size start at 870 ps | frozen | setup WNS -68.8 ps, TNS -4503 ps (200 endpoints); 56 low-speed hold misses (-244.1 ps slow, -130.9 ps fast); slew, capacitance and fanout 0; 36,476 cells, 4,402.88 um2, Vt area 33.2/35.4/31.4% (L/R/SL), utilization 65.0%; `clocks`, `electrical`, `placement` and `sdc` pass | `runs/tile-870.md`, `tests/cases/tile/manifest.txt`, f6eeba3 |
 | Release target | written, not run | `make release`; the release run from a clean checkout has not been made | 709e8d7 |
