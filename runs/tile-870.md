@@ -47,6 +47,14 @@ figure utilisation_pct 65.04252038092068
 ## Not yet run
 
 The baseline and the ECO runs on this start have not been made, so no bar
-is judged on it. `build/tile/full` must hold this start before
+is judged on it. The engine of 0ebee41 with the kits' settings was run once
+on an export of this start (the Tcl layer's `eco_export`, `eco_extract` and
+`eco_export_timing`, outside a loop) to see that it works on it. Its
+decision took 49 s on four threads: 441 edits (205 resizes, 145 delay
+cells, 79 pin swaps, 12 buffers), 39.0 um2 (+0.89%), hold cleared in its
+own prediction, and func.slow setup TNS predicted from -4503 to -2859 ps
+(-36.5%) with WNS -68.8 to -51.0 ps; half is -2252 ps. These are the
+engine's predictions for one round, not measurements, and they were not
+routed. `build/tile/full` must hold this start before
 `make tile-full`, `tile-baseline`, `tile-eco` and `release` use it; the
 manifest check of `make tile-full` compares it.
