@@ -64,7 +64,7 @@ on which the engine was developed.
 | Engine unit and specification tests | pass | 42 of 42 ctest tests, spec checker selftest 73 of 73 | 0ebee41 |
 | Tcl layer tests | pass | 14 of 14 scripts of `tests/tcl`, kept round, kept wires, noise lines and port locations among them | CI on clean clones of a3d903a and 5fbe009 |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of a3d903a and 5fbe009 |
-| CI run time | over the aim | 1211 s on a quiet machine at the last landing (aim about 1200 s); clean clones of a3d903a and 5fbe009 passed in 2206 s and 2066 s on five pinned cores beside full-size runs, not timed on a quiet machine | `runs/ci-time.md` |
+| CI run time | over the aim | a clean clone of 0ebee41 passed in 2137 s on eight cores (aim about 1200 s), the Tcl tests (about 1,420 s) setting the pace; 1211 s at the landing before | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |
@@ -143,9 +143,11 @@ on which the engine was developed.
    not tried.
 8. The DRT-1231 recovery is tested only as a replay step; the stop itself
    was never provoked.
-9. CI ran 1211 s on a quiet machine at the last landing, over its aim of
-   about 20 minutes; the changes since (judgement, faults and bench side
-   by side, four more Tcl tests) have not been timed on a quiet machine.
+9. CI runs well over its aim of about 20 minutes: a clean clone of 0ebee41
+   took 2137 s on eight cores of a nearly quiet machine, because the Tcl
+   tests beside the flow now take about 1,420 s against the flow's 914 s
+   (`runs/ci-time.md`). The four new Tcl scripts run their loops one after
+   the other; running the scripts side by side was not tried.
 10. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
     `kits/ihp-sg13g2.tcl` has been checked against the platform's LEF files
     only.

@@ -174,3 +174,23 @@ check sdc pass
 4 passed, 0 failed
 ci: 2206 s
 ```
+
+## Ninth run, at the last code change
+
+A clean clone of commit 0ebee41 passed `.ci/run` in 2137 s under
+`taskset -c 0-7` (eight cores), on a machine that ran only a short engine
+decision beside it. The flow took 914 s (synth 53, floorplan 100, place
+182, cts 40, route 459, finish 80), but the Tcl tests beside it took about
+1,420 s and set the pace: the four new scripts (kept round, kept wires,
+noise lines, port locations) run several loops and reroutes on gcd one
+after the other. The round (route 285 s) and the judgement, faults and bench
+side by side took the last 11 minutes. Running the Tcl scripts side by side,
+which their separate work folders allow, is the next step; it was not tried.
+
+```
+100% tests passed, 0 tests failed out of 42
+14 passed, 0 failed
+reduced bench: pass
+4 passed, 0 failed
+ci: 2137 s
+```
