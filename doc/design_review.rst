@@ -482,8 +482,9 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - A loss now goes on through the whole fan-out cone, whether or not a
        pin on the way lost slack; a gain goes on only as far as it is
        credited (0ebee41).
-     - no test yet; ctest passes 42 of 42 with the change
-     - fixed, no case, not run on the full tile
+     - u8_loss_past_bound (``refused``, with ``charged`` and ``launched``
+       as controls), which fails on the engine of c2c0cff
+     - fixed, passes (ctest spec.u8_loss_past_bound)
    * - U9
      - A rebuffered far group: a BUFx8 taking 11 far sinks of one net was
        credited with 17 ps at an accumulator input, which measured 14.7 ps

@@ -32,6 +32,8 @@ crosses it.
 The ``no_reconverge`` export of ``t2_clock_sets`` sets ``reconverge`` and
 ``setup_pairs`` to 0, and the ``pair_room`` export of ``t3_double_credit``
 sets ``area_allowance`` so that the round may add 0.04 um2.
+Every export of ``u8_loss_past_bound`` sets ``setup_pairs`` and
+``setup_joint`` to 0, as the kits do.
 The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
 set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 ``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.
@@ -39,10 +41,11 @@ set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 The timing files name the clock at every register's clock pin (``launch``
 records), as the export writes them, so that the arrivals at a join of one
 clock compare (Engine, section Timing). The ``unlaunched`` export of
-``launch_records`` has no such records, and its ``one_record`` export has
-none for ``FFb``. In the cases with two clocks each register names its own
-clock. The joins of ``r2_false_path_hold`` and ``s8_side_input_cap`` take one
-input from each clock, so the records change no figure there. In
+``launch_records`` has no such records, and its ``one_record`` export has none
+for ``FFb``, nor have the ``refused`` and ``charged`` exports of
+``u8_loss_past_bound``. In the cases with two clocks each register names its
+own clock. The joins of ``r2_false_path_hold`` and ``s8_side_input_cap`` take
+one input from each clock, so the records change no figure there. In
 ``t2_clock_sets`` they are what the case tests: clk and bclk both launch each
 input of the join ``G2``, and its arrivals must not compare.
 
@@ -51,7 +54,9 @@ with +6 ps of slow setup and +6 ps of fast hold. It stays the worst endpoint
 of the mode, so that an edit which leaves an endpoint above the margin never
 worsens the mode's worst endpoint. The ``later_chain`` export of
 ``s10_below_join_limits`` has an endpoint at +3 ps of setup and moves the
-anchor's setup to +1 ps to keep it the worst.
+anchor's setup to +1 ps to keep it the worst. In ``u8_loss_past_bound``
+FFx/D has +1 ps of setup, below the anchor, and the failing FFc/D is the
+worst endpoint of the mode.
 
 Test library
 ------------
@@ -224,6 +229,12 @@ launch_records             An upsize for FFc/D (-30 ps) loads D1, whose branch e
                            +18.732 ps.
                            With no launch records, or none at the register that launches the other input,
                            the loss passes whole and FFw/D is predicted at +17.732 ps.
+u8_loss_past_bound         An upsize for FFc/D (-30 ps) loads D2 (+5 ps), whose loss passes the join G whole,
+                           because G/B comes from a register with no launch record. G/Y (+1 ps) keeps its slack
+                           under the bound, and FFq/D behind it (+6 ps) must still be charged, to +3.732 ps, so
+                           the upsize is refused and FFq/D named. With FFq/D at +20 ps the upsize is made and
+                           FFq/D is predicted at +17.732 ps. With a launch record at FFb the loss ends at G and
+                           the upsize is made.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -388,9 +399,10 @@ Every file in ``tests/cases/engine`` except the ``expect`` files is written by
 the generator in ``tests/spec/gen``. ``mklib.py`` writes the test library from
 the cell model in ``lib.py`` and the rise/fall library from ``lib_rf.py``, and
 ``cases.py`` writes the export of every case with the timing of ``gen.py``,
-taking ``t1_opposite_edges``, ``t2_clock_sets`` and ``t3_double_credit`` from
-``review.py``. A case with more than one clock must set whether its registers
-carry ``launch`` records, or ``cases.py`` stops with an error.
+taking ``t1_opposite_edges``, ``t2_clock_sets``, ``t3_double_credit`` and
+``u8_loss_past_bound`` from ``review.py``. A case with more than one clock
+must set whether its registers carry ``launch`` records, or ``cases.py``
+stops with an error.
 Each generated file names its script in a comment after the format line
 (inside the library group of a Liberty file, after the header of a SPEF file).
 A case is changed in the generator and the inputs are then written again, from
@@ -428,12 +440,13 @@ Timing), so a predicted slack in the report can differ from them by up to
 comments of ``s8_side_input_cap``, of the ``trade`` export of
 ``s7_setup_trade``, of ``s9_rise_fall``, of the ``later_chain`` export of
 ``s10_below_join_limits`` and of ``t1_opposite_edges``,
-``t3_double_credit`` and ``launch_records`` carry the derate, and only those
-exports check predicted slacks. Their tolerance of 0.01 ps covers the three
-decimals of the report and is below the derate's share of every slack they
-check, which is least at FFq/D of ``later_chain`` (0.0225 ps). The one
-exception is the -8.000 ps of the ``cap`` export of ``s8_side_input_cap``,
-which the slack of G/B sets and which carries no derate.
+``t3_double_credit``, ``launch_records`` and ``u8_loss_past_bound`` carry
+the derate, and only those exports check predicted slacks. Their tolerance
+of 0.01 ps covers the three decimals of the report and is below the
+derate's share of every slack they check, which is least at FFq/D of
+``later_chain`` (0.0225 ps). The one exception is the -8.000 ps of the
+``cap`` export of ``s8_side_input_cap``, which the slack of G/B sets and
+which carries no derate.
 
 In the setup pass a failing endpoint may lose slack to a trade, so the edits
 of ``r1_wns_worse`` and of the ``worst`` export of ``s7_setup_trade`` are
@@ -454,15 +467,15 @@ whether an edit with no site is judged, the case lists each reason that the
 text allows (the worst endpoint of the ``shared`` export of
 ``r1_wns_worse``).
 
-The runner does not time the design. Hold and setup after an accepted edit
-are known only from the cases' own arithmetic, the reach of a new cell is not
-measured, and placement is checked for the cells that the list touches.
-Only the setup predictions of ``s7_setup_trade``, ``s8_side_input_cap``,
+The runner does not time the design. Hold and setup after an accepted edit are
+known only from the cases' own arithmetic, the reach of a new cell is not
+measured, and placement is checked for the cells that the list touches. Only
+the setup predictions of ``s7_setup_trade``, ``s8_side_input_cap``,
 ``s9_rise_fall``, ``s10_below_join_limits``, ``t1_opposite_edges``,
-``t3_double_credit`` and ``launch_records`` are compared with a figure,
-at the fast corner only in the ``fall`` export of ``s9_rise_fall``. The hold
-predictions, and those of every other case that makes an edit, are parsed
-but not compared.
+``t3_double_credit``, ``launch_records`` and ``u8_loss_past_bound`` are
+compared with a figure, at the fast corner only in the ``fall`` export of
+``s9_rise_fall``. The hold predictions, and those of every other case that
+makes an edit, are parsed but not compared.
 
 Each cell of a delay chain is an edit of its own in the change list, so the
 edit counts of ``s10_below_join_limits`` are cells, one HB1x1_R for each leaf

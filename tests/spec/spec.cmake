@@ -32,6 +32,7 @@ set(spec_cases
   t2_clock_sets
   t3_double_credit
   launch_records
+  u8_loss_past_bound
   bad_digest
   bad_master
   bad_corner

@@ -748,7 +748,7 @@ for sub, launch, unlaunched in (('launched', True, ()), ('unlaunched', False, ()
     emit(c, sub)
 
 
-# t1_opposite_edges, t2_clock_sets and t3_double_credit (review.py)
+# t1_opposite_edges, t2_clock_sets, t3_double_credit and u8_loss_past_bound (review.py)
 import review
 review.write(emit)
 

@@ -212,7 +212,64 @@ def t3_double_credit(emit):
         emit(c, sub)
 
 
+def u8_loss_past_bound(emit):
+    # U, on the -30 ps path to FFc/D, takes its B input from D2, which also
+    # drives G/A. G/B from FFb arrives 4 ps after G/A, so G/Y keeps the +1 ps
+    # of FFx/D. G/Y also drives B, a buffer to FFq/D, which has more slack.
+    # FFb has no launch record in refused and charged, so the inputs of G do
+    # not compare; in launched every register has one
+    for sub, near, launched in (('refused', 6, False), ('charged', 20, False), ('launched', 6, True)):
+        c = Case('u8_loss_past_bound')
+        c.cell('FFa', 'DFFHQNx1_L', 4, 10)
+        c.cell('FFd', 'DFFHQNx1_L', 6, 10)
+        c.cell('D2', 'INVx1_R', 6, 40)
+        c.cell('U', 'AND2x2_L', 4, 60)
+        c.cell('FFc', 'DFFHQNx1_L', 4, 90)
+        c.cell('FFb', 'DFFHQNx1_L', 8, 10)
+        c.cell('G', 'AND2x2_L', 7, 60)
+        c.cell('FFx', 'DFFHQNx1_L', 7, 90)
+        c.cell('B', 'BUFx2_L', 8, 60)
+        c.cell('FFq', 'DFFHQNx1_L', 8, 90)
+        c.inst_marked.add('D2')
+        c.net('na', 'FFa/QN', ['U/A'])
+        c.net('nd', 'FFd/QN', ['D2/A'])
+        c.net('ns', 'D2/Y', ['U/B', 'G/A'])
+        c.net('nc', 'U/Y', ['FFc/D'], cw=10, rw=100)
+        c.net('nb', 'FFb/QN', ['G/B'])
+        c.net('ng', 'G/Y', ['FFx/D', 'B/A'])
+        c.net('nq', 'B/Y', ['FFq/D'])
+        c.target('FFc/D', slow=(-30, 80), fast=(150, 80))
+        c.target('FFx/D', slow=(1, 80), fast=(150, 80))
+        c.target('FFq/D', slow=(near, 80), fast=(150, 80))
+        c.launch = True
+        if not launched:
+            c.unlaunched = {'FFb'}
+        # as the kits set them, so that no lift or joint upsize takes part
+        c.setting('setup_pairs', '0')
+        c.setting('setup_joint', '0')
+        c.anchor()
+
+        # U/A 40 ps after U/B, G/B 4 ps after G/A, at the slow corner
+        c.latency['FFa'] = {'slow': 0.0, 'fast': 0.0}
+        c.latency['FFb'] = {'slow': 0.0, 'fast': 0.0}
+        res = c.sta('slow')[0]
+        c.latency['FFa']['slow'] = round(res['U/B']['arrival'] + 40 - res['U/A']['arrival'], 2)
+        c.latency['FFb']['slow'] = round(res['G/A']['arrival'] + 4 - res['G/B']['arrival'], 2)
+
+        print(c.name, sub, 'FFa latency', c.latency['FFa'], 'FFb latency', c.latency['FFb'])
+        c.report(label='base')
+        pin_slacks(c, 'pins', ['D2/Y', 'U/B', 'G/A', 'G/Y', 'B/A'])
+        print('  slow arrival', arrivals(c, 'slow', ['U/A', 'U/B', 'G/A', 'G/B']))
+        print('  slow D2 %.3f ps for 0.6 fF, FFa %.3f ps for 0.6 fF, U x2_L %.3f x4_L %.3f ps' % (
+            delay('INVx1_R', 'slow', c.load('ns') + 0.6) - delay('INVx1_R', 'slow', c.load('ns')),
+            delay('DFFHQNx1_L', 'slow', c.load('na') + 0.6) - delay('DFFHQNx1_L', 'slow', c.load('na')),
+            delay('AND2x2_L', 'slow', c.load('nc')), delay('AND2x4_L', 'slow', c.load('nc'))))
+        c.report(c.resized('U', 'AND2x4_L'), 'U x4_L')
+        emit(c, sub)
+
+
 def write(emit):
     t1_opposite_edges(emit)
     t2_clock_sets(emit)
     t3_double_credit(emit)
+    u8_loss_past_bound(emit)
