@@ -52,7 +52,7 @@ faults: engine tile-reduced-eco
 ci: test-unit
 	{ $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
-	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL)|passed, .* failed"; \
+	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL|ok:)|passed, .* failed"; \
 	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ]
 	$(MAKE) -j 3 tile-reduced-judge faults tile-reduced-bench CORES=$(CORES)
 

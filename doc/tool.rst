@@ -163,12 +163,17 @@ Command                                        Runs in                      Acti
 ``eco_apply LIST``                             OpenROAD                     Checks the whole list, then applies it.
 ``eco_route``                                  OpenROAD                     Reroutes the touched nets.
 ``eco_extract DIR``                            OpenROAD                     Extracts each RC corner into ``DIR/CORNER.spef``.
-``eco_run``                                    OpenROAD                     Runs the loop for the configuration read last.
-``eco_replay START ROUNDDIR...``               OpenROAD                     Replays the given rounds on a clean copy of START.
+``eco_run [-baseline | -resume]``              OpenROAD                     Runs the loop for the configuration read last.
+``eco_replay START ROUNDDIR... -out FILE``     OpenROAD                     Replays the given rounds on a clean copy of START
+                                                                            and writes the result to FILE.
 =============================================  ===========================  ======================================================
 
 With ``-baseline``, ``eco_run`` takes the start through one round with an
-empty change list, which gives the baseline defined in Bars.
+empty change list, which gives the baseline defined in Bars. With
+``-resume`` it goes on from the last round that wrote both its database and
+its round record, and starts afresh when there is none. The ``rounds``
+setting then counts from round 1, so a run of two rounds that is resumed
+with ``rounds 4`` adds rounds 3 and 4.
 
 Each command checks its arguments and stops with a message that names the
 missing file, the bad line or the failed step. Outputs are written under a

@@ -1,16 +1,53 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-# Runs every test of this folder in turn and closes with the totals.
+# Runs every test of this folder and closes with the totals. The tests have
+# work folders of their own and share only the gcd database, which
+# gcd_db.sh builds once under a lock, so ECO_TEST_JOBS of them run side by
+# side (4 unless set). Each test's output is printed whole, in the listed
+# order, once it has finished.
 here=$(cd "$(dirname "$0")" && pwd)
+jobs=${ECO_TEST_JOBS:-4}
+# longest first
+tests="kept_round kept_wires eco_run replay noise_lines apply_port apply_good eco_run_bad apply_bad
+    scenario_report_good scenario_report_bad port_locations export_digest kits"
+out=$(mktemp -d)
+trap 'rm -rf "$out"' EXIT
+
+# the database first, so that a failure to build it is reported once
+gcd_failed=0
+if ! "$here/gcd_db.sh" > "$out/gcd_db.log" 2>&1; then
+  cat "$out/gcd_db.log"
+  echo "FAIL: gcd_db"
+  gcd_failed=1
+fi
+
+running=0
+for test in $tests; do
+  if [ "$running" -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+  (
+    start=$SECONDS
+    "$here/$test.sh" > "$out/$test.log" 2>&1
+    rc=$?
+    echo "$rc $((SECONDS - start))" > "$out/$test.rc"
+  ) &
+  running=$((running + 1))
+done
+wait
+
 passed=0
-failed=0
-for test in kits export_digest port_locations apply_bad apply_good kept_wires apply_port replay eco_run eco_run_bad \
-    noise_lines kept_round scenario_report_good scenario_report_bad; do
-  if "$here/$test.sh"; then
+failed=$gcd_failed
+for test in $tests; do
+  cat "$out/$test.log" 2> /dev/null
+  read -r rc seconds < "$out/$test.rc" 2> /dev/null || { rc=1; seconds=?; }
+  if [ "$rc" -eq 0 ]; then
+    echo "ok: $test (${seconds} s)"
     passed=$((passed + 1))
   else
-    echo "FAIL: $test"
+    echo "FAIL: $test (${seconds} s)"
     failed=$((failed + 1))
   fi
 done
