@@ -263,9 +263,9 @@ The passes run in this order, and each takes the worst violation first.
    worst path is walked back from the endpoint, taking at each stage the
    input whose late arrival plus arc delay is latest. The whole path is then
    offered in three tiers, cheapest first: pin swaps onto a faster symmetric
-   input and faster Vt swaps of the same footprint, then upsizes, then
-   downsizes of off-path loads on a stage's output net and new buffers that
-   take a group of that net's sinks off it. An edit is judged by the setup
+   input and faster Vt swaps of the same footprint, then upsizes and
+   removals of buffers, then downsizes of off-path loads on a stage's output
+   net and new buffers that take a group of that net's sinks off it. An edit is judged by the setup
    it recovers over every endpoint at the slow corners, each counted up to
    ``margin_setup``, and within a tier the edit that recovers most per um2
    is taken (an edit that adds no area counts as 0.02 um2), so the weakest
@@ -292,6 +292,28 @@ The passes run in this order, and each takes the worst violation first.
    predicted to gain 17 ps at an accumulator input that then measured
    14.7 ps worse, since the new wires are estimated from a straight line
    and not from their route.
+
+   A buffer stage of the path may also be removed, which is the buffering
+   of Section 4.3.2 in reverse. Any cell whose one output is a non-inverting
+   copy of its one input qualifies, delay cells included, when neither the
+   cell nor its two nets is dont-touch, neither net has a port, the input
+   net has exactly one driver, a cell output, and the output net has at
+   least one load. The loads of the output net move to the input net. The
+   driver's load then loses the buffer's input pin and gains the output
+   net's wire and pins, and its change is modelled as for a resize. The
+   wires of both nets are kept, joined by a straight wire from the driver to
+   the buffer input (``wire_res`` and ``wire_cap``, Manhattan distance)
+   that now carries the output net's capacitance C2. Each load so loses the
+   buffer's delay, looked up at the buffer's exported input slew and present
+   load, and gains the extra Elmore delay R1 x C2 of that straight wire of
+   resistance R1, for late and early delay alike. Its new slew is the driver's new slew
+   degraded by the whole wire to it. The other sinks of the input net take
+   R1 x (C2 less the buffer's input pin) for late delay only. The part that
+   every load shares is applied at the buffer's output pin as a change of
+   the buffer's own delay, so that the gain at the loads is not bounded by
+   the slack of the buffer's input, which that delay sets. A removal adds
+   no area and ranks at 0.02 um2. ``setup_unbuffer 0`` turns it off. A
+   buffer added earlier in the same round is never removed.
 
    Where no edit on the path meets the rules because a passing endpoint
    would fall below the margin (rule 2) by no more than three setup
@@ -368,6 +390,9 @@ The area allowance is counted against the start database, across all rounds:
 In round 1, ``area_reserve`` x ``start_area`` is held back from it. From
 round 2 on, nothing is held back.
 
+A removed buffer gives its area back to the block allowance and to the
+region of its origin, and ``area_added`` goes down by that area.
+
 Before the setup pass the engine estimates the area that hold needs, as the
 sum over the selected hold endpoints of the delay needed divided by the
 delay per area of the densest delay cell. That area is reserved in each
@@ -407,6 +432,12 @@ the vertical leg. Each net of a new, grown or moved cell is checked this
 way, joins the reroute set and belongs to the edit's timing window. An
 accepted edit takes its sites, area and tracks from the maps before the
 next edit is judged.
+
+A removal needs no site and takes no track. Its input net joins the reroute
+set. From then on the engine's netlist and parasitics have the loads on the
+input net, with the joined wires above, and no later edit of the round may
+name the removed buffer or its output net. Its sites stay taken until the
+next export, so no new cell of the same list lands where the buffer was.
 
 Reasons for what is left
 ------------------------
@@ -458,6 +489,7 @@ Input checks
 
 The engine refuses its input, with exit status 2 and no output file, for a
 record it does not know, a setting that the table of Data formats, section
-Design part, does not list, a record with the wrong number of fields, a timing
-file whose digest differs from the design part's, a missing Liberty file,
-corner or cell, and any missing file.
+Design part, does not list, a ``setup_unbuffer`` other than 0 or 1, a
+record with the wrong number of fields, a timing file whose digest differs
+from the design part's, a missing Liberty file, corner or cell, and any
+missing file.

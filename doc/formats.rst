@@ -116,6 +116,8 @@ Key                    Value                                                ASAP
 ``setup_pairs``        1 judges a refused edit with a lift of the endpoint  0
                        that refused it
 ``setup_joint``        1 judges a refused upsize with a faster driver       0
+``setup_unbuffer``     1 offers the removal of buffers on the setup path,   1
+                       0 turns it off (no other value is accepted)
 ``reconverge``         1 takes setup changes through the fan-out cone by    1
                        arrival order (Engine, section Timing)
 ``noise_setup``        setup reroute noise measured in the last round, ps   0
@@ -188,6 +190,9 @@ Line                                                       Edit
                                                            for a port among the loads).
 ``eN delay NEW MASTER X Y ORIENT NET NEWNET LOAD...``      A delay cell, written as a buffer.
 ``eN swap_pins INST PIN PIN``                              Exchange of the nets on two symmetric inputs.
+``eN unbuffer INST``                                       Removal of a buffer. The loads of its output net move to
+                                                           its input net, and the buffer and its output net are
+                                                           deleted.
 ``end COUNT``                                              Last line: the number of edits.
 =========================================================  ==========================================================
 
@@ -229,7 +234,10 @@ The engine's own prediction follows for each endpoint
 and scenario whose predicted slack an accepted edit changed, as ``predict
 SCENARIO PIN KIND SLACK`` (KIND ``setup`` or ``hold``), and the round record compares it with the next extraction. The
 report ends with ``summary`` lines (counts, WNS and TNS per scenario, area
-spent) and ``end``.
+spent) and ``end``. The edits are counted as ``summary edits N`` and, for
+each kind made, ``summary edits_KIND N`` with KIND ``size``, ``buffer``,
+``delay``, ``swap_pins`` or ``unbuffer``. A removal counts its area as
+negative in ``area_added``.
 
 Explain log
 -----------
@@ -261,8 +269,10 @@ Record                                               Meaning
 ===================================================  ======================================================
 
 EDIT is the kind (``vt``, ``upsize``, ``downsize``, ``swap_pins``,
-``buffer``) followed by the instance and its old and new master, the two
-pins, or the net, cell count and cell, and the number of loads.
+``buffer``, ``unbuffer``) followed by the instance and its old and new
+master, the two pins, the net, cell count and cell and the number of loads,
+or for ``unbuffer`` the buffer, its master and the number of loads that
+move.
 
 Round record
 ------------

@@ -184,7 +184,11 @@ name, the digest against the database, each instance, net, pin and master
 that the list names, the new names that must not exist yet, and the
 legality of the end state with each line's effect taken in list order (no
 overlap, on rows and sites, inside the core, off blockages). A failure names
-the list line, and the database in memory is left as it was.
+the list line, and the database in memory is left as it was. An ``unbuffer``
+line needs a buffer that is neither dont-touch nor fixed, input and output
+nets that are signal nets with no port, macro pin, clock or dont_touch mark,
+an output net with no other driver and at least one load, and no later line
+that names the buffer or its output net.
 
 ``eco-engine`` takes these options:
 

@@ -51,6 +51,7 @@ set setup_trade 1
 set setup_rebuffer 0
 set setup_pairs 0
 set setup_joint 0
+set setup_unbuffer 1
 set reconverge 1
 set macro_halo 2.0
 set macro_pin_keepout 0.5

@@ -32,6 +32,7 @@ set setup_trade 1
 set setup_rebuffer 0
 set setup_pairs 0
 set setup_joint 0
+set setup_unbuffer 1
 set reconverge 1
 set macro_halo 0.0
 set macro_pin_keepout 2.0

@@ -140,6 +140,7 @@ void CellLibrary::build(const Design& design, const std::function<const LibCell*
     }
     bool identity = function == "2";
     bool negation = function == "1";
+    info.identity = identity;
     info.delay = identity && matchesAny(master.name, delayPatterns);
     info.buffer = identity && !info.delay &&
                   (bufferPatterns.empty() ? true : matchesAny(master.name, bufferPatterns));

@@ -20,6 +20,7 @@ struct CellInfo {
   long width = 0, height = 0;
   double area = 0;
   bool buffer = false;
+  bool identity = false;          // any single-input non-inverting cell, delay cells included
   bool inverter = false;
   bool delay = false;
   bool dontUse = false;

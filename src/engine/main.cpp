@@ -241,6 +241,7 @@ Margins marginsFrom(const Settings& settings) {
   margins.setupRebuffer = settings.number("setup_rebuffer", 1) != 0;
   margins.setupPairs = settings.number("setup_pairs", 0) != 0;
   margins.setupJoint = settings.number("setup_joint", 0) != 0;
+  margins.setupUnbuffer = settings.number("setup_unbuffer", 1) != 0;
   margins.reconverge = settings.number("reconverge", 1) != 0;
   margins.wireRes = settings.number("wire_res", 32.3151);
   margins.wireCap = settings.number("wire_cap", 0.173323);

@@ -231,10 +231,15 @@ Design readDesign(const std::string& path) {
           "buffers", "delay_cells", "inverters", "vt", "dont_use", "margin_setup", "margin_hold",
           "margin_slew", "margin_cap", "reach_rows", "region_rows", "region_share", "region_util",
           "area_allowance", "area_reserve", "max_moves", "min_gain", "setup_trade", "setup_rebuffer",
-          "setup_pairs", "setup_joint", "reconverge", "derate",
+          "setup_pairs", "setup_joint", "setup_unbuffer", "reconverge", "derate",
           "noise_setup", "noise_hold", "noise_slew", "noise_cap", "wire_res", "wire_cap"};
       if (!known.count(std::string(reader.field(1))))
         reader.fail("unknown setting '" + std::string(reader.field(1)) + "'");
+      if (reader.field(1) == "setup_unbuffer") {
+        reader.expect(3);
+        if (reader.field(2) != "0" && reader.field(2) != "1")
+          reader.fail("setup_unbuffer must be 0 or 1, not '" + std::string(reader.field(2)) + "'");
+      }
       std::vector<std::string> values;
       for (size_t i = 2; i < reader.size(); ++i)
         values.emplace_back(reader.field(i));

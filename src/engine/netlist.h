@@ -71,6 +71,8 @@ struct Instance {
   std::string status;
   bool dontTouch = false;
   bool physical = false;
+  bool added = false;     // made by an edit of this round
+  bool removed = false;
   std::vector<int> pins;
   long line = 0;
 };
@@ -81,6 +83,7 @@ struct Net {
   bool dontTouch = false;
   bool macroPin = false;
   bool marked = false;
+  bool removed = false;
   std::vector<int> pins;
   int driver = -1;
 };

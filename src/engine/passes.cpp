@@ -537,6 +537,102 @@ bool Engine::modelChain(Candidate& candidate) const {
   return true;
 }
 
+Engine::UnbufferWires Engine::unbufferWires(int scenario, const Candidate& candidate) const {
+  UnbufferWires wires;
+  int outputNet = design_.pins[size_t(candidate.pinB)].net;
+  int driver = design_.nets[size_t(candidate.net)].driver;
+  wires.toInput = timer_.wireDelay(scenario, candidate.net, candidate.pinA);
+  wires.outputLoad = timer_.wireCap(scenario, outputNet);
+  for (int pin : candidate.loads)
+    wires.outputLoad += timer_.pinCap(scenario, pin);
+
+  // the driver's wire to the buffer input, taken as straight, now carries the output net
+  Point from = centre(driver), to = centre(candidate.pinA);
+  double bare = timer_.estimateDelay(from.x, from.y, to.x, to.y, 0);
+  wires.toLoads = timer_.estimateDelay(from.x, from.y, to.x, to.y, wires.outputLoad) - bare;
+  wires.toOthers = timer_.estimateDelay(from.x, from.y, to.x, to.y,
+                                        wires.outputLoad - timer_.pinCap(scenario, candidate.pinA)) - bare;
+  return wires;
+}
+
+bool Engine::modelUnbuffer(Candidate& candidate) const {
+  int count = int(timer_.scenarios().size());
+  const Net& net = design_.nets[size_t(candidate.net)];
+  int driver = net.driver;
+  int input = candidate.pinA, output = candidate.pinB;
+  int outputNet = design_.pins[size_t(output)].net;
+  if (driver < 0 || outputNet < 0)
+    return false;
+  for (int s = 0; s < count; ++s) {
+    const LibCell* cell = timer_.cellOf(s, candidate.instance);
+    if (!cell)
+      return false;
+    Slews in = slewsAt(s, input);
+    StageResult late = timer_.stageAs(cell, design_.pins[size_t(input)].name, design_.pins[size_t(output)].name, in,
+                                      timer_.netLoad(s, outputNet));
+    StageResult early = timer_.stageAs(cell, design_.pins[size_t(input)].name, design_.pins[size_t(output)].name, in,
+                                       timer_.netLoad(s, outputNet, true), true);
+    if (!late.valid || !early.valid)
+      return false;
+    UnbufferWires wires = unbufferWires(s, candidate);
+
+    // driver
+    Loads before{timer_.netLoad(s, candidate.net), timer_.netLoad(s, candidate.net, true)};
+    Loads after{before.late - timer_.pinCap(s, input) + wires.outputLoad,
+                before.early - timer_.pinCap(s, input, true) + timer_.netLoad(s, outputNet, true)};
+    DriverChange change = driverChange(s, driver, before, after);
+    if (!change.modeled)
+      return false;
+    auto& deltas = candidate.deltas[size_t(s)];
+    deltas.push_back({driver, change.late, change.early, change.rise, change.fall, change.edges});
+    Slews shift = change.slewAfter - change.slewBefore;
+    bool slewMoves = std::fabs(shift.rise) > 1e-6 || std::fabs(shift.fall) > 1e-6;
+
+    // The other sinks of the input net see the longer wire for late delay
+    // only, so hold is judged on the short one.
+    for (int pin : net.pins) {
+      if (pin == driver || pin == input)
+        continue;
+      Slews old = slewsAt(s, pin), now = old + shift;
+      auto effect = slewMoves ? timer_.slewEffect(s, pin, old, now) : std::pair<double, double>(0, 0);
+      double lateChange = wires.toOthers + effect.first;
+      if (std::fabs(lateChange) > tinyDelay || std::fabs(effect.second) > tinyDelay)
+        deltas.push_back({pin, lateChange, effect.second});
+      if (slewMoves) {
+        candidate.slews[size_t(s)].push_back({pin, now});
+        double limit = slewLimit(s, pin);
+        candidate.electric.push_back({s, pin, 's', worstOf(old), limit, worstOf(now), limit, false});
+      }
+    }
+    double cap = loadAt(s, driver), capCap = capLimit(s, driver, nullptr);
+    double load = cap + (after.late - before.late);
+    candidate.electric.push_back({s, driver, 'c', cap, capCap, load, capCap, false});
+    candidate.driverLoads[size_t(s)].push_back({driver, load});
+    double fanout = fanoutOf(candidate.net), fanoutCap = fanoutLimit(s, driver);
+    candidate.electric.push_back(
+        {s, driver, 'f', fanout, fanoutCap, fanout - 1 + double(candidate.loads.size()), fanoutCap, false});
+
+    // The change that every load shares, the buffer's delay and the longer
+    // wire, goes at the buffer output. As a change of a cell's own delay it
+    // is then not held to the slack of the buffer input, which that delay
+    // itself sets, and the loads keep only their own slew effect.
+    deltas.push_back({output, wires.toLoads - late.late(), wires.toLoads - early.early()});
+
+    // moved loads see the driver's slew through the longer wire
+    for (int pin : candidate.loads) {
+      double wire = wires.toInput + timer_.wireDelay(s, outputNet, pin) + wires.toLoads;
+      Slews old = slewsAt(s, pin);
+      Slews now{Timer::sinkSlew(change.slewAfter.rise, wire), Timer::sinkSlew(change.slewAfter.fall, wire)};
+      auto effect = timer_.slewEffect(s, pin, old, now);
+      deltas.push_back({pin, effect.first, effect.second});
+      candidate.slews[size_t(s)].push_back({pin, now});
+      double limit = slewLimit(s, pin);
+      candidate.electric.push_back({s, pin, 's', worstOf(old), limit, worstOf(now), limit, false});
+    }
+  }
+  return true;
+}
+
 bool Engine::model(Candidate& candidate) const {
   size_t count = timer_.scenarios().size();
   candidate.deltas.assign(count, {});
@@ -554,6 +650,9 @@ bool Engine::model(Candidate& candidate) const {
   case EditKind::buffer:
   case EditKind::delay:
     ok = modelChain(candidate);
+    break;
+  case EditKind::unbuffer:
+    ok = modelUnbuffer(candidate);
     break;
   }
   if (!ok)
@@ -691,6 +790,8 @@ std::string Engine::kindName(const Candidate& candidate) const {
     return "buffer";
   case EditKind::delay:
     return "delay";
+  case EditKind::unbuffer:
+    return "unbuffer";
   case EditKind::size:
     break;
   }
@@ -805,6 +906,12 @@ std::string Engine::describe(const Candidate& candidate) const {
             (candidate.chain.empty() ? std::string("-") : candidate.chain[0]->name) + " loads " +
             std::to_string(candidate.loads.size());
     break;
+  case EditKind::unbuffer: {
+    const Instance& instance = design_.instances[size_t(candidate.instance)];
+    text += " " + instance.name + " " + design_.masters[size_t(instance.master)].name + " loads " +
+            std::to_string(candidate.loads.size());
+    break;
+  }
   }
   return text;
 }
@@ -945,7 +1052,7 @@ bool Engine::roomCheck(Candidate& candidate) {
     }
     return true;
   }
-  if (candidate.kind == EditKind::swap)
+  if (candidate.kind == EditKind::swap || candidate.kind == EditKind::unbuffer)
     return true;
   std::vector<Point> points;
   int driver = design_.nets[size_t(candidate.net)].driver;
@@ -1060,6 +1167,54 @@ void Engine::commitNetlist(Candidate& candidate) {
     return;
   }
 
+  if (candidate.kind == EditKind::unbuffer) {
+    Instance& buffer = design_.instances[size_t(candidate.instance)];
+    int input = candidate.pinA, output = candidate.pinB;
+    int outputNet = design_.pins[size_t(output)].net;
+
+    // wires first, while the netlist is still the old one
+    for (int c = 0; c < timer_.cornerCount(); ++c) {
+      int scenario = -1;
+      for (size_t s = 0; s < scenarios.size() && scenario < 0; ++s)
+        if (scenarios[s].corner == c)
+          scenario = int(s);
+      if (scenario < 0)
+        continue;
+      UnbufferWires wires = unbufferWires(scenario, candidate);
+      NetParasitics gone = timer_.netParasitics(c, outputNet);
+      NetParasitics& merged = timer_.netParasitics(c, candidate.net);
+      std::vector<std::pair<int, float>> sinks;
+      for (auto& sink : merged.sinks)
+        if (sink.first != input)
+          sinks.push_back({sink.first, float(std::max(0.0, sink.second + wires.toOthers))});
+      for (int pin : candidate.loads)
+        sinks.push_back({pin, float(wires.toInput + gone.delayTo(pin) + wires.toLoads)});
+      merged.sinks = sinks;
+      merged.wireCap += gone.wireCap;
+      NetParasitics& cleared = timer_.netParasitics(c, outputNet);
+      cleared.wireCap = 0;
+      cleared.sinks.clear();
+    }
+
+    for (int pin : candidate.loads)
+      design_.moveLoad(pin, candidate.net);
+    design_.moveLoad(input, -1);
+    design_.moveLoad(output, -1);
+    design_.nets[size_t(outputNet)].driver = -1;
+    design_.nets[size_t(outputNet)].removed = true;
+    buffer.removed = true;
+    room_.removeCell(buffer.name, -candidate.area);
+    touchedNets_.erase(outputNet);
+    touchedNets_.insert(candidate.net);
+
+    record.kind = "unbuffer";
+    record.lines.push_back("unbuffer " + buffer.name);
+    record.area = candidate.area;
+    areaAdded_ += candidate.area;
+    edits_.push_back(record);
+    return;
+  }
+
   // buffers and delay chains: wires first, while the netlist is still the old one
   std::vector<ChainTiming> perCorner(size_t(timer_.cornerCount()));
   for (int c = 0; c < timer_.cornerCount(); ++c)
@@ -1091,6 +1246,7 @@ void Engine::commitNetlist(Candidate& candidate) {
     } while (design_.findInstance(name) >= 0 || design_.findNet(netName) >= 0);
     const LibCell* lib = cell->cell;
     int instance = design_.addInstance(name, cell->master, place.x, place.y, place.orient);
+    design_.instances[size_t(instance)].added = true;
     int net = design_.addNet(netName);
     int input = design_.addPin(instance, firstInput(lib), previousNet);
     design_.pins[size_t(input)].direction = Direction::input;
@@ -1255,7 +1411,7 @@ bool Engine::pickAndCommit(std::vector<Candidate>& candidates, const std::functi
 
 bool Engine::resizable(int instance, const CellInfo* to) const {
   const Instance& entry = design_.instances[size_t(instance)];
-  if (entry.physical || entry.status == "fixed" || entry.status == "locked")
+  if (entry.removed || entry.physical || entry.status == "fixed" || entry.status == "locked")
     return false;
   if (design_.masters[size_t(entry.master)].kind != "core")
     return false;
@@ -1354,6 +1510,68 @@ void Engine::swapCandidates(int instance, int inputPin, int scenario, std::vecto
     candidate.pinB = other;
     out.push_back(candidate);
   }
+}
+
+// A buffer whose loads can move to its input net: both nets are plain
+// signal nets without a port, the input net has one driver, a cell output,
+// and the output net has loads. A buffer added in this round is kept, so
+// that no list deletes a cell that it adds.
+void Engine::unbufferCandidates(int instance, std::vector<Candidate>& out) const {
+  const Instance& entry = design_.instances[size_t(instance)];
+  if (entry.added || entry.removed || entry.dontTouch || entry.physical || entry.status == "fixed" || entry.status == "locked")
+    return;
+  if (design_.masters[size_t(entry.master)].kind != "core")
+    return;
+  const CellInfo* info = library_.forMaster(entry.master);
+  if (!info || !info->identity || !info->cell)
+    return;
+  int input = -1, output = -1, signals = 0;
+  for (int pin : entry.pins) {
+    const LibPin* lib = info->cell->pin(design_.pins[size_t(pin)].name);
+    if (!lib)
+      continue;
+    if (lib->direction == Direction::input) {
+      input = pin;
+      ++signals;
+    } else if (lib->direction == Direction::output || lib->direction == Direction::inout) {
+      output = pin;
+      ++signals;
+    }
+  }
+  if (signals != 2 || input < 0 || output < 0)
+    return;
+  int inputNet = design_.pins[size_t(input)].net, outputNet = design_.pins[size_t(output)].net;
+  if (inputNet < 0 || outputNet < 0 || inputNet == outputNet)
+    return;
+  for (int net : {inputNet, outputNet}) {
+    const Net& signal = design_.nets[size_t(net)];
+    if (signal.removed || signal.kind != NetKind::signal || signal.dontTouch || signal.macroPin || signal.marked)
+      return;
+    int drivers = 0;
+    for (int pin : signal.pins) {
+      if (design_.pins[size_t(pin)].instance < 0)
+        return;
+      if (design_.pins[size_t(pin)].drives)
+        ++drivers;
+    }
+    if (drivers != 1)
+      return;
+  }
+  int driver = design_.nets[size_t(inputNet)].driver;
+  if (driver < 0 || design_.pins[size_t(driver)].instance < 0 || design_.nets[size_t(outputNet)].driver != output)
+    return;
+  std::vector<int> loads = sinksOf(outputNet);
+  if (loads.empty())
+    return;
+  Candidate candidate;
+  candidate.kind = EditKind::unbuffer;
+  candidate.instance = instance;
+  candidate.net = inputNet;
+  candidate.pinA = input;
+  candidate.pinB = output;
+  candidate.loads = loads;
+  candidate.area = -info->area;
+  out.push_back(candidate);
 }
 
 bool Engine::placeChain(Candidate& candidate, long idealX, long idealY, std::string& reason) {
@@ -1684,7 +1902,7 @@ std::vector<int> Engine::setupPath(int scenario, int endpoint) const {
 // and every cell on its nets, or for a buffer the cells on the split net.
 std::set<int> Engine::instancesNear(const Candidate& candidate) const {
   std::set<int> nets, near;
-  if (candidate.kind == EditKind::size || candidate.kind == EditKind::swap) {
+  if (candidate.kind == EditKind::size || candidate.kind == EditKind::swap || candidate.kind == EditKind::unbuffer) {
     for (int pin : design_.instances[size_t(candidate.instance)].pins)
       if (design_.pins[size_t(pin)].net >= 0)
         nets.insert(design_.pins[size_t(pin)].net);
@@ -2005,6 +2223,8 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
         for (auto& candidate : sizes)
           if (!from || !library_.vtSwap(*from, *candidate.master))
             tiers[1].push_back(candidate);
+        if (timer_.margins().setupUnbuffer)
+          unbufferCandidates(instance, tiers[1]);
       }
       {
         // off-path loads on the output net of every stage, the launching

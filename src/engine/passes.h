@@ -76,7 +76,7 @@ public:
   ~Engine();
 
 private:
-  enum class EditKind { size, swap, buffer, delay };
+  enum class EditKind { size, swap, buffer, delay, unbuffer };
 
   struct Delta {
     int pin;
@@ -131,6 +131,15 @@ private:
     bool modeled = false;
   };
 
+  // a removed buffer's wires: the driver's wire to the buffer input takes
+  // the output net's load, wire and pins
+  struct UnbufferWires {
+    double toInput = 0;       // Elmore from the driver to the buffer input
+    double outputLoad = 0;    // wire and pin capacitance of the output net
+    double toLoads = 0;       // extra Elmore to the moved loads
+    double toOthers = 0;      // extra Elmore to the input net's other sinks
+  };
+
   struct ChainTiming {
     bool ok = false;
     Loads loadBefore, loadAfter;
@@ -157,6 +166,8 @@ private:
   bool modelSize(Candidate& candidate) const;
   bool modelSwap(Candidate& candidate) const;
   bool modelChain(Candidate& candidate) const;
+  UnbufferWires unbufferWires(int scenario, const Candidate& candidate) const;
+  bool modelUnbuffer(Candidate& candidate) const;
   ChainTiming chainTiming(int scenario, const Candidate& candidate) const;
   bool model(Candidate& candidate) const;
   std::string electricCheck(const Candidate& candidate) const;
@@ -178,6 +189,7 @@ private:
   bool resizable(int instance, const CellInfo* to) const;
   void sizeCandidates(int instance, bool faster, bool vtOnly, bool slower, std::vector<Candidate>& out) const;
   void swapCandidates(int instance, int inputPin, int scenario, std::vector<Candidate>& out) const;
+  void unbufferCandidates(int instance, std::vector<Candidate>& out) const;
   bool placeChain(Candidate& candidate, long idealX, long idealY, std::string& reason);
   std::vector<int> sinksOf(int net) const;
 

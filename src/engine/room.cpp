@@ -659,6 +659,22 @@ void Room::resizeCell(const std::string& name, long newWidth, double areaDelta, 
   blockSpent_ += areaDelta;
 }
 
+// The area goes back to the block and to the region that holds the origin.
+// The sites stay taken until the next export, so no later edit of the round
+// lands on them or moves the cell that the list has already deleted.
+void Room::removeCell(const std::string& name, double area)
+{
+  auto it = cellIndex_.find(name);
+  if (it == cellIndex_.end())
+    throw std::invalid_argument("room: no instance " + name);
+  Cell& cell = cells_[it->second];
+  cell.movable = false;
+  cell.resizable = false;
+
+  regions_[regionAt(cell.x, cell.y)].spent -= area;
+  blockSpent_ -= area;
+}
+
 double Room::areaLeft() const
 {
   return blockAllowance_ - blockSpent_ - blockReserved_;

@@ -100,6 +100,7 @@ public:
 
   void addCell(const std::string& name, long width, long height, const Placement& at, double area);
   void resizeCell(const std::string& name, long newWidth, double areaDelta, const std::vector<Move>& moves);
+  void removeCell(const std::string& name, double area);
   void useRoute(const std::vector<Point>& pins);
 
   double areaLeft() const;

@@ -110,6 +110,7 @@ struct Margins {
   bool setupRebuffer = true;   // buffer groups of a stage's sinks by slack and by distance
   bool setupPairs = false;     // judge a refused edit with a lift of the endpoint that refused it
   bool setupJoint = false;     // judge a refused upsize with an upsize of its driver
+  bool setupUnbuffer = true;   // offer the removal of buffers on the worst path
   double wireRes = 32.3151;    // ohm per um
   double wireCap = 0.173323;   // fF per um
   double derateLate = 1.05, derateEarly = 0.95;

@@ -146,6 +146,21 @@ proc eco::apply_edit {block db kind fields} {
         [$inst findITerm [lindex $outputs 0]] connect $net
       }
     }
+    unbuffer {
+      set name [lindex $fields 0]
+      set inst [$block findInst $name]
+      lassign [eco::signal_terms [$inst getMaster]] inputs outputs
+      set net [[$inst findITerm [lindex $inputs 0]] getNet]
+      set removed_net [[$inst findITerm [lindex $outputs 0]] getNet]
+      foreach iterm [$removed_net getITerms] {
+        if {[[$iterm getInst] getName] ne $name} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $removed_net
+    }
     swap_pins {
       lassign $fields name first second
       set inst [$block findInst $name]

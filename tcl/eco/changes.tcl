@@ -10,6 +10,8 @@ namespace eval eco {
   variable obstacles
   variable rows
   variable bin_width
+  variable removed_cells
+  variable removed_nets
 }
 
 proc eco::parse_changes {path command} {
@@ -77,7 +79,7 @@ proc eco::parse_changes {path command} {
           set group $id
           set group_done 0
         }
-        set expected [dict create size 4 move 6 swap_pins 5 buffer 10 delay 10]
+        set expected [dict create size 4 move 6 swap_pins 5 buffer 10 delay 10 unbuffer 3]
         if {![dict exists $expected $kind]} {
           eco::fail $command "$where: unknown edit '$kind'"
         }
@@ -128,6 +130,8 @@ proc eco::site_map {block} {
   variable obstacles
   variable rows
   variable bin_width
+  variable removed_cells
+  variable removed_nets
   array unset box
   array unset bins
   array unset cell
@@ -135,6 +139,8 @@ proc eco::site_map {block} {
   array unset fill_box
   array unset fill_bins
   set new_nets {}
+  set removed_cells {}
+  set removed_nets {}
   set obstacles {}
   set rows {}
 
@@ -172,6 +178,23 @@ proc eco::site_map {block} {
       lappend obstacles $name
     }
   }
+}
+
+proc eco::drop_box {name} {
+  variable box
+  variable bins
+  variable obstacles
+  if {![info exists box($name)]} {
+    return
+  }
+  lassign $box($name) x0 y0 x1
+  foreach key [eco::bin_keys $x0 $y0 $x1] {
+    if {[info exists bins($key)]} {
+      set bins($key) [lsearch -all -inline -exact -not $bins($key) $name]
+    }
+  }
+  set obstacles [lsearch -all -inline -exact -not $obstacles $name]
+  unset box($name)
 }
 
 proc eco::place_box {name coords} {
@@ -356,10 +379,94 @@ proc eco::check_unmarked {name where command} {
   }
 }
 
+# A removed buffer and its output net may not be named by any later line.
+proc eco::check_not_removed {kind fields where command} {
+  variable removed_cells
+  variable removed_nets
+  if {[dict size $removed_cells] == 0} {
+    return
+  }
+  set names [list [lindex $fields 0]]
+  set nets {}
+  if {$kind in {buffer delay}} {
+    foreach load [lrange $fields 7 end] {
+      lappend names [string range $load 0 [expr {[string last / $load] - 1}]]
+    }
+    set nets [lrange $fields 5 6]
+  }
+  foreach name $names {
+    if {[dict exists $removed_cells $name]} {
+      eco::fail $command "$where: instance $name is removed by line [dict get $removed_cells $name]"
+    }
+  }
+  foreach net $nets {
+    if {[dict exists $removed_nets $net]} {
+      eco::fail $command "$where: net $net is removed by line [dict get $removed_nets $net]"
+    }
+  }
+}
+
+# pins of a net in the working copy
+proc eco::net_pins {block net} {
+  variable conn
+  set pins {}
+  set db_net [$block findNet $net]
+  if {$db_net ne "NULL"} {
+    foreach iterm [$db_net getITerms] {
+      set pin [eco::iterm_name $iterm]
+      if {![info exists conn($pin)]} {
+        lappend pins $pin
+      }
+    }
+    foreach bterm [$db_net getBTerms] {
+      if {![info exists conn(/[$bterm getName])]} {
+        lappend pins /[$bterm getName]
+      }
+    }
+  }
+  foreach pin [array names conn] {
+    if {$conn($pin) eq $net} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Why a buffer on this net may not be removed, by the dont-touch rule of
+# the design part, or "" if it may.
+proc eco::untouchable_net {block net pins clock} {
+  set db_net [$block findNet $net]
+  if {$db_net ne "NULL"} {
+    if {[eco::is_supply $db_net]} {
+      return "is a supply net"
+    }
+    if {[dict exists $clock $net]} {
+      return "is a clock net"
+    }
+    if {[$db_net isDoNotTouch]} {
+      return "is marked dont_touch"
+    }
+  }
+  foreach pin $pins {
+    if {[string index $pin 0] eq "/"} {
+      return "has the port [string range $pin 1 end]"
+    }
+  }
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[eco::master_class [eco::cell_master $block $name]] eq "block"} {
+      return "has the macro pin $pin"
+    }
+  }
+  return ""
+}
+
 proc eco::check_changes {plan command} {
   variable cell
   variable conn
   variable new_nets
+  variable removed_cells
+  variable removed_nets
   set block [eco::block $command]
   set path [dict get $plan path]
   set header [dict get $plan header]
@@ -375,9 +482,12 @@ proc eco::check_changes {plan command} {
   eco::site_map $block
   set touched {}
   set touched_nets {}
+  set clock {}
+  set clock_traced 0
   foreach edit [dict get $plan edits] {
     lassign $edit line id kind fields
     set where "$path:$line"
+    eco::check_not_removed $kind $fields $where $command
     switch -- $kind {
       size {
         lassign $fields name master_name
@@ -498,6 +608,78 @@ proc eco::check_changes {plan command} {
         set conn($name/$second) $first_net
         lappend touched_nets $first_net $second_net
       }
+      unbuffer {
+        set name [lindex $fields 0]
+        if {![eco::load_cell $block $name]} {
+          eco::fail $command "$where: unknown instance $name"
+        }
+        eco::check_unmarked $name $where $command
+        if {[dict get $cell($name) status] in {FIXED LOCKED COVER}} {
+          eco::fail $command "$where: instance $name is fixed"
+        }
+        set master [dict get $cell($name) master]
+        lassign [eco::signal_terms $master] inputs outputs others
+        if {[eco::master_class $master] ne "core" || [llength $inputs] != 1 || [llength $outputs] != 1 || [llength $others]} {
+          eco::fail $command "$where: $name ([$master getName]) is not a buffer (one input, one output)"
+        }
+        set function [lindex [dict values [eco::output_functions $master $where $command]] 0]
+        if {[eco::truth_table $function $inputs] ne {0 1}} {
+          eco::fail $command "$where: $name ([$master getName]) is not a buffer"
+        }
+        set input_pin $name/[lindex $inputs 0]
+        set output_pin $name/[lindex $outputs 0]
+        set input_net [eco::pin_net $block $input_pin]
+        set output_net [eco::pin_net $block $output_pin]
+        foreach pin [list $input_pin $output_pin] net [list $input_net $output_net] {
+          if {$net eq ""} {
+            eco::fail $command "$where: $pin is not connected"
+          }
+        }
+        if {$input_net eq $output_net} {
+          eco::fail $command "$where: input and output of $name are both on net $input_net"
+        }
+
+        # clock trace once, and only for a list that removes buffers
+        if {!$clock_traced} {
+          set clock [eco::clock_nets $block]
+          set clock_traced 1
+        }
+        set input_pins [eco::net_pins $block $input_net]
+        set output_pins [eco::net_pins $block $output_net]
+        foreach net [list $input_net $output_net] pins [list $input_pins $output_pins] {
+          set reason [eco::untouchable_net $block $net $pins $clock]
+          if {$reason ne ""} {
+            eco::fail $command "$where: net $net of $name $reason"
+          }
+        }
+        set loads {}
+        foreach pin $output_pins {
+          if {$pin eq $output_pin} {
+            continue
+          }
+          if {[eco::is_driver $block $pin]} {
+            eco::fail $command "$where: $pin drives net $output_net as well as $name"
+          }
+          lappend loads $pin
+        }
+        if {[llength $loads] == 0} {
+          eco::fail $command "$where: net $output_net has no load"
+        }
+
+        foreach load $loads {
+          set conn($load) $input_net
+        }
+        set conn($input_pin) ""
+        set conn($output_pin) ""
+        dict set removed_cells $name $line
+        dict set removed_nets $output_net $line
+        if {[dict exists $new_nets $output_net]} {
+          dict unset new_nets $output_net
+        }
+        eco::drop_box $name
+        set touched [lsearch -all -inline -exact -not $touched $name]
+        lappend touched_nets $input_net
+      }
     }
   }
 
@@ -539,6 +721,9 @@ proc eco::check_changes {plan command} {
     }
   }
   set touched_nets [lsort -unique [lsearch -all -inline -not -exact $touched_nets ""]]
+  foreach net [dict keys $removed_nets] {
+    set touched_nets [lsearch -all -inline -not -exact $touched_nets $net]
+  }
   dict set plan landing $landing
   dict set plan touched_nets $touched_nets
   dict set plan digest $digest

@@ -8,7 +8,7 @@ namespace eval eco {
     margin_setup margin_hold margin_slew margin_cap
     reach_rows region_rows region_share region_util
     area_allowance area_reserve max_moves min_gain setup_trade
-    setup_rebuffer setup_pairs setup_joint reconverge derate wire_res wire_cap
+    setup_rebuffer setup_pairs setup_joint setup_unbuffer reconverge derate wire_res wire_cap
   }
 
   # keys used by the Tcl layer alone

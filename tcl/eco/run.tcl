@@ -456,12 +456,31 @@ proc eco::read_electrical {dir} {
 proc eco::electrical_noise {before_dir after_dir changes} {
   set edited {}
   set touched {}
+  set removed {}
   foreach edit [dict get [eco::parse_changes $changes eco_run] edits] {
     lassign $edit - - kind fields
     dict set edited [lindex $fields 0] 1
     if {$kind in {buffer delay}} {
       dict set touched [lindex $fields 5] 1
       dict set touched [lindex $fields 6] 1
+    }
+    if {$kind eq "unbuffer"} {
+      dict set removed [lindex $fields 0] 1
+    }
+  }
+
+  # A removed buffer is gone from the design after the round, so its input
+  # net is found in the design before it.
+  if {[dict size $removed]} {
+    foreach line [eco::read_lines [file join $before_dir design.txt] eco_run] {
+      set fields [eco::fields $line]
+      if {[lindex $fields 0] ne "conn"} {
+        continue
+      }
+      set pin [lindex $fields 2]
+      if {[dict exists $removed [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+        dict set touched [lindex $fields 1] 1
+      }
     }
   }
 
@@ -524,7 +543,7 @@ proc eco::electrical_noise {before_dir after_dir changes} {
 
 # Added cell area per region, with the engine's regions: squares of side
 # max(core's shorter side / 8, region_rows rows), the last row and column
-# taking the remainder.
+# taking the remainder. A removed buffer gives its area back.
 proc eco::region_areas {block plan} {
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -553,6 +572,15 @@ proc eco::region_areas {block plan} {
       buffer - delay {
         dict set places $name [lrange $fields 2 3]
         set added [expr {double([$master getWidth]) * [$master getHeight]}]
+      }
+      unbuffer {
+        if {![dict exists $masters $name]} {
+          set inst [$block findInst $name]
+          dict set masters $name [$inst getMaster]
+          dict set places $name [$inst getLocation]
+        }
+        set master [dict get $masters $name]
+        set added [expr {-double([$master getWidth]) * [$master getHeight]}]
       }
       default {
         continue
