@@ -8,8 +8,9 @@ test or run that shows it handled. Rows R1 to R11 come from the review of
 the plan, rows S1 to S5 from a second review of the revised plan, and rows
 T1 to T11 from a review of the setup pass's arrival-order propagation
 (``reconverge``), rebuffering (``setup_rebuffer``) and near-margin pairs
-(``setup_pairs``) with the reasons that go with them, and rows U1 to U9
-from a review of the first full-size runs. Names
+(``setup_pairs``) with the reasons that go with them, rows U1 to U9
+from a review of the first full-size runs, and rows V1 to V4 from the
+buffer removal (``setup_unbuffer``). Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
 
@@ -497,3 +498,50 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        wires should follow the global route before it is offered again.
      - the fifth full-tile run (``runs/tile-full.md``)
      - open; the setting is off
+   * - V1
+     - A removed buffer's delay is taken from the engine's own model, not
+       from the export, so its error reaches the prediction whole. For
+       place7831 on the 870 ps tile the model gives 19.5 ps where OpenSTA
+       gives 22.9 ps. The setup gain is then under-predicted, which is safe,
+       but the hold loss is under-predicted too.
+     - medium
+     - None yet. The late delay should come from the exported arrivals of
+       the buffer's two pins, and the early delay should not be taken below
+       the model's late delay scaled by its early to late ratio.
+     - no test yet
+     - open
+   * - V2
+     - The joined net's wire is taken as the two extracted trees plus a
+       straight wire from the driver to the buffer's input. The router
+       builds a new tree for the joined net, so a detoured input net makes
+       R1 too small, and the driver sees the output net as one lumped load
+       with no resistive shielding, which overstates its delay on a long net
+       (two BUFx24 were removed on the 870 ps tile).
+     - medium
+     - None yet. The prediction is measured against the reroute in the
+       round record, as for every edit.
+     - the full-tile run with removal (``runs/tile-870.md``)
+     - open
+   * - V3
+     - Reasons after a removal is offered. One refusal on rule 3 by an
+       endpoint makes the reason ``wns_guard`` although most of the edits
+       refused for that violation were refused on the margin (rule 2). Five
+       cases written before the removal changed reason or edit when it was
+       offered on their paths (``s7_setup_trade``, ``s8_side_input_cap``,
+       ``s11_reasons``, ``t2_clock_sets``, ``t3_double_credit``).
+     - low
+     - Those cases set ``setup_unbuffer 0``, since they test other rules,
+       and ``v1_unbuffer`` tests the removal. The reason rule is unchanged.
+     - v1_unbuffer
+     - open for the reason rule
+   * - V4
+     - Ten of the 31 removals on the 870 ps tile follow a Vt swap of the
+       same buffer earlier in the list, so the list carries size lines whose
+       effect is then erased. The removal is judged on the timing after the
+       swap, so the prediction holds, but the swap was a step the pass did
+       not need.
+     - low
+     - None yet. A buffer that the round has resized should be judged for
+       removal against its start master, or the swap dropped from the list.
+     - no test yet
+     - open

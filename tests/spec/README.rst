@@ -34,6 +34,14 @@ The ``no_reconverge`` export of ``t2_clock_sets`` sets ``reconverge`` and
 sets ``area_allowance`` so that the round may add 0.04 um2.
 Every export of ``u8_loss_past_bound`` sets ``setup_pairs`` and
 ``setup_joint`` to 0, as the kits do.
+Every export of ``v1_unbuffer`` sets ``setup_pairs``, ``setup_joint`` and
+``setup_rebuffer`` to 0, as the kits do, and ``wire_res`` to 200 ohm/um, so
+that the straight wire of a removal weighs in the prediction. Its ``removed``
+export keeps the default of ``setup_unbuffer``, and the others set it. Its
+``cap_limit`` export sets ``margin_cap`` to 0, as the ``electrical_limit``
+export of ``s11_reasons`` does, and its ``port`` export has an unconstrained
+output port ``out`` on the output net of the buffer, the only port on a
+signal net in these cases.
 The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
 set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 ``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.
@@ -235,6 +243,15 @@ u8_loss_past_bound         An upsize for FFc/D (-30 ps) loads D2 (+5 ps), whose 
                            the upsize is refused and FFq/D named. With FFq/D at +20 ps the upsize is made and
                            FFq/D is predicted at +17.732 ps. With a launch record at FFb the loss ends at G and
                            the upsize is made.
+v1_unbuffer                A BUFx2_L of fanout 1 on the path of FFz/D (-8 ps) is removed, since its 14.4 ps
+                           outweigh the 1.5 ps that its output net adds to the driver and the 1.728 ps of the
+                           straight wire that replaces it. FFz/D is predicted at +3.7306 ps, and its other three
+                           slacks are checked too. The removal is refused where a +6 ps endpoint on the driver's
+                           net would fall to +3.291 ps (``other_endpoint``, naming it), where the driver's load
+                           would pass its 46 fF limit (``electrical_limit``, while the upsize, the only other
+                           edit, is refused for its gain), and it is not offered with ``setup_unbuffer 0``, with
+                           a port on the output net or with the buffer dont_touch. ``setup_unbuffer 2`` is
+                           refused as a bad setting.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -274,9 +291,9 @@ Line                                  Check
 ``edits OP N``                        Number of edits in the list. ``OP`` is ``=``, ``<=`` or ``>=``.
 ``area OP A``                         Cell area that the list adds, um2.
 ``violations OP N``                   Number of ``left`` lines in the report.
-``has KIND OBJECT [MASTER]``          A line of ``KIND`` names ``OBJECT``: the instance of a ``size``, ``move``
-                                      or ``swap_pins`` line, or the net, new instance or a load of a ``buffer``
-                                      or ``delay`` line. ``*`` matches any object.
+``has KIND OBJECT [MASTER]``          A line of ``KIND`` names ``OBJECT``: the instance of a ``size``, ``move``,
+                                      ``swap_pins`` or ``unbuffer`` line, or the net, new instance or a load of
+                                      a ``buffer`` or ``delay`` line. ``*`` matches any object.
 ``not KIND OBJECT [MASTER]``          No such line.
 ``left KIND SCENARIO PIN REASON``     The report leaves this violation, with one of the reasons. ``any`` means
                                       any reason except ``fixable``.
@@ -322,6 +339,15 @@ replayed on the design, and it fails when:
   ``eco_r<round>_<n>_net`` name, or a load is not on the net it is taken from
 - a new cell goes on a dont_touch net, a dont_touch, physical or non-placed
   cell moves, or a dont_touch cell changes footprint
+- an ``unbuffer`` line names a cell that is not a buffer or delay cell of the
+  settings (the test library has no other), is dont_touch, physical or fixed,
+  or has other pins than one input and one output, where the output is the
+  pin whose ``limit`` record gives it a load, or one of its nets is not a
+  signal net, is dont_touch or carries a port, or its input net has more or
+  fewer than one driver or its output net no load. The loads then move to
+  the input net, and the buffer and its output net leave the design, so a
+  later line that names them fails, and the buffer's area counts against
+  the area that the list adds
 - a new, moved or resized cell is off the sites of a row, has the wrong orient,
   overlaps another cell or lies in a hard blockage, a halo or a keep-out
 
@@ -373,12 +399,16 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 73 canned engine outputs, among them a
+``spec.checker`` runs the runner on 85 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
 delay cell on a hard blockage, on a halo and on a keep-out, a load on the
 wrong net, a dont_use master, a wrong or unknown reason, an unexpected
 violation, a crash, an output written on bad input and a broken expectation
-file. For ``predict`` it has a predicted slack that is wrong, missing, not a
+file. For ``unbuffer`` it has a good removal, a missing or forbidden one, a
+wrong area, a line with a master, a buffer removed twice or a new buffer on
+its gone output net, the removal of a dont_touch driver, of a dont_touch
+buffer, of a buffer whose output net carries a port and of an AND gate, and
+an expectation that gives a master. For ``predict`` it has a predicted slack that is wrong, missing, not a
 number, unwanted, given twice or not at an endpoint, and malformed
 ``predict`` lines in the expectation. For ``blocked`` it has a line that is
 missing, given twice, after a ``left`` line of another reason or of another
@@ -400,7 +430,8 @@ the generator in ``tests/spec/gen``. ``mklib.py`` writes the test library from
 the cell model in ``lib.py`` and the rise/fall library from ``lib_rf.py``, and
 ``cases.py`` writes the export of every case with the timing of ``gen.py``,
 taking ``t1_opposite_edges``, ``t2_clock_sets``, ``t3_double_credit`` and
-``u8_loss_past_bound`` from ``review.py``. A case with more than one clock
+``u8_loss_past_bound`` from ``review.py`` and ``v1_unbuffer`` from
+``unbuffer.py``. A case with more than one clock
 must set whether its registers carry ``launch`` records, or ``cases.py``
 stops with an error.
 Each generated file names its script in a comment after the format line
@@ -440,8 +471,9 @@ Timing), so a predicted slack in the report can differ from them by up to
 comments of ``s8_side_input_cap``, of the ``trade`` export of
 ``s7_setup_trade``, of ``s9_rise_fall``, of the ``later_chain`` export of
 ``s10_below_join_limits`` and of ``t1_opposite_edges``,
-``t3_double_credit``, ``launch_records`` and ``u8_loss_past_bound`` carry
-the derate, and only those exports check predicted slacks. Their tolerance
+``t3_double_credit``, ``launch_records``, ``u8_loss_past_bound`` and
+``v1_unbuffer`` carry the derate, and only those exports check predicted
+slacks. Their tolerance
 of 0.01 ps covers the three decimals of the report and is below the
 derate's share of every slack they check, which is least at FFq/D of
 ``later_chain`` (0.0225 ps). The one exception is the -8.000 ps of the
@@ -474,8 +506,12 @@ the setup predictions of ``s7_setup_trade``, ``s8_side_input_cap``,
 ``s9_rise_fall``, ``s10_below_join_limits``, ``t1_opposite_edges``,
 ``t3_double_credit``, ``launch_records`` and ``u8_loss_past_bound`` are
 compared with a figure, at the fast corner only in the ``fall`` export of
-``s9_rise_fall``. The hold predictions, and those of every other case that
-makes an edit, are parsed but not compared.
+``s9_rise_fall``. The ``removed`` export of ``v1_unbuffer`` compares setup
+and hold at both corners. Its hold figures take the driver's extra early
+delay and the removed buffer's early delay as one change at the load, which
+the text implies where no side input lies between the driver and the load.
+The other hold predictions, and those of every other case that makes an
+edit, are parsed but not compared.
 
 Each cell of a delay chain is an edit of its own in the change list, so the
 edit counts of ``s10_below_join_limits`` are cells, one HB1x1_R for each leaf

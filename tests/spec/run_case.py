@@ -15,7 +15,7 @@ REASONS = {'no_site', 'no_tracks', 'dont_touch', 'macro_limited', 'setup_guard',
 BLOCKED_RULES = {'other_endpoint': 'margin', 'wns_guard': 'worst'}
 VIOLATIONS = {'slew', 'cap', 'fanout', 'hold', 'setup'}
 CHECKS = {'setup', 'hold'}
-EDITS = {'size', 'move', 'buffer', 'delay', 'swap_pins'}
+EDITS = {'size', 'move', 'buffer', 'delay', 'swap_pins', 'unbuffer'}
 OPERATORS = {'=', '<=', '>='}
 REPORT_STEP = 0.001
 ERROR_LINE = re.compile(r'^eco-engine: error: (\S+):(\d+): \S.*$')
@@ -110,8 +110,8 @@ def parse_expect(path):
             if len(rest) not in (2, 3) or not set(alternatives(rest[0])) <= EDITS:
                 raise Failure('%s: %s takes KIND OBJECT [MASTER]' % (where, key))
             kinds = alternatives(rest[0])
-            if len(rest) == 3 and ('move' in kinds or 'swap_pins' in kinds):
-                raise Failure('%s: move and swap_pins lines carry no master' % where)
+            if len(rest) == 3 and set(kinds) & {'move', 'swap_pins', 'unbuffer'}:
+                raise Failure('%s: move, swap_pins and unbuffer lines carry no master' % where)
             master = alternatives(rest[2]) if len(rest) == 3 else None
             current.checks.append((where, key, kinds, alternatives(rest[1]), master))
         elif key in ('left', 'optional'):
@@ -188,7 +188,7 @@ def canonical_digest(path):
 def read_design(folder):
     design = Design()
     design.masters, design.insts, design.nets, design.pins = {}, {}, {}, {}
-    design.rows, design.blockages, design.settings = [], [], {}
+    design.rows, design.blockages, design.settings, design.kinds = [], [], {}, {}
     design.name = design.digest = None
     design.round, design.dbu = 1, 1000
     for _, fields in records(os.path.join(folder, 'design.txt')):
@@ -215,10 +215,19 @@ def read_design(folder):
                                            flags=set(fields[7].split(',')) - {'-'})
         elif key == 'net':
             design.nets[fields[1]] = set(fields[3].split(',')) - {'-'}
+            design.kinds[fields[1]] = fields[2]
         elif key == 'conn':
             design.pins[fields[2]] = fields[1]
         elif key == 'blockage' and fields[5] != 'soft':
             design.blockages.append((tuple(int(v) for v in fields[1:5]), fields[5]))
+
+    # a driver pin is one whose limit record gives it a load
+    design.drivers = set()
+    timing = os.path.join(folder, 'timing')
+    for entry in sorted(os.listdir(timing)) if os.path.isdir(timing) else []:
+        for _, fields in records(os.path.join(timing, entry)):
+            if fields[0] == 'limit' and len(fields) == 7 and fields[3] != 'inf':
+                design.drivers.add(fields[1])
     return design
 
 
@@ -309,7 +318,7 @@ def parse_changes(path, design):
             raise Failure('%s: not an edit line: %s' % (where, ' '.join(fields)))
         number_ = int(match.group(1))
         kind = fields[1]
-        sizes = {'size': 4, 'move': 6, 'swap_pins': 5}
+        sizes = {'size': 4, 'move': 6, 'swap_pins': 5, 'unbuffer': 3}
         if kind in sizes and len(fields) != sizes[kind]:
             raise Failure('%s: %s takes %d fields' % (where, kind, sizes[kind]))
         if kind in ('buffer', 'delay') and len(fields) < 10:
@@ -402,6 +411,9 @@ def apply_changes(edits, design):
                 nets[new_net] = set()
                 added += master_area(design, master)
                 touched.add(name)
+            elif kind == 'unbuffer':
+                added -= remove_buffer(fields[2], where, insts, pins, nets, design, buffers | delays)
+                touched.discard(fields[2])
             else:
                 cell = inst(fields[2], where)
                 for pin in fields[3:5]:
@@ -414,6 +426,42 @@ def apply_changes(edits, design):
                 pins[first], pins[second] = pins[second], pins[first]
     check_placement(insts, touched, design)
     return added
+
+
+def remove_buffer(name, where, insts, pins, nets, design, buffers):
+    """take a buffer out: its output net's loads move to its input net; return its area"""
+    if name not in insts:
+        raise Failure('%s: unknown instance %s' % (where, name))
+    cell = insts[name]
+    if cell['flags'] & {'dont_touch', 'physical'} or cell['status'] == 'fixed':
+        raise Failure('%s: %s may not be removed (%s, %s)' % (where, name, cell['status'],
+                                                              ','.join(sorted(cell['flags'])) or '-'))
+    # every buffer and delay cell of the test library is named in the settings
+    if cell['master'] not in buffers:
+        raise Failure('%s: %s is not a buffer or delay cell of the settings' % (where, cell['master']))
+    own = sorted(pin for pin in pins if pin.rsplit('/', 1)[0] == name)
+    outputs = [pin for pin in own if pin in design.drivers]
+    if len(own) != 2 or len(outputs) != 1:
+        raise Failure('%s: %s has pins %s, not one input and one output' % (where, name, ' '.join(own)))
+    source, sink = pins[[pin for pin in own if pin not in outputs][0]], pins[outputs[0]]
+    for net in (source, sink):
+        if design.kinds.get(net) != 'signal' or 'dont_touch' in nets.get(net, set()):
+            raise Failure('%s: net %s of %s is not a signal net that may change' % (where, net, name))
+        if any(pin.startswith('/') for pin, on in pins.items() if on == net):
+            raise Failure('%s: net %s of %s carries a port' % (where, net, name))
+    drivers = [pin for pin, on in pins.items() if on == source and pin in design.drivers]
+    if len(drivers) != 1:
+        raise Failure('%s: input net %s of %s has drivers %s' % (where, source, name, ' '.join(sorted(drivers))))
+    loads = [pin for pin, on in pins.items() if on == sink and pin not in own]
+    if not loads:
+        raise Failure('%s: output net %s of %s has no load' % (where, sink, name))
+    for pin in loads:
+        pins[pin] = source
+    for pin in own:
+        del pins[pin]
+    del nets[sink]
+    del insts[name]
+    return master_area(design, cell['master'])
 
 
 def check_placement(insts, touched, design):

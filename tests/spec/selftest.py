@@ -190,6 +190,30 @@ BLOCKED_RUNS = [
 ]
 
 
+V1 = os.path.join(CASES, 'v1_unbuffer')
+S1 = os.path.join(CASES, 's1_current_slack')
+REMOVED = ['status 0', 'edits = 1', 'has unbuffer B', 'area = -0.0729', 'violations = 0']
+NEW_BUFFER = 'e2 buffer eco_r1_2 BUFx2_L 8160 1680 R0 n2 eco_r1_2_net FFz/D'
+
+# name, export of v1_unbuffer, its expectation, edits of the list, runner passes, text the runner must print
+UNBUFFER_RUNS = [
+    ('unbuffer_good', 'removed', REMOVED, ['e1 unbuffer B'], True, 'PASS'),
+    ('unbuffer_missing', 'removed', REMOVED, [], False, 'no unbuffer line names B'),
+    ('unbuffer_area', 'removed', REMOVED[:3] + ['area = 0'], ['e1 unbuffer B'], False,
+     'the list adds -0.07290 um2, expected = 0'),
+    ('unbuffer_forbidden', 'removed', ['status 0', 'not unbuffer B'], ['e1 unbuffer B'], False,
+     'forbidden edit: e1 unbuffer B'),
+    ('unbuffer_fields', 'removed', REMOVED, ['e1 unbuffer B BUFx2_L'], False, 'unbuffer takes 3 fields'),
+    ('unbuffer_twice', 'removed', REMOVED, ['e1 unbuffer B', 'e2 unbuffer B'], False, 'unknown instance B'),
+    ('unbuffer_then_buffer', 'removed', REMOVED, ['e1 unbuffer B', NEW_BUFFER], False, 'unknown net n2'),
+    ('unbuffer_driver', 'removed', REMOVED, ['e1 unbuffer D'], False, 'D may not be removed'),
+    ('unbuffer_marked', 'dont_touch', REMOVED, ['e1 unbuffer B'], False, 'B may not be removed'),
+    ('unbuffer_port', 'port', REMOVED, ['e1 unbuffer B'], False, 'net n2 of B carries a port'),
+    ('unbuffer_expect_master', 'removed', ['status 0', 'has unbuffer B BUFx2_L'], ['e1 unbuffer B'], False,
+     'carry no master'),
+]
+
+
 def canned(folder, changes, report_, stderr, status):
     os.makedirs(folder)
     for name, lines in (('changes.txt', changes), ('report.txt', report_)):
@@ -268,6 +292,23 @@ def main():
         engine = canned(os.path.join(work, name, 'canned'), header(R3) + [R3_FIX, 'end 1'], report(*lines), None, 0)
         code, output = run(engine, case, os.path.join(work, name, 'run'))
         judge(name, code, output, passes, text)
+
+    # removals against a copy of v1_unbuffer that runs one export
+    for name, export, expected, edits, passes, text in UNBUFFER_RUNS:
+        case = os.path.join(work, name, 'v1_unbuffer')
+        shutil.copytree(V1, case)
+        open(os.path.join(case, 'expect'), 'w').write('\n'.join(['export ' + export] + expected) + '\n')
+        engine = canned(os.path.join(work, name, 'canned'),
+                        header(os.path.join(V1, export)) + edits + ['end %d' % len(set(e.split()[0] for e in edits))],
+                        report(), None, 0)
+        code, output = run(engine, case, os.path.join(work, name, 'run'))
+        judge(name, code, output, passes, text)
+
+    # a removal of a cell that is no buffer, on s1_current_slack
+    engine = canned(os.path.join(work, 'unbuffer_gate', 'canned'), header(S1) + ['e1 unbuffer U2', 'end 1'], report(),
+                    None, 0)
+    code, output = run(engine, S1, os.path.join(work, 'unbuffer_gate', 'run'))
+    judge('unbuffer_gate', code, output, False, 'AND2x2_L is not a buffer or delay cell of the settings')
 
     code, output = run(good, R2, os.path.join(work, 'clean', 'run'))
     judge('clean', code, output, True, 'PASS')

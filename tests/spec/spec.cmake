@@ -33,6 +33,7 @@ set(spec_cases
   t3_double_credit
   launch_records
   u8_loss_past_bound
+  v1_unbuffer
   bad_digest
   bad_master
   bad_corner

@@ -9,7 +9,7 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 jobs=${ECO_TEST_JOBS:-4}
 # longest first
-tests="kept_round kept_wires eco_run replay noise_lines apply_port apply_good eco_run_bad apply_bad
+tests="kept_round apply_unbuffer kept_wires eco_run replay noise_lines apply_port apply_good eco_run_bad apply_bad
     scenario_report_good scenario_report_bad port_locations export_digest kits"
 out=$(mktemp -d)
 trap 'rm -rf "$out"' EXIT

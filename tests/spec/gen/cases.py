@@ -752,6 +752,10 @@ for sub, launch, unlaunched in (('launched', True, ()), ('unlaunched', False, ()
 import review
 review.write(emit)
 
+# v1_unbuffer (unbuffer.py)
+import unbuffer
+unbuffer.write(emit)
+
 
 # bad inputs: a two-flop export with one defect each
 def small(name):

@@ -28,6 +28,10 @@ DEFAULT_SETTINGS = [
     ('min_gain', '0.5'),
 ]
 
+# cases written for other rules whose paths hold a buffer that the setup
+# pass would now remove; v1_unbuffer tests the removal
+UNBUFFER_OFF = {'s7_setup_trade', 's8_side_input_cap', 's11_reasons', 't2_clock_sets', 't3_double_credit'}
+
 
 def fmt_area(value):
     return ('%.6f' % value).rstrip('0').rstrip('.')
@@ -61,6 +65,8 @@ class Case:
         self.inst_marked = set()
         if not area_case:
             self.setting('area_allowance', '0.5')
+        if name in UNBUFFER_OFF:
+            self.setting('setup_unbuffer', '0')
 
     def cell(self, inst, master, row, site, status='placed', clock='clk'):
         self.insts[inst] = dict(master=master, row=row, site=site, status=status)
