@@ -47,8 +47,15 @@ database and ends with a new one.
 5. Write and extract. The result is written as ``round-N/eco.odb`` and the
    parasitics of each RC corner are extracted into ``round-N/``.
 
-A round never overwrites its input. If a step fails, the round's input is
-kept as the result and the message names the failed step.
+A round never overwrites its input. If a step of a round, the engine among
+them, or the export of the last layout fails, ``eco_run`` copies that
+round's input to ``final.odb`` as the result, writes the run summary
+(``run.txt``) of the layouts judged so far with the failure as its reason,
+and stops with the message ``ROUND failed and layout N is kept: CAUSE``,
+where ROUND is ``round N`` or ``export of layout N``. Where the start itself
+was never exported, no summary can be written and the message says so. The
+engine's own words are in ``engine.out`` beside its log, and the message
+names that file.
 
 Each round runs in an OpenROAD session of its own, started by the session
 of ``eco_run``, which reads the results from the round's files. The reason

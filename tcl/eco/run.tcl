@@ -238,7 +238,7 @@ proc eco::run_engine {dir list report log decide_only} {
   set output [file rootname $log].out
   if {[catch {exec $engine {*}$arguments >& $output} message]} {
     set tail [lrange [eco::read_lines $output eco_run] end-3 end]
-    eco::fail eco_run "engine failed: [string trim [join $tail { }]] (log $log)"
+    eco::fail eco_run "engine failed: [string trim [join $tail { }]] (output $output)"
   }
   return [eco::read_report $report eco_run]
 }
@@ -856,13 +856,10 @@ proc eco::run_rounds {run_dir from first_round} {
     set lines [expr {[file exists $record] ? [eco::read_lines $record eco_run] : {}}]
     set failed [lsearch -inline $lines "failed *"]
     if {$failed ne ""} {
-      set result [string range $failed 7 end]
-      eco::keep_layout $run_dir $layout
-      eco::write_summary $run_dir $layout "round $round failed: $result"
-      eco::fail eco_run "round $round failed and layout $layout is kept: $result"
+      eco::stop_run $run_dir $layout "round $round" [string range $failed 7 end]
     }
     if {$code} {
-      eco::fail eco_run "round $round failed: $message"
+      eco::stop_run $run_dir $layout "round $round" $message
     }
     if {[lsearch $lines "output *"] < 0} {
       break
@@ -887,7 +884,7 @@ proc eco::run_rounds {run_dir from first_round} {
     lassign [eco::run_session $run_dir decide-$layout \
       [list "eco::export_written [list $run_dir] $layout [list $export] $next $start_area"]] code message
     if {$code} {
-      eco::fail eco_run "export of layout $layout failed: $message"
+      eco::stop_run $run_dir $layout "export of layout $layout" $message
     }
     dict set exports $layout $export
   }
@@ -945,11 +942,18 @@ proc eco::play_round {run_dir layout round start_area} {
   }
 
   set changes [file join $dir changes.txt]
-  eco::timed engine {
-    eco::run_engine $export $changes [file join $dir report.txt] [file join $dir engine.log] 0
-  }
   set record [dict create round $round input $input input_digest [eco::design_digest $block] \
     changes changes.txt report report.txt start_area $start_area area $area]
+  if {[catch {
+    eco::timed engine {
+      eco::run_engine $export $changes [file join $dir report.txt] [file join $dir engine.log] 0
+    }
+  } result options]} {
+    dict set record failed [string map {"\n" " "} $result]
+    dict set record steps $step_times
+    eco::write_round_record $dir $record
+    return -options $options $result
+  }
 
   set plan [eco::parse_changes $changes eco_run]
   if {[dict get $plan count] == 0} {
@@ -979,6 +983,16 @@ proc eco::export_written {run_dir layout export round start_area} {
   set path [eco::layout_path $run_dir $layout]
   eco::load_design $path
   eco::export_layout $run_dir $layout $path $export $round $start_area [eco::cell_area [ord::get_db_block]]
+}
+
+# A failed round or export still leaves the last good layout and, where the
+# start was exported, the summary of the layouts judged so far.
+proc eco::stop_run {run_dir layout what message} {
+  eco::keep_layout $run_dir $layout
+  if {[catch {eco::write_summary $run_dir $layout "$what failed: $message"} problem]} {
+    eco::fail eco_run "$what failed and layout $layout is kept, with no run summary ($problem): $message"
+  }
+  eco::fail eco_run "$what failed and layout $layout is kept: $message"
 }
 
 proc eco::keep_layout {run_dir layout} {
