@@ -66,8 +66,24 @@ check_start() {
 stage engine "$tool" make engine CORES="$cores"
 stage start "$block" start_layout
 stage start_check "$block" check_start
-stage baseline "$tool $block" scripts/eco_tile.sh "$flow" "$out/baseline" 0 "$cores"
-stage eco "$tool $block $rounds" env TILE_ECO_ROUNDS="$rounds" scripts/eco_tile.sh "$flow" "$out/eco" "$rounds" "$cores"
-stage judge_baseline "$tool $block" env TILE_FLOW="$flow" scripts/judge.sh signoff/tile-eco.toml "$out/baseline" "$cores" baseline/eco.odb
-stage judge "$tool $block $rounds" env TILE_FLOW="$flow" scripts/judge.sh signoff/tile-eco.toml "$out/eco" "$cores"
+# The baseline and the ECO loop read the same start and write folders of their
+# own, so they run side by side; the ECO loop gets two thirds of the cores.
+side_by_side() {
+    local failed=0 pids=() cmd
+    for cmd in "$@"; do
+        eval "$cmd" & pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || failed=1
+    done
+    [ "$failed" -eq 0 ] || { echo "release: a stage run side by side failed" >&2; exit 1; }
+}
+few=$(( cores / 3 > 0 ? cores / 3 : 1 ))
+many=$(( cores - few > 0 ? cores - few : 1 ))
+side_by_side \
+    'stage baseline "$tool $block" scripts/eco_tile.sh "$flow" "$out/baseline" 0 "$few"' \
+    'stage eco "$tool $block $rounds" env TILE_ECO_ROUNDS="$rounds" scripts/eco_tile.sh "$flow" "$out/eco" "$rounds" "$many"'
+side_by_side \
+    'stage judge_baseline "$tool $block" env TILE_FLOW="$flow" scripts/judge.sh signoff/tile-eco.toml "$out/baseline" "$few" baseline/eco.odb' \
+    'stage judge "$tool $block $rounds" env TILE_FLOW="$flow" scripts/judge.sh signoff/tile-eco.toml "$out/eco" "$many"'
 cat "$out/start_check.txt" "$out/eco/judge.txt"
