@@ -48,13 +48,16 @@ tile-reduced-bench:
 faults: engine tile-reduced-eco
 	scripts/faults.py run --export $(BUILD)/eco/reduced/round-1/export --tile-run $(REDUCED) --cores $(CORES)
 
-# the Tcl tests run beside the reduced tile's flow, and the judgement beside the planted faults and the bench
+# the Tcl tests and sign-off's bench, which reads only the RTL, run beside the
+# reduced tile's flow, and the judgement beside the planted faults
 ci: test-unit
 	{ $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
+	{ $(MAKE) tile-reduced-bench > $(BUILD)/bench.log 2>&1; echo $$? > $(BUILD)/bench.status; } & \
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
 	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL|ok:)|passed, .* failed"; \
-	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ]
-	$(MAKE) -j 3 tile-reduced-judge faults tile-reduced-bench CORES=$(CORES)
+	grep "^reduced bench:" $(BUILD)/bench.log || echo "reduced bench: no result"; \
+	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ] && [ "$$(cat $(BUILD)/bench.status)" = 0 ]
+	$(MAKE) -j 2 tile-reduced-judge faults CORES=$(CORES)
 
 # full-size tile: candidate periods side by side, then the frozen start
 tile-periods:
