@@ -44,17 +44,70 @@ figure utilisation_pct 65.04252038092068
 
 ![full tile at 870 ps and 65% utilization, the frozen start](pictures/tile-start-870.png)
 
-## Not yet run
+## Engine decision on an export of the start
 
-The baseline and the ECO runs on this start have not been made, so no bar
-is judged on it. The engine of 0ebee41 with the kits' settings was run once
-on an export of this start (the Tcl layer's `eco_export`, `eco_extract` and
-`eco_export_timing`, outside a loop) to see that it works on it. Its
-decision took 49 s on four threads: 441 edits (205 resizes, 145 delay
-cells, 79 pin swaps, 12 buffers), 39.0 um2 (+0.89%), hold cleared in its
-own prediction, and func.slow setup TNS predicted from -4503 to -2859 ps
-(-36.5%) with WNS -68.8 to -51.0 ps; half is -2252 ps. These are the
-engine's predictions for one round, not measurements, and they were not
-routed. `build/tile/full` must hold this start before
-`make tile-full`, `tile-baseline`, `tile-eco` and `release` use it; the
-manifest check of `make tile-full` compares it.
+The engine of 0ebee41 with the kits' settings was run once on an export of
+this start (the Tcl layer's `eco_export`, `eco_extract` and
+`eco_export_timing`, outside a loop). Its decision took 49 s on four
+threads: 441 edits (205 resizes, 145 delay cells, 79 pin swaps, 12
+buffers), 39.0 um2 (+0.89%), hold cleared in its own prediction, and
+func.slow setup TNS predicted from -4503 to -2859 ps (-36.5%) with WNS
+-68.8 to -51.0 ps; half is -2252 ps. These are predictions for one round.
+
+## Why the setup pass stops on this start
+
+The same engine with `-explain -explain_count 200` on that export
+explained 178 failing endpoints. On 150 of them the worst path holds one to
+four buffers with a fanout of one or two, at 20 to 32 ps each at the slow
+corner (BUFx2_SL 104 times, BUFx2_L 81, BUFx6f_SL 75, among others): the
+buffers that the stock flow's repair left on nets it has since shortened.
+The setup pass could resize those buffers but never remove them. Of its
+refusals, 15,418 were for a gain under `min_gain`, 7,903 for a passing
+endpoint at its margin and 1,103 for the worst failing endpoint; 128
+endpoints were left with `other_endpoint` (65) or `wns_guard` (63), and
+one endpoint, `core.product[1][47]`, refused 35 of the edits on its own.
+
+This led to an engine change: buffer removal on the worst setup path
+(`unbuffer`, engine 19324e7, after 0ebee41; `doc/engine.rst`, setup
+pass, and review rows V1 to V4 in `doc/design_review.rst`). On the same
+export the engine of 19324e7 predicted func.slow TNS -2589 ps (-42.5%,
+against -2859 ps without removal) and WNS -51.7 ps, with 31 buffers
+removed, in about 50 s.
+
+## First ECO runs on this start, stopped by a machine change
+
+Three runs were started on this start: the baseline (engine 0ebee41,
+commit f58dda4), a two-round run with the engine of 0ebee41 and the kits
+of f58dda4, and a two-round run with the engine of 19324e7 (buffer
+removal on). The machine was replaced while they ran, and their folders
+were lost with it, so none of them was judged by sign-off. What had been
+read before is this:
+
+- Baseline: the empty change list rerouted in 3991 s,
+  with no router violation.
+- Engine 0ebee41, round 1, measured by the tool's own OpenSTA on its own
+  extraction of the rerouted layout (`round-1/round.txt`), in the table
+  below.
+- Engine 19324e7, round 1: predicted -2589 ps with 31 removals; it was
+  routing when the run stopped.
+
+| Figure | start | round 1 measured | engine's prediction |
+|---|---|---|---|
+| setup TNS, func slow | -4503 ps | -2182 ps (-51.5%) | -2859 ps |
+| setup WNS, func slow | -68.8 ps | -49.5 ps | -51.0 ps |
+| hold WNS, func fast | | +7.13 ps | |
+| hold WNS, lowspeed fast / slow | -130.9 / -244.1 ps | +2.23 / +2.57 ps | cleared |
+| edits | | 441: 205 resizes, 79 pin swaps, 12 buffers, 145 delay edits (378 cells), 52 moves | |
+| reroute | | 2834 s, no router violation | |
+
+The reroute noise of the round record was 2.114 ps on setup slack,
+0.748 ps on hold, 0.0008 on slew and 0.0002 on capacitance (fractions
+of the limit). The worst optimistic prediction was 2.8 ps on setup and
+10.0 ps on hold (`request_fifo.read_data[21]`, lowspeed slow: 18.8 ps
+predicted, 8.8 ps measured, still passing). The decision pass of round 2
+found 82 violations it could still fix, and round 2 was routing when the
+run stopped.
+
+These figures are the tool's own measurements, not sign-off's, and they
+decide no bar. The release run repeats the baseline and the ECO loop from
+a clean checkout.
