@@ -52,17 +52,19 @@ the content of the files they name change (`scripts/flow.sh`).
 ## Status
 
 What is met, with the run and commit each figure comes from. The tile at
-the specified utilization is frozen at 870 ps (65.0%, 89091da), but no ECO
-run has been made on it yet, so the release bars are not judged. The ECO
-figures of the full tile all come from the tile frozen at 875 ps and 59.8%,
-on which the engine was developed.
+the specified utilization is frozen at 870 ps (65.0%, 89091da). The first
+ECO runs on it were stopped when the machine was replaced, before sign-off
+judged them, and the release run from a clean checkout is the run that
+judges the release bars. The sign-off figures of ECO runs on the full tile
+all come from the tile frozen at 875 ps and 59.8%, on which the engine was
+developed.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11 and U1 to U9 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
-| Engine unit and specification tests | pass | 42 of 42 ctest tests, spec checker selftest 73 of 73 | 0ebee41 |
-| Tcl layer tests | pass | 14 of 14 scripts of `tests/tcl`, kept round, kept wires, noise lines and port locations among them | CI on clean clones of a3d903a and 5fbe009 |
+| Engine unit and specification tests | pass | 44 of 44 ctest tests, spec checker selftest 85 of 85 | `make test-unit` and `tests/spec/selftest.py` at 6ec850d |
+| Tcl layer tests | pass | 15 of 15 scripts of `tests/tcl`, kept round, kept wires, noise lines, port locations, buffer removal and a planted engine failure among them | `make test-tcl` at 6ec850d |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of a3d903a and 5fbe009 |
 | CI run time | over the aim | a clean clone of 0ebee41 passed in 2137 s on eight cores (aim about 1200 s), the Tcl tests (about 1,420 s) setting the pace; 1211 s at the landing before | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
@@ -75,11 +77,17 @@ on which the engine was developed.
 | Full-size ECO run, 875 ps, engine c2c0cff, clock wires kept, one round | two bars missed (setup TNS, routing) | setup TNS -5673 to -3375 ps (-40.5%), WNS -63.8 ps, hold cleared, area +0.78%; sign-off's routing check fails on a short against a kept clock wire and one corner spacing; 21 passing endpoints measured below zero, from a rebuffered far group predicted 17 ps too well | `runs/tile-full.md` (fifth run) |
 | Full-size tile period at CORE_UTILIZATION 60 | settled | 870 ps, routed slow-corner WNS -68.8 ps (7.9%) on sign-off's extraction, the shortest candidate in the window; 875, 880 and 885 ps were stopped unrouted | `runs/tile-period-search.md`, 89091da |
 | Full-size start at 870 ps | frozen | setup WNS -68.8 ps, TNS -4503 ps (200 endpoints); 56 low-speed hold misses (-244.1 ps slow, -130.9 ps fast); slew, capacitance and fanout 0; 36,476 cells, 4,402.88 um2, Vt area 33.2/35.4/31.4% (L/R/SL), utilization 65.0%; `clocks`, `electrical`, `placement` and `sdc` pass | `runs/tile-870.md`, `tests/cases/tile/manifest.txt`, f6eeba3 |
-| Release target | written, not run | `make release`; the release run from a clean checkout has not been made | 709e8d7 |
+| Why the setup pass stops at 870 ps | recorded | on 150 of 178 explained failing endpoints the worst path holds one to four buffers of fanout one or two, at 20 to 32 ps each | `runs/tile-870.md`, engine 0ebee41 with `-explain` |
+| Buffer removal on the worst setup path (`setup_unbuffer`) | written, tested; not yet judged at full size | on the 870 ps start's export, predicted setup TNS -2589 ps against -2859 ps without it, 31 buffers removed | `runs/tile-870.md`, 19324e7; spec case `v1_unbuffer` |
+| First ECO run on the 870 ps start, engine 0ebee41 | round 1 measured by the tool, not judged by sign-off; stopped by a machine change | setup TNS -4503 to -2182 ps (-51.5%), WNS -68.8 to -49.5 ps, hold cleared, no router violation | `runs/tile-870.md`, f58dda4 |
+| Release target | running from a clean checkout of 8cbd326 | `make release`: the baseline and the ECO loop side by side, then their judgements | 8cbd326 |
 
 ## Known issues
 
-1. Setup TNS is not halved on the full tile. The best figure is -44.5% on
+1. Setup TNS is not shown halved on the full tile by sign-off. On the
+   870 ps start, round 1 of engine 0ebee41 measured -51.5% on the tool's
+   own extraction, but the run was lost before sign-off judged it
+   (`runs/tile-870.md`). The best sign-off figure is -44.5% on
    the 875 ps tile after two rounds (engine a0804fd, `runs/tile-full.md`),
    -40.5% after one round of c2c0cff, -49.1% at 880 ps (cb49f3a) and
    -38.3% with 6065d6b. The misses are product bits of the
@@ -96,15 +104,15 @@ on which the engine was developed.
    too well on one endpoint and made WNS 8 ps worse than round 1, though
    still better than the start. One round of the repaired engine (c2c0cff)
    reached -40.5% with WNS 11.1 ps better than the start, but 21 passing
-   endpoints fell below zero (item 5). The engine of 0ebee41, with that
-   fault's causes fixed, has not been run on the full tile. Register
+   endpoints fell below zero (item 5). Register
    duplication or logic restructuring, which the tool does not make, would
    reach further.
 2. The tile at the specified utilization is frozen at 870 ps and 65.0%,
    with 36,476 placed cells as the RTL gives them against the planned
-   45,000. No baseline or ECO run has been made on it, so every ECO figure
-   above comes from the 875 ps tile at 59.8%. The release run from a clean
-   checkout has not been made and v1.0 is not tagged.
+   45,000. No ECO run on it has been judged by sign-off yet, so every
+   sign-off ECO figure above comes from the 875 ps tile at 59.8%. The
+   release run from a clean checkout has not finished and v1.0 is not
+   tagged.
 3. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
    against its 12.2 um2 allowance, so one round clears 23 of the 53
    endpoints below the join of the FIFO read pointer and leaves 30 with
@@ -170,9 +178,11 @@ on which the engine was developed.
 15. Pairs and joint edits (`setup_pairs`, `setup_joint`) recovered 12 ps of
     TNS for three times the decision time on the 875 ps start, so the kits
     leave them off.
-16. A run whose engine or export fails leaves no run summary and no
-    `final.odb`, and the message names `round-N/engine.log` where the
-    engine's words are in `engine.out` (`runs/guide-trial.md`). The manual
-    does not list `eco_replay -out` or `eco_run -resume`.
+16. Buffer removal takes the removed buffer's delay from the engine's
+    own model, not from the export (review row V1): 19.5 ps against
+    OpenSTA's 22.9 ps on one buffer of the 870 ps tile, so the hold loss
+    of a removal is under-predicted. The joined net's wire is a straight
+    estimate (V2), and a removal may follow a Vt swap of the same buffer in
+    one list (V4). V1 and V4 have no test yet.
 17. The reduced configuration's bench passes with either FIFO depth, so the
     bench does not tell the depths apart (`runs/tile-reduced.md`).
