@@ -63,10 +63,10 @@ developed.
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11 and U1 to U9 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
-| Engine unit and specification tests | pass | 44 of 44 ctest tests, spec checker selftest 85 of 85 | `make test-unit` and `tests/spec/selftest.py` at 6ec850d |
-| Tcl layer tests | pass | 15 of 15 scripts of `tests/tcl`, kept round, kept wires, noise lines, port locations, buffer removal and a planted engine failure among them | `make test-tcl` at 6ec850d |
-| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of a3d903a and 5fbe009 |
-| CI run time | over the aim | a clean clone of 0ebee41 passed in 2137 s on eight cores (aim about 1200 s), the Tcl tests (about 1,420 s) setting the pace; 1211 s at the landing before | `runs/ci-time.md` |
+| Engine unit and specification tests | pass | 44 of 44 ctest tests, spec checker selftest 85 of 85 | CI on a clean clone of ffa0447; selftest at 6ec850d |
+| Tcl layer tests | pass | 15 of 15 scripts of `tests/tcl`, kept round, kept wires, noise lines, port locations, buffer removal and a planted engine failure among them | CI on a clean clone of ffa0447 |
+| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone of ffa0447 |
+| CI run time | under the aim | a clean clone of ffa0447 passed in 1076 s on eight cores beside the release run's flow (aim about 1200 s); not timed on a quiet machine | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |
@@ -151,11 +151,9 @@ developed.
    not tried.
 8. The DRT-1231 recovery is tested only as a replay step; the stop itself
    was never provoked.
-9. CI runs well over its aim of about 20 minutes: a clean clone of 0ebee41
-   took 2137 s on eight cores of a nearly quiet machine, because the Tcl
-   tests beside the flow now take about 1,420 s against the flow's 914 s
-   (`runs/ci-time.md`). The four new Tcl scripts run their loops one after
-   the other; running the scripts side by side was not tried.
+9. CI has not been timed on a quiet machine. A clean clone of ffa0447
+   passed in 1076 s on eight cores beside a full-size flow, on a faster
+   machine than the earlier records (`runs/ci-time.md`).
 10. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
     `kits/ihp-sg13g2.tcl` has been checked against the platform's LEF files
     only.

@@ -194,3 +194,39 @@ reduced bench: pass
 4 passed, 0 failed
 ci: 2137 s
 ```
+
+## Tenth run, with the Tcl tests and the bench beside the flow
+
+A clean clone of commit ffa0447 passed `.ci/run` in 1076 s under
+`taskset -c 0-7` (eight cores), on a new machine of the same kind, beside
+the release run's flow of the full tile, which went through synthesis,
+floorplan and placement and into the clock tree step meanwhile (load
+average about 12 on 15 cores). The 15 Tcl scripts now run four at a time
+(longest first) and took about 400 s, and sign-off's bench of the reduced
+configuration ran beside them; both ended well before the flow, which took
+592 s by its own summary (route 180 s), from the end of the engine's tests at about 50 s. The
+round took 233 s, and the judgement and the four planted faults side by
+side the last 2.5 minutes. The round's figures equal those of the earlier
+runs: 30 of 556 low-speed endpoints still miss hold, every sign-off check
+but `slack` passes, 180 nets rerouted, no router violation.
+
+| Part | From the files' times |
+|---|---|
+| apt, engine build and 44 unit and specification tests | about 50 s |
+| reduced tile, stock flow (Tcl tests and bench beside it) | 592 s |
+| one round of the tool | 233 s |
+| judgement and planted faults, side by side | about 150 s |
+
+```
+100% tests passed, 0 tests failed out of 44
+15 passed, 0 failed
+reduced bench: pass
+check equiv pass
+check frozen pass
+check routing pass
+4 passed, 0 failed
+ci: 1076 s
+```
+
+This is under the aim of about 20 minutes with a full-size flow beside it.
+The run was not timed on a quiet machine.
