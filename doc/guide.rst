@@ -5,7 +5,8 @@ The tool takes a block that the stock flow has placed, routed and filled and
 closes what the flow's repair steps left open after extraction. It clears
 max slew, max capacitance and hold violations and cuts setup TNS, in every
 mode at every corner at once, with local edits: new sizes and Vts, buffers,
-delay cells, pin swaps on symmetric inputs and small moves of neighbours.
+delay cells, pin swaps on symmetric inputs, removal of buffers from a setup
+path and small moves of neighbours.
 Each edit is placed on free legal sites near its cell, with spare tracks for
 its new wires and within an area budget, and every round is rerouted,
 extracted and judged again. The block owner gets back a database, the
@@ -427,8 +428,10 @@ What the tool never touches
 Limits
 ------
 
-* The edits are sizes, Vt swaps, buffers, delay cells, pin swaps and moves
-  of neighbours. The tool never duplicates registers, restructures logic or
+* The edits are sizes, Vt swaps, buffers, delay cells, pin swaps, buffer
+  removals and moves of neighbours. A removal joins two nets, and the
+  joined net's wire is estimated as the two extracted trees and a straight
+  wire between them until the reroute gives its real tree. The tool never duplicates registers, restructures logic or
   changes the clock tree. Setup misses on paths that share their first
   stages (the products of a wide multiplier) can keep most of their TNS,
   and on such a block setup TNS may not fall by half.
