@@ -23,20 +23,28 @@ run=$(realpath "$run")
 names=$(sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' "$config" | sort -u)
 settings=$(cd /tmp && make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" "$@" \
     $(for name in $names; do echo "print-$name"; done))
-key=$(
-    {
-        echo "$settings"
-        for file in $(echo "$settings" | grep -oE '/[^ ]+\.(sv|v|sdc|tcl)' | sort -u); do
-            echo "$file"
-            sha256sum < "$file"
-        done
-        printf '%s\n' "$@"
-        openroad -version 2>/dev/null | head -1
-        yosys -V
-    } | sha256sum | cut -d' ' -f1
+inputs=$(
+    echo "$settings"
+    for file in $(echo "$settings" | grep -oE '/[^ ]+\.(sv|v|sdc|tcl)' | sort -u); do
+        echo "$file"
+        sha256sum < "$file"
+    done
+    printf '%s\n' "$@"
+    openroad -version 2>/dev/null | head -1
+    yosys -V
 )
+key=$(echo "$inputs" | sha256sum | cut -d' ' -f1)
 
-if [ -n "${FLOW_KEY_ONLY:-}" ]; then
+# The resume key names the checkout's paths. The manifest takes the same
+# inputs with the checkout's own path left out, so that a clean checkout
+# elsewhere matches it.
+repo=$(cd "$(dirname "$0")/.." && pwd)
+settings_key=$(echo "$inputs" | sed "s|$repo/|<checkout>/|g" | sha256sum | cut -d' ' -f1)
+
+if [ "${FLOW_KEY_ONLY:-}" = settings ]; then
+    echo "$settings_key"
+    exit 0
+elif [ -n "${FLOW_KEY_ONLY:-}" ]; then
     echo "$key"
     exit 0
 fi
@@ -51,6 +59,7 @@ else
     echo "$key" > "$run/inputs.key"
     echo "flow: fresh run in $run"
 fi
+echo "$settings_key" > "$run/settings.key"
 
 for stage in synth floorplan place cts route finish; do
     start=$(date +%s)

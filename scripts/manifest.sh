@@ -12,12 +12,13 @@ manifest=$2
 run=$3
 database=$run/results/asap7/tile/base/6_final.odb
 [ -f "$database" ] || { echo "manifest: no start database $database" >&2; exit 1; }
+[ -f "$run/settings.key" ] || { echo "manifest: no settings key $run/settings.key (scripts/flow.sh writes it)" >&2; exit 1; }
 
 current=$(
     for file in tests/cases/tile/rtl/*.sv tests/cases/tile/sdc/tile.sdc tests/cases/tile/flow/*; do
         printf '%s  %s\n' "$(sha256sum < "$file" | cut -d' ' -f1)" "$file"
     done
-    printf '%s  %s\n' "$(cat "$run/inputs.key")" "flow settings as resolved (scripts/flow.sh)"
+    printf '%s  %s\n' "$(cat "$run/settings.key")" "flow settings as resolved, without the checkout's path (scripts/flow.sh)"
     printf '%s  %s\n' "$(sha256sum < "$database" | cut -d' ' -f1)" "start database 6_final.odb"
 )
 
