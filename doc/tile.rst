@@ -333,4 +333,12 @@ main mode at the slow corner is 5 to 10% of its period. If no candidate lands
 in that window, new candidates are placed between the two that bracket it,
 and the rule is applied again to all routed candidates. The pick is recorded
 in ``tests/cases/tile/period.txt``, and its routed database and settings are
-frozen by digest in ``tests/cases/tile/manifest.txt``.
+frozen by digest in ``tests/cases/tile/manifest.txt``. The settings digest
+covers the settings as the flow resolves them and the content of every file
+they name, with the checkout's own path left out, so a clean checkout in
+another folder rebuilds the same start. The release run (``make release``)
+checks its start against this manifest. Where the database is not the same
+bit for bit but every input is, it compares the start figures instead,
+within the tolerances of ``scripts/start_check.py`` (5 ps on WNS, 5% on TNS
+and on violation counts, 0.5% on cell count and area, 0.5 points of
+utilization).
