@@ -8,9 +8,10 @@ only CI beside it for its first 20 minutes.
 ## Start
 
 The clone was of 8cbd326. The engine built in 27 s, and the stock flow
-rebuilt the frozen start at 870 ps in 4080 s (synthesis 125 s, placement
-to 14:02, clock tree to about 14:25, detailed route 22 minutes with no
-violation left). Its `6_final.odb` has the digest that the manifest
+rebuilt the frozen start at 870 ps in 4080 s: synthesis 150 s, floorplan
+80 s, placement 378 s, clock tree and its repair 1271 s, global route with
+its repair 20 minutes and detailed route 14 minutes (2063 s for the route
+stage), finish 137 s. Its `6_final.odb` has the digest that the manifest
 records, so the start reproduced bit for bit.
 
 The manifest check still failed: the digest of the resolved flow settings
