@@ -13,7 +13,7 @@ REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
 
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge tile-reduced-bench \
-        tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release clean
+        tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean
 
 all: engine
 
@@ -85,6 +85,11 @@ results: tile-reduced-judge tile-periods tile-start tile-judge
 # what a release needs, from committed files, resuming by stage
 release:
 	scripts/release.sh $(BUILD)/release $(RELEASE_ROUNDS) $(CORES)
+
+# the release run's kept rounds replayed on a clean copy of its start, with the ECO loop's threads
+RELEASE_THREADS ?= $(shell echo $$(( $(CORES) - $(CORES) / 3 )))
+release-replay:
+	scripts/replay_tile.sh $(BUILD)/release/start $(BUILD)/release/eco $(RELEASE_THREADS)
 
 clean:
 	rm -rf $(BUILD)/*

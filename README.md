@@ -48,6 +48,7 @@ the content of the files they name change (`scripts/flow.sh`).
     make results         # all of the above from committed files
     make release         # the frozen start checked against its manifest, baseline,
                          # ECO run (RELEASE_ROUNDS) and judgement, resuming by stage
+    make release-replay  # the release run's kept rounds replayed on a clean copy of the start
 
 ## Status
 
