@@ -52,13 +52,14 @@ the content of the files they name change (`scripts/flow.sh`).
 
 ## Status
 
-What is met, with the run and commit each figure comes from. The tile at
-the specified utilization is frozen at 870 ps (65.0%, 89091da). The first
-ECO runs on it were stopped when the machine was replaced, before sign-off
-judged them, and the release run from a clean checkout is the run that
-judges the release bars. The sign-off figures of ECO runs on the full tile
-all come from the tile frozen at 875 ps and 59.8%, on which the engine was
-developed.
+What is met, with the run and commit each figure comes from. On the
+compute tile at 870 ps and 65.0% utilization, the release run from a clean
+checkout meets every bar of the first release, as judged by sign-off in
+fresh processes: slew, capacitance and hold cleared in both modes at every
+corner, setup TNS -4503 to -1716 ps (-61.9%) with WNS -68.8 to -50.6 ps,
+and +0.83% standard-cell area (`runs/release.md`; tool of 8cbd326, run at
+194d981). Earlier ECO figures come from the tile frozen at 875 ps and
+59.8%, on which the engine was developed.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
@@ -79,41 +80,23 @@ developed.
 | Full-size tile period at CORE_UTILIZATION 60 | settled | 870 ps, routed slow-corner WNS -68.8 ps (7.9%) on sign-off's extraction, the shortest candidate in the window; 875, 880 and 885 ps were stopped unrouted | `runs/tile-period-search.md`, 89091da |
 | Full-size start at 870 ps | frozen | setup WNS -68.8 ps, TNS -4503 ps (200 endpoints); 56 low-speed hold misses (-244.1 ps slow, -130.9 ps fast); slew, capacitance and fanout 0; 36,476 cells, 4,402.88 um2, Vt area 33.2/35.4/31.4% (L/R/SL), utilization 65.0%; `clocks`, `electrical`, `placement` and `sdc` pass | `runs/tile-870.md`, `tests/cases/tile/manifest.txt`, f6eeba3 |
 | Why the setup pass stops at 870 ps | recorded | on 150 of 178 explained failing endpoints the worst path holds one to four buffers of fanout one or two, at 20 to 32 ps each | `runs/tile-870.md`, engine 0ebee41 with `-explain` |
-| Buffer removal on the worst setup path (`setup_unbuffer`) | written, tested; not yet judged at full size | on the 870 ps start's export, predicted setup TNS -2589 ps against -2859 ps without it, 31 buffers removed | `runs/tile-870.md`, 19324e7; spec case `v1_unbuffer` |
+| Buffer removal on the worst setup path (`setup_unbuffer`) | written, tested, run at full size | on the 870 ps start, predicted setup TNS -2589 ps for round 1 against -2859 ps without it; 31 buffers removed in the release run | `runs/tile-870.md`, `runs/release.md`, 19324e7; spec case `v1_unbuffer` |
 | First ECO run on the 870 ps start, engine 0ebee41 | round 1 measured by the tool, not judged by sign-off; stopped by a machine change | setup TNS -4503 to -2182 ps (-51.5%), WNS -68.8 to -49.5 ps, hold cleared, no router violation | `runs/tile-870.md`, f58dda4 |
-| Release target | running from a clean checkout of 8cbd326 | `make release`: the baseline and the ECO loop side by side, then their judgements | 8cbd326 |
+| Release run from a clean checkout, 870 ps, two rounds | every bar met (sign-off) | start rebuilt bit for bit (4080 s); setup TNS -4503.2 to -1716.0 ps (-61.9%, 90 endpoints left), WNS -68.79 to -50.56 ps, hold 56 low-speed misses to 0 (worst +4.57 ps), slew and capacitance 0, area 4,402.88 to 4,439.39 um2 (+0.83%); every sign-off check but slack passes, as on the baseline; no router violation; decision pass 108 s and 174 s a round; ECO loop 2481 s | `runs/release.md`, tool of 8cbd326, run at 194d981 |
 
 ## Known issues
 
-1. Setup TNS is not shown halved on the full tile by sign-off. On the
-   870 ps start, round 1 of engine 0ebee41 measured -51.5% on the tool's
-   own extraction, but the run was lost before sign-off judged it
-   (`runs/tile-870.md`). The best sign-off figure is -44.5% on
-   the 875 ps tile after two rounds (engine a0804fd, `runs/tile-full.md`),
-   -40.5% after one round of c2c0cff, -49.1% at 880 ps (cb49f3a) and
-   -38.3% with 6065d6b. The misses are product bits of the
-   dot units, 25 to 30 stages behind the pass-sequencer registers and
-   nearly all SLVT already. Of the refused setup edits, half would take a
-   passing product bit below the 5 ps margin and half recover 0.5 ps or
-   less (`runs/setup-cause.md`). Three changes to the setup pass were made
-   for causes read from that record (arrival-order propagation through
-   reconverging branches, rebuffering of long nets, pairs with a lift of
-   the refusing endpoint, and joint edits with the driver); on the start
-   they predict -3806 ps against -4000 ps for one round, and half is
-   -2836 ps. The first of these runs used an engine whose propagation the
-   review then broke (rows T1 to T5), and its round 2 was predicted 16.8 ps
-   too well on one endpoint and made WNS 8 ps worse than round 1, though
-   still better than the start. One round of the repaired engine (c2c0cff)
-   reached -40.5% with WNS 11.1 ps better than the start, but 21 passing
-   endpoints fell below zero (item 5). Register
-   duplication or logic restructuring, which the tool does not make, would
-   reach further.
-2. The tile at the specified utilization is frozen at 870 ps and 65.0%,
-   with 36,476 placed cells as the RTL gives them against the planned
-   45,000. No ECO run on it has been judged by sign-off yet, so every
-   sign-off ECO figure above comes from the 875 ps tile at 59.8%. The
-   release run from a clean checkout has not finished and v1.0 is not
-   tagged.
+1. Setup misses remain after the release run: 90 endpoints of func.slow,
+   the product and accumulator bits of the dot units, whose worst path
+   starts at the pass-sequencer registers (`runs/release.md`). The two
+   rounds of the release run stopped at the round limit with 39 of them
+   `fixable`, 33 `other_endpoint` and 18 `wns_guard`. Register duplication
+   or logic restructuring, which the tool does not make, would reach
+   further. On the 875 ps development tile the best figure was -44.5%
+   (`runs/tile-full.md`).
+2. The tile has 36,476 placed cells at the start, as its RTL gives them,
+   against the planned 45,000 of the requirements; it was neither padded
+   nor cut (`runs/tile-870.md`).
 3. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
    against its 12.2 um2 allowance, so one round clears 23 of the 53
    endpoints below the join of the FIFO read pointer and leaves 30 with
