@@ -90,3 +90,21 @@ the release run (two rounds) stopped the loop, and the 39 `fixable` ones
 had edits left to offer.
 
 ![full tile at 870 ps after the release run, resized, swapped and moved cells and new cells in green](pictures/tile-870-release-eco.png)
+
+## Replay on a clean copy
+
+`make release-replay` (`scripts/replay_tile.sh`, 54291a8) replayed the
+change lists of both kept rounds on a clean copy of the start, with the
+ECO loop's ten router threads, in about 31 minutes. The replayed database
+has the kept layout's design digest, and the NETS sections of the two
+databases' DEF are the same line for line.
+
+```
+replayed cfe1f29c8e22496c682cbb15cd62decec08dc6758d00ecdaed91166c1372a110
+kept cfe1f29c8e22496c682cbb15cd62decec08dc6758d00ecdaed91166c1372a110
+wires 712856 lines kept 712856 replayed 0 differ
+```
+
+The same check passes on the reduced tile's CI round (51,107 lines, none
+differing) and fails, as it must, when the kept layout is swapped for the
+start database (2,316 lines differ, and the digests differ).
