@@ -304,9 +304,22 @@ The passes run in this order, and each takes the worst violation first.
    wires of both nets are kept, joined by a straight wire from the driver to
    the buffer input (``wire_res`` and ``wire_cap``, Manhattan distance)
    that now carries the output net's capacitance C2. Each load so loses the
-   buffer's delay, looked up at the buffer's exported input slew and present
-   load, and gains the extra Elmore delay R1 x C2 of that straight wire of
-   resistance R1, for late and early delay alike. Its new slew is the driver's new slew
+   buffer's delay and gains the extra Elmore delay R1 x C2 of that straight
+   wire of resistance R1, for late and early delay alike.
+
+   The buffer's delay is looked up at its exported input slew and present
+   load, and corrected by the export where the lookup can be compared with
+   it. In each scenario where the buffer still has its exported master,
+   its output load is the exported one within 0.01 fF, and both of its pins
+   have exported late arrivals for both edges, the exported delay is the
+   larger over the two edges of the late arrival at the output less that at
+   the input. The ratio of the exported delay to the late lookup then
+   scales the late delay that the loads lose. The early delay that they
+   lose is the early lookup, scaled by the same ratio only where the ratio
+   is above one, so a removal is never charged less hold loss than the
+   lookup gives. Without the export's arrivals the lookups stand alone. On
+   the 870 ps tile the lookup gave 19.5 ps for one BUFx2 where OpenSTA gave
+   22.9 ps. Its new slew is the driver's new slew
    degraded by the whole wire to it. The other sinks of the input net take
    R1 x (C2 less the buffer's input pin) for late delay only. The part that
    every load shares is applied at the buffer's output pin as a change of
