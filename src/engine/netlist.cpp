@@ -48,6 +48,7 @@ int Design::addInstance(const std::string& instance, int master, long x, long y,
   Instance entry;
   entry.name = instance;
   entry.master = master;
+  entry.startMaster = master;
   entry.x = x;
   entry.y = y;
   entry.orient = orient;

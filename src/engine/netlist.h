@@ -66,6 +66,7 @@ struct Gcell {
 struct Instance {
   std::string name;
   int master = -1;
+  int startMaster = -1;   // the master of the export, kept through resizes
   long x = 0, y = 0;
   std::string orient;
   std::string status;

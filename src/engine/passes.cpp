@@ -555,6 +555,36 @@ Engine::UnbufferWires Engine::unbufferWires(int scenario, const Candidate& candi
   return wires;
 }
 
+// The ratio of the buffer's exported delay to its late lookup, or 1 where
+// the export was timed on another master or load. The exported arrivals
+// carry the constraints' late derate and the model's changes are derated
+// only after the model, so the lookup is derated before the two compare.
+double Engine::exportedRatio(int scenario, const Candidate& candidate, double lookup) const {
+  const Instance& buffer = design_.instances[size_t(candidate.instance)];
+  if (buffer.master != buffer.startMaster)
+    return 1;
+  const Scenario& data = timer_.scenarios()[size_t(scenario)];
+  int input = candidate.pinA, output = candidate.pinB;
+  const LimitData* limit = data.limit(output);
+  if (!limit || limit->cap < 0 || !finiteValue(limit->cap))
+    return 1;
+  if (std::fabs(timer_.netLoad(scenario, design_.pins[size_t(output)].net) - limit->cap) > 0.01 + 1e-6)
+    return 1;
+  if (!data.present[size_t(input)] || !data.present[size_t(output)])
+    return 1;
+  const PinData& in = data.exported[size_t(input)];
+  const PinData& out = data.exported[size_t(output)];
+  for (float arrival : {in.arrivalRise, in.arrivalFall, out.arrivalRise, out.arrivalFall})
+    if (!finiteValue(arrival))
+      return 1;
+
+  double exported = std::max(double(out.arrivalRise) - in.arrivalRise, double(out.arrivalFall) - in.arrivalFall);
+  double model = lookup * timer_.margins().derateLate;
+  if (model < tinyDelay || exported <= 0)
+    return 1;
+  return exported / model;
+}
+
 bool Engine::modelUnbuffer(Candidate& candidate) const {
   int count = int(timer_.scenarios().size());
   const Net& net = design_.nets[size_t(candidate.net)];
@@ -615,8 +645,12 @@ bool Engine::modelUnbuffer(Candidate& candidate) const {
     // The change that every load shares, the buffer's delay and the longer
     // wire, goes at the buffer output. As a change of a cell's own delay it
     // is then not held to the slack of the buffer input, which that delay
-    // itself sets, and the loads keep only their own slew effect.
-    deltas.push_back({output, wires.toLoads - late.late(), wires.toLoads - early.early()});
+    // itself sets, and the loads keep only their own slew effect. A ratio
+    // below one never shortens the early delay, so hold loss stays at least
+    // the lookup's.
+    double ratio = exportedRatio(s, candidate, late.late());
+    deltas.push_back(
+        {output, wires.toLoads - ratio * late.late(), wires.toLoads - std::max(1.0, ratio) * early.early()});
 
     // moved loads see the driver's slew through the longer wire
     for (int pin : candidate.loads) {

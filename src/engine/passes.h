@@ -167,6 +167,7 @@ private:
   bool modelSwap(Candidate& candidate) const;
   bool modelChain(Candidate& candidate) const;
   UnbufferWires unbufferWires(int scenario, const Candidate& candidate) const;
+  double exportedRatio(int scenario, const Candidate& candidate, double lookup) const;
   bool modelUnbuffer(Candidate& candidate) const;
   ChainTiming chainTiming(int scenario, const Candidate& candidate) const;
   bool model(Candidate& candidate) const;
