@@ -42,6 +42,9 @@ export keeps the default of ``setup_unbuffer``, and the others set it. Its
 export of ``s11_reasons`` does, and its ``port`` export has an unconstrained
 output port ``out`` on the output net of the buffer, the only port on a
 signal net in these cases.
+Every export of ``v1_removal_delay`` sets the same, with ``wire_cap`` at
+0.2 fF/um, and also bars the BUFx4 cells with ``dont_use``, so that the
+buffer cannot be upsized.
 The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
 set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 ``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.
@@ -140,7 +143,13 @@ latencies a whole number of gate delays apart, so that every branch reaches
 the endpoint at the same time at both corners. In ``t2_clock_sets`` the paths
 of each clock are timed apart, the bclk paths into ``FFw/D`` have 300 ps more
 required time than the clk paths, and a pin's arrival is the latest over both
-clocks and its setup slack the least, as OpenSTA gives them.
+clocks and its setup slack the least, as OpenSTA gives them. In
+``v1_removal_delay`` the timing files give the buffer ``B`` its lookup times
+a ratio (1.25, or 0.75 in ``faster``), for late and early delay alike, and
+every arrival and required time after it follows. The ``edges`` export then
+moves the rising arrivals of ``B/Y`` and ``FFz/D`` earlier by 0.15 of the
+lookup, and the slow file of ``changed_load`` gives ``B/Y`` a load 0.02 fF
+above that of the SPEF.
 
 Cases
 -----
@@ -252,6 +261,14 @@ v1_unbuffer                A BUFx2_L of fanout 1 on the path of FFz/D (-8 ps) is
                            edit, is refused for its gain), and it is not offered with ``setup_unbuffer 0``, with
                            a port on the output net or with the buffer dont_touch. ``setup_unbuffer 2`` is
                            refused as a bad setting.
+v1_removal_delay           The buffer of ``v1_unbuffer``, whose exported delay is 1.25 times its lookup. A
+                           second load whose +14.6 ps of fast hold would fall to +4.27 ps with the corrected
+                           loss (+6.67 ps with the lookup) refuses the removal, and FFz/D is left with
+                           ``setup_guard``. Where the buffer is removed, FFz/D (-13 ps) is predicted at
+                           +2.5106 ps with the corrected gain (-1.2694 ps with the lookup), also where the
+                           rising edge shows a ratio of only 1.1. At 0.75 the setup gain is scaled down and
+                           the hold loss is the lookup's. Where the slow export's load differs from the
+                           SPEF's by 0.02 fF, the slow figures are the lookup's and the fast ones corrected.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -399,7 +416,7 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 85 canned engine outputs, among them a
+``spec.checker`` runs the runner on 94 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
 delay cell on a hard blockage, on a halo and on a keep-out, a load on the
 wrong net, a dont_use master, a wrong or unknown reason, an unexpected
@@ -408,9 +425,13 @@ file. For ``unbuffer`` it has a good removal, a missing or forbidden one, a
 wrong area, a line with a master, a buffer removed twice or a new buffer on
 its gone output net, the removal of a dont_touch driver, of a dont_touch
 buffer, of a buffer whose output net carries a port and of an AND gate, and
-an expectation that gives a master. For ``predict`` it has a predicted slack that is wrong, missing, not a
-number, unwanted, given twice or not at an endpoint, and malformed
-``predict`` lines in the expectation. For ``blocked`` it has a line that is
+an expectation that gives a master. Against the expectations of
+``v1_removal_delay`` it has a corrected output for each export, and outputs
+that take the lookup alone, remove the buffer behind the hold endpoint,
+scale the hold loss down, or ignore the load test. For ``predict`` it has a
+predicted slack that is wrong, missing, not a number, unwanted, given twice
+or not at an endpoint, and malformed ``predict`` lines in the expectation.
+For ``blocked`` it has a line that is
 missing, given twice, after a ``left`` line of another reason or of another
 pin, on its own, short, with an unknown scenario, kind or endpoint, with a
 SLACK that is not a number, not finite or above its FLOOR, with an unknown
@@ -430,9 +451,9 @@ the generator in ``tests/spec/gen``. ``mklib.py`` writes the test library from
 the cell model in ``lib.py`` and the rise/fall library from ``lib_rf.py``, and
 ``cases.py`` writes the export of every case with the timing of ``gen.py``,
 taking ``t1_opposite_edges``, ``t2_clock_sets``, ``t3_double_credit`` and
-``u8_loss_past_bound`` from ``review.py`` and ``v1_unbuffer`` from
-``unbuffer.py``. A case with more than one clock
-must set whether its registers carry ``launch`` records, or ``cases.py``
+``u8_loss_past_bound`` from ``review.py``, ``v1_unbuffer`` from
+``unbuffer.py`` and ``v1_removal_delay`` from ``removal.py``. A case with
+more than one clock must set whether its registers carry ``launch`` records, or ``cases.py``
 stops with an error.
 Each generated file names its script in a comment after the format line
 (inside the library group of a Liberty file, after the header of a SPEF file).
@@ -471,9 +492,9 @@ Timing), so a predicted slack in the report can differ from them by up to
 comments of ``s8_side_input_cap``, of the ``trade`` export of
 ``s7_setup_trade``, of ``s9_rise_fall``, of the ``later_chain`` export of
 ``s10_below_join_limits`` and of ``t1_opposite_edges``,
-``t3_double_credit``, ``launch_records``, ``u8_loss_past_bound`` and
-``v1_unbuffer`` carry the derate, and only those exports check predicted
-slacks. Their tolerance
+``t3_double_credit``, ``launch_records``, ``u8_loss_past_bound``,
+``v1_unbuffer`` and ``v1_removal_delay`` carry the derate, and only those
+exports check predicted slacks. Their tolerance
 of 0.01 ps covers the three decimals of the report and is below the
 derate's share of every slack they check, which is least at FFq/D of
 ``later_chain`` (0.0225 ps). The one exception is the -8.000 ps of the
@@ -510,7 +531,12 @@ compared with a figure, at the fast corner only in the ``fall`` export of
 and hold at both corners. Its hold figures take the driver's extra early
 delay and the removed buffer's early delay as one change at the load, which
 the text implies where no side input lies between the driver and the load.
-The other hold predictions, and those of every other case that makes an
+So do the exports of ``v1_removal_delay`` that remove the buffer. Their
+arrivals carry no derate, while those of a real export do, so the case
+compares the exported delay with the lookup as it stands and does not show
+whether the derate should be taken out of the ratio. The buffer's exported
+master, a missing arrival and a load just within 0.01 fF are not tested. The
+other hold predictions, and those of every other case that makes an
 edit, are parsed but not compared.
 
 Each cell of a delay chain is an edit of its own in the change list, so the

@@ -213,6 +213,50 @@ UNBUFFER_RUNS = [
      'carry no master'),
 ]
 
+V1_DELAY = os.path.join(CASES, 'v1_removal_delay')
+CORRECTED = ['predict func.slow FFz/D setup 2.511', 'predict func.fast FFz/D setup 160.313',
+             'predict func.slow FFz/D hold 25.967', 'predict func.fast FFz/D hold 20.669']
+LOOKUP = ['left setup func.slow FFz/D -1.269 0 best_size', 'predict func.slow FFz/D setup -1.269',
+          'predict func.fast FFz/D setup 157.667', 'predict func.slow FFz/D hold 29.387',
+          'predict func.fast FFz/D hold 23.063']
+FASTER = ['predict func.slow FFz/D setup 2.951', 'predict func.fast FFz/D setup 155.021']
+
+# name, export of v1_removal_delay whose own expectation is run, edits of the list, report lines, runner
+# passes, text the runner must print
+REMOVAL_RUNS = [
+    ('removal_corrected', 'slower_removed', ['e1 unbuffer B'], CORRECTED, True, 'PASS'),
+    ('removal_lookup', 'slower_removed', ['e1 unbuffer B'], LOOKUP, False,
+     'predicted func.slow FFz/D setup -1.269, expected 2.5106 within 0.01'),
+    ('removal_edges', 'edges', ['e1 unbuffer B'], CORRECTED, True, 'PASS'),
+    ('removal_faster', 'faster', ['e1 unbuffer B'],
+     FASTER + ['predict func.slow FFz/D hold 29.387', 'predict func.fast FFz/D hold 23.063'], True, 'PASS'),
+    ('removal_load', 'changed_load', ['e1 unbuffer B'],
+     ['predict func.slow FFz/D setup 3.731', 'predict func.fast FFz/D setup 160.313',
+      'predict func.slow FFz/D hold 29.387', 'predict func.fast FFz/D hold 20.669'], True, 'PASS'),
+    ('removal_hold_refused', 'slower', [], ['left setup func.slow FFz/D -8 0 setup_guard'], True, 'PASS'),
+    ('removal_hold_taken', 'slower', ['e1 unbuffer B'],
+     ['predict func.slow FFz/D setup 3.731', 'predict func.fast FFh/D hold 7.663'], False,
+     'forbidden edit: e1 unbuffer B'),
+    ('removal_early_scaled', 'faster', ['e1 unbuffer B'],
+     FASTER + ['predict func.slow FFz/D hold 32.807', 'predict func.fast FFz/D hold 25.457'], False,
+     'predicted func.slow FFz/D hold 32.807, expected 29.3866 within 0.01'),
+    ('removal_load_ignored', 'changed_load', ['e1 unbuffer B'],
+     ['predict func.slow FFz/D setup 7.511', 'predict func.fast FFz/D setup 160.313',
+      'predict func.slow FFz/D hold 25.967', 'predict func.fast FFz/D hold 20.669'], False,
+     'predicted func.slow FFz/D setup 7.511, expected 3.7306 within 0.01'),
+]
+
+
+def export_section(case, export):
+    """the lines of a case's expectation that apply to one export"""
+    lines, inside = [], False
+    for line in open(os.path.join(case, 'expect')):
+        if line.startswith('export '):
+            inside = line.split()[1] == export
+        if inside:
+            lines.append(line)
+    return ''.join(lines)
+
 
 def canned(folder, changes, report_, stderr, status):
     os.makedirs(folder)
@@ -301,6 +345,17 @@ def main():
         engine = canned(os.path.join(work, name, 'canned'),
                         header(os.path.join(V1, export)) + edits + ['end %d' % len(set(e.split()[0] for e in edits))],
                         report(), None, 0)
+        code, output = run(engine, case, os.path.join(work, name, 'run'))
+        judge(name, code, output, passes, text)
+
+    # the exports of v1_removal_delay against corrected and uncorrected outputs
+    for name, export, edits, lines, passes, text in REMOVAL_RUNS:
+        case = os.path.join(work, name, 'v1_removal_delay')
+        shutil.copytree(V1_DELAY, case)
+        open(os.path.join(case, 'expect'), 'w').write(export_section(V1_DELAY, export))
+        engine = canned(os.path.join(work, name, 'canned'),
+                        header(os.path.join(V1_DELAY, export)) + edits + ['end %d' % len(edits)],
+                        report(*lines), None, 0)
         code, output = run(engine, case, os.path.join(work, name, 'run'))
         judge(name, code, output, passes, text)
 

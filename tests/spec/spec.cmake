@@ -34,6 +34,7 @@ set(spec_cases
   launch_records
   u8_loss_past_bound
   v1_unbuffer
+  v1_removal_delay
   bad_digest
   bad_master
   bad_corner

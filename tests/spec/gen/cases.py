@@ -756,6 +756,10 @@ review.write(emit)
 import unbuffer
 unbuffer.write(emit)
 
+# v1_removal_delay (removal.py)
+import removal
+removal.write(emit, ROOT)
+
 
 # bad inputs: a two-flop export with one defect each
 def small(name):

@@ -197,6 +197,9 @@ class Case:
         return '-'
 
     # timing
+    def cell_delay(self, inst, corner, load):
+        return delay(self.insts[inst]['master'], corner, load)
+
     def sta(self, corner, required=None):
         pn = self.pin_net()
         late, early, sl = {}, {}, {}
@@ -210,7 +213,7 @@ class Case:
             nd = self.nets[net]
             if nd['driver'] == pin:
                 ld = self.load(net)
-                dl = delay(master, corner, ld)
+                dl = self.cell_delay(inst, corner, ld)
                 sl[pin] = slew(master, corner, ld)
                 if is_flop(master):
                     lat = self.latency.get(inst, 0.0)
@@ -268,7 +271,7 @@ class Case:
                     raise Exception('unconstrained flop pin ' + pin)
                 y = inst + '/' + out_pin(master)
                 back(y)
-                dl = delay(master, corner, self.load(pn[y]))
+                dl = self.cell_delay(inst, corner, self.load(pn[y]))
                 rs.append(sreq[y] - dl)
                 if hreq[y] is not None:
                     rh.append(hreq[y] - dl)
@@ -308,10 +311,10 @@ class Case:
                 lat = self.latency.get(inst, 0.0)
                 lat = lat[corner] if isinstance(lat, dict) else lat
                 ld = self.load(pn[pin])
-                late[pin] = lat + delay(master, corner, ld) if self.clock_of[inst] == clock else None
+                late[pin] = lat + self.cell_delay(inst, corner, ld) if self.clock_of[inst] == clock else None
             else:
                 ins = [a for a in (arrive(inst + '/' + b) for b in BASE[split(master)[0]]['inputs']) if a is not None]
-                late[pin] = max(ins) + delay(master, corner, self.load(pn[pin])) if ins else None
+                late[pin] = max(ins) + self.cell_delay(inst, corner, self.load(pn[pin])) if ins else None
             return late[pin]
 
         for p in pn:
