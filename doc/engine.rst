@@ -313,13 +313,17 @@ The passes run in this order, and each takes the worst violation first.
    its output load is the exported one within 0.01 fF, and both of its pins
    have exported late arrivals for both edges, the exported delay is the
    larger over the two edges of the late arrival at the output less that at
-   the input. The ratio of the exported delay to the late lookup then
-   scales the late delay that the loads lose. The early delay that they
-   lose is the early lookup, scaled by the same ratio only where the ratio
-   is above one, so a removal is never charged less hold loss than the
-   lookup gives. Without the export's arrivals the lookups stand alone. On
-   the 870 ps tile the lookup gave 19.5 ps for one BUFx2 where OpenSTA gave
-   22.9 ps. Its new slew is the driver's new slew
+   the input. The load compared is the one that the lookup takes (the wire
+   and pins of the output net) against that of the output pin's ``limit``
+   record. The exported arrivals carry the late derate (1 + ``derate``), so
+   the ratio of the exported delay to the late lookup is taken with the
+   lookup derated, and it scales the late delay that the loads lose. An
+   exported delay that is not positive is not compared. The early delay
+   that they lose is the early lookup, scaled by the same ratio only where
+   the ratio is above one, so a removal is never charged less hold loss
+   than the lookup gives. Without the export's arrivals the lookups stand
+   alone. On the 870 ps tile the lookup gave 19.5 ps for one BUFx2 where
+   OpenSTA gave 22.9 ps. The new slew of each load is the driver's new slew
    degraded by the whole wire to it. The other sinks of the input net take
    R1 x (C2 less the buffer's input pin) for late delay only. The part that
    every load shares is applied at the buffer's output pin as a change of
