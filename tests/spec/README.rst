@@ -44,7 +44,8 @@ output port ``out`` on the output net of the buffer, the only port on a
 signal net in these cases.
 Every export of ``v1_removal_delay`` sets the same, with ``wire_cap`` at
 0.2 fF/um, and also bars the BUFx4 cells with ``dont_use``, so that the
-buffer cannot be upsized.
+buffer cannot be upsized. Both cases set ``derate`` to 0.05, the derate that
+their timing files carry.
 The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
 set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 ``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.
@@ -143,13 +144,23 @@ latencies a whole number of gate delays apart, so that every branch reaches
 the endpoint at the same time at both corners. In ``t2_clock_sets`` the paths
 of each clock are timed apart, the bclk paths into ``FFw/D`` have 300 ps more
 required time than the clk paths, and a pin's arrival is the latest over both
-clocks and its setup slack the least, as OpenSTA gives them. In
+clocks and its setup slack the least, as OpenSTA gives them.
+
+The timing files of ``v1_unbuffer`` and ``v1_removal_delay`` are timed as
+the export times a scenario, with the 5% derates on every cell and wire
+delay (1.05 for arrivals and setup required times, 0.95 for hold), and they
+give every figure to 0.001 ps, as the export writes it. The difference of
+two late arrivals is then a derated delay, which is what the engine
+compares with a removed buffer's lookup (Engine, section Passes). In
 ``v1_removal_delay`` the timing files give the buffer ``B`` its lookup times
 a ratio (1.25, or 0.75 in ``faster``), for late and early delay alike, and
-every arrival and required time after it follows. The ``edges`` export then
-moves the rising arrivals of ``B/Y`` and ``FFz/D`` earlier by 0.15 of the
-lookup, and the slow file of ``changed_load`` gives ``B/Y`` a load 0.02 fF
-above that of the SPEF.
+every arrival and required time after it follows. In the ``edges`` export
+``B`` rises at 1.1 times its lookup, so the rising arrivals of ``B/Y`` and
+``FFz/D`` are earlier, every rising setup slack of the path is larger and
+every rising hold slack smaller, each by 0.15 of the derated lookup. The
+slow file of ``changed_load`` gives ``B/Y`` a load 0.02 fF above that of the
+SPEF and the fast file 0.008 fF above it. In ``swapped`` the buffer is
+exported as ``BUFx2_R``.
 
 Cases
 -----
@@ -260,15 +271,19 @@ v1_unbuffer                A BUFx2_L of fanout 1 on the path of FFz/D (-8 ps) is
                            would pass its 46 fF limit (``electrical_limit``, while the upsize, the only other
                            edit, is refused for its gain), and it is not offered with ``setup_unbuffer 0``, with
                            a port on the output net or with the buffer dont_touch. ``setup_unbuffer 2`` is
-                           refused as a bad setting.
-v1_removal_delay           The buffer of ``v1_unbuffer``, whose exported delay is 1.25 times its lookup. A
-                           second load whose +14.6 ps of fast hold would fall to +4.27 ps with the corrected
-                           loss (+6.67 ps with the lookup) refuses the removal, and FFz/D is left with
-                           ``setup_guard``. Where the buffer is removed, FFz/D (-13 ps) is predicted at
-                           +2.5106 ps with the corrected gain (-1.2694 ps with the lookup), also where the
-                           rising edge shows a ratio of only 1.1. At 0.75 the setup gain is scaled down and
-                           the hold loss is the lookup's. Where the slow export's load differs from the
-                           SPEF's by 0.02 fF, the slow figures are the lookup's and the fast ones corrected.
+                           refused as a bad setting. B's exported delay is its derated lookup, so a removal
+                           corrected by the export predicts what the lookups predict.
+v1_removal_delay           The buffer of ``v1_unbuffer``, whose exported delay is 1.25 times its derated
+                           lookup. A second load whose +14.6 ps of fast hold would fall to +4.27 ps with the
+                           corrected loss (+6.67 ps with the lookup) refuses the removal, and FFz/D is left
+                           with ``setup_guard``. Where the buffer is removed, FFz/D (-13 ps) is predicted at
+                           +2.5106 ps with the corrected gain (-1.2694 ps with the lookup, +3.4556 ps with a
+                           ratio to the lookup without its derate), also where the rising edge shows a ratio
+                           of only 1.1, whose smaller hold slack then decides. At 0.75 the setup gain is
+                           scaled down and the hold loss is the lookup's. Where the slow export's load differs
+                           from the SPEF's by 0.02 fF, the slow figures are the lookup's, and the fast ones,
+                           0.008 fF apart, are corrected. A buffer exported as BUFx2_R takes its Vt swap first
+                           and is then removed on the lookups alone.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -416,7 +431,7 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 94 canned engine outputs, among them a
+``spec.checker`` runs the runner on 102 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
 delay cell on a hard blockage, on a halo and on a keep-out, a load on the
 wrong net, a dont_use master, a wrong or unknown reason, an unexpected
@@ -427,10 +442,14 @@ its gone output net, the removal of a dont_touch driver, of a dont_touch
 buffer, of a buffer whose output net carries a port and of an AND gate, and
 an expectation that gives a master. Against the expectations of
 ``v1_removal_delay`` it has a corrected output for each export, and outputs
-that take the lookup alone, remove the buffer behind the hold endpoint,
-scale the hold loss down, or ignore the load test. For ``predict`` it has a
-predicted slack that is wrong, missing, not a number, unwanted, given twice
-or not at an endpoint, and malformed ``predict`` lines in the expectation.
+that take the lookup alone, take the ratio against the lookup without its
+derate, take it from the rising edge, miss the rising hold slack, remove the
+buffer behind the hold endpoint, scale the hold loss down, ignore the load
+test or want the loads equal, and outputs that correct a buffer whose
+master the round has changed or remove it without its Vt swap. For
+``predict`` it has a predicted slack that is wrong, missing, not a number,
+unwanted, given twice or not at an endpoint, and malformed ``predict`` lines
+in the expectation.
 For ``blocked`` it has a line that is
 missing, given twice, after a ``left`` line of another reason or of another
 pin, on its own, short, with an unknown scenario, kind or endpoint, with a
@@ -531,13 +550,15 @@ compared with a figure, at the fast corner only in the ``fall`` export of
 and hold at both corners. Its hold figures take the driver's extra early
 delay and the removed buffer's early delay as one change at the load, which
 the text implies where no side input lies between the driver and the load.
-So do the exports of ``v1_removal_delay`` that remove the buffer. Their
-arrivals carry no derate, while those of a real export do, so the case
-compares the exported delay with the lookup as it stands and does not show
-whether the derate should be taken out of the ratio. The buffer's exported
-master, a missing arrival and a load just within 0.01 fF are not tested. The
-other hold predictions, and those of every other case that makes an
-edit, are parsed but not compared.
+So do the exports of ``v1_removal_delay`` that remove the buffer. A
+missing arrival and an exported delay that is not positive are not tested.
+The formats do not say how the export writes a pin that has no late
+arrival, and on a buffer whose endpoint fails setup both pins are timed. A
+buffer that the round has resized is judged against the lookup of its new
+master alone, as the text gives it, so ``swapped`` predicts what the
+lookups predict and would change if the removal were judged against the
+start master. The other hold predictions, and those of every other case
+that makes an edit, are parsed but not compared.
 
 Each cell of a delay chain is an edit of its own in the change list, so the
 edit counts of ``s10_below_join_limits`` are cells, one HB1x1_R for each leaf

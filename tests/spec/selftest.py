@@ -219,7 +219,19 @@ CORRECTED = ['predict func.slow FFz/D setup 2.511', 'predict func.fast FFz/D set
 LOOKUP = ['left setup func.slow FFz/D -1.269 0 best_size', 'predict func.slow FFz/D setup -1.269',
           'predict func.fast FFz/D setup 157.667', 'predict func.slow FFz/D hold 29.387',
           'predict func.fast FFz/D hold 23.063']
+NOT_DERATED = ['predict func.slow FFz/D setup 3.456', 'predict func.fast FFz/D setup 160.975',
+               'predict func.slow FFz/D hold 25.112', 'predict func.fast FFz/D hold 20.071']
+EDGES = ['predict func.slow FFz/D setup 2.511', 'predict func.fast FFz/D setup 160.313',
+         'predict func.slow FFz/D hold 23.915', 'predict func.fast FFz/D hold 19.233']
+RISING = ['predict func.slow FFz/D setup 0.243', 'predict func.fast FFz/D setup 158.726',
+          'predict func.slow FFz/D hold 25.967', 'predict func.fast FFz/D hold 20.670']
 FASTER = ['predict func.slow FFz/D setup 2.951', 'predict func.fast FFz/D setup 155.021']
+LOOKUP_HOLD = ['predict func.slow FFz/D hold 29.387', 'predict func.fast FFz/D hold 23.063']
+SWAP = ['e1 size B BUFx2_L', 'e2 unbuffer B']
+SWAPPED = ['predict func.slow FFz/D setup 2.385', 'predict func.fast FFz/D setup 160.225',
+           'predict func.slow FFz/D hold 26.081', 'predict func.fast FFz/D hold 20.749']
+MASTER_IGNORED = ['predict func.slow FFz/D setup 10.732', 'predict func.fast FFz/D setup 166.068',
+                  'predict func.slow FFz/D hold 18.528', 'predict func.fast FFz/D hold 15.462']
 
 # name, export of v1_removal_delay whose own expectation is run, edits of the list, report lines, runner
 # passes, text the runner must print
@@ -227,9 +239,17 @@ REMOVAL_RUNS = [
     ('removal_corrected', 'slower_removed', ['e1 unbuffer B'], CORRECTED, True, 'PASS'),
     ('removal_lookup', 'slower_removed', ['e1 unbuffer B'], LOOKUP, False,
      'predicted func.slow FFz/D setup -1.269, expected 2.5106 within 0.01'),
-    ('removal_edges', 'edges', ['e1 unbuffer B'], CORRECTED, True, 'PASS'),
-    ('removal_faster', 'faster', ['e1 unbuffer B'],
-     FASTER + ['predict func.slow FFz/D hold 29.387', 'predict func.fast FFz/D hold 23.063'], True, 'PASS'),
+    ('removal_not_derated', 'slower_removed', ['e1 unbuffer B'], NOT_DERATED, False,
+     'predicted func.slow FFz/D setup 3.456, expected 2.5106 within 0.01'),
+    ('removal_edges', 'edges', ['e1 unbuffer B'], EDGES, True, 'PASS'),
+    ('removal_edges_falling_hold', 'edges', ['e1 unbuffer B'], CORRECTED, False,
+     'predicted func.slow FFz/D hold 25.967, expected 23.9146 within 0.01'),
+    ('removal_rising_ratio', 'edges', ['e1 unbuffer B'], RISING, False,
+     'predicted func.slow FFz/D setup 0.243, expected 2.5106 within 0.01'),
+    ('removal_faster', 'faster', ['e1 unbuffer B'], FASTER + LOOKUP_HOLD, True, 'PASS'),
+    ('removal_faster_not_derated', 'faster', ['e1 unbuffer B'],
+     ['predict func.slow FFz/D setup 3.518', 'predict func.fast FFz/D setup 155.418'] + LOOKUP_HOLD, False,
+     'predicted func.slow FFz/D setup 3.518, expected 2.9506 within 0.01'),
     ('removal_load', 'changed_load', ['e1 unbuffer B'],
      ['predict func.slow FFz/D setup 3.731', 'predict func.fast FFz/D setup 160.313',
       'predict func.slow FFz/D hold 29.387', 'predict func.fast FFz/D hold 20.669'], True, 'PASS'),
@@ -244,6 +264,16 @@ REMOVAL_RUNS = [
      ['predict func.slow FFz/D setup 7.511', 'predict func.fast FFz/D setup 160.313',
       'predict func.slow FFz/D hold 25.967', 'predict func.fast FFz/D hold 20.669'], False,
      'predicted func.slow FFz/D setup 7.511, expected 3.7306 within 0.01'),
+    ('removal_load_exact', 'changed_load', ['e1 unbuffer B'],
+     ['predict func.slow FFz/D setup 3.731', 'predict func.fast FFz/D setup 157.667'] + LOOKUP_HOLD, False,
+     'predicted func.fast FFz/D setup 157.667, expected 160.313 within 0.01'),
+    ('removal_swapped', 'swapped', SWAP, SWAPPED, True, 'PASS'),
+    ('removal_master_ignored', 'swapped', SWAP, MASTER_IGNORED, False,
+     'predicted func.slow FFz/D setup 10.732, expected 2.3846 within 0.01'),
+    ('removal_swap_skipped', 'swapped', ['e1 unbuffer B'],
+     ['predict func.slow FFz/D setup 7.078', 'predict func.fast FFz/D setup 163.510',
+      'predict func.slow FFz/D hold 21.834', 'predict func.fast FFz/D hold 17.776'], False,
+     '1 edits, expected = 2'),
 ]
 
 

@@ -754,7 +754,7 @@ review.write(emit)
 
 # v1_unbuffer (unbuffer.py)
 import unbuffer
-unbuffer.write(emit)
+unbuffer.write(emit, ROOT)
 
 # v1_removal_delay (removal.py)
 import removal

@@ -63,6 +63,9 @@ class Case:
         self.slew_limit = slew_limit
         self.start_area, self.spent_area, self.round = start_area, spent_area, round_
         self.inst_marked = set()
+        # a case may take the derates and decimals of a real export
+        self.derate = 0.0
+        self.digits = 2
         if not area_case:
             self.setting('area_allowance', '0.5')
         if name in UNBUFFER_OFF:
@@ -203,6 +206,7 @@ class Case:
     def sta(self, corner, required=None):
         pn = self.pin_net()
         late, early, sl = {}, {}, {}
+        late_factor, early_factor = 1.0 + self.derate, 1.0 - self.derate
 
         def arrive(pin):
             if pin in late:
@@ -218,22 +222,21 @@ class Case:
                 if is_flop(master):
                     lat = self.latency.get(inst, 0.0)
                     lat = lat[corner] if isinstance(lat, dict) else lat
-                    t = lat + dl
-                    late[pin] = t
-                    early[pin] = None if inst in self.false_hold else t
+                    late[pin] = lat + dl * late_factor
+                    early[pin] = None if inst in self.false_hold else lat + dl * early_factor
                 else:
                     ins = [inst + '/' + a for a in BASE[split(master)[0]]['inputs']]
                     for a in ins:
                         arrive(a)
-                    late[pin] = max(late[a] for a in ins) + dl
+                    late[pin] = max(late[a] for a in ins) + dl * late_factor
                     es = [early[a] for a in ins if early[a] is not None]
-                    early[pin] = min(es) + dl if es else None
+                    early[pin] = min(es) + dl * early_factor if es else None
             else:
                 drv = nd['driver']
                 arrive(drv)
                 w = self.elmore(net, pin)
-                late[pin] = late[drv] + w
-                early[pin] = None if early[drv] is None else early[drv] + w
+                late[pin] = late[drv] + w * late_factor
+                early[pin] = None if early[drv] is None else early[drv] + w * early_factor
                 sl[pin] = sl[drv] + nd['extra']
 
         for p in pn:
@@ -263,18 +266,18 @@ class Case:
                 for s in nd['sinks']:
                     back(s)
                     w = self.elmore(net, s)
-                    rs.append(sreq[s] - w)
+                    rs.append(sreq[s] - w * late_factor)
                     if hreq[s] is not None:
-                        rh.append(hreq[s] - w)
+                        rh.append(hreq[s] - w * early_factor)
             else:
                 if is_flop(master):
                     raise Exception('unconstrained flop pin ' + pin)
                 y = inst + '/' + out_pin(master)
                 back(y)
                 dl = self.cell_delay(inst, corner, self.load(pn[y]))
-                rs.append(sreq[y] - dl)
+                rs.append(sreq[y] - dl * late_factor)
                 if hreq[y] is not None:
-                    rh.append(hreq[y] - dl)
+                    rh.append(hreq[y] - dl * early_factor)
             sreq[pin] = min(rs)
             hreq[pin] = max(rh) if rh else None
 
@@ -297,6 +300,7 @@ class Case:
     def launched(self, corner, clock, pn):
         """late arrivals of the paths that one clock's registers launch, None where none of them reaches"""
         late = {}
+        late_factor = 1.0 + self.derate
 
         def arrive(pin):
             if pin in late:
@@ -306,15 +310,15 @@ class Case:
             nd = self.nets[pn[pin]]
             if nd['driver'] != pin:
                 t = arrive(nd['driver'])
-                late[pin] = None if t is None else t + self.elmore(pn[pin], pin)
+                late[pin] = None if t is None else t + self.elmore(pn[pin], pin) * late_factor
             elif is_flop(master):
                 lat = self.latency.get(inst, 0.0)
                 lat = lat[corner] if isinstance(lat, dict) else lat
                 ld = self.load(pn[pin])
-                late[pin] = lat + self.cell_delay(inst, corner, ld) if self.clock_of[inst] == clock else None
+                late[pin] = lat + self.cell_delay(inst, corner, ld) * late_factor if self.clock_of[inst] == clock else None
             else:
                 ins = [a for a in (arrive(inst + '/' + b) for b in BASE[split(master)[0]]['inputs']) if a is not None]
-                late[pin] = max(ins) + self.cell_delay(inst, corner, self.load(pn[pin])) if ins else None
+                late[pin] = max(ins) + self.cell_delay(inst, corner, self.load(pn[pin])) * late_factor if ins else None
             return late[pin]
 
         for p in pn:
@@ -488,7 +492,7 @@ class Case:
                 t.append('clock %s %g' % (clk, period))
 
             def f(x):
-                return 'inf' if x == INF else '%.2f' % x
+                return 'inf' if x == INF else '%.*f' % (self.digits, x)
 
             def edges(x):
                 return '%s %s' % tuple(f(v) for v in (x if isinstance(x, tuple) else (x, x)))
@@ -499,7 +503,7 @@ class Case:
                     t.append('pin %s %s %s %s %s' % (p, edges(r['setup']), edges(r['hold']), edges(r['arrival']), edges(r['slew'])))
             for n in self.order:
                 nd = self.nets[n]
-                t.append('limit %s %g %.2f 46 %d inf' % (nd['driver'], self.slew_limit, self.load(n), len(nd['sinks'])))
+                t.append('limit %s %g %s 46 %d inf' % (nd['driver'], self.slew_limit, f(self.load(n)), len(nd['sinks'])))
                 for p in nd['sinks']:
                     t.append('limit %s %g inf inf inf inf' % (p, self.slew_limit))
             t += self.launches()

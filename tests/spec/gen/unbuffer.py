@@ -1,4 +1,5 @@
 from gen import *
+from removal import arrivals
 
 
 class PortCase(Case):
@@ -30,8 +31,9 @@ class PortCase(Case):
                 for name, net in ports:
                     driver = res[self.nets[net]['driver']]
                     i = max(k for k, line in enumerate(out) if line.startswith('pin '))
-                    out.insert(i + 1, 'pin /%s inf inf inf inf %.2f %.2f %.2f %.2f' % (
-                        name, driver['arrival'], driver['arrival'], driver['slew'], driver['slew']))
+                    out.insert(i + 1, 'pin /%s inf inf inf inf %s' % (name, ' '.join(
+                        '%.*f' % (self.digits, value)
+                        for value in (driver['arrival'], driver['arrival'], driver['slew'], driver['slew']))))
                     i = max(k for k, line in enumerate(out) if line.startswith('limit '))
                     out.insert(i + 1, 'limit /%s %g inf inf inf inf' % (name, self.slew_limit))
                 return out
@@ -53,7 +55,7 @@ class PortCase(Case):
         open(path, 'w').write(text)
 
 
-def v1_unbuffer(emit):
+def v1_unbuffer(emit, root):
     # FFa launches through D, a dont_touch BUFx2_L, onto n1, and B, a BUFx2_L
     # of fanout 1 five and a half microns further along row 4, drives FFz/D.
     # D and B have one master in one row, so their distance is the same
@@ -61,6 +63,10 @@ def v1_unbuffer(emit):
     exports = ('removed', 'shared', 'cap_limit', 'off', 'port', 'dont_touch', 'bad_value')
     for sub in exports:
         c = PortCase('v1_unbuffer')
+        # arrivals as the export writes them, derated and to 0.001 ps, so
+        # that B's exported delay is its derated lookup
+        c.derate = 0.05
+        c.digits = 3
         c.cell('FFa', 'DFFHQNx1_L', 4, 10)
         c.cell('D', 'BUFx2_L', 4, 40)
         c.cell('B', 'BUFx2_L', 4, 140)
@@ -89,6 +95,7 @@ def v1_unbuffer(emit):
         # removed keeps the default of setup_unbuffer
         if sub != 'removed':
             c.setting('setup_unbuffer', {'off': '0', 'bad_value': '2'}.get(sub, '1'))
+        c.setting('derate', '0.05')
         c.anchor()
 
         print(c.name, sub)
@@ -111,6 +118,14 @@ def v1_unbuffer(emit):
         c.report(c.resized('B', 'BUFx4_L'), 'B x4_L')
         emit(c, sub)
 
+        folder = os.path.join(root, c.name, sub)
+        for corner in ('slow', 'fast'):
+            got = arrivals(folder, corner, ('B/A', 'B/Y'))
+            rise, fall = (got['B/Y'][i] - got['B/A'][i] for i in (0, 1))
+            lookup = 1.05 * delay('BUFx2_L', corner, c2)
+            print('  %-6s exported delay of B %.3f rise, %.3f fall, derated lookup %.4f ps, ratio %.4f' % (
+                corner, rise, fall, lookup, max(rise, fall) / lookup))
 
-def write(emit):
-    v1_unbuffer(emit)
+
+def write(emit, root):
+    v1_unbuffer(emit, root)
