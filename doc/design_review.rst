@@ -505,11 +505,13 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        gives 22.9 ps. The setup gain is then under-predicted, which is safe,
        but the hold loss is under-predicted too.
      - medium
-     - None yet. The late delay should come from the exported arrivals of
-       the buffer's two pins, and the early delay should not be taken below
-       the model's late delay scaled by its early to late ratio.
-     - no test yet
-     - open
+     - The lookup is scaled by the ratio of the exported delay to the
+       derated lookup where the buffer keeps its exported master and load,
+       and the early delay is never taken below the lookup (Engine, setup
+       pass).
+     - v1_removal_delay (slower, slower_removed, edges, faster,
+       changed_load, swapped)
+     - fixed, passes; not run at full size
    * - V2
      - The joined net's wire is taken as the two extracted trees plus a
        straight wire from the driver to the buffer's input. The router
@@ -543,5 +545,6 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - low
      - None yet. A buffer that the round has resized should be judged for
        removal against its start master, or the swap dropped from the list.
-     - no test yet
+     - v1_removal_delay (swapped) shows the present behaviour: the removal
+       is judged on the swapped master's lookup alone
      - open

@@ -147,8 +147,8 @@ Record                                   Meaning
 ``spef PATH``                            The parasitics read for this corner.
 ``clock NAME PERIOD``                    Each clock of the mode, ps.
 ``pin P SR SF HR HF AR AF SLR SLF``      Every pin of a signal net: setup slack rise and fall,
-                                         hold slack rise and fall, late arrival rise and fall,
-                                         slew rise and fall (late).
+                                         hold slack rise and fall, late arrival rise and fall
+                                         (with the late derate), slew rise and fall (late).
 ``limit P MAXSLEW CAP MAXCAP FO MAXFO``  Every pin with a limit: the slew limit that applies, the
                                          load on a driver pin and its limit, fanout and its
                                          limit (``inf`` where none applies).
