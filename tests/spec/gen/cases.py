@@ -754,7 +754,11 @@ review.write(emit)
 
 # v1_unbuffer (unbuffer.py)
 import unbuffer
-unbuffer.write(emit)
+unbuffer.write(emit, ROOT)
+
+# v1_removal_delay (removal.py)
+import removal
+removal.write(emit, ROOT)
 
 
 # bad inputs: a two-flop export with one defect each
