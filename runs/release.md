@@ -108,3 +108,15 @@ wires 712856 lines kept 712856 replayed 0 differ
 The same check passes on the reduced tile's CI round (51,107 lines, none
 differing) and fails, as it must, when the kept layout is swapped for the
 start database (2,316 lines differ, and the digests differ).
+
+## A run with the removal delay correction
+
+The engine of 133305d, which scales a removed buffer's delay by the export
+(review row V1), ran the same two rounds from the release start on five
+threads (`ECO_ENGINE=... scripts/eco_tile.sh`, Tcl layer and kits as in
+the release run). Its round-1 prediction moved from -2588.6 to -2585.4 ps,
+and one removal (`place7831`) moved ahead of a resize in the list. Both
+rounds' databases are the same byte for byte as the release run's, so
+sign-off's judgement above holds for it, and the router gave the same
+wires with five threads as with ten. The correction therefore changed no
+layout on this tile; it was not judged separately.
