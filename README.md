@@ -58,14 +58,17 @@ checkout meets every bar of the first release, as judged by sign-off in
 fresh processes: slew, capacitance and hold cleared in both modes at every
 corner, setup TNS -4503 to -1716 ps (-61.9%) with WNS -68.8 to -50.6 ps,
 and +0.83% standard-cell area (`runs/release.md`; tool of 8cbd326, run at
-194d981). Earlier ECO figures come from the tile frozen at 875 ps and
-59.8%, on which the engine was developed.
+194d981). Release 1.0 is tagged on 9595bc5, whose tool is that of the
+release run. Main has since taken the removal delay correction (review row
+V1), which gave the release run's layout byte for byte. Earlier ECO figures
+come from the tile frozen at 875 ps and 59.8%, on which the engine was
+developed.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11 and U1 to U9 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
-| Engine unit and specification tests | pass | 44 of 44 ctest tests, spec checker selftest 85 of 85 | CI on a clean clone of ffa0447; selftest at 6ec850d |
+| Engine unit and specification tests | pass | 45 of 45 ctest tests, spec checker selftest 102 of 102 | `make test-unit` and `tests/spec/selftest.py` at 133305d; 44 of 44 in CI on a clean clone of ffa0447 |
 | Tcl layer tests | pass | 15 of 15 scripts of `tests/tcl`, kept round, kept wires, noise lines, port locations, buffer removal and a planted engine failure among them | CI on a clean clone of ffa0447 |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone of ffa0447 |
 | CI run time | under the aim | a clean clone of ffa0447 passed in 1076 s on eight cores beside the release run's flow (aim about 1200 s); not timed on a quiet machine | `runs/ci-time.md` |
@@ -160,11 +163,12 @@ and +0.83% standard-cell area (`runs/release.md`; tool of 8cbd326, run at
 15. Pairs and joint edits (`setup_pairs`, `setup_joint`) recovered 12 ps of
     TNS for three times the decision time on the 875 ps start, so the kits
     leave them off.
-16. Buffer removal takes the removed buffer's delay from the engine's
-    own model, not from the export (review row V1): 19.5 ps against
-    OpenSTA's 22.9 ps on one buffer of the 870 ps tile, so the hold loss
-    of a removal is under-predicted. The joined net's wire is a straight
-    estimate (V2), and a removal may follow a Vt swap of the same buffer in
-    one list (V4). V1 and V4 have no test yet.
+16. A removed buffer's joined net is estimated as the two extracted trees
+    and a straight wire between them (review row V2), and a removal may
+    follow a Vt swap of the same buffer in one list, which leaves a size
+    line whose effect the removal erases (V4; the spec case
+    `v1_removal_delay` shows the present behaviour). The removal delay
+    correction (V1) is in main after v1.0; on the release tile it changed
+    the order of two edits and no layout.
 17. The reduced configuration's bench passes with either FIFO depth, so the
     bench does not tell the depths apart (`runs/tile-reduced.md`).

@@ -113,8 +113,9 @@ start database (2,316 lines differ, and the digests differ).
 
 The engine of 133305d, which scales a removed buffer's delay by the export
 (review row V1), ran the same two rounds from the release start on five
-threads (`ECO_ENGINE=... scripts/eco_tile.sh`, Tcl layer and kits as in
-the release run). Its round-1 prediction moved from -2588.6 to -2585.4 ps,
+threads (`ECO_ENGINE=BUILD/eco-engine scripts/eco_tile.sh
+build/release/start build/eco/r-v1 2 5`, with the engine built from
+133305d and the Tcl layer and kits of the release run). Its round-1 prediction moved from -2588.6 to -2585.4 ps,
 and one removal (`place7831`) moved ahead of a resize in the list. Both
 rounds' databases are the same byte for byte as the release run's, so
 sign-off's judgement above holds for it, and the router gave the same
