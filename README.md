@@ -68,10 +68,10 @@ developed.
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11 and U1 to U9 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
-| Engine unit and specification tests | pass | 45 of 45 ctest tests, spec checker selftest 102 of 102 | `make test-unit` and `tests/spec/selftest.py` at 133305d; 44 of 44 in CI on a clean clone of ffa0447 |
-| Tcl layer tests | pass | 15 of 15 scripts of `tests/tcl`, kept round, kept wires, noise lines, port locations, buffer removal and a planted engine failure among them | CI on a clean clone of ffa0447 |
-| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on a clean clone of ffa0447 |
-| CI run time | under the aim | a clean clone of ffa0447 passed in 1076 s on eight cores beside the release run's flow (aim about 1200 s); not timed on a quiet machine | `runs/ci-time.md` |
+| Engine unit and specification tests | pass | 45 of 45 ctest tests, spec checker selftest 102 of 102 | CI on a clean clone of eaf8b95; selftest at 133305d |
+| Tcl layer tests | pass | 15 of 15 scripts of `tests/tcl`, kept round, kept wires, noise lines, port locations, buffer removal and a planted engine failure among them | CI on clean clones of ffa0447 and eaf8b95 |
+| Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of ffa0447 and eaf8b95 |
+| CI run time | under the aim | a clean clone of eaf8b95 passed in 885 s on a quiet machine of 15 cores (aim about 1200 s); 1076 s on eight cores beside a full-size flow at ffa0447 | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |
@@ -138,37 +138,34 @@ developed.
    not tried.
 8. The DRT-1231 recovery is tested only as a replay step; the stop itself
    was never provoked.
-9. CI has not been timed on a quiet machine. A clean clone of ffa0447
-   passed in 1076 s on eight cores beside a full-size flow, on a faster
-   machine than the earlier records (`runs/ci-time.md`).
-10. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
+9. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
     `kits/ihp-sg13g2.tcl` has been checked against the platform's LEF files
     only.
-11. Candidate periods were run with 3 cores each beside other work, so the
+10. Candidate periods were run with 3 cores each beside other work, so the
     stage times in `runs/tile-period-search.md` are not those of a free
     machine.
-12. At the 875 ps start the stock clock tree leaves one request-FIFO
+11. At the 875 ps start the stock clock tree leaves one request-FIFO
     storage clock pin at 154.4 ps of slew at the typical corner, against
     sign-off's 60 ps for ASAP7, so sign-off's `clocks` check fails at the
     start; the tree is dont-touch for the tool.
-13. The per-scenario report accepts OpenSTA's own violation count being
+12. The per-scenario report accepts OpenSTA's own violation count being
     lower than the listed endpoints only by endpoints within 0.001 ps of
     zero, which OpenSTA treats as met and sign-off counts.
-14. Review rows T6 (arcs that case analysis disables and negative cell
+13. Review rows T6 (arcs that case analysis disables and negative cell
     delays in the arrival order), T7 (arrival drift over a round, cells
     with two outputs), T8 (two losses of one edit at one pin do not add),
     T10 (far groups around a central driver) and T11 (reasons after a
     skipped stage, on the total of a trade and from a cached refusal) are
     open, and T9 is fixed in part (`doc/design_review.rst`).
-15. Pairs and joint edits (`setup_pairs`, `setup_joint`) recovered 12 ps of
+14. Pairs and joint edits (`setup_pairs`, `setup_joint`) recovered 12 ps of
     TNS for three times the decision time on the 875 ps start, so the kits
     leave them off.
-16. A removed buffer's joined net is estimated as the two extracted trees
+15. A removed buffer's joined net is estimated as the two extracted trees
     and a straight wire between them (review row V2), and a removal may
     follow a Vt swap of the same buffer in one list, which leaves a size
     line whose effect the removal erases (V4; the spec case
     `v1_removal_delay` shows the present behaviour). The removal delay
     correction (V1) is in main after v1.0; on the release tile it changed
     the order of two edits and no layout.
-17. The reduced configuration's bench passes with either FIFO depth, so the
+16. The reduced configuration's bench passes with either FIFO depth, so the
     bench does not tell the depths apart (`runs/tile-reduced.md`).

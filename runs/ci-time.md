@@ -230,3 +230,27 @@ ci: 1076 s
 
 This is under the aim of about 20 minutes with a full-size flow beside it.
 The run was not timed on a quiet machine.
+
+## Eleventh run, on a quiet machine
+
+A clean clone of commit eaf8b95 (the removal delay correction merged after
+v1.0) passed `.ci/run` in 885 s on all 15 cores of a machine that ran
+nothing else. The engine built in about 30 s and its 45 tests took about
+20 s. The 15 Tcl scripts (321 s) and the reduced bench (20 s) ended
+before the flow, which took 517 s (475 s by its own summary, detailed route
+143 s). The round took
+187 s, and the judgement and the planted faults side by side the last
+130 s. The round's figures equal those of the earlier runs (30 of 556
+low-speed endpoints still miss hold, 180 nets rerouted, no router
+violation, every sign-off check but `slack` passes).
+
+```
+100% tests passed, 0 tests failed out of 45
+15 passed, 0 failed
+reduced bench: pass
+check equiv pass
+check frozen pass
+check routing pass
+4 passed, 0 failed
+ci: 885 s
+```
