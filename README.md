@@ -126,9 +126,13 @@ developed.
    tile's reroute held two M2/M3 shorts through ten iterations and was
    stopped (`runs/tile-full.md`, fourth run). With the clock and dont-touch
    wires kept (`dont_touch`) the router counted no violation, but sign-off
-   found a short against a kept clock wire (fifth run). The kits therefore
+   found a short against a kept clock wire (fifth run), and on the 870 ps
+   tile against a kept SRAM address net. The cause is a resize whose new
+   master has an M2 pin bar that lands on the kept wire, which the router
+   can neither move nor count (`runs/kept-wires.md`). The kits therefore
    route with `reroute_keep none`, so clock and other untouched wires may
-   still be ripped up and rerouted; keeping them is open.
+   still be ripped up and rerouted; keeping them needs the engine to know
+   the kept wires' shapes, and is open.
    Keeping and releasing all 36,928 wires of the full tile takes 42 s and
    52 s. Each round runs in an OpenROAD session of its own, because the
    router reads the wires once a session. If the kept wires block a route,

@@ -1,0 +1,48 @@
+# Kept clock and dont-touch wires on the 870 ps tile
+
+With `reroute_keep dont_touch` the reroute keeps the wires of clock nets,
+nets on macro pins and other dont-touch nets FIXED. On the 875 ps tile the
+router then counted no violation, but sign-off found a short against a kept
+clock wire (`runs/tile-full.md`, fifth run), so the kits route with
+`reroute_keep none`. This run looked for the cause on the release start.
+
+## Run
+
+The engine and Tcl layer of 6060e0e ran two rounds from the release start
+with 12 threads (`ECO_TILE_SETTINGS="reroute_keep dont_touch"
+scripts/eco_tile.sh build/release/start build/eco/r-keep 2 12`). Round 1
+kept the wires of 821 nets and routed in 591 s (763 s without keeping)
+with no router violation. Its reroute noise on untouched endpoints was
+2.29 ps on setup and 0.31 ps on hold, against 2.41 and 0.75 ps in the
+release run. Sign-off judged round 1's layout
+(`scripts/judge.sh ... round-1/eco.odb`): every check passed but routing
+and slack, 1,225 nets rerouted against 1,406 in the release run.
+
+```
+check routing fail
+  item routing/rules/Short/M2 fail: 1 in .../signoff/routing/violations.txt: _06738_ and net14193 at 61.947 40.419 um
+  item routing/shorts fail: 1 shorts: _06738_ to net14193 on V2 at 61.929 40.419 um
+figure router_violations 1
+```
+
+## Cause
+
+`net14193` drives an SRAM address pin (`core.act_ram[3].sram/addr_in[5]`),
+so it is dont-touch and its wire was kept. `_06738_` is the net of pin B
+of `_41914_`, which round 1 resized to XOR2x1_ASAP7_75t_SL in place. That
+master's pin B carries an M2 bar, 0.46 um long, which lands at y 40.410 to
+40.428 um, x 61.519 to 61.979 um in the cell's mirrored placement. The
+kept M2 wire of `net14193` runs along y 40.419 um from x 61.929 um, with a
+via to M3 at that point, so it crosses the end of the new pin bar. The
+router could not move the FIXED wire, and its own count did not include
+the overlap of a kept wire with a pin shape; sign-off's check, which reads
+every wire as routed, did.
+
+So a kept wire is safe only where no edit brings a new pin or obstruction
+shape under it. A resize or a move that adds an M1 or M2 shape over a
+kept wire needs either the engine to refuse it, which it cannot do now
+because the export carries no wire shapes, or the reroute to release that
+wire. Releasing it would reroute a clock wire in that case too. Neither
+was built; the kits stay at `reroute_keep none`.
+
+Round 2 of this run was not judged.
