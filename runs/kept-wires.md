@@ -29,8 +29,8 @@ figure router_violations 1
 
 `net14193` drives an SRAM address pin (`core.act_ram[3].sram/addr_in[5]`),
 so it is dont-touch and its wire was kept. `_06738_` is the net of pin B
-of `_41914_`, which round 1 resized to XOR2x1_ASAP7_75t_SL in place. That
-master's pin B carries an M2 bar, 0.46 um long, which lands at y 40.410 to
+of `_41914_`, which round 1 resized in place from XOR2x2 to XOR2x1 (SLVT). The
+smaller master's pin B carries an M2 bar, 0.46 um long, which lands at y 40.410 to
 40.428 um, x 61.519 to 61.979 um in the cell's mirrored placement. The
 kept M2 wire of `net14193` runs along y 40.419 um from x 61.929 um, with a
 via to M3 at that point, so it crosses the end of the new pin bar. The
