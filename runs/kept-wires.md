@@ -27,7 +27,7 @@ figure router_violations 1
 
 ## Cause
 
-`net14193` drives an SRAM address pin (`core.act_ram[3].sram/addr_in[5]`),
+`net14193` feeds an SRAM address pin (`core.act_ram[3].sram/addr_in[5]`),
 so it is dont-touch and its wire was kept. `_06738_` is the net of pin B
 of `_41914_`, which round 1 resized in place from XOR2x2 to XOR2x1 (SLVT). The
 smaller master's pin B carries an M2 bar, 0.46 um long, which lands at y 40.410 to
