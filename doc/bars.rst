@@ -152,4 +152,7 @@ edits; on the 890 ps candidate 679 delay cells left 8 of them (7 after a
 second round), for want of sites and region budget around the request FIFO
 (``runs/tile-full-870.md``, ``runs/tile-full-890.md``). On the frozen tile
 at 875 ps, 323 delay cells cleared all 56 in round 1, in a round that added
-34.6 um2 with its setup edits (``runs/tile-full.md``).
+34.6 um2 with its setup edits (``runs/tile-full.md``). On the release tile
+at 870 ps and 65% utilization, 378 delay cells cleared all 56 in round 1,
+in a round that added 35.2 um2 with its setup edits and buffer removals
+(``runs/release.md``).
