@@ -86,6 +86,7 @@ developed.
 | Buffer removal on the worst setup path (`setup_unbuffer`) | written, tested, run at full size | on the 870 ps start, predicted setup TNS -2589 ps for round 1 against -2859 ps without it; 31 buffers removed in the release run | `runs/tile-870.md`, `runs/release.md`, 19324e7; spec case `v1_unbuffer` |
 | First ECO run on the 870 ps start, engine 0ebee41 | round 1 measured by the tool, not judged by sign-off; stopped by a machine change | setup TNS -4503 to -2182 ps (-51.5%), WNS -68.8 to -49.5 ps, hold cleared, no router violation | `runs/tile-870.md`, f58dda4 |
 | Release run from a clean checkout, 870 ps, two rounds | every bar met (sign-off); replays to the same layout | start rebuilt bit for bit (4080 s); setup TNS -4503.2 to -1716.0 ps (-61.9%, 90 endpoints left), WNS -68.79 to -50.56 ps, hold 56 low-speed misses to 0 (worst +4.57 ps), slew and capacitance 0, area 4,402.88 to 4,439.39 um2 (+0.83%); every sign-off check but slack passes, as on the baseline; no router violation; decision pass 108 s and 174 s a round; ECO loop 2481 s; both change lists replayed on a clean copy give the kept layout's digest and its nets line for line | `runs/release.md`, tool of 8cbd326, run at 194d981 |
+| Four rounds from the release start | every bar met (sign-off) | setup TNS -1601.3 ps (-64.4%, 85 endpoints left: 14 fixable, 46 other_endpoint, 25 wns_guard), WNS -50.61 ps, hold cleared, area +0.84%, routing pass | `runs/release.md`, 6060e0e |
 
 ## Known issues
 
@@ -93,7 +94,8 @@ developed.
    the product and accumulator bits of the dot units, whose worst path
    starts at the pass-sequencer registers (`runs/release.md`). The two
    rounds of the release run stopped at the round limit with 39 of them
-   `fixable`, 33 `other_endpoint` and 18 `wns_guard`. Register duplication
+   `fixable`, 33 `other_endpoint` and 18 `wns_guard`; four rounds leave
+   85 at -1601.3 ps, of which 14 are `fixable`. Register duplication
    or logic restructuring, which the tool does not make, would reach
    further. On the 875 ps development tile the best figure was -44.5%
    (`runs/tile-full.md`).

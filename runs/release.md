@@ -121,3 +121,25 @@ rounds' databases are the same byte for byte as the release run's, so
 sign-off's judgement above holds for it, and the router gave the same
 wires with five threads as with ten. The correction therefore changed no
 layout on this tile; it was not judged separately.
+
+## Two more rounds
+
+A copy of the release run's folder was resumed to four rounds
+(`eco_run -resume` with `rounds 4`, 12 threads, engine and Tcl layer of
+6060e0e, which gave the release run's first two rounds byte for byte as
+shown above). Rounds 3 and 4 made 26 and 13 edits and rerouted in 577 s
+and 530 s, and sign-off judged the kept layout 4 in the same way.
+
+| Figure (sign-off) | After round 2 | After round 4 |
+|---|---|---|
+| setup TNS, func slow | -1716.0 ps, 90 endpoints (-61.9%) | -1601.3 ps, 85 endpoints (-64.4%) |
+| setup WNS, func slow | -50.56 ps | -50.61 ps |
+| worst hold slack | +4.57 ps | +4.62 ps |
+| standard-cell area | +0.83% | +0.84% |
+| routing, nets rerouted | pass, 1,406 | pass, 1,462 |
+| reasons left | 39 fixable, 33 other_endpoint, 18 wns_guard | 14 fixable, 46 other_endpoint, 25 wns_guard |
+
+Every other sign-off check passes, as after round 2. Rounds 3 and 4 gain
+115 ps of TNS together, and most of what is left is now refused for the
+sake of another endpoint or of the mode's WNS. WNS is 0.05 ps worse than
+after round 2 and still 18.2 ps better than the start.
