@@ -71,7 +71,7 @@ developed.
 | Engine unit and specification tests | pass | 45 of 45 ctest tests, spec checker selftest 102 of 102 | CI on a clean clone of eaf8b95; selftest at 133305d |
 | Tcl layer tests | pass | 15 of 15 scripts of `tests/tcl`, kept round, kept wires, noise lines, port locations, buffer removal and a planted engine failure among them | CI on clean clones of ffa0447 and eaf8b95 |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of ffa0447 and eaf8b95 |
-| CI run time | under the aim | a clean clone of eaf8b95 passed in 885 s on a quiet machine of 15 cores (aim about 1200 s); 1076 s on eight cores beside a full-size flow at ffa0447 | `runs/ci-time.md` |
+| CI run time | under the aim | clean clones of eaf8b95 and 04cff1e passed in 885 s and 924 s on a quiet machine of 15 cores (aim about 1200 s); 1076 s on eight cores beside a full-size flow at ffa0447 | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |

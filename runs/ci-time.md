@@ -254,3 +254,7 @@ check routing pass
 4 passed, 0 failed
 ci: 885 s
 ```
+
+A clean clone of 04cff1e, which changed only run records and documents
+since eaf8b95, passed again in 924 s on the same quiet machine, with the
+same test counts and round figures.
