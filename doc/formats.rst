@@ -66,8 +66,36 @@ Record                                        Meaning
 ``gcell_y Y0 Y1 ... YN``                      Global-routing grid lines in y, DBU.
 ``gcell LAYER IX IY CAPACITY USAGE``          Tracks of one layer in one grid cell: how many the
                                               cell offers and how many routed wires take.
+``access_layer ROLE NAME SPACING``           One of the three layers of pin access (below): ROLE
+                                              ``pin``, ``cut`` or ``route``, the layer's name and its
+                                              minimum spacing, DBU.
+``access_via ROLE X0 Y0 X1 Y1``               One box of the default via from the pin layer to the
+                                              route layer on the layer of ROLE, relative to the
+                                              via's centre, DBU. Three records, one per role.
+``master_shape MASTER PIN ROLE X0 Y0 X1 Y1``  A shape of a core master on an access layer, in the
+                                              master's own frame (R0, origin at its lower left
+                                              corner), DBU. PIN is ``-`` for an obstruction. Supply
+                                              pins are left out.
+``kept_shape NET ROLE X0 Y0 X1 Y1``           A wire segment or a via box of a dont_touch net on an
+                                              access layer, special wires of supply nets included,
+                                              DBU.
+``refused EDIT_LINE...``                      An edit that an earlier round dropped (Round record),
+                                              as its change list line without the edit number.
+                                              The engine does not offer it again.
 ``end``                                       Last line; a file without it is incomplete.
 ============================================  ===========================================================
+
+The access layers are the lowest routing layer of the technology, which
+holds the cells' pins (``pin``, M1 on ASAP7 and Metal1 on IHP SG13G2), the
+cut layer above it (``cut``) and the routing layer above that (``route``).
+``access_*`` and ``master_shape`` records come before the first ``inst``
+record, ``kept_shape`` and ``refused`` records after the last ``conn``
+record.
+
+A ``refused`` edit is matched by kind: ``size`` on its instance and master,
+``buffer`` and ``delay`` on their master, input net and the set of loads
+(the new names are not compared), ``swap_pins`` on its instance and pins,
+and ``unbuffer`` on its instance. A ``move`` line is never refused alone.
 
 A ``port_at`` record must come after the ``port`` record of its port, and a
 port has at most one. The engine takes a port without ``port_at`` as having
@@ -163,6 +191,45 @@ Record                                   Meaning
 Slacks are OpenSTA's own per-pin figures (the worst path through the pin, or
 the endpoint's own at an endpoint), which already carry exceptions, case
 analysis, multicycle paths and clock latency. The engine never reads an SDC.
+
+Access check
+------------
+
+After the edits are applied and before the reroute, ``eco_route`` writes
+``access.txt`` in its folder and runs ``eco-engine -access access.txt
+access-result.txt``. The input starts with ``eco-access 1``, carries the
+``dbu``, ``access_layer``, ``access_via`` and ``master_shape`` records of
+the design part for the masters it names, and then:
+
+=============================================  =====================================================
+Record                                         Meaning
+=============================================  =====================================================
+``cell INST MASTER X Y ORIENT``                A new, resized or moved cell as it is placed now.
+``pin_net INST PIN NET``                       The net on a signal pin of such a cell.
+``shape NET FLAG ROLE X0 Y0 X1 Y1``            A wire segment or via box, on an access layer, of a
+                                               net that no edit touched, near one of the cells.
+                                               FLAG is ``dont_touch`` or ``-``.
+``end``                                        Last line.
+=============================================  =====================================================
+
+The result starts with ``eco-access-result 1``:
+
+=============================================  =====================================================
+Record                                         Meaning
+=============================================  =====================================================
+``release NET INST PIN WHY``                   An untouched net that is not dont_touch and that
+                                               overlaps a shape of the cell (WHY ``overlap``) or
+                                               blocks an access point of the pin (``access``).
+                                               The first cell and pin found are named.
+``refuse INST PIN NET WHY``                    A dont_touch net that overlaps a new shape of the
+                                               cell (``overlap``) or blocks every access point of
+                                               the pin (``access``). PIN is ``-`` for an
+                                               obstruction.
+``end COUNT``                                  Last line: the number of records above.
+=============================================  =====================================================
+
+The geometry is that of Engine, section Pin access. A ``refuse`` record
+fails the pin access step of the round on the instance it names.
 
 Change list
 -----------
@@ -295,6 +362,18 @@ Record                                      Meaning
 ``drc COUNT``                               Router markers after the reroute.
 ``kept_wires COUNT``                        Nets whose wires the reroute kept FIXED (ECO tool,
                                             section Kept wires).
+``edited_nets COUNT``                       Nets whose wires the edits destroyed and the reroute
+                                            made anew.
+``released NET...``                         Untouched nets released by the access check and
+                                            rerouted with the edited nets, in sorted order.
+``changed_nets COUNT [NET...]``             Nets outside the two sets above whose wires the
+                                            reroute changed, with their names when there are 20
+                                            or fewer.
+``dropped EDIT STEP OBJECT``                An edit dropped after step STEP (``access``,
+                                            ``check_placement`` or ``detailed_route``) refused
+                                            OBJECT, or because it depends on a dropped edit
+                                            (STEP ``depends`` and OBJECT the edit it depends on).
+``attempts N``                              Applications of the change list in the round, 1 or 2.
 ``noise KIND P95 COUNT``                    Reroute noise of the round and the number of pins it
                                             was taken over (KIND ``setup``, ``hold``, ``slew`` or
                                             ``cap``, below).
@@ -316,8 +395,9 @@ shares. The capacitance noise is the same over the drivers of those nets,
 with the driver's load and its capacitance limit. Both are shares of the
 limit, not ps or fF.
 
-A replay reads the change list and the ``drt1231`` and ``kept_wires``
-lines. The digest also
+A replay reads the change list and the ``drt1231``, ``kept_wires``,
+``released`` and ``dropped`` lines. It leaves out the dropped edits, releases
+the recorded nets and fails when its own access check releases others. The digest also
 covers supply connections, which ``design.txt`` leaves out, so it is
 computed by the Tcl layer alone and copied by the engine.
 
