@@ -11,6 +11,11 @@ folder), runs ``eco-engine DIR -out LIST -report REPORT`` and checks the exit
 status, the change list and the report against ``expect``. The engine is
 treated as a black box, and the formats are those of *Data formats*.
 
+An export that the engine is known to fail is listed in ``misses.txt`` with
+its cause. The runner prints its failures as ``MISS`` lines and does not
+count them, but it fails the case when a listed export passes or names no
+export of the case, so the list is taken off as fixes land.
+
 Every case has one mode (``func``) at a slow and a fast corner, a clock
 ``clk`` of 500 ps (``r2_false_path_hold``, ``s8_side_input_cap`` and
 ``t2_clock_sets`` add ``bclk`` at 1000 ps) and 20 rows

@@ -755,6 +755,20 @@ def run_section(engine, case, section, work, timeout):
     return evaluate(section, edits, area, left, predictions, names)
 
 
+def read_misses(path, case):
+    misses = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith('#'):
+                continue
+            if len(fields) < 3:
+                raise SystemExit('%s:%d: a miss takes CASE EXPORT REASON' % (path, number))
+            if fields[0] == case:
+                misses[fields[1]] = ' '.join(fields[2:])
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--engine')
@@ -762,6 +776,7 @@ def main():
     parser.add_argument('--work')
     parser.add_argument('--timeout', type=int, default=60)
     parser.add_argument('--digest', help='print the canonical digest of a design.txt and stop')
+    parser.add_argument('--misses', help='listed misses: CASE EXPORT REASON... lines')
     options = parser.parse_args()
     if options.digest:
         print(canonical_digest(options.digest))
@@ -771,15 +786,30 @@ def main():
 
     case = os.path.abspath(options.case)
     failures = []
+    misses = read_misses(options.misses, os.path.basename(case)) if options.misses else {}
     try:
         sections = parse_expect(os.path.join(case, 'expect'))
+        for folder in misses:
+            if folder not in [section.folder for section in sections]:
+                failures.append('listed miss %s names no export of the case' % folder)
         for section in sections:
+            found = []
             try:
-                failures += run_section(options.engine, case, section, os.path.abspath(options.work), options.timeout)
+                found = run_section(options.engine, case, section, os.path.abspath(options.work), options.timeout)
             except (Failure, OSError) as error:
-                failures.append(str(error))
+                found = [str(error)]
             except (IndexError, KeyError, ValueError) as error:
-                failures.append('unreadable input or output in %s: %r' % (section.folder, error))
+                found = ['unreadable input or output in %s: %r' % (section.folder, error)]
+            if section.folder in misses:
+                # a listed miss must still fail, or the list is out of date
+                for failure in found:
+                    print('MISS %s: %s' % (section.folder, failure))
+                if not found:
+                    failures.append('listed miss %s passes; take it off the list' % section.folder)
+                else:
+                    print('MISS %s listed: %s' % (section.folder, misses[section.folder]))
+            else:
+                failures += found
     except (Failure, OSError) as error:
         failures.append(str(error))
     for failure in failures:

@@ -56,7 +56,8 @@ foreach(case ${spec_cases} checker)
       COMMAND ${Python3_EXECUTABLE} ${spec_dir}/run_case.py
         --engine ${ECO_ENGINE}
         --case ${spec_dir}/../cases/engine/${case}
-        --work ${CMAKE_CURRENT_BINARY_DIR}/spec/${case})
+        --work ${CMAKE_CURRENT_BINARY_DIR}/spec/${case}
+        --misses ${spec_dir}/misses.txt)
   endif()
   set_tests_properties(spec.${case} PROPERTIES TIMEOUT 180 LABELS spec)
 endforeach()
