@@ -19,8 +19,14 @@ unset MAKEFLAGS MFLAGS MAKELEVEL
 mkdir -p "$run"
 run=$(realpath "$run")
 
-# content key: the settings as make resolves them for this run, and every file they name
-names=$(sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' "$config" | sort -u)
+# content key: the settings as make resolves them for this run, and every file they name;
+# a block's settings may include another block's, so every settings file in the
+# checkout that make reads gives names
+repo=$(cd "$(dirname "$0")/.." && pwd)
+configs=$(cd /tmp && make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" "$@" print-MAKEFILE_LIST |
+    tr ' ' '\n' | grep '^/' | xargs -r realpath | grep "^$repo/" | sort -u)
+[ -n "$configs" ] || { echo "flow: make read no settings file of the checkout" >&2; exit 1; }
+names=$(sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $configs | sort -u)
 settings=$(cd /tmp && make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" "$@" \
     $(for name in $names; do echo "print-$name"; done))
 inputs=$(
@@ -38,7 +44,6 @@ key=$(echo "$inputs" | sha256sum | cut -d' ' -f1)
 # The resume key names the checkout's paths. The manifest takes the same
 # inputs with the checkout's own path left out, so that a clean checkout
 # elsewhere matches it.
-repo=$(cd "$(dirname "$0")/.." && pwd)
 settings_key=$(echo "$inputs" | sed "s|$repo/|<checkout>/|g" | sha256sum | cut -d' ' -f1)
 
 if [ "${FLOW_KEY_ONLY:-}" = settings ]; then
