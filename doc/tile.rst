@@ -342,3 +342,94 @@ bit for bit but every input is, it compares the start figures instead,
 within the tolerances of ``scripts/start_check.py`` (5 ps on WNS, 5% on TNS
 and on violation counts, 0.5% on cell count and area, 0.5 points of
 utilization).
+
+Drop configuration
+------------------
+
+The drop configuration is the tile with a rounding and saturating stage on
+the result path. It is the netlist drop (``tests/cases/tile_drop``), a small
+RTL change taken through the stock flow again, and nothing in this section
+applies to the frozen tile. Its core is
+``tests/cases/tile_drop/rtl/tile_core.sv``. Every other RTL file, the top
+``tile_top``, its parameters and ports, the SRAM model, the constraints and
+the flow settings are the tile's, used by path. At reset the drop behaves
+exactly as the tile.
+
+A result register at 0x2001 selects how accumulator reads return their
+value. With ``narrow`` clear they return the accumulator sign-extended to 32
+bits, as on the tile. With ``narrow`` set they return it rounded and
+saturated to 16 bits, sign-extended to 32 bits. In the drop, 0x2001 is no
+longer out of range, and the out-of-range control addresses start at 0x2002.
+
+======= ===== ====== ======= ===== ==============================================
+Address Bits  Access Name    Reset Meaning
+======= ===== ====== ======= ===== ==============================================
+0x2001  0     R/W    narrow  0     Accumulator reads return the 16-bit result
+0x2001  31:1  R              0     Read as 0 and ignored on write
+======= ===== ====== ======= ===== ==============================================
+
+The register is written and read in order with the other commands, so a
+write to it waits, like every write, until no pass is running. The setting
+is sampled when the decoder takes an accumulator read. A read taken before a
+write to 0x2001 returns the old format even when its response leaves after
+the write. ``narrow`` is a control register of the core. It is cleared by
+crst_n through ``core_reset`` and kept through a bus reset alone.
+
+Narrowing
+~~~~~~~~~
+
+The accumulator is read as a signed ACC_W-bit value a. Its seven low bits
+are dropped with rounding half up, and the quotient is clamped to the signed
+16-bit range:
+
+.. math::
+
+   r = \min\left(32767,\ \max\left(-32768,\
+       \left\lfloor \frac{a + 64}{128} \right\rfloor\right)\right)
+
+Seven bits are dropped so that the result keeps the scale of the operands.
+Read as fractions with seven fraction bits, int8 products carry fourteen.
+A tie goes towards positive infinity: 64 gives 1, -64 gives 0 and
+-192 gives -1. With the 24-bit accumulator, the upper limit is reached from
+a = 4,194,240 and the lower one from a = -4,194,369, and -4,194,368 still
+gives -32768 without saturation.
+
+In the read pipeline the accumulator addressed by a read is registered in
+cycle t + 2 (``acc_word``), and the rounding and saturation lie between that
+register and the response FIFO. A read response still enters the FIFO at
+the end of cycle t + 3. The early copy is safe because an accumulator read
+waits until no pass is in the pipeline, so the accumulators do not change
+between t and t + 3.
+
+Drop testbench and flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/tile_drop/tb/tile_tb.sv`` is the tile's testbench with a model
+of the result register and of the narrowing, and one more run.
+``tests/cases/tile_drop/design.json`` and ``design-reduced.json`` describe
+the full and the reduced drop for sign-off's bench check, which
+``signoff/tile-drop-bench.toml`` and ``signoff/tile-drop-reduced-bench.toml``
+run. The random traffic of the nine tile runs never writes 0x2001, so those
+runs check the reset setting.
+
+======== ==================================================================
+Run      Traffic
+======== ==================================================================
+rounding Accumulator values set by single passes and read in both settings
+         with the register written between back-to-back reads: ties on both
+         signs, the last values either side of each limit, both ends of the
+         accumulator range. Then a bus reset and a core reset with a read of
+         the register held through each, and random traffic in which a
+         write of the register goes before about 3% of the requests.
+======== ==================================================================
+
+The testbench checks its own model of the narrowing against 24 values
+worked out by hand before the run starts. A result register write that is
+still unconfirmed when a bus reset asserts fails the run, because the model
+does not follow that case.
+
+``tests/cases/tile_drop/flow/config.mk`` includes the tile's flow settings
+and replaces only ``VERILOG_FILES``. The drop is run with
+``TILE_CORE_PERIOD`` from ``tests/cases/tile/period.txt``, like the tile.
+The constraints are the tile's, because the result register is written and
+read in the core clock domain and adds no crossing, port or exception.
