@@ -11,9 +11,13 @@ TILE_ECO_ROUNDS ?= 4
 RELEASE_ROUNDS ?= 2
 REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
+DROP := $(BUILD)/tile/drop
+DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/cases/tile/sdc/tile.sdc \
+             tests/cases/tile/flow/* tests/cases/tile_drop/flow/*
 
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge tile-reduced-bench \
-        tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean
+        tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
+        tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge
 
 all: engine
 
@@ -78,9 +82,34 @@ tile-eco: engine tile-full
 tile-judge: tile-eco tile-baseline
 	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/baseline $(CORES) baseline/eco.odb
 	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/full $(CORES)
+	scripts/clock_wires.sh $(FULL)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/full/final.odb $(BUILD)/eco/full/clock-wires
+
+# the tile's netlist drop, at the tile's recorded period and settings; its
+# manifest is written once, when the start is frozen (tile-drop-freeze)
+tile-drop:
+	scripts/flow.sh $(DROP) tests/cases/tile_drop/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
+	scripts/manifest.sh check tests/cases/tile_drop/manifest.txt $(DROP) $(DROP_FILES)
+
+tile-drop-freeze:
+	scripts/flow.sh $(DROP) tests/cases/tile_drop/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
+	MANIFEST_TITLE="the compute tile's netlist drop" scripts/manifest.sh write tests/cases/tile_drop/manifest.txt $(DROP) $(DROP_FILES)
+
+tile-drop-start: tile-drop
+	START_CONFIG=signoff/tile-drop.toml scripts/start_figures.sh $(DROP) $(TILE_PERIOD) $(BUILD)/tile/drop-start $(CORES)
+
+tile-drop-baseline: engine tile-drop
+	scripts/eco_tile.sh $(DROP) $(BUILD)/eco/drop-baseline 0 $(CORES)
+
+tile-drop-eco: engine tile-drop
+	scripts/eco_tile.sh $(DROP) $(BUILD)/eco/drop $(TILE_ECO_ROUNDS) $(CORES)
+
+tile-drop-judge: tile-drop-eco tile-drop-baseline
+	TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop-baseline $(CORES) baseline/eco.odb
+	TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop $(CORES)
+	scripts/clock_wires.sh $(DROP)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/drop/final.odb $(BUILD)/eco/drop/clock-wires
 
 # every result from committed files
-results: tile-reduced-judge tile-periods tile-start tile-judge
+results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge
 
 # what a release needs, from committed files, resuming by stage
 release:

@@ -16,7 +16,8 @@ cores=$4
 database=$(realpath "$run")/results/asap7/tile/base/6_final.odb
 [ -f "$database" ] || { echo "start_figures: no routed database $database" >&2; exit 1; }
 
-signoff run signoff/tile.toml -D run="$run" -D period="$period" --only timing,placement -j "$cores" \
+# the drop names its own configuration
+signoff run "${START_CONFIG:-signoff/tile.toml}" -D run="$run" -D period="$period" --only timing,placement -j "$cores" \
     --out "$out/signoff" > "$out/signoff.log" 2>&1 || true
 [ -f "$out/signoff/report.json" ] || { tail -5 "$out/signoff.log"; echo "start_figures: sign-off wrote no report" >&2; exit 1; }
 python3 - "$out/signoff/report.json" > "$out/signoff.txt" <<'PY'
