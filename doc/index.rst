@@ -18,3 +18,4 @@ The compute tile is the test block on ASAP7.
    bars
    design_review
    tile
+   dma

@@ -1,0 +1,406 @@
+DMA engine
+==========
+
+The DMA engine moves data for the compute tile between locations of the
+system memory. A register port on the bus clock holds the channel settings
+and gives access to a descriptor memory. Each channel walks a chain of linked
+descriptors, and each descriptor moves a two-dimensional block of bytes with a
+stride and an optional wrap window on either side. The engine on the system
+clock reads the source words through its memory master, keeps them in a data
+buffer, shifts them to the destination alignment and writes them with byte
+enables, and keeps a CRC-32 of every channel's byte stream. The top module is
+``dma_top`` and the RTL is in ``tests/cases/dma/rtl``. The block is built on
+IHP SG13G2 with the PDK's ``RM_IHPSG13_1P_1024x16_c2_bm_bist`` SRAM.
+
+Parameters
+----------
+
+========= ======= ==========================================================
+Parameter Default Meaning
+========= ======= ==========================================================
+CHANNELS  8       Channels (power of two, 2 to 16)
+BYTES     8       Bytes in a memory word (2, 4 or 8); the data buffer holds
+                  BYTES/2 SRAMs side by side
+SEG_BYTES 256     Largest segment of a row moved at one grant
+READS     8       Reads outstanding at most, and depth of the response queue
+TOKENS    4       Segments that may wait for their writes
+========= ======= ==========================================================
+
+The full configuration has eight channels, a 64-bit memory word and five
+SRAMs (one descriptor memory and four for the data buffer). The reduced
+configuration used in CI (``dma_reduced``) sets CHANNELS to 2, BYTES to 2,
+SEG_BYTES to 32, READS to 2 and TOKENS to 2, and has two SRAMs.
+
+Units
+-----
+
+==================== ====== ===============================================
+Unit                 Clock  Contents
+==================== ====== ===============================================
+Reset synchronizers  own    ``dma_reset_sync``, two flops each
+Register port        bus    ``dma_regs``: channel settings, start,
+                            interrupt, descriptor memory access
+Descriptor memory    system One SRAM of 1024 words of 16 bits
+Channel table        system State of each channel, descriptor fields,
+                            current addresses and checksum
+Scheduler            system Round robin in two priority levels
+Address generators   system Segment, row and word addresses with stride
+                            and wrap
+Read master          system Read requests, outstanding-read count,
+                            response queue
+Data buffer          system ``dma_buffer``: BYTES/2 SRAMs used as a
+                            1024-word FIFO, with a two-word output queue
+Alignment path       system ``dma_drain``: byte shifter and byte enables
+Checksum             system ``dma_crc``: CRC-32 over up to BYTES bytes a
+                            cycle
+Write master         system Write requests with byte enables
+==================== ====== ===============================================
+
+Instance names after flattening include ``registers``, ``engine``,
+``engine.descriptors.macro[0].sram``, ``engine.buffer.ram.macro[m].sram``,
+``engine.drain``, ``sys_reset``, ``sys_link_reset``, ``bus_reset`` and
+``bus_link_reset``.
+
+Ports
+-----
+
+=============== ====== ======= ===============================================
+Port            Dir    Clock   Meaning
+=============== ====== ======= ===============================================
+sys_clk         in             System clock
+bus_clk         in             Bus clock, sys_clk divided by two outside the
+                               block, rising with it
+sys_rst_n       in     async   System reset, active low
+bus_rst_n       in     async   Bus reset, active low
+bus_req_valid   in     bus     Register request
+bus_req_ready   out    bus     Request taken on this edge
+bus_req_write   in     bus     Write (1) or read (0)
+bus_req_addr    in     bus     Byte address, 13 bits; bits 1:0 are ignored
+bus_req_wdata   in     bus     Write data, 32 bits
+bus_rsp_valid   out    bus     Response; every request gets exactly one
+bus_rsp_data    out    bus     Read data, 32 bits; zero for a write
+bus_irq         out    bus     Interrupt, high while a pending and enabled
+                               completion is not cleared
+mem_rd_valid    out    system  Read request
+mem_rd_ready    in     system  Read request taken
+mem_rd_addr     out    system  Byte address of a word, BYTES-aligned
+mem_rsp_valid   in     system  Read data, in the order of the requests
+mem_rsp_ready   out    system  High whenever the engine is out of reset
+mem_rsp_data    in     system  Read data, 8 x BYTES bits
+mem_wr_valid    out    system  Write request
+mem_wr_ready    in     system  Write request taken
+mem_wr_addr     out    system  Byte address of a word, BYTES-aligned
+mem_wr_data     out    system  Write data, 8 x BYTES bits
+mem_wr_strb     out    system  Byte enables, bit j for byte j (bits 8j+7:8j)
+=============== ====== ======= ===============================================
+
+Byte j of a memory word is at byte address (word address + j). A request is
+taken on an edge where valid and ready are both high. The memory answers
+reads in order and never refuses a response, because the read master makes a
+read only when its response queue has room. The memory side belongs to the
+system reset: it drops the reads outstanding when sys_rst_n is asserted.
+Writes are posted and need no response.
+
+Memory map
+----------
+
+=============== ======= =====================================================
+Address         Access  Register
+=============== ======= =====================================================
+0x000           R, W1C  IRQ_STATUS: bit c is set when channel c ends its
+                        chain; a write of 1 clears it
+0x004           R/W     IRQ_ENABLE: bit c lets IRQ_STATUS bit c raise bus_irq
+0x008           R       BUSY: bit c is set while channel c runs
+0x100 + 0x10 c  R/W     CH_CTRL c: bits 5:0 first descriptor, bit 8 high
+                        priority; a write with bit 31 set starts the channel
+0x104 + 0x10 c  R       CH_STATUS c: bit 0 busy, bit 1 done, bits 13:8
+                        current descriptor
+0x108 + 0x10 c  R       CH_CRC c: CRC-32 of the channel's bytes so far
+0x1000 + 4 i    R/W     Word i of the descriptor memory (0 to 1023), bits
+                        15:0
+=============== ======= =====================================================
+
+Other addresses read as zero and ignore writes. A start of a busy channel is
+ignored. CH_CTRL is read back as written, without bit 31. A completion that
+arrives in the cycle of a clear of the same bit stays pending.
+
+Register accesses are answered in the bus cycle after they are taken, and a
+new request may follow at once. A descriptor memory access passes to the
+engine and is answered when the engine has made it, usually within five bus
+cycles. The port takes no other request until then.
+
+Descriptors
+-----------
+
+Descriptor n takes words 16n to 16n + 9 of the descriptor memory, so the
+memory holds 64 descriptors. Words 10 to 15 are free.
+
+==== ======================================================================
+Word Field
+==== ======================================================================
+0, 1 Source address, low half first
+2, 3 Destination address, low half first
+4    Bytes in a row minus one (1 to 65536 bytes)
+5    Rows minus one (1 to 65536 rows)
+6    Source stride, signed, in bytes from one row start to the next
+7    Destination stride, signed
+8    Bits 4:0 source wrap, bits 12:8 destination wrap
+9    Bits 5:0 next descriptor, bit 15 last in the chain
+==== ======================================================================
+
+Row r of a descriptor starts at the row start of row r - 1 plus the stride,
+and the first row at the given address. Byte i of a row goes from
+wrap(source row start + i) to wrap(destination row start + i). A wrap field w
+of 0 means no wrap. Otherwise the address moves inside an aligned window of
+2^w bytes, so wrap(a + k) = (a AND NOT m) OR ((a + k) AND m) with
+m = 2^w - 1, and row starts wrap the same way. A window is never smaller
+than a memory word, so w below log2(BYTES) acts as log2(BYTES). Bytes are
+moved in order, row after row, and a later byte to the same address
+overwrites an earlier one.
+
+Operation
+---------
+
+A start copies the first descriptor number and the priority from CH_CTRL,
+sets the channel's checksum to all ones and clears its done bit. The channel
+then asks the scheduler for a grant, which is either a descriptor fetch or
+one segment. A fetch reads the ten words of the descriptor. A segment is up
+to SEG_BYTES bytes of the current row, so that a long row does not hold the
+engine. The read master reads the segment's source words, and the segment
+waits in a queue of TOKENS entries until the write master has written it. At
+the end of the last row the channel fetches the next descriptor, or, after
+the last one, waits until its last segment is written and checksummed and
+then sets done, clears busy and signals the completion to the register port.
+
+The scheduler grants one request at a time. High-priority channels are
+served before low-priority ones whenever both wait. Within a level, the
+grant goes to the first waiting channel after the one granted last in that
+level. A channel waits for a segment grant only while the segment queue has
+room.
+
+The alignment path works on each segment alone. With source offset s0 and
+destination offset d0 (the low address bits), destination word k is the pair
+of source words k + m and k + m + 1 shifted down by (s0 - d0) mod BYTES
+bytes, where m is 0 if s0 >= d0 and -1 otherwise. Its byte enables cover the
+bytes of the segment that fall in that word.
+
+Rates
+-----
+
+Every SRAM access takes two system cycles (next section), and the data
+buffer's writes and reads take turns when both wait. The buffer thus passes
+one word in and one word out every four cycles, which is 2 bytes per cycle
+in the full configuration and 0.5 bytes per cycle in the reduced one. This
+is the engine's peak rate. The read master keeps up to READS reads
+outstanding, which covers a memory latency of about 4 x READS cycles at that
+rate. A segment adds a cycle of scheduling, and a descriptor fetch about 23
+cycles. The checksum takes a whole word in one cycle, so it never limits
+the rate.
+
+SRAM access
+-----------
+
+Clock to read data of the SRAM is 7.1 ns at the slow corner and 4.3 ns at
+the typical one, which is longer than the intended period. Every access
+therefore holds the macro's address, enables and write data for two edges.
+The macro samples the access on the first edge and repeats it on the second,
+where the next access may be loaded. Read data is taken into a register on
+the edge after that, two edges after the first sample, and a read repeated
+on the middle edge leaves the output at the same word. The constraints
+declare the path from the macro as a two-cycle path for setup with the hold
+check left on the launching edge. A_DLY is tied high, the byte mask to all
+ones and the BIST inputs low.
+
+The SRAM model for simulation
+(``tests/cases/dma/model/RM_IHPSG13_1P_1024x16_c2_bm_bist.sv``) has the
+macro's ports and follows this timing. Between the first and the middle edge
+it shows the inverted word. Its assertion fails when an access changes its
+inputs on the middle edge, which a design that takes read data a cycle early
+does. ``tests/cases/dma/tb/early_read.sh`` builds the bench on such a design
+and passes only if that assertion stops it.
+
+Checksum
+--------
+
+The checksum is CRC-32 as in zlib: polynomial 0x04C11DB7 in reflected form
+(0xEDB88320), the low bit of each byte first, the bytes in stream order, an
+initial value of all ones and a final inversion. CH_CRC reads the inverted
+register, so after a chain it equals zlib's crc32 of all the bytes the
+channel moved since its start. A partial word is taken in pieces of four, two
+and one bytes, so its path is no longer than that of a whole word.
+
+Clocks
+------
+
+======= ===================================================================
+Clock   Use
+======= ===================================================================
+sys_clk Engine, descriptor memory, data buffer, memory master
+bus_clk Register port; declared as generated from the sys_clk port, divided
+        by two
+======= ===================================================================
+
+The two clocks are related, so the crossings between the register port and
+the engine are timed as synchronous paths in both directions and need no
+synchronizer. Commands cross as toggles: the register port inverts a start
+or descriptor-request bit, and the engine compares it with its own copy on
+the next system edge. Completions and descriptor answers go back the same
+way. A path from the engine to the register port may be captured one system
+period after its launch, and the constraints time it so. The two clock trees
+are built separately, so the crossings carry the difference of their
+insertion delays.
+
+Resets
+------
+
+Each reset pin goes to a synchronizer in its own domain. The link between
+the domains (the toggles and their copies, and the engine's record of a
+descriptor request) is reset by either pin, through a synchronizer in each
+domain. A synchronizer asserts at once and releases on the second edge of
+its clock after its input rises.
+
+=============== ================================================================
+Reset           Effect
+=============== ================================================================
+sys_rst_n alone Every channel stops and returns to idle, with busy and done
+                clear and its transfer dropped. The memory master drops its
+                requests, takes no read data and forgets the reads outstanding.
+                The register port keeps its settings (CH_CTRL, IRQ_ENABLE,
+                IRQ_STATUS) and takes no request. A descriptor access that it
+                had taken is answered with zero, and a write among them may be
+                lost. The descriptor memory keeps its contents.
+bus_rst_n alone The register port clears its settings, IRQ_STATUS, IRQ_ENABLE
+                and bus_irq, and takes no request. Channels go on and end their
+                chains; a completion while the link is in reset raises no
+                interrupt, and its done bit stays readable.
+=============== ================================================================
+
+No port takes a transfer while the logic behind it is in reset:
+bus_req_ready is low while either synchronized reset of the bus domain is
+asserted, and the memory port's valid and ready outputs are low while the
+engine's reset is. A request waiting at the register port is taken on the
+third bus edge after the later of the two pins rises.
+
+Verification
+------------
+
+The testbench (``tests/cases/dma/tb/dma_tb.sv``) drives the register port
+and models the system memory with random stalls, latency and gaps, and
+computes the expected memory image and each channel's checksum from the
+descriptors. It checks every written byte and its enable, the final image,
+the status and checksum of every channel and the count of outstanding reads.
+It runs in Verilator under sign-off's bench check, with the macro model
+above, for both configurations.
+
+======================== ==================================================
+Run                      Contents
+======================== ==================================================
+test=registers           Register map, descriptor memory read-back,
+                         interrupt and its clear
+test=copy                One-row copies for every pair of source and
+                         destination offsets, short and long
+test=strides, seed=1     Chains of 2-D transfers with strides and wrap
+                         windows on all channels, three rounds
+test=stalls, seed=5      The same under heavy stalls and latency
+test=channels, seed=2    All channels at once, mixed priority; its cycle
+                         count is the bench_cycles figure
+test=priority            Equal work on every channel; a high-priority
+                         channel started later must end first, and the
+                         low-priority ones must end close together
+test=sys_reset           System reset alone with nothing running, a request
+                         waiting through it and taken on release
+test=bus_reset           Bus reset alone, likewise
+test=sys_reset_traffic   System reset in mid-traffic, three times; the
+                         first request after it restarts a channel
+test=bus_reset_traffic   Bus reset in mid-traffic, three times; transfers
+                         must end intact
+======================== ==================================================
+
+Sign-off's bench check passes both configurations, 10 of 10 runs each, with
+the SRAM model named as the macro's model (``signoff/dma-bench.toml`` and
+``signoff/dma-reduced-bench.toml``). The early-read run fails on the model's
+assertion as intended.
+
+Size
+----
+
+Synthesis in the stock flow (Yosys with the slang frontend, ``ABC_AREA``)
+gives the figures below. The full configuration is close to the planned
+25,000 cells without the buffers that ABC adds. The reduced configuration
+is three times the planned 3,000 cells. Most of its cells hold and update the
+channel table, about 2,000 cells for each channel, and the 32-bit address
+generators.
+
+============ ====== ========= ============== =============== =================
+Variant      Cells  ABC bufs  Flip-flops     Cell area, um2  SRAM area, um2
+============ ====== ========= ============== =============== =================
+full         27,491 2,447     3,970          401,973         398,368 (5)
+reduced      9,245  566       1,308          134,627         159,347 (2)
+============ ====== ========= ============== =============== =================
+
+Flow settings
+-------------
+
+The floorplan sizes the core from the synthesized area, SRAMs included, as
+sign-off counts utilization. The full block is 800,342 um2 after synthesis.
+The clock trees, port buffers and repairs add 15 to 20% to the cells on this
+kit, so CORE_UTILIZATION = 60 gives (800,342 + 0.175 x 401,973) / (800,342 /
+0.60) = 65.3% at sign-off, within the aimed 63 to 67%. The start records the
+figure that the flow gives, and a miss moves CORE_UTILIZATION before the
+period search. The SRAMs stand along the top edge of the core, and along the
+bottom edge too when there are more than three, turned so that their pins,
+which are all on one edge, face the logic, with a 40 um halo as channel to
+the core edge and between macros. A Metal5 macro grid joins their Metal4
+supply pins to the core grid.
+
+Hold area
+---------
+
+Hold delay on this kit comes in whole cells. The delays below are read from
+the kit's fast-corner Liberty (1.32 V, -40 C) at an input slew of 0.097 ns
+and a load of 5 fF, as the mean of rise and fall.
+
+==================== ========== ========== ============ ===================
+Cell                 Area, um2  Delay, ps  ps per um2   Slow-corner delay
+==================== ========== ========== ============ ===================
+sg13g2_buf_1         7.26       68         9.3          134 ps
+sg13g2_buf_2         9.07       74         8.1          139 ps
+sg13g2_dlygate4sd1_1 14.52      120        8.3          255 ps
+sg13g2_dlygate4sd2_1 14.52      161        11.1         337 ps
+sg13g2_dlygate4sd3_1 16.33      287        17.6         621 ps
+==================== ========== ========== ============ ===================
+
+The allowance is 3% of the estimated standard-cell area, 0.03 x 401,973 =
+12,059 um2 on the full block and 4,039 um2 on the reduced one. The hold
+misses that the ECO tool must clear come from the crossings, which see the
+insertion difference of the two trees. On the synthesized full netlist 368
+endpoints on the system clock have a hold path from the bus clock, and 51
+endpoints on the bus clock one from the system clock. They start at about 95
+registers of the register port (start toggles, descriptor numbers,
+priorities, the descriptor request), and a start toggle alone reaches 43
+endpoints through its compare.
+
+An endpoint that misses by d needs ceil((d + 20 ps) / 287 ps) sd3 cells at
+the endpoint. With one sd3 each (d up to 267 ps), all 368 endpoints take
+368 x 16.33 = 6,009 um2, half the allowance. The same delay put once on the
+output of each of the 95 launching registers takes 95 x 16.33 = 1,551 um2
+(13% of the allowance), and two cells each (d up to 554 ps) 3,103 um2. The
+delay of a launching register's output adds to its setup path, which has a
+full system period. So a fast-corner insertion difference of up to about
+0.5 ns fits with room left for setup and electrical edits. A larger one, or
+hold misses that the stock flow leaves at the SRAM inputs (their hold time
+is 0.31 to 0.64 ns at the fast corner), must be checked against this budget
+at the start.
+
+What was run
+------------
+
+Synthesis of both configurations (flow stage ``synth``), a floorplan of the
+reduced configuration, sign-off's design and bench checks on both and the
+early-read run were made. Neither configuration has been through placement,
+routing or sign-off timing, so the period, the start figures and the
+treatment of the SRAM's read-data capacitance limit are open. The period is
+set by the period search from the candidates; the constraints take it in
+DMA_PERIOD (ps) and default to 10 ns, which on the synthesized netlist at the
+slow corner, without wires, leaves 2.6 ns of slack on the worst data path
+(the checksum's loop).

@@ -1,0 +1,7 @@
+include = "signoff/dma.limits.toml"
+design = "tests/cases/dma/design.json"
+cells = 25000
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = ["tests/cases/dma/model/RM_IHPSG13_1P_1024x16_c2_bm_bist.sv"]

@@ -1,0 +1,61 @@
+# dma flow settings; DMA_VARIANT is full or reduced, DMA_PERIOD in ps
+DMA_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DMA_HOME := $(abspath $(DMA_FLOW)/..)
+DMA_VARIANT ?= full
+DMA_PERIOD ?= 10000
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = dma_top
+export DESIGN_NICKNAME = dma
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(DMA_HOME)/rtl/*.sv))
+ifeq ($(DMA_VARIANT),reduced)
+export VERILOG_TOP_PARAMS = CHANNELS 2 BYTES 2 SEG_BYTES 32 READS 2 TOKENS 2
+else
+export VERILOG_TOP_PARAMS = CHANNELS 8 BYTES 8 SEG_BYTES 256 READS 8 TOKENS 4
+endif
+# the platform reads the period from the first -period in the constraints, which here is a variable
+export ABC_CLOCK_PERIOD_IN_PS = $(DMA_PERIOD)
+export ABC_AREA = 1
+export SKIP_REPORT_METRICS = 1
+
+# constraints, in one mode
+export SDC_FILE = $(DMA_HOME)/sdc/dma.sdc
+export DMA_SDC = $(SDC_FILE)
+export DMA_PERIOD
+
+# corners; the macro's views for each
+SRAM := RM_IHPSG13_1P_1024x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow typ fast
+
+# floorplan; sign-off counts the SRAMs in the utilization, and so does the floorplan
+# synthesis gives 800,342 um2 on the full block (398,368 of it in five SRAMs); the tree and
+# repairs add 15 to 20% to the cells, so 60 here reads near 65% at sign-off
+ifeq ($(DMA_VARIANT),reduced)
+export CORE_UTILIZATION = 45
+else
+DMA_UTILIZATION ?= 60
+export CORE_UTILIZATION = $(DMA_UTILIZATION)
+endif
+export CORE_ASPECT_RATIO = 1
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PLACEMENT_TCL = $(DMA_FLOW)/macros.tcl
+export PDN_TCL = $(DMA_FLOW)/pdn.tcl
+export PLACE_DENSITY = 0.62
+
+# clock tree; the kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# repair, after the constraints are read again on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DMA_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,139 @@
+module dma_top #(
+  parameter int CHANNELS  = 8,
+  parameter int BYTES     = 8,
+  parameter int SEG_BYTES = 256,
+  parameter int READS     = 8,
+  parameter int TOKENS    = 4
+) (
+  input  logic                 sys_clk,
+  input  logic                 bus_clk,
+  input  logic                 sys_rst_n,
+  input  logic                 bus_rst_n,
+
+  input  logic                 bus_req_valid,
+  output logic                 bus_req_ready,
+  input  logic                 bus_req_write,
+  input  logic [12:0]          bus_req_addr,
+  input  logic [31:0]          bus_req_wdata,
+  output logic                 bus_rsp_valid,
+  output logic [31:0]          bus_rsp_data,
+  output logic                 bus_irq,
+
+  output logic                 mem_rd_valid,
+  input  logic                 mem_rd_ready,
+  output logic [31:0]          mem_rd_addr,
+  input  logic                 mem_rsp_valid,
+  output logic                 mem_rsp_ready,
+  input  logic [8*BYTES-1:0]   mem_rsp_data,
+  output logic                 mem_wr_valid,
+  input  logic                 mem_wr_ready,
+  output logic [31:0]          mem_wr_addr,
+  output logic [8*BYTES-1:0]   mem_wr_data,
+  output logic [BYTES-1:0]     mem_wr_strb
+);
+
+  // resets; the link between the two domains is cleared by either pin
+  logic link_arst_n, sys_rst_sync_n, bus_rst_sync_n, sys_link_rst_n, bus_link_rst_n;
+
+  assign link_arst_n = sys_rst_n & bus_rst_n;
+
+  dma_reset_sync sys_reset (
+    .clk    (sys_clk),
+    .arst_n (sys_rst_n),
+    .rst_n  (sys_rst_sync_n)
+  );
+
+  dma_reset_sync sys_link_reset (
+    .clk    (sys_clk),
+    .arst_n (link_arst_n),
+    .rst_n  (sys_link_rst_n)
+  );
+
+  dma_reset_sync bus_reset (
+    .clk    (bus_clk),
+    .arst_n (bus_rst_n),
+    .rst_n  (bus_rst_sync_n)
+  );
+
+  dma_reset_sync bus_link_reset (
+    .clk    (bus_clk),
+    .arst_n (link_arst_n),
+    .rst_n  (bus_link_rst_n)
+  );
+
+  // register port to engine
+  logic [CHANNELS-1:0]        start_toggle, high, done_toggle, busy, done;
+  logic [CHANNELS-1:0][5:0]   first, current;
+  logic [CHANNELS-1:0][31:0]  crc;
+  logic                       desc_toggle, desc_write, desc_ack_toggle;
+  logic [9:0]                 desc_addr;
+  logic [15:0]                desc_wdata, desc_rdata;
+
+  dma_regs #(
+    .CHANNELS (CHANNELS)
+  ) registers (
+    .clk             (bus_clk),
+    .rst_n           (bus_rst_sync_n),
+    .link_rst_n      (bus_link_rst_n),
+    .bus_req_valid   (bus_req_valid),
+    .bus_req_ready   (bus_req_ready),
+    .bus_req_write   (bus_req_write),
+    .bus_req_addr    (bus_req_addr),
+    .bus_req_wdata   (bus_req_wdata),
+    .bus_rsp_valid   (bus_rsp_valid),
+    .bus_rsp_data    (bus_rsp_data),
+    .bus_irq         (bus_irq),
+    .start_toggle    (start_toggle),
+    .first           (first),
+    .high            (high),
+    .desc_toggle     (desc_toggle),
+    .desc_write      (desc_write),
+    .desc_addr       (desc_addr),
+    .desc_wdata      (desc_wdata),
+    .desc_ack_toggle (desc_ack_toggle),
+    .desc_rdata      (desc_rdata),
+    .done_toggle     (done_toggle),
+    .busy            (busy),
+    .done            (done),
+    .current         (current),
+    .crc             (crc)
+  );
+
+  dma_engine #(
+    .CHANNELS  (CHANNELS),
+    .BYTES     (BYTES),
+    .SEG_BYTES (SEG_BYTES),
+    .READS     (READS),
+    .TOKENS    (TOKENS)
+  ) engine (
+    .clk             (sys_clk),
+    .rst_n           (sys_rst_sync_n),
+    .link_rst_n      (sys_link_rst_n),
+    .start_toggle    (start_toggle),
+    .first           (first),
+    .high            (high),
+    .desc_toggle     (desc_toggle),
+    .desc_write      (desc_write),
+    .desc_addr       (desc_addr),
+    .desc_wdata      (desc_wdata),
+    .desc_ack_toggle (desc_ack_toggle),
+    .desc_rdata      (desc_rdata),
+    .done_toggle     (done_toggle),
+    .busy            (busy),
+    .done            (done),
+    .current         (current),
+    .crc             (crc),
+    .mem_rd_valid    (mem_rd_valid),
+    .mem_rd_ready    (mem_rd_ready),
+    .mem_rd_addr     (mem_rd_addr),
+    .mem_rsp_valid   (mem_rsp_valid),
+    .mem_rsp_ready   (mem_rsp_ready),
+    .mem_rsp_data    (mem_rsp_data),
+    .mem_wr_valid    (mem_wr_valid),
+    .mem_wr_ready    (mem_wr_ready),
+    .mem_wr_addr     (mem_wr_addr),
+    .mem_wr_data     (mem_wr_data),
+    .mem_wr_strb     (mem_wr_strb)
+  );
+
+endmodule

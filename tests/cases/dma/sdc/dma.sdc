@@ -1,0 +1,55 @@
+# times in ns, loads in pF
+set sys_period 10.0
+if {[info exists ::env(DMA_PERIOD)]} { set sys_period [expr {$::env(DMA_PERIOD) / 1000.0}] }
+set bus_period [expr {2.0 * $sys_period}]
+
+# system clock
+create_clock -name sys_clk -period $sys_period [get_ports sys_clk]
+
+# The bus clock is the system clock divided by two outside the block, in phase with it, so
+# the crossings between the register port and the engine are timed as synchronous paths.
+create_generated_clock -name bus_clk -source [get_ports sys_clk] -divide_by 2 [get_ports bus_clk]
+
+set_clock_uncertainty -setup 0.1 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# register port, against the bus clock
+set bus_inputs [get_ports {bus_req_valid bus_req_write bus_req_addr[*] bus_req_wdata[*]}]
+set bus_outputs [get_ports {bus_req_ready bus_rsp_valid bus_rsp_data[*] bus_irq}]
+set outside [at_mean_arrival bus_clk]
+set_input_delay {*}$outside -max [expr {0.25 * $bus_period}] $bus_inputs
+set_input_delay {*}$outside -min 0.0 $bus_inputs
+set_output_delay {*}$outside -max [expr {0.25 * $bus_period}] $bus_outputs
+set_output_delay {*}$outside -min 0.0 $bus_outputs
+
+# memory master, against the system clock
+set memory_inputs [get_ports {mem_rd_ready mem_rsp_valid mem_rsp_data[*] mem_wr_ready}]
+set memory_outputs [get_ports {mem_rd_valid mem_rd_addr[*] mem_rsp_ready mem_wr_valid mem_wr_addr[*] mem_wr_data[*] mem_wr_strb[*]}]
+set outside [at_mean_arrival sys_clk]
+set_input_delay {*}$outside -max [expr {0.25 * $sys_period}] $memory_inputs
+set_input_delay {*}$outside -min 0.0 $memory_inputs
+set_output_delay {*}$outside -max [expr {0.25 * $sys_period}] $memory_outputs
+set_output_delay {*}$outside -min 0.0 $memory_outputs
+
+# SRAM read data; clock to output is longer than a period, so the data is taken two edges
+# after the read, with the address and enable held through the edge between
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x16_c2_bm_bist"]
+set_multicycle_path -setup 2 -from $srams
+# hold stays on the launching edge, since the held inputs repeat the read at the middle edge
+set_multicycle_path -hold 1 -from $srams
+
+# resets are asynchronous and go to a synchronizer in each domain
+set resets [get_ports {sys_rst_n bus_rst_n}]
+set_max_delay -ignore_clock_latency $sys_period -from $resets
+# reset release is retimed by the synchronizers, so no hold check applies from the pins
+set_false_path -hold -from $resets
