@@ -23,6 +23,7 @@ add_library(eco_engine STATIC
   src/engine/spef.cpp
   src/engine/timing.cpp
   src/engine/room.cpp
+  src/engine/access.cpp
   src/engine/passes.cpp
   src/engine/changes.cpp)
 target_include_directories(eco_engine PUBLIC src/engine)
@@ -39,7 +40,8 @@ foreach(source ${engine_unit_sources})
   string(REGEX REPLACE "^engine_" "" topic ${name})
   add_executable(${name} ${source})
   target_link_libraries(${name} PRIVATE eco_engine)
-  target_compile_definitions(${name} PRIVATE ECO_ENGINE_BINARY="$<TARGET_FILE:eco-engine>")
+  target_compile_definitions(${name} PRIVATE ECO_ENGINE_BINARY="$<TARGET_FILE:eco-engine>"
+    ECO_CASES="${CMAKE_SOURCE_DIR}/tests/cases/engine")
   add_dependencies(${name} eco-engine)
   add_test(NAME unit.engine.${topic} COMMAND ${name})
   set_tests_properties(unit.engine.${topic} PROPERTIES TIMEOUT 300)

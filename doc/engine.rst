@@ -430,7 +430,8 @@ keep-outs. The cell's orientation follows the row.
 The region at that place must have budget left and the block allowance must
 cover the cell's area, or the next site is tried. A region's budget is
 ``region_share`` of its free area at the start, capped so that its
-utilization does not pass ``region_util``.
+utilization does not pass ``region_util``. A site where a kept shape would
+block the cell is skipped as well (Pin access).
 
 A grown cell takes free sites to its right, its left or both. Otherwise up
 to ``max_moves`` neighbours in its row (four by default) are shifted by at
@@ -456,6 +457,104 @@ input net, with the joined wires above, and no later edit of the round may
 name the removed buffer or its output net. Its sites stay taken until the
 next export, so no new cell of the same list lands where the buffer was.
 
+Pin access
+----------
+
+A new cell on free sites can still be unroutable, because the wires and
+vias kept through the reroute lie over the sites. On IHP SG13G2 every pin is
+on Metal1 and routing starts on Metal2, so a kept Metal2 wire over a pin can
+leave no place for its Via1. When the design part has ``access_layer``
+records, the engine checks every cell that an edit adds, resizes or moves
+against the kept shapes (``kept_shape``), which are the wires and vias of
+the dont-touch nets on the three access layers, supply rails included.
+Without those records no check is made, and the report says so with
+``summary access_check off``. ``eco-engine -access`` applies the same rules
+to the shapes of every untouched net before the reroute (below).
+
+Master shapes are placed by the cell's origin (x, y) and orientation. With
+``MX`` a shape from y0 to y1 of a master of height H spans y + H - y1 to
+y + H - y0, ``MY`` mirrors x in the same way with the master's width W, and
+``R180`` does both. W and H come from the ``master`` records.
+
+The rules are these:
+
+1. Overlap. A shape of the cell (signal pin or obstruction) overlaps a
+   foreign shape on the same access layer when the cell's shape, widened on
+   every side by the layer's spacing, meets the foreign shape with positive
+   area. A foreign shape exactly at the spacing is clear.
+2. Own net. A foreign shape on the net of the pin never counts, for overlap
+   or for access.
+3. Access points. A signal pin with a shape on the ``route`` layer that
+   overlaps no foreign shape is reachable. Otherwise its candidate via
+   centres are the points c at which the ``pin`` box of the default via
+   (``access_via``), moved to c, lies inside one ``pin``-layer rectangle of
+   the pin. A foreign shape S on the layer of role r blocks c when the
+   via's r box, moved to c and widened by r's spacing, meets S with positive
+   area. The pin has no access when every candidate is blocked. A pin with
+   no net is checked for overlap only.
+4. Refusal. An edit is refused with ``dont_touch`` when a kept shape
+   overlaps a shape of a cell it adds, resizes or moves, or leaves one of
+   that cell's signal pins with no access. A resize is checked with the new
+   master at its place and every neighbour it moves at the neighbour's new
+   place. The site search of a new cell skips a refused site, and fails with
+   ``dont_touch`` only when every site within reach and budget was skipped
+   for this cause.
+
+The access test is exact, not sampled. The candidate centres of a pin form
+closed rectangles, one per pin-layer rectangle that holds the via, and each
+foreign shape blocks an open rectangle of centres. The open rectangles are
+subtracted one by one, each cut leaving up to four closed pieces. A centre
+on the edge of a blocked rectangle stays, because the via there is exactly
+at the spacing. On IHP SG13G2, pin A of sg13g2_dlygate4sd1_1 spans x 0.24 to
+0.835 um, so a Via1 centre must lie in 0.345 to 0.73 um, and a 0.2 um Metal2
+wire at 0.21 um spacing centred strictly between 0.32 and 0.755 um closes the
+pin. Centred at 0.32 um it leaves the one column at 0.73 um.
+
+Kept shapes are held in a grid of bins. The bins around a cell are looked
+up first, so the geometry runs only where kept shapes lie within reach of
+the cell's shapes (a layer's spacing plus twice the via's extent).
+
+The access check before the reroute reads the ``eco-access`` file of Data
+formats, section Access check, and writes a ``release`` record for every
+net that is not dont-touch and that overlaps a shape of a listed cell, or
+whose blocked centres meet the candidate centres of one of its signal pins.
+It writes a ``refuse`` record for every dont-touch net that overlaps a cell
+shape, and for every signal pin left with no access when only dont-touch
+shapes are counted. The released nets are rerouted with the edited ones, so
+they do not count toward closing a pin. A closed pin names the first, by
+name, of the dont-touch nets that block it. The check exits with status 0
+whenever it has run, refusals included, and with 2 for bad input.
+
+The rules leave these cases approximate:
+
+* Only the default via, in its given orientation, is tried. A pin none of
+  whose pin-layer rectangles holds the via's ``pin`` box has no candidate
+  and is checked for overlap only, although a router may still reach it
+  with a rotated or another via.
+* Candidate centres are taken anywhere on the pin, on or off the routing
+  tracks, so a pin counts as reachable through a centre that the router's
+  own access points may not include.
+* A pin reached by a wire on the pin layer alone, with no via, is not
+  considered, so a pin that the rules call closed may still route.
+* Each layer has its one least spacing. Wide-wire, end-of-line and cut
+  rules beyond that are not modelled.
+* In the decision pass only kept shapes count. Untouched signal wires and
+  the other new cells of the same list are left to the check before the
+  reroute.
+* A cell in an orientation other than the four above is not checked.
+
+Edits refused earlier
+---------------------
+
+An edit that a round's apply or reroute dropped comes back as a
+``refused`` record in the next export. The engine refuses such an edit with
+the reason ``dropped`` before judging it, and counts it like any other
+refusal, in the log and in the ``refusals`` lines of ``-explain``. The match
+follows the kind of the edit (Data formats, section Design part), so a delay
+chain is matched by its first line and a different master for the same
+loads is still offered. A ``dropped`` refusal goes before every other reason
+of the violation, since the dropped edit was the fix of an earlier round.
+
 Reasons for what is left
 ------------------------
 
@@ -470,7 +569,11 @@ Reason                Meaning
 ``area_budget``       Sites were free, but the region's budget or the block's
                       allowance was spent.
 ``dont_touch``        The only cells or nets that could change, or the only
-                      neighbours in the way, are dont-touch.
+                      neighbours in the way, are dont-touch, or kept
+                      dont-touch shapes block every place of the edit (Pin
+                      access).
+``dropped``           The edit that would fix it was refused by the apply or
+                      the reroute of an earlier round (Edits refused earlier).
 ``setup_guard``       Every hold fix found would break setup in some
                       scenario, or the reverse.
 ``other_endpoint``    Edits were found and refused on slack. The endpoint that
@@ -509,4 +612,10 @@ record it does not know, a setting that the table of Data formats, section
 Design part, does not list, a ``setup_unbuffer`` other than 0 or 1, a
 record with the wrong number of fields, a timing file whose digest differs
 from the design part's, a missing Liberty file, corner or cell, and any
-missing file.
+missing file. The access records are refused for an access role other than
+``pin``, ``cut`` and ``route``, a box whose corners are out of order, a
+``master_shape`` of an unknown master, a ``kept_shape`` of an unknown net,
+access records without all three layers and via boxes, an access or
+``master_shape`` record after the first ``inst`` record, a ``conn`` record
+after a ``kept_shape`` or ``refused`` record, and a ``refused`` record that is
+not a change list line.

@@ -198,8 +198,9 @@ Access check
 After the edits are applied and before the reroute, ``eco_route`` writes
 ``access.txt`` in its folder and runs ``eco-engine -access access.txt
 access-result.txt``. The input starts with ``eco-access 1``, carries the
-``dbu``, ``access_layer``, ``access_via`` and ``master_shape`` records of
-the design part for the masters it names, and then:
+``dbu``, ``access_layer`` and ``access_via`` records of the design part, and
+the ``master`` and ``master_shape`` records of the masters it names, and
+then:
 
 =============================================  =====================================================
 Record                                         Meaning
@@ -301,7 +302,8 @@ The engine's own prediction follows for each endpoint
 and scenario whose predicted slack an accepted edit changed, as ``predict
 SCENARIO PIN KIND SLACK`` (KIND ``setup`` or ``hold``), and the round record compares it with the next extraction. The
 report ends with ``summary`` lines (counts, WNS and TNS per scenario, area
-spent) and ``end``. The edits are counted as ``summary edits N`` and, for
+spent, and ``summary access_check on`` or ``off`` for the check of Engine,
+section Pin access) and ``end``. The edits are counted as ``summary edits N`` and, for
 each kind made, ``summary edits_KIND N`` with KIND ``size``, ``buffer``,
 ``delay``, ``swap_pins`` or ``unbuffer``. A removal counts its area as
 negative in ``area_added``.

@@ -218,11 +218,15 @@ Option             Meaning
 ``-explain FILE``  The setup pass's account of its first endpoints, worst
                    first (Data formats, section Explain log).
 ``-explain_count`` How many endpoints ``-explain`` covers (default 20).
+``-access IN OUT`` Instead of a decision pass, the pin access check of the
+                   cells in IN (Engine, section Pin access), with the result
+                   written to OUT. It takes no other option.
 ================== ==========================================================
 
 It exits with 0 on success. On bad input it exits with 2, prints one line
 ``eco-engine: error: FILE:LINE: message`` and writes no output file. The
-checks on its input are given in Engine, section Input checks.
+checks on its input are given in Engine, section Input checks. The access
+check exits with 0 whenever it has run, also when it refuses cells.
 
 Block configuration
 -------------------

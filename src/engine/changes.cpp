@@ -126,6 +126,7 @@ bool writeReport(const std::string& path, const Design& design, const Timer& tim
   content += "summary area_added " + formatValue(engine.areaAdded()) + "\n";
   content += "summary area_spent " + formatValue(design.spentArea + engine.areaAdded()) + "\n";
   content += "summary start_area " + formatValue(design.startArea) + "\n";
+  content += std::string("summary access_check ") + (engine.accessChecked() ? "on" : "off") + "\n";
   content += "end\n";
   return writeWhole(path, content);
 }

@@ -14,6 +14,7 @@
 #include <thread>
 #include <vector>
 
+#include "access.h"
 #include "changes.h"
 #include "input.h"
 #include "liberty.h"
@@ -87,7 +88,7 @@ Options parseArguments(int argc, char** argv) {
       throw UsageError("more than one export folder given");
   }
   if (options.directory.empty() || options.out.empty())
-    throw UsageError("usage: eco-engine DIR -out LIST [-report FILE] [-decide_only] [-threads N] [-log FILE] [-explain FILE [-explain_count N]]");
+    throw UsageError("usage: eco-engine DIR -out LIST [-report FILE] [-decide_only] [-threads N] [-log FILE] [-explain FILE [-explain_count N]], or eco-engine -access IN OUT");
   if (options.report.empty())
     options.report = options.out + ".report";
   return options;
@@ -480,7 +481,27 @@ int run(const Options& options) {
 
 }
 
+// the pin access check before a reroute, a mode of its own
+int accessMode(int argc, char** argv) {
+  if (argc != 4) {
+    std::fprintf(stderr, "eco-engine: error: usage: eco-engine -access IN OUT\n");
+    return 2;
+  }
+  try {
+    runAccessCheck(argv[2], argv[3]);
+  } catch (const InputError& error) {
+    std::fprintf(stderr, "eco-engine: error: %s: %s\n", error.where().c_str(), error.what());
+    return 2;
+  } catch (const std::exception& error) {
+    std::fprintf(stderr, "eco-engine: error: %s\n", error.what());
+    return 1;
+  }
+  return 0;
+}
+
 int main(int argc, char** argv) {
+  if (argc >= 2 && std::strcmp(argv[1], "-access") == 0)
+    return accessMode(argc, argv);
   Options options;
   try {
     options = parseArguments(argc, argv);

@@ -22,6 +22,36 @@ std::vector<std::string> Settings::list(const std::string& key) const {
   return found == values_.end() ? std::vector<std::string>() : found->second;
 }
 
+int accessRole(std::string_view name) {
+  if (name == "pin")
+    return pinRole;
+  if (name == "cut")
+    return cutRole;
+  if (name == "route")
+    return routeRole;
+  return -1;
+}
+
+const char* accessRoleName(int role) {
+  static const char* names[] = {"pin", "cut", "route"};
+  return role >= 0 && role < 3 ? names[role] : "?";
+}
+
+int MasterShapes::findPin(const std::string& name) const {
+  for (size_t i = 0; i < pins.size(); ++i)
+    if (pins[i] == name)
+      return int(i);
+  return -1;
+}
+
+int MasterShapes::addPin(const std::string& name) {
+  int found = findPin(name);
+  if (found >= 0)
+    return found;
+  pins.push_back(name);
+  return int(pins.size()) - 1;
+}
+
 std::string Design::pinName(int pin) const {
   const Pin& entry = pins[size_t(pin)];
   if (entry.instance < 0)
@@ -177,6 +207,86 @@ struct PortPoint {
   bool given = false;
 };
 
+struct PendingShape {
+  long line;
+  std::string master, pin;
+  CellShape shape;
+};
+
+struct PendingKept {
+  long line;
+  std::string net;
+  KeptShape shape;
+};
+
+// fields of each edit line, the edit number left out
+bool refusedFieldsFit(std::string_view kind, size_t count) {
+  if (kind == "size")
+    return count == 3;
+  if (kind == "move")
+    return count == 5;
+  if (kind == "buffer" || kind == "delay")
+    return count >= 9;
+  if (kind == "swap_pins")
+    return count == 4;
+  if (kind == "unbuffer")
+    return count == 2;
+  return false;
+}
+
+}
+
+Rect readBox(const RecordReader& reader, size_t first) {
+  Rect box{reader.integer(first), reader.integer(first + 1), reader.integer(first + 2), reader.integer(first + 3)};
+  if (box.x0 > box.x1 || box.y0 > box.y1)
+    reader.fail("box corners out of order");
+  return box;
+}
+
+int readRole(const RecordReader& reader, size_t i) {
+  int role = accessRole(reader.field(i));
+  if (role < 0)
+    reader.fail("unknown access role '" + std::string(reader.field(i)) + "'");
+  return role;
+}
+
+bool readAccessRecord(RecordReader& reader, AccessRules& rules) {
+  std::string_view record = reader.field(0);
+  if (record == "access_layer") {
+    reader.expect(4);
+    int role = readRole(reader, 1);
+    if (!rules.layer[role].empty())
+      reader.fail("second access_layer record for role " + std::string(reader.field(1)));
+    rules.layer[role] = std::string(reader.field(2));
+    rules.spacing[role] = reader.integer(3);
+    if (rules.spacing[role] < 0)
+      reader.fail("negative spacing");
+    return true;
+  }
+  if (record == "access_via") {
+    reader.expect(6);
+    int role = readRole(reader, 1);
+    Rect box = readBox(reader, 2);
+    if (box.x0 >= box.x1 || box.y0 >= box.y1)
+      reader.fail("empty via box");
+    rules.via[role] = box;
+    return true;
+  }
+  return false;
+}
+
+void checkAccessRules(const AccessRules& rules, const std::string& path, long line, bool any) {
+  for (int role = 0; role < 3; ++role)
+    any = any || !rules.layer[role].empty() || rules.via[role].x1 > rules.via[role].x0;
+  if (!any)
+    return;
+  for (int role = 0; role < 3; ++role) {
+    if (rules.layer[role].empty())
+      throw InputError(path, line, std::string("no access_layer record for role ") + accessRoleName(role));
+    const Rect& via = rules.via[role];
+    if (via.x0 >= via.x1 || via.y0 >= via.y1)
+      throw InputError(path, line, std::string("no access_via record for role ") + accessRoleName(role));
+  }
 }
 
 Design readDesign(const std::string& path) {
@@ -196,7 +306,10 @@ Design readDesign(const std::string& path) {
   std::vector<Pending> ports;
   std::vector<std::string> portDirections;
   std::unordered_map<std::string, PortPoint> portPoints;
+  std::vector<PendingShape> masterShapes;
+  std::vector<PendingKept> keptShapes;
   bool ended = false;
+  bool sawInstance = false, sawKept = false, sawAccess = false;
 
   while (reader.next()) {
     if (ended)
@@ -269,8 +382,39 @@ Design readDesign(const std::string& path) {
     } else if (record == "site") {
       reader.expect(4);
       design.sites.push_back(Site{std::string(reader.field(1)), reader.integer(2), reader.integer(3)});
+    } else if (record == "access_layer" || record == "access_via" || record == "master_shape") {
+      if (sawInstance)
+        reader.fail("record '" + std::string(record) + "' after the first inst record");
+      sawAccess = true;
+      if (record == "master_shape") {
+        reader.expect(8);
+        PendingShape pending{reader.line(), std::string(reader.field(1)), std::string(reader.field(2)), CellShape()};
+        pending.shape.role = readRole(reader, 3);
+        pending.shape.box = readBox(reader, 4);
+        masterShapes.push_back(pending);
+      } else {
+        readAccessRecord(reader, design.access);
+      }
+    } else if (record == "kept_shape") {
+      reader.expect(7);
+      sawKept = true;
+      PendingKept pending{reader.line(), std::string(reader.field(1)), KeptShape()};
+      pending.shape.role = readRole(reader, 2);
+      pending.shape.box = readBox(reader, 3);
+      keptShapes.push_back(pending);
+    } else if (record == "refused") {
+      reader.expectAtLeast(2);
+      sawKept = true;
+      if (!refusedFieldsFit(reader.field(1), reader.size() - 1))
+        reader.fail("refused edit '" + std::string(reader.field(1)) + "' is not a change list line");
+      RefusedEdit edit;
+      for (size_t i = 1; i < reader.size(); ++i)
+        edit.fields.emplace_back(reader.field(i));
+      edit.line = reader.line();
+      design.refused.push_back(edit);
     } else if (record == "inst") {
       reader.expect(8);
+      sawInstance = true;
       std::string name(reader.field(1));
       auto master = design.masterIndex.find(std::string(reader.field(2)));
       if (master == design.masterIndex.end())
@@ -357,6 +501,8 @@ Design readDesign(const std::string& path) {
       }
     } else if (record == "conn") {
       reader.expect(3);
+      if (sawKept)
+        reader.fail("conn record after the kept_shape and refused records");
       connections.push_back(Pending{reader.line(), std::string(reader.field(1)), std::string(reader.field(2))});
     } else if (record == "blockage") {
       reader.expect(6);
@@ -406,6 +552,26 @@ Design readDesign(const std::string& path) {
   }
   if (!ended)
     throw InputError(path, reader.line(), "file ends without 'end'");
+
+  // pin access
+  checkAccessRules(design.access, path, reader.line(), sawAccess || !keptShapes.empty());
+  design.access.present = !design.access.layer[pinRole].empty();
+  if (!masterShapes.empty())
+    design.masterShapes.resize(design.masters.size());
+  for (auto& pending : masterShapes) {
+    auto master = design.masterIndex.find(pending.master);
+    if (master == design.masterIndex.end())
+      throw InputError(path, pending.line, "unknown master '" + pending.master + "'");
+    MasterShapes& shapes = design.masterShapes[size_t(master->second)];
+    pending.shape.pin = pending.pin == "-" ? -1 : shapes.addPin(pending.pin);
+    shapes.shapes.push_back(pending.shape);
+  }
+  for (auto& pending : keptShapes) {
+    pending.shape.net = design.findNet(pending.net);
+    if (pending.shape.net < 0)
+      throw InputError(path, pending.line, "unknown net '" + pending.net + "'");
+    design.keptShapes.push_back(pending.shape);
+  }
 
   for (size_t i = 0; i < ports.size(); ++i) {
     int net = ports[i].net == "-" ? -1 : design.findNet(ports[i].net);

@@ -89,6 +89,43 @@ struct Net {
   int driver = -1;
 };
 
+// pin access layers, lowest first
+enum AccessRole { pinRole = 0, cutRole = 1, routeRole = 2 };
+int accessRole(std::string_view name);   // -1 when unknown
+const char* accessRoleName(int role);
+
+struct AccessRules {
+  bool present = false;
+  std::string layer[3];
+  long spacing[3] = {0, 0, 0};
+  Rect via[3];             // boxes of the default via, relative to its centre
+};
+
+struct CellShape {
+  int pin = -1;            // index into MasterShapes::pins, -1 for an obstruction
+  int role = pinRole;
+  Rect box;
+};
+
+struct MasterShapes {
+  std::vector<std::string> pins;
+  std::vector<CellShape> shapes;
+  int findPin(const std::string& name) const;
+  int addPin(const std::string& name);
+};
+
+struct KeptShape {
+  int net = -1;
+  int role = pinRole;
+  Rect box;
+};
+
+// an edit that an earlier round dropped, as its change list line
+struct RefusedEdit {
+  std::vector<std::string> fields;
+  long line = 0;
+};
+
 struct Pin {
   int instance = -1;            // -1 for a top-level port
   std::string name;
@@ -123,6 +160,11 @@ public:
   std::vector<Net> nets;
   std::vector<Pin> pins;
 
+  AccessRules access;
+  std::vector<MasterShapes> masterShapes;   // by master, empty without master_shape records
+  std::vector<KeptShape> keptShapes;
+  std::vector<RefusedEdit> refused;
+
   std::unordered_map<std::string, int> masterIndex, instanceIndex, netIndex, pinIndex;
 
   std::string pinName(int pin) const;
@@ -143,5 +185,12 @@ public:
 
 // throws InputError
 Design readDesign(const std::string& path);
+
+// access_layer and access_via records, shared with the access check input
+class RecordReader;
+Rect readBox(const RecordReader& reader, size_t first);
+int readRole(const RecordReader& reader, size_t field);
+bool readAccessRecord(RecordReader& reader, AccessRules& rules);
+void checkAccessRules(const AccessRules& rules, const std::string& path, long line, bool any);
 
 }

@@ -36,8 +36,20 @@ std::string firstOutput(const LibCell* cell) {
 
 Engine::Engine(Timer& timer, const CellLibrary& library, Room& room, EngineOptions options,
                std::function<void(const std::string&)> log)
-    : timer_(timer), design_(timer.design()), library_(library), room_(room), options_(options), log_(std::move(log)) {
+    : timer_(timer), design_(timer.design()), library_(library), room_(room), access_(timer.design()),
+      options_(options), log_(std::move(log)) {
   start_ = std::chrono::steady_clock::now();
+  if (access_.active())
+    log_("pin access: " + std::to_string(access_.shapeCount()) + " kept shapes against new, resized and moved cells");
+  else
+    log_("pin access: not checked, the export has no access_layer records");
+  for (const RefusedEdit& edit : design_.refused) {
+    std::string key = refusedKey(edit.fields);
+    if (!key.empty())
+      refusedKeys_.insert(key);
+  }
+  if (!design_.refused.empty())
+    log_("refused edits of earlier rounds: " + std::to_string(refusedKeys_.size()));
   const auto& scenarios = timer_.scenarios();
   for (size_t s = 0; s < scenarios.size(); ++s) {
     startTns_.push_back(tns(int(s)));
@@ -836,6 +848,15 @@ std::string Engine::kindName(const Candidate& candidate) const {
 }
 
 bool Engine::evaluate(Candidate& candidate, const std::function<double()>& objective) {
+  if (refusedBefore(candidate)) {
+    candidate.reason = "dropped";
+    PassCounts& counts = counts_[pass_ + " " + kindName(candidate)];
+    ++counts.attempted;
+    ++counts.refused[candidate.reason];
+    noteRefusal(candidate);
+    return false;
+  }
+
   // A setup edit refused on slack or gain is not judged again until a few
   // edits have changed the timing, because the walks of one endpoint and of
   // its neighbours offer it over and over.
@@ -1035,6 +1056,10 @@ std::string Engine::routeReason(const std::vector<Point>& points) const {
 }
 
 bool Engine::roomCheck(Candidate& candidate) {
+  if (refusedBefore(candidate)) {
+    candidate.reason = "dropped";
+    return false;
+  }
   if (candidate.kind == EditKind::size) {
     Instance& instance = design_.instances[size_t(candidate.instance)];
     const CellInfo* current = library_.forMaster(instance.master);
@@ -1083,6 +1108,10 @@ bool Engine::roomCheck(Candidate& candidate) {
           return false;
         }
       }
+    }
+    if (!resizeClear(candidate)) {
+      candidate.reason = "dont_touch";
+      return false;
     }
     return true;
   }
@@ -1371,14 +1400,16 @@ void Engine::commitNetlist(Candidate& candidate) {
 
 int Engine::reasonRank(const std::string& reason) {
   // The blocker of the preferred edit comes first, so a grown cell that
-  // would push a dont_touch neighbour is not reported as a missing site.
-  static const char* order[] = {"area_budget",    "dont_touch", "no_site",          "no_tracks",
-                                "setup_guard",    "other_endpoint", "wns_guard",    "electrical_limit",
-                                "small_gain",     "macro_limited", "best_size"};
-  for (int i = 0; i < 11; ++i)
+  // would push a dont_touch neighbour is not reported as a missing site. An
+  // edit that a reroute refused was the fix of an earlier round, and its
+  // refusal goes before all others.
+  static const char* order[] = {"dropped",    "area_budget",    "dont_touch", "no_site",
+                                "no_tracks",  "setup_guard",    "other_endpoint", "wns_guard",
+                                "electrical_limit", "small_gain", "macro_limited", "best_size"};
+  for (int i = 0; i < 12; ++i)
     if (reason == order[i])
       return i;
-  return 12;
+  return 13;
 }
 
 // the reason a refused edit gives to the violation it was made for
@@ -1621,9 +1652,17 @@ bool Engine::placeChain(Candidate& candidate, long idealX, long idealY, std::str
     return false;
   }
   Placement at;
-  if (!room_.findSite(total, Point{idealX, idealY}, at, reason)) {
+  std::function<bool(const Placement&)> accept;
+  if (access_.active())
+    accept = [&](const Placement& place) { return chainClear(candidate, place); };
+  if (!room_.findSite(total, Point{idealX, idealY}, at, reason, accept)) {
     if (reason.empty())
       reason = "no_site";
+    if (reason == "dont_touch") {
+      candidate.reason = reason;
+      ++counts_[pass_ + " " + kindName(candidate)].refused[reason];
+      noteRefusal(candidate);
+    }
     return false;
   }
   candidate.places.clear();
@@ -1635,6 +1674,122 @@ bool Engine::placeChain(Candidate& candidate, long idealX, long idealY, std::str
   return true;
 }
 
+// nets of an instance's pins, in the order of the master's access shapes
+std::vector<int> Engine::instanceNets(int instance, int master) const {
+  std::vector<int> nets;
+  if (size_t(master) >= design_.masterShapes.size())
+    return nets;
+  const MasterShapes& shapes = design_.masterShapes[size_t(master)];
+  nets.assign(shapes.pins.size(), unconnected);
+  for (int pin : design_.instances[size_t(instance)].pins) {
+    int at = shapes.findPin(design_.pins[size_t(pin)].name);
+    if (at >= 0 && design_.pins[size_t(pin)].net >= 0)
+      nets[size_t(at)] = design_.pins[size_t(pin)].net;
+  }
+  return nets;
+}
+
+bool Engine::chainClear(const Candidate& candidate, const Placement& at) const {
+  long x = at.x;
+  for (size_t i = 0; i < candidate.chain.size(); ++i) {
+    const CellInfo* cell = candidate.chain[i];
+    std::vector<int> nets;
+    if (size_t(cell->master) < design_.masterShapes.size()) {
+      const MasterShapes& shapes = design_.masterShapes[size_t(cell->master)];
+      std::string input = firstInput(cell->cell), output = firstOutput(cell->cell);
+      nets.assign(shapes.pins.size(), unconnected);
+      for (size_t pin = 0; pin < shapes.pins.size(); ++pin)
+        if (shapes.pins[pin] == input)
+          nets[pin] = i == 0 ? candidate.net : freshNet;
+        else if (shapes.pins[pin] == output)
+          nets[pin] = freshNet;
+    }
+    if (!access_.clear(cell->master, x, at.y, at.orient, nets))
+      return false;
+    x += cell->width;
+  }
+  return true;
+}
+
+// the resized cell with its new master, and every neighbour at its new place
+bool Engine::resizeClear(const Candidate& candidate) const {
+  if (!access_.active())
+    return true;
+  const Instance& instance = design_.instances[size_t(candidate.instance)];
+  Placement self{instance.x, instance.y, instance.orient};
+  for (const Move& move : candidate.moves)
+    if (move.inst == instance.name)
+      self = move.to;
+  int master = candidate.master->master;
+  if (!access_.clear(master, self.x, self.y, self.orient, instanceNets(candidate.instance, master)))
+    return false;
+  for (const Move& move : candidate.moves) {
+    int moved = design_.findInstance(move.inst);
+    if (moved < 0 || moved == candidate.instance)
+      continue;
+    int neighbour = design_.instances[size_t(moved)].master;
+    if (!access_.clear(neighbour, move.to.x, move.to.y, move.to.orient, instanceNets(moved, neighbour)))
+      return false;
+  }
+  return true;
+}
+
+std::string editKey(const std::string& kind, const std::string& instance, const std::string& master,
+                    const std::string& net, std::vector<std::string> pins) {
+  std::sort(pins.begin(), pins.end());
+  std::string key = kind;
+  if (kind == "size")
+    key += " " + instance + " " + master;
+  else if (kind == "swap_pins" || kind == "unbuffer")
+    key += " " + instance;
+  else if (kind == "buffer" || kind == "delay")
+    key += " " + master + " " + net;
+  else
+    return "";
+  for (auto& pin : pins)
+    key += " " + pin;
+  return key;
+}
+
+std::string refusedKey(const std::vector<std::string>& fields) {
+  const std::string& kind = fields[0];
+  if (kind == "size" && fields.size() == 3)
+    return editKey(kind, fields[1], fields[2], "", {});
+  if (kind == "swap_pins" && fields.size() == 4)
+    return editKey(kind, fields[1], "", "", {fields[2], fields[3]});
+  if (kind == "unbuffer" && fields.size() == 2)
+    return editKey(kind, fields[1], "", "", {});
+  if ((kind == "buffer" || kind == "delay") && fields.size() >= 9)
+    return editKey(kind, "", fields[2], fields[6], std::vector<std::string>(fields.begin() + 8, fields.end()));
+  return "";
+}
+
+std::string Engine::offeredKey(const Candidate& candidate) const {
+  switch (candidate.kind) {
+  case EditKind::size:
+    return editKey("size", design_.instances[size_t(candidate.instance)].name, candidate.master->name, "", {});
+  case EditKind::swap:
+    return editKey("swap_pins", design_.instances[size_t(candidate.instance)].name, "", "",
+                   {design_.pins[size_t(candidate.pinA)].name, design_.pins[size_t(candidate.pinB)].name});
+  case EditKind::unbuffer:
+    return editKey("unbuffer", design_.instances[size_t(candidate.instance)].name, "", "", {});
+  case EditKind::buffer:
+  case EditKind::delay:
+    break;
+  }
+  if (candidate.chain.empty())
+    return "";
+  std::vector<std::string> loads;
+  for (int pin : candidate.loads)
+    loads.push_back(design_.pinName(pin));
+  return editKey(candidate.kind == EditKind::delay ? "delay" : "buffer", "", candidate.chain[0]->name,
+                 design_.nets[size_t(candidate.net)].name, loads);
+}
+
+bool Engine::refusedBefore(const Candidate& candidate) const {
+  return !refusedKeys_.empty() && refusedKeys_.count(offeredKey(candidate)) != 0;
+}
+
 // A search that ends with no edit reports best_size or macro_limited only
 // when no edit was found at all. Where edits were found and refused, the
 // refusal is the truer reason, and other_endpoint names the endpoint that
@@ -1642,7 +1797,7 @@ bool Engine::placeChain(Candidate& candidate, long idealX, long idealY, std::str
 void Engine::setReason(const std::string& kind, int pin, const std::string& reason) {
   std::string why = reason;
   if (why == "best_size" || why == "macro_limited") {
-    for (const char* refusal : {"other_endpoint", "electrical_limit", "small_gain"})
+    for (const char* refusal : {"dropped", "other_endpoint", "electrical_limit", "small_gain"})
       if (refusedNow_.count(refusal)) {
         why = refusal;
         break;

@@ -9,11 +9,20 @@
 #include <unordered_map>
 #include <vector>
 
+#include "access.h"
 #include "library.h"
 #include "room.h"
 #include "timing.h"
 
 namespace eco {
+
+// The key under which an offered edit meets a refused record: the kind with
+// the instance and master of a size, the instance and pin pair of a swap, the
+// instance of a removal, and the first master, input net and loads of a
+// buffer or delay line. A move has none.
+std::string editKey(const std::string& kind, const std::string& instance, const std::string& master,
+                    const std::string& net, std::vector<std::string> pins);
+std::string refusedKey(const std::vector<std::string>& fields);
 
 struct EngineOptions {
   bool decideOnly = false;
@@ -73,6 +82,7 @@ public:
   const std::map<std::string, PassCounts>& counts() const { return counts_; }
   // refused edits by pass, reason and, for slack, rule, endpoint state and corner role
   const std::map<std::string, long>& refusalTally() const { return refusalTally_; }
+  bool accessChecked() const { return access_.active(); }
   ~Engine();
 
 private:
@@ -192,6 +202,13 @@ private:
   void swapCandidates(int instance, int inputPin, int scenario, std::vector<Candidate>& out) const;
   void unbufferCandidates(int instance, std::vector<Candidate>& out) const;
   bool placeChain(Candidate& candidate, long idealX, long idealY, std::string& reason);
+
+  // pin access against the kept shapes, and edits that earlier rounds dropped
+  std::vector<int> instanceNets(int instance, int master) const;
+  bool chainClear(const Candidate& candidate, const Placement& at) const;
+  bool resizeClear(const Candidate& candidate) const;
+  std::string offeredKey(const Candidate& candidate) const;
+  bool refusedBefore(const Candidate& candidate) const;
   std::vector<int> sinksOf(int net) const;
 
   // passes
@@ -230,6 +247,8 @@ private:
   Design& design_;
   const CellLibrary& library_;
   Room& room_;
+  KeptAccess access_;
+  std::set<std::string> refusedKeys_;
   EngineOptions options_;
   std::function<void(const std::string&)> log_;
   std::chrono::steady_clock::time_point start_;

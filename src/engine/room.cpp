@@ -270,7 +270,8 @@ double Room::siteArea(const Row& row) const
   return static_cast<double>(row.step) * static_cast<double>(row.siteHeight) / (static_cast<double>(dbu_) * dbu_);
 }
 
-bool Room::findSite(long width, Point ideal, Placement& out, std::string& reason) const
+bool Room::findSite(long width, Point ideal, Placement& out, std::string& reason,
+                    const std::function<bool(const Placement&)>& accept) const
 {
   reason.clear();
   if (rows_.empty() || width <= 0) {
@@ -282,6 +283,7 @@ bool Room::findSite(long width, Point ideal, Placement& out, std::string& reason
   double blockLeft = areaLeft();
   bool sawSite = false;
   bool found = false;
+  long overBudget = 0, turnedDown = 0;
   long bestDistance = 0, bestX = 0, bestY = 0;
   const Row* bestRow = nullptr;
 
@@ -315,11 +317,15 @@ bool Room::findSite(long width, Point ideal, Placement& out, std::string& reason
       long distance = std::labs(2 * x + span - 2 * ideal.x) + dy;
       if (found && std::tie(distance, row.y, x) >= std::tie(bestDistance, bestY, bestX))
         continue;
-      if (blockLeft + slack < area)
-        continue;
       const Region& region = regions_[regionAt(x, row.y)];
-      if (region.budget - region.spent - region.reserved + slack < area)
+      if (blockLeft + slack < area || region.budget - region.spent - region.reserved + slack < area) {
+        ++overBudget;
         continue;
+      }
+      if (accept && !accept(Placement{x, row.y, row.orient})) {
+        ++turnedDown;
+        continue;
+      }
 
       found = true;
       bestDistance = distance;
@@ -330,7 +336,7 @@ bool Room::findSite(long width, Point ideal, Placement& out, std::string& reason
   }
 
   if (!found) {
-    reason = sawSite ? "area_budget" : "no_site";
+    reason = !sawSite ? "no_site" : overBudget == 0 && turnedDown > 0 ? "dont_touch" : "area_budget";
     return false;
   }
   out = Placement{bestX, bestY, bestRow->orient};

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <functional>
 #include <string>
 #include <unordered_map>
 #include <utility>
@@ -94,7 +95,8 @@ class Room {
 public:
   explicit Room(const RoomDesign& design);
 
-  bool findSite(long width, Point ideal, Placement& out, std::string& reason) const;
+  bool findSite(long width, Point ideal, Placement& out, std::string& reason,
+                const std::function<bool(const Placement&)>& accept = {}) const;
   bool findGrowth(const std::string& inst, long newWidth, std::vector<Move>& moves, std::string& reason) const;
   bool routeFits(const std::vector<Point>& pins, std::string& reason) const;
 
