@@ -304,7 +304,10 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - None yet. The cone should be taken in the topological order of the
        timing graph, and an input whose arrival exceeds the output's less
        its arc should stay out of the comparison.
-     - no test yet
+     - t6_arc_order (disabled, an arc under set_disable_timing; negative
+       and negative_room, an arc of -2.78 ps in the case's own Liberty;
+       timed as the control); disabled, negative and negative_room fail on
+       the engine of b81d902
      - open
    * - T7
      - Arrivals carry the round's accepted changes only where a slack was
@@ -322,7 +325,11 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - medium
      - None yet. Every arrival change should be written whether or not its
        slack was credited, with rise and fall kept apart.
-     - no test yet
+     - t7_two_outputs, on a full adder of the case's own Liberty (sum_load,
+       a load on SN that must leave CON; carry_drift, a carry gain that a
+       later loss at the next stage must see); carry_drift fails on the
+       engine of b81d902. The exported rise and fall slacks read by the
+       per-edge change have no case
      - open
    * - T8
      - The losses of one edit take the least of their bounds, so two losses
@@ -384,8 +391,10 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        refusal on the total of a trade should name the endpoints that paid
        for it, and a cached refusal should be judged again before it gives a
        reason.
-     - t3_double_credit (export pair_room) shows the room reason now given;
-       no test yet for the others
+     - t3_double_credit (export pair_room) shows the room reason now
+       given; t11_reasons_kept (skipped_stage, trade_total,
+       cached_refusal) fails on the engine of b81d902 in all three. A
+       candidate whose model fails has no case
      - the room case passes; the skipped stage, the trade total and the
        cached refusal (seen again in s8_side_input_cap, export cap) are
        open
@@ -546,5 +555,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - None yet. A buffer that the round has resized should be judged for
        removal against its start master, or the swap dropped from the list.
      - v1_removal_delay (swapped) shows the present behaviour: the removal
-       is judged on the swapped master's lookup alone
+       is judged on the swapped master's lookup alone. v4_swap_then_remove
+       wants the removal without the swap line, which fails on the engine
+       of b81d902 and will fail swapped once it passes
      - open

@@ -46,6 +46,15 @@ Every export of ``v1_removal_delay`` sets the same, with ``wire_cap`` at
 0.2 fF/um, and also bars the BUFx4 cells with ``dont_use``, so that the
 buffer cannot be upsized. Both cases set ``derate`` to 0.05, the derate that
 their timing files carry.
+``t6_arc_order``, ``t7_two_outputs`` and ``t11_reasons_kept`` carry the
+derate and three decimals as the ``v1`` cases do, and set ``setup_unbuffer``,
+``setup_pairs`` and ``setup_joint`` to 0. ``t6_arc_order`` and
+``t11_reasons_kept`` add a register pair ``FFx`` to ``FFy`` at -60 ps of
+setup, the worst endpoint of the mode, so that rule 3 refuses no edit there.
+``d5_hold_cells`` keeps ``HB1x1_R`` as its only delay cell, as
+``s4_hold_reserve`` does, and sets ``setup_unbuffer`` to 0. The ``access``
+cases other than ``access_partly_blocked`` bar ``BUFx4_R`` with ``dont_use``,
+so that one upsize is the only edit of their setup miss.
 The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
 set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 ``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.
@@ -127,6 +136,26 @@ sizes share their slopes and input capacitance, so a resize moves only the
 fixed delays and leaves the driver's load as it was. The XNOR2x2_L rises
 faster than the XNOR2x1_L through its positive arcs and slower through its
 negative ones, and falls faster through both.
+
+Case Liberty
+~~~~~~~~~~~~
+
+``t6_arc_order`` and ``t7_two_outputs`` load a Liberty of their own in
+``liberty/slow.lib`` and ``liberty/fast.lib`` of the case folder, after the
+test library, with one cell each in the same units and model (fast corner
+0.7 of slow). ``AND2Nx1_L`` (6 sites, 0.6 fF inputs) has an arc of
+-4 + 1.5 C ps from A and 5 + 1.5 C ps from B, so that a strong stage behind
+a slow input transition has a negative delay. ``FAx1_L`` (10 sites, inputs
+A, B and CI of 0.6 fF) is a full adder with the inverted outputs of the
+kit's FAx1, CON at 14 + 1.5 C ps and SN at 18 + 1.5 C ps from every input.
+Both have a transition of 10 + 3.0 C ps.
+
+The ``access`` cases carry the access records of Data formats, section
+Design part: M1, V1 and M2 with 18 DBU spacing, a via of 18 by 18 DBU on M1
+and V1 and 36 by 18 DBU on M2, and every signal pin as an M1 bar 18 DBU
+wide from y 54 to 216 of its master, inputs from the second site (the first
+on an inverter, every other site on a register) and the output two sites
+from the right edge.
 
 The per-pin figures of each timing file agree with this model and the Elmore
 delays of the SPEF: every slack is the worst path through its pin, and the
@@ -284,6 +313,34 @@ v1_removal_delay           The buffer of ``v1_unbuffer``, whose exported delay i
                            from the SPEF's by 0.02 fF, the slow figures are the lookup's, and the fast ones,
                            0.008 fF apart, are corrected. A buffer exported as BUFx2_R takes its Vt swap first
                            and is then removed on the lookups alone.
+t6_arc_order               U1 to BUFx4_L loads D1 by 2.268 ps, which reaches FFw/D (+6 ps) through a join. In
+                           ``disabled`` the later input of the join has an arc that does not time, and in
+                           ``negative`` the input that sets the join's output arrives after it, through an arc
+                           of -2.78 ps. Both take FFw/D to +3.732 ps, so the upsize is refused. In ``timed``
+                           the arc times and absorbs the loss, and the upsize is made. With FFw/D at +12 ps
+                           (``negative_room``) it is made and FFw/D predicted at +9.732 ps.
+t7_two_outputs             A full adder. A load on SN leaves the +5.2 ps endpoint on CON without a prediction
+                           (``sum_load``). A carry gain that the sum path would floor moves CON 7.4 ps earlier,
+                           so a later loss at the next stage passes whole and FFw/D is predicted at +7.731 ps
+                           (``carry_drift``).
+t11_reasons_kept           A stage skipped after it gave nothing to three endpoints keeps the fourth at
+                           ``setup_guard``. An edit that lifts FFv/D by 11.6 ps and costs five failing payers
+                           11.34 ps is refused naming a payer, not with ``small_gain``. A refusal cached one
+                           edit earlier is judged again once another edit has lifted the endpoint that refused
+                           it, and made.
+v4_swap_then_remove        The ``swapped`` export of ``v1_removal_delay``: the list removes B without the Vt
+                           swap before it.
+d5_hold_cells              Four hold misses 3 ps below the margin need 0.2916 um2 in whole HB1x1_R cells and
+                           0.0417 um2 at the delay per area. The round may add 0.3066 um2, so the setup pass
+                           may take no upsize, every hold miss is fixed and the nine setup misses are left with
+                           ``area_budget``.
+access_kept_wire           An upsize whose new Y pin lands on a kept M1 piece of the clock net is refused with
+                           ``dont_touch`` (``overlap``), and made with the piece 50 DBU away (``clear``).
+access_partly_blocked      The one place in reach for a delay cell has a kept M2 piece over its A pin. The cell
+                           goes there while some via centres of A are free (``partly``), and the miss is left
+                           with ``dont_touch`` when none is (``fully``).
+access_refused_record      A ``refused`` record of the only upsize keeps it from being offered, and the miss is
+                           left with ``dropped``. Without the record the upsize is made.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -431,12 +488,14 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 102 canned engine outputs, among them a
+``spec.checker`` runs the runner on 129 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
 delay cell on a hard blockage, on a halo and on a keep-out, a load on the
 wrong net, a dont_use master, a wrong or unknown reason, an unexpected
 violation, a crash, an output written on bad input and a broken expectation
-file. For ``unbuffer`` it has a good removal, a missing or forbidden one, a
+file. For each of the cases from ``t6_arc_order`` to ``access_refused_record``
+it has a good output for at least one export and an output that shows the
+fault of its review row, which must fail. For ``unbuffer`` it has a good removal, a missing or forbidden one, a
 wrong area, a line with a master, a buffer removed twice or a new buffer on
 its gone output net, the removal of a dont_touch driver, of a dont_touch
 buffer, of a buffer whose output net carries a port and of an AND gate, and
@@ -471,7 +530,10 @@ the cell model in ``lib.py`` and the rise/fall library from ``lib_rf.py``, and
 ``cases.py`` writes the export of every case with the timing of ``gen.py``,
 taking ``t1_opposite_edges``, ``t2_clock_sets``, ``t3_double_credit`` and
 ``u8_loss_past_bound`` from ``review.py``, ``v1_unbuffer`` from
-``unbuffer.py`` and ``v1_removal_delay`` from ``removal.py``. A case with
+``unbuffer.py``, ``v1_removal_delay`` from ``removal.py``, ``t6_arc_order``
+and ``t7_two_outputs`` with their Liberty from ``arc_order.py``,
+``t11_reasons_kept``, ``v4_swap_then_remove`` and ``d5_hold_cells`` from
+``refusals.py``, and the ``access`` cases from ``access.py``. A case with
 more than one clock must set whether its registers carry ``launch`` records, or ``cases.py``
 stops with an error.
 Each generated file names its script in a comment after the format line
@@ -569,3 +631,21 @@ the ``pins`` and ``pins_within`` exports lie beyond and within the limit
 either way. The text gives no reason for a miss left at the pin or chain
 limit or after a later chain fails, so those exports expect ``setup_guard``,
 the reason that the search along the path keeps.
+
+Several of the later cases read the text further than it goes. In
+``t7_two_outputs`` the gain bound of Engine, section Timing, is taken over
+the paths through the output, since its reason (every path through an input
+runs through the output) fails on a cell with two outputs, and the
+prediction at FFw/D of ``carry_drift`` follows from that reading. The
+``cached_refusal`` export of ``t11_reasons_kept`` wants a refused edit judged
+again one edit later, where Engine, section Passes, keeps it refused for 16
+edits, and the ``trade_total`` export wants a named payer where the reasons
+table has no reason for a refusal on the total of a trade. ``d5_hold_cells``
+wants the hold area in whole cells, where Engine, section Area, still divides
+the delay by the delay per area. ``v4_swap_then_remove`` wants the Vt swap
+out of the list, one of the two outcomes that the review allows, and
+contradicts the ``swapped`` export of ``v1_removal_delay`` once it passes.
+The access cases do not test a kept shape at exactly the spacing, a pin
+reached on the route layer, an obstruction or the cut layer, and a ``refused``
+record only for ``size``. No case tests the exported rise and fall slacks
+that the per-edge change reads after an earlier edit of the round.

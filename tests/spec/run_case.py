@@ -10,7 +10,8 @@ import subprocess
 import sys
 
 REASONS = {'no_site', 'no_tracks', 'dont_touch', 'macro_limited', 'setup_guard', 'other_endpoint',
-           'wns_guard', 'electrical_limit', 'small_gain', 'best_size', 'area_budget', 'fixable', 'tns_met'}
+           'wns_guard', 'electrical_limit', 'small_gain', 'best_size', 'area_budget', 'fixable', 'tns_met',
+           'dropped'}
 # a refusal on slack names its endpoint, with the rule that refused it
 BLOCKED_RULES = {'other_endpoint': 'margin', 'wns_guard': 'worst'}
 VIOLATIONS = {'slew', 'cap', 'fanout', 'hold', 'setup'}

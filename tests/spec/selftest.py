@@ -277,6 +277,80 @@ REMOVAL_RUNS = [
 ]
 
 
+T6 = os.path.join(CASES, 't6_arc_order')
+T7 = os.path.join(CASES, 't7_two_outputs')
+T11 = os.path.join(CASES, 't11_reasons_kept')
+V4 = os.path.join(CASES, 'v4_swap_then_remove')
+D5 = os.path.join(CASES, 'd5_hold_cells')
+KEPT = os.path.join(CASES, 'access_kept_wire')
+PARTLY = os.path.join(CASES, 'access_partly_blocked')
+DROPPED = os.path.join(CASES, 'access_refused_record')
+WORST = 'left setup func.slow FFy/D -60 0 dont_touch'
+T6_LEFT = ['left setup func.slow FFc/D -30 0 other_endpoint',
+           'blocked setup func.slow FFc/D func.slow FFw/D setup 3.732 4.5 margin', WORST]
+T6_MADE = ['left setup func.slow FFc/D -23.92 0 small_gain', WORST]
+T7_DRIFT = ['left setup func.slow FFs/D -22.598 0 best_size', 'left setup func.slow FFd/D -3.92 0 best_size']
+T11_SKIPPED = ['left setup func.slow FF%d/D %g 0 setup_guard' % (i, -4 + 0.5 * i) for i in range(1, 5)] + [WORST]
+T11_PAYERS = ['left setup func.slow FFp%d/D %d 0 small_gain' % (i, -4 - i) for i in range(1, 6)] + [WORST]
+T11_CACHED = ['left setup func.slow FF%d/D %s 0 best_size' % pin for pin in ((1, -15.74), (2, -10.74), (3, -13.74))]
+D5_LEFT = ['left setup func.slow FFz%d/D %d 0 area_budget' % (i, -39 - i) for i in range(1, 10)]
+D5_DELAYS = ['e%d delay eco_r1_%d HB1x1_R 8160 %d MX k%d eco_r1_%d_net FFq%d/D' % (j, j, 600 + (2 * j - 1) * 270, j, j, j)
+             for j in range(1, 5)]
+PARTLY_DELAY = ['e1 delay eco_r1_1 HB1x1_R 4920 1680 R0 k eco_r1_1_net FFq/D']
+
+# name, case, export whose own expectation is run, edits of the list, report lines, runner passes, text the
+# runner must print
+REVIEW_RUNS = [
+    ('t6_refused', T6, 'disabled', [], T6_LEFT, True, 'PASS'),
+    ('t6_disabled_arc_sets', T6, 'disabled', ['e1 size U1 BUFx4_L'], T6_MADE, False,
+     'forbidden edit: e1 size U1 BUFx4_L'),
+    ('t6_negative_charged', T6, 'negative_room', ['e1 size U1 BUFx4_L'],
+     T6_MADE + ['predict func.slow FFw/D setup 9.732'], True, 'PASS'),
+    ('t6_negative_dropped', T6, 'negative_room', ['e1 size U1 BUFx4_L'], T6_MADE, False,
+     'no predict func.slow FFw/D setup in the report'),
+    ('t7_sum_only', T7, 'sum_load', ['e1 size U3 BUFx4_L'], ['left setup func.slow FFs/D -12.597 0 best_size'], True,
+     'PASS'),
+    ('t7_carry_moved', T7, 'sum_load', ['e1 size U3 BUFx4_L'],
+     ['left setup func.slow FFs/D -12.597 0 best_size', 'predict func.slow FFw/D setup 4.255'], False,
+     'unexpected prediction func.slow FFw/D setup 4.255'),
+    ('t7_drift_kept', T7, 'carry_drift', ['e1 size U0 BUFx4_L', 'e2 size U2 BUFx4_L'],
+     T7_DRIFT + ['predict func.slow FFw/D setup 7.731'], True, 'PASS'),
+    ('t7_drift_stale', T7, 'carry_drift', ['e1 size U0 BUFx4_L', 'e2 size U2 BUFx4_L'], T7_DRIFT, False,
+     'no predict func.slow FFw/D setup in the report'),
+    ('t7_drift_no_gain', T7, 'carry_drift', ['e1 size U0 BUFx4_L'], T7_DRIFT, False, '1 edits, expected = 2'),
+    ('t11_skipped_kept', T11, 'skipped_stage', [], T11_SKIPPED, True, 'PASS'),
+    ('t11_skipped_best_size', T11, 'skipped_stage', [],
+     T11_SKIPPED[:3] + ['left setup func.slow FF4/D -2 0 best_size', WORST], False,
+     'left setup func.slow FF4/D -2 0 best_size, reason not in setup_guard'),
+    ('t11_trade_named', T11, 'trade_total', [],
+     ['left setup func.slow FFv/D -40 0 other_endpoint',
+      'blocked setup func.slow FFv/D func.slow FFp1/D setup -7.268 -5.5 margin'] + T11_PAYERS, True, 'PASS'),
+    ('t11_trade_small_gain', T11, 'trade_total', [], ['left setup func.slow FFv/D -40 0 small_gain'] + T11_PAYERS,
+     False, 'left setup func.slow FFv/D -40 0 small_gain, reason not in other_endpoint|wns_guard'),
+    ('t11_cached_judged', T11, 'cached_refusal', ['e1 size Y BUFx4_L', 'e2 size U BUFx4_L'], T11_CACHED + [WORST],
+     True, 'PASS'),
+    ('t11_cached_kept', T11, 'cached_refusal', ['e1 size Y BUFx4_L'], T11_CACHED + [WORST], False,
+     'no size line names U'),
+    ('v4_removal_alone', V4, '.', ['e1 unbuffer B'], [], True, 'PASS'),
+    ('v4_swap_kept', V4, '.', ['e1 size B BUFx2_L', 'e2 unbuffer B'], [], False, '2 edits, expected = 1'),
+    ('d5_whole_cells', D5, '.', D5_DELAYS, D5_LEFT, True, 'PASS'),
+    ('d5_continuous', D5, '.', ['e%d size U%d BUFx4_L' % (10 - i, i) for i in range(9, 0, -1)],
+     [line.replace('area_budget', 'best_size') for line in D5_LEFT], False, 'no delay|buffer line names FFq1/D'),
+    ('access_overlap_refused', KEPT, 'overlap', [], ['left setup func.slow FFz/D -20 0 dont_touch'], True, 'PASS'),
+    ('access_overlap_taken', KEPT, 'overlap', ['e1 size U1 BUFx4_L'],
+     ['left setup func.slow FFz/D -12.597 0 best_size'], False, 'forbidden edit: e1 size U1 BUFx4_L'),
+    ('access_partly_placed', PARTLY, 'partly', PARTLY_DELAY, [], True, 'PASS'),
+    ('access_partly_skipped', PARTLY, 'partly', [], ['left hold func.fast FFq/D 2 5 dont_touch'], False,
+     '0 edits, expected = 1'),
+    ('access_fully_placed', PARTLY, 'fully', PARTLY_DELAY, [], False, '1 edits, expected = 0'),
+    ('access_dropped', DROPPED, 'refused', [], ['left setup func.slow FFz/D -20 0 dropped'], True, 'PASS'),
+    ('access_offered_again', DROPPED, 'refused', ['e1 size U1 BUFx4_L'],
+     ['left setup func.slow FFz/D -12.597 0 best_size'], False, '1 edits, expected = 0'),
+    ('access_dropped_unnamed', DROPPED, 'refused', [], ['left setup func.slow FFz/D -20 0 best_size'], False,
+     'reason not in dropped'),
+]
+
+
 def export_section(case, export):
     """the lines of a case's expectation that apply to one export"""
     lines, inside = [], False
@@ -387,6 +461,18 @@ def main():
                         header(os.path.join(V1_DELAY, export)) + edits + ['end %d' % len(edits)],
                         report(*lines), None, 0)
         code, output = run(engine, case, os.path.join(work, name, 'run'))
+        judge(name, code, output, passes, text)
+
+    # the cases of the later review rows and of pin access, each export against a good and a bad output
+    for name, case, export, edits, lines, passes, text in REVIEW_RUNS:
+        copy = os.path.join(work, name, os.path.basename(case))
+        shutil.copytree(case, copy)
+        if export != '.':
+            open(os.path.join(copy, 'expect'), 'w').write(export_section(case, export))
+        engine = canned(os.path.join(work, name, 'canned'),
+                        header(os.path.join(case, export)) + edits + ['end %d' % len(edits)],
+                        report(*lines), None, 0)
+        code, output = run(engine, copy, os.path.join(work, name, 'run'))
         judge(name, code, output, passes, text)
 
     # a removal of a cell that is no buffer, on s1_current_slack

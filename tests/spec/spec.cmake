@@ -35,6 +35,14 @@ set(spec_cases
   u8_loss_past_bound
   v1_unbuffer
   v1_removal_delay
+  t6_arc_order
+  t7_two_outputs
+  t11_reasons_kept
+  v4_swap_then_remove
+  d5_hold_cells
+  access_kept_wire
+  access_partly_blocked
+  access_refused_record
   bad_digest
   bad_master
   bad_corner

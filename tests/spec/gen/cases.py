@@ -760,6 +760,18 @@ unbuffer.write(emit, ROOT)
 import removal
 removal.write(emit, ROOT)
 
+# t6_arc_order and t7_two_outputs, with their own Liberty (arc_order.py)
+import arc_order
+arc_order.write(emit, ROOT)
+
+# t11_reasons_kept, v4_swap_then_remove and d5_hold_cells (refusals.py)
+import refusals
+refusals.write(emit)
+
+# access_kept_wire, access_partly_blocked and access_refused_record (access.py)
+import access
+access.write(emit)
+
 
 # bad inputs: a two-flop export with one defect each
 def small(name):
