@@ -60,6 +60,9 @@ setup, the worst endpoint of the mode, so that rule 3 refuses no edit there.
 ``s4_hold_reserve`` does, and sets ``setup_unbuffer`` to 0. The ``access``
 cases other than ``access_partly_blocked`` bar ``BUFx4_R`` with ``dont_use``,
 so that one upsize is the only edit of their setup miss.
+``access_partly_blocked`` bars ``DFFHQNx1_R`` instead, because the register
+rule of Engine, section Room for an edit, would let the launching register
+take that slower flavour and clear the hold miss without a delay cell.
 The ``area_block`` and ``area_region`` exports of ``s10_below_join_limits``
 set ``area_allowance`` to 0.062 and ``region_share`` to 0.002, and its
 ``later_chain`` export bars the HB and BUFx2 cells with ``dont_use``.

@@ -340,7 +340,7 @@ REVIEW_RUNS = [
     ('access_overlap_taken', KEPT, 'overlap', ['e1 size U1 BUFx4_L'],
      ['left setup func.slow FFz/D -12.597 0 best_size'], False, 'forbidden edit: e1 size U1 BUFx4_L'),
     ('access_partly_placed', PARTLY, 'partly', PARTLY_DELAY, [], True, 'PASS'),
-    ('access_partly_skipped', PARTLY, 'partly', [], ['left hold func.fast FFq/D 2 5 dont_touch'], False,
+    ('access_partly_skipped', PARTLY, 'partly', [], ['left hold func.fast FFq/D -2 0 dont_touch'], False,
      '0 edits, expected = 1'),
     ('access_fully_placed', PARTLY, 'fully', PARTLY_DELAY, [], False, '1 edits, expected = 0'),
     ('access_dropped', DROPPED, 'refused', [], ['left setup func.slow FFz/D -20 0 dropped'], True, 'PASS'),

@@ -86,18 +86,25 @@ def access_kept_wire(emit):
 
 
 def access_partly_blocked(emit):
-    # a -3 ps hold miss at FFq/D whose delay cell has one place in reach,
+    # a -2 ps hold miss at FFq/D whose delay cell has one place in reach,
     # sites 80 to 84 of row 4. a kept M2 piece of the clock net runs over the
     # A pin of a cell there: in partly it blocks the via centres from y 1833
     # up, of 1743 to 1887, in fully all of them
     for sub in ('partly', 'fully'):
         c = Case('access_partly_blocked')
         c.cell('FFh', 'DFFHQNx1_L', 4, 20)
-        c.cell('FFq', 'DFFHQNx1_L', 4, 100)
+        # FFq starts on site 86, so that the place lies within 1080 DBU of D
+        # taken at the pin or at the centre of the register
+        c.cell('FFq', 'DFFHQNx1_L', 4, 86)
         c.net('k', 'FFh/QN', ['FFq/D'], cw=0.5)
-        c.target('FFq/D', slow=(300, 20), fast=(400, 2))
+        c.target('FFq/D', slow=(300, 20), fast=(400, -2))
         c.anchor()
         c.setting('reach_rows', '4')
+
+        # the register rule allows FFh the slower R flavour, which clears the
+        # miss alone. it is barred so that the delay cell is the only fix
+        c.setting('dont_use', 'DFFHQNx1_R')
+
         c.block_left(139, [(4, 80, 84)])
         x = CORE[0] + 81 * SITE_W + 18
         y = CORE[1] + 4 * ROW_H
