@@ -9,8 +9,9 @@ the plan, rows S1 to S5 from a second review of the revised plan, and rows
 T1 to T11 from a review of the setup pass's arrival-order propagation
 (``reconverge``), rebuffering (``setup_rebuffer``) and near-margin pairs
 (``setup_pairs``) with the reasons that go with them, rows U1 to U9
-from a review of the first full-size runs, and rows V1 to V4 from the
-buffer removal (``setup_unbuffer``). Names
+from a review of the first full-size runs, rows V1 to V4 from the
+buffer removal (``setup_unbuffer``), and row D5 from the review of the
+second release's plan. Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
 
@@ -286,7 +287,8 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        clock pin (launch records), and arrivals are compared only where one
        and the same clock launches every input of a cell. Elsewhere a loss
        passes whole, bounded by the cone rule. Multicycle paths and delay
-       bounds within one clock are not told apart by this (T6 stays open).
+       bounds within one clock are not told apart by this and stay open.
+       Arcs that do not time are handled under T6.
      - t2_clock_sets (export joined, with no_reconverge as the control)
      - passes (ctest spec.t2_clock_sets)
    * - T6
@@ -301,14 +303,17 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        nothing of it reaches the fan-out, not even the bound of the first
        item in Engine, section Timing. Reasoned from the code, not run.
      - medium
-     - None yet. The cone should be taken in the topological order of the
-       timing graph, and an input whose arrival exceeds the output's less
-       its arc should stay out of the comparison.
+     - The cone is taken in the topological order of the timing graph. An
+       input whose exported setup slack is infinite where the output's is
+       not, or whose arrival through its arc passes the output's by more
+       than half the arc and 1 ps, stays out of the comparison (Engine,
+       section Timing). A disabled arc whose input arrives within that
+       tolerance can still absorb up to that much of a loss.
      - t6_arc_order (disabled, an arc under set_disable_timing; negative
        and negative_room, an arc of -2.78 ps in the case's own Liberty;
        timed as the control); disabled, negative and negative_room fail on
        the engine of b81d902
-     - open
+     - fixed, passes (ctest spec.t6_arc_order); not run at full size
    * - T7
      - Arrivals carry the round's accepted changes only where a slack was
        credited. A gain that the floor stops is not written to the arrivals
@@ -323,14 +328,18 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        updated. Reasoned from the code, not run, because the test library has
        no cell with two outputs.
      - medium
-     - None yet. Every arrival change should be written whether or not its
-       slack was credited, with rise and fall kept apart.
+     - The gain bound at each output of a cell with several outputs is
+       taken over the paths through that output (Engine, section Timing),
+       so the carry gain is credited and its arrival written. A gain that
+       the bound stops on a cell with one output is still not written, and
+       rise and fall are not kept apart in the arrivals.
      - t7_two_outputs, on a full adder of the case's own Liberty (sum_load,
        a load on SN that must leave CON; carry_drift, a carry gain that a
        later loss at the next stage must see); carry_drift fails on the
        engine of b81d902. The exported rise and fall slacks read by the
        per-edge change have no case
-     - open
+     - partly fixed, passes (ctest spec.t7_two_outputs); arrivals of
+       gains that are not credited and the per-edge slacks are open
    * - T8
      - The losses of one edit take the least of their bounds, so two losses
        on one path do not add. An AND2 upsize whose two inputs share a net
@@ -387,17 +396,19 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        These three are reasoned from the code, not run. A refusal cached for
        16 commits keeps its blocked line after its endpoint has moved (T3).
      - medium
-     - None yet. A skipped stage should keep the reason it gave before, a
-       refusal on the total of a trade should name the endpoints that paid
-       for it, and a cached refusal should be judged again before it gives a
-       reason.
+     - A skipped stage keeps the reason its edits gave last. A trade whose
+       total falls short while the edit lifts its own endpoint by more
+       than ``min_gain`` is refused by the failing endpoints that paid for
+       it, judged by rule 2 without the trade. A cached refusal is judged
+       again once later edits have lifted every endpoint that refused it by
+       what it fell short (Engine, sections Acceptance and Passes). A
+       candidate whose model fails still counts as best_size.
      - t3_double_credit (export pair_room) shows the room reason now
        given; t11_reasons_kept (skipped_stage, trade_total,
        cached_refusal) fails on the engine of b81d902 in all three. A
        candidate whose model fails has no case
-     - the room case passes; the skipped stage, the trade total and the
-       cached refusal (seen again in s8_side_input_cap, export cap) are
-       open
+     - fixed, passes (ctest spec.t11_reasons_kept and
+       spec.t3_double_credit); a candidate whose model fails is open
    * - U1
      - The reasons were not true. An edit refused because another endpoint
        would break, a gain under ``min_gain`` and an electrical refusal were
@@ -552,10 +563,28 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        swap, so the prediction holds, but the swap was a step the pass did
        not need.
      - low
-     - None yet. A buffer that the round has resized should be judged for
-       removal against its start master, or the swap dropped from the list.
-     - v1_removal_delay (swapped) shows the present behaviour: the removal
-       is judged on the swapped master's lookup alone. v4_swap_then_remove
-       wants the removal without the swap line, which fails on the engine
-       of b81d902 and will fail swapped once it passes
-     - open
+     - A buffer that the round has resized is judged for removal against
+       its exported master, with the change that the resize was credited
+       with, and the resize leaves the list with its moves (Engine, section
+       Passes).
+     - v4_swap_then_remove, which fails on the engine of b81d902, and
+       v1_removal_delay (swapped), whose expectation now wants the removal
+       alone with the slacks of a removal from the start
+     - fixed, passes (ctest spec.v4_swap_then_remove and
+       spec.v1_removal_delay); not run at full size
+   * - D5
+     - The area that hold needs was estimated as the delay needed over the
+       delay per area, but each fix costs whole cells. On IHP SG13G2 one
+       sg13g2_buf_1 (7.26 um2) gives about 100 ps at the fast corner and one
+       sg13g2_dlygate4sd3_1 about 330 ps for 16.3 um2. 500 crossing
+       endpoints 40 ps short of a 20 ps margin then need 1,500 um2 by the
+       formula and 3,600 to 7,300 um2 in whole cells, against about
+       11,000 um2 of allowance for every edit.
+     - medium
+     - The estimate counts whole cells of the densest delay cell per
+       endpoint: the delay needed over that cell's fast-corner delay,
+       rounded up, times its area (Engine, section Area). The hold pass
+       uses the same count to decide whether the allowance is short.
+     - d5_hold_cells, which fails on the engine of b81d902
+     - fixed in the engine, passes (ctest spec.d5_hold_cells); the DMA
+       engine's derivation beside its measured hold edits is still open

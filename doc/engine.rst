@@ -104,17 +104,26 @@ each arc. The early change is the least change over the inputs. The late
 changes of one edit in one scenario are then carried together through
 combinational arcs, and stop at register and macro pins:
 
-* The fan-out cone is taken in the order of the exported arrivals, so that
-  every input of a cell is settled before its output and a gain and a loss
-  of one edit that meet at a cell are weighed against each other. A net's
-  sinks take the change of its driver. A cell output takes the change of
-  its latest arrival, with each input's own change applied to the arrival
-  through that input (the arrival at the input plus the arc's delay). A
-  gain on one input so counts only as far as the next input allows, two
-  branches of one trunk that meet again both carry it, and a loss on an
-  input that had time to spare costs only what it takes past the latest
-  one. The arrivals carry the changes of the round's accepted edits. A
-  pin's new slack is its slack less its change.
+* The fan-out cone is taken in the topological order of the timing graph,
+  so that every input of a cell is settled before its output and a gain
+  and a loss of one edit that meet at a cell are weighed against each
+  other. The order of the arrivals would not do, because behind a negative
+  cell delay an input arrives after the output it sets. A net's sinks take
+  the change of its driver. A cell output takes the change of its latest
+  arrival, with each input's own change applied to the arrival through
+  that input (the arrival at the input plus the arc's delay). A gain on
+  one input so counts only as far as the next input allows, two branches
+  of one trunk that meet again both carry it, and a loss on an input that
+  had time to spare costs only what it takes past the latest one. The
+  arrivals carry the changes of the round's accepted edits, except a gain
+  that the bound below stops, which goes no further. A pin's new slack is
+  its slack less its change.
+* An input whose arc does not time (``set_disable_timing``, or case
+  analysis on a mux select) stays out of that comparison. It is known by
+  an exported setup slack that is infinite where the output's is not, or
+  by an arrival through the arc that passes the output's exported arrival
+  by more than half the arc's delay and at least 1 ps, which leaves room
+  for the model's error on the input that does set the output.
 * A cell output whose edit changes its two edges apart passes on the later
   of the two changes, since a pin further on may take either edge. At the
   sinks of its own net, each edge of the sink's exported rise and fall
@@ -138,9 +147,14 @@ combinational arcs, and stop at register and macro pins:
 * A gain leaves the setup slack of a cell output at or below the least
   setup slack of its inputs, because every path through an input runs
   through the output too. That bound holds whatever clocks launch the
-  paths. A cell whose own delay the edit changes is exempt, since its
-  inputs' required times move with it. In the fan-in cone only the pins
-  whose setup slack is within 0.5 ps of S(p) gain.
+  paths. On a cell with more than one output (a full adder) an input's
+  slack can come from paths through the other output, so the bound at each
+  output is taken over the paths through it alone: for each input with an
+  arc to it, the output's slack before the edit, plus the input's gap to
+  the latest input, plus what the input gained. A cell whose own delay the
+  edit changes is exempt, since its inputs' required times move with it.
+  In the fan-in cone only the pins whose setup slack is within 0.5 ps of
+  S(p) gain.
 * A trial leaves out a loss whose changed pin keeps the margin and the
   mode's worst slack after it, since every path through it does too.
 * With ``reconverge 0`` the changes of an edit are carried one at a time
@@ -233,7 +247,11 @@ over every endpoint at every slow corner, each counted up to
 gains more than ``min_gain``. Slack lost in a trade spends the endpoint's
 allowance of rule 2 as any other loss does. Rule 3 still holds, and the
 fast corners, the hold slacks and every endpoint at or above zero keep
-rule 2. Without the trade, an upsize that
+rule 2. A trade whose sum gains ``min_gain`` or less, while the edit lifts
+its own endpoint by more, is refused on slack by the failing endpoints that
+paid for it, each judged by rule 2 as if there were no trade, so the
+violation is left with ``other_endpoint`` naming a payer and not with
+``small_gain``. Without the trade, an upsize that
 helps one product bit of a multiplier and loads a stage that other failing
 bits share is refused however much it gains. It is turned off with
 ``setup_trade 0``.
@@ -273,9 +291,14 @@ The passes run in this order, and each takes the worst violation first.
    after each edit. This is the greedy resizing, buffering and pin
    permutation of "Layout-driven Logic Optimization", Sections 4.3.1, 4.3.2
    and 4.3.5. An edit refused on slack or gain is not judged again until 16
-   more edits have been made. The pass stops when no edit helps, or when the
-   TNS of each slow scenario is at most half of its value at the start of
-   the round with the setup margin to spare.
+   more edits have been made, unless later edits have lifted every
+   endpoint that refused it on slack by at least what that endpoint fell
+   short, in which case it is judged again at once. A stage whose edits
+   helped none of three endpoints is not offered again, and a later
+   endpoint behind it takes the reason that those edits gave last, so it is
+   not left with ``best_size``. The pass stops when no edit helps, or when
+   the TNS of each slow scenario is at most half of its value at the start
+   of the round with the setup margin to spare.
 
    The new buffer is timing-driven rebuffering in the sense of Section
    4.3.2: the critical sinks stay on the driver and a group of the others
@@ -309,16 +332,16 @@ The passes run in this order, and each takes the worst violation first.
 
    The buffer's delay is looked up at its exported input slew and present
    load, and corrected by the export where the lookup can be compared with
-   it. In each scenario where the buffer still has its exported master,
-   its output load is the exported one within 0.01 fF, and both of its pins
-   have exported late arrivals for both edges, the exported delay is the
-   larger over the two edges of the late arrival at the output less that at
-   the input. The load compared is the one that the lookup takes (the wire
-   and pins of the output net) against that of the output pin's ``limit``
-   record. The exported arrivals carry the late derate (1 + ``derate``), so
-   the ratio of the exported delay to the late lookup is taken with the
-   lookup derated, and it scales the late delay that the loads lose. An
-   exported delay that is not positive is not compared. The early delay
+   it. In each scenario where its output load is the exported one within
+   0.01 fF and both of its pins have exported late arrivals for both edges,
+   the exported delay is the larger over the two edges of the late arrival
+   at the output less that at the input. The load compared is the one that
+   the lookup takes (the wire and pins of the output net) against that of
+   the output pin's ``limit`` record. The exported arrivals carry the late
+   derate (1 + ``derate``), so the ratio of the exported delay to the late
+   lookup of the exported master is taken with the lookup derated, and it
+   scales the late delay that the loads lose. An exported delay that is not
+   positive is not compared. The early delay
    that they lose is the early lookup, scaled by the same ratio only where
    the ratio is above one, so a removal is never charged less hold loss
    than the lookup gives. Without the export's arrivals the lookups stand
@@ -331,6 +354,14 @@ The passes run in this order, and each takes the worst violation first.
    the slack of the buffer's input, which that delay sets. A removal adds
    no area and ranks at 0.02 um2. ``setup_unbuffer 0`` turns it off. A
    buffer added earlier in the same round is never removed.
+
+   A buffer that the round has already resized (a Vt swap in the cheapest
+   tier, most often) is taken at the corrected delay of its exported master
+   plus the change that the resize was credited with, so its removal is
+   judged as a removal from the start. The resize then leaves the change
+   list together with its moves. The moved neighbours keep their old
+   places, which stay free because the buffer held them until it was
+   removed.
 
    Where no edit on the path meets the rules because a passing endpoint
    would fall below the margin (rule 2) by no more than three setup
@@ -389,8 +420,8 @@ The passes run in this order, and each takes the worst violation first.
 
    Where no pin has room, a slower Vt or a smaller size on the hold path is
    tried.
-   When the area that the misses need, at the delay per area of the densest
-   delay cell, exceeds the area left, the smallest misses go first and only
+   When the area that the misses need, counted in whole cells as in Area
+   below, exceeds the area left, the smallest misses go first and only
    a chain that clears its miss is taken, so that the allowance clears as
    many endpoints as it can and no area goes on a fix that leaves the
    endpoint failing. An endpoint that neither a single chain nor a fix
@@ -410,10 +441,15 @@ round 2 on, nothing is held back.
 A removed buffer gives its area back to the block allowance and to the
 region of its origin, and ``area_added`` goes down by that area.
 
-Before the setup pass the engine estimates the area that hold needs, as the
-sum over the selected hold endpoints of the delay needed divided by the
-delay per area of the densest delay cell. That area is reserved in each
-region and for the block, so setup and electrical edits cannot spend it.
+Before the setup pass the engine estimates the area that hold needs and
+reserves it in each region and for the block, so setup and electrical edits
+cannot spend it. Hold delay is bought in whole cells, so the estimate counts
+cells of the densest delay cell. That is the delay cell or buffer of the
+settings with the most delay per area at the fast corner, taken at a load
+of twice its input pin plus 0.5 fF. Each selected hold endpoint needs the
+delay to its margin divided by that cell's delay, rounded up, times the
+cell's area. A miss of a few ps so costs a whole cell, where a division of
+the delay by the delay per area would count a small part of one.
 
 Room for an edit
 ----------------

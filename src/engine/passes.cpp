@@ -555,14 +555,12 @@ Engine::UnbufferWires Engine::unbufferWires(int scenario, const Candidate& candi
   return wires;
 }
 
-// The ratio of the buffer's exported delay to its late lookup, or 1 where
-// the export was timed on another master or load. The exported arrivals
-// carry the constraints' late derate and the model's changes are derated
-// only after the model, so the lookup is derated before the two compare.
+// The ratio of the buffer's exported delay to the late lookup of its
+// exported master, or 1 where the export was timed on another load. The
+// exported arrivals carry the constraints' late derate and the model's
+// changes are derated only after the model, so the lookup is derated before
+// the two compare.
 double Engine::exportedRatio(int scenario, const Candidate& candidate, double lookup) const {
-  const Instance& buffer = design_.instances[size_t(candidate.instance)];
-  if (buffer.master != buffer.startMaster)
-    return 1;
   const Scenario& data = timer_.scenarios()[size_t(scenario)];
   int input = candidate.pinA, output = candidate.pinB;
   const LimitData* limit = data.limit(output);
@@ -593,16 +591,21 @@ bool Engine::modelUnbuffer(Candidate& candidate) const {
   int outputNet = design_.pins[size_t(output)].net;
   if (driver < 0 || outputNet < 0)
     return false;
+  const Instance& buffer = design_.instances[size_t(candidate.instance)];
+  const std::string& from = design_.pins[size_t(input)].name;
+  const std::string& to = design_.pins[size_t(output)].name;
   for (int s = 0; s < count; ++s) {
     const LibCell* cell = timer_.cellOf(s, candidate.instance);
-    if (!cell)
+    const LibCell* exportedCell = timer_.masterCell(s, buffer.startMaster);
+    if (!cell || !exportedCell)
       return false;
     Slews in = slewsAt(s, input);
-    StageResult late = timer_.stageAs(cell, design_.pins[size_t(input)].name, design_.pins[size_t(output)].name, in,
-                                      timer_.netLoad(s, outputNet));
-    StageResult early = timer_.stageAs(cell, design_.pins[size_t(input)].name, design_.pins[size_t(output)].name, in,
-                                       timer_.netLoad(s, outputNet, true), true);
-    if (!late.valid || !early.valid)
+    double outputLoad = timer_.netLoad(s, outputNet), earlyLoad = timer_.netLoad(s, outputNet, true);
+    StageResult late = timer_.stageAs(cell, from, to, in, outputLoad);
+    StageResult early = timer_.stageAs(cell, from, to, in, earlyLoad, true);
+    StageResult exportedLate = timer_.stageAs(exportedCell, from, to, in, outputLoad);
+    StageResult exportedEarly = timer_.stageAs(exportedCell, from, to, in, earlyLoad, true);
+    if (!late.valid || !early.valid || !exportedLate.valid || !exportedEarly.valid)
       return false;
     UnbufferWires wires = unbufferWires(s, candidate);
 
@@ -647,10 +650,14 @@ bool Engine::modelUnbuffer(Candidate& candidate) const {
     // is then not held to the slack of the buffer input, which that delay
     // itself sets, and the loads keep only their own slew effect. A ratio
     // below one never shortens the early delay, so hold loss stays at least
-    // the lookup's.
-    double ratio = exportedRatio(s, candidate, late.late());
-    deltas.push_back(
-        {output, wires.toLoads - ratio * late.late(), wires.toLoads - std::max(1.0, ratio) * early.early()});
+    // the lookup's. A buffer that the round has resized is taken at its
+    // exported master's delay plus the change that the resize was credited
+    // with, so the removal is judged as if the resize had not been made,
+    // and the size line leaves the list.
+    double ratio = exportedRatio(s, candidate, exportedLate.late());
+    double lateDelay = ratio * exportedLate.late() + late.late() - exportedLate.late();
+    double earlyDelay = std::max(1.0, ratio) * exportedEarly.early() + early.early() - exportedEarly.early();
+    deltas.push_back({output, wires.toLoads - lateDelay, wires.toLoads - earlyDelay});
 
     // moved loads see the driver's slew through the longer wire
     for (int pin : candidate.loads) {
@@ -816,6 +823,17 @@ double Engine::recoveredSetup(const std::vector<JournalEntry>& journal) const {
   return total;
 }
 
+// setup recovered at the endpoint that the pass is working on
+double Engine::ownRecovered(const std::vector<JournalEntry>& journal) const {
+  double margin = timer_.margins().setup, total = 0;
+  const auto& scenarios = timer_.scenarios();
+  for (const JournalEntry& entry : journal)
+    if (entry.pin == setupTarget_ && !entry.hold && scenarios[size_t(entry.scenario)].slow)
+      total += std::min<double>(timer_.setupOf(entry.scenario, entry.pin), margin) -
+               std::min<double>(entry.old, margin);
+  return total;
+}
+
 std::string Engine::kindName(const Candidate& candidate) const {
   switch (candidate.kind) {
   case EditKind::swap:
@@ -847,7 +865,7 @@ bool Engine::evaluate(Candidate& candidate, const std::function<double()>& objec
           std::to_string(candidate.loads.size()) + " " +
           (candidate.chain.empty() ? std::string() : candidate.chain[0]->name);
     auto found = refusals_.find(key);
-    if (found != refusals_.end() && commits_ - found->second.commits < 16) {
+    if (found != refusals_.end() && commits_ - found->second.commits < 16 && !refuserMoved(found->second)) {
       candidate.reason = found->second.reason;
       candidate.refusal = found->second.refusal;
       candidate.broken = found->second.broken;
@@ -869,6 +887,26 @@ bool Engine::evaluate(Candidate& candidate, const std::function<double()>& objec
     explain("offer " + describe(candidate) + line);
   }
   return good;
+}
+
+// A refusal on slack stands until a later edit has lifted every endpoint
+// that refused it by at least what that endpoint fell short, which the
+// edit needs before it can pass. Neither floor of the rules can fall in
+// the meantime.
+bool Engine::refuserMoved(const CachedRefusal& cached) const {
+  auto lifted = [&](const Refusal& refusal) {
+    float slack =
+        refusal.hold ? timer_.holdOf(refusal.scenario, refusal.pin) : timer_.setupOf(refusal.scenario, refusal.pin);
+    return slack - refusal.before >= refusal.floor - refusal.now - 1e-3f;
+  };
+  if (cached.refusal.pin < 0)
+    return false;
+  if (!lifted(cached.refusal))
+    return false;
+  for (const Refusal& each : cached.broken)
+    if (each.pin >= 0 && !lifted(each))
+      return false;
+  return true;
 }
 
 void Engine::beginViolation() {
@@ -992,7 +1030,29 @@ bool Engine::judge(Candidate& candidate, const std::function<double()>& objectiv
     candidate.recovered = recoveredSetup(journal);
   if (!slack.empty())
     candidate.refusal = timer_.refusal();
+
+  // A trade whose total falls short while the edit lifts its own endpoint
+  // is refused by the failing endpoints that paid for it, which are named
+  // as rule 2 would name them without the trade.
+  std::vector<Refusal> payers;
+  if (pass_ == "setup" && slack.empty() && candidate.recovered <= timer_.margins().minGain &&
+      ownRecovered(journal) > timer_.margins().minGain) {
+    timer_.tradeSetup(false);
+    for (const Refusal& payer : timer_.brokenIn(journal))
+      if (payer.pin != setupTarget_ && !payer.hold)
+        payers.push_back(payer);
+    timer_.tradeSetup(true);
+  }
   timer_.undo(journal);
+  if (!payers.empty()) {
+    auto most = std::max_element(payers.begin(), payers.end(), [](const Refusal& a, const Refusal& b) {
+      return a.before - a.now < b.before - b.now;
+    });
+    candidate.refusal = *most;
+    candidate.broken = payers;
+    candidate.reason = "slack_setup";
+    return false;
+  }
   if (!slack.empty()) {
     candidate.reason = "slack_" + slack;
     // every endpoint that the edit breaks, for the reason of what is left
@@ -1178,6 +1238,7 @@ void Engine::commitNetlist(Candidate& candidate) {
                            design_.pins[size_t(second)].name);
     design_.moveLoad(first, secondNet);
     design_.moveLoad(second, firstNet);
+    timer_.orderSwap(first, second);
     // timing records follow the signal, not the pin
     for (auto& scenario : scenarios) {
       std::swap(scenario.present[size_t(first)], scenario.present[size_t(second)]);
@@ -1241,9 +1302,21 @@ void Engine::commitNetlist(Candidate& candidate) {
     touchedNets_.erase(outputNet);
     touchedNets_.insert(candidate.net);
 
+    // Earlier resizes of the buffer leave the list with their moves. The
+    // neighbours then stay where they were, on sites that the list leaves
+    // free, because the buffer held them until it was removed.
+    record.area = candidate.area;
+    for (auto it = edits_.begin(); it != edits_.end();) {
+      if (it->kind == "size" && it->lines.back().rfind("size " + buffer.name + " ", 0) == 0) {
+        record.area += it->area;
+        it = edits_.erase(it);
+      } else {
+        ++it;
+      }
+    }
+
     record.kind = "unbuffer";
     record.lines.push_back("unbuffer " + buffer.name);
-    record.area = candidate.area;
     areaAdded_ += candidate.area;
     edits_.push_back(record);
     return;
@@ -1309,6 +1382,12 @@ void Engine::commitNetlist(Candidate& candidate) {
   timer_.growPins();
   for (int input : inputs)
     timer_.addCellArcs(design_.pins[size_t(input)].instance);
+  std::vector<int> chainPins;
+  for (size_t i = 0; i < inputs.size(); ++i) {
+    chainPins.push_back(inputs[i]);
+    chainPins.push_back(outputs[i]);
+  }
+  timer_.orderChain(driver, chainPins, candidate.loads);
 
   for (size_t s = 0; s < scenarios.size(); ++s) {
     Scenario& scenario = scenarios[s];
@@ -2241,9 +2320,12 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
       }
       if (!design_.instances[size_t(instance)].dontTouch)
         allDontTouch = false;
-      // a stage that gave nothing for three endpoints is not tried again
-      if (failedStages_[instance] >= 3)
+      // A stage that gave nothing for three endpoints is not tried again,
+      // and the reason it gave last stands for it.
+      if (failedStages_[instance] >= 3) {
+        keepStageReason(instance, why);
         continue;
+      }
       if (timer_.isSequential(instance)) {
         sizeCandidates(instance, true, true, false, tiers[0]);
       } else {
@@ -2343,6 +2425,7 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
       for (int instance : tried)
         if (instance >= 0)
           ++failedStages_[instance];
+      noteStageReasons(tiers);
       break;
     }
     if (options_.decideOnly) {
@@ -2362,6 +2445,41 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
     why = "macro_limited";
   reason = why;
   return changed;
+}
+
+// the best reason that each stage's own edits gave in a walk with no edit
+void Engine::noteStageReasons(const std::vector<std::vector<Candidate>>& tiers) {
+  std::map<int, const Candidate*> best;
+  for (auto& tier : tiers)
+    for (auto& candidate : tier) {
+      if (candidate.instance < 0 || candidate.reason.empty())
+        continue;
+      const Candidate*& kept = best[candidate.instance];
+      if (!kept || reasonRank(translate(candidate.reason)) < reasonRank(translate(kept->reason)))
+        kept = &candidate;
+    }
+  for (auto& entry : best)
+    stageReasons_[entry.first] = {translate(entry.second->reason), entry.second->refusal, entry.second->broken};
+}
+
+void Engine::keepStageReason(int instance, std::string& why) {
+  auto found = stageReasons_.find(instance);
+  if (found == stageReasons_.end())
+    return;
+  const StageReason& kept = found->second;
+  ++refusedNow_[kept.reason];
+  if (kept.reason == "other_endpoint") {
+    for (const Refusal& each : kept.broken.empty() ? std::vector<Refusal>{kept.refusal} : kept.broken) {
+      if (each.pin < 0)
+        continue;
+      auto& vote = blockersNow_[each.pin];
+      ++vote.first;
+      if (vote.first == 1 || each.rule == 'w')
+        vote.second = each;
+    }
+  }
+  if (why.empty() || reasonRank(kept.reason) < reasonRank(why))
+    why = kept.reason;
 }
 
 void Engine::setupPass() {
@@ -2401,7 +2519,9 @@ void Engine::setupPass() {
       continue;
     }
     std::string reason;
+    setupTarget_ = pin;
     bool changed = fixSetupEndpoint(pin, reason);
+    setupTarget_ = -1;
     if (options_.decideOnly && changed)
       reason = "fixable";
     setReason("setup", pin, reason.empty() ? "best_size" : reason);
@@ -2806,7 +2926,7 @@ void Engine::holdPass() {
   // so that it clears as many endpoints as it can.
   double need = 0;
   for (auto& item : order)
-    need += holdRate_ > 0 ? (margin - item.first) / holdRate_ : 0;
+    need += holdCellArea(margin - item.first);
   bool shortOfArea = need > room_.areaLeft();
   if (shortOfArea)
     std::reverse(order.begin(), order.end());
@@ -2852,10 +2972,12 @@ void Engine::reserveHoldArea() {
       if (stage.valid)
         delay = std::min(delay, stage.early());
     }
-    if (delay < 1e29)
-      best = std::max(best, delay / kind->area);
+    if (delay < 1e29 && delay / kind->area > best) {
+      best = delay / kind->area;
+      holdCellDelay_ = delay;
+      holdCell_ = kind->area;
+    }
   }
-  holdRate_ = best;
   if (best <= 0)
     return;
   double margin = timer_.margins().hold;
@@ -2867,16 +2989,23 @@ void Engine::reserveHoldArea() {
       double need = margin - worstHold(pin);
       if (need <= 0 || !finiteValue(need))
         continue;
-      double area = need / best;
+      double area = holdCellArea(need);
       Point at = centre(pin);
       room_.reserveArea(at, area);
       reservations_.push_back({at, area});
       reservedTotal_ += area;
     }
   char line[128];
-  std::snprintf(line, sizeof line, "hold reserve: %.3f um2 for %zu endpoints (%.3f ps per um2)", reservedTotal_,
-                reservations_.size(), best);
+  std::snprintf(line, sizeof line, "hold reserve: %.3f um2 for %zu endpoints (cells of %.3f ps, %.4f um2)",
+                reservedTotal_, reservations_.size(), holdCellDelay_, holdCell_);
   log_(line);
+}
+
+// hold delay comes in whole cells of the densest delay cell
+double Engine::holdCellArea(double delay) const {
+  if (holdCellDelay_ <= 0 || delay <= 0)
+    return 0;
+  return std::ceil(delay / holdCellDelay_ - 1e-9) * holdCell_;
 }
 
 void Engine::releaseHoldArea() {

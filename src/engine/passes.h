@@ -62,6 +62,7 @@ public:
   void holdPass();
   void reserveHoldArea();
   void releaseHoldArea();
+  double holdCellArea(double delay) const;
 
   const std::vector<EditRecord>& edits() const { return edits_; }
   std::vector<LeftViolation> leftViolations() const;
@@ -175,6 +176,7 @@ private:
   bool applyDeltas(const Candidate& candidate, std::vector<JournalEntry>& journal, bool trial);
   double recoveredHold(const std::vector<JournalEntry>& journal) const;
   double recoveredSetup(const std::vector<JournalEntry>& journal) const;
+  double ownRecovered(const std::vector<JournalEntry>& journal) const;
 
   // judging and committing
   std::string kindName(const Candidate& candidate) const;
@@ -244,9 +246,18 @@ private:
   std::vector<double> defaultFanout_;
   std::vector<std::pair<Point, double>> reservations_;
   double reservedTotal_ = 0;
-  double holdRate_ = 0;      // ps of hold delay per um2 of the densest delay cell
+  double holdCellDelay_ = 0;   // fast-corner delay of the densest delay cell, ps
+  double holdCell_ = 0;        // and its area, um2
   std::map<std::string, PassCounts> counts_;
   std::map<int, int> failedStages_;
+  struct StageReason {
+    std::string reason;
+    Refusal refusal;
+    std::vector<Refusal> broken;
+  };
+  std::map<int, StageReason> stageReasons_;   // what a stage gave before it was skipped
+  void noteStageReasons(const std::vector<std::vector<Candidate>>& tiers);
+  void keepStageReason(int instance, std::string& why);
   std::vector<const CellInfo*> splitBuffers_;   // fastest Vt, sizes spread from small to large
   std::vector<const CellInfo*> shieldBuffers_;  // the first three of the buffers setting
   struct CachedRefusal {
@@ -256,6 +267,7 @@ private:
     std::vector<Refusal> broken;
   };
   std::unordered_map<std::string, CachedRefusal> refusals_;
+  bool refuserMoved(const CachedRefusal& cached) const;
 
   // refusals met while the current violation is worked on
   std::map<std::string, int> refusedNow_;
@@ -265,6 +277,7 @@ private:
   std::FILE* explain_ = nullptr;
   bool explaining_ = false;
   long commits_ = 0;
+  int setupTarget_ = -1;   // the endpoint that the setup pass is working on
   std::string pass_;
   bool timeUp_ = false;
 };

@@ -4,6 +4,7 @@
 #include <map>
 #include <queue>
 #include <set>
+#include <tuple>
 #include <cmath>
 #include <functional>
 
@@ -367,6 +368,108 @@ bool Timer::comparable(int scenario, int output) const {
   return first != 0;
 }
 
+
+// An input whose arrival through its arc would pass the output's exported
+// arrival does not set the output: the arc is disabled (set_disable_timing,
+// case analysis on a mux select) or the input has no required time through
+// it. The slack test is exact. The arrival test allows the model half the
+// arc and 1 ps of error, so a critical input whose arc the model overrates
+// stays in.
+bool Timer::arcTimes(int scenario, int input, int output, double via) const {
+  const Scenario& data = scenarios_[size_t(scenario)];
+  if (!data.present[size_t(output)] || !data.present[size_t(input)])
+    return true;
+  const PinData& in = data.exported[size_t(input)];
+  const PinData& out = data.exported[size_t(output)];
+  bool inputTimed = finite(in.setupRise) || finite(in.setupFall);
+  bool outputTimed = finite(out.setupRise) || finite(out.setupFall);
+  if (outputTimed && !inputTimed)
+    return false;
+  double arrivalIn = std::max(in.arrivalRise, in.arrivalFall);
+  double arrivalOut = std::max(out.arrivalRise, out.arrivalFall);
+  int instance = design_.pins[size_t(output)].instance;
+  if (!finite(float(arrivalOut)) || instance < 0 || design_.instances[size_t(instance)].added)
+    return true;
+  double arc = via - arrivalIn;
+  return via <= arrivalOut + std::max(1.0, 0.5 * std::fabs(arc));
+}
+
+// Pins in topological order of the timing graph, so that the fan-out cone
+// settles every input of a cell before its output, also where a negative
+// cell delay puts an input's arrival after the output's. Pins on a loop,
+// and those behind one, go last.
+void Timer::levelize() {
+  size_t count = design_.pins.size();
+  level_.assign(count, 0);
+  std::vector<int> depth(count, 0);
+  std::vector<int> incoming(count, 0);
+  auto each = [&](int pin, auto&& visit) {
+    const Pin& entry = design_.pins[size_t(pin)];
+    if (entry.drives) {
+      if (traversable(entry.net))
+        for (int next : design_.nets[size_t(entry.net)].pins)
+          if (next != pin)
+            visit(next);
+    } else {
+      for (int next : forward_[size_t(pin)])
+        visit(next);
+    }
+  };
+  for (size_t pin = 0; pin < count; ++pin)
+    each(int(pin), [&](int next) { ++incoming[size_t(next)]; });
+  std::vector<int> queue;
+  queue.reserve(count);
+  for (size_t pin = 0; pin < count; ++pin)
+    if (!incoming[pin])
+      queue.push_back(int(pin));
+  int deepest = 0;
+  for (size_t head = 0; head < queue.size(); ++head) {
+    int pin = queue[head];
+    int next = depth[size_t(pin)] + 1;
+    deepest = std::max(deepest, depth[size_t(pin)]);
+    each(pin, [&](int sink) {
+      depth[size_t(sink)] = std::max(depth[size_t(sink)], next);
+      if (--incoming[size_t(sink)] == 0)
+        queue.push_back(sink);
+    });
+  }
+  for (size_t pin = 0; pin < count; ++pin)
+    level_[pin] = incoming[pin] > 0 ? deepest + 1 : depth[pin];
+
+  shared_.assign(design_.instances.size(), 0);
+  std::vector<char> outputs(design_.instances.size(), 0);
+  for (size_t pin = 0; pin < count; ++pin) {
+    const Pin& entry = design_.pins[pin];
+    if (entry.instance >= 0 && entry.drives && !backward_[pin].empty() && outputs[size_t(entry.instance)]++)
+      shared_[size_t(entry.instance)] = 1;
+  }
+}
+
+// The new pins go evenly between the driver and the nearest former load,
+// which lay at least one step apart.
+void Timer::orderChain(int driver, const std::vector<int>& chain, const std::vector<int>& loads) {
+  if (level_.empty())
+    return;
+  level_.resize(design_.pins.size(), 0);
+  shared_.resize(design_.instances.size(), 0);
+  double low = driver >= 0 ? level_[size_t(driver)] : 0, high = 1e300;
+  for (int pin : loads)
+    high = std::min(high, level_[size_t(pin)]);
+  if (high > 1e299)
+    high = low + 1;
+  double step = (high - low) / double(chain.size() + 1);
+  for (size_t i = 0; i < chain.size(); ++i)
+    level_[size_t(chain[i])] = low + step * double(i + 1);
+}
+
+// Both inputs feed the same outputs, so the later of their places serves
+// them both.
+void Timer::orderSwap(int first, int second) {
+  if (level_.empty())
+    return;
+  double place = std::max(level_[size_t(first)], level_[size_t(second)]);
+  level_[size_t(first)] = level_[size_t(second)] = place;
+}
 
 void Timer::addCellArcs(int instance) {
   const Instance& entry = design_.instances[size_t(instance)];
@@ -923,10 +1026,9 @@ double Timer::cachedVia(int scenario, int input, int output) const {
 }
 
 // The late changes of one edit go through the fan-out cone together, in
-// the order of the exported arrivals, so that every input of a cell is
-// settled before its output and a gain and a loss of one edit that meet at
-// a cell are weighed against each other. A net's sinks take the change of
-// its driver. A cell output takes the change of its latest arrival, each
+// topological order, so that every input of a cell is settled before its
+// output and a gain and a loss of one edit that meet at a cell are weighed
+// against each other. A net's sinks take the change of its driver. A cell output takes the change of its latest arrival, each
 // input's arrival moved by its own change, where one clock of the mode
 // launches every input; elsewhere a loss takes the largest loss of its
 // inputs. A gain leaves a pin's slack at or below the least slack of its
@@ -943,7 +1045,9 @@ bool Timer::forwardChange(int scenario, const std::vector<LateStart>& starts, st
     const PinData& at = data.exported[size_t(pin)];
     return double(std::max(at.arrivalRise, at.arrivalFall));
   };
-  using Item = std::pair<double, int>;
+  if (level_.size() != design_.pins.size())
+    levelize();
+  using Item = std::tuple<double, double, int>;
   std::priority_queue<Item, std::vector<Item>, std::greater<Item>> queue;
   ++epoch_;
   auto reached = [&](int pin) { return stamp_[size_t(pin)] == epoch_; };
@@ -959,7 +1063,7 @@ bool Timer::forwardChange(int scenario, const std::vector<LateStart>& starts, st
     floor_[size_t(pin)] = 1e30f;
     room_[size_t(pin)] = 1e30f;
     coneLoss_[size_t(pin)] = 0;
-    queue.push({arrival(pin), pin});
+    queue.push({level_[size_t(pin)], arrival(pin), pin});
   };
   auto touch = [&](int pin) {
     if (state.stamp[size_t(pin)] == editEpoch_)
@@ -988,7 +1092,7 @@ bool Timer::forwardChange(int scenario, const std::vector<LateStart>& starts, st
   std::vector<std::pair<int, float>> moved;
 
   while (!queue.empty()) {
-    int pin = queue.top().second;
+    int pin = std::get<2>(queue.top());
     queue.pop();
     const Pin& entry = design_.pins[size_t(pin)];
     double change = 0;
@@ -998,8 +1102,11 @@ bool Timer::forwardChange(int scenario, const std::vector<LateStart>& starts, st
       // a cell output, from its inputs
       double latest = -1e30, moved = -1e30, largest = 0;
       bool any = false;
+      bool shared = shared_[size_t(entry.instance)] != 0;
+      std::vector<std::pair<double, double>> through;   // per input, its arrival here and its gain
       for (int input : backward_[size_t(pin)]) {
-        floor = std::min(floor, values[size_t(input)]);
+        if (!shared)
+          floor = std::min(floor, values[size_t(input)]);
         if (reached(input)) {
           reference = std::min(reference, room_[size_t(input)]);
           total = std::max(total, coneLoss_[size_t(input)]);
@@ -1010,14 +1117,25 @@ bool Timer::forwardChange(int scenario, const std::vector<LateStart>& starts, st
         any = any || reached(input);
         largest = std::max(largest, own);
         double via = cachedVia(scenario, input, pin);
-        if (via <= -1e29)
+        if (via <= -1e29 || !arcTimes(scenario, input, pin, via))
           continue;
         via -= shift[size_t(input)];
         latest = std::max(latest, via);
         moved = std::max(moved, via + own);
+        if (shared)
+          through.push_back({via, double(values[size_t(input)]) - beforeEdit(scenario, false, input)});
       }
       if (any && latest > -1e29)
         change = moved - latest;
+      // On a cell with several outputs an input's slack may come from paths
+      // through another output, so the bound is taken over the paths
+      // through this one: its own slack, the input's gap to the latest
+      // input and what the input gained.
+      if (shared && latest > -1e29) {
+        double slack = beforeEdit(scenario, false, pin);
+        for (auto& item : through)
+          floor = std::min(floor, float(slack + (latest - item.first) + item.second));
+      }
       // where the inputs do not compare, a later input may hide a loss that
       // sets the slack, so the largest loss of any input counts
       if (largest > 0 && !comparable(scenario, pin))

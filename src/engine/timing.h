@@ -195,6 +195,11 @@ public:
   void addCellArcs(int instance);
   // cells, loads or slews changed, so cached arrival gaps are stale
   void netlistChanged() { ++gapEpoch_; }
+  // Keep the topological order of the timing graph through an edit: a chain
+  // of new pins between a driver and its former loads, or the nets of two
+  // inputs of one cell exchanged. A removed buffer's loads keep theirs.
+  void orderChain(int driver, const std::vector<int>& chain, const std::vector<int>& loads);
+  void orderSwap(int first, int second);
   void growPins();
 
   // Every change of one edit works from the slacks before the edit, so a
@@ -255,6 +260,8 @@ private:
                      bool trial);
   void traceLaunches();
   bool comparable(int scenario, int output) const;
+  bool arcTimes(int scenario, int input, int output, double via) const;
+  void levelize();
   double cachedVia(int scenario, int input, int output) const;
 
   void computeWorst(int mode);
@@ -297,6 +304,8 @@ private:
   bool forwardOnly_ = false;   // the fan-out cone is taken by lateChanges
   const GapEntry& gapEntry(int scenario, int output) const;
   unsigned gapEpoch_ = 1;
+  std::vector<double> level_;   // topological order of each pin in the timing graph
+  std::vector<char> shared_;     // per instance, more than one output with arcs
   std::vector<EditState> edit_;    // per scenario, setup then hold
   std::vector<std::vector<float>> allowance_;
   bool breaks(int scenario, int pin, bool hold, float before, float now) const;

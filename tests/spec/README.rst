@@ -312,7 +312,7 @@ v1_removal_delay           The buffer of ``v1_unbuffer``, whose exported delay i
                            scaled down and the hold loss is the lookup's. Where the slow export's load differs
                            from the SPEF's by 0.02 fF, the slow figures are the lookup's, and the fast ones,
                            0.008 fF apart, are corrected. A buffer exported as BUFx2_R takes its Vt swap first
-                           and is then removed on the lookups alone.
+                           and is then removed, judged against BUFx2_R, and the swap leaves the list.
 t6_arc_order               U1 to BUFx4_L loads D1 by 2.268 ps, which reaches FFw/D (+6 ps) through a join. In
                            ``disabled`` the later input of the join has an arc that does not time, and in
                            ``negative`` the input that sets the join's output arrives after it, through an arc
@@ -488,7 +488,7 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 129 canned engine outputs, among them a
+``spec.checker`` runs the runner on 130 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
 delay cell on a hard blockage, on a halo and on a keep-out, a load on the
 wrong net, a dont_use master, a wrong or unknown reason, an unexpected
@@ -504,8 +504,9 @@ an expectation that gives a master. Against the expectations of
 that take the lookup alone, take the ratio against the lookup without its
 derate, take it from the rising edge, miss the rising hold slack, remove the
 buffer behind the hold endpoint, scale the hold loss down, ignore the load
-test or want the loads equal, and outputs that correct a buffer whose
-master the round has changed or remove it without its Vt swap. For
+test or want the loads equal, and, for a buffer whose master the round has
+changed, outputs that keep the Vt swap, judge the removal on the lookups of
+the new master or take the whole exported delay at the new master. For
 ``predict`` it has a predicted slack that is wrong, missing, not a number,
 unwanted, given twice or not at an endpoint, and malformed ``predict`` lines
 in the expectation.
@@ -615,12 +616,9 @@ the text implies where no side input lies between the driver and the load.
 So do the exports of ``v1_removal_delay`` that remove the buffer. A
 missing arrival and an exported delay that is not positive are not tested.
 The formats do not say how the export writes a pin that has no late
-arrival, and on a buffer whose endpoint fails setup both pins are timed. A
-buffer that the round has resized is judged against the lookup of its new
-master alone, as the text gives it, so ``swapped`` predicts what the
-lookups predict and would change if the removal were judged against the
-start master. The other hold predictions, and those of every other case
-that makes an edit, are parsed but not compared.
+arrival, and on a buffer whose endpoint fails setup both pins are timed.
+The other hold predictions, and those of every other case that makes an
+edit, are parsed but not compared.
 
 Each cell of a delay chain is an edit of its own in the change list, so the
 edit counts of ``s10_below_join_limits`` are cells, one HB1x1_R for each leaf
@@ -632,19 +630,6 @@ either way. The text gives no reason for a miss left at the pin or chain
 limit or after a later chain fails, so those exports expect ``setup_guard``,
 the reason that the search along the path keeps.
 
-Several of the later cases read the text further than it goes. In
-``t7_two_outputs`` the gain bound of Engine, section Timing, is taken over
-the paths through the output, since its reason (every path through an input
-runs through the output) fails on a cell with two outputs, and the
-prediction at FFw/D of ``carry_drift`` follows from that reading. The
-``cached_refusal`` export of ``t11_reasons_kept`` wants a refused edit judged
-again one edit later, where Engine, section Passes, keeps it refused for 16
-edits, and the ``trade_total`` export wants a named payer where the reasons
-table has no reason for a refusal on the total of a trade. ``d5_hold_cells``
-wants the hold area in whole cells, where Engine, section Area, still divides
-the delay by the delay per area. ``v4_swap_then_remove`` wants the Vt swap
-out of the list, one of the two outcomes that the review allows, and
-contradicts the ``swapped`` export of ``v1_removal_delay`` once it passes.
 The access cases do not test a kept shape at exactly the spacing, a pin
 reached on the route layer, an obstruction or the cut layer, and a ``refused``
 record only for ``size``. No case tests the exported rise and fall slacks

@@ -228,8 +228,10 @@ RISING = ['predict func.slow FFz/D setup 0.243', 'predict func.fast FFz/D setup 
 FASTER = ['predict func.slow FFz/D setup 2.951', 'predict func.fast FFz/D setup 155.021']
 LOOKUP_HOLD = ['predict func.slow FFz/D hold 29.387', 'predict func.fast FFz/D hold 23.063']
 SWAP = ['e1 size B BUFx2_L', 'e2 unbuffer B']
-SWAPPED = ['predict func.slow FFz/D setup 2.385', 'predict func.fast FFz/D setup 160.225',
-           'predict func.slow FFz/D hold 26.081', 'predict func.fast FFz/D hold 20.749']
+SWAPPED = ['predict func.slow FFz/D setup 7.078', 'predict func.fast FFz/D setup 163.510',
+           'predict func.slow FFz/D hold 21.834', 'predict func.fast FFz/D hold 17.776']
+SWAP_LOOKUP = ['predict func.slow FFz/D setup 2.385', 'predict func.fast FFz/D setup 160.225',
+               'predict func.slow FFz/D hold 26.081', 'predict func.fast FFz/D hold 20.749']
 MASTER_IGNORED = ['predict func.slow FFz/D setup 10.732', 'predict func.fast FFz/D setup 166.068',
                   'predict func.slow FFz/D hold 18.528', 'predict func.fast FFz/D hold 15.462']
 
@@ -267,13 +269,12 @@ REMOVAL_RUNS = [
     ('removal_load_exact', 'changed_load', ['e1 unbuffer B'],
      ['predict func.slow FFz/D setup 3.731', 'predict func.fast FFz/D setup 157.667'] + LOOKUP_HOLD, False,
      'predicted func.fast FFz/D setup 157.667, expected 160.313 within 0.01'),
-    ('removal_swapped', 'swapped', SWAP, SWAPPED, True, 'PASS'),
-    ('removal_master_ignored', 'swapped', SWAP, MASTER_IGNORED, False,
-     'predicted func.slow FFz/D setup 10.732, expected 2.3846 within 0.01'),
-    ('removal_swap_skipped', 'swapped', ['e1 unbuffer B'],
-     ['predict func.slow FFz/D setup 7.078', 'predict func.fast FFz/D setup 163.510',
-      'predict func.slow FFz/D hold 21.834', 'predict func.fast FFz/D hold 17.776'], False,
-     '1 edits, expected = 2'),
+    ('removal_swapped', 'swapped', ['e1 unbuffer B'], SWAPPED, True, 'PASS'),
+    ('removal_master_ignored', 'swapped', ['e1 unbuffer B'], MASTER_IGNORED, False,
+     'predicted func.slow FFz/D setup 10.732, expected 7.0781 within 0.01'),
+    ('removal_swap_kept', 'swapped', SWAP, SWAPPED, False, '2 edits, expected = 1'),
+    ('removal_swapped_lookup', 'swapped', ['e1 unbuffer B'], SWAP_LOOKUP, False,
+     'predicted func.slow FFz/D setup 2.385, expected 7.0781 within 0.01'),
 ]
 
 

@@ -157,20 +157,20 @@ developed.
 12. The per-scenario report accepts OpenSTA's own violation count being
     lower than the listed endpoints only by endpoints within 0.001 ps of
     zero, which OpenSTA treats as met and sign-off counts.
-13. Review rows T6 (arcs that case analysis disables and negative cell
-    delays in the arrival order), T7 (arrival drift over a round, cells
-    with two outputs), T8 (two losses of one edit at one pin do not add),
-    T10 (far groups around a central driver) and T11 (reasons after a
-    skipped stage, on the total of a trade and from a cached refusal) are
-    open, and T9 is fixed in part (`doc/design_review.rst`).
+13. Review rows T8 (two losses of one edit at one pin do not add) and T10
+    (far groups around a central driver) are open. T7 is fixed for cells
+    with two outputs, but a gain that its bound stops is still not written
+    to the arrivals, and the exported rise and fall slacks are not updated
+    in a round. T9 is fixed in part, and T11 for every reason but that of
+    a candidate whose model fails. T6 lets a disabled arc whose input
+    arrives within its tolerance absorb that much of a loss
+    (`doc/design_review.rst`). The fixes of T6, T7, T11, V4 and D5 pass
+    their specification cases and were not run at full size.
 14. Pairs and joint edits (`setup_pairs`, `setup_joint`) recovered 12 ps of
     TNS for three times the decision time on the 875 ps start, so the kits
     leave them off.
 15. A removed buffer's joined net is estimated as the two extracted trees
-    and a straight wire between them (review row V2), and a removal may
-    follow a Vt swap of the same buffer in one list, which leaves a size
-    line whose effect the removal erases (V4; the spec case
-    `v1_removal_delay` shows the present behaviour). The removal delay
+    and a straight wire between them (review row V2). The removal delay
     correction (V1) is in main after v1.0; on the release tile it changed
     the order of two edits and no layout.
 16. The reduced configuration's bench passes with either FIFO depth, so the
