@@ -12,12 +12,16 @@ RELEASE_ROUNDS ?= 2
 REDUCED := $(BUILD)/tile/reduced
 FULL := $(BUILD)/tile/full
 DROP := $(BUILD)/tile/drop
+DMA_REDUCED := $(BUILD)/dma/reduced
+# the reduced DMA engine keeps the period that its records were made at
+DMA_REDUCED_PERIOD := 4000
 DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/cases/tile/sdc/tile.sdc \
              tests/cases/tile/flow/* tests/cases/tile_drop/flow/*
 
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge tile-reduced-bench \
         tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
-        tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge
+        tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
+        dma-reduced dma-reduced-bench dma-reduced-judge
 
 all: engine
 
@@ -107,6 +111,19 @@ tile-drop-judge: tile-drop-eco tile-drop-baseline
 	TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop-baseline $(CORES) baseline/eco.odb
 	TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop $(CORES)
 	scripts/clock_wires.sh $(DROP)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/drop/final.odb $(BUILD)/eco/drop/clock-wires
+
+# reduced DMA engine
+dma-reduced:
+	scripts/flow.sh $(DMA_REDUCED) tests/cases/dma/flow/config.mk $(CORES) DMA_VARIANT=reduced DMA_PERIOD=$(DMA_REDUCED_PERIOD)
+
+dma-reduced-bench:
+	signoff run signoff/dma-reduced-bench.toml --only design,bench -j 2 --out $(BUILD)/signoff-dma-reduced-bench > $(BUILD)/signoff-dma-reduced-bench.log 2>&1 || true
+	python3 -c "import json,sys; checks=json.load(open(sys.argv[1]))['checks']; bad=[n for n in ('design','bench') if checks.get(n,{}).get('status')!='pass']; print('reduced dma bench:', 'pass' if not bad else 'FAIL ' + ' '.join(bad)); sys.exit(1 if bad else 0)" $(BUILD)/signoff-dma-reduced-bench/report.json
+
+# the routed block's timing, placement and routing, in sign-off's own session
+dma-reduced-judge: dma-reduced
+	signoff run signoff/dma-reduced.toml --only timing,placement,routing -j $(CORES) --out $(BUILD)/signoff-dma-reduced > $(BUILD)/signoff-dma-reduced.log 2>&1 || true
+	tail -n 30 $(BUILD)/signoff-dma-reduced.log
 
 # every result from committed files
 results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge

@@ -18,18 +18,26 @@ Parameters
 ========= ======= ==========================================================
 Parameter Default Meaning
 ========= ======= ==========================================================
-CHANNELS  8       Channels (power of two, 2 to 16)
+CHANNELS  8       Channels (1, or a power of two from 2 to 16)
 BYTES     8       Bytes in a memory word (2, 4 or 8); the data buffer holds
                   BYTES/2 SRAMs side by side
 SEG_BYTES 256     Largest segment of a row moved at one grant
 READS     8       Reads outstanding at most, and depth of the response queue
 TOKENS    4       Segments that may wait for their writes
+ADDR_W    32      Address bits of the memory port and the address
+                  generators (12 to 32)
+LEN_W     16      Bits of the row length and row count fields (at most 16)
+WRAP      1       Wrap windows supported (1) or ignored (0)
 ========= ======= ==========================================================
 
-The full configuration has eight channels, a 64-bit memory word and five
-SRAMs (one descriptor memory and four for the data buffer). The reduced
-configuration used in CI (``dma_reduced``) sets CHANNELS to 2, BYTES to 2,
-SEG_BYTES to 32, READS to 2 and TOKENS to 2, and has two SRAMs.
+The full configuration has eight channels, a 64-bit memory word, 32-bit
+addresses and five SRAMs (one descriptor memory and four for the data
+buffer). The reduced configuration used in CI (``dma_reduced``) sets
+CHANNELS to 1, BYTES to 2, SEG_BYTES to 8, READS to 1, TOKENS to 1, ADDR_W
+to 14, LEN_W to 8 and WRAP to 0, and has two SRAMs. It keeps every unit,
+both clocks and resets, the crossings between them and the two-cycle SRAM
+reads. The scheduler then has a single channel to grant, so its priority
+levels and round robin have no effect there.
 
 Units
 -----
@@ -83,13 +91,15 @@ bus_irq         out    bus     Interrupt, high while a pending and enabled
                                completion is not cleared
 mem_rd_valid    out    system  Read request
 mem_rd_ready    in     system  Read request taken
-mem_rd_addr     out    system  Byte address of a word, BYTES-aligned
+mem_rd_addr     out    system  Byte address of a word, BYTES-aligned, ADDR_W
+                               bits
 mem_rsp_valid   in     system  Read data, in the order of the requests
 mem_rsp_ready   out    system  High whenever the engine is out of reset
 mem_rsp_data    in     system  Read data, 8 x BYTES bits
 mem_wr_valid    out    system  Write request
 mem_wr_ready    in     system  Write request taken
-mem_wr_addr     out    system  Byte address of a word, BYTES-aligned
+mem_wr_addr     out    system  Byte address of a word, BYTES-aligned, ADDR_W
+                               bits
 mem_wr_data     out    system  Write data, 8 x BYTES bits
 mem_wr_strb     out    system  Byte enables, bit j for byte j (bits 8j+7:8j)
 =============== ====== ======= ===============================================
@@ -140,13 +150,16 @@ Word Field
 ==== ======================================================================
 0, 1 Source address, low half first
 2, 3 Destination address, low half first
-4    Bytes in a row minus one (1 to 65536 bytes)
-5    Rows minus one (1 to 65536 rows)
+4    Bytes in a row minus one (1 to 2^LEN_W bytes)
+5    Rows minus one (1 to 2^LEN_W rows)
 6    Source stride, signed, in bytes from one row start to the next
 7    Destination stride, signed
 8    Bits 4:0 source wrap, bits 12:8 destination wrap
 9    Bits 5:0 next descriptor, bit 15 last in the chain
 ==== ======================================================================
+
+Address bits at and above ADDR_W, and length and row bits at and above
+LEN_W, are ignored. Address arithmetic wraps at 2^ADDR_W.
 
 Row r of a descriptor starts at the row start of row r - 1 plus the stride,
 and the first row at the given address. Byte i of a row goes from
@@ -154,7 +167,8 @@ wrap(source row start + i) to wrap(destination row start + i). A wrap field w
 of 0 means no wrap. Otherwise the address moves inside an aligned window of
 2^w bytes, so wrap(a + k) = (a AND NOT m) OR ((a + k) AND m) with
 m = 2^w - 1, and row starts wrap the same way. A window is never smaller
-than a memory word, so w below log2(BYTES) acts as log2(BYTES). Bytes are
+than a memory word, so w below log2(BYTES) acts as log2(BYTES). With WRAP
+set to 0 both wrap fields are ignored. Bytes are
 moved in order, row after row, and a later byte to the same address
 overwrites an earlier one.
 
@@ -321,21 +335,31 @@ the SRAM model named as the macro's model (``signoff/dma-bench.toml`` and
 ``signoff/dma-reduced-bench.toml``). The early-read run fails on the model's
 assertion as intended.
 
+The bench takes the reduced parameters under ``DMA_REDUCED``. Its memory then
+has 2^ADDR_W bytes (16 KiB), sources in the lower half and the channel's
+region above, rows of at most 256 bytes, and no wrap windows. With one
+channel the priority run has no low-priority channel, so it checks only that
+the channel ends with the right image and checksum.
+
 Size
 ----
 
 Synthesis in the stock flow (Yosys with the slang frontend, ``ABC_AREA``)
 gives the figures below. The full configuration is close to the planned
 25,000 cells without the buffers that ABC adds. The reduced configuration
-is three times the planned 3,000 cells. Most of its cells hold and update the
-channel table, about 2,000 cells for each channel, and the 32-bit address
-generators.
+is 26% over the planned 3,000 cells (18% without ABC's buffers). The kit has
+no flip-flop with an enable, so every register that holds its value costs a
+multiplexer beside the flop, and the 679 flops with their multiplexers are
+about a third of the cells. The channel table is about 170 of them. The rest
+belongs to units that the reduced configuration keeps: both SRAM interfaces,
+the data buffer and its queues, the register port with its 32-bit read data,
+the alignment path and a checksum of two bytes a cycle.
 
 ============ ====== ========= ============== =============== =================
 Variant      Cells  ABC bufs  Flip-flops     Cell area, um2  SRAM area, um2
 ============ ====== ========= ============== =============== =================
 full         27,491 2,447     3,970          401,973         398,368 (5)
-reduced      9,245  566       1,308          134,627         159,347 (2)
+reduced      3,792  244       679            60,947          159,347 (2)
 ============ ====== ========= ============== =============== =================
 
 Flow settings
@@ -352,6 +376,39 @@ bottom edge too when there are more than three, turned so that their pins,
 which are all on one edge, face the logic, with a 40 um halo as channel to
 the core edge and between macros. A Metal5 macro grid joins their Metal4
 supply pins to the core grid.
+
+The reduced configuration runs at a fixed period of 4,000 ps
+(``make dma-reduced``), as the reduced tile does, so that its records stay
+comparable. Its first limit is the two-cycle SRAM read, 7.6 ns from the
+clock to a capturing register at the slow corner without wires, so the
+routed block starts with a small setup miss at the slow corner. At global
+route the worst misses were standard-cell paths behind the memory port's
+ready inputs, and after extraction the descriptor memory's read data.
+
+SRAM read-data limit
+--------------------
+
+The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
+library whose capacitive_load_unit is 1 pF. Read in its unit the limit is
+below any load, while the pin's own load table ends at 0.064 pF, so the
+figure is taken as a unit error and the pins are held to 0.064 pF. OpenSTA
+keeps the tighter of a Liberty and an SDC limit, so the figure cannot be
+given to it without a changed copy of the Liberty file, which the project
+does not make. The three tools therefore treat the pins as follows:
+
+=================== ========================================================
+Tool                Treatment
+=================== ========================================================
+Stock flow          The read-data nets are dont-touch from the floorplan on
+                    (``floorplan_post.tcl``), so repair leaves them alone.
+                    Without that, global placement stops on RSZ-0169.
+Constraints         ``set_max_capacitance 0.064`` on the SRAM output pins.
+Sign-off            The pins are listed under ``[[timing.macro_pin]]`` with
+                    the reason, and held to the constraints' figure.
+ECO export          Still exports OpenSTA's limit (0 fF) for every read-data
+                    pin; the pins are on dont-touch nets, so the engine can
+                    only list them.
+=================== ========================================================
 
 Hold area
 ---------
@@ -371,7 +428,7 @@ sg13g2_dlygate4sd3_1 16.33      287        17.6         621 ps
 ==================== ========== ========== ============ ===================
 
 The allowance is 3% of the estimated standard-cell area, 0.03 x 401,973 =
-12,059 um2 on the full block and 4,039 um2 on the reduced one. The hold
+12,059 um2 on the full block and 1,828 um2 on the reduced one. The hold
 misses that the ECO tool must clear come from the crossings, which see the
 insertion difference of the two trees. On the synthesized full netlist 368
 endpoints on the system clock have a hold path from the bus clock, and 51
@@ -395,12 +452,12 @@ at the start.
 What was run
 ------------
 
-Synthesis of both configurations (flow stage ``synth``), a floorplan of the
-reduced configuration, sign-off's design and bench checks on both and the
-early-read run were made. Neither configuration has been through placement,
-routing or sign-off timing, so the period, the start figures and the
-treatment of the SRAM's read-data capacitance limit are open. The period is
-set by the period search from the candidates; the constraints take it in
-DMA_PERIOD (ps) and default to 10 ns, which on the synthesized netlist at the
-slow corner, without wires, leaves 2.6 ns of slack on the worst data path
-(the checksum's loop).
+Synthesis of both configurations (flow stage ``synth``), sign-off's design
+and bench checks on both and the early-read run were made. The reduced
+configuration went through the stock flow to a routed database and was
+judged by sign-off on timing, placement and routing (``runs/dma-reduced.md``).
+The full configuration has not been placed or routed, so its period and
+start figures are open. The constraints take the period in DMA_PERIOD (ps)
+and default to 10 ns, which on the synthesized full netlist at the slow
+corner, without wires, leaves 2.6 ns of slack on the worst data path (the
+checksum's loop).

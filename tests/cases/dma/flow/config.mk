@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = dma
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(DMA_HOME)/rtl/*.sv))
 ifeq ($(DMA_VARIANT),reduced)
-export VERILOG_TOP_PARAMS = CHANNELS 2 BYTES 2 SEG_BYTES 32 READS 2 TOKENS 2
+export VERILOG_TOP_PARAMS = CHANNELS 1 BYTES 2 SEG_BYTES 8 READS 1 TOKENS 1 ADDR_W 14 LEN_W 8 WRAP 0
 else
 export VERILOG_TOP_PARAMS = CHANNELS 8 BYTES 8 SEG_BYTES 256 READS 8 TOKENS 4
 endif
@@ -29,6 +29,7 @@ export DMA_PERIOD
 # corners; the macro's views for each
 SRAM := RM_IHPSG13_1P_1024x16_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -47,6 +48,8 @@ endif
 export CORE_ASPECT_RATIO = 1
 export MACRO_PLACE_HALO = 40 40
 export MACRO_PLACEMENT_TCL = $(DMA_FLOW)/macros.tcl
+# SRAM read-data nets are dont-touch, since the kit's limit on them cannot be met
+export POST_FLOORPLAN_TCL = $(DMA_FLOW)/floorplan_post.tcl
 export PDN_TCL = $(DMA_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.62
 

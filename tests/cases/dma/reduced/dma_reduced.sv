@@ -15,24 +15,27 @@ module dma_reduced (
 
   output logic        mem_rd_valid,
   input  logic        mem_rd_ready,
-  output logic [31:0] mem_rd_addr,
+  output logic [13:0] mem_rd_addr,
   input  logic        mem_rsp_valid,
   output logic        mem_rsp_ready,
   input  logic [15:0] mem_rsp_data,
   output logic        mem_wr_valid,
   input  logic        mem_wr_ready,
-  output logic [31:0] mem_wr_addr,
+  output logic [13:0] mem_wr_addr,
   output logic [15:0] mem_wr_data,
   output logic [1:0]  mem_wr_strb
 );
 
   // the parameters that the reduced flow passes to dma_top
   dma_top #(
-    .CHANNELS  (2),
+    .CHANNELS  (1),
     .BYTES     (2),
-    .SEG_BYTES (32),
-    .READS     (2),
-    .TOKENS    (2)
+    .SEG_BYTES (8),
+    .READS     (1),
+    .TOKENS    (1),
+    .ADDR_W    (14),
+    .LEN_W     (8),
+    .WRAP      (0)
   ) dma (
     .sys_clk       (sys_clk),
     .bus_clk       (bus_clk),

@@ -1,15 +1,17 @@
 module dma_drain #(
-  parameter int BYTES    = 8,
-  parameter int CHANNELS = 8,
-  parameter int SEG_W    = 9
+  parameter int BYTES  = 8,
+  parameter int CH_W   = 3,
+  parameter int SEG_W  = 9,
+  parameter int ADDR_W = 32,
+  parameter bit WRAP   = 1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
 
   input  logic                        token_valid,
   output logic                        token_pop,
-  input  logic [$clog2(CHANNELS)-1:0] token_channel,
-  input  logic [31:0]                 token_dst,
+  input  logic [CH_W-1:0]             token_channel,
+  input  logic [ADDR_W-1:0]           token_dst,
   input  logic [4:0]                  token_wrap,
   input  logic [$clog2(BYTES)-1:0]    token_offset,
   input  logic [SEG_W-1:0]            token_length,
@@ -19,7 +21,7 @@ module dma_drain #(
   output logic                        word_pop,
   input  logic [8*BYTES-1:0]          word,
 
-  output logic [$clog2(CHANNELS)-1:0] channel,
+  output logic [CH_W-1:0]             channel,
   input  logic [31:0]                 crc_load,
   output logic                        crc_store,
   output logic [31:0]                 crc_value,
@@ -27,7 +29,7 @@ module dma_drain #(
 
   output logic                        wr_valid,
   input  logic                        wr_ready,
-  output logic [31:0]                 wr_addr,
+  output logic [ADDR_W-1:0]           wr_addr,
   output logic [8*BYTES-1:0]          wr_data,
   output logic [BYTES-1:0]            wr_strb
 );
@@ -41,12 +43,14 @@ module dma_drain #(
   localparam logic [1:0] MOVE   = 2'd2;
   localparam logic [1:0] FINISH = 2'd3;
 
-  function automatic logic [31:0] wrap_mask(input logic [4:0] wrap);
-    return wrap == 0 ? 32'hffff_ffff : ((32'd1 << wrap) - 1) | 32'(BYTES - 1);
+  function automatic logic [ADDR_W-1:0] wrap_mask(input logic [4:0] wrap);
+    if (!WRAP)
+      return '1;
+    return wrap == 0 ? '1 : ADDR_W'(((32'd1 << wrap) - 1) | 32'(BYTES - 1));
   endfunction
 
   logic [1:0]         state;
-  logic [31:0]        address, mask;
+  logic [ADDR_W-1:0]  address, mask;
   logic [LOG_B-1:0]   shift, low;
   logic [WORDS_W-1:0] sources, words;
   logic [SEG_W-1:0]   bytes;
@@ -125,7 +129,7 @@ module dma_drain #(
   always_ff @(posedge clk) begin
     if (token_pop) begin
       channel       <= token_channel;
-      address       <= {token_dst[31:LOG_B], LOG_B'(0)};
+      address       <= {token_dst[ADDR_W-1:LOG_B], LOG_B'(0)};
       mask          <= wrap_mask(token_wrap);
       shift         <= token_offset - dst_offset;
       low           <= dst_offset;
@@ -148,7 +152,7 @@ module dma_drain #(
       crc_data  <= aligned >> (8 * low);
       crc_count <= take;
       previous  <= current;
-      address   <= (address & ~mask) | ((address + BYTES) & mask);
+      address   <= (address & ~mask) | ((address + ADDR_W'(BYTES)) & mask);
       low       <= '0;
       bytes     <= bytes - SEG_W'(take);
       words     <= words - 1'b1;

@@ -3,7 +3,10 @@ module dma_engine #(
   parameter int BYTES     = 8,
   parameter int SEG_BYTES = 256,
   parameter int READS     = 8,
-  parameter int TOKENS    = 4
+  parameter int TOKENS    = 4,
+  parameter int ADDR_W    = 32,
+  parameter int LEN_W     = 16,
+  parameter bit WRAP      = 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -26,24 +29,27 @@ module dma_engine #(
 
   output logic                       mem_rd_valid,
   input  logic                       mem_rd_ready,
-  output logic [31:0]                mem_rd_addr,
+  output logic [ADDR_W-1:0]          mem_rd_addr,
   input  logic                       mem_rsp_valid,
   output logic                       mem_rsp_ready,
   input  logic [8*BYTES-1:0]         mem_rsp_data,
   output logic                       mem_wr_valid,
   input  logic                       mem_wr_ready,
-  output logic [31:0]                mem_wr_addr,
+  output logic [ADDR_W-1:0]          mem_wr_addr,
   output logic [8*BYTES-1:0]         mem_wr_data,
   output logic [BYTES-1:0]           mem_wr_strb
 );
 
   localparam int WIDTH   = 8 * BYTES;
   localparam int LOG_B   = $clog2(BYTES);
-  localparam int CH_W    = $clog2(CHANNELS);
+  localparam int CH_W    = CHANNELS > 1 ? $clog2(CHANNELS) : 1;
   localparam int SEG_W   = $clog2(SEG_BYTES + 1);
-  localparam int TOKEN_W = 1 + CH_W + 5 + LOG_B + SEG_W + 32;
+  localparam int TOKEN_W = 1 + CH_W + 5 + LOG_B + SEG_W + ADDR_W;
   localparam int DEPTH   = 1024;
   localparam int FIELDS  = 10;
+  // an address of 16 bits or fewer ignores the high words of its descriptor fields
+  localparam int LOW     = ADDR_W < 16 ? ADDR_W - 1 : 15;
+  localparam int HIGH    = ADDR_W > 16 ? ADDR_W - 1 : 16;
 
   localparam logic [1:0] IDLE  = 2'd0;
   localparam logic [1:0] FETCH = 2'd1;
@@ -55,34 +61,37 @@ module dma_engine #(
   localparam logic [1:0] JOB_SEGMENT = 2'd2;
   localparam logic [1:0] JOB_READ    = 2'd3;
 
-  function automatic logic [31:0] wrap_mask(input logic [4:0] wrap);
-    return wrap == 0 ? 32'hffff_ffff : ((32'd1 << wrap) - 1) | 32'(BYTES - 1);
+  function automatic logic [ADDR_W-1:0] wrap_mask(input logic [4:0] wrap);
+    if (!WRAP)
+      return '1;
+    return wrap == 0 ? '1 : ADDR_W'(((32'd1 << wrap) - 1) | 32'(BYTES - 1));
   endfunction
 
-  function automatic logic [31:0] advance(input logic [31:0] address, input logic [31:0] step,
-                                          input logic [31:0] mask);
+  function automatic logic [ADDR_W-1:0] advance(input logic [ADDR_W-1:0] address,
+                                                input logic [ADDR_W-1:0] step,
+                                                input logic [ADDR_W-1:0] mask);
     return (address & ~mask) | ((address + step) & mask);
   endfunction
 
   // channel table
-  logic [1:0]  ch_state     [CHANNELS];
-  logic        ch_high      [CHANNELS];
-  logic        ch_done      [CHANNELS];
-  logic [5:0]  ch_desc      [CHANNELS];
-  logic [31:0] ch_src       [CHANNELS];
-  logic [31:0] ch_dst       [CHANNELS];
-  logic [31:0] ch_src_row   [CHANNELS];
-  logic [31:0] ch_dst_row   [CHANNELS];
-  logic [16:0] ch_length    [CHANNELS];
-  logic [16:0] ch_row_left  [CHANNELS];
-  logic [16:0] ch_rows_left [CHANNELS];
-  logic [15:0] ch_sstride   [CHANNELS];
-  logic [15:0] ch_dstride   [CHANNELS];
-  logic [4:0]  ch_swrap     [CHANNELS];
-  logic [4:0]  ch_dwrap     [CHANNELS];
-  logic [5:0]  ch_next      [CHANNELS];
-  logic        ch_last      [CHANNELS];
-  logic [31:0] ch_crc       [CHANNELS];
+  logic [1:0]        ch_state     [CHANNELS];
+  logic              ch_high      [CHANNELS];
+  logic              ch_done      [CHANNELS];
+  logic [5:0]        ch_desc      [CHANNELS];
+  logic [ADDR_W-1:0] ch_src       [CHANNELS];
+  logic [ADDR_W-1:0] ch_dst       [CHANNELS];
+  logic [ADDR_W-1:0] ch_src_row   [CHANNELS];
+  logic [ADDR_W-1:0] ch_dst_row   [CHANNELS];
+  logic [LEN_W:0]    ch_length    [CHANNELS];
+  logic [LEN_W:0]    ch_row_left  [CHANNELS];
+  logic [LEN_W:0]    ch_rows_left [CHANNELS];
+  logic [15:0]       ch_sstride   [CHANNELS];
+  logic [15:0]       ch_dstride   [CHANNELS];
+  logic [4:0]        ch_swrap     [CHANNELS];
+  logic [4:0]        ch_dwrap     [CHANNELS];
+  logic [5:0]        ch_next      [CHANNELS];
+  logic              ch_last      [CHANNELS];
+  logic [31:0]       ch_crc       [CHANNELS];
 
   always_comb
     for (int c = 0; c < CHANNELS; c++) begin
@@ -165,12 +174,15 @@ module dma_engine #(
     if (desc_rsp_bus)
       desc_rdata <= desc_rsp_data;
 
-  // scheduler: round robin within each priority level, high level first
-  logic [CHANNELS-1:0] eligible, urgent, candidates;
-  logic [CH_W-1:0]     pointer_high, pointer_low, pointer, pick;
-  logic                any_ready, pick_urgent, tokens_full;
+  // scheduler: round robin within each priority level, high level first; a single
+  // channel gets a second slot that never asks, so that the search stays in range
+  logic [2**CH_W-1:0] eligible, urgent, candidates;
+  logic [CH_W-1:0]    pointer_high, pointer_low, pointer, pick;
+  logic               any_ready, pick_urgent, tokens_full;
 
   always_comb begin
+    eligible = '0;
+    urgent   = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       eligible[c] = ch_state[c] == FETCH || (ch_state[c] == MOVE && !tokens_full);
       urgent[c]   = eligible[c] && ch_high[c];
@@ -186,12 +198,12 @@ module dma_engine #(
   end
 
   // segment of the granted channel: at most SEG_BYTES of the current row
-  logic [31:0]      seg_src, seg_dst, seg_src_mask, seg_dst_mask;
-  logic [16:0]      seg_row_left;
-  logic [SEG_W-1:0] seg_length;
-  logic             seg_row_end, seg_desc_end;
-  logic [31:0]      next_src, next_dst, next_src_row, next_dst_row;
-  logic [6:0]       seg_reads;
+  logic [ADDR_W-1:0] seg_src, seg_dst, seg_src_mask, seg_dst_mask;
+  logic [LEN_W:0]    seg_row_left;
+  logic [SEG_W-1:0]  seg_length;
+  logic              seg_row_end, seg_desc_end;
+  logic [ADDR_W-1:0] next_src, next_dst, next_src_row, next_dst_row;
+  logic [6:0]        seg_reads;
 
   assign seg_src      = ch_src[job_channel];
   assign seg_dst      = ch_dst[job_channel];
@@ -201,10 +213,10 @@ module dma_engine #(
   assign seg_length   = 32'(seg_row_left) > SEG_BYTES ? SEG_W'(SEG_BYTES) : SEG_W'(seg_row_left);
   assign seg_row_end  = 32'(seg_row_left) <= SEG_BYTES;
   assign seg_desc_end = seg_row_end && ch_rows_left[job_channel] == 1;
-  assign next_src     = advance(seg_src, 32'(seg_length), seg_src_mask);
-  assign next_dst     = advance(seg_dst, 32'(seg_length), seg_dst_mask);
-  assign next_src_row = advance(ch_src_row[job_channel], 32'($signed(ch_sstride[job_channel])), seg_src_mask);
-  assign next_dst_row = advance(ch_dst_row[job_channel], 32'($signed(ch_dstride[job_channel])), seg_dst_mask);
+  assign next_src     = advance(seg_src, ADDR_W'(seg_length), seg_src_mask);
+  assign next_dst     = advance(seg_dst, ADDR_W'(seg_length), seg_dst_mask);
+  assign next_src_row = advance(ch_src_row[job_channel], ADDR_W'($signed(ch_sstride[job_channel])), seg_src_mask);
+  assign next_dst_row = advance(ch_dst_row[job_channel], ADDR_W'($signed(ch_dstride[job_channel])), seg_dst_mask);
   assign seg_reads    = 7'((32'(seg_src[LOG_B-1:0]) + 32'(seg_length) + BYTES - 1) >> LOG_B);
 
   // segments waiting for their writes
@@ -231,7 +243,7 @@ module dma_engine #(
   );
 
   // read master with outstanding-read tracking
-  logic [31:0]                read_addr, read_mask;
+  logic [ADDR_W-1:0]          read_addr, read_mask;
   logic [6:0]                 reads_left;
   logic [$clog2(READS+1)-1:0] outstanding, responses_count;
   logic [10:0]                claimed;
@@ -299,25 +311,27 @@ module dma_engine #(
   logic [31:0]     crc_value;
 
   dma_drain #(
-    .BYTES    (BYTES),
-    .CHANNELS (CHANNELS),
-    .SEG_W    (SEG_W)
+    .BYTES  (BYTES),
+    .CH_W   (CH_W),
+    .SEG_W  (SEG_W),
+    .ADDR_W (ADDR_W),
+    .WRAP   (WRAP)
   ) drain (
     .clk           (clk),
     .rst_n         (rst_n),
     .token_valid   (!tokens_empty),
     .token_pop     (token_pop),
-    .token_channel (token[32+SEG_W+LOG_B+5 +: CH_W]),
-    .token_dst     (token[31:0]),
-    .token_wrap    (token[32+SEG_W+LOG_B +: 5]),
-    .token_offset  (token[32+SEG_W +: LOG_B]),
-    .token_length  (token[32 +: SEG_W]),
+    .token_channel (token[ADDR_W+SEG_W+LOG_B+5 +: CH_W]),
+    .token_dst     (token[ADDR_W-1:0]),
+    .token_wrap    (token[ADDR_W+SEG_W+LOG_B +: 5]),
+    .token_offset  (token[ADDR_W+SEG_W +: LOG_B]),
+    .token_length  (token[ADDR_W +: SEG_W]),
     .token_final   (token[TOKEN_W-1]),
     .word_valid    (word_valid),
     .word_pop      (word_pop),
     .word          (word),
     .channel       (drain_channel),
-    .crc_load      (ch_crc[token[32+SEG_W+LOG_B+5 +: CH_W]]),
+    .crc_load      (ch_crc[token[ADDR_W+SEG_W+LOG_B+5 +: CH_W]]),
     .crc_store     (crc_store),
     .crc_value     (crc_value),
     .channel_done  (channel_done),
@@ -378,26 +392,29 @@ module dma_engine #(
       if (desc_rsp_field)
         case (desc_rsp_tag[3:0])
           4'd0: begin
-            ch_src[job_channel][15:0]     <= desc_rsp_data;
-            ch_src_row[job_channel][15:0] <= desc_rsp_data;
+            ch_src[job_channel][LOW:0]     <= desc_rsp_data[LOW:0];
+            ch_src_row[job_channel][LOW:0] <= desc_rsp_data[LOW:0];
           end
-          4'd1: begin
-            ch_src[job_channel][31:16]     <= desc_rsp_data;
-            ch_src_row[job_channel][31:16] <= desc_rsp_data;
-          end
+          // high halves hold the address bits above 15, if there are any
+          4'd1:
+            if (ADDR_W > 16) begin
+              ch_src[job_channel][HIGH:16]     <= desc_rsp_data[HIGH-16:0];
+              ch_src_row[job_channel][HIGH:16] <= desc_rsp_data[HIGH-16:0];
+            end
           4'd2: begin
-            ch_dst[job_channel][15:0]     <= desc_rsp_data;
-            ch_dst_row[job_channel][15:0] <= desc_rsp_data;
+            ch_dst[job_channel][LOW:0]     <= desc_rsp_data[LOW:0];
+            ch_dst_row[job_channel][LOW:0] <= desc_rsp_data[LOW:0];
           end
-          4'd3: begin
-            ch_dst[job_channel][31:16]     <= desc_rsp_data;
-            ch_dst_row[job_channel][31:16] <= desc_rsp_data;
-          end
+          4'd3:
+            if (ADDR_W > 16) begin
+              ch_dst[job_channel][HIGH:16]     <= desc_rsp_data[HIGH-16:0];
+              ch_dst_row[job_channel][HIGH:16] <= desc_rsp_data[HIGH-16:0];
+            end
           4'd4: begin
-            ch_length[job_channel]   <= 17'(desc_rsp_data) + 1'b1;
-            ch_row_left[job_channel] <= 17'(desc_rsp_data) + 1'b1;
+            ch_length[job_channel]   <= (LEN_W+1)'(desc_rsp_data[LEN_W-1:0]) + 1'b1;
+            ch_row_left[job_channel] <= (LEN_W+1)'(desc_rsp_data[LEN_W-1:0]) + 1'b1;
           end
-          4'd5: ch_rows_left[job_channel] <= 17'(desc_rsp_data) + 1'b1;
+          4'd5: ch_rows_left[job_channel] <= (LEN_W+1)'(desc_rsp_data[LEN_W-1:0]) + 1'b1;
           4'd6: ch_sstride[job_channel] <= desc_rsp_data;
           4'd7: ch_dstride[job_channel] <= desc_rsp_data;
           4'd8: begin
@@ -432,7 +449,7 @@ module dma_engine #(
         end
 
         JOB_SEGMENT: begin
-          read_addr  <= {seg_src[31:LOG_B], LOG_B'(0)};
+          read_addr  <= {seg_src[ADDR_W-1:LOG_B], LOG_B'(0)};
           read_mask  <= seg_src_mask;
           reads_left <= seg_reads;
           job        <= JOB_READ;
@@ -454,13 +471,13 @@ module dma_engine #(
           end else begin
             ch_src[job_channel]      <= next_src;
             ch_dst[job_channel]      <= next_dst;
-            ch_row_left[job_channel] <= seg_row_left - 17'(seg_length);
+            ch_row_left[job_channel] <= seg_row_left - (LEN_W+1)'(seg_length);
           end
         end
 
         default: begin
           if (read_load) begin
-            read_addr  <= advance(read_addr, BYTES, read_mask);
+            read_addr  <= advance(read_addr, ADDR_W'(BYTES), read_mask);
             reads_left <= reads_left - 1'b1;
           end
           if (reads_left == 0)

@@ -30,7 +30,7 @@ module dma_regs #(
   input  logic [CHANNELS-1:0][31:0] crc
 );
 
-  localparam int CH_W = $clog2(CHANNELS);
+  localparam int CH_W = CHANNELS > 1 ? $clog2(CHANNELS) : 1;
 
   localparam logic [11:0] IRQ_STATUS = 12'h000;
   localparam logic [11:0] IRQ_ENABLE = 12'h004;

@@ -3,7 +3,10 @@ module dma_top #(
   parameter int BYTES     = 8,
   parameter int SEG_BYTES = 256,
   parameter int READS     = 8,
-  parameter int TOKENS    = 4
+  parameter int TOKENS    = 4,
+  parameter int ADDR_W    = 32,
+  parameter int LEN_W     = 16,
+  parameter bit WRAP      = 1
 ) (
   input  logic                 sys_clk,
   input  logic                 bus_clk,
@@ -21,13 +24,13 @@ module dma_top #(
 
   output logic                 mem_rd_valid,
   input  logic                 mem_rd_ready,
-  output logic [31:0]          mem_rd_addr,
+  output logic [ADDR_W-1:0]    mem_rd_addr,
   input  logic                 mem_rsp_valid,
   output logic                 mem_rsp_ready,
   input  logic [8*BYTES-1:0]   mem_rsp_data,
   output logic                 mem_wr_valid,
   input  logic                 mem_wr_ready,
-  output logic [31:0]          mem_wr_addr,
+  output logic [ADDR_W-1:0]    mem_wr_addr,
   output logic [8*BYTES-1:0]   mem_wr_data,
   output logic [BYTES-1:0]     mem_wr_strb
 );
@@ -104,7 +107,10 @@ module dma_top #(
     .BYTES     (BYTES),
     .SEG_BYTES (SEG_BYTES),
     .READS     (READS),
-    .TOKENS    (TOKENS)
+    .TOKENS    (TOKENS),
+    .ADDR_W    (ADDR_W),
+    .LEN_W     (LEN_W),
+    .WRAP      (WRAP)
   ) engine (
     .clk             (sys_clk),
     .rst_n           (sys_rst_sync_n),

@@ -48,6 +48,12 @@ set_multicycle_path -setup 2 -from $srams
 # hold stays on the launching edge, since the held inputs repeat the read at the middle edge
 set_multicycle_path -hold 1 -from $srams
 
+# The kit's Liberty gives A_DOUT 6.4e-14 in picofarads, a unit error against its
+# own load table, which ends at 0.064 pF. That end is the limit here. OpenSTA keeps
+# the tighter Liberty value, so the flow leaves these nets alone (dont-touch) and
+# sign-off lists the pins as macro pins held to this figure.
+set_max_capacitance 0.064 [get_pins -of_objects $srams -filter "direction == output"]
+
 # resets are asynchronous and go to a synchronizer in each domain
 set resets [get_ports {sys_rst_n bus_rst_n}]
 set_max_delay -ignore_clock_latency $sys_period -from $resets

@@ -4,19 +4,28 @@ module dma_tb;
 
   // must match the parameters of the design under test
 `ifdef DMA_REDUCED
-  localparam int CHANNELS = 2;
+  localparam int CHANNELS = 1;
   localparam int BYTES    = 2;
-  localparam int READS    = 2;
+  localparam int READS    = 1;
+  localparam int ADDR_W   = 14;
+  localparam int ROW_MAX  = 256;
+  localparam bit WRAP     = 0;
 `else
   localparam int CHANNELS = 8;
   localparam int BYTES    = 8;
   localparam int READS    = 8;
+  localparam int ADDR_W   = 32;
+  localparam int ROW_MAX  = 65536;
+  localparam bit WRAP     = 1;
 `endif
   localparam int WIDTH     = 8 * BYTES;
   localparam int LOG_B     = $clog2(BYTES);
-  localparam int MEM_BYTES = 65536;
+  localparam int MEM_BYTES = ADDR_W < 16 ? 2 ** ADDR_W : 65536;
+  localparam int SOURCES   = MEM_BYTES / 2;
   localparam int SLOTS     = 64 / CHANNELS;
   localparam int REGION    = 4096;
+  // interrupt bits of every channel but the last, which the priority run starts high
+  localparam logic [31:0] LOW_CHANNELS = (32'd1 << (CHANNELS - 1)) - 1;
 
   localparam logic [12:0] IRQ_STATUS = 13'h000;
   localparam logic [12:0] IRQ_ENABLE = 13'h004;
@@ -53,10 +62,10 @@ module dma_tb;
   wire  [31:0]       bus_rsp_data;
   wire               bus_irq;
   wire               mem_rd_valid;
-  wire  [31:0]       mem_rd_addr;
+  wire  [ADDR_W-1:0] mem_rd_addr;
   wire               mem_rsp_ready;
   wire               mem_wr_valid;
-  wire  [31:0]       mem_wr_addr;
+  wire  [ADDR_W-1:0] mem_wr_addr;
   wire  [WIDTH-1:0]  mem_wr_data;
   wire  [BYTES-1:0]  mem_wr_strb;
 
@@ -114,6 +123,10 @@ module dma_tb;
     return int'(random32() % limit);
   endfunction
 
+  function automatic int row_bytes(input int bytes);
+    return bytes < ROW_MAX ? bytes : ROW_MAX;
+  endfunction
+
   // the memory model draws from its own stream, which keeps the test's draws apart from its timing
   function automatic int memory_below(input int limit);
     memory_state = memory_state ^ (memory_state << 13);
@@ -143,7 +156,7 @@ module dma_tb;
     return (base & ~mask) | ((base + step) & mask);
   endfunction
 
-  // system memory: sources below 0x8000, one destination region per channel above
+  // system memory: sources in the lower half, one destination region per channel above
   logic [7:0] memory    [MEM_BYTES];
   logic [7:0] expected  [MEM_BYTES];
   logic       target    [MEM_BYTES];
@@ -178,7 +191,7 @@ module dma_tb;
   end
 
   function automatic int region_of(input int addr);
-    return (addr - 32768) / REGION;
+    return (addr - SOURCES) / REGION;
   endfunction
 
   // the reference walk of one channel's chain: expected image and checksum
@@ -196,7 +209,7 @@ module dma_tb;
           src  = advance(row_src, 32'(i), d_swrap[slot]);
           dst  = advance(row_dst, 32'(i), d_dwrap[slot]);
           addr = int'(dst);
-          if (src >= 32768 || dst < 32768 || dst >= MEM_BYTES || region_of(addr) != channel)
+          if (src >= SOURCES || dst < SOURCES || dst >= MEM_BYTES || region_of(addr) != channel)
             fail($sformatf("bench: descriptor %0d leaves its regions (%h to %h)", slot, src, dst));
           if (target[addr] && expected[addr] != memory[src])
             ambiguous[addr] = 1'b1;
@@ -250,9 +263,9 @@ module dma_tb;
       if (mem_rsp_valid)
         in_flight = in_flight - 1;
       if (mem_rd_valid && mem_rd_ready) begin
-        if (mem_rd_addr[31:16] != 0 || mem_rd_addr[LOG_B-1:0] != 0)
+        if (32'(mem_rd_addr) >= MEM_BYTES || mem_rd_addr[LOG_B-1:0] != 0)
           fail($sformatf("read of %h outside the memory or unaligned", mem_rd_addr));
-        entry.addr = mem_rd_addr;
+        entry.addr = 32'(mem_rd_addr);
         entry.due  = 32'(sys_cycles + 1 + memory_below(latency));
         reads.push_back(entry);
         in_flight  = in_flight + 1;
@@ -275,8 +288,8 @@ module dma_tb;
 
       // writes, checked byte by byte against the reference
       if (mem_wr_valid && mem_wr_ready) begin
-        addr = mem_wr_addr;
-        if (addr[31:16] != 0 || addr[LOG_B-1:0] != 0)
+        addr = 32'(mem_wr_addr);
+        if (addr >= MEM_BYTES || addr[LOG_B-1:0] != 0)
           fail($sformatf("write to %h outside the memory or unaligned", addr));
         if (mem_wr_strb == 0)
           fail($sformatf("write to %h with no byte enabled", addr));
@@ -377,8 +390,8 @@ module dma_tb;
   // descriptors
   task automatic make_plain(input int slot, input int channel, input int length, input int src_offset,
                             input int dst_offset);
-    d_src[slot]     = 32'(below(24576) & ~(BYTES - 1)) + 32'(src_offset);
-    d_dst[slot]     = 32'(32768 + channel * REGION + dst_offset);
+    d_src[slot]     = 32'(below(SOURCES * 3 / 4) & ~(BYTES - 1)) + 32'(src_offset);
+    d_dst[slot]     = 32'(SOURCES + channel * REGION + dst_offset);
     d_length[slot]  = length;
     d_rows[slot]    = 1;
     d_sstride[slot] = 0;
@@ -398,28 +411,28 @@ module dma_tb;
     d_rows[slot]   = rows;
 
     // source: either a wrapping window or a plain strided area
-    if (below(3) == 0) begin
+    if (below(3) == 0 && WRAP) begin
       d_swrap[slot]   = LOG_B + 3 + below(14 - LOG_B - 3);
-      d_src[slot]     = 32'(below(32768));
+      d_src[slot]     = 32'(below(SOURCES));
       d_sstride[slot] = below(2048) - 1024;
     end else begin
       d_swrap[slot]   = 0;
       d_sstride[slot] = length + below(64);
-      d_src[slot]     = 32'(below(32768 - rows * d_sstride[slot] - 64));
+      d_src[slot]     = 32'(below(SOURCES - rows * d_sstride[slot] - 64));
     end
 
     // destination: a window inside the region, or a plain area that fits it
-    if (below(2) == 0) begin
+    if (below(2) == 0 && WRAP) begin
       window          = LOG_B + 3 + below(13 - LOG_B - 3);
       d_dwrap[slot]   = window;
-      d_dst[slot]     = 32'(32768 + channel * REGION + below(REGION));
+      d_dst[slot]     = 32'(SOURCES + channel * REGION + below(REGION));
       d_dstride[slot] = below(512) - 256;
     end else begin
       d_dwrap[slot]   = 0;
       d_dstride[slot] = length + below(16);
       if (rows * d_dstride[slot] + 16 > REGION)
         d_dstride[slot] = length;
-      d_dst[slot]     = 32'(32768 + channel * REGION + below(REGION - rows * d_dstride[slot]));
+      d_dst[slot]     = 32'(SOURCES + channel * REGION + below(REGION - rows * d_dstride[slot]));
     end
     d_next[slot] = 0;
     d_last[slot] = 1'b1;
@@ -462,13 +475,13 @@ module dma_tb;
   endtask
 
   task automatic check_image();
-    for (int a = 32768; a < MEM_BYTES; a++)
+    for (int a = SOURCES; a < MEM_BYTES; a++)
       if (memory[a] !== expected[a])
         fail($sformatf("byte %h is %h at the end, expected %h", a, memory[a], expected[a]));
   endtask
 
   task automatic clear_targets();
-    for (int a = 32768; a < MEM_BYTES; a++) begin
+    for (int a = SOURCES; a < MEM_BYTES; a++) begin
       target[a]    = 1'b0;
       ambiguous[a] = 1'b0;
     end
@@ -597,7 +610,7 @@ module dma_tb;
         int channel;
         channel = n % CHANNELS;
         clear_targets();
-        make_plain(channel * SLOTS, channel, 1 + below(n < 2 * BYTES * BYTES ? 3 * BYTES : 700),
+        make_plain(channel * SLOTS, channel, 1 + below(n < 2 * BYTES * BYTES ? 3 * BYTES : row_bytes(700)),
                    n % BYTES, (n / BYTES) % BYTES + BYTES * below(64));
         write_descriptor(channel * SLOTS);
         channel_first[channel] = channel * SLOTS;
@@ -648,10 +661,10 @@ module dma_tb;
       // equal work on every channel, started at low priority on all but the last, which starts later
       clear_targets();
       for (int c = 0; c < CHANNELS; c++) begin
-        make_plain(c * SLOTS, c, 2048, c % BYTES, (c + 1) % BYTES);
+        make_plain(c * SLOTS, c, row_bytes(2048), c % BYTES, (c + 1) % BYTES);
         d_rows[c * SLOTS]    = 2;
         d_sstride[c * SLOTS] = 4096;
-        d_dstride[c * SLOTS] = 2048 - (c + 1) % BYTES;
+        d_dstride[c * SLOTS] = row_bytes(2048) - (c + 1) % BYTES;
         d_src[c * SLOTS]     = 32'(c % 4 * 8192 + c % BYTES);
         write_descriptor(c * SLOTS);
         channel_first[c] = c * SLOTS;
@@ -668,7 +681,7 @@ module dma_tb;
         reg_read(IRQ_STATUS, data);
         if (data[CHANNELS-1])
           break;
-        if (data[CHANNELS-2:0] != 0)
+        if ((data & LOW_CHANNELS) != 0)
           fail($sformatf("low-priority channels %h ended before the high-priority one", data));
         if (sys_cycles - start_cycle > 500000)
           fail("high-priority channel never ended");
@@ -676,9 +689,9 @@ module dma_tb;
       $display("high-priority transfer took %0d cycles", sys_cycles - start_cycle);
 
       // round robin: when the first low channel ends, the others are nearly done too
-      while (low_done == 0) begin
+      while (low_done == 0 && CHANNELS > 1) begin
         reg_read(IRQ_STATUS, data);
-        low_done = int'(data[CHANNELS-2:0]);
+        low_done = int'(data & LOW_CHANNELS);
         if (sys_cycles - start_cycle > 2000000)
           fail("low-priority channels never ended");
       end

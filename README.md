@@ -144,9 +144,10 @@ developed.
    not tried.
 8. The DRT-1231 recovery is tested only as a replay step; the stop itself
    was never provoked.
-9. The IHP SG13G2 DMA engine and its kit settings are not built or tested;
-    `kits/ihp-sg13g2.tcl` has been checked against the platform's LEF files
-    only.
+9. The tool has not been run on the IHP SG13G2 DMA engine, so its kit
+    settings are untested; `kits/ihp-sg13g2.tcl` has been checked against
+    the platform's LEF files only. The reduced DMA engine has been through
+    the stock flow (`runs/dma-reduced.md`), the full one has not.
 10. Candidate periods were run with 3 cores each beside other work, so the
     stage times in `runs/tile-period-search.md` are not those of a free
     machine.
@@ -175,3 +176,20 @@ developed.
     the order of two edits and no layout.
 16. The reduced configuration's bench passes with either FIFO depth, so the
     bench does not tell the depths apart (`runs/tile-reduced.md`).
+17. The reduced DMA engine synthesizes to 3,792 cells (3,548 without ABC's
+    buffers), 26% over the planned 3,000, with one channel, 14-bit
+    addresses, 8-bit lengths, no wrap windows and single-entry queues.
+    Every unit is kept, and the kit's flops have no enable, so each held
+    register costs a multiplexer; going lower needs a checksum of fewer
+    bytes a cycle than the data path, which is not a parameter
+    (`runs/dma-reduced.md`).
+18. The ECO export gives the 32 SRAM read-data pins of the reduced DMA
+    engine OpenSTA's limit of 0 fF, from the kit's 6.4e-14 pF, while the
+    constraints and sign-off hold them to 0.064 pF. The nets are
+    dont-touch, so the engine can only list them; a kit setting that makes
+    the export take the constraints' figure is not written
+    (`doc/dma.rst`, SRAM read-data limit).
+19. Sign-off's `sdc` check fails on the routed reduced DMA engine: the
+    specification's port budgets (2.5 ns memory port, 5 ns register port)
+    are absolute, while the constraints give 25% of the period, 1 and 2 ns
+    at its 4,000 ps (`runs/dma-reduced.md`).
