@@ -160,6 +160,10 @@ Command                                               Meaning
                                                       its SDC is sourced. The first mode is the main mode.
 ``rc_rules RC FILE``                                  Extraction rules of an RC corner, added to the kit's or
                                                       replacing one of them.
+``macro_pin_cap MASTER PIN FF``                       A maximum capacitance for the pins PIN (a pattern) of the
+                                                      macros MASTER (a pattern), in fF, in place of their
+                                                      Liberty limit. For a limit that the Liberty gets wrong
+                                                      and the constraints and sign-off replace.
 ``engine FILE``                                       The engine. Without it, ``ECO_ENGINE`` names it.
 ``run_dir DIR``                                       The run folder. Required for ``eco_run``.
 ``rounds N``                                          Round limit, default 4.

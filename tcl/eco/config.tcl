@@ -139,6 +139,12 @@ proc eco::config_command {name args} {
       }
       dict set loading modes $mode $entry
     }
+    macro_pin_cap {
+      if {[llength $args] != 3 || ![string is double -strict [lindex $args 2]] || [lindex $args 2] <= 0} {
+        eco::fail eco_config "$where: macro_pin_cap MASTER_PATTERN PIN_PATTERN FF"
+      }
+      dict lappend loading macro_pin_cap $args
+    }
     rc_rules {
       if {[llength $args] != 2} {
         eco::fail eco_config "$where: rc_rules RC FILE"
@@ -166,13 +172,13 @@ proc eco_config {args} {
   }
   set ::eco::loading [dict create file $path dir [file dirname $path] \
     database "" lef {} kit_file "" corners {} modes {} clock_ports {} \
-    rc_rules {} engine "" rounds 4 run_dir "" overrides {}]
+    rc_rules {} engine "" rounds 4 run_dir "" overrides {} macro_pin_cap {}]
   if {[info exists ::env(ECO_ENGINE)]} {
     dict set ::eco::loading engine $::env(ECO_ENGINE)
   }
 
   set interp [interp create]
-  foreach name {database engine run_dir kit lef clock_ports rounds setting corner mode rc_rules} {
+  foreach name {database engine run_dir kit lef clock_ports rounds setting corner mode rc_rules macro_pin_cap} {
     $interp alias $name eco::config_command $name
   }
   $interp eval [list set config_dir [file dirname $path]]

@@ -70,6 +70,34 @@ proc eco::scaled {value scale} {
 
 # Limits that apply to each pin, from OpenSTA's own limit checks. The
 # report lists every checked pin when its count allows it.
+# A macro pin whose Liberty limit is known to be wrong takes the block's own
+# figure, which its constraints and sign-off use too; OpenSTA keeps the
+# tighter of the two, so its report cannot give it.
+proc eco::macro_pin_caps {block limits} {
+  set rules [eco::config_get macro_pin_cap]
+  if {[llength $rules] == 0} {
+    return $limits
+  }
+  dict for {pin limit} $limits {
+    set slash [string last / $pin]
+    if {$slash <= 0} {
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    foreach rule $rules {
+      lassign $rule master_pattern pin_pattern figure
+      if {[string match $master_pattern $master] && [string match $pin_pattern [string range $pin [expr {$slash + 1}] end]]} {
+        dict set limits $pin max_cap [format %.6f $figure]
+      }
+    }
+  }
+  return $limits
+}
+
 proc eco::pin_limits {names dir command} {
   set count [expr {[dict size $names] + 100}]
   set report [file join $dir "limits.[pid].rpt"]
@@ -234,7 +262,8 @@ proc eco::write_timing {out block mode corner role spef command dir} {
     puts $out "pin $name [join $values]"
   }
 
-  dict for {pin limit} [eco::pin_limits $names $dir $command] {
+  set limits [eco::macro_pin_caps $block [eco::pin_limits $names $dir $command]]
+  dict for {pin limit} $limits {
     if {[dict exists $written $pin]} {
       puts $out "limit $pin [join [dict values $limit]]"
     }
