@@ -38,9 +38,10 @@ database and ends with a new one.
    and site map. Only then does it open the incremental global route, remove
    fillers where cells land or move, apply the edits in list order, check the
    placement of the edited cells and restore the fillers.
-4. Route. ``eco_route`` destroys the wires of the touched nets, closes the
-   incremental global route, marks the wires to keep (section Kept wires)
-   and runs detailed route. If detailed route stops with DRT-1231 on a pin
+4. Route. ``eco_route`` checks the pin access of the edited cells against
+   the wires of the other nets, destroys the wires of the touched nets and of
+   the nets that the check releases, closes the incremental global route,
+   marks the wires to keep (section Kept wires) and runs detailed route. If detailed route stops with DRT-1231 on a pin
    without access, the wires of the nets it names are destroyed as well and
    detailed route runs once more. Those nets are written to the round
    record, so a replay repeats the step.
@@ -77,23 +78,25 @@ Kept wires
 The repair passes of detailed route rip up and reroute nets near their
 markers, and these include nets that no edit touched, clock nets among them.
 To avoid this, the wires of nets outside the reroute set get the wire type
-FIXED before detailed route. The reroute set is the touched nets, and for
-the second attempt after a DRT-1231 stop also the nets it names. The kit
-setting ``reroute_keep`` says which nets are marked:
+FIXED before detailed route. The reroute set is the edited nets (the nets
+that the edits create or whose pins they change, and every signal net of a
+resized or moved cell), the nets that the access check releases (below),
+and for the second attempt after a DRT-1231 stop also the nets it names.
+The kit setting ``reroute_keep`` says which nets are marked:
 
 ==============  ===============================================================
 Value           Nets marked
 ==============  ===============================================================
-``all``         Every net that has a wire and is not in the reroute set.
+``all``         Every net that has a wire and is not in the reroute set. This
+                is the kits' setting.
 ``dont_touch``  The clock and dont-touch nets among them, which are the nets
                 that the design part flags ``clock`` or ``dont_touch``.
-``none``        None. This is the kits' setting.
+``none``        None.
 ==============  ===============================================================
 
 After detailed route, and also after a failed one, every marked net gets its
 previous wire type back, so the database written differs from an unmarked
-run only in the routing. ``eco_route`` returns the number of marked nets
-(key ``kept``), and the round record gives it as ``kept_wires``.
+run only in the routing.
 
 The router takes the type of a wire from the wire's first path, not from the
 net, so each marked wire is encoded again with FIXED paths and is checked to
@@ -113,6 +116,121 @@ round fails with a message that gives the number of kept nets. A DRT-1231
 stop that names a kept net fails the round too, because the router cannot
 route that net again in the session. There is no fallback to an unmarked
 route.
+
+The router does not count every spacing rule between a new wire and a kept
+one. On the full tile, with every wire kept, it reported no violation while
+sign-off found four M2 markers (corner spacing and end-of-line keep-out)
+between rerouted and kept wires (runs/kept-wires.md).
+
+Pin access check
+~~~~~~~~~~~~~~~~
+
+A kept wire cannot move out of the way of a new pin. A new or resized cell
+may bring a pin or obstruction shape under it, and a wire on the first
+routing layer may cover every via position of a new pin, which the router
+then reports as a short it cannot repair or as a pin without access
+(DRT-1231). ``eco_route`` therefore checks the pin access of every cell that
+the change list adds, resizes or moves, at its new place and with its new
+master. The check runs after ``eco_apply`` has made the edits and restored
+the fillers, and before any wire is destroyed or the incremental global
+route is closed, so a refusal leaves every wire in place. Three layers count, each with its
+minimum spacing from the technology: the pin layer (the lowest routing
+layer), the cut layer above it and the routing layer above that.
+
+===========  ==========  ==========  ==========
+Kit          Pin layer   Cut layer   Route layer
+===========  ==========  ==========  ==========
+ASAP7        M1          V1          M2
+IHP SG13G2   Metal1      Via1        Metal2
+===========  ==========  ==========  ==========
+
+The via between the pin layer and the route layer is the first via of the
+technology marked DEFAULT between them (``VIA12`` on ASAP7, ``Via1_XX`` on
+IHP SG13G2), or the first via between them where none is marked.
+
+A net outside the edited set is near a cell when the box of its wire comes
+within the largest spacing of the three layers plus the largest extent of
+that via from its centre. Only near nets are decoded, and only their shapes
+within that distance of a cell are written. Supply rails and their vias
+count as shapes of their dont-touch nets. A via with several cuts, such as
+the via arrays of the ASAP7 rails, gives one box per layer, the bounding
+box of its cuts.
+
+``eco_route`` writes the cells, the nets on their pins and the near shapes
+to ``access.txt`` in its folder, runs ``eco-engine -access access.txt
+access-result.txt`` with the engine of the block configuration, and reads
+the result (Data formats, section Access check). The geometry is given in
+Engine, section Pin access.
+
+===========  ====================================  ==================================
+Result       Condition                             Action
+===========  ====================================  ==================================
+Released     A net that is not dont-touch          The net's wire is destroyed and the
+             overlaps a shape of the cell,         net joins the reroute set. It is
+             widened by the layer spacing, or      returned under ``released`` and
+             blocks an access point of one of      written to the round record.
+             its pins.
+Refused      A dont-touch net (clock, macro pin,   The access step fails and names
+             supply or marked) overlaps a shape    each refused instance, pin and net.
+             of the cell, or the dont-touch
+             shapes alone block every access
+             point of a pin.
+===========  ====================================  ==================================
+
+A dont-touch net is never released. The engine applies the same rule to its
+own placements from the ``kept_shape`` records of the export and refuses
+such an edit with the reason ``dont_touch``, so a refusal in the reroute
+means that the export and the database disagree. The round then drops the
+edit that owns the refused instance (section Rounds).
+
+A replay passes the nets that the round released with ``-release NETS``.
+The check still runs, and ``eco_route`` fails when it releases another set,
+because the replayed routing would then differ from the round's.
+
+Refused objects
+~~~~~~~~~~~~~~~
+
+A step that fails on named objects leaves them in ``::eco::refusal``, a list
+of ``{STEP KIND NAME}`` items, for the round to drop the edits that own
+them. ``eco_apply`` clears the list when it starts.
+
+====================  ====  ==========================================================
+STEP                  KIND  Named when
+====================  ====  ==========================================================
+``access``            inst  The access check refuses a pin or shape of the instance.
+``check_placement``   inst  The placement checker's marker report names the instance.
+                            Both cells of an overlap are named.
+``detailed_route``    net   The second detailed route after a DRT-1231 stop stops
+                            again with DRT-1231 on the net, or the first names a net
+                            whose wire was kept.
+====================  ====  ==========================================================
+
+Other failures leave the list empty.
+
+Route results
+~~~~~~~~~~~~~
+
+``eco_route`` records the wire codes of every net outside the edited set
+before the check and compares them after detailed route and the restoring
+of the wire types. It returns a dict:
+
+================  ===========================================================
+Key               Value
+================  ===========================================================
+``drt1231``       Nets destroyed and routed again after a DRT-1231 stop.
+``violations``    Number of router markers in ``drc.rpt``.
+``nets``          Number of touched nets of the change lists applied.
+``edited_nets``   Number of those nets present in the database, whose wires
+                  the reroute made anew.
+``kept``          Number of nets whose wires were marked FIXED.
+``released``      Nets released by the access check, sorted.
+``changed_nets``  Nets outside the edited and released sets whose wire codes
+                  differ after the route, sorted. The DRT-1231 nets are among
+                  them.
+================  ===========================================================
+
+The round record gives ``kept`` as ``kept_wires`` and the other counts and
+lists under their own names (Data formats, section Round record).
 
 Stop rule and the kept round
 ----------------------------
@@ -168,7 +286,7 @@ Command                                        Runs in                      Acti
 ``eco-engine DIR -out LIST``                   shell                        Decides the edits and writes the change list and
                                                                             the report.
 ``eco_apply LIST``                             OpenROAD                     Checks the whole list, then applies it.
-``eco_route``                                  OpenROAD                     Reroutes the touched nets.
+``eco_route``                                  OpenROAD                     Checks pin access and reroutes the touched nets.
 ``eco_extract DIR``                            OpenROAD                     Extracts each RC corner into ``DIR/CORNER.spef``.
 ``eco_run [-baseline | -resume]``              OpenROAD                     Runs the loop for the configuration read last.
 ``eco_replay START ROUNDDIR... -out FILE``     OpenROAD                     Replays the given rounds on a clean copy of START
@@ -278,9 +396,8 @@ Key                   Value
                       on ASAP7, minimum and maximum on IHP SG13G2).
 ``reroute_keep``      The wires that detailed route must keep, ``all``,
                       ``dont_touch`` or ``none`` (section Kept wires). Both
-                      kits set ``none``: on the full tile the router left
-                      shorts against kept wires with both other values.
-                      ``eco_config`` refuses any other value.
+                      kits set ``all``. ``eco_config`` refuses any other
+                      value.
 ====================  ==========================================================
 
 On ASAP7 the HB delay cells are on the stock flow's dont-use list. The tool
@@ -297,6 +414,9 @@ File                       Contents
 ``round-N/eco.odb``        The round's database.
 ``round-N/CORNER.spef``    The round's parasitics for each RC corner.
 ``round-N/round.txt``      The round record.
+``round-N/route/``         The access check's input and result (``access.txt``,
+                           ``access-result.txt``), the router's log and its
+                           marker report (``drc.rpt``).
 ``final.odb``              The kept round's database.
 ``run.txt``                The run summary.
 ``session-NAME.log``       The log of a round's own session (``round-N``) or

@@ -77,10 +77,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set detailed_route_args {-verbose 1}
-# With kept wires the full tile's reroute left shorts against them: two
-# that the router held with every wire kept, and one against a kept clock
-# wire that the router did not count.
-set reroute_keep none
+# Every wire outside the reroute set is kept, and the access check before
+# the reroute releases the untouched nets that block a new pin. On the full
+# tile sign-off still found M2 spacing markers between new and kept wires
+# that the router did not count (runs/kept-wires.md).
+set reroute_keep all
 set rc_corners [list typ $platform_dir/rcx_patterns.rules]
 
 # run

@@ -51,10 +51,11 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustment 0.05
 set detailed_route_args {-verbose 1}
-# With kept wires the full tile's reroute left shorts against them: two
-# that the router held with every wire kept, and one against a kept clock
-# wire that the router did not count.
-set reroute_keep none
+# Every wire outside the reroute set is kept, and the access check before
+# the reroute releases the untouched nets that block a new pin. On the full
+# tile sign-off still found M2 spacing markers between new and kept wires
+# that the router did not count (runs/kept-wires.md).
+set reroute_keep all
 
 # The platform ships one rule deck, so the minimum and maximum RC corners
 # are extracted with the same rules until sign-off supplies separate ones.

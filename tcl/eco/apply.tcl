@@ -2,6 +2,8 @@ namespace eval eco {
   variable routing_ready 0
   variable incremental 0
   variable touched_nets {}
+  variable touched_cells {}
+  variable refusal {}
 }
 
 proc eco::setup_routing {} {
@@ -40,8 +42,21 @@ proc eco_apply {args} {
 proc eco::apply_plan {block plan command} {
   variable incremental
   variable touched_nets
+  variable touched_cells
+  variable refusal
   set db [ord::get_db]
   set round [dict get $plan header round]
+  set refusal {}
+
+  # cells whose pin access the reroute checks
+  set cells {}
+  foreach edit [dict get $plan edits] {
+    lassign $edit line id kind fields
+    switch -- $kind {
+      size - move - buffer - delay { lappend cells [lindex $fields 0] }
+      unbuffer { set cells [lsearch -all -inline -not -exact $cells [lindex $fields 0]] }
+    }
+  }
 
   eco::step $command global_route_start {
     eco::setup_routing
@@ -76,7 +91,21 @@ proc eco::apply_plan {block plan command} {
   }
 
   eco::step $command check_placement {
-    check_placement -verbose
+    set channel [file tempfile report]
+    close $channel
+    set code [catch {check_placement -verbose -report_file_name $report} message]
+    set named {}
+    if {$code && [file exists $report]} {
+      set named [eco::placement_report_insts $report]
+    }
+    file delete -force $report
+    if {$code} {
+      if {[llength $named]} {
+        set refusal [lmap name $named {list check_placement inst $name}]
+        append message " on [join $named]"
+      }
+      error $message
+    }
   }
 
   eco::step $command filler_placement {
@@ -95,6 +124,20 @@ proc eco::apply_plan {block plan command} {
 
   lappend touched_nets {*}[dict get $plan touched_nets]
   set touched_nets [lsort -unique $touched_nets]
+  lappend touched_cells {*}$cells
+  set touched_cells [lsort -unique $touched_cells]
+}
+
+# instances that the placement checker's marker report names
+proc eco::placement_report_insts {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match name} [regexp -all -inline {"type":\s*"inst",\s*"name":\s*"((?:[^"\\]|\\.)*)"} $text] {
+    lappend names [string map {\\\\ \\ \\\" \"} $name]
+  }
+  return [lsort -unique $names]
 }
 
 proc eco::apply_edit {block db kind fields} {

@@ -289,6 +289,246 @@ proc eco::routing_layers {} {
   return $layers
 }
 
+# The pin layer (lowest routing layer), the cut layer above it and the
+# routing layer above that, as {ROLE LAYER SPACING} triples
+proc eco::access_layers {command} {
+  set pin [lindex [eco::routing_layers] 0]
+  if {$pin eq ""} {
+    eco::fail $command "the technology has no routing layer"
+  }
+  set cut [$pin getUpperLayer]
+  set route [expr {$cut eq "NULL" ? "NULL" : [$cut getUpperLayer]}]
+  if {$cut eq "NULL" || [$cut getType] ne "CUT" || $route eq "NULL" || [$route getType] ne "ROUTING"} {
+    eco::fail $command "the technology has no cut and routing layer above the pin layer [$pin getName]"
+  }
+  set layers {}
+  foreach role {pin cut route} layer [list $pin $cut $route] {
+    set spacing [$layer getSpacing]
+    if {$spacing <= 0} {
+      eco::fail $command "layer [$layer getName] has no minimum spacing"
+    }
+    lappend layers [list $role $layer $spacing]
+  }
+  return $layers
+}
+
+proc eco::access_roles {layers} {
+  set roles {}
+  foreach entry $layers {
+    dict set roles [[lindex $entry 1] getName] [lindex $entry 0]
+  }
+  return $roles
+}
+
+# Boxes of the via from the pin layer to the route layer, one per role,
+# relative to the via origin (eco::via_shapes). Several DEFAULT vias may join the two layers
+# (IHP SG13G2 has nine), and the first of them in the technology is taken.
+proc eco::access_via {layers command} {
+  set roles [eco::access_roles $layers]
+  set pin [[lindex $layers 0 1] getName]
+  set route [[lindex $layers 2 1] getName]
+  set chosen ""
+  foreach via [[ord::get_db_tech] getVias] {
+    set bottom [$via getBottomLayer]
+    set top [$via getTopLayer]
+    if {$bottom eq "NULL" || $top eq "NULL" || [$bottom getName] ne $pin || [$top getName] ne $route} {
+      continue
+    }
+    if {$chosen eq ""} {
+      set chosen $via
+    }
+    if {[$via isDefault]} {
+      set chosen $via
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    eco::fail $command "the technology has no via from $pin to $route"
+  }
+
+  set cache {}
+  set boxes {}
+  foreach shape [eco::via_shapes $chosen 0 0 $roles cache] {
+    dict set boxes [lindex $shape 0] [lrange $shape 1 4]
+  }
+  set result {}
+  foreach role {pin cut route} {
+    if {![dict exists $boxes $role]} {
+      eco::fail $command "via [$chosen getName] has no box on the $role layer"
+    }
+    dict set result $role [dict get $boxes $role]
+  }
+  return $result
+}
+
+proc eco::access_header {out layers via} {
+  foreach entry $layers {
+    lassign $entry role layer spacing
+    puts $out "access_layer $role [$layer getName] $spacing"
+  }
+  dict for {role box} $via {
+    puts $out "access_via $role [join $box]"
+  }
+}
+
+# Boxes of a via placed at X Y on the access layers, as {ROLE X0 Y0 X1 Y1},
+# one box per layer. A via array gives the bounding box of its cuts: the
+# supply rails of ASAP7 carry a V1 cut every 36 DBU, millions on a large
+# block, and a gap between cuts is narrower than a cut widened by its
+# spacing, so the bounding box blocks the same via positions.
+proc eco::via_shapes {via x y roles cache_var} {
+  upvar 1 $cache_var cache
+  if {![dict exists $cache $via]} {
+    set merged {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || ![dict exists $roles [$layer getName]]} {
+        continue
+      }
+      set role [dict get $roles [$layer getName]]
+      set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $merged $role]} {
+        lassign [dict get $merged $role] x0 y0 x1 y1
+        set coords [list [expr {min($x0, [lindex $coords 0])}] [expr {min($y0, [lindex $coords 1])}] \
+          [expr {max($x1, [lindex $coords 2])}] [expr {max($y1, [lindex $coords 3])}]]
+      }
+      dict set merged $role $coords
+    }
+    dict set cache $via [lmap {role coords} $merged {list $role {*}$coords}]
+  }
+  set shapes {}
+  foreach box [dict get $cache $via] {
+    lassign $box role x0 y0 x1 y1
+    lappend shapes [list $role [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  return $shapes
+}
+
+# a master, special wire or wire box on the access layers
+proc eco::box_shapes {box roles cache_var} {
+  upvar 1 $cache_var cache
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    if {$via eq "NULL"} {
+      return {}
+    }
+    return [eco::via_shapes $via {*}[$box getViaXY] $roles cache]
+  }
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || ![dict exists $roles [$layer getName]]} {
+    return {}
+  }
+  return [list [list [dict get $roles [$layer getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+
+# Signal pins and obstructions of a master on the access layers, as
+# {PIN ROLE X0 Y0 X1 Y1} with PIN "-" for an obstruction
+proc eco::master_shapes {master roles cache_var} {
+  upvar 1 $cache_var cache
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        foreach shape [eco::box_shapes $box $roles cache] {
+          lappend shapes [list [$mterm getName] {*}$shape]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    foreach shape [eco::box_shapes $box $roles cache] {
+      lappend shapes [list - {*}$shape]
+    }
+  }
+  return $shapes
+}
+
+# Segments, vias and patches of a routed wire on the access layers. The
+# path iterator leaves out patch rectangles, which the Tcl decoder cannot
+# return either, so their offsets are read from the raw codes and placed
+# at the decoder's point and layer.
+proc eco::wire_shapes {wire roles cache_var {codes {}}} {
+  upvar 1 $cache_var cache
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {$via ne "NULL"} {
+          lappend shapes {*}[eco::via_shapes $via {*}[$shape getViaXY] $roles cache]
+        }
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [dict exists $roles [$layer getName]]} {
+        lappend shapes [list [dict get $roles [$layer getName]] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $iterator -delete
+  $path -delete
+  $path_shape -delete
+
+  # patches
+  if {![llength $codes]} {
+    set codes [eco::wire_codes $wire]
+  }
+  set offsets {}
+  for {set i 0} {$i < [llength $codes]} {incr i 2} {
+    if {([lindex $codes $i] & 0x1f) == 14} {
+      lappend offsets [lmap k {1 3 5 7} {lindex $codes [expr {$i + $k}]}]
+    }
+  }
+  if {[llength $offsets]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {0 0}
+    while {[set op [$decoder next]] != 12} {
+      switch -- $op {
+        4 { set point [$decoder getPoint] }
+        5 { set point [lrange [$decoder getPoint_ext] 0 1] }
+        8 {
+          set offsets [lassign $offsets offset]
+          set layer [$decoder getLayer]
+          if {$layer ne "NULL" && [dict exists $roles [$layer getName]]} {
+            lassign $point x y
+            lassign $offset x0 y0 x1 y1
+            lappend shapes [list [dict get $roles [$layer getName]] [expr {$x + $x0}] [expr {$y + $y0}] \
+              [expr {$x + $x1}] [expr {$y + $y1}]]
+          }
+        }
+      }
+    }
+    $decoder -delete
+  }
+  return $shapes
+}
+
+proc eco::special_shapes {net roles cache_var} {
+  upvar 1 $cache_var cache
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      lappend shapes {*}[eco::box_shapes $sbox $roles cache]
+    }
+  }
+  return $shapes
+}
+
 proc eco_export {args} {
   set command eco_export
   eco::require_config $command
@@ -373,6 +613,20 @@ proc eco::write_design {out block round start_area spent_area extra} {
   }
   dict for {name size} $sites {
     puts $out "site $name $size"
+  }
+
+  # pin access geometry
+  set access [eco::access_layers eco_export]
+  set roles [eco::access_roles $access]
+  eco::access_header $out $access [eco::access_via $access eco_export]
+  set vias {}
+  foreach master [eco::all_masters] {
+    if {[eco::master_class $master] ne "core"} {
+      continue
+    }
+    foreach shape [eco::master_shapes $master $roles vias] {
+      puts $out "master_shape [$master getName] [join $shape]"
+    }
   }
 
   # instances and connectivity
@@ -495,6 +749,22 @@ proc eco::write_design {out block round start_area spent_area extra} {
     }
     if {$used} {
       puts $out [join $lines "\n"]
+    }
+  }
+
+  # dont-touch wires on the access layers
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $dont_touch_nets $name]} {
+      continue
+    }
+    set shapes [eco::special_shapes $net $roles vias]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      lappend shapes {*}[eco::wire_shapes $wire $roles vias]
+    }
+    foreach shape $shapes {
+      puts $out "kept_shape $name [join $shape]"
     }
   }
   puts $out "end"

@@ -48,8 +48,9 @@ proc eco::drt1231_nets {block log} {
 
 proc eco::wire_codes {wire} {
   set codes {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    lappend codes [$wire getOpcode $i] [$wire getData $i]
+  set length [odb::dbWire_length $wire]
+  for {set i 0} {$i < $length} {incr i} {
+    lappend codes [odb::dbWire_getOpcode $wire $i] [odb::dbWire_getData $wire $i]
   }
   return $codes
 }
@@ -222,6 +223,304 @@ proc eco::release_wires {kept} {
   return $rewritten
 }
 
+# Wire codes and centre-line box of every net with a wire outside the
+# skipped set, as NAME {CODES {X0 Y0 X1 Y1}}. The box is empty for a wire
+# with no point.
+proc eco::wire_snapshot {block skipped} {
+  set snapshot {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    set name [$net getName]
+    if {$wire eq "NULL" || [dict exists $skipped $name]} {
+      continue
+    }
+    set codes {}
+    set xs {}
+    set ys {}
+    set length [odb::dbWire_length $wire]
+    for {set i 0} {$i < $length} {incr i} {
+      set opcode [odb::dbWire_getOpcode $wire $i]
+      set data [odb::dbWire_getData $wire $i]
+      lappend codes $opcode $data
+      switch -- [expr {$opcode & 0x1f}] {
+        4 { lappend xs $data }
+        5 { lappend ys $data }
+      }
+    }
+    set box {}
+    if {[llength $xs] && [llength $ys]} {
+      set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    dict set snapshot $name [list $codes $box]
+  }
+  return $snapshot
+}
+
+# untouched nets whose wire codes differ from the snapshot
+proc eco::changed_wires {block snapshot skipped} {
+  set changed {}
+  dict for {name entry} $snapshot {
+    if {[dict exists $skipped $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set codes {}
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      set codes [eco::wire_codes [$net getWire]]
+    }
+    if {$codes ne [lindex $entry 0]} {
+      lappend changed $name
+    }
+  }
+  return [lsort $changed]
+}
+
+# Grid of boxes for the nearness test, as a dict of the bin size, the
+# boxes and the box indices of each bin
+proc eco::box_grid {boxes size} {
+  set bins {}
+  set index 0
+  foreach box $boxes {
+    foreach key [eco::grid_keys $box $size] {
+      dict lappend bins $key $index
+    }
+    incr index
+  }
+  return [dict create size $size boxes $boxes bins $bins]
+}
+
+proc eco::grid_keys {box size} {
+  lassign $box x0 y0 x1 y1
+  set keys {}
+  for {set ix [expr {$x0 / $size}]} {$ix <= $x1 / $size} {incr ix} {
+    for {set iy [expr {$y0 / $size}]} {$iy <= $y1 / $size} {incr iy} {
+      lappend keys $ix,$iy
+    }
+  }
+  return $keys
+}
+
+# 1 when the box meets or touches a box of the grid
+proc eco::grid_near {grid box} {
+  lassign $box x0 y0 x1 y1
+  set bins [dict get $grid bins]
+  set boxes [dict get $grid boxes]
+  foreach key [eco::grid_keys $box [dict get $grid size]] {
+    if {![dict exists $bins $key]} {
+      continue
+    }
+    foreach index [dict get $bins $key] {
+      lassign [lindex $boxes $index] bx0 by0 bx1 by1
+      if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc eco::widen {box margin} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# Pin access of the new, resized and moved cells against the wires of the
+# nets outside the reroute set. Writes access.txt, runs the engine on it
+# and returns a dict of the nets to release and the refused pins, each
+# refusal as {INST PIN NET WHY}.
+proc eco::check_access {block dir cells snapshot command} {
+  set access [eco::access_layers $command]
+  set roles [eco::access_roles $access]
+  set via [eco::access_via $access $command]
+
+  # A shape counts when it comes within the largest spacing and via extent
+  # of a cell.
+  set margin 0
+  set width 0
+  foreach entry $access {
+    set margin [expr {max($margin, [lindex $entry 2])}]
+    set width [expr {max($width, [[lindex $entry 1] getWidth])}]
+  }
+  set extent 0
+  dict for {role box} $via {
+    foreach value $box {
+      set extent [expr {max($extent, abs($value))}]
+    }
+  }
+  set margin [expr {$margin + $extent}]
+  set reach [expr {max($extent, $width)}]
+
+  set insts {}
+  set boxes {}
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend insts $inst
+      set box [$inst getBBox]
+      lappend boxes [eco::widen [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $margin]
+    }
+  }
+  if {[llength $insts] == 0} {
+    return [dict create released {} refused {}]
+  }
+  set grid [eco::box_grid $boxes [expr {10 * [$block getDbUnitsPerMicron]}]]
+
+  # shapes of the nearby nets
+  eco::require_liberty $command
+  set dont_touch [eco::dont_touch_nets $block]
+  set vias {}
+  set shapes {}
+  set flags {}
+  dict for {name entry} $snapshot {
+    lassign $entry codes box
+    if {![llength $box] || ![eco::grid_near $grid [eco::widen $box $reach]]} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach shape [eco::wire_shapes [$net getWire] $roles vias $codes] {
+      if {[eco::grid_near $grid [lrange $shape 1 4]]} {
+        lappend shapes [list $name {*}$shape]
+      }
+    }
+    dict set flags $name [expr {[dict exists $dont_touch $name] ? "dont_touch" : "-"}]
+  }
+  foreach net [$block getNets] {
+    set swires [$net getSWires]
+    if {[llength $swires] == 0} {
+      continue
+    }
+    set name [$net getName]
+    foreach swire $swires {
+      foreach sbox [$swire getWires] {
+        if {![eco::grid_near $grid [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]} {
+          continue
+        }
+        foreach shape [eco::box_shapes $sbox $roles vias] {
+          if {[eco::grid_near $grid [lrange $shape 1 4]]} {
+            lappend shapes [list $name {*}$shape]
+          }
+        }
+      }
+    }
+    dict set flags $name [expr {[dict exists $dont_touch $name] ? "dont_touch" : "-"}]
+  }
+
+  set input [file join $dir access.txt]
+  eco::write_file $input out {
+    puts $out "eco-access 1"
+    puts $out "dbu [$block getDbUnitsPerMicron]"
+    eco::access_header $out $access $via
+    set masters {}
+    foreach inst $insts {
+      dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    }
+    # the engine places master shapes by the master's size
+    foreach name [lsort [dict keys $masters]] {
+      set master [dict get $masters $name]
+      puts $out "master $name [eco::master_class $master] [$master getWidth] [$master getHeight]"
+    }
+    foreach name [lsort [dict keys $masters]] {
+      foreach shape [eco::master_shapes [dict get $masters $name] $roles vias] {
+        puts $out "master_shape $name [join $shape]"
+      }
+    }
+    foreach inst $insts {
+      puts $out "cell [$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient]"
+    }
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          puts $out "pin_net [$inst getName] [[$iterm getMTerm] getName] [$net getName]"
+        }
+      }
+    }
+    foreach shape $shapes {
+      set name [lindex $shape 0]
+      puts $out "shape $name [dict get $flags $name] [join [lrange $shape 1 end]]"
+    }
+    puts $out "end"
+  }
+
+  # engine
+  set engine [eco::config_get engine]
+  if {$engine eq "" || ![file executable $engine]} {
+    error "engine '$engine' is not an executable; set engine in the block configuration or ECO_ENGINE"
+  }
+  set result [file join $dir access-result.txt]
+  set output [file join $dir access.out]
+  file delete -force $result
+  if {[catch {exec $engine -access $input $result >& $output}]} {
+    set tail [lrange [eco::read_lines $output $command] end-3 end]
+    error "engine failed on $input: [string trim [join $tail { }]] (output $output)"
+  }
+  return [eco::read_access_result $result $insts $flags $command]
+}
+
+proc eco::read_access_result {path insts flags command} {
+  set lines [eco::read_lines $path $command]
+  if {[string trim [lindex $lines 0]] ne "eco-access-result 1"} {
+    error "$path:1: not an access result (eco-access-result 1)"
+  }
+  set cells [lmap inst $insts {$inst getName}]
+  set released {}
+  set refused {}
+  set records 0
+  set complete 0
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [eco::fields $line]
+    if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+      continue
+    }
+    if {$complete} {
+      error "$path:$number: text after the end line"
+    }
+    switch -- [lindex $fields 0] {
+      release {
+        if {[llength $fields] != 5} {
+          error "$path:$number: release takes NET INST PIN WHY"
+        }
+        lassign $fields - net inst pin why
+        if {![dict exists $flags $net]} {
+          error "$path:$number: net $net has no shape in the access input"
+        }
+        if {[dict get $flags $net] eq "dont_touch"} {
+          error "$path:$number: dont_touch net $net cannot be released"
+        }
+        lappend released $net
+        incr records
+      }
+      refuse {
+        if {[llength $fields] != 5} {
+          error "$path:$number: refuse takes INST PIN NET WHY"
+        }
+        lassign $fields - inst pin net why
+        if {$inst ni $cells} {
+          error "$path:$number: instance $inst is not a cell of the access input"
+        }
+        lappend refused [list $inst $pin $net $why]
+        incr records
+      }
+      end {
+        if {[llength $fields] != 2 || [lindex $fields 1] != $records} {
+          error "$path:$number: end counts [lindex $fields 1] records, the file has $records"
+        }
+        set complete 1
+      }
+      default {
+        error "$path:$number: unknown record [lindex $fields 0]"
+      }
+    }
+  }
+  if {!$complete} {
+    error "$path has no end line; the result is incomplete"
+  }
+  return [dict create released [lsort -unique $released] refused $refused]
+}
+
 proc eco::detailed_route {drc log} {
   set arguments [concat [eco::setting detailed_route_args] [list -output_drc $drc]]
   set code [catch {tee -file $log [list detailed_route {*}$arguments]} message]
@@ -257,15 +556,17 @@ proc eco_route {args} {
   set block [eco::block $command]
   set dir .
   set repeat {}
+  set recorded ""
   foreach {key value} $args {
     switch -- $key {
       -dir { set dir $value }
       -drt1231 { set repeat $value }
+      -release { set recorded [list [lsort -unique $value]] }
       default { eco::fail $command "unknown option $key" }
     }
   }
   if {[llength $args] % 2} {
-    eco::fail $command "usage: eco_route ?-dir DIR? ?-drt1231 NETS?"
+    eco::fail $command "usage: eco_route ?-dir DIR? ?-drt1231 NETS? ?-release NETS?"
   }
   if {!$::eco::incremental} {
     eco::fail $command "no incremental route is open; run eco_apply first"
@@ -282,9 +583,35 @@ proc eco_route {args} {
   set drc [file join $dir drc.rpt]
   set log [file join $dir detailed_route.log]
   set nets $::eco::touched_nets
+  set edited {}
+  foreach name $nets {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set edited $name 1
+    }
+  }
+
+  # pin access of the edited cells
+  set snapshot [eco::wire_snapshot $block $edited]
+  set access {}
+  eco::step $command access {
+    set access [eco::check_access $block $dir $::eco::touched_cells $snapshot $command]
+    set refused [dict get $access refused]
+    if {[llength $refused]} {
+      set ::eco::refusal [lmap inst [lsort -unique [lmap item $refused {lindex $item 0}]] {list access inst $inst}]
+      error "dont-touch wires block [join [lmap item $refused {
+        lassign $item inst pin net why
+        format "%s/%s (%s, %s)" $inst $pin $net $why
+      }] {, }]"
+    }
+    if {[llength $recorded] && [dict get $access released] ne [lindex $recorded 0]} {
+      error "the check releases {[dict get $access released]} where the round released {[lindex $recorded 0]}"
+    }
+  }
+  set released [dict get $access released]
+  set reroute [concat $nets $released]
 
   eco::step $command destroy_wires {
-    eco::destroy_wires $block $nets
+    eco::destroy_wires $block $reroute
   }
   eco::step $command global_route_end {
     global_route -end_incremental
@@ -295,7 +622,7 @@ proc eco_route {args} {
   set stopped {}
   set failed [catch {
     eco::step $command keep_wires {
-      eco::keep_wires $block $nets kept
+      eco::keep_wires $block $reroute kept
     }
     eco::step $command detailed_route {
       incr ::eco::detailed_routes
@@ -315,12 +642,17 @@ proc eco_route {args} {
           }
         }
         if {[llength $fixed]} {
+          set ::eco::refusal [lmap net $fixed {list detailed_route net $net}]
           error "DRT-1231 named [join $fixed], whose wires were kept FIXED, and the router keeps them\
             fixed for the rest of the session (reroute_keep none routes them)"
         }
         eco::destroy_wires $block $stopped
         lassign [eco::detailed_route $drc "$log.2"] code message text
         if {$code} {
+          set named [eco::drt1231_nets $block $text]
+          if {[string match *DRT-1231* "$message $text"] && [llength $named]} {
+            set ::eco::refusal [lmap net $named {list detailed_route net $net}]
+          }
           error "second detailed route after DRT-1231 on [join $stopped]: $message[eco::kept_note [llength $kept]]"
         }
       }
@@ -329,11 +661,11 @@ proc eco_route {args} {
 
   # types back even after a failure
   set count [llength $kept]
-  set released [catch {eco::release_wires $kept} rewritten]
+  set restored [catch {eco::release_wires $kept} rewritten]
   if {$failed} {
     return -options $options $message
   }
-  if {$released} {
+  if {$restored} {
     eco::fail $command "step release_wires failed: $rewritten"
   }
   if {[llength $rewritten]} {
@@ -344,8 +676,18 @@ proc eco_route {args} {
   if {![design_is_routed]} {
     eco::fail $command "step detailed_route left unrouted nets[eco::kept_note $count]"
   }
+
+  # untouched wires that the route changed
+  set skipped $edited
+  foreach name $released {
+    dict set skipped $name 1
+  }
+  set changed [eco::changed_wires $block $snapshot $skipped]
+
   set ::eco::touched_nets {}
-  return [dict create drt1231 $stopped violations [eco::drc_count $drc] nets [llength $nets] kept $count]
+  set ::eco::touched_cells {}
+  return [dict create drt1231 $stopped violations [eco::drc_count $drc] nets [llength $nets] kept $count \
+    released $released edited_nets [dict size $edited] changed_nets $changed]
 }
 
 proc eco_extract {args} {

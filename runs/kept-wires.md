@@ -46,3 +46,46 @@ wire. Releasing it would reroute a clock wire in that case too. Neither
 was built; the kits stay at `reroute_keep none`.
 
 Round 2 of this run was not judged.
+
+## Every wire kept, with the access check
+
+The Tcl layer that adds the access check keeps every untouched wire
+(`reroute_keep all`, now the kits' setting) and checks the pin access of
+the edited cells before the reroute. With the engine of 242d4bf it ran one
+round from the release start on six threads (`scripts/eco_tile.sh` with
+ROUNDS 1 and THREADS 6).
+
+The round made 679 edits (378 delay cells, 182 resizes, 78 pin swaps, 44
+neighbours moved, 31 removals, 10 buffers). The access check took 576
+cells against 3,858 near shapes in about 10 s, released 388 nets and
+refused none. Detailed route kept 35,493 wires, rerouted the 1,257 edited
+and the 388 released nets in 11 min 18 s and counted no violation. A
+comparison of the wire codes of all 36,783 nets of the start and the round
+found no changed wire outside those two sets. 372 of the released nets
+came back with other wires.
+
+Sign-off's routing check alone (`signoff run signoff/tile-eco.toml ...
+--only routing`) passed the start with 4 of 4 items and failed the round:
+
+```
+fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _11666_ and net13892 at 6.530 17.415 um
+fail rules/Lef58EolKeepOut/M2: 3 in .../routing/violations.txt: _26489_ and _26537_ at 23.814 62.982 um, ...
+```
+
+`net13892` was released and `_26489_` is an edited net, while `_11666_`
+and `_26537_` were kept. So each marker lies between a new wire and a kept
+one, on M2, under two rules that the router's own count did not include.
+There is no short and no marker against a dont-touch net, which is what
+the access check was built for. The pin-access cause of the earlier runs is
+gone, but keeping every wire still leaves spacing markers that only
+sign-off sees.
+
+| Figure | Start | Round 1 |
+|---|---|---|
+| violations (slew, capacitance, hold), tool's extraction | 112 | 0 |
+| setup TNS, func slow | -4503.2 ps | -2013.4 ps |
+| setup WNS, func slow | -68.8 ps | -50.8 ps |
+| router violations | | 0 |
+| sign-off routing markers | 0 | 4 |
+
+The other checks of sign-off were not run, and the round was not replayed.
