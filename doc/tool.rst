@@ -55,7 +55,8 @@ and stops with the message ``ROUND failed and layout N is kept: CAUSE``,
 where ROUND is ``round N`` or ``export of layout N``. Where the start itself
 was never exported, no summary can be written and the message says so. The
 engine's own words are in ``engine.out`` beside its log, and the message
-names that file.
+names that file. A step that fails on objects that belong to edits is
+handled first as given in section Refused edits.
 
 Each round runs in an OpenROAD session of its own, started by the session
 of ``eco_run``, which reads the results from the round's files. The reason
@@ -70,6 +71,50 @@ difference is the round's reroute noise, and the next round's setup and
 hold margins are raised to it (``noise_setup`` and ``noise_hold`` in the
 design part). The area allowance is counted against the start across all
 rounds, as given in Engine, section Area.
+
+Refused edits
+-------------
+
+Three steps can fail on named objects: the pin access check before the
+reroute (on an instance), ``check_placement`` (on instances) and detailed
+route when the nets named by DRT-1231 still fail after the second route.
+The step then leaves the objects in ``::eco::refusal`` as items ``{STEP KIND
+NAME}``, where KIND is ``inst`` or ``net``, and the round drops the edits
+that own them. An edit owns an instance that it adds, resizes, moves, swaps
+pins on or removes. It owns a net that it creates or whose connections it
+changes, and every net with a pin on a cell that it adds, resizes or moves.
+
+Every edit that depends on a dropped edit is dropped as well, and so on
+down the list. An edit depends on an earlier one when it names a cell or
+net that the earlier edit creates, edits a cell that the earlier edit
+edits, names a pin that the earlier edit moved to another net, or lands on
+sites that the earlier edit vacated by a move, a resize or a removal. The
+list is followed in order on the netlist and placement of the round's
+export, so no object needs to be looked up in the changed database.
+
+The rest of the list is then applied again on the round's input, read
+afresh in a new OpenROAD session (``session-round-N-2.log`` in the run
+folder). The first application left the database changed, and the router
+keeps wires only in the first detailed route of a session. The second
+application uses the round's export and change list as they are, with no
+new export and no new engine run, and routes in ``round-N/route-2``.
+Steps that both applications time are recorded the second time with the
+suffix ``_2`` (``apply_2``, ``route_2``).
+
+The round fails whole only when the second application fails too, or when
+none of the named objects belongs to an edit, in which case the message
+names them. Where every edit is dropped, nothing is applied again and the
+round ends as a round with no edit.
+
+The round record gives one ``dropped`` line for each dropped edit, with
+the step and the object that it refused, or ``depends`` and the edit that
+it depends on, and ``attempts`` with the number of applications. Every
+later export of the run carries a ``refused`` record for each edit that an
+earlier round dropped, before its ``end`` line, so the engine does not
+offer the edit again. The decision pass on the kept layout may read an
+export that was written before the drop. It then reads a copy of that
+export's design part with the missing records added, in
+``decide-N/export`` beside the same timing files.
 
 Kept wires
 ----------
@@ -295,28 +340,42 @@ File                       Contents
 ``round-N/round.txt``      The round record.
 ``final.odb``              The kept round's database.
 ``run.txt``                The run summary.
-``session-NAME.log``       The log of a round's own session (``round-N``) or
-                           of the export of the last layout (``decide-N``).
+``session-NAME.log``       The log of a round's own session (``round-N``), of
+                           the second application of its list
+                           (``round-N-2``) or of the export of the last
+                           layout (``decide-N``).
 =========================  =====================================================
 
 The round record, whose format is given in Data formats, section Round
 record, holds the input database and its digest, the change list, the nets
 routed again after a DRT-1231 stop, the time of each step, the predicted
 and measured slack of each touched endpoint in each scenario, edit counts by
-kind, area by region and the number of nets whose wires were kept. The run
-summary gives each round's violation counts, setup WNS and TNS per scenario,
-area spent and reroute noise, the bars that each layout meets, misses and
-breaks, the kept round and the counts of the final reasons.
+kind, area by region and the number of nets whose wires were kept. It also
+gives the nets that the edits rerouted, the nets that the access check
+released, the other nets whose wires the reroute changed, the dropped edits
+and the number of applications. The edit counts and areas cover the edits
+that were applied. The run summary gives each round's violation counts,
+setup WNS and TNS per scenario, area spent and reroute noise, the bars that
+each layout meets, misses and breaks, the kept round and the counts of the
+final reasons.
 
 Replay
 ------
 
 ``eco_replay`` applies each round's change list to a clean copy of the
 start in round order and repeats that round's ``drt1231`` step, with the
-router settings of the run. It marks the kept wires through the same
-``eco_route`` code, so ``reroute_keep`` must be the run's. Where the round
-record has a ``kept_wires`` line, the replay stops with a message unless its
-own reroute kept as many nets. The rounds before the last are replayed in
+router settings of the run. It leaves out the edits that the round record
+drops and passes the recorded ``released`` nets to
+``eco_route -release``, which fails when its own access check releases
+other nets. A round whose edits were all dropped leaves the design as it
+was. Before anything changes, each round record is checked against its
+list, and the replay stops when a ``dropped`` line names an edit that is
+not in the list or names one twice, gives an unknown step, or depends on an
+edit that is not dropped above it, or when ``attempts 2`` comes with no
+dropped edit. It marks the kept wires through the same ``eco_route`` code,
+so ``reroute_keep`` must be the run's. Where the round record has a
+``kept_wires`` line, the replay stops with a message unless its own reroute
+kept as many nets. The rounds before the last are replayed in
 another session, which writes ``replay-ROUNDDIR.odb`` beside the output
 (ROUNDDIR being the last of them), so that each round's detailed route is
 the first of its session. The result must have the netlist and placement

@@ -902,3 +902,322 @@ proc eco::check_buffer_function {master where command} {
     eco::fail $command "$where: [$master getName] is not a buffer"
   }
 }
+
+# Netlist and placement of an export's design part, enough to follow a
+# change list through it.
+proc eco::read_netlist {path command} {
+  set masters {}
+  set cells {}
+  set net_of {}
+  set pins_of {}
+  set pins_on {}
+  foreach line [eco::read_lines $path $command] {
+    switch -glob -- $line {
+      "master *" {
+        lassign [eco::fields $line] - name - width height
+        dict set masters $name [list $width $height]
+      }
+      "inst *" {
+        lassign [eco::fields $line] - name master x y orient
+        dict set cells $name [list $master $x $y $orient]
+      }
+      "conn *" {
+        lassign [eco::fields $line] - net pin
+        dict set net_of $pin $net
+        dict lappend pins_on $net $pin
+        if {[string index $pin 0] ne "/"} {
+          dict lappend pins_of [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
+        }
+      }
+    }
+  }
+  return [dict create masters $masters cells $cells net_of $net_of pins_of $pins_of pins_on $pins_on]
+}
+
+# Output pins of a master, from the database in memory.
+proc eco::master_outputs {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return -code error "unknown master $name"
+  }
+  return [lindex [eco::signal_terms $master] 1]
+}
+
+proc eco::netlist_box {netlist name} {
+  lassign [dict get $netlist cells $name] master x y orient
+  if {![dict exists $netlist masters $master]} {
+    return -code error "the design part has no master $master"
+  }
+  lassign [dict get $netlist masters $master] width height
+  if {$orient in {R90 R270 MXR90 MYR90}} {
+    lassign [list $height $width] width height
+  }
+  return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+# Nets on the pins of a cell at this point of the list. A new cell has no
+# pin names in the design part, so its two nets are kept apart.
+proc eco::netlist_cell_nets {netlist new_cells name} {
+  if {[dict exists $new_cells $name]} {
+    return [dict values [dict get $new_cells $name]]
+  }
+  set nets {}
+  foreach pin [eco::dict_value [dict get $netlist pins_of] $name {}] {
+    set net [eco::dict_value [dict get $netlist net_of] $pin ""]
+    if {$net ne ""} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc eco::netlist_move_pin {netlist_var pin net} {
+  upvar 1 $netlist_var netlist
+  set old [eco::dict_value [dict get $netlist net_of] $pin ""]
+  if {$old ne ""} {
+    dict set netlist pins_on $old [lsearch -all -inline -exact -not [dict get $netlist pins_on $old] $pin]
+  }
+  if {$net eq ""} {
+    dict unset netlist net_of $pin
+    return
+  }
+  dict set netlist net_of $pin $net
+  dict set netlist pins_on $net [concat [eco::dict_value [dict get $netlist pins_on] $net {}] [list $pin]]
+}
+
+# What each edit of a list does, taken in list order from the netlist and
+# placement that the list was made against: the cells it edits (adds,
+# resizes, moves, swaps pins on or removes), the cells and nets it creates,
+# the names and pins it refers to, the pins whose net it changes, the nets
+# of those pins and of the cells it places, and the boxes it vacates and
+# lands on.
+proc eco::edit_effects {plan netlist} {
+  set effects {}
+  set new_cells {}
+  foreach edit [dict get $plan edits] {
+    lassign $edit line id kind fields
+    if {![dict exists $effects $id]} {
+      dict set effects $id [dict create edited {} created_cells {} created_nets {} \
+        named_cells {} named_nets {} named_pins {} changed_pins {} nets {} vacated {} landing {}]
+    }
+    set effect [dict get $effects $id]
+    set name [lindex $fields 0]
+    dict lappend effect edited $name
+    dict lappend effect named_cells $name
+    switch -- $kind {
+      move - size {
+        if {![dict exists $netlist cells $name]} {
+          return -code error "line $line: $name is not in the design part"
+        }
+        dict lappend effect vacated [eco::netlist_box $netlist $name]
+        if {$kind eq "move"} {
+          lassign $fields - x y orient
+          dict set netlist cells $name [lreplace [dict get $netlist cells $name] 1 3 $x $y $orient]
+        } else {
+          dict set netlist cells $name [lreplace [dict get $netlist cells $name] 0 0 [lindex $fields 1]]
+        }
+        dict lappend effect landing [eco::netlist_box $netlist $name]
+        dict lappend effect nets {*}[eco::netlist_cell_nets $netlist $new_cells $name]
+      }
+      buffer - delay {
+        lassign $fields - master x y orient net new_net
+        set loads [lrange $fields 7 end]
+        dict set netlist cells $name [list $master $x $y $orient]
+        dict lappend effect landing [eco::netlist_box $netlist $name]
+        dict lappend effect created_cells $name
+        dict lappend effect created_nets $new_net
+        dict lappend effect named_nets $net $new_net
+        dict lappend effect named_pins {*}$loads
+        foreach load $loads {
+          if {[string index $load 0] ne "/"} {
+            dict lappend effect named_cells [string range $load 0 [expr {[string last / $load] - 1}]]
+          }
+        }
+        if {[lsearch -glob $loads /*] < 0} {
+          set moved $loads
+          dict set new_cells $name [dict create in $net out $new_net]
+        } else {
+          # a port keeps its net, so everything else on it moves
+          set moved {}
+          foreach pin [eco::dict_value [dict get $netlist pins_on] $net {}] {
+            if {$pin ni $loads} {
+              lappend moved $pin
+            }
+          }
+          dict for {cell ends} $new_cells {
+            dict for {end on} $ends {
+              if {$on eq $net} {
+                dict set new_cells $cell $end $new_net
+              }
+            }
+          }
+          dict set new_cells $name [dict create in $new_net out $net]
+        }
+        foreach pin $moved {
+          eco::netlist_move_pin netlist $pin $new_net
+        }
+        dict lappend effect changed_pins {*}$moved
+        dict lappend effect nets $net $new_net
+      }
+      swap_pins {
+        lassign $fields - first second
+        set pins [list $name/$first $name/$second]
+        lassign [lmap pin $pins {eco::dict_value [dict get $netlist net_of] $pin ""}] first_net second_net
+        eco::netlist_move_pin netlist $name/$first $second_net
+        eco::netlist_move_pin netlist $name/$second $first_net
+        dict lappend effect named_pins {*}$pins
+        dict lappend effect changed_pins {*}$pins
+        dict lappend effect nets {*}[lsearch -all -inline -not -exact [list $first_net $second_net] ""]
+      }
+      unbuffer {
+        if {[dict exists $new_cells $name]} {
+          set input [dict get $new_cells $name in]
+          set output [dict get $new_cells $name out]
+          set own {}
+        } else {
+          if {![dict exists $netlist cells $name]} {
+            return -code error "line $line: $name is not in the design part"
+          }
+          set outputs [eco::master_outputs [lindex [dict get $netlist cells $name] 0]]
+          set own [eco::dict_value [dict get $netlist pins_of] $name {}]
+          set input ""
+          set output ""
+          foreach pin $own {
+            set net [eco::dict_value [dict get $netlist net_of] $pin ""]
+            if {[string range $pin [expr {[string last / $pin] + 1}] end] in $outputs} {
+              set output $net
+            } else {
+              set input $net
+            }
+          }
+        }
+        dict lappend effect vacated [eco::netlist_box $netlist $name]
+        set moved [eco::dict_value [dict get $netlist pins_on] $output {}]
+        foreach pin $own {
+          eco::netlist_move_pin netlist $pin ""
+          set moved [lsearch -all -inline -exact -not $moved $pin]
+        }
+        foreach pin $moved {
+          eco::netlist_move_pin netlist $pin $input
+        }
+        dict unset new_cells $name
+        dict for {cell ends} $new_cells {
+          dict for {end on} $ends {
+            if {$on eq $output} {
+              dict set new_cells $cell $end $input
+            }
+          }
+        }
+        dict unset netlist cells $name
+        dict lappend effect changed_pins {*}$own {*}$moved
+        dict lappend effect nets {*}[lsearch -all -inline -not -exact [list $input $output] ""]
+      }
+    }
+    dict set effects $id $effect
+  }
+  return $effects
+}
+
+proc eco::shares_any {first second} {
+  foreach item $first {
+    if {$item in $second} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Why edit j cannot stand once edit i is dropped, or "" if it can.
+proc eco::depends_on {later earlier} {
+  if {[eco::shares_any [dict get $later named_cells] [dict get $earlier created_cells]]
+      || [eco::shares_any [dict get $later named_nets] [dict get $earlier created_nets]]
+      || [eco::shares_any [dict get $later edited] [dict get $earlier edited]]
+      || [eco::shares_any [dict get $later named_pins] [dict get $earlier changed_pins]]} {
+    return 1
+  }
+  foreach landing [dict get $later landing] {
+    foreach vacated [dict get $earlier vacated] {
+      if {[eco::overlaps $landing $vacated]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Edits dropped after a step refused named objects, each as {ID STEP
+# OBJECT}: the edits that own an object, then every later edit that depends
+# on a dropped one (STEP depends, OBJECT that edit as eN). An empty result
+# means that no named object belongs to an edit.
+proc eco::refused_edits {plan netlist refusal} {
+  set effects [eco::edit_effects $plan $netlist]
+  set dropped {}
+  foreach item $refusal {
+    if {[llength $item] != 3} {
+      continue
+    }
+    lassign $item step kind name
+    if {$step ni {access check_placement detailed_route}} {
+      continue
+    }
+    switch -- $kind {
+      inst { set key edited }
+      net { set key nets }
+      default { continue }
+    }
+    dict for {id effect} $effects {
+      if {$name in [dict get $effect $key] && ![dict exists $dropped $id]} {
+        dict set dropped $id [list $step $name]
+      }
+    }
+  }
+  if {[dict size $dropped] == 0} {
+    return {}
+  }
+
+  # Edits depend only on earlier ones, so one pass in list order closes
+  # the set.
+  foreach id [lsort -integer [dict keys $effects]] {
+    if {[dict exists $dropped $id]} {
+      continue
+    }
+    foreach earlier [lsort -integer [dict keys $dropped]] {
+      if {$earlier < $id && [eco::depends_on [dict get $effects $id] [dict get $effects $earlier]]} {
+        dict set dropped $id [list depends e$earlier]
+        break
+      }
+    }
+  }
+  return [lmap id [lsort -integer [dict keys $dropped]] {list $id {*}[dict get $dropped $id]}]
+}
+
+# A list without the given edits, their moves included.
+proc eco::without_edits {plan ids} {
+  set kept {}
+  set count 0
+  foreach edit [dict get $plan edits] {
+    lassign $edit line id kind
+    if {$id in $ids} {
+      continue
+    }
+    lappend kept $edit
+    if {$kind ne "move"} {
+      incr count
+    }
+  }
+  dict set plan edits $kept
+  dict set plan count $count
+  return $plan
+}
+
+# The refused record of each dropped edit: its line without the edit number.
+proc eco::refused_records {plan ids} {
+  set records {}
+  foreach edit [dict get $plan edits] {
+    lassign $edit line id kind fields
+    if {$id in $ids && $kind ne "move"} {
+      lappend records "refused $kind [join $fields]"
+    }
+  }
+  return $records
+}
