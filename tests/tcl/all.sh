@@ -2,25 +2,27 @@
 set -uo pipefail
 
 # Runs every test of this folder and closes with the totals. The tests have
-# work folders of their own and share only the gcd database, which
-# gcd_db.sh builds once under a lock, so ECO_TEST_JOBS of them run side by
-# side (4 unless set). Each test's output is printed whole, in the listed
-# order, once it has finished.
+# work folders of their own and share only the gcd databases of the two
+# kits, which gcd_db.sh and ihp_db.sh build once under a lock, so
+# ECO_TEST_JOBS of them run side by side (4 unless set). Each test's output
+# is printed whole, in the listed order, once it has finished.
 here=$(cd "$(dirname "$0")" && pwd)
 jobs=${ECO_TEST_JOBS:-4}
 # longest first
-tests="kept_round apply_unbuffer kept_wires eco_run replay noise_lines apply_port apply_good eco_run_bad apply_bad
-    scenario_report_good scenario_report_bad port_locations export_digest kits"
+tests="kept_round drop_round access_asap7 access_ihp apply_unbuffer kept_wires eco_run replay noise_lines apply_port
+    apply_good eco_run_bad apply_bad scenario_report_good scenario_report_bad port_locations export_digest kits"
 out=$(mktemp -d)
 trap 'rm -rf "$out"' EXIT
 
-# the database first, so that a failure to build it is reported once
-gcd_failed=0
-if ! "$here/gcd_db.sh" > "$out/gcd_db.log" 2>&1; then
-  cat "$out/gcd_db.log"
-  echo "FAIL: gcd_db"
-  gcd_failed=1
-fi
+# the databases first, so that a failure to build one is reported once
+db_failed=0
+for db in gcd_db ihp_db; do
+  if ! "$here/$db.sh" > "$out/$db.log" 2>&1; then
+    cat "$out/$db.log"
+    echo "FAIL: $db"
+    db_failed=$((db_failed + 1))
+  fi
+done
 
 running=0
 for test in $tests; do
@@ -39,7 +41,7 @@ done
 wait
 
 passed=0
-failed=$gcd_failed
+failed=$db_failed
 for test in $tests; do
   cat "$out/$test.log" 2> /dev/null
   read -r rc seconds < "$out/$test.rc" 2> /dev/null || { rc=1; seconds=?; }

@@ -7,6 +7,8 @@ repo=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 build=${ECO_TEST_BUILD:-$repo/build/tcl-dev}
 export ECO_GCD_DIR=${ECO_GCD_DIR:-$build/gcd}
 gcd_db=$ECO_GCD_DIR/results/asap7/gcd/base/6_final.odb
+export ECO_IHP_DIR=${ECO_IHP_DIR:-$build/ihp-gcd}
+ihp_db=$ECO_IHP_DIR/results/ihp-sg13g2/gcd/base/6_final.odb
 test_name=$(basename "$0" .sh)
 work=$build/tests/$test_name
 rm -rf "$work"
@@ -25,6 +27,20 @@ require_gcd() {
     "$repo/tests/tcl/gcd_db.sh" || fail "cannot build the gcd database"
   fi
   [ -f "$gcd_db" ] || fail "missing $gcd_db"
+}
+
+# The same block on IHP SG13G2, made the same way.
+require_ihp() {
+  command -v openroad > /dev/null || fail "openroad is not installed"
+  [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+  if [ ! -f "$ihp_db" ]; then
+    "$repo/tests/tcl/ihp_db.sh" || fail "cannot build the IHP gcd database"
+  fi
+  [ -f "$ihp_db" ] || fail "missing $ihp_db"
+}
+
+require_engine() {
+  [ -n "${ECO_ENGINE:-}" ] && [ -x "$ECO_ENGINE" ] || fail "ECO_ENGINE does not name the engine executable"
 }
 
 # Runs a Tcl test body, read from standard input, inside openroad. The body

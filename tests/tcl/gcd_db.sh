@@ -2,7 +2,8 @@
 set -euo pipefail
 
 repo=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-dir=${ECO_GCD_DIR:-$repo/build/tcl-dev/gcd}
+build=${ECO_TEST_BUILD:-$repo/build/tcl-dev}
+dir=${ECO_GCD_DIR:-$build/gcd}
 [ -n "${FLOW_HOME:-}" ] || { echo "gcd_db: FLOW_HOME is not set" >&2; exit 1; }
 mkdir -p "$dir"
 
