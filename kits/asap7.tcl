@@ -77,11 +77,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set detailed_route_args {-verbose 1}
-# Every wire outside the reroute set is kept, and the access check before
-# the reroute releases the untouched nets that block a new pin. On the full
-# tile sign-off still found M2 spacing markers between new and kept wires
-# that the router did not count (runs/kept-wires.md).
-set reroute_keep all
+# Clock and other dont-touch wires are kept through the reroute, and the
+# access check refuses an edit whose new pin they would block. With every
+# untouched wire kept, sign-off found M2 corner-spacing and end-of-line
+# markers between new and kept signal wires on the full tile that the router
+# did not count (runs/kept-wires.md), so the other wires may be rerouted.
+set reroute_keep dont_touch
 set rc_corners [list typ $platform_dir/rcx_patterns.rules]
 
 # run

@@ -51,11 +51,12 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustment 0.05
 set detailed_route_args {-verbose 1}
-# Every wire outside the reroute set is kept, and the access check before
-# the reroute releases the untouched nets that block a new pin. On the full
-# tile sign-off still found M2 spacing markers between new and kept wires
-# that the router did not count (runs/kept-wires.md).
-set reroute_keep all
+# Clock and other dont-touch wires are kept through the reroute, and the
+# access check refuses an edit whose new pin they would block. With every
+# untouched wire kept, sign-off found M2 corner-spacing and end-of-line
+# markers between new and kept signal wires on the full tile that the router
+# did not count (runs/kept-wires.md), so the other wires may be rerouted.
+set reroute_keep dont_touch
 
 # The platform ships one rule deck, so the minimum and maximum RC corners
 # are extracted with the same rules until sign-off supplies separate ones.
