@@ -10,7 +10,7 @@ T1 to T11 from a review of the setup pass's arrival-order propagation
 (``reconverge``), rebuffering (``setup_rebuffer``) and near-margin pairs
 (``setup_pairs``) with the reasons that go with them, rows U1 to U9
 from a review of the first full-size runs, rows V1 to V4 from the
-buffer removal (``setup_unbuffer``), and row D5 from the review of the
+buffer removal (``setup_unbuffer``), and rows D1 to D5 from the review of the
 second release's plan. Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
@@ -572,6 +572,79 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        alone with the slacks of a removal from the start
      - fixed, passes (ctest spec.v4_swap_then_remove and
        spec.v1_removal_delay); not run at full size
+   * - D1
+     - The check of kept wires looked at the wrong layers. On IHP SG13G2
+       every cell pin is on Metal1 and routing starts on Metal2, so no kept
+       wire overlaps a new pin shape. What blocks a new pin is the Metal2
+       above it: pin A of sg13g2_dlygate4sd1_1 spans x 0.24 to 0.835 um,
+       a Via1 centre must lie in 0.345 to 0.73 um, and a fixed vertical
+       Metal2 wire centred in 0.32 to 0.755 um blocks every access point.
+       On ASAP7 a resize to XOR2x1 put its M2 pin bar on a kept SRAM
+       address wire, which the router did not count and sign-off did
+       (``runs/kept-wires.md``).
+     - high
+     - Before the reroute the pin access of every new, resized or moved
+       cell is checked against kept shapes on the pin layer, the first via
+       layer and the first routing layer, widened by their spacing, with
+       the exact access points of the default via (Engine, section Pin
+       access). Untouched nets that block are released and rerouted and
+       named in the round record. The engine refuses an edit with
+       ``dont_touch`` when dont-touch shapes overlap a new shape or close
+       every access point, and the export carries those shapes.
+     - unit.engine.access (the IHP example), access_kept_wire,
+       access_partly_blocked, access_refused_record, and the Tcl tests
+       access_asap7 and access_ihp (a kept clock wire refused, a kept
+       signal wire released, and without the release a short that
+       check_drc sees)
+     - fixed, passes
+   * - D2
+     - A round whose placement check or reroute failed kept its input and
+       ended the run, so one blocked pin in round 1 returned the start
+       after 30 to 50 minutes, and the same input would give the same list
+       again.
+     - high
+     - The edits that own the objects a step names, and those that depend
+       on them, are dropped, and the rest is applied again on a fresh copy
+       in a new session within the same round. The dropped edits go to the
+       round record with the step, to the next exports as ``refused``
+       records (reason ``dropped``) and to replay (ECO tool, section
+       Refused edits).
+     - drop_round (a planted buffer under a kept clock wire is dropped,
+       the round completes with ``attempts 2`` and replays to its digest);
+       access_refused_record
+     - fixed, passes
+   * - D3
+     - The IHP SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in
+       a library whose unit is the picofarad, against a load table that
+       ends at 0.064 pF. Every loaded read-data pin fails at every corner,
+       80 or more pins on the full DMA engine, and the stock flow's repair
+       stops on them (RSZ-0169).
+     - high
+     - The constraints set 0.064 pF on the SRAM outputs, the flow makes the
+       read-data nets dont-touch, sign-off holds the pins to the
+       constraints' figure as listed macro pins, and the block
+       configuration gives the export the same figure (``macro_pin_cap``).
+       No kit file is copied.
+     - the reduced DMA engine's flow and sign-off electrical check
+       (``runs/dma-reduced.md``)
+     - fixed in the flow and sign-off; the export's figure is not yet
+       seen in a full-size run
+   * - D4
+     - Clock to A_DOUT of the 1024x16 SRAM is 7.1 ns at the slow corner
+       against 0.39 ns for a register, so a period chosen for 5 to 10% WNS
+       would put nearly every failing endpoint behind an SRAM, whose first
+       stage is dont-touch.
+     - high
+     - SRAM read data is captured two cycles after the read with the
+       address and enable held, declared as a two-cycle path, with an
+       assertion in the SRAM model; the share of failing endpoints that
+       start at a macro is recorded with the period. Buffer removal and
+       register resize (the new clock pin over the old via, its
+       capacitance within 1%) are in the edit table.
+     - ``tests/cases/dma/tb/early_read.sh`` (the assertion fails with data
+       taken a cycle early)
+     - in part: the period record with the macro share and register
+       resize are open
    * - D5
      - The area that hold needs was estimated as the delay needed over the
        delay per area, but each fix costs whole cells. On IHP SG13G2 one
