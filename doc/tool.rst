@@ -132,10 +132,10 @@ The kit setting ``reroute_keep`` says which nets are marked:
 ==============  ===============================================================
 Value           Nets marked
 ==============  ===============================================================
-``all``         Every net that has a wire and is not in the reroute set. This
-                is the kits' setting.
+``all``         Every net that has a wire and is not in the reroute set.
 ``dont_touch``  The clock and dont-touch nets among them, which are the nets
-                that the design part flags ``clock`` or ``dont_touch``.
+                that the design part flags ``clock`` or ``dont_touch``. This
+                is the kits' setting.
 ``none``        None.
 ==============  ===============================================================
 
@@ -165,7 +165,8 @@ route.
 The router does not count every spacing rule between a new wire and a kept
 one. On the full tile, with every wire kept, it reported no violation while
 sign-off found four M2 markers (corner spacing and end-of-line keep-out)
-between rerouted and kept wires (runs/kept-wires.md).
+between rerouted and kept signal wires (runs/kept-wires.md). The kits
+therefore keep the clock and dont-touch wires only.
 
 Pin access check
 ~~~~~~~~~~~~~~~~
@@ -192,6 +193,11 @@ IHP SG13G2   Metal1      Via1        Metal2
 The via between the pin layer and the route layer is the first via of the
 technology marked DEFAULT between them (``VIA12`` on ASAP7, ``Via1_XX`` on
 IHP SG13G2), or the first via between them where none is marked.
+
+Only the wires that the reroute keeps can block a pin, since the router
+may rip up the others. The check therefore reads the nets that
+``reroute_keep`` marks and the special wires of the supply nets, and with
+``none`` the supply wires alone.
 
 A net outside the edited set is near a cell when the box of its wire comes
 within the largest spacing of the three layers plus the largest extent of

@@ -366,15 +366,20 @@ proc eco::check_access {block dir cells snapshot command} {
   }
   set grid [eco::box_grid $boxes [expr {10 * [$block getDbUnitsPerMicron]}]]
 
-  # shapes of the nearby nets
+  # Shapes of the nearby nets that the reroute keeps. A wire that is not
+  # kept can be ripped up by the router, so it blocks nothing.
   eco::require_liberty $command
   set dont_touch [eco::dont_touch_nets $block]
+  set mode [eco::setting reroute_keep]
   set vias {}
   set shapes {}
   set flags {}
   dict for {name entry} $snapshot {
     lassign $entry codes box
     if {![llength $box] || ![eco::grid_near $grid [eco::widen $box $reach]]} {
+      continue
+    }
+    if {$mode eq "none" || ($mode eq "dont_touch" && ![dict exists $dont_touch $name])} {
       continue
     }
     set net [$block findNet $name]
