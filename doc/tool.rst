@@ -132,10 +132,10 @@ The kit setting ``reroute_keep`` says which nets are marked:
 ==============  ===============================================================
 Value           Nets marked
 ==============  ===============================================================
-``all``         Every net that has a wire and is not in the reroute set. This
-                is the kits' setting.
+``all``         Every net that has a wire and is not in the reroute set.
 ``dont_touch``  The clock and dont-touch nets among them, which are the nets
-                that the design part flags ``clock`` or ``dont_touch``.
+                that the design part flags ``clock`` or ``dont_touch``. This
+                is the kits' setting.
 ``none``        None.
 ==============  ===============================================================
 
@@ -441,8 +441,8 @@ Key                   Value
                       on ASAP7, minimum and maximum on IHP SG13G2).
 ``reroute_keep``      The wires that detailed route must keep, ``all``,
                       ``dont_touch`` or ``none`` (section Kept wires). Both
-                      kits set ``all``. ``eco_config`` refuses any other
-                      value.
+                      kits set ``dont_touch``. ``eco_config`` refuses any
+                      other value.
 ====================  ==========================================================
 
 On ASAP7 the HB delay cells are on the stock flow's dont-use list. The tool

@@ -1197,6 +1197,7 @@ bool Engine::roomCheck(Candidate& candidate) {
 bool Engine::commit(Candidate& candidate) {
   if (!roomCheck(candidate)) {
     ++counts_[pass_ + " " + kindName(candidate)].refused[candidate.reason];
+    noteRefusal(candidate);
     return false;
   }
   if (options_.decideOnly)
@@ -2266,6 +2267,8 @@ bool Engine::pairAcrossMargin(std::vector<std::vector<Candidate>>& tiers, std::s
       if (both > room_.areaLeft() || !roomCheck(check)) {
         std::string room = both > room_.areaLeft() ? "area_budget" : check.reason;
         ++counts.refused[room];
+        check.reason = room;
+        noteRefusal(check);
         if (why.empty() || reasonRank(room) < reasonRank(why))
           why = room;
         continue;
@@ -2356,7 +2359,12 @@ bool Engine::jointWithDriver(std::vector<std::vector<Candidate>>& tiers, int sce
         continue;
       }
       Candidate check = second;
-      if (!roomCheck(check) || !commit(first)) {
+      if (!roomCheck(check)) {
+        ++counts.refused["room"];
+        noteRefusal(check);
+        continue;
+      }
+      if (!commit(first)) {
         ++counts.refused["room"];
         continue;
       }

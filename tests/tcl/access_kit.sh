@@ -148,9 +148,13 @@ lassign $chosen inst master_name
 set cell [$block findInst $inst]
 set master [[ord::get_db] findMaster $master_name]
 set pin [lindex [input_pins $master] 0]
-lassign [$cell getOrigin] x y
+# pin_box takes the lower left corner, which is the origin only in R0
+lassign [$cell getLocation] x y
 set net [clock_net $block]
 set cover [plant_cover $net $route_layer [pin_box $master $pin $pin_layer $x $y [$cell getOrient]]]
+set box [$cell getBBox]
+check {[box_overlaps $cover [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} \
+  "the clock wire ($cover) lies over $inst at [join [$cell getLocation]] [$cell getOrient]"
 write_db planted.odb
 eco_export planted
 write_text chosen.txt "$inst $master_name [[$cell getMaster] getName] $pin [$net getName] $cover\n"

@@ -128,7 +128,10 @@ set inst [lindex $added 2]
 read_db run/round-1/eco.odb
 set block [ord::get_db_block]
 check {[$block findInst $inst] eq "NULL"} "$inst is not in the layout of round 1"
+# A list may size one cell twice, and the last size is the one in the
+# layout.
 set kept 0
+set sizes {}
 foreach line [split [read_text run/round-1/changes.txt] "\n"] {
   set fields [regexp -all -inline {\S+} $line]
   if {[lindex $fields 0] eq $edit} {
@@ -136,8 +139,7 @@ foreach line [split [read_text run/round-1/changes.txt] "\n"] {
   }
   switch -- [lindex $fields 1] {
     size {
-      set cell [$block findInst [lindex $fields 2]]
-      check {$cell ne "NULL" && [[$cell getMaster] getName] eq [lindex $fields 3]} "[lindex $fields 2] is [lindex $fields 3]"
+      dict set sizes [lindex $fields 2] [lindex $fields 3]
       incr kept
     }
     buffer - delay {
@@ -145,6 +147,10 @@ foreach line [split [read_text run/round-1/changes.txt] "\n"] {
       incr kept
     }
   }
+}
+dict for {name master} $sizes {
+  set cell [$block findInst $name]
+  check {$cell ne "NULL" && [[$cell getMaster] getName] eq $master} "$name is $master"
 }
 check {$kept > 0} "the engine's own edits are in the layout ($kept)"
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 source "$(dirname "$0")/common.sh"
 require_gcd
+require_engine
 
 # The stand-in engine gives the hand-written list in round 1 and no edit
 # afterwards. Its first decision pass finds a fixable miss, so the run goes
 # on from the kept layout in a new session, whose round 2 has no edit.
+export ECO_STUB_ACCESS=$ECO_ENGINE
 export ECO_ENGINE=$repo/tests/cases/tcl/engine_stub.tcl
 export ECO_STUB_LIST=$repo/tests/cases/tcl/gcd/good.changes
 export ECO_STUB_FIXABLE=$work/fixable.done

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 source "$(dirname "$0")/common.sh"
 require_gcd
+require_engine
 
 # Both runs have the same round 1, which fixes two of the 19 hold misses of
 # hold_margin.sdc and gains about 14 ps on the worst setup path. Round 2
@@ -8,6 +9,7 @@ require_gcd
 # output, so it has the fewest violations and breaks the WNS bar. Round 2 of
 # run "tns" only adds delay before an output that is not the worst, which
 # leaves the bars and violations of round 1 and makes TNS worse.
+export ECO_STUB_ACCESS=$ECO_ENGINE
 export ECO_ENGINE=$repo/tests/cases/tcl/engine_stub.tcl
 unset ECO_STUB_LIST ECO_STUB_FIXABLE
 cases=$repo/tests/cases/tcl/gcd

@@ -82,8 +82,9 @@ proc clock_names {block} {
 }
 TCL
 
-# With reroute_keep all, every untouched net keeps its wire byte
-# for byte and its wire type, clock nets among them.
+# With reroute_keep all, every untouched net keeps its wire byte for byte
+# and its wire type, clock nets among them. The nets that the access check
+# releases are rerouted with the edited ones and are named in the result.
 run_openroad all <<'TCL'
 source wires.tcl
 eco_config block_all.tcl
@@ -101,11 +102,17 @@ set touched $::eco::touched_nets
 set expected [expected_touched $block]
 check {[lsort $touched] eq $expected} "reroute set is the nets of the edits ($touched)"
 set routed [eco_route -dir route]
+set released [dict get $routed released]
+puts "the access check released [llength $released] nets: $released"
+foreach name $released {
+  check {$name ni $clocks && ![[$block findNet $name] isDoNotTouch]} "released net $name is not a clock or dont-touch net"
+}
 
 set after [wire_state $block]
-set changed [changed_nets $before $after $touched]
+set changed [changed_nets $before $after [concat $touched $released]]
 check {[dict size $before] > 100} "[dict size $before] nets had wires before the route"
-check {[llength $changed] == 0} "every untouched net keeps its wire codes and wire type ([llength $changed] changed: [lrange $changed 0 5])"
+check {[llength $changed] == 0} \
+  "every untouched net that was not released keeps its wire codes and wire type ([llength $changed] changed: [lrange $changed 0 5])"
 foreach name $clocks {
   check {[dict exists $after $name] && [dict get $after $name] eq [dict get $before $name]} \
     "clock net $name keeps its wire byte for byte"
@@ -114,7 +121,7 @@ set fixed [newly_fixed $types_before [wire_types $block]]
 check {[llength $fixed] == 0} "no net is left FIXED that was not before ([lrange $fixed 0 5])"
 set untouched 0
 dict for {name entry} $before {
-  if {$name ni $touched && ![[$block findNet $name] isSpecial]} {
+  if {$name ni $touched && $name ni $released && ![[$block findNet $name] isSpecial]} {
     incr untouched
   }
 }
@@ -125,9 +132,8 @@ check {[design_is_routed]} "every net is routed"
 foreach name $touched {
   check {[[$block findNet $name] getWire] ne "NULL"} "touched net $name has a wire"
 }
-set channel [open kept.count w]
-puts $channel [dict get $routed kept]
-close $channel
+write_text kept.count "[dict get $routed kept]\n"
+write_text released.txt "$released\n"
 
 # a second detailed route in the session would find every kept wire fixed
 set header "eco-changes 1\ndesign gcd\ndigest [eco_digest]\nround 2\n"
@@ -185,7 +191,12 @@ TCL
 mkdir -p "$work/round-1"
 cp "$repo/tests/cases/tcl/gcd/good.changes" "$work/good.changes"
 kept=$(cat "$work/kept.count")
-printf 'eco-round 1\nround 1\nchanges ../good.changes\nkept_wires %s\nend\n' "$kept" > "$work/round-1/round.txt"
+released=$(cat "$work/released.txt")
+{
+  printf 'eco-round 1\nround 1\nchanges ../good.changes\nkept_wires %s\n' "$kept"
+  [ -z "$released" ] || printf 'released %s\n' "$released"
+  printf 'end\n'
+} > "$work/round-1/round.txt"
 
 run_openroad replay_all <<'TCL'
 eco_config block_all.tcl

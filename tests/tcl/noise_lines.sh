@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 source "$(dirname "$0")/common.sh"
 require_gcd
+require_engine
 
 # One round with the hand-written list, then the decision pass on its
 # layout, whose export is the next one.
+export ECO_STUB_ACCESS=$ECO_ENGINE
 export ECO_ENGINE=$repo/tests/cases/tcl/engine_stub.tcl
 export ECO_STUB_LIST=$repo/tests/cases/tcl/gcd/good.changes
 unset ECO_STUB_LISTS ECO_STUB_FIXABLE

@@ -3,7 +3,9 @@ source "$(dirname "$0")/common.sh"
 require_gcd
 
 # The round record asks for net104 to be routed again after the first
-# detailed route, as after a DRT-1231 stop.
+# detailed route, as after a DRT-1231 stop, and names net122, whose M2
+# wire blocks the output pin of the new buffer, as released by the access
+# check. The replay's own check must release the same net.
 run_openroad replay <<'TCL'
 eco_config [file join $test_cases gcd block.tcl]
 set digest [eco_replay [eco::config_get database] [file join $test_cases gcd round-1] -out [file join [pwd] replay.odb]]

@@ -358,6 +358,7 @@ static void resizes(const std::string& base) {
   std::string left = lineWith(grown.report, "left slew func.slow FFs/D");
   check(left.empty() || lastField(left) == "dont_touch", "slew left as dont_touch: " + left);
   check(hasLine(grown.log, "dont_touch"), "the refusal is counted in the log");
+  check(hasLine(grown.explain, "refusals electrical dont_touch"), "the refusal is counted in the explain log");
 
   Trial moved = trial(base, "resize_moved", "r5_flop_neighbour/movable", true, {"kept_shape clk pin 3700 2050 3710 2120"});
   check(moved.status == 0 && !hasLine(moved.changes, " size G "), "a clock wire on the moved neighbour's pin refuses G");

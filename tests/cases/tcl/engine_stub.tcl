@@ -1,7 +1,16 @@
 #!/usr/bin/env tclsh
 # Stand-in for eco-engine. Round N gets the Nth list of ECO_STUB_LISTS, or
 # round 1 the list in ECO_STUB_LIST, with the export's digest. Other rounds
-# and every decision pass get no edit.
+# and every decision pass get no edit. The pin access check before the
+# reroute goes to the real engine named by ECO_STUB_ACCESS.
+
+if {[lindex $argv 0] eq "-access"} {
+  if {![info exists env(ECO_STUB_ACCESS)] || ![file executable $env(ECO_STUB_ACCESS)]} {
+    puts stderr "eco-engine: error: ECO_STUB_ACCESS does not name the engine for the access check"
+    exit 2
+  }
+  exit [catch {exec $env(ECO_STUB_ACCESS) {*}$argv >@ stdout 2>@ stderr}]
+}
 
 set dir [lindex $argv 0]
 set decide_only 0
