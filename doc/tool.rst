@@ -447,8 +447,8 @@ Key                   Value
                       on ASAP7, minimum and maximum on IHP SG13G2).
 ``reroute_keep``      The wires that detailed route must keep, ``all``,
                       ``dont_touch`` or ``none`` (section Kept wires). Both
-                      kits set ``all``. ``eco_config`` refuses any other
-                      value.
+                      kits set ``dont_touch``. ``eco_config`` refuses any
+                      other value.
 ====================  ==========================================================
 
 On ASAP7 the HB delay cells are on the stock flow's dont-use list. The tool
