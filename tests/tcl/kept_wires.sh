@@ -205,10 +205,14 @@ check {[file exists replay_all.odb]} "replay with the run's reroute_keep writes 
 eco_test_finish
 TCL
 
+# without the released nets, which the check reads only from kept wires,
+# so that the kept count is what refuses the replay
+mkdir -p "$work/round-1-none"
+grep -v "^released " "$work/round-1/round.txt" > "$work/round-1-none/round.txt"
 run_openroad replay_none <<'TCL'
 eco_config block_none.tcl
-expect_error {eco_replay [eco::config_get database] round-1 -out [file join [pwd] replay_none.odb]} \
-  "eco_replay: round-1: the reroute kept the wires of 0 nets where the run kept * reroute_keep must be as in the run" \
+expect_error {eco_replay [eco::config_get database] round-1-none -out [file join [pwd] replay_none.odb]} \
+  "eco_replay: round-1-none: the reroute kept the wires of 0 nets where the run kept * reroute_keep must be as in the run" \
   "replay with reroute_keep none against a run that kept wires refused"
 check {![file exists replay_none.odb]} "refused replay writes no database"
 eco_test_finish

@@ -5,9 +5,14 @@ require_gcd
 # The round record asks for net104 to be routed again after the first
 # detailed route, as after a DRT-1231 stop, and names net122, whose M2
 # wire blocks the output pin of the new buffer, as released by the access
-# check. The replay's own check must release the same net.
+# check. The replay's own check must release the same net, which it reads
+# only when every wire is kept.
+cat > "$work/block_all.tcl" <<CONFIG
+source [list $repo/tests/cases/tcl/gcd/block.tcl]
+setting reroute_keep all
+CONFIG
 run_openroad replay <<'TCL'
-eco_config [file join $test_cases gcd block.tcl]
+eco_config block_all.tcl
 set digest [eco_replay [eco::config_get database] [file join $test_cases gcd round-1] -out [file join [pwd] replay.odb]]
 set channel [open replay.digest w]
 puts $channel $digest
