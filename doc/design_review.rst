@@ -10,8 +10,9 @@ T1 to T11 from a review of the setup pass's arrival-order propagation
 (``reconverge``), rebuffering (``setup_rebuffer``) and near-margin pairs
 (``setup_pairs``) with the reasons that go with them, rows U1 to U9
 from a review of the first full-size runs, rows V1 to V4 from the
-buffer removal (``setup_unbuffer``), and row D5 from the review of the
-second release's plan. Names
+buffer removal (``setup_unbuffer``), row D5 from the review of the
+second release's plan, and rows W1 to W10 from a review of the DMA engine's
+RTL and constraints (runs of its testbench ``tests/cases/dma/tb``). Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
 
@@ -588,3 +589,103 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - d5_hold_cells, which fails on the engine of b81d902
      - fixed in the engine, passes (ctest spec.d5_hold_cells); the DMA
        engine's derivation beside its measured hold edits is still open
+   * - W1
+     - Either reset pin cleared the toggle pairs of the crossing in both
+       domains at once, through two reset trees. With the bus-side tree
+       0.5 ns late, bus_rst_n alone falling 0.2 ns before a system edge
+       started idle channel 0 again from descriptor 0 (BUSY read 1), and
+       sys_rst_n alone raised IRQ_STATUS with no completion.
+       bus_req_ready was cleared asynchronously by sys_rst_n while the
+       bus master kept sampling it.
+     - high
+     - The link flops are cleared only when both pins are low. The
+       register port sees a system reset through a two-flop synchronizer
+       on the bus clock, which gates bus_req_ready and the zero answer. A
+       start taken on the first two bus edges of a system reset is dropped
+       (DMA engine, Resets).
+     - reset_faults.sh (bus_skew, sys_skew); the ready check of every run
+       (test=sys_reset, test=sys_reset_traffic)
+     - fixed, passes; fails on the RTL of 2cfc40a
+   * - W2
+     - bus_reset and bus_link_reset both sample the rise of bus_rst_n, and
+       bus_req_ready used only the link reset. With bus_reset's first flop
+       one edge late, a waiting start was taken while the port was still
+       in reset and never answered.
+     - medium
+     - Each domain stays in reset until both of its synchronizers have
+       released, and bus_req_ready includes the port's own reset.
+     - reset_faults.sh (bus_late)
+     - fixed, passes; fails on the RTL of 2cfc40a
+   * - W3
+     - seg_reads and reads_left were 7 bits for any parameters. With
+       BYTES 2 and SEG_BYTES 256 a 256-byte segment needs 128 reads, which
+       became 0, so the writes took the next segment's words.
+     - medium
+     - Both counters are sized from SEG_WORDS = floor((SEG_BYTES +
+       2 x BYTES - 2) / BYTES). SEG_BYTES has a stated range, and a third
+       bench configuration has BYTES 2 and SEG_BYTES 256.
+     - test=segment and test=copy of ``dma_long_segment``
+     - fixed, passes; fails on the RTL of 2cfc40a
+   * - W4
+     - A_MEN stayed high through the middle edge, so the macro read again
+       there. That launch was covered by the two-cycle exception, and at a
+       6 ns period the one-period path from it missed by 1.95 ns unseen.
+     - medium
+     - A_MEN is high on the first edge only, so the middle edge is idle
+       and the exception is exact. The model asserts that A_MEN is low on
+       the middle edge.
+     - the SRAM model's assertion in every run; early_read.sh (next)
+     - fixed, passes; every run fails on the RTL of 2cfc40a; STA not
+       repeated
+   * - W5
+     - Overlap of a running transfer's source with a destination had no
+       stated outcome. One 1,024-byte row from 0x1000 to 0x1100 under 90%
+       write stalls left 744 bytes unlike a byte-serial move.
+     - medium
+     - Such destination bytes, and the checksum, are undefined (DMA engine,
+       Descriptors). The bench's planner keeps every random transfer apart.
+     - test=overlap (the 256 defined bytes exact)
+     - fixed in the document; the RTL is unchanged, so the run also passes
+       on 2cfc40a
+   * - W6
+     - The 1,024-word data buffer never held more than (TOKENS + 1)
+       segments, 165 words in the full configuration. Four 1024x16 macros
+       (318,695 um2) were at least 84% idle.
+     - medium
+     - The buffer holds (TOKENS + 1) x SEG_WORDS words in the smallest
+       64-bit kit SRAM that fits, one 256x64 macro (93,181 um2) in the full
+       configuration (DMA engine, Data buffer). The guard on claimed words,
+       which never bound, is gone.
+     - synthesis of the full configuration (two SRAMs, 573,908 um2);
+       test=stalls (a row under 97% write stalls)
+     - fixed; a size fault, so no run fails on 2cfc40a
+   * - W7
+     - The SRAM assertion checked held inputs only. A port that took read
+       data on the middle edge with the inputs held passed it.
+     - low
+     - ``dma_sram`` asserts that read data is taken exactly two edges after
+       the macro samples the read.
+     - early_read.sh (early)
+     - fixed, passes; fails on the RTL of 2cfc40a
+   * - W8
+     - bus_irq was registered from irq_pending, so it was still high on the
+       edge where the response to its clear was seen.
+     - low
+     - bus_irq is driven from irq_pending and irq_enable directly.
+     - test=registers
+     - fixed, passes; fails on the RTL of 2cfc40a with W9 fixed
+   * - W9
+     - CH_CRC read 0xFFFFFFFF after reset, not the CRC-32 of no bytes.
+     - low
+     - The checksum register resets to all ones, so CH_CRC reads 0.
+     - test=registers
+     - fixed, passes; fails on the RTL of 2cfc40a
+   * - W10
+     - The document gave the latency that READS covers as 4 x READS cycles.
+       At a fixed 32 cycles the rate was 1.72 bytes per cycle, 86% of the
+       peak.
+     - low
+     - The covered latency is 4 x (READS - 1) cycles (DMA engine, Rates),
+       where the rate is 1.93 bytes per cycle.
+     - test=rate (fails at +latency=32)
+     - fixed in the document, passes

@@ -19,15 +19,15 @@ Parameters
 Parameter Default Meaning
 ========= ======= ==========================================================
 CHANNELS  8       Channels (power of two, 2 to 16)
-BYTES     8       Bytes in a memory word (2, 4 or 8); the data buffer holds
-                  BYTES/2 SRAMs side by side
-SEG_BYTES 256     Largest segment of a row moved at one grant
+BYTES     8       Bytes in a memory word (2, 4 or 8)
+SEG_BYTES 256     Largest segment of a row moved at one grant (BYTES to
+                  1024, and (TOKENS + 1) x SEG_WORDS at most 512)
 READS     8       Reads outstanding at most, and depth of the response queue
 TOKENS    4       Segments that may wait for their writes
 ========= ======= ==========================================================
 
-The full configuration has eight channels, a 64-bit memory word and five
-SRAMs (one descriptor memory and four for the data buffer). The reduced
+The full configuration has eight channels, a 64-bit memory word and two
+SRAMs (the descriptor memory and the data buffer). The reduced
 configuration used in CI (``dma_reduced``) sets CHANNELS to 2, BYTES to 2,
 SEG_BYTES to 32, READS to 2 and TOKENS to 2, and has two SRAMs.
 
@@ -48,8 +48,9 @@ Address generators   system Segment, row and word addresses with stride
                             and wrap
 Read master          system Read requests, outstanding-read count,
                             response queue
-Data buffer          system ``dma_buffer``: BYTES/2 SRAMs used as a
-                            1024-word FIFO, with a two-word output queue
+Data buffer          system ``dma_buffer``: one SRAM used as a FIFO of
+                            (TOKENS + 1) x SEG_WORDS words, with a
+                            two-word output queue
 Alignment path       system ``dma_drain``: byte shifter and byte enables
 Checksum             system ``dma_crc``: CRC-32 over up to BYTES bytes a
                             cycle
@@ -57,9 +58,11 @@ Write master         system Write requests with byte enables
 ==================== ====== ===============================================
 
 Instance names after flattening include ``registers``, ``engine``,
-``engine.descriptors.macro[0].sram``, ``engine.buffer.ram.macro[m].sram``,
-``engine.drain``, ``sys_reset``, ``sys_link_reset``, ``bus_reset`` and
-``bus_link_reset``.
+``engine.descriptors.macro[0].narrow.sram``,
+``engine.buffer.ram.macro[0].depth256.sram`` (``depth64`` or ``depth512``
+in other configurations), ``engine.drain``, ``sys_reset``,
+``sys_link_reset``, ``bus_reset``, ``bus_link_reset`` and
+``bus_sys_reset``.
 
 Ports
 -----
@@ -80,7 +83,8 @@ bus_req_wdata   in     bus     Write data, 32 bits
 bus_rsp_valid   out    bus     Response; every request gets exactly one
 bus_rsp_data    out    bus     Read data, 32 bits; zero for a write
 bus_irq         out    bus     Interrupt, high while a pending and enabled
-                               completion is not cleared
+                               completion is not cleared; it falls on the
+                               edge that takes the clear
 mem_rd_valid    out    system  Read request
 mem_rd_ready    in     system  Read request taken
 mem_rd_addr     out    system  Byte address of a word, BYTES-aligned
@@ -116,6 +120,7 @@ Address         Access  Register
 0x104 + 0x10 c  R       CH_STATUS c: bit 0 busy, bit 1 done, bits 13:8
                         current descriptor
 0x108 + 0x10 c  R       CH_CRC c: CRC-32 of the channel's bytes so far
+                        (0 after reset)
 0x1000 + 4 i    R/W     Word i of the descriptor memory (0 to 1023), bits
                         15:0
 =============== ======= =====================================================
@@ -155,8 +160,14 @@ of 0 means no wrap. Otherwise the address moves inside an aligned window of
 2^w bytes, so wrap(a + k) = (a AND NOT m) OR ((a + k) AND m) with
 m = 2^w - 1, and row starts wrap the same way. A window is never smaller
 than a memory word, so w below log2(BYTES) acts as log2(BYTES). Bytes are
-moved in order, row after row, and a later byte to the same address
+written in order, row after row, and a later byte to the same address
 overwrites an earlier one.
+
+The engine reads up to TOKENS + 1 segments ahead of its writes, and how far
+ahead depends on the memory's stalls. A destination byte whose source byte
+is also a destination of the same or another running transfer is therefore
+undefined, and so is the checksum of that transfer. Every other byte is
+moved as stated.
 
 Operation
 ---------
@@ -192,32 +203,64 @@ buffer's writes and reads take turns when both wait. The buffer thus passes
 one word in and one word out every four cycles, which is 2 bytes per cycle
 in the full configuration and 0.5 bytes per cycle in the reduced one. This
 is the engine's peak rate. The read master keeps up to READS reads
-outstanding, which covers a memory latency of about 4 x READS cycles at that
-rate. A segment adds a cycle of scheduling, and a descriptor fetch about 23
+outstanding, and a read's place is held until its word leaves the response
+queue for the data buffer, one word every four cycles. The reads therefore
+cover a memory latency of 4 x (READS - 1) cycles at the peak rate, 28 cycles
+in the full configuration. A segment adds a cycle of scheduling, and a descriptor fetch about 23
 cycles. The checksum takes a whole word in one cycle, so it never limits
 the rate.
+
+Data buffer
+-----------
+
+A segment is granted only while the token queue has room, its reads follow
+its grant, and the alignment path holds one more segment while it writes.
+The data buffer thus never holds words of more than TOKENS + 1 segments. A
+segment of SEG_BYTES bytes at the worst source offset takes SEG_WORDS =
+floor((SEG_BYTES + 2 x BYTES - 2) / BYTES) reads, so the buffer needs
+(TOKENS + 1) x SEG_WORDS words, and the read master never waits for room
+in it.
+
+============= ========= ========== ======= ===================================
+Configuration SEG_WORDS Words held Macro   Area, um2
+============= ========= ========== ======= ===================================
+full          33        165        256x64  93,181 (784.48 by 118.78 um)
+reduced       17        51         64x64   50,489 (784.48 by 64.36 um)
+============= ========= ========== ======= ===================================
+
+The buffer takes the smallest 64-bit kit SRAM that holds that depth (64,
+256 or 512 words), since a 64-bit macro of up to 256 words is smaller than
+one 1024x16 macro. The full configuration keeps TOKENS at 4, so 91 of the
+256 words stay unused. Raising TOKENS to 6 would use 231 of them, at the
+cost of two more tokens of 53 bits each. The size figures below assume
+TOKENS 4 and the 256x64 macro.
 
 SRAM access
 -----------
 
 Clock to read data of the SRAM is 7.1 ns at the slow corner and 4.3 ns at
-the typical one, which is longer than the intended period. Every access
-therefore holds the macro's address, enables and write data for two edges.
-The macro samples the access on the first edge and repeats it on the second,
-where the next access may be loaded. Read data is taken into a register on
-the edge after that, two edges after the first sample, and a read repeated
-on the middle edge leaves the output at the same word. The constraints
-declare the path from the macro as a two-cycle path for setup with the hold
-check left on the launching edge. A_DLY is tied high, the byte mask to all
-ones and the BIST inputs low.
+the typical one on the 1024x16 macro, and 5.2 ns at the slow corner on the
+256x64 macro, which is longer than the intended period. Every access
+therefore takes two edges. A_MEN is high for the first edge only, where the
+macro samples the access. On the middle edge the macro is idle and its
+output holds, while the address and data stay as they were and the next
+access may be loaded. Read data is taken into a register on the edge after
+that, exactly two edges after the sample. Since nothing launches from the
+macro on the middle edge, the constraints declare the path from the macro as
+a two-cycle path for setup with the hold check left on the launching edge.
+A_DLY is tied high, the byte mask to all ones and the BIST inputs low.
 
-The SRAM model for simulation
-(``tests/cases/dma/model/RM_IHPSG13_1P_1024x16_c2_bm_bist.sv``) has the
-macro's ports and follows this timing. Between the first and the middle edge
-it shows the inverted word. Its assertion fails when an access changes its
-inputs on the middle edge, which a design that takes read data a cycle early
-does. ``tests/cases/dma/tb/early_read.sh`` builds the bench on such a design
-and passes only if that assertion stops it.
+The SRAM models for simulation (``tests/cases/dma/model``, one file for
+each macro and ``dma_sram_model.sv`` for their behaviour) have the macros'
+ports and follow this timing. Between the first and the middle edge the
+output shows the inverted word, since Verilator has no unknown value. The
+model's assertion fails when A_MEN is high on the middle edge. An assertion
+in ``dma_sram`` fails when read data is taken on any edge other than the
+second after the macro sampled the read. ``tests/cases/dma/tb/early_read.sh``
+builds the bench on two changed copies of the port: one takes read data on
+the middle edge with the access held, and one starts the next access on the
+middle edge. It passes only if the port's assertion stops the first and the
+model's assertion stops the second.
 
 Checksum
 --------
@@ -226,7 +269,8 @@ The checksum is CRC-32 as in zlib: polynomial 0x04C11DB7 in reflected form
 (0xEDB88320), the low bit of each byte first, the bytes in stream order, an
 initial value of all ones and a final inversion. CH_CRC reads the inverted
 register, so after a chain it equals zlib's crc32 of all the bytes the
-channel moved since its start. A partial word is taken in pieces of four, two
+channel moved since its start. The register is all ones after reset, so
+CH_CRC reads 0 then. A partial word is taken in pieces of four, two
 and one bytes, so its path is no longer than that of a whole word.
 
 Clocks
@@ -254,10 +298,15 @@ Resets
 ------
 
 Each reset pin goes to a synchronizer in its own domain. The link between
-the domains (the toggles and their copies, and the engine's record of a
-descriptor request) is reset by either pin, through a synchronizer in each
-domain. A synchronizer asserts at once and releases on the second edge of
-its clock after its input rises.
+the domains (the toggles and their copies) is cleared only when both pins
+are low, through a synchronizer in each domain, so that a reset of one
+domain never changes a toggle that the other domain compares. A
+synchronizer asserts at once and releases on the second edge of its clock
+after its input rises. Each domain stays in reset until its link
+synchronizer has released too. The register port learns of a system reset
+through a two-flop synchronizer on the bus clock that samples sys_rst_n,
+assertion included, because the bus domain keeps running. Each pin must be
+held low for at least two bus periods, so that this synchronizer sees it.
 
 =============== ================================================================
 Reset           Effect
@@ -266,20 +315,27 @@ sys_rst_n alone Every channel stops and returns to idle, with busy and done
                 clear and its transfer dropped. The memory master drops its
                 requests, takes no read data and forgets the reads outstanding.
                 The register port keeps its settings (CH_CTRL, IRQ_ENABLE,
-                IRQ_STATUS) and takes no request. A descriptor access that it
-                had taken is answered with zero, and a write among them may be
-                lost. The descriptor memory keeps its contents.
+                IRQ_STATUS). It takes requests on the first two bus edges after
+                sys_rst_n falls and none from the third edge on. A start taken
+                on those two edges is dropped and the channel stays idle. A
+                descriptor access that the engine has not answered is answered
+                with zero on the second or third bus edge, and a write among
+                them may be lost. The descriptor memory keeps its contents.
 bus_rst_n alone The register port clears its settings, IRQ_STATUS, IRQ_ENABLE
                 and bus_irq, and takes no request. Channels go on and end their
-                chains; a completion while the link is in reset raises no
-                interrupt, and its done bit stays readable.
+                chains. A completion while the port is in reset raises no
+                interrupt, and its done bit stays readable. A descriptor access
+                that the port had taken is still made by the engine, and its
+                answer is dropped.
 =============== ================================================================
 
-No port takes a transfer while the logic behind it is in reset:
-bus_req_ready is low while either synchronized reset of the bus domain is
-asserted, and the memory port's valid and ready outputs are low while the
-engine's reset is. A request waiting at the register port is taken on the
-third bus edge after the later of the two pins rises.
+No port takes a transfer while the logic behind it is in reset, as seen in
+its own clock domain: bus_req_ready is low while the bus reset is asserted
+and from the third bus edge of a system reset, and the memory port's valid
+and ready outputs are low while the engine's reset is. bus_req_ready changes
+only on a bus edge, or at once when bus_rst_n falls. A request waiting at
+the register port is taken on the third bus edge after the later of the two
+pins rises.
 
 Verification
 ------------
@@ -289,37 +345,75 @@ and models the system memory with random stalls, latency and gaps, and
 computes the expected memory image and each channel's checksum from the
 descriptors. It checks every written byte and its enable, the final image,
 the status and checksum of every channel and the count of outstanding reads.
-It runs in Verilator under sign-off's bench check, with the macro model
-above, for both configurations.
+It runs in Verilator under sign-off's bench check, with the macro models
+above. Every run checks that bus_req_ready is low in a reset as stated
+under Resets and changes only on a bus edge or with bus_rst_n.
 
 ======================== ==================================================
 Run                      Contents
 ======================== ==================================================
-test=registers           Register map, descriptor memory read-back,
-                         interrupt and its clear
+test=registers           Register map, CH_CRC after reset, descriptor
+                         memory read-back, interrupt and its clear, with
+                         bus_irq low on the edge that sees the response
 test=copy                One-row copies for every pair of source and
                          destination offsets, short and long
 test=strides, seed=1     Chains of 2-D transfers with strides and wrap
                          windows on all channels, three rounds
-test=stalls, seed=5      The same under heavy stalls and latency
+test=stalls, seed=5      The same under heavy stalls and latency, then one
+                         4,000-byte row under 97% write stalls, which
+                         fills the data buffer to its bound
 test=channels, seed=2    All channels at once, mixed priority; its cycle
                          count is the bench_cycles figure
 test=priority            Equal work on every channel; a high-priority
                          channel started later must end first, and the
                          low-priority ones must end close together
 test=sys_reset           System reset alone with nothing running, a request
-                         waiting through it and taken on release
-test=bus_reset           Bus reset alone, likewise
+                         waiting through it and taken on release; then the
+                         reset asserted 0.2 ns before a bus edge with a
+                         completion cleared (IRQ_STATUS must stay 0), and
+                         a start taken on the first bus edge of the reset,
+                         which must be dropped
+test=bus_reset           Bus reset alone, likewise, and the reset asserted
+                         0.2 ns before a system edge with channel 0 idle
+                         after a run (BUSY must stay 0)
 test=sys_reset_traffic   System reset in mid-traffic, three times; the
                          first request after it restarts a channel
 test=bus_reset_traffic   Bus reset in mid-traffic, three times; transfers
                          must end intact
+test=rate                One 4,000-byte row with a fixed memory latency of
+                         4 x (READS - 1) cycles and no stalls; the rate
+                         must reach 95% of the peak (full configuration)
+test=overlap             One 1,024-byte row whose destination starts 256
+                         bytes into its source, under 90% write stalls;
+                         the 256 defined bytes must be moved (full
+                         configuration)
+test=segment             One 300-byte row from an even source, so that the
+                         first segment takes SEG_WORDS reads (long-segment
+                         configuration)
 ======================== ==================================================
 
-Sign-off's bench check passes both configurations, 10 of 10 runs each, with
-the SRAM model named as the macro's model (``signoff/dma-bench.toml`` and
-``signoff/dma-reduced-bench.toml``). The early-read run fails on the model's
-assertion as intended.
+The bench's own planner keeps sources below 0x8000 and gives each channel
+its own destination region above, so that no random transfer overlaps
+another. A third configuration, ``dma_long_segment``
+(``tests/cases/dma/variants``), has CHANNELS 2, BYTES 2, SEG_BYTES 256,
+READS 2 and TOKENS 2, so that a segment takes 129 reads and its data buffer
+takes the 512x64 macro. Its runs are registers, copy, strides, stalls and
+segment.
+
+Two scripts build the bench on changed or faulty copies, outside sign-off.
+``tests/cases/dma/tb/early_read.sh`` is described under SRAM access.
+``tests/cases/dma/tb/reset_faults.sh`` adds ``tb/reset_faults.sv``, which
+models what zero-delay RTL does not show: the reset of the bus-side link
+flops arriving 0.5 ns after either pin falls, and the first flop of the bus
+reset synchronizer resolving one edge late. It runs test=sys_reset and
+test=bus_reset with the late tree and test=bus_reset with the late
+synchronizer, and passes only if all three pass and the model reports that
+it acted in each.
+
+Sign-off's bench check passes all three configurations (12 of 12 runs in
+``signoff/dma-bench.toml``, 10 of 10 in ``signoff/dma-reduced-bench.toml``,
+5 of 5 in ``signoff/dma-long-segment-bench.toml``), with the SRAM models
+named as the macros' models. Both scripts pass on the RTL.
 
 Size
 ----
@@ -334,21 +428,28 @@ generators.
 ============ ====== ========= ============== =============== =================
 Variant      Cells  ABC bufs  Flip-flops     Cell area, um2  SRAM area, um2
 ============ ====== ========= ============== =============== =================
-full         27,491 2,447     3,970          401,973         398,368 (5)
+full         27,499 2,486     3,949          401,054         172,854 (2)
 reduced      9,245  566       1,308          134,627         159,347 (2)
 ============ ====== ========= ============== =============== =================
+
+The full row is from the RTL with the data buffer sized as above (one
+256x64 macro instead of four 1024x16 ones, which took 318,695 um2). The
+reduced row is from the RTL before that change, with two 1024x16 macros, and
+has not been synthesized again.
 
 Flow settings
 -------------
 
 The floorplan sizes the core from the synthesized area, SRAMs included, as
-sign-off counts utilization. The full block is 800,342 um2 after synthesis.
+sign-off counts utilization. The full block is 573,908 um2 after synthesis.
 The clock trees, port buffers and repairs add 15 to 20% to the cells on this
-kit, so CORE_UTILIZATION = 60 gives (800,342 + 0.175 x 401,973) / (800,342 /
-0.60) = 65.3% at sign-off, within the aimed 63 to 67%. The start records the
+kit, so CORE_UTILIZATION = 58 gives (573,908 + 0.175 x 401,054) / (573,908 /
+0.58) = 65.1% at sign-off, within the aimed 63 to 67%. The start records the
 figure that the flow gives, and a miss moves CORE_UTILIZATION before the
-period search. The SRAMs stand along the top edge of the core, and along the
-bottom edge too when there are more than three, turned so that their pins,
+period search. The SRAMs stand along the top edge of the core while they fit across it
+with their halos, and the others along the bottom edge (on the full block
+the buffer at the top and the descriptor memory at the bottom), turned so
+that their pins,
 which are all on one edge, face the logic, with a 40 um halo as channel to
 the core edge and between macros. A Metal5 macro grid joins their Metal4
 supply pins to the core grid.
@@ -370,10 +471,11 @@ sg13g2_dlygate4sd2_1 14.52      161        11.1         337 ps
 sg13g2_dlygate4sd3_1 16.33      287        17.6         621 ps
 ==================== ========== ========== ============ ===================
 
-The allowance is 3% of the estimated standard-cell area, 0.03 x 401,973 =
-12,059 um2 on the full block and 4,039 um2 on the reduced one. The hold
+The allowance is 3% of the estimated standard-cell area, 0.03 x 401,054 =
+12,032 um2 on the full block and 4,039 um2 on the reduced one. The hold
 misses that the ECO tool must clear come from the crossings, which see the
-insertion difference of the two trees. On the synthesized full netlist 368
+insertion difference of the two trees. On the full netlist synthesized before the
+data buffer was sized (not counted again since) 368
 endpoints on the system clock have a hold path from the bus clock, and 51
 endpoints on the bus clock one from the system clock. They start at about 95
 registers of the register port (start toggles, descriptor numbers,
@@ -404,3 +506,10 @@ set by the period search from the candidates; the constraints take it in
 DMA_PERIOD (ps) and default to 10 ns, which on the synthesized netlist at the
 slow corner, without wires, leaves 2.6 ns of slack on the worst data path
 (the checksum's loop).
+
+The fixes to the resets, the SRAM access, the data buffer, the checksum's
+reset value and the interrupt were checked with sign-off's design and bench
+checks on all three configurations, both scripts above, and a synthesis of
+the full configuration (27,499 cells, two SRAMs). The macro placement for
+two macros of different sizes, the period and the SRAM paths in STA were not
+run again.

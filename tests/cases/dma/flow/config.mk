@@ -26,22 +26,23 @@ export SDC_FILE = $(DMA_HOME)/sdc/dma.sdc
 export DMA_SDC = $(SDC_FILE)
 export DMA_PERIOD
 
-# corners; the macro's views for each
-SRAM := RM_IHPSG13_1P_1024x16_c2_bm_bist
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+# corners; the macros' views for each (descriptor memory, and the data buffer of the full
+# configuration or of the reduced one)
+SRAMS := RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export CORNERS = slow typ fast
 
 # floorplan; sign-off counts the SRAMs in the utilization, and so does the floorplan
-# synthesis gives 800,342 um2 on the full block (398,368 of it in five SRAMs); the tree and
-# repairs add 15 to 20% to the cells, so 60 here reads near 65% at sign-off
+# synthesis gives 573,908 um2 on the full block (172,854 of it in two SRAMs); the tree and
+# repairs add 15 to 20% to the cells, so 58 here reads near 65% at sign-off
 ifeq ($(DMA_VARIANT),reduced)
 export CORE_UTILIZATION = 45
 else
-DMA_UTILIZATION ?= 60
+DMA_UTILIZATION ?= 58
 export CORE_UTILIZATION = $(DMA_UTILIZATION)
 endif
 export CORE_ASPECT_RATIO = 1

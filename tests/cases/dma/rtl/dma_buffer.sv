@@ -1,5 +1,6 @@
 module dma_buffer #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 256
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,11 +14,11 @@ module dma_buffer #(
   output logic [WIDTH-1:0] pop_data
 );
 
-  localparam int DEPTH = 1024;
   localparam int QUEUE = 2;
+  localparam int PTR_W = $clog2(DEPTH);
 
-  logic [9:0]  write_ptr, read_ptr;
-  logic [10:0] stored;
+  logic [PTR_W-1:0] write_ptr, read_ptr;
+  logic [PTR_W:0]   stored;
   logic [1:0]  reading;
   logic [1:0]  queued;
   logic        prefer_read;
@@ -53,6 +54,7 @@ module dma_buffer #(
 
   dma_sram #(
     .WIDTH (WIDTH),
+    .WORDS (2 ** PTR_W),
     .TAG_W (1)
   ) ram (
     .clk       (clk),

@@ -42,7 +42,12 @@ module dma_engine #(
   localparam int CH_W    = $clog2(CHANNELS);
   localparam int SEG_W   = $clog2(SEG_BYTES + 1);
   localparam int TOKEN_W = 1 + CH_W + 5 + LOG_B + SEG_W + 32;
-  localparam int DEPTH   = 1024;
+  // reads of one segment at most, since its first and last words may be partial
+  localparam int SEG_WORDS = (SEG_BYTES + 2 * BYTES - 2) / BYTES;
+  localparam int READS_W   = $clog2(SEG_WORDS + 1);
+  // The data buffer holds every segment in the token queue and the one being written, so
+  // the read master never waits for room in it.
+  localparam int DEPTH     = (TOKENS + 1) * SEG_WORDS;
   localparam int FIELDS  = 10;
 
   localparam logic [1:0] IDLE  = 2'd0;
@@ -100,33 +105,35 @@ module dma_engine #(
 
   assign start_event = start_toggle ^ start_seen;
 
+  // The toggles follow the register port even while the engine is reset, so that a start or
+  // descriptor access taken then is dropped, not carried out after the release.
   always_ff @(posedge clk or negedge link_rst_n)
     if (!link_rst_n) begin
       start_seen      <= '0;
       desc_seen       <= 1'b0;
-      desc_pending    <= 1'b0;
-      desc_issued     <= 1'b0;
       desc_ack_toggle <= 1'b0;
       done_toggle     <= '0;
     end else begin
       start_seen  <= start_toggle;
+      desc_seen   <= desc_toggle;
       done_toggle <= done_toggle ^ done_event;
-      if (desc_toggle != desc_seen) begin
-        desc_seen    <= desc_toggle;
+      if ((desc_grant && desc_write) || (desc_rsp_bus && desc_issued))
+        desc_ack_toggle <= ~desc_ack_toggle;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      desc_pending <= 1'b0;
+      desc_issued  <= 1'b0;
+    end else begin
+      if (desc_toggle != desc_seen)
         desc_pending <= 1'b1;
-      end
       if (desc_grant) begin
         desc_pending <= 1'b0;
-        if (desc_write)
-          desc_ack_toggle <= ~desc_ack_toggle;
-        else
-          desc_issued <= 1'b1;
+        desc_issued  <= !desc_write;
       end
-      // a read issued before a reset of the link is dropped
-      if (desc_rsp_bus && desc_issued) begin
-        desc_issued     <= 1'b0;
-        desc_ack_toggle <= ~desc_ack_toggle;
-      end
+      if (desc_rsp_bus)
+        desc_issued <= 1'b0;
     end
 
   // descriptor memory port; the register port goes first
@@ -146,6 +153,7 @@ module dma_engine #(
 
   dma_sram #(
     .WIDTH (16),
+    .WORDS (1024),
     .TAG_W (5)
   ) descriptors (
     .clk       (clk),
@@ -191,7 +199,7 @@ module dma_engine #(
   logic [SEG_W-1:0] seg_length;
   logic             seg_row_end, seg_desc_end;
   logic [31:0]      next_src, next_dst, next_src_row, next_dst_row;
-  logic [6:0]       seg_reads;
+  logic [READS_W-1:0] seg_reads;
 
   assign seg_src      = ch_src[job_channel];
   assign seg_dst      = ch_dst[job_channel];
@@ -205,7 +213,7 @@ module dma_engine #(
   assign next_dst     = advance(seg_dst, 32'(seg_length), seg_dst_mask);
   assign next_src_row = advance(ch_src_row[job_channel], 32'($signed(ch_sstride[job_channel])), seg_src_mask);
   assign next_dst_row = advance(ch_dst_row[job_channel], 32'($signed(ch_dstride[job_channel])), seg_dst_mask);
-  assign seg_reads    = 7'((32'(seg_src[LOG_B-1:0]) + 32'(seg_length) + BYTES - 1) >> LOG_B);
+  assign seg_reads    = READS_W'((32'(seg_src[LOG_B-1:0]) + 32'(seg_length) + BYTES - 1) >> LOG_B);
 
   // segments waiting for their writes
   logic [TOKEN_W-1:0] token_in, token;
@@ -232,17 +240,16 @@ module dma_engine #(
 
   // read master with outstanding-read tracking
   logic [31:0]                read_addr, read_mask;
-  logic [6:0]                 reads_left;
+  logic [READS_W-1:0]         reads_left;
   logic [$clog2(READS+1)-1:0] outstanding, responses_count;
-  logic [10:0]                claimed;
   logic                       read_load, response_push, responses_empty, buffer_push;
   logic [WIDTH-1:0]           response;
   logic                       word_valid, word_pop;
   logic [WIDTH-1:0]           word;
 
-  // a read is made only when the response queue and the data buffer both have room for it
+  // a read is made only when the response queue has room for it
   assign read_load     = job == JOB_READ && reads_left != 0 && (!mem_rd_valid || mem_rd_ready)
-                         && 32'(outstanding) + 32'(responses_count) < READS && 32'(claimed) < DEPTH;
+                         && 32'(outstanding) + 32'(responses_count) < READS;
   assign response_push = mem_rsp_valid && mem_rsp_ready;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -250,7 +257,6 @@ module dma_engine #(
       mem_rd_valid  <= 1'b0;
       mem_rsp_ready <= 1'b0;
       outstanding   <= '0;
-      claimed       <= '0;
     end else begin
       mem_rsp_ready <= 1'b1;
       if (read_load)
@@ -258,7 +264,6 @@ module dma_engine #(
       else if (mem_rd_ready)
         mem_rd_valid <= 1'b0;
       outstanding <= outstanding + read_load - response_push;
-      claimed     <= claimed + read_load - word_pop;
     end
 
   always_ff @(posedge clk)
@@ -281,7 +286,8 @@ module dma_engine #(
   );
 
   dma_buffer #(
-    .WIDTH (WIDTH)
+    .WIDTH (WIDTH),
+    .DEPTH (DEPTH)
   ) buffer (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -361,7 +367,7 @@ module dma_engine #(
         ch_dwrap[c]     <= '0;
         ch_next[c]      <= '0;
         ch_last[c]      <= 1'b0;
-        ch_crc[c]       <= '0;
+        ch_crc[c]       <= 32'hffff_ffff;
       end
     end else begin
       // start of an idle channel; a start of a busy one is ignored

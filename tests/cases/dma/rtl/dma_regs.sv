@@ -4,6 +4,7 @@ module dma_regs #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      link_rst_n,
+  input  logic                      engine_rst_n,
 
   input  logic                      bus_req_valid,
   output logic                      bus_req_ready,
@@ -70,7 +71,7 @@ module dma_regs #(
       endcase
   end
 
-  // crossing state, cleared by either reset
+  // crossing state, cleared only when both domains are reset
   logic                waiting;
   logic                ack_seen;
   logic [CHANNELS-1:0] done_seen, done_event;
@@ -92,8 +93,17 @@ module dma_regs #(
         start_toggle[channel] <= ~start_toggle[channel];
     end
 
-  // no request is taken while either side is in reset
-  assign bus_req_ready = link_rst_n && !waiting;
+  // A system reset reaches this port two bus edges late, so a start taken in those edges is
+  // dropped by the engine and a descriptor access is answered with zero.
+  assign bus_req_ready = rst_n && engine_rst_n && !waiting;
+
+  // descriptor access, held for the engine through a reset of this port
+  always_ff @(posedge clk)
+    if (accept && hit_desc) begin
+      desc_write <= bus_req_write;
+      desc_addr  <= bus_req_addr[11:2];
+      desc_wdata <= bus_req_wdata[15:0];
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -102,20 +112,13 @@ module dma_regs #(
       bus_rsp_data  <= '0;
       irq_pending   <= '0;
       irq_enable    <= '0;
-      bus_irq       <= 1'b0;
       first         <= '0;
       high          <= '0;
-      desc_write    <= 1'b0;
-      desc_addr     <= '0;
-      desc_wdata    <= '0;
     end else begin
       bus_rsp_valid <= 1'b0;
       if (accept) begin
         if (hit_desc) begin
-          waiting    <= 1'b1;
-          desc_write <= bus_req_write;
-          desc_addr  <= bus_req_addr[11:2];
-          desc_wdata <= bus_req_wdata[15:0];
+          waiting <= 1'b1;
         end else begin
           bus_rsp_valid <= 1'b1;
           bus_rsp_data  <= bus_req_write ? 32'd0 : read_data;
@@ -123,10 +126,10 @@ module dma_regs #(
       end
 
       // a descriptor access ends on the engine's answer, or with zero if the engine is reset
-      if (waiting && (!link_rst_n || desc_ack_toggle != ack_seen)) begin
+      if (waiting && (!engine_rst_n || desc_ack_toggle != ack_seen)) begin
         waiting       <= 1'b0;
         bus_rsp_valid <= 1'b1;
-        bus_rsp_data  <= desc_write || !link_rst_n ? 32'd0 : {16'd0, desc_rdata};
+        bus_rsp_data  <= desc_write || !engine_rst_n ? 32'd0 : {16'd0, desc_rdata};
       end
 
       if (accept && bus_req_write && hit_channel && register == 2'd0) begin
@@ -141,7 +144,9 @@ module dma_regs #(
         irq_pending <= (irq_pending & ~bus_req_wdata[CHANNELS-1:0]) | done_event;
       else
         irq_pending <= irq_pending | done_event;
-      bus_irq <= |(irq_pending & irq_enable);
     end
+
+  // no register in between, so a clear lowers bus_irq on the edge that takes it
+  assign bus_irq = |(irq_pending & irq_enable);
 
 endmodule

@@ -16,3 +16,23 @@ module dma_reset_sync (
     end
 
 endmodule
+
+module dma_sync (
+  input  logic clk,
+  input  logic clr_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk or negedge clr_n)
+    if (!clr_n) begin
+      meta <= 1'b0;
+      q    <= 1'b0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+
+endmodule

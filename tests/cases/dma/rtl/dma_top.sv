@@ -32,10 +32,13 @@ module dma_top #(
   output logic [BYTES-1:0]     mem_wr_strb
 );
 
-  // resets; the link between the two domains is cleared by either pin
+  // resets
+  // The link flops (toggles and their copies) are cleared only when both pins are low, so that
+  // a reset of one domain never changes a toggle that the other domain is comparing.
   logic link_arst_n, sys_rst_sync_n, bus_rst_sync_n, sys_link_rst_n, bus_link_rst_n;
+  logic engine_rst_n, port_rst_n, bus_sys_rst_n;
 
-  assign link_arst_n = sys_rst_n & bus_rst_n;
+  assign link_arst_n = sys_rst_n | bus_rst_n;
 
   dma_reset_sync sys_reset (
     .clk    (sys_clk),
@@ -61,6 +64,19 @@ module dma_top #(
     .rst_n  (bus_link_rst_n)
   );
 
+  // each domain runs only once its link flops are released too
+  assign engine_rst_n = sys_rst_sync_n & sys_link_rst_n;
+  assign port_rst_n   = bus_rst_sync_n & bus_link_rst_n;
+
+  // The register port learns of a system reset through a plain synchronizer, assertion
+  // included, since its own domain keeps running.
+  dma_sync bus_sys_reset (
+    .clk   (bus_clk),
+    .clr_n (bus_rst_n),
+    .d     (sys_rst_n),
+    .q     (bus_sys_rst_n)
+  );
+
   // register port to engine
   logic [CHANNELS-1:0]        start_toggle, high, done_toggle, busy, done;
   logic [CHANNELS-1:0][5:0]   first, current;
@@ -73,8 +89,9 @@ module dma_top #(
     .CHANNELS (CHANNELS)
   ) registers (
     .clk             (bus_clk),
-    .rst_n           (bus_rst_sync_n),
+    .rst_n           (port_rst_n),
     .link_rst_n      (bus_link_rst_n),
+    .engine_rst_n    (bus_sys_rst_n),
     .bus_req_valid   (bus_req_valid),
     .bus_req_ready   (bus_req_ready),
     .bus_req_write   (bus_req_write),
@@ -107,7 +124,7 @@ module dma_top #(
     .TOKENS    (TOKENS)
   ) engine (
     .clk             (sys_clk),
-    .rst_n           (sys_rst_sync_n),
+    .rst_n           (engine_rst_n),
     .link_rst_n      (sys_link_rst_n),
     .start_toggle    (start_toggle),
     .first           (first),

@@ -42,10 +42,11 @@ set_output_delay {*}$outside -max [expr {0.25 * $sys_period}] $memory_outputs
 set_output_delay {*}$outside -min 0.0 $memory_outputs
 
 # SRAM read data; clock to output is longer than a period, so the data is taken two edges
-# after the read, with the address and enable held through the edge between
-set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x16_c2_bm_bist"]
+# after the read. The macro is enabled on the first of those edges only and is idle on the
+# second, so nothing launches from it in between and the two-cycle path is exact.
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
 set_multicycle_path -setup 2 -from $srams
-# hold stays on the launching edge, since the held inputs repeat the read at the middle edge
+# hold stays on the launching edge, where the next access starts
 set_multicycle_path -hold 1 -from $srams
 
 # resets are asynchronous and go to a synchronizer in each domain

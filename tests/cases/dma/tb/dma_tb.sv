@@ -7,6 +7,10 @@ module dma_tb;
   localparam int CHANNELS = 2;
   localparam int BYTES    = 2;
   localparam int READS    = 2;
+`elsif DMA_LONG_SEGMENT
+  localparam int CHANNELS = 2;
+  localparam int BYTES    = 2;
+  localparam int READS    = 2;
 `else
   localparam int CHANNELS = 8;
   localparam int BYTES    = 8;
@@ -62,6 +66,8 @@ module dma_tb;
 
 `ifdef DMA_REDUCED
   dma_reduced dut (
+`elsif DMA_LONG_SEGMENT
+  dma_long_segment dut (
 `else
   dma_top dut (
 `endif
@@ -91,6 +97,10 @@ module dma_tb;
   );
 
   int sys_cycles = 0;
+
+`ifdef DMA_RESET_FAULTS
+  dma_reset_faults faults ();
+`endif
 
   task automatic fail(input string message);
     $display("time %0.3f ns, system cycle %0d: %s", $realtime, sys_cycles, message);
@@ -227,6 +237,7 @@ module dma_tb;
   int          write_stall = 10;
   int          gap_percent = 10;
   int          latency     = 8;
+  logic        fixed_latency = 1'b0;
   int          in_flight   = 0;
   int          max_flight  = 0;
   int          reads_seen  = 0;
@@ -253,7 +264,7 @@ module dma_tb;
         if (mem_rd_addr[31:16] != 0 || mem_rd_addr[LOG_B-1:0] != 0)
           fail($sformatf("read of %h outside the memory or unaligned", mem_rd_addr));
         entry.addr = mem_rd_addr;
-        entry.due  = 32'(sys_cycles + 1 + memory_below(latency));
+        entry.due  = fixed_latency ? 32'(sys_cycles + latency) : 32'(sys_cycles + 1 + memory_below(latency));
         reads.push_back(entry);
         in_flight  = in_flight + 1;
         reads_seen = reads_seen + 1;
@@ -297,10 +308,22 @@ module dma_tb;
     mem_wr_ready <= memory_below(100) >= write_stall;
   end
 
-  // no request is taken while either reset is asserted
-  always @(posedge bus_clk)
-    if ((!sys_rst_n || !bus_rst_n) && bus_req_ready)
+  // No request is taken while the bus reset is asserted, nor from the third bus edge of a
+  // system reset, and ready changes only on a bus edge or with the bus reset.
+  int  sys_reset_edges = 0;
+  int  late_edges      = 0;
+  real bus_edge_time   = 0.0;
+
+  always @(posedge bus_clk) begin
+    bus_edge_time   = $realtime;
+    sys_reset_edges = sys_rst_n ? 0 : sys_reset_edges + 1;
+    if (bus_req_ready && (!bus_rst_n || sys_reset_edges > 2 + late_edges))
       fail("register port ready during a reset");
+  end
+
+  always @(bus_req_ready)
+    if (bus_rst_n && $realtime != bus_edge_time)
+      fail($sformatf("bus_req_ready changed %0.3f ns after a bus edge", $realtime - bus_edge_time));
 
   // register port driver, aligned to the bus clock
   task automatic bus_access(input logic write, input logic [12:0] addr, input logic [31:0] data,
@@ -485,7 +508,8 @@ module dma_tb;
   endtask
 
   // A request waits on the port through the reset, and must be taken within three bus edges of the
-  // release (two synchronizer stages and the edge that takes it).
+  // release (two synchronizer stages and the edge that takes it). It is put on the port after two
+  // bus edges, since a system reset reaches the port that late.
   task automatic reset_pulse(input logic system, input logic bus, input logic [12:0] first_addr,
                              input logic first_write, input logic [31:0] first_data,
                              output logic [31:0] first_rdata);
@@ -497,7 +521,7 @@ module dma_tb;
       bus_rst_n = 1'b0;
     $display("reset (system %0d, bus %0d) at system cycle %0d, %0d reads and %0d writes so far",
              system, bus, sys_cycles, reads_seen, writes_seen);
-    @(posedge bus_clk);
+    repeat (2) @(posedge bus_clk);
     bus_req_valid <= 1'b1;
     bus_req_write <= first_write;
     bus_req_addr  <= first_addr;
@@ -511,7 +535,7 @@ module dma_tb;
       @(posedge bus_clk);
       waited = waited + 1;
     end while (!bus_req_ready && waited < 10);
-    if (waited > 3)
+    if (waited > 3 + late_edges)
       fail($sformatf("first request after the reset taken %0d bus edges after the release", waited));
     bus_req_valid <= 1'b0;
     waited = 0;
@@ -537,6 +561,7 @@ module dma_tb;
       rng_state = 32'(seed) ^ 32'h9e37_79b9;
     if (!$value$plusargs("limit_ns=%d", limit_ns))
       limit_ns = 40_000_000;
+    void'($value$plusargs("late_edges=%d", late_edges));
     #(limit_ns * 1.0);
     fail($sformatf("watchdog after %0d ns", limit_ns));
   end
@@ -551,6 +576,7 @@ module dma_tb;
 
     if (test_name == "registers") begin
       reg_expect(IRQ_ENABLE, 32'd0, "after reset");
+      reg_expect(channel_reg(0, 2), 32'd0, "checksum of a channel that has moved no byte");
       reg_write(IRQ_ENABLE, 32'hffff_ffff);
       reg_expect(IRQ_ENABLE, 32'((64'd1 << CHANNELS) - 1), "irq enable");
       reg_write(channel_reg(CHANNELS - 1, 0), 32'h0000_0125);
@@ -584,10 +610,9 @@ module dma_tb;
       end
       reg_expect(IRQ_STATUS, 32'd1, "interrupt status");
       reg_write(IRQ_STATUS, 32'd1);
-      reg_expect(IRQ_STATUS, 32'd0, "interrupt status after the clear");
-      repeat (2) @(posedge bus_clk);
       if (bus_irq)
-        fail("interrupt still asserted after the clear");
+        fail("interrupt still asserted on the edge that sees the response to its clear");
+      reg_expect(IRQ_STATUS, 32'd0, "interrupt status after the clear");
       check_channel(0);
       check_image();
 
@@ -626,6 +651,20 @@ module dma_tb;
         wait_idle(2000000);
         for (int c = 0; c < CHANNELS; c++)
           check_channel(c);
+        check_image();
+      end
+
+      // one long row under write stalls that fill the data buffer to its bound
+      if (test_name == "stalls") begin
+        write_stall = 97;
+        clear_targets();
+        make_plain(0, 0, 4000, 0, 0);
+        write_descriptor(0);
+        channel_first[0] = 0;
+        plan_chain(0);
+        start_channel(0, 1'b0);
+        wait_idle(4000000);
+        check_channel(0);
         check_image();
       end
 
@@ -712,6 +751,49 @@ module dma_tb;
       check_channel(0);
       check_image();
 
+      // A reset alone, asserted 0.2 ns before an edge of the other clock (a system edge between
+      // bus edges), with channel 0 idle and its completion cleared. Neither a start nor a
+      // completion may appear.
+      clear_targets();
+      reg_write(IRQ_STATUS, 32'hffff_ffff);
+      if (system) begin
+        @(posedge bus_clk);
+        #(2.0 * period - 0.2);
+        sys_rst_n = 1'b0;
+      end else begin
+        @(posedge bus_clk);
+        #(period - 0.2);
+        bus_rst_n = 1'b0;
+      end
+      repeat (4) @(posedge bus_clk);
+      #(period * 0.4);
+      sys_rst_n = 1'b1;
+      bus_rst_n = 1'b1;
+      repeat (4) @(posedge bus_clk);
+      reg_expect(IRQ_STATUS, 32'd0, "interrupt status after a reset alone and no completion");
+      reg_expect(BUSY, 32'd0, "busy channels after a reset alone with every channel idle");
+
+      // a start taken on the first bus edge of a system reset is dropped
+      if (system) begin
+        @(posedge bus_clk);
+        bus_req_valid <= 1'b1;
+        bus_req_write <= 1'b1;
+        bus_req_addr  <= channel_reg(0, 0);
+        bus_req_wdata <= 32'h8000_0003;
+        #(2.0 * period - 1.0);
+        sys_rst_n = 1'b0;
+        @(posedge bus_clk);
+        if (!bus_req_ready)
+          fail("start not taken on the first bus edge of the system reset");
+        bus_req_valid <= 1'b0;
+        repeat (4) @(posedge bus_clk);
+        #(period * 0.4);
+        sys_rst_n = 1'b1;
+        repeat (200) @(posedge bus_clk);
+        reg_expect(BUSY, 32'd0, "busy channels after a start taken as the system reset began");
+        reg_expect(channel_reg(0, 0), 32'h0000_0003, "channel control written as the system reset began");
+      end
+
     end else if (test_name == "sys_reset_traffic" || test_name == "bus_reset_traffic") begin
       logic system;
       system = test_name == "sys_reset_traffic";
@@ -745,6 +827,85 @@ module dma_tb;
           check_channel(c);
         check_image();
       end
+
+    end else if (test_name == "overlap") begin
+      // One row of 1024 bytes whose destination starts 256 bytes into its own source, under
+      // write stalls. A destination byte whose source byte is also written is undefined, and
+      // every other byte must be moved.
+      int undefined;
+      write_stall = 90;
+      read_stall  = 0;
+      gap_percent = 0;
+      latency     = 4;
+      clear_targets();
+      d_src[0]     = 32'h1000;
+      d_dst[0]     = 32'h1100;
+      d_length[0]  = 1024;
+      d_rows[0]    = 1;
+      d_sstride[0] = 0;
+      d_dstride[0] = 0;
+      d_swrap[0]   = 0;
+      d_dwrap[0]   = 0;
+      d_next[0]    = 0;
+      d_last[0]    = 1'b1;
+      undefined    = 0;
+      for (int i = 0; i < 1024; i++) begin
+        target[32'h1100 + i]   = 1'b1;
+        expected[32'h1100 + i] = memory[32'h1000 + i];
+        if (32'h1000 + i >= 32'h1100) begin
+          ambiguous[32'h1100 + i] = 1'b1;
+          undefined++;
+        end
+      end
+      write_descriptor(0);
+      reg_write(channel_reg(0, 0), 32'h8000_0000);
+      wait_idle(400000);
+      reg_expect(channel_reg(0, 1), 32'h0000_0002, "status of channel 0 after an overlapping transfer");
+      for (int i = 0; i < 1024; i++)
+        if (!ambiguous[32'h1100 + i] && memory[32'h1100 + i] !== expected[32'h1100 + i])
+          fail($sformatf("byte %h is %h at the end, expected %h", 32'h1100 + i, memory[32'h1100 + i],
+                         expected[32'h1100 + i]));
+      $display("overlap: %0d of 1024 destination bytes undefined, the others moved", undefined);
+
+    end else if (test_name == "rate") begin
+      // a fixed memory latency of 4 x (READS - 1) cycles must keep 95% of the peak rate
+      int          cycles;
+      real         rate;
+      read_stall    = 0;
+      write_stall   = 0;
+      gap_percent   = 0;
+      fixed_latency = 1'b1;
+      if (!$value$plusargs("latency=%d", latency))
+        latency = 4 * (READS - 1);
+      clear_targets();
+      make_plain(0, 0, 4000, 0, 0);
+      write_descriptor(0);
+      channel_first[0] = 0;
+      plan_chain(0);
+      start_cycle = sys_cycles;
+      start_channel(0, 1'b0);
+      wait_idle(400000);
+      cycles = sys_cycles - start_cycle;
+      rate   = 4000.0 / real'(cycles);
+      $display("rate: 4000 bytes in %0d cycles at a latency of %0d cycles, %0.3f bytes per cycle",
+               cycles, latency, rate);
+      if (rate < 0.95 * real'(BYTES) / 4.0)
+        fail($sformatf("%0.3f bytes per cycle at a latency of %0d cycles, below 95%% of the peak %0.3f",
+                       rate, latency, real'(BYTES) / 4.0));
+      check_channel(0);
+      check_image();
+
+    end else if (test_name == "segment") begin
+      // one row of 300 bytes from an even source, so its first segment is SEG_BYTES long
+      clear_targets();
+      make_plain(0, 0, 300, 0, 0);
+      write_descriptor(0);
+      channel_first[0] = 0;
+      plan_chain(0);
+      start_channel(0, 1'b0);
+      wait_idle(200000);
+      check_channel(0);
+      check_image();
 
     end else begin
       fail($sformatf("unknown test %s", test_name));
