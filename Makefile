@@ -122,7 +122,7 @@ dma-reduced-bench:
 
 # the routed block's timing, placement and routing, in sign-off's own session
 dma-reduced-judge: dma-reduced
-	signoff run signoff/dma-reduced.toml --only timing,placement,routing -j $(CORES) --out $(BUILD)/signoff-dma-reduced > $(BUILD)/signoff-dma-reduced.log 2>&1 || true
+	signoff run signoff/dma-reduced.toml --only timing,placement,routing -j $(CORES) -D run=$(abspath $(DMA_REDUCED)) --out $(BUILD)/signoff-dma-reduced > $(BUILD)/signoff-dma-reduced.log 2>&1 || true
 	tail -n 30 $(BUILD)/signoff-dma-reduced.log
 
 # every result from committed files

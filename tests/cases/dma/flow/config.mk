@@ -26,23 +26,28 @@ export SDC_FILE = $(DMA_HOME)/sdc/dma.sdc
 export DMA_SDC = $(SDC_FILE)
 export DMA_PERIOD
 
-# corners; the macro's views for each
-SRAM := RM_IHPSG13_1P_1024x16_c2_bm_bist
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+# corners; the macros' views for each (the descriptor memory, and the data buffer of the
+# full, reduced or long-segment configuration)
+SRAMS := RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+         RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export CORNERS = slow typ fast
 
 # floorplan; sign-off counts the SRAMs in the utilization, and so does the floorplan
-# synthesis gives 800,342 um2 on the full block (398,368 of it in five SRAMs); the tree and
-# repairs add 15 to 20% to the cells, so 60 here reads near 65% at sign-off
 ifeq ($(DMA_VARIANT),reduced)
-export CORE_UTILIZATION = 45
+# The reduced block's data buffer is a 64x64 macro, 784.48 um wide, and the macro placer needs
+# it and a halo on each side inside the core (864.5 um). The block's 187,227 um2 at 24% give a
+# square core of 883 um.
+export CORE_UTILIZATION = 24
 else
-DMA_UTILIZATION ?= 60
+# synthesis gives 573,908 um2 on the full block (172,854 of it in two SRAMs); the tree and
+# repairs add 15 to 20% to the cells, so 58 here reads near 65% at sign-off
+DMA_UTILIZATION ?= 58
 export CORE_UTILIZATION = $(DMA_UTILIZATION)
 endif
 export CORE_ASPECT_RATIO = 1
