@@ -10,7 +10,8 @@ clock reads the source words through its memory master, keeps them in a data
 buffer, shifts them to the destination alignment and writes them with byte
 enables, and keeps a CRC-32 of every channel's byte stream. The top module is
 ``dma_top`` and the RTL is in ``tests/cases/dma/rtl``. The block is built on
-IHP SG13G2 with the PDK's ``RM_IHPSG13_1P_1024x16_c2_bm_bist`` SRAM.
+IHP SG13G2 with the PDK's single-port SRAMs, ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+for the descriptor memory and a 64-bit macro for the data buffer.
 
 Parameters
 ----------
@@ -19,9 +20,9 @@ Parameters
 Parameter Default Meaning
 ========= ======= ==========================================================
 CHANNELS  8       Channels (1, or a power of two from 2 to 16)
-BYTES     8       Bytes in a memory word (2, 4 or 8); the data buffer holds
-                  BYTES/2 SRAMs side by side
-SEG_BYTES 256     Largest segment of a row moved at one grant
+BYTES     8       Bytes in a memory word (2, 4 or 8)
+SEG_BYTES 256     Largest segment of a row moved at one grant (BYTES to
+                  1024, and (TOKENS + 1) x SEG_WORDS at most 512)
 READS     8       Reads outstanding at most, and depth of the response queue
 TOKENS    4       Segments that may wait for their writes
 ADDR_W    32      Address bits of the memory port and the address
@@ -31,13 +32,14 @@ WRAP      1       Wrap windows supported (1) or ignored (0)
 ========= ======= ==========================================================
 
 The full configuration has eight channels, a 64-bit memory word, 32-bit
-addresses and five SRAMs (one descriptor memory and four for the data
-buffer). The reduced configuration used in CI (``dma_reduced``) sets
-CHANNELS to 1, BYTES to 2, SEG_BYTES to 8, READS to 1, TOKENS to 1, ADDR_W
-to 14, LEN_W to 8 and WRAP to 0, and has two SRAMs. It keeps every unit,
-both clocks and resets, the crossings between them and the two-cycle SRAM
-reads. The scheduler then has a single channel to grant, so its priority
-levels and round robin have no effect there.
+addresses and two SRAMs, the descriptor memory (1024x16) and the data
+buffer (256x64). The reduced configuration used in CI (``dma_reduced``)
+sets CHANNELS to 1, BYTES to 2, SEG_BYTES to 8, READS to 1, TOKENS to 1,
+ADDR_W to 14, LEN_W to 8 and WRAP to 0, and also has two SRAMs, the same
+descriptor memory and a 64x64 data buffer. It keeps every unit, both clocks
+and resets, the crossings between them and the two-cycle SRAM reads. The
+scheduler then has a single channel to grant, so its priority levels and
+round robin have no effect there.
 
 Units
 -----
@@ -56,8 +58,9 @@ Address generators   system Segment, row and word addresses with stride
                             and wrap
 Read master          system Read requests, outstanding-read count,
                             response queue
-Data buffer          system ``dma_buffer``: BYTES/2 SRAMs used as a
-                            1024-word FIFO, with a two-word output queue
+Data buffer          system ``dma_buffer``: one SRAM used as a FIFO of
+                            (TOKENS + 1) x SEG_WORDS words, with a
+                            two-word output queue
 Alignment path       system ``dma_drain``: byte shifter and byte enables
 Checksum             system ``dma_crc``: CRC-32 over up to BYTES bytes a
                             cycle
@@ -65,9 +68,11 @@ Write master         system Write requests with byte enables
 ==================== ====== ===============================================
 
 Instance names after flattening include ``registers``, ``engine``,
-``engine.descriptors.macro[0].sram``, ``engine.buffer.ram.macro[m].sram``,
-``engine.drain``, ``sys_reset``, ``sys_link_reset``, ``bus_reset`` and
-``bus_link_reset``.
+``engine.descriptors.macro[0].narrow.sram``,
+``engine.buffer.ram.macro[0].depth256.sram`` (``depth64`` or ``depth512``
+in other configurations), ``engine.drain``, ``sys_reset``,
+``sys_link_reset``, ``bus_reset``, ``bus_link_reset`` and
+``bus_sys_reset``.
 
 Ports
 -----
@@ -88,7 +93,8 @@ bus_req_wdata   in     bus     Write data, 32 bits
 bus_rsp_valid   out    bus     Response; every request gets exactly one
 bus_rsp_data    out    bus     Read data, 32 bits; zero for a write
 bus_irq         out    bus     Interrupt, high while a pending and enabled
-                               completion is not cleared
+                               completion is not cleared; it falls on the
+                               edge that takes the clear
 mem_rd_valid    out    system  Read request
 mem_rd_ready    in     system  Read request taken
 mem_rd_addr     out    system  Byte address of a word, BYTES-aligned, ADDR_W
@@ -126,6 +132,7 @@ Address         Access  Register
 0x104 + 0x10 c  R       CH_STATUS c: bit 0 busy, bit 1 done, bits 13:8
                         current descriptor
 0x108 + 0x10 c  R       CH_CRC c: CRC-32 of the channel's bytes so far
+                        (0 after reset)
 0x1000 + 4 i    R/W     Word i of the descriptor memory (0 to 1023), bits
                         15:0
 =============== ======= =====================================================
@@ -168,9 +175,15 @@ of 0 means no wrap. Otherwise the address moves inside an aligned window of
 2^w bytes, so wrap(a + k) = (a AND NOT m) OR ((a + k) AND m) with
 m = 2^w - 1, and row starts wrap the same way. A window is never smaller
 than a memory word, so w below log2(BYTES) acts as log2(BYTES). With WRAP
-set to 0 both wrap fields are ignored. Bytes are
-moved in order, row after row, and a later byte to the same address
+set to 0 both wrap fields are ignored. Bytes are written in order, row after
+row, and a later byte to the same address
 overwrites an earlier one.
+
+The engine reads up to TOKENS + 1 segments ahead of its writes, and how far
+ahead depends on the memory's stalls. A destination byte whose source byte
+is also a destination of the same or another running transfer is therefore
+undefined, and so is the checksum of that transfer. Every other byte is
+moved as stated.
 
 Operation
 ---------
@@ -206,32 +219,69 @@ buffer's writes and reads take turns when both wait. The buffer thus passes
 one word in and one word out every four cycles, which is 2 bytes per cycle
 in the full configuration and 0.5 bytes per cycle in the reduced one. This
 is the engine's peak rate. The read master keeps up to READS reads
-outstanding, which covers a memory latency of about 4 x READS cycles at that
-rate. A segment adds a cycle of scheduling, and a descriptor fetch about 23
-cycles. The checksum takes a whole word in one cycle, so it never limits
-the rate.
+outstanding, and a read's place is held until its word leaves the response
+queue for the data buffer, one word every four cycles. The reads therefore
+cover a memory latency of 4 x (READS - 1) cycles at the peak rate, 28 cycles
+in the full configuration. The reduced configuration has READS 1 and covers
+none, so its rate falls with every cycle of memory latency. A segment adds a
+cycle of scheduling, and a descriptor fetch about 23 cycles. The checksum
+takes a whole word in one cycle, so it never limits the rate.
+
+Data buffer
+-----------
+
+A segment is granted only while the token queue has room, its reads follow
+its grant, and the alignment path holds one more segment while it writes.
+The data buffer thus never holds words of more than TOKENS + 1 segments. A
+segment of SEG_BYTES bytes at the worst source offset takes SEG_WORDS =
+floor((SEG_BYTES + 2 x BYTES - 2) / BYTES) reads, so the buffer needs
+(TOKENS + 1) x SEG_WORDS words, and the read master never waits for room
+in it.
+
+============= ========= ========== ======= ===================================
+Configuration SEG_WORDS Words held Macro   Area, um2
+============= ========= ========== ======= ===================================
+full          33        165        256x64  93,181 (784.48 by 118.78 um)
+reduced       5         10         64x64   50,489 (784.48 by 64.36 um)
+long segment  129       387        512x64  150,102 (784.48 by 191.34 um)
+============= ========= ========== ======= ===================================
+
+The buffer takes the smallest 64-bit kit SRAM that holds that depth (64,
+256 or 512 words), since a 64-bit macro of up to 256 words is smaller than
+one 1024x16 macro. The full configuration keeps TOKENS at 4, so 91 of the
+256 words stay unused. Raising TOKENS to 6 would use 231 of them, at the
+cost of two more tokens of 53 bits each. The size figures below assume
+TOKENS 4 and the 256x64 macro. The reduced configuration's 16-bit words use
+the low quarter of the 64x64 macro's word, and its other 48 outputs are left
+open. The width of the 64-bit macros sets the smallest core that the block
+can have (Flow settings).
 
 SRAM access
 -----------
 
 Clock to read data of the SRAM is 7.1 ns at the slow corner and 4.3 ns at
-the typical one, which is longer than the intended period. Every access
-therefore holds the macro's address, enables and write data for two edges.
-The macro samples the access on the first edge and repeats it on the second,
-where the next access may be loaded. Read data is taken into a register on
-the edge after that, two edges after the first sample, and a read repeated
-on the middle edge leaves the output at the same word. The constraints
-declare the path from the macro as a two-cycle path for setup with the hold
-check left on the launching edge. A_DLY is tied high, the byte mask to all
-ones and the BIST inputs low.
+the typical one on the 1024x16 macro, and 5.2 ns at the slow corner on the
+256x64 macro, which is longer than the intended period. Every access
+therefore takes two edges. A_MEN is high for the first edge only, where the
+macro samples the access. On the middle edge the macro is idle and its
+output holds, while the address and data stay as they were and the next
+access may be loaded. Read data is taken into a register on the edge after
+that, exactly two edges after the sample. Since nothing launches from the
+macro on the middle edge, the constraints declare the path from the macro as
+a two-cycle path for setup with the hold check left on the launching edge.
+A_DLY is tied high, the byte mask to all ones and the BIST inputs low.
 
-The SRAM model for simulation
-(``tests/cases/dma/model/RM_IHPSG13_1P_1024x16_c2_bm_bist.sv``) has the
-macro's ports and follows this timing. Between the first and the middle edge
-it shows the inverted word. Its assertion fails when an access changes its
-inputs on the middle edge, which a design that takes read data a cycle early
-does. ``tests/cases/dma/tb/early_read.sh`` builds the bench on such a design
-and passes only if that assertion stops it.
+The SRAM models for simulation (``tests/cases/dma/model``, one file for
+each macro and ``dma_sram_model.sv`` for their behaviour) have the macros'
+ports and follow this timing. Between the first and the middle edge the
+output shows the inverted word, since Verilator has no unknown value. The
+model's assertion fails when A_MEN is high on the middle edge. An assertion
+in ``dma_sram`` fails when read data is taken on any edge other than the
+second after the macro sampled the read. ``tests/cases/dma/tb/early_read.sh``
+builds the bench on two changed copies of the port: one takes read data on
+the middle edge with the access held, and one starts the next access on the
+middle edge. It passes only if the port's assertion stops the first and the
+model's assertion stops the second.
 
 Checksum
 --------
@@ -240,7 +290,8 @@ The checksum is CRC-32 as in zlib: polynomial 0x04C11DB7 in reflected form
 (0xEDB88320), the low bit of each byte first, the bytes in stream order, an
 initial value of all ones and a final inversion. CH_CRC reads the inverted
 register, so after a chain it equals zlib's crc32 of all the bytes the
-channel moved since its start. A partial word is taken in pieces of four, two
+channel moved since its start. The register is all ones after reset, so
+CH_CRC reads 0 then. A partial word is taken in pieces of four, two
 and one bytes, so its path is no longer than that of a whole word.
 
 Clocks
@@ -268,10 +319,15 @@ Resets
 ------
 
 Each reset pin goes to a synchronizer in its own domain. The link between
-the domains (the toggles and their copies, and the engine's record of a
-descriptor request) is reset by either pin, through a synchronizer in each
-domain. A synchronizer asserts at once and releases on the second edge of
-its clock after its input rises.
+the domains (the toggles and their copies) is cleared only when both pins
+are low, through a synchronizer in each domain, so that a reset of one
+domain never changes a toggle that the other domain compares. A
+synchronizer asserts at once and releases on the second edge of its clock
+after its input rises. Each domain stays in reset until its link
+synchronizer has released too. The register port learns of a system reset
+through a two-flop synchronizer on the bus clock that samples sys_rst_n,
+assertion included, because the bus domain keeps running. Each pin must be
+held low for at least two bus periods, so that this synchronizer sees it.
 
 =============== ================================================================
 Reset           Effect
@@ -280,20 +336,27 @@ sys_rst_n alone Every channel stops and returns to idle, with busy and done
                 clear and its transfer dropped. The memory master drops its
                 requests, takes no read data and forgets the reads outstanding.
                 The register port keeps its settings (CH_CTRL, IRQ_ENABLE,
-                IRQ_STATUS) and takes no request. A descriptor access that it
-                had taken is answered with zero, and a write among them may be
-                lost. The descriptor memory keeps its contents.
+                IRQ_STATUS). It takes requests on the first two bus edges after
+                sys_rst_n falls and none from the third edge on. A start taken
+                on those two edges is dropped and the channel stays idle. A
+                descriptor access that the engine has not answered is answered
+                with zero on the second or third bus edge, and a write among
+                them may be lost. The descriptor memory keeps its contents.
 bus_rst_n alone The register port clears its settings, IRQ_STATUS, IRQ_ENABLE
                 and bus_irq, and takes no request. Channels go on and end their
-                chains; a completion while the link is in reset raises no
-                interrupt, and its done bit stays readable.
+                chains. A completion while the port is in reset raises no
+                interrupt, and its done bit stays readable. A descriptor access
+                that the port had taken is still made by the engine, and its
+                answer is dropped.
 =============== ================================================================
 
-No port takes a transfer while the logic behind it is in reset:
-bus_req_ready is low while either synchronized reset of the bus domain is
-asserted, and the memory port's valid and ready outputs are low while the
-engine's reset is. A request waiting at the register port is taken on the
-third bus edge after the later of the two pins rises.
+No port takes a transfer while the logic behind it is in reset, as seen in
+its own clock domain: bus_req_ready is low while the bus reset is asserted
+and from the third bus edge of a system reset, and the memory port's valid
+and ready outputs are low while the engine's reset is. bus_req_ready changes
+only on a bus edge, or at once when bus_rst_n falls. A request waiting at
+the register port is taken on the third bus edge after the later of the two
+pins rises.
 
 Verification
 ------------
@@ -303,43 +366,82 @@ and models the system memory with random stalls, latency and gaps, and
 computes the expected memory image and each channel's checksum from the
 descriptors. It checks every written byte and its enable, the final image,
 the status and checksum of every channel and the count of outstanding reads.
-It runs in Verilator under sign-off's bench check, with the macro model
-above, for both configurations.
+It runs in Verilator under sign-off's bench check, with the macro models
+above. Every run checks that bus_req_ready is low in a reset as stated
+under Resets and changes only on a bus edge or with bus_rst_n.
 
 ======================== ==================================================
 Run                      Contents
 ======================== ==================================================
-test=registers           Register map, descriptor memory read-back,
-                         interrupt and its clear
+test=registers           Register map, CH_CRC after reset, descriptor
+                         memory read-back, interrupt and its clear, with
+                         bus_irq low on the edge that sees the response
 test=copy                One-row copies for every pair of source and
                          destination offsets, short and long
 test=strides, seed=1     Chains of 2-D transfers with strides and wrap
                          windows on all channels, three rounds
-test=stalls, seed=5      The same under heavy stalls and latency
+test=stalls, seed=5      The same under heavy stalls and latency, then one
+                         4,000-byte row under 97% write stalls, which
+                         fills the data buffer to its bound
 test=channels, seed=2    All channels at once, mixed priority; its cycle
                          count is the bench_cycles figure
 test=priority            Equal work on every channel; a high-priority
                          channel started later must end first, and the
                          low-priority ones must end close together
 test=sys_reset           System reset alone with nothing running, a request
-                         waiting through it and taken on release
-test=bus_reset           Bus reset alone, likewise
+                         waiting through it and taken on release; then the
+                         reset asserted 0.2 ns before a bus edge with a
+                         completion cleared (IRQ_STATUS must stay 0), and
+                         a start taken on the first bus edge of the reset,
+                         which must be dropped
+test=bus_reset           Bus reset alone, likewise, and the reset asserted
+                         0.2 ns before a system edge with channel 0 idle
+                         after a run (BUSY must stay 0)
 test=sys_reset_traffic   System reset in mid-traffic, three times; the
                          first request after it restarts a channel
 test=bus_reset_traffic   Bus reset in mid-traffic, three times; transfers
                          must end intact
+test=rate                One 4,000-byte row with a fixed memory latency of
+                         4 x (READS - 1) cycles and no stalls; the rate
+                         must reach 95% of the peak (full configuration)
+test=overlap             One 1,024-byte row whose destination starts 256
+                         bytes into its source, under 90% write stalls;
+                         the 256 defined bytes must be moved (full
+                         configuration)
+test=segment             One 300-byte row from an even source, so that the
+                         first segment takes SEG_WORDS reads (long-segment
+                         configuration)
 ======================== ==================================================
 
-Sign-off's bench check passes both configurations, 10 of 10 runs each, with
-the SRAM model named as the macro's model (``signoff/dma-bench.toml`` and
-``signoff/dma-reduced-bench.toml``). The early-read run fails on the model's
-assertion as intended.
+The bench's own planner keeps sources in the lower half of its memory and
+gives each channel its own destination region above, so that no random
+transfer overlaps another. A third configuration, ``dma_long_segment``
+(``tests/cases/dma/variants``), has CHANNELS 2, BYTES 2, SEG_BYTES 256,
+READS 2 and TOKENS 2, so that a segment takes 129 reads and its data buffer
+takes the 512x64 macro. Its runs are registers, copy, strides, stalls and
+segment.
+
+Two scripts build the bench on changed or faulty copies, outside sign-off.
+``tests/cases/dma/tb/early_read.sh`` is described under SRAM access.
+``tests/cases/dma/tb/reset_faults.sh`` adds ``tb/reset_faults.sv``, which
+models what zero-delay RTL does not show: the reset of the bus-side link
+flops arriving 0.5 ns after either pin falls, and the first flop of the bus
+reset synchronizer resolving one edge late. It runs test=sys_reset and
+test=bus_reset with the late tree and test=bus_reset with the late
+synchronizer, and passes only if all three pass and the model reports that
+it acted in each.
+
+Sign-off's bench check passes all three configurations (12 of 12 runs in
+``signoff/dma-bench.toml``, 10 of 10 in ``signoff/dma-reduced-bench.toml``,
+5 of 5 in ``signoff/dma-long-segment-bench.toml``), with the SRAM models
+named as the macros' models. Both scripts pass on the RTL.
 
 The bench takes the reduced parameters under ``DMA_REDUCED``. Its memory then
 has 2^ADDR_W bytes (16 KiB), sources in the lower half and the channel's
-region above, rows of at most 256 bytes, and no wrap windows. With one
-channel the priority run has no low-priority channel, so it checks only that
-the channel ends with the right image and checksum.
+region above, rows of at most 256 bytes, and no wrap windows, so the long
+row of test=stalls is cut to 256 bytes there (128 words against a buffer
+of 10). With one channel the priority run has no low-priority channel, so it
+checks only that the channel ends with the right image and checksum.
 
 Size
 ----
@@ -347,9 +449,9 @@ Size
 Synthesis in the stock flow (Yosys with the slang frontend, ``ABC_AREA``)
 gives the figures below. The full configuration is close to the planned
 25,000 cells without the buffers that ABC adds. The reduced configuration
-is 26% over the planned 3,000 cells (18% without ABC's buffers). The kit has
+is 19% over the planned 3,000 cells (11% without ABC's buffers). The kit has
 no flip-flop with an enable, so every register that holds its value costs a
-multiplexer beside the flop, and the 679 flops with their multiplexers are
+multiplexer beside the flop, and the 639 flops with their multiplexers are
 about a third of the cells. The channel table is about 170 of them. The rest
 belongs to units that the reduced configuration keeps: both SRAM interfaces,
 the data buffer and its queues, the register port with its 32-bit read data,
@@ -358,32 +460,50 @@ the alignment path and a checksum of two bytes a cycle.
 ============ ====== ========= ============== =============== =================
 Variant      Cells  ABC bufs  Flip-flops     Cell area, um2  SRAM area, um2
 ============ ====== ========= ============== =============== =================
-full         27,491 2,447     3,970          401,973         398,368 (5)
-reduced      3,792  244       679            60,947          159,347 (2)
+full         27,499 2,486     3,949          401,054         172,854 (2)
+reduced      3,565  243       639            57,064          130,163 (2)
 ============ ====== ========= ============== =============== =================
+
+Both rows are from the same RTL, with the data buffer sized as above. In
+the full configuration one 256x64 macro replaced four 1024x16 ones, which
+took 318,695 um2. In the reduced one a 64x64 macro replaced a 1024x16 one,
+and the buffer's narrower pointers, the dropped count of claimed words and
+the shorter read counters outweigh the added reset synchronizer (3,792
+cells and 679 flops before).
 
 Flow settings
 -------------
 
 The floorplan sizes the core from the synthesized area, SRAMs included, as
-sign-off counts utilization. The full block is 800,342 um2 after synthesis.
+sign-off counts utilization. The full block is 573,908 um2 after synthesis.
 The clock trees, port buffers and repairs add 15 to 20% to the cells on this
-kit, so CORE_UTILIZATION = 60 gives (800,342 + 0.175 x 401,973) / (800,342 /
-0.60) = 65.3% at sign-off, within the aimed 63 to 67%. The start records the
+kit, so CORE_UTILIZATION = 58 gives (573,908 + 0.175 x 401,054) / (573,908 /
+0.58) = 65.1% at sign-off, within the aimed 63 to 67%. The start records the
 figure that the flow gives, and a miss moves CORE_UTILIZATION before the
-period search. The SRAMs stand along the top edge of the core, and along the
-bottom edge too when there are more than three, turned so that their pins,
-which are all on one edge, face the logic, with a 40 um halo as channel to
-the core edge and between macros. A Metal5 macro grid joins their Metal4
-supply pins to the core grid.
+period search. The SRAMs stand along the top edge of the core while they
+fit across it with their halos, and the others along the bottom edge (the
+data buffer at the top and the descriptor memory at the bottom in both
+configurations), turned so that their pins, which are all on one edge, face
+the logic, with a 40 um halo as channel to the core edge and between
+macros. A Metal5 macro grid joins their Metal4 supply pins to the core
+grid.
+
+Every 64-bit macro of the kit is 784.48 um wide, and the macro placer needs
+it and a 40 um halo on each side inside the core, 864.5 um in all. The full
+core, 995 um a side, leaves room for that. The reduced block cannot be sized
+for 65%, since its core would then be far narrower. Its 187,227 um2 after
+synthesis at CORE_UTILIZATION = 24 give a square core of 883 um, and the
+block reads 26.3% at sign-off.
 
 The reduced configuration runs at a fixed period of 4,000 ps
 (``make dma-reduced``), as the reduced tile does, so that its records stay
-comparable. Its first limit is the two-cycle SRAM read, 7.6 ns from the
-clock to a capturing register at the slow corner without wires, so the
-routed block starts with a small setup miss at the slow corner. At global
-route the worst misses were standard-cell paths behind the memory port's
-ready inputs, and after extraction the descriptor memory's read data.
+comparable. Its first limit is the two-cycle read of the descriptor memory,
+7.6 ns from the clock to a capturing register at the slow corner without
+wires, so the routed block starts with a small setup miss at the slow
+corner. After extraction the 16 read-data registers of the descriptor
+memory are the only failing endpoints, while the data buffer's read path,
+with 5.5 ns from the clock to A_DOUT on the 64x64 macro, has 1.9 ns of slack
+(``runs/dma-reduced.md``).
 
 SRAM read-data limit
 --------------------
@@ -399,15 +519,19 @@ does not make. The three tools therefore treat the pins as follows:
 =================== ========================================================
 Tool                Treatment
 =================== ========================================================
-Stock flow          The read-data nets are dont-touch from the floorplan on
-                    (``floorplan_post.tcl``), so repair leaves them alone.
-                    Without that, global placement stops on RSZ-0169.
-Constraints         ``set_max_capacitance 0.064`` on the SRAM output pins.
+Stock flow          The output nets of every SRAM are dont-touch from the
+                    floorplan on (``floorplan_post.tcl``), so repair leaves
+                    them alone. Without that, global placement stops on
+                    RSZ-0169.
+Constraints         ``set_max_capacitance 0.064`` on the output pins of
+                    every SRAM.
 Sign-off            The pins are listed under ``[[timing.macro_pin]]`` with
                     the reason, and held to the constraints' figure.
-ECO export          Still exports OpenSTA's limit (0 fF) for every read-data
-                    pin; the pins are on dont-touch nets, so the engine can
-                    only list them.
+ECO export          The block configuration (``tests/cases/dma/eco/dma.tcl``)
+                    gives A_DOUT of every RM_IHPSG13 macro 64 fF
+                    (``macro_pin_cap``), which the export writes in place
+                    of OpenSTA's 0 fF. The pins are on dont-touch nets, so
+                    the engine can only list a miss on them.
 =================== ========================================================
 
 Hold area
@@ -427,10 +551,11 @@ sg13g2_dlygate4sd2_1 14.52      161        11.1         337 ps
 sg13g2_dlygate4sd3_1 16.33      287        17.6         621 ps
 ==================== ========== ========== ============ ===================
 
-The allowance is 3% of the estimated standard-cell area, 0.03 x 401,973 =
-12,059 um2 on the full block and 1,828 um2 on the reduced one. The hold
+The allowance is 3% of the estimated standard-cell area, 0.03 x 401,054 =
+12,032 um2 on the full block and 1,712 um2 on the reduced one. The hold
 misses that the ECO tool must clear come from the crossings, which see the
-insertion difference of the two trees. On the synthesized full netlist 368
+insertion difference of the two trees. On the full netlist synthesized before the
+data buffer was sized (not counted again since) 368
 endpoints on the system clock have a hold path from the bus clock, and 51
 endpoints on the bus clock one from the system clock. They start at about 95
 registers of the register port (start toggles, descriptor numbers,
@@ -453,11 +578,14 @@ What was run
 ------------
 
 Synthesis of both configurations (flow stage ``synth``), sign-off's design
-and bench checks on both and the early-read run were made. The reduced
+and bench checks on all three configurations and both scripts above were
+made on the RTL with every fix of the review in it. The reduced
 configuration went through the stock flow to a routed database and was
 judged by sign-off on timing, placement and routing (``runs/dma-reduced.md``).
-The full configuration has not been placed or routed, so its period and
-start figures are open. The constraints take the period in DMA_PERIOD (ps)
-and default to 10 ns, which on the synthesized full netlist at the slow
-corner, without wires, leaves 2.6 ns of slack on the worst data path (the
+The full configuration has not been placed or routed, so its period, its
+start figures and the macro placement for its two macros of different sizes
+are open, and its SRAM paths were not timed again in STA after the change to
+one read per access. The constraints take the period in DMA_PERIOD (ps) and
+default to 10 ns, which on the synthesized full netlist at the slow corner,
+without wires, leaves 2.6 ns of slack on the worst data path (the
 checksum's loop).

@@ -3,7 +3,7 @@
 # (RSZ-0169). Those nets are dont-touch for the ECO tool too, and are held to
 # the 0.064 pF end of the pin's load table by the constraints and sign-off.
 set read_data {}
-foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x16_c2_bm_bist"] {
+foreach inst [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
     set net [get_nets -of_objects $pin]
     if {[llength $net]} { lappend read_data $net }

@@ -176,19 +176,17 @@ developed.
     the order of two edits and no layout.
 16. The reduced configuration's bench passes with either FIFO depth, so the
     bench does not tell the depths apart (`runs/tile-reduced.md`).
-17. The reduced DMA engine synthesizes to 3,792 cells (3,548 without ABC's
-    buffers), 26% over the planned 3,000, with one channel, 14-bit
+17. The reduced DMA engine synthesizes to 3,565 cells (3,322 without ABC's
+    buffers), 19% over the planned 3,000, with one channel, 14-bit
     addresses, 8-bit lengths, no wrap windows and single-entry queues.
     Every unit is kept, and the kit's flops have no enable, so each held
     register costs a multiplexer; going lower needs a checksum of fewer
     bytes a cycle than the data path, which is not a parameter
     (`runs/dma-reduced.md`).
-18. The ECO export gives the 32 SRAM read-data pins of the reduced DMA
-    engine OpenSTA's limit of 0 fF, from the kit's 6.4e-14 pF, while the
-    constraints and sign-off hold them to 0.064 pF. The nets are
-    dont-touch, so the engine can only list them; a kit setting that makes
-    the export take the constraints' figure is not written
-    (`doc/dma.rst`, SRAM read-data limit).
+18. The reduced DMA engine's data buffer is a 64x64 macro, 784.48 um wide,
+    and the macro placer needs it with its halos inside the core, so the
+    reduced block runs at 24% utilization (26.3% at sign-off) instead of
+    near 65% (`doc/dma.rst`, Flow settings).
 19. Sign-off's `sdc` check fails on the routed reduced DMA engine: the
     specification's port budgets (2.5 ns memory port, 5 ns register port)
     are absolute, while the constraints give 25% of the period, 1 and 2 ns

@@ -150,3 +150,130 @@ No round of the tool was run on the block. The floorplan, grid and antenna
 checks of sign-off, DRC and the equivalence check were left out. The stage
 times are from a machine shared with other runs. The closing notes' track
 pitches and global-route adjustment for this kit were not tried.
+
+# Reduced DMA engine after the review fixes
+
+The fixes for review rows W1 to W10 were merged with the reduced
+configuration, which keeps its parameters (CHANNELS 1, BYTES 2, SEG_BYTES 8,
+READS 1, TOKENS 1, ADDR_W 14, LEN_W 8, WRAP 0). The block changed in three
+ways that matter here: the data buffer is sized to what it can hold, which
+on the reduced block is 10 words in a 64x64 macro instead of a 1024x16 one,
+the reset links have a third synchronizer, and every SRAM access enables the
+macro on its first edge only. The run below is `make dma-reduced` and
+`make dma-reduced-judge` with 4 cores and a build folder of its own, beside
+other work.
+
+## Size
+
+Synthesis in the stock flow (`synth` stage, `ABC_AREA`), two SRAMs left out
+of the counts.
+
+| Configuration | Cells | ABC buffers | Flops | SRAMs |
+|---|---|---|---|---|
+| reduced, before the fixes | 3,792 | 244 | 679 | two 1024x16 (159,347 um2) |
+| reduced, merged | 3,565 | 243 | 639 | 1024x16 and 64x64 (130,163 um2) |
+| full, merged (DMA_PERIOD 10000) | 27,499 | 2,486 | 3,949 | 1024x16 and 256x64 (172,854 um2) |
+
+The full configuration gives the same figures as the fixes alone (27,499
+cells, 573,908 um2 with the SRAMs), so the new top parameters still change
+nothing at their defaults. The reduced block lost 227 cells: the buffer's
+pointers and fill count shrank from 10 and 11 bits to 4 and 5, the count of
+claimed words went, and the read counters are 3 bits, against 2 flops of the
+new synchronizer.
+
+## Floorplan
+
+The first two runs stopped in the floorplan, because every 64-bit macro of
+the kit is 784.48 um wide:
+
+```
+[ERROR IFP-0002] engine.buffer.ram.macro\[0\].depth64.sram (784.480um, 64.360um) does not fit in the core area: (17.500um, 17.500um) - (662.535um, 662.535um)
+[ERROR MPL-0006] Found macro that does not fit in the core.
+   Width  |            864.48 |   848.16
+```
+
+The first was at the earlier CORE_UTILIZATION of 45, the second at 26. The
+macro placer wants the macro and a 40 um halo on each side inside the core,
+so the reduced block now runs at 24%, which gives a core of 882.7 by
+880.7 um. The data buffer stands along the top edge and the descriptor
+memory along the bottom, as on the full block. The floorplan makes 80 read-data
+nets dont-touch (`dont_touch: 80 SRAM read-data nets`): 16 on the
+descriptor memory and 64 on the 64x64 macro, of which 48 drive nothing.
+
+## Flow
+
+The third run routed to `6_final.odb` and also wrote `6_final.gds`, since
+`ADDITIONAL_GDS` now names the GDS of every macro.
+
+| Stage | Seconds |
+|---|---|
+| synth | 6 |
+| floorplan | 7 |
+| place | 32 |
+| cts | 6 |
+| route | 271 (global 64, detailed 201) |
+| finish | 59 |
+
+Repair left setup misses at the descriptor memory's read data only:
+
+| Stage | WNS (ns) | Endpoints | Worst endpoint |
+|---|---|---|---|
+| after the tree | -0.131 | 16 | `engine.descriptors.rsp_data[1]` |
+| global route | -0.193 | 18 | `engine.descriptors.rsp_data[1]` |
+
+Detailed route ended with no violations, and no antenna violation was found.
+
+## Sign-off
+
+`signoff run signoff/dma-reduced.toml --only timing,placement,routing`, run
+by `make dma-reduced-judge`, which now passes the run folder to sign-off
+(`-D run=...`) so that a build folder other than `build/` is judged:
+
+```
+PASS  placement    3 of 3 items passed, 4 s
+PASS  parasitics   3 of 3 items passed, 8 s
+FAIL  slack        20 of 21 items passed, 8 s
+        fail setup/func/slow_1p08V_125C: -0.14808 ns (at least 0), engine.descriptors.macro[0].narrow.sram/A_DOUT[1] to engine.descriptors.rsp_data[1]$_DFFE_PP_/D; 16 of 686 endpoints miss, by 1.938 ns in all
+PASS  electrical   10 of 10 items passed, 8 s
+        note: 80 listed macro pins are held to the SDC's limits in place of their own
+PASS  routing      4 of 4 items passed, 136 s
+PASS  clocks       8 of 8 items passed, 140 s
+PASS  constrained  12 of 12 items passed, 140 s
+PASS  exceptions   3 of 3 items passed, 140 s
+FAIL  sdc          11 of 13 items passed, 140 s
+```
+
+| Figure | Before the fixes | Merged |
+|---|---|---|
+| setup WNS, slow corner | -0.188 ns | -0.148 ns (3.7% of the period) |
+| setup TNS, failing endpoints | -3.852 ns, 35 of 732 | -1.938 ns, 16 of 686 |
+| hold WNS | +0.002 ns | +0.002 ns (fast corner) |
+| standard-cell area | 76,047 um2 | 74,309 um2 |
+| core area | 486,420 um2 | 777,447 um2 |
+| utilization, SRAMs counted | 48.4% | 26.3% |
+| wire length | 144,190 um | 178,994 um |
+| listed macro pins | 32 | 80 |
+
+The 16 failing endpoints are the descriptor memory's 16 read-data
+registers. The data buffer's read path has 1.92 ns of slack at the slow
+corner (OpenSTA on sign-off's extraction, clock to A_DOUT 5.48 ns on the
+64x64 macro). At the slow corner the system clock's insertion is 0.99 ns and
+the bus clock's 0.51 ns, a difference that the crossings carry, and hold
+still passes. The `sdc` check fails on the port budgets for the same reason
+as before. The `exceptions` check notes that the two-cycle SRAM paths need
+the project's own proof, which is the read-data assertion in `dma_sram`.
+
+The block configuration for the ECO tool (`tests/cases/dma/eco/dma.tcl`)
+now loads the Liberty of every macro the configurations use and gives A_DOUT
+of every RM_IHPSG13 macro 64 fF. An export of the slow scenario of this
+database wrote `max_cap 64.000000` for all 80 read-data pins, and 0.000 for
+all 80 with the `macro_pin_cap` line taken out.
+
+## Not run
+
+No round of the tool was run on this block. The floorplan, grid, antenna,
+DRC and equivalence checks of sign-off were left out, as before. The low
+utilization comes from the macro's width and leaves the standard cells
+spread over a large core, which lengthens the wires. A narrower data buffer
+macro (the 1024x16) would fit the old core but is larger and mostly idle
+(review row W6), so it was not tried.
