@@ -89,3 +89,63 @@ sign-off sees.
 | sign-off routing markers | 0 | 4 |
 
 The other checks of sign-off were not run, and the round was not replayed.
+
+## Clock and dont-touch wires kept, two rounds on the release start
+
+With every wire kept, the markers above come from signal wires only, so the
+kits fall back to keeping the clock and dont-touch wires
+(`reroute_keep dont_touch`), and the access check refuses an edit whose new
+pin they would block. The tool of 91b3a2d ran two rounds from the release
+start on 12 threads (`scripts/eco_tile.sh .../release/start
+.../keep870 2 12`, from a checkout of that commit), and sign-off judged the
+kept layout (`scripts/judge.sh signoff/tile-eco.toml`) in fresh processes.
+`scripts/clock_wires.sh` compared the DEF routing of every clock net with
+the start's.
+
+| Figure | Start | Round 1 | Round 2 (kept) |
+|---|---|---|---|
+| edits | | 670 | 66 |
+| kept wires | | 821 | 821 |
+| edited nets | | 1,259 | 162 |
+| nets released by the access check | | 388 | 61 |
+| other nets whose wires changed | | 20 | 9 |
+| refused by the access check | | 0 | 0 |
+| detailed route step | | 492 s | 476 s |
+| decision pass (engine step) | | 31 s | 10 s |
+| router violations | | 0 | 0 |
+| setup reroute noise (p95) | | 4.90 ps | 3.03 ps |
+| setup TNS, func.slow (sign-off) | -4503.2 ps | | -1648.9 ps (-63.4%) |
+| setup WNS, func.slow (sign-off) | -68.79 ps | | -49.65 ps |
+| hold misses, all scenarios | 56 | | 0 (worst +4.60 ps) |
+| slew, capacitance, fanout | 0 | | 0 |
+| standard-cell area | 4,402.88 um2 | | 4,439.11 um2 (+0.82%) |
+| utilization (sign-off) | 65.0% | | 65.3% |
+| nets_rerouted (sign-off) | | | 1,760 |
+| clock nets whose DEF wires differ | | | 0 of 195 |
+
+```
+check equiv pass
+check frozen pass
+check placement pass
+check routing pass
+check slack fail
+  item slack/setup/func/SS fail: -0.04965 ns (at least 0), ... 92 of 2940 endpoints miss, by 1.649 ns in all
+figure router_violations 0
+figure nets_rerouted 1760
+clock nets 195, wire lines 17003, nets that differ 0
+```
+
+Every sign-off check but slack passes, as on the baseline, and the routing
+check passes with the dont-touch wires kept. The same comparison on the
+release run, which routed with `reroute_keep none`, finds 17 of the 195
+clock nets rerouted, so the check is seen to fail. The 92 setup misses left
+carry the reasons `fixable` (52), `wns_guard` (21) and `other_endpoint`
+(19).
+
+In this tool the access check also released untouched signal nets that the
+router was free to rip up anyway (388 in round 1), which is why sign-off
+counts more nets rerouted than in the release run (1,406). From 6a64830 the
+check reads only the wires that the reroute keeps. That change was not run
+at full size.
+
+![placement with the edits of both rounds](pictures/tile-870-kept-eco.png)
