@@ -21,7 +21,7 @@ DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/case
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge tile-reduced-bench \
         tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
         tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
-        dma-reduced dma-reduced-bench dma-reduced-judge
+        dma-reduced dma-reduced-bench dma-reduced-judge dma-reduced-eco dma-reduced-eco-judge
 
 all: engine
 
@@ -124,6 +124,13 @@ dma-reduced-bench:
 dma-reduced-judge: dma-reduced
 	signoff run signoff/dma-reduced.toml --only timing,placement,routing -j $(CORES) -D run=$(abspath $(DMA_REDUCED)) --out $(BUILD)/signoff-dma-reduced > $(BUILD)/signoff-dma-reduced.log 2>&1 || true
 	tail -n 30 $(BUILD)/signoff-dma-reduced.log
+
+# one round of the tool on the reduced DMA engine, and its judgement, as in CI
+dma-reduced-eco: engine dma-reduced
+	DMA_PERIOD=$(DMA_REDUCED_PERIOD) scripts/eco_dma.sh $(DMA_REDUCED) $(BUILD)/eco/dma-reduced 1 $(CORES)
+
+dma-reduced-eco-judge: dma-reduced-eco
+	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_REDUCED_PERIOD) scripts/judge.sh signoff/dma-reduced-eco.toml $(BUILD)/eco/dma-reduced $(CORES) round-1/eco.odb
 
 # every result from committed files
 results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge

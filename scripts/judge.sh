@@ -3,7 +3,8 @@
 # bear on an ECO, then the per-scenario report on sign-off's own extraction.
 # LAYOUT, relative to the run folder, is the kept layout unless named: CI judges
 # its round's own edits, which the run need not keep.
-# TILE_FLOW names a start other than the configuration's.
+# TILE_FLOW names a start other than the configuration's. JUDGE_BLOCK=dma judges
+# the DMA engine (DMA_PERIOD, or its recorded period) in place of the tile.
 # usage: scripts/judge.sh SIGNOFF_CONFIG ECO_RUN_DIR CORES [LAYOUT]
 set -euo pipefail
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
@@ -16,7 +17,18 @@ cores=$3
 layout=$run/${4:-final.odb}
 [ -f "$layout" ] || { echo "judge: no layout $layout" >&2; exit 1; }
 out=$run/signoff
-period=${TILE_PERIOD:-$(cat tests/cases/tile/period.txt)}
+if [ "${JUDGE_BLOCK:-tile}" = dma ]; then
+    period=${DMA_PERIOD:-$(cat tests/cases/dma/period.txt)}
+    block_config=tests/cases/dma/eco/dma.tcl
+    top=dma_top
+    spefs=(-spef "max=$out/parasitics/SS.spef" -spef "min=$out/parasitics/FF.spef")
+    export ECO_DMA_ROUNDS=1 ECO_DMA_PERIOD="$period"
+else
+    period=${TILE_PERIOD:-$(cat tests/cases/tile/period.txt)}
+    block_config=tests/cases/tile/eco/tile.tcl
+    top=tile_top
+    spefs=(-spef "typ=$out/parasitics/SS.spef")
+fi
 
 # checks that must pass on an ECO result; timing and electrical are read as figures
 required="placement routing equiv frozen"
@@ -50,7 +62,8 @@ PY
 cat "$run/judge.txt"
 
 ECO_TILE_DB="$(realpath "$layout")" ECO_TILE_RUN="$(realpath "$run")" ECO_TILE_ROUNDS=1 ECO_TILE_PERIOD="$period" \
-    scripts/scenario_report.sh -config tests/cases/tile/eco/tile.tcl -verilog "$out/layout/final.v" -top tile_top \
-    -spef "typ=$out/parasitics/SS.spef" -out "$run/scenarios.tsv"
+ECO_DMA_DB="$(realpath "$layout")" ECO_DMA_RUN="$(realpath "$run")" \
+    scripts/scenario_report.sh -config "$block_config" -verilog "$out/layout/final.v" -top "$top" \
+    "${spefs[@]}" -out "$run/scenarios.tsv"
 cat "$run/scenarios.tsv"
 exit $status
