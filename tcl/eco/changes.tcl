@@ -708,14 +708,25 @@ proc eco::check_changes {plan command} {
     }
   }
 
-  # nets to reroute: every signal net of a moved or resized cell as well
+  # Nets to reroute: every signal net of a moved or resized cell as well,
+  # but for a dont-touch net, which is the clock net of a resized register.
+  # The engine resizes such a register only where the new clock pin covers
+  # the clock wire's via, so that wire is kept as it is.
+  set keep {}
   foreach name [lsort -unique $touched] {
     if {[dict get $cell($name) new]} {
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![eco::is_supply $net]} {
+      if {$net eq "NULL" || [eco::is_supply $net]} {
+        continue
+      }
+      if {![dict size $keep]} {
+        eco::require_liberty $command
+        set keep [dict merge {- 1} [eco::dont_touch_nets $block]]
+      }
+      if {![dict exists $keep [$net getName]]} {
         lappend touched_nets [$net getName]
       }
     }
