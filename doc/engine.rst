@@ -62,7 +62,8 @@ Dont-touch           Clock nets (traced from each clock source port through
                      clock pins of registers and macros), nets on a macro
                      pin, supply nets, and cells and nets marked dont_touch
                      in the database. A cell with a pin on a dont-touch net
-                     is dont-touch as well.
+                     is dont-touch as well, apart from the register rule
+                     of Room for an edit.
 ===================  ===========================================================
 
 Timing
@@ -419,7 +420,7 @@ The passes run in this order, and each takes the worst violation first.
    the acceptance rule on its own.
 
    Where no pin has room, a slower Vt or a smaller size on the hold path is
-   tried.
+   tried, the launching register included (Register resize).
    When the area that the misses need, counted in whole cells as in Area
    below, exceeds the area left, the smallest misses go first and only
    a chain that clears its miss is taken, so that the allowance clears as
@@ -474,9 +475,7 @@ to ``max_moves`` neighbours in its row (four by default) are shifted by at
 most the growth. Only a movable cell may be shifted: one that is not
 dont-touch, has no pin on a dont-touch net, is not fixed and is not a macro,
 tap or tie cell. A cell with a pin on a dont-touch net is never moved or
-resized. The one exception is a register, which may take a Vt swap of the
-same footprint whose clock pin capacitance is within 1% of the old one,
-since that leaves the clock net and its wires as they are.
+resized, except under the register rule below.
 
 The new wires of an edit are checked on an L-shaped route between
 consecutive points (driver, new cell, sinks). Each global-routing cell on
@@ -492,6 +491,49 @@ set. From then on the engine's netlist and parasitics have the loads on the
 input net, with the joined wires above, and no later edit of the round may
 name the removed buffer or its output net. Its sites stay taken until the
 next export, so no new cell of the same list lands where the buffer was.
+
+Register resize
+~~~~~~~~~~~~~~~
+
+A register whose only pin on a dont-touch net is its clock pin, and that
+net a clock net, may take another master of its class (a new size, a new
+Vt or both) when the clock net can keep its wires. The new master must meet
+all of these:
+
+1. Its clock pin capacitance is within 1% of that of the exported master
+   in every corner.
+2. Every kept shape of the clock net (``kept_shape``) that lands on the
+   exported clock pin also lands on the new one, with the register in its
+   orientation and at the place given below. A kept shape lands on a pin
+   where it overlaps a shape of the pin on the same layer with positive
+   area, and a via cut lands on the pin layer below it as well. The part of
+   the kept shape that lies on the old pin must lie on the new pin, so a
+   wire that leaves the pin needs only its end covered.
+3. Its shapes pass the rules of Pin access against the other kept shapes,
+   as for every resize.
+
+The register keeps the corner at its master's own origin, which is the
+lower left corner in R0 and MX and the lower right corner in MY and R180.
+A pin at the same place in the frames of both masters then stays under its
+via. A wider register grows away from that corner, shifting neighbours as
+above, and a narrower one in MY or R180 moves toward its right edge by whole
+sites. A register that could grow only by moving that corner is refused
+with ``dont_touch``, because the clock wire cannot follow it. On IHP SG13G2
+the CLK pin of sg13g2_dfrbpq_2 (x 6.365 to 6.99 um, y 1.335 to 1.935 um)
+holds that of sg13g2_dfrbpq_1 (x 6.45 to 6.99 um, y 1.52 to 1.84 um), and
+its capacitance is 0.25 to 0.34% higher in the six Liberty corners of the
+kit. On ASAP7 DFFHQNx1 to DFFHQNx3 share one CLK pin.
+
+The register is offered wherever the passes offer sizes: as the driver of
+an electrical violation, as a stage of a setup path (the launching register
+included, with its Vt swaps in the first tier and its sizes in the second)
+and as the slower Vt or smaller size on a hold path. Every master of the
+class is offered when a kept shape of the clock net lands on the exported
+clock pin. One that breaks the rule is refused by the room check after it
+has met the acceptance rules, so the violation is left with ``dont_touch``.
+When no kept shape lands on that pin, as in an export without
+``kept_shape`` records, only a Vt swap of the same footprint with the clock
+pin capacitance within 1% is offered.
 
 Pin access
 ----------

@@ -66,7 +66,7 @@ Record                                        Meaning
 ``gcell_y Y0 Y1 ... YN``                      Global-routing grid lines in y, DBU.
 ``gcell LAYER IX IY CAPACITY USAGE``          Tracks of one layer in one grid cell: how many the
                                               cell offers and how many routed wires take.
-``access_layer ROLE NAME SPACING``           One of the three layers of pin access (below): ROLE
+``access_layer ROLE NAME SPACING``            One of the three layers of pin access (below): ROLE
                                               ``pin``, ``cut`` or ``route``, the layer's name and its
                                               minimum spacing, DBU.
 ``access_via ROLE X0 Y0 X1 Y1``               One box of the default via from the pin layer to the
@@ -252,7 +252,9 @@ with its number (``e1``, ``e2``, ...). Locations are a cell's origin in DBU.
 Line                                                       Edit
 =========================================================  ==========================================================
 ``eN size INST MASTER``                                    New master of the same class (size, Vt or both).
-``eN move INST X Y ORIENT``                                A neighbour moved for edit N; listed before its edit.
+``eN move INST X Y ORIENT``                                A neighbour moved for edit N, or the resized cell itself
+                                                           (Engine, section Room for an edit); listed before its
+                                                           edit.
 ``eN buffer NEW MASTER X Y ORIENT NET NEWNET LOAD...``     New buffer: input on NET, output on the new net NEWNET,
                                                            which takes the listed loads from NET (but see below
                                                            for a port among the loads).

@@ -86,6 +86,67 @@ bool anyLeft(std::vector<Rect> closed, const std::vector<Rect>& open) {
   return !closed.empty();
 }
 
+bool covers(const std::vector<Rect>& boxes, std::vector<Rect> pieces) {
+  std::vector<Rect> next;
+  for (const Rect& cut : boxes) {
+    next.clear();
+    for (const Rect& piece : pieces) {
+      if (std::max(piece.x0, cut.x0) >= std::min(piece.x1, cut.x1) ||
+          std::max(piece.y0, cut.y0) >= std::min(piece.y1, cut.y1)) {
+        next.push_back(piece);
+        continue;
+      }
+      if (piece.x0 < cut.x0)
+        next.push_back(Rect{piece.x0, piece.y0, cut.x0, piece.y1});
+      if (cut.x1 < piece.x1)
+        next.push_back(Rect{cut.x1, piece.y0, piece.x1, piece.y1});
+      long x0 = std::max(piece.x0, cut.x0), x1 = std::min(piece.x1, cut.x1);
+      if (piece.y0 < cut.y0)
+        next.push_back(Rect{x0, piece.y0, x1, cut.y0});
+      if (cut.y1 < piece.y1)
+        next.push_back(Rect{x0, cut.y1, x1, piece.y1});
+    }
+    pieces.swap(next);
+    if (pieces.empty())
+      return true;
+  }
+  for (const Rect& piece : pieces)
+    if (piece.x0 < piece.x1 && piece.y0 < piece.y1)
+      return false;
+  return true;
+}
+
+Contact pinContact(const std::vector<KeptShape>& wires, const std::vector<CellShape>& before,
+                   const std::vector<CellShape>& after) {
+  bool touched = false;
+  std::vector<Rect> pieces, cover;
+  for (const KeptShape& wire : wires) {
+    for (int layer : {wire.role, wire.role == cutRole ? int(pinRole) : -1}) {
+      if (layer < 0)
+        continue;
+      pieces.clear();
+      for (const CellShape& shape : before) {
+        if (shape.role != layer)
+          continue;
+        Rect part{std::max(wire.box.x0, shape.box.x0), std::max(wire.box.y0, shape.box.y0),
+                  std::min(wire.box.x1, shape.box.x1), std::min(wire.box.y1, shape.box.y1)};
+        if (part.x0 < part.x1 && part.y0 < part.y1)
+          pieces.push_back(part);
+      }
+      if (pieces.empty())
+        continue;
+      touched = true;
+      cover.clear();
+      for (const CellShape& shape : after)
+        if (shape.role == layer)
+          cover.push_back(shape.box);
+      if (!covers(cover, pieces))
+        return Contact::lost;
+    }
+  }
+  return touched ? Contact::kept : Contact::unknown;
+}
+
 CellFindings analyseCell(const AccessRules& rules, const PlacedCell& cell, const std::vector<Foreign>& foreign,
                          bool firstOnly) {
   CellFindings out;
@@ -267,6 +328,58 @@ KeptAccess::KeptAccess(const Design& design) : design_(design) {
   double extent = double(std::max(1L, span.x1 - span.x0)) * double(std::max(1L, span.y1 - span.y0));
   long side = long(std::sqrt(4 * extent / double(std::max<size_t>(1, boxes.size()))));
   grid_.build(boxes, std::max(side, 4 * margin_));
+  for (size_t i = 0; i < design.keptShapes.size(); ++i)
+    byNet_[design.keptShapes[i].net].push_back(int(i));
+}
+
+namespace {
+
+// shapes of one pin of a placed master, empty when it has none
+bool placedPin(const Design& design, int master, const std::string& pin, long x, long y, const std::string& orient,
+               std::vector<CellShape>& out) {
+  out.clear();
+  if (master < 0 || size_t(master) >= design.masterShapes.size())
+    return false;
+  const MasterShapes& shapes = design.masterShapes[size_t(master)];
+  int index = shapes.findPin(pin);
+  if (index < 0)
+    return false;
+  const Master& size = design.masters[size_t(master)];
+  for (const CellShape& shape : shapes.shapes) {
+    if (shape.pin != index)
+      continue;
+    CellShape placed = shape;
+    if (!placeBox(shape.box, size.width, size.height, x, y, orient, placed.box))
+      return false;
+    out.push_back(placed);
+  }
+  return !out.empty();
+}
+
+}
+
+Contact KeptAccess::pinContact(int net, const std::string& pin, int oldMaster, long oldX, long oldY, int newMaster,
+                               long newX, long newY, const std::string& orient) const {
+  auto wires = byNet_.find(net);
+  if (!active_ || wires == byNet_.end())
+    return Contact::unknown;
+  std::vector<CellShape> before, after;
+  if (!placedPin(design_, oldMaster, pin, oldX, oldY, orient, before))
+    return Contact::unknown;
+  std::vector<KeptShape> near;
+  for (int i : wires->second) {
+    const KeptShape& wire = design_.keptShapes[size_t(i)];
+    for (const CellShape& shape : before)
+      if (wire.box.x0 < shape.box.x1 && shape.box.x0 < wire.box.x1 && wire.box.y0 < shape.box.y1 &&
+          shape.box.y0 < wire.box.y1) {
+        near.push_back(wire);
+        break;
+      }
+  }
+  // a new master without shapes for the pin loses every contact
+  if (!placedPin(design_, newMaster, pin, newX, newY, orient, after))
+    after.clear();
+  return eco::pinContact(near, before, after);
 }
 
 bool KeptAccess::clear(int master, long x, long y, const std::string& orient, const std::vector<int>& pinNets) const {

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <string>
+#include <unordered_map>
 #include <vector>
 
 #include "netlist.h"
@@ -25,6 +26,17 @@ Rect blockedBox(const Rect& shape, const Rect& viaBox, long spacing);
 bool meets(const Rect& closed, const Rect& open);
 // whether the closed boxes less the open ones leave any point
 bool anyLeft(std::vector<Rect> closed, const std::vector<Rect>& open);
+
+// whether boxes hold every piece, leaving out parts of no area
+bool covers(const std::vector<Rect>& boxes, std::vector<Rect> pieces);
+
+// A register's clock wires and its clock pin: unknown when no kept shape of
+// the clock net lands on the old pin, kept when the new pin holds every part
+// that the old pin held, lost otherwise. A via cut lands on the pin layer
+// below it as well as on its own layer.
+enum class Contact { unknown, kept, lost };
+Contact pinContact(const std::vector<KeptShape>& wires, const std::vector<CellShape>& before,
+                   const std::vector<CellShape>& after);
 
 struct Foreign {
   Rect box;
@@ -77,12 +89,17 @@ public:
   bool active() const { return active_; }
   size_t shapeCount() const { return design_.keptShapes.size(); }
   bool clear(int master, long x, long y, const std::string& orient, const std::vector<int>& pinNets) const;
+  // the kept shapes of net on pin of the old master at its place, against
+  // the same pin of the new master at its place
+  Contact pinContact(int net, const std::string& pin, int oldMaster, long oldX, long oldY, int newMaster, long newX,
+                     long newY, const std::string& orient) const;
 
 private:
   const Design& design_;
   bool active_ = false;
   long margin_ = 0;
   ShapeGrid grid_;
+  std::unordered_map<int, std::vector<int>> byNet_;
 };
 
 // eco-engine -access IN OUT; throws InputError

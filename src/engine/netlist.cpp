@@ -79,8 +79,8 @@ int Design::addInstance(const std::string& instance, int master, long x, long y,
   entry.name = instance;
   entry.master = master;
   entry.startMaster = master;
-  entry.x = x;
-  entry.y = y;
+  entry.x = entry.startX = x;
+  entry.y = entry.startY = y;
   entry.orient = orient;
   entry.status = "placed";
   instances.push_back(entry);

@@ -68,6 +68,7 @@ struct Instance {
   int master = -1;
   int startMaster = -1;   // the master of the export, kept through resizes
   long x = 0, y = 0;
+  long startX = 0, startY = 0;
   std::string orient;
   std::string status;
   bool dontTouch = false;

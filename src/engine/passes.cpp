@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <tuple>
+#include <cctype>
 #include <cmath>
 #include <cstdio>
 
@@ -10,6 +11,24 @@
 namespace eco {
 
 namespace {
+
+// A register keeps the corner that its master's own origin lands on, so a
+// pin that sits at the same place in both masters stays under its wires.
+Anchor registerAnchor(const std::string& orient) {
+  return orient == "MY" || orient == "R180" || orient == "FN" || orient == "S" ? Anchor::right : Anchor::left;
+}
+
+bool namedIn(const std::string& expression, const std::string& name) {
+  size_t at = 0;
+  while ((at = expression.find(name, at)) != std::string::npos) {
+    auto word = [&](size_t i) { return std::isalnum(static_cast<unsigned char>(expression[i])) || expression[i] == '_'; };
+    size_t after = at + name.size();
+    if ((at == 0 || !word(at - 1)) && (after == expression.size() || !word(after)))
+      return true;
+    at = after;
+  }
+  return false;
+}
 
 bool finiteValue(double value) { return value < 1e29 && value > -1e29; }
 
@@ -1131,9 +1150,11 @@ bool Engine::roomCheck(Candidate& candidate) {
     }
     candidate.moves.clear();
     long width = design_.masters[size_t(instance.master)].width;
-    if (candidate.master->width > width) {
+    bool clockRule = onDontTouchNet(candidate.instance);
+    Anchor anchor = clockRule ? registerAnchor(instance.orient) : Anchor::none;
+    if (candidate.master->width > width || anchor == Anchor::right) {
       std::string reason;
-      if (!room_.findGrowth(instance.name, candidate.master->width, candidate.moves, reason)) {
+      if (!room_.findGrowth(instance.name, candidate.master->width, candidate.moves, reason, anchor)) {
         candidate.reason = reason.empty() ? "no_site" : reason;
         return false;
       }
@@ -1167,6 +1188,17 @@ bool Engine::roomCheck(Candidate& candidate) {
           candidate.reason = reason;
           return false;
         }
+      }
+    }
+    // a register is judged again where the room rules put it
+    if (clockRule) {
+      Placement self{instance.x, instance.y, instance.orient};
+      for (const Move& move : candidate.moves)
+        if (move.inst == instance.name)
+          self = move.to;
+      if (!registerMay(candidate.instance, candidate.master, self)) {
+        candidate.reason = "dont_touch";
+        return false;
       }
     }
     if (!resizeClear(candidate)) {
@@ -1554,41 +1586,98 @@ bool Engine::pickAndCommit(std::vector<Candidate>& candidates, const std::functi
   return false;
 }
 
+bool Engine::onDontTouchNet(int instance) const {
+  for (int pin : design_.instances[size_t(instance)].pins) {
+    int net = design_.pins[size_t(pin)].net;
+    if (net >= 0 && (design_.nets[size_t(net)].dontTouch || design_.nets[size_t(net)].kind != NetKind::signal))
+      return true;
+  }
+  return false;
+}
+
 bool Engine::resizable(int instance, const CellInfo* to) const {
   const Instance& entry = design_.instances[size_t(instance)];
   if (entry.removed || entry.physical || entry.status == "fixed" || entry.status == "locked")
     return false;
   if (design_.masters[size_t(entry.master)].kind != "core")
     return false;
-  bool dontTouchNet = false;
-  for (int pin : entry.pins) {
-    int net = design_.pins[size_t(pin)].net;
-    if (net >= 0 && (design_.nets[size_t(net)].dontTouch || design_.nets[size_t(net)].kind != NetKind::signal))
-      dontTouchNet = true;
-  }
+  bool dontTouchNet = onDontTouchNet(instance);
   if (!entry.dontTouch && !dontTouchNet)
     return true;
-  if (!dontTouchNet)
+  if (!dontTouchNet || !to || !timer_.isSequential(instance) || timer_.isMacro(instance))
     return false;
-  // a register keeps its clock pin load within 1% through a same-footprint Vt swap
+
+  // Where the clock wires on the pin are known, every master of the class is
+  // offered and the room check refuses what breaks the clock pin rule, so the
+  // violation is left with dont_touch. Without them only a Vt swap is offered.
+  int clock = registerClock(instance);
+  if (clock >= 0) {
+    const Pin& pin = design_.pins[size_t(clock)];
+    if (access_.pinContact(pin.net, pin.name, entry.startMaster, entry.startX, entry.startY, entry.startMaster,
+                           entry.startX, entry.startY, entry.orient) == Contact::kept)
+      return true;
+  }
+  return registerMay(instance, to, Placement{entry.x, entry.y, entry.orient});
+}
+
+// the clock pin of a register when it is the cell's only pin on a dont-touch
+// net and that net is a clock net, otherwise -1
+int Engine::registerClock(int instance) const {
+  const Instance& entry = design_.instances[size_t(instance)];
+  const CellInfo* info = library_.forMaster(entry.master);
+  if (!info || !info->cell)
+    return -1;
+  int clock = -1;
+  for (int pin : entry.pins) {
+    int net = design_.pins[size_t(pin)].net;
+    if (net < 0 || !(design_.nets[size_t(net)].dontTouch || design_.nets[size_t(net)].kind != NetKind::signal))
+      continue;
+    const std::string& name = design_.pins[size_t(pin)].name;
+    const LibPin* lib = info->cell->pin(name);
+    bool clocking = lib && lib->clock;
+    for (const Sequential& group : info->cell->sequentials)
+      clocking = clocking || namedIn(group.clockedOn, name) || namedIn(group.enable, name);
+    if (clock >= 0 || design_.nets[size_t(net)].kind != NetKind::clock || !clocking)
+      return -1;
+    clock = pin;
+  }
+  return clock;
+}
+
+// A register may take another master of its class with the new master at
+// the given place. The pins on dont-touch nets keep their load within 1% of
+// the exported master's in every corner, and the kept wires of the clock net
+// that land on the exported clock pin land on the new one. Without such
+// wires only a Vt swap of the same footprint is allowed.
+bool Engine::registerMay(int instance, const CellInfo* to, const Placement& at) const {
+  const Instance& entry = design_.instances[size_t(instance)];
   const CellInfo* current = library_.forMaster(entry.master);
-  if (!current || !to || !timer_.isSequential(instance) || timer_.isMacro(instance) || !library_.vtSwap(*current, *to))
+  if (!current || !to || !timer_.isSequential(instance) || timer_.isMacro(instance))
     return false;
   for (size_t s = 0; s < timer_.scenarios().size(); ++s) {
+    const LibCell* oldCell = timer_.masterCell(int(s), entry.startMaster);
     const LibCell* newCell = timer_.masterCell(int(s), to->master);
-    if (!newCell)
+    if (!oldCell || !newCell)
       return false;
     for (int pin : entry.pins) {
       int net = design_.pins[size_t(pin)].net;
       if (net < 0 || !(design_.nets[size_t(net)].dontTouch || design_.nets[size_t(net)].kind != NetKind::signal))
         continue;
-      double before = timer_.pinCap(int(s), pin);
+      double before = timer_.pinCapAs(oldCell, design_.pins[size_t(pin)].name);
       double after = timer_.pinCapAs(newCell, design_.pins[size_t(pin)].name);
       if (std::fabs(after - before) > 0.01 * before + 1e-9)
         return false;
     }
   }
-  return true;
+
+  int clock = registerClock(instance);
+  Contact contact = Contact::unknown;
+  if (clock >= 0 && at.orient == entry.orient)
+    contact = access_.pinContact(design_.pins[size_t(clock)].net, design_.pins[size_t(clock)].name, entry.startMaster,
+                                 entry.startX, entry.startY, to->master, at.x, at.y, at.orient);
+  if (contact == Contact::unknown)
+    return library_.vtSwap(*current, *to) && at.x == entry.x && at.y == entry.y;
+  return contact == Contact::kept;
 }
 
 void Engine::sizeCandidates(int instance, bool faster, bool vtOnly, bool slower, std::vector<Candidate>& out) const {
@@ -2489,22 +2578,21 @@ bool Engine::fixSetupEndpoint(int endpoint, std::string& reason) {
         keepStageReason(instance, why);
         continue;
       }
-      if (timer_.isSequential(instance)) {
-        sizeCandidates(instance, true, true, false, tiers[0]);
-      } else {
+      bool sequential = timer_.isSequential(instance);
+      if (!sequential) {
         int input = timer_.criticalInput(scenario, driver, true);
         if (input >= 0)
           swapCandidates(instance, input, scenario, tiers[0]);
-        sizeCandidates(instance, true, true, false, tiers[0]);
-        std::vector<Candidate> sizes;
-        sizeCandidates(instance, true, false, false, sizes);
-        const CellInfo* from = library_.forMaster(design_.instances[size_t(instance)].master);
-        for (auto& candidate : sizes)
-          if (!from || !library_.vtSwap(*from, *candidate.master))
-            tiers[1].push_back(candidate);
-        if (timer_.margins().setupUnbuffer)
-          unbufferCandidates(instance, tiers[1]);
       }
+      sizeCandidates(instance, true, true, false, tiers[0]);
+      std::vector<Candidate> sizes;
+      sizeCandidates(instance, true, false, false, sizes);
+      const CellInfo* from = library_.forMaster(design_.instances[size_t(instance)].master);
+      for (auto& candidate : sizes)
+        if (!from || !library_.vtSwap(*from, *candidate.master))
+          tiers[1].push_back(candidate);
+      if (!sequential && timer_.margins().setupUnbuffer)
+        unbufferCandidates(instance, tiers[1]);
       {
         // off-path loads on the output net of every stage, the launching
         // register's included

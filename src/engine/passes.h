@@ -199,7 +199,10 @@ private:
                      std::string& reason);
 
   // candidate makers
+  bool onDontTouchNet(int instance) const;
   bool resizable(int instance, const CellInfo* to) const;
+  int registerClock(int instance) const;
+  bool registerMay(int instance, const CellInfo* to, const Placement& at) const;
   void sizeCandidates(int instance, bool faster, bool vtOnly, bool slower, std::vector<Candidate>& out) const;
   void swapCandidates(int instance, int inputPin, int scenario, std::vector<Candidate>& out) const;
   void unbufferCandidates(int instance, std::vector<Candidate>& out) const;

@@ -373,7 +373,7 @@ bool Room::shiftSide(const Row& row, long from, int direction, long need, bool s
   return true;
 }
 
-bool Room::growthMoves(int id, const Row& row, long growth, bool strict, std::vector<Move>& moves) const
+bool Room::growthMoves(int id, const Row& row, long growth, bool strict, Anchor anchor, std::vector<Move>& moves) const
 {
   const Cell& cell = cells_[id];
   long first = floorDiv(cell.x - row.x, row.step);
@@ -386,7 +386,9 @@ bool Room::growthMoves(int id, const Row& row, long growth, bool strict, std::ve
   long bestLeftGrowth = 0;
   for (long right = growth; right >= 0; --right) {
     long left = growth - right;
-    if (left > 0 && cell.fixed)
+    if (left > 0 && (cell.fixed || anchor == Anchor::left))
+      continue;
+    if (right > 0 && anchor == Anchor::right)
       continue;
     std::vector<std::pair<int, long>> rightShifts, leftShifts;
     if (!shiftSide(row, last + 1, 1, right, strict, rightShifts))
@@ -430,7 +432,8 @@ bool Room::growthMoves(int id, const Row& row, long growth, bool strict, std::ve
   return true;
 }
 
-bool Room::findGrowth(const std::string& inst, long newWidth, std::vector<Move>& moves, std::string& reason) const
+bool Room::findGrowth(const std::string& inst, long newWidth, std::vector<Move>& moves, std::string& reason,
+                      Anchor anchor) const
 {
   moves.clear();
   reason.clear();
@@ -441,9 +444,16 @@ bool Room::findGrowth(const std::string& inst, long newWidth, std::vector<Move>&
   }
   int id = it->second;
   const Cell& cell = cells_[id];
-  if (newWidth <= cell.width)
+  if (newWidth <= cell.width) {
+    int rowIndex = rowAt(cell.x, cell.y);
+    if (anchor == Anchor::right && rowIndex >= 0 && !cell.multiRow && !rotated(cell.orient)) {
+      long shift = (cell.width - newWidth) / rows_[rowIndex].step * rows_[rowIndex].step;
+      if (shift > 0)
+        moves.push_back(Move{cell.name, Placement{cell.x + shift, cell.y, cell.orient}});
+    }
     return true;
-  if (!cell.resizable) {
+  }
+  if (!cell.resizable && anchor == Anchor::none) {
     reason = "dont_touch";
     return false;
   }
@@ -458,9 +468,10 @@ bool Room::findGrowth(const std::string& inst, long newWidth, std::vector<Move>&
   if (growth <= 0)
     return true;
 
-  if (!growthMoves(id, row, growth, true, moves)) {
+  if (!growthMoves(id, row, growth, true, anchor, moves)) {
     std::vector<Move> relaxed;
-    reason = growthMoves(id, row, growth, false, relaxed) ? "dont_touch" : "no_site";
+    bool unanchored = anchor != Anchor::none && growthMoves(id, row, growth, true, Anchor::none, relaxed);
+    reason = unanchored || growthMoves(id, row, growth, false, Anchor::none, relaxed) ? "dont_touch" : "no_site";
     moves.clear();
     return false;
   }

@@ -12,6 +12,9 @@ struct Point { long x, y; };
 struct Placement { long x, y; std::string orient; };
 struct Move { std::string inst; Placement to; };
 
+// the edge of a resized cell that stays where it is
+enum class Anchor { none, left, right };
+
 struct Box { long x0 = 0, y0 = 0, x1 = 0, y1 = 0; };
 
 struct RoomRow {
@@ -91,13 +94,20 @@ struct RoomDesign {
 // its new origin is the last entry of moves. Growth past the block or region
 // budget is refused with area_budget. A placed cell keeps the sites it covers
 // even under a blockage, and they close again once it moves away.
+//
+// An anchored cell keeps that edge. A wider one grows away from it alone, and
+// a narrower one with its right edge anchored moves right by whole sites. The
+// engine anchors only a register under its clock pin rule, which may change
+// although it has a pin on a dont-touch net. Growth that fits only by moving
+// the anchored edge is refused with dont_touch.
 class Room {
 public:
   explicit Room(const RoomDesign& design);
 
   bool findSite(long width, Point ideal, Placement& out, std::string& reason,
                 const std::function<bool(const Placement&)>& accept = {}) const;
-  bool findGrowth(const std::string& inst, long newWidth, std::vector<Move>& moves, std::string& reason) const;
+  bool findGrowth(const std::string& inst, long newWidth, std::vector<Move>& moves, std::string& reason,
+                  Anchor anchor = Anchor::none) const;
   bool routeFits(const std::vector<Point>& pins, std::string& reason) const;
 
   void addCell(const std::string& name, long width, long height, const Placement& at, double area);
@@ -156,7 +166,7 @@ private:
 
   bool shiftSide(const Row& row, long from, int direction, long need, bool strict,
                  std::vector<std::pair<int, long>>& shifts) const;
-  bool growthMoves(int id, const Row& row, long growth, bool strict, std::vector<Move>& moves) const;
+  bool growthMoves(int id, const Row& row, long growth, bool strict, Anchor anchor, std::vector<Move>& moves) const;
 
   int gcellColumn(long x) const;
   int gcellRow(long y) const;

@@ -306,6 +306,56 @@ void cellsUnderBlockage()
   EXPECT(reason == "no_site");
 }
 
+
+// A register keeps the edge that its clock pin hangs from, and may grow
+// although it has a pin on a dont-touch net.
+void anchoredRegister()
+{
+  std::vector<eco::Move> moves;
+  std::string reason;
+
+  eco::RoomDesign open = rows(1, 30);
+  eco::RoomInstance& flop = place(open, "u_flop", 10, 4);
+  flop.dontTouchNet = true;
+  eco::Room room(open);
+  EXPECT(!room.findGrowth("u_flop", 6 * siteWidth, moves, reason));
+  EXPECT(reason == "dont_touch");
+  EXPECT(room.findGrowth("u_flop", 6 * siteWidth, moves, reason, eco::Anchor::left));
+  EXPECT(moves.empty() && reason.empty());
+  EXPECT(room.findGrowth("u_flop", 6 * siteWidth, moves, reason, eco::Anchor::right));
+  EXPECT(moves.size() == 1 && moves[0].inst == "u_flop" && moves[0].to.x == 8 * siteWidth);
+
+  // room on the left alone: the left anchor would have to move
+  eco::RoomDesign leftOnly = rows(1, 30);
+  place(leftOnly, "u_flop", 10, 4).dontTouchNet = true;
+  fill(leftOnly, 14, 30);
+  for (auto& inst : leftOnly.instances)
+    inst.fixed = inst.name != "u_flop";
+  eco::Room left(leftOnly);
+  EXPECT(!left.findGrowth("u_flop", 6 * siteWidth, moves, reason, eco::Anchor::left));
+  EXPECT(reason == "dont_touch" && moves.empty());
+  EXPECT(left.findGrowth("u_flop", 6 * siteWidth, moves, reason, eco::Anchor::right));
+
+  // a neighbour on the right is shifted for the left anchor
+  eco::RoomDesign neighbour = rows(1, 30);
+  fill(neighbour, 0, 10);
+  place(neighbour, "u_flop", 10, 4).dontTouchNet = true;
+  place(neighbour, "n1", 14, 2);
+  eco::Room shifted(neighbour);
+  EXPECT(shifted.findGrowth("u_flop", 6 * siteWidth, moves, reason, eco::Anchor::left));
+  EXPECT(moves.size() == 1 && moves[0].inst == "n1" && moves[0].to.x == 16 * siteWidth);
+  EXPECT(!shifted.findGrowth("u_flop", 6 * siteWidth, moves, reason, eco::Anchor::right));
+  EXPECT(reason == "dont_touch");
+
+  // a narrower cell keeps its right edge by whole sites
+  EXPECT(room.findGrowth("u_flop", 3 * siteWidth, moves, reason, eco::Anchor::right));
+  EXPECT(moves.size() == 1 && moves[0].to.x == 11 * siteWidth);
+  EXPECT(room.findGrowth("u_flop", 3 * siteWidth + 20, moves, reason, eco::Anchor::right));
+  EXPECT(moves.empty());
+  EXPECT(room.findGrowth("u_flop", 3 * siteWidth, moves, reason, eco::Anchor::left));
+  EXPECT(moves.empty());
+}
+
 }
 
 int main()
@@ -316,6 +366,7 @@ int main()
   resizeUpdatesMap();
   growthBudget();
   cellsUnderBlockage();
+  anchoredRegister();
 
   if (failures || checks == 0) {
     std::fprintf(stderr, "%d of %d checks failed\n", failures, checks);
