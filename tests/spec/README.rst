@@ -23,7 +23,9 @@ of 200 sites (54 x 270 DBU, 1000 DBU per um). The settings name the cells of
 the test library and otherwise keep the ASAP7 defaults. ``s9_rise_fall`` and
 ``t1_opposite_edges`` are built on the rise/fall library instead, which has
 none of the buffers, delay cells and inverters that the settings name, so the
-engine can only resize there. Cases that are not
+engine can only resize there. ``r_register_resize`` loads the L flavour
+alone and sets ``vt`` to the one group ``std *``, as on a kit with one Vt,
+and its settings name only L cells. Cases that are not
 about area set ``area_allowance`` to 0.5, so that the allowance never decides
 their outcome, and ``start_area`` is the area of the instances. Where a case
 must have no room near its cells, it sets ``reach_rows`` to 4 and covers the
@@ -158,12 +160,24 @@ A, B and CI of 0.6 fF) is a full adder with the inverted outputs of the
 kit's FAx1, CON at 14 + 1.5 C ps and SN at 18 + 1.5 C ps from every input.
 Both have a transition of 10 + 3.0 C ps.
 
+Each export of ``r_register_resize`` loads ``liberty/slow.lib`` and
+``liberty/fast.lib`` of its own folder, with one cell, ``DFFHQNx2_L``, in the
+same units and model. It is in the class of ``DFFHQNx1_L`` (the same pins,
+ff group, 20 ps setup, 5 ps hold and rising clock arc) in 22 sites, with a
+clock to QN delay of 40 + 0.75 C ps at the slow corner. Its clock pin is 0.806 fF, 0.75% above
+that of ``DFFHQNx1_L``, and 0.816 fF (+2%) in the ``cap`` export.
+
 The ``access`` cases carry the access records of Data formats, section
 Design part: M1, V1 and M2 with 18 DBU spacing, a via of 18 by 18 DBU on M1
 and V1 and 36 by 18 DBU on M2, and every signal pin as an M1 bar 18 DBU
 wide from y 54 to 216 of its master, inputs from the second site (the first
 on an inverter, every other site on a register) and the output two sites
-from the right edge.
+from the right edge. The access records of ``r_register_resize`` are the
+same, with the clock pin of ``DFFHQNx2_L`` on site 3, as on ``DFFHQNx1_L``,
+or on site 5 in the ``uncovered`` export. Its clock net has a kept via on
+every register clock pin, 126 DBU above the foot of the pin, with an M2 stub
+that runs 108 DBU to the left of the via's M2 box. The ``no_kept`` export
+has no ``kept_shape`` records.
 
 The per-pin figures of each timing file agree with this model and the Elmore
 delays of the SPEF: every slack is the worst path through its pin, and the
@@ -349,6 +363,11 @@ access_partly_blocked      The one place in reach for a delay cell has a kept M2
                            with ``dont_touch`` when none is (``fully``).
 access_refused_record      A ``refused`` record of the only upsize keeps it from being offered, and the miss is
                            left with ``dropped``. Without the record the upsize is made.
+r_register_resize          On one Vt, a -10 ps setup miss whose only edit is the launching register to
+                           ``DFFHQNx2_L``, 15.45 ps faster. It is made where the larger clock pin holds the kept
+                           clock via and is 0.75% above the old one (``covered``). It is refused with
+                           ``dont_touch`` where the pin lies two sites away (``uncovered``), where it is 2% above
+                           (``cap``), and without kept shapes (``no_kept``), where only a Vt swap is allowed.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -435,7 +454,10 @@ replayed on the design, and it fails when:
 - a new instance or net is not a fresh ``eco_r<round>_<n>`` or
   ``eco_r<round>_<n>_net`` name, or a load is not on the net it is taken from
 - a new cell goes on a dont_touch net, a dont_touch, physical or non-placed
-  cell moves, or a dont_touch cell changes footprint
+  cell moves, or a dont_touch cell changes footprint, unless it is a register
+  whose only dont_touch nets are clock nets and whose new clock pin holds
+  every part of the kept ``pin`` and ``cut`` shapes of its clock net that the
+  old clock pin held, with at least one such part
 - an ``unbuffer`` line names a cell that is not a buffer or delay cell of the
   settings (the test library has no other), is dont_touch, physical or fixed,
   or has other pins than one input and one output, where the output is the
@@ -496,14 +518,18 @@ write into ``design.txt`` and the timing files. It is taken over one line
 then one line ``NET: PIN PIN ...`` for each net, each sorted and each line
 ending in a newline.
 
-``spec.checker`` runs the runner on 130 canned engine outputs, among them a
+``spec.checker`` runs the runner on 139 canned engine outputs, among them a
 good fix, an extra fix, a missing ``end``, an unknown edit kind, an overlap, a
 delay cell on a hard blockage, on a halo and on a keep-out, a load on the
 wrong net, a dont_use master, a wrong or unknown reason, an unexpected
 violation, a crash, an output written on bad input and a broken expectation
 file. For each of the cases from ``t6_arc_order`` to ``access_refused_record``
 it has a good output for at least one export and an output that shows the
-fault of its review row, which must fail. For ``unbuffer`` it has a good removal, a missing or forbidden one, a
+fault of its review row, which must fail. For ``r_register_resize`` it has
+the right output of each export, the resize left out in ``covered``, and the
+resize made in each of the others, which the replay refuses in ``uncovered``
+and ``no_kept`` and the expectation in ``cap``, and ``best_size`` in place of
+``dont_touch`` in ``no_kept``. For ``unbuffer`` it has a good removal, a missing or forbidden one, a
 wrong area, a line with a master, a buffer removed twice or a new buffer on
 its gone output net, the removal of a dont_touch driver, of a dont_touch
 buffer, of a buffer whose output net carries a port and of an AND gate, and
@@ -542,7 +568,8 @@ taking ``t1_opposite_edges``, ``t2_clock_sets``, ``t3_double_credit`` and
 ``unbuffer.py``, ``v1_removal_delay`` from ``removal.py``, ``t6_arc_order``
 and ``t7_two_outputs`` with their Liberty from ``arc_order.py``,
 ``t11_reasons_kept``, ``v4_swap_then_remove`` and ``d5_hold_cells`` from
-``refusals.py``, and the ``access`` cases from ``access.py``. A case with
+``refusals.py``, the ``access`` cases from ``access.py``, and
+``r_register_resize`` with its Liberty from ``register.py``. A case with
 more than one clock must set whether its registers carry ``launch`` records, or ``cases.py``
 stops with an error.
 Each generated file names its script in a comment after the format line
@@ -642,3 +669,12 @@ The access cases do not test a kept shape at exactly the spacing, a pin
 reached on the route layer, an obstruction or the cut layer, and a ``refused``
 record only for ``size``. No case tests the exported rise and fall slacks
 that the per-edge change reads after an earlier edit of the round.
+
+The replay checks where a resized register's clock pin lies, but not its
+capacitance, which only the expectation of the ``cap`` export holds to 1%.
+It cannot tell a register marked dont_touch in the database from one that
+is dont_touch through its clock pin, because both carry the same flag.
+``r_register_resize`` tests the upsize of a launching register on the setup
+path only. A register that must move to grow, a smaller or slower register
+on the hold path, a clock pin with a kept M1 wire that runs off the pin and a
+register on an MX row are not tested.

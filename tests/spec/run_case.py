@@ -190,6 +190,7 @@ def read_design(folder):
     design = Design()
     design.masters, design.insts, design.nets, design.pins = {}, {}, {}, {}
     design.rows, design.blockages, design.settings, design.kinds = [], [], {}, {}
+    design.shapes, design.kept = {}, {}
     design.name = design.digest = None
     design.round, design.dbu = 1, 1000
     for _, fields in records(os.path.join(folder, 'design.txt')):
@@ -219,6 +220,10 @@ def read_design(folder):
             design.kinds[fields[1]] = fields[2]
         elif key == 'conn':
             design.pins[fields[2]] = fields[1]
+        elif key == 'master_shape' and fields[3] == 'pin':
+            design.shapes.setdefault((fields[1], fields[2]), []).append(tuple(int(v) for v in fields[4:8]))
+        elif key == 'kept_shape':
+            design.kept.setdefault(fields[1], []).append((fields[2], tuple(int(v) for v in fields[3:7])))
         elif key == 'blockage' and fields[5] != 'soft':
             design.blockages.append((tuple(int(v) for v in fields[1:5]), fields[5]))
 
@@ -379,7 +384,7 @@ def apply_changes(edits, design):
                 if 'physical' in cell['flags']:
                     raise Failure('%s: %s is a physical cell' % (where, fields[2]))
                 if 'dont_touch' in cell['flags'] and old[1:] != new[1:]:
-                    raise Failure('%s: %s is dont_touch and %s changes its footprint' % (where, fields[2], fields[3]))
+                    register_resize(fields[2], cell, fields[3], where, pins, nets, design)
                 added += master_area(design, fields[3]) - master_area(design, cell['master'])
                 cell['master'] = fields[3]
                 touched.add(fields[2])
@@ -427,6 +432,59 @@ def apply_changes(edits, design):
                 pins[first], pins[second] = pins[second], pins[first]
     check_placement(insts, touched, design)
     return added
+
+
+def placed(box, cell, master, design):
+    """a master shape at the cell's origin and orientation"""
+    _, width, height = design.masters[master]
+    x0, y0, x1, y1 = box
+    if cell['orient'] in ('MY', 'R180'):
+        x0, x1 = width - x1, width - x0
+    if cell['orient'] in ('MX', 'R180'):
+        y0, y1 = height - y1, height - y0
+    return cell['x'] + x0, cell['y'] + y0, cell['x'] + x1, cell['y'] + y1
+
+
+def register_resize(name, cell, master, where, pins, nets, design):
+    """a dont_touch register may change footprint only in place, with its new clock pin over every part of the
+    clock net's kept shapes on the pin and cut layers that its old clock pin held"""
+    refused = '%s: %s is dont_touch and %s changes its footprint' % (where, name, master)
+    held = [(pin.rsplit('/', 1)[1], net) for pin, net in pins.items()
+            if pin.rsplit('/', 1)[0] == name and 'dont_touch' in nets.get(net, set())]
+    if not held or any(design.kinds.get(net) != 'clock' for _, net in held):
+        raise Failure(refused)
+    for pin, net in held:
+        old = [placed(box, cell, cell['master'], design) for box in design.shapes.get((cell['master'], pin), [])]
+        new = [placed(box, cell, master, design) for box in design.shapes.get((master, pin), [])]
+        parts = [(role, shape, (max(shape[0], box[0]), max(shape[1], box[1]), min(shape[2], box[2]),
+                                min(shape[3], box[3])))
+                 for role, shape in design.kept.get(net, []) if role != 'route' for box in old if overlap(shape, box)]
+        if not parts:
+            raise Failure('%s (no kept shape of clock net %s on %s/%s)' % (refused, net, name, pin))
+        for role, shape, part in parts:
+            if uncovered(part, new):
+                raise Failure('%s: %s/%s of %s does not cover the kept %s shape %s of %s' % (
+                    where, name, pin, master, role, ' '.join(map(str, shape)), net))
+
+
+def uncovered(piece, boxes):
+    """whether some area of piece lies outside every box"""
+    pieces = [piece]
+    for box in boxes:
+        left = []
+        for p in pieces:
+            if not overlap(p, box):
+                left.append(p)
+                continue
+            x0, x1 = max(p[0], box[0]), min(p[2], box[2])
+            left += [q for q in ((p[0], p[1], box[0], p[3]), (box[2], p[1], p[2], p[3]),
+                                 (x0, p[1], x1, box[1]), (x0, box[3], x1, p[3])) if q[0] < q[2] and q[1] < q[3]]
+        pieces = left
+    return bool(pieces)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
 def remove_buffer(name, where, insts, pins, nets, design, buffers):

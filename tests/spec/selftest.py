@@ -286,6 +286,9 @@ D5 = os.path.join(CASES, 'd5_hold_cells')
 KEPT = os.path.join(CASES, 'access_kept_wire')
 PARTLY = os.path.join(CASES, 'access_partly_blocked')
 DROPPED = os.path.join(CASES, 'access_refused_record')
+REGISTER = os.path.join(CASES, 'r_register_resize')
+REGISTER_SIZE = ['e1 size FFa DFFHQNx2_L']
+REGISTER_LEFT = ['left setup func.slow FFz/D -10 0 dont_touch']
 WORST = 'left setup func.slow FFy/D -60 0 dont_touch'
 T6_LEFT = ['left setup func.slow FFc/D -30 0 other_endpoint',
            'blocked setup func.slow FFc/D func.slow FFw/D setup 3.732 4.5 margin', WORST]
@@ -349,6 +352,18 @@ REVIEW_RUNS = [
      ['left setup func.slow FFz/D -12.597 0 best_size'], False, '1 edits, expected = 0'),
     ('access_dropped_unnamed', DROPPED, 'refused', [], ['left setup func.slow FFz/D -20 0 best_size'], False,
      'reason not in dropped'),
+    ('register_covered_made', REGISTER, 'covered', REGISTER_SIZE, [], True, 'PASS'),
+    ('register_covered_kept', REGISTER, 'covered', [], REGISTER_LEFT, False, '0 edits, expected = 1'),
+    ('register_uncovered_refused', REGISTER, 'uncovered', [], REGISTER_LEFT, True, 'PASS'),
+    ('register_uncovered_made', REGISTER, 'uncovered', REGISTER_SIZE, [], False,
+     'FFa/CLK of DFFHQNx2_L does not cover the kept pin shape 780 1851 798 1869 of clk'),
+    ('register_cap_refused', REGISTER, 'cap', [], REGISTER_LEFT, True, 'PASS'),
+    ('register_cap_made', REGISTER, 'cap', REGISTER_SIZE, [], False, 'forbidden edit: e1 size FFa DFFHQNx2_L'),
+    ('register_no_kept_refused', REGISTER, 'no_kept', [], REGISTER_LEFT, True, 'PASS'),
+    ('register_no_kept_made', REGISTER, 'no_kept', REGISTER_SIZE, [], False,
+     'no kept shape of clock net clk on FFa/CLK'),
+    ('register_no_kept_best_size', REGISTER, 'no_kept', [], [REGISTER_LEFT[0].replace('dont_touch', 'best_size')],
+     False, 'reason not in dont_touch'),
 ]
 
 

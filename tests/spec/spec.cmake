@@ -43,6 +43,7 @@ set(spec_cases
   access_kept_wire
   access_partly_blocked
   access_refused_record
+  r_register_resize
   bad_digest
   bad_master
   bad_corner

@@ -772,6 +772,10 @@ refusals.write(emit)
 import access
 access.write(emit)
 
+# r_register_resize, on a kit with one Vt and its own Liberty (register.py)
+import register
+register.write(emit, ROOT)
+
 
 # bad inputs: a two-flop export with one defect each
 def small(name):
