@@ -60,12 +60,15 @@ faults: engine tile-reduced-eco
 # reduced tile's flow, and the judgement beside the planted faults
 ci: test-unit
 	{ $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
-	{ $(MAKE) tile-reduced-bench > $(BUILD)/bench.log 2>&1; echo $$? > $(BUILD)/bench.status; } & \
+	{ $(MAKE) tile-reduced-bench dma-reduced-bench > $(BUILD)/bench.log 2>&1; echo $$? > $(BUILD)/bench.status; } & \
+	{ $(MAKE) dma-reduced CORES=4 > $(BUILD)/dma-reduced.log 2>&1; echo $$? > $(BUILD)/dma-reduced.status; } & \
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
 	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL|ok:)|passed, .* failed"; \
-	grep "^reduced bench:" $(BUILD)/bench.log || echo "reduced bench: no result"; \
-	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ] && [ "$$(cat $(BUILD)/bench.status)" = 0 ]
-	$(MAKE) -j 2 tile-reduced-judge faults CORES=$(CORES)
+	grep "^reduced bench:\|^reduced dma bench:" $(BUILD)/bench.log || echo "reduced bench: no result"; \
+	[ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ] || { tail -20 $(BUILD)/dma-reduced.log; echo "reduced DMA flow failed"; }; \
+	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ] && [ "$$(cat $(BUILD)/bench.status)" = 0 ] && \
+	  [ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ]
+	$(MAKE) -j 3 tile-reduced-judge faults dma-reduced-eco-judge CORES=$(CORES)
 
 # full-size tile: candidate periods side by side, then the frozen start
 tile-periods:

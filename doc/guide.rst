@@ -118,9 +118,10 @@ round. ``derate`` must be the derate that sign-off applies.
 every filler and decap master of every Vt, because the fillers are taken
 out where a cell lands and put back after each apply. The routing layers
 are those of the flow's global route, and ``rc_corners`` pairs each RC
-corner name with its extraction rules file. ``reroute_keep`` is ``none``
-on both kits, since kept wires left shorts on a 36,000-cell block (ECO tool,
-section Kept wires). ``threads`` is the thread count
+corner name with its extraction rules file. ``reroute_keep`` is
+``dont_touch`` on both kits, so the clock and dont-touch wires stay as they
+are and the access check refuses an edit whose new pin they would block
+(ECO tool, section Kept wires). ``threads`` is the thread count
 of the engine's file reading and of the router, and ``child_timeout`` the
 limit of each timing and extraction session.
 
@@ -423,10 +424,11 @@ What the tool never touches
   after each apply.
 * Masters that match ``dont_use`` are never placed.
 * Hard placement blockages. Soft ones are open to new cells.
-* With ``reroute_keep dont_touch`` or ``all`` the wires of clock and
-  dont-touch nets, or of every untouched net, are kept in place during the
-  reroute. The kits leave it at ``none``, so the router may move untouched
-  wires, clock wires among them.
+* The wires of clock and dont-touch nets, which the kits keep in place
+  during the reroute (``reroute_keep dont_touch``). An edit whose new pin
+  they would block is refused, and its violation is left with
+  ``dont_touch``. Other untouched wires may be moved by the router, unless
+  ``reroute_keep`` is ``all``.
 * The start database and each round's database are never overwritten.
 
 Limits
