@@ -133,7 +133,7 @@ dma-reduced-eco: engine dma-reduced
 	DMA_PERIOD=$(DMA_REDUCED_PERIOD) scripts/eco_dma.sh $(DMA_REDUCED) $(BUILD)/eco/dma-reduced 1 $(CORES)
 
 dma-reduced-eco-judge: dma-reduced-eco
-	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_REDUCED_PERIOD) scripts/judge.sh signoff/dma-reduced-eco.toml $(BUILD)/eco/dma-reduced $(CORES) round-1/eco.odb
+	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_REDUCED_PERIOD) TILE_FLOW=$(abspath $(DMA_REDUCED)) scripts/judge.sh signoff/dma-reduced-eco.toml $(BUILD)/eco/dma-reduced $(CORES) round-1/eco.odb
 
 # every result from committed files
 results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge

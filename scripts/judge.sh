@@ -21,7 +21,7 @@ if [ "${JUDGE_BLOCK:-tile}" = dma ]; then
     period=${DMA_PERIOD:-$(cat tests/cases/dma/period.txt)}
     block_config=tests/cases/dma/eco/dma.tcl
     top=dma_top
-    spefs=(-spef "max=$out/parasitics/SS.spef" -spef "min=$out/parasitics/FF.spef")
+    spefs=(-spef "max=$out/parasitics/slow_1p08V_125C.spef" -spef "min=$out/parasitics/fast_1p32V_m40C.spef")
     export ECO_DMA_ROUNDS=1 ECO_DMA_PERIOD="$period"
 else
     period=${TILE_PERIOD:-$(cat tests/cases/tile/period.txt)}

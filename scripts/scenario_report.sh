@@ -38,13 +38,14 @@ if {[catch {eco_config [list $config]} message]} {
   exit 1
 }
 set derate [eco::setting derate]
+set macro_caps [join [eco::config_get macro_pin_cap] " "]
 dict for {mode entry} [eco::config_get modes] {
   dict for {corner corner_entry} [eco::config_get corners] {
     if {[dict get \$corner_entry role] eq "typical"} {
       continue
     }
     puts [join [list \$mode \$corner [dict get \$corner_entry rc] [join [dict get \$corner_entry liberty] " "] \
-      [dict get \$entry sdc] [dict get \$entry vars] [dict get \$entry env] \$derate] "\t"]
+      [dict get \$entry sdc] [dict get \$entry vars] [dict get \$entry env] \$derate \$macro_caps] "\t"]
   }
 }
 EOF
@@ -53,7 +54,7 @@ EOF
 logs=$(mktemp -d "${TMPDIR:-/tmp}/scenario_report.XXXXXX")
 trap 'rm -rf "$logs"' EXIT
 names=() pids=()
-while IFS=$'\t' read -r mode corner rc liberty sdc vars envs derate; do
+while IFS=$'\t' read -r mode corner rc liberty sdc vars envs derate macro_caps; do
   spef=""
   for entry in "${spefs[@]}"; do
     [ "${entry%%=*}" = "$rc" ] && spef=${entry#*=}
@@ -68,7 +69,7 @@ while IFS=$'\t' read -r mode corner rc liberty sdc vars envs derate; do
     done
     export SCENARIO_MODE=$mode SCENARIO_CORNER=$corner SCENARIO_TOP=$top SCENARIO_VERILOG=$verilog \
       SCENARIO_SPEF=$spef SCENARIO_SDC=$sdc SCENARIO_LIBERTY=$liberty SCENARIO_SDC_VARS=$vars \
-      SCENARIO_DERATE=$derate SCENARIO_LEF="${lefs[*]:-}"
+      SCENARIO_DERATE=$derate SCENARIO_LEF="${lefs[*]:-}" SCENARIO_MACRO_CAP="$macro_caps"
     exec "$tool" -no_init -exit "$repo/scripts/scenario_report.tcl"
   ) > "$logs/$mode.$corner.log" 2>&1 &
   names+=("$mode.$corner")

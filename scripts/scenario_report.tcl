@@ -27,7 +27,17 @@ proc capture {command} {
   set text [read $channel]
   close $channel
   file delete $path
-  return [split $text "\n"]
+  # OpenSTA prints a warning of its own into the report it is writing; it
+  # goes to the log and is no line of the report
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning [0-9]+: } $line]} {
+      puts stderr $line
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
 }
 
 proc bad_line {command line} {
@@ -163,6 +173,26 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# A macro pin whose Liberty limit the block configuration replaces
+# (macro_pin_cap, fF) is judged against that figure, as the export and
+# sign-off judge it.
+set macro_caps [expr {[info exists ::env(SCENARIO_MACRO_CAP)] ? $::env(SCENARIO_MACRO_CAP) : {}}]
+set macro_passes 0
+proc macro_pin_passes {name value} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set port [get_property $pin lib_pin_name]
+  foreach {master_pattern pin_pattern figure} $::macro_caps {
+    if {[string match $master_pattern $master] && [string match $pin_pattern $port]} {
+      return [expr {$value * [sta::unit_scale capacitance] / 1e-15 <= $figure}]
+    }
+  }
+  return 0
+}
+
 # limit violations
 set figure(slew_count) 0
 set figure(cap_count) 0
@@ -178,10 +208,13 @@ foreach line [capture "report_check_types -max_slew -max_capacitance -max_fanout
   if {$line eq "" || [string match ---* $line] || [string match "Pin *" $line]} {
     continue
   }
-  if {$section eq "" || ![regexp {^\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line]} {
+  if {$section eq "" || ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin limit value]} {
     bad_line report_check_types $line
   }
   incr figure(${section}_count)
+  if {$section eq "cap" && [macro_pin_passes $pin $value]} {
+    incr macro_passes
+  }
 }
 foreach {kind function} {slew max_slew_violation_count cap max_capacitance_violation_count fanout max_fanout_violation_count} {
   set expected [sta::$function]
@@ -189,6 +222,7 @@ foreach {kind function} {slew max_slew_violation_count cap max_capacitance_viola
     scenario_fail "report_check_types lists $figure(${kind}_count) $kind violations, OpenSTA counts $expected"
   }
 }
+set figure(cap_count) [expr {$figure(cap_count) - $macro_passes}]
 file delete -force $scratch
 
 # result
