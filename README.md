@@ -13,25 +13,28 @@ The reference manual is in `doc/`: the tool and its commands
 (`doc/tool.rst`), the block owner's guide (`doc/guide.rst`), the engine's
 rules (`doc/engine.rst`), the file formats (`doc/formats.rst`), the bars and
 how each is measured (`doc/bars.rst`), the review table
-(`doc/design_review.rst`) and the compute tile used as test block
-(`doc/tile.rst`).
+(`doc/design_review.rst`), and the two test blocks, the compute tile with its
+netlist drop (`doc/tile.rst`) and the DMA engine (`doc/dma.rst`).
 
 ## Build and test
 
 Needs the tools of this machine: OpenROAD, Yosys, the ORFS flow in
-`$FLOW_HOME` with the ASAP7 platform, `signoff`, CMake, g++ and zlib.
+`$FLOW_HOME` with the ASAP7 and IHP SG13G2 platforms, `signoff`, CMake, g++
+and zlib.
 
     make engine          # build/engine/eco-engine
     make test-unit       # unit and specification tests (ctest)
-    make test-tcl        # Tcl layer tests on the ORFS gcd example
+    make test-tcl        # Tcl layer tests on the ORFS gcd example of both kits
     make ci              # the test command of CI
 
-`make ci` builds the engine and runs its unit and specification tests,
-takes the reduced tile through the stock flow with the Tcl layer tests
-beside it, runs one round of the tool on it, and then judges the round with
-sign-off's checks that bear on it, runs the planted faults of
-`tests/faults/faults.tsv` and sign-off's bench on the reduced configuration
-side by side.
+`make ci` builds the engine and runs its unit and specification tests. It
+then takes the reduced tile and the reduced DMA engine through the stock
+flow, with the Tcl layer tests and sign-off's bench on both reduced
+configurations beside them. Last, it runs one round of the tool on each
+reduced block and judges it with sign-off's checks that bear on it, beside
+the planted faults of `tests/faults/faults.tsv`. Specification cases that
+the engine is known to fail are listed in `tests/spec/misses.txt`, which is
+empty at present.
 
 ## Full-size runs
 
@@ -49,6 +52,11 @@ the content of the files they name change (`scripts/flow.sh`).
     make release         # the frozen start checked against its manifest, baseline,
                          # ECO run (RELEASE_ROUNDS) and judgement, resuming by stage
     make release-replay  # the release run's kept rounds replayed on a clean copy of the start
+    make tile-drop-freeze  # the tile's netlist drop through the stock flow, its manifest written
+    make tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge
+                           # its start figures, baseline, ECO run and judgement
+    make dma-reduced dma-reduced-eco-judge
+                           # the reduced DMA engine, one round and its judgement, as in CI
 
 ## Status
 
@@ -59,17 +67,29 @@ fresh processes: slew, capacitance and hold cleared in both modes at every
 corner, setup TNS -4503 to -1716 ps (-61.9%) with WNS -68.8 to -50.6 ps,
 and +0.83% standard-cell area (`runs/release.md`; tool of 8cbd326, run at
 194d981). Release 1.0 is tagged on 9595bc5, whose tool is that of the
-release run. Main has since taken the removal delay correction (review row
-V1), which gave the release run's layout byte for byte. Earlier ECO figures
-come from the tile frozen at 875 ps and 59.8%, on which the engine was
-developed.
+release run. Earlier ECO figures come from the tile frozen at 875 ps and
+59.8%, on which the engine was developed.
+
+Since then the reroute keeps the clock and dont-touch wires, and a pin
+access check refuses or releases what would block a new pin. Two rounds on
+the release start with the tool of 91b3a2d meet every bar under sign-off
+with routing clean and every clock net's DEF wires as in the start, setup
+TNS -4503 to -1649 ps (-63.4%) (`runs/kept-wires.md`). A round survives a
+refused edit by dropping it and applying the rest again. The DMA engine on
+IHP SG13G2 is written, reviewed and through the stock flow in its reduced
+configuration; its full-size start is not yet frozen. Release 2.0 is not
+made.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11 and U1 to U9 | 7840c46 and later |
+| Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11, U1 to U9, V1 to V4, D1 to D5 and W1 to W10 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
-| Engine unit and specification tests | pass | 45 of 45 ctest tests, spec checker selftest 102 of 102 | CI on a clean clone of eaf8b95; selftest at 133305d |
-| Tcl layer tests | pass | 15 of 15 scripts of `tests/tcl`, kept round, kept wires, noise lines, port locations, buffer removal and a planted engine failure among them | CI on clean clones of ffa0447 and eaf8b95 |
+| Engine unit and specification tests | pass | 56 of 56 ctest tests, spec checker selftest 139 of 139, no listed miss; cases for review rows T6, T7, T11, V4, D5, pin access and register resize among them | 63fe2bc |
+| Tcl layer tests | pass | 18 of 18 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2: a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, the same without the release caught by check_drc, a round that drops a refused edit and replays, kept round, kept wires, buffer removal and a planted engine failure among them | 1d4df03 |
+| Pin access check and kept wires (review row D1) | written, tested, run at full size | two rounds on the 870 ps release start with the clock and dont-touch wires kept: every sign-off check but slack passes, routing clean, 0 of 195 clock nets with other DEF wires, setup TNS -4503.2 to -1648.9 ps (-63.4%), WNS -68.79 to -49.65 ps, hold 56 to 0, area +0.82%, nets_rerouted 1,760, detailed route 492 s and 476 s | `runs/kept-wires.md`, tool of 91b3a2d |
+| Every untouched wire kept (`reroute_keep all`) | tried at full size, not the kits' setting | one round: router 0 violations, sign-off 4 M2 markers (corner spacing, end-of-line) between new and kept signal wires | `runs/kept-wires.md`, engine 242d4bf |
+| Rounds that survive a refused edit (review row D2) | written, tested | drop_round: a planted buffer under a kept clock wire is dropped with its step, the round completes with `attempts 2` and replays to its digest | Tcl tests at 1d4df03 |
+| Register resize on a kit with one Vt | written, tested | spec case `r_register_resize`, unit tests on the IHP pin figures; not run at full size | 63fe2bc |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of ffa0447 and eaf8b95 |
 | CI run time | under the aim | clean clones of eaf8b95 and 04cff1e passed in 885 s and 924 s on a quiet machine of 15 cores (aim about 1200 s); 1076 s on eight cores beside a full-size flow at ffa0447 | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
@@ -86,6 +106,9 @@ developed.
 | Buffer removal on the worst setup path (`setup_unbuffer`) | written, tested, run at full size | on the 870 ps start, predicted setup TNS -2589 ps for round 1 against -2859 ps without it; 31 buffers removed in the release run | `runs/tile-870.md`, `runs/release.md`, 19324e7; spec case `v1_unbuffer` |
 | First ECO run on the 870 ps start, engine 0ebee41 | round 1 measured by the tool, not judged by sign-off; stopped by a machine change | setup TNS -4503 to -2182 ps (-51.5%), WNS -68.8 to -49.5 ps, hold cleared, no router violation | `runs/tile-870.md`, f58dda4 |
 | Release run from a clean checkout, 870 ps, two rounds | every bar met (sign-off); replays to the same layout | start rebuilt bit for bit (4080 s); setup TNS -4503.2 to -1716.0 ps (-61.9%, 90 endpoints left), WNS -68.79 to -50.56 ps, hold 56 low-speed misses to 0 (worst +4.57 ps), slew and capacitance 0, area 4,402.88 to 4,439.39 um2 (+0.83%); every sign-off check but slack passes, as on the baseline; no router violation; decision pass 108 s and 174 s a round; ECO loop 2481 s; both change lists replayed on a clean copy give the kept layout's digest and its nets line for line | `runs/release.md`, tool of 8cbd326, run at 194d981 |
+| Tile netlist drop | RTL and bench written; start being built | sign-off's bench passes on the full and reduced drop at both settings of the result register and fails with saturation removed; synthesis +198 cells (+0.63%); tool for its first run fixed at f9a06bd | `runs/tile-drop-rtl.md`, `runs/tile-drop.md` |
+| DMA engine RTL, bench and review | written, reviewed, fixed | sign-off's bench passes on the full (16 items), reduced and long-segment configurations; ten review rows W1 to W10 found by working cases, each with a bench test that fails on the unfixed RTL; full configuration 27,499 cells and two SRAMs at synthesis | `doc/dma.rst`, `doc/design_review.rst`, 93ec282 |
+| Reduced DMA engine through the stock flow and one round | runs; setup misses left behind SRAMs | 3,565 cells at synthesis, 4,000 ps, routed clean; sign-off judged the round: placement, routing, equiv and frozen pass, hold +27.8 ps, slew and capacitance 0 with the SRAM read-data pins held to 64 fF, 16 setup misses from SRAM read data (`macro_limited`) | `runs/dma-reduced.md`, 1d4df03 |
 | Four rounds from the release start | every bar met (sign-off) | setup TNS -1601.3 ps (-64.4%, 85 endpoints left: 14 fixable, 46 other_endpoint, 25 wns_guard), WNS -50.61 ps, hold cleared, area +0.84%, routing pass | `runs/release.md`, 6060e0e |
 
 ## Known issues
@@ -122,32 +145,37 @@ developed.
    for other violations, and a failing one more in a setup trade
    (`setup_trade`). A passing endpoint keeps the smaller of its slack and
    the margin, which is what refuses most setup edits on the tile.
-7. Every round's `detailed_route` costs about as much as the flow's own:
-   it visits every tile and runs pin access on the whole block even with
-   wires kept. With every untouched wire kept (`reroute_keep all`) the full
-   tile's reroute held two M2/M3 shorts through ten iterations and was
-   stopped (`runs/tile-full.md`, fourth run). With the clock and dont-touch
-   wires kept (`dont_touch`) the router counted no violation, but sign-off
-   found a short against a kept clock wire (fifth run), and on the 870 ps
-   tile against a kept SRAM address net. The cause is a resize whose new
-   master has an M2 pin bar that lands on the kept wire, which the router
-   can neither move nor count (`runs/kept-wires.md`). The kits therefore
-   route with `reroute_keep none`, so clock and other untouched wires may
-   still be ripped up and rerouted; keeping them needs the engine to know
-   the kept wires' shapes, and is open.
-   Keeping and releasing all 36,928 wires of the full tile takes 42 s and
-   52 s. Each round runs in an OpenROAD session of its own, because the
-   router reads the wires once a session. If the kept wires block a route,
-   or DRT-1231 names a kept net, the round fails with a message and is not
-   retried with `reroute_keep none`. A wire with data that the re-encoder
-   does not know (colours, for example) fails the round; IHP SG13G2 was
-   not tried.
-8. The DRT-1231 recovery is tested only as a replay step; the stop itself
-   was never provoked.
-9. The tool has not been run on the IHP SG13G2 DMA engine, so its kit
-    settings are untested; `kits/ihp-sg13g2.tcl` has been checked against
-    the platform's LEF files only. The reduced DMA engine has been through
-    the stock flow (`runs/dma-reduced.md`), the full one has not.
+7. Untouched signal wires may still be rerouted. The kits keep the clock
+   and dont-touch wires (`reroute_keep dont_touch`), because with every
+   untouched wire kept the full tile's round had four M2 markers (corner
+   spacing, end-of-line keep-out) between new and kept signal wires that
+   sign-off saw and the router did not count (`runs/kept-wires.md`).
+   Sign-off counted 1,760 nets rerouted over two rounds against 1,406 in
+   the release run; in that tool the access check also released 449
+   signal nets that the router was free to rip up anyway, which it no
+   longer does from 6a64830, a change not run at full size. Every round's
+   `detailed_route` still visits every tile and runs pin access on the
+   whole block (476 to 492 s a round on the full tile, 405 s on the reduced
+   DMA engine on two cores). Each round runs in an OpenROAD session of its
+   own, because the router reads the wires once a session. A wire with data
+   that the re-encoder does not know (colours, for example) fails the round.
+8. The pin access rule is an approximation (Engine, section Pin access):
+   only the kit's default via in one orientation is tried (``Via1_XX`` on
+   IHP SG13G2, where the review's example uses ``Via1_YY``), via centres
+   may lie off the routing tracks, a pin reached by a pin-layer wire alone
+   is not considered, and each layer has one spacing, with no wide-wire,
+   end-of-line or adjacent-cut rule. In the decision pass only dont-touch
+   shapes count, and the new cells of one list are not checked against each
+   other. The engine offers a resize that the check refused again and again
+   (51 times in one gcd run), since only gain and slack refusals are cached.
+   The DRT-1231 recovery is tested only as a replay step; the stop itself
+   was never provoked, and its refusal path, like a refusal from the
+   placement check, has not been exercised.
+9. A round that drops refused edits (review row D2) fails whole when the
+   refused object belongs to no edit (a net that the access check released,
+   or an unmoved neighbour named by the placement check), and its second
+   application never drops further edits. A replay record written before
+   this change has no `released` line and replays with none.
 10. Candidate periods were run with 3 cores each beside other work, so the
     stage times in `runs/tile-period-search.md` are not those of a free
     machine.
@@ -191,3 +219,29 @@ developed.
     specification's port budgets (2.5 ns memory port, 5 ns register port)
     are absolute, while the constraints give 25% of the period, 1 and 2 ns
     at its 4,000 ps (`runs/dma-reduced.md`).
+20. The DMA engine's full-size start is not frozen, so its period, start
+    figures, baseline and every bar on it are open, and release 2.0, whose
+    release run would take the tile, its drop and the DMA engine, is not
+    made.
+21. Weaknesses of the engine found by its tests and not fixed: a hold
+    endpoint whose slack is positive but below the margin gets no `left`
+    line; a delay cell's ideal point is taken at the centre of the register
+    it feeds, not at the pin; register resize passes its specification case
+    and unit tests but has not been applied in a Tcl test or at full size,
+    and a register keeps the corner that its master's origin maps to (the
+    lower right in MY and R180).
+22. `macro_pin_cap` is shown to act by the reduced DMA engine's
+    per-scenario report (0 capacitance violations with it, 32 without),
+    but no CI check fails when it is taken out, since the CI judgement
+    requires placement, routing, equivalence and frozen checks only.
+23. `tests/cases/engine/access_mode` is written by hand, not by the
+    specification generator.
+24. The drop's bench does not model a result register write still in
+    flight when a bus reset asserts, its directed values reach unit 0 only,
+    and the rounding run has no low-speed mode (`runs/tile-drop-rtl.md`).
+25. The DMA engine's reset faults of review rows W1 and W2 are modelled in
+    simulation, not measured on a layout; `tests/cases/dma/tb/early_read.sh`
+    and `reset_faults.sh` run by hand, not in CI; the phase offset of the
+    external divide-by-two bus clock is not budgeted in the constraints;
+    and 48 open outputs of the reduced block's 64x64 macro are among its
+    dont-touch read-data nets.
