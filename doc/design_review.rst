@@ -78,9 +78,12 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        checked for tracks.
      - high
      - A cell with a pin on a dont-touch net is never moved or resized,
-       apart from a same-footprint Vt swap of a register with clock pin
-       capacitance within 1%. Each net of a moved or grown cell joins the
-       track check, the reroute and the timing window.
+       apart from a register whose clock pin capacitance stays within 1%
+       and whose new clock pin covers the kept clock wire on the old one
+       (a same-footprint Vt swap where the export has no kept shapes). Each
+       net of a moved or grown cell joins the track check, the reroute and
+       the timing window, but for a resized register's clock net, which is
+       kept.
      - r5_flop_neighbour
      - passes (ctest spec.r5_flop_neighbour)
    * - R6
@@ -643,9 +646,10 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        register resize (the new clock pin over the old via, its
        capacitance within 1%) are in the edit table.
      - ``tests/cases/dma/tb/early_read.sh`` (the assertion fails with data
-       taken a cycle early)
-     - in part: the period record with the macro share and register
-       resize are open
+       taken a cycle early); r_register_resize and unit.engine.register
+       (IHP pin figures)
+     - in part: register resize passes its cases and was not run at full
+       size; the period record with the macro share is open
    * - D5
      - The area that hold needs was estimated as the delay needed over the
        delay per area, but each fix costs whole cells. On IHP SG13G2 one
