@@ -59,7 +59,7 @@ faults: engine tile-reduced-eco
 # the Tcl tests and sign-off's bench, which reads only the RTL, run beside the
 # reduced tile's flow, and the judgement beside the planted faults
 ci: test-unit
-	{ $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
+	{ ECO_TEST_JOBS=6 $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
 	{ $(MAKE) tile-reduced-bench dma-reduced-bench > $(BUILD)/bench.log 2>&1; echo $$? > $(BUILD)/bench.status; } & \
 	{ $(MAKE) dma-reduced CORES=4 > $(BUILD)/dma-reduced.log 2>&1; echo $$? > $(BUILD)/dma-reduced.status; } & \
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \

@@ -14,10 +14,14 @@ tests="kept_round drop_round access_asap7 access_ihp apply_unbuffer kept_wires e
 out=$(mktemp -d)
 trap 'rm -rf "$out"' EXIT
 
-# the databases first, so that a failure to build one is reported once
+# the databases first, side by side, so that a failure to build one is reported once
 db_failed=0
 for db in gcd_db ihp_db; do
-  if ! "$here/$db.sh" > "$out/$db.log" 2>&1; then
+  ( "$here/$db.sh" > "$out/$db.log" 2>&1; echo $? > "$out/$db.rc" ) &
+done
+wait
+for db in gcd_db ihp_db; do
+  if [ "$(cat "$out/$db.rc" 2> /dev/null)" != 0 ]; then
     cat "$out/$db.log"
     echo "FAIL: $db"
     db_failed=$((db_failed + 1))
