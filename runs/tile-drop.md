@@ -20,3 +20,41 @@ drop's start was built. Its files, as git trees of that commit:
 The kits route with `reroute_keep dont_touch` and the access check before
 the reroute. The first tool run on the drop is the figure of record for
 every bar; a tool change after it is a new attempt, recorded as such.
+
+## Frozen start
+
+`make tile-drop-freeze` (checkout of a8fe52e, 9 cores beside the DMA
+engine's period search) took the drop through the stock flow at 870 ps in
+88 minutes (synthesis 99 s, floorplan 50 s, placement 170 s, clock tree
+993 s, routing 3,863 s, finish 96 s) and wrote
+`tests/cases/tile_drop/manifest.txt`. `scripts/start_figures.sh` with
+`signoff/tile-drop.toml` gave the start figures, which
+`tests/cases/tile_drop/start_figures.txt` keeps.
+
+| Figure | Drop start | Tile start (870 ps) |
+|---|---|---|
+| setup WNS, func.slow | -43.11 ps | -68.79 ps |
+| setup TNS, func.slow | -875.5 ps (66 endpoints) | -4503.2 ps (200) |
+| hold misses, low-speed mode | 56 (-279.1 ps slow, -161.4 ps fast) | 56 (-244.1, -130.9) |
+| slew, capacitance, fanout | 0 | 0 |
+| placed cells | 36,548 standard cells | 36,476 |
+| standard-cell area | 4,442.19 um2 | 4,402.88 um2 |
+| utilization (sign-off) | 65.0% | 65.0% |
+| Vt area, L / R / SL | 33.4 / 36.0 / 30.6% | 33.2 / 35.4 / 31.4% |
+
+The start's WNS is 4.96% of the period, just outside the 5 to 10% window.
+It is recorded as it came; the period and the flow settings are the tile's
+and were not changed. Every sign-off check of the start but slack passes
+(`clocks`, `constrained`, `corners`, `electrical`, `exceptions`,
+`parasitics`, `placement`, `sdc`).
+
+```
+item slack/setup/func/SS fail: -0.043113 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[0][111]$_DFF_P_/D; 66 of 2970 endpoints miss
+item slack/hold/lowspeed/SS fail: -0.27914 ns (at least 0), request_fifo.write_gray[0]$_DFFE_PN0P_/QN to request_fifo.write_gray_meta[0]$_DFF_PN0_/D; 56 of 2970 endpoints miss
+```
+
+The baseline, the start through apply, reroute and extraction with an
+empty change list (`scripts/eco_tile.sh ... drop-baseline 0`), was written
+before the tool ran on the drop.
+
+![drop start placement](pictures/tile-drop-start.png)
