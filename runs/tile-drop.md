@@ -58,3 +58,56 @@ empty change list (`scripts/eco_tile.sh ... drop-baseline 0`), was written
 before the tool ran on the drop.
 
 ![drop start placement](pictures/tile-drop-start.png)
+
+## First tool run: the figure of record
+
+The tool of f9a06bd (checkout of a8fe52e) ran two rounds on the frozen
+drop start on 11 threads, as the release run did on the tile
+(`scripts/eco_tile.sh build/tile/drop build/eco/drop 2 11`). Sign-off then
+judged the kept layout and the baseline in fresh processes
+(`scripts/judge.sh signoff/tile-drop-eco.toml`), and
+`scripts/clock_wires.sh` compared the DEF routing of every clock net with
+the start's. This is the first run of the tool on the drop, and its figures
+are those of record for every bar.
+
+| Figure | Start | Baseline | Round 1 | Round 2 (kept) |
+|---|---|---|---|---|
+| edits (moves apart) | | 0 | 578 | 23 |
+| kept wires | | | 816 | 816 |
+| edited nets | | | 860 | 46 |
+| other nets whose wires changed | | | 9 | 1 |
+| nets released or refused by the access check | | | 0 | 0 |
+| detailed route step | | | 497 s | 376 s |
+| decision pass (engine step) | | | 17.7 s | 6.9 s |
+| setup reroute noise (p95) | | | 0.84 ps | 0.25 ps |
+| setup TNS, func.slow (sign-off) | -875.5 ps | | | -193.7 ps (-77.9%) |
+| setup WNS, func.slow (sign-off) | -43.11 ps | | | -21.47 ps |
+| setup misses | 66 | | | 18 |
+| hold misses, all scenarios | 56 | | | 0 (worst +4.52 ps) |
+| slew, capacitance, fanout | 0 | | | 0 |
+| standard-cell area | 4,442.19 um2 | | | 4,487.27 um2 (+1.01%) |
+| utilization (sign-off) | 65.0% | | | 65.3% |
+| nets_rerouted (sign-off) | | 0 | | 920 |
+| clock nets whose DEF wires differ | | | | 0 of 193 |
+
+```
+check equiv pass
+check frozen pass
+check placement pass
+check routing pass
+check slack fail
+  item slack/setup/func/SS fail: -0.021465 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[0][111]$_DFF_P_/D; 18 of 2970 endpoints miss, by 0.1937 ns in all
+figure router_violations 0
+figure nets_rerouted 920
+clock nets 193, wire lines 16925, nets that differ 0
+```
+
+Every bar is met: slew, capacitance and hold are cleared in both modes at
+every corner, setup TNS is cut by 77.9% with WNS better, the area grows by
+1.01%, and every other sign-off check passes, as on the baseline (which
+passes every check but slack, with no net rerouted). The 18 setup misses
+left carry the reasons `fixable` (9), `wns_guard` (7) and `other_endpoint`
+(2); the run stopped at its two-round limit. The tool was not changed for
+this run or after it.
+
+![drop placement with the edits of both rounds](pictures/tile-drop-eco.png)
