@@ -107,7 +107,9 @@ every corner, setup TNS is cut by 77.9% with WNS better, the area grows by
 1.01%, and every other sign-off check passes, as on the baseline (which
 passes every check but slack, with no net rerouted). The 18 setup misses
 left carry the reasons `fixable` (9), `wns_guard` (7) and `other_endpoint`
-(2); the run stopped at its two-round limit. The tool was not changed for
-this run or after it.
+(2); the run stopped at its two-round limit. The run used the recorded tool.
+Main took register resize (63fe2bc) and the kept clock net of a resized
+register while the drop's start was being built; neither has been run on
+the drop.
 
 ![drop placement with the edits of both rounds](pictures/tile-drop-eco.png)
