@@ -75,7 +75,12 @@ access check refuses or releases what would block a new pin. Two rounds on
 the release start with the tool of 91b3a2d meet every bar under sign-off
 with routing clean and every clock net's DEF wires as in the start, setup
 TNS -4503 to -1649 ps (-63.4%) (`runs/kept-wires.md`). A round survives a
-refused edit by dropping it and applying the rest again. The DMA engine on
+refused edit by dropping it and applying the rest again. On the tile's
+netlist drop, built at the tile's period and settings after the tool was
+fixed at f9a06bd and never run on before, the tool's first run meets every
+bar under sign-off: setup TNS -875.5 to -193.7 ps (-77.9%), WNS -43.1 to
+-21.5 ps, hold 56 to 0, +1.01% area, routing clean and clock wires
+unchanged (`runs/tile-drop.md`). The DMA engine on
 IHP SG13G2 is written, reviewed and through the stock flow in its reduced
 configuration; its full-size start is not yet frozen. Release 2.0 is not
 made.
@@ -106,7 +111,9 @@ made.
 | Buffer removal on the worst setup path (`setup_unbuffer`) | written, tested, run at full size | on the 870 ps start, predicted setup TNS -2589 ps for round 1 against -2859 ps without it; 31 buffers removed in the release run | `runs/tile-870.md`, `runs/release.md`, 19324e7; spec case `v1_unbuffer` |
 | First ECO run on the 870 ps start, engine 0ebee41 | round 1 measured by the tool, not judged by sign-off; stopped by a machine change | setup TNS -4503 to -2182 ps (-51.5%), WNS -68.8 to -49.5 ps, hold cleared, no router violation | `runs/tile-870.md`, f58dda4 |
 | Release run from a clean checkout, 870 ps, two rounds | every bar met (sign-off); replays to the same layout | start rebuilt bit for bit (4080 s); setup TNS -4503.2 to -1716.0 ps (-61.9%, 90 endpoints left), WNS -68.79 to -50.56 ps, hold 56 low-speed misses to 0 (worst +4.57 ps), slew and capacitance 0, area 4,402.88 to 4,439.39 um2 (+0.83%); every sign-off check but slack passes, as on the baseline; no router violation; decision pass 108 s and 174 s a round; ECO loop 2481 s; both change lists replayed on a clean copy give the kept layout's digest and its nets line for line | `runs/release.md`, tool of 8cbd326, run at 194d981 |
-| Tile netlist drop | RTL and bench written; start being built | sign-off's bench passes on the full and reduced drop at both settings of the result register and fails with saturation removed; synthesis +198 cells (+0.63%); tool for its first run fixed at f9a06bd | `runs/tile-drop-rtl.md`, `runs/tile-drop.md` |
+| Tile netlist drop: RTL and bench | pass | sign-off's bench passes on the full and reduced drop at both settings of the result register and fails with saturation removed; synthesis +198 cells (+0.63%) | `runs/tile-drop-rtl.md`, 8919267 |
+| Tile netlist drop: frozen start | frozen, WNS outside the window | 870 ps: setup WNS -43.11 ps (4.96% of the period, recorded as it came), TNS -875.5 ps (66 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,548 cells, 4,442.19 um2, 65.0%; baseline: no net rerouted, every check but slack passes | `runs/tile-drop.md`, `tests/cases/tile_drop/manifest.txt`, a8fe52e |
+| Tile netlist drop: first tool run (figure of record) | every bar met (sign-off) | tool of f9a06bd, two rounds: setup TNS -875.5 to -193.7 ps (-77.9%, 18 endpoints left), WNS -43.11 to -21.47 ps, hold 56 to 0 (worst +4.52 ps), slew and capacitance 0, area +1.01%; every other check passes; routing clean, 0 of 193 clock nets with other DEF wires, nets_rerouted 920; decision pass 17.7 s and 6.9 s | `runs/tile-drop.md`, run at a8fe52e |
 | DMA engine RTL, bench and review | written, reviewed, fixed | sign-off's bench passes on the full (16 items), reduced and long-segment configurations; ten review rows W1 to W10 found by working cases, each with a bench test that fails on the unfixed RTL; full configuration 27,499 cells and two SRAMs at synthesis | `doc/dma.rst`, `doc/design_review.rst`, 93ec282 |
 | Reduced DMA engine through the stock flow and one round | runs; setup misses left behind SRAMs | 3,565 cells at synthesis, 4,000 ps, routed clean; sign-off judged the round: placement, routing, equiv and frozen pass, hold +27.8 ps, slew and capacitance 0 with the SRAM read-data pins held to 64 fF, 16 setup misses from SRAM read data (`macro_limited`) | `runs/dma-reduced.md`, 1d4df03 |
 | Four rounds from the release start | every bar met (sign-off) | setup TNS -1601.3 ps (-64.4%, 85 endpoints left: 14 fixable, 46 other_endpoint, 25 wns_guard), WNS -50.61 ps, hold cleared, area +0.84%, routing pass | `runs/release.md`, 6060e0e |
