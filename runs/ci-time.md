@@ -258,3 +258,28 @@ ci: 885 s
 A clean clone of 04cff1e, which changed only run records and documents
 since eaf8b95, passed again in 924 s on the same quiet machine, with the
 same test counts and round figures.
+
+## With kept wires, the IHP SG13G2 tests and the reduced DMA engine
+
+CI now builds the IHP SG13G2 gcd beside the ASAP7 one, runs 18 Tcl scripts
+six at a time (the access checks on both kits and the round that drops a
+refused edit among them), takes the reduced DMA engine through the stock
+flow on four cores beside the reduced tile, and judges one round on each.
+A clean clone of 906ceb0 passed `.ci/run` in 999 s, on a machine whose six
+other cores ran the DMA engine's period search throughout, so the figure is
+not that of a quiet machine. No run on a quiet machine has been made since.
+
+```
+100% tests passed, 0 tests failed out of 56
+18 passed, 0 failed
+reduced bench: pass
+reduced dma bench: pass
+fault F002 caught by engine
+fault F007 caught by sdc
+fault F008 caught by engine
+fault F009 caught by engine
+ci: 999 s
+```
+
+The slowest Tcl scripts were access_asap7 (263 s), access_ihp (233 s) and
+kept_wires (200 s).
