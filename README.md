@@ -96,7 +96,7 @@ made.
 | Rounds that survive a refused edit (review row D2) | written, tested | drop_round: a planted buffer under a kept clock wire is dropped with its step, the round completes with `attempts 2` and replays to its digest | Tcl tests at 1d4df03 |
 | Register resize on a kit with one Vt | written, tested | spec case `r_register_resize`, unit tests on the IHP pin figures; not run at full size | 63fe2bc |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of ffa0447 and eaf8b95 |
-| CI run time | under the aim | clean clones of eaf8b95 and 04cff1e passed in 885 s and 924 s on a quiet machine of 15 cores (aim about 1200 s); 1076 s on eight cores beside a full-size flow at ffa0447 | `runs/ci-time.md` |
+| CI run time | under the aim | a clean clone of 906ceb0 passed in 999 s with the IHP SG13G2 tests and the reduced DMA engine, beside the DMA engine's period search on six cores (aim about 1200 s); earlier clean clones of eaf8b95 and 04cff1e took 885 s and 924 s on a quiet machine | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |
