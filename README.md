@@ -125,7 +125,9 @@ made.
    starts at the pass-sequencer registers (`runs/release.md`). The two
    rounds of the release run stopped at the round limit with 39 of them
    `fixable`, 33 `other_endpoint` and 18 `wns_guard`; four rounds leave
-   85 at -1601.3 ps, of which 14 are `fixable`. Register duplication
+   85 at -1601.3 ps, of which 14 are `fixable`. With the dont-touch wires
+   kept, two rounds leave 92 (`runs/kept-wires.md`), and on the drop 18
+   are left after its two rounds (`runs/tile-drop.md`). Register duplication
    or logic restructuring, which the tool does not make, would reach
    further. On the 875 ps development tile the best figure was -44.5%
    (`runs/tile-full.md`).
