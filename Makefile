@@ -15,13 +15,17 @@ DROP := $(BUILD)/tile/drop
 DMA_REDUCED := $(BUILD)/dma/reduced
 # the reduced DMA engine keeps the period that its records were made at
 DMA_REDUCED_PERIOD := 4000
+DMA_FULL_PERIOD ?= $(shell cat tests/cases/dma/period.txt)
+DMA_PERIODS ?= 7250 7500 7750
+DMA_FULL := $(BUILD)/dma/full
+DMA_FILES = tests/cases/dma/rtl/*.sv tests/cases/dma/sdc/dma.sdc tests/cases/dma/flow/*
 DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/cases/tile/sdc/tile.sdc \
              tests/cases/tile/flow/* tests/cases/tile_drop/flow/*
 
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge tile-reduced-bench \
         tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
         tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
-        dma-reduced dma-reduced-bench dma-reduced-judge
+        dma-reduced dma-reduced-bench dma-reduced-judge dma-periods dma-full dma-start
 
 all: engine
 
@@ -124,6 +128,17 @@ dma-reduced-bench:
 dma-reduced-judge: dma-reduced
 	signoff run signoff/dma-reduced.toml --only timing,placement,routing -j $(CORES) -D run=$(abspath $(DMA_REDUCED)) --out $(BUILD)/signoff-dma-reduced > $(BUILD)/signoff-dma-reduced.log 2>&1 || true
 	tail -n 30 $(BUILD)/signoff-dma-reduced.log
+
+# full-size DMA engine: candidate periods side by side, then the frozen start
+dma-periods:
+	scripts/period_search.sh $(BUILD)/dma/periods "$(DMA_PERIODS)" $(CORES) dma
+
+dma-full:
+	scripts/flow.sh $(DMA_FULL) tests/cases/dma/flow/config.mk $(CORES) DMA_VARIANT=full DMA_PERIOD=$(DMA_FULL_PERIOD)
+	scripts/manifest.sh check tests/cases/dma/manifest.txt $(DMA_FULL) $(DMA_FILES)
+
+dma-start: dma-full
+	START_CONFIG=signoff/dma.toml scripts/start_figures.sh $(DMA_FULL) $(DMA_FULL_PERIOD) $(BUILD)/dma/start $(CORES) dma
 
 # every result from committed files
 results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge

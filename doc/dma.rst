@@ -475,23 +475,34 @@ Flow settings
 -------------
 
 The floorplan sizes the core from the synthesized area, SRAMs included, as
-sign-off counts utilization. The full block is 573,908 um2 after synthesis.
-The clock trees, port buffers and repairs add 15 to 20% to the cells on this
-kit, so CORE_UTILIZATION = 58 gives (573,908 + 0.175 x 401,054) / (573,908 /
-0.58) = 65.1% at sign-off, within the aimed 63 to 67%. The start records the
-figure that the flow gives, and a miss moves CORE_UTILIZATION before the
-period search. The SRAMs stand along the top edge of the core while they
-fit across it with their halos, and the others along the bottom edge (the
-data buffer at the top and the descriptor memory at the bottom in both
-configurations), turned so that their pins, which are all on one edge, face
-the logic, with a 40 um halo as channel to the core edge and between
-macros. A Metal5 macro grid joins their Metal4 supply pins to the core
+sign-off counts utilization. The full block is 573,908 um2 after synthesis,
+401,054 um2 of it in standard cells. The clock trees, port buffers and
+repairs add about 23% to the cells, most of it in the tree's 950 or so
+sg13g2_buf_16 (43,000 um2) and the hold repair's delay cells. At
+CORE_UTILIZATION = 58 the block read 67.7% after the tree step, so the full
+configuration runs at 55, whose core of 1,038,133 um2 gives (172,854 + 1.23
+x 401,054) / 1,038,133 = 64.2%, within the aimed 63 to 67%. Sign-off
+read 64.6% on the start (``runs/dma-start.md``). The SRAMs stand along the
+top edge of the core while they fit across it with their halos, and the
+others along the bottom edge (the data buffer at the top and the
+descriptor memory at the bottom in both configurations), turned so that
+their pins, which are all on one edge, face the logic, with a 40 um halo
+as channel to the core edge and between macros. A Metal5 macro grid joins their Metal4 supply pins to the core
 grid.
+
+The SRAMs block Metal1 to Metal4, and Metal5, the top routing layer, runs
+across them, so a net cannot cross a macro upright. The full block keeps
+its pins off the die edge across each SRAM and its halo
+(``io_regions.tcl``), since the incremental global route after repair could
+not reach data-port pins placed across the data buffer (GRT-0116). It also
+has routing tracks on the cells' grid and global-route adjustments of 0.65
+on Metal2, 0.5 on Metal3 and 0.15 above. The reduced block keeps the
+settings of its records without these three.
 
 Every 64-bit macro of the kit is 784.48 um wide, and the macro placer needs
 it and a 40 um halo on each side inside the core, 864.5 um in all. The full
-core, 995 um a side, leaves room for that. The reduced block cannot be sized
-for 65%, since its core would then be far narrower. Its 187,227 um2 after
+core, 1,019 um a side, leaves room for that. The reduced block cannot be
+sized for 65%, since its core would then be far narrower. Its 187,227 um2 after
 synthesis at CORE_UTILIZATION = 24 give a square core of 883 um, and the
 block reads 26.3% at sign-off.
 
@@ -582,10 +593,13 @@ and bench checks on all three configurations and both scripts above were
 made on the RTL with every fix of the review in it. The reduced
 configuration went through the stock flow to a routed database and was
 judged by sign-off on timing, placement and routing (``runs/dma-reduced.md``).
-The full configuration has not been placed or routed, so its period, its
-start figures and the macro placement for its two macros of different sizes
-are open, and its SRAM paths were not timed again in STA after the change to
-one read per access. The constraints take the period in DMA_PERIOD (ps) and
-default to 10 ns, which on the synthesized full netlist at the slow corner,
-without wires, leaves 2.6 ns of slack on the worst data path (the
-checksum's loop).
+The constraints take the period in DMA_PERIOD (ps) and default to 10 ns,
+which on the synthesized full netlist at the slow corner, without wires,
+leaves 2.3 ns of slack on the worst data path (the checksum's loop) and
+12.1 ns on the descriptor memory's two-cycle read. The full configuration's
+period was found by running candidates side by side through the stock flow
+and timing them on sign-off's extraction (``runs/dma-period-search.md``):
+7,500 ps is the shortest whose slow-corner WNS is 5 to 10% of the period
+(-586.7 ps, 7.8%), and no failing endpoint there has a worst path that
+starts at an SRAM. Its routed start is frozen in
+``tests/cases/dma/manifest.txt``, with its figures in ``runs/dma-start.md``.

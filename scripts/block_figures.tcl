@@ -22,7 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 set counts [dict create]
 set areas [dict create]
 set macro_area 0.0
-foreach kind {cells logic_cells macros physical R L SL} {
+foreach kind {cells logic_cells macros physical R L SL single} {
     dict set counts $kind 0
     dict set areas $kind 0.0
 }
@@ -36,11 +36,15 @@ foreach inst [$block getInsts] {
         continue
     }
     dict incr counts cells
-    if {[$master isFiller] || [$master isEndCap] || [string match TAPCELL* $name] || [string match DECAP* $name]} {
+    if {[$master isFiller] || [$master isEndCap] || [string match TAPCELL* $name] || [string match DECAP* $name]
+        || [regexp {^sg13g2_(fill|decap)} $name]} {
         dict incr counts physical
         continue
     }
-    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+    # IHP SG13G2 has one Vt
+    if {[string match sg13g2_* $name]} {
+        set flavour single
+    } elseif {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
         figures_fail "cannot tell the Vt flavour of master $name ([$inst getName])"
     }
     dict incr counts logic_cells
@@ -68,7 +72,11 @@ puts $out "standard_cell_area_um2\t[format %.2f $logic]"
 puts $out "macro_area_um2\t[format %.2f $macro_area]"
 puts $out "core_area_um2\t[format %.2f $core]"
 puts $out "utilization_free_core\t[format %.4f [expr {$logic / $free}]]"
-foreach flavour {L R SL} {
+set flavours {L R SL}
+if {[dict get $counts single] > 0} {
+    set flavours {single}
+}
+foreach flavour $flavours {
     puts $out "vt_${flavour}_cells\t[dict get $counts $flavour]"
     puts $out "vt_${flavour}_area_share\t[format %.4f [expr {[dict get $areas $flavour] / $logic}]]"
 }

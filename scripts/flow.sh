@@ -55,9 +55,14 @@ elif [ -n "${FLOW_KEY_ONLY:-}" ]; then
 fi
 
 if [ -f "$run/inputs.key" ] && [ "$(cat "$run/inputs.key")" = "$key" ]; then
-    # a new checkout is newer than every result, so make the results young again in their own order
-    find "$run" -path "$run/inputs.key" -prune -o -type f -printf '%T@ %p\n' | sort -n | cut -d' ' -f2- |
-        while read -r file; do touch "$file"; done
+    # A new checkout is newer than every result, so make the results young again in their own
+    # order. Each old time gets a new one of its own, a microsecond apart: a plain touch gives
+    # files the same time of the clock's coarse tick, and ties then sort by name, which once
+    # made clock_period.txt newer than the synthesized design and reran the flow from synthesis.
+    stamp=$(date +%s)
+    find "$run" -path "$run/inputs.key" -prune -o -type f -printf '%T@ %p\n' | sort -n |
+        awk -v stamp="$stamp" '$1 != last { count++; last = $1 } { sub(/^[^ ]+ /, ""); printf "%d.%06d %s\n", stamp, count, $0 }' |
+        while read -r time file; do touch -d "@$time" "$file"; done
     echo "flow: resuming in $run"
 else
     rm -rf "$run/results" "$run/logs" "$run/reports" "$run/objects"

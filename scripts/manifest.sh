@@ -17,8 +17,10 @@ if [ ${#files[@]} -eq 0 ]; then
     files=(tests/cases/tile/rtl/*.sv tests/cases/tile/sdc/tile.sdc tests/cases/tile/flow/*)
 fi
 title=${MANIFEST_TITLE:-the compute tile}
-database=$run/results/asap7/tile/base/6_final.odb
-[ -f "$database" ] || { echo "manifest: no start database $database" >&2; exit 1; }
+databases=("$run"/results/*/*/base/6_final.odb)
+[ ${#databases[@]} -eq 1 ] && [ -f "${databases[0]}" ] ||
+    { echo "manifest: no single start database $run/results/PLATFORM/DESIGN/base/6_final.odb" >&2; exit 1; }
+database=${databases[0]}
 [ -f "$run/settings.key" ] || { echo "manifest: no settings key $run/settings.key (scripts/flow.sh writes it)" >&2; exit 1; }
 
 current=$(

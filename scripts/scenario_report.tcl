@@ -101,7 +101,9 @@ if {[llength $missing]} {
   scenario_fail "$spef leaves [llength $missing] loaded drivers without parasitics (first [lindex $missing 0])"
 }
 
-# constraints
+# constraints; a clock divided outside the block (the DMA engine's bus clock) has no path
+# from its master inside it, and OpenSTA's warning at each update would land in the reports
+suppress_msg 1062
 foreach {name value} [scenario_env SCENARIO_SDC_VARS "{}"] {
   set ::$name $value
 }
@@ -178,7 +180,8 @@ foreach line [capture "report_check_types -max_slew -max_capacitance -max_fanout
   if {$line eq "" || [string match ---* $line] || [string match "Pin *" $line]} {
     continue
   }
-  if {$section eq "" || ![regexp {^\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line]} {
+  # a fanout line has no slack figure
+  if {$section eq "" || ![regexp {^\S+\s+-?[0-9.]+\s+-?[0-9.]+(\s+-?[0-9.]+)?\s+\(VIOLATED\)$} $line]} {
     bad_line report_check_types $line
   }
   incr figure(${section}_count)

@@ -45,9 +45,10 @@ ifeq ($(DMA_VARIANT),reduced)
 # square core of 883 um.
 export CORE_UTILIZATION = 24
 else
-# synthesis gives 573,908 um2 on the full block (172,854 of it in two SRAMs); the tree and
-# repairs add 15 to 20% to the cells, so 58 here reads near 65% at sign-off
-DMA_UTILIZATION ?= 58
+# Synthesis gives 573,908 um2 on the full block, 172,854 of it in two SRAMs. At 58 the
+# block read 62.7% after placement and 67.7% after the tree step (8,000 ps), since the tree
+# takes about 950 sg13g2_buf_16; 55 gives a core about 5% larger, for 64 to 66% at sign-off.
+DMA_UTILIZATION ?= 55
 export CORE_UTILIZATION = $(DMA_UTILIZATION)
 endif
 export CORE_ASPECT_RATIO = 1
@@ -57,6 +58,13 @@ export MACRO_PLACEMENT_TCL = $(DMA_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL = $(DMA_FLOW)/floorplan_post.tcl
 export PDN_TCL = $(DMA_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.62
+# tracks on the cells' grid, lighter Metal2 use in global routing and no pins across the
+# SRAMs; the full block only, so that the reduced block keeps the settings of its records
+ifneq ($(DMA_VARIANT),reduced)
+export MAKE_TRACKS = $(DMA_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(DMA_FLOW)/fastroute.tcl
+export PRE_IO_PLACEMENT_TCL = $(DMA_FLOW)/io_regions.tcl
+endif
 
 # clock tree; the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8

@@ -49,6 +49,9 @@ the content of the files they name change (`scripts/flow.sh`).
     make release         # the frozen start checked against its manifest, baseline,
                          # ECO run (RELEASE_ROUNDS) and judgement, resuming by stage
     make release-replay  # the release run's kept rounds replayed on a clean copy of the start
+    make dma-periods     # candidate system clock periods of the DMA engine, with the SRAM share
+    make dma-full        # the DMA engine's frozen start at the recorded period
+    make dma-start       # its figures, as for the tile
 
 ## Status
 
@@ -87,6 +90,8 @@ developed.
 | First ECO run on the 870 ps start, engine 0ebee41 | round 1 measured by the tool, not judged by sign-off; stopped by a machine change | setup TNS -4503 to -2182 ps (-51.5%), WNS -68.8 to -49.5 ps, hold cleared, no router violation | `runs/tile-870.md`, f58dda4 |
 | Release run from a clean checkout, 870 ps, two rounds | every bar met (sign-off); replays to the same layout | start rebuilt bit for bit (4080 s); setup TNS -4503.2 to -1716.0 ps (-61.9%, 90 endpoints left), WNS -68.79 to -50.56 ps, hold 56 low-speed misses to 0 (worst +4.57 ps), slew and capacitance 0, area 4,402.88 to 4,439.39 um2 (+0.83%); every sign-off check but slack passes, as on the baseline; no router violation; decision pass 108 s and 174 s a round; ECO loop 2481 s; both change lists replayed on a clean copy give the kept layout's digest and its nets line for line | `runs/release.md`, tool of 8cbd326, run at 194d981 |
 | Four rounds from the release start | every bar met (sign-off) | setup TNS -1601.3 ps (-64.4%, 85 endpoints left: 14 fixable, 46 other_endpoint, 25 wns_guard), WNS -50.61 ps, hold cleared, area +0.84%, routing pass | `runs/release.md`, 6060e0e |
+| Full-size DMA engine period at CORE_UTILIZATION 55 | settled | 7,500 ps, routed slow-corner WNS -586.7 ps (7.8%) on sign-off's extraction, the shortest candidate in the window (7,250 ps 11.0%, 7,750 ps 5.4%); no failing endpoint starts at an SRAM | `runs/dma-period-search.md` |
+| Full-size DMA engine start at 7,500 ps | frozen | setup WNS -586.7 ps, TNS -39,021 ps (191 endpoints); 9 hold misses at the data buffer's inputs (-125.9 ps slow, -44.9 ps fast); 3 slew and 13 capacitance misses (slow); 34,156 cells, 497,657 um2, utilization 64.6% | `runs/dma-start.md`, `tests/cases/dma/manifest.txt` |
 
 ## Known issues
 
@@ -147,7 +152,8 @@ developed.
 9. The tool has not been run on the IHP SG13G2 DMA engine, so its kit
     settings are untested; `kits/ihp-sg13g2.tcl` has been checked against
     the platform's LEF files only. The reduced DMA engine has been through
-    the stock flow (`runs/dma-reduced.md`), the full one has not.
+    the stock flow (`runs/dma-reduced.md`), and the full one has a frozen
+    start (`runs/dma-start.md`) with no baseline yet.
 10. Candidate periods were run with 3 cores each beside other work, so the
     stage times in `runs/tile-period-search.md` are not those of a free
     machine.
@@ -187,7 +193,19 @@ developed.
     and the macro placer needs it with its halos inside the core, so the
     reduced block runs at 24% utilization (26.3% at sign-off) instead of
     near 65% (`doc/dma.rst`, Flow settings).
-19. Sign-off's `sdc` check fails on the routed reduced DMA engine: the
+19. Sign-off's `sdc` check fails on both routed DMA engines: the
     specification's port budgets (2.5 ns memory port, 5 ns register port)
     are absolute, while the constraints give 25% of the period, 1 and 2 ns
-    at its 4,000 ps (`runs/dma-reduced.md`).
+    at the reduced block's 4,000 ps and 1.875 and 3.75 ns at the full
+    block's 7,500 ps (`runs/dma-reduced.md`, `runs/dma-start.md`).
+20. At the full DMA engine's start, 13 read-data pins of the data buffer
+    are over the 64 fF that the constraints give them (up to 122 fF at the
+    slow corner). Their nets are dont-touch in the flow, because the kit's
+    Liberty limit stops repair (RSZ-0169), and for the tool, so the start
+    leaves them for the tool to list as unfixable, more than the few cases
+    that the capacitance bar allows (`runs/dma-start.md`).
+21. On the DMA engine the per-scenario report counts every loaded SRAM
+    read-data pin as a capacitance miss, since OpenSTA keeps the Liberty's
+    limit, and counts nets whose ninth load is an antenna diode as fanout
+    misses, which sign-off does not; its capacitance and fanout columns are
+    not sign-off's there (`runs/dma-start.md`).
