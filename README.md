@@ -57,6 +57,9 @@ the content of the files they name change (`scripts/flow.sh`).
                            # its start figures, baseline, ECO run and judgement
     make dma-reduced dma-reduced-eco-judge
                            # the reduced DMA engine, one round and its judgement, as in CI
+    make dma-periods     # candidate system clock periods of the DMA engine, with the SRAM share
+    make dma-full        # the DMA engine's frozen start at the recorded period
+    make dma-start       # its figures, as for the tile
 
 ## Status
 
@@ -117,6 +120,8 @@ made.
 | DMA engine RTL, bench and review | written, reviewed, fixed | sign-off's bench passes on the full (16 items), reduced and long-segment configurations; ten review rows W1 to W10 found by working cases, each with a bench test that fails on the unfixed RTL; full configuration 27,499 cells and two SRAMs at synthesis | `doc/dma.rst`, `doc/design_review.rst`, 93ec282 |
 | Reduced DMA engine through the stock flow and one round | runs; setup misses left behind SRAMs | 3,565 cells at synthesis, 4,000 ps, routed clean; sign-off judged the round: placement, routing, equiv and frozen pass, hold +27.8 ps, slew and capacitance 0 with the SRAM read-data pins held to 64 fF, 16 setup misses from SRAM read data (`macro_limited`) | `runs/dma-reduced.md`, 1d4df03 |
 | Four rounds from the release start | every bar met (sign-off) | setup TNS -1601.3 ps (-64.4%, 85 endpoints left: 14 fixable, 46 other_endpoint, 25 wns_guard), WNS -50.61 ps, hold cleared, area +0.84%, routing pass | `runs/release.md`, 6060e0e |
+| Full-size DMA engine period at CORE_UTILIZATION 55 | settled | 7,500 ps, routed slow-corner WNS -586.7 ps (7.8%) on sign-off's extraction, the shortest candidate in the window (7,250 ps 11.0%, 7,750 ps 5.4%); no failing endpoint starts at an SRAM | `runs/dma-period-search.md` |
+| Full-size DMA engine start at 7,500 ps | frozen | setup WNS -586.7 ps, TNS -39,021 ps (191 endpoints); 9 hold misses at the data buffer's inputs (-125.9 ps slow, -44.9 ps fast); 3 slew and 13 capacitance misses (slow); 34,156 cells, 497,657 um2, utilization 64.6% | `runs/dma-start.md`, `tests/cases/dma/manifest.txt` |
 
 ## Known issues
 
@@ -224,14 +229,20 @@ made.
     and the macro placer needs it with its halos inside the core, so the
     reduced block runs at 24% utilization (26.3% at sign-off) instead of
     near 65% (`doc/dma.rst`, Flow settings).
-19. Sign-off's `sdc` check fails on the routed reduced DMA engine: the
+19. Sign-off's `sdc` check fails on both routed DMA engines: the
     specification's port budgets (2.5 ns memory port, 5 ns register port)
     are absolute, while the constraints give 25% of the period, 1 and 2 ns
-    at its 4,000 ps (`runs/dma-reduced.md`).
-20. The DMA engine's full-size start is not frozen, so its period, start
-    figures, baseline and every bar on it are open, and release 2.0, whose
-    release run would take the tile, its drop and the DMA engine, is not
-    made.
+    at the reduced block's 4,000 ps and 1.875 and 3.75 ns at the full
+    block's 7,500 ps (`runs/dma-reduced.md`, `runs/dma-start.md`).
+20. The full DMA engine's start is frozen at 7,500 ps (`runs/dma-start.md`),
+    but no baseline or tool run has been made on it, so every bar on it is
+    open, and release 2.0, whose release run would take the tile, its drop
+    and the DMA engine, is not made. At that start 13 read-data pins of the
+    data buffer are over the 64 fF that the constraints give them (up to
+    122 fF at the slow corner). Their nets are dont-touch in the flow,
+    because the kit's Liberty limit stops repair (RSZ-0169), and for the
+    tool, so the tool can only list them, more than the few cases that the
+    capacitance bar allows.
 21. Weaknesses of the engine found by its tests and not fixed: a hold
     endpoint whose slack is positive but below the margin gets no `left`
     line; a delay cell's ideal point is taken at the centre of the register
@@ -254,3 +265,6 @@ made.
     external divide-by-two bus clock is not budgeted in the constraints;
     and 48 open outputs of the reduced block's 64x64 macro are among its
     dont-touch read-data nets.
+26. On the full DMA engine the per-scenario report counts nets whose ninth
+    load is an antenna diode as fanout misses, which sign-off does not, so
+    its fanout column is not sign-off's there (`runs/dma-start.md`).
