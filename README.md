@@ -84,9 +84,10 @@ fixed at f9a06bd and never run on before, the tool's first run meets every
 bar under sign-off: setup TNS -875.5 to -193.7 ps (-77.9%), WNS -43.1 to
 -21.5 ps, hold 56 to 0, +1.01% area, routing clean and clock wires
 unchanged (`runs/tile-drop.md`). The DMA engine on
-IHP SG13G2 is written, reviewed and through the stock flow in its reduced
-configuration; its full-size start is not yet frozen. Release 2.0 is not
-made.
+IHP SG13G2 is written and reviewed, its reduced configuration goes through
+the stock flow and one round in CI, and its full-size start is frozen at
+7,500 ps (`runs/dma-start.md`); the tool has not yet run on it at full
+size. Release 2.0 is not made.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
