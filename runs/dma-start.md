@@ -99,3 +99,11 @@ budgets, which the specification gives for a 10 ns period (2.5 ns memory
 port, 5 ns register port) while the constraints give 25% of the period
 (1.875 and 3.75 ns). No baseline or round of the tool has been run on
 this start.
+
+## Baseline
+
+The baseline, the start through apply, reroute and extraction with an
+empty change list, was made with the tool of 58d9571 before any tool run
+on the block (`scripts/eco_dma.sh build/dma/full .../dma-baseline 0 6`,
+DMA_PERIOD 7500): its detailed route counted no violation, kept the wires
+of the clock and dont-touch nets, and changed no other wire.
