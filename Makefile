@@ -26,7 +26,7 @@ DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/case
         tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
         tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
         dma-reduced dma-reduced-bench dma-reduced-judge dma-reduced-eco dma-reduced-eco-judge \
-        dma-periods dma-full dma-start
+        dma-periods dma-full dma-start dma-baseline dma-eco dma-judge
 
 all: engine
 
@@ -151,8 +151,21 @@ dma-full:
 dma-start: dma-full
 	START_CONFIG=signoff/dma.toml scripts/start_figures.sh $(DMA_FULL) $(DMA_FULL_PERIOD) $(BUILD)/dma/start $(CORES) dma
 
+# the DMA engine's baseline, ECO run (DMA_ECO_ROUNDS) and judgement
+DMA_ECO_ROUNDS ?= 2
+dma-baseline: engine dma-full
+	DMA_PERIOD=$(DMA_FULL_PERIOD) scripts/eco_dma.sh $(DMA_FULL) $(BUILD)/eco/dma-baseline 0 $(CORES)
+
+dma-eco: engine dma-full
+	DMA_PERIOD=$(DMA_FULL_PERIOD) scripts/eco_dma.sh $(DMA_FULL) $(BUILD)/eco/dma $(DMA_ECO_ROUNDS) $(CORES)
+
+dma-judge: dma-eco dma-baseline
+	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_FULL_PERIOD) TILE_FLOW=$(abspath $(DMA_FULL)) scripts/judge.sh signoff/dma-eco.toml $(BUILD)/eco/dma-baseline $(CORES) baseline/eco.odb
+	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_FULL_PERIOD) TILE_FLOW=$(abspath $(DMA_FULL)) scripts/judge.sh signoff/dma-eco.toml $(BUILD)/eco/dma $(CORES)
+	scripts/clock_wires.sh $(DMA_FULL)/results/ihp-sg13g2/dma/base/6_final.odb $(BUILD)/eco/dma/final.odb $(BUILD)/eco/dma/clock-wires
+
 # every result from committed files
-results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge
+results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge dma-reduced-eco-judge dma-periods dma-start dma-judge
 
 # what a release needs, from committed files, resuming by stage
 release:
