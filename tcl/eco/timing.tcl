@@ -119,6 +119,10 @@ proc eco::pin_limits {names dir command} {
       set section [lindex $fields 1]
       continue
     }
+    # a fanout line may come without its slack figure
+    if {$section eq "fanout" && [llength $fields] == 4} {
+      set fields [linsert $fields 3 -]
+    }
     if {$section eq "" || [llength $fields] != 5 || ![regexp {^\((MET|VIOLATED)\)$} [lindex $fields 4]]} {
       eco::fail $command "cannot parse limit report line $number: $line"
     }
