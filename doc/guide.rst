@@ -95,7 +95,8 @@ Wire RC            ``wire_res`` (ohm/um), ``wire_cap`` (fF/um)                  
 Physical cells     ``filler_masters``, ``decap_masters``, ``tie_masters``           Rewrite
 Routing            ``signal_layers``, ``clock_layers``, ``layer_adjustment``,        Rewrite
                    ``detailed_route_args``, ``reroute_keep``
-Extraction         ``rc_corners`` (RC corner name and rules file pairs)              Rewrite
+Extraction         ``rc_corners`` (RC corner name and rules file pairs),             Rewrite
+                   ``rc_scale`` (RC corner name and capacitance factor pairs)
 Run                ``threads``, ``child_timeout`` (s)                               Keep
 =================  ===============================================================  ============
 
@@ -118,7 +119,10 @@ round. ``derate`` must be the derate that sign-off applies.
 every filler and decap master of every Vt, because the fillers are taken
 out where a cell lands and put back after each apply. The routing layers
 are those of the flow's global route, and ``rc_corners`` pairs each RC
-corner name with its extraction rules file. ``reroute_keep`` is
+corner name with its extraction rules file. ``rc_scale`` multiplies every
+capacitance of an RC corner's extraction, which IHP SG13G2 needs because
+its one rule deck serves both corners and sign-off spreads them by 12% (an
+empty list leaves them as extracted). ``reroute_keep`` is
 ``dont_touch`` on both kits, so the clock and dont-touch wires stay as they
 are and the access check refuses an edit whose new pin they would block
 (ECO tool, section Kept wires). ``threads`` is the thread count

@@ -84,6 +84,7 @@ set detailed_route_args {-verbose 1}
 # did not count (runs/kept-wires.md), so the other wires may be rerouted.
 set reroute_keep dont_touch
 set rc_corners [list typ $platform_dir/rcx_patterns.rules]
+set rc_scale {}
 
 # run
 set threads 4

@@ -59,10 +59,12 @@ set detailed_route_args {-verbose 1}
 set reroute_keep dont_touch
 
 # The platform ships one rule deck, so the minimum and maximum RC corners
-# are extracted with the same rules until sign-off supplies separate ones.
+# are extracted with the same rules, and their capacitance is spread by 12%
+# either way, as sign-off spreads it.
 set rc_corners [list \
   min $platform_dir/rcx_patterns.rules \
   max $platform_dir/rcx_patterns.rules]
+set rc_scale {max 1.12 min 0.88}
 
 # run
 set threads 4

@@ -13,7 +13,7 @@ namespace eval eco {
 
   # keys used by the Tcl layer alone
   variable layer_keys {
-    filler_masters decap_masters tie_masters rc_corners
+    filler_masters decap_masters tie_masters rc_corners rc_scale
     signal_layers clock_layers layer_adjustment detailed_route_args
     reroute_keep macro_halo macro_pin_keepout threads child_timeout
   }

@@ -695,6 +695,23 @@ proc eco_route {args} {
     released $released edited_nets [dict size $edited] changed_nets $changed]
 }
 
+# A kit whose one rule deck serves both RC corners spreads them by a factor
+# on every capacitance, given as the SPEF's capacitance unit.
+proc eco::scale_spef {path factor} {
+  if {$factor == 1} {
+    return
+  }
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" text] != 1} {
+    error "$path has no '*C_UNIT 1 PF' line to scale by $factor"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 proc eco_extract {args} {
   set command eco_extract
   eco::require_config $command
@@ -716,6 +733,7 @@ proc eco_extract {args} {
     eco::step $command "extract $rc" {
       extract_parasitics -ext_model_file [dict get $rules $rc]
       write_spef $temp
+      eco::scale_spef $temp [eco::dict_value [eco::setting rc_scale] $rc 1]
       file rename -force $temp $path
     }
     file delete -force $temp
