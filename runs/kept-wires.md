@@ -149,3 +149,33 @@ check reads only the wires that the reroute keeps. That change was not run
 at full size.
 
 ![placement with the edits of both rounds](pictures/tile-870-kept-eco.png)
+
+## The same two rounds with the tool of 69ab5a9
+
+From 6a64830 the access check reads only the wires that the reroute keeps,
+and main has since taken register resize and kept the clock net of a
+resized register. The tool of 69ab5a9 ran the same two rounds from the
+release start on 9 threads and was judged the same way.
+
+| Figure | Start | Round 1 | Round 2 (kept) |
+|---|---|---|---|
+| edits | | 670 | 67 |
+| register resizes | | 0 | 0 |
+| edited nets | | 1,259 | 170 |
+| nets released by the access check | | 0 | 0 |
+| other nets whose wires changed | | 35 | 4 |
+| detailed route step | | 555 s | 533 s |
+| decision pass (engine step) | | 33 s | 16 s |
+| setup reroute noise (p95) | | 2.29 ps | 0.29 ps |
+| setup TNS, func.slow (sign-off) | -4503.2 ps | | -1605.1 ps (-64.4%) |
+| setup WNS, func.slow (sign-off) | -68.79 ps | | -47.70 ps |
+| hold misses, all scenarios | 56 | | 0 (worst +4.55 ps) |
+| standard-cell area | 4,402.88 um2 | | 4,439.35 um2 (+0.83%) |
+| nets_rerouted (sign-off) | | | 1,352 |
+| clock nets whose DEF wires differ | | | 0 of 195 |
+
+Every sign-off check but slack passes, routing among them. With no signal
+net released for nothing, sign-off counts 1,352 nets rerouted, fewer than
+the 1,406 of the release run that kept no wire. The 89 setup misses left
+carry the reasons `fixable` (55), `wns_guard` (17) and `other_endpoint`
+(17).
