@@ -86,8 +86,11 @@ bar under sign-off: setup TNS -875.5 to -193.7 ps (-77.9%), WNS -43.1 to
 unchanged (`runs/tile-drop.md`). The DMA engine on
 IHP SG13G2 is written and reviewed, its reduced configuration goes through
 the stock flow and one round in CI, and its full-size start is frozen at
-7,500 ps (`runs/dma-start.md`); the tool has not yet run on it at full
-size. Release 2.0 is not made.
+7,500 ps (`runs/dma-start.md`). On it the tool of 015f9e6 meets the setup
+bar under sign-off, TNS -39,021 to -7,792 ps (-80.0%) with WNS -586.7 to
+-357.9 ps, at -0.08% area, but leaves one hold, one slew and 13
+capacitance misses on dont-touch SRAM pins (`runs/dma-eco.md`). Release
+2.0 is not made.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
@@ -95,7 +98,7 @@ size. Release 2.0 is not made.
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
 | Engine unit and specification tests | pass | 56 of 56 ctest tests, spec checker selftest 139 of 139, no listed miss; cases for review rows T6, T7, T11, V4, D5, pin access and register resize among them | 63fe2bc |
 | Tcl layer tests | pass | 18 of 18 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2: a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, the same without the release caught by check_drc, a round that drops a refused edit and replays, kept round, kept wires, buffer removal and a planted engine failure among them | 1d4df03 |
-| Pin access check and kept wires (review row D1) | written, tested, run at full size | two rounds on the 870 ps release start with the clock and dont-touch wires kept: every sign-off check but slack passes, routing clean, 0 of 195 clock nets with other DEF wires, setup TNS -4503.2 to -1648.9 ps (-63.4%), WNS -68.79 to -49.65 ps, hold 56 to 0, area +0.82%, nets_rerouted 1,760, detailed route 492 s and 476 s | `runs/kept-wires.md`, tool of 91b3a2d |
+| Pin access check and kept wires (review row D1) | written, tested, run at full size | two rounds on the 870 ps release start with the clock and dont-touch wires kept: every sign-off check but slack passes, routing clean, 0 of 195 clock nets with other DEF wires, setup TNS -4503.2 to -1605.1 ps (-64.4%), WNS -68.79 to -47.70 ps, hold 56 to 0, area +0.83%, nets_rerouted 1,352, detailed route 555 s and 533 s; the tool of 91b3a2d gave -63.4% with 1,760 nets rerouted | `runs/kept-wires.md`, tool of 69ab5a9 |
 | Every untouched wire kept (`reroute_keep all`) | tried at full size, not the kits' setting | one round: router 0 violations, sign-off 4 M2 markers (corner spacing, end-of-line) between new and kept signal wires | `runs/kept-wires.md`, engine 242d4bf |
 | Rounds that survive a refused edit (review row D2) | written, tested | drop_round: a planted buffer under a kept clock wire is dropped with its step, the round completes with `attempts 2` and replays to its digest | Tcl tests at 1d4df03 |
 | Register resize on a kit with one Vt | written, tested | spec case `r_register_resize`, unit tests on the IHP pin figures; not run at full size | 63fe2bc |
@@ -120,6 +123,7 @@ size. Release 2.0 is not made.
 | Tile netlist drop: first tool run (figure of record) | every bar met (sign-off) | tool of f9a06bd, two rounds: setup TNS -875.5 to -193.7 ps (-77.9%, 18 endpoints left), WNS -43.11 to -21.47 ps, hold 56 to 0 (worst +4.52 ps), slew and capacitance 0, area +1.01%; every other check passes; routing clean, 0 of 193 clock nets with other DEF wires, nets_rerouted 920; decision pass 17.7 s and 6.9 s | `runs/tile-drop.md`, run at a8fe52e |
 | DMA engine RTL, bench and review | written, reviewed, fixed | sign-off's bench passes on the full (16 items), reduced and long-segment configurations; ten review rows W1 to W10 found by working cases, each with a bench test that fails on the unfixed RTL; full configuration 27,499 cells and two SRAMs at synthesis | `doc/dma.rst`, `doc/design_review.rst`, 93ec282 |
 | Reduced DMA engine through the stock flow and one round | runs; setup misses left behind SRAMs | 3,565 cells at synthesis, 4,000 ps, routed clean; sign-off judged the round: placement, routing, equiv and frozen pass, hold +27.8 ps, slew and capacitance 0 with the SRAM read-data pins held to 64 fF, 16 setup misses from SRAM read data (`macro_limited`) | `runs/dma-reduced.md`, 1d4df03 |
+| Full-size DMA engine, baseline and tool runs | setup and area met; hold, slew and capacitance missed on dont-touch SRAM pins | baseline: no net rerouted. Tool of dd3bac2: TNS -37.4%, its extraction read the start at -7,982 ps against sign-off's -39,021 ps. Tool of 015f9e6 with the capacitance spread: TNS -39,021 to -7,792 ps (-80.0%), WNS -586.7 to -357.9 ps, hold 9 to 1, slew 3 to 1, capacitance 13 to 13, area -0.08%, routing, equivalence and frozen pass, 0 of 906 clock nets changed, decision pass 6.0 s and 3.4 s | `runs/dma-eco.md`, 015f9e6 |
 | Four rounds from the release start | every bar met (sign-off) | setup TNS -1601.3 ps (-64.4%, 85 endpoints left: 14 fixable, 46 other_endpoint, 25 wns_guard), WNS -50.61 ps, hold cleared, area +0.84%, routing pass | `runs/release.md`, 6060e0e |
 | Full-size DMA engine period at CORE_UTILIZATION 55 | settled | 7,500 ps, routed slow-corner WNS -586.7 ps (7.8%) on sign-off's extraction, the shortest candidate in the window (7,250 ps 11.0%, 7,750 ps 5.4%); no failing endpoint starts at an SRAM | `runs/dma-period-search.md` |
 | Full-size DMA engine start at 7,500 ps | frozen | setup WNS -586.7 ps, TNS -39,021 ps (191 endpoints); 9 hold misses at the data buffer's inputs (-125.9 ps slow, -44.9 ps fast); 3 slew and 13 capacitance misses (slow); 34,156 cells, 497,657 um2, utilization 64.6% | `runs/dma-start.md`, `tests/cases/dma/manifest.txt` |
@@ -165,10 +169,8 @@ size. Release 2.0 is not made.
    untouched wire kept the full tile's round had four M2 markers (corner
    spacing, end-of-line keep-out) between new and kept signal wires that
    sign-off saw and the router did not count (`runs/kept-wires.md`).
-   Sign-off counted 1,760 nets rerouted over two rounds against 1,406 in
-   the release run; in that tool the access check also released 449
-   signal nets that the router was free to rip up anyway, which it no
-   longer does from 6a64830, a change not run at full size. Every round's
+   Sign-off counted 1,352 nets rerouted over two rounds with the tool of
+   69ab5a9, against 1,406 in the release run that kept none. Every round's
    `detailed_route` still visits every tile and runs pin access on the
    whole block (476 to 492 s a round on the full tile, 405 s on the reduced
    DMA engine on two cores). Each round runs in an OpenROAD session of its
@@ -235,15 +237,18 @@ size. Release 2.0 is not made.
     are absolute, while the constraints give 25% of the period, 1 and 2 ns
     at the reduced block's 4,000 ps and 1.875 and 3.75 ns at the full
     block's 7,500 ps (`runs/dma-reduced.md`, `runs/dma-start.md`).
-20. The full DMA engine's start is frozen at 7,500 ps (`runs/dma-start.md`),
-    but no baseline or tool run has been made on it, so every bar on it is
-    open, and release 2.0, whose release run would take the tile, its drop
-    and the DMA engine, is not made. At that start 13 read-data pins of the
-    data buffer are over the 64 fF that the constraints give them (up to
-    122 fF at the slow corner). Their nets are dont-touch in the flow,
-    because the kit's Liberty limit stops repair (RSZ-0169), and for the
-    tool, so the tool can only list them, more than the few cases that the
-    capacitance bar allows.
+20. On the full DMA engine three bars are missed after two attempts
+    (`runs/dma-eco.md`): one hold miss at the data buffer's A_MEN (-40.7
+    ps), driven straight from a register over a macro pin net; one slew
+    miss at the descriptor memory's A_DIN[6] (2.3 ps over); and 13
+    read-data pins of the data buffer at up to 122 fF against 64 fF. Their
+    nets are dont-touch, the read-data ones from the flow on, because the
+    kit's Liberty limit stops repair (RSZ-0169), so the tool lists them
+    with `dont_touch`; 13 are more than the few cases the capacitance bar
+    allows. A third attempt is open. Round 2 of the second attempt recorded
+    a setup reroute noise of 309.6 ps, whose cause was not found. Release
+    2.0, whose release run would take the tile, its drop and the DMA
+    engine, is not made.
 21. Weaknesses of the engine found by its tests and not fixed: a hold
     endpoint whose slack is positive but below the margin gets no `left`
     line; a delay cell's ideal point is taken at the centre of the register
