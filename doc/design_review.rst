@@ -630,9 +630,11 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        configuration gives the export the same figure (``macro_pin_cap``).
        No kit file is copied.
      - the reduced DMA engine's flow and sign-off electrical check
-       (``runs/dma-reduced.md``)
-     - fixed in the flow and sign-off; the export's figure is not yet
-       seen in a full-size run
+       (``runs/dma-reduced.md``); rc_scale and the full DMA engine's runs
+       (``runs/dma-eco.md``)
+     - fixed in the flow, the export and sign-off; at full size 13
+       read-data pins of the data buffer are over 64 fF on dont-touch nets
+       and are left listed
    * - D4
      - Clock to A_DOUT of the 1024x16 SRAM is 7.1 ns at the slow corner
        against 0.39 ns for a register, so a period chosen for 5 to 10% WNS
@@ -648,8 +650,9 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - ``tests/cases/dma/tb/early_read.sh`` (the assertion fails with data
        taken a cycle early); r_register_resize and unit.engine.register
        (IHP pin figures)
-     - in part: register resize passes its cases and was not run at full
-       size; the period record with the macro share is open
+     - the period record (7,500 ps, no failing endpoint of 191 starts at
+       an SRAM, ``runs/dma-period-search.md``); register resize passes its
+       cases and was not applied at full size
    * - D5
      - The area that hold needs was estimated as the delay needed over the
        delay per area, but each fix costs whole cells. On IHP SG13G2 one
