@@ -137,6 +137,25 @@ share of the start's standard-cell area that every round together may add
 the smallest ASAP7 buffers. The engine log gives it on its ``area
 allowance left`` line.
 
+A kit with one Vt
+~~~~~~~~~~~~~~~~~
+
+IHP SG13G2 has one standard-cell Vt, and its kit settings name one group
+in ``vt`` (``std sg13g2_*``). The engine then finds no Vt class and makes
+no Vt swap. Setup is cut by sizing, buffers, pin swaps and buffer removal,
+and a register may take another size only where its new clock pin covers
+the clock wire on the old one and its clock pin capacitance stays within
+1% (Engine, section Register resize). Hold delay comes from
+``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and the buffers, in whole cells, so
+the hold area grows in steps of 7 to 16 um2 a cell; the hold area of a
+block is best worked out before the run, as ``doc/dma.rst`` does for the
+DMA engine. The kit's one rule deck serves both RC corners, and
+``rc_scale`` spreads them as sign-off does; without it the tool's slow
+corner read the DMA engine's start at a fifth of sign-off's TNS
+(``runs/dma-eco.md``). The kit's SRAM Liberty gives the read-data pins a
+capacitance limit in the wrong unit, so a block with those SRAMs sets
+``macro_pin_cap`` to the 64 fF that its constraints give.
+
 Block configuration
 -------------------
 
