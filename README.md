@@ -97,13 +97,13 @@ capacitance misses on dont-touch SRAM pins (`runs/dma-eco.md`). Release
 | Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11, U1 to U9, V1 to V4, D1 to D5 and W1 to W10 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
 | Engine unit and specification tests | pass | 56 of 56 ctest tests, spec checker selftest 139 of 139, no listed miss; cases for review rows T6, T7, T11, V4, D5, pin access and register resize among them | 63fe2bc |
-| Tcl layer tests | pass | 18 of 18 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2: a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, the same without the release caught by check_drc, a round that drops a refused edit and replays, kept round, kept wires, buffer removal and a planted engine failure among them | 1d4df03 |
+| Tcl layer tests | pass | 19 of 19 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2 (18 of 18 at 1d4df03, and `rc_scale` since): a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, the same without the release caught by check_drc, a round that drops a refused edit and replays, kept round, kept wires, buffer removal and a planted engine failure among them | CI on a clean clone of 8098e09 |
 | Pin access check and kept wires (review row D1) | written, tested, run at full size | two rounds on the 870 ps release start with the clock and dont-touch wires kept: every sign-off check but slack passes, routing clean, 0 of 195 clock nets with other DEF wires, setup TNS -4503.2 to -1605.1 ps (-64.4%), WNS -68.79 to -47.70 ps, hold 56 to 0, area +0.83%, nets_rerouted 1,352, detailed route 555 s and 533 s; the tool of 91b3a2d gave -63.4% with 1,760 nets rerouted | `runs/kept-wires.md`, tool of 69ab5a9 |
 | Every untouched wire kept (`reroute_keep all`) | tried at full size, not the kits' setting | one round: router 0 violations, sign-off 4 M2 markers (corner spacing, end-of-line) between new and kept signal wires | `runs/kept-wires.md`, engine 242d4bf |
 | Rounds that survive a refused edit (review row D2) | written, tested | drop_round: a planted buffer under a kept clock wire is dropped with its step, the round completes with `attempts 2` and replays to its digest | Tcl tests at 1d4df03 |
 | Register resize on a kit with one Vt | written, tested | spec case `r_register_resize`, unit tests on the IHP pin figures; not run at full size | 63fe2bc |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of ffa0447 and eaf8b95 |
-| CI run time | under the aim | a clean clone of 906ceb0 passed in 999 s with the IHP SG13G2 tests and the reduced DMA engine, beside the DMA engine's period search on six cores (aim about 1200 s); earlier clean clones of eaf8b95 and 04cff1e took 885 s and 924 s on a quiet machine | `runs/ci-time.md` |
+| CI run time | under the aim | a clean clone of 8098e09 passed in 840 s with the IHP SG13G2 tests and the reduced DMA engine, beside other work for its first minutes (aim about 1200 s); 999 s at 906ceb0 beside the DMA engine's period search | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |

@@ -283,3 +283,17 @@ ci: 999 s
 
 The slowest Tcl scripts were access_asap7 (263 s), access_ihp (233 s) and
 kept_wires (200 s).
+
+A clean clone of 8098e09, with the test `rc_scale` added, passed `.ci/run`
+in 840 s, with the DMA engine's sign-off judgement running on six cores for
+its first few minutes and nothing else after. The 19 Tcl scripts passed,
+the 56 ctest tests passed, both reduced benches passed and the four planted
+faults were caught.
+
+```
+100% tests passed, 0 tests failed out of 56
+19 passed, 0 failed
+reduced bench: pass
+reduced dma bench: pass
+ci: 840 s
+```
