@@ -302,7 +302,12 @@ in, FLOOR is the least slack that the rule allowed it, and RULE is
 
 The engine's own prediction follows for each endpoint
 and scenario whose predicted slack an accepted edit changed, as ``predict
-SCENARIO PIN KIND SLACK`` (KIND ``setup`` or ``hold``), and the round record compares it with the next extraction. The
+SCENARIO PIN KIND SLACK`` (KIND ``setup`` or ``hold``), and the round record compares it with the next extraction.
+An endpoint in the fan-out cone of an accepted edit's delay change whose
+predicted slack did not move is listed as ``reach SCENARIO PIN KIND``. The
+engine credits a gain only as far as the side inputs of the cells on the way
+allow, so such an endpoint can gain in the extraction although its predicted
+slack stays. The
 report ends with ``summary`` lines (counts, WNS and TNS per scenario, area
 spent, and ``summary access_check on`` or ``off`` for the check of Engine,
 section Pin access) and ``end``. The edits are counted as ``summary edits N`` and, for
@@ -387,8 +392,9 @@ Record                                      Meaning
 
 The setup and hold noise is the 95th percentile of the absolute difference
 between predicted and measured slack, in ps, on the endpoints that no edit
-touched. The slew and capacitance noise is taken at the slow corners over
-the signal nets that no edit touched, which are those with no pin on a cell
+touched. An endpoint counts as touched when the report has a ``predict`` or
+``reach`` line for it in any scenario. The slew and capacitance noise is
+taken at the slow corners over the signal nets that no edit touched, which are those with no pin on a cell
 that the change list adds, resizes, moves or swaps pins on. For each pin of
 such a net with a finite slew limit, the slew (the larger of rise and fall)
 of the export that started the round is compared with that of the export of

@@ -70,8 +70,11 @@ next export compares the engine's predicted slack with the measured one.
 On endpoints that no edit touched, the 95th percentile of the absolute
 difference is the round's reroute noise, and the next round's setup and
 hold margins are raised to it (``noise_setup`` and ``noise_hold`` in the
-design part). The area allowance is counted against the start across all
-rounds, as given in Engine, section Area.
+design part). An endpoint in the fan-out cone of an accepted edit counts as
+touched even where the engine predicted no change for it (``reach`` lines,
+Data formats, section Report), because an upsize can speed up paths that the
+engine's bounded credit does not follow. The area allowance is counted
+against the start across all rounds, as given in Engine, section Area.
 
 Refused edits
 -------------

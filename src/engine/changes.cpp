@@ -104,6 +104,18 @@ bool writeReport(const std::string& path, const Design& design, const Timer& tim
     content += "predict " + scenarios[size_t(item.scenario)].name() + " " + design.pinName(item.pin) + " " +
                (item.hold ? "hold" : "setup") + " " + formatValue(item.slack) + "\n";
 
+  std::vector<Reach> reached = engine.reached();
+  std::stable_sort(reached.begin(), reached.end(), [&](const Reach& a, const Reach& b) {
+    if (a.scenario != b.scenario)
+      return scenarios[size_t(a.scenario)].name() < scenarios[size_t(b.scenario)].name();
+    if (a.pin != b.pin)
+      return design.pinName(a.pin) < design.pinName(b.pin);
+    return a.hold < b.hold;
+  });
+  for (auto& item : reached)
+    content += "reach " + scenarios[size_t(item.scenario)].name() + " " + design.pinName(item.pin) + " " +
+               (item.hold ? "hold" : "setup") + "\n";
+
   std::map<std::string, int> kinds;
   for (auto& edit : engine.edits())
     ++kinds[edit.kind];

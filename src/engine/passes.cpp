@@ -1240,6 +1240,23 @@ bool Engine::commit(Candidate& candidate) {
   for (const JournalEntry& entry : journal)
     if (timer_.isEndpoint(entry.scenario, entry.pin, entry.hold))
       (entry.hold ? touchedHold_ : touchedSetup_).insert({entry.scenario, entry.pin});
+
+  // A gain is credited only as far as the side inputs allow, so endpoints
+  // further on keep their predicted slack while the real one moves. They
+  // are listed so that the round's noise leaves them out.
+  for (size_t s = 0; s < candidate.deltas.size(); ++s) {
+    std::vector<int> late, early;
+    for (const Delta& delta : candidate.deltas[s]) {
+      if (delta.late != 0 || (delta.edges && (delta.rise != 0 || delta.fall != 0)))
+        late.push_back(delta.pin);
+      if (delta.early != 0)
+        early.push_back(delta.pin);
+    }
+    for (int pin : timer_.coneEndpoints(int(s), late, false))
+      reachedSetup_.insert({int(s), pin});
+    for (int pin : timer_.coneEndpoints(int(s), early, true))
+      reachedHold_.insert({int(s), pin});
+  }
   timer_.spendAllowance(journal);
   timer_.refreshWorst(journal);
   commitNetlist(candidate);
@@ -3346,6 +3363,17 @@ std::vector<Prediction> Engine::predictions() const {
     out.push_back({entry.first, entry.second, false, timer_.setupOf(entry.first, entry.second)});
   for (auto& entry : touchedHold_)
     out.push_back({entry.first, entry.second, true, timer_.holdOf(entry.first, entry.second)});
+  return out;
+}
+
+std::vector<Reach> Engine::reached() const {
+  std::vector<Reach> out;
+  for (auto& entry : reachedSetup_)
+    if (!touchedSetup_.count(entry))
+      out.push_back({entry.first, entry.second, false});
+  for (auto& entry : reachedHold_)
+    if (!touchedHold_.count(entry))
+      out.push_back({entry.first, entry.second, true});
   return out;
 }
 

@@ -54,6 +54,13 @@ struct Prediction {
   double slack = 0;
 };
 
+// an endpoint in the fan-out of an accepted edit whose predicted slack did not move
+struct Reach {
+  int scenario = 0;
+  int pin = -1;
+  bool hold = false;
+};
+
 struct PassCounts {
   int attempted = 0;
   int accepted = 0;
@@ -76,6 +83,7 @@ public:
   const std::vector<EditRecord>& edits() const { return edits_; }
   std::vector<LeftViolation> leftViolations() const;
   std::vector<Prediction> predictions() const;
+  std::vector<Reach> reached() const;
   double areaAdded() const { return areaAdded_; }
   double startTns(int scenario) const { return startTns_[size_t(scenario)]; }
   double tns(int scenario) const;
@@ -263,6 +271,7 @@ private:
   double areaAdded_ = 0;
   std::map<std::pair<std::string, int>, std::string> reasons_;
   std::set<std::pair<int, int>> touchedSetup_, touchedHold_;
+  std::set<std::pair<int, int>> reachedSetup_, reachedHold_;
   std::set<int> touchedNets_;
   std::vector<double> startTns_;
   std::vector<double> defaultFanout_;

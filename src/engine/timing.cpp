@@ -950,6 +950,38 @@ bool Timer::isEndpoint(int scenario, int pin, bool hold) const {
   return (data.endpointKind[size_t(pin)] & (hold ? holdEnd : setupEnd)) != 0;
 }
 
+std::vector<int> Timer::coneEndpoints(int scenario, const std::vector<int>& starts, bool hold) const {
+  const Scenario& data = scenarios_[size_t(scenario)];
+  std::vector<int> out, queue;
+  stamp_.resize(design_.pins.size(), 0);
+  ++epoch_;
+  auto reach = [&](int pin) {
+    if (size_t(pin) >= data.present.size() || !data.present[size_t(pin)] || stamp_[size_t(pin)] == epoch_)
+      return;
+    stamp_[size_t(pin)] = epoch_;
+    queue.push_back(pin);
+  };
+  for (int pin : starts)
+    reach(pin);
+  while (!queue.empty()) {
+    int pin = queue.back();
+    queue.pop_back();
+    if (isEndpoint(scenario, pin, hold))
+      out.push_back(pin);
+    const Pin& entry = design_.pins[size_t(pin)];
+    if (entry.drives) {
+      if (traversable(entry.net))
+        for (int next : design_.nets[size_t(entry.net)].pins)
+          if (next != pin)
+            reach(next);
+    } else if (size_t(pin) < forward_.size()) {
+      for (int next : forward_[size_t(pin)])
+        reach(next);
+    }
+  }
+  return out;
+}
+
 void Timer::beginEdit() { ++editEpoch_; }
 
 float Timer::beforeEdit(int scenario, bool hold, int pin) const {

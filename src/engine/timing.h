@@ -243,6 +243,8 @@ public:
   float setupOf(int scenario, int pin) const { return scenarios_[size_t(scenario)].setup[size_t(pin)]; }
   float holdOf(int scenario, int pin) const { return scenarios_[size_t(scenario)].hold[size_t(pin)]; }
   bool isEndpoint(int scenario, int pin, bool hold) const;
+  // endpoints in the fan-out cone of the pins, whether or not a change reached them
+  std::vector<int> coneEndpoints(int scenario, const std::vector<int>& starts, bool hold) const;
 
   // parasitics edits, applied to every corner
   NetParasitics& netParasitics(int corner, int net);

@@ -598,6 +598,14 @@ def parse_report(path, design, names, worst):
                 if (scenario, pin, kind) in predictions:
                     raise Failure('%s: second prediction of %s %s %s' % (where, scenario, pin, kind))
                 predictions[scenario, pin, kind] = number(fields[4])
+            elif key == 'reach' and len(fields) == 4:
+                scenario, pin, kind = fields[1:4]
+                if scenario not in names:
+                    raise Failure('%s: unknown scenario %s' % (where, scenario))
+                if (pin, kind) not in names[scenario]:
+                    raise Failure('%s: %s is no %s endpoint of %s' % (where, pin, kind, scenario))
+                if (scenario, pin, kind) in predictions:
+                    raise Failure('%s: %s %s %s is both predicted and reached' % (where, scenario, pin, kind))
             elif key == 'end' and len(fields) == 1:
                 ended = True
             else:

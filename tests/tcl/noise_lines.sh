@@ -149,6 +149,16 @@ foreach {kind values} [list slew $slews cap $loads] {
   check {$count == [llength $values] && abs($share - $expected) < 0.00006} \
     "noise $kind $share over $count pins is the 95th percentile [format %.4f $expected] over [llength $values] untouched pins"
 }
+
+# An endpoint that an edit reached without moving its prediction is no
+# reroute noise, whatever its slack did.
+set before {func.slow {setup {a/D 10 b/D 10 c/D 10} hold {}} func.fast {setup {a/D 20 b/D 20 c/D 20} hold {}}}
+set after {func.slow {setup {a/D 510 b/D 11 c/D 12} hold {}} func.fast {setup {a/D 320 b/D 21 c/D 22} hold {}}}
+set report [dict create predict {{func.slow c/D setup 12.5}} reach {{func.slow a/D setup}}]
+lassign [eco::compare_rounds $before $after $report] slack_lines noise
+check {[dict get $noise setup_count] == 2 && [dict get $noise setup] == 1.000} \
+  "noise setup [dict get $noise setup] over [dict get $noise setup_count] endpoints leaves out the reached a/D"
+check {$slack_lines eq {{slack func.slow c/D setup 12.5 12}}} "slack lines only for predictions: $slack_lines"
 eco_test_finish
 TCL
 echo "PASS: $test_name"

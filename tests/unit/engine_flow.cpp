@@ -320,6 +320,21 @@ int main() {
     if (line.rfind("predict ", 0) == 0)
       check(line.find(" setup ") != std::string::npos || line.find(" hold ") != std::string::npos, "predict line kind");
 
+  // The upsize of b1 speeds up s1, whose side input keeps the credited gain
+  // at zero, so /out1 gets no predict line for setup. It must still be named
+  // as reached, or the round's noise would count the edit's own effect.
+  check(hasLine(first.changes, "e1 size b1 "), "b1 is resized first");
+  for (const char* scenario : {"func.slow", "func.fast"}) {
+    std::string name = scenario;
+    check(!hasLine(first.report, "predict " + name + " /out1 setup"), name + ": /out1 setup has no predict line");
+    check(hasLine(first.report, "reach " + name + " /out1 setup"), name + ": /out1 setup reached by b1's upsize");
+    check(!hasLine(first.report, "reach " + name + " r6/D") && !hasLine(first.report, "predict " + name + " r6/D"),
+          name + ": no edit reaches r6/D");
+  }
+  for (auto& line : report)
+    if (line.rfind("reach ", 0) == 0)
+      check(!hasLine(first.report, "predict " + line.substr(6) + " "), "reach line repeats no prediction: " + line);
+
   Run second = run(good.dir, "-log " + good.dir + "/engine.log");
   check(second.changes == first.changes && second.report == first.report, "same export gives the same list");
 
