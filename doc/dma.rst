@@ -516,6 +516,37 @@ memory are the only failing endpoints, while the data buffer's read path,
 with 5.5 ns from the clock to A_DOUT on the 64x64 macro, has 1.9 ns of slack
 (``runs/dma-reduced.md``).
 
+SRAM pin stubs
+--------------
+
+Every loaded SRAM signal pin, input or output, connects to the logic
+through one buffer of its own, placed at the edge of the macro's 40 um
+halo and fixed before global placement (``stubs.tcl``, run after macro
+placement). Clock pins and pins tied to a constant get none. The net
+between the pin and the buffer (the stub) is the only dont-touch net that
+the flow leaves on an SRAM, so the net beyond the buffer is an ordinary
+net that repair and the ECO tool may buffer, delay and size. The stub
+buffer has a pin on a dont-touch net, so the ECO tool leaves it as it is,
+and its size is set when it is inserted:
+
+============== ================ ==================================================
+Pin            Buffer           Reason
+============== ================ ==================================================
+Input          sg13g2_buf_1     Drives only the stub and the pin.
+Output         sg13g2_buf_4     Drives the read data into the logic, which repair
+                                may buffer further.
+============== ================ ==================================================
+
+The buffers of one macro stand in the first row outside the halo, in pin
+order below each pin, and spill into the next rows out where the pins are
+closer than a buffer's width (the address pins, 0.51 um apart). Every
+routed stub must be at most 48 fF at the slow corner, 75% of the read-data
+limit (``make dma-stubs``). A stub at the halo edge is about 10 fF.
+
+The full block has 104 loaded input pins and 80 output pins, so 184
+buffers (1,916 um2), and the reduced block 132 (1,539 um2). The buffers
+are part of the block and count in its area and utilization.
+
 SRAM read-data limit
 --------------------
 
@@ -531,9 +562,10 @@ does not make. The three tools therefore treat the pins as follows:
 Tool                Treatment
 =================== ========================================================
 Stock flow          The output nets of every SRAM are dont-touch from the
-                    floorplan on (``floorplan_post.tcl``), so repair leaves
-                    them alone. Without that, global placement stops on
-                    RSZ-0169.
+                    floorplan on (``floorplan_post.tcl``), and from macro
+                    placement on only their stubs (``stubs.tcl``), so repair
+                    leaves them alone. Without that, global placement stops
+                    on RSZ-0169.
 Constraints         ``set_max_capacitance 0.064`` on the output pins of
                     every SRAM.
 Sign-off            The pins are listed under ``[[timing.macro_pin]]`` with
@@ -541,7 +573,7 @@ Sign-off            The pins are listed under ``[[timing.macro_pin]]`` with
 ECO export          The block configuration (``tests/cases/dma/eco/dma.tcl``)
                     gives A_DOUT of every RM_IHPSG13 macro 64 fF
                     (``macro_pin_cap``), which the export writes in place
-                    of OpenSTA's 0 fF. The pins are on dont-touch nets, so
+                    of OpenSTA's 0 fF. The pins are on dont-touch stubs, so
                     the engine can only list a miss on them.
 =================== ========================================================
 

@@ -54,7 +54,10 @@ endif
 export CORE_ASPECT_RATIO = 1
 export MACRO_PLACE_HALO = 40 40
 export MACRO_PLACEMENT_TCL = $(DMA_FLOW)/macros.tcl
-# SRAM read-data nets are dont-touch, since the kit's limit on them cannot be met
+# a stub buffer on every loaded SRAM pin, once the macros are fixed
+export POST_MACRO_PLACE_TCL = $(DMA_FLOW)/stubs.tcl
+# SRAM read-data nets are dont-touch, since the kit's limit on them cannot be met; the macro
+# step then gives every loaded SRAM pin a stub buffer and keeps only the stubs dont-touch
 export POST_FLOORPLAN_TCL = $(DMA_FLOW)/floorplan_post.tcl
 export PDN_TCL = $(DMA_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.62

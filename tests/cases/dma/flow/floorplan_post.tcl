@@ -1,7 +1,7 @@
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library
 # whose unit is the picofarad, so repair would stop on every read-data net
-# (RSZ-0169). Those nets are dont-touch for the ECO tool too, and are held to
-# the 0.064 pF end of the pin's load table by the constraints and sign-off.
+# (RSZ-0169). The nets are dont-touch until the macro step puts a stub buffer on
+# each SRAM pin (stubs.tcl) and moves the dont-touch to the stubs.
 set read_data {}
 foreach inst [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
