@@ -82,7 +82,8 @@ Port            Dir    Clock   Meaning
 =============== ====== ======= ===============================================
 sys_clk         in             System clock
 bus_clk         in             Bus clock, sys_clk divided by two outside the
-                               block, rising with it
+                               block, rising after it by the divider's clock
+                               to output
 sys_rst_n       in     async   System reset, active low
 bus_rst_n       in     async   Bus reset, active low
 bus_req_valid   in     bus     Register request
@@ -314,6 +315,77 @@ way. A path from the engine to the register port may be captured one system
 period after its launch, and the constraints time it so. The two clock trees
 are built separately, so the crossings carry the difference of their
 insertion delays.
+
+Constraints
+-----------
+
+The constraints are in ``tests/cases/dma/sdc/dma.sdc``. Every input is
+driven by sg13g2_buf_4, every output drives 10 fF, and the derates are 5%
+early and late.
+
+The outside delays at the two ports belong to the system memory and the bus
+master, not to this block's clock, so they are absolute and the same at
+every period. They count from the mean clock arrival at the block's
+registers, as sign-off measures it.
+
+============= ======= ============== ==============
+Port          Clock   Maximum, ns    Minimum, ns
+============= ======= ============== ==============
+Memory port   sys_clk 2.5            0
+Register port bus_clk 5.0            0
+============= ======= ============== ==============
+
+At 7,500 ps the memory port's paths thus keep 5.0 ns of the system period
+and the register port's 10.0 ns of the bus period. At the reduced block's
+4,000 ps they keep 1.5 and 3.0 ns, so port paths may set that block's WNS.
+
+Bus clock lag
+~~~~~~~~~~~~~
+
+The bus clock comes from a divider outside the block, so at its pin it lags
+sys_clk by the divider's clock to output. The constraints give bus_clk that
+lag as source latency. A timing session that holds one corner takes that
+corner's rise and fall lag. Sign-off names the corner's role in
+SIGNOFF_ROLE, and the ECO export and the scenario report in ECO_ROLE (ECO
+tool, section Block configuration). A session that holds several corners,
+as in the stock flow's repair, sets neither and takes the whole range, 0.114
+ns early and 0.274 ns late. This can only add repair, because each check
+then takes the end of the range that is worse for it.
+
+======= ================== ========= =========
+Role    Liberty            Rise, ns  Fall, ns
+======= ================== ========= =========
+slow    1.08 V, 125 C      0.274     0.268
+typical 1.20 V, 25 C       0.174     0.168
+fast    1.32 V, -40 C      0.116     0.114
+======= ================== ========= =========
+
+The figures are clock-to-output delays from the kit's standard-cell
+Liberty at each corner. The divider is taken to be a toggle register as the
+stock synthesis builds one for this block, whose registers are all
+sg13g2_dfrbpq_1. Its Q feeds D through sg13g2_inv_1 and drives the input of
+sg13g2_buf_4, the cell that the constraints name as the bus_clk pin's
+driver. Q is thus loaded by the inputs of inv_1 and buf_4 with no wire. CLK
+is driven as the constraints drive every input, by sg13g2_buf_4 from an
+ideal edge. Both edges of bus_clk follow a rising edge of sys_clk, so the
+arcs are CLK rise to Q rise and CLK rise to Q fall. The two clock pins have
+drivers of the same cell, and neither is counted. Note that they differ in
+input slew, since the bus_clk driver sees Q's edge. Against an ideal edge at
+the sys_clk driver, with 5 fF on each, the bus_clk driver is 35 ps slower at
+the slow corner and 12 ps slower at the fast one, which the table leaves out.
+``scripts/bus_clock_lag.tcl`` derives the table in OpenSTA (``sta -no_init
+-exit scripts/bus_clock_lag.tcl`` with FLOW_HOME set), and
+``tests/tcl/bus_clock_lag.sh`` fails if the constraints differ from it by
+more than 1 ps.
+
+OpenSTA honours a source latency on this generated clock. On a crossing,
+report_checks shows it as the capture clock's source latency, at the fast
+corner's 0.116 ns in a session of that corner, and at 0.274 ns for hold and
+0.114 ns for setup in a session of all three (OpenSTA 3.1.0 on the
+synthesized netlist of the reduced configuration at 4,000 ps). Since the
+divider is outside the block, OpenSTA finds no path from sys_clk to the
+bus_clk pin (warning 1062) and has no insertion of its own to put in the
+latency's place.
 
 Resets
 ------

@@ -429,6 +429,15 @@ Key                    Value
                        (margins, reach and so on).
 =====================  =========================================================
 
+A timing session holds one scenario. Before the mode's SDC is sourced, the
+export sets ``ECO_CORNER`` to the corner's name and ``ECO_ROLE`` to its role
+(``slow`` or ``fast``), each both as a global Tcl variable and as an
+environment variable. They are set after the mode's own variables, so a mode
+cannot change them. Constraints that differ by corner can take their figures
+from them, as the DMA engine's do for the bus clock's lag (DMA engine,
+section Constraints). ``scripts/scenario_report.sh`` sets the same two
+variables in each of its sessions.
+
 Kit settings
 ------------
 

@@ -28,7 +28,8 @@ done
 tool=${SCENARIO_TOOL:-sta}
 command -v "$tool" > /dev/null || { echo "scenario_report: error: $tool is not installed" >&2; exit 1; }
 
-# scenarios of the block configuration, one a line
+# Scenarios of the block configuration, one a line. The fields are split on a unit
+# separator, since a tab is whitespace to read and empty -vars or -env would collapse.
 scenarios=$(tclsh <<EOF
 namespace eval eco { variable repo_root [list $repo] }
 source [list $repo/tcl/eco/util.tcl]
@@ -44,8 +45,9 @@ dict for {mode entry} [eco::config_get modes] {
     if {[dict get \$corner_entry role] eq "typical"} {
       continue
     }
-    puts [join [list \$mode \$corner [dict get \$corner_entry rc] [join [dict get \$corner_entry liberty] " "] \
-      [dict get \$entry sdc] [dict get \$entry vars] [dict get \$entry env] \$derate \$macro_caps] "\t"]
+    puts [join [list \$mode \$corner [dict get \$corner_entry role] [dict get \$corner_entry rc] \
+      [join [dict get \$corner_entry liberty] " "] [dict get \$entry sdc] [dict get \$entry vars] [dict get \$entry env] \
+      \$derate \$macro_caps] "\x1f"]
   }
 }
 EOF
@@ -54,7 +56,7 @@ EOF
 logs=$(mktemp -d "${TMPDIR:-/tmp}/scenario_report.XXXXXX")
 trap 'rm -rf "$logs"' EXIT
 names=() pids=()
-while IFS=$'\t' read -r mode corner rc liberty sdc vars envs derate macro_caps; do
+while IFS=$'\x1f' read -r mode corner role rc liberty sdc vars envs derate macro_caps; do
   spef=""
   for entry in "${spefs[@]}"; do
     [ "${entry%%=*}" = "$rc" ] && spef=${entry#*=}
@@ -67,7 +69,7 @@ while IFS=$'\t' read -r mode corner rc liberty sdc vars envs derate macro_caps; 
     for pair in $(tclsh <<< "foreach {n v} [list $envs] { puts \$n=\$v }"); do
       export "$pair"
     done
-    export SCENARIO_MODE=$mode SCENARIO_CORNER=$corner SCENARIO_TOP=$top SCENARIO_VERILOG=$verilog \
+    export SCENARIO_MODE=$mode SCENARIO_CORNER=$corner SCENARIO_ROLE=$role SCENARIO_TOP=$top SCENARIO_VERILOG=$verilog \
       SCENARIO_SPEF=$spef SCENARIO_SDC=$sdc SCENARIO_LIBERTY=$liberty SCENARIO_SDC_VARS=$vars \
       SCENARIO_DERATE=$derate SCENARIO_LEF="${lefs[*]:-}" SCENARIO_MACRO_CAP="$macro_caps"
     exec "$tool" -no_init -exit "$repo/scripts/scenario_report.tcl"

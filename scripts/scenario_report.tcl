@@ -47,6 +47,7 @@ proc bad_line {command line} {
 # inputs, set by scenario_report.sh
 set mode [scenario_env SCENARIO_MODE]
 set corner [scenario_env SCENARIO_CORNER]
+set role [scenario_env SCENARIO_ROLE]
 set top [scenario_env SCENARIO_TOP]
 set verilog [scenario_file [scenario_env SCENARIO_VERILOG]]
 set spef [scenario_file [scenario_env SCENARIO_SPEF]]
@@ -115,6 +116,10 @@ if {[llength $missing]} {
 # from its master inside it, and OpenSTA's warning at each update would land in the reports
 suppress_msg 1062
 foreach {name value} [scenario_env SCENARIO_SDC_VARS "{}"] {
+  set ::$name $value
+}
+foreach {name value} [list ECO_CORNER $corner ECO_ROLE $role] {
+  set ::env($name) $value
   set ::$name $value
 }
 if {[catch {source $sdc} message]} {

@@ -27,7 +27,7 @@ proc eco::read_corner_liberty {corner command} {
   set liberty_corner $corner
 }
 
-proc eco::read_mode_sdc {mode command} {
+proc eco::read_mode_sdc {mode corner command} {
   set modes [eco::config_get modes]
   if {![dict exists $modes $mode]} {
     eco::fail $command "unknown mode $mode"
@@ -39,6 +39,14 @@ proc eco::read_mode_sdc {mode command} {
   foreach {name value} [dict get $entry vars] {
     set ::$name $value
   }
+
+  # the scenario's corner, for constraints that differ by corner
+  set role [dict get [eco::config_get corners] $corner role]
+  foreach {name value} [list ECO_CORNER $corner ECO_ROLE $role] {
+    set ::env($name) $value
+    set ::$name $value
+  }
+
   set sdc [dict get $entry sdc]
   if {![file readable $sdc]} {
     eco::fail $command "cannot read SDC $sdc"
@@ -193,7 +201,7 @@ proc eco_export_timing {args} {
   set ::eco::timing_exported 1
   eco::read_corner_liberty $corner $command
   read_spef $spef
-  eco::read_mode_sdc $mode $command
+  eco::read_mode_sdc $mode $corner $command
   set_propagated_clock [all_clocks]
   set derate [eco::setting derate]
   set_timing_derate -early [expr {1.0 - $derate}]
