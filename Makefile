@@ -26,6 +26,7 @@ DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/case
         tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
         tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
         dma-reduced dma-reduced-bench dma-reduced-judge dma-reduced-eco dma-reduced-eco-judge \
+        dma-tb dma-early-read dma-reset-faults \
         dma-periods dma-full dma-start dma-baseline dma-eco dma-judge
 
 all: engine
@@ -61,18 +62,20 @@ tile-reduced-bench:
 faults: engine tile-reduced-eco
 	scripts/faults.py run --export $(BUILD)/eco/reduced/round-1/export --tile-run $(REDUCED) --cores $(CORES)
 
-# the Tcl tests and sign-off's bench, which reads only the RTL, run beside the
+# the Tcl tests and the benches, which read only the RTL, run beside the
 # reduced tile's flow, and the judgement beside the planted faults
 ci: test-unit
 	{ ECO_TEST_JOBS=6 $(MAKE) test-tcl > $(BUILD)/test-tcl.log 2>&1; echo $$? > $(BUILD)/test-tcl.status; } & \
 	{ $(MAKE) tile-reduced-bench dma-reduced-bench > $(BUILD)/bench.log 2>&1; echo $$? > $(BUILD)/bench.status; } & \
+	{ $(MAKE) -k dma-tb > $(BUILD)/dma-tb.log 2>&1; echo $$? > $(BUILD)/dma-tb.status; } & \
 	{ $(MAKE) dma-reduced CORES=4 > $(BUILD)/dma-reduced.log 2>&1; echo $$? > $(BUILD)/dma-reduced.status; } & \
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
 	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL|ok:)|passed, .* failed"; \
 	grep "^reduced bench:\|^reduced dma bench:" $(BUILD)/bench.log || echo "reduced bench: no result"; \
+	grep "^early_read:\|^reset_faults:" $(BUILD)/dma-tb.log || echo "dma bench runs: no result"; \
 	[ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ] || { tail -20 $(BUILD)/dma-reduced.log; echo "reduced DMA flow failed"; }; \
 	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ] && [ "$$(cat $(BUILD)/bench.status)" = 0 ] && \
-	  [ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ]
+	  [ "$$(cat $(BUILD)/dma-tb.status)" = 0 ] && [ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ]
 	$(MAKE) -j 3 tile-reduced-judge faults dma-reduced-eco-judge CORES=$(CORES)
 
 # full-size tile: candidate periods side by side, then the frozen start
@@ -133,12 +136,22 @@ dma-reduced-judge: dma-reduced
 	signoff run signoff/dma-reduced.toml --only timing,placement,routing -j $(CORES) -D run=$(abspath $(DMA_REDUCED)) --out $(BUILD)/signoff-dma-reduced > $(BUILD)/signoff-dma-reduced.log 2>&1 || true
 	tail -n 30 $(BUILD)/signoff-dma-reduced.log
 
-# one round of the tool on the reduced DMA engine, and its judgement, as in CI
+# the DMA engine's bench on changed copies of the SRAM port and with the reset-tree faults
+dma-tb: dma-early-read dma-reset-faults
+
+dma-early-read:
+	tests/cases/dma/tb/early_read.sh $(BUILD)/dma-tb/early_read
+
+dma-reset-faults:
+	tests/cases/dma/tb/reset_faults.sh $(BUILD)/dma-tb/reset_faults
+
+# one round of the tool on the reduced DMA engine, and its judgement, as in CI; the
+# judgement also requires the electrical check and the tool's own slew and capacitance limits
 dma-reduced-eco: engine dma-reduced
 	DMA_PERIOD=$(DMA_REDUCED_PERIOD) scripts/eco_dma.sh $(DMA_REDUCED) $(BUILD)/eco/dma-reduced 1 $(CORES)
 
 dma-reduced-eco-judge: dma-reduced-eco
-	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_REDUCED_PERIOD) TILE_FLOW=$(abspath $(DMA_REDUCED)) scripts/judge.sh signoff/dma-reduced-eco.toml $(BUILD)/eco/dma-reduced $(CORES) round-1/eco.odb
+	JUDGE_BLOCK=dma JUDGE_ELECTRICAL=1 DMA_PERIOD=$(DMA_REDUCED_PERIOD) TILE_FLOW=$(abspath $(DMA_REDUCED)) scripts/judge.sh signoff/dma-reduced-eco.toml $(BUILD)/eco/dma-reduced $(CORES) round-1/eco.odb
 
 # full-size DMA engine: candidate periods side by side, then the frozen start
 dma-periods:

@@ -493,7 +493,8 @@ READS 2 and TOKENS 2, so that a segment takes 129 reads and its data buffer
 takes the 512x64 macro. Its runs are registers, copy, strides, stalls and
 segment.
 
-Two scripts build the bench on changed or faulty copies, outside sign-off.
+Two scripts build the bench on changed or faulty copies, outside sign-off,
+and CI runs both (``make dma-tb``).
 ``tests/cases/dma/tb/early_read.sh`` is described under SRAM access.
 ``tests/cases/dma/tb/reset_faults.sh`` adds ``tb/reset_faults.sv``, which
 models what zero-delay RTL does not show: the reset of the bus-side link

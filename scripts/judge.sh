@@ -5,6 +5,8 @@
 # its round's own edits, which the run need not keep.
 # TILE_FLOW names a start other than the configuration's. JUDGE_BLOCK=dma judges
 # the DMA engine (DMA_PERIOD, or its recorded period) in place of the tile.
+# JUDGE_ELECTRICAL=1 also requires sign-off's electrical check and no slew or
+# capacitance violation in any scenario of the per-scenario report.
 # usage: scripts/judge.sh SIGNOFF_CONFIG ECO_RUN_DIR CORES [LAYOUT]
 set -euo pipefail
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
@@ -30,8 +32,9 @@ else
     spefs=(-spef "typ=$out/parasitics/SS.spef")
 fi
 
-# checks that must pass on an ECO result; timing and electrical are read as figures
+# checks that must pass on an ECO result; timing is read as figures, and electrical too unless JUDGE_ELECTRICAL=1
 required="placement routing equiv frozen"
+[ "${JUDGE_ELECTRICAL:-0}" = 1 ] && required="$required electrical"
 signoff run "$config" -D eco="$run" -D layout="$layout" -D period="$period" ${TILE_FLOW:+-D flow="$TILE_FLOW"} --only timing,placement,routing,equiv,frozen -j "$cores" --out "$out" > "$run/signoff.log" 2>&1 || true
 [ -f "$out/report.json" ] || { tail -5 "$run/signoff.log"; echo "judge: sign-off wrote no report" >&2; exit 1; }
 
@@ -66,4 +69,27 @@ ECO_DMA_DB="$(realpath "$layout")" ECO_DMA_RUN="$(realpath "$run")" \
     scripts/scenario_report.sh -config "$block_config" -verilog "$out/layout/final.v" -top "$top" \
     "${spefs[@]}" -out "$run/scenarios.tsv"
 cat "$run/scenarios.tsv"
+
+# Sign-off holds the listed macro pins to the constraints' limits, so only this
+# report, made with the tool's block configuration, reads the tool's own limits
+# (macro_pin_cap among them).
+if [ "${JUDGE_ELECTRICAL:-0}" = 1 ]; then
+    python3 - "$run/scenarios.tsv" <<'PY' | tee -a "$run/judge.txt" || status=1
+import csv, sys
+rows = list(csv.DictReader(open(sys.argv[1]), delimiter="\t"))
+failed = [] if rows else ["the per-scenario report has no scenario"]
+for row in rows:
+    scenario = f"{row.get('mode')}.{row.get('corner')}"
+    for column in ("slew_violations", "cap_violations"):
+        value = row.get(column)
+        if value is None or not value.isdigit():
+            failed.append(f"{scenario} {column} unreadable: {value!r}")
+        elif int(value):
+            failed.append(f"{scenario} {column} {value}")
+for line in failed:
+    print(f"judge: {line}")
+print(f"judge: per-scenario slew and capacitance {'fail' if failed else 'pass'} in {len(rows)} scenarios")
+sys.exit(1 if failed else 0)
+PY
+fi
 exit $status

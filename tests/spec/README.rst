@@ -167,6 +167,16 @@ ff group, 20 ps setup, 5 ps hold and rising clock arc) in 22 sites, with a
 clock to QN delay of 40 + 0.75 C ps at the slow corner. Its clock pin is 0.806 fF, 0.75% above
 that of ``DFFHQNx1_L``, and 0.816 fF (+2%) in the ``cap`` export.
 
+Each export of ``no_vt`` loads the L flavour alone, as ``r_register_resize``
+does, and ``liberty/slow.lib`` and ``liberty/fast.lib`` of its own folder
+with one cell, ``BUFx3_L``. It is in the class of ``BUFx2_L`` and has its 5
+sites, with 0.9 fF on A, a delay of 12 + 1.0 C ps and a transition of
+8 + 2.0 C ps at the slow corner. Its Liberty area is that of ``BUFx2_L`` in
+the ``same_area`` export, as ``sg13g2_and3_2`` has that of ``sg13g2_and3_1``
+on IHP SG13G2, and 0.081 um2 in ``larger_area``. The settings name only L
+cells, set ``vt`` to ``std *``, bar ``BUFx4_L`` and set ``setup_unbuffer``,
+``setup_pairs`` and ``setup_joint`` to 0.
+
 The ``access`` cases carry the access records of Data formats, section
 Design part: M1, V1 and M2 with 18 DBU spacing, a via of 18 by 18 DBU on M1
 and V1 and 36 by 18 DBU on M2, and every signal pin as an M1 bar 18 DBU
@@ -368,6 +378,11 @@ r_register_resize          On one Vt, a -10 ps setup miss whose only edit is the
                            clock via and is 0.75% above the old one (``covered``). It is refused with
                            ``dont_touch`` where the pin lies two sites away (``uncovered``), where it is 2% above
                            (``cap``), and without kept shapes (``no_kept``), where only a Vt swap is allowed.
+no_vt                      On one Vt group, a -20 ps setup miss whose one edit is ``BUFx3_L``, a size of the
+                           same footprint as ``BUFx2_L``. It is made whether its Liberty area equals that of
+                           ``BUFx2_L`` (``same_area``) or exceeds it (``larger_area``), and the miss is left at
+                           -15.15 ps with ``best_size``. The unit test ``unit.engine.no_vt`` runs the same
+                           exports with ``-explain`` and requires that no Vt swap is offered.
 bad_digest                 A timing file with a digest that differs from ``design.txt``.
 bad_master                 An instance of a master that no Liberty file has.
 bad_corner                 A timing file that names a missing Liberty file.
@@ -569,7 +584,8 @@ taking ``t1_opposite_edges``, ``t2_clock_sets``, ``t3_double_credit`` and
 and ``t7_two_outputs`` with their Liberty from ``arc_order.py``,
 ``t11_reasons_kept``, ``v4_swap_then_remove`` and ``d5_hold_cells`` from
 ``refusals.py``, the ``access`` cases from ``access.py``, and
-``r_register_resize`` with its Liberty from ``register.py``. A case with
+``r_register_resize`` with its Liberty from ``register.py``, and ``no_vt``
+with its Liberty from ``no_vt.py``. A case with
 more than one clock must set whether its registers carry ``launch`` records, or ``cases.py``
 stops with an error.
 Each generated file names its script in a comment after the format line

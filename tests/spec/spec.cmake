@@ -44,6 +44,7 @@ set(spec_cases
   access_partly_blocked
   access_refused_record
   r_register_resize
+  no_vt
   bad_digest
   bad_master
   bad_corner

@@ -776,6 +776,10 @@ access.write(emit)
 import register
 register.write(emit, ROOT)
 
+# no_vt, on a kit with one Vt and a stronger buffer of the same footprint (no_vt.py)
+import no_vt
+no_vt.write(emit, ROOT)
+
 
 # bad inputs: a two-flop export with one defect each
 def small(name):

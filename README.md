@@ -29,12 +29,16 @@ and zlib.
 
 `make ci` builds the engine and runs its unit and specification tests. It
 then takes the reduced tile and the reduced DMA engine through the stock
-flow, with the Tcl layer tests and sign-off's bench on both reduced
-configurations beside them. Last, it runs one round of the tool on each
-reduced block and judges it with sign-off's checks that bear on it, beside
-the planted faults of `tests/faults/faults.tsv`. Specification cases that
-the engine is known to fail are listed in `tests/spec/misses.txt`, which is
-empty at present.
+flow, with the Tcl layer tests, sign-off's bench on both reduced
+configurations and the DMA engine's early-read and reset-fault bench runs
+beside them. Last, it runs one round of the tool on each reduced block and
+judges it with sign-off's checks that bear on it, beside the planted faults
+of `tests/faults/faults.tsv`. The DMA engine's judgement also requires
+sign-off's `electrical` check and no slew or capacitance violation in the
+per-scenario report, which reads the tool's own limits. Specification cases that
+the engine is known to fail are listed in `tests/spec/misses.txt`, which
+holds one at present: the `same_area` export of `no_vt`, a size of the same
+footprint and Liberty area on a kit with one Vt.
 
 ## Full-size runs
 
@@ -256,18 +260,20 @@ capacitance misses on dont-touch SRAM pins (`runs/dma-eco.md`). Release
     and unit tests but has not been applied in a Tcl test or at full size,
     and a register keeps the corner that its master's origin maps to (the
     lower right in MY and R180).
-22. `macro_pin_cap` is shown to act by the reduced DMA engine's
-    per-scenario report (0 capacitance violations with it, 32 without),
-    but no CI check fails when it is taken out, since the CI judgement
-    requires placement, routing, equivalence and frozen checks only.
+22. Sign-off holds the SRAM read-data pins to 64 fF under
+    `[[timing.macro_pin]]`, so its `electrical` check passes with or
+    without the tool's `macro_pin_cap`. Only the per-scenario report, which
+    the CI judgement of the reduced DMA engine now requires to be free of
+    slew and capacitance violations, fails without it (32 capacitance
+    violations in each scenario, `runs/ci-time.md`). The full-size DMA
+    judgement does not require it.
 23. `tests/cases/engine/access_mode` is written by hand, not by the
     specification generator.
 24. The drop's bench does not model a result register write still in
     flight when a bus reset asserts, its directed values reach unit 0 only,
     and the rounding run has no low-speed mode (`runs/tile-drop-rtl.md`).
 25. The DMA engine's reset faults of review rows W1 and W2 are modelled in
-    simulation, not measured on a layout; `tests/cases/dma/tb/early_read.sh`
-    and `reset_faults.sh` run by hand, not in CI; the phase offset of the
+    simulation, not measured on a layout; the phase offset of the
     external divide-by-two bus clock is not budgeted in the constraints;
     and 48 open outputs of the reduced block's 64x64 macro are among its
     dont-touch read-data nets.

@@ -297,3 +297,65 @@ reduced bench: pass
 reduced dma bench: pass
 ci: 840 s
 ```
+
+## The DMA engine's bench runs and the capacitance rule in CI
+
+CI now runs `tests/cases/dma/tb/early_read.sh` and `reset_faults.sh`
+(`make dma-tb`) as a fifth job beside the Tcl tests, the benches and the
+two flows, and fails when either fails. The reduced DMA engine's judgement
+(`make dma-reduced-eco-judge`) also requires sign-off's `electrical` check
+and no slew or capacitance violation in any scenario of the per-scenario
+report (`JUDGE_ELECTRICAL=1` of `scripts/judge.sh`). Sign-off holds the
+SRAM read-data pins to 64 fF under `[[timing.macro_pin]]` and passes
+`electrical` either way, so it is the per-scenario report, made with the
+tool's block configuration, that fails when the `macro_pin_cap` line is
+taken out. Without that line the tool reads the Liberty's limit of A_DOUT
+as 0.000 fF, and every loaded read-data pin is over it.
+
+The bench scripts were timed alone on 180524a with these changes, each
+Verilator build on 4 threads, on a machine with a load average of 4 to 6
+from other work. `make ci` was then run in a copy whose other targets were
+replaced by stubs, to time the job and to see the recipe fail.
+
+| Run | Seconds |
+|---|---|
+| `early_read.sh` (three bench builds and runs) | 105 |
+| `reset_faults.sh` (one build, three runs) | 32 |
+| `make -k dma-tb` inside `make ci`, the other jobs stubbed | about 150 |
+| one round of the reduced DMA engine and its judgement, 4 cores | 386 (route 202.5, sign-off about 150) |
+
+```
+early_read: pass, both early-read variants are stopped by their assertions
+reset_faults: pass bus_skew
+reset_faults: pass sys_skew
+reset_faults: pass bus_late
+```
+
+With `capture <= first && read_enable` planted in the copy's
+`dma_sram.sv`, the same stubbed `make ci` stopped with `Error 1` before
+the judgement:
+
+```
+early_read: FAIL, the unchanged RTL fails the run, see .../dma-tb/early_read/clean.log
+reset_faults: FAIL bus_skew: Aborting...
+reset_faults: FAIL sys_skew: Aborting...
+reset_faults: FAIL bus_late: Aborting...
+```
+
+The round and its judgement were run once with the `macro_pin_cap` line of
+`tests/cases/dma/eco/dma.tcl` taken out and once with it in place, on the
+reduced start built from 180524a. Both rounds made the same 8 delay cells
+and measured the same setup figures.
+
+| Figure | Without `macro_pin_cap` | With it |
+|---|---|---|
+| sign-off `electrical` | pass ("80 listed macro pins are held to the SDC's limits") | pass |
+| per-scenario capacitance violations, func.slow and func.fast | 32 and 32 | 0 and 0 |
+| per-scenario slew violations | 0 and 0 | 0 and 0 |
+| judgement | fails (`judge: func.slow cap_violations 32`) | passes |
+
+The job adds about 150 s of four build threads in the first minutes of CI,
+while the reduced tile's flow (517 s in the eleventh run) sets the
+pace, and the judgement's new requirements add no tool run. CI is expected
+to stay near its 840 s, but `.ci/run` has not been run on a clean clone
+with these changes.
