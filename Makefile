@@ -27,7 +27,7 @@ DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/case
         tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
         dma-reduced dma-reduced-bench dma-reduced-judge dma-reduced-eco dma-reduced-eco-judge \
         dma-tb dma-early-read dma-reset-faults \
-        dma-periods dma-full dma-start dma-baseline dma-eco dma-judge
+        dma-periods dma-full dma-freeze dma-start dma-baseline dma-eco dma-judge dma-stubs tool-record
 
 all: engine
 
@@ -161,6 +161,10 @@ dma-full:
 	scripts/flow.sh $(DMA_FULL) tests/cases/dma/flow/config.mk $(CORES) DMA_VARIANT=full DMA_PERIOD=$(DMA_FULL_PERIOD)
 	scripts/manifest.sh check tests/cases/dma/manifest.txt $(DMA_FULL) $(DMA_FILES)
 
+dma-freeze:
+	scripts/flow.sh $(DMA_FULL) tests/cases/dma/flow/config.mk $(CORES) DMA_VARIANT=full DMA_PERIOD=$(DMA_FULL_PERIOD)
+	MANIFEST_TITLE="the DMA engine" scripts/manifest.sh write tests/cases/dma/manifest.txt $(DMA_FULL) $(DMA_FILES)
+
 dma-start: dma-full
 	START_CONFIG=signoff/dma.toml scripts/start_figures.sh $(DMA_FULL) $(DMA_FULL_PERIOD) $(BUILD)/dma/start $(CORES) dma
 
@@ -177,17 +181,28 @@ dma-judge: dma-eco dma-baseline
 	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_FULL_PERIOD) TILE_FLOW=$(abspath $(DMA_FULL)) scripts/judge.sh signoff/dma-eco.toml $(BUILD)/eco/dma $(CORES)
 	scripts/clock_wires.sh $(DMA_FULL)/results/ihp-sg13g2/dma/base/6_final.odb $(BUILD)/eco/dma/final.odb $(BUILD)/eco/dma/clock-wires
 
+# the SRAM stubs of the DMA start, on sign-off's slow extraction
+dma-stubs: dma-start
+	scripts/stub_caps.sh $(DMA_FULL)/results/ihp-sg13g2/dma/base/6_final.odb \
+	    $(BUILD)/dma/start/signoff/parasitics/slow_1p08V_125C.spef $(BUILD)/dma/stubs.tsv
+
 # every result from committed files
 results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge dma-reduced-eco-judge dma-periods dma-start dma-judge
 
-# what a release needs, from committed files, resuming by stage
+# what a release needs for the tile, the drop and the DMA engine, from committed
+# files, resuming by stage; RELEASE_DRY=1 prints each stage's key and command
 release:
 	scripts/release.sh $(BUILD)/release $(RELEASE_ROUNDS) $(CORES)
 
-# the release run's kept rounds replayed on a clean copy of its start, with the ECO loop's threads
-RELEASE_THREADS ?= $(shell echo $$(( $(CORES) - $(CORES) / 3 )))
+# the release run's kept rounds of the tile replayed on a clean copy of its start, with the ECO loop's threads
+RELEASE_THREADS ?= $(shell cat $(BUILD)/release/tile/eco_threads.txt 2> /dev/null)
 release-replay:
-	scripts/replay_tile.sh $(BUILD)/release/start $(BUILD)/release/eco $(RELEASE_THREADS)
+	@[ -n "$(RELEASE_THREADS)" ] || { echo "release-replay: no $(BUILD)/release/tile/eco_threads.txt of a release run" >&2; exit 1; }
+	scripts/replay_tile.sh $(BUILD)/release/tile/start $(BUILD)/release/tile/eco $(RELEASE_THREADS)
+
+# the tool's commit and trees, for a run record
+tool-record:
+	@scripts/tool_record.sh
 
 clean:
 	rm -rf $(BUILD)/*

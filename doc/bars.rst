@@ -73,6 +73,74 @@ the setup bar allows, so the setup bar is read from the scenario report.
 The setup endpoints left negative, and the listed cases, stand in
 sign-off's pending list with their reasons.
 
+Release run
+-----------
+
+``make release`` (``scripts/release.sh``) rebuilds the compute tile, its
+netlist drop and the DMA engine from committed files, each in a folder of
+its own under ``build/release``. The three blocks run side by side, and
+each keeps a third of the cores from its flow to its judgement. A block
+goes through these stages in order:
+
+==============  ==============================================================
+Stage           Work
+==============  ==============================================================
+flow            The stock flow at the recorded period (``scripts/flow.sh``).
+figures         The start figures (``scripts/start_figures.sh``).
+check           The start against its manifest. A start whose database alone
+                differs passes when its figures are within the tolerances of
+                ``scripts/start_check.py`` of the recorded ones
+                (``start_figures.txt`` of the block's case).
+baseline        The baseline on a third of the block's cores.
+eco             ``RELEASE_ROUNDS`` rounds of the tool on the other two thirds.
+judge_baseline  Sign-off's judgement of the baseline (``scripts/judge.sh``).
+judge           Sign-off's judgement of the ECO result.
+clock_wires     The clock wires of the ECO result against the start.
+==============  ==============================================================
+
+The tile's and the drop's baselines run beside their ECO loops. The DMA
+engine's baseline ends before its ECO loop starts, and its judgement runs
+beside the loop. The engine is built once, before the blocks. A failed
+stage stops its own block, and the others go on. The run then ends with a
+non-zero status, and ``summary.txt`` gives each block's state, start check,
+judgements and clock-wire comparison. The seconds of every finished stage
+are added to ``stage_seconds.txt``.
+
+A stage is skipped when its stamp (``STAGE.done`` in the block's folder)
+holds its key. The key covers the content of the committed files that the
+stage reads and the key of the stage whose result it reads, so an edit of
+any other file redoes nothing, and a path of a key that is not a committed
+file stops the run.
+
+=======================  ======================================================
+Stage                    Files in the key
+=======================  ======================================================
+engine                   ``src``, ``tcl``, ``kits``, ``CMakeLists.txt``
+flow                     The block's ``rtl``, ``sdc`` and ``flow`` folders and
+                         ``period.txt`` (the drop's with the tile's),
+                         ``scripts/flow.sh``, the stock flow's Makefile,
+                         scripts and kit platform, and the OpenROAD and Yosys
+                         versions
+figures                  ``scripts/start_figures.sh`` and the scripts it runs,
+                         ``tcl/eco/util.tcl`` and ``config.tcl``, the block's
+                         ``eco`` folder and kit settings, the start's sign-off
+                         configuration and the sign-off version
+check                    The manifest, the recorded start figures,
+                         ``scripts/manifest.sh`` and ``scripts/start_check.py``
+baseline, eco            The block's ``eco`` folder and ``scripts/eco_tile.sh``
+                         or ``eco_dma.sh``, and for eco the round count
+judge_baseline, judge    The ECO sign-off configuration, ``scripts/judge.sh``,
+                         ``scripts/scenario_report.*`` and the sign-off version
+clock_wires              ``scripts/clock_wires.sh`` and ``clock_wires.py``
+=======================  ======================================================
+
+A sign-off configuration counts with the limits file it includes and the
+files it names (constraints, macro models, the design file and its
+sources). The bench, model and specification that a design file names are
+left out, because they serve checks that no stage of the release runs.
+With ``RELEASE_DRY=1`` the script prints every stage's key and command, or
+that it was done before, and runs nothing.
+
 Hold area on the tile
 ---------------------
 

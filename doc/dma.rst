@@ -614,11 +614,40 @@ The buffers of one macro stand in the first row outside the halo, in pin
 order below each pin, and spill into the next rows out where the pins are
 closer than a buffer's width (the address pins, 0.51 um apart). Every
 routed stub must be at most 48 fF at the slow corner, 75% of the read-data
-limit (``make dma-stubs``). A stub at the halo edge is about 10 fF.
+limit. A stub at the halo edge is about 10 fF.
 
 The full block has 104 loaded input pins and 80 output pins, so 184
 buffers (1,916 um2), and the reduced block 132 (1,539 um2). The buffers
 are part of the block and count in its area and utilization.
+
+Stub check
+~~~~~~~~~~
+
+``scripts/stub_caps.sh`` checks a routed database against the slow
+corner's SPEF and the kit's slow Liberty, and ``make dma-stubs`` runs
+it on the start with sign-off's extraction. It lists every SRAM signal pin
+with its net, its stub buffer and the stub's wire, pin and total
+capacitance. Clock and supply pins are left out, as are unconnected pins,
+outputs without a load and inputs tied to a constant (a tie cell or a
+supply net). The check fails on a loaded pin unless all of these hold:
+
+=================== ========================================================
+Part                Rule
+=================== ========================================================
+Buffer              An ``sg13g2_buf_*`` instance named ``sram_stub_*`` drives
+                    the SRAM input, or takes the SRAM output.
+Net                 Named ``sram_stub_net_*``, dont-touch, with the SRAM pin
+                    and the buffer pin and no other.
+Parasitics          The net is in the SPEF.
+Capacitance         At most 48 fF of wire and pin capacitance at the slow
+                    corner, 75% of the read-data limit.
+=================== ========================================================
+
+It also fails on a stub net that is on no loaded SRAM signal pin, and on a
+database without an SRAM. The first start has no stub, and the check fails
+on it with 184 loaded pins without a stub buffer, of up to 122.0 fF
+(A_DOUT[59] of the data buffer, as sign-off reads it), from its frozen
+database and the slow SPEF of ``make dma-start``.
 
 SRAM read-data limit
 --------------------
@@ -707,4 +736,5 @@ and timing them on sign-off's extraction (``runs/dma-period-search.md``):
 7,500 ps is the shortest whose slow-corner WNS is 5 to 10% of the period
 (-586.7 ps, 7.8%), and no failing endpoint there has a worst path that
 starts at an SRAM. Its routed start is frozen in
-``tests/cases/dma/manifest.txt``, with its figures in ``runs/dma-start.md``.
+``tests/cases/dma/manifest.txt``, with its figures in ``runs/dma-start.md``
+and ``tests/cases/dma/start_figures.txt``.

@@ -53,9 +53,11 @@ the content of the files they name change (`scripts/flow.sh`).
     make tile-eco        # the full loop (TILE_ECO_ROUNDS, default 4)
     make tile-judge      # sign-off's checks and the per-scenario report
     make results         # all of the above from committed files
-    make release         # the frozen start checked against its manifest, baseline,
-                         # ECO run (RELEASE_ROUNDS) and judgement, resuming by stage
-    make release-replay  # the release run's kept rounds replayed on a clean copy of the start
+    make release         # the tile, the drop and the DMA engine side by side: each frozen
+                         # start checked against its manifest, its figures, baseline, ECO
+                         # run (RELEASE_ROUNDS) and judgement, resuming by stage
+    make release-replay  # the tile's kept rounds of the release run replayed on a clean copy of its start
+    make tool-record     # the tool's commit and trees for a run record
     make tile-drop-freeze  # the tile's netlist drop through the stock flow, its manifest written
     make tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge
                            # its start figures, baseline, ECO run and judgement
@@ -64,6 +66,7 @@ the content of the files they name change (`scripts/flow.sh`).
     make dma-periods     # candidate system clock periods of the DMA engine, with the SRAM share
     make dma-full        # the DMA engine's frozen start at the recorded period
     make dma-start       # its figures, as for the tile
+    make dma-stubs       # the stub of every loaded SRAM signal pin of its start, at most 48 fF
 
 ## Status
 
