@@ -1,7 +1,8 @@
 #!/bin/bash
 # Rebuilds what a release needs for the compute tile, its netlist drop and the
 # DMA engine from committed files, the blocks side by side, resuming by stage.
-# RELEASE_DRY=1 prints each stage's key and command and runs nothing.
+# RELEASE_DRY=1 prints each stage's key and command and runs nothing, and
+# RELEASE_BLOCKS names the blocks to run (tile drop dma).
 # usage: scripts/release.sh OUT_DIR ROUNDS CORES
 set -euo pipefail
 shopt -s inherit_errexit
@@ -268,14 +269,21 @@ engine_failed=""
 stage engine "$tool" make engine BUILD=build CORES="$cores" || engine_failed=1
 export ECO_ENGINE=$PWD/build/engine/eco-engine
 
-# each block keeps a third of the cores, and the tile takes what is left over
-blocks=(tile drop dma)
-share=$(( cores / 3 > 0 ? cores / 3 : 1 ))
+# Each block keeps an equal share of the cores, and the first takes what is left
+# over. RELEASE_BLOCKS runs some of the blocks, so that one can resume apart.
+read -r -a blocks <<< "${RELEASE_BLOCKS:-tile drop dma}"
+for block in "${blocks[@]}"; do
+    case $block in
+        tile|drop|dma) ;;
+        *) echo "release: no block $block" >&2; exit 2 ;;
+    esac
+done
+share=$(( cores / ${#blocks[@]} > 0 ? cores / ${#blocks[@]} : 1 ))
 declare -A jobs
 for block in "${blocks[@]}"; do
     cores_of_block=$share
-    if [ "$block" = tile ]; then
-        cores_of_block=$(( cores - 2 * share > 0 ? cores - 2 * share : 1 ))
+    if [ "$block" = "${blocks[0]}" ]; then
+        cores_of_block=$(( cores - (${#blocks[@]} - 1) * share > 0 ? cores - (${#blocks[@]} - 1) * share : 1 ))
     fi
     if [ -n "$dry" ]; then
         run_block "$block" "$cores_of_block"
