@@ -22,3 +22,68 @@ It carries the round record's reach lines (`runs/dma-noise.md`) and the
 corner variables of the export (ECO_CORNER, ECO_ROLE). The first tool run
 on this start is the figure of record for every bar. A tool change after
 it is a new attempt, recorded as such.
+
+## Frozen start
+
+`scripts/flow.sh` took the block through the stock flow at 7,500 ps in a
+checkout of faa9a5a (6 cores, beside the release run's tile and drop
+flows and CI) in 48 minutes (synthesis 39 s, floorplan 28 s, placement
+138 s, clock tree and repair 838 s, routing 1,727 s, finish 105 s), and
+`scripts/manifest.sh` wrote `tests/cases/dma/manifest.txt` from it. The
+macro step put 184 stub buffers in (1,916 um2): 104 sg13g2_buf_1 on the
+loaded inputs and 80 sg13g2_buf_4 on the outputs. Synthesis gave 27,501
+cells. `scripts/start_figures.sh ... dma` on 6 cores gave the figures,
+which `tests/cases/dma/start_figures.txt` keeps.
+
+| Figure | Second start | First start (`runs/dma-start.md`) |
+|---|---|---|
+| setup WNS, slow | -742.2 ps (9.9% of the period) | -586.7 ps (7.8%) |
+| setup TNS, slow | -40,506 ps, 268 endpoints | -39,021 ps, 191 endpoints |
+| failing endpoints behind an SRAM | 0 of 268 | 0 of 191 |
+| hold WNS, fast and slow | -105.6 and -187.0 ps, 18 and 17 endpoints | -44.9 and -125.9 ps, 9 and 9 |
+| slew and capacitance misses | 0 and 0 | 3 and 13 |
+| standard cells, area | 34,351, 499,177.7 um2 | 34,156, 497,657.3 um2 |
+| utilization (sign-off) | 64.7% | 64.6% |
+
+The WNS is inside the 5 to 10% window, so the period stands. The worst
+setup path runs from `engine.job_channel[2]` into the scheduler, and no
+port path sets it. Every hold miss is at an SRAM input, the worst at
+A_DIN[11] of the descriptor memory from `engine.descriptors.wdata[11]`,
+now through its stub buffer. Since the net before that buffer is an
+ordinary one, these misses are the tool's to clear. Sign-off's checks pass
+but slack and `sdc`, whose one item, a source latency on the generated bus
+clock, is a `tool:` row of `signoff/pending` (`doc/dma.rst`, Bus clock
+lag). Its port budgets now pass.
+
+```
+check sdc open
+  item sdc/no_help/func fail: bus_clk: a source latency on a generated clock replaces the measured one
+check slack fail
+  item slack/setup/func/slow_1p08V_125C fail: -0.74217 ns (at least 0), engine.job_channel[2]$_DFFE_PN0P_/Q to _47900_/D; 268 of 4048 endpoints miss, by 40.51 ns in all
+  item slack/hold/func/fast_1p32V_m40C fail: -0.1056 ns (at least 0), engine.descriptors.wdata[11]$_DFFE_PP_/Q to engine.descriptors.macro[0].narrow.sram/A_DIN[11]; 18 of 4047 endpoints miss, by 0.9969 ns in all
+```
+
+### SRAM stubs
+
+`scripts/stub_caps.sh` on the start with sign-off's slow SPEF: 452 signal
+pins on the two SRAMs, 184 loaded, each with its stub buffer, and every
+stub between 7.8 and 22.0 fF against the 48 fF bar (median 9.9 fF). The
+largest is A_ADDR[6] of the descriptor memory, whose buffer stands in the
+third row out, since the address pins are 0.51 um apart.
+
+```
+stub_caps: 2 SRAMs, 452 signal pins, 184 loaded, 184 with a stub buffer, 0 failures
+```
+
+### Crossings
+
+`scripts/crossings.sh` on sign-off's timing sessions of the start, each
+with its own corner's bus clock lag, in ns:
+
+| Corner | sys to bus setup | sys to bus hold | bus to sys setup | bus to sys hold |
+|---|---|---|---|---|
+| slow | 2.608 | 0.811 | 3.227 | 0.658 |
+| typical | 4.481 | 0.495 | 4.881 | 0.381 |
+| fast | 5.540 | 0.323 | 5.816 | 0.225 |
+
+![DMA engine, second start at 7,500 ps](pictures/dma-start2-7500.png)
