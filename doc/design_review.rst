@@ -11,8 +11,10 @@ T1 to T11 from a review of the setup pass's arrival-order propagation
 (``setup_pairs``) with the reasons that go with them, rows U1 to U9
 from a review of the first full-size runs, rows V1 to V4 from the
 buffer removal (``setup_unbuffer``), rows D1 to D5 from the review of the
-second release's plan, and rows W1 to W10 from a review of the DMA engine's
-RTL and constraints (runs of its testbench ``tests/cases/dma/tb``). Names
+second release's plan, rows W1 to W10 from a review of the DMA engine's
+RTL and constraints (runs of its testbench ``tests/cases/dma/tb``), and rows
+E1 to E5 from a review of the DMA engine's second start, worked with
+figures from the kit's Liberty and LEF and the first start's records. Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
 
@@ -667,8 +669,10 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        rounded up, times its area (Engine, section Area). The hold pass
        uses the same count to decide whether the allowance is short.
      - d5_hold_cells, which fails on the engine of b81d902
-     - fixed in the engine, passes (ctest spec.d5_hold_cells); the DMA
-       engine's derivation beside its measured hold edits is still open
+     - fixed in the engine, passes (ctest spec.d5_hold_cells); on the DMA
+       engine's second start the derivation gave 294 um2 for its 18 hold
+       misses and the first tool run placed 292.2 um2 (DMA engine, Hold
+       area)
    * - W1
      - Either reset pin cleared the toggle pairs of the crossing in both
        domains at once, through two reset trees. With the bus-side tree
@@ -769,3 +773,77 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        where the rate is 1.93 bytes per cycle.
      - test=rate (fails at +latency=32)
      - fixed in the document, passes
+   * - E1
+     - A_MEN of the data buffer was driven straight from a dfrbpq register
+       and missed hold by 36.0 ps at the fast corner (56 ps with the 20 ps
+       margin). The register's other size is at most 8 ps slower there, and
+       the output pins of sg13g2_buf_1 and buf_2 do not overlap in any
+       orientation, so the pin-cover rule refuses every driver upsize and
+       the slew miss at A_DIN[6] would stay too.
+     - high
+     - Every loaded SRAM signal pin, input or output, gets a buffer beside
+       the pin at the halo edge, fixed before global placement, and only the
+       stub between them stays dont-touch (DMA engine, SRAM pin stubs).
+       Driver resize on dont-touch nets was left out of the edit table.
+     - the second start's stubs (``scripts/stub_caps.sh``, fails on the
+       first start with 184 unbuffered pins up to 122 fF), and its hold and
+       slew misses at SRAM pins after the first tool run
+       (``runs/dma-start2.md``)
+     - fixed; every stub of the second start is 7.8 to 22.0 fF, and after
+       the first tool run no hold or slew miss is left at an SRAM pin (its
+       24 hold cells all stand before stub buffers)
+   * - E2
+     - The limits file held the specification's outside delays, 2.5 ns at
+       the memory port and 5 ns at the register port, while the constraints
+       gave 25% of the period (1.875 and 3.75 ns at 7,500 ps, 1.0 and 2.0
+       ns at 4,000 ps). Moving the limits to a share would have passed the
+       sdc check by easing the target.
+     - high
+     - The outside delays are absolute at every period in the limits file,
+       the constraints and the specification (DMA engine, Constraints).
+     - sign-off's ``sdc`` check on the reduced block and on the second
+       start
+     - fixed; the budget items pass on both, and the check stays open on
+       the bus clock's source latency only (E3)
+   * - E3
+     - One source-latency range on the bus clock mistimes the crossings at
+       every corner. With -early 0.17 -late 0.37 ns on bus_clk, a
+       system-to-bus hold check at the fast corner took 0.37 ns for the
+       capture edge, and its slack went from +0.12 to -0.25 ns against
+       -0.05 ns with the fast corner's own lag; setup took 0.17 ns even at
+       the slow corner.
+     - medium
+     - A session that holds one corner gives bus_clk that corner's lag,
+       named by sign-off (SIGNOFF_ROLE) or by the ECO export and the
+       scenario report (ECO_ROLE); only a session of several corners takes
+       the range. The lags come from the kit's Liberty
+       (``scripts/bus_clock_lag.tcl``): 0.274/0.268, 0.174/0.168 and
+       0.116/0.114 ns rise/fall at the slow, typical and fast corners.
+     - bus_clock_lag (fails with a changed figure), export_corner (fails
+       without the variables); the crossings' setup and hold slack at each
+       corner of the second start (``runs/dma-start2.md``)
+     - fixed; sign-off bars a source latency on a generated clock, which
+       is a ``tool:`` row of ``signoff/pending``
+   * - E4
+     - Clock nets are dont-touch, so a rule to resize the driver of a
+       dont-touch net would reach every clock buffer. A buf_16 to buf_8
+       swap moves the A pin from x 10.26 to 11.44 um to x 0.57 to 1.51 um,
+       which leaves the kept input via on no pin.
+     - medium
+     - The driver-resize rule was not added (E1).
+     - none needed; the edit table is unchanged
+     - no change
+   * - E5
+     - The stub buffer's input or output is on the dont-touch stub, so the
+       tool can neither resize nor remove it. On the reduced block a buf_1
+       adds about 0.16 ns at the slow corner to read-data paths that
+       already use 7.6 of 8 ns.
+     - low
+     - The stub buffer's size is set when it is inserted (sg13g2_buf_1 on
+       inputs, sg13g2_buf_4 on outputs), and the tool works on the net
+       beyond it.
+     - the reduced block's start with the stubs in place
+       (``runs/dma-start2.md``)
+     - recorded; the reduced block's descriptor read data went from -0.148
+       to -0.242 ns at the slow corner with its sg13g2_buf_4 stubs (16
+       endpoints in both, constraints of the first start)

@@ -537,7 +537,10 @@ full         27,499 2,486     3,949          401,054         172,854 (2)
 reduced      3,565  243       639            57,064          130,163 (2)
 ============ ====== ========= ============== =============== =================
 
-Both rows are from the same RTL, with the data buffer sized as above. In
+Both rows are from the same RTL, with the data buffer sized as above.
+With the constraints of the second start, synthesis gives 27,501 and 3,567
+cells. The stub buffers are added after synthesis, 184 on the full block
+and 132 on the reduced one. In
 the full configuration one 256x64 macro replaced four 1024x16 ones, which
 took 318,695 um2. In the reduced one a 64x64 macro replaced a 1024x16 one,
 and the buffer's narrower pointers, the dropped count of claimed words and
@@ -719,6 +722,14 @@ hold misses that the stock flow leaves at the SRAM inputs (their hold time
 is 0.31 to 0.64 ns at the fast corner), must be checked against this budget
 at the start.
 
+On the second start every hold miss is at an SRAM input behind its stub
+buffer: 18 endpoints at the fast corner (worst -105.6 ps) and 17 at the
+slow one (worst -187.0 ps). By the count above, one sd3 cell each covers a
+miss of up to 267 ps, so 18 x 16.33 = 294 um2, 2.4% of the allowance. The
+first tool run on that start (``runs/dma-start2.md``) cleared them with 24
+cells before the stub buffers, 15 sg13g2_dlygate4sd2_1, 8 sg13g2_buf_1 and
+1 sg13g2_dlygate4sd3_1, for 292.2 um2, and the crossings needed none.
+
 What was run
 ------------
 
@@ -735,6 +746,18 @@ period was found by running candidates side by side through the stock flow
 and timing them on sign-off's extraction (``runs/dma-period-search.md``):
 7,500 ps is the shortest whose slow-corner WNS is 5 to 10% of the period
 (-586.7 ps, 7.8%), and no failing endpoint there has a worst path that
-starts at an SRAM. Its routed start is frozen in
-``tests/cases/dma/manifest.txt``, with its figures in ``runs/dma-start.md``
-and ``tests/cases/dma/start_figures.txt``.
+starts at an SRAM (``runs/dma-start.md``).
+
+That first start left read-data pins above their limit and hold and slew
+misses on SRAM inputs that no tool could reach, so the block was frozen a
+second time with the SRAM pin stubs, the absolute outside delays and the
+bus clock's lag at each corner, at the same period and settings. Its
+slow-corner WNS is -742.2 ps (9.9%), so the period stands. It is frozen in
+``tests/cases/dma/manifest.txt``, with its figures in
+``runs/dma-start2.md`` and ``tests/cases/dma/start_figures.txt``. The
+reduced configuration takes the same three changes. With the constraints
+of the first start it read -0.148 ns on the descriptor memory's read data
+without stubs and -0.242 ns with them (16 endpoints in both), the 0.094 ns
+of the sg13g2_buf_4 stub buffer. With the absolute outside delays its
+worst paths start at the memory port's inputs (-0.795 ns, 193 endpoints
+at the slow corner).

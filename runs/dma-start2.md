@@ -87,3 +87,70 @@ with its own corner's bus clock lag, in ns:
 | fast | 5.540 | 0.323 | 5.816 | 0.225 |
 
 ![DMA engine, second start at 7,500 ps](pictures/dma-start2-7500.png)
+
+## Baseline
+
+`scripts/eco_dma.sh` with no round (checkout of de0e860, 4 cores) put the
+start through apply, reroute and extraction with no edit, before any tool
+run on this start. Sign-off judged it (`scripts/judge.sh
+signoff/dma-eco.toml`): no net rerouted, no cell changed, and the same
+figures as the start. Every check passes but slack, and `sdc`, which is
+open on its `tool:` row.
+
+## First tool run, the figure of record
+
+Two rounds with the tool of 242d47e (`scripts/eco_dma.sh ... 2 6`,
+checkout of de0e860), judged by sign-off in fresh processes
+(`scripts/judge.sh signoff/dma-eco.toml`, 6 cores) and by
+`scripts/clock_wires.sh` with the export's clock nets.
+
+| Bar | Baseline | First run | Met |
+|---|---|---|---|
+| slew, capacitance (every corner) | 0, 0 | 0, 0 | yes |
+| hold WNS fast, typical, slow | -105.6, -127.7, -187.0 ps (18, 17, 17) | +20.1, +42.1, +71.4 ps | yes |
+| setup TNS, slow | -40,506 ps (268) | -10,523 ps (56), -74.0% | yes |
+| setup WNS, slow | -742.2 ps | -450.5 ps | yes |
+| standard-cell area | 499,177.7 um2 | 499,117.9 um2, -0.01% | yes |
+| clock wires | | 0 of 895 clock nets differ | yes |
+| routing | pass | fail: one Metal2 short | no |
+| placement, equiv, frozen, electrical, clocks | pass | pass | yes |
+
+The decision pass took 11.6 s and 8.3 s, and detailed route 553 s and
+526 s. Sign-off counted 610 nets rerouted. The rounds made 222 and 65
+edits: 24 delay cells for hold (15 sg13g2_dlygate4sd2_1, 8 sg13g2_buf_1,
+1 sg13g2_dlygate4sd3_1, 292.2 um2), every one of them on the net before a
+stub buffer, and sizes, pin swaps, buffer removals and moves for setup.
+The round record's setup reroute noise was 4.2 ps and 1.9 ps. The loop
+kept round 2, whose TNS is lower than round 1's (-13,362 ps, WNS
+-388.0 ps). Of the 56 setup endpoints left, 46 are `fixable` at the round
+limit and 10 `wns_guard`.
+
+```
+check routing fail
+  item routing/rules/Short/Metal2 fail: 2 in .../signoff/routing/violations.txt: _13413_ and clknet_leaf_247_sys_clk_regs at 619.680 595.747 um, _13413_ and clknet_leaf_247_sys_clk_regs at 619.680 595.980 um
+  item routing/shorts fail: 1 shorts: _13413_ to clknet_leaf_247_sys_clk_regs on Metal2 at 619.680 595.770 um
+check slack fail
+  item slack/setup/func/slow_1p08V_125C fail: -0.45053 ns (at least 0), engine.drain.crc_data[2]$_DFFE_PP_/Q to engine.drain.crc_value[8]$_DFFE_PP_/D; 56 of 4048 endpoints miss, by 10.52 ns in all
+figure hold_slack_func_fast_1p32V_m40C_ns 0.02014
+```
+
+### The short
+
+Round 1 moved and upsized `_34214_` (edit e187, sg13g2_a21oi_2 at
+619.20, 593.46 um). The router reached its A2 pin with a Via1 at
+x = 619.68 um, where the kept wire of `clknet_leaf_247_sys_clk_regs` runs
+upright on Metal2 from y = 587.58 to 599.34 um, and drew the new net
+`_13413_` over it. The router's last iteration reported no violation, and
+the round recorded `drc 0`. The clock wire is as in the start, byte for
+byte. The pin access check, which refuses a cell only when dont-touch shapes
+close every access point of a pin (Engine, section Pin access), passed
+it. The router then took an access point under the wire and did not count
+the short against a FIXED wire, the same blind spot as the spacing markers
+of `runs/kept-wires.md`. Which other access points of A2 the check found
+open was not looked into. A check of shorts
+against the kept wires after the route, in a fresh session, that drops
+the edit owning the cell through the refused-edit path (ECO tool, Refused
+edits) would remove it. This run is the third attempt on the DMA engine's
+bars, so the routing miss stays listed with this figure.
+
+![DMA engine, second start, after the first tool run](pictures/dma-start2-eco.png)
