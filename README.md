@@ -91,20 +91,27 @@ fixed at f9a06bd and never run on before, the tool's first run meets every
 bar under sign-off: setup TNS -875.5 to -193.7 ps (-77.9%), WNS -43.1 to
 -21.5 ps, hold 56 to 0, +1.01% area, routing clean and clock wires
 unchanged (`runs/tile-drop.md`). The DMA engine on
-IHP SG13G2 is written and reviewed, its reduced configuration goes through
-the stock flow and one round in CI, and its full-size start is frozen at
-7,500 ps (`runs/dma-start.md`). On it the tool of 015f9e6 meets the setup
-bar under sign-off, TNS -39,021 to -7,792 ps (-80.0%) with WNS -586.7 to
--357.9 ps, at -0.08% area, but leaves one hold, one slew and 13
-capacitance misses on dont-touch SRAM pins (`runs/dma-eco.md`). Release
-2.0 is not made.
+IHP SG13G2 is written and reviewed, and its reduced configuration goes
+through the stock flow and one round in CI. Its first full-size start at
+7,500 ps (`runs/dma-start.md`) left misses on dont-touch SRAM pins that no
+tool could reach, and two tool runs on it (`runs/dma-eco.md`) met the
+setup bar but left one hold, one slew and 13 capacitance misses there. The
+block was frozen a second time with a stub buffer on every loaded SRAM pin,
+absolute port budgets and the bus clock's lag at each corner
+(`runs/dma-start2.md`): WNS -742.2 ps (9.9%), TNS -40,506 ps, every stub
+7.8 to 22.0 fF. The tool's first run on it, fixed at 242d47e before the
+start was built, meets every bar under sign-off but routing: slew,
+capacitance and hold 0 at every corner, setup TNS -40,506 to -10,523 ps
+(-74.0%), WNS -742.2 to -450.5 ps, -0.01% area and clock wires unchanged,
+with one Metal2 short between a moved cell's new wire and a kept clock
+wire that the router did not count. RELEASE_SENTENCE
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11, U1 to U9, V1 to V4, D1 to D5 and W1 to W10 | 7840c46 and later |
+| Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11, U1 to U9, V1 to V4, D1 to D5, W1 to W10 and E1 to E5 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
-| Engine unit and specification tests | pass | 56 of 56 ctest tests, spec checker selftest 139 of 139, no listed miss; cases for review rows T6, T7, T11, V4, D5, pin access and register resize among them | 63fe2bc |
-| Tcl layer tests | pass | 19 of 19 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2 (18 of 18 at 1d4df03, and `rc_scale` since): a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, the same without the release caught by check_drc, a round that drops a refused edit and replays, kept round, kept wires, buffer removal and a planted engine failure among them | CI on a clean clone of 8098e09 |
+| Engine unit and specification tests | pass, one listed miss | 58 of 58 ctest tests, spec checker selftest 139 of 139; cases for review rows T6, T7, T11, V4, D5, pin access, register resize and a kit with no Vt among them; the `same_area` export of `no_vt` is a listed miss (known issue 27) | CI on a clean clone of f9bfa3c |
+| Tcl layer tests | pass | 24 of 24 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2: a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, a round that drops a refused edit and replays, kept round, kept wires, the noise of reached endpoints, the export's corner variables, the bus clock's lag against the kit's Liberty, the SRAM stub check, the release run's stage keys and its blocks side by side among them | make test-tcl at 8c7d6df; CI on a clean clone of f9bfa3c (21 then) |
 | Pin access check and kept wires (review row D1) | written, tested, run at full size | two rounds on the 870 ps release start with the clock and dont-touch wires kept: every sign-off check but slack passes, routing clean, 0 of 195 clock nets with other DEF wires, setup TNS -4503.2 to -1605.1 ps (-64.4%), WNS -68.79 to -47.70 ps, hold 56 to 0, area +0.83%, nets_rerouted 1,352, detailed route 555 s and 533 s; the tool of 91b3a2d gave -63.4% with 1,760 nets rerouted | `runs/kept-wires.md`, tool of 69ab5a9 |
 | Every untouched wire kept (`reroute_keep all`) | tried at full size, not the kits' setting | one round: router 0 violations, sign-off 4 M2 markers (corner spacing, end-of-line) between new and kept signal wires | `runs/kept-wires.md`, engine 242d4bf |
 | Rounds that survive a refused edit (review row D2) | written, tested | drop_round: a planted buffer under a kept clock wire is dropped with its step, the round completes with `attempts 2` and replays to its digest | Tcl tests at 1d4df03 |
@@ -130,10 +137,15 @@ capacitance misses on dont-touch SRAM pins (`runs/dma-eco.md`). Release
 | Tile netlist drop: first tool run (figure of record) | every bar met (sign-off) | tool of f9a06bd, two rounds: setup TNS -875.5 to -193.7 ps (-77.9%, 18 endpoints left), WNS -43.11 to -21.47 ps, hold 56 to 0 (worst +4.52 ps), slew and capacitance 0, area +1.01%; every other check passes; routing clean, 0 of 193 clock nets with other DEF wires, nets_rerouted 920; decision pass 17.7 s and 6.9 s | `runs/tile-drop.md`, run at a8fe52e |
 | DMA engine RTL, bench and review | written, reviewed, fixed | sign-off's bench passes on the full (16 items), reduced and long-segment configurations; ten review rows W1 to W10 found by working cases, each with a bench test that fails on the unfixed RTL; full configuration 27,499 cells and two SRAMs at synthesis | `doc/dma.rst`, `doc/design_review.rst`, 93ec282 |
 | Reduced DMA engine through the stock flow and one round | runs; setup misses left behind SRAMs | 3,565 cells at synthesis, 4,000 ps, routed clean; sign-off judged the round: placement, routing, equiv and frozen pass, hold +27.8 ps, slew and capacitance 0 with the SRAM read-data pins held to 64 fF, 16 setup misses from SRAM read data (`macro_limited`) | `runs/dma-reduced.md`, 1d4df03 |
-| Full-size DMA engine, baseline and tool runs | setup and area met; hold, slew and capacitance missed on dont-touch SRAM pins | baseline: no net rerouted. Tool of dd3bac2: TNS -37.4%, its extraction read the start at -7,982 ps against sign-off's -39,021 ps. Tool of 015f9e6 with the capacitance spread: TNS -39,021 to -7,792 ps (-80.0%), WNS -586.7 to -357.9 ps, hold 9 to 1, slew 3 to 1, capacitance 13 to 13, area -0.08%, routing, equivalence and frozen pass, 0 of 906 clock nets changed, decision pass 6.0 s and 3.4 s | `runs/dma-eco.md`, 015f9e6 |
+| Reduced DMA engine with stubs, absolute port budgets and the bus clock's lag | runs in CI; setup misses from the port budgets | 3,567 cells at synthesis, 132 stub buffers, 5,053 routed cells; start: setup -0.795 ns (193 endpoints, memory port inputs), hold -5.1 ps at one SRAM input, electrical pass, `sdc` open on its `tool:` row only; CI's round: electrical pass and no slew or capacitance miss in the per-scenario report | `runs/dma-start2.md`, CI on a clean clone of f9bfa3c |
+| Full-size DMA engine, first start: baseline and tool runs | setup and area met; hold, slew and capacitance missed on dont-touch SRAM pins | baseline: no net rerouted. Tool of dd3bac2: TNS -37.4%, its extraction read the start at -7,982 ps against sign-off's -39,021 ps. Tool of 015f9e6 with the capacitance spread: TNS -39,021 to -7,792 ps (-80.0%), WNS -586.7 to -357.9 ps, hold 9 to 1, slew 3 to 1, capacitance 13 to 13, area -0.08%, routing, equivalence and frozen pass, 0 of 906 clock nets changed, decision pass 6.0 s and 3.4 s | `runs/dma-eco.md`, 015f9e6 |
 | Four rounds from the release start | every bar met (sign-off) | setup TNS -1601.3 ps (-64.4%, 85 endpoints left: 14 fixable, 46 other_endpoint, 25 wns_guard), WNS -50.61 ps, hold cleared, area +0.84%, routing pass | `runs/release.md`, 6060e0e |
 | Full-size DMA engine period at CORE_UTILIZATION 55 | settled | 7,500 ps, routed slow-corner WNS -586.7 ps (7.8%) on sign-off's extraction, the shortest candidate in the window (7,250 ps 11.0%, 7,750 ps 5.4%); no failing endpoint starts at an SRAM | `runs/dma-period-search.md` |
-| Full-size DMA engine start at 7,500 ps | frozen | setup WNS -586.7 ps, TNS -39,021 ps (191 endpoints); 9 hold misses at the data buffer's inputs (-125.9 ps slow, -44.9 ps fast); 3 slew and 13 capacitance misses (slow); 34,156 cells, 497,657 um2, utilization 64.6% | `runs/dma-start.md`, `tests/cases/dma/manifest.txt` |
+| Full-size DMA engine, first start at 7,500 ps | frozen, replaced by the second start | setup WNS -586.7 ps, TNS -39,021 ps (191 endpoints); 9 hold misses at the data buffer's inputs (-125.9 ps slow, -44.9 ps fast); 3 slew and 13 capacitance misses (slow); 34,156 cells, 497,657 um2, utilization 64.6% | `runs/dma-start.md`, `tests/cases/dma/manifest.txt` |
+| Round 2's setup reroute noise on the first DMA start | cause found, fixed | 309.6 ps came from an upsize's gain on 1,495 endpoints with no `predict` line; the report now names reached endpoints (`reach`), and the recorded exports give 9.8 ps; on the second start the rounds recorded 4.2 and 1.9 ps | `runs/dma-noise.md`, 2794a5f |
+| DMA constraints: port budgets and the bus clock's lag | written, tested | outside delays 2.5 and 5 ns at every period; bus clock lag 0.274/0.268, 0.174/0.168 and 0.116/0.114 ns (slow, typical, fast) from the kit's Liberty, the range in the flow; crossings' slack positive at every corner of the second start (hold 0.225 ns at the least) | `doc/dma.rst`, `runs/dma-start2.md`, 242d47e |
+| Full-size DMA engine, second start at 7,500 ps | frozen | setup WNS -742.2 ps (9.9%), TNS -40,506 ps (268 endpoints, none behind an SRAM); 18 hold misses at SRAM inputs behind their stubs (-105.6 ps fast, -187.0 ps slow); slew and capacitance 0; 184 stub buffers, every stub 7.8 to 22.0 fF at the slow corner; 34,351 cells, 499,177.7 um2, utilization 64.7%; baseline: no net rerouted | `runs/dma-start2.md`, `tests/cases/dma/manifest.txt`, de0e860 |
+| DMA engine, second start: first tool run (figure of record) | every bar met but routing (sign-off) | tool of 242d47e, two rounds: setup TNS -40,506 to -10,523 ps (-74.0%, 56 endpoints left), WNS -742.2 to -450.5 ps, hold 18 to 0 (worst +20.1 ps fast), slew and capacitance 0, area -0.01% (24 hold cells, 292.2 um2); placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; routing fails on one Metal2 short against a kept clock wire; nets_rerouted 610; decision pass 11.6 s and 8.3 s | `runs/dma-start2.md`, run at de0e860 |
 
 ## Known issues
 
@@ -239,23 +251,26 @@ capacitance misses on dont-touch SRAM pins (`runs/dma-eco.md`). Release
     and the macro placer needs it with its halos inside the core, so the
     reduced block runs at 24% utilization (26.3% at sign-off) instead of
     near 65% (`doc/dma.rst`, Flow settings).
-19. Sign-off's `sdc` check fails on both routed DMA engines: the
-    specification's port budgets (2.5 ns memory port, 5 ns register port)
-    are absolute, while the constraints give 25% of the period, 1 and 2 ns
-    at the reduced block's 4,000 ps and 1.875 and 3.75 ns at the full
-    block's 7,500 ps (`runs/dma-reduced.md`, `runs/dma-start.md`).
-20. On the full DMA engine three bars are missed after two attempts
-    (`runs/dma-eco.md`): one hold miss at the data buffer's A_MEN (-40.7
-    ps), driven straight from a register over a macro pin net; one slew
-    miss at the descriptor memory's A_DIN[6] (2.3 ps over); and 13
-    read-data pins of the data buffer at up to 122 fF against 64 fF. Their
-    nets are dont-touch, the read-data ones from the flow on, because the
-    kit's Liberty limit stops repair (RSZ-0169), so the tool lists them
-    with `dont_touch`; 13 are more than the few cases the capacitance bar
-    allows. A third attempt is open. Round 2 of the second attempt recorded
-    a setup reroute noise of 309.6 ps, whose cause was not found. Release
-    2.0, whose release run would take the tile, its drop and the DMA
-    engine, is not made.
+19. Sign-off's `sdc` check stays open on both DMA engines on one item. It
+    takes a source latency on a generated clock as replacing the measured
+    one, but the bus clock's divider is outside the block, so OpenSTA
+    measures none (STA-1062) and the divider's lag can be given only as
+    source latency. The item is a `tool:` row of `signoff/pending`, and
+    `tests/tcl/bus_clock_lag.sh` and `scripts/crossings.sh` stand in. The
+    port budgets, which failed there before, now pass.
+20. On the DMA engine's second start the tool's first run, the third
+    attempt on the DMA bars, misses the routing bar: one Metal2 short
+    between `_13413_`, the new wire to a cell that round 1 moved and
+    upsized, and the kept wire of `clknet_leaf_247_sys_clk_regs`
+    (`runs/dma-start2.md`). The pin access check refuses a cell only when
+    every access point of a pin is closed, the router took one under the
+    kept wire, and detailed route does not count a short against a FIXED
+    wire, so the round recorded `drc 0`. A check of the edited nets
+    against the kept wires after the route, in a fresh session, that drops
+    the owning edit through the refused-edit path would remove it. Every
+    other bar is met on that run. On the first start the two attempts left
+    one hold, one slew and 13 capacitance misses on dont-touch SRAM pins
+    (`runs/dma-eco.md`), which the stubs of the second start removed.
 21. Weaknesses of the engine found by its tests and not fixed: a hold
     endpoint whose slack is positive but below the margin gets no `left`
     line; a delay cell's ideal point is taken at the centre of the register
@@ -276,10 +291,34 @@ capacitance misses on dont-touch SRAM pins (`runs/dma-eco.md`). Release
     flight when a bus reset asserts, its directed values reach unit 0 only,
     and the rounding run has no low-speed mode (`runs/tile-drop-rtl.md`).
 25. The DMA engine's reset faults of review rows W1 and W2 are modelled in
-    simulation, not measured on a layout; the phase offset of the
-    external divide-by-two bus clock is not budgeted in the constraints;
-    and 48 open outputs of the reduced block's 64x64 macro are among its
-    dont-touch read-data nets.
+    simulation, not measured on a layout, and 48 outputs of the reduced
+    block's 64x64 macro are left open, so they get no stub.
 26. On the full DMA engine the per-scenario report counts nets whose ninth
     load is an antenna diode as fanout misses, which sign-off does not, so
     its fanout column is not sign-off's there (`runs/dma-start.md`).
+27. On a kit with one Vt, a size of the same footprint and the same
+    Liberty area is never offered, since sizes are taken by larger or
+    smaller area (`tests/spec/misses.txt`, `no_vt same_area`). On IHP
+    SG13G2 this concerns sg13g2_and3_1 and sg13g2_and3_2 only.
+28. The round record leaves out of the reroute noise every endpoint in an
+    accepted edit's fan-out whose predicted slack did not move (`reach`),
+    in every scenario and for setup and hold alike once it is reached in
+    one. That may leave out more than needed: round 2 on the first DMA
+    start took its hold noise over 8,912 endpoints instead of 12,604 (3.3
+    to 8.8 ps), and its report grew from 46 kB to 472 kB. The engine
+    predicted 975.8 ps at `engine.ch_row_left[0]` after an upsize into a
+    2.5 ns slew that measured 1,707.5 ps, about 730 ps short, which was not
+    looked into (`runs/dma-noise.md`).
+29. The bus clock's lag is the divider register's clock to output only. The
+    bus_clk pin's driver sees Q's edge, not an ideal one, and is 35 ps
+    slower at the slow corner and 12 ps at the fast one with 5 fF on each,
+    which the table leaves out. The review's range of 0.17 to 0.37 ns was
+    not reproduced (0.114 to 0.274 ns). `scripts/macro_share.sh` times one
+    slow-corner session without a role and so takes the range. That
+    OpenSTA honours the latency was checked by hand on the reduced
+    netlist, not by a committed test.
+30. The release run's stage keys hash the working-tree content of tracked
+    files. Sign-off enters them by its version only, OpenROAD by its
+    version line, the flow key leaves out `PDK_ROOT` and
+    `platforms/common`, and files named in a sign-off configuration are
+    found by their quoted strings.

@@ -88,6 +88,28 @@ with its own corner's bus clock lag, in ns:
 
 ![DMA engine, second start at 7,500 ps](pictures/dma-start2-7500.png)
 
+## Reduced configuration
+
+The reduced block takes the same three changes at its fixed 4,000 ps. CI
+built it on a clean clone of f9bfa3c: synthesis 3,567 cells, 132 stub
+buffers (1,539 um2), 5,053 routed cells without fill against 4,857 before
+the changes, and 78,848 um2 of cells at sign-off. Sign-off on that start
+(`--only slack,electrical,sdc,placement`):
+
+| Figure | With stubs, new constraints | Without stubs, first constraints |
+|---|---|---|
+| setup WNS, slow | -0.795 ns, memory port input `mem_wr_ready` | -0.148 ns, descriptor read data |
+| setup endpoints missing, slow | 193 of 686 | 16 of 686 |
+| hold WNS, fast | -5.1 ps at A_ADDR[4] of the descriptor memory (1 endpoint) | +2.1 ps |
+| electrical | pass | pass |
+| sdc | open on the `tool:` row only | fail on the port budgets |
+
+With the first constraints and the stubs (a build of 037e410), the
+descriptor read data read -0.242 ns, 0.094 ns more than without them, the
+delay of the sg13g2_buf_4 stub buffer (16 endpoints in both). The
+absolute outside delays leave the memory port's paths 1.5 ns at 4,000 ps,
+so they set the reduced block's WNS, as `doc/dma.rst` foresees.
+
 ## Baseline
 
 `scripts/eco_dma.sh` with no round (checkout of de0e860, 4 cores) put the
