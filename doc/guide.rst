@@ -49,7 +49,12 @@ derate that the SDC sets. The start figures of a run are therefore worse
 than those of the flow's own final report, which has no derate. The
 constraints that the flow was closed with are the ones to give. An SDC that
 depends on a variable of the flow (``clock_tree_built``, for example) gets
-it with ``-vars`` or ``-env`` on its mode.
+it with ``-vars`` or ``-env`` on its mode. Each session holds one corner,
+and the export tells the SDC which in ``ECO_CORNER`` (the corner's name) and
+``ECO_ROLE`` (``slow``, ``typical`` or ``fast``), both as Tcl and
+environment variables. Constraints that differ by corner, such as the lag
+of a clock divided outside the block, read them there and take a range
+where neither is set.
 
 The Liberty lists are best taken from the flow itself, because a platform
 folder often holds stand-in views and newer copies beside the ones the flow
