@@ -364,13 +364,16 @@ Record                                      Meaning
 ``output PATH DIGEST``                      The database it wrote.
 ``changes PATH``, ``report PATH``           The change list and the engine's report.
 ``drt1231 NET...``                          Nets destroyed and routed again after a DRT-1231 stop.
-``step NAME SECONDS``                       Time of each step (export, engine, apply, route, extract).
+``step NAME SECONDS``                       Time of each step (export, engine, apply, route, route_check, extract).
 ``edits KIND COUNT``                        Edits by kind.
 ``area REGION UM2``                         Area added in one region (column and row of the grid).
 ``area_total START ADDED``                  Start cell area and area added by the round.
 ``drc COUNT``                               Router markers after the reroute.
 ``kept_wires COUNT``                        Nets whose wires the reroute kept FIXED (ECO tool,
                                             section Kept wires).
+``route_check MARKERS ROUTED``              Markers that ``check_drc`` found on the written
+                                            database, and those of them that name routed nets
+                                            only (ECO tool, section Route check).
 ``edited_nets COUNT``                       Nets whose wires the edits destroyed and the reroute
                                             made anew.
 ``released NET...``                         Untouched nets released by the access check and
@@ -379,7 +382,8 @@ Record                                      Meaning
                                             reroute changed, with their names when there are 20
                                             or fewer.
 ``dropped EDIT STEP OBJECT``                An edit dropped after step STEP (``access``,
-                                            ``check_placement`` or ``detailed_route``) refused
+                                            ``check_placement``, ``detailed_route`` or
+                                            ``route_check``) refused
                                             OBJECT, or because it depends on a dropped edit
                                             (STEP ``depends`` and OBJECT the edit it depends on).
 ``attempts N``                              Applications of the change list in the round, 1 or 2.

@@ -45,8 +45,10 @@ database and ends with a new one.
    without access, the wires of the nets it names are destroyed as well and
    detailed route runs once more. Those nets are written to the round
    record, so a replay repeats the step.
-5. Write and extract. The result is written as ``round-N/eco.odb`` and the
-   parasitics of each RC corner are extracted into ``round-N/``.
+5. Write and check. The result is written as ``round-N/eco.odb``, and
+   ``check_drc`` runs on it in a session of its own (section Route check).
+6. Extract. The parasitics of each RC corner are extracted into
+   ``round-N/``.
 
 A round never overwrites its input. If a step of a round, the engine among
 them, or the export of the last layout fails, ``eco_run`` copies that
@@ -79,9 +81,11 @@ against the start across all rounds, as given in Engine, section Area.
 Refused edits
 -------------
 
-Three steps can fail on named objects: the pin access check before the
-reroute (on an instance), ``check_placement`` (on instances) and detailed
-route when the nets named by DRT-1231 still fail after the second route.
+Four steps can fail on named objects: the pin access check before the
+reroute (on an instance), ``check_placement`` (on instances), detailed
+route when the nets named by DRT-1231 still fail after the second route,
+and the route check after the database is written (on an instance or a
+net).
 The step then leaves the objects in ``::eco::refusal`` as items ``{STEP KIND
 NAME}``, where KIND is ``inst`` or ``net``, and the round drops the edits
 that own them. An edit owns an instance that it adds, resizes, moves, swaps
@@ -257,6 +261,11 @@ STEP                  KIND  Named when
 ``detailed_route``    net   The second detailed route after a DRT-1231 stop stops
                             again with DRT-1231 on the net, or the first names a net
                             whose wire was kept.
+``route_check``       inst  A ``check_drc`` marker joins a routed net to another net
+                            or shape, and the instance is the edited cell with the
+                            routed net's pin nearest the marker.
+``route_check``       net   As above, where no edited cell has a pin on the routed
+                            net.
 ====================  ====  ==========================================================
 
 Other failures leave the list empty.
@@ -281,10 +290,57 @@ Key               Value
 ``changed_nets``  Nets outside the edited and released sets whose wire codes
                   differ after the route, sorted. The DRT-1231 nets are among
                   them.
+``routed``        The edited nets present in the database and the released
+                  nets, sorted.
+``cells``         The cells that the change lists added, resized or moved.
 ================  ===========================================================
 
 The round record gives ``kept`` as ``kept_wires`` and the other counts and
 lists under their own names (Data formats, section Round record).
+
+Route check
+~~~~~~~~~~~
+
+Detailed route does not count a short or spacing marker between a new
+wire and a FIXED one, and it may take a pin access point under a kept wire
+that the access check left open. On the DMA engine's second start it drew
+a new Metal2 net over a kept clock wire and reported no violation, while
+sign-off's routing check found the short (runs/dma-start2.md, section The
+short). The router also keeps its own copy of the design for the rest of
+the session, in which the kept nets stay FIXED. After the round's database
+is written, ``eco_run`` therefore runs ``eco_check_route`` on it in a new
+OpenROAD session (``route/check_drc.tcl`` and ``check_drc.log``). The
+command runs ``check_drc`` on the whole die and writes ``check_drc.rpt``
+and the marker count ``check_drc.count``.
+
+``check_drc`` works in tiles of 7 by 7 gcells. The routed gcells of the
+DMA engine give tiles of about 50 um, on which the check did not finish
+within 3 minutes with 2 threads. The session sets gcells of 29/7 um, which
+brings the check to 90 s with 4 threads on the round-1 database of the DMA
+engine's second start. It writes no database, so the changed grid is not
+kept.
+
+The session of ``eco_run`` reads the report back. Each marker is sorted by
+the nets that its sources name, where a routed net is one of ``routed``
+(section Route results):
+
+==============================  ==============================================
+Marker names                    Action
+==============================  ==============================================
+A routed net and any other      The step fails and names the owner of each
+source                          routed net in ``::eco::refusal``, so the
+                                round drops the owning edit (section Refused
+                                edits).
+Routed nets only                Counted. The router counts these as well.
+No routed net, and a net in     The round fails, because no edit owns the
+``changed_nets``                marker.
+No routed net and no changed    Counted. The marker lies on wires that the
+net                             round did not touch and was in its input.
+==============================  ==============================================
+
+A missing count file, a report line that is not part of a marker, a marker
+without a box or a number of markers other than the count fails the step.
+A replay does not run the check.
 
 Stop rule and the kept round
 ----------------------------

@@ -1168,7 +1168,7 @@ proc eco::refused_edits {plan netlist refusal} {
       continue
     }
     lassign $item step kind name
-    if {$step ni {access check_placement detailed_route}} {
+    if {$step ni {access check_placement detailed_route route_check}} {
       continue
     }
     switch -- $kind {

@@ -689,10 +689,183 @@ proc eco_route {args} {
   }
   set changed [eco::changed_wires $block $snapshot $skipped]
 
+  set cells $::eco::touched_cells
   set ::eco::touched_nets {}
   set ::eco::touched_cells {}
   return [dict create drt1231 $stopped violations [eco::drc_count $drc] nets [llength $nets] kept $count \
-    released $released edited_nets [dict size $edited] changed_nets $changed]
+    released $released edited_nets [dict size $edited] changed_nets $changed \
+    routed [lsort [concat [dict keys $edited] $released]] cells $cells]
+}
+
+# The router does not count a short or spacing marker against a FIXED wire,
+# so the routed database is checked again by check_drc in a session that
+# reads it afresh. The count file shows that check_drc returned.
+proc eco_check_route {args} {
+  set command eco_check_route
+  set block [eco::block $command]
+  if {[llength $args] != 1} {
+    eco::fail $command "usage: eco_check_route DIR"
+  }
+  set dir [lindex $args 0]
+  file mkdir $dir
+  set report [file join $dir check_drc.rpt]
+  set counted [file join $dir check_drc.count]
+  file delete -force $report $counted
+
+  # check_drc works in tiles of 7 by 7 gcells. The routed gcells make
+  # tiles of some 50 um on the DMA engine, where the check took over 3
+  # minutes, so the grid is set for 29 um tiles. The session writes no
+  # database, so the grid change is never kept.
+  set_thread_count [eco::setting threads]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    set grid [odb::dbGCellGrid_create $block]
+  }
+  set die [$block getDieArea]
+  set step [expr {min(29 * [$block getDbUnitsPerMicron] / 7, [$die dx] / 2, [$die dy] / 2)}]
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+  drt::check_drc -output_file $report -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  eco::write_text $counted "$count\n"
+}
+
+# Markers of a check_drc report as {TYPE SOURCES BOX}, the box in DBU
+proc eco::read_drc_report {path dbu command} {
+  set markers {}
+  set number 0
+  foreach line [eco::read_lines $path $command] {
+    incr number
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      lappend markers [list [string trim $type] {} {}]
+    } elseif {[llength $markers] == 0} {
+      eco::fail $command "$path:$number: '$line' comes before the first violation"
+    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+      lset markers end 1 [eco::fields $sources]
+    } elseif {[regexp {^bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer \S+$} $line -> x0 y0 x1 y1]} {
+      lset markers end 2 [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    } else {
+      eco::fail $command "$path:$number: unknown line '$line'"
+    }
+  }
+  foreach marker $markers {
+    if {[llength [lindex $marker 2]] != 4} {
+      eco::fail $command "$path: marker '[lindex $marker 0]' has no box"
+    }
+  }
+  return $markers
+}
+
+proc eco::box_distance {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+  set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# The edit object that a marker on a routed net points to: the edited cell
+# with the net's pin nearest the marker, or the net when no edited cell
+# has a pin on it.
+proc eco::marker_owner {block net_name box cells} {
+  set net [$block findNet $net_name]
+  set best ""
+  set nearest inf
+  foreach iterm [$net getITerms] {
+    set inst [[$iterm getInst] getName]
+    if {$inst ni $cells} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set distance [eco::box_distance $box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $inst
+    }
+  }
+  if {$best eq ""} {
+    return [list net $net_name]
+  }
+  return [list inst $best]
+}
+
+# Sorts the markers of the route check. A marker between a routed net and
+# any other source is the round's, and refuses the edit object that owns
+# it. A marker that names no routed net but names a net whose wire the
+# route changed cannot be tied to an edit. Markers of routed nets alone
+# are the router's own count, and markers on untouched wires were in the
+# input.
+proc eco::sort_markers {block markers routed cells changed} {
+  set refused {}
+  set unowned {}
+  set own 0
+  foreach marker $markers {
+    lassign $marker type sources box
+    set nets [lmap source $sources {expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]
+    set ours [lmap net $nets {expr {$net in $routed ? $net : [continue]}}]
+    set others [lmap source $sources {
+      expr {[string match net:* $source] && [string range $source 4 end] in $routed ? [continue] : $source}
+    }]
+    if {[llength $ours] && [llength $others]} {
+      foreach net [lsort -unique $ours] {
+        lappend refused [list route_check {*}[eco::marker_owner $block $net $box $cells]] \
+          "$type [join $sources] at [join $box]"
+      }
+    } elseif {[llength $ours]} {
+      incr own
+    } elseif {[llength [lmap net $nets {expr {$net in $changed ? $net : [continue]}}]]} {
+      lappend unowned "$type [join $sources] at [join $box]"
+    }
+  }
+  return [dict create refused $refused unowned $unowned own $own]
+}
+
+# check_drc on the written database in a session of its own. A marker of
+# the round fails the step, with a refusal where an edit owns it.
+proc eco::check_route_in_child {db dir block routed} {
+  set command eco_run
+  file mkdir $dir
+  set log [file join $dir check_drc.log]
+  set script [eco::child_script [file join $dir check_drc.tcl] $db [list "eco_check_route [list $dir]"]]
+  lassign [dict get [eco::run_children [list [list check $script $log]]] check] code message
+  if {$code} {
+    eco::fail $command "route check of $db failed: [string trim $message] (log $log)"
+  }
+  set counted [file join $dir check_drc.count]
+  if {![file exists $counted]} {
+    eco::fail $command "route check of $db wrote no marker count (log $log)"
+  }
+  set count [string trim [lindex [eco::read_lines $counted $command] 0]]
+  set report [file join $dir check_drc.rpt]
+  set markers {}
+  if {[file exists $report]} {
+    set markers [eco::read_drc_report $report [$block getDbUnitsPerMicron] $command]
+  }
+  if {![string is integer -strict $count] || [llength $markers] != $count} {
+    eco::fail $command "$report has [llength $markers] markers where check_drc counted '$count'"
+  }
+
+  set sorted [eco::sort_markers $block $markers [dict get $routed routed] [dict get $routed cells] \
+    [dict get $routed changed_nets]]
+  set refused [dict get $sorted refused]
+  if {[llength $refused]} {
+    set ::eco::refusal [lsort -unique [dict keys $refused]]
+    eco::fail $command "step route_check failed: [join [lmap {object marker} $refused {
+      format "%s (%s)" [lindex $object 2] $marker
+    }] {, }]"
+  }
+  set unowned [dict get $sorted unowned]
+  if {[llength $unowned]} {
+    eco::fail $command "step route_check failed: [llength $unowned] markers on wires that the route changed\
+      and no edit owns, [lindex $unowned 0] first (report $report)"
+  }
+  return [dict create markers $count own [dict get $sorted own]]
 }
 
 # A kit whose one rule deck serves both RC corners spreads them by a factor

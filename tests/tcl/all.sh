@@ -9,7 +9,7 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 jobs=${ECO_TEST_JOBS:-4}
 # longest first
-tests="kept_round drop_round access_asap7 access_ihp apply_unbuffer kept_wires eco_run replay noise_lines apply_port
+tests="kept_round drop_round route_check access_asap7 access_ihp apply_unbuffer kept_wires eco_run replay noise_lines apply_port
     apply_good release_keys eco_run_bad release_run stub_caps apply_bad scenario_report_good scenario_report_bad port_locations
     export_digest rc_scale kits bus_clock_lag export_corner"
 out=$(mktemp -d)
