@@ -104,7 +104,11 @@ start was built, meets every bar under sign-off but routing: slew,
 capacitance and hold 0 at every corner, setup TNS -40,506 to -10,523 ps
 (-74.0%), WNS -742.2 to -450.5 ps, -0.01% area and clock wires unchanged,
 with one Metal2 short between a moved cell's new wire and a kept clock
-wire that the router did not count. RELEASE_SENTENCE
+wire that the router did not count. Since 54b8be0 each round checks its
+routed database for such markers in a fresh session and drops the edit
+that owns one. A second run on the same start with that tool meets every
+bar under sign-off, routing included, at the same figures (-74.0%, WNS
+-450.5 ps, -0.01% area). RELEASE_SENTENCE
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
@@ -146,6 +150,7 @@ wire that the router did not count. RELEASE_SENTENCE
 | DMA constraints: port budgets and the bus clock's lag | written, tested | outside delays 2.5 and 5 ns at every period; bus clock lag 0.274/0.268, 0.174/0.168 and 0.116/0.114 ns (slow, typical, fast) from the kit's Liberty, the range in the flow; crossings' slack positive at every corner of the second start (hold 0.225 ns at the least) | `doc/dma.rst`, `runs/dma-start2.md`, 242d47e |
 | Full-size DMA engine, second start at 7,500 ps | frozen | setup WNS -742.2 ps (9.9%), TNS -40,506 ps (268 endpoints, none behind an SRAM); 18 hold misses at SRAM inputs behind their stubs (-105.6 ps fast, -187.0 ps slow); slew and capacitance 0; 184 stub buffers, every stub 7.8 to 22.0 fF at the slow corner; 34,351 cells, 499,177.7 um2, utilization 64.7%; baseline: no net rerouted | `runs/dma-start2.md`, `tests/cases/dma/manifest.txt`, de0e860 |
 | DMA engine, second start: first tool run (figure of record) | every bar met but routing (sign-off) | tool of 242d47e, two rounds: setup TNS -40,506 to -10,523 ps (-74.0%, 56 endpoints left), WNS -742.2 to -450.5 ps, hold 18 to 0 (worst +20.1 ps fast), slew and capacitance 0, area -0.01% (24 hold cells, 292.2 um2); placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; routing fails on one Metal2 short against a kept clock wire; nets_rerouted 610; decision pass 11.6 s and 8.3 s | `runs/dma-start2.md`, run at de0e860 |
+| Route check after the reroute | written, tested, run at full size | check_drc on each round's written database in a fresh session; a marker between a routed net and another refuses the nearest edited cell, whose edit is dropped (route_check test on the IHP gcd); on the DMA engine's second start it found the first run's short and dropped e187, and the second run there met every bar under sign-off: routing pass, setup TNS -74.0%, WNS -450.5 ps, hold, slew and capacitance 0, area -0.01%, 0 of 895 clock nets changed; 58 to 82 s a check on a loaded machine | `runs/dma-start2.md`, tool of 54b8be0 |
 
 ## Known issues
 
@@ -258,19 +263,23 @@ wire that the router did not count. RELEASE_SENTENCE
     source latency. The item is a `tool:` row of `signoff/pending`, and
     `tests/tcl/bus_clock_lag.sh` and `scripts/crossings.sh` stand in. The
     port budgets, which failed there before, now pass.
-20. On the DMA engine's second start the tool's first run, the third
-    attempt on the DMA bars, misses the routing bar: one Metal2 short
-    between `_13413_`, the new wire to a cell that round 1 moved and
-    upsized, and the kept wire of `clknet_leaf_247_sys_clk_regs`
+20. On the DMA engine's second start the tool's first run, the figure of
+    record and the third attempt on the DMA bars, misses the routing bar:
+    one Metal2 short between `_13413_`, the new wire to a cell that round 1
+    moved and upsized, and the kept wire of `clknet_leaf_247_sys_clk_regs`
     (`runs/dma-start2.md`). The pin access check refuses a cell only when
     every access point of a pin is closed, the router took one under the
     kept wire, and detailed route does not count a short against a FIXED
-    wire, so the round recorded `drc 0`. A check of the edited nets
-    against the kept wires after the route, in a fresh session, that drops
-    the owning edit through the refused-edit path would remove it. Every
-    other bar is met on that run. On the first start the two attempts left
-    one hold, one slew and 13 capacitance misses on dont-touch SRAM pins
-    (`runs/dma-eco.md`), which the stubs of the second start removed.
+    wire, so the round recorded `drc 0`. The route check of 54b8be0 finds
+    it and drops the edit, and a second run with it met every bar. The
+    route check refuses only the edited cell nearest a marker, counts
+    markers between routed nets alone without refusing anything, is not
+    run by `eco_replay`, and adds one to two minutes a round on the DMA
+    engine. Its test draws the short with odb, since the router could not
+    be made to produce one on the small design. On the first start the two
+    attempts left one hold, one slew and 13 capacitance misses on
+    dont-touch SRAM pins (`runs/dma-eco.md`), which the stubs of the second
+    start removed.
 21. Weaknesses of the engine found by its tests and not fixed: a hold
     endpoint whose slack is positive but below the margin gets no `left`
     line; a delay cell's ideal point is taken at the centre of the register

@@ -176,3 +176,46 @@ edits) would remove it. This run is the third attempt on the DMA engine's
 bars, so the routing miss stays listed with this figure.
 
 ![DMA engine, second start, after the first tool run](pictures/dma-start2-eco.png)
+
+## Second tool run, with the route check
+
+The route check of 54b8be0 (ECO tool, Route check) runs check_drc on each
+round's written database in a fresh session and refuses the edit object
+nearest a marker between a routed net and any other. It came after the
+first run, so this run is a new attempt on the same start, and the first
+run stays the figure of record. Two rounds (`scripts/eco_dma.sh ... 2 6`,
+checkout of 54b8be0, beside the release run), judged by sign-off in fresh
+processes.
+
+In round 1 the check found the short of the first run and dropped e187
+(the move and upsize of `_34214_`). The round applied the other 221
+edits again and routed them clean (`attempts 2`), and the second check
+found only the 17 single-net spacing markers that check_drc also reports
+on the start.
+
+```
+step route 715.0
+step route_check 82.0
+step apply_2 2.8
+step route_2 428.8
+step route_check_2 66.2
+route_check 17 0
+dropped e187 route_check _34214_
+attempts 2
+```
+
+| Bar | Baseline | Second run | Met |
+|---|---|---|---|
+| slew, capacitance (every corner) | 0, 0 | 0, 0 | yes |
+| hold WNS fast, typical, slow | -105.6, -127.7, -187.0 ps | +20.1, +42.1, +71.4 ps | yes |
+| setup TNS, slow | -40,506 ps (268) | -10,523 ps (56), -74.0% | yes |
+| setup WNS, slow | -742.2 ps | -450.5 ps | yes |
+| standard-cell area | 499,177.7 um2 | 499,112.4 um2, -0.01% | yes |
+| clock wires | | 0 of 895 clock nets differ | yes |
+| routing | pass | pass, no router violation | yes |
+| placement, equiv, frozen, electrical, clocks | pass | pass | yes |
+
+Every check that passes on the baseline passes on this run, and slack is
+left only at the slow corner's setup. The decision pass took 16.2 s and
+5.1 s, and the route check 82 s, 66 s and 58 s on a loaded machine.
+Sign-off counted 603 nets rerouted.
