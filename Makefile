@@ -97,7 +97,7 @@ tile-eco: engine tile-full
 tile-judge: tile-eco tile-baseline
 	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/baseline $(CORES) baseline/eco.odb
 	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/full $(CORES)
-	scripts/clock_wires.sh $(FULL)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/full/final.odb $(BUILD)/eco/full/clock-wires
+	scripts/clock_wires.sh $(FULL)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/full/final.odb $(BUILD)/eco/full/clock-wires $(BUILD)/eco/full/round-1/export/design.txt
 
 # the tile's netlist drop, at the tile's recorded period and settings; its
 # manifest is written once, when the start is frozen (tile-drop-freeze)
@@ -121,7 +121,7 @@ tile-drop-eco: engine tile-drop
 tile-drop-judge: tile-drop-eco tile-drop-baseline
 	TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop-baseline $(CORES) baseline/eco.odb
 	TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop $(CORES)
-	scripts/clock_wires.sh $(DROP)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/drop/final.odb $(BUILD)/eco/drop/clock-wires
+	scripts/clock_wires.sh $(DROP)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/drop/final.odb $(BUILD)/eco/drop/clock-wires $(BUILD)/eco/drop/round-1/export/design.txt
 
 # reduced DMA engine
 dma-reduced:
@@ -179,7 +179,7 @@ dma-eco: engine dma-full
 dma-judge: dma-eco dma-baseline
 	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_FULL_PERIOD) TILE_FLOW=$(abspath $(DMA_FULL)) scripts/judge.sh signoff/dma-eco.toml $(BUILD)/eco/dma-baseline $(CORES) baseline/eco.odb
 	JUDGE_BLOCK=dma DMA_PERIOD=$(DMA_FULL_PERIOD) TILE_FLOW=$(abspath $(DMA_FULL)) scripts/judge.sh signoff/dma-eco.toml $(BUILD)/eco/dma $(CORES)
-	scripts/clock_wires.sh $(DMA_FULL)/results/ihp-sg13g2/dma/base/6_final.odb $(BUILD)/eco/dma/final.odb $(BUILD)/eco/dma/clock-wires
+	scripts/clock_wires.sh $(DMA_FULL)/results/ihp-sg13g2/dma/base/6_final.odb $(BUILD)/eco/dma/final.odb $(BUILD)/eco/dma/clock-wires $(BUILD)/eco/dma/round-1/export/design.txt
 
 # the SRAM stubs of the DMA start, on sign-off's slow extraction
 dma-stubs: dma-start

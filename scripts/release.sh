@@ -240,7 +240,9 @@ eco_chain() {
     fi
     stage eco "$eco_key" "${eco[@]}" "$flow" "$dir/eco" "$rounds" "$many"
     stage judge "$judge_key" env "${judge_env[@]}" scripts/judge.sh "$judge_config" "$dir/eco" "$many"
-    stage clock_wires "$wires_key" scripts/clock_wires.sh "$database" "$dir/eco/final.odb" "$dir/eco/clock-wires"
+    # OpenROAD's DEF marks no net USE CLOCK, so the export names the clock nets
+    stage clock_wires "$wires_key" scripts/clock_wires.sh "$database" "$dir/eco/final.odb" "$dir/eco/clock-wires" \
+        "$dir/eco/round-1/export/design.txt"
 }
 
 # runs commands side by side, or one after the other in a dry run, and fails if one failed

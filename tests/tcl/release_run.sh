@@ -81,6 +81,11 @@ PY
     echo "check routing pass ($block $(basename "$2"))" | tee "$2/judge.txt"
     ;;
   clock_wires)
+    # OpenROAD's DEF has no USE CLOCK, so the clock nets come from an export
+    case $4 in
+      */eco/round-1/export/design.txt) ;;
+      *) echo "clock_wires: no export names the clock nets" >&2; exit 1 ;;
+    esac
     mkdir -p "$3"
     echo "clock nets 1, wire lines 1, nets that differ 0 ($block)" | tee "$3/clock_wires.txt"
     ;;
