@@ -359,3 +359,24 @@ while the reduced tile's flow (517 s in the eleventh run) sets the
 pace, and the judgement's new requirements add no tool run. CI is expected
 to stay near its 840 s, but `.ci/run` has not been run on a clean clone
 with these changes.
+
+## With the stubs, the route check and the bench runs, beside the release run
+
+`.ci/run` on clean clones, each with an empty HOME:
+
+| Clone | Beside it | Result | Time |
+|---|---|---|---|
+| f9bfa3c | the DMA engine's second start (6 cores) and the release run's tile and drop flows (12 cores) | pass | 1471 s |
+| 3ede061 | the release run's baselines, ECO loops and judgements on all 15 cores | pass | 1453 s |
+
+At 3ede061 CI ran 58 of 58 ctest tests, 25 of 25 Tcl scripts (the route
+check among them), both benches, the DMA engine's early-read and
+reset-fault runs, both reduced blocks through the flow and one round, the
+four planted faults, and the DMA engine's judgement with the electrical
+check and the per-scenario slew and capacitance rule. The round's route
+check took 174 s on the reduced DMA engine on 3 threads beside other work
+(a check of the reduced tile, 16.6 s), since check_drc covers its whole
+sparse die. Neither run was on a quiet machine, so the 20-minute aim is
+not shown met by a measurement here: both runs shared the machine with
+more than its cores of other work. The last quiet run, at 8098e09, took
+840 s, before the bench runs, the stubs and the route check were added.
