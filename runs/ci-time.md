@@ -380,3 +380,30 @@ sparse die. Neither run was on a quiet machine, so the 20-minute aim is
 not shown met by a measurement here: both runs shared the machine with
 more than its cores of other work. The last quiet run, at 8098e09, took
 840 s, before the bench runs, the stubs and the route check were added.
+
+## A quiet clean clone at e8330a8
+
+`.ci/run` on a clean clone of e8330a8 (whose tests are those of 3ede061;
+only this record differs), with an empty HOME and nothing else running on
+the machine's 15 cores, passed in 1193 s, 7 s inside the 20-minute aim. It
+ran 58 of 58 ctest tests, 25 of 25 Tcl scripts, both benches, the DMA
+engine's early-read and reset-fault runs, both reduced blocks through the
+flow and one round, the four planted faults, and the reduced DMA engine's
+judgement with the electrical check.
+
+The reduced DMA engine sets the pace, from the log's file times:
+
+| Step | Start | End | Time |
+|---|---|---|---|
+| apt-get and engine build, tests, benches | 10:27:33 | 10:28:20 | 47 s |
+| reduced DMA engine through the stock flow | 10:28:20 | 10:41:06 | 766 s |
+| its round: apply, reroute, extraction | 10:41:17 | 10:43:37 | 140 s |
+| its route check (check_drc in a fresh session) | 10:43:38 | 10:44:44 | 66 s |
+| its decision pass and export | 10:44:44 | 10:44:59 | 15 s |
+| sign-off's judgement (routing check 140 s of it) | 10:44:59 | 10:47:30 | 151 s |
+
+The reduced tile, the Tcl tests (done at 10:34:49) and the planted faults
+(done at 10:45:31) ran beside it and end before it. The margin is small:
+a faster CI would come from the reduced DMA engine's flow, which is most of
+the time, or from a judgement that leaves out sign-off's routing check,
+which the route check does not replace.
