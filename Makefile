@@ -195,10 +195,11 @@ release:
 	scripts/release.sh $(BUILD)/release $(RELEASE_ROUNDS) $(CORES)
 
 # the release run's kept rounds of the tile replayed on a clean copy of its start, with the ECO loop's threads
+# and the engine that scripts/release.sh built
 RELEASE_THREADS ?= $(shell cat $(BUILD)/release/tile/eco_threads.txt 2> /dev/null)
 release-replay:
 	@[ -n "$(RELEASE_THREADS)" ] || { echo "release-replay: no $(BUILD)/release/tile/eco_threads.txt of a release run" >&2; exit 1; }
-	scripts/replay_tile.sh $(BUILD)/release/tile/start $(BUILD)/release/tile/eco $(RELEASE_THREADS)
+	ECO_ENGINE=$(CURDIR)/build/engine/eco-engine scripts/replay_tile.sh $(BUILD)/release/tile/start $(BUILD)/release/tile/eco $(RELEASE_THREADS)
 
 # the tool's commit and trees, for a run record
 tool-record:
