@@ -108,20 +108,35 @@ wire that the router did not count. Since 54b8be0 each round checks its
 routed database for such markers in a fresh session and drops the edit
 that owns one. A second run on the same start with that tool meets every
 bar under sign-off, routing included, at the same figures (-74.0%, WNS
--450.5 ps, -0.01% area). RELEASE_SENTENCE
+-450.5 ps, -0.01% area).
+
+Release 2.0 ran `make release CORES=15` from a clean checkout of e8330a8
+over the tile, the drop and the DMA engine's second start side by side
+(`runs/release2.md`; tool of 54b8be0, release tool of 3ede061). Each start
+rebuilt bit for bit against its manifest, and every bar is met on each
+block under sign-off in fresh processes, with routing clean and every
+clock net's wires as in the start:
+
+| Block | Setup TNS, slow | Setup WNS, slow | Hold, slew, capacitance | Area | Open |
+|---|---|---|---|---|---|
+| tile, 870 ps, ASAP7 | -4503.2 to -1605.1 ps (-64.4%) | -68.79 to -47.70 ps | 0, 0, 0 (hold 56 to 0) | +0.83% | setup slack left at 89 endpoints (known issue 1); 36,476 cells against 45,000 (known issue 2) |
+| drop, 870 ps, ASAP7 | -875.6 to -193.7 ps (-77.9%) | -43.11 to -21.47 ps | 0, 0, 0 (hold 56 to 0) | +1.01% | setup slack left at 18 endpoints |
+| DMA engine, 7,500 ps, IHP SG13G2 | -40,506 to -10,523 ps (-74.0%) | -742.2 to -450.5 ps | 0, 0, 0 (hold 18 to 0) | -0.01% | setup slack left at 56 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19); the figure of record, the first tool run on this start, missed routing (known issue 20) |
+
+Release 2.0 is tagged v2.0.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
 | Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11, U1 to U9, V1 to V4, D1 to D5, W1 to W10 and E1 to E5 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
-| Engine unit and specification tests | pass, one listed miss | 58 of 58 ctest tests, spec checker selftest 139 of 139; cases for review rows T6, T7, T11, V4, D5, pin access, register resize and a kit with no Vt among them; the `same_area` export of `no_vt` is a listed miss (known issue 27) | CI on a clean clone of f9bfa3c |
-| Tcl layer tests | pass | 24 of 24 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2: a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, a round that drops a refused edit and replays, kept round, kept wires, the noise of reached endpoints, the export's corner variables, the bus clock's lag against the kit's Liberty, the SRAM stub check, the release run's stage keys and its blocks side by side among them | make test-tcl at 8c7d6df; CI on a clean clone of f9bfa3c (21 then) |
+| Engine unit and specification tests | pass, one listed miss | 58 of 58 ctest tests, spec checker selftest 139 of 139; cases for review rows T6, T7, T11, V4, D5, pin access, register resize and a kit with no Vt among them; the `same_area` export of `no_vt` is a listed miss (known issue 27) | CI on a clean clone of e8330a8 |
+| Tcl layer tests | pass | 24 of 24 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2: a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, a round that drops a refused edit and replays, kept round, kept wires, the noise of reached endpoints, the export's corner variables, the bus clock's lag against the kit's Liberty, the SRAM stub check, the release run's stage keys and its blocks side by side among them | make test-tcl at 8c7d6df; CI on a clean clone of e8330a8 (25 of 25 scripts, the route check among them) |
 | Pin access check and kept wires (review row D1) | written, tested, run at full size | two rounds on the 870 ps release start with the clock and dont-touch wires kept: every sign-off check but slack passes, routing clean, 0 of 195 clock nets with other DEF wires, setup TNS -4503.2 to -1605.1 ps (-64.4%), WNS -68.79 to -47.70 ps, hold 56 to 0, area +0.83%, nets_rerouted 1,352, detailed route 555 s and 533 s; the tool of 91b3a2d gave -63.4% with 1,760 nets rerouted | `runs/kept-wires.md`, tool of 69ab5a9 |
 | Every untouched wire kept (`reroute_keep all`) | tried at full size, not the kits' setting | one round: router 0 violations, sign-off 4 M2 markers (corner spacing, end-of-line) between new and kept signal wires | `runs/kept-wires.md`, engine 242d4bf |
 | Rounds that survive a refused edit (review row D2) | written, tested | drop_round: a planted buffer under a kept clock wire is dropped with its step, the round completes with `attempts 2` and replays to its digest | Tcl tests at 1d4df03 |
 | Register resize on a kit with one Vt | written, tested | spec case `r_register_resize`, unit tests on the IHP pin figures; not run at full size | 63fe2bc |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of ffa0447 and eaf8b95 |
-| CI run time | under the aim | a clean clone of 8098e09 passed in 840 s with the IHP SG13G2 tests and the reduced DMA engine, beside other work for its first minutes (aim about 1200 s); 999 s at 906ceb0 beside the DMA engine's period search | `runs/ci-time.md` |
+| CI run time | under the aim, by 7 s | a clean clone of e8330a8 passed in 1193 s on a quiet machine (aim about 1200 s), the reduced DMA engine's flow (766 s), round, route check and judgement setting the pace; 1453 s and 1471 s at 3ede061 and f9bfa3c beside the release run (known issue 31) | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |
@@ -151,6 +166,7 @@ bar under sign-off, routing included, at the same figures (-74.0%, WNS
 | Full-size DMA engine, second start at 7,500 ps | frozen | setup WNS -742.2 ps (9.9%), TNS -40,506 ps (268 endpoints, none behind an SRAM); 18 hold misses at SRAM inputs behind their stubs (-105.6 ps fast, -187.0 ps slow); slew and capacitance 0; 184 stub buffers, every stub 7.8 to 22.0 fF at the slow corner; 34,351 cells, 499,177.7 um2, utilization 64.7%; baseline: no net rerouted | `runs/dma-start2.md`, `tests/cases/dma/manifest.txt`, de0e860 |
 | DMA engine, second start: first tool run (figure of record) | every bar met but routing (sign-off) | tool of 242d47e, two rounds: setup TNS -40,506 to -10,523 ps (-74.0%, 56 endpoints left), WNS -742.2 to -450.5 ps, hold 18 to 0 (worst +20.1 ps fast), slew and capacitance 0, area -0.01% (24 hold cells, 292.2 um2); placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; routing fails on one Metal2 short against a kept clock wire; nets_rerouted 610; decision pass 11.6 s and 8.3 s | `runs/dma-start2.md`, run at de0e860 |
 | Route check after the reroute | written, tested, run at full size | check_drc on each round's written database in a fresh session; a marker between a routed net and another refuses the nearest edited cell, whose edit is dropped (route_check test on the IHP gcd); on the DMA engine's second start it found the first run's short and dropped e187, and the second run there met every bar under sign-off: routing pass, setup TNS -74.0%, WNS -450.5 ps, hold, slew and capacitance 0, area -0.01%, 0 of 895 clock nets changed; 58 to 82 s a check on a loaded machine | `runs/dma-start2.md`, tool of 54b8be0 |
+| Release 2.0 run from a clean checkout, three blocks side by side, two rounds each | every bar met on each block (sign-off) | starts rebuilt bit for bit (tile 4078 s, drop 5858 s, DMA engine 2281 s on 5 cores each); tile -64.4%, WNS -47.70 ps, +0.83%, 1,352 nets rerouted; drop -77.9%, WNS -21.47 ps, +1.01%, 920 nets; DMA engine -74.0%, WNS -450.5 ps, -0.01%, 603 nets, the short of its first run found by the route check and its edit dropped; hold, slew and capacitance 0, routing clean, 0 clock nets changed on all three; each figure equals the last run of the same tool on the same start ; the tile's two change lists replayed on a clean copy give the kept digest and 712,757 wire lines with none different | `runs/release2.md`, run at e8330a8, tool of 54b8be0 |
 
 ## Known issues
 
@@ -262,7 +278,11 @@ bar under sign-off, routing included, at the same figures (-74.0%, WNS
     measures none (STA-1062) and the divider's lag can be given only as
     source latency. The item is a `tool:` row of `signoff/pending`, and
     `tests/tcl/bus_clock_lag.sh` and `scripts/crossings.sh` stand in. The
-    port budgets, which failed there before, now pass.
+    port budgets, which failed there before, now pass. Sign-off 1.6d, run
+    again on the reduced DMA engine at e8330a8, fails the item the same
+    way. Declaring bus_clk as a clock of its own at the port, with the lag
+    as its source latency, might clear it; that was not tried, since it
+    changes the constraints of the frozen second start.
 20. On the DMA engine's second start the tool's first run, the figure of
     record and the third attempt on the DMA bars, misses the routing bar:
     one Metal2 short between `_13413_`, the new wire to a cell that round 1
@@ -331,3 +351,12 @@ bar under sign-off, routing included, at the same figures (-74.0%, WNS
     version line, the flow key leaves out `PDK_ROOT` and
     `platforms/common`, and files named in a sign-off configuration are
     found by their quoted strings.
+31. CI meets its 20-minute aim by 7 s: a clean clone of e8330a8 passed in
+    1193 s on a quiet machine, and clean clones took 1453 s and 1471 s
+    beside the release run. The reduced DMA engine's flow (766 s), its
+    round with the route check (206 s) and sign-off's judgement of it
+    (151 s) run one after another and set the pace (`runs/ci-time.md`).
+32. `make release-replay` replays the tile's kept rounds only; the drop's
+    and the DMA engine's change lists of the release run were not
+    replayed. The target failed on its first try after the release run,
+    as it gave the replay no engine (`runs/release2.md`).
