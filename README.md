@@ -123,7 +123,8 @@ clock net's wires as in the start:
 | drop, 870 ps, ASAP7 | -875.6 to -193.7 ps (-77.9%) | -43.11 to -21.47 ps | 0, 0, 0 (hold 56 to 0) | +1.01% | setup slack left at 18 endpoints |
 | DMA engine, 7,500 ps, IHP SG13G2 | -40,506 to -10,523 ps (-74.0%) | -742.2 to -450.5 ps | 0, 0, 0 (hold 18 to 0) | -0.01% | setup slack left at 56 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19); the figure of record, the first tool run on this start, missed routing (known issue 20) |
 
-Release 2.0 is tagged v2.0.
+Release 2.0 is tagged v2.0 on fc9b8cc, whose tool is that of the release run
+and whose release tool differs from it only by the replay target's engine path.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
