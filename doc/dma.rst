@@ -101,7 +101,8 @@ mem_rd_ready    in     system  Read request taken
 mem_rd_addr     out    system  Byte address of a word, BYTES-aligned, ADDR_W
                                bits
 mem_rsp_valid   in     system  Read data, in the order of the requests
-mem_rsp_ready   out    system  High whenever the engine is out of reset
+mem_rsp_ready   out    system  High from the first system edge after the
+                               engine leaves reset
 mem_rsp_data    in     system  Read data, 8 x BYTES bits
 mem_wr_valid    out    system  Write request
 mem_wr_ready    in     system  Write request taken
@@ -112,11 +113,12 @@ mem_wr_strb     out    system  Byte enables, bit j for byte j (bits 8j+7:8j)
 =============== ====== ======= ===============================================
 
 Byte j of a memory word is at byte address (word address + j). A request is
-taken on an edge where valid and ready are both high. The memory answers
-reads in order and never refuses a response, because the read master makes a
-read only when its response queue has room. The memory side belongs to the
-system reset: it drops the reads outstanding when sys_rst_n is asserted.
-Writes are posted and need no response.
+taken on an edge where valid and ready are both high. Once valid is high, the
+request's address, data and strobes hold until it is taken or sys_rst_n
+asserts. The memory answers reads in order and never refuses a response,
+because the read master makes a read only when its response queue has room.
+The memory side belongs to the system reset: it drops the reads outstanding
+when sys_rst_n is asserted. Writes are posted and need no response.
 
 Memory map
 ----------
@@ -131,16 +133,20 @@ Address         Access  Register
 0x100 + 0x10 c  R/W     CH_CTRL c: bits 5:0 first descriptor, bit 8 high
                         priority; a write with bit 31 set starts the channel
 0x104 + 0x10 c  R       CH_STATUS c: bit 0 busy, bit 1 done, bits 13:8
-                        current descriptor
+                        current descriptor, or after the chain ends its
+                        last descriptor
 0x108 + 0x10 c  R       CH_CRC c: CRC-32 of the channel's bytes so far
                         (0 after reset)
 0x1000 + 4 i    R/W     Word i of the descriptor memory (0 to 1023), bits
                         15:0
 =============== ======= =====================================================
 
-Other addresses read as zero and ignore writes. A start of a busy channel is
-ignored. CH_CTRL is read back as written, without bit 31. A completion that
-arrives in the cycle of a clear of the same bit stays pending.
+Other addresses read as zero and ignore writes. Bits of IRQ_STATUS,
+IRQ_ENABLE and BUSY at and above CHANNELS read as 0 and ignore writes.
+CH_CTRL reads back bits 5:0 and 8 as written, and its other bits as 0. A
+start of a busy channel is ignored, but the write still sets CH_CTRL. A
+completion that arrives in the cycle of a clear of the same bit stays
+pending.
 
 Register accesses are answered in the bus cycle after they are taken, and a
 new request may follow at once. A descriptor memory access passes to the
@@ -194,11 +200,14 @@ sets the channel's checksum to all ones and clears its done bit. The channel
 then asks the scheduler for a grant, which is either a descriptor fetch or
 one segment. A fetch reads the ten words of the descriptor. A segment is up
 to SEG_BYTES bytes of the current row, so that a long row does not hold the
-engine. The read master reads the segment's source words, and the segment
-waits in a queue of TOKENS entries until the write master has written it. At
-the end of the last row the channel fetches the next descriptor, or, after
-the last one, waits until its last segment is written and checksummed and
-then sets done, clears busy and signals the completion to the register port.
+engine. Segments start at row offsets that are multiples of SEG_BYTES. The
+read master reads the segment's source words, and the segment waits in a
+queue of TOKENS entries until the write master has written it. At the end of
+the last row the channel fetches the next descriptor, or, after the last one,
+waits until its last segment is written and checksummed and then sets done,
+clears busy and signals the completion to the register port. A channel sets
+done on the system edge that takes its last write, or on the next. IRQ_STATUS
+shows a completion from one bus edge after BUSY and CH_STATUS do.
 
 The scheduler grants one request at a time. High-priority channels are
 served before low-priority ones whenever both wait. Within a level, the
@@ -412,8 +421,9 @@ sys_rst_n alone Every channel stops and returns to idle, with busy and done
                 sys_rst_n falls and none from the third edge on. A start taken
                 on those two edges is dropped and the channel stays idle. A
                 descriptor access that the engine has not answered is answered
-                with zero on the second or third bus edge, and a write among
-                them may be lost. The descriptor memory keeps its contents.
+                with zero, with bus_rsp_valid set on the third bus edge, and a
+                write among them may be lost. The descriptor memory keeps its
+                contents.
 bus_rst_n alone The register port clears its settings, IRQ_STATUS, IRQ_ENABLE
                 and bus_irq, and takes no request. Channels go on and end their
                 chains. A completion while the port is in reset raises no

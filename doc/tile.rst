@@ -72,6 +72,9 @@ assignment and is mapped to a cell by synthesis.
 
 ``lowspeed`` is static. It may change only while both resets are asserted.
 
+Either clock may stop between edges for any time, and nothing is lost. The
+low-speed mode does not use cclk.
+
 In the low-speed mode the constraints name the mux output's branch of bclk
 as a clock of its own, ``core_bclk``, generated from bclk without division.
 The paths between bclk and ``core_bclk`` are timed as synchronous paths,
@@ -139,7 +142,9 @@ Control and status
 Bits  Access Name       Meaning
 ===== ====== ========== =====================================================
 31    W      clear      The pass starts its accumulators from 0
+30:8  W                 Ignored
 7:0   W      last       Number of words in the pass, minus one
+31:1  R                 Read as 0
 0     R      busy       A pass is running or its pipeline is not yet empty
 ===== ====== ========== =====================================================
 
@@ -177,7 +182,9 @@ Cycle Step
 ===== ===================================================================
 
 A pass keeps the tile busy for (last + 1) x 4 / TAPS cycles of the sequencer
-and 4 more cycles while the pipeline empties.
+and 4 more cycles while the pipeline empties, counted from the cycle after the
+decoder takes the start. A status read taken n cycles after the start thus
+reads busy for n from 1 to that count.
 
 Bus reads of SRAMs use the same SRAM port and ``ram_word`` registers. A read
 taken by the decoder in cycle t is written into the response FIFO at the end
