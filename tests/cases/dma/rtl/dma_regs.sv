@@ -16,8 +16,8 @@ module dma_regs #(
   output logic                      bus_irq,
 
   output logic [CHANNELS-1:0]       start_toggle,
-  output logic [CHANNELS-1:0][5:0]  first,
-  output logic [CHANNELS-1:0]       high,
+  output logic [CHANNELS-1:0][5:0]  start_first,
+  output logic [CHANNELS-1:0]       start_high,
   output logic                      desc_toggle,
   output logic                      desc_write,
   output logic [9:0]                desc_addr,
@@ -51,7 +51,9 @@ module dma_regs #(
   assign register    = bus_req_addr[3:2];
   assign offset      = {bus_req_addr[11:2], 2'b00};
 
-  logic [CHANNELS-1:0] irq_pending, irq_enable;
+  logic [CHANNELS-1:0]      irq_pending, irq_enable;
+  logic [CHANNELS-1:0][5:0] first;
+  logic [CHANNELS-1:0]      high;
 
   always_comb begin
     read_data = '0;
@@ -71,6 +73,29 @@ module dma_regs #(
       endcase
   end
 
+  // A request taken by the port is carried across on the next edge, from one register that
+  // bus_rst_n does not clear. bus_rst_n can fall just before an edge and reach the inputs of
+  // the crossing registers each at its own time, so none of them takes accept directly and
+  // the take has a whole bus period to settle.
+  logic            taken, taken_write;
+  logic [12:0]     taken_addr;
+  logic [31:0]     taken_wdata;
+  logic            carry_desc, carry_start;
+  logic [CH_W-1:0] taken_channel;
+
+  always_ff @(posedge clk) begin
+    taken_write <= bus_req_write;
+    taken_addr  <= bus_req_addr;
+    taken_wdata <= bus_req_wdata;
+  end
+
+  // a start or descriptor access taken as the system reset reaches this port is dropped
+  assign taken_channel = CH_W'(taken_addr[7:4]);
+  assign carry_desc    = taken && engine_rst_n && taken_addr[12];
+  assign carry_start   = taken && engine_rst_n && taken_write && !taken_addr[12]
+                         && taken_addr[11:8] == 4'h1 && 32'(taken_addr[7:4]) < CHANNELS
+                         && taken_addr[3:2] == 2'd0 && taken_wdata[31];
+
   // crossing state, cleared only when both domains are reset
   logic                waiting;
   logic                ack_seen;
@@ -80,17 +105,24 @@ module dma_regs #(
 
   always_ff @(posedge clk or negedge link_rst_n)
     if (!link_rst_n) begin
+      taken        <= 1'b0;
       start_toggle <= '0;
+      start_first  <= '0;
+      start_high   <= '0;
       desc_toggle  <= 1'b0;
       ack_seen     <= 1'b0;
       done_seen    <= '0;
     end else begin
+      taken     <= accept;
       ack_seen  <= desc_ack_toggle;
       done_seen <= done_toggle;
-      if (accept && hit_desc)
+      if (carry_desc)
         desc_toggle <= ~desc_toggle;
-      if (accept && bus_req_write && hit_channel && register == 2'd0 && bus_req_wdata[31])
-        start_toggle[channel] <= ~start_toggle[channel];
+      if (carry_start) begin
+        start_toggle[taken_channel] <= ~start_toggle[taken_channel];
+        start_first[taken_channel]  <= taken_wdata[5:0];
+        start_high[taken_channel]   <= taken_wdata[8];
+      end
     end
 
   // A system reset reaches this port two bus edges late, so a start taken in those edges is
@@ -99,10 +131,10 @@ module dma_regs #(
 
   // descriptor access, held for the engine through a reset of this port
   always_ff @(posedge clk)
-    if (accept && hit_desc) begin
-      desc_write <= bus_req_write;
-      desc_addr  <= bus_req_addr[11:2];
-      desc_wdata <= bus_req_wdata[15:0];
+    if (carry_desc) begin
+      desc_write <= taken_write;
+      desc_addr  <= taken_addr[11:2];
+      desc_wdata <= taken_wdata[15:0];
     end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -17,22 +17,19 @@ module dma_reset_sync (
 
 endmodule
 
-module dma_sync (
+// Samples its reset pins on the clock, so that the reset asserts just after an edge like any
+// other register output and never splits the loads of registers that it does not clear.
+module dma_reset_sample (
   input  logic clk,
-  input  logic clr_n,
-  input  logic d,
-  output logic q
+  input  logic pins_n,
+  output logic rst_n
 );
 
   logic meta;
 
-  always_ff @(posedge clk or negedge clr_n)
-    if (!clr_n) begin
-      meta <= 1'b0;
-      q    <= 1'b0;
-    end else begin
-      meta <= d;
-      q    <= meta;
-    end
+  always_ff @(posedge clk) begin
+    meta  <= pins_n;
+    rst_n <= meta;
+  end
 
 endmodule

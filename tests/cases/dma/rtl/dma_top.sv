@@ -43,15 +43,17 @@ module dma_top #(
 
   assign link_arst_n = sys_rst_n | bus_rst_n;
 
-  dma_reset_sync sys_reset (
+  // Only the register port's own reset asserts at once, since bus_req_ready must fall with
+  // bus_rst_n. Every other reset asserts in step with its clock.
+  dma_reset_sample sys_reset (
     .clk    (sys_clk),
-    .arst_n (sys_rst_n),
+    .pins_n (sys_rst_n),
     .rst_n  (sys_rst_sync_n)
   );
 
-  dma_reset_sync sys_link_reset (
+  dma_reset_sample sys_link_reset (
     .clk    (sys_clk),
-    .arst_n (link_arst_n),
+    .pins_n (link_arst_n),
     .rst_n  (sys_link_rst_n)
   );
 
@@ -61,28 +63,23 @@ module dma_top #(
     .rst_n  (bus_rst_sync_n)
   );
 
-  dma_reset_sync bus_link_reset (
+  dma_reset_sample bus_link_reset (
     .clk    (bus_clk),
-    .arst_n (link_arst_n),
+    .pins_n (link_arst_n),
     .rst_n  (bus_link_rst_n)
   );
 
-  // each domain runs only once its link flops are released too
   assign engine_rst_n = sys_rst_sync_n & sys_link_rst_n;
   assign port_rst_n   = bus_rst_sync_n & bus_link_rst_n;
 
-  // The register port learns of a system reset through a plain synchronizer, assertion
-  // included, since its own domain keeps running.
-  dma_sync bus_sys_reset (
-    .clk   (bus_clk),
-    .clr_n (bus_rst_n),
-    .d     (sys_rst_n),
-    .q     (bus_sys_rst_n)
+  dma_reset_sample bus_sys_reset (
+    .clk    (bus_clk),
+    .pins_n (sys_rst_n),
+    .rst_n  (bus_sys_rst_n)
   );
 
-  // register port to engine
-  logic [CHANNELS-1:0]        start_toggle, high, done_toggle, busy, done;
-  logic [CHANNELS-1:0][5:0]   first, current;
+  logic [CHANNELS-1:0]        start_toggle, start_high, done_toggle, busy, done;
+  logic [CHANNELS-1:0][5:0]   start_first, current;
   logic [CHANNELS-1:0][31:0]  crc;
   logic                       desc_toggle, desc_write, desc_ack_toggle;
   logic [9:0]                 desc_addr;
@@ -104,8 +101,8 @@ module dma_top #(
     .bus_rsp_data    (bus_rsp_data),
     .bus_irq         (bus_irq),
     .start_toggle    (start_toggle),
-    .first           (first),
-    .high            (high),
+    .start_first     (start_first),
+    .start_high      (start_high),
     .desc_toggle     (desc_toggle),
     .desc_write      (desc_write),
     .desc_addr       (desc_addr),
@@ -118,6 +115,14 @@ module dma_top #(
     .current         (current),
     .crc             (crc)
   );
+
+  // The engine's reset follows sys_rst_n two edges late, and the memory is reset by the pin
+  // itself, so the memory port is shut by the pin.
+  logic engine_rd_valid, engine_rsp_ready, engine_wr_valid;
+
+  assign mem_rd_valid  = engine_rd_valid && sys_rst_n;
+  assign mem_rsp_ready = engine_rsp_ready && sys_rst_n;
+  assign mem_wr_valid  = engine_wr_valid && sys_rst_n;
 
   dma_engine #(
     .CHANNELS  (CHANNELS),
@@ -133,8 +138,8 @@ module dma_top #(
     .rst_n           (engine_rst_n),
     .link_rst_n      (sys_link_rst_n),
     .start_toggle    (start_toggle),
-    .first           (first),
-    .high            (high),
+    .first           (start_first),
+    .high            (start_high),
     .desc_toggle     (desc_toggle),
     .desc_write      (desc_write),
     .desc_addr       (desc_addr),
@@ -146,13 +151,13 @@ module dma_top #(
     .done            (done),
     .current         (current),
     .crc             (crc),
-    .mem_rd_valid    (mem_rd_valid),
+    .mem_rd_valid    (engine_rd_valid),
     .mem_rd_ready    (mem_rd_ready),
     .mem_rd_addr     (mem_rd_addr),
     .mem_rsp_valid   (mem_rsp_valid),
-    .mem_rsp_ready   (mem_rsp_ready),
+    .mem_rsp_ready   (engine_rsp_ready),
     .mem_rsp_data    (mem_rsp_data),
-    .mem_wr_valid    (mem_wr_valid),
+    .mem_wr_valid    (engine_wr_valid),
     .mem_wr_ready    (mem_wr_ready),
     .mem_wr_addr     (mem_wr_addr),
     .mem_wr_data     (mem_wr_data),

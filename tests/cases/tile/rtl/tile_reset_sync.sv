@@ -16,3 +16,21 @@ module tile_reset_sync (
     end
 
 endmodule
+
+// Samples its reset pins on the clock, so that the reset asserts just after an edge like any
+// other register output. Logic that it clears then never changes in mid-cycle, which would
+// split the loads of registers that the same reset does not clear.
+module tile_reset_sample (
+  input  logic clk,
+  input  logic pins_n,
+  output logic rst_n
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta  <= pins_n;
+    rst_n <= meta;
+  end
+
+endmodule

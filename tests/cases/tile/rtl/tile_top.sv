@@ -44,15 +44,17 @@ module tile_top #(
     .rst_n  (bus_link_rst_n)
   );
 
-  tile_reset_sync core_reset (
+  // the core's resets assert in step with core_clk, because the sequencer and the srams
+  // outlive a bus reset and must never see a command vanish in mid-cycle
+  tile_reset_sample core_reset (
     .clk    (core_clk),
-    .arst_n (crst_n),
+    .pins_n (crst_n),
     .rst_n  (core_rst_n)
   );
 
-  tile_reset_sync core_link_reset (
+  tile_reset_sample core_link_reset (
     .clk    (core_clk),
-    .arst_n (link_arst_n),
+    .pins_n (link_arst_n),
     .rst_n  (core_link_rst_n)
   );
 
