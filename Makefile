@@ -23,7 +23,7 @@ DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/case
              tests/cases/tile/flow/* tests/cases/tile_drop/flow/*
 
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge tile-reduced-bench \
-        tile-periods tile-full tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
+        tile-periods tile-full tile-freeze tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
         tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
         dma-reduced dma-reduced-bench dma-reduced-judge dma-reduced-eco dma-reduced-eco-judge \
         dma-tb dma-early-read dma-reset-faults \
@@ -72,7 +72,7 @@ ci: test-unit
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
 	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL|ok:)|passed, .* failed"; \
 	grep "^reduced bench:\|^reduced dma bench:" $(BUILD)/bench.log || echo "reduced bench: no result"; \
-	grep "^early_read:\|^reset_faults:" $(BUILD)/dma-tb.log || echo "dma bench runs: no result"; \
+	grep "^early_read:\|^reset_faults:\|^dma_reset_skew:\|^tile_reset_skew:\|^tile_drop_reset_skew:" $(BUILD)/dma-tb.log || echo "dma bench runs: no result"; \
 	[ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ] || { tail -20 $(BUILD)/dma-reduced.log; echo "reduced DMA flow failed"; }; \
 	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ] && [ "$$(cat $(BUILD)/bench.status)" = 0 ] && \
 	  [ "$$(cat $(BUILD)/dma-tb.status)" = 0 ] && [ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ]
@@ -85,6 +85,10 @@ tile-periods:
 tile-full:
 	scripts/flow.sh $(FULL) tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
 	scripts/manifest.sh check tests/cases/tile/manifest.txt $(FULL)
+
+tile-freeze:
+	scripts/flow.sh $(FULL) tests/cases/tile/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
+	scripts/manifest.sh write tests/cases/tile/manifest.txt $(FULL)
 
 tile-start: tile-full
 	scripts/start_figures.sh $(FULL) $(TILE_PERIOD) $(BUILD)/tile/start $(CORES)
@@ -136,14 +140,27 @@ dma-reduced-judge: dma-reduced
 	signoff run signoff/dma-reduced.toml --only timing,placement,routing -j $(CORES) -D run=$(abspath $(DMA_REDUCED)) --out $(BUILD)/signoff-dma-reduced > $(BUILD)/signoff-dma-reduced.log 2>&1 || true
 	tail -n 30 $(BUILD)/signoff-dma-reduced.log
 
-# the DMA engine's bench on changed copies of the SRAM port and with the reset-tree faults
-dma-tb: dma-early-read dma-reset-faults
+# benches outside sign-off: the DMA engine's on changed copies of the SRAM port and with the
+# reset-tree faults, and gate netlists of both blocks under reset skew
+dma-tb: dma-early-read dma-reset-faults dma-reset-skew tile-reset-skew tile-drop-reset-skew
 
 dma-early-read:
 	tests/cases/dma/tb/early_read.sh $(BUILD)/dma-tb/early_read
 
 dma-reset-faults:
 	tests/cases/dma/tb/reset_faults.sh $(BUILD)/dma-tb/reset_faults
+
+.PHONY: dma-reset-skew tile-reset-skew tile-drop-reset-skew
+
+# gate netlists with a random delay on every instance, a reset of one domain swept across the other's edge
+dma-reset-skew:
+	tests/cases/dma/tb/reset_skew.sh $(BUILD)/dma-tb/reset_skew
+
+tile-reset-skew:
+	tests/cases/tile/tb/reset_skew.sh $(BUILD)/tile-tb/reset_skew
+
+tile-drop-reset-skew:
+	tests/cases/tile/tb/reset_skew.sh $(BUILD)/tile-tb/drop_reset_skew tests/cases/tile/rtl tests/cases/tile_drop/rtl/tile_core.sv
 
 # one round of the tool on the reduced DMA engine, and its judgement, as in CI; the
 # judgement also requires the electrical check and the tool's own slew and capacitance limits

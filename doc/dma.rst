@@ -47,7 +47,8 @@ Units
 ==================== ====== ===============================================
 Unit                 Clock  Contents
 ==================== ====== ===============================================
-Reset synchronizers  own    ``dma_reset_sync``, two flops each
+Reset synchronizers  own    ``dma_reset_sync`` and ``dma_reset_sample``,
+                            two flops each
 Register port        bus    ``dma_regs``: channel settings, start,
                             interrupt, descriptor memory access
 Descriptor memory    system One SRAM of 1024 words of 16 bits
@@ -195,19 +196,20 @@ moved as stated.
 Operation
 ---------
 
-A start copies the first descriptor number and the priority from CH_CTRL,
-sets the channel's checksum to all ones and clears its done bit. The channel
-then asks the scheduler for a grant, which is either a descriptor fetch or
-one segment. A fetch reads the ten words of the descriptor. A segment is up
-to SEG_BYTES bytes of the current row, so that a long row does not hold the
-engine. Segments start at row offsets that are multiples of SEG_BYTES. The
-read master reads the segment's source words, and the segment waits in a
-queue of TOKENS entries until the write master has written it. At the end of
-the last row the channel fetches the next descriptor, or, after the last one,
-waits until its last segment is written and checksummed and then sets done,
-clears busy and signals the completion to the register port. A channel sets
-done on the system edge that takes its last write, or on the next. IRQ_STATUS
-shows a completion from one bus edge after BUSY and CH_STATUS do.
+A start copies the first descriptor number and the priority that its CH_CTRL
+write gave, sets the channel's checksum to all ones and clears its done bit.
+The channel then asks the scheduler for a grant, which is either a
+descriptor fetch or one segment. A fetch reads the ten words of the
+descriptor. A segment is up to SEG_BYTES bytes of the current row, so that a
+long row does not hold the engine. Segments start at row offsets that are
+multiples of SEG_BYTES. The read master reads the segment's source words,
+and the segment waits in a queue of TOKENS entries until the write master
+has written it. At the end of the last row the channel fetches the next
+descriptor, or, after the last one, waits until its last segment is written
+and checksummed and then sets done, clears busy and signals the completion
+to the register port. A channel sets done on the system edge that takes its
+last write, or on the next. IRQ_STATUS shows a completion from one bus edge
+after BUSY and CH_STATUS do.
 
 The scheduler grants one request at a time. High-priority channels are
 served before low-priority ones whenever both wait. Within a level, the
@@ -317,9 +319,9 @@ bus_clk Register port; declared as generated from the sys_clk port, divided
 
 The two clocks are related, so the crossings between the register port and
 the engine are timed as synchronous paths in both directions and need no
-synchronizer. Commands cross as toggles: the register port inverts a start
-or descriptor-request bit, and the engine compares it with its own copy on
-the next system edge. Completions and descriptor answers go back the same
+synchronizer. Commands cross as toggles: one bus edge after it takes a
+request, the register port inverts a start or descriptor-request bit, and
+the engine compares it with its own copy on the next system edge. Completions and descriptor answers go back the same
 way. A path from the engine to the register port may be captured one system
 period after its launch, and the constraints time it so. The two clock trees
 are built separately, so the crossings carry the difference of their
@@ -402,13 +404,25 @@ Resets
 Each reset pin goes to a synchronizer in its own domain. The link between
 the domains (the toggles and their copies) is cleared only when both pins
 are low, through a synchronizer in each domain, so that a reset of one
-domain never changes a toggle that the other domain compares. A
-synchronizer asserts at once and releases on the second edge of its clock
-after its input rises. Each domain stays in reset until its link
+domain never changes a toggle that the other domain compares. Every
+synchronizer but the register port's own samples its pins through two flops
+on its clock, so its reset asserts and releases just after the second edge
+after the pin changes. Logic that such a reset clears thus never changes in
+mid-cycle under a register that it leaves running. The register port's
+reset asserts at once, because bus_req_ready must fall with bus_rst_n, and
+releases on the second bus edge. Each domain stays in reset until its link
 synchronizer has released too. The register port learns of a system reset
-through a two-flop synchronizer on the bus clock that samples sys_rst_n,
-assertion included, because the bus domain keeps running. Each pin must be
-held low for at least two bus periods, so that this synchronizer sees it.
+through ``bus_sys_reset``, two flops on the bus clock that sample sys_rst_n.
+Each pin must be held low for at least two bus periods, so that every
+synchronizer sees it.
+
+A request taken by the register port is carried across on the next bus
+edge, from a register that bus_rst_n does not clear. A bus reset that falls
+just before an edge thus carries all of a request or none of it. A start
+carries its first descriptor and priority with it, and the engine copies
+them from there, so a start taken just before a bus reset runs as written
+although CH_CTRL reads 0 after the reset. A start or descriptor access whose
+carry edge sees the system reset through ``bus_sys_reset`` is dropped.
 
 =============== ================================================================
 Reset           Effect
@@ -435,7 +449,8 @@ bus_rst_n alone The register port clears its settings, IRQ_STATUS, IRQ_ENABLE
 No port takes a transfer while the logic behind it is in reset, as seen in
 its own clock domain: bus_req_ready is low while the bus reset is asserted
 and from the third bus edge of a system reset, and the memory port's valid
-and ready outputs are low while the engine's reset is. bus_req_ready changes
+and ready outputs are low while sys_rst_n is low or the engine's reset is
+asserted. bus_req_ready changes
 only on a bus edge, or at once when bus_rst_n falls. A request waiting at
 the register port is taken on the third bus edge after the later of the two
 pins rises.
@@ -493,6 +508,14 @@ test=overlap             One 1,024-byte row whose destination starts 256
 test=segment             One 300-byte row from an even source, so that the
                          first segment takes SEG_WORDS reads (long-segment
                          configuration)
+test=start_bus_reset     A start of channel 0 (descriptor 5, high
+                         priority, over descriptor 0) taken on a bus edge
+                         with bus_rst_n falling 1 ns later, at a 7.5 ns
+                         system period and the bus clock 0.2 ns behind;
+                         channel 0 must run descriptor 5 ahead of seven
+                         low-priority channels, or move nothing, and
+                         CH_CTRL must read 0 after the reset (full
+                         configuration)
 ======================== ==================================================
 
 The bench's own planner keeps sources in the lower half of its memory and
@@ -503,21 +526,45 @@ READS 2 and TOKENS 2, so that a segment takes 129 reads and its data buffer
 takes the 512x64 macro. Its runs are registers, copy, strides, stalls and
 segment.
 
-Two scripts build the bench on changed or faulty copies, outside sign-off,
-and CI runs both (``make dma-tb``).
+Three scripts build the bench on changed or faulty copies, outside
+sign-off, and CI runs them (``make dma-tb``).
 ``tests/cases/dma/tb/early_read.sh`` is described under SRAM access.
 ``tests/cases/dma/tb/reset_faults.sh`` adds ``tb/reset_faults.sv``, which
-models what zero-delay RTL does not show: the reset of the bus-side link
-flops arriving 0.5 ns after either pin falls, and the first flop of the bus
-reset synchronizer resolving one edge late. It runs test=sys_reset and
-test=bus_reset with the late tree and test=bus_reset with the late
-synchronizer, and passes only if all three pass and the model reports that
-it acted in each.
+models the reset of the bus-side link flops arriving 0.5 ns after either pin
+falls, and the first flop of the bus reset synchronizer resolving one edge
+late. It runs test=sys_reset and test=bus_reset with the late tree and
+test=bus_reset with the late synchronizer, and passes only if all three pass
+and the model reports that it acted in each.
 
-Sign-off's bench check passes all three configurations (12 of 12 runs in
+``tests/cases/dma/tb/reset_skew.sh`` runs test=start_bus_reset on the RTL,
+then models a reset that reaches the registers it does not clear at
+different times. It maps the reduced engine to generic gates with Yosys,
+gives every gate and flop its own random delay of 5 to 40 ps
+(``scripts/skew_netlist.py``, one netlist per seed) and runs
+``tb/reset_skew_tb.sv`` on it in Icarus, at a 4 ns system period with the
+bus clock 2 ns behind. Each trial lets a reset pin fall at a swept point
+around a bus edge and judges only what this chapter states:
+
+======== ==================================================================
+Run      Trial and outcome allowed
+======== ==================================================================
+desc     bus_rst_n at a write of 0xBEEF to descriptor word 0x040 taken
+         after a read of word 0x123. Word 0x040 must hold its old value or
+         0xBEEF, and the 31 other words that a mix of the two addresses
+         can reach must be unchanged. 4 seeds.
+start    bus_rst_n at the start of test=start_bus_reset. Channel 0 must
+         run descriptor 5 or nothing. 4 seeds.
+sys      sys_rst_n alone at the descriptor write, swept from 1 ns before to
+         12 ns after the bus edge, with the same outcome as desc. 2 seeds.
+======== ==================================================================
+
+A delay, a missing tool, a failed build or a log without a verdict fails
+the run.
+
+Sign-off's bench check passes all three configurations (13 of 13 runs in
 ``signoff/dma-bench.toml``, 10 of 10 in ``signoff/dma-reduced-bench.toml``,
 5 of 5 in ``signoff/dma-long-segment-bench.toml``), with the SRAM models
-named as the macros' models. Both scripts pass on the RTL.
+named as the macros' models. The three scripts pass on the RTL.
 
 The bench takes the reduced parameters under ``DMA_REDUCED``. Its memory then
 has 2^ADDR_W bytes (16 KiB), sources in the lower half and the channel's

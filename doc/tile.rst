@@ -35,7 +35,8 @@ Units
 Unit                Clock      Contents
 =================== ========== ===================================================
 Clock mux                      ``tile_clkmux``, selects the core clock
-Reset synchronizers own clock  ``tile_reset_sync``, two flops each
+Reset synchronizers own clock  ``tile_reset_sync`` and ``tile_reset_sample``,
+                               two flops each
 Request FIFO        bclk, core ``tile_async_fifo``, 49-bit entries
 Response FIFO       core, bclk ``tile_async_fifo``, 32-bit entries
 Command decoder     core       Takes requests in order and issues SRAM accesses
@@ -72,7 +73,8 @@ assignment and is mapped to a cell by synthesis.
 
 ``lowspeed`` is static. It may change only while both resets are asserted.
 
-Either clock may stop between edges for any time, and nothing is lost. The
+Either clock may stop between edges for any time, and nothing is lost. A
+reset, however, reaches the core only while core_clk runs (see Resets). The
 low-speed mode does not use cclk.
 
 In the low-speed mode the constraints name the mux output's branch of bclk
@@ -219,18 +221,26 @@ they compare against are late.
 Resets
 ------
 
-Every reset is asserted asynchronously and released through a two-flop
-synchronizer in the clock that it resets.
+The bus side of the link is reset at once by either pin and released through
+two flops on bclk. The core's two resets sample their pins through two flops
+on core_clk instead, so they assert and release just after a core edge. The
+sequencer, the SRAM enables and the other core registers that a bus reset
+leaves running take every command through logic that the link reset clears.
+A link reset that asserted in mid-cycle could reach those registers each at
+its own time and split a command between them. Each reset pin must therefore
+be held low for at least three core_clk periods while core_clk runs, so that
+the core side is flushed before the bus side releases.
 
-=================== ======== ====================== ==========================
-Synchronizer        Clock    Asserted by            Resets
-=================== ======== ====================== ==========================
-``core_reset``      core_clk crst_n                 Sequencer, SRAM enables,
-                                                    pass pipeline, clear flag
-``core_link_reset`` core_clk crst_n or brst_n       Core side of both FIFOs,
-                                                    decoder read pipeline
-``bus_link_reset``  bclk     crst_n or brst_n       Bus side of both FIFOs
-=================== ======== ====================== ==========================
+=================== ======== ============== ========== ==========================
+Synchronizer        Clock    Asserted by    Asserts    Resets
+=================== ======== ============== ========== ==========================
+``core_reset``      core_clk crst_n         second     Sequencer, SRAM enables,
+                                            core edge  pass pipeline, clear flag
+``core_link_reset`` core_clk crst_n or      second     Core side of both FIFOs,
+                             brst_n         core edge  decoder read pipeline
+``bus_link_reset``  bclk     crst_n or      at once    Bus side of both FIFOs
+                             brst_n
+=================== ======== ============== ========== ==========================
 
 Each side of the link is thus reset while either domain is in reset, and
 both FIFOs are flushed together.
@@ -251,18 +261,21 @@ No port accepts a transfer while the logic behind it is in reset.
 After both reset pins are high, a request held valid is accepted on the third
 rising edge of bclk.
 
-Requests still in the request FIFO when a reset asserts are dropped. Under a
-bus reset alone, every command that the core has already taken is carried
-out. A core reset can also drop the last SRAM write taken, because it clears
+Requests that the core has not taken by the second core edge after a reset
+pin falls are dropped. Under a bus reset alone, every command that the core
+has taken is carried out. A core reset can also drop the last SRAM write taken, because it clears
 the SRAM enables before that write's SRAM cycle.
 
 The accumulators have no reset. After crst_n the core holds the request FIFO
 not ready for one core cycle while it writes 0 into every accumulator.
 
-Control registers, FIFO pointers, synchronizers and valid bits have an
-asynchronous reset. Datapath registers have none: FIFO storage and output
-data, the SRAM address and write data, ``ram_word``, ``product``, ``acc`` and
-the data carried beside the pipeline valid bits.
+Control registers, FIFO pointers, the bus-side synchronizers and valid bits
+have an asynchronous reset. The flops of the core's reset synchronizers have
+no reset. Datapath registers have none either: FIFO storage and output data,
+the SRAM address and write data, ``ram_word``, ``product``, ``acc`` and the
+data carried beside the pipeline valid bits. A bus-side reset can stop a
+FIFO write or read in mid-cycle, but the word it touches is written again
+before it is read.
 
 SRAM model
 ----------
@@ -318,6 +331,31 @@ In every run the testbench checks at each bclk edge that neither
 ``bus_req_ready`` nor ``bus_rsp_valid`` is high while a reset pin is low, and
 that a request held valid through a reset is accepted by the third bclk edge
 after release.
+
+Zero-delay RTL cannot show a reset that reaches the registers it does not
+clear at different times. ``tests/cases/tile/tb/reset_skew.sh`` maps the
+reduced tile to generic gates with Yosys, gives every gate and flop its own
+random delay of 5 to 40 ps (``scripts/skew_netlist.py``, one netlist per
+seed) and runs ``tb/reset_skew_tb.sv`` on it in Icarus, with cclk at 870 ps
+and bclk at 1,200 ps. Each trial lets one reset pin fall at a swept point of
+the other clock's cycle and judges only what this chapter states:
+
+======== ==================================================================
+Run      Trial and outcome allowed
+======== ==================================================================
+start    brst_n alone as a start (0x8000_0007 to 0x2000) reaches the core,
+         after two passes whose sum no single pass gives. The tile must be
+         idle within 100 ns, and the accumulator must hold either the
+         cleared pass over words 0 to 7 or the earlier sum. 16 seeds.
+write    crst_n alone at an SRAM write. The accumulator must read 0, the
+         word the old or the new value, and its neighbours unchanged.
+         4 seeds.
+======== ==================================================================
+
+The script takes another ``tile_core.sv`` as an argument and runs the same
+trials on the drop's core (``make tile-drop-reset-skew``). A delay, a missing
+tool, a failed build or a log without a verdict fails the run. CI runs both
+with ``make dma-tb``.
 
 Full-size flow
 --------------

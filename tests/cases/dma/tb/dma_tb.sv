@@ -38,17 +38,23 @@ module dma_tb;
   localparam logic [12:0] IRQ_ENABLE = 13'h004;
   localparam logic [12:0] BUSY       = 13'h008;
 
-  // clocks: the bus clock is the system clock divided by two, rising with it
+  // clocks: the bus clock is the system clock divided by two, rising with it or
+  // +bus_lag_ns after it
   real  period;
+  real  bus_lag = 0.0;
   logic sys_clk = 1'b0;
   logic bus_clk = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period))
       period = 10.0;
+    void'($value$plusargs("bus_lag_ns=%f", bus_lag));
     forever begin
       #(period / 2.0) sys_clk = 1'b1;
-      bus_clk = ~bus_clk;
+      if (bus_lag == 0.0)
+        bus_clk = ~bus_clk;
+      else
+        bus_clk <= #(bus_lag) ~bus_clk;
       #(period / 2.0) sys_clk = 1'b0;
     end
   end
@@ -340,6 +346,33 @@ module dma_tb;
   always @(bus_req_ready)
     if (bus_rst_n && $realtime != bus_edge_time)
       fail($sformatf("bus_req_ready changed %0.3f ns after a bus edge", $realtime - bus_edge_time));
+
+  // Channel 0's reads and writes in test=start_bus_reset, told apart by address. Descriptor 5
+  // reads 0x2000 and writes 0x9000, the other channels read from 0x3000 up, and nothing else
+  // may be read below 0x3000.
+  logic watch_start = 1'b0;
+  int   start_reads  = 0;
+  int   start_writes = 0;
+  int   other_reads  = 0;
+  int   reads_before = -1;
+
+  always @(posedge sys_clk)
+    if (watch_start && sys_rst_n) begin
+      if (mem_rd_valid && mem_rd_ready) begin
+        if (32'(mem_rd_addr) >= 32'h2000 && 32'(mem_rd_addr) < 32'h2008) begin
+          if (start_reads == 0)
+            reads_before = other_reads;
+          start_reads = start_reads + 1;
+        end else if (32'(mem_rd_addr) < 32'h3000) begin
+          fail($sformatf("read of %h, which the start of channel 0 (descriptor 5, source 2000) does not read",
+                         mem_rd_addr));
+        end else begin
+          other_reads = other_reads + 1;
+        end
+      end
+      if (mem_wr_valid && mem_wr_ready && 32'(mem_wr_addr) >= 32'h9000 && 32'(mem_wr_addr) < 32'h9008)
+        start_writes = start_writes + 1;
+    end
 
   // register port driver, aligned to the bus clock
   task automatic bus_access(input logic write, input logic [12:0] addr, input logic [31:0] data,
@@ -909,6 +942,83 @@ module dma_tb;
         fail($sformatf("%0.3f bytes per cycle at a latency of %0d cycles, below 95%% of the peak %0.3f",
                        rate, latency, real'(BYTES) / 4.0));
       check_channel(0);
+      check_image();
+
+    end else if (test_name == "start_bus_reset") begin
+      // A start of channel 0 from descriptor 5 at high priority, taken on bus edge T, with
+      // bus_rst_n falling at T + 1 ns, before the engine's next edge. It must run descriptor 5
+      // at high priority, or nothing. Channels 1 to 7 copy at low priority throughout, so a
+      // high-priority channel 0 reads its source before two of their segments have gone by.
+      logic [31:0] crc, status;
+      int          segment_reads;
+      if (CHANNELS != 8 || MEM_BYTES != 65536)
+        fail("start_bus_reset needs the full configuration");
+      segment_reads = 256 / BYTES + 1;
+      clear_targets();
+
+      make_plain(0, 0, 8, 0, 0);
+      d_src[0] = 32'h1000;
+      write_descriptor(0);
+      make_plain(5, 1, 8, 0, 0);
+      d_src[5] = 32'h2000;
+      write_descriptor(5);
+      crc = 32'hffff_ffff;
+      for (int i = 0; i < 8; i++) begin
+        target[32'h9000 + i]   = 1'b1;
+        expected[32'h9000 + i] = memory[32'h2000 + i];
+        crc = crc_byte(crc, memory[32'h2000 + i]);
+      end
+      channel_first[0] = 5;
+      channel_last[0]  = 5;
+      channel_crc[0]   = ~crc;
+
+      for (int c = 1; c < CHANNELS; c++) begin
+        make_plain(c * SLOTS, c, 2048, 0, 2048);
+        d_src[c * SLOTS] = 32'(32'h3000 + (c - 1) * 32'h800);
+        write_descriptor(c * SLOTS);
+        channel_first[c] = c * SLOTS;
+        plan_chain(c);
+      end
+      watch_start = 1'b1;
+      for (int c = 1; c < CHANNELS; c++)
+        start_channel(c, 1'b0);
+      repeat (100) @(posedge sys_clk);
+
+      @(posedge bus_clk);
+      bus_req_valid <= 1'b1;
+      bus_req_write <= 1'b1;
+      bus_req_addr  <= channel_reg(0, 0);
+      bus_req_wdata <= 32'h8000_0105;
+      @(posedge bus_clk);
+      if (!bus_req_ready)
+        fail("start of channel 0 not taken");
+      bus_req_valid <= 1'b0;
+      #1.0;
+      bus_rst_n = 1'b0;
+      #(6.0 * period);
+      bus_rst_n = 1'b1;
+      repeat (4) @(posedge bus_clk);
+
+      reg_expect(channel_reg(0, 0), 32'd0, "channel control after the bus reset");
+      wait_idle(200000);
+      reg_read(channel_reg(0, 1), status);
+      $display("channel 0: status %h, %0d reads of 2000 after %0d reads of the other channels, %0d writes of 9000",
+               status, start_reads, reads_before, start_writes);
+      if (status == 32'd0) begin
+        if (start_reads != 0 || start_writes != 0)
+          fail("channel 0 moved data, but its status shows no transfer");
+        for (int i = 0; i < 8; i++)
+          expected[32'h9000 + i] = memory[32'h9000 + i];
+      end else begin
+        check_channel(0);
+        if (start_writes == 0)
+          fail("channel 0 ended descriptor 5 without a write");
+        if (reads_before > 2 * segment_reads)
+          fail($sformatf("channel 0 read its source after %0d reads of low-priority channels, more than two segments",
+                         reads_before));
+      end
+      for (int c = 1; c < CHANNELS; c++)
+        check_channel(c);
       check_image();
 
     end else if (test_name == "segment") begin
