@@ -14,7 +14,8 @@ buffer removal (``setup_unbuffer``), rows D1 to D5 from the review of the
 second release's plan, rows W1 to W10 from a review of the DMA engine's
 RTL and constraints (runs of its testbench ``tests/cases/dma/tb``), and rows
 E1 to E5 from a review of the DMA engine's second start, worked with
-figures from the kit's Liberty and LEF and the first start's records. Names
+figures from the kit's Liberty and LEF and the first start's records, and
+rows B1 to B3 from a review of the test blocks' resets. Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
 
@@ -847,3 +848,42 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - recorded; the reduced block's descriptor read data went from -0.148
        to -0.242 ns at the slow corner with its sg13g2_buf_4 stubs (16
        endpoints in both, constraints of the first start)
+   * - B1
+     - A start taken by the DMA register port on a bus edge, with bus_rst_n
+       falling before the next system edge, ran descriptor 0 at low
+       priority. The port reset cleared CH_CTRL's first and high fields
+       while the start toggle, which only both resets clear, survived, and
+       the engine copied the fields a system period after the take.
+     - high
+     - A start carries its descriptor and priority across with the toggle,
+       in registers cleared only with the link, and the engine copies them
+       from there (DMA engine, Resets).
+     - test=start_bus_reset, in sign-off's bench and in
+       ``tests/cases/dma/tb/reset_skew.sh``
+     - fixed, passes; fails on the RTL of f544625
+   * - B2
+     - A bus reset alone that fell near a core edge cleared the request
+       FIFO's read side at once, so a start vanished in mid-cycle under the
+       sequencer registers, which only crst_n clears. Some loaded the start
+       and others did not, and the tile ran 256 words from the old pass's
+       words into uncleared accumulators.
+     - high
+     - The core's resets sample their pins on core_clk and assert just
+       after a core edge (Compute tile, Resets).
+     - ``tests/cases/tile/tb/reset_skew.sh`` on the tile and on the drop's
+       core
+     - fixed, passes; fails on the RTL of f544625 in 5 of 20 runs (tile)
+       and 7 of 20 (drop)
+   * - B3
+     - In the DMA register port, bus_req_ready falls at once with
+       bus_rst_n, so a descriptor access could flip the crossing toggle
+       while its address loaded only in part, and the engine wrote a word
+       that nobody wrote. The engine's reset reached the crossing registers
+       of the other direction in mid-cycle in the same way.
+     - high
+     - The port takes a request into one register that bus_rst_n does not
+       clear, and the crossing registers load from it on the next bus
+       edge. Every other reset samples its pins on its clock (DMA engine,
+       Resets).
+     - ``tests/cases/dma/tb/reset_skew.sh`` (desc, start, sys)
+     - fixed, passes; fails on the RTL of f544625 in 7 of 10 runs

@@ -1,0 +1,11 @@
+# The stock flow follows its repair on global-route parasitics with an incremental route,
+# which has no rip-up iterations and stopped on an overflow that a full route of the same
+# placement clears. The same repair runs here instead, followed by a full route.
+repair_design_helper
+detailed_placement
+estimate_parasitics -global_routing
+repair_timing_helper
+detailed_placement
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
