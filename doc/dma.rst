@@ -630,10 +630,10 @@ its pins off the die edge across each SRAM and its halo
 not reach data-port pins placed across the data buffer (GRT-0116). It also
 has routing tracks on the cells' grid and global-route adjustments of 0.65
 on Metal2, 0.5 on Metal3 and 0.15 above. The repair on global-route
-parasitics is followed by a full global route instead of the stock
-incremental one (``grt_repair.tcl``), because the incremental route has no
-rip-up iterations and stopped on an overflow (GRT-0116) that a full route of
-the same placement cleared. The reduced block keeps the settings of its
+parasitics and the antenna repair after it are each followed by a full
+global route instead of the stock incremental one (``grt_repair.tcl``),
+because the incremental route has no rip-up iterations and stopped on an
+overflow (GRT-0116) that a full route of the same placement cleared. The reduced block keeps the settings of its
 records without these four.
 
 Every 64-bit macro of the kit is 784.48 um wide, and the macro placer needs
