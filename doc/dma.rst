@@ -629,12 +629,13 @@ its pins off the die edge across each SRAM and its halo
 (``io_regions.tcl``), since the incremental global route after repair could
 not reach data-port pins placed across the data buffer (GRT-0116). It also
 has routing tracks on the cells' grid and global-route adjustments of 0.65
-on Metal2, 0.5 on Metal3 and 0.15 above. The repair on global-route
-parasitics and the antenna repair after it are each followed by a full
-global route instead of the stock incremental one (``grt_repair.tcl``),
-because the incremental route has no rip-up iterations and stopped on an
-overflow (GRT-0116) that a full route of the same placement cleared. The reduced block keeps the settings of its
-records without these four.
+on Metal2, 0.5 on Metal3 and 0.15 above. The reduced block keeps the
+settings of its records without these three. In both configurations the
+repair on global-route parasitics and the antenna repair after it are each
+followed by a full global route instead of the stock incremental one
+(``grt_repair.tcl``), because the incremental route has no rip-up
+iterations and stopped on an overflow (GRT-0116) that a full route of the
+same placement cleared.
 
 Every 64-bit macro of the kit is 784.48 um wide, and the macro placer needs
 it and a 40 um halo on each side inside the core, 864.5 um in all. The full

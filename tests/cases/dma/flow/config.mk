@@ -67,11 +67,12 @@ ifneq ($(DMA_VARIANT),reduced)
 export MAKE_TRACKS = $(DMA_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(DMA_FLOW)/fastroute.tcl
 export PRE_IO_PLACEMENT_TCL = $(DMA_FLOW)/io_regions.tcl
+endif
+
 # repair on global-route parasitics and antenna repair with full routes (grt_repair.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DMA_FLOW)/grt_repair.tcl
-endif
 
 # clock tree; the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8

@@ -30,8 +30,9 @@ and zlib.
 `make ci` builds the engine and runs its unit and specification tests. It
 then takes the reduced tile and the reduced DMA engine through the stock
 flow, with the Tcl layer tests, sign-off's bench on both reduced
-configurations and the DMA engine's early-read and reset-fault bench runs
-beside them. Last, it runs one round of the tool on each reduced block and
+configurations, the DMA engine's early-read and reset-fault bench runs, and
+the gate-level reset-skew runs of the reduced tile, the drop's core and the
+reduced DMA engine beside them. Last, it runs one round of the tool on each reduced block and
 judges it with sign-off's checks that bear on it, beside the planted faults
 of `tests/faults/faults.tsv`. The DMA engine's judgement also requires
 sign-off's `electrical` check and no slew or capacitance violation in the
@@ -48,6 +49,7 @@ the content of the files they name change (`scripts/flow.sh`).
 
     make tile-periods    # candidate core periods side by side, timed by sign-off
     make tile-full       # the frozen start at the recorded period
+    make tile-freeze     # the tile through the stock flow, its manifest written
     make tile-start      # its figures: sign-off timing and placement, per-scenario report, area, Vt mix
     make tile-baseline   # the start through apply, reroute and extraction with no edit
     make tile-eco        # the full loop (TILE_ECO_ROUNDS, default 4)
