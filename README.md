@@ -72,7 +72,29 @@ the content of the files they name change (`scripts/flow.sh`).
 
 ## Status
 
-What is met, with the run and commit each figure comes from. On the
+The frozen starts of this checkout are those of the mended RTL. Since
+a0202ad every reset of the test blocks but the DMA register port's own
+asserts in step with its clock, and the port carries a taken request across
+from one register a bus edge later (review rows B1 to B3), so a reset of one
+domain no longer splits a command between registers that it does not clear.
+The tests that show it fail on the RTL of f544625 and pass on a0202ad. The
+tile, the drop and the DMA engine were then laid out again by the stock flow
+at their recorded periods and settings, the DMA engine's flow with a full
+global route after its repair, and the tool of 54b8be0 ran two rounds on
+each (`runs/reset-mend.md`). Sign-off judged each start, baseline and ECO
+run in fresh processes:
+
+| Block, start | Setup TNS, slow | Setup WNS, slow | Hold, slew, capacitance | Area | Routing, clock wires | Open |
+|---|---|---|---|---|---|---|
+| tile, 870 ps, ASAP7 (manifest of 6f358af) | -5195.2 to -1643.1 ps (-68.4%) | -61.72 to -47.40 ps | 0, 0, 0 (hold 56 to 0) | +0.76% | pass, 0 of 192 clock nets changed | setup slack left at 82 endpoints (known issue 1); 36,597 cells against 45,000 (known issue 2) |
+| drop, 870 ps, ASAP7 (manifest of 7ae34f4) | -28.9 to -7.7 ps (-73.4%) | -10.38 to -6.72 ps | hold 56 to 1, slew 0, capacitance 0 | +1.07% | pass, 0 of 194 | hold bar missed at one low-speed endpoint, -119.0 ps slow, `no_site` (known issue 36); setup slack left at 2 endpoints |
+| DMA engine, 7,500 ps, IHP SG13G2 (manifest of c15c420) | -19,482 to -6,158 ps (-68.4%) | -328.2 to -286.6 ps | 0, 0, 0 (hold 36 to 0) | +0.03% | pass, 0 of 900 | setup slack left at 58 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19) |
+
+Every other sign-off check passes on each ECO run, as on its baseline, but
+the DMA engine's `sdc` item (known issue 19).
+
+What is met, with the run and commit each figure comes from, on the starts
+of the RTL before the reset mend. On the
 compute tile at 870 ps and 65.0% utilization, the release run from a clean
 checkout meets every bar of the first release, as judged by sign-off in
 fresh processes: slew, capacitance and hold cleared in both modes at every
@@ -113,7 +135,8 @@ bar under sign-off, routing included, at the same figures (-74.0%, WNS
 -450.5 ps, -0.01% area).
 
 Release 2.0 ran `make release CORES=15` from a clean checkout of e8330a8
-over the tile, the drop and the DMA engine's second start side by side
+over the tile, the drop and the DMA engine's second start side by side, all
+three on the RTL before the reset mend
 (`runs/release2.md`; tool of 54b8be0, release tool of 3ede061). Each start
 rebuilt bit for bit against its manifest, and every bar is met on each
 block under sign-off in fresh processes, with routing clean and every
@@ -173,9 +196,14 @@ and whose release tool differs from it only by the replay target's engine path.
 
 ## Known issues
 
-1. Setup misses remain after the release run: 90 endpoints of func.slow,
-   the product and accumulator bits of the dot units, whose worst path
-   starts at the pass-sequencer registers (`runs/release.md`). The two
+1. Setup misses remain. On the tile's start of the mended RTL two rounds
+   leave 82 endpoints of func.slow under sign-off, the product bits of the
+   dot units behind the beat-select registers; the tool's report of round
+   2 gives 61 of its 89 as `other_endpoint` and 28 as `wns_guard`
+   (`runs/reset-mend.md`). The drop leaves 2 and the DMA engine 58. On the
+   tile's start before the mend the release run left 90 endpoints of
+   func.slow, the product and accumulator bits of the dot units, whose
+   worst path starts at the pass-sequencer registers (`runs/release.md`). The two
    rounds of the release run stopped at the round limit with 39 of them
    `fixable`, 33 `other_endpoint` and 18 `wns_guard`; four rounds leave
    85 at -1601.3 ps, of which 14 are `fixable`. With the dont-touch wires
@@ -184,9 +212,10 @@ and whose release tool differs from it only by the replay target's engine path.
    or logic restructuring, which the tool does not make, would reach
    further. On the 875 ps development tile the best figure was -44.5%
    (`runs/tile-full.md`).
-2. The tile has 36,476 placed cells at the start, as its RTL gives them,
-   against the planned 45,000 of the requirements; it was neither padded
-   nor cut (`runs/tile-870.md`).
+2. The tile has 36,597 placed cells at its start (36,476 before the reset
+   mend), as its RTL gives them, against the planned 45,000 of the
+   requirements; it was neither padded nor cut (`runs/tile-870.md`,
+   `runs/reset-mend.md`).
 3. The reduced tile's low-speed hold bank needs about 22 um2 of delay cells
    against its 12.2 um2 allowance, so one round clears 23 of the 53
    endpoints below the join of the FIFO read pointer and leaves 30 with
@@ -283,9 +312,10 @@ and whose release tool differs from it only by the replay target's engine path.
     `tests/tcl/bus_clock_lag.sh` and `scripts/crossings.sh` stand in. The
     port budgets, which failed there before, now pass. Sign-off 1.6d, run
     again on the reduced DMA engine at e8330a8, fails the item the same
-    way. Declaring bus_clk as a clock of its own at the port, with the lag
-    as its source latency, might clear it; that was not tried, since it
-    changes the constraints of the frozen second start.
+    way, and so does sign-off on the third start (`runs/reset-mend.md`).
+    Declaring bus_clk as a clock of its own at the port, with the lag as
+    its source latency, might clear it; that was not tried, since it
+    changes the constraints of the frozen starts.
 20. On the DMA engine's second start the tool's first run, the figure of
     record and the third attempt on the DMA bars, misses the routing bar:
     one Metal2 short between `_13413_`, the new wire to a cell that round 1
@@ -324,7 +354,11 @@ and whose release tool differs from it only by the replay target's engine path.
     and the rounding run has no low-speed mode (`runs/tile-drop-rtl.md`).
 25. The DMA engine's reset faults of review rows W1 and W2 are modelled in
     simulation, not measured on a layout, and 48 outputs of the reduced
-    block's 64x64 macro are left open, so they get no stub.
+    block's 64x64 macro are left open, so they get no stub. The skew of
+    review rows B1 to B3 is modelled on generic gates with random delays of
+    5 to 40 ps on the reduced blocks, not with the kits' cells or extracted
+    delays, and the tile's split shows only in 5 of its 16 start seeds on
+    the old RTL (`runs/reset-mend.md`). No run stops a clock.
 26. On the full DMA engine the per-scenario report counts nets whose ninth
     load is an antenna diode as fanout misses, which sign-off does not, so
     its fanout column is not sign-off's there (`runs/dma-start.md`).
@@ -363,3 +397,20 @@ and whose release tool differs from it only by the replay target's engine path.
     and the DMA engine's change lists of the release run were not
     replayed. The target failed on its first try after the release run,
     as it gave the replay no engine (`runs/release2.md`).
+33. The DMA register port takes each request into one register, `taken`,
+    that bus_rst_n does not clear, so that register samples bus_req_ready
+    as it falls when the reset meets a bus edge. It has a bus period
+    (15 ns) to settle before anything loads from it; its settling was not
+    analysed, and it is the one register of either block that a reset it
+    does not clear reaches in mid-cycle.
+34. The tile's core resets sample their pins on core_clk, so a reset pin
+    must be held low for at least three core_clk periods while core_clk
+    runs (`doc/tile.rst`, Resets). A reset given while cclk is stopped
+    reaches the core only when cclk runs again, and the bus side may then
+    release first. No test pulses a reset while a clock is stopped.
+35. The starts of the mended RTL were built beside other work, not by
+    `make release`, and their change lists were not replayed on clean
+    copies. The DMA engine's start kept the stages before global route from
+    its first flow attempt; `make dma-full` in a clean clone of 7ae34f4
+    rebuilt it bit for bit against its manifest (2188 s on 4 cores). The
+    tile and the drop were not rebuilt.
