@@ -414,3 +414,9 @@ and whose release tool differs from it only by the replay target's engine path.
     its first flow attempt; `make dma-full` in a clean clone of 7ae34f4
     rebuilt it bit for bit against its manifest (2188 s on 4 cores). The
     tile and the drop were not rebuilt.
+36. The drop's start of the mended RTL misses the hold bar at one endpoint
+    after two rounds: `request_fifo.read_data[1]/D` in the low-speed mode,
+    -119.0 ps slow and -75.5 ps fast under sign-off, left by both rounds
+    with `no_site`, since no free legal site for a delay cell lies within
+    `reach_rows` (10 rows) of its D pin (`runs/reset-mend.md`). This is the
+    first attempt on that start.
