@@ -858,8 +858,7 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
      - A start carries its descriptor and priority across with the toggle,
        in registers cleared only with the link, and the engine copies them
        from there (DMA engine, Resets).
-     - test=start_bus_reset, in sign-off's bench and in
-       ``tests/cases/dma/tb/reset_skew.sh``
+     - test=start_bus_reset, run by ``tests/cases/dma/tb/reset_skew.sh``
      - fixed, passes; fails on the RTL of f544625
    * - B2
      - A bus reset alone that fell near a core edge cleared the request

@@ -515,7 +515,8 @@ test=start_bus_reset     A start of channel 0 (descriptor 5, high
                          channel 0 must run descriptor 5 ahead of seven
                          low-priority channels, or move nothing, and
                          CH_CTRL must read 0 after the reset (full
-                         configuration)
+                         configuration; run by ``tb/reset_skew.sh``, since
+                         sign-off takes at most 12 runs)
 ======================== ==================================================
 
 The bench's own planner keeps sources in the lower half of its memory and
@@ -561,7 +562,7 @@ sys      sys_rst_n alone at the descriptor write, swept from 1 ns before to
 A delay, a missing tool, a failed build or a log without a verdict fails
 the run.
 
-Sign-off's bench check passes all three configurations (13 of 13 runs in
+Sign-off's bench check passes all three configurations (12 of 12 runs in
 ``signoff/dma-bench.toml``, 10 of 10 in ``signoff/dma-reduced-bench.toml``,
 5 of 5 in ``signoff/dma-long-segment-bench.toml``), with the SRAM models
 named as the macros' models. The three scripts pass on the RTL.
