@@ -87,7 +87,7 @@ run in fresh processes:
 | Block, start | Setup TNS, slow | Setup WNS, slow | Hold, slew, capacitance | Area | Routing, clock wires | Open |
 |---|---|---|---|---|---|---|
 | tile, 870 ps, ASAP7 (manifest of 6f358af) | -5195.2 to -1643.1 ps (-68.4%) | -61.72 to -47.40 ps | 0, 0, 0 (hold 56 to 0) | +0.76% | pass, 0 of 192 clock nets changed | setup slack left at 82 endpoints (known issue 1); 36,597 cells against 45,000 (known issue 2) |
-| drop, 870 ps, ASAP7 (manifest of 7ae34f4) | -28.9 to -7.7 ps (-73.4%) | -10.38 to -6.72 ps | hold 56 to 1, slew 0, capacitance 0 | +1.07% | pass, 0 of 194 | hold bar missed at one low-speed endpoint, -119.0 ps slow, `no_site` (known issue 36); setup slack left at 2 endpoints |
+| drop, 870 ps, ASAP7 (manifest of 7ae34f4), `reach_rows` 20 | -28.9 to -7.7 ps (-73.4%) | -10.38 to -6.72 ps | 0, 0, 0 (hold 56 to 0) | +1.03% | pass, 0 of 194 | setup slack left at 2 endpoints; with the kit's `reach_rows` of 10 one hold miss is left (known issue 36) |
 | DMA engine, 7,500 ps, IHP SG13G2 (manifest of c15c420) | -19,482 to -6,158 ps (-68.4%) | -328.2 to -286.6 ps | 0, 0, 0 (hold 36 to 0) | +0.03% | pass, 0 of 900 | setup slack left at 58 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19) |
 
 Every other sign-off check passes on each ECO run, as on its baseline, but
@@ -414,9 +414,12 @@ and whose release tool differs from it only by the replay target's engine path.
     its first flow attempt; `make dma-full` in a clean clone of 7ae34f4
     rebuilt it bit for bit against its manifest (2188 s on 4 cores). The
     tile and the drop were not rebuilt.
-36. The drop's start of the mended RTL misses the hold bar at one endpoint
-    after two rounds: `request_fifo.read_data[1]/D` in the low-speed mode,
-    -119.0 ps slow and -75.5 ps fast under sign-off, left by both rounds
-    with `no_site`, since no free legal site for a delay cell lies within
-    `reach_rows` (10 rows) of its D pin (`runs/reset-mend.md`). This is the
-    first attempt on that start.
+36. On the drop's start of the mended RTL, two rounds with the kit's
+    settings miss the hold bar at one endpoint: `request_fifo.read_data[1]/D`
+    in the low-speed mode, -119.0 ps slow and -75.5 ps fast under sign-off,
+    left by both rounds with `no_site`, since no free legal site for a delay
+    cell lies within `reach_rows` (10 rows) of its D pin. A second run with
+    `reach_rows` 20 (`ECO_TILE_SETTINGS`), the remedy that the block
+    owner's guide gives for `no_site`, meets every bar under sign-off and is
+    the drop's figure in the status table (`runs/reset-mend.md`). The kit's
+    value was not changed, so the drop needs that setting.

@@ -136,6 +136,26 @@ The hold bar is missed at one endpoint. Both rounds left it with reason
 of 0.27 um) of the register's D pin, whose hold paths come from the request
 FIFO's storage registers in the low-speed mode.
 
+The block owner's guide gives a wider reach as the remedy for `no_site`,
+so a second run on the same start set `reach_rows` to 20 for this block
+(`ECO_TILE_SETTINGS="reach_rows 20" scripts/eco_tile.sh build/tile/drop
+build/eco/drop-reach20 2 5`), with the tool unchanged. Sign-off judged it:
+
+| Bar | Two rounds, `reach_rows` 20 |
+|---|---|
+| setup TNS, slow | -7.7 ps (-73.4%), 2 endpoints |
+| setup WNS, slow | -6.72 ps |
+| hold | 0, worst +5.04 ps (low-speed fast) |
+| slew, capacitance | 0, 0 |
+| standard-cell area | 4,503.18 um2 (+1.03%) |
+| routing, placement, equiv, frozen, clocks, electrical, sdc | pass |
+| nets_rerouted, router violations | 653, 0 |
+| clock nets with other wires | 0 of 194 |
+
+Round 1 made 167 edits, 152 of them delay cells; detailed route took 847
+and 477 s. Every bar is met. The kit keeps 10 rows, so the drop's figure
+holds with this setting only.
+
 ### DMA engine: two failed flow attempts
 
 The first attempt stopped in the global route stage after the timing
