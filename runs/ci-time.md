@@ -407,3 +407,21 @@ The reduced tile, the Tcl tests (done at 10:34:49) and the planted faults
 a faster CI would come from the reduced DMA engine's flow, which is most of
 the time, or from a judgement that leaves out sign-off's routing check,
 which the route check does not replace.
+
+## After the reset mend
+
+The mended RTL and its tests changed CI: the benches outside sign-off
+(`make dma-tb`) now also run the gate-level reset-skew scripts of the
+reduced tile, the drop's core and the reduced DMA engine, and the reduced
+DMA engine's flow repairs with full global routes (`grt_repair.tcl`).
+
+| Clean clone | Beside it | Result |
+|---|---|---|
+| 756dd85 | three full-size flows, one diagnostic route | failed: the reduced DMA engine's flow stopped with GRT-0116 at the stock incremental route after repair; every test, bench and script before it passed |
+| ab15ef0 (full routes in the reduced flow) | three full-size flows and ECO runs, CI at nice 5 | passed in 2861 s |
+| 8b46deb | one ECO run of the drop on 5 threads | passed in 1248 s; the reduced DMA engine's flow 722 s (route 561 s), its round's route 121 s and route check 34 s |
+| 5f7d888 | nothing | passed in 1105 s, 95 s inside the 20-minute aim; the reduced DMA engine's flow 636 s (route 512 s), its round's route 103 s and route check 25 s; 58 of 58 ctest tests, every Tcl script, both benches and the 51 reset-skew runs passed |
+
+The quiet run is faster than the last one at e8330a8 (1193 s), because
+the reduced DMA engine's flow with full routes after repair took 636 s
+against 766 s there.
