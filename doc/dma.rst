@@ -815,9 +815,13 @@ That first start left read-data pins above their limit and hold and slew
 misses on SRAM inputs that no tool could reach, so the block was frozen a
 second time with the SRAM pin stubs, the absolute outside delays and the
 bus clock's lag at each corner, at the same period and settings. Its
-slow-corner WNS is -742.2 ps (9.9%), so the period stands. It is frozen in
-``tests/cases/dma/manifest.txt``, with its figures in
-``runs/dma-start2.md`` and ``tests/cases/dma/start_figures.txt``. The
+slow-corner WNS is -742.2 ps (9.9%), so the period stands
+(``runs/dma-start2.md``). The mended resets (Resets) were laid out a third
+time at the same period and settings, with the full routes after repair,
+and that start is frozen in ``tests/cases/dma/manifest.txt``, with its
+figures in ``runs/reset-mend.md`` and ``tests/cases/dma/start_figures.txt``.
+Its slow-corner WNS is -328.2 ps (4.4%), below the 5 to 10% of the period
+search, and is kept as it came, since the period is the recorded one. The
 reduced configuration takes the same three changes. With the constraints
 of the first start it read -0.148 ns on the descriptor memory's read data
 without stubs and -0.242 ns with them (16 endpoints in both), the 0.094 ns
