@@ -216,3 +216,34 @@ Round 1 made 148 edits (47 pin swaps, 41 sizes, 30 buffer removals, 27
 delay cells, 24 moves, 3 buffers) and round 2 56; detailed route took 714
 and 583 s and the route check 93 and 85 s. Of the 92 setup endpoints that
 round 1 left, 47 were refused by the WNS guard and 40 for other endpoints.
+
+## Report excerpts
+
+Sign-off on the ECO runs (`build/eco/{full,drop-reach20,dma}/judge.txt`) and the clock wire comparison:
+
+```
+# full
+check equiv pass
+check routing pass
+  item slack/setup/func/SS fail: -0.047401 ns (at least 0), core.step_beat[0][5]$_DFF_P_/Q to core.product[0][159]$_DFF_P_/D; 82 of 2942 endpoints miss, by 1.643 ns in all
+figure cell_area_um2 4448.95578
+figure hold_slack_ns 0.005458
+figure nets_rerouted 1314
+clock nets 192, wire lines 17093, nets that differ 0
+# drop-reach20
+check equiv pass
+check routing pass
+  item slack/setup/func/SS fail: -0.006721 ns (at least 0), core.step_beat[0][4]$_DFF_P_/Q to core.product[0][110]$_DFF_P_/D; 2 of 2972 endpoints miss, by 0.007711 ns in all
+figure cell_area_um2 4503.1788
+figure hold_slack_ns 0.005037
+figure nets_rerouted 653
+clock nets 194, wire lines 17196, nets that differ 0
+# dma
+check equiv pass
+check routing pass
+  item slack/setup/func/slow_1p08V_125C fail: -0.28656 ns (at least 0), engine.drain.crc_data[0]$_DFFE_PP_/Q to engine.drain.crc_value[27]$_DFFE_PP_/D; 58 of 4137 endpoints miss, by 6.158 ns in all
+figure cell_area_um2 506805.4656
+figure hold_slack_ns 0.022401
+figure nets_rerouted 440
+clock nets 900, wire lines 28501, nets that differ 0
+```
