@@ -145,7 +145,10 @@ Address         Access  Register
 Other addresses read as zero and ignore writes. Bits of IRQ_STATUS,
 IRQ_ENABLE and BUSY at and above CHANNELS read as 0 and ignore writes.
 CH_CTRL reads back bits 5:0 and 8 as written, and its other bits as 0. A
-start of a busy channel is ignored, but the write still sets CH_CTRL. A
+start is ignored if the channel is busy when the engine compares it
+(Clocks), but the write still sets CH_CTRL. BUSY, CH_STATUS and CH_CRC show
+a start to reads taken from the second bus edge after it, and a read taken
+on the first still shows the channel as before the start. A
 completion that arrives in the cycle of a clear of the same bit stays
 pending.
 
