@@ -16,7 +16,7 @@ DMA_REDUCED := $(BUILD)/dma/reduced
 # the reduced DMA engine keeps the period that its records were made at
 DMA_REDUCED_PERIOD := 4000
 DMA_FULL_PERIOD ?= $(shell cat tests/cases/dma/period.txt)
-DMA_PERIODS ?= 7250 7500 7750
+DMA_PERIODS ?= 7000 7250 7500
 DMA_FULL := $(BUILD)/dma/full
 DMA_FILES = tests/cases/dma/rtl/*.sv tests/cases/dma/sdc/dma.sdc tests/cases/dma/flow/*
 DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/cases/tile/sdc/tile.sdc \
@@ -72,7 +72,7 @@ ci: test-unit
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
 	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL|ok:)|passed, .* failed"; \
 	grep "^reduced bench:\|^reduced dma bench:" $(BUILD)/bench.log || echo "reduced bench: no result"; \
-	grep "^early_read:\|^reset_faults:\|^dma_reset_skew:\|^tile_reset_skew:\|^tile_drop_reset_skew:" $(BUILD)/dma-tb.log || echo "dma bench runs: no result"; \
+	grep "^early_read:\|^reset_faults:\|^desc_latency:\|^dma_reset_skew:\|^tile_reset_skew:\|^tile_drop_reset_skew:" $(BUILD)/dma-tb.log || echo "dma bench runs: no result"; \
 	[ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ] || { tail -20 $(BUILD)/dma-reduced.log; echo "reduced DMA flow failed"; }; \
 	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ] && [ "$$(cat $(BUILD)/bench.status)" = 0 ] && \
 	  [ "$$(cat $(BUILD)/dma-tb.status)" = 0 ] && [ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ]
@@ -140,9 +140,10 @@ dma-reduced-judge: dma-reduced
 	signoff run signoff/dma-reduced.toml --only timing,placement,routing -j $(CORES) -D run=$(abspath $(DMA_REDUCED)) --out $(BUILD)/signoff-dma-reduced > $(BUILD)/signoff-dma-reduced.log 2>&1 || true
 	tail -n 30 $(BUILD)/signoff-dma-reduced.log
 
-# benches outside sign-off: the DMA engine's on changed copies of the SRAM port and with the
-# reset-tree faults, and gate netlists of both blocks under reset skew
-dma-tb: dma-early-read dma-reset-faults dma-reset-skew tile-reset-skew tile-drop-reset-skew
+# benches outside sign-off: the DMA engine's on changed copies of the SRAM port, with the
+# reset-tree faults and on a descriptor read's latency, and gate netlists of both blocks
+# under reset skew
+dma-tb: dma-early-read dma-reset-faults dma-desc-latency dma-reset-skew tile-reset-skew tile-drop-reset-skew
 
 dma-early-read:
 	tests/cases/dma/tb/early_read.sh $(BUILD)/dma-tb/early_read
@@ -150,7 +151,11 @@ dma-early-read:
 dma-reset-faults:
 	tests/cases/dma/tb/reset_faults.sh $(BUILD)/dma-tb/reset_faults
 
-.PHONY: dma-reset-skew tile-reset-skew tile-drop-reset-skew
+.PHONY: dma-desc-latency dma-reset-skew tile-reset-skew tile-drop-reset-skew
+
+# a descriptor read of an idle engine, with the bus clock rising with the system clock
+dma-desc-latency:
+	tests/cases/dma/tb/desc_latency.sh $(BUILD)/dma-tb/desc_latency
 
 # gate netlists with a random delay on every instance, a reset of one domain swept across the other's edge
 dma-reset-skew:

@@ -324,7 +324,9 @@ The two clocks are related, so the crossings between the register port and
 the engine are timed as synchronous paths in both directions and need no
 synchronizer. Commands cross as toggles: one bus edge after it takes a
 request, the register port inverts a start or descriptor-request bit, and
-the engine compares it with its own copy on the next system edge. Completions and descriptor answers go back the same
+the engine compares it with its own copy on the next system edge. A
+descriptor access goes to the descriptor memory on that edge if the memory
+takes a request then, and waits for it otherwise. Completions and descriptor answers go back the same
 way. A path from the engine to the register port may be captured one system
 period after its launch, and the constraints time it so. The two clock trees
 are built separately, so the crossings carry the difference of their
@@ -520,6 +522,14 @@ test=start_bus_reset     A start of channel 0 (descriptor 5, high
                          CH_CTRL must read 0 after the reset (full
                          configuration; run by ``tb/reset_skew.sh``, since
                          sign-off takes at most 12 runs)
+test=desc_latency        A write of 0x5A5A to descriptor word 0x123, 20
+                         idle bus cycles, then a read of it with every
+                         channel idle and the bus clock rising with the
+                         system clock (bus_lag_ns 0), at the recorded
+                         system period; the read must be answered within
+                         five bus cycles
+                         (full configuration; run by
+                         ``tb/desc_latency.sh``)
 ======================== ==================================================
 
 The bench's own planner keeps sources in the lower half of its memory and
@@ -530,9 +540,11 @@ READS 2 and TOKENS 2, so that a segment takes 129 reads and its data buffer
 takes the 512x64 macro. Its runs are registers, copy, strides, stalls and
 segment.
 
-Three scripts build the bench on changed or faulty copies, outside
-sign-off, and CI runs them (``make dma-tb``).
-``tests/cases/dma/tb/early_read.sh`` is described under SRAM access.
+Four scripts build the bench on changed or faulty copies, or for a run
+that sign-off does not take, outside sign-off, and CI runs them
+(``make dma-tb``). ``tests/cases/dma/tb/early_read.sh`` is described under
+SRAM access. ``tests/cases/dma/tb/desc_latency.sh`` runs
+test=desc_latency at the recorded system period.
 ``tests/cases/dma/tb/reset_faults.sh`` adds ``tb/reset_faults.sv``, which
 models the reset of the bus-side link flops arriving 0.5 ns after either pin
 falls, and the first flop of the bus reset synchronizer resolving one edge

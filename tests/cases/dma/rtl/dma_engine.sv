@@ -108,11 +108,17 @@ module dma_engine #(
 
   // requests from the register port
   logic [CHANNELS-1:0] start_seen, start_event;
-  logic                desc_seen, desc_pending, desc_issued;
+  logic                desc_seen, desc_new, desc_pending, desc_issued;
   logic                desc_grant, desc_rsp_bus;
   logic [CHANNELS-1:0] done_event;
 
   assign start_event = start_toggle ^ start_seen;
+
+  // A descriptor access may go to the memory on the edge that first sees its toggle, and
+  // waits in desc_pending only while the memory is busy. The register port carries the
+  // access one bus edge after it takes it, so this keeps the read of an idle engine within
+  // five bus cycles (doc/dma.rst, Memory map).
+  assign desc_new = rst_n && desc_toggle != desc_seen;
 
   // The toggles follow the register port even while the engine is reset, so that a start or
   // descriptor access taken then is dropped, not carried out after the release.
@@ -135,7 +141,7 @@ module dma_engine #(
       desc_pending <= 1'b0;
       desc_issued  <= 1'b0;
     end else begin
-      if (desc_toggle != desc_seen)
+      if (desc_new)
         desc_pending <= 1'b1;
       if (desc_grant) begin
         desc_pending <= 1'b0;
@@ -155,8 +161,8 @@ module dma_engine #(
   logic [4:0]       desc_rsp_tag;
 
   assign fetch_issue    = job == JOB_FETCH && 32'(field_issue) != FIELDS;
-  assign desc_grant     = desc_ready && desc_pending;
-  assign fetch_grant    = desc_ready && !desc_pending && fetch_issue;
+  assign desc_grant     = desc_ready && (desc_pending || desc_new);
+  assign fetch_grant    = desc_ready && !desc_pending && !desc_new && fetch_issue;
   assign desc_rsp_bus   = desc_rsp_valid && desc_rsp_tag[4];
   assign desc_rsp_field = desc_rsp_valid && !desc_rsp_tag[4];
 
@@ -167,12 +173,12 @@ module dma_engine #(
   ) descriptors (
     .clk       (clk),
     .rst_n     (rst_n),
-    .req_valid (desc_pending || fetch_issue),
+    .req_valid (desc_pending || desc_new || fetch_issue),
     .req_ready (desc_ready),
-    .req_write (desc_pending && desc_write),
-    .req_addr  (desc_pending ? desc_addr : {ch_desc[job_channel], field_issue}),
+    .req_write ((desc_pending || desc_new) && desc_write),
+    .req_addr  (desc_pending || desc_new ? desc_addr : {ch_desc[job_channel], field_issue}),
     .req_wdata (desc_wdata),
-    .req_tag   ({desc_pending, field_issue}),
+    .req_tag   ({desc_pending || desc_new, field_issue}),
     .rsp_valid (desc_rsp_valid),
     .rsp_data  (desc_rsp_data),
     .rsp_tag   (desc_rsp_tag)

@@ -412,6 +412,29 @@ module dma_tb;
     bus_access(1'b0, addr, 32'd0, data);
   endtask
 
+  // one access, returning the bus edge after the one that took it on which bus_rsp_valid is
+  // first sampled high, counted from 1
+  task automatic timed_access(input logic write, input logic [12:0] addr, input logic [31:0] data,
+                              output logic [31:0] rdata, output int edges);
+    @(posedge bus_clk);
+    bus_req_valid <= 1'b1;
+    bus_req_write <= write;
+    bus_req_addr  <= addr;
+    bus_req_wdata <= data;
+    do
+      @(posedge bus_clk);
+    while (!bus_req_ready);
+    bus_req_valid <= 1'b0;
+    edges = 0;
+    do begin
+      @(posedge bus_clk);
+      edges = edges + 1;
+      if (edges > 2000)
+        fail($sformatf("register access to %h never answered", addr));
+    end while (!bus_rsp_valid);
+    rdata = bus_rsp_data;
+  endtask
+
   task automatic reg_expect(input logic [12:0] addr, input logic [31:0] value, input string what);
     logic [31:0] data;
     reg_read(addr, data);
@@ -1020,6 +1043,23 @@ module dma_tb;
       for (int c = 1; c < CHANNELS; c++)
         check_channel(c);
       check_image();
+
+    end else if (test_name == "desc_latency") begin
+      // A descriptor read with every channel idle is answered within five bus cycles (doc/dma.rst,
+      // Memory map). The bus clock must rise with the system clock, where a bus edge never takes
+      // what the system edge at the same time launched, as the constraints time the crossing.
+      int write_edges, read_edges;
+      if (bus_lag != 0.0)
+        fail("desc_latency runs with the bus clock rising with the system clock (+bus_lag_ns=0)");
+      timed_access(1'b1, 13'h148c, 32'h0000_5a5a, data, write_edges);
+      repeat (20) @(posedge bus_clk);
+      timed_access(1'b0, 13'h148c, 32'd0, data, read_edges);
+      $display("descriptor write answered on bus edge T + %0d, read on T + %0d, read data %h",
+               write_edges, read_edges, data);
+      if (data !== 32'h0000_5a5a)
+        fail($sformatf("descriptor word 0x123 reads %h, expected 00005a5a", data));
+      if (read_edges > 5)
+        fail($sformatf("descriptor read answered on bus edge T + %0d, more than five bus cycles", read_edges));
 
     end else if (test_name == "segment") begin
       // one row of 300 bytes from an even source, so its first segment is SEG_BYTES long
