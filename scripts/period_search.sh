@@ -1,12 +1,13 @@
 #!/bin/bash
 # Runs a full-size block at each candidate period side by side, then has sign-off
 # time each routed block, and writes OUT/periods.tsv with the main mode's slow-corner WNS.
-# BLOCK is tile (the default, core period) or dma (system clock period); for the DMA
-# engine the table also gives the share of failing endpoints whose worst path starts at an SRAM.
+# BLOCK is tile (the default, core period), tile_drop (the tile's netlist drop, core
+# period) or dma (system clock period); for the DMA engine the table also gives the
+# share of failing endpoints whose worst path starts at an SRAM.
 # usage: scripts/period_search.sh OUT "P1 P2 ..." CORES [BLOCK]
 set -euo pipefail
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
-    echo "usage: $0 OUT \"P1 P2 ...\" CORES [tile|dma]" >&2
+    echo "usage: $0 OUT \"P1 P2 ...\" CORES [tile|tile_drop|dma]" >&2
     exit 2
 fi
 out=$1
@@ -14,9 +15,13 @@ periods=$2
 cores=$3
 block=${4:-tile}
 case $block in
-    tile) config=tests/cases/tile/flow/config.mk; variant=TILE_VARIANT=full; period_name=TILE_CORE_PERIOD ;;
-    dma) config=tests/cases/dma/flow/config.mk; variant=DMA_VARIANT=full; period_name=DMA_PERIOD ;;
-    *) echo "period_search: unknown block $block (tile or dma)" >&2; exit 2 ;;
+    tile) config=tests/cases/tile/flow/config.mk; variant=TILE_VARIANT=full; period_name=TILE_CORE_PERIOD
+          signoff_config=signoff/tile.toml ;;
+    tile_drop) config=tests/cases/tile_drop/flow/config.mk; variant=TILE_VARIANT=full; period_name=TILE_CORE_PERIOD
+          signoff_config=signoff/tile-drop.toml ;;
+    dma) config=tests/cases/dma/flow/config.mk; variant=DMA_VARIANT=full; period_name=DMA_PERIOD
+          signoff_config=signoff/dma.toml ;;
+    *) echo "period_search: unknown block $block (tile, tile_drop or dma)" >&2; exit 2 ;;
 esac
 count=$(wc -w <<< "$periods")
 share=$(( cores / count > 1 ? cores / count : 1 ))
@@ -31,7 +36,7 @@ for job in $(jobs -p); do wait "$job" || failed=1; done
 [ $failed -eq 0 ] || { echo "period_search: a flow run failed, see $out/p*.log" >&2; exit 1; }
 
 for period in $periods; do
-    signoff run "signoff/$block.toml" --only slack -j "$share" -D run="$out/p$period" -D period="$period" \
+    signoff run "$signoff_config" --only slack -j "$share" -D run="$out/p$period" -D period="$period" \
         --out "$out/p$period/signoff" > "$out/p$period/signoff.log" 2>&1 &
 done
 for job in $(jobs -p); do wait "$job" || true; done
