@@ -831,13 +831,15 @@ misses on SRAM inputs that no tool could reach, so the block was frozen a
 second time with the SRAM pin stubs, the absolute outside delays and the
 bus clock's lag at each corner, at the same period and settings. Its
 slow-corner WNS is -742.2 ps (9.9%), so the period stands
-(``runs/dma-start2.md``). The mended resets (Resets) were laid out a third
-time at the same period and settings, with the full routes after repair,
-and that start is frozen in ``tests/cases/dma/manifest.txt``, with its
-figures in ``runs/reset-mend.md`` and ``tests/cases/dma/start_figures.txt``.
-Its slow-corner WNS is -328.2 ps (4.4%), below the 5 to 10% of the period
-search, and is kept as it came, since the period is the recorded one. The
-reduced configuration takes the same three changes. With the constraints
+(``runs/dma-start2.md``). The RTL of the mended resets (Resets) and of the
+descriptor access that goes to the memory on the edge that sees its toggle
+(Memory map, Clocks) was searched again at 7,000, 7,250 and 7,500 ps with
+the full routes after repair (``runs/window-starts.md``). 7,500 ps is again
+the shortest candidate in the window, at -604.2 ps (8.1%), against 14.7%
+at 7,000 ps and 14.8% at 7,250 ps, and no failing endpoint there starts at
+an SRAM. That start is frozen in ``tests/cases/dma/manifest.txt``, with
+its figures in ``tests/cases/dma/start_figures.txt``. The reduced
+configuration takes the same three changes. With the constraints
 of the first start it read -0.148 ns on the descriptor memory's read data
 without stubs and -0.242 ns with them (16 endpoints in both), the 0.094 ns
 of the sg13g2_buf_4 stub buffer. With the absolute outside delays its
