@@ -3,6 +3,9 @@ CORES ?= $(shell nproc)
 BUILD := build
 ENGINE_BUILD := $(BUILD)/engine
 TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt)
+# the drop's own core period, from its period search
+DROP_PERIOD ?= $(shell cat tests/cases/tile_drop/period.txt)
+DROP_PERIODS ?= 825 840 855
 # the reduced tile keeps the period that its records were made at
 REDUCED_PERIOD := 700
 TILE_PERIODS ?= 870 875 880 885
@@ -24,7 +27,7 @@ DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/case
 
 .PHONY: all engine test test-unit test-tcl ci faults tile-reduced tile-reduced-eco tile-reduced-judge tile-reduced-bench \
         tile-periods tile-full tile-freeze tile-start tile-baseline tile-eco tile-judge results release release-replay clean \
-        tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
+        tile-drop-periods tile-drop tile-drop-freeze tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge \
         dma-reduced dma-reduced-bench dma-reduced-judge dma-reduced-eco dma-reduced-eco-judge \
         dma-tb dma-early-read dma-reset-faults \
         dma-periods dma-full dma-freeze dma-start dma-baseline dma-eco dma-judge dma-stubs tool-record
@@ -103,28 +106,32 @@ tile-judge: tile-eco tile-baseline
 	scripts/judge.sh signoff/tile-eco.toml $(BUILD)/eco/full $(CORES)
 	scripts/clock_wires.sh $(FULL)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/full/final.odb $(BUILD)/eco/full/clock-wires $(BUILD)/eco/full/round-1/export/design.txt
 
-# the tile's netlist drop, at the tile's recorded period and settings; its
-# manifest is written once, when the start is frozen (tile-drop-freeze)
+# the tile's netlist drop, at its own period (the shortest candidate of its period search
+# inside the 5 to 10% window) and the tile's settings; its manifest is written once, when
+# the start is frozen (tile-drop-freeze)
+tile-drop-periods:
+	scripts/period_search.sh $(BUILD)/tile/drop-periods "$(DROP_PERIODS)" $(CORES) tile_drop
+
 tile-drop:
-	scripts/flow.sh $(DROP) tests/cases/tile_drop/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
+	scripts/flow.sh $(DROP) tests/cases/tile_drop/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(DROP_PERIOD)
 	scripts/manifest.sh check tests/cases/tile_drop/manifest.txt $(DROP) $(DROP_FILES)
 
 tile-drop-freeze:
-	scripts/flow.sh $(DROP) tests/cases/tile_drop/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(TILE_PERIOD)
+	scripts/flow.sh $(DROP) tests/cases/tile_drop/flow/config.mk $(CORES) TILE_VARIANT=full TILE_CORE_PERIOD=$(DROP_PERIOD)
 	MANIFEST_TITLE="the compute tile's netlist drop" scripts/manifest.sh write tests/cases/tile_drop/manifest.txt $(DROP) $(DROP_FILES)
 
 tile-drop-start: tile-drop
-	START_CONFIG=signoff/tile-drop.toml scripts/start_figures.sh $(DROP) $(TILE_PERIOD) $(BUILD)/tile/drop-start $(CORES)
+	START_CONFIG=signoff/tile-drop.toml scripts/start_figures.sh $(DROP) $(DROP_PERIOD) $(BUILD)/tile/drop-start $(CORES)
 
 tile-drop-baseline: engine tile-drop
-	scripts/eco_tile.sh $(DROP) $(BUILD)/eco/drop-baseline 0 $(CORES)
+	TILE_PERIOD=$(DROP_PERIOD) scripts/eco_tile.sh $(DROP) $(BUILD)/eco/drop-baseline 0 $(CORES)
 
 tile-drop-eco: engine tile-drop
-	scripts/eco_tile.sh $(DROP) $(BUILD)/eco/drop $(TILE_ECO_ROUNDS) $(CORES)
+	TILE_PERIOD=$(DROP_PERIOD) scripts/eco_tile.sh $(DROP) $(BUILD)/eco/drop $(TILE_ECO_ROUNDS) $(CORES)
 
 tile-drop-judge: tile-drop-eco tile-drop-baseline
-	TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop-baseline $(CORES) baseline/eco.odb
-	TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop $(CORES)
+	TILE_PERIOD=$(DROP_PERIOD) TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop-baseline $(CORES) baseline/eco.odb
+	TILE_PERIOD=$(DROP_PERIOD) TILE_FLOW=$(DROP) scripts/judge.sh signoff/tile-drop-eco.toml $(BUILD)/eco/drop $(CORES)
 	scripts/clock_wires.sh $(DROP)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/drop/final.odb $(BUILD)/eco/drop/clock-wires $(BUILD)/eco/drop/round-1/export/design.txt
 
 # reduced DMA engine
@@ -209,7 +216,7 @@ dma-stubs: dma-start
 	    $(BUILD)/dma/start/signoff/parasitics/slow_1p08V_125C.spef $(BUILD)/dma/stubs.tsv
 
 # every result from committed files
-results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-start tile-drop-judge dma-reduced-eco-judge dma-periods dma-start dma-judge
+results: tile-reduced-judge tile-periods tile-start tile-judge tile-drop-periods tile-drop-start tile-drop-judge dma-reduced-eco-judge dma-periods dma-start dma-judge
 
 # what a release needs for the tile, the drop and the DMA engine, from committed
 # files, resuming by stage; RELEASE_DRY=1 prints each stage's key and command

@@ -163,9 +163,13 @@ run_block() {
             judge_config=signoff/tile-eco.toml
             ;;
         drop)
+            period=$(cat tests/cases/tile_drop/period.txt)
             config=tests/cases/tile_drop/flow/config.mk
             flow_vars=(TILE_VARIANT=full TILE_CORE_PERIOD="$period")
-            flow_files+=(tests/cases/tile_drop/rtl tests/cases/tile_drop/flow)
+            flow_files=(tests/cases/tile/rtl tests/cases/tile/sdc tests/cases/tile/flow
+                        tests/cases/tile_drop/rtl tests/cases/tile_drop/flow tests/cases/tile_drop/period.txt)
+            eco=(env TILE_PERIOD="$period" scripts/eco_tile.sh)
+            judge_env=(TILE_PERIOD="$period" TILE_FLOW="$flow")
             manifest_files=(tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/cases/tile/sdc/tile.sdc
                             tests/cases/tile/flow/* tests/cases/tile_drop/flow/*)
             manifest=tests/cases/tile_drop/manifest.txt

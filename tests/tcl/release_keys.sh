@@ -75,6 +75,10 @@ expect_redo tests/cases/tile/flow/config.mk \
   "$(all_blocks flow figures check baseline eco judge_baseline judge clock_wires | grep -v ^dma)"
 expect_redo tests/cases/tile_drop/rtl/tile_core.sv \
   "drop_flow drop_figures drop_check drop_baseline drop_eco drop_judge_baseline drop_judge drop_clock_wires"
+expect_redo tests/cases/tile_drop/period.txt \
+  "drop_flow drop_figures drop_check drop_baseline drop_eco drop_judge_baseline drop_judge drop_clock_wires"
+expect_redo tests/cases/tile/period.txt \
+  "tile_flow tile_figures tile_check tile_baseline tile_eco tile_judge_baseline tile_judge tile_clock_wires"
 expect_redo tests/cases/dma/start_figures.txt dma_check
 expect_redo tests/cases/dma/eco/dma.tcl \
   "dma_figures dma_check dma_baseline dma_eco dma_judge_baseline dma_judge dma_clock_wires"

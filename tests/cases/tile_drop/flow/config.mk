@@ -1,4 +1,5 @@
-# the tile's settings and recorded period, with the drop's core in the RTL list
+# the tile's settings, with the drop's core in the RTL list; the drop's core period
+# (tests/cases/tile_drop/period.txt) comes in TILE_CORE_PERIOD
 DROP_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(DROP_HOME)/../tile/flow/config.mk
 
