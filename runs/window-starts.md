@@ -1,0 +1,141 @@
+# Descriptor read latency, and starts inside the WNS window
+
+Two targets that held before the reset mend (a0202ad) did not hold on its
+layouts: a descriptor read of an idle DMA engine took six bus cycles
+against the five of `doc/dma.rst` (Memory map), and the starts of the DMA
+engine (-328.2 ps, 4.4% of 7,500 ps) and of the drop (-10.38 ps, 1.2% of
+870 ps) lay below the 5 to 10% window in which the requirements judge the
+setup TNS bar. This record gives the RTL change, its test, the period
+searches and the new starts, and the tool's runs on them.
+
+## Descriptor read: cause and fix
+
+Timeline of a read of descriptor word 0x123 on the RTL of 3ffb38a, taken on
+bus edge T, in system edges s from that edge (bus edges are the even ones;
+a bus edge never takes what the system edge at the same time launched):
+
+| Edge | Before the fix (3ffb38a) | After the fix (4937adf) |
+|---|---|---|
+| s0, bus edge T | the port takes the read into `taken` | the same |
+| s2, bus edge T + 1 | carry: `desc_toggle` inverts | the same |
+| s3 | the engine sees the toggle and sets `desc_pending` | the engine sees the toggle and grants the read (`desc_new`) |
+| s4 | the read is granted | the macro samples the read |
+| s5 | the macro samples the read | |
+| s7 | | `desc_ack_toggle` inverts |
+| s8, bus edge T + 4 | `desc_ack_toggle` inverts, unseen by this bus edge | the port sets `bus_rsp_valid` |
+| s10, bus edge T + 5 | the port sets `bus_rsp_valid` | the bench samples it high |
+| s12, bus edge T + 6 | the bench samples it high | |
+
+The edges are worked out from the RTL; the bench measured the last row.
+
+The port's carry (a0202ad) put the toggle one bus edge later, and the
+engine's `desc_pending` register cost one more system edge, so the answer
+landed on a bus edge, which the port takes only on the next one. The fix
+leaves the register port, and so the Resets section, as it was: the engine
+grants a descriptor access on the edge that first sees the toggle
+(`desc_new = rst_n && desc_toggle != desc_seen`) and keeps `desc_pending`
+only for an access that waits for the memory. A fetch yields to `desc_new`
+as it yields to `desc_pending`.
+
+## Test
+
+`test=desc_latency` of `tests/cases/dma/tb/dma_tb.sv` writes 0x5A5A to
+descriptor word 0x123 (address 0x148C), waits 20 bus cycles and reads it,
+with the bus clock rising with the system clock (`+bus_lag_ns=0`; the run
+fails with any other lag), and fails if the read is answered after bus
+edge T + 5 or returns other data. `tests/cases/dma/tb/desc_latency.sh`
+builds the bench and runs it at the recorded period, in `make dma-tb`
+(CI).
+
+    desc_latency: FAIL time 603.750 ns, system cycle 80: descriptor read answered on bus edge T + 6, more than five bus cycles   # dma_engine.sv of 3ffb38a
+    desc_latency: pass (descriptor write answered on bus edge T + 3, read on T + 5, read data 00005a5a)                          # 4937adf
+
+On 4937adf, in Verilator: the 12 bench runs of `tests/cases/dma/design.json`
+pass, and so do sign-off's design and bench checks on the full (16 of 16
+items), reduced and long-segment (9 of 9) configurations, `early_read.sh`,
+`reset_faults.sh` (3 runs) and every reset-skew run (`start_bus_reset`,
+desc 4 seeds, start 4, sys 2, tile 20, drop 20).
+
+## DMA engine: period search on the RTL of 4937adf
+
+`scripts/period_search.sh build/dma/periods-desc "7000 7250 7500" 6 dma`,
+two cores a candidate beside the drop's search on nine. The candidates and
+the pick rule are those of `runs/dma-period-search.md`: the shortest
+candidate whose slow-corner WNS is 5 to 10% of its period, timed by
+sign-off's own extraction.
+
+| Period (ps) | End of repair after the tree (ns) | End of the global-route repair (ns) | Setup WNS, slow (ns) | WNS / period | Setup TNS, slow (ns) | Failing endpoints | From an SRAM |
+|---|---|---|---|---|---|---|---|
+| 7,000 | -0.737 | -1.489 | -1.027 | 14.7% | -307.1 | 645 of 4,138 | 0 |
+| 7,250 | -0.474 | -1.509 | -1.074 | 14.8% | -280.5 | 658 of 4,138 | 0 |
+| 7,500 | -0.215 | -0.957 | -0.604 | 8.1% | -72.58 | 410 of 4,138 | 0 |
+
+```
+fail setup/func/slow_1p08V_125C: -0.60416 ns (at least 0), engine.drain.crc_data[1]$_DFFE_PP_/Q to engine.drain.crc_value[13]$_DFFE_PP_/D; 410 of 4138 endpoints miss, by 72.58 ns in all
+```
+
+7,500 ps, the recorded period, is the shortest candidate inside the window.
+Its folder was copied to `build/dma/full` and frozen (`make dma-freeze`,
+which resumed it with nothing to redo and wrote
+`tests/cases/dma/manifest.txt`). The 7,500 ps flow took 3,399 s on two
+cores beside other work (tree 603 s, global route with the repair 669 s,
+detailed route 1,841 s).
+
+### DMA engine, fourth start: figures
+
+`make dma-start` on the frozen copy (`scripts/start_figures.sh`, sign-off
+timing and placement, `tests/cases/dma/start_figures.txt` written by
+`scripts/start_check.py`):
+
+| Figure | Third start (c15c420) | Fourth start (a6e4c27) |
+|---|---|---|
+| setup WNS, slow | -328.2 ps (4.4%) | -604.2 ps (8.1%) |
+| setup TNS, slow | -19,482 ps (150 endpoints) | -72,579 ps (410 endpoints, none behind an SRAM) |
+| hold misses | 20 fast, 16 slow | 12 fast, 10 slow, worst -93.5 ps slow at the data buffer's A_DIN[13] |
+| slew, capacitance | 0, 0 | 0, 0 |
+| cells, standard-cell area | 34,600, 506,654.9 um2 | 34,342, 502,026.3 um2 |
+| utilization (sign-off) | 64.9% | 64.5% |
+
+Sign-off at the start: `clocks`, `constrained`, `corners`, `electrical`,
+`exceptions`, `parasitics` and `placement` pass; `sdc` is open on its
+`tool:` row, as on every DMA start (sign-off 1.6d, run again on the third
+start before this one was built, fails the item the same way).
+
+![DMA engine, fourth start](pictures/window-dma-start.png)
+
+### DMA engine, fourth start: tool run
+
+The tool of 54b8be0 (its `src`, `tcl`, `kits` and `CMakeLists.txt`
+unchanged since) ran the baseline and two rounds on 4 threads
+(`make dma-baseline`, `make dma-eco`), beside the drop's search, and
+sign-off judged both in fresh processes (`scripts/judge.sh`,
+`scripts/clock_wires.sh`). This is the first tool run on this start, and
+its figures are those of record.
+
+| Bar | Baseline | Two rounds |
+|---|---|---|
+| setup TNS, slow | -72,578.7 ps | -18,164.4 ps (-75.0%), 139 endpoints |
+| setup WNS, slow | -604.2 ps | -517.3 ps |
+| hold | 22 misses | 0, worst +21.3 ps (slow) |
+| slew, capacitance | 0, 0 | 0, 0 (`electrical` pass) |
+| standard-cell area | 502,026.34 um2 | 502,162.42 um2 (+0.03%) |
+| routing, placement, equiv, frozen, clocks, electrical | pass | pass |
+| sdc | open (`tool:` row) | open (`tool:` row) |
+| nets_rerouted, router violations | 0, 0 | 696, 0 |
+| clock nets with other wires | | 0 of 895 |
+
+Round 1 made 237 edits (97 pin swaps, 76 sizes, 58 moves, 37 buffer
+removals, 16 delay cells, 11 buffers) and round 2 80; detailed route took
+469 s in each round and the route check 76 and 90 s. Round 1 predicted
+-51,355 ps and the extraction after it read -30,094 ps. Of the 212 setup
+endpoints that round 2 left, 156 were refused for other endpoints and 31
+by the WNS guard.
+
+```
+check routing pass
+  item slack/setup/func/slow_1p08V_125C fail: -0.51728 ns (at least 0), engine.drain.crc_data[1]$_DFFE_PP_/Q to engine.drain.crc_value[13]$_DFFE_PP_/D; 139 of 4138 endpoints miss, by 18.16 ns in all
+figure cell_area_um2 502162.416
+figure hold_slack_ns 0.021261
+figure nets_rerouted 696
+clock nets 895, wire lines 28620, nets that differ 0
+```
