@@ -135,8 +135,12 @@ tile-drop-judge: tile-drop-eco tile-drop-baseline
 	scripts/clock_wires.sh $(DROP)/results/asap7/tile/base/6_final.odb $(BUILD)/eco/drop/final.odb $(BUILD)/eco/drop/clock-wires $(BUILD)/eco/drop/round-1/export/design.txt
 
 # reduced DMA engine
+# The stock antenna repair after detailed routing stops there with GRT-0183 (heap underflow in
+# the incremental route of the diodes it inserts, on mem_rsp_data[11]), so the reduced block
+# skips it; the repair with full routes in grt_repair.tcl still runs (README, known issues)
 dma-reduced:
-	scripts/flow.sh $(DMA_REDUCED) tests/cases/dma/flow/config.mk $(CORES) DMA_VARIANT=reduced DMA_PERIOD=$(DMA_REDUCED_PERIOD)
+	scripts/flow.sh $(DMA_REDUCED) tests/cases/dma/flow/config.mk $(CORES) DMA_VARIANT=reduced DMA_PERIOD=$(DMA_REDUCED_PERIOD) \
+	    SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 dma-reduced-bench:
 	signoff run signoff/dma-reduced-bench.toml --only design,bench -j 2 --out $(BUILD)/signoff-dma-reduced-bench > $(BUILD)/signoff-dma-reduced-bench.log 2>&1 || true
