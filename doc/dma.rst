@@ -651,7 +651,10 @@ repair on global-route parasitics and the antenna repair after it are each
 followed by a full global route instead of the stock incremental one
 (``grt_repair.tcl``), because the incremental route has no rip-up
 iterations and stopped on an overflow (GRT-0116) that a full route of the
-same placement cleared.
+same placement cleared. The reduced block skips the stock antenna repair
+after detailed routing (``SKIP_ANTENNA_REPAIR_POST_DRT``), which stopped
+there with GRT-0183 in the incremental route of its diodes, so two of its
+input-port nets are left over the Metal3 antenna ratio.
 
 Every 64-bit macro of the kit is 784.48 um wide, and the macro placer needs
 it and a 40 um halo on each side inside the core, 864.5 um in all. The full

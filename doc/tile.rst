@@ -397,7 +397,8 @@ RTL change taken through the stock flow again, and nothing in this section
 applies to the frozen tile. Its core is
 ``tests/cases/tile_drop/rtl/tile_core.sv``. Every other RTL file, the top
 ``tile_top``, its parameters and ports, the SRAM model, the constraints and
-the flow settings are the tile's, used by path. At reset the drop behaves
+the flow settings are the tile's, used by path, and the core period is
+the drop's own (Drop testbench and flow). At reset the drop behaves
 exactly as the tile.
 
 A result register at 0x2001 selects how accumulator reads return their
@@ -475,6 +476,10 @@ does not follow that case.
 
 ``tests/cases/tile_drop/flow/config.mk`` includes the tile's flow settings
 and replaces only ``VERILOG_FILES``. The drop is run with
-``TILE_CORE_PERIOD`` from ``tests/cases/tile/period.txt``, like the tile.
+``TILE_CORE_PERIOD`` from its own ``tests/cases/tile_drop/period.txt``,
+which its make targets, its ECO runs and judgement and the release run's
+drop stages read. ``make tile-drop-periods`` takes candidate periods
+through the stock flow side by side and times them on sign-off's
+extraction, as the tile's period search does.
 The constraints are the tile's, because the result register is written and
 read in the core clock domain and adds no crossing, port or exception.

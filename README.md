@@ -78,17 +78,23 @@ asserts in step with its clock, and the port carries a taken request across
 from one register a bus edge later (review rows B1 to B3), so a reset of one
 domain no longer splits a command between registers that it does not clear.
 The tests that show it fail on the RTL of f544625 and pass on a0202ad. The
-tile, the drop and the DMA engine were then laid out again by the stock flow
-at their recorded periods and settings, the DMA engine's flow with a full
-global route after its repair, and the tool of 54b8be0 ran two rounds on
-each (`runs/reset-mend.md`). Sign-off judged each start, baseline and ECO
-run in fresh processes:
+tile and the drop were then laid out again by the stock flow at their
+recorded periods and settings (`runs/reset-mend.md`). Since 4937adf the DMA
+engine issues a descriptor access on the system edge that first sees it, so
+a descriptor read of an idle engine is answered on the fifth bus edge after
+the one that took it, with the bus clock rising with the system clock
+(`test=desc_latency`, which fails on the RTL before). The DMA engine was
+laid out on that RTL by a new period search, whose shortest candidate in
+the 5 to 10% window is again 7,500 ps, with a full global route after its
+repair (`runs/window-starts.md`). The tool of 54b8be0 ran two rounds on
+each start, and sign-off judged each start, baseline and ECO run in fresh
+processes:
 
 | Block, start | Setup TNS, slow | Setup WNS, slow | Hold, slew, capacitance | Area | Routing, clock wires | Open |
 |---|---|---|---|---|---|---|
-| tile, 870 ps, ASAP7 (manifest of 6f358af) | -5195.2 to -1643.1 ps (-68.4%) | -61.72 to -47.40 ps | 0, 0, 0 (hold 56 to 0) | +0.76% | pass, 0 of 192 clock nets changed | setup slack left at 82 endpoints (known issue 1); 36,597 cells against 45,000 (known issue 2) |
-| drop, 870 ps, ASAP7 (manifest of 7ae34f4), `reach_rows` 20 | -28.9 to -7.7 ps (-73.4%) | -10.38 to -6.72 ps | 0, 0, 0 (hold 56 to 0) | +1.03% | pass, 0 of 194 | setup slack left at 2 endpoints; with the kit's `reach_rows` of 10 one hold miss is left (known issue 36) |
-| DMA engine, 7,500 ps, IHP SG13G2 (manifest of c15c420) | -19,482 to -6,158 ps (-68.4%) | -328.2 to -286.6 ps | 0, 0, 0 (hold 36 to 0) | +0.03% | pass, 0 of 900 | setup slack left at 58 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19) |
+| tile, 870 ps, ASAP7 (manifest of 6f358af, WNS 7.1% of the period) | -5195.2 to -1643.1 ps (-68.4%) | -61.72 to -47.40 ps | 0, 0, 0 (hold 56 to 0) | +0.76% | pass, 0 of 192 clock nets changed | setup slack left at 82 endpoints (known issue 1); 36,597 cells against 45,000 (known issue 2) |
+| drop, 870 ps, ASAP7 (manifest of 7ae34f4, WNS 1.2% of the period, outside the 5 to 10% window), `reach_rows` 20 | -28.9 to -7.7 ps (-73.4%) | -10.38 to -6.72 ps | 0, 0, 0 (hold 56 to 0) | +1.03% | pass, 0 of 194 | the start lies outside the window, so the TNS bar is not judged on a start that the requirements name (known issue 38); setup slack left at 2 endpoints; with the kit's `reach_rows` of 10 one hold miss is left (known issue 36) |
+| DMA engine, 7,500 ps, IHP SG13G2 (manifest of a6e4c27, WNS 8.1% of the period) | -72,578.7 to -18,164.4 ps (-75.0%) | -604.2 to -517.3 ps | 0, 0, 0 (hold 22 to 0) | +0.03% | pass, 0 of 895 | setup slack left at 139 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19) |
 
 Every other sign-off check passes on each ECO run, as on its baseline, but
 the DMA engine's `sdc` item (known issue 19).
@@ -193,6 +199,10 @@ and whose release tool differs from it only by the replay target's engine path.
 | DMA engine, second start: first tool run (figure of record) | every bar met but routing (sign-off) | tool of 242d47e, two rounds: setup TNS -40,506 to -10,523 ps (-74.0%, 56 endpoints left), WNS -742.2 to -450.5 ps, hold 18 to 0 (worst +20.1 ps fast), slew and capacitance 0, area -0.01% (24 hold cells, 292.2 um2); placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; routing fails on one Metal2 short against a kept clock wire; nets_rerouted 610; decision pass 11.6 s and 8.3 s | `runs/dma-start2.md`, run at de0e860 |
 | Route check after the reroute | written, tested, run at full size | check_drc on each round's written database in a fresh session; a marker between a routed net and another refuses the nearest edited cell, whose edit is dropped (route_check test on the IHP gcd); on the DMA engine's second start it found the first run's short and dropped e187, and the second run there met every bar under sign-off: routing pass, setup TNS -74.0%, WNS -450.5 ps, hold, slew and capacitance 0, area -0.01%, 0 of 895 clock nets changed; 58 to 82 s a check on a loaded machine | `runs/dma-start2.md`, tool of 54b8be0 |
 | Release 2.0 run from a clean checkout, three blocks side by side, two rounds each | every bar met on each block (sign-off) | starts rebuilt bit for bit (tile 4078 s, drop 5858 s, DMA engine 2281 s on 5 cores each); tile -64.4%, WNS -47.70 ps, +0.83%, 1,352 nets rerouted; drop -77.9%, WNS -21.47 ps, +1.01%, 920 nets; DMA engine -74.0%, WNS -450.5 ps, -0.01%, 603 nets, the short of its first run found by the route check and its edit dropped; hold, slew and capacitance 0, routing clean, 0 clock nets changed on all three; each figure equals the last run of the same tool on the same start ; the tile's two change lists replayed on a clean copy give the kept digest and 712,757 wire lines with none different | `runs/release2.md`, run at e8330a8, tool of 54b8be0 |
+| DMA descriptor read of an idle engine | met | answered on bus edge T + 5 after the edge that took it (a write on T + 3), with the bus clock rising with the system clock; T + 6 on the RTL of 3ffb38a; run in CI by `make dma-tb` | `runs/window-starts.md`, 4937adf |
+| Full-size DMA engine period on the RTL of 4937adf | settled | 7,500 ps, routed slow-corner WNS -604.2 ps (8.1%) on sign-off's extraction, the shortest candidate in the window (7,000 ps 14.7%, 7,250 ps 14.8%); no failing endpoint starts at an SRAM | `runs/window-starts.md` |
+| Full-size DMA engine, fourth start at 7,500 ps | frozen | setup WNS -604.2 ps, TNS -72,579 ps (410 endpoints); 10 slow and 12 fast hold misses at SRAM inputs (-93.5 ps slow); slew and capacitance 0; 34,342 cells, 502,026.34 um2, utilization 64.5%; baseline: no net rerouted | `runs/window-starts.md`, `tests/cases/dma/manifest.txt`, a6e4c27 |
+| DMA engine, fourth start: first tool run (figure of record) | every bar met (sign-off) but the `sdc` tool row | tool of 54b8be0, two rounds: setup TNS -72,578.7 to -18,164.4 ps (-75.0%, 139 endpoints left), WNS -604.2 to -517.3 ps, hold 22 to 0 (worst +21.3 ps), slew and capacitance 0, area +0.03%; routing, placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; nets_rerouted 696 | `runs/window-starts.md`, start of a6e4c27 |
 
 ## Known issues
 
@@ -200,7 +210,8 @@ and whose release tool differs from it only by the replay target's engine path.
    leave 82 endpoints of func.slow under sign-off, the product bits of the
    dot units behind the beat-select registers; the tool's report of round
    2 gives 61 of its 89 as `other_endpoint` and 28 as `wns_guard`
-   (`runs/reset-mend.md`). The drop leaves 2 and the DMA engine 58. On the
+   (`runs/reset-mend.md`). The drop leaves 2, and the DMA engine's fourth
+   start 139 (`runs/window-starts.md`). On the
    tile's start before the mend the release run left 90 endpoints of
    func.slow, the product and accumulator bits of the dot units, whose
    worst path starts at the pass-sequencer registers (`runs/release.md`). The two
@@ -312,7 +323,8 @@ and whose release tool differs from it only by the replay target's engine path.
     `tests/tcl/bus_clock_lag.sh` and `scripts/crossings.sh` stand in. The
     port budgets, which failed there before, now pass. Sign-off 1.6d, run
     again on the reduced DMA engine at e8330a8, fails the item the same
-    way, and so does sign-off on the third start (`runs/reset-mend.md`).
+    way, and so does sign-off on the third and fourth starts
+   (`runs/reset-mend.md`, `runs/window-starts.md`).
     Declaring bus_clk as a clock of its own at the port, with the lag as
     its source latency, might clear it; that was not tried, since it
     changes the constraints of the frozen starts.
@@ -408,12 +420,13 @@ and whose release tool differs from it only by the replay target's engine path.
     runs (`doc/tile.rst`, Resets). A reset given while cclk is stopped
     reaches the core only when cclk runs again, and the bus side may then
     release first. No test pulses a reset while a clock is stopped.
-35. The starts of the mended RTL were built beside other work, not by
-    `make release`, and their change lists were not replayed on clean
-    copies. The DMA engine's start kept the stages before global route from
-    its first flow attempt; `make dma-full` in a clean clone of 7ae34f4
-    rebuilt it bit for bit against its manifest (2188 s on 4 cores). The
-    tile and the drop were not rebuilt.
+35. The frozen starts (tile 6f358af, drop 7ae34f4, DMA engine a6e4c27)
+    were built beside other work, not by `make release`, and none was
+    rebuilt from a clean checkout; their change lists were not replayed on
+    clean copies. The DMA engine's fourth start is the 7,500 ps candidate
+    of its period search, copied and resumed with nothing to redo. Its
+    third start was rebuilt bit for bit by `make dma-full` in a clean clone
+    of 7ae34f4 (2188 s on 4 cores).
 36. On the drop's start of the mended RTL, two rounds with the kit's
     settings miss the hold bar at one endpoint: `request_fifo.read_data[1]/D`
     in the low-speed mode, -119.0 ps slow and -75.5 ps fast under sign-off,
@@ -423,3 +436,25 @@ and whose release tool differs from it only by the replay target's engine path.
     owner's guide gives for `no_site`, meets every bar under sign-off and is
     the drop's figure in the status table (`runs/reset-mend.md`). The kit's
     value was not changed, so the drop needs that setting.
+37. The reduced DMA engine's flow skips the stock antenna repair after
+    detailed routing. On the RTL of 4937adf that repair inserted two
+    diodes, and its incremental route then stopped with GRT-0183 (heap
+    underflow in 3D maze routing, on `mem_rsp_data[11]`), which failed CI
+    on a clean clone of 5f8d398. With the repair skipped, the flow's own
+    check leaves two input-port nets over the Metal3 cumulative ratio:
+    `mem_rsp_data[11]` at 393.6 and `bus_req_wdata[12]` at 202.2, against
+    200. Both come from pins on the die edge across an SRAM (the first
+    above the data buffer at x = 165 um, the second below the descriptor
+    memory at x = 480 um), since that block keeps the pin placement of its
+    records (`doc/dma.rst`, Flow settings). A ratio margin of 20 on the antenna
+    repair after global routing and a jumper-only repair after detailed
+    routing were tried on the same block and repaired neither net.
+    Sign-off's antenna check is not run on the reduced block in CI.
+38. The drop's frozen start (7ae34f4, 870 ps) reads a slow-corner WNS of
+    -10.38 ps, 1.2% of its period, outside the 5 to 10% window in which
+    the requirements judge the setup TNS bar, so the drop's TNS figure in
+    the status table is not on such a start. The drop's own period search
+    on the RTL of a0202ad found no candidate inside the window: 825 ps
+    read 10.3%, 840 ps 4.2% and 855 ps 3.9% (`runs/window-starts.md`).
+    Candidates at 830 and 835 ps were still in the stock flow when this
+    checkout was written.

@@ -139,3 +139,30 @@ figure hold_slack_ns 0.021261
 figure nets_rerouted 696
 clock nets 895, wire lines 28620, nets that differ 0
 ```
+
+## Drop: period search
+
+The drop had run at the tile's period (870 ps), where its start of a0202ad
+read -10.38 ps (1.2%). It now takes a period of its own
+(`tests/cases/tile_drop/period.txt`, used by its make targets, its ECO runs
+and judgement and the release run's drop stages), found by the same search
+and pick rule as the tile's and the DMA engine's, with every other setting
+the tile's (`scripts/period_search.sh OUT "P ..." CORES tile_drop`, timed
+by `signoff/tile-drop.toml`).
+
+First search, `build/tile/drop-periods "825 840 855" 9`, three cores a
+candidate beside the DMA engine's search and tool run:
+
+| Period (ps) | End of repair after the tree (ps) | End of the global-route repair (ps) | Setup WNS, slow (ps) | WNS / period | Setup TNS, slow (ps) | Failing endpoints | Flow (s) |
+|---|---|---|---|---|---|---|---|
+| 825 | -126.6 | -87.6 | -84.8 | 10.3% | -9,959 | 307 of 2,972 | 8,261 |
+| 840 | -41.9 | -29.6 | -35.1 | 4.2% | -727.4 | 67 of 2,972 | 10,026 |
+| 855 | -15.0 | -23.8 | -33.2 | 3.9% | -879.4 | 84 of 2,972 | 7,695 |
+
+No candidate lies in the window: 825 ps is 0.3 points above it, 840 and
+855 ps below it. As on the tile (`runs/tile-period-search.md`), the WNS of
+the routed block does not follow the period closely (840 and 855 ps read
+within 2 ps of each other). A second search took the two periods between
+825 and 840 ps that a straight line between those two figures puts at
+about 8% and 5.7%: `build/tile/drop-periods2 "830 835" 12`, six cores a
+candidate.
