@@ -446,9 +446,11 @@ and whose release tool differs from it only by the replay target's engine path.
     200. Both come from pins on the die edge across an SRAM (the first
     above the data buffer at x = 165 um, the second below the descriptor
     memory at x = 480 um), since that block keeps the pin placement of its
-    records (`doc/dma.rst`, Flow settings). A ratio margin of 20 on the antenna
-    repair after global routing and a jumper-only repair after detailed
-    routing were tried on the same block and repaired neither net.
+    records (`doc/dma.rst`, Flow settings). Three other repairs were tried
+    on the same block: a ratio margin of 20 on the antenna repair after
+    global routing and a jumper-only repair after detailed routing
+    repaired neither net, and a diode repair after detailed routing with
+    `-allow_congestion` stopped with the same GRT-0183.
     Sign-off's antenna check is not run on the reduced block in CI.
 38. The drop's frozen start (7ae34f4, 870 ps) reads a slow-corner WNS of
     -10.38 ps, 1.2% of its period, outside the 5 to 10% window in which
