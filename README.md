@@ -400,11 +400,13 @@ and whose release tool differs from it only by the replay target's engine path.
     version line, the flow key leaves out `PDK_ROOT` and
     `platforms/common`, and files named in a sign-off configuration are
     found by their quoted strings.
-31. CI meets its 20-minute aim by 95 s: a clean clone of 5f7d888 passed in
-    1105 s on a quiet machine, and 1248 s at 8b46deb beside one ECO run.
-    The reduced DMA engine's flow (636 s), its round with the route check
-    and sign-off's judgement of it run one after another and set the pace
-    (`runs/ci-time.md`).
+31. CI's time on a quiet machine was last measured on a clean clone of
+    5f7d888: 1105 s, 95 s inside the 20-minute aim, with the reduced DMA
+    engine's flow (636 s), its round with the route check and sign-off's
+    judgement of it setting the pace (`runs/ci-time.md`). After 4937adf a
+    clean clone of afdbfda passed in 2024 s with every core in use by
+    other flows, which does not show the quiet time; its reduced DMA flow
+    took 1095 s there.
 32. `make release-replay` replays the tile's kept rounds only; the drop's
     and the DMA engine's change lists of the release run were not
     replayed. The target failed on its first try after the release run,

@@ -425,3 +425,19 @@ DMA engine's flow repairs with full global routes (`grt_repair.tcl`).
 The quiet run is faster than the last one at e8330a8 (1193 s), because
 the reduced DMA engine's flow with full routes after repair took 636 s
 against 766 s there.
+
+## After the descriptor access fix
+
+The descriptor access fix (4937adf) adds `tb/desc_latency.sh` to
+`make dma-tb`, one more Verilator build of the DMA bench (about 50 s on 4
+threads) beside the reduced tile's flow, and changes the reduced DMA
+engine's netlist and so its layout.
+
+| Clean clone | Beside it | Result |
+|---|---|---|
+| 5f8d398 | two full-size drop flows, CI at nice 19 | failed in 990 s: the reduced DMA engine's flow stopped with GRT-0183 in the stock antenna repair after detailed routing; the 58 ctest tests, 25 of 25 Tcl scripts, both benches, desc_latency, early_read, reset_faults and every reset-skew run passed |
+| afdbfda (that repair skipped in the reduced flow) | two or three full-size drop flows and trial flows of the reduced DMA engine, CI at nice 19 | passed in 2024 s |
+
+The time of the passing run was taken on a machine with every core in use
+by other flows, so it does not show whether CI meets its 20-minute aim; no
+quiet run was made after the fix.
