@@ -168,7 +168,7 @@ and whose release tool differs from it only by the replay target's engine path.
 | Rounds that survive a refused edit (review row D2) | written, tested | drop_round: a planted buffer under a kept clock wire is dropped with its step, the round completes with `attempts 2` and replays to its digest | Tcl tests at 1d4df03 |
 | Register resize on a kit with one Vt | written, tested | spec case `r_register_resize`, unit tests on the IHP pin figures; not run at full size | 63fe2bc |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of ffa0447 and eaf8b95 |
-| CI run time | under the aim | a clean clone of 5f7d888 passed in 1105 s on a quiet machine (aim about 1200 s), the reduced DMA engine's flow (636 s), round, route check and judgement setting the pace; 1248 s at 8b46deb beside one ECO run (known issue 31) | `runs/ci-time.md` |
+| CI run time | under the aim at 5f7d888; not measured quiet since 4937adf | a clean clone of 5f7d888 passed in 1105 s on a quiet machine (aim about 1200 s), the reduced DMA engine's flow (636 s), round, route check and judgement setting the pace; a clean clone of afdbfda passed in 2024 s with every core in use by other flows (known issue 31) | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |
