@@ -5,7 +5,7 @@ ENGINE_BUILD := $(BUILD)/engine
 TILE_PERIOD ?= $(shell cat tests/cases/tile/period.txt)
 # the drop's own core period, from its period search
 DROP_PERIOD ?= $(shell cat tests/cases/tile_drop/period.txt)
-DROP_PERIODS ?= 825 840 855
+DROP_PERIODS ?= 825 830 835 840 855
 # the reduced tile keeps the period that its records were made at
 REDUCED_PERIOD := 700
 TILE_PERIODS ?= 870 875 880 885

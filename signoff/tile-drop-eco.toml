@@ -5,7 +5,7 @@ cells = 45000
 [vars]
 flow = "build/tile/drop"
 eco = "build/eco/drop"
-period = "870"
+period = "830"
 layout = "build/eco/drop/final.odb"
 
 [files]

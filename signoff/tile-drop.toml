@@ -4,7 +4,7 @@ cells = 45000
 
 [vars]
 run = "build/tile/drop"
-period = "870"
+period = "830"
 
 [files]
 synth = "$run/results/asap7/tile/base/1_2_yosys.v"

@@ -60,6 +60,7 @@ the content of the files they name change (`scripts/flow.sh`).
                          # run (RELEASE_ROUNDS) and judgement, resuming by stage
     make release-replay  # the tile's kept rounds of the release run replayed on a clean copy of its start
     make tool-record     # the tool's commit and trees for a run record
+    make tile-drop-periods # candidate core periods of the drop side by side, timed by sign-off
     make tile-drop-freeze  # the tile's netlist drop through the stock flow, its manifest written
     make tile-drop-start tile-drop-baseline tile-drop-eco tile-drop-judge
                            # its start figures, baseline, ECO run and judgement

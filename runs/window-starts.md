@@ -166,3 +166,23 @@ within 2 ps of each other). A second search took the two periods between
 825 and 840 ps that a straight line between those two figures puts at
 about 8% and 5.7%: `build/tile/drop-periods2 "830 835" 12`, six cores a
 candidate.
+
+| Period (ps) | End of repair after the tree (ps) | End of the global-route repair (ps) | Setup WNS, slow (ps) | WNS / period | Setup TNS, slow (ps) | Failing endpoints | Flow (s) |
+|---|---|---|---|---|---|---|---|
+| 830 | -65.6 | -67.7 | -63.5 | 7.6% | -4,642 | 207 of 2,972 | 5,860 |
+| 835 | -44.6 | -48.6 | | | | | stopped in detailed routing |
+
+```
+fail setup/func/SS: -0.063465 ns (at least 0), core.step_beat[0][5]$_DFF_P_/Q to core.product[1][46]$_DFF_P_/D; 207 of 2972 endpoints miss, by 4.642 ns in all
+```
+
+830 ps is inside the window, and with 825 ps above it, it is the shortest
+candidate inside, so 835 ps cannot be the pick and was stopped in detailed
+routing. 830 ps is the drop's period (`tests/cases/tile_drop/period.txt`).
+Its folder was copied to `build/tile/drop` and frozen (`make
+tile-drop-freeze`, which resumed it with nothing to redo and wrote
+`tests/cases/tile_drop/manifest.txt`). The sign-off configurations of the
+drop (`signoff/tile-drop.toml`, `signoff/tile-drop-eco.toml`) take 830 ps
+as their default period. The design description
+(`tests/cases/tile_drop/design.json`) keeps the tile's clock entries of
+0.87 ns, which give the bench its period; they were not changed.
