@@ -423,13 +423,14 @@ and whose release tool differs from it only by the replay target's engine path.
     runs (`doc/tile.rst`, Resets). A reset given while cclk is stopped
     reaches the core only when cclk runs again, and the bus side may then
     release first. No test pulses a reset while a clock is stopped.
-35. The frozen starts (tile 6f358af, drop 7ae34f4, DMA engine a6e4c27)
-    were built beside other work, not by `make release`, and none was
-    rebuilt from a clean checkout; their change lists were not replayed on
-    clean copies. The DMA engine's fourth start is the 7,500 ps candidate
-    of its period search, copied and resumed with nothing to redo. Its
-    third start was rebuilt bit for bit by `make dma-full` in a clean clone
-    of 7ae34f4 (2188 s on 4 cores).
+35. The frozen starts (tile 6f358af, drop b2477ca, DMA engine a6e4c27)
+    were built beside other work, not by `make release`, and their change
+    lists were not replayed on clean copies. The drop's and the DMA
+    engine's starts are candidates of their period searches, copied and
+    resumed with nothing to redo. `make dma-full` in a clean clone of
+    c7a4f2e rebuilt the DMA engine's start bit for bit against its
+    manifest (2204 s on 4 cores beside other work); the tile and the drop
+    were not rebuilt from a clean checkout.
 36. On the drop's start of the mended RTL, two rounds with the kit's
     settings miss the hold bar at one endpoint: `request_fifo.read_data[1]/D`
     in the low-speed mode, -119.0 ps slow and -75.5 ps fast under sign-off,

@@ -186,3 +186,36 @@ drop (`signoff/tile-drop.toml`, `signoff/tile-drop-eco.toml`) take 830 ps
 as their default period. The design description
 (`tests/cases/tile_drop/design.json`) keeps the tile's clock entries of
 0.87 ns, which give the bench its period; they were not changed.
+
+### Drop, 830 ps start: figures
+
+`scripts/start_figures.sh` with `signoff/tile-drop.toml` on the frozen
+copy (`tests/cases/tile_drop/start_figures.txt` written by
+`scripts/start_check.py`):
+
+| Figure | Start at 870 ps (7ae34f4) | Start at 830 ps (b2477ca) |
+|---|---|---|
+| setup WNS, slow | -10.38 ps (1.2%) | -63.47 ps (7.6%) |
+| setup TNS, slow | -28.9 ps (10 endpoints) | -4,641.5 ps (207 endpoints) |
+| low-speed hold misses | 56 (-292.7 ps slow, -168.5 ps fast) | 56 (-294.0 ps slow, -160.0 ps fast) |
+| slew, capacitance, fanout | 0 | 0 |
+| cells, standard-cell area | 36,400, 4,457.09 um2 | 36,892, 4,505.37 um2 |
+| Vt area L/R/SL | 34.9/38.1/27.0% | 33.3/32.9/33.8% |
+| utilization (sign-off) | 64.8% | 65.2% |
+
+Every sign-off check of the start but slack passes (`clocks`,
+`constrained`, `corners`, `electrical`, `exceptions`, `parasitics`,
+`placement`, `sdc`).
+
+![drop, 830 ps start](pictures/window-drop-start.png)
+
+### DMA engine: the fourth start rebuilt from a clean clone
+
+`make dma-full CORES=4` in a clean clone of c7a4f2e, at nice 10 beside the
+drop's flows and tool runs, took the DMA engine through the stock flow
+from synthesis in 2204 s and found it equal to its manifest:
+
+```
+manifest: the start matches tests/cases/dma/manifest.txt
+rc 0 in 2204 s
+```
