@@ -79,26 +79,31 @@ asserts in step with its clock, and the port carries a taken request across
 from one register a bus edge later (review rows B1 to B3), so a reset of one
 domain no longer splits a command between registers that it does not clear.
 The tests that show it fail on the RTL of f544625 and pass on a0202ad. The
-tile and the drop were then laid out again by the stock flow at their
-recorded periods and settings (`runs/reset-mend.md`). Since 4937adf the DMA
+tile was then laid out again by the stock flow at its recorded period and
+settings (`runs/reset-mend.md`). The drop takes a core period of its own,
+830 ps, the shortest candidate of its period search whose WNS lies in the
+5 to 10% window, with the tile's settings (`runs/window-starts.md`). Since 4937adf the DMA
 engine issues a descriptor access on the system edge that first sees it, so
 a descriptor read of an idle engine is answered on the fifth bus edge after
 the one that took it, with the bus clock rising with the system clock
 (`test=desc_latency`, which fails on the RTL before). The DMA engine was
 laid out on that RTL by a new period search, whose shortest candidate in
 the 5 to 10% window is again 7,500 ps, with a full global route after its
-repair (`runs/window-starts.md`). The tool of 54b8be0 ran two rounds on
-each start, and sign-off judged each start, baseline and ECO run in fresh
-processes:
+repair. The tool of 54b8be0 ran two rounds on each start, and sign-off
+judged each start, baseline and ECO run in fresh processes:
 
 | Block, start | Setup TNS, slow | Setup WNS, slow | Hold, slew, capacitance | Area | Routing, clock wires | Open |
 |---|---|---|---|---|---|---|
 | tile, 870 ps, ASAP7 (manifest of 6f358af, WNS 7.1% of the period) | -5195.2 to -1643.1 ps (-68.4%) | -61.72 to -47.40 ps | 0, 0, 0 (hold 56 to 0) | +0.76% | pass, 0 of 192 clock nets changed | setup slack left at 82 endpoints (known issue 1); 36,597 cells against 45,000 (known issue 2) |
-| drop, 870 ps, ASAP7 (manifest of 7ae34f4, WNS 1.2% of the period, outside the 5 to 10% window), `reach_rows` 20 | -28.9 to -7.7 ps (-73.4%) | -10.38 to -6.72 ps | 0, 0, 0 (hold 56 to 0) | +1.03% | pass, 0 of 194 | the start lies outside the window, so the TNS bar is not judged on a start that the requirements name (known issue 38); setup slack left at 2 endpoints; with the kit's `reach_rows` of 10 one hold miss is left (known issue 36) |
+| drop, 830 ps, ASAP7 (manifest of b2477ca, WNS 7.6% of the period), kit settings (figure of record) | -4,641.5 to -1,899 ps (-59.1%) | -63.47 to -50.73 ps | hold 56 to 3 misses (missed, known issue 36), slew 0, capacitance 0 | +1.59% | pass, 0 of 195 | hold left at 3 low-speed endpoints with `no_site`, 2 with `reach_rows` 20 (-58.4%, WNS -50.89 ps, +1.64%); setup slack left at 97 endpoints |
 | DMA engine, 7,500 ps, IHP SG13G2 (manifest of a6e4c27, WNS 8.1% of the period) | -72,578.7 to -18,164.4 ps (-75.0%) | -604.2 to -517.3 ps | 0, 0, 0 (hold 22 to 0) | +0.03% | pass, 0 of 895 | setup slack left at 139 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19) |
 
 Every other sign-off check passes on each ECO run, as on its baseline, but
-the DMA engine's `sdc` item (known issue 19).
+the DMA engine's `sdc` item (known issue 19). The drop misses the hold bar
+on this start; on its earlier start at 870 ps (manifest of 7ae34f4, WNS
+1.2% of the period, outside the window) two rounds with `reach_rows` 20
+met every bar: setup TNS -28.9 to -7.7 ps (-73.4%), hold 56 to 0, +1.03%
+(`runs/reset-mend.md`).
 
 What is met, with the run and commit each figure comes from, on the starts
 of the RTL before the reset mend. On the
@@ -204,6 +209,9 @@ and whose release tool differs from it only by the replay target's engine path.
 | Full-size DMA engine period on the RTL of 4937adf | settled | 7,500 ps, routed slow-corner WNS -604.2 ps (8.1%) on sign-off's extraction, the shortest candidate in the window (7,000 ps 14.7%, 7,250 ps 14.8%); no failing endpoint starts at an SRAM | `runs/window-starts.md` |
 | Full-size DMA engine, fourth start at 7,500 ps | frozen | setup WNS -604.2 ps, TNS -72,579 ps (410 endpoints); 10 slow and 12 fast hold misses at SRAM inputs (-93.5 ps slow); slew and capacitance 0; 34,342 cells, 502,026.34 um2, utilization 64.5%; baseline: no net rerouted | `runs/window-starts.md`, `tests/cases/dma/manifest.txt`, a6e4c27 |
 | DMA engine, fourth start: first tool run (figure of record) | every bar met (sign-off) but the `sdc` tool row | tool of 54b8be0, two rounds: setup TNS -72,578.7 to -18,164.4 ps (-75.0%, 139 endpoints left), WNS -604.2 to -517.3 ps, hold 22 to 0 (worst +21.3 ps), slew and capacitance 0, area +0.03%; routing, placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; nets_rerouted 696 | `runs/window-starts.md`, start of a6e4c27 |
+| Tile netlist drop: period search on the RTL of a0202ad | settled | 830 ps, routed slow-corner WNS -63.5 ps (7.6%) on sign-off's extraction, the shortest candidate in the window (825 ps 10.3%, 840 ps 4.2%, 855 ps 3.9%; 835 ps stopped in detailed routing) | `runs/window-starts.md` |
+| Tile netlist drop: start at 830 ps | frozen | setup WNS -63.47 ps, TNS -4,641.5 ps (207 endpoints); 56 low-speed hold misses (-294.0 ps slow, -160.0 ps fast); slew, capacitance and fanout 0; 36,892 cells, 4,505.37 um2, utilization 65.2%; every sign-off check but slack passes; baseline: no net rerouted | `runs/window-starts.md`, `tests/cases/tile_drop/manifest.txt`, b2477ca |
+| Tile netlist drop, 830 ps start: first tool run (figure of record) | every bar met but hold (sign-off) | tool of 54b8be0, two rounds, kit settings: setup TNS -4,641.5 to -1,899 ps (-59.1%, 97 endpoints left), WNS -63.47 to -50.73 ps, hold 56 to 3 misses with `no_site` (known issue 36), slew and capacitance 0, area +1.59%; routing, placement, equiv, frozen, clocks, electrical and sdc pass, 0 of 195 clock nets changed; with `reach_rows` 20 hold 56 to 2, -58.4%, +1.64% | `runs/window-starts.md`, start of b2477ca |
 
 ## Known issues
 
@@ -431,15 +439,18 @@ and whose release tool differs from it only by the replay target's engine path.
     c7a4f2e rebuilt the DMA engine's start bit for bit against its
     manifest (2204 s on 4 cores beside other work); the tile and the drop
     were not rebuilt from a clean checkout.
-36. On the drop's start of the mended RTL, two rounds with the kit's
-    settings miss the hold bar at one endpoint: `request_fifo.read_data[1]/D`
-    in the low-speed mode, -119.0 ps slow and -75.5 ps fast under sign-off,
-    left by both rounds with `no_site`, since no free legal site for a delay
-    cell lies within `reach_rows` (10 rows) of its D pin. A second run with
-    `reach_rows` 20 (`ECO_TILE_SETTINGS`), the remedy that the block
-    owner's guide gives for `no_site`, meets every bar under sign-off and is
-    the drop's figure in the status table (`runs/reset-mend.md`). The kit's
-    value was not changed, so the drop needs that setting.
+36. The drop misses the hold bar on its 830 ps start (manifest of
+    b2477ca). Two rounds with the kit's settings, the figure of record,
+    leave 3 low-speed hold misses under sign-off (`request_fifo.read_data`
+    bits 44, 36 and 15; -161.0 ps slow, -95.4 ps fast), and two rounds with
+    `reach_rows` 20, the remedy that the block owner's guide gives for
+    `no_site`, leave 2 (bits 44 and 35; -121.5 ps slow). Both runs left
+    them with `no_site`: no free legal site for a delay cell lies within
+    `reach_rows` of the register's D pin (`runs/window-starts.md`). On the
+    drop's 870 ps start the kit's settings left one such miss and
+    `reach_rows` 20 cleared it (`runs/reset-mend.md`). A wider reach, more
+    rounds or room made near the FIFO's read-data registers were not tried
+    on the 830 ps start. Every other bar is met there.
 37. The reduced DMA engine's flow skips the stock antenna repair after
     detailed routing. On the RTL of 4937adf that repair inserted two
     diodes, and its incremental route then stopped with GRT-0183 (heap
@@ -456,11 +467,3 @@ and whose release tool differs from it only by the replay target's engine path.
     repaired neither net, and a diode repair after detailed routing with
     `-allow_congestion` stopped with the same GRT-0183.
     Sign-off's antenna check is not run on the reduced block in CI.
-38. The drop's frozen start (7ae34f4, 870 ps) reads a slow-corner WNS of
-    -10.38 ps, 1.2% of its period, outside the 5 to 10% window in which
-    the requirements judge the setup TNS bar, so the drop's TNS figure in
-    the status table is not on such a start. The drop's own period search
-    on the RTL of a0202ad found no candidate inside the window: 825 ps
-    read 10.3%, 840 ps 4.2% and 855 ps 3.9% (`runs/window-starts.md`).
-    Candidates at 830 and 835 ps were still in the stock flow when this
-    checkout was written.

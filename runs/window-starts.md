@@ -219,3 +219,63 @@ from synthesis in 2204 s and found it equal to its manifest:
 manifest: the start matches tests/cases/dma/manifest.txt
 rc 0 in 2204 s
 ```
+
+### Drop, 830 ps start: tool runs
+
+The tool of 54b8be0 ran two rounds on the frozen start with the kit's
+settings (`TILE_PERIOD=830 scripts/eco_tile.sh build/tile/drop
+build/eco/drop 2 6`), which is the first run on this start and the figure
+of record, and beside it two rounds with `reach_rows` 20, the setting that
+met the hold bar on the 870 ps start (`ECO_TILE_SETTINGS="reach_rows 20"`,
+5 threads). The baseline ran after the start figures. Sign-off judged all
+three in fresh processes (`scripts/judge.sh signoff/tile-drop-eco.toml`,
+`scripts/clock_wires.sh`).
+
+| Bar | Baseline | Two rounds, kit settings (figure of record) | Two rounds, `reach_rows` 20 |
+|---|---|---|---|
+| setup TNS, slow | -4,641.5 ps | -1,899 ps (-59.1%), 97 endpoints | -1,930 ps (-58.4%), 99 endpoints |
+| setup WNS, slow | -63.47 ps | -50.73 ps | -50.89 ps |
+| hold | 56 misses (low-speed) | 3 misses: `request_fifo.read_data[44]`, `[36]`, `[15]`, worst -161.0 ps slow, -95.4 ps fast | 2 misses: `request_fifo.read_data[44]`, `[35]`, worst -121.5 ps slow, -73.8 ps fast |
+| slew, capacitance | 0, 0 | 0, 0 | 0, 0 |
+| standard-cell area | 4,505.37 um2 | 4,576.78 um2 (+1.59%) | 4,579.36 um2 (+1.64%) |
+| routing, placement, equiv, frozen, clocks, electrical, sdc | pass | pass | pass |
+| nets_rerouted, router violations | 0, 0 | 1,831, 0 | 1,833, 0 |
+| clock nets with other wires | | 0 of 195 | 0 of 195 |
+
+Round 1 made 553 edits with the kit's settings (267 delay cells, 166
+sizes, 73 pin swaps, 37 buffer removals, 10 buffers) and 549 with
+`reach_rows` 20; round 2 made 80 and 67. Detailed route took 686 and 649 s
+(kit) and 797 and 760 s (`reach_rows` 20), the route check 25 to 29 s a
+round.
+
+The hold bar is missed in both runs. Every hold endpoint left is a read-data
+register of the request FIFO in the low-speed mode (sign-off's worst path
+to `read_data[44]` starts at a storage register of the FIFO), and both
+rounds of both runs left each with reason `no_site`: no free legal site
+for a delay cell within `reach_rows` of its D pin. Round 1's report has 22
+such `left hold` lines (both low-speed scenarios) with 10 rows and 10 with
+20 rows, round 2's 6 and 4. No wider reach or further round was run on
+this start.
+
+```
+# kit settings
+check routing pass
+  item slack/setup/func/SS fail: -0.050725 ns (at least 0), core.step_beat[0][5]$_DFF_P_/Q to core.product[1][127]$_DFF_P_/D; 97 of 2972 endpoints miss, by 1.899 ns in all
+  item slack/hold/lowspeed/SS fail: -0.16105 ns (at least 0), request_fifo.storage[2][44]$_DFFE_PP_/Q to request_fifo.read_data[44]$_DFFE_PP_/D; 3 of 2970 endpoints miss, by 0.306 ns in all
+figure cell_area_um2 4576.77864
+figure nets_rerouted 1831
+clock nets 195, wire lines 17153, nets that differ 0
+# reach_rows 20
+  item slack/hold/lowspeed/SS fail: -0.12152 ns (at least 0), request_fifo.storage[0][44]$_DFFE_PP_/Q to request_fifo.read_data[44]$_DFFE_PP_/D; 2 of 2970 endpoints miss, by 0.1384 ns in all
+figure cell_area_um2 4579.3593
+```
+
+## Not run or unchecked
+
+- The drop's candidates ran on three or six cores beside other work, so
+  their stage times are not those of a free machine. 835 ps was stopped
+  in detailed routing once 830 ps was known to be inside the window.
+- The drop's and the tile's starts were not rebuilt from a clean checkout,
+  and no change list of these runs was replayed on a clean copy.
+- The DMA engine's reduced block in CI skips the stock antenna repair after
+  detailed routing (README, known issue 37).
