@@ -95,15 +95,14 @@ judged each start, baseline and ECO run in fresh processes:
 | Block, start | Setup TNS, slow | Setup WNS, slow | Hold, slew, capacitance | Area | Routing, clock wires | Open |
 |---|---|---|---|---|---|---|
 | tile, 870 ps, ASAP7 (manifest of 6f358af, WNS 7.1% of the period) | -5195.2 to -1643.1 ps (-68.4%) | -61.72 to -47.40 ps | 0, 0, 0 (hold 56 to 0) | +0.76% | pass, 0 of 192 clock nets changed | setup slack left at 82 endpoints (known issue 1); 36,597 cells against 45,000 (known issue 2) |
-| drop, 830 ps, ASAP7 (manifest of b2477ca, WNS 7.6% of the period), kit settings (figure of record) | -4,641.5 to -1,899 ps (-59.1%) | -63.47 to -50.73 ps | hold 56 to 3 misses (missed, known issue 36), slew 0, capacitance 0 | +1.59% | pass, 0 of 195 | hold left at 3 low-speed endpoints with `no_site`, 2 with `reach_rows` 20 (-58.4%, WNS -50.89 ps, +1.64%); setup slack left at 97 endpoints |
+| drop, 830 ps, ASAP7 (manifest of b2477ca, WNS 7.6% of the period), `reach_rows` 40 | -4,641.5 to -1,887 ps (-59.3%) | -63.47 to -50.75 ps | 0, 0, 0 (hold 56 to 0) | +1.60% | pass, 0 of 195 | with the kit's settings (the figure of record) 3 hold misses are left with `no_site`, and 2 with `reach_rows` 20 (known issue 36); setup slack left at 97 endpoints |
 | DMA engine, 7,500 ps, IHP SG13G2 (manifest of a6e4c27, WNS 8.1% of the period) | -72,578.7 to -18,164.4 ps (-75.0%) | -604.2 to -517.3 ps | 0, 0, 0 (hold 22 to 0) | +0.03% | pass, 0 of 895 | setup slack left at 139 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19) |
 
 Every other sign-off check passes on each ECO run, as on its baseline, but
-the DMA engine's `sdc` item (known issue 19). The drop misses the hold bar
-on this start; on its earlier start at 870 ps (manifest of 7ae34f4, WNS
-1.2% of the period, outside the window) two rounds with `reach_rows` 20
-met every bar: setup TNS -28.9 to -7.7 ps (-73.4%), hold 56 to 0, +1.03%
-(`runs/reset-mend.md`).
+the DMA engine's `sdc` item (known issue 19). The drop meets the hold bar
+only with `reach_rows` 40; with the kit's settings, its figure of record,
+two rounds leave 3 hold misses: setup TNS -4,641.5 to -1,899 ps (-59.1%),
+WNS -50.73 ps, +1.59% (known issue 36).
 
 What is met, with the run and commit each figure comes from, on the starts
 of the RTL before the reset mend. On the
@@ -211,7 +210,7 @@ and whose release tool differs from it only by the replay target's engine path.
 | DMA engine, fourth start: first tool run (figure of record) | every bar met (sign-off) but the `sdc` tool row | tool of 54b8be0, two rounds: setup TNS -72,578.7 to -18,164.4 ps (-75.0%, 139 endpoints left), WNS -604.2 to -517.3 ps, hold 22 to 0 (worst +21.3 ps), slew and capacitance 0, area +0.03%; routing, placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; nets_rerouted 696 | `runs/window-starts.md`, start of a6e4c27 |
 | Tile netlist drop: period search on the RTL of a0202ad | settled | 830 ps, routed slow-corner WNS -63.5 ps (7.6%) on sign-off's extraction, the shortest candidate in the window (825 ps 10.3%, 840 ps 4.2%, 855 ps 3.9%; 835 ps stopped in detailed routing) | `runs/window-starts.md` |
 | Tile netlist drop: start at 830 ps | frozen | setup WNS -63.47 ps, TNS -4,641.5 ps (207 endpoints); 56 low-speed hold misses (-294.0 ps slow, -160.0 ps fast); slew, capacitance and fanout 0; 36,892 cells, 4,505.37 um2, utilization 65.2%; every sign-off check but slack passes; baseline: no net rerouted | `runs/window-starts.md`, `tests/cases/tile_drop/manifest.txt`, b2477ca |
-| Tile netlist drop, 830 ps start: first tool run (figure of record) | every bar met but hold (sign-off) | tool of 54b8be0, two rounds, kit settings: setup TNS -4,641.5 to -1,899 ps (-59.1%, 97 endpoints left), WNS -63.47 to -50.73 ps, hold 56 to 3 misses with `no_site` (known issue 36), slew and capacitance 0, area +1.59%; routing, placement, equiv, frozen, clocks, electrical and sdc pass, 0 of 195 clock nets changed; with `reach_rows` 20 hold 56 to 2, -58.4%, +1.64% | `runs/window-starts.md`, start of b2477ca |
+| Tile netlist drop, 830 ps start: first tool run (figure of record) | every bar met but hold (sign-off); met with `reach_rows` 40 | tool of 54b8be0, two rounds, kit settings: setup TNS -4,641.5 to -1,899 ps (-59.1%, 97 endpoints left), WNS -63.47 to -50.73 ps, hold 56 to 3 misses with `no_site` (known issue 36), slew and capacitance 0, area +1.59%; routing, placement, equiv, frozen, clocks, electrical and sdc pass, 0 of 195 clock nets changed; with `reach_rows` 20 hold 56 to 2, -58.4%, +1.64%; with `reach_rows` 40 every bar met: hold 56 to 0 (worst +4.57 ps), -59.3%, WNS -50.75 ps, +1.60% | `runs/window-starts.md`, start of b2477ca |
 
 ## Known issues
 
@@ -439,18 +438,20 @@ and whose release tool differs from it only by the replay target's engine path.
     c7a4f2e rebuilt the DMA engine's start bit for bit against its
     manifest (2204 s on 4 cores beside other work); the tile and the drop
     were not rebuilt from a clean checkout.
-36. The drop misses the hold bar on its 830 ps start (manifest of
-    b2477ca). Two rounds with the kit's settings, the figure of record,
+36. With the kit's settings the drop misses the hold bar on its 830 ps
+    start (manifest of b2477ca). Two rounds with them, the figure of record,
     leave 3 low-speed hold misses under sign-off (`request_fifo.read_data`
     bits 44, 36 and 15; -161.0 ps slow, -95.4 ps fast), and two rounds with
     `reach_rows` 20, the remedy that the block owner's guide gives for
     `no_site`, leave 2 (bits 44 and 35; -121.5 ps slow). Both runs left
     them with `no_site`: no free legal site for a delay cell lies within
-    `reach_rows` of the register's D pin (`runs/window-starts.md`). On the
-    drop's 870 ps start the kit's settings left one such miss and
-    `reach_rows` 20 cleared it (`runs/reset-mend.md`). A wider reach, more
-    rounds or room made near the FIFO's read-data registers were not tried
-    on the 830 ps start. Every other bar is met there.
+    `reach_rows` of the register's D pin (`runs/window-starts.md`). A
+    third run with `reach_rows` 40 meets every bar under sign-off (hold 0,
+    worst +4.57 ps; setup TNS -59.3%; +1.60%) and is the drop's figure in
+    the status table. The kit's value was not changed, so the drop needs
+    that setting. On the drop's earlier 870 ps start the kit's settings
+    left one such miss and `reach_rows` 20 cleared it
+    (`runs/reset-mend.md`).
 37. The reduced DMA engine's flow skips the stock antenna repair after
     detailed routing. On the RTL of 4937adf that repair inserted two
     diodes, and its incremental route then stopped with GRT-0183 (heap

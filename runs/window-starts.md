@@ -254,8 +254,35 @@ to `read_data[44]` starts at a storage register of the FIFO), and both
 rounds of both runs left each with reason `no_site`: no free legal site
 for a delay cell within `reach_rows` of its D pin. Round 1's report has 22
 such `left hold` lines (both low-speed scenarios) with 10 rows and 10 with
-20 rows, round 2's 6 and 4. No wider reach or further round was run on
-this start.
+20 rows, round 2's 6 and 4.
+
+A third run set `reach_rows` to 40 (14 threads), since each wider reach had
+left fewer `no_site` endpoints, and sign-off judged it the same way:
+
+| Bar | Two rounds, `reach_rows` 40 |
+|---|---|
+| setup TNS, slow | -1,887 ps (-59.3%), 97 endpoints |
+| setup WNS, slow | -50.75 ps |
+| hold | 0, worst +4.57 ps (low-speed fast) |
+| slew, capacitance | 0, 0 |
+| standard-cell area | 4,577.42 um2 (+1.60%) |
+| every sign-off check but slack | pass |
+| nets_rerouted, router violations | 1,801, 0 |
+| clock nets with other wires | 0 of 195 |
+
+Round 1 made 521 edits (235 delay cells) and left 4 `left hold` lines,
+round 2 made 64 and left none; detailed route took 345 and 335 s. Every
+bar is met with this setting. The kit keeps 10 rows, so the drop's 830 ps
+start meets the hold bar with `reach_rows` 40 only.
+
+```
+check routing pass
+  item slack/setup/func/SS fail: -0.050749 ns (at least 0), core.step_beat[0][5]$_DFF_P_/Q to core.product[1][127]$_DFF_P_/D; 97 of 2972 endpoints miss, by 1.887 ns in all
+figure cell_area_um2 4577.42016
+figure hold_slack_ns 0.004573
+figure nets_rerouted 1801
+clock nets 195, wire lines 17153, nets that differ 0
+```
 
 ```
 # kit settings
