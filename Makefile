@@ -75,7 +75,7 @@ ci: test-unit
 	$(MAKE) tile-reduced CORES=$(CORES); flow=$$?; wait; \
 	cat $(BUILD)/test-tcl.log | grep -E "^(PASS|FAIL|ok:)|passed, .* failed"; \
 	grep "^reduced bench:\|^reduced dma bench:" $(BUILD)/bench.log || echo "reduced bench: no result"; \
-	grep "^early_read:\|^reset_faults:\|^desc_latency:\|^dma_reset_skew:\|^tile_reset_skew:\|^tile_drop_reset_skew:" $(BUILD)/dma-tb.log || echo "dma bench runs: no result"; \
+	grep "^early_read:\|^reset_faults:\|^desc_latency:\|^reset_drop:\|^dma_reset_skew:\|^tile_reset_skew:\|^tile_drop_reset_skew:" $(BUILD)/dma-tb.log || echo "dma bench runs: no result"; \
 	[ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ] || { tail -20 $(BUILD)/dma-reduced.log; echo "reduced DMA flow failed"; }; \
 	[ $$flow -eq 0 ] && [ "$$(cat $(BUILD)/test-tcl.status)" = 0 ] && [ "$$(cat $(BUILD)/bench.status)" = 0 ] && \
 	  [ "$$(cat $(BUILD)/dma-tb.status)" = 0 ] && [ "$$(cat $(BUILD)/dma-reduced.status)" = 0 ]
@@ -152,9 +152,10 @@ dma-reduced-judge: dma-reduced
 	tail -n 30 $(BUILD)/signoff-dma-reduced.log
 
 # benches outside sign-off: the DMA engine's on changed copies of the SRAM port, with the
-# reset-tree faults and on a descriptor read's latency, and gate netlists of both blocks
+# reset-tree faults, on a descriptor read's latency and on a system reset that shuts a memory
+# handshake, and gate netlists of both blocks
 # under reset skew
-dma-tb: dma-early-read dma-reset-faults dma-desc-latency dma-reset-skew tile-reset-skew tile-drop-reset-skew
+dma-tb: dma-early-read dma-reset-faults dma-desc-latency dma-reset-drop dma-reset-skew tile-reset-skew tile-drop-reset-skew
 
 dma-early-read:
 	tests/cases/dma/tb/early_read.sh $(BUILD)/dma-tb/early_read
@@ -162,11 +163,15 @@ dma-early-read:
 dma-reset-faults:
 	tests/cases/dma/tb/reset_faults.sh $(BUILD)/dma-tb/reset_faults
 
-.PHONY: dma-desc-latency dma-reset-skew tile-reset-skew tile-drop-reset-skew
+.PHONY: dma-desc-latency dma-reset-drop dma-reset-skew tile-reset-skew tile-drop-reset-skew
 
 # a descriptor read of an idle engine, with the bus clock rising with the system clock
 dma-desc-latency:
 	tests/cases/dma/tb/desc_latency.sh $(BUILD)/dma-tb/desc_latency
+
+# a system reset whose pin falls just after the edge that presents a write or a read response
+dma-reset-drop:
+	tests/cases/dma/tb/reset_drop.sh $(BUILD)/dma-tb/reset_drop
 
 # gate netlists with a random delay on every instance, a reset of one domain swept across the other's edge
 dma-reset-skew:

@@ -15,7 +15,8 @@ second release's plan, rows W1 to W10 from a review of the DMA engine's
 RTL and constraints (runs of its testbench ``tests/cases/dma/tb``), and rows
 E1 to E5 from a review of the DMA engine's second start, worked with
 figures from the kit's Liberty and LEF and the first start's records, and
-rows B1 to B3 from a review of the test blocks' resets. Names
+rows B1 to B3 from a review of the test blocks' resets, and row B4 from a
+fault report on the DMA engine's system reset. Names
 such as ``r1_wns_worse`` are cases of the engine's specification tests
 (``tests/spec``, with their inputs in ``tests/cases/engine``).
 
@@ -886,3 +887,20 @@ such as ``r1_wns_worse`` are cases of the engine's specification tests
        Resets).
      - ``tests/cases/dma/tb/reset_skew.sh`` (desc, start, sys)
      - fixed, passes; fails on the RTL of f544625 in 7 of 10 runs
+   * - B4
+     - The DMA engine's memory port was shut by sys_rst_n, but the engine
+       took mem_rd_ready, mem_rsp_valid and mem_wr_ready as they arrived,
+       and its reset asserts only after the second system edge. With the
+       pin falling 1 ns after the edge that presented a write, the engine
+       counted the write that the port never made, the drop completed,
+       and IRQ_STATUS and bus_irq rose for a transfer that was dropped. A
+       read response shut by the pin was taken in the same way.
+     - high
+     - The engine sees the three inputs through the same gate on the pin
+       as the port's outputs, so it counts exactly the handshakes that the
+       port makes (DMA engine, Resets).
+     - ``tests/cases/dma/tb/reset_drop.sh`` (test=reset_drop with the
+       handshake check of ``tb/handshakes.sv``)
+     - fixed, passes; fails on the RTL of 4937adf, on the write (bus_irq,
+       and the handshake check) and on the read response alone (the
+       handshake check)

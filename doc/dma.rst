@@ -455,7 +455,11 @@ No port takes a transfer while the logic behind it is in reset, as seen in
 its own clock domain: bus_req_ready is low while the bus reset is asserted
 and from the third bus edge of a system reset, and the memory port's valid
 and ready outputs are low while sys_rst_n is low or the engine's reset is
-asserted. bus_req_ready changes
+asserted. The engine sees mem_rd_ready, mem_rsp_valid and mem_wr_ready
+through the same gate on sys_rst_n, so on the two system edges before its
+reset asserts it counts exactly the handshakes that the port makes: a write
+or read response shut by the pin is not taken, and the dropped transfer
+raises no completion. bus_req_ready changes
 only on a bus edge, or at once when bus_rst_n falls. A request waiting at
 the register port is taken on the third bus edge after the later of the two
 pins rises.
@@ -530,6 +534,20 @@ test=desc_latency        A write of 0x5A5A to descriptor word 0x123, 20
                          five bus cycles
                          (full configuration; run by
                          ``tb/desc_latency.sh``)
+test=reset_drop          IRQ_ENABLE 1, then an 8-byte transfer from 0x1000
+                         to 0x8000 on channel 0 with mem_rd_ready and
+                         mem_wr_ready held high and a read latency of two
+                         cycles, and sys_rst_n falling 1 ns after the
+                         system edge that presents its write, held low
+                         for 4.5 system periods; then the same with the
+                         pin falling after the edge that presents the
+                         read response. Each time no write may be taken,
+                         bus_irq must stay low, and IRQ_STATUS, CH_STATUS
+                         0 and BUSY must read 0 after the reset. A last
+                         transfer must then run and complete. At the
+                         recorded system period with the bus clock 0.2 ns
+                         behind (full configuration; run by
+                         ``tb/reset_drop.sh``)
 ======================== ==================================================
 
 The bench's own planner keeps sources in the lower half of its memory and
@@ -540,11 +558,16 @@ READS 2 and TOKENS 2, so that a segment takes 129 reads and its data buffer
 takes the 512x64 macro. Its runs are registers, copy, strides, stalls and
 segment.
 
-Four scripts build the bench on changed or faulty copies, or for a run
+Five scripts build the bench on changed or faulty copies, or for a run
 that sign-off does not take, outside sign-off, and CI runs them
 (``make dma-tb``). ``tests/cases/dma/tb/early_read.sh`` is described under
 SRAM access. ``tests/cases/dma/tb/desc_latency.sh`` runs
 test=desc_latency at the recorded system period.
+``tests/cases/dma/tb/reset_drop.sh`` runs test=reset_drop with
+``tb/handshakes.sv``, which checks on every system edge that the engine
+takes a read request, a read response and a write exactly when the memory
+port does, and passes only if the check compared at least one edge with
+sys_rst_n low and the engine's reset not yet asserted.
 ``tests/cases/dma/tb/reset_faults.sh`` adds ``tb/reset_faults.sv``, which
 models the reset of the bus-side link flops arriving 0.5 ns after either pin
 falls, and the first flop of the bus reset synchronizer resolving one edge

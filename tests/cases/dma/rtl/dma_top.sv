@@ -117,12 +117,18 @@ module dma_top #(
   );
 
   // The engine's reset follows sys_rst_n two edges late, and the memory is reset by the pin
-  // itself, so the memory port is shut by the pin.
+  // itself, so the memory port is shut by the pin. The engine sees the memory's ready and
+  // valid inputs through the same gate, so it counts exactly the handshakes that the port makes.
   logic engine_rd_valid, engine_rsp_ready, engine_wr_valid;
+  logic engine_rd_ready, engine_rsp_valid, engine_wr_ready;
 
   assign mem_rd_valid  = engine_rd_valid && sys_rst_n;
   assign mem_rsp_ready = engine_rsp_ready && sys_rst_n;
   assign mem_wr_valid  = engine_wr_valid && sys_rst_n;
+
+  assign engine_rd_ready  = mem_rd_ready && sys_rst_n;
+  assign engine_rsp_valid = mem_rsp_valid && sys_rst_n;
+  assign engine_wr_ready  = mem_wr_ready && sys_rst_n;
 
   dma_engine #(
     .CHANNELS  (CHANNELS),
@@ -152,13 +158,13 @@ module dma_top #(
     .current         (current),
     .crc             (crc),
     .mem_rd_valid    (engine_rd_valid),
-    .mem_rd_ready    (mem_rd_ready),
+    .mem_rd_ready    (engine_rd_ready),
     .mem_rd_addr     (mem_rd_addr),
-    .mem_rsp_valid   (mem_rsp_valid),
+    .mem_rsp_valid   (engine_rsp_valid),
     .mem_rsp_ready   (engine_rsp_ready),
     .mem_rsp_data    (mem_rsp_data),
     .mem_wr_valid    (engine_wr_valid),
-    .mem_wr_ready    (mem_wr_ready),
+    .mem_wr_ready    (engine_wr_ready),
     .mem_wr_addr     (mem_wr_addr),
     .mem_wr_data     (mem_wr_data),
     .mem_wr_strb     (mem_wr_strb)

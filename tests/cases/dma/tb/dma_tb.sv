@@ -120,6 +120,10 @@ module dma_tb;
   dma_reset_faults faults ();
 `endif
 
+`ifdef DMA_HANDSHAKES
+  dma_handshakes handshakes ();
+`endif
+
   task automatic fail(input string message);
     $display("time %0.3f ns, system cycle %0d: %s", $realtime, sys_cycles, message);
     $display("BENCH FAIL");
@@ -346,6 +350,13 @@ module dma_tb;
   always @(bus_req_ready)
     if (bus_rst_n && $realtime != bus_edge_time)
       fail($sformatf("bus_req_ready changed %0.3f ns after a bus edge", $realtime - bus_edge_time));
+
+  // test=reset_drop: bus_irq must stay low from the fall of sys_rst_n until the checks after it
+  logic watch_irq = 1'b0;
+
+  always @(posedge bus_clk)
+    if (watch_irq && bus_irq)
+      fail("bus_irq high after a system reset that dropped the transfer");
 
   // Channel 0's reads and writes in test=start_bus_reset, told apart by address. Descriptor 5
   // reads 0x2000 and writes 0x9000, the other channels read from 0x3000 up, and nothing else
@@ -1060,6 +1071,74 @@ module dma_tb;
         fail($sformatf("descriptor word 0x123 reads %h, expected 00005a5a", data));
       if (read_edges > 5)
         fail($sformatf("descriptor read answered on bus edge T + %0d, more than five bus cycles", read_edges));
+
+    end else if (test_name == "reset_drop") begin
+      // A system reset whose pin falls 1 ns after a system edge on which the memory port shows a
+      // handshake that the pin then shuts: first a write, then a read response. The memory holds
+      // mem_rd_ready and mem_wr_ready high and answers each read after two system cycles. The
+      // port takes neither, so the transfer is dropped: no byte is written, IRQ_STATUS stays 0 and
+      // bus_irq stays low (doc/dma.rst, Resets). A last transfer after both resets must run.
+      // +reset_from=response runs the second case alone
+      string stage, from;
+      int    writes_before, first_case;
+      if (CHANNELS != 8 || MEM_BYTES != 65536)
+        fail("reset_drop needs the full configuration");
+      first_case = $value$plusargs("reset_from=%s", from) && from == "response" ? 1 : 0;
+      read_stall    = 0;
+      write_stall   = 0;
+      gap_percent   = 0;
+      fixed_latency = 1'b1;
+      latency       = 2;
+      reg_write(IRQ_ENABLE, 32'd1);
+      clear_targets();
+      make_plain(0, 0, 8, 0, 0);
+      d_src[0] = 32'h1000;
+      write_descriptor(0);
+      for (int i = 0; i < 8; i++) begin
+        target[32'h8000 + i]   = 1'b1;
+        expected[32'h8000 + i] = memory[32'h8000 + i];
+      end
+
+      for (int k = first_case; k < 2; k++) begin
+        stage = k == 0 ? "write" : "response";
+        writes_before = writes_seen;
+        reg_write(channel_reg(0, 0), 32'h8000_0000);
+        start_cycle = sys_cycles;
+        forever begin
+          @(posedge sys_clk);
+          #1.0;
+          if (stage == "write" ? mem_wr_valid : mem_rsp_valid)
+            break;
+          if (sys_cycles - start_cycle > 1000)
+            fail($sformatf("no %s presented after the start", stage));
+        end
+        sys_rst_n = 1'b0;
+        watch_irq = 1'b1;
+        $display("reset_drop: sys_rst_n falls 1 ns after the system edge that presents the %s, cycle %0d",
+                 stage, sys_cycles);
+        #(4.5 * period);
+        sys_rst_n = 1'b1;
+        repeat (4) @(posedge bus_clk);
+        reg_expect(IRQ_STATUS, 32'd0, $sformatf("interrupt status after a system reset that shut the %s", stage));
+        reg_expect(channel_reg(0, 1), 32'd0, $sformatf("status of channel 0 after a system reset that shut the %s", stage));
+        reg_expect(BUSY, 32'd0, $sformatf("busy channels after a system reset that shut the %s", stage));
+        if (writes_seen != writes_before)
+          fail($sformatf("%0d writes taken by the memory around a system reset that shut the %s",
+                         writes_seen - writes_before, stage));
+        watch_irq = 1'b0;
+        $display("reset_drop: %s dropped, no completion", stage);
+      end
+      check_image();
+
+      // the engine runs again after both resets
+      clear_targets();
+      channel_first[0] = 0;
+      plan_chain(0);
+      start_channel(0, 1'b0);
+      wait_idle(20000);
+      check_channel(0);
+      reg_expect(IRQ_STATUS, 32'd1, "interrupt status after the transfer that follows the resets");
+      check_image();
 
     end else if (test_name == "segment") begin
       // one row of 300 bytes from an even source, so its first segment is SEG_BYTES long
