@@ -19,7 +19,7 @@ DMA_REDUCED := $(BUILD)/dma/reduced
 # the reduced DMA engine keeps the period that its records were made at
 DMA_REDUCED_PERIOD := 4000
 DMA_FULL_PERIOD ?= $(shell cat tests/cases/dma/period.txt)
-DMA_PERIODS ?= 7000 7250 7500
+DMA_PERIODS ?= 7500 7750
 DMA_FULL := $(BUILD)/dma/full
 DMA_FILES = tests/cases/dma/rtl/*.sv tests/cases/dma/sdc/dma.sdc tests/cases/dma/flow/*
 DROP_FILES = tests/cases/tile/rtl/*.sv tests/cases/tile_drop/rtl/*.sv tests/cases/tile/sdc/tile.sdc \

@@ -351,8 +351,8 @@ Memory port   sys_clk 2.5            0
 Register port bus_clk 5.0            0
 ============= ======= ============== ==============
 
-At 7,500 ps the memory port's paths thus keep 5.0 ns of the system period
-and the register port's 10.0 ns of the bus period. At the reduced block's
+At the recorded 7,750 ps the memory port's paths thus keep 5.25 ns of the
+system period and the register port's 10.5 ns of the bus period. At the reduced block's
 4,000 ps they keep 1.5 and 3.0 ns, so port paths may set that block's WNS.
 
 Bus clock lag
@@ -544,10 +544,10 @@ test=reset_drop          IRQ_ENABLE 1, then an 8-byte transfer from 0x1000
                          read response. Each time no write may be taken,
                          bus_irq must stay low, and IRQ_STATUS, CH_STATUS
                          0 and BUSY must read 0 after the reset. A last
-                         transfer must then run and complete. At the
-                         recorded system period with the bus clock 0.2 ns
-                         behind (full configuration; run by
-                         ``tb/reset_drop.sh``)
+                         transfer must then run and complete. At a
+                         7.5 ns system period and at the recorded one,
+                         with the bus clock 0.2 ns behind (full
+                         configuration; run by ``tb/reset_drop.sh``)
 ======================== ==================================================
 
 The bench's own planner keeps sources in the lower half of its memory and
@@ -860,12 +860,17 @@ slow-corner WNS is -742.2 ps (9.9%), so the period stands
 (``runs/dma-start2.md``). The RTL of the mended resets (Resets) and of the
 descriptor access that goes to the memory on the edge that sees its toggle
 (Memory map, Clocks) was searched again at 7,000, 7,250 and 7,500 ps with
-the full routes after repair (``runs/window-starts.md``). 7,500 ps is again
-the shortest candidate in the window, at -604.2 ps (8.1%), against 14.7%
-at 7,000 ps and 14.8% at 7,250 ps, and no failing endpoint there starts at
-an SRAM. That start is frozen in ``tests/cases/dma/manifest.txt``, with
-its figures in ``tests/cases/dma/start_figures.txt``. The reduced
-configuration takes the same three changes. With the constraints
+the full routes after repair (``runs/window-starts.md``). 7,500 ps was
+again the shortest candidate in the window, at -604.2 ps (8.1%), against
+14.7% at 7,000 ps and 14.8% at 7,250 ps. The RTL in which the engine sees
+the memory port's inputs through the gate on sys_rst_n (Resets) went
+through the stock flow at 7,500 ps, where its slow-corner WNS is -886.8 ps
+(11.8%), outside the window, and at 7,750 ps, where it is -410.0 ps (5.3%)
+(``runs/reset-drop.md``). 7,750 ps is thus the recorded period, and no
+failing endpoint there starts at an SRAM. That start is frozen in
+``tests/cases/dma/manifest.txt``, with its figures in
+``tests/cases/dma/start_figures.txt``. The reduced configuration takes the
+same four changes. With the constraints
 of the first start it read -0.148 ns on the descriptor memory's read data
 without stubs and -0.242 ns with them (16 endpoints in both), the 0.094 ns
 of the sg13g2_buf_4 stub buffer. With the absolute outside delays its

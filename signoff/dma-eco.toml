@@ -5,7 +5,7 @@ cells = 25000
 [vars]
 flow = "build/dma/full"
 eco = "build/eco/dma"
-period = "7500"
+period = "7750"
 layout = "build/eco/dma/final.odb"
 
 [files]

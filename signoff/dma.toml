@@ -4,7 +4,7 @@ cells = 25000
 
 [vars]
 run = "build/dma/full"
-period = "7500"
+period = "7750"
 
 [files]
 synth = "$run/results/ihp-sg13g2/dma/base/1_2_yosys.v"

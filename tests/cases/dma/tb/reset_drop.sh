@@ -1,6 +1,7 @@
 #!/bin/bash
-# Runs test=reset_drop of dma_tb.sv on the RTL (full configuration) at the recorded system
-# period, with the bus clock rising 0.2 ns after the system clock: a system reset whose pin
+# Runs test=reset_drop of dma_tb.sv on the RTL (full configuration) at a 7.5 ns system period,
+# as the case was reported, and at the recorded period, with the bus clock rising 0.2 ns
+# after the system clock: a system reset whose pin
 # falls 1 ns after the edge that presents a write, and then a read response, drops the
 # transfer with no completion (doc/dma.rst, Resets). handshakes.sv checks on every system edge
 # that the engine sees exactly the handshakes that the memory port makes.
@@ -24,14 +25,19 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
     -Wno-TIMESCALEMOD --top-module dma_tb --Mdir "$work/obj" -o bench -j 4 -DDMA_HANDSHAKES \
     "$home"/model/*.sv "$rtl"/*.sv "$home"/tb/handshakes.sv "$home"/tb/dma_tb.sv > "$work/build.log" 2>&1 \
     || { echo "$name: FAIL, the RTL bench does not build, see $work/build.log"; exit 1; }
-(cd "$root" && timeout 120 "$work/obj/bench" +test=reset_drop +period_ns="$period_ns" +bus_lag_ns=0.2 \
-    > "$work/run.log" 2>&1) || true
-dropped=$(grep -c "^reset_drop: .* dropped, no completion" "$work/run.log" || true)
-shut=$(sed -n 's/^handshakes: .*, \([0-9]*\) of them with sys_rst_n low and the engine running$/\1/p' "$work/run.log")
-if grep -q "^BENCH PASS" "$work/run.log" && [ "$dropped" = 2 ] && [ "${shut:-0}" -gt 0 ]; then
-    echo "$name: pass (write and read response shut by the pin, both dropped with no completion;" \
-         "engine and port agree on every handshake, $shut edges with the pin low and the engine running)"
-else
-    echo "$name: FAIL $(grep -m1 -E "system cycle [0-9]+:" "$work/run.log" || echo "no verdict, see $work/run.log")"
-    exit 1
-fi
+status=0
+for period_ns in $(printf '%s\n' 7.500 "$period_ns" | sort -u); do
+    log="$work/run-$period_ns.log"
+    (cd "$root" && timeout 120 "$work/obj/bench" +test=reset_drop +period_ns="$period_ns" +bus_lag_ns=0.2 \
+        > "$log" 2>&1) || true
+    dropped=$(grep -c "^reset_drop: .* dropped, no completion" "$log" || true)
+    shut=$(sed -n 's/^handshakes: .*, \([0-9]*\) of them with sys_rst_n low and the engine running$/\1/p' "$log")
+    if grep -q "^BENCH PASS" "$log" && [ "$dropped" = 2 ] && [ "${shut:-0}" -gt 0 ]; then
+        echo "$name: pass at $period_ns ns (write and read response shut by the pin, both dropped with no" \
+             "completion; engine and port agree on every handshake, $shut edges with the pin low and the engine running)"
+    else
+        echo "$name: FAIL at $period_ns ns $(grep -m1 -E "system cycle [0-9]+:" "$log" || echo "no verdict, see $log")"
+        status=1
+    fi
+done
+exit $status
