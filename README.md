@@ -30,8 +30,8 @@ and zlib.
 `make ci` builds the engine and runs its unit and specification tests. It
 then takes the reduced tile and the reduced DMA engine through the stock
 flow, with the Tcl layer tests, sign-off's bench on both reduced
-configurations, the DMA engine's early-read and reset-fault bench runs, and
-the gate-level reset-skew runs of the reduced tile, the drop's core and the
+configurations, the DMA engine's early-read, reset-fault, descriptor-latency
+and reset-drop bench runs, and the gate-level reset-skew runs of the reduced tile, the drop's core and the
 reduced DMA engine beside them. Last, it runs one round of the tool on each reduced block and
 judges it with sign-off's checks that bear on it, beside the planted faults
 of `tests/faults/faults.tsv`. The DMA engine's judgement also requires
@@ -86,17 +86,23 @@ settings (`runs/reset-mend.md`). The drop takes a core period of its own,
 engine issues a descriptor access on the system edge that first sees it, so
 a descriptor read of an idle engine is answered on the fifth bus edge after
 the one that took it, with the bus clock rising with the system clock
-(`test=desc_latency`, which fails on the RTL before). The DMA engine was
-laid out on that RTL by a new period search, whose shortest candidate in
-the 5 to 10% window is again 7,500 ps, with a full global route after its
-repair. The tool of 54b8be0 ran two rounds on each start, and sign-off
-judged each start, baseline and ECO run in fresh processes:
+(`test=desc_latency`, which fails on the RTL before). Since ac1a323 the
+DMA engine sees the memory's ready and valid inputs through the same gate
+on sys_rst_n that shuts the memory port, so it counts only the handshakes
+that the port makes, and a write shut by the pin no longer completes a
+dropped transfer (review row B4; `test=reset_drop`, which fails on the RTL
+of 4937adf). The DMA engine was laid out on that RTL by the stock flow at
+its recorded 7,500 ps, where its WNS came to 11.8% of the period, outside
+the window, and at 7,750 ps, where it is 5.3%; 7,750 ps is now its
+recorded period (`runs/reset-drop.md`). The tool of 54b8be0 ran two rounds
+on each start, and sign-off judged each start, baseline and ECO run in
+fresh processes:
 
 | Block, start | Setup TNS, slow | Setup WNS, slow | Hold, slew, capacitance | Area | Routing, clock wires | Open |
 |---|---|---|---|---|---|---|
 | tile, 870 ps, ASAP7 (manifest of 6f358af, WNS 7.1% of the period) | -5195.2 to -1643.1 ps (-68.4%) | -61.72 to -47.40 ps | 0, 0, 0 (hold 56 to 0) | +0.76% | pass, 0 of 192 clock nets changed | setup slack left at 82 endpoints (known issue 1); 36,597 cells against 45,000 (known issue 2) |
 | drop, 830 ps, ASAP7 (manifest of b2477ca, WNS 7.6% of the period), `reach_rows` 40 | -4,641.5 to -1,887 ps (-59.3%) | -63.47 to -50.75 ps | 0, 0, 0 (hold 56 to 0) | +1.60% | pass, 0 of 195 | with the kit's settings (the figure of record) 3 hold misses are left with `no_site`, and 2 with `reach_rows` 20 (known issue 36); setup slack left at 97 endpoints |
-| DMA engine, 7,500 ps, IHP SG13G2 (manifest of a6e4c27, WNS 8.1% of the period) | -72,578.7 to -18,164.4 ps (-75.0%) | -604.2 to -517.3 ps | 0, 0, 0 (hold 22 to 0) | +0.03% | pass, 0 of 895 | setup slack left at 139 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19) |
+| DMA engine, 7,750 ps, IHP SG13G2 (manifest of beb1213, WNS 5.3% of the period) | -7,286.8 to -3,302.1 ps (-54.7%) | -410.0 to -293.4 ps | 0, 0, 0 (hold 45 to 0) | +0.03% | pass, 0 of 891 | setup slack left at 24 endpoints; sign-off's `sdc` item on the bus clock's source latency (known issue 19) |
 
 Every other sign-off check passes on each ECO run, as on its baseline, but
 the DMA engine's `sdc` item (known issue 19). The drop meets the hold bar
@@ -164,7 +170,7 @@ and whose release tool differs from it only by the replay target's engine path.
 
 | Item | State | Figure | Run, commit |
 |---|---|---|---|
-| Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11, U1 to U9, V1 to V4, D1 to D5, W1 to W10 and E1 to E5 | 7840c46 and later |
+| Specification and review table | written | `doc/`, review rows R1 to R11, S1 to S5, T1 to T11, U1 to U9, V1 to V4, D1 to D5, W1 to W10, E1 to E5 and B1 to B4 | 7840c46 and later |
 | Block owner's guide | written, tried | followed on the stock ORFS gcd at two corners: setup TNS -253.8 to -234.0 ps (-7.8%), replay gave the same digest | `runs/guide-trial.md`, 09d9d08 |
 | Engine unit and specification tests | pass, one listed miss | 58 of 58 ctest tests, spec checker selftest 139 of 139; cases for review rows T6, T7, T11, V4, D5, pin access, register resize and a kit with no Vt among them; the `same_area` export of `no_vt` is a listed miss (known issue 27) | CI on a clean clone of e8330a8 |
 | Tcl layer tests | pass | 24 of 24 scripts of `tests/tcl` on the gcd of ASAP7 and IHP SG13G2: a kept clock wire over a new pin's only access refused, a kept signal wire released and rerouted, a round that drops a refused edit and replays, kept round, kept wires, the noise of reached endpoints, the export's corner variables, the bus clock's lag against the kit's Liberty, the SRAM stub check, the release run's stage keys and its blocks side by side among them | make test-tcl at 8c7d6df; CI on a clean clone of e8330a8 (25 of 25 scripts, the route check among them) |
@@ -206,11 +212,15 @@ and whose release tool differs from it only by the replay target's engine path.
 | Release 2.0 run from a clean checkout, three blocks side by side, two rounds each | every bar met on each block (sign-off) | starts rebuilt bit for bit (tile 4078 s, drop 5858 s, DMA engine 2281 s on 5 cores each); tile -64.4%, WNS -47.70 ps, +0.83%, 1,352 nets rerouted; drop -77.9%, WNS -21.47 ps, +1.01%, 920 nets; DMA engine -74.0%, WNS -450.5 ps, -0.01%, 603 nets, the short of its first run found by the route check and its edit dropped; hold, slew and capacitance 0, routing clean, 0 clock nets changed on all three; each figure equals the last run of the same tool on the same start ; the tile's two change lists replayed on a clean copy give the kept digest and 712,757 wire lines with none different | `runs/release2.md`, run at e8330a8, tool of 54b8be0 |
 | DMA descriptor read of an idle engine | met | answered on bus edge T + 5 after the edge that took it (a write on T + 3), with the bus clock rising with the system clock; T + 6 on the RTL of 3ffb38a; run in CI by `make dma-tb` | `runs/window-starts.md`, 4937adf |
 | Full-size DMA engine period on the RTL of 4937adf | settled | 7,500 ps, routed slow-corner WNS -604.2 ps (8.1%) on sign-off's extraction, the shortest candidate in the window (7,000 ps 14.7%, 7,250 ps 14.8%); no failing endpoint starts at an SRAM | `runs/window-starts.md` |
-| Full-size DMA engine, fourth start at 7,500 ps | frozen | setup WNS -604.2 ps, TNS -72,579 ps (410 endpoints); 10 slow and 12 fast hold misses at SRAM inputs (-93.5 ps slow); slew and capacitance 0; 34,342 cells, 502,026.34 um2, utilization 64.5%; baseline: no net rerouted | `runs/window-starts.md`, `tests/cases/dma/manifest.txt`, a6e4c27 |
-| DMA engine, fourth start: first tool run (figure of record) | every bar met (sign-off) but the `sdc` tool row | tool of 54b8be0, two rounds: setup TNS -72,578.7 to -18,164.4 ps (-75.0%, 139 endpoints left), WNS -604.2 to -517.3 ps, hold 22 to 0 (worst +21.3 ps), slew and capacitance 0, area +0.03%; routing, placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; nets_rerouted 696 | `runs/window-starts.md`, start of a6e4c27 |
+| Full-size DMA engine, fourth start at 7,500 ps | frozen, replaced by the fifth start | setup WNS -604.2 ps, TNS -72,579 ps (410 endpoints); 10 slow and 12 fast hold misses at SRAM inputs (-93.5 ps slow); slew and capacitance 0; 34,342 cells, 502,026.34 um2, utilization 64.5%; baseline: no net rerouted | `runs/window-starts.md`, `tests/cases/dma/manifest.txt`, a6e4c27 |
+| DMA engine, fourth start: first tool run | every bar met (sign-off) but the `sdc` tool row | tool of 54b8be0, two rounds: setup TNS -72,578.7 to -18,164.4 ps (-75.0%, 139 endpoints left), WNS -604.2 to -517.3 ps, hold 22 to 0 (worst +21.3 ps), slew and capacitance 0, area +0.03%; routing, placement, equiv, frozen, electrical and clocks pass, 0 of 895 clock nets changed; nets_rerouted 696 | `runs/window-starts.md`, start of a6e4c27 |
 | Tile netlist drop: period search on the RTL of a0202ad | settled | 830 ps, routed slow-corner WNS -63.5 ps (7.6%) on sign-off's extraction, the shortest candidate in the window (825 ps 10.3%, 840 ps 4.2%, 855 ps 3.9%; 835 ps stopped in detailed routing) | `runs/window-starts.md` |
 | Tile netlist drop: start at 830 ps | frozen | setup WNS -63.47 ps, TNS -4,641.5 ps (207 endpoints); 56 low-speed hold misses (-294.0 ps slow, -160.0 ps fast); slew, capacitance and fanout 0; 36,892 cells, 4,505.37 um2, utilization 65.2%; every sign-off check but slack passes; baseline: no net rerouted | `runs/window-starts.md`, `tests/cases/tile_drop/manifest.txt`, b2477ca |
 | Tile netlist drop, 830 ps start: first tool run (figure of record) | every bar met but hold (sign-off); met with `reach_rows` 40 | tool of 54b8be0, two rounds, kit settings: setup TNS -4,641.5 to -1,899 ps (-59.1%, 97 endpoints left), WNS -63.47 to -50.73 ps, hold 56 to 3 misses with `no_site` (known issue 36), slew and capacitance 0, area +1.59%; routing, placement, equiv, frozen, clocks, electrical and sdc pass, 0 of 195 clock nets changed; with `reach_rows` 20 hold 56 to 2, -58.4%, +1.64%; with `reach_rows` 40 every bar met: hold 56 to 0 (worst +4.57 ps), -59.3%, WNS -50.75 ps, +1.60% | `runs/window-starts.md`, start of b2477ca |
+| DMA memory handshakes under a system reset (review row B4) | met | the engine takes a read request, a read response and a write exactly when the memory port does; a write or response shut by sys_rst_n is dropped with no completion; `test=reset_drop` fails on the RTL of 4937adf and passes on ac1a323 at 7.5 ns and at the recorded period; run in CI by `make dma-tb` | `runs/reset-drop.md`, ac1a323 |
+| Full-size DMA engine, RTL of ac1a323, at 7,500 ps | outside the window | routed slow-corner WNS -886.8 ps (11.8%) on sign-off's extraction, TNS -94,009 ps (439 endpoints), worst path the checksum loop | `runs/reset-drop.md` |
+| Full-size DMA engine, fifth start at 7,750 ps | frozen | setup WNS -410.0 ps (5.3%), TNS -7,286.8 ps (46 endpoints, none behind an SRAM); 21 slow and 24 fast hold misses at SRAM inputs (-119.0 ps slow); slew and capacitance 0; 34,586 cells, 504,461.26 um2, utilization 64.8%; baseline: no net rerouted | `runs/reset-drop.md`, `tests/cases/dma/manifest.txt`, beb1213 |
+| DMA engine, fifth start: first tool run (figure of record) | every bar met (sign-off) but the `sdc` tool row | tool of 54b8be0, two rounds: setup TNS -7,286.8 to -3,302.1 ps (-54.7%, 24 endpoints left), WNS -410.0 to -293.4 ps, hold 45 to 0 (worst +21.5 ps), slew and capacitance 0, area +0.03%; routing, placement, equiv, frozen, electrical and clocks pass, 0 of 891 clock nets changed; nets_rerouted 228 | `runs/reset-drop.md`, start of beb1213 |
 
 ## Known issues
 
@@ -218,8 +228,9 @@ and whose release tool differs from it only by the replay target's engine path.
    leave 82 endpoints of func.slow under sign-off, the product bits of the
    dot units behind the beat-select registers; the tool's report of round
    2 gives 61 of its 89 as `other_endpoint` and 28 as `wns_guard`
-   (`runs/reset-mend.md`). The drop leaves 2, and the DMA engine's fourth
-   start 139 (`runs/window-starts.md`). On the
+   (`runs/reset-mend.md`). The drop leaves 97 (`runs/window-starts.md`),
+   and the DMA engine's fifth start 24, of which round 2's decision left 22
+   to the WNS guard (`runs/reset-drop.md`). On the
    tile's start before the mend the release run left 90 endpoints of
    func.slow, the product and accumulator bits of the dot units, whose
    worst path starts at the pass-sequencer registers (`runs/release.md`). The two
@@ -331,8 +342,8 @@ and whose release tool differs from it only by the replay target's engine path.
     `tests/tcl/bus_clock_lag.sh` and `scripts/crossings.sh` stand in. The
     port budgets, which failed there before, now pass. Sign-off 1.6d, run
     again on the reduced DMA engine at e8330a8, fails the item the same
-    way, and so does sign-off on the third and fourth starts
-   (`runs/reset-mend.md`, `runs/window-starts.md`).
+    way, and so does sign-off on the third, fourth and fifth starts
+    (`runs/reset-mend.md`, `runs/window-starts.md`, `runs/reset-drop.md`).
     Declaring bus_clk as a clock of its own at the port, with the lag as
     its source latency, might clear it; that was not tried, since it
     changes the constraints of the frozen starts.
@@ -453,7 +464,12 @@ and whose release tool differs from it only by the replay target's engine path.
     left one such miss and `reach_rows` 20 cleared it
     (`runs/reset-mend.md`).
 37. The reduced DMA engine's flow skips the stock antenna repair after
-    detailed routing. On the RTL of 4937adf that repair inserted two
+    detailed routing. On the RTL of ac1a323 the flow's antenna check after
+    detailed routing finds no violation, so the skip leaves nothing
+    unrepaired there, and sign-off's antenna check, run on that layout
+    outside CI, passes (`runs/reset-drop.md`). The skip stays in the flow,
+    since the next netlist change may bring the crash back. On the RTL of
+    4937adf that repair inserted two
     diodes, and its incremental route then stopped with GRT-0183 (heap
     underflow in 3D maze routing, on `mem_rsp_data[11]`), which failed CI
     on a clean clone of 5f8d398. With the repair skipped, the flow's own
