@@ -179,7 +179,7 @@ and whose release tool differs from it only by the replay target's engine path.
 | Rounds that survive a refused edit (review row D2) | written, tested | drop_round: a planted buffer under a kept clock wire is dropped with its step, the round completes with `attempts 2` and replays to its digest | Tcl tests at 1d4df03 |
 | Register resize on a kit with one Vt | written, tested | spec case `r_register_resize`, unit tests on the IHP pin figures; not run at full size | 63fe2bc |
 | Planted faults | caught | 4 of 4 active rows (F002, F007, F008, F009) | CI on clean clones of ffa0447 and eaf8b95 |
-| CI run time | under the aim at 5f7d888; not measured quiet since 4937adf | a clean clone of 5f7d888 passed in 1105 s on a quiet machine (aim about 1200 s), the reduced DMA engine's flow (636 s), round, route check and judgement setting the pace; a clean clone of afdbfda passed in 2024 s with every core in use by other flows (known issue 31) | `runs/ci-time.md` |
+| CI run time | 31 s over the aim at 3be3b99 | a clean clone of 3be3b99 passed in 1231 s on a quiet machine (aim about 1200 s), the reduced DMA engine's flow (744 s), its round, route check and judgement setting the pace; at 5f7d888 it took 1105 s (known issue 31) | `runs/ci-time.md` |
 | Compute tile RTL and bench | pass | 9 runs through sign-off's bench for the full and for the reduced configuration | `runs/tile-reduced.md`, 97f84d0 |
 | Reduced tile through the stock flow and one round | runs, bar missed | low-speed hold misses 53 to 30 per scenario, area +2.49%; every sign-off check on the round's layout passes but slack; with the wires of 2,877 untouched nets kept, DRC 0, setup reroute noise 0.46 ps | `runs/tile-reduced.md`, 9ec31a1; kept wires at 1a62224 |
 | Full-size tile at 875 ps, 59.8% | frozen, development tile | setup WNS -74.9 ps, TNS -5673 ps (204 endpoints); 56 low-speed hold misses; slew, capacitance and fanout 0; 36,628 cells, 4,430.25 um2 | `runs/tile-full.md`, cc9b8b4 |
@@ -420,12 +420,10 @@ and whose release tool differs from it only by the replay target's engine path.
     `platforms/common`, and files named in a sign-off configuration are
     found by their quoted strings.
 31. CI's time on a quiet machine was last measured on a clean clone of
-    5f7d888: 1105 s, 95 s inside the 20-minute aim, with the reduced DMA
-    engine's flow (636 s), its round with the route check and sign-off's
-    judgement of it setting the pace (`runs/ci-time.md`). After 4937adf a
-    clean clone of afdbfda passed in 2024 s with every core in use by
-    other flows, which does not show the quiet time; its reduced DMA flow
-    took 1095 s there.
+    3be3b99: 1231 s, 31 s over the 20-minute aim, with the reduced DMA
+    engine's flow (744 s on the netlist of ac1a323, against 636 s at
+    5f7d888, where CI took 1105 s), its round with the route check and
+    sign-off's judgement of it setting the pace (`runs/ci-time.md`).
 32. `make release-replay` replays the tile's kept rounds only; the drop's
     and the DMA engine's change lists of the release run were not
     replayed. The target failed on its first try after the release run,
@@ -441,14 +439,15 @@ and whose release tool differs from it only by the replay target's engine path.
     runs (`doc/tile.rst`, Resets). A reset given while cclk is stopped
     reaches the core only when cclk runs again, and the bus side may then
     release first. No test pulses a reset while a clock is stopped.
-35. The frozen starts (tile 6f358af, drop b2477ca, DMA engine a6e4c27)
+35. The frozen starts (tile 6f358af, drop b2477ca, DMA engine beb1213)
     were built beside other work, not by `make release`, and their change
     lists were not replayed on clean copies. The drop's and the DMA
     engine's starts are candidates of their period searches, copied and
     resumed with nothing to redo. `make dma-full` in a clean clone of
-    c7a4f2e rebuilt the DMA engine's start bit for bit against its
-    manifest (2204 s on 4 cores beside other work); the tile and the drop
-    were not rebuilt from a clean checkout.
+    beb1213 rebuilt the DMA engine's fifth start bit for bit against its
+    manifest (2510 s on 4 cores, beside its own tool run and judgement,
+    `runs/reset-drop.md`); the tile and the drop were not rebuilt from a
+    clean checkout.
 36. With the kit's settings the drop misses the hold bar on its 830 ps
     start (manifest of b2477ca). Two rounds with them, the figure of record,
     leave 3 low-speed hold misses under sign-off (`request_fifo.read_data`

@@ -441,3 +441,19 @@ engine's netlist and so its layout.
 The time of the passing run was taken on a machine with every core in use
 by other flows, so it does not show whether CI meets its 20-minute aim; no
 quiet run was made after the fix.
+
+## After the handshake mend
+
+CI on main at 604b6d0, run after the stop that landed it, passed in
+1364 s; its machine load is not on record. The handshake mend (ac1a323)
+adds `tb/reset_drop.sh` to `make dma-tb`, one more Verilator build of the
+DMA bench with two short runs, beside the reduced tile's flow, and changes
+the reduced DMA engine's netlist and so its layout.
+
+| Clean clone | Beside it | Result |
+|---|---|---|
+| 3be3b99 | nothing (load average 0.6 at the start) | passed in 1231 s: 58 of 58 ctest tests, 25 of 25 Tcl scripts, both benches, early_read, reset_faults, desc_latency, reset_drop at 7.5 and 7.75 ns and every reset-skew run passed; the four active fault rows were caught; the reduced DMA engine's flow took 744 s (detailed and global routing 466 s) |
+
+The quiet run is 31 s over the 20-minute aim (about 1200 s), against
+1105 s at 5f7d888; the reduced DMA engine's flow on its new netlist
+(744 s against 636 s) sets the pace, ahead of its round and judgement.

@@ -167,6 +167,17 @@ item slack/hold/func/slow_1p08V_125C fail: -0.11902 ns (at least 0), engine.buff
 
 ![DMA engine, fifth start](pictures/reset-drop-dma-start.png)
 
+### DMA engine, fifth start: rebuilt from a clean clone
+
+`make dma-full CORES=4` in a clean clone of beb1213, at nice 10 beside the
+tool run and judgement below, took the DMA engine through the stock flow
+from synthesis and found it equal to its manifest:
+
+```
+manifest: the start matches tests/cases/dma/manifest.txt
+rc 0 in 2510 s
+```
+
 ### DMA engine, fifth start: tool run
 
 The tool of 54b8be0 (its `src`, `tcl`, `kits` and `CMakeLists.txt`
